@@ -44,6 +44,30 @@ package probe_pkg;
         logic [13:0]           length;       // destination address to FCS inclusive
     } hdr_eof_t;
 
+    // Capture buffer head word, in the SOF slot of a record. The receive side
+    // publishes a record only after the frame has ended, so the head can carry
+    // the length. Data words follow, ceil(min(length, CAPTURE_COPY) / 4) of them.
+    localparam int CAPTURE_COPY = 2048;
+
+    typedef struct packed {
+        logic [FRAME_NO_W-1:0] frame_no;
+        logic [1:0]            reserved;
+        logic                  rx_er;
+        logic                  fcs_bad;
+        logic                  runt;
+        logic                  reserved2;
+        logic [13:0]           length;     // destination address to FCS inclusive
+    } cap_head_t;
+
+    // Capture FIFO word (core_clk to sdram_clk). A word with last and abort set
+    // ends a record that the ring engine must roll back.
+    typedef struct packed {
+        logic        abort;
+        logic        last;
+        logic        first;
+        logic [31:0] data;
+    } capture_word_t;
+
     // Time as carried in the core
     typedef struct packed {
         logic [31:0] sec;
