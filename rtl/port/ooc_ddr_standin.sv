@@ -1,10 +1,11 @@
-// Fabric stand-ins for IDDRX1F and ODDRX1F, read only for out-of-context timing
+// Fabric stand-ins for IDDRX1F, ODDRX1F and DELAYG, read only for out-of-context timing
 //
-// nextpnr packs the DDR cells into the I/O tiles of their pads, and an
-// out-of-context run has no pads, so it refuses them. For that run we replace
-// each cell by flops on the same clock edges, which keeps the fabric paths into
-// and out of the I/O registers in the timing report. The real cells are used
-// everywhere else, and their own pin timing belongs to the I/O budget.
+// nextpnr packs the DDR and delay cells into the I/O tiles of their pads, and
+// an out-of-context run has no pads, so it refuses them. For that run we
+// replace each DDR cell by flops on the same clock edges and each delay by a
+// wire, which keeps the fabric paths into and out of the I/O registers in the
+// timing report. The real cells are used everywhere else, and their own pin
+// timing belongs to the I/O budget.
 `ifdef PORT_OOC_STANDIN
 
 /* verilator lint_off DECLFILENAME */
@@ -63,6 +64,18 @@ module ODDRX1F (
 
     // one output pin stands for both halves
     assign Q = high_half ^ low_half;
+
+endmodule
+
+module DELAYG #(
+    parameter DEL_MODE  = "USER_DEFINED",
+    parameter DEL_VALUE = 0
+) (
+    input  logic A,
+    output logic Z
+);
+
+    assign Z = A;
 
 endmodule
 

@@ -8,11 +8,15 @@ package port_pkg;
     // after it has taken in a frame together with a correct FCS
     localparam logic [31:0] CRC_RESIDUE   = 32'hDEBB20E3;
 
-    // Forward buffer: 2,048 entries of two bytes (two EBRs). A frame is
-    // admitted only with room for its SOF, FWD_MAX_BYTES of data and its EOF.
-    localparam int FWD_ADDR_W    = 11;
-    localparam int FWD_MAX_BYTES = 2000;
-    localparam int FWD_RESERVE   = FWD_MAX_BYTES / 2 + 2;
+    // Forward buffer: 2,048 entries of two bytes (two EBRs). Transmit keeps
+    // pace with receive, so a frame is admitted with room for the backlog that
+    // can build up behind it, not for the frame itself. A copy is cut at
+    // FWD_MAX_BYTES, or when the buffer comes within FWD_CUT_MARGIN entries of
+    // full, which only a transmitter that has fallen behind can cause.
+    localparam int FWD_ADDR_W     = 11;
+    localparam int FWD_MAX_BYTES  = 9600;
+    localparam int FWD_RESERVE    = 160;
+    localparam int FWD_CUT_MARGIN = 8;
 
     // Start stamps. The tx_clk count has 13 bits (65 us), well above the
     // longest wait in the forward buffer (4,096 bytes plus 32 preambles and

@@ -2,12 +2,15 @@
 //
 // The MAC strips preamble and SFD, checks the FCS and numbers every frame.
 // Each frame is then written three times: its first 128 bytes as a record
-// (SOF, DATA, EOF words) into the header FIFO and the capture buffer, and the
-// whole frame, two bytes to an entry, into the forward buffer. Each buffer
-// admits a frame only at its SOF and only if the whole copy fits, so a full
-// buffer costs whole frames and never stalls the MAC. Next to the forward
-// buffer a stamp FIFO takes the tx_clk count seen at each admitted SOF, which
-// the transmitter needs for the frame's no-verdict deadline.
+// (SOF, DATA, EOF words) into the header FIFO, its first 2,048 bytes as a
+// capture record into the capture buffer, and the whole frame, two bytes to an
+// entry, into the forward buffer. The header FIFO admits a frame at its SOF
+// only with room for the whole record. The capture record is published at
+// frame end with a head word in front, or dropped if it ran out of room. The
+// forward buffer admits a frame with room for the backlog behind it, because
+// the transmitter sends it while it arrives. Next to the forward buffer a
+// stamp FIFO takes the tx_clk count seen at each admitted SOF, which the
+// transmitter needs for the frame's no-verdict deadline.
 module port_rx import probe_pkg::*; (
     input  logic              rxc,
     input  logic              rx_ctl,
@@ -23,6 +26,7 @@ module port_rx import probe_pkg::*; (
     output hdr_word_t         cap_word,
     output logic              cap_valid,
     input  logic              cap_read,
+    output logic              cap_in_reset,
 
     input  logic              tx_clk,
     input  logic              tx_rst,
@@ -42,7 +46,6 @@ module port_rx import probe_pkg::*; (
     localparam int RECORD_WORDS = 34;
     localparam int HDR_ADDR_W   = 9;
     localparam int CAP_ADDR_W   = 10;
-    localparam int HDR_BYTES    = 128;
 
     // Pins to bytes
     logic       rx_dv;
@@ -126,69 +129,80 @@ module port_rx import probe_pkg::*; (
             next_no <= next_no + 1'b1;
     end
 
-    // Length, FCS and errors
+    // Length, FCS and errors. at_forward_limit is set while the length
+    // equals FWD_MAX_BYTES, so the cut needs no comparator.
     logic [13:0] length;
     logic [31:0] crc;
     logic        er_seen;
+    logic        at_forward_limit;
 
     always_ff @(posedge rxc or posedge rx_rst) begin
         if (rx_rst) begin
-            frame_no <= '0;
-            length   <= '0;
-            crc      <= '1;
-            er_seen  <= 1'b0;
+            frame_no         <= '0;
+            length           <= '0;
+            crc              <= '1;
+            er_seen          <= 1'b0;
+            at_forward_limit <= 1'b0;
         end else if (start) begin
-            frame_no <= next_no;
-            length   <= '0;
-            crc      <= '1;
-            er_seen  <= 1'b0;
+            frame_no         <= next_no;
+            length           <= '0;
+            crc              <= '1;
+            er_seen          <= 1'b0;
+            at_forward_limit <= 1'b0;
         end else if (take) begin
             if (length != '1)
                 length <= length + 14'd1;
             crc <= crc32_byte(crc, data_byte);
             if (data_er)
                 er_seen <= 1'b1;
+            at_forward_limit <= length == 14'(FWD_MAX_BYTES - 1);
         end
     end
 
+    // Length ranges, as bit tests so that no comparator sits on the word path
+    logic in_header;
+    logic in_copy;
+    logic is_runt;
+
+    assign in_header = length[13:7] == '0;
+    assign in_copy   = length[13:11] == '0;
+    assign is_runt   = length[13:6] == '0;
+
     // Buffer state seen by the writer
-    logic               hdr_full_unused;
-    logic [HDR_ADDR_W:0] hdr_level;
-    logic               hdr_in_reset;
-    logic               cap_full_unused;
-    logic [CAP_ADDR_W:0] cap_level;
-    logic               cap_in_reset;
-    logic               hdr_read_reset;
-    hdr_word_t          hdr_fifo_word;
-    logic               hdr_fifo_valid;
-    logic               hdr_fifo_read;
-    logic               cap_read_reset;
-    hdr_word_t          cap_fifo_word;
-    logic               cap_fifo_valid;
-    logic               cap_fifo_read;
-    logic               fwd_full_unused;
-    logic [FWD_ADDR_W:0] fwd_level;
-    logic               fwd_wr_in_reset;
-    logic               stamp_full;
+    logic                  hdr_full_unused;
+    logic [HDR_ADDR_W:0]   hdr_level;
+    logic                  hdr_in_reset;
+    logic                  hdr_read_reset;
+    hdr_word_t             hdr_fifo_word;
+    logic                  hdr_fifo_valid;
+    logic                  hdr_fifo_read;
+    logic                  cap_open;
+    logic                  cap_write_reset_unused;
+    hdr_word_t             cap_fifo_word;
+    logic                  cap_fifo_valid;
+    logic                  cap_fifo_read;
+    logic                  fwd_full_unused;
+    logic [FWD_ADDR_W:0]   fwd_level;
+    logic                  fwd_wr_in_reset;
+    logic                  stamp_full;
     logic [STAMP_ADDR_W:0] stamp_level_unused;
-    logic               stamp_wr_in_reset;
+    logic                  stamp_wr_in_reset;
 
     logic hdr_admit;
-    logic cap_admit;
     logic fwd_admit;
+    logic fwd_room;
 
     assign hdr_admit = !hdr_in_reset && hdr_level <= (HDR_ADDR_W + 1)'((1 << HDR_ADDR_W) - RECORD_WORDS);
-    assign cap_admit = !cap_in_reset && cap_level <= (CAP_ADDR_W + 1)'((1 << CAP_ADDR_W) - RECORD_WORDS);
-    // The two write sides can leave reset a cycle apart, so a frame needs both
-    assign fwd_admit = !fwd_wr_in_reset && !stamp_wr_in_reset && !stamp_full &&
-                       fwd_level <= (FWD_ADDR_W + 1)'((1 << FWD_ADDR_W) - FWD_RESERVE);
+    // The two write sides can leave reset a cycle apart, so a frame needs both.
+    // fwd_room is a cycle old and may miss one entry, which the reserve covers.
+    assign fwd_admit = !fwd_wr_in_reset && !stamp_wr_in_reset && !stamp_full && fwd_room;
 
     // Forward copy state, declared here because the EOF word reports it
     logic        fwd_open;
     logic        fwd_kept;
     logic        fwd_half;
     logic [7:0]  fwd_held;
-    logic [10:0] fwd_bytes;
+    logic        fwd_crowded;
     logic        fwd_eof_pending;
     logic        fwd_eof_error;
     logic        fwd_write;
@@ -197,79 +211,75 @@ module port_rx import probe_pkg::*; (
     logic        stamp_write;
     logic [TX_TIME_W-1:0] stamp_word;
 
-    // Record words, common to header FIFO and capture buffer
+    // Record words. Data words go to the header FIFO for the first 128 bytes
+    // and to the capture buffer for the first 2,048.
     logic        hdr_open;
-    logic        cap_open;
     logic [3:0]  hdr_lost;
-    logic [3:0]  cap_lost;
     logic [31:0] word_buffer;
-    logic        record_byte;
+    logic        copy_byte;
     logic        eof_pending;
     hdr_eof_t    eof_fields;
 
     logic        record_write;
     hdr_word_t   record_word;
+    logic        record_to_header;
+    logic        record_to_capture;
     logic [3:0]  record_hdr_lost;
-    logic [3:0]  record_cap_lost;
 
     hdr_eof_t    eof_now;
 
-    assign record_byte = take && length < 14'(HDR_BYTES);
+    assign copy_byte = take && in_copy;
 
     always_comb begin
         eof_now             = '0;
         eof_now.frame_no    = frame_no;
-        eof_now.cap_dropped = !cap_open;
         eof_now.fwd_dropped = !fwd_kept;
         eof_now.rx_er       = er_seen;
         eof_now.fcs_bad     = crc != CRC_RESIDUE;
-        eof_now.runt        = length < 14'd64;
+        eof_now.runt        = is_runt;
         eof_now.length      = length;
     end
 
     always_ff @(posedge rxc or posedge rx_rst) begin
         if (rx_rst) begin
-            hdr_open        <= 1'b0;
-            cap_open        <= 1'b0;
-            hdr_lost        <= '0;
-            cap_lost        <= '0;
-            word_buffer     <= '0;
-            eof_pending     <= 1'b0;
-            eof_fields      <= '0;
-            record_write    <= 1'b0;
-            record_word     <= '0;
-            record_hdr_lost <= '0;
-            record_cap_lost <= '0;
+            hdr_open          <= 1'b0;
+            hdr_lost          <= '0;
+            word_buffer       <= '0;
+            eof_pending       <= 1'b0;
+            eof_fields        <= '0;
+            record_write      <= 1'b0;
+            record_word       <= '0;
+            record_to_header  <= 1'b0;
+            record_to_capture <= 1'b0;
+            record_hdr_lost   <= '0;
         end else begin
             record_write    <= 1'b0;
             record_hdr_lost <= '0;
-            record_cap_lost <= '0;
 
-            // a FIFO reset part way through a frame ends that frame's copy
+            // a FIFO reset part way through a frame ends that frame's header
             if (hdr_in_reset)
                 hdr_open <= 1'b0;
-            if (cap_in_reset)
-                cap_open <= 1'b0;
 
             if (start) begin
-                hdr_open        <= hdr_admit;
-                cap_open        <= cap_admit;
-                hdr_lost        <= hdr_admit ? 4'd0 : saturate_inc(hdr_lost);
-                cap_lost        <= cap_admit ? 4'd0 : saturate_inc(cap_lost);
-                record_hdr_lost <= hdr_lost;
-                record_cap_lost <= cap_lost;
-                record_write    <= 1'b1;
-                record_word     <= '{kind: HDR_SOF, last: 2'd0,
-                                     data: hdr_sof_t'{lost: 4'd0, reserved: 8'd0,
-                                                      frame_no: next_no, stamp: gray_rx}};
+                hdr_open          <= hdr_admit;
+                hdr_lost          <= hdr_admit ? 4'd0 : saturate_inc(hdr_lost);
+                record_hdr_lost   <= hdr_lost;
+                record_write      <= 1'b1;
+                record_to_header  <= 1'b1;
+                record_to_capture <= 1'b0;
+                record_word       <= '{kind: HDR_SOF, last: 2'd0,
+                                       data: hdr_sof_t'{lost: 4'd0, reserved: 8'd0,
+                                                        frame_no: next_no, stamp: gray_rx}};
             end
 
-            if (record_byte) begin
+            if (copy_byte) begin
                 word_buffer[8 * length[1:0] +: 8] <= data_byte;
                 if (length[1:0] == 2'd3) begin
-                    record_write <= 1'b1;
-                    record_word  <= '{kind: HDR_DATA, last: 2'd3,
-                                      data: {data_byte, word_buffer[23:0]}};
+                    record_write      <= 1'b1;
+                    record_to_header  <= in_header;
+                    record_to_capture <= 1'b1;
+                    record_word       <= '{kind: HDR_DATA, last: 2'd3,
+                                           data: {data_byte, word_buffer[23:0]}};
                 end
             end
 
@@ -278,49 +288,47 @@ module port_rx import probe_pkg::*; (
             if (finish) begin
                 eof_fields  <= eof_now;
                 eof_pending <= 1'b1;
-                if (length < 14'(HDR_BYTES) && length[1:0] != 2'd0) begin
-                    record_write <= 1'b1;
-                    record_word  <= '{kind: HDR_DATA, last: length[1:0] - 2'd1,
-                                      data: word_buffer};
+                if (in_copy && length[1:0] != 2'd0) begin
+                    record_write      <= 1'b1;
+                    record_to_header  <= in_header;
+                    record_to_capture <= 1'b1;
+                    record_word       <= '{kind: HDR_DATA, last: length[1:0] - 2'd1,
+                                           data: word_buffer};
                 end
             end
 
             if (eof_pending) begin
-                eof_pending  <= 1'b0;
-                record_write <= 1'b1;
-                record_word  <= '{kind: HDR_EOF, last: 2'd0, data: eof_fields};
+                eof_pending       <= 1'b0;
+                record_write      <= 1'b1;
+                record_to_header  <= 1'b1;
+                record_to_capture <= 1'b0;
+                record_word       <= '{kind: HDR_EOF, last: 2'd0, data: eof_fields};
             end
         end
     end
 
-    // Per-buffer patches: the lost count in SOF, and cap_dropped only in the
-    // header copy because a record in the capture buffer was by definition kept.
+    // Header copy. SOF carries the lost count, and EOF says whether the
+    // capture record is published, which the capture buffer decides in the
+    // same cycle as the EOF write.
     hdr_word_t hdr_write_word;
-    hdr_word_t cap_write_word;
     hdr_sof_t  hdr_sof;
-    hdr_sof_t  cap_sof;
-    hdr_eof_t  cap_eof;
+    hdr_eof_t  hdr_eof;
 
     always_comb begin
-        hdr_sof         = record_word.data;
-        cap_sof         = record_word.data;
-        cap_eof         = record_word.data;
-        hdr_sof.lost    = record_hdr_lost;
-        cap_sof.lost    = record_cap_lost;
-        cap_eof.cap_dropped = 1'b0;
+        hdr_sof             = record_word.data;
+        hdr_eof             = record_word.data;
+        hdr_sof.lost        = record_hdr_lost;
+        hdr_eof.cap_dropped = !cap_open;
 
         hdr_write_word = record_word;
-        cap_write_word = record_word;
-        if (record_word.kind == HDR_SOF) begin
+        if (record_word.kind == HDR_SOF)
             hdr_write_word.data = hdr_sof;
-            cap_write_word.data = cap_sof;
-        end
         if (record_word.kind == HDR_EOF)
-            cap_write_word.data = cap_eof;
+            hdr_write_word.data = hdr_eof;
     end
 
     async_fifo #(.WIDTH($bits(hdr_word_t)), .ADDR_W(HDR_ADDR_W)) header_fifo (
-        .wr_clk(rxc), .wr_rst(rx_rst), .wr_en(record_write && hdr_open),
+        .wr_clk(rxc), .wr_rst(rx_rst), .wr_en(record_write && record_to_header && hdr_open),
         .wr_data(hdr_write_word), .wr_full(hdr_full_unused), .wr_level(hdr_level),
         .wr_in_reset(hdr_in_reset),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(hdr_fifo_read), .rd_data(hdr_fifo_word),
@@ -335,23 +343,36 @@ module port_rx import probe_pkg::*; (
         .out_data(hdr_word), .out_valid(hdr_valid), .out_read(hdr_read)
     );
 
-    async_fifo #(.WIDTH($bits(hdr_word_t)), .ADDR_W(CAP_ADDR_W)) capture_fifo (
-        .wr_clk(rxc), .wr_rst(rx_rst), .wr_en(record_write && cap_open),
-        .wr_data(cap_write_word), .wr_full(cap_full_unused), .wr_level(cap_level),
-        .wr_in_reset(cap_in_reset),
+    // Capture record: a head slot at SOF, data words, and the head written at EOF
+    logic      cap_commit;
+    hdr_word_t cap_head;
+
+    assign cap_commit = record_write && record_word.kind == HDR_EOF;
+    assign cap_head   = '{kind: HDR_SOF, last: 2'd0,
+                          data: cap_head_t'{frame_no: eof_fields.frame_no, reserved: 2'd0,
+                                            rx_er: eof_fields.rx_er, fcs_bad: eof_fields.fcs_bad,
+                                            runt: eof_fields.runt, reserved2: 1'b0,
+                                            length: eof_fields.length}};
+
+    record_fifo #(.WIDTH($bits(hdr_word_t)), .ADDR_W(CAP_ADDR_W)) capture_fifo (
+        .wr_clk(rxc), .wr_rst(rx_rst), .wr_start(start),
+        .wr_en(record_write && record_to_capture), .wr_data(record_word),
+        .wr_commit(cap_commit), .wr_head(cap_head), .wr_open(cap_open),
+        .wr_in_reset(cap_write_reset_unused),
         .rd_clk(core_clk), .rd_rst(core_rst), .rd_en(cap_fifo_read), .rd_data(cap_fifo_word),
-        .rd_valid(cap_fifo_valid), .rd_in_reset(cap_read_reset)
+        .rd_valid(cap_fifo_valid), .rd_in_reset(cap_in_reset)
     );
 
     read_ahead #(.WIDTH($bits(hdr_word_t))) capture_stage (
-        .clk(core_clk), .rst(core_rst), .flush(cap_read_reset),
+        .clk(core_clk), .rst(core_rst), .flush(cap_in_reset),
         .in_data(cap_fifo_word), .in_valid(cap_fifo_valid), .in_read(cap_fifo_read),
         .out_data(cap_word), .out_valid(cap_valid), .out_read(cap_read)
     );
 
-    // Forward copy. RX_ER or an oversize frame cuts it short, so the
-    // transmitter ends it with TX_ER instead of sending a frame known to be bad.
-    assign fwd_stop = take && fwd_open && (data_er || fwd_bytes == 11'(FWD_MAX_BYTES));
+    // Forward copy. RX_ER, an oversize frame or a crowded buffer cuts it
+    // short, so the transmitter ends it with TX_ER instead of sending a frame
+    // known to be bad.
+    assign fwd_stop = take && fwd_open && (data_er || at_forward_limit || fwd_crowded);
 
     always_ff @(posedge rxc or posedge rx_rst) begin
         if (rx_rst) begin
@@ -359,7 +380,8 @@ module port_rx import probe_pkg::*; (
             fwd_kept        <= 1'b0;
             fwd_half        <= 1'b0;
             fwd_held        <= '0;
-            fwd_bytes       <= '0;
+            fwd_crowded     <= 1'b0;
+            fwd_room        <= 1'b0;
             fwd_eof_pending <= 1'b0;
             fwd_eof_error   <= 1'b0;
             fwd_write       <= 1'b0;
@@ -370,26 +392,30 @@ module port_rx import probe_pkg::*; (
             fwd_write   <= 1'b0;
             stamp_write <= 1'b0;
 
+            // The level trails the writes by a cycle and this flag by one
+            // more, and after the cut at most the held byte and the EOF follow,
+            // all inside the margin.
+            fwd_crowded <= fwd_level > (FWD_ADDR_W + 1)'((1 << FWD_ADDR_W) - FWD_CUT_MARGIN);
+            fwd_room    <= fwd_level <= (FWD_ADDR_W + 1)'((1 << FWD_ADDR_W) - FWD_RESERVE);
+
             if (fwd_wr_in_reset) begin
                 fwd_open <= 1'b0;
                 fwd_kept <= 1'b0;
             end
 
             if (start) begin
-                fwd_open  <= fwd_admit;
-                fwd_kept  <= fwd_admit;
-                fwd_half  <= 1'b0;
-                fwd_bytes <= '0;
-                fwd_write <= fwd_admit;
-                fwd_entry <= '{kind: FWD_SOF, payload: 16'(next_no)};
+                fwd_open    <= fwd_admit;
+                fwd_kept    <= fwd_admit;
+                fwd_half    <= 1'b0;
+                fwd_write   <= fwd_admit;
+                fwd_entry   <= '{kind: FWD_SOF, payload: 16'(next_no)};
                 stamp_write <= fwd_admit;
                 stamp_word  <= tx_time_rx;
             end
 
             if (take && fwd_open && !fwd_stop) begin
-                fwd_bytes <= fwd_bytes + 11'd1;
-                fwd_half  <= !fwd_half;
-                fwd_held  <= data_byte;
+                fwd_half <= !fwd_half;
+                fwd_held <= data_byte;
                 if (fwd_half) begin
                     fwd_write <= 1'b1;
                     fwd_entry <= '{kind: FWD_DATA2, payload: {data_byte, fwd_held}};

@@ -1,5 +1,6 @@
 // Unit testbench of port_pair: RGMII peers on drifting clocks, a core model
-// that answers with verdicts, and transmit monitors that check every frame.
+// that answers with verdicts and reads capture records, and transmit monitors
+// that check every frame.
 `timescale 1ps/1fs
 
 module port_pair_tb;
@@ -7,7 +8,7 @@ module port_pair_tb;
 
     // Frames
     typedef enum int {ACT_FORWARD, ACT_DROP, ACT_NONE, ACT_STALE} action_e;
-    typedef enum int {OUT_SENT, OUT_NOT_SENT, OUT_ABORTED, OUT_NOT_RECEIVED} outcome_e;
+    typedef enum int {OUT_SENT, OUT_NOT_SENT, OUT_ABORTED, OUT_NOT_RECEIVED, OUT_ANY} outcome_e;
 
     class frame_c;
         int          id;
@@ -19,10 +20,19 @@ module port_pair_tb;
         int          stop_at;
         bit          fcs_bad;
         outcome_e    outcome;
+        int          cut_at;
+        bit          cap_drop;
+        bit          cap_flushed;
+        bit          header_eof;
+        bit          eof_cap_dropped;
+        bit          cap_whole;
+        int          cap_bytes;
+        bit          fwd_dropped;
         int          frame_no;
         realtime     sfd_at;
         realtime     first_in;
         realtime     last_in;
+        realtime     end_in;
         realtime     first_out;
     endclass
 
@@ -60,6 +70,7 @@ module port_pair_tb;
     hdr_word_t [1:0]  cap_word;
     logic [1:0]       cap_valid;
     logic [1:0]       cap_read = 2'b11;
+    logic [1:0]       cap_in_reset;
     verdict_t [1:0]   verdict = '0;
     logic [1:0]       verdict_valid = '0;
     logic             noverdict_forward = 1'b1;
@@ -77,6 +88,7 @@ module port_pair_tb;
 
     int errors = 0;
     bit wrong_expectation = 1'b0;
+    bit wrong_capture = 1'b0;
 
     function automatic void fail(string message);
         errors++;
@@ -136,6 +148,8 @@ module port_pair_tb;
                         frames[symbol.frame_id].first_in = $realtime;
                     if (symbol.frame_id >= 0)
                         frames[symbol.frame_id].last_in = $realtime;
+                    if (symbol.frame_id >= 0 && symbol.index == 7 + frames[symbol.frame_id].data.size())
+                        frames[symbol.frame_id].end_in = $realtime;
                 end else begin
                     symbol = '{dv: 1'b0, er: 1'b0, data: 8'h00, frame_id: -1, index: 0};
                 end
@@ -177,6 +191,7 @@ module port_pair_tb;
         f.stop_at       = -1;
         f.fcs_bad       = 1'b0;
         f.frame_no      = -1;
+        f.cut_at        = -1;
         f.outcome       = (action == ACT_DROP) ? OUT_NOT_SENT : OUT_SENT;
         for (int k = 0; k < 6; k++) f.data.push_back(k == 5 ? 8'(port + 1) : 8'h02);
         for (int k = 0; k < 6; k++) f.data.push_back(8'(8'h10 * (port + 1) + k));
@@ -207,7 +222,7 @@ module port_pair_tb;
                                           index: k + 8 + f.data.size()});
         if (f.outcome != OUT_NOT_RECEIVED)
             rx_expect[f.port].push_back(f);
-        if (f.outcome == OUT_SENT || f.outcome == OUT_ABORTED)
+        if (f.outcome == OUT_SENT || f.outcome == OUT_ABORTED || f.outcome == OUT_ANY)
             tx_expect[f.port].push_back(f);
     endtask
 
@@ -219,8 +234,15 @@ module port_pair_tb;
     } pending_t;
 
     pending_t  verdict_queue [2][$];
-    hdr_word_t header_copy [2][$];
     frame_c    record_frame [2];
+    frame_c    cap_order [2][$];
+    frame_c    cap_frame [2];
+    int        cap_total [2];
+    bit        cap_reset_seen [2] = '{1'b0, 1'b0};
+    bit [1:0]  cap_hold = '0;
+    int        capture_checked = 0;
+    realtime   publish_worst = 0;
+    realtime   hold_released [2] = '{0, 0};
     int        record_bytes [2];
     int        last_frame_no [2] = '{-1, -1};
     longint    core_cycle = 0;
@@ -236,6 +258,7 @@ module port_pair_tb;
         core_cycle++;
         gray_count <= GRAY_W'(core_cycle ^ (core_cycle >> 1));
         verdict_valid <= '0;
+        cap_read <= ~cap_hold;
 
         for (int p = 0; p < 2; p++) begin
             count_forwarded[p]  += int'(ev_forwarded[p]);
@@ -247,21 +270,21 @@ module port_pair_tb;
                 clock_lost_at[p] = $realtime;
             end
 
-            // a record cut by an rx reset is gone from both buffers
-            if (rx_in_reset[p] && !in_reset_last[p]) begin
+            // a header cut by an rx or core reset never ends
+            if ((rx_in_reset[p] && !in_reset_last[p]) || core_rst)
                 record_frame[p] = null;
-                header_copy[p].delete();
-            end
             in_reset_last[p] = rx_in_reset[p];
+
+            // a capture record part way through is flushed with the buffer
+            if (cap_in_reset[p]) begin
+                cap_reset_seen[p] = 1'b1;
+                cap_frame[p] = null;
+            end
 
             if (hdr_valid[p])
                 take_header(p, hdr_word[p]);
-            if (cap_valid[p]) begin
-                if (header_copy[p].size() == 0)
-                    fail($sformatf("port %0d: capture word without header word", p));
-                else if (header_copy[p].pop_front() != cap_word[p])
-                    fail($sformatf("port %0d: capture word differs from header word", p));
-            end
+            if (cap_valid[p] && cap_read[p])
+                take_capture(p, cap_word[p]);
 
             if (verdict_queue[p].size() != 0 && verdict_queue[p][0].due <= core_cycle) begin
                 pending_t v;
@@ -279,14 +302,6 @@ module port_pair_tb;
     endfunction
 
     function automatic void take_header(int p, hdr_word_t word);
-        hdr_word_t copy = word;
-        if (word.kind == HDR_EOF) begin
-            hdr_eof_t eof = word.data;
-            eof.cap_dropped = 1'b0;
-            copy.data = eof;
-        end
-        header_copy[p].push_back(copy);
-
         unique case (word.kind)
             HDR_SOF: begin
                 hdr_sof_t sof = word.data;
@@ -299,6 +314,7 @@ module port_pair_tb;
                 end
                 f = rx_expect[p].pop_front();
                 record_frame[p] = f;
+                cap_order[p].push_back(f);
                 record_bytes[p] = 0;
                 f.frame_no = int'(sof.frame_no);
                 if (sof.lost != 0)
@@ -340,17 +356,118 @@ module port_pair_tb;
                     return;
                 end
                 record_frame[p] = null;
+                f.header_eof      = 1'b1;
+                f.eof_cap_dropped = eof.cap_dropped;
                 if (record_bytes[p] != ((f.data.size() < 128) ? f.data.size() : 128))
                     fail($sformatf("port %0d frame %0d: %0d header bytes", p, f.id, record_bytes[p]));
-                if (int'(eof.length) != f.data.size() || int'(eof.frame_no) != f.frame_no ||
+                if (int'(eof.length) != wire_length(f) || int'(eof.frame_no) != f.frame_no ||
                     eof.runt != (f.data.size() < 64) || eof.fcs_bad != f.fcs_bad ||
-                    eof.rx_er != (f.er_at >= 0) || eof.fwd_dropped || eof.cap_dropped || eof.aborted)
+                    eof.rx_er != (f.er_at >= 0) || (eof.fwd_dropped && f.outcome != OUT_ANY) || eof.aborted)
                     fail($sformatf("port %0d frame %0d: EOF %p", p, f.id, eof));
+                // a frame the forward buffer refused is never sent
+                if (eof.fwd_dropped) begin
+                    f.fwd_dropped = 1'b1;
+                    foreach (tx_expect[p][k])
+                        if (tx_expect[p][k] == f) begin
+                            tx_expect[p].delete(k);
+                            break;
+                        end
+                end
+                if (eof.cap_dropped != f.cap_drop)
+                    fail($sformatf("port %0d frame %0d: capture drop flag %0d, expected %0d",
+                                   p, f.id, eof.cap_dropped, f.cap_drop));
             end
 
             default: fail($sformatf("port %0d: bad word kind", p));
         endcase
     endfunction
+
+    // Capture records: a head word, then the first 2,048 bytes of the frame.
+    // Frames in the header FIFO whose record never came are passed over.
+    localparam int CAPTURE_CAPACITY = 1024 + 2;
+
+
+    function automatic int wire_length(frame_c f);
+        return (f.data.size() > 16383) ? 16383 : f.data.size();
+    endfunction
+
+    function automatic int copy_bytes(int length);
+        return (length > CAPTURE_COPY) ? CAPTURE_COPY : length;
+    endfunction
+
+    function automatic int record_words(int length);
+        return 1 + (copy_bytes(length) + 3) / 4;
+    endfunction
+
+    function automatic void take_capture(int p, hdr_word_t word);
+        frame_c f;
+        if (cap_frame[p] == null) begin
+            cap_head_t head = word.data;
+            if (word.kind != HDR_SOF) begin
+                fail($sformatf("port %0d: capture word of kind %0d outside a record", p, word.kind));
+                return;
+            end
+            while (cap_order[p].size() != 0) begin
+                frame_c c = cap_order[p].pop_front();
+                if (c.frame_no == int'(head.frame_no)) begin
+                    f = c;
+                    break;
+                end
+            end
+            if (f == null) begin
+                fail($sformatf("port %0d: record of frame number %0d, not in the header FIFO", p, head.frame_no));
+                return;
+            end
+            // the head must come after the frame's last byte on the pins
+            if (f.end_in == 0 || $realtime < f.end_in)
+                fail($sformatf("port %0d frame %0d: record published before the frame ended", p, f.id));
+            else if (f.end_in > hold_released[p] && !cap_hold[p] && $realtime - f.end_in > publish_worst)
+                publish_worst = $realtime - f.end_in;
+            if (int'(head.length) != wire_length(f) || head.runt != (f.data.size() < 64) ||
+                head.fcs_bad != f.fcs_bad || head.rx_er != (f.er_at >= 0) ||
+                head.reserved != '0 || head.reserved2 != 1'b0 || word.last != 2'd0)
+                fail($sformatf("port %0d frame %0d: capture head %p", p, f.id, head));
+            cap_frame[p] = f;
+            cap_total[p] = copy_bytes(f.data.size());
+            f.cap_bytes  = 0;
+        end else begin
+            int expect_last;
+            f = cap_frame[p];
+            expect_last = ((cap_total[p] - f.cap_bytes >= 4) ? 4 : cap_total[p] - f.cap_bytes) - 1;
+            if (word.kind != HDR_DATA || int'(word.last) != expect_last) begin
+                fail($sformatf("port %0d frame %0d: capture word kind %0d last %0d after %0d bytes",
+                               p, f.id, word.kind, word.last, f.cap_bytes));
+                cap_frame[p] = null;
+                return;
+            end
+            for (int k = 0; k <= int'(word.last); k++)
+                if (word.data[8 * k +: 8] != f.data[f.cap_bytes + k])
+                    fail($sformatf("port %0d frame %0d: capture byte %0d wrong", p, f.id, f.cap_bytes + k));
+            f.cap_bytes += int'(word.last) + 1;
+        end
+        if (f.cap_bytes == cap_total[p]) begin
+            f.cap_whole  = 1'b1;
+            cap_frame[p] = null;
+        end
+    endfunction
+
+    // A record must arrive exactly when the header's EOF says it was kept and
+    // no reset flushed it before it was read
+    task automatic check_capture(string phase);
+        int records = 0;
+        for (int k = capture_checked; k < frames.size(); k++) begin
+            frame_c f = frames[k];
+            bit expected = f.header_eof && !f.eof_cap_dropped && !f.cap_flushed;
+            if (f.cap_whole != expected)
+                fail($sformatf("%s: frame %0d (port %0d, %0d bytes) record %0s, expected %0s", phase,
+                               f.id, f.port, f.data.size(), f.cap_whole ? "read" : "missing",
+                               expected ? "one" : "none"));
+            records += int'(f.cap_whole);
+        end
+        $display("%s: %0d capture records of %0d frames checked", phase, records,
+                 frames.size() - capture_checked);
+        capture_checked = frames.size();
+    endtask
 
     // Transmit monitors: port q carries direction 1 - q
     int gap_histogram [2][int];
@@ -412,6 +529,8 @@ module port_pair_tb;
             if (bytes[k] != ((k == 7) ? 8'hD5 : 8'h55))
                 fail($sformatf("direction %0d frame %0d: preamble byte %0d is %h", p, f.id, k, bytes[k]));
         body = bytes.size() - 8;
+        if (f.outcome == OUT_ANY)
+            f.outcome = er_seen ? OUT_ABORTED : OUT_SENT;
         if (f.outcome == OUT_SENT) begin
             if (er_seen || body != f.data.size())
                 fail($sformatf("direction %0d frame %0d: sent %0d bytes, er %0d, expected %0d",
@@ -423,7 +542,7 @@ module port_pair_tb;
                 end
         end else begin
             // an aborted frame is a clean prefix followed by one TX_ER byte
-            if (!er_seen || body < 1 || body - 1 > f.data.size())
+            if (!er_seen || body < 1 || body - 1 > f.data.size() || (f.cut_at >= 0 && body - 1 != f.cut_at))
                 fail($sformatf("direction %0d frame %0d: expected a TX_ER end, got %0d bytes er %0d",
                                p, f.id, body, er_seen));
             for (int k = 0; k < body - 1 && k < f.data.size(); k++)
@@ -434,6 +553,30 @@ module port_pair_tb;
         end
     endfunction
 
+    // Forward buffer level, against the backlog bound of the specification
+    // (125 entries in flight, 12 of frame overhead, 3 of drift)
+    localparam int FWD_BACKLOG = 140;
+    int fwd_level_max [2] = '{0, 0};
+
+    always @(posedge rgmii_rxc[0])
+        if (int'(dut.g_port[0].receive.fwd_level) > fwd_level_max[0])
+            fwd_level_max[0] = int'(dut.g_port[0].receive.fwd_level);
+
+    always @(posedge rgmii_rxc[1])
+        if (int'(dut.g_port[1].receive.fwd_level) > fwd_level_max[1])
+            fwd_level_max[1] = int'(dut.g_port[1].receive.fwd_level);
+
+    // A write that a full forward buffer refuses would lose bytes silently
+    always @(posedge rgmii_rxc[0])
+        if (dut.g_port[0].receive.forward_fifo.wr_en && dut.g_port[0].receive.forward_fifo.wr_full &&
+            !dut.g_port[0].receive.forward_fifo.wr_in_reset)
+            fail("direction 0: write into a full forward buffer");
+
+    always @(posedge rgmii_rxc[1])
+        if (dut.g_port[1].receive.forward_fifo.wr_en && dut.g_port[1].receive.forward_fifo.wr_full &&
+            !dut.g_port[1].receive.forward_fifo.wr_in_reset)
+            fail("direction 1: write into a full forward buffer");
+
     // No-verdict actions, seen at the transmitter's own event pulse
     realtime no_verdict_at [2][$];
 
@@ -441,7 +584,7 @@ module port_pair_tb;
     always @(posedge dut.g_port[1].transmit.pulse_no_verdict) no_verdict_at[1].push_back($realtime);
 
     // Phase helpers
-    task automatic wait_drained(string phase, realtime limit = 200_000_000);
+    task automatic wait_drained(string phase, realtime limit = 200_000_000, bit records = 1'b1);
         realtime start = $realtime;
         while ((rx_queue[0].size() != 0 || rx_queue[1].size() != 0 ||
                 tx_expect[0].size() != 0 || tx_expect[1].size() != 0 ||
@@ -455,6 +598,8 @@ module port_pair_tb;
                            tx_expect[0].size(), tx_expect[1].size(),
                            rx_expect[0].size(), rx_expect[1].size()));
         $display("%t phase %s done, errors %0d", $realtime, phase, errors);
+        if (records)
+            check_capture(phase);
     endtask
 
     task automatic check_counts(string phase, int p, int forwarded, int rule_drop, int no_verdict,
@@ -490,6 +635,7 @@ module port_pair_tb;
         int      short_gaps;
 
         wrong_expectation = $test$plusargs("wrong_expectation");
+        wrong_capture     = $test$plusargs("wrong_capture");
 
         #(100_000);
         tx_rst = 1'b0;
@@ -710,6 +856,139 @@ module port_pair_tb;
         check_counts("tx reset", 0, 1, 0, 0, 0);
         check_counts("tx reset", 1, 1, 0, 0, 0);
 
+        // Capture records of every length class, byte for byte
+        begin
+            int lengths [10] = '{64, 65, 66, 67, 1518, 2047, 2048, 2049, 2051, 9600};
+            frame_c snap_frame;
+            frame_c jumbo;
+            foreach (lengths[k]) begin
+                f = make_frame(k % 2, lengths[k], ACT_FORWARD);
+                send(f);
+                if (lengths[k] == 1518 && snap_frame == null)
+                    snap_frame = f;
+                if (lengths[k] == 9600)
+                    jumbo = f;
+            end
+            wait_drained("capture records", 400_000_000);
+            check_counts("capture records", 0, 5, 0, 0, 0);
+            check_counts("capture records", 1, 5, 0, 0, 0);
+            // a snap of 2,047 bytes takes the whole of a 1,518-byte frame
+            if (snap_frame.cap_bytes != 1518)
+                fail($sformatf("1,518-byte frame: %0d bytes in its record", snap_frame.cap_bytes));
+            if (jumbo.cap_bytes != 2048)
+                fail($sformatf("9,600-byte frame: %0d bytes in its record", jumbo.cap_bytes));
+            $display("records: %0d bytes of the 1,518-byte frame (2,047-byte snap), %0d bytes of the 9,600-byte frame",
+                     snap_frame.cap_bytes, jumbo.cap_bytes);
+        end
+
+        // Jumbo frames: 9,600 bytes cross whole, longer ones are cut at 9,600 with TX_ER
+        send(make_frame(1, 9600, ACT_FORWARD));
+        f = make_frame(1, 9601, ACT_FORWARD);
+        f.outcome = OUT_ABORTED;
+        f.cut_at  = 9600;
+        send(f);
+        f = make_frame(1, 12000, ACT_FORWARD);
+        f.outcome = OUT_ABORTED;
+        f.cut_at  = 9600;
+        send(f);
+        send(make_frame(1, 64, ACT_FORWARD));
+        wait_drained("jumbo frames", 800_000_000);
+        check_counts("jumbo frames", 1, 2, 0, 0, 2);
+
+        // Full capture buffer: the core stops reading, and a record is kept
+        // only while it fits beside those already published
+        begin
+            int used = 0;
+            int drops = 0;
+            int capacity;
+            frame_c held [$];
+            capacity = wrong_capture ? CAPTURE_CAPACITY + 381 : CAPTURE_CAPACITY;
+            cap_hold[0] = 1'b1;
+            #(1_000_000);
+            // the 32-byte record fills the buffer to the last word
+            for (int k = 0; k < 22; k++) begin
+                f = make_frame(0, (k < 4) ? 1518 : (k == 19) ? 32 : (k == 20) ? 20 : 64, ACT_FORWARD);
+                if (used + record_words(f.data.size()) <= capacity) begin
+                    used += record_words(f.data.size());
+                end else begin
+                    f.cap_drop = 1'b1;
+                    drops++;
+                end
+                send(f);
+                held.push_back(f);
+            end
+            wait_drained("full capture buffer", 400_000_000, 1'b0);
+            check_counts("full capture buffer", 0, 22, 0, 0, 0);
+            if (used != CAPTURE_CAPACITY && !wrong_capture)
+                fail($sformatf("full capture buffer: the test filled %0d words", used));
+            foreach (held[k])
+                if (held[k].cap_whole)
+                    fail($sformatf("full capture buffer: frame %0d read while the core held off", held[k].id));
+            $display("full capture buffer: %0d words published, %0d records dropped", used, drops);
+            cap_hold[0] = 1'b0;
+            hold_released[0] = $realtime;
+            #(20_000_000);
+            send(make_frame(0, 1518, ACT_FORWARD));
+            send(make_frame(0, 64, ACT_FORWARD));
+            wait_drained("capture buffer drained", 400_000_000);
+            check_counts("capture buffer drained", 0, 2, 0, 0, 0);
+        end
+
+        // rx reset in mid-frame: the record is never published, the partner
+        // side sees TX_ER, and the other port's capture buffer is left alone
+        cap_reset_seen = '{1'b0, 1'b0};
+        cut = make_frame(1, 1000, ACT_FORWARD);
+        cut.verdict_delay = 10;
+        cut.outcome = OUT_ABORTED;
+        send(cut);
+        while (cut.first_in == 0)
+            #(8_000);
+        #(400 * 8_000);
+        rx_host_rst[1] = 1'b1;
+        #(2_000_000);
+        rx_host_rst[1] = 1'b0;
+        wait (!rx_in_reset[1]);
+        last_frame_no[1] = -1;
+        send(make_frame(1, 200, ACT_FORWARD));
+        send(make_frame(1, 64, ACT_FORWARD));
+        wait_drained("rx reset in mid-frame");
+        check_counts("rx reset in mid-frame", 1, 2, 0, 0, 1);
+        if (!cap_reset_seen[1] || cap_reset_seen[0])
+            fail($sformatf("rx reset in mid-frame: capture in-reset seen %0d %0d", cap_reset_seen[0], cap_reset_seen[1]));
+        if (cut.cap_whole || cut.header_eof)
+            fail("rx reset in mid-frame: the cut frame was published");
+
+        // Core reset with records waiting on port 0 and a frame arriving on
+        // port 1: both are flushed, and records after the release are whole
+        cap_reset_seen = '{1'b0, 1'b0};
+        cap_hold[0] = 1'b1;
+        for (int k = 0; k < 3; k++) begin
+            f = make_frame(0, 300, ACT_FORWARD);
+            f.cap_flushed = 1'b1;
+            send(f);
+        end
+        wait_drained("records waiting", 200_000_000, 1'b0);
+        check_counts("records waiting", 0, 3, 0, 0, 0);
+        cut = make_frame(1, 1518, ACT_NONE);
+        send(cut);
+        while (cut.first_in == 0)
+            #(8_000);
+        #(100 * 8_000);
+        core_rst = 1'b1;
+        #(500_000);
+        core_rst = 1'b0;
+        cap_hold[0] = 1'b0;
+        hold_released[0] = $realtime;
+        send(make_frame(0, 64, ACT_FORWARD));
+        send(make_frame(1, 100, ACT_FORWARD));
+        wait_drained("core reset", 400_000_000);
+        check_counts("core reset", 0, 1, 0, 0, 0);
+        check_counts("core reset", 1, 2, 0, 1, 0);
+        if (!cap_reset_seen[0] || !cap_reset_seen[1])
+            fail($sformatf("core reset: capture in-reset seen %0d %0d", cap_reset_seen[0], cap_reset_seen[1]));
+        if (cut.cap_whole || cut.header_eof)
+            fail("core reset: the cut frame was published");
+
         // Back-to-back minimum frames, transmit clock 200 ppm slow
         rx_period   = '{8000.0, 8000.0};
         rx_wander   = '{0.0, 0.0};
@@ -749,6 +1028,68 @@ module port_pair_tb;
         if (fwd_stall != '0)
             fail("forward stall reported");
 
+        // Jumbo and minimum frames at line rate, transmit clock 200 ppm slow.
+        // Some jumbo frames wait out the no-verdict deadline, which builds
+        // the largest backlog the forward buffer must hold.
+        fwd_level_max = '{0, 0};
+        for (int k = 0; k < 6; k++) begin
+            for (int p = 0; p < 2; p++) begin
+                f = make_frame(p, (k % 2 == 0) ? 9000 : 9600, (k % 3 == 2) ? ACT_NONE : ACT_FORWARD);
+                f.verdict_delay = 150;
+                send(f);
+                for (int m = 0; m < 20; m++) begin
+                    f = make_frame(p, 64, ACT_FORWARD);
+                    f.verdict_delay = 150;
+                    send(f);
+                end
+            end
+        end
+        wait_drained("jumbo and minimum frames", 1_500_000_000);
+        check_counts("jumbo and minimum frames", 0, 126, 0, 2, 0);
+        check_counts("jumbo and minimum frames", 1, 126, 0, 2, 0);
+        $display("jumbo and minimum frames: forward buffer peaks %0d and %0d entries against %0d",
+                 fwd_level_max[0], fwd_level_max[1], FWD_BACKLOG);
+        for (int p = 0; p < 2; p++)
+            if (fwd_level_max[p] > FWD_BACKLOG)
+                fail($sformatf("direction %0d: forward buffer reached %0d entries", p, fwd_level_max[p]));
+        if (fwd_stall != '0)
+            fail("forward stall reported");
+
+        // Transmit clock 10 % slow, far outside the 200 ppm the design
+        // allows. The forward buffer fills, and each frame must then be sent
+        // whole, cut with TX_ER, or refused at its start, never corrupted.
+        begin
+            int total = 0;
+            int refused = 0;
+            tx_period = 8800.0;
+            #(1_000_000);
+            count_forwarded[0] = 0;
+            count_tx_abort[0]  = 0;
+            for (int k = 0; k < 10; k++) begin
+                f = make_frame(0, 9600, ACT_FORWARD);
+                f.outcome = OUT_ANY;
+                send(f);
+                total++;
+                for (int m = 0; m < 3; m++) begin
+                    f = make_frame(0, 64, ACT_FORWARD);
+                    f.outcome = OUT_ANY;
+                    send(f);
+                    total++;
+                end
+            end
+            wait_drained("transmit clock 10 % slow", 2_000_000_000);
+            for (int k = frames.size() - total; k < frames.size(); k++)
+                refused += int'(frames[k].fwd_dropped);
+            $display("transmit clock 10 %% slow: %0d frames sent whole, %0d cut with TX_ER, %0d refused at the start",
+                     count_forwarded[0], count_tx_abort[0], refused);
+            if (count_forwarded[0] + count_tx_abort[0] + refused != total || refused == 0 || count_tx_abort[0] == 0)
+                fail("transmit clock 10 % slow: outcomes do not add up, or no frame was refused or cut");
+            count_forwarded[0] = 0;
+            count_tx_abort[0]  = 0;
+            tx_period = 8000.0 * 1.0002;
+        end
+
+        $display("capture records: head read at most %0.0f ns after the frame's last byte", publish_worst / 1000.0);
         if (errors != 0)
             $fatal(1, "port_pair_tb: %0d errors", errors);
         $display("port_pair_tb: PASS");
