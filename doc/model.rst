@@ -46,13 +46,18 @@ A field that is not valid reads as zero. The key is built in these steps:
 2. The frame is IPv4 when the type is 0x0800, the high nibble of the first
    byte after the layer 2 header (the version) is 4, its low nibble (IHL) is 5
    or more, and the layer 2 header plus IHL x 4 bytes fit in the data bytes.
-   Options are skipped by IHL. The header checksum and the total length are
-   not checked.
+   Options are skipped by IHL. The header checksum is not checked, and the
+   total length only decides whether ports are present (step 4).
 3. An IPv4 frame has valid sa, da and proto. It is a fragment when MF (bit 13
    of the flags and offset word at IP bytes 6 and 7) is set or the offset (bits
    12:0) is not zero.
 4. An IPv4 frame that is not a fragment, with protocol 6 or 17, has valid sp
-   and dp when the four bytes after the IP header fit in the data bytes.
+   and dp when the four bytes after the IP header lie inside the datagram
+   (total length at IP bytes 2 and 3 at least IHL x 4 + 4) and fit in the data
+   bytes. A total length under IHL x 4 is not an error. The addresses,
+   protocol and fragment flag stay valid and the frame has no ports. For
+   example, a 20-byte TCP datagram padded to the 64-byte minimum has sa, da and
+   proto but no ports, so a rule on port 0 does not match it.
 5. ``header_length`` is the layer 2 header, plus IHL x 4 for IPv4, plus 4
    when the ports are valid.
 

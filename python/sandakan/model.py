@@ -65,7 +65,9 @@ def parse(frame, port):
     key.fragment = bool(flags & 0x2000) or (flags & 0x1FFF) != 0
     key.header_length = ip_end
 
-    if not key.fragment and key.proto in (6, 17) and ip_end + 4 <= len(data):
+    total_length = data[l2 + 2] << 8 | data[l2 + 3]
+    ports_inside = total_length >= 4 * ihl + 4
+    if not key.fragment and key.proto in (6, 17) and ports_inside and ip_end + 4 <= len(data):
         key.sp, key.sp_valid = data[ip_end] << 8 | data[ip_end + 1], True
         key.dp, key.dp_valid = data[ip_end + 2] << 8 | data[ip_end + 3], True
         key.header_length = ip_end + 4

@@ -2,8 +2,9 @@
 // two ports, and keeps a parse context per port so that a stopped port never holds up the other.
 // A finished key goes into a small request queue for the shared classifier one cycle after the
 // word that completes it, and a frame that ends short or in error before its lookup takes the
-// runt action instead. Verdicts leave per port in frame order, and frame ends and lost-header
-// counts leave through small per-port queues at the pace the statistics block can take.
+// runt action instead. Runt verdicts wait in a short per-port queue behind the lookups of earlier
+// frames, so verdicts leave in frame order without stalling the header FIFO, and frame ends and
+// lost-header counts leave through small per-port queues at the pace the statistics block takes.
 module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     input  logic              core_clk,
     input  logic              core_rst,
@@ -24,6 +25,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     /* verilator lint_on UNUSEDSIGNAL */
     output verdict_t [1:0]    verdict,
     output logic [1:0]        verdict_valid,
+    output logic [1:0]        verdict_runt,
+    output time_t [1:0]       verdict_stamp,
     output hdr_eof_t [1:0]    frame_end,
     output logic [1:0]        frame_end_valid,
     output logic [1:0][3:0]   headers_lost,
@@ -37,10 +40,11 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     localparam int QUEUE_W     = $clog2(QUEUE_DEPTH);
     localparam int REQ_W       = $bits(lookup_req_t);
 
-    // The statistics block folds in one event per input and port every 16 cycles. Frame ends
-    // of a backlog can leave the parser every 4 cycles, so they queue here (one LUT RAM of 16
-    // per port and stream) and an EOF or SOF word waits while its port's queue could overflow.
-    localparam int EVENT_GAP   = 16;
+    // The statistics block takes one event per input and port every 8 cycles, twice the worst
+    // legal runt rate (16 byte times a frame), so a backlog always drains. Frame ends of a
+    // backlog can leave the parser every 4 cycles, so they queue here (one LUT RAM of 16 per
+    // port and stream) and an EOF or SOF word waits while its port's queue could overflow.
+    localparam int EVENT_GAP   = 8;
     localparam int EVENT_DEPTH = 16;
     localparam int EVENT_W     = $clog2(EVENT_DEPTH);
 
@@ -64,10 +68,10 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][15:0]            dp;
     logic [1:0][11:0]            vlan;
     logic [1:0][FRAME_NO_W-1:0]  frame_no;
+    logic [1:0]                  length_ok;
     time_t [1:0]                 stamp;
 
     // Verdict path state, needed by the word selection
-    logic [1:0]            slot_valid;
     logic [QUEUE_W:0]      queue_count;
     logic                  queue_room;
     logic [1:0]            control_room;
@@ -94,10 +98,13 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0]            eligible;
     logic                  take;
     logic                  pick;
+    logic [1:0][7:0]       busy;
+    logic [1:0]            stale;
+    logic                  s1_stale;
 
     // A port is never taken on two cycles running, so its context is always up to date
-    // when its next word is processed. SOF and EOF words wait for a free runt slot and for
-    // room in the port's statistics queues (control_room).
+    // when its next word is processed. SOF and EOF words wait for room in the port's runt
+    // and statistics queues (control_room).
     always_comb begin
         for (int p = 0; p < 2; p++)
             eligible[p] = hdr_valid[p] && !rx_in_reset[p] && queue_room && !read_last[p]
@@ -153,6 +160,29 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end
     end
 
+    // Stale headers. A port whose header FIFO has not run empty for STALE_CYCLES may hold an
+    // SOF whose 8-bit stamp sample has wrapped. Every word in the FIFO was written after the
+    // FIFO was last seen empty, less the crossing, so an SOF taken before the limit is at most
+    // about STALE_CYCLES + 6 cycles old and its sample about 6 cycles older. The other 32 of
+    // the 256 counts cover that. Legal traffic never gets near the limit, and a stale frame is
+    // dropped like a header lost at receive (no lookup or verdict, counted in headers_lost).
+    localparam logic [7:0] STALE_CYCLES = 8'd224;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            busy  <= '0;
+            stale <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                if (!hdr_valid[p])
+                    busy[p] <= '0;
+                else if (busy[p] != STALE_CYCLES)
+                    busy[p] <= busy[p] + 8'd1;
+                stale[p] <= hdr_valid[p] && busy[p] == STALE_CYCLES;
+            end
+        end
+    end
+
     // Loaded on every cycle to keep enables off the selection path, and only read with s1_valid
     always_ff @(posedge core_clk) begin
         s1_kind  <= hdr_word[pick].kind;
@@ -164,6 +194,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         s1_less  <= threshold_less[pick];
         s1_high  <= prev_high[pick];
         s1_open  <= in_frame[pick] && !count[pick][7];
+        s1_stale <= stale[pick];
     end
 
     // Word decode
@@ -336,12 +367,13 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
             reach_ahead  <= '0;
             ports_wanted <= '0;
             frag         <= '0;
+            length_ok    <= '0;
             proto        <= '0;
             vlan         <= '0;
             frame_no     <= '0;
         end else begin
             if (is_sof) begin
-                in_frame[port]     <= 1'b1;
+                in_frame[port]     <= !s1_stale;
                 issued[port]       <= 1'b0;
                 count[port]        <= '0;
                 vlan_tag[port]     <= 1'b0;
@@ -352,6 +384,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                 reach_ahead[port]  <= '0;
                 ports_wanted[port] <= 1'b0;
                 frag[port]         <= 1'b0;
+                length_ok[port]    <= 1'b0;
                 proto[port]        <= '0;
                 vlan[port]         <= '0;
                 frame_no[port]     <= sof.frame_no;
@@ -380,16 +413,19 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
 
                 // IPv4 header
                 if (eth_ip[port]) begin
+                    // Ports count only inside the datagram, so padding is never read as ports
                     if (at_ip[0]) begin
                         ports_index[port] <= 5'd4 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
                         ports_next[port]  <= 5'd5 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
                         ver_ok[port]      <= sh0[7:4] == 4'd4 && sh0[3:0] >= 4'd5;
+                        length_ok[port]   <= b0 != 8'd0 || b1 >= {1'b0, 7'({sh0[3:0], 2'b00}) + 7'd4};
                     end
                     if (at_ip[1])
                         frag[port] <= b0[5] || {b0[4:0], b1} != 13'd0;
                     if (at_ip[2]) begin
                         proto[port]        <= sh1;
-                        ports_wanted[port] <= !frag[port] && (sh1 == 8'd6 || sh1 == 8'd17);
+                        ports_wanted[port] <= !frag[port] && length_ok[port]
+                                           && (sh1 == 8'd6 || sh1 == 8'd17);
                     end
                 end
             end
@@ -453,8 +489,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end else begin
             for (int p = 0; p < 2; p++) begin
                 end_push[p]  <= (is_eof && port == 1'(p)) || (cut[p] && in_frame[p]);
-                lost_push[p] <= is_sof && port == 1'(p) && sof.lost != 4'd0;
-                lost_data[p] <= sof.lost;
+                lost_push[p] <= is_sof && port == 1'(p) && (sof.lost != 4'd0 || s1_stale);
+                lost_data[p] <= s1_stale && sof.lost != 4'hF ? sof.lost + 4'd1 : sof.lost;
                 if (cut[p]) begin
                     end_data[p]          <= '0;
                     end_data[p].frame_no <= frame_no[p];
@@ -586,61 +622,153 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end
     end
 
-    // Verdict merge
-    logic [1:0]                 result_mine;
-    logic [1:0][3:0]            outstanding;
-    logic [1:0][3:0]            outstanding_next;
-    logic [1:0][3:0]            slot_wait;
-    logic [1:0][FRAME_NO_W-1:0] slot_frame;
-    logic [1:0]                 slot_ready;
-    logic [1:0]                 slot_valid_next;
+    // Runt queues. A runt decision is held two cycles, so that the stamp of a frame whose SOF
+    // came just before is in place, and then queued with the number of its port's lookups
+    // issued before it. The head leaves once that many results have come back, which keeps
+    // frame order because the classifier answers each port in request order.
+    localparam int RUNT_DEPTH = 8;
+    localparam int RUNT_W     = $clog2(RUNT_DEPTH);
+    localparam int TALLY_W    = 5;
+
+    typedef struct packed {
+        logic [FRAME_NO_W-1:0] frame_no;
+        logic [TALLY_W-1:0]    ahead;
+        time_t                 stamp;
+    } runt_entry_t;
+
+    logic [1:0][TALLY_W-1:0] issued_count;
+    logic [1:0][TALLY_W-1:0] answered;
+    logic [1:0]              result_mine;
+    logic [1:0]              result_counts;
+
+    logic                    hold1_valid;
+    logic                    hold1_port;
+    logic [FRAME_NO_W-1:0]   hold1_frame;
+    logic [TALLY_W-1:0]      hold1_ahead;
+    logic                    hold2_valid;
+    logic                    hold2_port;
+    logic [FRAME_NO_W-1:0]   hold2_frame;
+    logic [TALLY_W-1:0]      hold2_ahead;
 
     always_comb begin
         for (int p = 0; p < 2; p++) begin
-            result_mine[p]      = res_valid && res.port == 3'(FIRST_PORT + p);
-            slot_ready[p]       = slot_valid[p] && slot_wait[p] == '0;
-            slot_valid_next[p]  = (runt && port == 1'(p)) || (slot_valid[p] && !(slot_ready[p] && !result_mine[p]));
-            outstanding_next[p] = outstanding[p] + 4'(s2_issue && s2_port == 1'(p))
-                                - 4'(result_mine[p] && outstanding[p] != '0);
+            result_mine[p]   = res_valid && res.port == 3'(FIRST_PORT + p);
+            result_counts[p] = result_mine[p] && answered[p] != issued_count[p];
         end
     end
 
-    // A runt verdict waits in its slot until every lookup that its port had in flight has
-    // returned, counting on the classifier to answer each port in request order. A lookup is
-    // counted as it enters the queue, which is still before the port's next word reaches s1.
-    // A result can meet a ready slot only if it belongs to a lookup issued after the runt and
-    // came back within one cycle, which no classifier does, so a result simply goes first.
+    // The port's previous word left s1 two cycles before a runt decision, so a lookup it
+    // issued is already counted in issued_count.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            slot_valid    <= '0;
+            issued_count <= '0;
+            answered     <= '0;
+            hold1_valid  <= 1'b0;
+            hold2_valid  <= 1'b0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                issued_count[p] <= issued_count[p] + TALLY_W'(s2_issue && s2_port == 1'(p));
+                answered[p]     <= answered[p] + TALLY_W'(result_counts[p]);
+            end
+            hold1_valid <= runt;
+            hold2_valid <= hold1_valid;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        hold1_port   <= port;
+        hold1_frame  <= frame_no[port];
+        hold1_ahead  <= issued_count[port];
+        hold2_port   <= hold1_port;
+        hold2_frame  <= hold1_frame;
+        hold2_ahead  <= hold1_ahead;
+    end
+
+    // A port holds at most RUNT_LIMIT runts, counted from the decision, so that the runts
+    // freed by one result leave within the 8 cycles before the classifier's next result. The
+    // room flag trails by a cycle, and the port's next word decides two cycles after it. It
+    // ignores this cycle's pop, which keeps the RAM read off its path.
+    localparam int RUNT_LIMIT = 7;
+
+    logic [1:0][RUNT_W:0] runt_level;
+    logic [1:0][RUNT_W:0] runt_level_next;
+    logic [1:0]           runt_room_next;
+    logic [1:0]           runt_pop;
+    logic [1:0]           head_ready;
+    runt_entry_t [1:0]    head;
+
+    for (genvar p = 0; p < 2; p++) begin : g_runts
+        runt_entry_t       runt_mem [RUNT_DEPTH];
+        logic [RUNT_W-1:0] runt_write;
+        logic [RUNT_W-1:0] runt_read;
+        logic [RUNT_W:0]   runt_count;
+        logic              runt_push;
+
+        assign runt_push     = hold2_valid && hold2_port == 1'(p);
+        assign head[p]       = runt_mem[runt_read];
+        assign head_ready[p] = runt_count != '0 && head[p].ahead == answered[p];
+        assign runt_pop[p]   = head_ready[p] && !result_mine[p];
+
+        assign runt_level_next[p] = runt_level[p] + (RUNT_W + 1)'(runt && port == 1'(p))
+                                  - (RUNT_W + 1)'(runt_pop[p]);
+        assign runt_room_next[p]  = runt_level[p] + (RUNT_W + 1)'(runt && port == 1'(p))
+                                  <= (RUNT_W + 1)'(RUNT_LIMIT - 1);
+
+        always_ff @(posedge core_clk) begin
+            if (runt_push)
+                runt_mem[runt_write] <= '{frame_no: hold2_frame, ahead: hold2_ahead, stamp: stamp[p]};
+        end
+
+        always_ff @(posedge core_clk or posedge core_rst) begin
+            if (core_rst) begin
+                runt_write    <= '0;
+                runt_read     <= '0;
+                runt_count    <= '0;
+                runt_level[p] <= '0;
+            end else begin
+                runt_write    <= runt_write + RUNT_W'(runt_push);
+                runt_read     <= runt_read + RUNT_W'(runt_pop[p]);
+                runt_count    <= runt_count + (RUNT_W + 1)'(runt_push) - (RUNT_W + 1)'(runt_pop[p]);
+                runt_level[p] <= runt_level_next[p];
+            end
+        end
+    end
+
+    // Verdict merge. A lookup verdict leaves the cycle after its result, which the capture
+    // core relies on. One result frees at most RUNT_LIMIT runts, which leave one a cycle, and
+    // the classifier's next result comes at least 8 cycles later, so the two never meet.
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
             control_room  <= '1;
-            slot_wait     <= '0;
-            slot_frame    <= '0;
-            outstanding   <= '0;
             verdict       <= '0;
             verdict_valid <= '0;
+            verdict_runt  <= '0;
+            verdict_stamp <= '0;
         end else begin
-            outstanding   <= outstanding_next;
-            slot_valid    <= slot_valid_next;
-            control_room  <= ~slot_valid_next & event_room_next;
+            control_room  <= runt_room_next & event_room_next;
             verdict_valid <= '0;
+            verdict_runt  <= '0;
             for (int p = 0; p < 2; p++) begin
                 if (result_mine[p]) begin
                     verdict[p]       <= '{frame_no: res.frame_no, forward: res.action.forward};
                     verdict_valid[p] <= 1'b1;
-                    if (slot_wait[p] != '0)
-                        slot_wait[p] <= slot_wait[p] - 4'd1;
-                end else if (slot_ready[p]) begin
-                    verdict[p]       <= '{frame_no: slot_frame[p], forward: runt_action.forward};
+                end else if (head_ready[p]) begin
+                    verdict[p]       <= '{frame_no: head[p].frame_no, forward: runt_action.forward};
                     verdict_valid[p] <= 1'b1;
-                end
-
-                if (runt && port == 1'(p)) begin
-                    slot_wait[p]  <= outstanding_next[p];
-                    slot_frame[p] <= frame_no[p];
+                    verdict_runt[p]  <= 1'b1;
+                    verdict_stamp[p] <= head[p].stamp;
                 end
             end
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk) begin
+        for (int p = 0; p < 2; p++)
+            if (result_mine[p] && head_ready[p])
+                $error("parser: a lookup result for port %0d met a runt verdict due before it",
+                       FIRST_PORT + p);
+    end
+`endif
 
 endmodule

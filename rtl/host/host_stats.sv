@@ -2,8 +2,8 @@
 //
 // Each port owns one block RAM and a read-modify-write engine that runs a fixed
 // round of 16 slots: one slot for each of the 13 port counters and three rule
-// slots. An event sets a one-event pending flag (or loads a length or lost-count
-// register), and the counter's slot folds it into the RAM word. Rule r lives in
+// slots. An event adds to a small pending count (or to a length or lost-count
+// sum), and the counter's slot folds it into the RAM word. Rule r lives in
 // the RAM of engine r mod 8, and its hits use the rule slots. A host read of a
 // port counter rides in that counter's slot, so it returns the exact count.
 //
@@ -36,21 +36,22 @@ module host_stats import probe_pkg::*; (
     output logic [31:0]         read_data
 );
 
-    // Worst event rate, and why nothing is lost. On one port, each event input
-    // (frame end, lost-header word, and each transmit event) fires at most once
-    // every 16 cycles: the shortest frame on the wire is a preamble and SFD, no
-    // data and the 8-byte minimum receive gap, 16 byte times at 8 ns. Lookup
+    // Worst event rate, and why nothing is lost. On one port, frame ends and
+    // lost-header words come at most once every 8 cycles, which lets the parser
+    // drain a backlog at twice the worst legal frame rate. Each transmit event
+    // fires at most once every 16 cycles, the shortest frame on the wire. Lookup
     // results come at most once every 8 cycles. A counter's slot comes round
-    // every 16 cycles and takes whatever its flag or register holds, so it sees
-    // at most one event, and an event in the slot's own cycle stays for the
-    // next round. Rule slots are at most 6 cycles apart, so a hit is folded in
-    // before the next lookup result can arrive, and two hits on one rule reach
-    // the RAM at least 5 cycles apart, more than the 3-cycle write-back.
+    // every 16 cycles and takes whatever its count or sum holds, at most two
+    // events, and an event in the slot's own cycle stays for the next round.
+    // Rule slots are at most 6 cycles apart, so a hit is folded in before the
+    // next lookup result can arrive, and two hits on one rule reach the RAM at
+    // least 5 cycles apart, more than the 3-cycle write-back.
     localparam int KINDS      = 13;
     localparam int K_BYTES    = 1;
     localparam int K_HDR_DROP = 6;
+    localparam int K_TRANSMIT = 9;             // first of the four transmit events
     localparam int WORD_W     = 6;             // rule words per engine, 64
-    localparam int ADDEND_W   = 14;
+    localparam int ADDEND_W   = 15;            // two lengths of up to 16,383
 
     // Epoch
     logic [3:0] epoch_base;
@@ -173,12 +174,12 @@ module host_stats import probe_pkg::*; (
     logic [7:0][31:0]  host_value;
 
     for (genvar p = 0; p < 8; p++) begin : g_engine
-        // Pending events, one per counter, and the last length and lost count
-        logic [KINDS-1:0]    event_bit;
-        logic [KINDS-1:0]    pending;
-        logic [13:0]         length;
-        logic [3:0]          lost;
-        logic [ADDEND_W-1:0] port_addend;
+        // Pending events per counter, and the sums of lengths and lost counts
+        logic [KINDS-1:0]      event_bit;
+        logic [KINDS-1:0][1:0] pending;
+        logic [ADDEND_W-1:0]   length;
+        logic [4:0]            lost;
+        logic [ADDEND_W-1:0]   port_addend;
 
         always_comb begin
             event_bit     = '0;
@@ -203,11 +204,16 @@ module host_stats import probe_pkg::*; (
                 length  <= '0;
                 lost    <= '0;
             end else begin
-                pending <= (pending & ~visit_take) | event_bit;
-                if (frame_end_valid[p])
-                    length <= frame_end[p].length;
-                if (headers_lost_valid[p])
-                    lost <= headers_lost[p];
+                for (int k = 0; k < KINDS; k++) begin
+                    if (k < K_TRANSMIT)
+                        pending[k] <= (visit_take[k] ? 2'd0 : pending[k]) + 2'(event_bit[k]);
+                    else
+                        pending[k] <= {1'b0, (pending[k][0] && !visit_take[k]) || event_bit[k]};
+                end
+                length <= (visit_take[K_BYTES] ? '0 : length)
+                        + (frame_end_valid[p] ? ADDEND_W'(frame_end[p].length) : '0);
+                lost   <= (visit_take[K_HDR_DROP] ? 5'd0 : lost)
+                        + (headers_lost_valid[p] ? 5'(headers_lost[p]) : 5'd0);
             end
         end
 
@@ -215,11 +221,11 @@ module host_stats import probe_pkg::*; (
             port_addend = '0;
             for (int k = 0; k < KINDS; k++) begin
                 if (k == K_BYTES)
-                    port_addend = port_addend | ({ADDEND_W{visit_take[k] && pending[k]}} & length);
+                    port_addend = port_addend | ({ADDEND_W{visit_take[k]}} & length);
                 else if (k == K_HDR_DROP)
-                    port_addend = port_addend | ({ADDEND_W{visit_take[k] && pending[k]}} & ADDEND_W'(lost));
+                    port_addend = port_addend | ({ADDEND_W{visit_take[k]}} & ADDEND_W'(lost));
                 else
-                    port_addend = port_addend | ADDEND_W'(visit_take[k] && pending[k]);
+                    port_addend = port_addend | ({ADDEND_W{visit_take[k]}} & ADDEND_W'(pending[k]));
             end
         end
 

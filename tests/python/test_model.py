@@ -47,8 +47,9 @@ def ethernet(ethertype, tags=()):
     return header + struct.pack(">H", ethertype)
 
 
-def ipv4(proto, src=0x0A000001, dst=0x0A000002, ihl=5, flags_offset=0, version=4):
-    header = struct.pack(">BBHHHBBHII", version << 4 | ihl, 0, 20, 1, flags_offset, 64, proto, 0, src, dst)
+def ipv4(proto, src=0x0A000001, dst=0x0A000002, ihl=5, flags_offset=0, version=4, total=None):
+    total = ihl * 4 + 8 if total is None else total
+    header = struct.pack(">BBHHHBBHII", version << 4 | ihl, 0, total, 1, flags_offset, 64, proto, 0, src, dst)
     return header + bytes(max(0, ihl * 4 - 20))
 
 
@@ -166,6 +167,37 @@ def test_parse_cut_headers():
     padded_long_header = with_fcs((ethernet(0x0800) + ipv4(6, ihl=15))[:60])
     assert len(padded_long_header) == 64
     assert fields(parse(padded_long_header, 0)) == expected_key(0)
+
+
+def test_parse_padding_is_not_ports():
+    """Bit-exact model, Parser: a 20-byte TCP datagram padded to 64 bytes has no ports."""
+    frame = with_fcs(ethernet(0x0800) + ipv4(6, total=20) + bytes(26))
+    assert len(frame) == 64
+    assert fields(parse(frame, 0)) == expected_key(0, sa=0x0A000001, da=0x0A000002, proto=6, length=34)
+
+    # a rule on port 0 must not match the padding
+    image = compile_rules("dport=0 action=drop\naction=forward\n", 0)
+    assert frame_verdict(image, frame, 0).forward
+
+
+@pytest.mark.parametrize("ihl, total, ports", [
+    (5, 23, False), (5, 24, True), (5, 28, True), (5, 0xFFFF, True), (5, 0x0100, True),
+    (6, 27, False), (6, 28, True), (15, 63, False), (15, 64, True), (15, 20, False),
+])
+def test_parse_ports_inside_total_length(ihl, total, ports):
+    """Bit-exact model, Parser: ports count only when total length >= IHL x 4 + 4."""
+    data = ethernet(0x0800, tags=(7,)) + ipv4(17, ihl=ihl, total=total) + struct.pack(">HH", 3, 4) + bytes(30)
+    key = parse(with_fcs(data), 2)
+    assert (key.sp_valid, key.dp_valid) == (ports, ports)
+    assert (key.sp, key.dp) == ((3, 4) if ports else (0, 0))
+    assert key.header_length == 18 + 4 * ihl + (4 if ports else 0)
+
+
+@pytest.mark.parametrize("total", [0, 1, 19])
+def test_parse_total_length_under_header(total):
+    """Bit-exact model, Parser: a total length under IHL x 4 keeps addresses and protocol, no ports."""
+    data = ethernet(0x0800) + ipv4(6, total=total) + struct.pack(">HH", 80, 443) + bytes(30)
+    assert fields(parse(with_fcs(data), 1)) == expected_key(1, sa=0x0A000001, da=0x0A000002, proto=6, length=34)
 
 
 def test_parse_cut_tag():

@@ -9,8 +9,12 @@ from sandakan.model import parse
 
 FIRST_PORT = 2
 RUNT_FORWARD = 1
-EVENT_GAP = 16
+EVENT_GAP = 8
 HEADER_BYTES = 128
+HISTORY = 256
+STALE_CYCLES = 224
+SAMPLE_LAG = 3
+RUNT_LIMIT = 7
 FIELDS = ("sa_valid", "sa", "da_valid", "da", "proto_valid", "proto", "sp_valid", "sp",
           "dp_valid", "dp", "fragment", "vlan_valid", "vlan")
 
@@ -37,7 +41,8 @@ def ipv4_needed(frame):
         return ip_end
     flags = data[l2 + 6] << 8 | data[l2 + 7]
     fragment = bool(flags & 0x2000) or (flags & 0x1FFF) != 0
-    if not fragment and data[l2 + 9] in (6, 17):
+    total = data[l2 + 2] << 8 | data[l2 + 3]
+    if not fragment and data[l2 + 9] in (6, 17) and total >= 4 * ihl + 4:
         return ip_end + 4
     return ip_end
 
@@ -52,10 +57,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--frames", required=True)
     parser.add_argument("--log", required=True)
-    parser.add_argument("--mode", choices=["full", "latency"], default="full")
-    parser.add_argument("--break-expectation", choices=["key", "abort", "pacing"],
-                        help="expect a wrong source address, no frame end for a cut frame, or a "
-                             "longer gap between statistics events, to see the check fail")
+    parser.add_argument("--mode", choices=["full", "latency", "flood"], default="full")
+    parser.add_argument("--break-expectation", choices=["key", "abort", "pacing", "stamp"],
+                        help="expect a wrong source address, no frame end for a cut frame, a "
+                             "longer gap between statistics events or a runt stamp 8 ns later, "
+                             "to see the check fail")
     args = parser.parse_args()
 
     frames = json.load(open(args.frames))
@@ -80,8 +86,13 @@ def main():
                                              stamp=(int(word[16]), int(word[17]))))
     stamps = {(int(w[1]), int(w[2])): (int(w[3]), int(w[4])) for w in events["STAMP"]}
     verdicts = defaultdict(list)
+    verdict_stamps = {}
     for word in events["VERDICT"]:
-        verdicts[int(word[1])].append((int(word[2]), int(word[3])))
+        port, number, forward, runt = map(int, word[1:5])
+        verdicts[port].append((number, forward, runt))
+        if runt:
+            verdict_stamps[port, number] = (int(word[5]), int(word[6]))
+    stale = {(int(w[1]), int(w[2])) for w in events["STALE"]}
     ends = defaultdict(list)
     for word in events["END"]:
         ends[int(word[1])].append(int(word[2], 16))
@@ -95,8 +106,10 @@ def main():
     for word in events["LOST"]:
         lost_cycles[int(word[1])].append(int(word[0]))
     reads = defaultdict(dict)
+    runs = defaultdict(dict)
     for word in events["READ"]:
         reads[int(word[1])][int(word[2])] = int(word[0])
+        runs[int(word[1])][int(word[2])] = int(word[3])
     resets = {(int(w[1]), int(w[0])) for w in events["RESET"]}
 
     expected_verdicts = defaultdict(list)
@@ -107,15 +120,40 @@ def main():
     lookups = runts = 0
     broken = args.break_expectation != "key"
     abort_broken = args.break_expectation != "abort"
-    cuts = cut_lookups = 0
+    stamp_broken = args.break_expectation != "stamp"
+    cuts = cut_lookups = dropped = 0
+    oldest = defaultdict(lambda: (0, None))
     for record in frames:
         port = FIRST_PORT + record["port"]
         frame = bytes.fromhex(record["frame"])
         number = record["frame_no"]
         seen = requests.pop((port, number), [])
+        early = issue_byte(frame, record["received"])
+
+        # A stale SOF costs the frame its lookup and verdict and counts as a lost header. The
+        # parser may only drop an SOF after its FIFO has shown words for STALE_CYCLES without a
+        # break, and only under overload. Every other SOF must be read inside the history.
+        read = reads[port].get(record["start"])
+        if (port, number) in stale:
+            dropped += 1
+            if record["phase"] == "normal":
+                errors.append(f"port {port} frame {number}: dropped as stale under legal load")
+            if runs[port].get(record["start"], 0) < STALE_CYCLES - 4:
+                errors.append(f"port {port} frame {number}: dropped as stale after "
+                              f"{runs[port].get(record['start'])} busy cycles")
+            expected_lost[port].append(min(15, record["lost"] + 1))
+            if record["cut"] is None:
+                expected_ends[port].append(record["eof"])
+            if seen:
+                errors.append(f"port {port} frame {number}: lookup for a stale frame")
+            continue
         if record["lost"]:
             expected_lost[port].append(record["lost"])
-        early = issue_byte(frame, record["received"])
+        if read is not None:
+            age = read + 1 - record["start"] + SAMPLE_LAG
+            oldest[record["phase"]] = max(oldest[record["phase"]], (age, f"port {port} frame {number}"))
+            if age >= HISTORY:
+                errors.append(f"port {port} frame {number}: SOF sample {age} cycles old at its lookup")
         if record["cut"] == "reset":
             # A cut frame ends with the bytes parsed so far and the aborted flag. Its lookup goes
             # only if the word that allows it was taken two or more cycles before the reset.
@@ -144,12 +182,19 @@ def main():
         bad = len(frame) < 64 or record["rx_er"] or record["aborted"] or record["cut"] == "no_eof"
         if bad and early is None:
             runts += 1
-            expected_verdicts[port].append((number, RUNT_FORWARD))
+            expected_verdicts[port].append((number, RUNT_FORWARD, 1))
             if seen:
                 errors.append(f"port {port} frame {number}: lookup for a runt or early error frame")
+            want_stamp = stamps.get((port, number))
+            if not stamp_broken and want_stamp is not None:
+                want_stamp = (want_stamp[0], want_stamp[1] + 8)
+                stamp_broken = True
+            got_stamp = verdict_stamps.get((port, number))
+            if got_stamp is not None and got_stamp != want_stamp:
+                errors.append(f"port {port} frame {number}: runt stamp {got_stamp}, sampled {want_stamp}")
             continue
         lookups += 1
-        expected_verdicts[port].append((number, classifier_forward(port, number)))
+        expected_verdicts[port].append((number, classifier_forward(port, number), 0))
         if len(seen) != 1:
             errors.append(f"port {port} frame {number}: {len(seen)} lookups, expected one")
             continue
@@ -208,9 +253,21 @@ def main():
                     errors.append(f"port {port}: the longest run of {name} events at the limit is "
                                   f"{paced.get((name, port), 0)}, the runt burst did not reach the limit")
 
+    # The full run must fill a runt queue, so that the results after the classifier stall free
+    # a whole queue at once
+    runt_peak = [int(w) for w in events["RUNT_PEAK"][0]] if events["RUNT_PEAK"] else [0, 0]
+    print(f"runt queue peak {runt_peak[0]} and {runt_peak[1]} of {RUNT_LIMIT}")
+    if args.mode == "full" and max(runt_peak) != RUNT_LIMIT:
+        errors.append(f"runt queues peaked at {max(runt_peak)}, the stall did not fill one")
+    if max(runt_peak) > RUNT_LIMIT:
+        errors.append(f"a runt queue held {max(runt_peak)} entries, more than {RUNT_LIMIT}")
+
     peak = events["PEAK"][0] if events["PEAK"] else ["?", "?"]
-    print(f"{len(frames)} frames, {lookups} lookups, {runts} runt verdicts, "
+    print(f"{len(frames)} frames, {lookups} lookups, {runts} runt verdicts, {dropped} dropped as stale, "
           f"header FIFO peak {peak[0]} and {peak[1]} words")
+    for phase, (age, where) in sorted(oldest.items()):
+        print(f"oldest SOF sample at its history lookup, {phase} load: {age} cycles ({where}), "
+              f"window {HISTORY}")
     if latency_issue:
         print(f"cycles from the word that allows the lookup to its acceptance: "
               f"{min(latency_issue)} to {max(latency_issue)}")
@@ -220,7 +277,7 @@ def main():
     if cuts:
         print(f"{cuts} frames cut by a receive reset, {cut_lookups} of them with a lookup")
     if paced:
-        print("longest runs of statistics events at the 16-cycle limit: "
+        print(f"longest runs of statistics events at the {EVENT_GAP}-cycle limit: "
               + ", ".join(f"{name} port {port} {count}" for (name, port), count in sorted(paced.items())))
     for error in errors[:30]:
         print("FAIL", error)

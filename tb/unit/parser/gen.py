@@ -20,9 +20,9 @@ def raw_frame(data, length=None):
     return data + fcs(data)
 
 
-def ipv4_raw(version=4, ihl=5, proto=17, vlan=None, ethertype=0x0800, length=None):
+def ipv4_raw(version=4, ihl=5, proto=17, vlan=None, ethertype=0x0800, length=None, total=40):
     tag = struct.pack(">HH", 0x8100, vlan) if vlan is not None else b""
-    header = struct.pack(">BBHHHBBH4s4s", version << 4 | ihl, 0, 40, 7, 0, 64, proto, 0,
+    header = struct.pack(">BBHHHBBH4s4s", version << 4 | ihl, 0, total, 7, 0, 64, proto, 0,
                          bytes([10, 1, 2, 3]), bytes([10, 4, 5, 6]))
     header += bytes(max(0, 4 * ihl - 20))
     ports = struct.pack(">HH", 5353, 53)
@@ -71,6 +71,18 @@ def assorted(rng):
         dict(frame=ipv4_raw(vlan=0x0800)),
         dict(frame=raw_frame(bytes(12) + bytes.fromhex("8100 0005 8100 0006 0800") + bytes(40))),
         dict(frame=raw_frame(bytes(12) + bytes.fromhex("88a8 0005 0800") + bytes(40))),
+        # total length: ports only inside the datagram
+        dict(frame=ipv4_raw(proto=6, total=20)),
+        dict(frame=ipv4_raw(proto=17, total=23, vlan=5)),
+        dict(frame=ipv4_raw(proto=17, total=24)),
+        dict(frame=ipv4_raw(proto=6, total=19)),
+        dict(frame=ipv4_raw(proto=6, total=0, vlan=2)),
+        dict(frame=ipv4_raw(proto=17, total=0x0100)),
+        dict(frame=ipv4_raw(proto=6, total=0xFFFF, ihl=15)),
+        dict(frame=ipv4_raw(proto=17, ihl=15, total=63, vlan=9)),
+        dict(frame=ipv4_raw(proto=17, ihl=15, total=64, vlan=9)),
+        dict(frame=ipv4_raw(proto=6, ihl=9, total=40, length=100)),
+        dict(frame=ipv4_raw(proto=6, ihl=9, total=39, length=100)),
         # runts, errors and aborts
         dict(frame=build_frame("udp", length=63)),
         dict(frame=build_frame("udp", length=60)),
@@ -97,6 +109,7 @@ class Schedule:
         self.frames = []
         self.cycle = [100, 100]
         self.frame_no = [first_frame, first_frame + 7]
+        self.phase = "normal"
 
     def frame(self, port, item, gap, partial_words=None, cut=None):
         frame = item["frame"]
@@ -116,7 +129,7 @@ class Schedule:
             self.lines.append(f"W {ready} {port} 0 {len(word) - 1} {value:08x}")
         record = dict(port=port, frame_no=number, frame=frame.hex(), start=start,
                       rx_er=item.get("rx_er", False), aborted=item.get("aborted", False),
-                      lost=lost, cut=cut, received=sum(len(w) for w in words),
+                      lost=lost, cut=cut, received=sum(len(w) for w in words), phase=self.phase,
                       word_ready=[start + 4 * i + len(w) for i, w in enumerate(words)])
         if partial_words is None:
             eof = (number << 20 | item.get("aborted", False) << 17 | item.get("rx_er", False) << 16
@@ -143,13 +156,51 @@ class Schedule:
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--mode", choices=["full", "latency"], default="full")
+    parser.add_argument("--mode", choices=["full", "latency", "flood"], default="full")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     rng = random.Random(args.seed)
     schedule = Schedule(4090)
 
-    if args.mode == "latency":
+    if args.mode == "flood":
+        # Worst legal runt load: frames of no data 15 byte times apart on both ports (one
+        # preamble byte dropped, 8-byte gaps), each run behind a frame whose lookup is still
+        # out, with the classifier serving the pair only once in 32 cycles. No SOF may go stale.
+        for index in range(24):
+            for port in (0, 1):
+                schedule.frame(port, dict(frame=build_frame("udp", sport=index, dport=port)), 8)
+                for count in range(rng.randrange(1, 90)):
+                    if count % 16 == 5:
+                        runt = build_frame("udp", length=rng.choice([1, 9, 63]))
+                        schedule.frame(port, dict(frame=runt), 8)
+                    else:
+                        schedule.frame(port, dict(frame=b""), 8)
+
+        # a long run, which a statistics path paced at the runt rate itself never catches up with
+        for index in range(1500):
+            for port in (0, 1):
+                if index % 100 == 99:
+                    schedule.frame(port, dict(frame=build_frame("tcp", sport=index, dport=port)), 8)
+                schedule.frame(port, dict(frame=b""), 8)
+
+        # Out of specification: frames 3 byte times apart, far more than the parser can take.
+        # Stamps must stay right, and the frames read too late are dropped.
+        base = max(schedule.cycle) + 50
+        schedule.cycle = [base, base + 3]
+        schedule.phase = "overrun"
+        for index in range(400):
+            for port in (0, 1):
+                if index % 50 == 0:
+                    schedule.frame(port, dict(frame=build_frame("tcp", sport=index)), 8)
+                schedule.frame(port, dict(frame=b""), -4)
+        schedule.phase = "normal"
+        base = max(schedule.cycle) + 4000
+        schedule.cycle = [base, base]
+        for index in range(20):
+            for port in (0, 1):
+                schedule.frame(port, dict(frame=build_frame("udp", sport=index)), 8)
+                schedule.frame(port, dict(frame=b""), 8)
+    elif args.mode == "latency":
         # one frame at a time, ports taking turns, classifier always ready
         for index, item in enumerate(assorted(rng) * 2):
             port = index % 2
@@ -216,6 +267,7 @@ def main():
         # lookup, the header FIFOs fill with 1-byte runts, and their frame ends then drain at once
         base = max(schedule.cycle) + 50
         schedule.cycle = [base, base + 7]
+        schedule.phase = "stall"
         schedule.lines.append(f"S {base} 0 700 0 0")
         for port in (0, 1):
             schedule.frame(port, dict(frame=build_frame("udp", sport=port)), 13)
@@ -223,6 +275,19 @@ def main():
             for port in (0, 1):
                 lost = 1 + index % 15 if index < 30 else 0
                 schedule.frame(port, dict(frame=build_frame("udp", length=1), lost=lost), 13)
+
+    if args.mode == "full":
+        # Lookups and runts interleaved on one port while the classifier is stalled. The runts
+        # between two lookups are freed by the first result and must be gone before the second.
+        base = max(schedule.cycle) + 800
+        schedule.cycle = [base, base + 5]
+        schedule.lines.append(f"S {base} 0 400 0 0")
+        for index in range(3):
+            for port in (0, 1):
+                schedule.frame(port, dict(frame=build_frame("udp", sport=index)), 8)
+                for _ in range(2 + 2 * index):
+                    schedule.frame(port, dict(frame=b""), 8)
+        schedule.cycle = [max(schedule.cycle) + 600] * 2
 
     end = max(schedule.cycle) + 400
     schedule.lines.sort(key=lambda line: int(line.split()[1]))

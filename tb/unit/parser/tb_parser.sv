@@ -22,6 +22,8 @@ module tb_parser;
     action_t           runt_action;
     verdict_t [1:0]    verdict;
     logic [1:0]        verdict_valid;
+    logic [1:0]        verdict_runt;
+    time_t [1:0]       verdict_stamp;
     hdr_eof_t [1:0]    frame_end;
     logic [1:0]        frame_end_valid;
     logic [1:0][3:0]   headers_lost;
@@ -47,6 +49,8 @@ module tb_parser;
     int          reset_until [2];
     int          stall_until;
     int          fifo_peak [2];
+    int          valid_run [2];
+    int          runt_peak [2];
     int          cycle;
     int          end_cycle;
     int          ready_every;
@@ -105,6 +109,8 @@ module tb_parser;
         reset_until = '{0, 0};
         stall_until = 0;
         fifo_peak   = '{0, 0};
+        valid_run   = '{0, 0};
+        runt_peak   = '{0, 0};
         repeat (5) @(negedge core_clk);
         core_rst = 1'b0;
     end
@@ -116,16 +122,27 @@ module tb_parser;
                 if (hdr_read[p]) begin
                     if (fifo[p].size() == 0) $fatal(1, "read from an empty header FIFO");
                     void'(fifo[p].pop_front());
-                    $fdisplay(log, "READ %0d %0d %0d", cycle, FIRST_PORT + p, fifo_ready[p].pop_front());
+                    $fdisplay(log, "READ %0d %0d %0d %0d", cycle, FIRST_PORT + p, fifo_ready[p].pop_front(),
+                              valid_run[p]);
                 end
                 if (verdict_valid[p])
-                    $fdisplay(log, "VERDICT %0d %0d %0d %0d", cycle, FIRST_PORT + p, verdict[p].frame_no,
-                              verdict[p].forward);
+                    $fdisplay(log, "VERDICT %0d %0d %0d %0d %0d %0d %0d", cycle, FIRST_PORT + p,
+                              verdict[p].frame_no, verdict[p].forward, verdict_runt[p],
+                              verdict_stamp[p].sec, verdict_stamp[p].ns);
                 if (frame_end_valid[p])
                     $fdisplay(log, "END %0d %0d %08x", cycle, FIRST_PORT + p, frame_end[p]);
                 if (headers_lost_valid[p])
                     $fdisplay(log, "LOST %0d %0d %0d", cycle, FIRST_PORT + p, headers_lost[p]);
             end
+            // White-box: SOFs that the parser drops as stale
+            if (dut.is_sof && dut.s1_stale)
+                $fdisplay(log, "STALE %0d %0d %0d", cycle, FIRST_PORT + 32'(dut.port), dut.sof.frame_no);
+            // Cycles each header FIFO has shown a word without a break, as the parser saw it
+            for (int p = 0; p < 2; p++) begin
+                valid_run[p] = hdr_valid[p] ? valid_run[p] + 1 : 0;
+                if (int'(dut.runt_level[p]) > runt_peak[p]) runt_peak[p] = int'(dut.runt_level[p]);
+            end
+
             if (req_valid && req_ready) begin
                 lookup_res_t result;
                 $fdisplay(log, "REQ %0d %0d %0d %0d %08x %0d %08x %0d %02x %0d %04x %0d %04x %0d %0d %03x %0d %0d",
@@ -198,6 +215,7 @@ module tb_parser;
 
             if (cycle >= end_cycle) begin
                 $fdisplay(log, "PEAK %0d %0d", fifo_peak[0], fifo_peak[1]);
+                $fdisplay(log, "RUNT_PEAK %0d %0d", runt_peak[0], runt_peak[1]);
                 $fdisplay(log, "DONE %0d", cycle);
                 $fclose(log);
                 $finish;
