@@ -2,16 +2,27 @@
 # Full-device place and route of one seed: flow/pnr.sh JSON LPF GRADE SEED OUTDIR
 set -u
 json=$1; lpf=$2; grade=$3; seed=$4; out=$5
+flow=$(dirname "$0")
 mkdir -p "$out"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
     --json "$json" --lpf "$lpf" --seed "$seed" --placer static \
     --report "$out/report.json" --detailed-timing-report --write "$out/placed.json" \
+    --sdf "$out/probe_top.sdf" \
     --textcfg "$out/probe_top.config" --log "$out/nextpnr.log" >/dev/null 2>&1 || status=$?
 echo "$status" > "$out/nextpnr.status"
 
 if [ "$status" -eq 0 ]; then
+    check=0
+    python3 "$flow/hold_bound.py" "$out/probe_top.sdf" > "$out/hold_bound.md" 2>&1 || check=$?
+    echo "$check" > "$out/hold_bound.status"
+
+    check=0
+    python3 "$flow/io_timing.py" --sdf "$out/probe_top.sdf" --routed "$out/placed.json" --grade "$grade" \
+        > "$out/io_timing.md" 2>&1 || check=$?
+    echo "$check" > "$out/io_timing.status"
+
     ecppack --compress "$out/probe_top.config" "$out/probe_top.bit" || status=$?
 fi
 exit "$status"

@@ -1,11 +1,20 @@
 #!/usr/bin/env python3
-"""Summarizes place-and-route runs: utilization, each clock's achieved frequency and the worst paths."""
+"""Summarizes place-and-route runs: utilization, each clock's achieved frequency, hold, I/O budgets and the worst paths."""
 
 import argparse
 import json
 import os
 import re
 import sys
+
+# nextpnr prints the hold count only when it is above zero, so a clean log must
+# still show that the analysis after routing ran to its end.
+HOLD_COUNT = re.compile(r"^Info: (\d+) Hold/min time violations", re.M)
+HOLD_PATH = re.compile(r"^ERROR: Hold/min time violation", re.M)
+FMAX_LINE = re.compile(r"^Info: Max frequency for clock", re.M)
+
+# Checks that flow/pnr.sh runs on each routed seed
+SEED_CHECKS = ("hold_bound", "io_timing")
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "EHXPLLL", "OSCG", "IOLOGIC", "SIOLOGIC"]
 
@@ -26,7 +35,44 @@ def summarize(run):
     with open(log_path) as handle:
         log = handle.read()
     errors = re.findall(r"^ERROR: (.*)$", log, re.M)
-    return report, status, errors
+    hold, problems = read_log(log, status)
+    checks = {}
+    if status == 0:
+        for name in SEED_CHECKS:
+            text_path = os.path.join(run, f"{name}.md")
+            code_path = os.path.join(run, f"{name}.status")
+            if not os.path.exists(text_path) or not os.path.exists(code_path):
+                problems.append(f"{name} output is missing")
+                continue
+            with open(code_path) as handle:
+                code = handle.read().strip()
+            with open(text_path) as handle:
+                lines = handle.read().splitlines()
+            if not code.isdigit() or not lines:
+                problems.append(f"{name} output cannot be read")
+                continue
+            checks[name] = (int(code), lines)
+    return report, status, errors, hold, problems, checks
+
+
+def read_log(log, status):
+    """Hold violations counted by nextpnr, and the reasons the log cannot be trusted."""
+    problems = []
+    routed = log.rfind("Info: Routing complete.")
+    if routed < 0:
+        problems.append("the log has no routing section")
+        return None, problems
+    after = log[routed:]
+    if not FMAX_LINE.search(after):
+        problems.append("the log has no timing analysis after routing")
+    if status == 0 and "Info: Program finished normally." not in after:
+        problems.append("the log does not end normally")
+    counts = [int(count) for count in HOLD_COUNT.findall(after)]
+    paths = len(HOLD_PATH.findall(after))
+    if paths and not counts:
+        problems.append("hold violations are listed without their count")
+    hold = max(counts + [paths])
+    return hold, problems
 
 
 def main():
@@ -37,12 +83,20 @@ def main():
 
     failed = False
     for run in args.runs:
-        report, status, errors = summarize(run)
+        report, status, errors, hold, problems, checks = summarize(run)
         print(f"## {run}")
         print()
         print(f"nextpnr exit status {status}")
         for error in errors:
             print(f"ERROR: {error}")
+        for problem in problems:
+            print(f"FAIL: {problem}")
+        if hold is not None:
+            print(f"nextpnr hold violations: {hold}")
+        for name, (code, lines) in checks.items():
+            print(f"{name}: {lines[-1] if name == 'io_timing' else lines[0]} (exit {code})")
+            failed |= code != 0
+        failed |= bool(problems) or bool(hold)
         print()
         print("| Resource | Used | Available |")
         print("|---|---|---|")

@@ -1,0 +1,199 @@
+I/O timing
+==========
+
+The probe has three source-synchronous or system-synchronous interfaces: eight
+RGMII ports at 125 MHz, the USB 3 FIFO bridge at 100 MHz and the SDRAM, whose
+budget is in the SDRAM document. This page gives the RGMII and bridge budgets at
+speed grades 8 and 7, the cells we chose for them, and the offsets that the
+receive clock insertion puts on stamps and on the 1PPS latch.
+
+Where the delays come from
+--------------------------
+
+Every budget is referred to the device pins. Three sources feed it:
+
+* The routed design. ``flow/pnr.sh`` writes an SDF for every seed, and
+  ``flow/io_timing.py`` reads it with the routed JSON.
+* Cell figures from the Trellis timing database for the speed grade (DDR
+  register setup and hold, pad delays).
+* Figures we cannot take from the open tools. These are marked assumed in the
+  tables below, with their source.
+
+Note that nextpnr-ecp5 cannot place an RGMII sampling point on its own. It gives
+the primary clock network zero delay from the global buffer to every sink, and a
+fixed 0.25 ns from a PCLK pin to its buffer. It does not time the pad into the
+input DDR register (the IOLOGIC data input is ignored), and its DDR cells carry
+placeholder figures (0.5 ns clock to output, 0.1 ns setup, no hold). The SDF of
+a probe design with the real pins reads, for port 7::
+
+    (INTERCONNECT rgmii_rxc\[7\]\$tr_io/O \$gbuf\$rgmii_rxc\[7\]\$TRELLIS_IO_IN/CLKI (250:250:250) ...)
+    (INTERCONNECT \$gbuf\$rgmii_rxc\[7\]\$TRELLIS_IO_IN/CLKO rgmii_rxd\[28\]\$tr_io\$IOL/CLK (0:0:0) ...)
+    (INTERCONNECT rgmii_rxd\[28\]\$tr_io/O rgmii_rxd\[28\]\$tr_io\$IOL/PADDI (50:50:50) ...)
+
+So the routed figures are 0.25 ns from clock pin to DDR register and 0.05 ns
+from data pin to DDR register on every port, at both grades. The real insertion
+of a primary clock is several nanoseconds, which is why the receive budget
+rests on the device's own pin-referred figures for the exact cell setup we use,
+and the routed design is checked to have that setup.
+
+RGMII receive
+-------------
+
+The PHYs run RGMII with internal delay, so RXD and RX_CTL arrive centred on RXC
+at our pins. Each RXC sits on a PCLKT pin of its PHY's bank and drives its own
+primary clock, and every data and control pin goes from its pad through an input
+delay (DELAYG) into an IDDRX1F of the same I/O cell. The delay is 39 taps, the
+count nextpnr writes for the device's SCLK_CENTERED mode, which is the mode the
+device data sheet characterizes as a centred DDR input clocked from a PCLK pin
+(GDDRX1_RX.SCLK.Centered).
+
+Without the delay the sampling point moves out of the eye. The PHY guarantees
+1.0 ns of data on either side of the RXC edge, while the clock reaches the DDR
+register through the clock tree, a few nanoseconds after the data. The rising
+edge then samples the data near the end of the nibble or already in the falling
+nibble, which is a hold failure at the pins. The data sheet's hold figure for a
+plain input register on a primary clock (assumed 2.7 ns at grade 8 and 3.0 ns
+at grade 7) is larger than the whole 2.0 ns window the PHY offers.
+
+=========================================  ========  ========  =========================================
+Term, ns                                   Grade 8   Grade 7   Source
+=========================================  ========  ========  =========================================
+Data valid before RXC at our pins          1.00      1.00      PHY, RGMII v2.0 TsetupR (assumed)
+Data valid after RXC at our pins           1.00      1.00      PHY, RGMII v2.0 TholdR (assumed)
+Trace mismatch within the group            0.05      0.05      board (assumed)
+Setup needed at the pins                   0.52      0.52      device, GDDRX1_RX.SCLK.Centered (assumed)
+Hold needed at the pins                    0.52      0.52      device, GDDRX1_RX.SCLK.Centered (assumed)
+Setup margin                               0.43      0.43      1.00 - 0.05 - 0.52
+Hold margin                                0.43      0.43      1.00 - 0.05 - 0.52
+=========================================  ========  ========  =========================================
+
+The same figures hold for every port, because every port has the same cell
+setup. The device figure is taken as the same at both grades until the data sheet
+is checked. The Trellis figures for the cells themselves change little between
+the grades (IDDRX1F setup 0.305 and 0.353 ns, hold 0.197 and 0.215 ns, pad to
+input 0.83 to 0.88 and 0.86 to 0.94 ns), but they cannot close the budget alone
+because the clock tree is missing from them.
+
+``flow/io_timing.py`` fails when any of these is not so in the routed design:
+each receive clock pin drives exactly one global buffer, each receive data and
+control pin feeds an IOLOGIC in IDDRX1 mode straight from its pad, the input
+delay is 39 taps, and the IOLOGIC is clocked by its own port's buffer.
+
+RGMII transmit
+--------------
+
+The PHYs add the transmit clock delay themselves, so we send TXC edge-aligned
+with TXD and TX_CTL. All twelve transmit pins of a port leave through ODDRX1F
+cells on tx_clk, TXC being an ODDRX1F that sends 1 then 0, with no output delay
+and the fast slew rate. The clock and the data then share one clock tree, one
+cell type and one output buffer type, so their skew at the pins is the device's
+aligned-output figure.
+
+=========================================  ========  ========  =========================================
+Term, ns                                   Grade 8   Grade 7   Source
+=========================================  ========  ========  =========================================
+Skew the PHY accepts, either sign          0.50      0.50      PHY, RGMII v2.0 TskewT (assumed)
+Data skew to clock at our pins             0.30      0.30      device, GDDRX1_TX.SCLK.Aligned (assumed)
+Trace mismatch within the group            0.05      0.05      board (assumed)
+Margin, either sign                        0.15      0.15      0.50 - 0.30 - 0.05
+=========================================  ========  ========  =========================================
+
+The Trellis figures agree that the cells add almost nothing: ODDRX1F clock to
+pad output is 0.739 to 0.743 ns at grade 8 and 0.861 to 0.865 ns at grade 7,
+and the LVCMOS25 output buffer varies by 0.03 ns. The check fails when a
+transmit pin has no ODDRX1F, has an output delay, or when the pins of one port
+are launched from more than one clock.
+
+Bridge
+------
+
+The bridge chip drives bridge_clk, and our side of the bus uses fabric flops
+clocked from its primary clock. Both directions therefore carry the full clock
+insertion, and the routed delay from pad to flop or flop to pad varies with
+placement on every seed.
+
+=========================================  ========  ========  =========================================
+Term, ns                                   Grade 8   Grade 7   Source
+=========================================  ========  ========  =========================================
+Period                                     10.0      10.0      interface
+Bridge output valid after its clock        1.0-7.0   1.0-7.0   bridge chip (assumed)
+Bridge input setup, hold                   1.0, 0.0  1.0, 0.0  bridge chip (assumed)
+Clock and data trace difference            0.3       0.3       board (assumed)
+Primary clock, pin to register             1.2-3.3   1.2-3.6   device data sheet, derived (assumed)
+LVCMOS33 input pad                         0.92-0.97 0.96-1.06 Trellis
+LVCMOS33 output pad                        1.82-2.19 1.90-2.43 Trellis
+Pad to flop, flop to pad                   per pin   per pin   routed SDF
+=========================================  ========  ========  =========================================
+
+The clock insertion range comes from the data sheet's setup and hold for a plain
+input register on a primary clock (assumed 0 ns and 2.7 ns at grade 8), less the
+Trellis pad and register figures. For an input pin the margins are
+
+* setup: 10.0 + 0.25 + insertion (least) - (7.0 + 0.3 + pad (largest) + route (largest) + flop setup)
+* hold: 1.0 - 0.3 + pad (least) + route (least) - (0.25 + insertion (largest) + flop hold)
+
+and for an output pin
+
+* setup: 10.0 - 0.3 - 1.0 - (0.25 + insertion (largest) + launch and route (largest) + pad (largest))
+* hold: 0.25 + insertion (least) + launch and route (least) + pad (least) - 0.3 - 0.0
+
+As an example, on the probe design with the real pins, bridge_rxf_n reaches its
+flop in 1.08 to 1.27 ns and misses hold by 1.08 ns at grade 8, while
+bridge_data[0] reaches the pad 2.43 to 4.77 ns after its flop's clock and misses
+setup by 1.81 ns. With fabric flops the bridge does not meet this budget. The fix
+is to register every bridge input and output in its I/O cell, with an input
+delay of the SCLK_ZEROHOLD kind on the inputs, so that the routed part
+disappears and the data sheet's I/O register figures apply. That change belongs
+to the host link, and until it is made ``make pnr`` fails on the bridge rows.
+
+Stamp and 1PPS offsets
+----------------------
+
+A frame's stamp is the time of the core cycle count that the port's time-count
+synchronizer holds when the receive logic sees the SFD. We take the reference
+instant as the start of the first byte after the SFD at the receive pins, 6 ns
+after the RXC edge at the centre of the SFD's first nibble (call that edge t0).
+
+The SFD's nibbles reach the IDDRX1F at t0 + I and t0 + I + 4, where I is the
+receive clock insertion from pin to register. They come out of the cell on the
+next rising edge, rx_byte takes them one edge later, at t0 + I + 16, and on that
+same edge the first synchronizer flop samples the time count that the count
+copy near the ports launched. The sampled count k was launched on core edge
+k + 1 and seen after d, the routed count path, so the core edge of count k lies
+8 to 16 ns before the sample, less d. The stamp therefore falls at
+
+    t0 + I - d + u, with u between 0 and 8 ns
+
+which is I - d - 6 + u from the reference instant. With the assumed insertion
+(1.2 to 3.3 ns at grade 8) and the routed count path (0.99 to 2.19 ns on seed 1
+of the last grade 8 run), I - d lies between -1.0 and 2.3 ns. The constant part
+of the offset (u at its mean of 4 ns) is -3.0 to +0.3 ns, and the quantization
+adds 0 to 8 ns on top. The "about 24 ns early" that the time history mentions is
+measured from the cycle in which the SFD is seen, not from the pins. Relative to
+the pins no correction is needed, because the constant part is well under one
+count, and we only ask that the reference instant be stated.
+
+The 1PPS input passes a two-flop synchronizer in core_clk. Its first flop sees
+the edge on the first core edge at least r after the pin edge, where r is the pad
+and routed delay to that flop (0.9 ns of pad and 3.9 ns of routing on seed 1 of
+the last grade 8 run, less the core clock insertion, which the PLL feedback
+through tx_clk partly removes). The latch then takes the time of the core edge
+one cycle later, so TB_PPS reads the time of an instant 8 + r + u after the pin
+edge, late by 12.8 to 20.8 ns on that seed. An armed alignment zeroes the
+nanoseconds one edge later still, so the local second starts 16 + r + u after the
+pin edge, which is 20.8 to 28.8 ns late, about 24.8 ns on average. The time base
+should load 24 ns instead of zero on an armed edge, which leaves the average
+error at r - 4 ns (about 0.8 ns on that seed) and the spread at plus or minus
+4 ns. The TB_PPS latch can stay as it is, since the host's servo takes its fixed
+part.
+
+What is not checked
+-------------------
+
+* Every device, PHY, bridge and board figure above is assumed. The device
+  figures in particular should be read from the ECP5 family data sheet,
+  External Switching Characteristics, before the pinout is frozen.
+* The 25 ps tap of the input delay is not used in any margin, because the
+  device figure for SCLK_CENTERED already includes the delay.
+* No simulation exercises the delay. The model in ``tb/models/ecp5_delay.sv``
+  gives 39 taps of 25 ps in Icarus and none in Verilator.
