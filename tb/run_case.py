@@ -3,6 +3,7 @@
 
 import argparse
 import concurrent.futures
+import dataclasses
 import fcntl
 import hashlib
 import math
@@ -18,18 +19,25 @@ from dataclasses import dataclass, field
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-sys.path.insert(0, str(ROOT / "python"))
+# TB_SOURCE names another tree to take rtl/ and python/ from, such as an
+# exported commit, while the testbench itself comes from this checkout.
+SOURCE = Path(os.environ.get("TB_SOURCE", ROOT)).resolve()
+sys.path.insert(0, str(SOURCE / "python"))
 
-from sandakan import model  # noqa: E402
+from sandakan import link, model  # noqa: E402
 from sandakan.compiler import Image, compile_rules  # noqa: E402
 
-BUILD = ROOT / "build" / "tb"
+BUILD = Path(os.environ.get("TB_BUILD", ROOT / "build" / "tb"))
 CASES = ROOT / "tests" / "cases"
+RTL = SOURCE / "rtl"
 STANDIN = BUILD / "standin" / "probe_top.sv"
 
 BYTE_NS = 8.0
 LATENCY_LIMIT_NS = 2000.0
 STAMP_LIMIT_NS = 16.0
+MDIO_CMD = 0x000140
+MDIO_STATUS = 0x000144
+MDIO_PHYS = 4
 STATUS = {"OK": 0, "BAD_ADDR": 1, "REFUSED": 2, "IN_RESET": 3, "BAD_CMD": 4}
 STATUS_NAME = {value: name for name, value in STATUS.items()}
 FIRST_TABLE_ADDRESS = 0x100000
@@ -41,17 +49,39 @@ class CaseError(Exception):
     pass
 
 
+def phy_reset_value(side, phy, register):
+    """Register contents of the testbench PHYs after reset, as mdio_phy.sv sets them."""
+    return 0x8000 | side << 13 | phy << 8 | register << 3 | 0x5
+
+
 # Build
 
 def source_files(standin):
-    package = ROOT / "rtl" / "pkg" / "probe_pkg.sv"
-    rtl = sorted(p for p in (ROOT / "rtl").rglob("*.sv") if p != package)
+    package = RTL / "pkg" / "probe_pkg.sv"
+    rtl = sorted(p for p in RTL.rglob("*.sv") if p != package)
     if standin:
         rtl = [p for p in rtl if p.parent.name in ("lib", "port")] + [STANDIN]
     models = sorted((ROOT / "tb" / "models").glob("*.sv"))
-    bench = [ROOT / "tb" / "top" / name for name in
-             ("tb_pkg.sv", "rgmii_phy.sv", "rgmii_monitor.sv", "bridge_host.sv", "tb_top.sv")]
+    bench = [ROOT / "tb" / "top" / name for name in BENCH] + [ROOT / "tb" / "top" / "tb_top.sv"]
     return [package] + rtl + models + bench
+
+
+BENCH = ("tb_pkg.sv", "rgmii_phy.sv", "rgmii_monitor.sv", "mdio_phy.sv", "bridge_host.sv")
+SDRAM_MODEL = ROOT / "tb" / "models" / "sdram_model.sv"
+
+
+def capture_built():
+    """The capture path is wired once probe_top holds the capture core."""
+    return "u_capture" in (RTL / "top" / "probe_top.sv").read_text()
+
+
+def bench_defines():
+    defines = []
+    if SDRAM_MODEL.exists():
+        defines.append("+define+TB_SDRAM_MODEL")
+    if capture_built() and not NETLIST:
+        defines.append("+define+TB_CAPTURE")
+    return defines
 
 
 # Netlist builds
@@ -81,8 +111,7 @@ def netlist_files():
     package = ROOT / "rtl" / "pkg" / "probe_pkg.sv"
     gate = [NETLIST, ROOT / "tb" / "gate" / "fabric_cells.v", ROOT / "tb" / "gate" / "dp16kd_inferred.sv"]
     models = sorted((ROOT / "tb" / "models").glob("*.sv"))
-    bench = [ROOT / "tb" / "top" / name for name in
-             ("tb_pkg.sv", "rgmii_phy.sv", "rgmii_monitor.sv", "bridge_host.sv")] + [netlist_bench()]
+    bench = [ROOT / "tb" / "top" / name for name in BENCH] + [netlist_bench()]
     return [package] + gate + models + bench
 
 
@@ -109,7 +138,7 @@ VERILATOR_FLAGS = ["--binary", "--timing", "-O3", "--top-module", "tb_top", "--t
 
 
 def build(standin, log, coverage=False):
-    flags = VERILATOR_FLAGS + (["--coverage-line"] if coverage else [])
+    flags = VERILATOR_FLAGS + (["--coverage-line"] if coverage else []) + bench_defines()
     if NETLIST:
         # The netlist's C++ takes minutes to compile at -O2 for runs of seconds, so -O1
         flags = [("-O1" if flag == "-O2" else flag) for flag in flags] + [f"-I{yosys_cells()}"]
@@ -160,6 +189,10 @@ class Frame:
     kind: str = ""
     sfd_ps: int | None = None
     cut: bool = False
+    queue_group: str | None = None
+    frame_no: int | None = None
+    design: dict | None = None
+    lookup: tuple | None = None
     expect: dict = field(default_factory=dict)
 
 
@@ -169,12 +202,18 @@ PORT_NUMBERS = [80, 443, 22, 53, 135, 137, 139, 1024, 1500, 2000, 5060, 5061, 80
 KINDS = ["tcp", "udp", "icmp", "gre", "arp", "ipv6"]
 
 
-def make_frame(rng, spec, port, index):
+def make_frame(rng, spec, port, index, fixed=None):
     kinds = spec.get("kinds", ["tcp", "udp"])
     kind = rng.choice(kinds)
     fields = {"kind": kind, "src": rng.choice(ADDRESSES), "dst": rng.choice(ADDRESSES),
               "sport": rng.choice(PORT_NUMBERS + [rng.randrange(65536)]),
               "dport": rng.choice(PORT_NUMBERS + [rng.randrange(65536)])}
+    fields.update(fixed or {})
+    kind = fields["kind"]
+    if kind == "tcp20":
+        # An IPv4 header alone with protocol TCP, so the padding sits where ports would
+        fields["kind"] = "ip"
+        fields["proto"] = 6
     if kind == "gre":
         fields["kind"] = "ip"
         fields["proto"] = 47
@@ -195,6 +234,8 @@ def make_frame(rng, spec, port, index):
     sizes = spec.get("sizes", [64, 64])
     if sizes == "imix":
         length = rng.choice([64] * 7 + [576] * 4 + [1518])
+    elif sizes == "jumbo_mix":
+        length = rng.choice([64] * 3 + [9600])
     else:
         length = rng.randrange(sizes[0], sizes[1] + 1)
     fields["length"] = length
@@ -204,6 +245,28 @@ def make_frame(rng, spec, port, index):
     if len(data) < length:
         raise CaseError(f"frame builder gave {len(data)} bytes for length {length}")
     return data, kind
+
+
+def block_fields(block, seed, port, number):
+    """Fields a traffic block fixes: one flow (either direction), or datagrams in fragments."""
+    fixed = {}
+    label = None
+    if "flow" in block:
+        flow = dict(block["flow"])
+        if block.get("reverse"):
+            flow["src"], flow["dst"] = flow["dst"], flow["src"]
+            flow["sport"], flow["dport"] = flow.get("dport", 80), flow.get("sport", 1024)
+        fixed.update(flow)
+        label = block.get("same_queue")
+    if block.get("fragments"):
+        pieces = block["fragments"]
+        datagram, piece = divmod(number, pieces)
+        group_rng = random.Random(f"{seed}-{port}-datagram-{datagram}")
+        fixed.update({"kind": "udp", "src": group_rng.choice(ADDRESSES), "dst": group_rng.choice(ADDRESSES),
+                      "sport": group_rng.randrange(1024, 65536), "dport": group_rng.choice(PORT_NUMBERS),
+                      "more_fragments": piece < pieces - 1, "fragment_offset": 185 * piece})
+        label = f"datagram {port}.{datagram}"
+    return fixed, label
 
 
 def generate(case, seed):
@@ -216,6 +279,9 @@ def generate(case, seed):
         offset = rng.uniform(-ppm_limit, ppm_limit)
         drift = clocks.get("drift_ppm", 10.0)
         drift = min(drift, ppm_limit - abs(offset))
+        if "offset_ppm" in clocks:
+            offset = clocks["offset_ppm"]
+            drift = clocks.get("drift_ppm", 0.0)
         period_us = clocks.get("drift_period_us", 40.0)
         phase = rng.uniform(0.0, 8.0)
         clock_lines[port] = (offset, drift, period_us * 1000.0, phase)
@@ -230,8 +296,9 @@ def generate(case, seed):
             port_rng = random.Random(f"{seed}-{port}-{start_ns}-{block.get('profile', '')}")
             for number in range(count):
                 index = len(frames[port])
-                data, kind = make_frame(port_rng, block, port, index)
-                frame = Frame(port, index, data, kind=kind)
+                fixed, label = block_fields(block, seed, port, number)
+                data, kind = make_frame(port_rng, block, port, index, fixed)
+                frame = Frame(port, index, data, kind=kind, queue_group=label)
                 frame.min_gap = block.get("gap", 12)
                 if spacing_ns is not None:
                     frame.start_ns = start_ns + number * spacing_ns
@@ -265,8 +332,11 @@ def write_ports(directory, frames, clock_lines):
         offset, drift, period, phase = clock_lines[port]
         lines = [f"clock {offset:.4f} {drift:.4f} {period:.1f} {phase:.4f}"]
         for frame in frames[port]:
+            # Verilator's $fscanf overruns on long words, so the bytes go in pieces
+            data = frame.data.hex() if frame.data else "00"
+            pieces = " ".join(data[i:i + 1024] for i in range(0, len(data), 1024))
             lines.append(f"frame {frame.start_ns:.1f} {frame.min_gap} {frame.preamble} {frame.error_at} "
-                         f"{frame.stop_at} {frame.stop_ns:.1f} {frame.data.hex() if frame.data else '00'}")
+                         f"{frame.stop_at} {frame.stop_ns:.1f} {len(data) // 2} {pieces}")
         lines.append("end")
         (directory / f"port{port}.txt").write_text("\n".join(lines) + "\n")
 
@@ -300,6 +370,8 @@ class HostScript:
         self.images = {}
         self.written_banks = set()
         self.register_writes = {}
+        self.mdio_expected = {0: [], 1: []}
+        self.phy_registers = {}
 
     def add(self, source, op, *args, **extra):
         command = Command(len(self.commands) + 1, source, op, tuple(args), **extra)
@@ -381,6 +453,17 @@ class HostScript:
             self.add(source, "RELAY", data=parse_number(args[0]))
         elif verb == "credit":
             self.add(source, "CREDIT", int(args[0]), parse_number(args[1]))
+        elif verb == "credit_window":
+            mask = parse_number(args[1]) if len(args) > 1 else 0xFF
+            self.add(source, "WINDOW", parse_number(args[0]), mask)
+        elif verb == "records_idle_us":
+            self.add(source, "RIDLE", int(float(args[0]) * 1000))
+        elif verb == "capture_counters":
+            self.add(source, "TDONE")
+            self.add(source, "WAIT", 5000)
+            self.capture_counters(source)
+        elif verb == "mdio":
+            self.mdio(args, source, statuses)
         elif verb == "raw":
             word = parse_number(args[0])
             be = parse_number(extra.pop("be", "0xF"))
@@ -417,7 +500,7 @@ class HostScript:
         command = [sys.executable, "-m", "sandakan.rulec", str(rules_path), "--bank", str(bank),
                    "--writes", str(writes), "--image", str(image_path)] + (["--commit"] if commit else [])
         result = subprocess.run(command, capture_output=True, text=True,
-                                env={**os.environ, "PYTHONPATH": str(ROOT / "python")})
+                                env={**os.environ, "PYTHONPATH": str(SOURCE / "python")})
         if result.returncode != 0:
             raise CaseError(f"rule compiler refused {name}: {result.stderr.strip()}")
         image = Image.from_json(image_path.read_text())
@@ -440,6 +523,8 @@ class HostScript:
             entry64 = table and (offset < 0x10000 or 0x20000 <= offset < 0x30000)
             # A bank never written since configuration holds zeros, so zero
             # entries of its first load are skipped to keep the load short.
+            # The bank's default action (0x30800) is always written.
+            table = table and offset < 0x30800
             if entry64:
                 high = pairs[position + 1]
                 if fresh and data == 0 and high[1] == 0:
@@ -455,6 +540,53 @@ class HostScript:
                 self.add(f"{source} [{address:06x}]", "W", address, data, address=address)
             position += 1
         self.skipped = getattr(self, "skipped", 0) + skipped
+
+    def mdio(self, args, source, statuses):
+        # mdio read|write SIDE PHY REG [DATA] [nowait]: MDIO_CMD, then MDIO_STATUS polled until idle
+        op, side, phy, register = args[0], int(args[1]), int(args[2]), int(args[3])
+        wait = "nowait" not in args
+        if op not in ("read", "write") or not (0 <= side < 2 and 0 <= phy < 32 and 0 <= register < 32):
+            raise ValueError("mdio read|write SIDE PHY REG [DATA]")
+        key = (side, phy, register)
+        if op == "write":
+            data = parse_number(args[4]) & 0xFFFF
+            command = side << 30 | phy << 21 | register << 16 | data
+        else:
+            command = 1 << 31 | side << 30 | phy << 21 | register << 16
+        self.add(source, "W", MDIO_CMD, command, statuses=statuses, address=MDIO_CMD)
+        if statuses != ("OK",):
+            return
+        if op == "write":
+            if phy < MDIO_PHYS:
+                self.phy_registers[key] = data
+            self.mdio_expected[side].append(("w", phy, register, data))
+        else:
+            value = self.phy_registers.get(key, phy_reset_value(*key)) if phy < MDIO_PHYS else None
+            self.mdio_expected[side].append(("r", phy, register, value))
+        if wait:
+            self.add(source, "POLL", MDIO_STATUS, 0x80000000, 0, 100_000, address=MDIO_STATUS)
+            if op == "read":
+                self.add(source, "R", MDIO_STATUS, data=0xFFFF if value is None else value,
+                         mask=0x8000FFFF, address=MDIO_STATUS)
+        elif op == "read":
+            raise ValueError("an mdio read must wait for its data")
+
+    def capture_counters(self, source):
+        # Capture drop counters of every port and queue, checked after the run
+        for port in range(8):
+            for address, name in ((0x001020 + 0x40 * port, "CAPTURE_DROPS"),
+                                  (0x001018 + 0x40 * port, "HEADER_DROPS"),
+                                  (0x000300 + 4 * port, "CAPTURE_OVERRUNS")):
+                self.add(f"{source} port {port} {name}", "COUNTER", address, address=address,
+                         mark=f"capture {port} {name}")
+        self.add(f"{source} POLICER_DROPS", "COUNTER", 0x000204, address=0x000204,
+                 mark="capture 0 POLICER_DROPS")
+        for queue in range(8):
+            for address, name in ((0x00080C + 0x10 * queue, "RED_DROPS"),
+                                  (0x000C0C + 0x10 * queue, "QUEUE_DROPS"),
+                                  (0x000C04 + 0x10 * queue, "QUEUE_OCCUPANCY")):
+                self.add(f"{source} queue {queue} {name}", "COUNTER", address, address=address,
+                         mark=f"capture {queue} {name}")
 
     def counters(self, source):
         # Statistics of every port, checked against the stimulus and the pins after the run
@@ -492,7 +624,10 @@ def read_lines(path):
 
 def read_logs(directory):
     logs = {"rx": {}, "tx": {}, "host": read_lines(directory / "host.log"),
-            "lookup": read_lines(directory / "lookup.log")}
+            "mdio": [read_lines(directory / f"mdio{side}.log") for side in range(2)]}
+    if not NETLIST:
+        logs["lookup"] = read_lines(directory / "lookup.log")
+        logs["frames"] = read_lines(directory / "frames.log")
     for port in range(8):
         logs["rx"][port] = read_lines(directory / f"rx{port}.log")
         tx = []
@@ -550,7 +685,8 @@ def host_times(logs):
             relays.append((int(words[1]), int(words[2], 16)))
         elif kind == "trace":
             continue
-        elif kind in ("pps", "end", "timeout", "error", "junk", "abort", "record", "bad_be"):
+        elif kind in ("pps", "end", "timeout", "error", "junk", "abort", "record", "bad_be", "record_end",
+                      "records_idle"):
             events.setdefault(kind, []).append(words[1:])
         else:
             raise CaseError(f"host.log: cannot parse {' '.join(words)}")
@@ -654,7 +790,7 @@ def expected_forward(frame, image, override, lookup_issued):
         action = override["runt"]
     elif verdict.lookup and not verdict.matched and override.get("default") is not None:
         action = override["default"]
-    return bool(action & 1), verdict
+    return bool(action & 1), dataclasses.replace(verdict, action=action)
 
 
 def in_windows(frame, windows):
@@ -800,39 +936,128 @@ def check_latency(report, frames, windows):
                  f"first byte in to first byte out on {count} frames, worst {worst:.0f} ns, limit 2000 ns")
 
 
-def lookups_by_port(logs):
-    # Frame numbers count every frame a port receives from configuration on
-    lookups = {port: {} for port in range(8)}
-    for words in logs["lookup"]:
+def assign_lookups(frames, logs):
+    """Gives each frame the lookup request that carried its design frame number, in port order."""
+    pending = {port: {} for port in range(8)}
+    for words in logs.get("lookup", []):
+        if len(words) != 7 or words[0] != "lookup":
+            raise CaseError(f"lookup.log: cannot parse {' '.join(words)}")
         _, parser, port, number, sec, ns, t = words
-        lookups[int(port)].setdefault(int(number), (int(sec), int(ns), int(t)))
-    return lookups
+        pending[int(port)].setdefault(int(number), []).append((int(sec), int(ns), int(t)))
+    for port in range(8):
+        for frame in frames[port]:
+            queue = pending[port].get(frame.frame_no) if frame.frame_no is not None else None
+            if queue:
+                frame.lookup = queue.pop(0)
+    return {port: sorted((number, len(left)) for number, left in pending[port].items() if left)
+            for port in range(8)}
 
 
-def check_lookups(report, frames, lookups, skip_ports, windows):
+def check_lookups(report, frames, leftover, windows):
     problems = []
     total = 0
     for port in range(8):
-        if port in skip_ports:
-            continue
-        seen = dict(lookups[port])
         for frame in frames[port]:
             if frame.sfd_ps is None:
                 continue
-            lookup = seen.pop(frame.index % 4096, None)
+            lookup = frame.lookup
             total += lookup is not None
             if lookup is not None:
                 frame.expect["stamp"] = lookup[0] * 1_000_000_000 + lookup[1]
             if frame.expect["lookup"] and lookup is None and not in_windows(frame, windows):
-                problems.append(f"port {port} frame {frame.index} ({frame.kind}) got no lookup")
+                problems.append(f"port {port} frame {frame.index} ({frame.kind}, frame number "
+                                f"{frame.frame_no}) got no lookup")
             elif frame.kind == "runt" and lookup is not None:
                 problems.append(f"port {port} frame {frame.index} is a runt and got a lookup")
-        for number in sorted(seen)[:3]:
-            problems.append(f"port {port}: lookup for frame number {number}, which was never sent")
+        for number, count in leftover[port][:3]:
+            problems.append(f"port {port}: {count} lookup(s) for frame number {number}, which the design "
+                            f"gave no frame that was sent")
     for text in problems[:10]:
         report.check(False, f"lookups: {text}")
     if not problems:
         report.check(True, f"{total} lookup requests, one for each frame that needs one and none for runts")
+
+
+def design_frames(report, frames, logs, windows):
+    """Follows the frame numbers the design gives at its parsers' header FIFO ports.
+
+    Each start of frame is matched to the next frame sent on its port whose first
+    bytes (the destination address carries port and index) and length agree, so
+    frames that the design never received leave gaps instead of shifting the rest.
+    """
+    entries = {port: [] for port in range(8)}
+    current = {}
+    resets = []
+    for words in logs["frames"]:
+        kind = words[0]
+        try:
+            if kind == "sof":
+                port = int(words[1])
+                entry = {"frame_no": int(words[2]), "lost": int(words[3]), "t": int(words[4]),
+                         "bytes": b"", "eof": None}
+                entries[port].append(entry)
+                current[port] = entry
+            elif kind == "data":
+                port, word, last = int(words[1]), int(words[2], 16), int(words[3])
+                entry = current.get(port)
+                if entry is not None and entry["eof"] is None:
+                    entry["bytes"] += word.to_bytes(4, "little")[:last + 1]
+            elif kind == "eof":
+                port, number, flags = int(words[1]), int(words[2]), words[3]
+                if len(flags) != 6:
+                    raise ValueError("flags")
+                eof = {"frame_no": number, "cap_dropped": flags[0] == "1", "fwd_dropped": flags[1] == "1",
+                       "aborted": flags[2] == "1", "rx_er": flags[3] == "1", "fcs_bad": flags[4] == "1",
+                       "runt": flags[5] == "1", "length": int(words[4]), "t": int(words[5])}
+                entry = current.get(port)
+                if entry is None or entry["frame_no"] != number or entry["eof"] is not None:
+                    entries[port].append({"frame_no": number, "lost": 0, "t": eof["t"], "bytes": None,
+                                          "eof": eof})
+                else:
+                    entry["eof"] = eof
+            elif kind == "reset":
+                resets.append((words[1], words[2], int(words[3])))
+            else:
+                raise ValueError("unknown line")
+        except (ValueError, IndexError) as error:
+            raise CaseError(f"frames.log: cannot parse {' '.join(words)} ({error})") from error
+
+    problems = []
+    mapped = 0
+    for port in range(8):
+        sent = [f for f in frames[port] if f.sfd_ps is not None]
+        position = 0
+        previous = None
+        for entry in entries[port]:
+            if entry["bytes"] is None:
+                continue
+            eof = entry["eof"]
+            length = eof["length"] if eof and not (eof["rx_er"] or eof["aborted"]) else None
+            prefix = entry["bytes"]
+            for candidate in range(position, len(sent)):
+                frame = sent[candidate]
+                if frame.data[:len(prefix)] == prefix and frame.sfd_ps <= entry["t"] \
+                        and (length is None or length == len(frame.data)):
+                    frame.frame_no = entry["frame_no"]
+                    frame.design = entry
+                    position = candidate + 1
+                    mapped += 1
+                    break
+            else:
+                problems.append(f"port {port}: frame number {entry['frame_no']} (first bytes "
+                                f"{prefix[:6].hex() or 'none'}) matches no frame sent")
+                continue
+            if previous is not None:
+                step = (entry["frame_no"] - previous["frame_no"]) % 4096
+                if step != 1 + entry["lost"] and not in_windows(frame, windows):
+                    problems.append(f"port {port}: frame number {entry['frame_no']} follows "
+                                    f"{previous['frame_no']} with {entry['lost']} headers lost")
+            previous = entry
+    for text in problems[:10]:
+        report.check(False, f"frame numbers: {text}")
+    if not problems:
+        report.check(True, f"frame numbers: {mapped} frames followed by the numbers the design gave them")
+    return resets
 
 
 def check_stamps(report, frames):
@@ -861,6 +1086,59 @@ def check_stamps(report, frames):
         report.check(False, f"stamps: {text}")
     report.check(checked > 0 and not bad,
                  f"stamps of {checked} groups of simultaneous frames agree within {worst:.1f} ns, limit 16 ns")
+
+
+def core_epochs(resets):
+    """Times at which the core leaves reset; the time base restarts from zero at each."""
+    return [time_ps for domain, level, time_ps in resets if domain == "core" and level == "0"]
+
+
+def stamp_fit(points):
+    """Least-squares line through (sfd_ps, stamp - sfd in ns), and the worst residual."""
+    count = len(points)
+    mean_t = sum(t for t, _ in points) / count
+    mean_o = sum(o for _, o in points) / count
+    spread = sum((t - mean_t) ** 2 for t, _ in points)
+    slope = sum((t - mean_t) * (o - mean_o) for t, o in points) / spread if spread else 0.0
+    residuals = [(o - mean_o - slope * (t - mean_t), t) for t, o in points]
+    return slope, mean_o, residuals
+
+
+def check_frame_stamps(report, frames, resets, windows, records=None):
+    # Every stamp against its frame's SFD time on the pins, per run of the time base
+    epochs = core_epochs(resets)
+    groups = {}
+    for port in range(8):
+        for frame in frames[port]:
+            stamps = []
+            if "stamp" in frame.expect:
+                stamps.append(frame.expect["stamp"])
+            if records is not None and "record_stamp" in frame.expect:
+                stamps.append(frame.expect["record_stamp"])
+            if frame.sfd_ps is None or not stamps or in_windows(frame, windows):
+                continue
+            epoch = sum(1 for start in epochs if start <= frame.sfd_ps)
+            for stamp in stamps:
+                groups.setdefault(epoch, []).append((frame.sfd_ps, stamp - frame.sfd_ps / 1000.0, frame))
+    bad = []
+    worst = 0.0
+    checked = 0
+    for epoch, members in sorted(groups.items()):
+        if len(members) < 2:
+            continue
+        slope, offset, residuals = stamp_fit([(t, o) for t, o, _ in members])
+        if abs(slope) * 1e9 > 300.0:
+            bad.append(f"time base runs {slope * 1e9:.0f} ppm against the pins")
+        for (residual, _), (_, _, frame) in zip(residuals, members):
+            checked += 1
+            worst = max(worst, abs(residual))
+            if abs(residual) > STAMP_LIMIT_NS:
+                bad.append(f"port {frame.port} frame {frame.index} stamped {residual:+.1f} ns off the others")
+    for text in bad[:8]:
+        report.check(False, f"stamps: {text}")
+    report.check(checked > 0 and not bad,
+                 f"stamps of {checked} frames lie within {worst:.1f} ns of one line through their SFD times, "
+                 f"limit 16 ns")
 
 
 def check_commit(report, frames, case, issued, responses, script):
@@ -1035,17 +1313,23 @@ def run_once(case, seed, binary, work, log):
         t_to = issued.get(end.ident, 0) + int(window.get("after_us", 3.0) * 1e6)
         windows.append({"ports": window.get("ports", list(range(8))), "from": t_from, "to": t_to,
                         "kind": window["kind"]})
-    skip_ports = set()
-    for window in windows:
-        if window["kind"] != "core":
-            skip_ports |= set(window["ports"])
-    for stop in case.get("stop", []):
-        skip_ports.add(stop["port"])
+    resets = []
+    if NETLIST:
+        # Without the white-box logs a port's k-th frame is taken to have frame number k
+        for port in range(8):
+            for frame in frames[port]:
+                frame.frame_no = frame.index % 4096 if frame.sfd_ps is not None else None
+        leftover = {port: [] for port in range(8)}
+    else:
+        resets = design_frames(report, frames, logs, windows)
+        leftover = assign_lookups(frames, logs)
 
     # Verdicts from the model, with the default and runt actions the host wrote
     override = {"default": None, "runt": None}
     for command in script.commands:
-        if command.op == "W" and command.address == 0x000100:
+        # A default line of a rule set belongs to its bank's image, so only the
+        # host's own writes of DEFAULT_ACTION override it
+        if command.op == "W" and command.address == 0x000100 and "[" not in command.source:
             override["default"] = command.args[1]
         if command.op == "W" and command.address == 0x000104:
             override["runt"] = command.args[1]
@@ -1054,11 +1338,10 @@ def run_once(case, seed, binary, work, log):
         raise CaseError(f"rule set {case['verdict_rules']} is never loaded")
     image = images[case["verdict_rules"]] if case.get("verdict_rules") else compile_image("")
     second = images.get(case.get("verdict_rules_next")) if case.get("verdict_rules_next") else None
-    lookups = lookups_by_port(logs)
     open_verdicts = 0
     for port in range(8):
         for frame in frames[port]:
-            issued_lookup = port not in skip_ports and (frame.index % 4096) in lookups[port]
+            issued_lookup = frame.lookup is not None
             forward, verdict = expected_forward(frame, image, override, issued_lookup)
             if NETLIST and frame.error_at >= 0:
                 # Without the lookup log an RX_ER frame may take either verdict
@@ -1066,7 +1349,7 @@ def run_once(case, seed, binary, work, log):
                 if other != forward:
                     forward = None
                     open_verdicts += 1
-            frame.expect = {"forward": forward, "lookup": verdict.lookup}
+            frame.expect = {"forward": forward, "lookup": verdict.lookup, "verdict": verdict}
             if second is not None:
                 forward_next, _ = expected_forward(frame, second, override, issued_lookup)
                 if forward_next != forward:
@@ -1102,10 +1385,21 @@ def run_once(case, seed, binary, work, log):
             skip(report, f"verdict of {open_verdicts} RX_ER frames, which depends on whether a lookup "
                          f"was issued (seen only in the lookup log)")
     else:
-        check_lookups(report, frames, lookups, skip_ports, windows)
+        check_lookups(report, frames, leftover, windows)
         if stamped:
             check_stamps(report, frames)
     check_counters(report, script, responses, frames, logs)
+    check_mdio(report, script, logs)
+    if case.get("capture"):
+        check_capture(report, case, script, responses, frames, logs, directory, resets, events, issued)
+    elif not NETLIST:
+        read_stream(report, directory, logs, events)
+    if case.get("capture") and not NETLIST:
+        check_same_queue(report, frames)
+    if "no_match_kinds" in case:
+        check_no_match(report, case, frames)
+    if case.get("stamp_every_frame") and not NETLIST:
+        check_frame_stamps(report, frames, resets, windows, records=case.get("capture"))
     check_releases(report, case, script, issued, responses, relays)
     if "pps_check" in case:
         check_pps(report, case, script, issued, responses, events)
@@ -1115,7 +1409,7 @@ def run_once(case, seed, binary, work, log):
 
 
 def check_counters(report, script, responses, frames, logs):
-    counters = [c for c in script.commands if c.op == "COUNTER"]
+    counters = [c for c in script.commands if c.op == "COUNTER" and c.mark.startswith("counter ")]
     if not counters:
         return
     outputs = {port: [] for port in range(8)}
@@ -1153,6 +1447,469 @@ def check_counters(report, script, responses, frames, logs):
         report.check(True, f"statistics: {len(counters)} counters agree with the stimulus and the pins")
 
 
+def check_same_queue(report, frames):
+    # Frames of one flow, either direction, or of one datagram share a queue
+    groups = {}
+    for port in range(8):
+        for frame in frames[port]:
+            if frame.queue_group is not None and "queue" in frame.expect:
+                groups.setdefault(frame.queue_group, set()).add(frame.expect["queue"])
+    if not groups:
+        return
+    split = {label: queues for label, queues in groups.items() if len(queues) > 1}
+    for label, queues in sorted(split.items())[:6]:
+        report.check(False, f"queues: {label} spread over queues {sorted(queues)}")
+    report.check(not split, f"queues: each of {len(groups)} flows or datagrams kept to one queue, "
+                            f"{len({min(q) for q in groups.values()})} queues used")
+
+
+def check_no_match(report, case, frames):
+    # The model itself must find no rule for these frames, or the case tests nothing
+    kinds = set(case["no_match_kinds"])
+    chosen = [f for port in range(8) for f in frames[port] if f.kind in kinds]
+    matched = [f for f in chosen if f.expect["verdict"].matched]
+    for frame in matched[:4]:
+        report.check(False, f"model: port {frame.port} frame {frame.index} ({frame.kind}) matches rule "
+                            f"{frame.expect['verdict'].rule}")
+    report.check(bool(chosen) and not matched, f"model: {len(matched)} of {len(chosen)} frames of kind "
+                                               f"{', '.join(sorted(kinds))} match a rule, none may")
+
+
+def check_mdio(report, script, logs):
+    problems = []
+    seen = 0
+    for side in range(2):
+        transactions = []
+        for words in logs["mdio"][side]:
+            if words[0] == "mdio_error":
+                problems.append(f"side {side}: {' '.join(words[3:])} at {int(words[1]) / 1e6:.2f} us")
+            elif words[0] == "mdio" and len(words) == 7:
+                data = None if words[6] == "none" else int(words[6], 16)
+                transactions.append((words[3], int(words[4]), int(words[5]), data))
+            else:
+                raise CaseError(f"mdio{side}.log: cannot parse {' '.join(words)}")
+        expected = script.mdio_expected[side]
+        seen += len(transactions)
+        for number, (got, wanted) in enumerate(zip(transactions, expected)):
+            if got != wanted:
+                problems.append(f"side {side} transaction {number}: PHY saw {got}, expected {wanted}")
+        if len(transactions) != len(expected):
+            problems.append(f"side {side}: PHYs saw {len(transactions)} management frames, "
+                            f"the host issued {len(expected)}")
+    for text in problems[:8]:
+        report.check(False, f"MDIO: {text}")
+    if seen or problems:
+        report.check(not problems, f"MDIO: {seen} management frames seen by the PHYs as the host issued them")
+
+
+# Capture path
+
+CLEAR_PS = 4096 * 8_000          # the policer clears its 4,096 counts after a core reset
+RESET_MARGIN_PS = 20_000_000     # capture buffers and merge hold records this long around a reset
+
+
+def read_stream(report, directory, logs, events):
+    """Decodes every probe-to-host word with sandakan.link and gives each record its arrival time."""
+    path = directory / "stream.log"
+    if not path.exists():
+        raise CaseError("missing log stream.log")
+    try:
+        words = [int(text, 16) for text in path.read_text().split()]
+    except ValueError as error:
+        report.check(False, f"host framing: a probe-to-host word is not a number ({error})")
+        return None
+    try:
+        items = link.decode_probe_stream(words)
+    except link.LinkError as error:
+        report.check(False, f"host framing: sandakan.link refuses the probe-to-host stream: {error}")
+        return None
+    records = [item for item in items if isinstance(item, link.Record)]
+    headers = events.get("record", [])
+    ends = events.get("record_end", [])
+    if len(headers) != len(records):
+        report.check(False, f"host framing: {len(records)} records decoded, the host saw {len(headers)} headers")
+        return None
+    for number, record in enumerate(records):
+        record.t = int(headers[number][0])
+        record.end = int(ends[number][0]) if number < len(ends) else record.t
+    stray = 0
+    for position, item in enumerate(items):
+        if isinstance(item, link.Abort) and not (position and isinstance(items[position - 1], link.Record)
+                                                  and items[position - 1].aborted):
+            stray += 1
+    responses = sum(1 for item in items if isinstance(item, link.Response))
+    aborted = sum(1 for record in records if record.aborted)
+    ok = stray == 0
+    report.check(ok, f"host framing: {responses} responses, {len(records)} records ({aborted} aborted) "
+                     f"decoded by sandakan.link" + (f", {stray} abort words after no record" if stray else ""))
+    return records
+
+
+def capture_setup(script):
+    """The capture registers as the host script leaves them (every case sets them before traffic)."""
+    policer = model.Policer()
+    red = model.RandomEarlyDrop()
+    queues = model.QueueMap()
+    interval_us = 1000
+    for command in script.commands:
+        if command.op != "W" or "OK" not in command.statuses:
+            continue
+        address, data = command.args[0], command.args[1]
+        if 0x010000 <= address < 0x014000:
+            policer.budget[(address - 0x010000) // 4] = data & model.BUDGET_MASK
+        elif address == 0x000200 and 10 <= data <= 1_000_000:
+            interval_us = data
+        elif 0x000400 <= address < 0x000800:
+            queues.table[(address - 0x000400) // 4] = data & 7
+        elif 0x000800 <= address < 0x000880:
+            queue, offset = divmod(address - 0x000800, 0x10)
+            if offset == 0:
+                red.min_threshold[queue] = data & 0xFFFFFF
+            elif offset == 4:
+                red.max_threshold[queue] = data & 0xFFFFFF
+            elif offset == 8:
+                red.max_probability[queue] = data & 0xFF
+    return policer, red, queues, interval_us
+
+
+def reset_spans(resets, domain):
+    """(asserted, released) times of one domain's resets, configuration first."""
+    spans = []
+    start = None
+    for name, level, time_ps in resets:
+        if name != domain:
+            continue
+        if level == "1" and start is None:
+            start = time_ps
+        elif level == "0" and start is not None:
+            spans.append((start, time_ps))
+            start = None
+    if start is not None:
+        spans.append((start, None))
+    return spans
+
+
+def near(spans, time_ps, before, after):
+    return any(start - before <= time_ps <= (end if end is not None else float("inf")) + after
+               for start, end in spans)
+
+
+def wire_length(frame):
+    eof = frame.design["eof"] if frame.design else None
+    return eof["length"] if eof and (eof["rx_er"] or eof["aborted"]) else len(frame.data)
+
+
+def check_capture(report, case, script, responses, frames, logs, directory, resets, events, issued):
+    if not capture_built():
+        report.check(False, "capture: probe_top has no capture core (u_capture), so no capture check can run")
+        return
+    if not SDRAM_MODEL.exists():
+        report.check(False, f"capture: no SDRAM model at {SDRAM_MODEL.relative_to(ROOT)}")
+        return
+    records = read_stream(report, directory, logs, events)
+    if records is None:
+        return
+    lines = read_lines(directory / "capture.log")
+    policer, red, queues, interval_us = capture_setup(script)
+    core = reset_spans(resets, "core")
+    sdram = reset_spans(resets, "sdram")
+    releases = [end for _, end in core if end is not None]
+    interval_ps = interval_us * 1_000_000
+
+    # Policer and RED decisions, replayed through the model in the design's order
+    problems = []
+    pointer = {port: 0 for port in range(8)}
+    sent = {port: [f for f in frames[port] if f.frame_no is not None] for port in range(8)}
+
+    def find(port, number):
+        for position in range(pointer[port], len(sent[port])):
+            if sent[port][position].frame_no == number:
+                pointer[port] = position + 1
+                return sent[port][position]
+        return None
+
+    admitted = []
+    epoch = None
+    last_interval = None
+    totals = {"offered": 0, "admitted": 0, "refused": 0, "clear": 0, "kept": 0, "red_drop": 0}
+    final = {"refused": 0, "refused_clear": 0, "red": [0] * 8}
+    for words in lines:
+        if words[0] not in ("policer", "red") or len(words) != 8:
+            raise CaseError(f"capture.log: cannot parse {' '.join(words)}")
+        time_ps, port, number, a, b, c, decision = (int(w) for w in words[1:])
+        current = sum(1 for release in releases if release <= time_ps)
+        if current != epoch:
+            policer.reset()
+            red.reset()
+            epoch, last_interval = current, None
+            final = {"refused": 0, "refused_clear": 0, "red": [0] * 8}
+            for frame, _ in admitted:
+                frame.expect["capture"] = "cut"
+            admitted = []
+        release = releases[current - 1] if current else 0
+        if words[0] == "policer":
+            channel, length, tag = a, b, c
+            totals["offered"] += 1
+            frame = find(port, number)
+            if frame is None:
+                problems.append(f"policer offered port {port} frame number {number}, which matches no frame")
+                continue
+            verdict = frame.expect["verdict"]
+            name = f"port {port} frame {frame.index}"
+            if not verdict.capture:
+                problems.append(f"{name} was offered to the policer, its action {verdict.action:08x} "
+                                f"does not capture")
+            if channel != verdict.channel or length != wire_length(frame):
+                problems.append(f"{name} offered on channel {channel} with length {length}, expected "
+                                f"{verdict.channel} and {wire_length(frame)}")
+            # The tag is the low 8 bits of the interval number, which only grows
+            if last_interval is None:
+                guess = (time_ps - release) / interval_ps
+                interval = tag + 256 * max(0, round((guess - tag) / 256))
+            else:
+                interval = last_interval + (tag - last_interval) % 256
+            last_interval = interval
+            if time_ps < release + CLEAR_PS:
+                totals["clear"] += 1
+                if decision:
+                    problems.append(f"{name} admitted {(time_ps - release) / 1e6:.1f} us after the core left "
+                                    f"reset, before the 4,096 counts can have been cleared")
+                else:
+                    final["refused_clear"] += 1
+            else:
+                wanted = policer.offer(channel, length, interval)
+                if wanted != bool(decision):
+                    problems.append(f"{name} {'admitted' if decision else 'refused'} on channel {channel} "
+                                    f"in interval {interval}, the model {'admits' if wanted else 'refuses'} "
+                                    f"(count {policer.count(channel, interval)}, budget {policer.budget[channel]})")
+            frame.expect["capture"] = "admitted" if decision else "refused"
+            if decision:
+                totals["admitted"] += 1
+                admitted.append((frame, number))
+            else:
+                totals["refused"] += 1
+                final["refused"] += 1
+        else:
+            queue, occupancy, random_value = a, b, c
+            if not admitted:
+                problems.append(f"random early drop decided on port {port} frame number {number} with no "
+                                f"admitted record waiting")
+                continue
+            frame, _ = admitted.pop(0)
+            name = f"port {port} frame {frame.index}"
+            if (frame.port, frame.frame_no) != (port, number):
+                problems.append(f"random early drop took port {port} frame number {number}, the next admitted "
+                                f"record is port {frame.port} frame number {frame.frame_no}")
+            verdict = frame.expect["verdict"]
+            wanted_queue = queues.table[model.flow_hash(verdict.key) & 0xFF]
+            wanted_random = red.lfsr.next16()
+            if queue != wanted_queue:
+                problems.append(f"{name} went to queue {queue}, its flow hash gives {wanted_queue}")
+            if random_value != wanted_random:
+                problems.append(f"{name}: random number {random_value:04x}, the LFSR gives {wanted_random:04x}")
+            if occupancy % 256 or occupancy > 0x7FFF * 256:
+                problems.append(f"{name}: occupancy {occupancy} is not a snapshot in 256-word units")
+            wanted_drop = red.drops(queue, occupancy, random_value)
+            if wanted_drop != bool(decision):
+                problems.append(f"{name} {'dropped' if decision else 'kept'} at occupancy {occupancy} with random "
+                                f"{random_value}, the model {'drops' if wanted_drop else 'keeps'} it")
+            frame.expect["capture"] = "red_drop" if decision else "kept"
+            frame.expect["queue"] = queue
+            frame.expect["kept_ps"] = time_ps
+            if decision:
+                totals["red_drop"] += 1
+                final["red"][queue] += 1
+            else:
+                totals["kept"] += 1
+    for frame, _ in admitted:
+        frame.expect["capture"] = "cut"
+        if not near(core, frame.sfd_ps, 0, RESET_MARGIN_PS) and not case.get("capture_open_end"):
+            problems.append(f"port {frame.port} frame {frame.index} was admitted and never reached random "
+                            f"early drop")
+    for text in problems[:12]:
+        report.check(False, f"capture: {text}")
+    if len(problems) > 12:
+        report.check(False, f"capture: {len(problems) - 12} more wrong decisions")
+    report.check(not problems and totals["offered"] > 0,
+                 f"capture: {totals['offered']} policer decisions ({totals['admitted']} admitted, "
+                 f"{totals['refused']} refused, {totals['clear']} while the counts cleared) and "
+                 f"{totals['kept'] + totals['red_drop']} random early drop decisions ({totals['red_drop']} "
+                 f"dropped) agree with the model in the design's order")
+
+    # Records at the host
+    problems = []
+    delivered = {}
+    by_queue = {queue: [] for queue in range(8)}
+    aborted = 0
+    worst = 0.0
+    latency_limit = case.get("record_within_us")
+    for record in records:
+        if record.aborted:
+            aborted += 1
+            if not near(sdram, record.t, 0, 5_000_000):
+                problems.append(f"record of queue {record.queue} at {record.t / 1e6:.1f} us aborted with no "
+                                f"SDRAM reset near it")
+            continue
+        words = record.words
+        if len(words) < 4:
+            problems.append(f"record of {len(words)} words at {record.t / 1e6:.1f} us")
+            continue
+        port = words[3] >> 24 & 7
+        captured = words[0] >> 16
+        body = b"".join(word.to_bytes(4, "little") for word in words[4:])
+        frame = None
+        if captured >= 6 and body[:2] == bytes([0x02, port]):
+            index = int.from_bytes(body[2:6], "big")
+            if index < len(frames[port]):
+                frame = frames[port][index]
+        if frame is None:
+            problems.append(f"record at {record.t / 1e6:.1f} us (port {port}, {captured} bytes) matches no frame")
+            continue
+        name = f"port {port} frame {frame.index}"
+        if (port, frame.index) in delivered:
+            problems.append(f"{name} delivered twice")
+            continue
+        delivered[(port, frame.index)] = record
+        status = frame.expect.get("capture")
+        if status != "kept":
+            problems.append(f"record of {name}, which " + {"refused": "the policer refused",
+                            "red_drop": "random early drop dropped", "cut": "a reset cut",
+                            "admitted": "never reached random early drop"}.get(status, "was never offered"))
+            continue
+        queue = frame.expect["queue"]
+        if record.queue != queue:
+            problems.append(f"{name} arrived on queue {record.queue}, it was queued on {queue}")
+        verdict = frame.expect["verdict"]
+        seconds, nanoseconds = words[1], words[2] & 0x3FFFFFFF
+        data = frame.data[:wire_length(frame)]
+        wanted = model.record_words(data, port, verdict, queue, seconds, nanoseconds)
+        if words != wanted:
+            first = next((i for i, (g, w) in enumerate(zip(words, wanted)) if g != w), min(len(words), len(wanted)))
+            got = f"{words[first]:08x}" if first < len(words) else "none"
+            want = f"{wanted[first]:08x}" if first < len(wanted) else "none"
+            problems.append(f"{name}: record of {len(words)} words differs from record_words ({len(wanted)} "
+                            f"words) at word {first}: {got} against {want}")
+        stamp = seconds * 1_000_000_000 + nanoseconds
+        frame.expect["record_stamp"] = stamp
+        if frame.lookup is not None and stamp != frame.lookup[0] * 1_000_000_000 + frame.lookup[1]:
+            problems.append(f"{name}: record stamp {seconds}.{nanoseconds:09d} differs from its lookup's")
+        latency = (record.end - frame.sfd_ps) / 1e6
+        worst = max(worst, latency)
+        if latency_limit is not None and latency > latency_limit:
+            problems.append(f"{name} reached the host {latency:.1f} us after its SFD, bound {latency_limit} us")
+        by_queue[queue].append(frame)
+    for queue, members in by_queue.items():
+        times = [frame.expect["kept_ps"] for frame in members]
+        if times != sorted(times):
+            problems.append(f"queue {queue}: records reach the host out of the order they were queued")
+    for text in problems[:12]:
+        report.check(False, f"capture: {text}")
+    if len(problems) > 12:
+        report.check(False, f"capture: {len(problems) - 12} more wrong records")
+    report.check(not problems,
+                 f"capture: {len(delivered)} records match record_words, stamps equal their lookups', in queue "
+                 f"order, none duplicated ({aborted} aborted), last word at most {worst:.1f} us after the SFD"
+                 + (f", bound {latency_limit} us" if latency_limit is not None else ""))
+
+    # Every drop point against its counter
+    counters = {}
+    for command in script.commands:
+        if command.op == "COUNTER" and command.mark.startswith("capture "):
+            _, index, name = command.mark.split()
+            got = responses.get(command.ident, [])
+            if len(got) != 1 or (got[0][2] >> 24) & 7 != 0:
+                report.check(False, f"capture: {name} {index} gave no OK response")
+                return
+            counters.setdefault(name, {})[int(index)] = got[0][3]
+    if not counters:
+        report.check(False, "capture: the case reads no capture counters (capture_counters)")
+        return
+    last_core = releases[-1] if releases else 0
+    last_sdram = max((end for _, end in sdram if end is not None), default=0)
+    span = {}
+
+    def count(name, index, certain):
+        low, high = span.setdefault((name, index), [0, 0])
+        span[(name, index)] = [low + certain, high + 1]
+
+    problems = []
+    for port in range(8):
+        span[("CAPTURE_DROPS", port)] = [0, counters["HEADER_DROPS"][port]]
+        span[("CAPTURE_OVERRUNS", port)] = [0, 0]
+        for frame in sent[port]:
+            eof = frame.design["eof"] if frame.design else None
+            late = frame.sfd_ps > last_core + RESET_MARGIN_PS
+            shaky = near(core, frame.sfd_ps, RESET_MARGIN_PS, RESET_MARGIN_PS)
+            if eof is None:
+                if frame.sfd_ps > last_core:
+                    count("CAPTURE_DROPS", port, False)
+                    count("CAPTURE_OVERRUNS", port, False)
+                continue
+            if eof["cap_dropped"]:
+                if eof["t"] > last_core:
+                    count("CAPTURE_DROPS", port, late and not shaky)
+                continue
+            if frame.expect["verdict"].capture and "capture" not in frame.expect:
+                if frame.sfd_ps > last_core:
+                    count("CAPTURE_OVERRUNS", port, late and not shaky)
+                elif not shaky:
+                    problems.append(f"port {port} frame {frame.index} asks for capture and was never offered")
+    span[("POLICER_DROPS", 0)] = [final["refused"] - final["refused_clear"], final["refused"]]
+    for queue in range(8):
+        span[("RED_DROPS", queue)] = [final["red"][queue]] * 2
+        span[("QUEUE_DROPS", queue)] = [0, 0]
+    for port in range(8):
+        for frame in sent[port]:
+            if frame.expect.get("capture") != "kept" or (port, frame.index) in delivered:
+                continue
+            kept = frame.expect["kept_ps"]
+            queue = frame.expect["queue"]
+            lost_to_reset = any(start >= kept - 1_000_000 for start, _ in sdram) or \
+                near(core, kept, 1_000_000, RESET_MARGIN_PS)
+            if kept > last_sdram:
+                count("QUEUE_DROPS", queue, not lost_to_reset)
+            elif not lost_to_reset:
+                problems.append(f"port {port} frame {frame.index} was queued on {queue} and never delivered")
+    for (name, index), (low, high) in sorted(span.items()):
+        value = counters[name][index]
+        if not low <= value <= high:
+            where = "" if name == "POLICER_DROPS" else \
+                f" of queue {index}" if name in ("RED_DROPS", "QUEUE_DROPS") else f" of port {index}"
+            problems.append(f"{name}{where} is {value}, expected "
+                            + (f"{low}" if low == high else f"{low} to {high}"))
+    drained = case.get("drained_queues", list(range(8)))
+    for queue in drained:
+        if counters["QUEUE_OCCUPANCY"][queue] != 0:
+            problems.append(f"QUEUE_OCCUPANCY of queue {queue} is {counters['QUEUE_OCCUPANCY'][queue]} "
+                            f"after the host drained it")
+    for name, minimum in case.get("capture_expect", {}).items():
+        total = sum(counters[name].values()) if name in counters else \
+            {"records": len(delivered), "refused": totals["refused"], "red_drop": totals["red_drop"],
+             "aborted": aborted}.get(name)
+        if total is None:
+            raise CaseError(f"capture_expect names {name}, which is no counter or total")
+        if total < minimum:
+            problems.append(f"{name} is {total}, the case needs at least {minimum} to show what it covers")
+    for text in problems[:12]:
+        report.check(False, f"capture: {text}")
+    totals_text = ", ".join(f"{name} {sum(values.values())}" for name, values in sorted(counters.items()))
+    report.check(not problems, f"capture: every drop point agrees with its counter ({totals_text})")
+
+    if len(records) > 1:
+        words = sum(len(record.words) + 1 for record in records)
+        span_us = (records[-1].end - records[0].t) / 1e6
+        if span_us > 0:
+            report.info(f"capture: {words} words of records in {span_us:.1f} us at the host, "
+                        f"{words * 32 / span_us / 1000:.2f} Gb/s")
+
+    if "drain_from" in case:
+        command = next(c for c in script.commands if c.mark == case["drain_from"])
+        start = issued[command.ident] + command.args[0] * 1000
+        last = max((record.end for record in records), default=start)
+        report.info(f"capture: backlog drained {(last - start) / 1e6:.1f} us after the stall ended, "
+                    f"{sum(1 for r in records if r.t > start)} records after it")
+
+
 def compile_image(text):
     return compile_rules(text, 1)
 
@@ -1177,6 +1934,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="case names or files under tests/cases")
     parser.add_argument("--all", action="store_true", help="run every case")
     parser.add_argument("--ci", action="store_true", help="run the cases marked ci")
+    parser.add_argument("--full", action="store_true",
+                        help="run the full-length cases (marked full), which --all leaves out")
     parser.add_argument("--standin", action="store_true", help="build against the bring-up stand-in")
     parser.add_argument("--jobs", type=int, default=min(15, os.cpu_count() or 1))
     parser.add_argument("--coverage", type=float, metavar="PERCENT",
@@ -1190,9 +1949,11 @@ def main():
         print(f"-- {text}", flush=True)
 
     paths = []
-    if args.all or args.ci:
+    if args.all or args.ci or args.full:
         for path in sorted(CASES.glob("*.toml")):
-            if args.all or load_case(path).get("ci", False):
+            case = load_case(path)
+            if (args.all and not case.get("full")) or (args.ci and case.get("ci", False)) or \
+                    (args.full and case.get("full")):
                 paths.append(path)
     for name in args.cases:
         path = Path(name)
@@ -1266,9 +2027,9 @@ def line_coverage(paths, minimum):
     for line in info.read_text().splitlines():
         if line.startswith("SF:"):
             current = Path(line[3:]).resolve()
-        elif line.startswith("DA:") and current is not None and (ROOT / "rtl") in current.parents:
+        elif line.startswith("DA:") and current is not None and RTL.resolve() in current.parents:
             count = int(line[3:].split(",")[1])
-            entry = per_file.setdefault(current.relative_to(ROOT), [0, 0])
+            entry = per_file.setdefault(current.relative_to(RTL.resolve().parent), [0, 0])
             entry[0] += 1
             entry[1] += count > 0
     for lines_found, lines_hit in per_file.values():

@@ -77,6 +77,16 @@ module bridge_host (
     decode_e     decode_state = EXPECT_HEADER;
     logic [31:0] header;
     int          record_left;
+    int          record_queue;
+    int          stream_fd;
+    realtime     last_record_word = 0;
+
+    // Credit kept topped up per queue, the way a host driver refills its rings
+    int          credit_window = 0;
+    logic [7:0]  credit_queues = '0;
+    longint      credit_held[8];
+
+    initial foreach (credit_held[q]) credit_held[q] = 0;
 
     always @(posedge bridge_clk) begin
         // Words that move on this edge
@@ -106,6 +116,7 @@ module bridge_host (
     task automatic accept(logic [31:0] word, logic [3:0] be);
         if (be != 4'hF)
             $fdisplay(log_fd, "bad_be %0d %h %h", tb_pkg::to_ps($realtime), word, be);
+        $fdisplay(stream_fd, "%h", word);
         case (decode_state)
             EXPECT_HEADER: begin
                 header = word;
@@ -113,6 +124,9 @@ module bridge_host (
                     4'hA: decode_state = EXPECT_DATA;
                     4'h5: begin
                         record_left = int'(word[15:0]);
+                        record_queue = int'(word[26:24]);
+                        credit_held[record_queue] -= longint'(record_left) + 1;
+                        last_record_word = $realtime;
                         $fdisplay(log_fd, "record %0d %h", tb_pkg::to_ps($realtime), word);
                         if (record_left != 0)
                             decode_state = EXPECT_RECORD;
@@ -136,8 +150,11 @@ module bridge_host (
             end
             EXPECT_RECORD: begin
                 record_left = record_left - 1;
-                if (record_left == 0)
+                last_record_word = $realtime;
+                if (record_left == 0) begin
+                    $fdisplay(log_fd, "record_end %0d", tb_pkg::to_ps($realtime));
                     decode_state = EXPECT_HEADER;
+                end
             end
         endcase
     endtask
@@ -163,6 +180,18 @@ module bridge_host (
         send(line, {4'h2, 4'h0, address}, 4'hF, 1'b1);
     endtask
 
+    task automatic grant(int queue, longint words);
+        send(0, {4'h3, 1'b0, 3'(queue), 24'(words)}, 4'hF, 1'b1);
+        credit_held[queue] += words;
+    endtask
+
+    always @(posedge bridge_clk) begin
+        if (credit_window > 0 && !stalled)
+            for (int q = 0; q < 8; q++)
+                if (credit_queues[q] && credit_held[q] <= longint'(credit_window / 2))
+                    grant(q, longint'(credit_window) - credit_held[q]);
+    end
+
     task automatic wait_responses();
         while (pending_line.size() != 0)
             @(posedge bridge_clk or negedge clock_running);
@@ -183,6 +212,7 @@ module bridge_host (
         pps = 1'b0;
         responses = 0;
         log_fd = tb_pkg::open_log("host.log");
+        stream_fd = tb_pkg::open_log("stream.log");
         fd = tb_pkg::open_input("host.txt");
         done = 1'b0;
         while (!done) begin
@@ -200,7 +230,18 @@ module bridge_host (
                         pending_line.push_back(line);
                     send(line, 32'(a), 4'(b), 1'b1);
                 end
-                "CREDIT": send(line, {4'h3, 1'b0, 3'(a), 24'(b)}, 4'hF, 1'b1);
+                "CREDIT": grant(int'(a), b);
+                "WINDOW": begin
+                    credit_window = int'(a);
+                    credit_queues = 8'(b);
+                end
+                "RIDLE": begin
+                    // wait for the traffic to end, then for a gap of a ns in the records
+                    wait (tb_pkg::frames_left == 0);
+                    while ($realtime - last_record_word < real'(a))
+                        #(500.0);
+                    $fdisplay(log_fd, "records_idle %0d %0d", line, tb_pkg::to_ps($realtime));
+                end
                 "WAIT": #(real'(a));
                 "UNTIL": begin
                     if (tb_pkg::traffic_started && tb_pkg::traffic_start + real'(a) > $realtime)

@@ -41,6 +41,8 @@ module rgmii_phy #(
         int    count;
         string word;
         string hex;
+        int    size;
+        int    filled;
         frame_t frame;
         fd = tb_pkg::open_input($sformatf("port%0d.txt", PORT));
         ppm_offset = 0;
@@ -56,13 +58,19 @@ module rgmii_phy #(
                 if (count != 4)
                     $fatal(1, "port%0d.txt: bad clock line", PORT);
             end else if (word == "frame") begin
-                count = $fscanf(fd, "%f %d %d %d %d %f %s", frame.start_ns, frame.min_gap,
-                                frame.preamble, frame.error_at, frame.stop_at, frame.stop_ns, hex);
-                if (count != 7)
+                count = $fscanf(fd, "%f %d %d %d %d %f %d", frame.start_ns, frame.min_gap,
+                                frame.preamble, frame.error_at, frame.stop_at, frame.stop_ns, size);
+                if (count != 7 || size < 1)
                     $fatal(1, "port%0d.txt: bad frame line", PORT);
-                frame.data = new[hex.len() / 2];
-                for (int i = 0; i < hex.len() / 2; i++)
-                    frame.data[i] = byte'(hex.substr(2 * i, 2 * i + 1).atohex());
+                frame.data = new[size];
+                filled = 0;
+                while (filled < size) begin
+                    if ($fscanf(fd, "%s", hex) != 1 || hex.len() % 2 != 0 || filled + hex.len() / 2 > size)
+                        $fatal(1, "port%0d.txt: bad frame data", PORT);
+                    for (int i = 0; i < hex.len() / 2; i++)
+                        frame.data[filled + i] = byte'(hex.substr(2 * i, 2 * i + 1).atohex());
+                    filled += hex.len() / 2;
+                end
                 frames.push_back(frame);
             end else begin
                 $fatal(1, "port%0d.txt: unknown word %s", PORT, word);
