@@ -19,7 +19,8 @@ BANK_STEP = 0x40000
 BOUNDARY_BASE = 0x10000
 IVEC_BASE = 0x20000
 ACTION_BASE = 0x30000
-DEFAULT_ACTION_ADDR = 0x000100
+DEFAULT_OFFSET = 0x30800
+DEFAULT_RESET_ACTION = 0x00000001
 RUNT_ACTION_ADDR = 0x000104
 CLS_COMMIT_ADDR = 0x000040
 
@@ -314,8 +315,11 @@ class Image:
         for r in range(RULES):
             writes.append((base + ACTION_BASE + 4 * r, self.action[r]))
 
-        if self.default_action is not None:
-            writes.append((DEFAULT_ACTION_ADDR, self.default_action))
+        # The bank's default is always written, so that a set without a default
+        # line never inherits the one last loaded into the same bank.
+        default = DEFAULT_RESET_ACTION if self.default_action is None else self.default_action
+        writes.append((base + DEFAULT_OFFSET, default))
+
         if self.runt_action is not None:
             writes.append((RUNT_ACTION_ADDR, self.runt_action))
         return writes

@@ -2,8 +2,8 @@
 // consecutive cycles: the 27 stride tables are read at the key's rows, the two
 // port fields' elementary intervals are searched first and their vectors read
 // in step, and each slice's AND is priority-encoded and its action read. The
-// first slice with a match gives the result, otherwise the default action
-// applies. Every table is read through the block RAM's own output register,
+// first slice with a match gives the result, otherwise the default action of
+// the lookup's bank applies. Every table is read through the block RAM's own output register,
 // and the reads of the first slice and the interval search start in the
 // transfer cycle, from a copy of the request registered a cycle early. The bank
 // is sampled once when a lookup starts and travels with it, so a commit never
@@ -20,8 +20,7 @@ module classifier import probe_pkg::*; (
     output reg_rsp_t          reg_rsp,
     input  logic              active_bank,
     output logic              core_bank,
-    output logic [1:0]        bank_idle,
-    input  action_t           default_action
+    output logic [1:0]        bank_idle
 );
 
     localparam int TABLES = 27;
@@ -38,18 +37,20 @@ module classifier import probe_pkg::*; (
     logic        bound_hit;
     logic        ivec_hit;
     logic        action_hit;
+    logic        default_hit;
     logic        entry_hit;
 
-    assign window     = reg_req.addr[23:19] == 5'b00010 && reg_req.addr[1:0] == 2'b00;
-    assign write_bank = reg_req.addr[18];
-    assign offset     = reg_req.addr[17:2];
-    assign high_half  = offset[2];
+    assign window      = reg_req.addr[23:19] == 5'b00010 && reg_req.addr[1:0] == 2'b00;
+    assign write_bank  = reg_req.addr[18];
+    assign offset      = reg_req.addr[17:2];
+    assign high_half   = offset[2];
 
-    assign stride_hit = offset[17:16] == 2'd0 && offset[15:11] < 5'(TABLES) && offset[7:3] <= 5'd16;
-    assign bound_hit  = offset[17:16] == 2'd1 && offset[15:10] == '0 && offset[8:2] != 7'h7F;
-    assign ivec_hit   = offset[17:16] == 2'd2 && offset[15:14] == '0;
-    assign action_hit = offset[17:16] == 2'd3 && offset[15:11] == '0;
-    assign entry_hit  = window && (stride_hit || bound_hit || ivec_hit || action_hit);
+    assign stride_hit  = offset[17:16] == 2'd0 && offset[15:11] < 5'(TABLES) && offset[7:3] <= 5'd16;
+    assign bound_hit   = offset[17:16] == 2'd1 && offset[15:10] == '0 && offset[8:2] != 7'h7F;
+    assign ivec_hit    = offset[17:16] == 2'd2 && offset[15:14] == '0;
+    assign action_hit  = offset[17:16] == 2'd3 && offset[15:11] == '0;
+    assign default_hit = offset[17:16] == 2'd3 && offset[15:2] == 14'h0200;
+    assign entry_hit   = window && (stride_hit || bound_hit || ivec_hit || action_hit || default_hit);
 
     // Decode registered first, so the write enables of the table RAMs
     // spread over the device start from flops one cycle after the request.
@@ -60,6 +61,7 @@ module classifier import probe_pkg::*; (
     logic        bound_a;
     logic        ivec_a;
     logic        action_a;
+    logic        default_a;
     logic        high_a;
     logic        bank_a;
     logic [15:2] offset_a;
@@ -73,16 +75,27 @@ module classifier import probe_pkg::*; (
     end
 
     always_ff @(posedge core_clk) begin
-        we_a     <= reg_req.we;
-        entry_a  <= entry_hit;
-        stride_a <= stride_hit;
-        bound_a  <= bound_hit;
-        ivec_a   <= ivec_hit;
-        action_a <= action_hit;
-        high_a   <= high_half;
-        bank_a   <= write_bank;
-        offset_a <= offset[15:2];
-        wdata_a  <= reg_req.wdata;
+        we_a      <= reg_req.we;
+        entry_a   <= entry_hit;
+        stride_a  <= stride_hit;
+        bound_a   <= bound_hit;
+        ivec_a    <= ivec_hit;
+        action_a  <= action_hit;
+        default_a <= default_hit;
+        high_a    <= high_half;
+        bank_a    <= write_bank;
+        offset_a  <= offset[15:2];
+        wdata_a   <= reg_req.wdata;
+    end
+
+    // Default action per bank. These flops take their value at configuration
+    // and never reset, because the tables they belong to keep their contents
+    // through a core reset. Both start as forward, like an empty bank.
+    logic [1:0][31:0] default_word = {32'h00000001, 32'h00000001};
+
+    always_ff @(posedge core_clk) begin
+        if (req_a && we_a && default_a)
+            default_word[bank_a] <= wdata_a;
     end
 
     logic [31:0]       low_word;
@@ -418,7 +431,7 @@ module classifier import probe_pkg::*; (
 
     assign earlier  = found && tag[6].slice != '0;
     assign use_data = !earlier && hit_any[1];
-    assign fallback = earlier ? found_action : default_action;
+    assign fallback = earlier ? found_action : default_word[tag[6].bank];
 
     always_ff @(posedge core_clk) begin
         if (tag[6].valid && !earlier) begin

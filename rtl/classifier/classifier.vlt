@@ -3,3 +3,7 @@
 lint_off -rule UNUSEDPARAM -file "*/probe_pkg.sv"
 // Simulation models of vendor primitives are not part of the design
 lint_off -file "*tb/models/*"
+// The capture word's abort flag shares its name with a C++ library function
+lint_off -rule SYMRSVDWORD -file "*/probe_pkg.sv"
+// The per-bank default actions start from flop initial values
+lint_off -rule PROCASSINIT -file "*rtl/classifier/classifier.sv"

@@ -3,8 +3,10 @@
 // A request seen on the synchronized req level is decoded once, served by the
 // local registers, the MDIO master, the statistics or one of the forwarded
 // buses, and answered by raising ack with status and data held until req
-// falls. A forwarded bus that never acknowledges is answered BAD_ADDR after
-// WAIT_LIMIT cycles, so the bridge never waits on a missing unit.
+// falls. The ring registers sit one crossing further, in sdram_clk, behind a
+// second four-phase handshake of the same kind. A forwarded bus that never
+// acknowledges is answered BAD_ADDR after WAIT_LIMIT cycles, so the bridge
+// never waits on a missing unit.
 module core_regs import probe_pkg::*; (
     input  logic        clk,
     input  logic        rst,
@@ -21,8 +23,18 @@ module core_regs import probe_pkg::*; (
     input  reg_rsp_t    classifier_rsp,
     output reg_req_t    time_req,
     input  reg_rsp_t    time_rsp,
+    output reg_req_t    capture_req,
+    input  reg_rsp_t    capture_rsp,
 
-    output action_t     default_action,
+    input  logic        sdram_in_reset,     // asynchronous level
+    output logic        ring_cross_req,
+    output logic        ring_cross_we,
+    output logic [23:0] ring_cross_addr,
+    output logic [31:0] ring_cross_wdata,
+    input  logic        ring_cross_ack,     // sdram_clk level
+    input  logic [2:0]  ring_cross_status,
+    input  logic [31:0] ring_cross_rdata,
+
     output action_t     runt_action,
     output logic        noverdict_forward,
 
@@ -45,7 +57,8 @@ module core_regs import probe_pkg::*; (
         C_CLASSIFY,
         C_DECODE,
         C_WAIT_TIME,
-        C_WAIT_CLASSIFIER,
+        C_WAIT_FORWARD,
+        C_WAIT_RING,
         C_WAIT_STATS,
         C_ACK
     } state_e;
@@ -59,9 +72,18 @@ module core_regs import probe_pkg::*; (
 
     sync_bit req_sync (.clk(clk), .rst(rst), .d(cross_req), .q(req_seen));
 
+    // SDRAM domain state and the ring acknowledge. A reset shorter than a
+    // core cycle is caught by the asynchronous set of the first stage.
+    logic sdram_caught;
+    logic sdram_down;
+    logic ring_ack_seen;
+
+    reset_sync sdram_catch (.clk(clk), .rst_in(sdram_in_reset | rst), .rst_out(sdram_caught));
+    sync_bit #(.RESET_VALUE(1'b1)) sdram_sync (.clk(clk), .rst(rst), .d(sdram_caught), .q(sdram_down));
+    sync_bit ring_ack_sync (.clk(clk), .rst(rst), .d(ring_cross_ack), .q(ring_ack_seen));
+
     // Address classes, registered a cycle after the address so that the decode
     // and the register update sit on separate edges
-    logic is_default;
     logic is_runt;
     logic is_noverdict;
     logic is_time;
@@ -69,10 +91,11 @@ module core_regs import probe_pkg::*; (
     logic is_mdio_status;
     logic is_stats;
     logic is_classifier;
+    logic is_capture;
+    logic is_ring;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            is_default     <= 1'b0;
             is_runt        <= 1'b0;
             is_noverdict   <= 1'b0;
             is_time        <= 1'b0;
@@ -80,8 +103,9 @@ module core_regs import probe_pkg::*; (
             is_mdio_status <= 1'b0;
             is_stats       <= 1'b0;
             is_classifier  <= 1'b0;
+            is_capture     <= 1'b0;
+            is_ring        <= 1'b0;
         end else begin
-            is_default     <= addr == 24'h000100;
             is_runt        <= addr == 24'h000104;
             is_noverdict   <= addr == 24'h000108;
             is_time        <= addr >= 24'h000110 && addr < 24'h000130;
@@ -89,6 +113,9 @@ module core_regs import probe_pkg::*; (
             is_mdio_status <= addr == 24'h000144;
             is_stats       <= addr >= 24'h001000 && addr < 24'h003000;
             is_classifier  <= addr[23:19] == 5'b00010;
+            is_capture     <= (addr[23:12] == 12'h000 && addr[11:8] >= 4'h2 && addr[11:8] <= 4'hA)
+                              || addr[23:14] == 10'b0000_0001_00;
+            is_ring        <= addr[23:12] == 12'h000 && (addr[11:8] == 4'hB || addr[11:8] == 4'hC);
         end
     end
 
@@ -104,7 +131,11 @@ module core_regs import probe_pkg::*; (
             cross_rdata       <= '0;
             classifier_req    <= '0;
             time_req          <= '0;
-            default_action    <= action_t'(32'h00000001);
+            capture_req       <= '0;
+            ring_cross_req    <= 1'b0;
+            ring_cross_we     <= 1'b0;
+            ring_cross_addr   <= '0;
+            ring_cross_wdata  <= '0;
             runt_action       <= action_t'(32'h00000000);
             noverdict_forward <= 1'b1;
             mdio_start        <= 1'b0;
@@ -114,6 +145,7 @@ module core_regs import probe_pkg::*; (
         end else begin
             classifier_req.req <= 1'b0;
             time_req.req       <= 1'b0;
+            capture_req.req    <= 1'b0;
             mdio_start         <= 1'b0;
             stats_req          <= 1'b0;
             wait_timer         <= wait_timer + 1'b1;
@@ -137,10 +169,7 @@ module core_regs import probe_pkg::*; (
                     cross_rdata  <= '0;
                     wait_timer   <= '0;
                     state        <= C_ACK;
-                    if (is_default) begin
-                        if (we) default_action <= action_t'(wdata);
-                        else    cross_rdata    <= 32'(default_action);
-                    end else if (is_runt) begin
+                    if (is_runt) begin
                         if (we) runt_action <= action_t'(wdata);
                         else    cross_rdata <= 32'(runt_action);
                     end else if (is_noverdict) begin
@@ -164,7 +193,19 @@ module core_regs import probe_pkg::*; (
                         state      <= C_WAIT_STATS;
                     end else if (is_classifier) begin
                         classifier_req <= '{req: 1'b1, we: we, addr: addr, wdata: wdata};
-                        state          <= C_WAIT_CLASSIFIER;
+                        state          <= C_WAIT_FORWARD;
+                    end else if (is_capture) begin
+                        capture_req <= '{req: 1'b1, we: we, addr: addr, wdata: wdata};
+                        state       <= C_WAIT_FORWARD;
+                    end else if (is_ring) begin
+                        if (sdram_down) begin
+                            cross_status <= RSP_IN_RESET;
+                        end else begin
+                            ring_cross_we    <= we;
+                            ring_cross_addr  <= addr;
+                            ring_cross_wdata <= wdata;
+                            state            <= C_WAIT_RING;
+                        end
                     end else begin
                         cross_status <= RSP_BAD_ADDR;
                     end
@@ -181,14 +222,41 @@ module core_regs import probe_pkg::*; (
                     end
                 end
 
-                C_WAIT_CLASSIFIER: begin
+                C_WAIT_FORWARD: begin
                     if (classifier_rsp.ack) begin
                         cross_status <= classifier_rsp.status;
                         cross_rdata  <= classifier_rsp.rdata;
                         state        <= C_ACK;
+                    end else if (capture_rsp.ack) begin
+                        cross_status <= capture_rsp.status;
+                        cross_rdata  <= capture_rsp.rdata;
+                        state        <= C_ACK;
                     end else if (wait_timer == 9'(WAIT_LIMIT)) begin
                         cross_status <= RSP_BAD_ADDR;
                         state        <= C_ACK;
+                    end
+                end
+
+                // The request rises only once the last acknowledge has
+                // fallen, so one cut by a reset or a time-out leaves nothing
+                // behind for the next access. Status and data are held by the
+                // far end while its acknowledge is high.
+                C_WAIT_RING: begin
+                    if (sdram_down) begin
+                        ring_cross_req <= 1'b0;
+                        cross_status   <= RSP_IN_RESET;
+                        state          <= C_ACK;
+                    end else if (wait_timer == 9'(WAIT_LIMIT)) begin
+                        ring_cross_req <= 1'b0;
+                        cross_status   <= RSP_BAD_ADDR;
+                        state          <= C_ACK;
+                    end else if (!ring_cross_req && !ring_ack_seen) begin
+                        ring_cross_req <= 1'b1;
+                    end else if (ring_cross_req && ring_ack_seen) begin
+                        ring_cross_req <= 1'b0;
+                        cross_status   <= ring_cross_status;
+                        cross_rdata    <= ring_cross_rdata;
+                        state          <= C_ACK;
                     end
                 end
 

@@ -2,8 +2,8 @@
 //
 // Commands run one at a time in host order. Control-block accesses finish in
 // the cycle they are decoded; every other address goes to core_clk over a
-// four-phase handshake, and completes at once with IN_RESET while the core is
-// down, also when the core drops out under an access already in the crossing.
+// four-phase handshake, and completes at once with IN_RESET while its domain
+// is down, also when the core drops out under an access already in the crossing.
 // Side effects happen when the access is decoded, except the domain resets,
 // which start only once the link has taken the write's response.
 module host_command import probe_pkg::*; (
@@ -124,6 +124,11 @@ module host_command import probe_pkg::*; (
                             || !core_bank_settled || (core_bank != active_bank);
     assign commit_refused = !core_bank_settled || (core_bank != active_bank);
 
+    // Ring registers sit behind both the core and the SDRAM domain
+    logic ring_access;
+
+    assign ring_access = addr[23:12] == 12'h000 && (addr[11:8] == 4'hB || addr[11:8] == 4'hC);
+
     always_comb begin
         local_status = RSP_OK;
         local_rdata  = '0;
@@ -154,7 +159,8 @@ module host_command import probe_pkg::*; (
     logic [10:0] cross_timer;
     logic        cross_abort;
 
-    assign host_word_ready = (state == S_FETCH) || (state == S_DATA);
+    // A fetch waits a cycle after a credit command, which the link adds in two steps
+    assign host_word_ready = (state == S_FETCH && !credit_add) || (state == S_DATA);
     assign local_write     = (state == S_EXEC) && local_access && we && (local_status == RSP_OK);
     assign cross_abort     = core_down || (cross_timer == 11'(CROSS_LIMIT));
 
@@ -183,7 +189,7 @@ module host_command import probe_pkg::*; (
             credit_add <= 1'b0;
             case (state)
                 S_FETCH: begin
-                    if (host_word_valid) begin
+                    if (host_word_valid && !credit_add) begin
                         addr  <= host_word[23:0];
                         rdata <= '0;
                         case (host_word[31:28])
@@ -226,7 +232,7 @@ module host_command import probe_pkg::*; (
                     end else if (table_access && !we) begin
                         status <= RSP_BAD_ADDR;
                         state  <= S_RESPOND;
-                    end else if (core_down) begin
+                    end else if (core_down || (ring_access && reset_state[2])) begin
                         status <= RSP_IN_RESET;
                         state  <= S_RESPOND;
                     end else if (table_access && table_refused) begin
@@ -336,12 +342,18 @@ module host_command import probe_pkg::*; (
         end
     end
 
-    // Domain reset pulses, 64 cycles each
+    // Domain reset pulses, 64 cycles each. The start is registered so that
+    // the link's frame start does not run on into the reset counter.
     logic [10:0]      pulse_start;
     logic [10:0][5:0] pulse_timer;
     logic [3:0]       pulse_number;
 
-    assign pulse_start = (state == S_RESPOND && response_ready) ? pulse_pending : '0;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            pulse_start <= '0;
+        else
+            pulse_start <= (state == S_RESPOND && response_ready) ? pulse_pending : '0;
+    end
 
     always_comb begin
         pulse_number = '0;

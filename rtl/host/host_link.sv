@@ -1,10 +1,13 @@
-// Bridge FIFO bus master, framing of responses and records, queue credits
+// Bridge FIFO bus master, framing of responses and records, record requests
 //
 // The bus is turned one way at a time. We read host words into a small FIFO
 // while the chip holds some and there is room, and turn the bus round to write
-// when a frame is waiting, at most every READ_BURST words. Writes turn back
-// only at frame boundaries. Responses go before records at every boundary, and
-// a record starts only when its queue's credit covers its header and length.
+// when a frame is waiting, at most every READ_BURST words. Frames are built
+// into a two-word staging buffer, so that txe_n only moves the output register
+// and the frame logic runs from flops. Records come from the ring engine one
+// request at a time: we ask a queue that holds credit, round robin, and take
+// either a "none" word or a record whose header goes out only when credit
+// covers it. Responses go before records at every frame boundary.
 module host_link import probe_pkg::*; (
     input  logic              clk,
     input  logic              rst,
@@ -31,6 +34,11 @@ module host_link import probe_pkg::*; (
     input  logic              response_valid,
     output logic              response_ready,
 
+    output logic              request_valid,
+    input  logic              request_ready,
+    output logic [2:0]        request_queue,
+    output logic [23:0]       request_credit,
+
     input  logic [31:0]       record_data,
     input  logic              record_valid,
     input  logic              record_last,
@@ -43,8 +51,9 @@ module host_link import probe_pkg::*; (
     output logic [7:0][23:0]  queue_credit
 );
 
-    localparam int RX_DEPTH   = 8;
-    localparam int READ_BURST = 32;
+    localparam int RX_DEPTH        = 16;
+    localparam int READ_BURST      = 32;
+    localparam int SMALLEST_RECORD = 5;
 
     // Pin capture
     logic [31:0] data_q;
@@ -66,24 +75,42 @@ module host_link import probe_pkg::*; (
         end
     end
 
-    assign link_error = moved_q && (be_q != 4'hF);
-
-    // Host word FIFO
-    logic [31:0] rx_mem [RX_DEPTH];
-    logic [2:0]  rx_wr_ptr;
-    logic [2:0]  rx_rd_ptr;
-    logic [3:0]  rx_count;
+    // Byte-enable check, a stage of its own so that nothing else hangs off
+    // the capture registers
+    logic [31:0] checked_word;
     logic        rx_push;
-    logic        rx_pop;
 
-    assign rx_push         = moved_q && (be_q == 4'hF);
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            checked_word <= '0;
+            rx_push      <= 1'b0;
+            link_error   <= 1'b0;
+        end else begin
+            checked_word <= data_q;
+            rx_push      <= moved_q && be_q == 4'hF;
+            link_error   <= moved_q && be_q != 4'hF;
+        end
+    end
+
+    // Host word FIFO. Room is registered from the next count. Four more words
+    // can land after it falls (on the pins, in the capture register, in the
+    // check stage, and one more before rd_n rises), and two are kept spare.
+    logic [31:0] rx_mem [RX_DEPTH];
+    logic [3:0]  rx_wr_ptr;
+    logic [3:0]  rx_rd_ptr;
+    logic [4:0]  rx_count;
+    logic [4:0]  rx_count_next;
+    logic        rx_pop;
+    logic        rx_room;
+
     assign host_word       = rx_mem[rx_rd_ptr];
     assign host_word_valid = rx_count != 0;
     assign rx_pop          = host_word_valid && host_word_ready;
+    assign rx_count_next   = rx_count + 5'(rx_push) - 5'(rx_pop);
 
     always_ff @(posedge clk) begin
         if (rx_push)
-            rx_mem[rx_wr_ptr] <= data_q;
+            rx_mem[rx_wr_ptr] <= checked_word;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -91,10 +118,12 @@ module host_link import probe_pkg::*; (
             rx_wr_ptr <= '0;
             rx_rd_ptr <= '0;
             rx_count  <= '0;
+            rx_room   <= 1'b1;
         end else begin
-            rx_wr_ptr <= rx_wr_ptr + 3'(rx_push);
-            rx_rd_ptr <= rx_rd_ptr + 3'(rx_pop);
-            rx_count  <= rx_count + 4'(rx_push) - 4'(rx_pop);
+            rx_wr_ptr <= rx_wr_ptr + 4'(rx_push);
+            rx_rd_ptr <= rx_rd_ptr + 4'(rx_pop);
+            rx_count  <= rx_count_next;
+            rx_room   <= rx_count_next <= 5'(RX_DEPTH - 6);
         end
     end
 
@@ -108,175 +137,348 @@ module host_link import probe_pkg::*; (
     } bus_e;
 
     bus_e bus_state;
-
-    // Frame sender
-    typedef enum logic [2:0] {
-        SEND_IDLE,
-        SEND_RESPONSE,
-        SEND_RECORD,
-        SEND_PAD,
-        SEND_ABORT
-    } send_e;
-
-    send_e       send_state;
-    logic [31:0] word;
-    logic        word_valid;
-    logic        load;
-    logic [31:0] response_word;
-    logic [15:0] remaining;
-    logic [2:0]  record_queue;
-    logic        writing;
-
-    logic [2:0]  header_queue;
-    logic [15:0] header_length;
-    logic [23:0] header_credit;
-    logic        record_due;
-    logic        record_start;
-    logic        leave_write;
-    logic        want_read;
-    logic        want_write;
-    logic        rx_room;
-
-    assign header_queue  = record_data[26:24];
-    assign header_length = record_data[15:0];
-    assign header_credit = queue_credit[header_queue];
-    // The credit check is registered to keep the credit compare off the bus
-    // path. It is only trusted while the head of the record stream has not
-    // moved since, and credit can only have grown in the meantime.
-    logic record_due_last;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            record_due_last <= 1'b0;
-        else
-            record_due_last <= record_valid && !record_ready && !record_source_reset
-                               && (header_credit > 24'(header_length));
-    end
-
-    assign record_due = record_due_last && record_valid && !record_source_reset;
-
-    // The word on the pins is the sender's own register, so wr_n is low
-    // exactly while a word is offered.
-    assign bridge_data_out = word;
-    assign bridge_wr_n     = !word_valid;
-    assign bridge_be_out   = 4'hF;
+    logic writing;
 
     assign writing = bus_state == BUS_WRITE;
-    assign load    = writing && (!word_valid || !bridge_txe_n);
 
-    // Turn back for host words at a frame boundary once at least one frame
-    // has gone out in this turn, or when nothing is left. Leaving before the
-    // first frame would bounce between the two directions for ever while the
-    // host keeps its FIFO non-empty.
-    logic sent_frame;
+    // Staging buffer and output register. The word on the pins is the output
+    // register itself, so wr_n is low exactly while a word is offered. The
+    // staging words are plain flops, since a LUT RAM's write setup is long.
+    logic [1:0][31:0] stage_mem;
+    logic        stage_wr_ptr;
+    logic        stage_rd_ptr;
+    logic [1:0]  stage_count;
+    logic        stage_push;
+    logic [31:0] stage_word;
+    logic        stage_room;
+    logic        load;
+    logic        stage_pop;
+    logic [31:0] word;
+    logic        word_valid;
 
-    assign leave_write = load && send_state == SEND_IDLE
-                         && ((want_read && sent_frame) || !(response_valid || record_due));
+    assign stage_room = stage_count != 2'd2;
+    assign load       = writing && (!word_valid || !bridge_txe_n);
+    assign stage_pop  = load && stage_count != 2'd0;
 
-    // A credit command and a charge never touch the credits in one cycle, so
-    // a record start waits out a credit cycle and one adder serves each.
-    assign record_start   = load && !leave_write && send_state == SEND_IDLE
-                            && !response_valid && record_due && !credit_add;
-    assign response_ready = load && !leave_write && send_state == SEND_IDLE;
-
-    always_comb begin
-        record_ready = 1'b0;
-        if (record_start)
-            record_ready = 1'b1;
-        else if (load && send_state == SEND_RECORD && !record_source_reset)
-            record_ready = record_valid;
+    always_ff @(posedge clk) begin
+        if (stage_push)
+            stage_mem[stage_wr_ptr] <= stage_word;
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            send_state    <= SEND_IDLE;
-            word          <= '0;
-            word_valid    <= 1'b0;
-            response_word <= '0;
-            remaining     <= '0;
-            record_queue  <= '0;
-        end else if (load) begin
-            word_valid <= 1'b0;
-            case (send_state)
-                SEND_IDLE: begin
-                    if (response_ready && response_valid) begin
-                        word          <= {4'hA, 1'b0, response_status, response_addr};
-                        word_valid    <= 1'b1;
-                        response_word <= response_data;
-                        send_state    <= SEND_RESPONSE;
-                    end else if (record_start) begin
-                        word         <= record_data;
-                        word_valid   <= 1'b1;
-                        remaining    <= header_length;
-                        record_queue <= header_queue;
-                        if (header_length != 0)
-                            send_state <= SEND_RECORD;
+            stage_wr_ptr <= 1'b0;
+            stage_rd_ptr <= 1'b0;
+            stage_count  <= '0;
+            word         <= '0;
+            word_valid   <= 1'b0;
+        end else begin
+            stage_wr_ptr <= stage_wr_ptr ^ stage_push;
+            stage_rd_ptr <= stage_rd_ptr ^ stage_pop;
+            stage_count  <= stage_count + 2'(stage_push) - 2'(stage_pop);
+            if (load) begin
+                word       <= stage_mem[stage_rd_ptr];
+                word_valid <= stage_count != 2'd0;
+            end
+        end
+    end
+
+    assign bridge_data_out = word;
+    assign bridge_wr_n     = !word_valid;
+    assign bridge_be_out   = 4'hF;
+
+    // Frame builder and record request states
+    typedef enum logic [2:0] {
+        BUILD_IDLE,
+        BUILD_RESPONSE,
+        BUILD_RECORD,
+        BUILD_PAD,
+        BUILD_ABORT
+    } build_e;
+
+    build_e      build_state;
+    logic [31:0] response_word;
+    logic [15:0] remaining;
+    logic        leave_write;
+    logic        frame_start;
+    logic        record_start;
+    logic        want_read;
+    logic        want_write;
+    logic        sent_frame;
+
+    // Record requests
+    typedef enum logic [1:0] {
+        REQ_IDLE,
+        REQ_ISSUE,
+        REQ_WAIT,
+        REQ_RECORD
+    } request_e;
+
+    request_e    request_state;
+    logic [7:0]  eligible;
+    logic [2:0]  next_queue;
+    logic        any_eligible;
+    logic [2:0]  candidate;
+    logic        candidate_valid;
+    logic [23:0] active_credit;
+    logic [16:0] record_words;
+    logic        covered;
+    logic        head_none;
+    logic        head_record;
+    logic        record_due;
+    logic        record_done;
+
+    assign head_none   = record_valid && record_data[31:28] == 4'hE;
+    assign head_record = record_valid && record_data[31:28] == 4'h5;
+
+    // A queue is asked only when its credit covers the smallest record (the
+    // link header and four header words), since a smaller credit can only be
+    // answered "none".
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            eligible <= '0;
+        end else begin
+            for (int q = 0; q < 8; q++)
+                eligible[q] <= queue_credit[q][23:3] != '0 || queue_credit[q][2:0] >= 3'(SMALLEST_RECORD);
+        end
+    end
+
+    // Round robin from the queue after the last one asked. The choice is
+    // registered before it selects the credit, and it stays valid while we
+    // wait, because the last queue asked does not change until the next issue.
+    always_comb begin
+        next_queue   = request_queue;
+        any_eligible = 1'b0;
+        for (int step = 8; step >= 1; step--) begin
+            if (eligible[3'(request_queue + 3'(step))]) begin
+                next_queue   = 3'(request_queue + 3'(step));
+                any_eligible = 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            candidate       <= '0;
+            candidate_valid <= 1'b0;
+        end else begin
+            candidate       <= next_queue;
+            candidate_valid <= any_eligible;
+        end
+    end
+
+    // The check against credit is registered to keep the compare off the
+    // frame start. While we wait, the head cannot move and the credit of the
+    // queue asked can only grow, so last cycle's answer is safe to use.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            active_credit <= '0;
+            record_words  <= '0;
+            covered       <= 1'b0;
+        end else begin
+            active_credit <= queue_credit[request_queue];
+            record_words  <= 17'(record_data[15:0]) + 17'd1;
+            covered       <= request_state == REQ_WAIT && head_record && !record_source_reset
+                             && active_credit > 24'(record_data[15:0]);
+        end
+    end
+
+    assign record_due = request_state == REQ_WAIT && covered && head_record && !record_source_reset;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            request_state  <= REQ_IDLE;
+            request_valid  <= 1'b0;
+            request_queue  <= 3'd7;
+            request_credit <= '0;
+        end else begin
+            case (request_state)
+                REQ_IDLE: begin
+                    if (candidate_valid && !record_source_reset) begin
+                        request_valid  <= 1'b1;
+                        request_queue  <= candidate;
+                        request_credit <= queue_credit[candidate];
+                        request_state  <= REQ_ISSUE;
                     end
                 end
-                SEND_RESPONSE: begin
-                    word       <= response_word;
-                    word_valid <= 1'b1;
-                    send_state <= SEND_IDLE;
-                end
-                SEND_RECORD: begin
-                    // A reset of the source, or a record that ends early, is
-                    // padded to its stated length and followed by an abort.
+                REQ_ISSUE: begin
                     if (record_source_reset) begin
-                        word       <= '0;
-                        word_valid <= 1'b1;
-                        remaining  <= remaining - 1'b1;
-                        send_state <= (remaining == 16'd1) ? SEND_ABORT : SEND_PAD;
-                    end else if (record_valid) begin
-                        word       <= record_data;
-                        word_valid <= 1'b1;
-                        remaining  <= remaining - 1'b1;
-                        if (remaining == 16'd1)
-                            send_state <= SEND_IDLE;
-                        else if (record_last)
-                            send_state <= SEND_PAD;
+                        request_valid <= 1'b0;
+                        request_state <= REQ_IDLE;
+                    end else if (request_ready) begin
+                        request_valid <= 1'b0;
+                        request_state <= REQ_WAIT;
                     end
                 end
-                SEND_PAD: begin
-                    word       <= '0;
-                    word_valid <= 1'b1;
-                    remaining  <= remaining - 1'b1;
-                    if (remaining == 16'd1)
-                        send_state <= SEND_ABORT;
+                // A reset of the record FIFO loses the request with it, and
+                // no answer will come.
+                REQ_WAIT: begin
+                    if (record_source_reset || head_none)
+                        request_state <= REQ_IDLE;
+                    else if (record_start)
+                        request_state <= REQ_RECORD;
                 end
                 default: begin
-                    word       <= {4'h7, 1'b0, record_queue, 24'h0};
-                    word_valid <= 1'b1;
-                    send_state <= SEND_IDLE;
+                    if (record_done)
+                        request_state <= REQ_IDLE;
                 end
             endcase
         end
     end
 
-    // Queue credits
+    // Frame builder
+
+    // Turn back for host words at a frame boundary once at least one frame
+    // has gone out in this turn, or when nothing is left. Leaving before the
+    // first frame would bounce between the two directions for ever while the
+    // host keeps its FIFO non-empty.
+    assign leave_write = writing && build_state == BUILD_IDLE && stage_count == 2'd0 && !word_valid
+                         && ((want_read && sent_frame) || !(response_valid || record_due));
+
+    assign frame_start = writing && build_state == BUILD_IDLE && stage_room && !leave_write;
+
+    // A record start waits out a credit command in flight, so the charge
+    // below can start from the registered credit of the queue asked.
+    logic credit_busy;
+
+    assign response_ready = frame_start;
+    assign record_start   = frame_start && !response_valid && record_due && !credit_busy;
+
+    always_comb begin
+        record_ready = 1'b0;
+        if (request_state == REQ_WAIT && head_none)
+            record_ready = 1'b1;
+        else if (record_start)
+            record_ready = 1'b1;
+        else if (build_state == BUILD_RECORD && stage_room && !record_source_reset)
+            record_ready = record_valid;
+    end
+
+    always_comb begin
+        stage_push = 1'b0;
+        stage_word = '0;
+        case (build_state)
+            BUILD_IDLE: begin
+                if (frame_start && response_valid) begin
+                    stage_push = 1'b1;
+                    stage_word = {4'hA, 1'b0, response_status, response_addr};
+                end else if (record_start) begin
+                    stage_push = 1'b1;
+                    stage_word = record_data;
+                end
+            end
+            BUILD_RESPONSE: begin
+                stage_push = stage_room;
+                stage_word = response_word;
+            end
+            BUILD_RECORD: begin
+                stage_push = stage_room && (record_valid || record_source_reset);
+                stage_word = record_source_reset ? '0 : record_data;
+            end
+            BUILD_PAD: begin
+                stage_push = stage_room;
+            end
+            default: begin
+                stage_push = stage_room;
+                stage_word = {4'h7, 1'b0, request_queue, 24'h0};
+            end
+        endcase
+    end
+
+    assign record_done = (record_start && record_data[15:0] == 16'd0)
+                         || (stage_push && build_state == BUILD_RECORD && remaining == 16'd1
+                             && !record_source_reset)
+                         || (stage_push && build_state == BUILD_ABORT);
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            build_state   <= BUILD_IDLE;
+            response_word <= '0;
+            remaining     <= '0;
+        end else if (stage_push) begin
+            case (build_state)
+                BUILD_IDLE: begin
+                    if (response_valid) begin
+                        response_word <= response_data;
+                        build_state   <= BUILD_RESPONSE;
+                    end else begin
+                        remaining <= record_data[15:0];
+                        if (record_data[15:0] != 16'd0)
+                            build_state <= BUILD_RECORD;
+                    end
+                end
+                BUILD_RESPONSE: build_state <= BUILD_IDLE;
+                // A reset of the source, or a record that ends early, is
+                // padded to its stated length and followed by an abort.
+                BUILD_RECORD: begin
+                    remaining <= remaining - 1'b1;
+                    if (record_source_reset)
+                        build_state <= (remaining == 16'd1) ? BUILD_ABORT : BUILD_PAD;
+                    else if (remaining == 16'd1)
+                        build_state <= BUILD_IDLE;
+                    else if (record_last)
+                        build_state <= BUILD_PAD;
+                end
+                BUILD_PAD: begin
+                    remaining <= remaining - 1'b1;
+                    if (remaining == 16'd1)
+                        build_state <= BUILD_ABORT;
+                end
+                default: build_state <= BUILD_IDLE;
+            endcase
+        end
+    end
+
+    // Queue credits. A credit command is added in two steps, the queue's
+    // credit selected first and the sum written a cycle later. Credit
+    // commands arrive at least two cycles apart, so the second step always
+    // lands before the next selection.
+    logic        add_pending;
+    logic        add_written;
+    logic [2:0]  add_queue;
+    logic [23:0] add_base;
+    logic [23:0] add_words;
     logic [24:0] credit_sum;
     logic [23:0] credit_charged;
 
-    assign credit_sum     = {1'b0, queue_credit[credit_queue]} + {1'b0, credit_words};
-    assign credit_charged = header_credit - 24'(header_length) - 24'd1;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            add_pending <= 1'b0;
+            add_written <= 1'b0;
+            add_queue   <= '0;
+            add_base    <= '0;
+            add_words   <= '0;
+        end else begin
+            add_pending <= credit_add;
+            add_written <= add_pending;
+            if (credit_add) begin
+                add_queue <= credit_queue;
+                add_base  <= queue_credit[credit_queue];
+                add_words <= credit_words;
+            end
+        end
+    end
+
+    assign credit_busy    = credit_add || add_pending || add_written;
+    assign credit_sum     = {1'b0, add_base} + {1'b0, add_words};
+    assign credit_charged = active_credit - 24'(record_words);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             queue_credit <= '0;
-        end else if (credit_add) begin
-            queue_credit[credit_queue] <= credit_sum[24] ? 24'hFFFFFF : credit_sum[23:0];
+        end else if (add_pending) begin
+            queue_credit[add_queue] <= credit_sum[24] ? 24'hFFFFFF : credit_sum[23:0];
         end else if (record_start) begin
-            queue_credit[header_queue] <= credit_charged;
+            queue_credit[request_queue] <= credit_charged;
         end
     end
 
     // Direction changes
     logic [5:0] burst;
 
-    // Two words can still arrive after rd_n rises, one on the pins and one in
-    // the capture register.
-    assign rx_room    = rx_count + 4'(rx_push) <= 4'(RX_DEPTH - 3);
     assign want_read  = rxf_q && rx_room;
-    assign want_write = response_valid || record_due;
+    assign want_write = response_valid || record_due || build_state != BUILD_IDLE
+                        || stage_count != 2'd0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -318,7 +520,7 @@ module host_link import probe_pkg::*; (
                     sent_frame     <= 1'b0;
                 end
                 default: begin
-                    if (response_ready && response_valid || record_start)
+                    if (stage_push && build_state == BUILD_IDLE)
                         sent_frame <= 1'b1;
                     if (leave_write) begin
                         bus_state      <= BUS_IDLE;

@@ -11,7 +11,10 @@ from sandakan.compiler import SLICE_WIDTH, compile_rules
 from sandakan.model import Key, classify
 
 STREAMS = 4
-DEFAULT_LINE = "default action=forward,capture snap=96 channel=7"
+# each set has its own default action, so a result shows which bank's default it took
+DEFAULT_LINES = ("default action=forward,capture snap=96 channel=7",
+                 "default action=drop snap=60 channel=300",
+                 "default action=drop,capture snap=2047 channel=4095")
 
 # set 0 goes to bank 1 first, then set 1 to bank 0 and set 2 to bank 1 under traffic
 SETS = ((512, 1), (512, 0), (200, 1))
@@ -193,9 +196,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--keys", type=int, default=20000)
+    parser.add_argument("--keys", type=int, default=26000)
     parser.add_argument("--corrupt", action="store_true",
-                        help="flip one expected rule, to show that the testbench catches it")
+                        help="flip one expected rule, past the lookups on the configured bank, "
+                             "to show that the testbench catches it")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
@@ -203,7 +207,7 @@ def main():
     maker = RuleMaker(rng)
     images, rulesets = [], []
     for number, (count, bank) in enumerate(SETS):
-        text = "\n".join([f"# classifier testbench set {number}", DEFAULT_LINE]
+        text = "\n".join([f"# classifier testbench set {number}", DEFAULT_LINES[number]]
                          + [maker.rule() for _ in range(count)]) + "\n"
         rules_path = args.out / f"set{number}.rules"
         rules_path.write_text(text)
@@ -241,7 +245,7 @@ def main():
                 if interval_decides(image, key, result):
                     flags |= 2
                 rule = result.rule
-                if args.corrupt and index == 1000:
+                if args.corrupt and index == args.keys // 2:
                     rule ^= 1
                 fields += [int(result.matched), rule, result.action, flags]
                 totals[number][0] += result.matched
@@ -252,7 +256,7 @@ def main():
         print(f"set {number} on all keys: matched {total[0]}, later slice also matches {total[1]}, "
               f"interval decides {total[2]}, field absent {total[3]}, winner past slice 0 {total[4]}")
     if args.corrupt:
-        print("expected rule of key 1000 corrupted")
+        print(f"expected rule of key {args.keys // 2} corrupted")
 
 
 if __name__ == "__main__":

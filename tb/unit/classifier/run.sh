@@ -1,12 +1,22 @@
 #!/bin/sh
-# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--seed N]
+# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--corrupt-ram] [--seed N]
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${CLASSIFIER_TB_OUT:-$root/build/classifier/tb}
 mkdir -p "$out"
 
-PYTHONPATH=$root/python python3 "$here/gen_vectors.py" --out "$out" "$@"
+vector_options=""
+ram_options=""
+for option in "$@"; do
+    case $option in
+        --corrupt-ram) ram_options="--corrupt" ;;
+        *) vector_options="$vector_options $option" ;;
+    esac
+done
+
+# shellcheck disable=SC2086
+PYTHONPATH=$root/python python3 "$here/gen_vectors.py" --out "$out" $vector_options
 
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-INITIALDLY -O2 --build-jobs 8 \
     --top-module tb_classifier -Mdir "$out/obj" -o Vtb_classifier \
@@ -29,3 +39,15 @@ if [ "$status" -ne 0 ] || ! grep -q "^PASS" "$out/sim.log"; then
     echo "classifier unit test FAILED (see $out/sim.log)"
     exit 1
 fi
+
+# Yosys has no DP16KD simulation model, so the second reading of the cell is
+# its block RAM mapping, compared pin by pin with the wrapper's
+status=0
+# shellcheck disable=SC2086
+python3 "$here/ram_reading.py" --out "$out/ram_reading" $ram_options > "$out/ram_reading.log" 2>&1 || status=$?
+cat "$out/ram_reading.log"
+if [ "$status" -ne 0 ] || ! grep -q "^ram_reading: PASS" "$out/ram_reading.log"; then
+    echo "classifier unit test FAILED: the DP16KD wrapper disagrees with the Yosys mapping"
+    exit 1
+fi
+echo "classifier unit test: PASS"

@@ -18,7 +18,6 @@ module tb_classifier;
     logic              active_bank;
     logic              core_bank;
     logic [1:0]        bank_idle;
-    action_t           default_action;
 
     classifier dut (.*);
 
@@ -44,8 +43,6 @@ module tb_classifier;
     vector_t     vectors [];
     string       directory;
     int          errors = 0;
-    logic [31:0] default_word;
-    bit          default_seen = 0;
 
     task automatic read_keys();
         int handle, count, got;
@@ -101,7 +98,9 @@ module tb_classifier;
         end
     endtask
 
-    int bank_set [2] = '{-1, -1};
+    // Bank 0 starts with the contents of configuration, numbered SETS here:
+    // no rule and a default of forward.
+    int bank_set [2] = '{SETS, -1};
 
     task automatic load_set(input int number, input int bank);
         int handle, count, got;
@@ -123,9 +122,7 @@ module tb_classifier;
                 end
                 bus_access(1'b1, address, data, RSP_OK);
             end else if (address == 24'h000100) begin
-                if (default_seen && data != default_word) $fatal(1, "sets disagree on DEFAULT_ACTION");
-                default_word = data;
-                default_seen = 1;
+                $fatal(1, "set%0d.hex writes the retired DEFAULT_ACTION register", number);
             end
         end
         $fclose(handle);
@@ -205,6 +202,8 @@ module tb_classifier;
     // Results
 
     int checked [SETS] = '{0, 0, 0};
+    int defaulted [SETS] = '{0, 0, 0};
+    int empty_checked = 0;
     int coverage [SETS][4];
     int discriminating = 0;
     int latency_seen = -1;
@@ -227,17 +226,27 @@ module tb_classifier;
                     $display("ERROR: key %0d latency %0d cycles", f.index, cycle - f.cycle);
                     errors++;
                 end
+                if (s == SETS) begin
+                    if (res.port != v.port || res.frame_no != FRAME_NO_W'(f.index) || res.bank != 1'(f.bank)
+                            || res.matched || res.rule != '0 || res.action != 32'h00000001) begin
+                        $display("ERROR: key %0d on the configured bank %0d: got matched %0d rule %0d action %08h",
+                                 f.index, f.bank, res.matched, res.rule, res.action);
+                        errors++;
+                    end
+                    empty_checked++;
+                    return;
+                end
                 if (res.port != v.port || res.frame_no != FRAME_NO_W'(f.index)
                         || res.bank != 1'(f.bank) || res.matched != v.matched[s]
-                        || res.rule != v.rule[s]
-                        || res.action != (v.matched[s] ? v.action[s] : default_word)) begin
+                        || res.rule != v.rule[s] || res.action != v.action[s]) begin
                     $display("ERROR: key %0d set %0d bank %0d: got port %0d frame %0d bank %0d matched %0d rule %0d action %08h, expected port %0d frame %0d matched %0d rule %0d action %08h",
                              f.index, s, f.bank, res.port, res.frame_no, res.bank, res.matched,
                              res.rule, res.action, v.port, FRAME_NO_W'(f.index), v.matched[s],
-                             v.rule[s], v.matched[s] ? v.action[s] : default_word);
+                             v.rule[s], v.action[s]);
                     errors++;
                 end
                 checked[s]++;
+                defaulted[s] += int'(!v.matched[s]);
                 for (int b = 0; b < 4; b++)
                     coverage[s][b] += int'(v.flags[s][b]);
                 for (int o = 0; o < SETS; o++)
@@ -296,7 +305,6 @@ module tb_classifier;
         req            = '0;
         reg_req        = '0;
         active_bank    = 1'b0;
-        default_action = '0;
 
         repeat (4) @(posedge core_clk);
         core_rst <= 1'b0;
@@ -308,13 +316,15 @@ module tb_classifier;
         bus_access(1'b1, 24'h10D800, 32'h0, RSP_BAD_ADDR);   // table 27
         bus_access(1'b1, 24'h1101FC, 32'h0, RSP_BAD_ADDR);   // boundary 127
         bus_access(1'b1, 24'h124000, 32'h0, RSP_BAD_ADDR);   // past the interval vectors
-        bus_access(1'b1, 24'h130800, 32'h0, RSP_BAD_ADDR);   // past the action table
+        bus_access(1'b1, 24'h130804, 32'h0, RSP_BAD_ADDR);   // past the default action
+        bus_access(1'b1, 24'h130C00, 32'h0, RSP_BAD_ADDR);
+        bus_access(1'b0, 24'h170800, 32'h0, RSP_BAD_ADDR);   // default action read
 
-        // set 0 into bank 1 while idle, then traffic on it
-        load_set(0, 1);
-        default_action = default_word;
-        commit(1);
+        // traffic on the configured bank 0 while set 0 goes into bank 1, then
+        // the commit switches rules and default together
         traffic = 1;
+        load_set(0, 1);
+        commit(1);
         repeat (3000) @(posedge core_clk);
 
         // set 1 into bank 0 under traffic, commit, and set 2 into bank 1
@@ -362,9 +372,10 @@ module tb_classifier;
         repeat (20) @(posedge core_clk);
 
         $display("latency %0d cycles, request transfer to res_valid", latency_seen);
+        $display("configured bank: %0d results, all unmatched with the forward default", empty_checked);
         for (int s = 0; s < SETS; s++)
-            $display("set %0d: %0d results, later slice also matching %0d, interval decided %0d, field absent %0d, winner past slice 0 %0d",
-                     s, checked[s], coverage[s][0], coverage[s][1], coverage[s][2], coverage[s][3]);
+            $display("set %0d: %0d results, %0d took the set's default, later slice also matching %0d, interval decided %0d, field absent %0d, winner past slice 0 %0d",
+                     s, checked[s], defaulted[s], coverage[s][0], coverage[s][1], coverage[s][2], coverage[s][3]);
         $display("results that differ between sets: %0d", discriminating);
         for (int s = 0; s < SETS; s++)
             for (int b = 0; b < 4; b++)
@@ -372,10 +383,19 @@ module tb_classifier;
                     $display("ERROR: set %0d never covered case %0d", s, b);
                     errors++;
                 end
+        for (int s = 0; s < SETS; s++)
+            if (defaulted[s] == 0) begin
+                $display("ERROR: set %0d never gave its default action", s);
+                errors++;
+            end
+        if (empty_checked == 0) begin
+            $display("ERROR: no lookup ran on the configured bank");
+            errors++;
+        end
         $display("lookups dropped by the core reset: %0d", dropped);
-        if (checked.sum() + dropped != vectors.size() || dropped == 0) begin
-            $display("ERROR: %0d results and %0d dropped for %0d keys", checked.sum(), dropped,
-                     vectors.size());
+        if (checked.sum() + empty_checked + dropped != vectors.size() || dropped == 0) begin
+            $display("ERROR: %0d results and %0d dropped for %0d keys", checked.sum() + empty_checked,
+                     dropped, vectors.size());
             errors++;
         end
         if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);

@@ -46,17 +46,30 @@ module host_block_tb;
     logic [7:0]       fault_status = '0;
     logic [3:0]       relay_state = '0;
     logic [1:0]       phy_reset_n;
+    logic             request_valid;
+    logic             request_ready = 1'b0;
+    logic [2:0]       request_queue;
+    logic [23:0]      request_credit;
     logic [31:0]      record_data = '0;
     logic             record_valid = 1'b0;
     logic             record_last = 1'b0;
     logic             record_ready;
+    logic             record_source_reset;
     logic [7:0][23:0] queue_credit;
     logic             core_rst;
     reg_req_t         classifier_req;
     reg_rsp_t         classifier_rsp;
     reg_req_t         time_req;
     reg_rsp_t         time_rsp;
-    action_t          default_action;
+    reg_req_t         capture_req;
+    reg_rsp_t         capture_rsp;
+    logic             ring_cross_req;
+    logic             ring_cross_we;
+    logic [23:0]      ring_cross_addr;
+    logic [31:0]      ring_cross_wdata;
+    logic             ring_cross_ack = 1'b0;
+    logic [2:0]       ring_cross_status = 3'd0;
+    logic [31:0]      ring_cross_rdata = '0;
     action_t          runt_action;
     logic             noverdict_forward;
     hdr_eof_t [7:0]   frame_end = '0;
@@ -93,6 +106,16 @@ module host_block_tb;
     assign core_rst      = core_rst_sync | core_flash;
     assign core_in_reset = core_rst;
 
+    // SDRAM clock for the far end of the ring registers, and the record FIFO's
+    // read-side reset as the ring engine gives it
+    logic sdram_clk = 1'b0;
+    logic ring_rst;
+
+    always #4.1 sdram_clk = !sdram_clk;
+
+    reset_sync ring_reset   (.clk(sdram_clk), .rst_in(sdram_in_reset), .rst_out(ring_rst));
+    reset_sync record_reset (.clk(bridge_clk), .rst_in(sdram_in_reset), .rst_out(record_source_reset));
+
     // Internal oscillator side of the watchdog kick, as the safety monitor samples it
     logic osc_clk = 1'b0;
     logic kick_osc;
@@ -108,6 +131,8 @@ module host_block_tb;
         if (!config_rst && kick_osc != kick_osc_last)
             kick_flips++;
     end
+
+    longint bridge_cycle = 0;
 
     // Bridge chip model
     logic [35:0] to_probe [$];
@@ -154,25 +179,65 @@ module host_block_tb;
                 to_host.push_back(bridge_data_out);
                 if (debug) $display("%t: to host %h", $time, bridge_data_out);
             end
-            if (debug > 1 && record_valid) begin
-                $display("%t: rec data %h ready %b start %b state %0d word %h wv %b bus %0d", $time, record_data, record_ready,
-                         dut.link.record_start, dut.link.send_state, dut.link.word, dut.link.word_valid, dut.link.bus_state);
-            end
         end
     end
 
-    // Frames from the probe
+    // Frames from the probe. A record is settled when the next frame starts:
+    // an abort word right after it marks it cut.
     typedef struct {
         logic [2:0]  status;
         logic [23:0] addr;
         logic [31:0] data;
     } response_t;
 
+    typedef struct {
+        logic [2:0]  queue;
+        int          length;
+        logic [31:0] words [$];
+    } record_t;
+
     response_t   responses [$];
-    logic [31:0] records [$];
+    record_t     received [$];
+    record_t     building;
+    logic        record_open = 1'b0;
+    logic        record_settle = 1'b0;
     int          frame_words = 0;
     int          frame_kind = 0;
     logic [31:0] frame_header;
+    int          aborted_records = 0;
+    int          accepted_records = 0;
+    longint      record_word_count = 0;
+    longint      record_cycles [$];
+
+    // A record whose words all carry the ring's pattern is whole. A padded
+    // one must be followed by its abort word.
+    function automatic logic whole_record(input record_t r);
+        if (committed[r.queue].size() == 0)
+            return 1'b1;
+        foreach (r.words[i])
+            if (r.words[i] != {4'(r.queue), 12'(committed[r.queue][0]), 16'(i)})
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic settle_record(input logic aborted, input logic [2:0] abort_queue);
+        if (!record_settle)
+            return;
+        record_settle = 1'b0;
+        if (aborted) begin
+            aborted_records++;
+            if (abort_queue != building.queue) begin
+                $display("%t: abort word for queue %0d after a record of queue %0d", $time, abort_queue,
+                         building.queue);
+                errors++;
+            end
+            check_cut(building);
+        end else begin
+            $display("%t: record of queue %0d with padding and no abort word (first words %h %h, next committed %p)",
+                     $time, building.queue, building.words[0], building.words[1], committed[building.queue]);
+            errors++;
+        end
+    endtask
 
     always @(posedge bridge_clk) begin
         #1;
@@ -181,10 +246,26 @@ module host_block_tb;
             w = to_host.pop_front();
             if (frame_words == 0) begin
                 frame_header = w;
+                settle_record(w[31:28] == 4'h7, w[26:24]);
                 case (w[31:28])
                     4'hA: begin frame_kind = 1; frame_words = 1; end
-                    4'h5: begin frame_kind = 2; frame_words = int'(w[15:0]); records.push_back(w); end
-                    4'h7: begin records.push_back(w); end
+                    4'h5: begin
+                        frame_kind = 2;
+                        frame_words = int'(w[15:0]);
+                        building.queue = w[26:24];
+                        building.length = int'(w[15:0]);
+                        building.words.delete();
+                        record_open = 1'b1;
+                        charge_record(w[26:24], int'(w[15:0]));
+                        record_cycles.push_back(bridge_cycle);
+                    end
+                    4'h7: begin
+                        if (!(frame_kind == 2 && !record_open)) begin
+                            $display("%t: abort word %h not right after a record", $time, w);
+                            errors++;
+                        end
+                        frame_kind = 3;
+                    end
                     default: begin
                         $display("%t: unknown frame word %h", $time, w);
                         errors++;
@@ -192,10 +273,21 @@ module host_block_tb;
                 endcase
             end else begin
                 frame_words--;
-                if (frame_kind == 1)
+                if (frame_kind == 1) begin
                     responses.push_back('{status: frame_header[26:24], addr: frame_header[23:0], data: w});
-                else
-                    records.push_back(w);
+                end else begin
+                    building.words.push_back(w);
+                    record_word_count++;
+                end
+            end
+            if (frame_kind == 2 && record_open && frame_words == 0) begin
+                record_open = 1'b0;
+                if (whole_record(building)) begin
+                    accepted_records++;
+                    check_delivered(building);
+                end else begin
+                    record_settle = 1'b1;
+                end
             end
         end
     end
@@ -525,7 +617,6 @@ module host_block_tb;
     endtask
 
     // Timestamps of the reset pulse and its response
-    longint bridge_cycle = 0;
     longint response_taken_at = -1;
     longint core_pulse_at = -1;
     logic   core_rst_req_last = 1'b0;
@@ -561,48 +652,318 @@ module host_block_tb;
             kick_decodes.push_back(bridge_cycle);
     end
 
-    // Records from a stub queue
-    task automatic offer_record(input logic [2:0] queue, input int length, input logic cut);
-        fork
-            begin
-                for (int i = 0; i <= length; i++) begin
-                    record_data  <= (i == 0) ? {4'h5, 1'b0, queue, 8'h00, 16'(length)}
-                                             : {8'(queue), 8'(i), 16'hABCD};
-                    record_valid <= 1'b1;
-                    record_last  <= i == length;
-                    // Sampled half a cycle early, because a resumed task can
-                    // see the outputs of the edge it waited for
-                    begin
-                        logic taken;
-                        do begin
-                            @(negedge bridge_clk);
-                            taken = record_ready;
-                            @(posedge bridge_clk);
-                            #1;
-                        end while (!taken);
-                    end
-                    if (cut && i == 2) begin
-                        sdram_hold <= 1'b1;
-                        record_valid <= 1'b0;
-                        break;
-                    end
+    // Ring engine stub, bridge side. Records wait per queue, a request is
+    // answered after answer_delay cycles with "none" or the oldest record when
+    // the credit covers it, and the answer words come with random gaps. An
+    // SDRAM reset flushes the answer and empties every queue.
+    typedef struct {
+        int id;
+        int length;
+    } stored_t;
+
+    stored_t     ring_store [8][$];
+    logic [32:0] answer [$];
+    int          answer_delay = 12;
+    int          answer_spread = 0;
+    int          answer_gap_percent = 0;
+    int          ready_percent = 70;
+    int          answer_countdown = -1;
+    logic [2:0]  asked_queue;
+    logic [23:0] asked_credit;
+    logic        outstanding = 1'b0;
+    int          delivering = -1;
+    int          next_id = 1;
+    int          requests = 0;
+    int          none_answers = 0;
+    logic        answer_start = 1'b1;
+    int          words_taken = 0;
+    int          committed [8][$];
+    int          cut_ids [$];
+    int          record_queue_order [$];
+    logic        request_taken;
+    logic        record_taken;
+    longint      last_word_at = -1;
+    longint      turnaround_sum = 0;
+    int          turnarounds = 0;
+
+    string event_log [$];
+
+    task automatic note(input string what);
+        event_log.push_back($sformatf("%0t %s", $time, what));
+        if (event_log.size() > 12)
+            void'(event_log.pop_front());
+    endtask
+
+    task automatic stock(input logic [2:0] queue, input int count, input int length);
+        for (int i = 0; i < count; i++) begin
+            ring_store[queue].push_back('{id: next_id, length: length});
+            next_id++;
+        end
+    endtask
+
+    // Handshakes are sampled with the design's own flops at the clock edge
+    always @(posedge bridge_clk) begin
+        request_taken <= request_valid && request_ready;
+        record_taken  <= record_valid && record_ready;
+    end
+
+    always @(posedge bridge_clk) begin
+        #1;
+        if (record_source_reset) begin
+            if (outstanding)
+                note("reset cuts an outstanding request");
+            if (delivering >= 0)
+                cut_ids.push_back(delivering);
+            delivering       = -1;
+            answer_start     = 1'b1;
+            answer.delete();
+            answer_countdown = -1;
+            outstanding      = 1'b0;
+            for (int q = 0; q < 8; q++)
+                ring_store[q].delete();
+            request_ready <= 1'b0;
+            record_valid  <= 1'b0;
+            record_last   <= 1'b0;
+        end else begin
+            if (record_taken) begin
+                logic [32:0] w;
+                w = answer.pop_front();
+                words_taken++;
+                if (answer_start && w[31:28] == 4'h5) begin
+                    delivering = int'(answer[0][27:16]);
+                    committed[w[26:24]].push_back(delivering);
+                    record_queue_order.push_back(int'(w[26:24]));
                 end
+                if (answer_start && w[31:28] == 4'hE)
+                    none_answers++;
+                answer_start = w[32];
+                if (w[32]) begin
+                    note($sformatf("last word %h", w[31:0]));
+                    outstanding = 1'b0;
+                    delivering  = -1;
+                    last_word_at = bridge_cycle;
+                end
+            end
+            if (request_taken) begin
+                requests++;
+                if (outstanding) begin
+                    $display("%t: a second request (queue %0d) while one for queue %0d is outstanding, %0d words waiting",
+                             $time, request_queue, asked_queue, answer.size());
+                    $display("    countdown %0d, last events: %p", answer_countdown, event_log);
+                    errors++;
+                end
+                if (request_credit < 24'd5 || request_credit > queue_credit[request_queue]) begin
+                    $display("%t: request for queue %0d carries credit %0d, the queue holds %0d", $time,
+                             request_queue, request_credit, queue_credit[request_queue]);
+                    errors++;
+                end
+                if (last_word_at >= 0) begin
+                    turnaround_sum += bridge_cycle - last_word_at;
+                    turnarounds++;
+                    last_word_at = -1;
+                end
+                note($sformatf("request q%0d credit %0d", request_queue, request_credit));
+                outstanding      = 1'b1;
+                asked_queue      = request_queue;
+                asked_credit     = request_credit;
+                answer_countdown = answer_delay + $urandom_range(answer_spread);
+            end else if (answer_countdown > 0) begin
+                answer_countdown--;
+            end else if (answer_countdown == 0) begin
+                answer_countdown = -1;
+                if (ring_store[asked_queue].size() == 0
+                        || 24'(ring_store[asked_queue][0].length + 1) > asked_credit) begin
+                    answer.push_back({1'b1, 4'hE, 1'b0, asked_queue, 24'h0});
+                end else begin
+                    stored_t r;
+                    r = ring_store[asked_queue].pop_front();
+                    answer.push_back({1'b0, 4'h5, 1'b0, asked_queue, 8'h00, 16'(r.length)});
+                    for (int i = 0; i < r.length; i++)
+                        answer.push_back({i == r.length - 1, 4'(asked_queue), 12'(r.id), 16'(i)});
+                end
+            end
+            request_ready <= $urandom_range(99) < ready_percent;
+            if (answer.size() > 0 && $urandom_range(99) >= answer_gap_percent) begin
+                record_valid <= 1'b1;
+                record_data  <= answer[0][31:0];
+                record_last  <= answer[0][32];
+            end else begin
                 record_valid <= 1'b0;
+                record_data  <= 32'hBAD0_BAD0;
                 record_last  <= 1'b0;
             end
-        join_none
+        end
+    end
+
+    // Credit the host has granted, less what records have charged
+    longint expected_credit [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+
+    task automatic grant(input logic [2:0] queue, input int words);
+        send_word({4'h3, 1'b0, queue, 24'(words)});
+        expected_credit[queue] += words;
+        if (expected_credit[queue] > 64'hFFFFFF)
+            expected_credit[queue] = 64'hFFFFFF;
     endtask
 
-    task automatic wait_bridge(input int n);
-        repeat (n) @(posedge bridge_clk);
+    task automatic charge_record(input logic [2:0] queue, input int length);
+        expected_credit[queue] -= length + 1;
+        if (expected_credit[queue] < 0) begin
+            $display("%t: record of queue %0d sent beyond the credit granted", $time, queue);
+            errors++;
+        end
     endtask
 
-    task automatic wait_records(input int n);
+    // Every record the ring committed reaches the host whole and in order, or
+    // cut by a reset and followed by an abort word
+    task automatic check_delivered(input record_t r);
+        int id;
+        if (committed[r.queue].size() == 0) begin
+            $display("%t: record on queue %0d that the ring never committed", $time, r.queue);
+            errors++;
+            return;
+        end
+        id = committed[r.queue].pop_front();
+        foreach (r.words[i])
+            if (r.words[i] != {4'(r.queue), 12'(id), 16'(i)}) begin
+                $display("%t: record %0d of queue %0d word %0d is %h", $time, id, r.queue, i, r.words[i]);
+                errors++;
+                break;
+            end
+    endtask
+
+    task automatic check_cut(input record_t r);
+        int id;
+        if (committed[r.queue].size() == 0 || !(committed[r.queue][0] inside {cut_ids})) begin
+            $display("%t: abort after a record of queue %0d that was not cut", $time, r.queue);
+            errors++;
+            return;
+        end
+        id = committed[r.queue].pop_front();
+        foreach (r.words[i])
+            if (r.words[i] != {4'(r.queue), 12'(id), 16'(i)} && r.words[i] != 32'h0) begin
+                $display("%t: cut record %0d word %0d is %h", $time, id, i, r.words[i]);
+                errors++;
+                break;
+            end
+    endtask
+
+    // Records that a valid response waits behind: the one under way when it
+    // became valid, and any started after
+    int   most_held = 0;
+    int   held_now = 0;
+    logic response_waiting = 1'b0;
+
+    logic       held_valid;
+    logic       held_ready;
+    logic       held_start;
+    logic       held_meet;
+    logic [2:0] held_state;
+    int         meetings = 0;
+
+    always @(posedge bridge_clk) begin
+        held_valid <= dut.response_valid;
+        held_ready <= dut.response_ready;
+        held_start <= dut.link.record_start;
+        held_meet  <= dut.link.frame_start && dut.response_valid && dut.link.record_due;
+        held_state <= dut.link.build_state;
+    end
+
+    // The link adds a credit in two steps and relies on credit commands
+    // arriving at least two cycles apart
+    logic credit_seen = 1'b0;
+
+    always @(posedge bridge_clk) begin
+        #1;
+        if (credit_seen && dut.credit_add) begin
+            $display("%t: credit commands in consecutive cycles", $time);
+            errors++;
+        end
+        credit_seen = dut.credit_add;
+    end
+
+    // A response and a record header that wait at one frame boundary: the
+    // response must go first
+    always @(posedge bridge_clk) begin
+        #1;
+        meetings += int'(held_meet);
+        if (held_start && held_valid) begin
+            $display("%t: a record started ahead of a waiting response", $time);
+            errors++;
+        end
+        if (held_valid && !response_waiting) begin
+            response_waiting = 1'b1;
+            held_now = held_state >= 3'd2 ? 1 : 0;
+        end
+        if (response_waiting && held_start)
+            held_now++;
+        if (response_waiting && held_ready) begin
+            most_held = held_now > most_held ? held_now : most_held;
+            response_waiting = 1'b0;
+        end
+    end
+
+    task automatic wait_records(input int count, input int limit = 20000);
         int waited = 0;
-        while (records.size() < n && waited < 20000) begin
+        while (accepted_records + aborted_records < count && waited < limit) begin
             @(posedge bridge_clk);
             waited++;
         end
+    endtask
+
+    // Capture core stub: answers after a few cycles and echoes the address
+    reg_req_t capture_log [$];
+
+    always @(posedge core_clk) begin
+        capture_rsp <= '0;
+        if (!core_rst && capture_req.req) begin
+            capture_log.push_back(capture_req);
+            repeat ($urandom_range(4)) @(posedge core_clk);
+            capture_rsp <= '{ack: 1'b1, status: RSP_OK, rdata: {8'hC0, capture_req.addr}};
+        end
+    end
+
+    // Ring registers, far end of the handshake in sdram_clk. 0x000CF0 never
+    // answers, and 0x000CF4 answers after 300 cycles.
+    logic        ring_req_seen;
+    logic [31:0] ring_regs [logic [23:0]];
+    int          ring_countdown = -1;
+    int          ring_accesses = 0;
+
+    sync_bit ring_req_sync (.clk(sdram_clk), .rst(ring_rst), .d(ring_cross_req), .q(ring_req_seen));
+
+    always @(posedge sdram_clk or posedge ring_rst) begin
+        if (ring_rst) begin
+            ring_cross_ack <= 1'b0;
+            ring_countdown = -1;
+        end else if (ring_cross_ack) begin
+            if (!ring_req_seen)
+                ring_cross_ack <= 1'b0;
+        end else if (!ring_req_seen) begin
+            ring_countdown = -1;
+        end else begin
+            if (ring_countdown < 0)
+                ring_countdown = ring_cross_addr == 24'h000CF0 ? 1000000
+                               : ring_cross_addr == 24'h000CF4 ? 300 : $urandom_range(3);
+            if (ring_countdown == 0) begin
+                ring_countdown = -1;
+                ring_accesses++;
+                ring_cross_status <= RSP_OK;
+                if (ring_cross_we) begin
+                    ring_regs[ring_cross_addr] = ring_cross_wdata;
+                    ring_cross_rdata <= 32'h0;
+                end else begin
+                    ring_cross_rdata <= ring_regs.exists(ring_cross_addr) ? ring_regs[ring_cross_addr]
+                                                                          : {8'hB0, ring_cross_addr};
+                end
+                ring_cross_ack <= 1'b1;
+            end else begin
+                ring_countdown--;
+            end
+        end
+    end
+
+    task automatic wait_bridge(input int n);
+        repeat (n) @(posedge bridge_clk);
     endtask
 
     // Sequence
@@ -613,17 +974,14 @@ module host_block_tb;
         void'($value$plusargs("debug=%d", debug));
         clear_expected();
 
-        // A record offered across the release of reset, with no credit
-        record_data  <= {4'h5, 1'b0, 3'd6, 8'h00, 16'd3};
-        record_valid <= 1'b1;
-
         repeat (4) @(posedge bridge_clk);
         config_rst = 1'b0;
         repeat (4) @(posedge core_clk);
         core_hold = 1'b0;
-        repeat (20) @(posedge bridge_clk);
-        check(records.size() == 0 && !record_ready, "record held without credit across reset release");
-        record_valid <= 1'b0;
+        wait (!record_source_reset);
+        stock(3'd6, 2, 3);
+        repeat (40) @(posedge bridge_clk);
+        check(requests == 0 && !request_valid, "no request without credit across reset release");
         @(posedge bridge_clk);
 
         // Control block
@@ -692,45 +1050,80 @@ module host_block_tb;
         write_ok(24'h000020, 32'h5, "PAIR_ENABLE after the fault");
         read_expect(24'h000020, 32'h5, "PAIR_ENABLE re-enabled");
 
-        // Credits
-        send_word({4'h3, 1'b0, 3'd2, 24'd100});
-        send_word({4'h3, 1'b0, 3'd2, 24'hFFFFF0});
-        send_word({4'h3, 1'b0, 3'd5, 24'd7});
+        // Credits, back to back on one queue
+        grant(3'd2, 100);
+        grant(3'd2, 24'hFFFFF0);
+        grant(3'd5, 3);
+        grant(3'd5, 4);
         read_expect(24'h000008, 32'hA5A55A5A, "SCRATCH after credits");
         check(queue_credit[2] == 24'hFFFFFF, "credit saturates");
         check(queue_credit[5] == 24'd7, "credit adds");
+        wait_bridge(200);
+        check(accepted_records == 0 && none_answers > 0, "queues with credit and no record answer none");
 
-        // Records: held without credit, charged when sent, cut by a reset
-        offer_record(3'd1, 5, 1'b0);
-        wait_bridge(200);
-        check(records.size() == 0, "record held without credit");
-        send_word({4'h3, 1'b0, 3'd1, 24'd5});
-        wait_bridge(200);
-        check(records.size() == 0, "record held with credit for the words only");
-        send_word({4'h3, 1'b0, 3'd1, 24'd4});
-        wait_records(6);
-        check(records.size() == 6 && records[0] == {4'h5, 1'b0, 3'd1, 8'h00, 16'd5}
-              && records[5] == {8'd1, 8'd5, 16'hABCD}, "record sent with credit");
-        check(queue_credit[1] == 24'd3, "credit charged for header and words");
-        records.delete();
-        send_word({4'h3, 1'b0, 3'd5, 24'd100});
+        // Records: a queue is asked only with credit for the smallest record,
+        // a record goes out only when credit covers it, and it is charged
         wait_bridge(20);
-        offer_record(3'd5, 6, 1'b1);
-        wait_records(8);
+        stock(3'd1, 1, 5);
+        grant(3'd1, 4);
+        wait_bridge(200);
+        check(accepted_records == 0 && queue_credit[1] == 24'd4, "queue with 4 words of credit not served");
+        begin
+            int asked;
+            asked = requests;
+            grant(3'd1, 1);
+            wait_bridge(200);
+            check(accepted_records == 0 && requests > asked, "record held with credit for the words only");
+        end
+        grant(3'd1, 1);
+        wait_records(1);
         wait_bridge(20);
-        check(records.size() == 8 && records[3] == 0 && records[6] == 0
-              && records[7] == {4'h7, 1'b0, 3'd5, 24'h0}, "cut record padded and aborted");
-        sdram_hold <= 1'b0;
-        records.delete();
-        wait_bridge(10);
+        check(accepted_records == 1 && queue_credit[1] == 24'd0, "record sent and charged for header and words");
+        check(ring_store[6].size() == 2, "no record from a queue without credit");
+
+        // An SDRAM reset cuts a record whose header went out: padded and aborted
+        stock(3'd5, 1, 6);
+        answer_gap_percent = 85;
+        wait (delivering >= 0);
+        begin
+            int taken;
+            taken = words_taken;
+            wait (words_taken >= taken + 3);
+        end
+        sdram_hold = 1'b1;
+        wait_records(2);
+        wait_bridge(20);
+        check(aborted_records == 1 && cut_ids.size() == 1, "cut record padded and aborted");
+        check(queue_credit[5] == 24'd0, "credit of a cut record stays charged");
+        sdram_hold = 1'b0;
+        answer_gap_percent = 0;
+        wait_bridge(20);
+
+        // An SDRAM reset while a request waits for its answer cancels it, and
+        // the next request after the release is served
+        answer_delay = 400;
+        stock(3'd3, 1, 8);
+        grant(3'd3, 9);
+        wait (outstanding);
+        wait_bridge(50);
+        sdram_hold = 1'b1;
+        wait_bridge(20);
+        check(dut.link.request_state == 2'd0 && !request_valid, "request cancelled by the record FIFO reset");
+        sdram_hold = 1'b0;
+        answer_delay = 12;
+        wait (!record_source_reset);
+        stock(3'd3, 1, 8);
+        wait_records(3);
+        wait_bridge(20);
+        check(accepted_records == 2 && queue_credit[3] == 24'd0, "request after the cancelled one served");
 
         // Core registers
-        read_expect(24'h000100, 32'h1, "DEFAULT_ACTION reset");
+        read(24'h000100);
+        expect_response(RSP_BAD_ADDR, 24'h000100, 32'h0, "DEFAULT_ACTION read, now in the bank windows");
+        write(24'h000100, 32'h07FF_0FF3);
+        expect_response(RSP_BAD_ADDR, 24'h000100, 32'h0, "DEFAULT_ACTION write, now in the bank windows");
         read_expect(24'h000104, 32'h0, "RUNT_ACTION reset");
         read_expect(24'h000108, 32'h1, "NOVERDICT_ACTION reset");
-        write_ok(24'h000100, 32'h07FF_0FF3, "DEFAULT_ACTION write");
-        read_expect(24'h000100, 32'h07FF_0FF3, "DEFAULT_ACTION read");
-        check(32'(default_action) == 32'h07FF_0FF3, "default_action output");
         write_ok(24'h000104, 32'h0040_0012, "RUNT_ACTION write");
         check(32'(runt_action) == 32'h0040_0012, "runt_action output");
         write_ok(24'h000108, 32'h0, "NOVERDICT_ACTION write");
@@ -763,6 +1156,68 @@ module host_block_tb;
         wait (mdio_bits[1] == 64);
         wait_bridge(100);
         read_expect(24'h000144, 32'h0000_C0DE, "MDIO read data");
+
+        // Capture and ring windows
+        read_expect(24'h000200, 32'hC000_0200, "POLICER_INTERVAL forwarded to the capture core");
+        read_expect(24'h000AFC, 32'hC000_0AFC, "last capture register forwarded");
+        read_expect(24'h010000, 32'hC001_0000, "first CHANNEL_BUDGET forwarded");
+        read_expect(24'h013FFC, 32'hC001_3FFC, "last CHANNEL_BUDGET forwarded");
+        write_ok(24'h000404, 32'h5, "QUEUE_MAP write");
+        check(capture_log.size() == 5 && capture_log[4].we && capture_log[4].addr == 24'h000404
+              && capture_log[4].wdata == 32'h5, "capture write forwarded");
+        read(24'h014000);
+        expect_response(RSP_BAD_ADDR, 24'h014000, 32'h0, "past the channel budgets");
+        read(24'h0001FC);
+        expect_response(RSP_BAD_ADDR, 24'h0001FC, 32'h0, "below the capture window");
+        read_expect(24'h000B00, 32'hB000_0B00, "RING_STATUS forwarded to sdram_clk");
+        write_ok(24'h000C10, 32'd77, "QUEUE_LIMIT of queue 1");
+        read_expect(24'h000C10, 32'd77, "QUEUE_LIMIT read back");
+        read_expect(24'h000CFC, 32'hB000_0CFC, "last ring address forwarded");
+        read(24'h000D00);
+        expect_response(RSP_BAD_ADDR, 24'h000D00, 32'h0, "past the ring window");
+        check(capture_log.size() == 5 && ring_accesses == 4, "each window reaches only its own unit");
+        read(24'h000CF0);
+        expect_response(RSP_BAD_ADDR, 24'h000CF0, 32'h0, "ring register that never answers times out");
+        read_expect(24'h000B00, 32'hB000_0B00, "ring access after a time-out");
+
+        // SDRAM domain in reset, and a reset under a ring access
+        sdram_hold = 1'b1;
+        wait_bridge(5);
+        read(24'h000C04);
+        expect_response(RSP_IN_RESET, 24'h000C04, 32'h0, "ring register with the SDRAM domain in reset");
+        read_expect(24'h000208, 32'hC000_0208, "capture window while the SDRAM domain is in reset");
+        for (int phase = 0; phase < 16; phase++) begin
+            int ok_seen;
+            int bad;
+            sdram_hold = 1'b1;
+            wait_bridge(10);
+            for (int i = 0; i < 8; i++)
+                read(24'h000C10);
+            wait_bridge(phase);
+            #((phase % 4) * 2.5);
+            sdram_hold = 1'b0;
+            ok_seen = 0;
+            bad = 0;
+            for (int i = 0; i < 8; i++) begin
+                response_t r;
+                while (responses.size() == 0)
+                    @(posedge bridge_clk);
+                r = responses.pop_front();
+                if (r.status == RSP_OK)
+                    ok_seen = 1;
+                else if (r.status != RSP_IN_RESET || ok_seen)
+                    bad++;
+            end
+            check(bad == 0 && ok_seen == 1, $sformatf("ring accesses around an SDRAM release, phase %0d", phase));
+        end
+        read(24'h000CF4);
+        wait_bridge(60);
+        sdram_hold = 1'b1;
+        expect_response(RSP_IN_RESET, 24'h000CF4, 32'h0, "ring access cut by an SDRAM reset");
+        wait_bridge(10);
+        sdram_hold = 1'b0;
+        wait_bridge(10);
+        read_expect(24'h000B00, 32'hB000_0B00, "ring access after the cut one");
 
         // Bank rules
         write(24'h100000, 32'h1);
@@ -802,6 +1257,10 @@ module host_block_tb;
         expect_response(RSP_IN_RESET, 24'h000100, 32'h0, "core access in reset");
         write(24'h100000, 32'h0);
         expect_response(RSP_IN_RESET, 24'h100000, 32'h0, "table write in reset");
+        read(24'h000200);
+        expect_response(RSP_IN_RESET, 24'h000200, 32'h0, "capture register with the core in reset");
+        read(24'h000B00);
+        expect_response(RSP_IN_RESET, 24'h000B00, 32'h0, "ring register with the core in reset");
         read_expect(24'h000014, 32'h1, "RESET_STATE core held");
         read_expect(24'h000008, 32'hA5A55A5A, "control block while core held");
         check(active_bank == 1'b1, "bank kept over a core reset");
@@ -815,7 +1274,7 @@ module host_block_tb;
                 void'(responses.pop_front());
             exec_core_down.delete();
             for (int i = 0; i < 12; i++)
-                read(24'h000100);
+                read(24'h000108);
             wait_bridge(phase / 4);
             #((phase % 4) * 2.5);
             core_hold = 1'b0;
@@ -863,7 +1322,7 @@ module host_block_tb;
         time_delay = 2;
         wait_bridge(10);
         read_expect(24'h000118, 32'h7700_0118, "next access after the cut one");
-        read_expect(24'h000100, 32'h1, "DEFAULT_ACTION back to reset value");
+        read_expect(24'h000108, 32'h1, "NOVERDICT_ACTION back to reset value");
 
         // Reset pulse issued after its own response
         response_taken_at = -1;
@@ -877,7 +1336,7 @@ module host_block_tb;
         wait_bridge(80);
         check(!core_rst_req && core_pulse_at > 0, "pulse ended");
         read_expect(24'h000014, 32'h0, "RESET_STATE after a pulse");
-        read_expect(24'h000100, 32'h1, "access after a pulse");
+        read_expect(24'h000108, 32'h1, "access after a pulse");
         write_ok(24'h000010, 32'h402, "RESET_PULSE tx and rx 7");
         wait_bridge(2);
         check(tx_rst_req && rx_rst_req == 8'h80 && !core_rst_req, "pulse bits");
@@ -978,6 +1437,111 @@ module host_block_tb;
             check(kick_flips - flips_before == 2, "both kicks seen on osc_clk");
         end
         rx_pause_percent = 20;
+
+        // Round robin and the record rate. Every queue holds credit first and
+        // is answered none, then all get records at once.
+        rx_pause_percent = 0;
+        tx_pause_percent = 0;
+        ready_percent = 100;
+        for (int q = 0; q < 8; q++)
+            if (q != 2)
+                grant(3'(q), 20000);
+        void'($value$plusargs("answer_delay=%d", answer_delay));
+        wait_bridge(300);
+        record_queue_order.delete();
+        begin
+            int     first;
+            longint started;
+            longint words_before;
+            int     held;
+            first = accepted_records;
+            for (int q = 0; q < 8; q++)
+                stock(3'(q), 40, 20);
+            turnaround_sum = 0;
+            turnarounds = 0;
+            wait (accepted_records > first);
+            started = bridge_cycle;
+            words_before = record_word_count;
+
+            // Register reads under the stream, each answered behind at most one record
+            most_held = 0;
+            for (int i = 0; i < 40; i++) begin
+                wait_bridge(40);
+                read_expect(24'h000008, 32'hA5A55A5A, "SCRATCH under the record stream");
+            end
+            wait_records(first + aborted_records + 320, 100000);
+            check(accepted_records == first + 320, "every record of the stream delivered");
+            if (accepted_records != first + 320)
+                for (int q = 0; q < 8; q++)
+                    $display("  queue %0d: %0d waiting in the ring, credit %0d", q, ring_store[q].size(), queue_credit[q]);
+            begin
+                real cycles;
+                real words;
+                cycles = real'(bridge_cycle - started);
+                words  = real'(record_word_count - words_before);
+                $display("record stream: %0d records of 20 words, answer delay %0d cycles, %0.3f record words per cycle (%0.1f M words/s at 100 MHz)",
+                         accepted_records - first, answer_delay, words / cycles, 100.0 * words / cycles);
+                $display("record stream: %0.1f cycles from a record's last word to the next request, on average",
+                         real'(turnaround_sum) / real'(turnarounds));
+            end
+            check(most_held <= 1, $sformatf("a response waited behind %0d records", most_held));
+            held = 0;
+            for (int i = 0; i + 8 <= 48; i += 8) begin
+                int seen [8];
+                seen = '{0, 0, 0, 0, 0, 0, 0, 0};
+                for (int k = 0; k < 8; k++)
+                    seen[record_queue_order[i + k]]++;
+                foreach (seen[q])
+                    if (seen[q] != 1)
+                        held++;
+            end
+            check(held == 0, "queues served round robin");
+        end
+
+        // Records and responses meeting at frame boundaries, with pauses on
+        // both sides of the bus and answers at random delays
+        tx_pause_percent = 30;
+        answer_delay = 0;
+        answer_spread = 20;
+        meetings = 0;
+        begin
+            int first;
+            first = accepted_records + aborted_records;
+            for (int q = 0; q < 8; q++)
+                stock(3'(q), 10, 4 + q);
+            for (int i = 0; i < 60; i++) begin
+                wait_bridge($urandom_range(5, 30));
+                read_expect(24'h000008, 32'hA5A55A5A, "SCRATCH among records at random delays");
+            end
+            wait_records(first + 80, 50000);
+            check(accepted_records + aborted_records == first + 80, "every record of the mixed run delivered");
+        end
+        $display("responses and records meeting at a frame boundary: %0d times", meetings);
+        check(meetings > 0, "a response and a record met at a frame boundary");
+        answer_delay = 12;
+        answer_spread = 0;
+        rx_pause_percent = 20;
+        tx_pause_percent = 20;
+        ready_percent = 70;
+
+        // Every committed record delivered, and credit matches what was granted and charged
+        wait_bridge(200);
+        begin
+            int left;
+            int wrong_credit;
+            left = 0;
+            wrong_credit = 0;
+            for (int q = 0; q < 8; q++)
+                if (q != 2 && longint'(queue_credit[q]) != expected_credit[q]) begin
+                    $display("queue %0d credit %0d, expected %0d", q, queue_credit[q], expected_credit[q]);
+                    wrong_credit++;
+                end
+            check(!record_settle, "no padded record left without its abort word");
+            foreach (committed[q])
+                left += committed[q].size();
+            check(left == 0, "every committed record reached the host");
+            check(wrong_credit == 0, "credit is what the host granted less what records charged");
+        end
 
         wait_bridge(50);
         check(responses.size() == 0, "no stray responses");

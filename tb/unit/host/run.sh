@@ -1,8 +1,8 @@
 #!/bin/sh
-# Builds and runs the host-side unit testbenches; extra arguments go to each simulation as plusargs
+# Host-side unit testbenches: tb/unit/host/run.sh [+wrong=N] [+debug=N]
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/host2/tb
+out=${HOST_TB_OUT:-$root/build/host/tb}
 mkdir -p "$out"
 
 rtl="$root/rtl/pkg/probe_pkg.sv $root/rtl/lib/reset_sync.sv $root/rtl/lib/sync_bit.sv
@@ -15,7 +15,13 @@ for tb in host_block_tb safety_tb; do
     verilator --binary --timing -j 0 -Wno-fatal -Wno-lint -Wno-style \
         --top-module $tb -Mdir "$out/$tb" -o $tb \
         $rtl "$root/tb/unit/host/$tb.sv" > "$out/$tb.build.log" 2>&1 \
-        || { tail -n 40 "$out/$tb.build.log"; exit 1; }
-    "$out/$tb/$tb" "$@" || status=1
+        || { tail -n 40 "$out/$tb.build.log"; echo "$tb: build FAILED"; exit 1; }
+    if timeout 600 "$out/$tb/$tb" "$@" > "$out/$tb.log" 2>&1 && grep -q "^$tb: PASS" "$out/$tb.log"; then
+        grep -v "^- " "$out/$tb.log" | tail -n 4
+    else
+        tail -n 30 "$out/$tb.log"
+        echo "$tb: FAILED (see $out/$tb.log)"
+        status=1
+    fi
 done
 exit $status

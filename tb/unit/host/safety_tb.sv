@@ -65,7 +65,14 @@ module safety_tb;
     logic [7:0][23:0] queue_credit;
     reg_req_t         classifier_req;
     reg_req_t         time_req;
-    action_t          default_action;
+    reg_req_t         capture_req;
+    logic             request_valid;
+    logic [2:0]       request_queue;
+    logic [23:0]      request_credit;
+    logic             ring_cross_req;
+    logic             ring_cross_we;
+    logic [23:0]      ring_cross_addr;
+    logic [31:0]      ring_cross_wdata;
     action_t          runt_action;
     logic             noverdict_forward;
     logic [1:0]       mdc;
@@ -83,10 +90,13 @@ module safety_tb;
         .core_in_reset(config_rst), .tx_in_reset(config_rst), .sdram_in_reset(config_rst),
         .rx_in_reset({8{config_rst}}), .pll_locked, .active_bank,
         .core_bank(1'b0), .bank_idle(2'b10), .pair_enable, .watchdog_kick, .watchdog_timeout,
-        .fault_status, .relay_state, .phy_reset_n, .record_data(32'h0), .record_valid(1'b0), .record_last(1'b0),
-        .record_ready, .queue_credit, .core_clk, .core_rst(config_rst),
+        .fault_status, .relay_state, .phy_reset_n, .request_valid, .request_ready(1'b0), .request_queue, .request_credit,
+        .record_data(32'h0), .record_valid(1'b0), .record_last(1'b0), .record_ready,
+        .record_source_reset(config_rst), .queue_credit, .core_clk, .core_rst(config_rst),
         .classifier_req, .classifier_rsp('0), .time_req, .time_rsp('0),
-        .default_action, .runt_action, .noverdict_forward,
+        .capture_req, .capture_rsp('0), .ring_cross_req, .ring_cross_we, .ring_cross_addr,
+        .ring_cross_wdata, .ring_cross_ack(1'b0), .ring_cross_status(3'd0), .ring_cross_rdata(32'h0),
+        .runt_action, .noverdict_forward,
         .frame_end('0), .frame_end_valid('0), .headers_lost('0), .headers_lost_valid('0),
         .ev_forwarded('0), .ev_rule_drop('0), .ev_no_verdict('0), .ev_tx_abort('0),
         .lookup_result('0), .lookup_result_valid(1'b0),
