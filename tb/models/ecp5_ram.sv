@@ -6,9 +6,10 @@
 /* verilator lint_off UNUSEDPARAM */
 /* verilator lint_off UNUSEDSIGNAL */
 
-// Both ports share one width of 9, 18 or 36 bits, port A writes and port B
-// reads, and port A can also read outside the 36-bit mode. Each port registers its address on the clock edge and, in
-// OUTREG mode, its read data once more on the next edge. The output keeps its
+// Both ports share one width of 4, 9, 18 or 36 bits, port A writes and port B
+// reads, and port A can also read outside the 36-bit mode. Each port registers
+// its address on the clock edge and, in OUTREG mode, its read data once more on
+// the next edge. The output keeps its
 // value during a write (WRITEMODE NORMAL). Writes through port B and the output
 // reset are not modelled, and a cycle that asserts either stops the simulation.
 module DP16KD #(
@@ -35,13 +36,13 @@ module DP16KD #(
 );
 
     localparam int WIDTH = DATA_WIDTH_A;
-    localparam int DEPTH = 18432 / WIDTH;
-    localparam int SHIFT = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : 3;
-    localparam int LANES = WIDTH / 9;
+    localparam int DEPTH = WIDTH == 4 ? 4096 : 18432 / WIDTH;
+    localparam int SHIFT = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : WIDTH == 9 ? 3 : 2;
+    localparam int LANES = WIDTH == 4 ? 1 : WIDTH / 9;
     localparam bit WIDE  = WIDTH == 36;
 
     initial begin
-        if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
+        if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 4 || WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
             $fatal(1, "DP16KD model: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (WRITEMODE_A != "NORMAL" || WRITEMODE_B != "NORMAL"
                 || CSDECODE_A != "0b000" || CSDECODE_B != "0b000")
@@ -72,16 +73,16 @@ module DP16KD #(
 
     // Lane enables sit on the low address pins in the 36 and 18 bit modes.
     function automatic logic [LANES-1:0] lanes_of(input logic [13:0] address);
-        if (WIDTH == 9)
+        if (WIDTH <= 9)
             return '1;
         return address[LANES-1:0];
     endfunction
 
     function automatic logic [WIDTH-1:0] merge(input logic [WIDTH-1:0] old, input logic [WIDTH-1:0] new_word,
                                                input logic [LANES-1:0] enable);
-        for (int l = 0; l < LANES; l++)
-            if (enable[l])
-                old[9*l +: 9] = new_word[9*l +: 9];
+        for (int i = 0; i < WIDTH; i++)
+            if (enable[i / 9])
+                old[i] = new_word[i];
         return old;
     endfunction
 
