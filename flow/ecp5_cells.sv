@@ -57,3 +57,23 @@ module DELAYG #(parameter DEL_MODE = "USER_DEFINED", parameter DEL_VALUE = 0) (
     output Z
 );
 endmodule
+
+(* blackbox *)
+module BB (input I, T, output O, inout B);
+endmodule
+
+(* blackbox *)
+module IFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+endmodule
+
+(* blackbox *)
+module IFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+endmodule
+
+(* blackbox *)
+module OFS1P3BX #(parameter GSR = "ENABLED") (input PD, D, SP, SCLK, output Q);
+endmodule
+
+(* blackbox *)
+module OFS1P3DX #(parameter GSR = "ENABLED") (input CD, D, SP, SCLK, output Q);
+endmodule

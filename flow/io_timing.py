@@ -9,8 +9,9 @@ from collections import defaultdict
 
 from hold_bound import INTERCONNECT, IOPATH, SETUPHOLD, least, largest, split_pin, unescape
 
-# Receive taps, as written into rgmii_rx
+# Input delay taps, as written into rgmii_rx and bridge_pins
 CENTERED_TAPS = 39
+ZEROHOLD_TAPS = 59
 
 # Assumed figures, ns. Each one is listed in the I/O timing document with its source.
 PHY_RX_SETUP = 1.0           # RGMII v2.0 TsetupR, data valid before RXC at our pins (PHY internal delay)
@@ -25,19 +26,38 @@ BRIDGE_OUT = (1.0, 7.0)      # bridge chip output valid after its clock, least a
 BRIDGE_SETUP = 1.0           # bridge chip input setup
 BRIDGE_HOLD = 0.0            # bridge chip input hold
 BRIDGE_BOARD = 0.3           # clock and data trace difference, either sign
+DEVICE_IN_DELAYED = {8: (1.20, 0.0), 7: (1.33, 0.0)}  # PIO input register with data input delay, setup and hold at the pins
 
 # Trellis timing database figures used in the bridge budget, ns (least, largest)
 PAD_IN_33 = {8: (0.921, 0.970), 7: (0.956, 1.055)}
 PAD_OUT_33 = {8: (1.819, 2.193), 7: (1.903, 2.433)}
+PAD_TRISTATE_33 = {8: (2.113, 2.542), 7: (2.158, 2.783)}
+OUTPUT_REGISTER = {8: 1.018, 7: 1.109}       # IOLOGIC OREG, clock to IOLDO
+TRISTATE_REGISTER = {8: 0.763, 7: 0.898}     # IOLOGIC TSREG, clock to IOLTO
 
 
-def routed_cells(path):
+def routed_top(path):
     with open(path) as handle:
         design = json.load(handle)
     modules = list(design["modules"].values())
     if len(modules) != 1:
         raise SystemExit(f"io_timing: {path} holds {len(modules)} modules, expected the flattened top")
-    return modules[0]["cells"]
+    return modules[0]
+
+
+def port_pads(top):
+    """Pad cell of every top-level port bit, by pin name. Instantiated buffers keep their own names."""
+    by_bit = {}
+    for name, cell in top["cells"].items():
+        if cell["type"] == "TRELLIS_IO" and cell["connections"].get("B"):
+            by_bit[cell["connections"]["B"][0]] = name
+    pads = {}
+    for port, info in top["ports"].items():
+        bits = info["bits"]
+        for index, bit in enumerate(bits):
+            if bit in by_bit:
+                pads[port if len(bits) == 1 else f"{port}[{index}]"] = by_bit[bit]
+    return pads
 
 
 def value_of(parameter):
@@ -170,23 +190,51 @@ def launched(pin, drivers, arcs, depth=0):
     return best
 
 
-def bridge(cells, wires, drivers, arcs, checks, grade, problems):
+def bridge(top, wires, drivers, arcs, checks, grade, problems):
+    cells = top["cells"]
+    pads = port_pads(top)
     insertion_low, insertion_high = INSERTION[grade]
     pad_low, pad_high = PAD_IN_33[grade]
     out_low, out_high = PAD_OUT_33[grade]
-    clock_io = "bridge_clk$tr_io"
-    buffers = [sink for sink, (source, _, _) in drivers.items() if source == (clock_io, "O")]
+    if "bridge_clk" not in pads:
+        problems.append("bridge_clk has no pad")
+        return []
+    buffers = [sink for sink, (source, _, _) in drivers.items() if source == (pads["bridge_clk"], "O")]
     if len(buffers) != 1:
         problems.append("bridge_clk does not drive exactly one global buffer")
         return []
     clock_pin = drivers[buffers[0]][2]
+    global_net = (buffers[0][0], "CLKO")
+
+    def io_register(pin, mode):
+        """The pin's IOLOGIC when it holds a register of this kind, checked for clock and delay."""
+        logic = f"{pads[pin]}$IOL"
+        cell = cells.get(logic)
+        if cell is None or cell["parameters"].get("MODE") != "IREG_OREG" \
+                or cell["parameters"].get(mode) != "FF":
+            return None
+        if drivers.get((logic, "CLK"), ((None, None),))[0] != global_net:
+            problems.append(f"{pin} I/O register is not clocked by the global buffer of bridge_clk")
+        return logic
 
     rows = []
-    inputs = sorted(name[: -len("$tr_io")] for name in cells
-                    if name.startswith(("bridge_data[", "bridge_be[", "bridge_rxf_n", "bridge_txe_n"))
-                    and name.endswith("$tr_io"))
+    inputs = sorted(pin for pin in pads if pin.startswith(("bridge_data[", "bridge_be[", "bridge_rxf_n", "bridge_txe_n")))
     for pin in inputs:
-        found = reach((f"{pin}$tr_io", "O"), wires, arcs, checks)
+        logic = io_register(pin, "FF.INREGMODE")
+        if logic is not None:
+            taps = value_of(cells[logic]["parameters"].get("DELAY.DEL_VALUE", "0"))
+            if taps != ZEROHOLD_TAPS:
+                problems.append(f"{pin} input delay is {taps} taps, the budget needs {ZEROHOLD_TAPS}")
+            wire = drivers.get((logic, "PADDI"))
+            if wire is None or wire[0] != (pads[pin], "O"):
+                problems.append(f"{pin} does not reach its I/O register straight from the pad")
+                continue
+            setup_req, hold_req = DEVICE_IN_DELAYED[grade]
+            setup = BRIDGE_PERIOD - (BRIDGE_OUT[1] + BRIDGE_BOARD) - setup_req
+            hold = BRIDGE_OUT[0] - BRIDGE_BOARD - hold_req
+            rows.append((pin, "in, I/O register", wire[1], wire[2], setup, hold))
+            continue
+        found = reach((pads[pin], "O"), wires, arcs, checks)
         if not found:
             problems.append(f"{pin} reaches no register")
             continue
@@ -200,29 +248,44 @@ def bridge(cells, wires, drivers, arcs, checks, grade, problems):
         hold = arrival_early - (clock_pin + insertion_high) - hold_req
         rows.append((pin, "in", early, late, setup, hold))
 
-    outputs = sorted(name[: -len("$tr_io")] for name in cells
-                     if name.startswith(("bridge_data[", "bridge_be[", "bridge_oe_n", "bridge_rd_n", "bridge_wr_n"))
-                     and name.endswith("$tr_io"))
+    outputs = sorted(pin for pin in pads
+                     if pin.startswith(("bridge_data[", "bridge_be[", "bridge_oe_n", "bridge_rd_n", "bridge_wr_n")))
     for pin in outputs:
-        paths = []
-        for port in ("I", "T"):
-            if (f"{pin}$tr_io", port) not in drivers:
-                continue
-            if drivers[(f"{pin}$tr_io", port)][0][0].startswith("$PACKER_"):
-                continue
-            timing = launched((f"{pin}$tr_io", port), drivers, arcs)
+        bus = pin.startswith(("bridge_data[", "bridge_be["))
+        pad = cells[pads[pin]]
+        launches = []
+        data_logic = io_register(pin, "OUTREG.OUTREGMODE")
+        if data_logic is not None and pad["parameters"].get("DATAMUX_OREG") == "IOLDO":
+            launches.append((OUTPUT_REGISTER[grade] + out_low, OUTPUT_REGISTER[grade] + out_high))
+        elif (pads[pin], "I") in drivers and not drivers[(pads[pin], "I")][0][0].startswith("$PACKER_"):
+            timing = launched((pads[pin], "I"), drivers, arcs)
             if timing is None:
-                problems.append(f"{pin} pad {port} is not driven from a register through logic")
-                continue
-            paths.append(timing)
-        if not paths:
+                problems.append(f"{pin} pad I is not driven from a register through logic")
+            else:
+                launches.append((timing[0] + out_low, timing[1] + out_high))
+        else:
+            problems.append(f"{pin} has no output register")
+        if bus:
+            tristate_logic = io_register(pin, "TSREG.OUTREGMODE")
+            tristate_low, tristate_high = PAD_TRISTATE_33[grade]
+            if tristate_logic is not None and pad["parameters"].get("TRIMUX_TSREG") == "IOLTO":
+                launches.append((TRISTATE_REGISTER[grade] + tristate_low, TRISTATE_REGISTER[grade] + tristate_high))
+            elif (pads[pin], "T") in drivers:
+                timing = launched((pads[pin], "T"), drivers, arcs)
+                if timing is None:
+                    problems.append(f"{pin} pad T is not driven from a register through logic")
+                else:
+                    launches.append((timing[0] + tristate_low, timing[1] + tristate_high))
+            else:
+                problems.append(f"{pin} has no tristate register")
+        if not launches:
             continue
-        early = min(path[0] for path in paths)
-        late = max(path[1] for path in paths)
-        setup = (BRIDGE_PERIOD - BRIDGE_BOARD - BRIDGE_SETUP
-                 - (clock_pin + insertion_high + late + out_high))
-        hold = clock_pin + insertion_low + early + out_low - BRIDGE_BOARD - BRIDGE_HOLD
-        rows.append((pin, "out", early, late, setup, hold))
+        early = min(launch[0] for launch in launches)
+        late = max(launch[1] for launch in launches)
+        setup = BRIDGE_PERIOD - BRIDGE_BOARD - BRIDGE_SETUP - (clock_pin + insertion_high + late)
+        hold = clock_pin + insertion_low + early - BRIDGE_BOARD - BRIDGE_HOLD
+        kind = "out, I/O register" if data_logic is not None else "out"
+        rows.append((pin, kind, early, late, setup, hold))
     return rows
 
 
@@ -233,11 +296,11 @@ def main():
     parser.add_argument("--grade", type=int, choices=(7, 8), required=True)
     args = parser.parse_args()
 
-    cells = routed_cells(args.routed)
+    top = routed_top(args.routed)
     wires, drivers, arcs, checks = read_sdf(args.sdf)
     problems = []
 
-    ports = rgmii(cells, drivers, args.grade, problems)
+    ports = rgmii(top["cells"], drivers, args.grade, problems)
     print(f"RGMII at grade {args.grade}, margins at the pins")
     print("| Side | Port | Routed clock pin to buffer, ns | Setup margin, ns | Hold margin, ns |")
     print("|---|---|---|---|---|")
@@ -248,9 +311,10 @@ def main():
     if len(ports) != 16:
         problems.append(f"{16 - len(ports)} RGMII port sides could not be checked")
 
-    pins = bridge(cells, wires, drivers, arcs, checks, args.grade, problems)
+    pins = bridge(top, wires, drivers, arcs, checks, args.grade, problems)
     print()
     print(f"Bridge at grade {args.grade}, margins at the pins")
+    print("Routed columns: pad to register for inputs, launch to pad for outputs (cell figures for I/O registers).")
     print("| Pin | Dir | Routed least, ns | Routed largest, ns | Setup margin, ns | Hold margin, ns |")
     print("|---|---|---|---|---|---|")
     for pin, direction, early, late, setup, hold in sorted(pins, key=lambda row: min(row[4], row[5])):

@@ -1,13 +1,12 @@
 // Bridge FIFO bus master, framing of responses and records, record requests
 //
-// The bus is turned one way at a time. We read host words into a small FIFO
-// while the chip holds some and there is room, and turn the bus round to write
-// when a frame is waiting, at most every READ_BURST words. Frames are built
-// into a two-word staging buffer, so that txe_n only moves the output register
-// and the frame logic runs from flops. Records come from the ring engine one
-// request at a time: we ask a queue that holds credit, round robin, and take
-// either a "none" word or a record whose header goes out only when credit
-// covers it. Responses go before records at every frame boundary.
+// The pin registers sit in the I/O cells (bridge_pins), so the bridge inputs
+// here are the pins as sampled at the last edge and the outputs are what the
+// pins take at the next one. The bus is turned one way at a time: we read host
+// words while the chip holds some and there is room, and turn round to write
+// when a frame is waiting, at most every READ_BURST words. Records come from
+// the ring engine one request at a time, round robin over the queues whose
+// credit covers them, and responses go before records at every frame boundary.
 module host_link import probe_pkg::*; (
     input  logic              clk,
     input  logic              rst,
@@ -55,28 +54,16 @@ module host_link import probe_pkg::*; (
     localparam int READ_BURST      = 32;
     localparam int SMALLEST_RECORD = 5;
 
-    // Pin capture
-    logic [31:0] data_q;
-    logic [3:0]  be_q;
-    logic        moved_q;
-    logic        rxf_q;
+    // Pin samples. A word moved at the last edge when the sampled rxf_n and
+    // rd_n as the chip saw it at that edge (rd_sampled) were both low.
+    logic rd_sampled;
+    logic moved;
+    logic rxf_q;
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            data_q  <= '0;
-            be_q    <= '0;
-            moved_q <= 1'b0;
-            rxf_q   <= 1'b0;
-        end else begin
-            data_q  <= bridge_data_in;
-            be_q    <= bridge_be_in;
-            moved_q <= !bridge_rd_n && !bridge_rxf_n;
-            rxf_q   <= !bridge_rxf_n;
-        end
-    end
+    assign moved = !rd_sampled && !bridge_rxf_n;
+    assign rxf_q = !bridge_rxf_n;
 
-    // Byte-enable check, a stage of its own so that nothing else hangs off
-    // the capture registers
+    // Byte-enable check
     logic [31:0] checked_word;
     logic        rx_push;
 
@@ -86,9 +73,9 @@ module host_link import probe_pkg::*; (
             rx_push      <= 1'b0;
             link_error   <= 1'b0;
         end else begin
-            checked_word <= data_q;
-            rx_push      <= moved_q && be_q == 4'hF;
-            link_error   <= moved_q && be_q != 4'hF;
+            checked_word <= bridge_data_in;
+            rx_push      <= moved && bridge_be_in == 4'hF;
+            link_error   <= moved && bridge_be_in != 4'hF;
         end
     end
 
@@ -133,7 +120,8 @@ module host_link import probe_pkg::*; (
         BUS_READ_SETUP,
         BUS_READ,
         BUS_TURN,
-        BUS_WRITE
+        BUS_WRITE,
+        BUS_LEAVE
     } bus_e;
 
     bus_e bus_state;
@@ -141,50 +129,89 @@ module host_link import probe_pkg::*; (
 
     assign writing = bus_state == BUS_WRITE;
 
-    // Staging buffer and output register. The word on the pins is the output
-    // register itself, so wr_n is low exactly while a word is offered. The
-    // staging words are plain flops, since a LUT RAM's write setup is long.
-    logic [1:0][31:0] stage_mem;
-    logic        stage_wr_ptr;
-    logic        stage_rd_ptr;
-    logic [1:0]  stage_count;
+    // Staging FIFO. Frames are built into it at up to a word a cycle, so a
+    // record leaves the builder, and the next one is asked for, well before
+    // its last word is on the pins. Pushes are registered on their way into
+    // the LUT RAM, and the room flag is registered from the next fill.
+    localparam int STAGE_DEPTH = 16;
+
+    logic [31:0] stage_mem [STAGE_DEPTH];
     logic        stage_push;
     logic [31:0] stage_word;
     logic        stage_room;
-    logic        load;
-    logic        stage_pop;
-    logic [31:0] word;
-    logic        word_valid;
-
-    assign stage_room = stage_count != 2'd2;
-    assign load       = writing && (!word_valid || !bridge_txe_n);
-    assign stage_pop  = load && stage_count != 2'd0;
+    logic        fill;
+    logic [31:0] fill_word;
+    logic [3:0]  fill_ptr;
+    logic [3:0]  drain_ptr;
+    logic [4:0]  stage_count;
+    logic [4:0]  stage_fill_next;
+    logic        stage_empty;
+    logic        move;
 
     always_ff @(posedge clk) begin
-        if (stage_push)
-            stage_mem[stage_wr_ptr] <= stage_word;
+        if (fill)
+            stage_mem[fill_ptr] <= fill_word;
+    end
+
+    // Offers
+    // The sampled txe_n tells us a cycle late whether the chip took a word,
+    // and by then the pins already show the next cycle. A word offered back
+    // to back after a refused one could overtake it, so each word is offered
+    // (wr_n low) for one cycle, wr_n is high for the next, and the word is
+    // then dropped or offered again. The word on offer and the one after it
+    // wait in two registers (head and second), so that the sampled txe_n
+    // reaches the data pins through a single two-way select.
+    logic [31:0] head;
+    logic [31:0] second;
+    logic [1:0]  window_count;
+    logic [31:0] drain_word;
+    logic        offer;
+    logic        offered;
+    logic        offered_sampled;
+    logic        accepted;
+
+    assign accepted        = offered_sampled && !bridge_txe_n;
+    assign offer           = writing && !offered && window_count > 2'(accepted);
+    assign move            = stage_count != 5'd0 && (window_count != 2'd2 || accepted);
+    assign drain_word      = stage_mem[drain_ptr];
+    assign stage_fill_next = stage_count + 5'(fill) + 5'(stage_push) - 5'(move);
+    assign stage_empty     = stage_count == 5'd0 && !fill && window_count == 2'd0;
+
+    always_ff @(posedge clk) begin
+        if (accepted)
+            head <= window_count == 2'd2 ? second : drain_word;
+        else if (window_count == 2'd0)
+            head <= drain_word;
+        if (window_count - 2'(accepted) == 2'd1)
+            second <= drain_word;
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            stage_wr_ptr <= 1'b0;
-            stage_rd_ptr <= 1'b0;
-            stage_count  <= '0;
-            word         <= '0;
-            word_valid   <= 1'b0;
+            fill            <= 1'b0;
+            fill_word       <= '0;
+            fill_ptr        <= '0;
+            drain_ptr       <= '0;
+            stage_count     <= '0;
+            stage_room      <= 1'b1;
+            window_count    <= '0;
+            offered         <= 1'b0;
+            offered_sampled <= 1'b0;
         end else begin
-            stage_wr_ptr <= stage_wr_ptr ^ stage_push;
-            stage_rd_ptr <= stage_rd_ptr ^ stage_pop;
-            stage_count  <= stage_count + 2'(stage_push) - 2'(stage_pop);
-            if (load) begin
-                word       <= stage_mem[stage_rd_ptr];
-                word_valid <= stage_count != 2'd0;
-            end
+            fill            <= stage_push;
+            fill_word       <= stage_word;
+            fill_ptr        <= fill_ptr + 4'(fill);
+            drain_ptr       <= drain_ptr + 4'(move);
+            stage_count     <= stage_count + 5'(fill) - 5'(move);
+            stage_room      <= stage_fill_next < 5'(STAGE_DEPTH);
+            window_count    <= window_count + 2'(move) - 2'(accepted);
+            offered         <= offer;
+            offered_sampled <= offered;
         end
     end
 
-    assign bridge_data_out = word;
-    assign bridge_wr_n     = !word_valid;
+    assign bridge_data_out = accepted ? second : head;
+    assign bridge_wr_n     = !offer;
     assign bridge_be_out   = 4'hF;
 
     // Frame builder and record request states
@@ -331,11 +358,15 @@ module host_link import probe_pkg::*; (
     // Turn back for host words at a frame boundary once at least one frame
     // has gone out in this turn, or when nothing is left. Leaving before the
     // first frame would bounce between the two directions for ever while the
-    // host keeps its FIFO non-empty.
-    assign leave_write = writing && build_state == BUILD_IDLE && stage_count == 2'd0 && !word_valid
-                         && ((want_read && sent_frame) || !(response_valid || record_due));
+    // host keeps its FIFO non-empty. No frame starts once a turn is due, so
+    // that the staging FIFO drains.
+    logic turn_due;
 
-    assign frame_start = writing && build_state == BUILD_IDLE && stage_room && !leave_write;
+    assign turn_due    = want_read && sent_frame;
+    assign leave_write = writing && build_state == BUILD_IDLE && stage_empty
+                         && (turn_due || !(response_valid || record_due));
+
+    assign frame_start = writing && build_state == BUILD_IDLE && stage_room && !turn_due && !leave_write;
 
     // A record start waits out a credit command in flight, so the charge
     // below can start from the registered credit of the queue asked.
@@ -474,60 +505,83 @@ module host_link import probe_pkg::*; (
     end
 
     // Direction changes
+    // The strobes and the data tristate leave from their I/O registers, so we
+    // hand over next values and keep copies of the strobes here. The tristate
+    // follows the state alone, which drives the bus in the WRITE and LEAVE
+    // cycles and keeps the leave decision off its routes to both edges of the
+    // die.
+    bus_e       bus_next;
+    logic       oe_n_q;
+    logic       rd_n_q;
+    logic       oe_n_next;
+    logic       rd_n_next;
     logic [5:0] burst;
 
     assign want_read  = rxf_q && rx_room;
-    assign want_write = response_valid || record_due || build_state != BUILD_IDLE
-                        || stage_count != 2'd0;
+    assign want_write = response_valid || record_due || build_state != BUILD_IDLE || !stage_empty;
+
+    always_comb begin
+        bus_next  = bus_state;
+        oe_n_next = oe_n_q;
+        rd_n_next = rd_n_q;
+        case (bus_state)
+            // After a turn that sent a frame, host words go first, or a record
+            // that fell due while the staging FIFO drained would turn us
+            // straight back.
+            BUS_IDLE: begin
+                if (want_read && (sent_frame || !want_write)) begin
+                    bus_next  = BUS_READ_SETUP;
+                    oe_n_next = 1'b0;
+                end else if (want_write) begin
+                    bus_next = BUS_TURN;
+                end
+            end
+            BUS_READ_SETUP: begin
+                bus_next  = BUS_READ;
+                rd_n_next = !want_read;
+            end
+            BUS_READ: begin
+                if (want_write && (!want_read || burst == 6'(READ_BURST))) begin
+                    bus_next  = BUS_TURN;
+                    oe_n_next = 1'b1;
+                    rd_n_next = 1'b1;
+                end else begin
+                    rd_n_next = !want_read;
+                end
+            end
+            BUS_TURN:  bus_next = BUS_WRITE;
+            BUS_WRITE: bus_next = leave_write ? BUS_LEAVE : BUS_WRITE;
+            default:   bus_next = BUS_IDLE;
+        endcase
+    end
+
+    // The pin registers have no reset, so the next values are held inactive
+    // while we are in reset.
+    assign bridge_oe_n    = oe_n_next || rst;
+    assign bridge_rd_n    = rd_n_next || rst;
+    assign bridge_data_oe = (bus_state == BUS_TURN || bus_state == BUS_WRITE) && !rst;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            bus_state      <= BUS_IDLE;
-            sent_frame     <= 1'b0;
-            burst          <= '0;
-            bridge_oe_n    <= 1'b1;
-            bridge_rd_n    <= 1'b1;
-            bridge_data_oe <= 1'b0;
+            bus_state  <= BUS_IDLE;
+            oe_n_q     <= 1'b1;
+            rd_n_q     <= 1'b1;
+            rd_sampled <= 1'b1;
+            sent_frame <= 1'b0;
+            burst      <= '0;
         end else begin
-            case (bus_state)
-                BUS_IDLE: begin
-                    if (want_write) begin
-                        bus_state <= BUS_TURN;
-                    end else if (want_read) begin
-                        bus_state   <= BUS_READ_SETUP;
-                        bridge_oe_n <= 1'b0;
-                    end
-                end
-                BUS_READ_SETUP: begin
-                    bus_state   <= BUS_READ;
-                    burst       <= '0;
-                    bridge_rd_n <= !want_read;
-                end
-                BUS_READ: begin
-                    if (moved_q && burst != 6'(READ_BURST))
-                        burst <= burst + 1'b1;
-                    if (want_write && (!want_read || burst == 6'(READ_BURST))) begin
-                        bus_state   <= BUS_TURN;
-                        bridge_oe_n <= 1'b1;
-                        bridge_rd_n <= 1'b1;
-                    end else begin
-                        bridge_rd_n <= !want_read;
-                    end
-                end
-                BUS_TURN: begin
-                    bus_state      <= BUS_WRITE;
-                    bridge_data_oe <= 1'b1;
-                    sent_frame     <= 1'b0;
-                end
-                default: begin
-                    if (stage_push && build_state == BUILD_IDLE)
-                        sent_frame <= 1'b1;
-                    if (leave_write) begin
-                        bus_state      <= BUS_IDLE;
-                        bridge_data_oe <= 1'b0;
-                    end
-                end
-            endcase
+            bus_state  <= bus_next;
+            oe_n_q     <= oe_n_next;
+            rd_n_q     <= rd_n_next;
+            rd_sampled <= rd_n_q;
+            if (bus_state == BUS_READ_SETUP)
+                burst <= '0;
+            else if (bus_state == BUS_READ && moved && burst != 6'(READ_BURST))
+                burst <= burst + 1'b1;
+            if (bus_state == BUS_TURN)
+                sent_frame <= 1'b0;
+            else if (writing && stage_push && build_state == BUILD_IDLE)
+                sent_frame <= 1'b1;
         end
     end
 

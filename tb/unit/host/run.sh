@@ -8,7 +8,8 @@ mkdir -p "$out"
 rtl="$root/rtl/pkg/probe_pkg.sv $root/rtl/lib/reset_sync.sv $root/rtl/lib/sync_bit.sv
      $root/rtl/host/host_link.sv $root/rtl/host/host_command.sv $root/rtl/host/core_regs.sv
      $root/rtl/host/host_stats.sv $root/rtl/host/mdio_master.sv $root/rtl/host/host_block.sv
-     $root/rtl/host/safety_monitor.sv"
+     $root/rtl/host/safety_monitor.sv $root/rtl/host/bridge_pins.sv
+     $root/tb/models/ecp5_iocell.sv $root/tb/models/ecp5_delay.sv"
 
 status=0
 for tb in host_block_tb safety_tb; do
