@@ -1,9 +1,13 @@
-// Dual-clock FIFO with gray-coded pointers and first-word fall-through output.
-// A reset on either side flushes both sides: the OR of the two resets is
-// asserted asynchronously into each domain and released on that domain's own
-// clock. While a side is held it reports full to the writer and empty to the
-// reader, and wr_in_reset / rd_in_reset tell the unit behind it to drop any
-// frame it was part way through.
+// Dual-clock FIFO with gray-coded pointers and first-word fall-through output
+//
+// A reset of either side flushes both sides through a handshake on the two
+// clocks, and no flop in here is reset asynchronously. Each side freezes on its
+// own clock once it sees either reset (full to the writer, empty to the reader,
+// in-reset flag up). The write side then raises wr_hold, the read side clears
+// its pointer and answers with read_done, and the write side clears its own
+// pointer and thaws, which lets the read side thaw. Each pointer jumps only
+// while the other side is frozen, and every output is made from registers of
+// the domain that reads it.
 module async_fifo #(
     parameter int WIDTH  = 36,
     parameter int ADDR_W = 9
@@ -26,20 +30,6 @@ module async_fifo #(
 
     localparam int DEPTH = 1 << ADDR_W;
 
-    logic either_rst;
-    logic wr_rst_sync;
-    logic rd_rst_sync;
-
-    assign either_rst = wr_rst | rd_rst;
-
-    reset_sync wr_reset (.clk(wr_clk), .rst_in(either_rst), .rst_out(wr_rst_sync));
-    reset_sync rd_reset (.clk(rd_clk), .rst_in(either_rst), .rst_out(rd_rst_sync));
-
-    assign wr_in_reset = wr_rst_sync;
-    assign rd_in_reset = rd_rst_sync;
-
-    logic [WIDTH-1:0] mem [DEPTH];
-
     function automatic logic [ADDR_W:0] bin2gray(input logic [ADDR_W:0] b);
         return b ^ (b >> 1);
     endfunction
@@ -52,25 +42,62 @@ module async_fifo #(
         return b;
     endfunction
 
-    logic [ADDR_W:0] wptr_bin;
-    logic [ADDR_W:0] wptr_gray;
-    logic [ADDR_W-1:0] rptr_addr;
-    logic [ADDR_W:0] rptr_gray;
+    logic [WIDTH-1:0] mem [DEPTH];
+
+    // Reset requests
+    // reset_sync catches a pulse of either side however short, but its output
+    // rises asynchronously, so two more flops stand between it and the logic.
+    logic either_rst;
+    logic wr_caught;
+    logic rd_caught;
+    logic wr_request;
+    logic rd_request;
+
+    assign either_rst = wr_rst | rd_rst;
+
+    reset_sync wr_catch (.clk(wr_clk), .rst_in(either_rst), .rst_out(wr_caught));
+    reset_sync rd_catch (.clk(rd_clk), .rst_in(either_rst), .rst_out(rd_caught));
+
+    sync_bit #(.RESET_VALUE(1'b1)) wr_request_sync (.clk(wr_clk), .rst(1'b0), .d(wr_caught), .q(wr_request));
+    sync_bit #(.RESET_VALUE(1'b1)) rd_request_sync (.clk(rd_clk), .rst(1'b0), .d(rd_caught), .q(rd_request));
+
+    // Every flop below starts from its initial value at configuration
+    /* verilator lint_off PROCASSINIT */
 
     // Write side
-    // Full compares the gray pointers directly, so the write enable sees one
-    // level of logic. The level is registered from the next write pointer and
-    // the current read pointer, so it can only overstate the fill.
-    logic [ADDR_W:0] rptr_gray_at_wr;
-    logic [ADDR_W:0] full_gray;
-    logic            do_write;
+    logic              wr_freeze      = 1'b1;
+    logic              wr_hold        = 1'b0;
+    logic              done_seen_last = 1'b0;
+    logic [ADDR_W:0]   wptr_bin       = '0;
+    logic [ADDR_W:0]   wptr_gray      = '0;
+    logic [ADDR_W:0]   level          = '0;
+
+    logic              read_done;
+    logic              done_seen;
+    logic              wr_clear;
+    logic              wr_release;
+    logic              wr_freeze_next;
+    logic [ADDR_W:0]   rptr_gray;
+    logic [ADDR_W:0]   rptr_gray_at_wr;
+    logic [ADDR_W:0]   full_gray;
+    logic              do_write;
+
+    sync_bit read_done_sync (.clk(wr_clk), .rst(1'b0), .d(read_done), .q(done_seen));
 
     sync_bit #(.WIDTH(ADDR_W + 1)) rptr_sync (
-        .clk(wr_clk), .rst(wr_rst_sync), .d(rptr_gray), .q(rptr_gray_at_wr)
+        .clk(wr_clk), .rst(1'b0), .d(rptr_gray), .q(rptr_gray_at_wr)
     );
 
+    // read_done must be seen low before wr_hold rises and high on two samples
+    // before the freeze ends. The second sample gives the cleared read pointer
+    // a full cycle to settle in rptr_sync, and puts a cycle between clearing
+    // the write pointer and dropping wr_hold, for the same reason on the other side.
+    assign wr_clear       = wr_hold && done_seen;
+    assign wr_release     = wr_hold && done_seen && done_seen_last && !wr_request;
+    assign wr_freeze_next = wr_request || (wr_freeze && !wr_release);
+
     assign full_gray = {~rptr_gray_at_wr[ADDR_W:ADDR_W-1], rptr_gray_at_wr[ADDR_W-2:0]};
-    assign wr_full   = wr_rst_sync || (wptr_gray == full_gray);
+    assign wr_full   = wr_freeze || (wptr_gray == full_gray);
     assign do_write  = wr_en && !wr_full;
 
     always_ff @(posedge wr_clk) begin
@@ -78,38 +105,72 @@ module async_fifo #(
             mem[wptr_bin[ADDR_W-1:0]] <= wr_data;
     end
 
-    always_ff @(posedge wr_clk or posedge wr_rst_sync) begin
-        if (wr_rst_sync) begin
+    always_ff @(posedge wr_clk) begin
+        done_seen_last <= done_seen;
+        wr_freeze      <= wr_freeze_next;
+
+        if (wr_release)
+            wr_hold <= 1'b0;
+        else if (wr_freeze && !done_seen && !done_seen_last)
+            wr_hold <= 1'b1;
+
+        if (wr_clear) begin
             wptr_bin  <= '0;
             wptr_gray <= '0;
-            wr_level  <= '0;
-        end else begin
-            if (do_write) begin
-                wptr_bin  <= wptr_bin + 1'b1;
-                wptr_gray <= bin2gray(wptr_bin + 1'b1);
-            end
-            wr_level <= wptr_bin + (ADDR_W + 1)'(do_write) - gray2bin(rptr_gray_at_wr);
+        end else if (do_write) begin
+            wptr_bin  <= wptr_bin + 1'b1;
+            wptr_gray <= bin2gray(wptr_bin + 1'b1);
         end
+
+        // Registered from the next write pointer and the current read
+        // pointer, so it can only overstate the fill
+        if (wr_freeze_next)
+            level <= '0;
+        else
+            level <= wptr_bin + (ADDR_W + 1)'(do_write) - gray2bin(rptr_gray_at_wr);
     end
 
+    assign wr_level    = level;
+    assign wr_in_reset = wr_freeze;
+
     // Read side
-    logic [ADDR_W:0] wptr_gray_at_rd;
-    logic [ADDR_W:0] rptr_plus_one;
-    logic            do_read;
+    logic              rd_freeze      = 1'b1;
+    logic              flushed        = 1'b0;
+    logic              read_cleared      = 1'b0;
+    logic              done           = 1'b0;
+    logic              hold_seen_last = 1'b0;
+    logic              valid_reg      = 1'b0;
+    logic [ADDR_W-1:0] rptr_addr      = '0;
+    logic [ADDR_W:0]   rptr_plus_one  = (ADDR_W + 1)'(1);
+    logic [ADDR_W:0]   rptr_gray_reg  = '0;
+
+    /* verilator lint_on PROCASSINIT */
+
+    logic              hold_seen;
+    logic              clear_read;
+    logic              rd_release;
+    logic              rd_freeze_next;
+    logic [ADDR_W:0]   wptr_gray_at_rd;
+    logic [ADDR_W:0]   rptr_gray_next;
+    logic              do_read;
+
+    sync_bit write_hold_sync (.clk(rd_clk), .rst(1'b0), .d(wr_hold), .q(hold_seen));
 
     sync_bit #(.WIDTH(ADDR_W + 1)) wptr_sync (
-        .clk(rd_clk), .rst(rd_rst_sync), .d(wptr_gray), .q(wptr_gray_at_rd)
+        .clk(rd_clk), .rst(1'b0), .d(wptr_gray), .q(wptr_gray_at_rd)
     );
 
-    // Valid is registered from the pointer after this cycle's read and the
-    // write pointer as sampled now. The write pointer only moves forward, so
-    // the flag can lag by a cycle but never shows a word that is not there.
-    logic            valid_reg;
-    logic [ADDR_W:0] rptr_gray_next;
+    // The pointer is cleared on the second sample of the hold, when the read
+    // side is already frozen. With the write clock stopped in reset there is no
+    // hold to answer, so the read side stays frozen until that clock runs again.
+    assign clear_read     = hold_seen && hold_seen_last && !read_cleared;
+    assign rd_release     = flushed && !hold_seen && !rd_request;
+    assign rd_freeze_next = rd_request || hold_seen || (rd_freeze && !rd_release);
 
-    assign rd_valid       = valid_reg;
+    assign rptr_gray      = rptr_gray_reg;
+    assign read_done      = done;
     assign do_read        = rd_en && valid_reg;
-    assign rptr_gray_next = do_read ? bin2gray(rptr_plus_one) : rptr_gray;
+    assign rptr_gray_next = do_read ? bin2gray(rptr_plus_one) : rptr_gray_reg;
 
     // The RAM is read every cycle at the next pointer, so the output always
     // shows the head word. A word becomes visible only after its pointer has
@@ -118,20 +179,37 @@ module async_fifo #(
         rd_data <= mem[do_read ? rptr_plus_one[ADDR_W-1:0] : rptr_addr];
     end
 
-    always_ff @(posedge rd_clk or posedge rd_rst_sync) begin
-        if (rd_rst_sync) begin
+    // done follows read_cleared a cycle later, so the cleared pointer always
+    // leaves before the answer that releases the writer.
+    always_ff @(posedge rd_clk) begin
+        hold_seen_last <= hold_seen;
+        rd_freeze      <= rd_freeze_next;
+        done           <= read_cleared && hold_seen;
+
+        if (!hold_seen)
+            read_cleared <= 1'b0;
+        else if (clear_read)
+            read_cleared <= 1'b1;
+
+        if (rd_release)
+            flushed <= 1'b0;
+        else if (clear_read)
+            flushed <= 1'b1;
+
+        if (clear_read) begin
             rptr_addr     <= '0;
-            rptr_gray     <= '0;
+            rptr_gray_reg <= '0;
             rptr_plus_one <= (ADDR_W + 1)'(1);
-            valid_reg     <= 1'b0;
-        end else begin
-            valid_reg <= rptr_gray_next != wptr_gray_at_rd;
-            if (do_read) begin
-                rptr_addr     <= rptr_plus_one[ADDR_W-1:0];
-                rptr_gray     <= rptr_gray_next;
-                rptr_plus_one <= rptr_plus_one + 1'b1;
-            end
+        end else if (do_read) begin
+            rptr_addr     <= rptr_plus_one[ADDR_W-1:0];
+            rptr_gray_reg <= rptr_gray_next;
+            rptr_plus_one <= rptr_plus_one + 1'b1;
         end
+
+        valid_reg <= !rd_freeze_next && rptr_gray_next != wptr_gray_at_rd;
     end
+
+    assign rd_valid    = valid_reg;
+    assign rd_in_reset = rd_freeze;
 
 endmodule

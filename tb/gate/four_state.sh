@@ -23,7 +23,8 @@ mkdir -p "$work"
 # The tb/models PLL and RAM do not compile in Icarus, so icarus_cells.v stands in for them.
 iverilog -g2012 -s four_state_tb -P four_state_tb.RUN_US="$run_us" -I "$cells" -o "$work/four_state.vvp" \
     "$netlist" "$root/tb/gate/fabric_cells.v" "$root/tb/gate/dp16kd_inferred.sv" \
-    "$root/tb/gate/icarus_cells.v" "$root/tb/models/ecp5_io.sv" "$root/tb/gate/four_state_tb.sv" \
+    "$root/tb/gate/icarus_cells.v" "$root/tb/models/ecp5_io.sv" "$root/tb/models/ecp5_delay.sv" \
+    "$root/tb/gate/four_state_tb.sv" \
     > "$work/iverilog.log" 2>&1 || { cat "$work/iverilog.log"; fail "iverilog failed"; }
 
 # Run
