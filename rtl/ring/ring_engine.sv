@@ -1,0 +1,212 @@
+// Capture queue ring engine with its three clock-domain FIFOs, register far end and occupancy snapshot
+module ring_engine import probe_pkg::*; #(
+    parameter int PAGE_BITS   = 9,
+    parameter int OFFSET_BITS = 14
+) (
+    // Capture FIFO, core side
+    input  logic              core_clk,
+    input  logic              core_rst,
+    input  capture_word_t     capture_data,
+    input  logic              capture_valid,
+    output logic              capture_ready,
+    output logic              capture_in_reset,
+
+    // Ring registers, far end of the core handshake
+    input  logic              ring_cross_req,
+    input  logic              ring_cross_we,
+    input  logic [23:0]       ring_cross_addr,
+    input  logic [31:0]       ring_cross_wdata,
+    output logic              ring_cross_ack,
+    output logic [2:0]        ring_cross_status,
+    output logic [31:0]       ring_cross_rdata,
+
+    // SDRAM domain
+    input  logic              sdram_clk,
+    input  logic              sdram_rst,
+    output logic [7:0][14:0]  occupancy,
+    output logic              occupancy_toggle,
+
+    output logic              wr_valid,
+    input  logic              wr_ready,
+    output logic [22:0]       wr_addr,
+    output logic [31:0]       wr_data,
+    output logic              wr_last,
+    input  logic              wr_done,
+    input  logic              wr_done_last,
+
+    output logic              rd_valid,
+    input  logic              rd_ready,
+    output logic [22:0]       rd_addr,
+    output logic [15:0]       rd_tag,
+    input  logic              rd_data_valid,
+    input  logic [31:0]       rd_data,
+    input  logic [15:0]       rd_data_tag,
+
+    input  logic              init_done,
+
+    // Bridge side
+    input  logic              bridge_clk,
+    input  logic              bridge_rst,
+    input  logic              request_valid,
+    output logic              request_ready,
+    input  logic [2:0]        request_queue,
+    input  logic [23:0]       request_credit,
+    output logic [31:0]       record_data,
+    output logic              record_valid,
+    input  logic              record_ready,
+    output logic              record_last,
+    output logic              record_source_reset
+);
+
+    localparam int ANSWER_BITS = 9;
+    localparam int COUNT_BITS  = PAGE_BITS + OFFSET_BITS + 1;
+
+    // Capture FIFO, core_clk to sdram_clk
+    capture_word_t capture_head;
+    logic          capture_head_valid;
+    logic          capture_pop;
+    logic          capture_cut;
+    logic          capture_full;
+
+    async_fifo #(.WIDTH($bits(capture_word_t)), .ADDR_W(9)) capture_fifo (
+        .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(capture_valid), .wr_data(capture_data),
+        .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
+        .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_en(capture_pop), .rd_data(capture_head),
+        .rd_valid(capture_head_valid), .rd_in_reset(capture_cut)
+    );
+
+    assign capture_ready = !capture_full;
+
+    // The skid keeps the engine's take decision off the FIFO's block RAM address. It is flushed
+    // with the FIFO, so a core reset also drops the words it holds and the record they belong to
+    // is rolled back.
+    capture_word_t capture_word;
+    logic          capture_word_valid;
+    logic          capture_take;
+    logic          capture_skid_ready;
+
+    assign capture_pop = capture_skid_ready;
+
+    ring_skid #(.WIDTH($bits(capture_word_t))) capture_skid (
+        .clk(sdram_clk), .rst(sdram_rst), .flush(capture_cut),
+        .in_valid(capture_head_valid), .in_ready(capture_skid_ready), .in_data(capture_head),
+        .out_valid(capture_word_valid), .out_ready(capture_take), .out_data(capture_word)
+    );
+
+    // Request FIFO, bridge_clk to sdram_clk
+    logic [26:0] request_head;
+    logic        request_head_valid;
+    logic        request_take;
+    logic        request_full;
+
+    async_fifo #(.WIDTH(27), .ADDR_W(2)) request_fifo (
+        .wr_clk(bridge_clk), .wr_rst(bridge_rst), .wr_en(request_valid),
+        .wr_data({request_queue, request_credit}),
+        .wr_full(request_full), .wr_level(), .wr_in_reset(),
+        .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_en(request_take), .rd_data(request_head),
+        .rd_valid(request_head_valid), .rd_in_reset()
+    );
+
+    assign request_ready = !request_full;
+
+    // Record FIFO, sdram_clk to bridge_clk
+    logic                 answer_push;
+    logic [32:0]          answer_word;
+    logic [ANSWER_BITS:0] answer_level;
+
+    async_fifo #(.WIDTH(33), .ADDR_W(ANSWER_BITS)) record_fifo (
+        .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(answer_push), .wr_data(answer_word),
+        .wr_full(), .wr_level(answer_level), .wr_in_reset(),
+        .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(record_ready),
+        .rd_data({record_last, record_data}), .rd_valid(record_valid),
+        .rd_in_reset(record_source_reset)
+    );
+
+    // Controller command registers
+    logic        write_valid;
+    logic        write_ready;
+    logic [22:0] write_addr;
+    logic [31:0] write_data;
+    logic        write_last;
+    logic        read_valid;
+    logic        read_ready;
+    logic [22:0] read_addr;
+    logic [15:0] read_tag;
+
+    ring_skid #(.WIDTH(56)) write_skid (
+        .clk(sdram_clk), .rst(sdram_rst), .flush(1'b0),
+        .in_valid(write_valid), .in_ready(write_ready), .in_data({write_addr, write_data, write_last}),
+        .out_valid(wr_valid), .out_ready(wr_ready), .out_data({wr_addr, wr_data, wr_last})
+    );
+
+    ring_skid #(.WIDTH(39)) read_skid (
+        .clk(sdram_clk), .rst(sdram_rst), .flush(1'b0),
+        .in_valid(read_valid), .in_ready(read_ready), .in_data({read_addr, read_tag}),
+        .out_valid(rd_valid), .out_ready(rd_ready), .out_data({rd_addr, rd_tag})
+    );
+
+    // Engine
+    logic                              limit_write;
+    logic [2:0]                        limit_queue;
+    logic [PAGE_BITS:0]                limit_value;
+    logic [7:0][COUNT_BITS-1:0]        queue_occupancy;
+    logic [7:0][PAGE_BITS:0]           queue_pages;
+    logic [2:0]                        view_queue;
+    logic [PAGE_BITS:0]                view_limit;
+    logic [31:0]                       view_drops;
+    logic [PAGE_BITS:0]                free_pages;
+    logic                              rebuild_done;
+    logic                              registers_ready;
+
+    ring_control #(.PAGE_BITS(PAGE_BITS), .OFFSET_BITS(OFFSET_BITS), .ANSWER_BITS(ANSWER_BITS)) control (
+        .clk(sdram_clk), .rst(sdram_rst),
+        .capture_word(capture_word), .capture_valid(capture_word_valid),
+        .capture_take(capture_take), .capture_cut(capture_cut),
+        .request_valid(request_head_valid), .request_queue(request_head[26:24]),
+        .request_credit(request_head[23:0]), .request_take(request_take),
+        .answer_push(answer_push), .answer_word(answer_word), .answer_level(answer_level),
+        .write_valid(write_valid), .write_ready(write_ready), .write_addr(write_addr),
+        .write_data(write_data), .write_last(write_last),
+        .write_done(wr_done), .write_done_last(wr_done_last),
+        .read_valid(read_valid), .read_ready(read_ready), .read_addr(read_addr), .read_tag(read_tag),
+        .read_data_valid(rd_data_valid), .read_data(rd_data), .read_data_tag(rd_data_tag),
+        .limit_write(limit_write), .limit_queue(limit_queue), .limit_value(limit_value),
+        .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
+        .queue_occupancy(queue_occupancy), .queue_pages(queue_pages),
+        .free_pages(free_pages), .rebuild_done(rebuild_done), .registers_ready(registers_ready)
+    );
+
+    ring_registers #(.PAGE_BITS(PAGE_BITS), .OFFSET_BITS(OFFSET_BITS)) registers (
+        .clk(sdram_clk), .rst(sdram_rst),
+        .cross_req(ring_cross_req), .cross_we(ring_cross_we), .cross_addr(ring_cross_addr),
+        .cross_wdata(ring_cross_wdata), .cross_ack(ring_cross_ack), .cross_status(ring_cross_status),
+        .cross_rdata(ring_cross_rdata),
+        .limit_write(limit_write), .limit_queue(limit_queue), .limit_value(limit_value),
+        .ready(init_done && rebuild_done), .accept(registers_ready), .free_pages(free_pages),
+        .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
+        .queue_occupancy(queue_occupancy), .queue_pages(queue_pages)
+    );
+
+    // Occupancy snapshot
+    // The bus is written only in the cycle the toggle flips and then holds for 16 cycles, so
+    // capture_core can take it whole once it has seen the flip through its two flops.
+    logic [3:0] snapshot_timer;
+
+    always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+        if (sdram_rst) begin
+            snapshot_timer   <= '0;
+            occupancy        <= '0;
+            occupancy_toggle <= 1'b0;
+        end else begin
+            snapshot_timer <= snapshot_timer + 1'b1;
+            if (snapshot_timer == 4'd15) begin
+                occupancy_toggle <= !occupancy_toggle;
+                for (int q = 0; q < 8; q++)
+                    occupancy[q] <= ((32'(queue_occupancy[q]) >> 8) > 32'h7FFF)
+                                    ? 15'h7FFF : 15'(queue_occupancy[q] >> 8);
+            end
+        end
+    end
+
+
+endmodule

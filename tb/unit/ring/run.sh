@@ -1,0 +1,72 @@
+#!/bin/bash
+# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish] [--rate-only]
+set -u
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=$root/build/ring_w/tb
+mkdir -p "$out"
+
+corrupt=""
+rate=1
+directed=1
+for arg in "$@"; do
+    case $arg in
+        --corrupt=*) corrupt="+corrupt=${arg#--corrupt=}"; rate=0 ;;
+        --rate-only) directed=0 ;;
+        *) echo "FAIL: unknown argument $arg"; exit 2 ;;
+    esac
+done
+
+for tool in verilator make g++ timeout stdbuf; do
+    command -v $tool >/dev/null || { echo "FAIL: $tool not found"; exit 1; }
+done
+
+sources="$root/rtl/pkg/probe_pkg.sv $root/rtl/lib/reset_sync.sv $root/rtl/lib/sync_bit.sv
+         $root/rtl/lib/async_fifo.sv $root/rtl/ring/ring_skid.sv $root/rtl/ring/ring_control.sv
+         $root/rtl/ring/ring_registers.sv $root/rtl/ring/ring_engine.sv
+         $here/ring_memory.sv $here/tb_ring.sv"
+for file in $sources; do
+    [ -f "$file" ] || { echo "FAIL: missing $file"; exit 1; }
+done
+
+# Small pages (16 of 64 words) for the directed and random cases, the real sizes for the rate
+build() {
+    local name=$1 pages=$2 offset=$3
+    verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+        --top-module tb_ring -GPAGE_BITS=$pages -GOFFSET_BITS=$offset \
+        -Mdir "$out/$name" -o tb_ring $sources > "$out/$name.build.log" 2>&1
+}
+
+build small 4 6 & small_build=$!
+build full 9 14 & full_build=$!
+status=0
+wait $small_build || { tail -n 30 "$out/small.build.log"; echo "FAIL: build of the small configuration"; exit 1; }
+wait $full_build || { tail -n 30 "$out/full.build.log"; echo "FAIL: build of the full configuration"; exit 1; }
+
+# A run passes only with a PASS line, no FAIL line and a clean exit within its time limit
+run() {
+    local name=$1 limit=$2
+    shift 2
+    timeout "$limit" stdbuf -oL "$out/$name/tb_ring" "$@" > "$out/$name.log" 2>&1
+    local rc=$?
+    grep -E "^(random|rate|meetings|FAIL)" "$out/$name.log" | head -n 20
+    if [ $rc -ne 0 ] || ! grep -qx PASS "$out/$name.log" || grep -q "FAIL" "$out/$name.log"; then
+        [ $rc -eq 124 ] && echo "FAIL: $name timed out after $limit s"
+        tail -n 5 "$out/$name.log"
+        echo "FAIL: $name (exit $rc)"
+        return 1
+    fi
+    echo "ok $name"
+}
+
+if [ $directed -eq 1 ]; then
+    run small 120 +test=all $corrupt || status=1
+fi
+if [ $rate -eq 1 ]; then
+    run full 120 +test=rate || status=1
+fi
+
+if [ $status -eq 0 ]; then
+    echo PASS
+fi
+exit $status
