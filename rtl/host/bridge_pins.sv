@@ -32,16 +32,32 @@ module bridge_pins (
 
     // The registers have no reset, because the input, output and tristate
     // registers of one I/O cell share a single set/reset line. Each powers up
-    // inactive (released, or high for the strobes), and host_link holds every
-    // value it hands us inactive while it is in reset.
+    // inactive (released, or high for the strobes), as do the fabric release
+    // copies, and host_link holds every value it hands us inactive while it
+    // is in reset.
+
+    // Bus release. link_data_oe comes a cycle ahead of the data and is
+    // registered once more in the fabric, in a copy for every pin, because
+    // the pins sit on the top and bottom edges and one register cannot be
+    // near both. The keep stops synthesis from merging the copies.
+    logic [35:0] release_pin;
+
+    for (genvar i = 0; i < 36; i++) begin : g_release
+        logic released;
+
+        initial released = 1'b1;
+
+        (* keep *)
+        always_ff @(posedge bridge_clk) released <= !link_data_oe;
+
+        assign release_pin[i] = released;
+    end
 
     // Data and byte enables
     logic [35:0] bus_in;
     logic [35:0] bus_out;
-    logic        release_bus;
 
-    assign bus_out     = {link_be_out, link_data_out};
-    assign release_bus = !link_data_oe;
+    assign bus_out = {link_be_out, link_data_out};
 
     for (genvar i = 0; i < 36; i++) begin : g_bus
         logic pad_in;
@@ -59,7 +75,7 @@ module bridge_pins (
 
         IFS1P3DX capture (.D(delayed), .SP(1'b1), .SCLK(bridge_clk), .CD(1'b0), .Q(bus_in[i]));
         OFS1P3DX launch (.D(bus_out[i]), .SP(1'b1), .SCLK(bridge_clk), .CD(1'b0), .Q(pad_out));
-        OFS1P3BX turn (.D(release_bus), .SP(1'b1), .SCLK(bridge_clk), .PD(1'b0), .Q(tristate));
+        OFS1P3BX turn (.D(release_pin[i]), .SP(1'b1), .SCLK(bridge_clk), .PD(1'b0), .Q(tristate));
     end
 
     assign {link_be_in, link_data_in} = bus_in;

@@ -55,13 +55,14 @@ module host_link import probe_pkg::*; (
     localparam int SMALLEST_RECORD = 5;
 
     // Pin samples. A word moved at the last edge when the sampled rxf_n and
-    // rd_n as the chip saw it at that edge (rd_sampled) were both low.
+    // rd_n as the chip saw it at that edge (rd_sampled) were both low. The
+    // direction logic sees rxf_n one register later (host_waiting), because
+    // its pin register sits at the die edge and the logic near the middle.
     logic rd_sampled;
     logic moved;
-    logic rxf_q;
+    logic host_waiting;
 
     assign moved = !rd_sampled && !bridge_rxf_n;
-    assign rxf_q = !bridge_rxf_n;
 
     // Byte-enable check
     logic [31:0] checked_word;
@@ -69,19 +70,23 @@ module host_link import probe_pkg::*; (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            host_waiting <= 1'b0;
             checked_word <= '0;
             rx_push      <= 1'b0;
             link_error   <= 1'b0;
         end else begin
+            host_waiting <= !bridge_rxf_n;
             checked_word <= bridge_data_in;
             rx_push      <= moved && bridge_be_in == 4'hF;
             link_error   <= moved && bridge_be_in != 4'hF;
         end
     end
 
-    // Host word FIFO. Room is registered from the next count. Four more words
-    // can land after it falls (on the pins, in the capture register, in the
-    // check stage, and one more before rd_n rises), and two are kept spare.
+    // Host word FIFO. Room is registered from the next count as if no word
+    // were taken in this cycle, which keeps the command decode off the room
+    // flag. Four more words can land after it falls (on the pins, in the
+    // capture register, in the check stage, and one more before rd_n rises),
+    // and two are kept spare.
     logic [31:0] rx_mem [RX_DEPTH];
     logic [3:0]  rx_wr_ptr;
     logic [3:0]  rx_rd_ptr;
@@ -110,7 +115,7 @@ module host_link import probe_pkg::*; (
             rx_wr_ptr <= rx_wr_ptr + 4'(rx_push);
             rx_rd_ptr <= rx_rd_ptr + 4'(rx_pop);
             rx_count  <= rx_count_next;
-            rx_room   <= rx_count_next <= 5'(RX_DEPTH - 6);
+            rx_room   <= rx_count + 5'(rx_push) <= 5'(RX_DEPTH - 6);
         end
     end
 
@@ -154,37 +159,73 @@ module host_link import probe_pkg::*; (
     end
 
     // Offers
-    // The sampled txe_n tells us a cycle late whether the chip took a word,
-    // and by then the pins already show the next cycle. A word offered back
-    // to back after a refused one could overtake it, so each word is offered
-    // (wr_n low) for one cycle, wr_n is high for the next, and the word is
-    // then dropped or offered again. The word on offer and the one after it
-    // wait in two registers (head and second), so that the sampled txe_n
-    // reaches the data pins through a single two-way select.
+    // The chip answers an offer through two I/O registers, so we learn in
+    // cycle t + 2 whether the word offered in cycle t went. Offers are made in
+    // every other cycle (slot), and wr_n, which sits next to txe_n, withholds
+    // the offer that follows a refusal. The data pins are spread over the top
+    // and bottom of the die, so they are kept two registers away from txe_n:
+    // they show the word after the one still in flight, picked from a
+    // three-word window (head, second, third) by registers built from the
+    // delayed acceptance. A refused word is offered again two slots later.
     logic [31:0] head;
     logic [31:0] second;
+    logic [31:0] third;
     logic [1:0]  window_count;
+    logic [1:0]  window_kept;
     logic [31:0] drain_word;
+    logic        slot;
+    logic        planned;
     logic        offer;
     logic        offered;
     logic        offered_sampled;
     logic        accepted;
+    logic        refused;
+    logic        accepted_early;
+    logic        accepted_late;
+    logic [1:0]  pick_next;
+    logic        soon_second;
+    logic        soon_third;
+    logic [31:0] pick_second;
+    logic [31:0] pick_third;
+    logic        planned_pin;
+    logic        offered_pin;
 
-    assign accepted        = offered_sampled && !bridge_txe_n;
-    assign offer           = writing && !offered && window_count > 2'(accepted);
-    assign move            = stage_count != 5'd0 && (window_count != 2'd2 || accepted);
+    assign accepted = offered_sampled && !bridge_txe_n;
+    assign refused  = offered_sampled && bridge_txe_n;
+    assign offer    = planned && !refused;
+
+    // Window. A word leaves the head only once its acceptance has passed both
+    // delay registers, and new words are added behind the kept ones.
+    assign window_kept     = window_count - 2'(accepted_late);
+    assign move            = stage_count != 5'd0 && window_kept != 2'd3;
     assign drain_word      = stage_mem[drain_ptr];
     assign stage_fill_next = stage_count + 5'(fill) + 5'(stage_push) - 5'(move);
     assign stage_empty     = stage_count == 5'd0 && !fill && window_count == 2'd0;
 
     always_ff @(posedge clk) begin
-        if (accepted)
-            head <= window_count == 2'd2 ? second : drain_word;
-        else if (window_count == 2'd0)
-            head <= drain_word;
-        if (window_count - 2'(accepted) == 2'd1)
-            second <= drain_word;
+        if (accepted_late) begin
+            head   <= second;
+            second <= third;
+        end
+        if (move) begin
+            case (window_kept)
+                2'd0:    head   <= drain_word;
+                2'd1:    second <= drain_word;
+                default: third  <= drain_word;
+            endcase
+        end
     end
+
+    // Word for the next slot. In slot cycle s the window still holds the
+    // words offered in slots s - 4 and s - 2, so the word to show is found by
+    // skipping the first if it was accepted and the second if it was offered
+    // at all. Both are known in slot s - 2, and the pick passes two registers
+    // on its way to the data pins. No window shift falls between the last
+    // register and slot s, because acceptances arrive in slot cycles.
+    logic plan;
+
+    assign pick_next = 2'(accepted) + 2'(offer);
+    assign plan      = !slot && writing && window_kept + 2'(move) > {soon_third, soon_second};
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -195,8 +236,12 @@ module host_link import probe_pkg::*; (
             stage_count     <= '0;
             stage_room      <= 1'b1;
             window_count    <= '0;
+            slot            <= 1'b0;
             offered         <= 1'b0;
-            offered_sampled <= 1'b0;
+            accepted_early  <= 1'b0;
+            accepted_late   <= 1'b0;
+            soon_second     <= 1'b0;
+            soon_third      <= 1'b0;
         end else begin
             fill            <= stage_push;
             fill_word       <= stage_word;
@@ -204,15 +249,52 @@ module host_link import probe_pkg::*; (
             drain_ptr       <= drain_ptr + 4'(move);
             stage_count     <= stage_count + 5'(fill) - 5'(move);
             stage_room      <= stage_fill_next < 5'(STAGE_DEPTH);
-            window_count    <= window_count + 2'(move) - 2'(accepted);
+            window_count    <= window_kept + 2'(move);
+            slot            <= !slot;
             offered         <= offer;
-            offered_sampled <= offered;
+            accepted_early  <= accepted;
+            accepted_late   <= accepted_early;
+            soon_second     <= pick_next == 2'd1;
+            soon_third      <= pick_next == 2'd2;
         end
     end
 
-    assign bridge_data_out = accepted ? second : head;
-    assign bridge_wr_n     = !offer;
-    assign bridge_be_out   = 4'hF;
+    // Copies for the pins. Every data bit has its own pick registers, so
+    // that no single register has to reach both edges of the die, and wr_n
+    // has its own planned and offered_sampled, so that its gate is not pulled
+    // towards the window logic. The keep stops synthesis from merging them.
+    for (genvar i = 0; i < 32; i++) begin : g_pick
+        (* keep *)
+        always_ff @(posedge clk or posedge rst) begin
+            if (rst) begin
+                pick_second[i] <= 1'b0;
+                pick_third[i]  <= 1'b0;
+            end else begin
+                pick_second[i] <= soon_second;
+                pick_third[i]  <= soon_third;
+            end
+        end
+
+        assign bridge_data_out[i] = pick_third[i] ? third[i] : pick_second[i] ? second[i] : head[i];
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            planned         <= 1'b0;
+            planned_pin     <= 1'b0;
+            offered_sampled <= 1'b0;
+            offered_pin     <= 1'b0;
+        end else begin
+            planned         <= plan;
+            planned_pin     <= plan;
+            offered_sampled <= offered;
+            offered_pin     <= offered;
+        end
+    end
+
+    assign bridge_wr_n   = !planned_pin || (offered_pin && bridge_txe_n);
+    assign bridge_be_out = 4'hF;
 
     // Frame builder and record request states
     typedef enum logic [2:0] {
@@ -505,49 +587,38 @@ module host_link import probe_pkg::*; (
     end
 
     // Direction changes
-    // The strobes and the data tristate leave from their I/O registers, so we
-    // hand over next values and keep copies of the strobes here. The tristate
-    // follows the state alone, which drives the bus in the WRITE and LEAVE
-    // cycles and keeps the leave decision off its routes to both edges of the
-    // die.
+    // The strobes are decoded from the registered state alone, so no path runs
+    // from a pin register through the direction logic back to the pins, and
+    // they follow the state a cycle late. rd_n is held low through a read turn
+    // whenever there is room, since no word moves while rxf_n is high. A read
+    // turn can therefore take one more word after its last READ cycle, which
+    // the capture above still counts. The bus enable passes one more register
+    // per pin in bridge_pins, so TURN and WRITE drive the bus through the
+    // WRITE and LEAVE cycles, and the leave decision stays off the routes to
+    // both edges of the die.
     bus_e       bus_next;
-    logic       oe_n_q;
     logic       rd_n_q;
-    logic       oe_n_next;
-    logic       rd_n_next;
     logic [5:0] burst;
 
-    assign want_read  = rxf_q && rx_room;
+    assign want_read  = host_waiting && rx_room;
     assign want_write = response_valid || record_due || build_state != BUILD_IDLE || !stage_empty;
 
     always_comb begin
-        bus_next  = bus_state;
-        oe_n_next = oe_n_q;
-        rd_n_next = rd_n_q;
+        bus_next = bus_state;
         case (bus_state)
             // After a turn that sent a frame, host words go first, or a record
             // that fell due while the staging FIFO drained would turn us
             // straight back.
             BUS_IDLE: begin
-                if (want_read && (sent_frame || !want_write)) begin
-                    bus_next  = BUS_READ_SETUP;
-                    oe_n_next = 1'b0;
-                end else if (want_write) begin
+                if (want_read && (sent_frame || !want_write))
+                    bus_next = BUS_READ_SETUP;
+                else if (want_write)
                     bus_next = BUS_TURN;
-                end
             end
-            BUS_READ_SETUP: begin
-                bus_next  = BUS_READ;
-                rd_n_next = !want_read;
-            end
+            BUS_READ_SETUP: bus_next = BUS_READ;
             BUS_READ: begin
-                if (want_write && (!want_read || burst == 6'(READ_BURST))) begin
-                    bus_next  = BUS_TURN;
-                    oe_n_next = 1'b1;
-                    rd_n_next = 1'b1;
-                end else begin
-                    rd_n_next = !want_read;
-                end
+                if (want_write && (!want_read || burst == 6'(READ_BURST)))
+                    bus_next = BUS_TURN;
             end
             BUS_TURN:  bus_next = BUS_WRITE;
             BUS_WRITE: bus_next = leave_write ? BUS_LEAVE : BUS_WRITE;
@@ -555,24 +626,20 @@ module host_link import probe_pkg::*; (
         endcase
     end
 
-    // The pin registers have no reset, so the next values are held inactive
-    // while we are in reset.
-    assign bridge_oe_n    = oe_n_next || rst;
-    assign bridge_rd_n    = rd_n_next || rst;
-    assign bridge_data_oe = (bus_state == BUS_TURN || bus_state == BUS_WRITE) && !rst;
+    assign bridge_oe_n    = !(bus_state == BUS_READ_SETUP || bus_state == BUS_READ);
+    assign bridge_rd_n    = !(bus_state == BUS_READ && rx_room);
+    assign bridge_data_oe = bus_state == BUS_TURN || bus_state == BUS_WRITE;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             bus_state  <= BUS_IDLE;
-            oe_n_q     <= 1'b1;
             rd_n_q     <= 1'b1;
             rd_sampled <= 1'b1;
             sent_frame <= 1'b0;
             burst      <= '0;
         end else begin
             bus_state  <= bus_next;
-            oe_n_q     <= oe_n_next;
-            rd_n_q     <= rd_n_next;
+            rd_n_q     <= bridge_rd_n;
             rd_sampled <= rd_n_q;
             if (bus_state == BUS_READ_SETUP)
                 burst <= '0;
