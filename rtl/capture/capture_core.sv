@@ -1,0 +1,1297 @@
+// Capture core. Lookup results and runt verdicts that ask for capture become
+// decisions in per-port queues (the stamp and rule in one block RAM), and each
+// port's reader pairs them with the records of its capture buffer. Matched
+// records get the policer slot round robin over the readers, one port at a time,
+// then go through random early drop in policer order, and kept records are
+// merged into the capture FIFO as four header words and the captured bytes.
+module capture_core import probe_pkg::*; import capture_pkg::*; (
+    input  logic              core_clk,
+    input  logic              core_rst,
+
+    input  hdr_word_t [7:0]   cap_word,
+    input  logic [7:0]        cap_valid,
+    output logic [7:0]        cap_read,
+    input  logic [7:0]        cap_in_reset,
+
+    input  lookup_req_t [3:0] lookup_req,
+    input  logic [3:0]        lookup_req_valid,
+    input  logic [3:0]        lookup_req_ready,
+    input  lookup_res_t       lookup_res,
+    input  logic              lookup_res_valid,
+
+    input  verdict_t [7:0]    verdict,
+    input  logic [7:0]        verdict_valid,
+    input  logic [7:0]        verdict_runt,
+    input  time_t [7:0]       verdict_stamp,
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Forward bits and reserved fields are not needed here
+    input  action_t           runt_action,
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    output capture_word_t     capture_data,
+    output logic              capture_valid,
+    input  logic              capture_ready,
+    input  logic              capture_in_reset,
+
+    input  logic [7:0][14:0]  occupancy,
+    input  logic              occupancy_toggle,
+
+    input  reg_req_t          reg_req,
+    output reg_rsp_t          reg_rsp
+);
+
+    localparam int TAP_DEPTH  = 8;
+    localparam int PIPE_DEPTH = 4;
+
+    // ------------------------------------------------------------------
+    // Reset flags from the FIFOs
+
+    // Both flags are asserted asynchronously by the FIFOs' reset synchronizers,
+    // so they pass two flops before any logic uses them. The FIFOs already
+    // report empty and full while the flags are on their way.
+    logic [7:0] port_reset;
+    logic       fifo_reset;
+
+    sync_bit #(.WIDTH(8)) port_reset_sync (.clk(core_clk), .rst(core_rst), .d(cap_in_reset), .q(port_reset));
+    sync_bit fifo_reset_sync (.clk(core_clk), .rst(core_rst), .d(capture_in_reset), .q(fifo_reset));
+
+    // ------------------------------------------------------------------
+    // Queue occupancy from sdram_clk
+
+    // The ring holds the snapshot steady for at least 16 sdram_clk cycles
+    // around each toggle flip, and the bus is sampled two to three core cycles
+    // after the flip arrives, so every bit has settled. The first value after
+    // a reset only primes the edge detector, to avoid latching on a flip that
+    // was never sent.
+    logic             toggle_seen;
+    logic             toggle_last;
+    logic             toggle_primed;
+    logic [7:0][14:0] occupancy_core;
+
+    sync_bit occupancy_sync (.clk(core_clk), .rst(core_rst), .d(occupancy_toggle), .q(toggle_seen));
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            toggle_last    <= 1'b0;
+            toggle_primed  <= 1'b0;
+            occupancy_core <= '0;
+        end else begin
+            toggle_last   <= toggle_seen;
+            toggle_primed <= 1'b1;
+            if (fifo_reset)
+                occupancy_core <= '0;
+            else if (toggle_primed && toggle_seen != toggle_last)
+                occupancy_core <= occupancy;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Flow hash of every lookup, kept in acceptance order
+
+    logic                  hash_valid;
+    logic [7:0]            hash_value;
+    time_t                 hash_stamp;
+    logic [2:0]            hash_port;
+    logic [FRAME_NO_W-1:0] hash_frame;
+
+    capture_hash #(.HASH_W(8)) flow_hash (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .lookup_req       (lookup_req),
+        .lookup_req_valid (lookup_req_valid),
+        .lookup_req_ready (lookup_req_ready),
+        .hash_valid       (hash_valid),
+        .hash             (hash_value),
+        .stamp            (hash_stamp),
+        .port             (hash_port),
+        .frame_no         (hash_frame)
+    );
+
+    typedef struct packed {
+        logic [7:0] hash;
+        time_t      stamp;
+    } tap_t;
+
+    tap_t                       tap_mem [TAP_DEPTH];
+    logic [$clog2(TAP_DEPTH):0] tap_write;
+    logic [$clog2(TAP_DEPTH):0] tap_read;
+    tap_t                       tap_head;
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    lookup_res_t result;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        result_valid;
+
+    assign tap_head = tap_mem[tap_read[$clog2(TAP_DEPTH)-1:0]];
+
+    always_ff @(posedge core_clk) begin
+        if (hash_valid)
+            tap_mem[tap_write[$clog2(TAP_DEPTH)-1:0]] <= '{hash: hash_value, stamp: hash_stamp};
+    end
+
+    // Results are registered once, which lines them up with the parsers' verdicts
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            tap_write    <= '0;
+            tap_read     <= '0;
+            result_valid <= 1'b0;
+        end else begin
+            tap_write    <= tap_write + ($clog2(TAP_DEPTH) + 1)'(hash_valid);
+            tap_read     <= tap_read + ($clog2(TAP_DEPTH) + 1)'(result_valid);
+            result_valid <= lookup_res_valid;
+        end
+    end
+
+    always_ff @(posedge core_clk)
+        result <= lookup_res;
+
+    // ------------------------------------------------------------------
+    // Decisions
+
+    // A capture decision from a lookup waits in one register (lookup_hold) and a
+    // runt decision in one per port (runt_hold), and they reach the queues
+    // through one write a cycle. The lookup goes first unless a runt of its own
+    // port is older (lookup_behind), so each port's decisions stay in frame
+    // order. The classifier gives a result at most every 8 cycles, and the
+    // lookup hold needs no more than every third.
+    logic [7:0]                  decided;
+    logic [7:0][FRAME_NO_W-1:0]  decided_no;
+    logic [7:0]                  runt_arrive;
+    logic                        lookup_arrive;
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++) begin
+            decided[p]    = (result_valid && result.port == 3'(p)) || (verdict_valid[p] && verdict_runt[p]);
+            decided_no[p] = result_valid && result.port == 3'(p) ? result.frame_no : verdict[p].frame_no;
+        end
+    end
+
+    assign lookup_arrive = result_valid && result.action.capture;
+    assign runt_arrive   = verdict_valid & verdict_runt & {PORTS{runt_action.capture}};
+
+    logic                       lookup_hold;
+    logic                       lookup_behind;
+    logic [2:0]                 lookup_port;
+    decision_t                  lookup_decision;
+    detail_t                    lookup_detail;
+
+    logic [7:0]                 runt_hold;
+    logic [7:0][FRAME_NO_W-1:0] runt_frame;
+    time_t [7:0]                runt_stamp;
+    logic [7:0][10:0]           runt_snap;
+    logic [7:0][11:0]           runt_channel;
+
+    logic                       take_lookup;
+    logic [7:0]                 take_runt;
+    logic [7:0]                 runt_mask;
+    logic [7:0]                 runt_pick;
+
+    logic                       write_valid;
+    logic [2:0]                 write_port;
+    logic [7:0]                 write_onehot;
+    decision_t                  write_decision;
+    detail_t                    write_detail;
+
+    logic [7:0]                 drop_lookup;
+    logic [7:0]                 drop_runt;
+    logic [7:0]                 drop_full;
+    logic [7:0]                 reader_full;
+    logic [7:0][3:0]            reader_push_index;
+    logic [7:0]                 pending;
+
+    // Round robin: the lowest request above the mask, else the lowest request
+    function automatic logic [7:0] lowest(input logic [7:0] request);
+        logic [7:0] pick;
+        logic       seen;
+        pick = '0;
+        seen = 1'b0;
+        for (int i = 0; i < 8; i++) begin
+            pick[i] = request[i] && !seen;
+            seen    = seen || request[i];
+        end
+        return pick;
+    endfunction
+
+    function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] mask);
+        return (request & mask) != '0 ? lowest(request & mask) : lowest(request);
+    endfunction
+
+    function automatic logic [7:0] above(input logic [7:0] onehot);
+        logic [7:0] bits;
+        bits[0] = 1'b0;
+        for (int i = 1; i < 8; i++)
+            bits[i] = bits[i - 1] || onehot[i - 1];
+        return bits;
+    endfunction
+
+    function automatic logic [2:0] port_of(input logic [7:0] onehot);
+        logic [2:0] index;
+        index = '0;
+        for (int p = 0; p < 8; p++)
+            if (onehot[p])
+                index = index | 3'(p);
+        return index;
+    endfunction
+
+    // The runt to write next is picked a cycle ahead from flops alone, so the
+    // write bus is selected from flops. A pick whose hold was emptied in the
+    // meantime (by a lookup waiting behind it) is void and picked again.
+    logic [7:0] pick_live;
+    logic       pick_keep;
+
+    assign pick_live = runt_pick & runt_hold;
+
+    always_comb begin
+        take_lookup = lookup_hold && !lookup_behind;
+        take_runt   = '0;
+        if (lookup_hold && lookup_behind)
+            take_runt[lookup_port] = 1'b1;
+        else if (!lookup_hold)
+            take_runt = pick_live;
+    end
+
+    assign pick_keep = (pick_live & ~take_runt) != '0;
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++)
+            pending[p] = runt_hold[p] || (lookup_hold && lookup_port == 3'(p))
+                      || (write_valid && write_port == 3'(p));
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            lookup_hold   <= 1'b0;
+            lookup_behind <= 1'b0;
+            runt_hold     <= '0;
+            runt_mask     <= '0;
+            runt_pick     <= '0;
+            write_valid   <= 1'b0;
+            drop_lookup   <= '0;
+            drop_runt     <= '0;
+            drop_full     <= '0;
+        end else begin
+            drop_lookup <= '0;
+            drop_runt   <= '0;
+            drop_full   <= '0;
+
+            // Lookup hold
+            if (take_lookup)
+                lookup_hold <= 1'b0;
+            if (lookup_hold && lookup_behind)
+                lookup_behind <= 1'b0;
+            if (lookup_arrive) begin
+                if (lookup_hold && !take_lookup) begin
+                    drop_lookup[result.port] <= 1'b1;
+                end else begin
+                    lookup_hold   <= 1'b1;
+                    lookup_behind <= runt_hold[result.port] && !take_runt[result.port];
+                end
+            end
+
+            // Runt holds
+            runt_hold <= runt_hold & ~take_runt;
+            if (!pick_keep)
+                runt_pick <= round_robin(runt_hold & ~runt_pick, runt_mask);
+            if (runt_pick != '0)
+                runt_mask <= above(runt_pick);
+            for (int p = 0; p < PORTS; p++) begin
+                if (runt_arrive[p]) begin
+                    if (runt_hold[p] && !take_runt[p])
+                        drop_runt[p] <= 1'b1;
+                    else
+                        runt_hold[p] <= 1'b1;
+                end
+            end
+
+            // Queue write
+            write_valid <= take_lookup || take_runt != '0;
+            drop_full   <= write_valid ? write_onehot & reader_full : '0;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (lookup_arrive && !(lookup_hold && !take_lookup)) begin
+            lookup_port     <= result.port;
+            lookup_decision <= '{frame_no: result.frame_no, snap: result.action.snap,
+                                 channel: result.action.channel, hash: tap_head.hash};
+            lookup_detail   <= '{stamp: tap_head.stamp, matched: result.matched,
+                                 rule: result.matched ? result.rule : 9'd0};
+        end
+
+        for (int p = 0; p < PORTS; p++) begin
+            if (runt_arrive[p] && !(runt_hold[p] && !take_runt[p])) begin
+                runt_frame[p]   <= verdict[p].frame_no;
+                runt_stamp[p]   <= verdict_stamp[p];
+                runt_snap[p]    <= runt_action.snap;
+                runt_channel[p] <= runt_action.channel;
+            end
+        end
+
+        // Runt fields are picked by AND-OR over the one-hot take
+        write_onehot <= take_lookup ? 8'(1) << lookup_port : take_runt;
+        if (take_lookup) begin
+            write_port     <= lookup_port;
+            write_decision <= lookup_decision;
+            write_detail   <= lookup_detail;
+        end else begin
+            decision_t picked;
+            time_t     stamp;
+            picked = '0;
+            stamp  = '0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (take_runt[p]) begin
+                    picked.frame_no = picked.frame_no | runt_frame[p];
+                    picked.snap     = picked.snap | runt_snap[p];
+                    picked.channel  = picked.channel | runt_channel[p];
+                    stamp           = stamp | runt_stamp[p];
+                end
+            end
+            picked.hash    = EMPTY_HASH;
+            write_port     <= port_of(take_runt);
+            write_decision <= picked;
+            write_detail   <= '{stamp: stamp, matched: 1'b0, rule: 9'd0};
+        end
+    end
+
+    // Stamp, match flag and rule of every queued decision, at port x 16 + slot
+    (* no_rw_check *) detail_t detail_mem [128];
+    detail_t                   detail_out;
+    logic                      write_ok;
+    logic                      load_offer;
+    logic [2:0]                grant_port;
+    logic [7:0][3:0]           reader_head_index;
+
+    assign write_ok = write_valid && (write_onehot & reader_full) == '0;
+
+    always_ff @(posedge core_clk) begin
+        if (write_ok)
+            detail_mem[{write_port, reader_push_index[write_port]}] <= write_detail;
+        if (load_offer)
+            detail_out <= detail_mem[{grant_port, reader_head_index[grant_port]}];
+    end
+
+    // ------------------------------------------------------------------
+    // Port readers
+
+    logic [7:0]             reader_request;
+    logic [7:0]             reader_grant;
+    decision_t [7:0]        reader_head;
+    logic [7:0][13:0]       reader_length;
+    logic [7:0]             reader_fcs_bad;
+    logic [7:0]             reader_release;
+    logic [7:0][31:0]       reader_data;
+    logic [7:0]             reader_data_next;
+    logic [7:0]             reader_take;
+    logic [7:0]             reader_cut;
+    logic [7:0]             reader_cut_seen;
+    logic [7:0]             reader_lost;
+
+    for (genvar p = 0; p < PORTS; p++) begin : readers
+        capture_reader reader (
+            .clk            (core_clk),
+            .rst            (core_rst),
+            .cap_word       (cap_word[p]),
+            .cap_valid      (cap_valid[p]),
+            .cap_read       (cap_read[p]),
+            .in_reset       (port_reset[p]),
+            .push           (write_valid && write_onehot[p] && !reader_full[p]),
+            .push_decision  (write_decision),
+            .push_index     (reader_push_index[p]),
+            .full           (reader_full[p]),
+            .decided        (decided[p]),
+            .decided_no     (decided_no[p]),
+            .pending        (pending[p]),
+            .request        (reader_request[p]),
+            .grant          (reader_grant[p]),
+            .head           (reader_head[p]),
+            .head_index     (reader_head_index[p]),
+            .length         (reader_length[p]),
+            .fcs_bad        (reader_fcs_bad[p]),
+            .release_record (reader_release[p]),
+            .data           (reader_data[p]),
+            .data_next      (reader_data_next[p]),
+            .data_take      (reader_take[p]),
+            .cut            (reader_cut[p]),
+            .lost           (reader_lost[p])
+        );
+    end
+
+    // ------------------------------------------------------------------
+    // Policer slot
+
+    // The slot is granted round robin over the readers that hold a matched
+    // record, and a reader holds one record at a time, so every port gets at
+    // least one of each eight policer decisions while it has a record waiting.
+    // While the policer is still clearing its counts a granted record is
+    // refused here and never offered.
+    logic        grant_valid;
+    logic [7:0]  grant_onehot;
+    logic [7:0]  grant_mask;
+    logic        grant_fire;
+    logic        refuse_clear;
+    logic [2:0]  refuse_port;
+    logic        policer_cleared;
+
+    logic                  offer_valid;
+    logic                  offer_cut;
+    logic [2:0]            offer_port;
+    decision_t             offer_decision;
+    logic [13:0]           offer_length;
+    logic                  offer_fcs_bad;
+    logic                  offer_accept;
+    logic                  policer_ready;
+    logic                  pipe_room;
+
+    // The reader hears of its grant a cycle after the record is copied into
+    // the offer, so a grant is never given to a port already in reset.
+    logic       refuse_late;
+    logic [7:0] request_open;
+
+    assign grant_port   = port_of(grant_onehot);
+    assign grant_fire   = grant_valid && !offer_valid && (grant_onehot & reader_request & ~port_reset) != '0;
+    assign load_offer   = grant_fire && policer_cleared;
+    assign request_open = reader_request & ~reader_grant;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            grant_valid  <= 1'b0;
+            grant_onehot <= '0;
+            grant_mask   <= '0;
+            refuse_clear <= 1'b0;
+            refuse_late  <= 1'b0;
+            refuse_port  <= '0;
+            reader_grant <= '0;
+            offer_valid  <= 1'b0;
+            offer_cut    <= 1'b0;
+        end else begin
+            refuse_clear <= grant_fire && !policer_cleared;
+            refuse_late  <= refuse_clear;
+            if (refuse_clear)
+                refuse_port <= port_of(reader_grant);
+            reader_grant <= grant_fire ? grant_onehot : '0;
+
+            if (!grant_valid) begin
+                grant_onehot <= round_robin(request_open, grant_mask);
+                grant_valid  <= request_open != '0;
+            end else begin
+                grant_mask <= above(grant_onehot);
+                if (!offer_valid)
+                    grant_valid <= 1'b0;
+            end
+
+            if (offer_accept)
+                offer_valid <= 1'b0;
+            if (load_offer) begin
+                offer_valid <= 1'b1;
+                offer_cut   <= 1'b0;
+            end else if (offer_valid && reader_cut_seen[offer_port]) begin
+                offer_cut <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (load_offer) begin
+            decision_t  picked;
+            logic [13:0] picked_length;
+            logic        picked_fcs;
+            picked        = '0;
+            picked_length = '0;
+            picked_fcs    = 1'b0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (grant_onehot[p]) begin
+                    picked        = picked | reader_head[p];
+                    picked_length = picked_length | reader_length[p];
+                    picked_fcs    = picked_fcs | reader_fcs_bad[p];
+                end
+            end
+            offer_port     <= grant_port;
+            offer_decision <= picked;
+            offer_length   <= picked_length;
+            offer_fcs_bad  <= picked_fcs;
+        end
+    end
+
+    logic       policer_result_valid;
+    logic       policer_result_admit;
+    logic [7:0] policer_result_interval;
+    reg_req_t   policer_req;
+    reg_rsp_t   policer_rsp;
+
+    assign offer_accept = offer_valid && pipe_room && policer_ready;
+
+    capture_policer policer (
+        .clk             (core_clk),
+        .rst             (core_rst),
+        .offer_valid     (offer_valid && pipe_room),
+        .offer_ready     (policer_ready),
+        .offer_channel   (offer_decision.channel),
+        .offer_length    (offer_length),
+        .result_valid    (policer_result_valid),
+        .result_admit    (policer_result_admit),
+        .result_interval (policer_result_interval),
+        .cleared         (policer_cleared),
+        .reg_req         (policer_req),
+        .reg_rsp         (policer_rsp)
+    );
+
+    // ------------------------------------------------------------------
+    // Record pipe: policer, random early drop and merge in one order
+
+    typedef enum logic [2:0] {
+        E_POLICE,
+        E_ADMIT,
+        E_OFFER,
+        E_KEEP,
+        E_DEAD
+    } entry_e;
+
+    typedef struct packed {
+        logic [2:0]  port;
+        logic [13:0] length;
+        logic [10:0] captured;
+        logic        fcs_bad;
+        logic [11:0] channel;
+        detail_t     detail;
+    } record_t;
+
+    localparam int PIPE_W = $clog2(PIPE_DEPTH);
+
+    record_t                     record_mem [PIPE_DEPTH];
+    entry_e [PIPE_DEPTH-1:0]     entry_state;
+    logic [PIPE_DEPTH-1:0]       entry_cut;
+    logic [PIPE_DEPTH-1:0][2:0]  entry_port;
+    logic [PIPE_DEPTH-1:0][FRAME_NO_W-1:0] entry_frame;
+    logic [PIPE_DEPTH-1:0][11:0] entry_channel;
+    logic [PIPE_DEPTH-1:0][13:0] entry_length;
+    logic [PIPE_DEPTH-1:0][7:0]  entry_hash;
+    logic [PIPE_DEPTH-1:0][2:0]  entry_queue;
+    logic [PIPE_DEPTH-1:0]       entry_used;
+
+    logic [PIPE_W:0] pipe_write;
+    logic [PIPE_W:0] pipe_read;
+    logic [PIPE_W:0] pipe_police;
+    logic [PIPE_W:0] pipe_offer;
+
+    logic [PIPE_W-1:0] write_index;
+    logic [PIPE_W-1:0] read_index;
+    logic [PIPE_W-1:0] police_index;
+    logic [PIPE_W-1:0] offer_index;
+
+    assign write_index  = pipe_write[PIPE_W-1:0];
+    assign read_index   = pipe_read[PIPE_W-1:0];
+    assign police_index = pipe_police[PIPE_W-1:0];
+    assign offer_index  = pipe_offer[PIPE_W-1:0];
+
+    // Distributor offers, and the entries they belong to in offer order
+    logic                         red_offer_valid;
+    logic                         red_ready;
+    logic                         red_accept;
+    logic                         red_result_valid;
+    logic [2:0]                   red_result_queue;
+    logic                         red_result_drop;
+    logic [23:0]                  red_result_occupancy;
+    logic [15:0]                  red_result_random;
+    logic [PIPE_W-1:0]            red_order [PIPE_DEPTH];
+    logic [PIPE_W:0]              red_order_write;
+    logic [PIPE_W:0]              red_order_read;
+    logic [PIPE_W-1:0]            red_index;
+    logic                         offer_skip;
+    reg_req_t                     distributor_req;
+    reg_rsp_t                     distributor_rsp;
+
+    assign red_index       = red_order[red_order_read[PIPE_W-1:0]];
+    assign red_offer_valid = pipe_offer != pipe_police && entry_state[offer_index] == E_ADMIT;
+    assign offer_skip      = pipe_offer != pipe_police && entry_state[offer_index] == E_DEAD;
+    assign red_accept      = red_offer_valid && red_ready;
+
+    capture_distributor distributor (
+        .clk              (core_clk),
+        .rst              (core_rst),
+        .offer_valid      (red_offer_valid),
+        .offer_ready      (red_ready),
+        .offer_hash       (entry_hash[offer_index]),
+        .occupancy        (occupancy_core),
+        .result_valid     (red_result_valid),
+        .result_queue     (red_result_queue),
+        .result_drop      (red_result_drop),
+        .result_occupancy (red_result_occupancy),
+        .result_random    (red_result_random),
+        .reg_req          (distributor_req),
+        .reg_rsp          (distributor_rsp)
+    );
+
+    // Merge state, needed by the pipe
+    logic merge_done;
+    logic merge_finished;
+    logic merge_start;
+    logic merge_free;
+
+    // Cut marks. A reader cut while its record is in the pipe marks the entry
+    // a cycle later. Any outcome sent to the reader in between arrives while it
+    // is held in R_HEAD by its reset, which ignores it. Marking every entry of
+    // the port is safe, because its other entries are already dead.
+    logic [PIPE_DEPTH-1:0] cut_mark;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            reader_cut_seen <= '0;
+        else
+            reader_cut_seen <= reader_cut;
+    end
+
+    always_comb
+        for (int i = 0; i < PIPE_DEPTH; i++)
+            cut_mark[i] = entry_used[i] && reader_cut_seen[entry_port[i]];
+
+    logic [7:0] release_police;
+    logic [7:0] release_red;
+    logic [7:0] release_merge;
+    logic       police_refused;
+
+    assign police_refused = policer_result_valid && !policer_result_admit;
+
+    always_ff @(posedge core_clk) begin
+        if (offer_accept)
+            record_mem[write_index] <= '{
+                port:     offer_port,
+                length:   offer_length,
+                captured: offer_length < 14'(offer_decision.snap) ? 11'(offer_length) : offer_decision.snap,
+                fcs_bad:  offer_fcs_bad,
+                channel:  offer_decision.channel,
+                detail:   detail_out
+            };
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            pipe_write      <= '0;
+            pipe_read       <= '0;
+            pipe_room       <= 1'b1;
+            pipe_police     <= '0;
+            pipe_offer      <= '0;
+            red_order_write <= '0;
+            red_order_read  <= '0;
+            for (int i = 0; i < PIPE_DEPTH; i++)
+                entry_state[i] <= E_DEAD;
+            entry_cut       <= '0;
+            entry_port      <= '0;
+            entry_frame     <= '0;
+            entry_channel   <= '0;
+            entry_length    <= '0;
+            entry_hash      <= '0;
+            entry_queue     <= '0;
+            entry_used      <= '0;
+            release_police  <= '0;
+            release_red     <= '0;
+        end else begin
+            release_police <= '0;
+            release_red    <= '0;
+            entry_cut      <= entry_cut | cut_mark;
+
+            // Push at the policer's acceptance
+            if (offer_accept) begin
+                entry_state[write_index]   <= E_POLICE;
+                entry_cut[write_index]     <= offer_cut || reader_cut_seen[offer_port];
+                entry_port[write_index]    <= offer_port;
+                entry_frame[write_index]   <= offer_decision.frame_no;
+                entry_channel[write_index] <= offer_decision.channel;
+                entry_length[write_index]  <= offer_length;
+                entry_hash[write_index]    <= offer_decision.hash;
+                entry_used[write_index]    <= 1'b1;
+                pipe_write                 <= pipe_write + 1'b1;
+            end
+
+            // Policer result, oldest first
+            if (policer_result_valid) begin
+                entry_state[police_index] <= policer_result_admit ? E_ADMIT : E_DEAD;
+                pipe_police               <= pipe_police + 1'b1;
+                if (police_refused && !entry_cut[police_index])
+                    release_police[entry_port[police_index]] <= 1'b1;
+            end
+
+            // Distributor offer
+            if (red_accept || offer_skip) begin
+                pipe_offer <= pipe_offer + 1'b1;
+                if (offer_skip)
+                    entry_state[offer_index] <= E_DEAD;
+                else
+                    entry_state[offer_index] <= E_OFFER;
+            end
+            if (red_accept) begin
+                red_order[red_order_write[PIPE_W-1:0]] <= offer_index;
+                red_order_write                        <= red_order_write + 1'b1;
+            end
+
+            // Distributor result
+            if (red_result_valid) begin
+                red_order_read <= red_order_read + 1'b1;
+                entry_queue[red_index] <= red_result_queue;
+                entry_state[red_index] <= red_result_drop ? E_DEAD : E_KEEP;
+                if (red_result_drop && !entry_cut[red_index])
+                    release_red[entry_port[red_index]] <= 1'b1;
+            end
+
+            // Merge frees the oldest entry
+            if (merge_free) begin
+                pipe_read              <= pipe_read + 1'b1;
+                entry_used[read_index] <= 1'b0;
+            end
+            pipe_room <= pipe_write + (PIPE_W + 1)'(offer_accept) - pipe_read - (PIPE_W + 1)'(merge_free)
+                         != (PIPE_W + 1)'(PIPE_DEPTH);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Merge into the capture FIFO
+
+    typedef enum logic [1:0] {
+        M_IDLE,
+        M_HEADER,
+        M_DATA,
+        M_ABORT
+    } merge_e;
+
+    merge_e      merge_state;
+    record_t     merge_record;
+    logic [7:0]  merge_select;
+    logic [2:0]  merge_queue;
+    logic [1:0]  merge_word;
+    logic [9:0]  merge_left;
+    logic        merge_empty;
+    logic        merge_one;
+    logic        merge_go;
+    logic        merge_emitted;
+    logic        merge_cut;
+    logic [7:0]  merge_drop;
+    logic        merge_port_reset;
+
+    // Output queue, eight words, with the port of each first word
+    localparam int OUT_DEPTH = 8;
+
+    capture_word_t                out_mem [OUT_DEPTH];
+    logic [OUT_DEPTH-1:0]         out_first;
+    logic [OUT_DEPTH-1:0][2:0]    out_port;
+    logic [3:0]                   out_write;
+    logic [3:0]                   out_read;
+    logic [3:0]                   out_count;
+    logic [3:0]                   out_count_next;
+    logic                         out_room;
+    logic                         out_push;
+    capture_word_t                out_word;
+
+    record_t head_record;
+    logic    head_keep;
+    logic    head_dead;
+
+    assign head_record = record_mem[read_index];
+    assign head_keep   = entry_used[read_index] && entry_state[read_index] == E_KEEP;
+    assign head_dead   = entry_used[read_index] && entry_state[read_index] == E_DEAD;
+
+    assign merge_start      = merge_state == M_IDLE && head_keep && !entry_cut[read_index] && !fifo_reset
+                           && !merge_finished;
+    assign merge_port_reset = merge_cut;
+
+    // Header words
+    capture_word_t header_word;
+    capture_word_t data_word;
+    logic [31:0]   data_mask;
+
+    always_comb begin
+        header_word = '0;
+        case (merge_word)
+            2'd0: header_word.data = {5'd0, merge_record.captured, 2'd0, merge_record.length};
+            2'd1: header_word.data = merge_record.detail.stamp.sec;
+            2'd2: header_word.data = {merge_record.detail.matched, merge_record.fcs_bad,
+                                      merge_record.detail.stamp.ns};
+            2'd3: header_word.data = {5'd0, merge_record.port, merge_queue, merge_record.detail.rule,
+                                      merge_record.channel};
+        endcase
+        header_word.first = merge_word == 2'd0;
+        header_word.last  = merge_word == 2'd3 && merge_empty;
+    end
+
+    // Data words are taken from the reader in one cycle and written to the
+    // output queue in the next, so the end-of-record bookkeeping runs from
+    // flops. Room is kept for the staged word.
+    logic [31:0]   merge_data;
+    logic          merge_data_valid;
+    logic          data_ready;
+    logic          staged;
+    capture_word_t staged_word;
+
+    // Whether the selected reader holds a word is registered from each
+    // reader's next count, so a take never waits on a reader's valid flag.
+    always_comb begin
+        merge_data = '0;
+        for (int p = 0; p < PORTS; p++)
+            merge_data = merge_data | (reader_data[p] & {32{merge_select[p]}});
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            merge_data_valid <= 1'b0;
+        else
+            merge_data_valid <= (reader_data_next & merge_select & ~port_reset) != '0;
+    end
+
+    always_comb begin
+        case (merge_record.captured[1:0])
+            2'd1:    data_mask = 32'h000000FF;
+            2'd2:    data_mask = 32'h0000FFFF;
+            2'd3:    data_mask = 32'h00FFFFFF;
+            default: data_mask = 32'hFFFFFFFF;
+        endcase
+        data_word      = '0;
+        data_word.last = merge_one;
+        data_word.data = merge_data & (merge_one ? data_mask : 32'hFFFFFFFF);
+    end
+
+    assign data_ready  = merge_go && out_room && merge_data_valid;
+    assign reader_take = merge_select & {PORTS{data_ready}};
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            staged <= 1'b0;
+        else
+            staged <= data_ready && !fifo_reset;
+    end
+
+    always_ff @(posedge core_clk)
+        if (data_ready)
+            staged_word <= data_word;
+
+    always_comb begin
+        out_push = 1'b0;
+        out_word = header_word;
+        if (!fifo_reset) begin
+            if (staged) begin
+                out_push = 1'b1;
+                out_word = staged_word;
+            end else if (out_room) begin
+                case (merge_state)
+                    M_HEADER: out_push = !merge_port_reset;
+                    M_ABORT: begin
+                        out_push = 1'b1;
+                        out_word = '{abort: 1'b1, last: 1'b1, first: 1'b0, data: 32'd0};
+                    end
+                    default: out_push = 1'b0;
+                endcase
+            end
+        end
+    end
+
+    logic header_push;
+
+    assign header_push = merge_state == M_HEADER && out_push && !staged;
+    assign merge_done  = (header_push && header_word.last) || (staged && staged_word.last && !fifo_reset);
+
+    // A record ends early when its port is reset (abort word if anything went
+    // out, nothing otherwise) or when the capture FIFO is reset (dropped, since
+    // the FIFO is flushed anyway)
+    logic merge_abort_now;
+    logic merge_quiet_end;
+    logic merge_fifo_end;
+
+    assign merge_fifo_end  = fifo_reset && (merge_state == M_HEADER || merge_state == M_DATA);
+    assign merge_abort_now = !fifo_reset && merge_port_reset && (merge_state == M_HEADER || merge_state == M_DATA);
+    assign merge_quiet_end = merge_abort_now && !merge_emitted;
+    assign merge_free      = merge_finished || merge_quiet_end || merge_fifo_end
+                          || (merge_state == M_ABORT && ((out_push && !staged) || fifo_reset))
+                          || (merge_state == M_IDLE && !merge_finished
+                              && (head_dead || (head_keep && (entry_cut[read_index] || fifo_reset))));
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            merge_state    <= M_IDLE;
+            merge_word     <= '0;
+            merge_left     <= '0;
+            merge_empty    <= 1'b1;
+            merge_one      <= 1'b0;
+            merge_go       <= 1'b0;
+            merge_emitted  <= 1'b0;
+            merge_cut      <= 1'b0;
+            merge_queue    <= '0;
+            release_merge  <= '0;
+            merge_drop     <= '0;
+            merge_finished <= 1'b0;
+        end else begin
+            release_merge  <= '0;
+            merge_drop     <= '0;
+            merge_finished <= 1'b0;
+
+            case (merge_state)
+                M_IDLE: begin
+                    if (merge_start) begin
+                        merge_state   <= M_HEADER;
+                        merge_word    <= '0;
+                        merge_left    <= 10'(({1'b0, head_record.captured} + 12'd3) >> 2);
+                        merge_empty   <= head_record.captured == '0;
+                        merge_one     <= head_record.captured != '0 && head_record.captured <= 11'd4;
+                        merge_emitted <= 1'b0;
+                        merge_cut     <= 1'b0;
+                        merge_queue   <= entry_queue[read_index];
+                    end else if (head_keep && !entry_cut[read_index] && fifo_reset && !merge_finished) begin
+                        release_merge[head_record.port] <= 1'b1;
+                        merge_drop[head_record.port]    <= 1'b1;
+                    end
+                end
+
+                M_HEADER, M_DATA: begin
+                    if ((port_reset & merge_select) != '0)
+                        merge_cut <= 1'b1;
+                    if (merge_done)
+                        merge_finished <= 1'b1;
+                    if (data_ready) begin
+                        merge_left <= merge_left - 10'd1;
+                        merge_one  <= merge_left == 10'd2;
+                    end
+                    if (merge_fifo_end) begin
+                        merge_state <= M_IDLE;
+                        if (!merge_port_reset) begin
+                            release_merge[merge_record.port] <= 1'b1;
+                            merge_drop[merge_record.port]    <= !merge_emitted;
+                        end
+                    end else if (merge_abort_now) begin
+                        merge_state <= merge_emitted ? M_ABORT : M_IDLE;
+                    end else if (merge_done) begin
+                        merge_state                      <= M_IDLE;
+                        release_merge[merge_record.port] <= 1'b1;
+                    end else if (header_push) begin
+                        merge_emitted <= 1'b1;
+                        merge_word    <= merge_word + 2'd1;
+                        if (merge_word == 2'd3)
+                            merge_state <= M_DATA;
+                    end
+                end
+
+                M_ABORT: begin
+                    if ((out_push && !staged) || fifo_reset)
+                        merge_state <= M_IDLE;
+                end
+
+                default: merge_state <= M_IDLE;
+            endcase
+
+            // Data words may be taken next cycle
+            merge_go <= !fifo_reset && (port_reset & merge_select) == '0 && !merge_port_reset
+                     && ((merge_state == M_DATA && merge_go && !(data_ready && merge_one))
+                         || (header_push && merge_word == 2'd3 && !merge_empty));
+        end
+    end
+
+    // The entry stays at the read index until the merge frees it, so the
+    // header fields are read from the pipe RAM in place.
+    assign merge_record = head_record;
+
+    always_ff @(posedge core_clk) begin
+        if (merge_start)
+            merge_select <= 8'(1) << head_record.port;
+    end
+
+    // Output queue. Room is registered from the next count and leaves space
+    // for a staged word and the word taken in the cycle the flag is read.
+    assign out_count_next = out_count + 4'(out_push) - 4'(capture_valid && capture_ready);
+    assign capture_valid  = out_count != '0;
+    assign capture_data   = out_mem[out_read[2:0]];
+
+    always_ff @(posedge core_clk) begin
+        if (out_push) begin
+            out_mem[out_write[2:0]]  <= out_word;
+            out_port[out_write[2:0]] <= merge_record.port;
+        end
+    end
+
+    // A record counts as dropped in the core when a capture FIFO reset finds
+    // its first word still here or not yet merged. Once the first word has
+    // been handed over, the ring engine rolls the record back instead.
+    logic       fifo_reset_seen;
+    logic [7:0] out_cut;
+
+    always_comb begin
+        out_cut = '0;
+        for (int i = 0; i < OUT_DEPTH; i++)
+            if (out_first[i])
+                out_cut[out_port[i]] = 1'b1;
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            out_first       <= '0;
+            fifo_reset_seen <= 1'b0;
+        end else begin
+            fifo_reset_seen <= fifo_reset;
+            if (fifo_reset) begin
+                out_first <= '0;
+            end else begin
+                if (capture_valid && capture_ready)
+                    out_first[out_read[2:0]] <= 1'b0;
+                if (out_push)
+                    out_first[out_write[2:0]] <= out_word.first;
+            end
+        end
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            out_write <= '0;
+            out_read  <= '0;
+            out_count <= '0;
+            out_room  <= 1'b1;
+        end else if (fifo_reset) begin
+            out_write <= '0;
+            out_read  <= '0;
+            out_count <= '0;
+            out_room  <= 1'b1;
+        end else begin
+            out_write <= out_write + 4'(out_push);
+            out_read  <= out_read + 4'(capture_valid && capture_ready);
+            out_count <= out_count_next;
+            out_room  <= out_count_next <= 4'(OUT_DEPTH - 3);
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Reader outcomes
+
+    always_comb begin
+        for (int p = 0; p < PORTS; p++)
+            reader_release[p] = release_police[p] || release_red[p] || release_merge[p]
+                             || (refuse_late && refuse_port == 3'(p));
+    end
+
+    // ------------------------------------------------------------------
+    // White-box events for the top-level testbench
+
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic                  policer_event;
+    logic [2:0]            policer_port;
+    logic [FRAME_NO_W-1:0] policer_frame_no;
+    logic [11:0]           policer_channel;
+    logic [13:0]           policer_length;
+    logic [7:0]            policer_interval;
+    logic                  policer_admit;
+
+    logic                  red_event;
+    logic [2:0]            red_port;
+    logic [FRAME_NO_W-1:0] red_frame_no;
+    logic [2:0]            red_queue;
+    logic [23:0]           red_occupancy;
+    logic [15:0]           red_random;
+    logic                  red_drop;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            policer_event <= 1'b0;
+            red_event     <= 1'b0;
+        end else begin
+            policer_event <= policer_result_valid;
+            red_event     <= red_result_valid;
+        end
+    end
+
+    always_ff @(posedge core_clk) begin
+        if (policer_result_valid) begin
+            policer_port     <= entry_port[police_index];
+            policer_frame_no <= entry_frame[police_index];
+            policer_channel  <= entry_channel[police_index];
+            policer_length   <= entry_length[police_index];
+            policer_interval <= policer_result_interval;
+            policer_admit    <= policer_result_admit;
+        end
+        if (red_result_valid) begin
+            red_port      <= entry_port[red_index];
+            red_frame_no  <= entry_frame[red_index];
+            red_queue     <= red_result_queue;
+            red_occupancy <= red_result_occupancy;
+            red_random    <= red_result_random;
+            red_drop      <= red_result_drop;
+        end
+    end
+
+    // ------------------------------------------------------------------
+    // Registers
+
+    // The policer takes POLICER_INTERVAL and the CHANNEL_BUDGET window, the
+    // distributor QUEUE_MAP and the RED window, and the core answers the rest.
+    logic        own_req;
+    logic        own_we;
+    logic        own_drops;
+    logic        own_status;
+    logic        own_overrun;
+    logic [2:0]  own_port;
+    logic        policer_hit;
+    logic        distributor_hit;
+
+    assign policer_hit     = reg_req.addr == 24'h000200 || reg_req.addr[23:14] == 10'b0000_0001_00;
+    assign distributor_hit = reg_req.addr[23:10] == 14'h0001 || reg_req.addr[23:7] == 17'h00010;
+
+    logic [31:0]       policer_drops;
+    logic              refused_any;
+    logic [1:0]        refused_count;
+    logic [7:0][2:0]   overrun_step;
+    logic [31:0]       overrun_value;
+    logic [31:0]       overrun_read;
+    logic              overrun_answer;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            policer_req     <= '0;
+            distributor_req <= '0;
+            own_req         <= 1'b0;
+            own_we          <= 1'b0;
+            own_drops       <= 1'b0;
+            own_status      <= 1'b0;
+            own_overrun     <= 1'b0;
+            own_port        <= '0;
+            reg_rsp         <= '0;
+        end else begin
+            policer_req         <= reg_req;
+            policer_req.req     <= reg_req.req && policer_hit;
+            distributor_req     <= reg_req;
+            distributor_req.req <= reg_req.req && distributor_hit;
+
+            own_req     <= reg_req.req && !policer_hit && !distributor_hit;
+            own_we      <= reg_req.we;
+            own_drops   <= reg_req.addr == 24'h000204;
+            own_status  <= reg_req.addr == 24'h000208;
+            own_overrun <= reg_req.addr[23:5] == 19'h00018 && reg_req.addr[1:0] == 2'd0;
+            own_port    <= reg_req.addr[4:2];
+
+            reg_rsp <= '0;
+            if (own_req) begin
+                reg_rsp.ack <= 1'b1;
+                if (own_we || !(own_drops || own_status || own_overrun))
+                    reg_rsp.status <= RSP_BAD_ADDR;
+                else if (own_drops)
+                    reg_rsp.rdata <= policer_drops;
+                else if (own_status)
+                    reg_rsp.rdata <= {31'd0, policer_cleared};
+                else
+                    reg_rsp.ack <= 1'b0;
+            end else if (overrun_answer) begin
+                reg_rsp.ack   <= 1'b1;
+                reg_rsp.rdata <= overrun_read;
+            end else if (policer_rsp.ack) begin
+                reg_rsp <= policer_rsp;
+            end else if (distributor_rsp.ack) begin
+                reg_rsp <= distributor_rsp;
+            end
+        end
+    end
+
+    // Counters
+    assign refused_any   = police_refused || refuse_late;
+    assign refused_count = 2'(police_refused) + 2'(refuse_late);
+
+    logic [7:0] lost_reg;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            policer_drops <= '0;
+            overrun_step  <= '0;
+            lost_reg      <= '0;
+        end else begin
+            lost_reg <= reader_lost;
+            for (int p = 0; p < PORTS; p++)
+                overrun_step[p] <= 3'(drop_lookup[p]) + 3'(drop_runt[p]) + 3'(drop_full[p])
+                                 + 3'(lost_reg[p]) + 3'(merge_drop[p])
+                                 + 3'(fifo_reset && !fifo_reset_seen && out_cut[p]);
+            if (refused_any)
+                policer_drops <= policer_drops + 32'(refused_count);
+        end
+    end
+
+    // Overrun counts live in LUT RAM. Events collect in a small count per port,
+    // and one port a cycle is read in one stage and written back with its count
+    // added in the next. A register read pauses the sweep for a cycle and may
+    // miss an addition still in the second stage. An entry not written since
+    // the reset reads as zero, so a read in the first cycle after a reset is
+    // exact without a clearing sweep.
+    logic [31:0]     overrun_mem [8];
+    logic [7:0]      overrun_written;
+    logic [7:0][5:0] overrun_pending;
+    logic [2:0]      overrun_visit;
+    logic            overrun_reading;
+    logic [2:0]      overrun_address;
+    logic [31:0]     overrun_base;
+    logic [5:0]      overrun_add;
+    logic [2:0]      overrun_target;
+    logic            overrun_write;
+
+    assign overrun_reading = own_req && own_overrun && !own_we;
+    assign overrun_address = overrun_reading ? own_port : overrun_visit;
+    assign overrun_value   = overrun_written[overrun_address] ? overrun_mem[overrun_address] : 32'd0;
+
+    always_ff @(posedge core_clk) begin
+        if (overrun_write)
+            overrun_mem[overrun_target] <= overrun_base + 32'(overrun_add);
+        overrun_read   <= overrun_value;
+        overrun_base   <= overrun_value;
+        overrun_add    <= overrun_pending[overrun_visit];
+        overrun_target <= overrun_visit;
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            overrun_written <= '0;
+            overrun_pending <= '0;
+            overrun_visit   <= '0;
+            overrun_write   <= 1'b0;
+            overrun_answer  <= 1'b0;
+        end else begin
+            overrun_answer <= overrun_reading;
+            overrun_write  <= !overrun_reading && overrun_pending[overrun_visit] != '0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (!overrun_reading && overrun_visit == 3'(p))
+                    overrun_pending[p] <= 6'(overrun_step[p]);
+                else
+                    overrun_pending[p] <= overrun_pending[p] + 6'(overrun_step[p]);
+            end
+            if (!overrun_reading)
+                overrun_visit <= overrun_visit + 3'd1;
+            if (overrun_write)
+                overrun_written[overrun_target] <= 1'b1;
+        end
+    end
+
+`ifndef SYNTHESIS
+    // ------------------------------------------------------------------
+    // Checks
+
+    logic [2:0]            check_port  [TAP_DEPTH];
+    logic [FRAME_NO_W-1:0] check_frame [TAP_DEPTH];
+
+    always_ff @(posedge core_clk) begin
+        if (hash_valid) begin
+            check_port[tap_write[$clog2(TAP_DEPTH)-1:0]]  <= hash_port;
+            check_frame[tap_write[$clog2(TAP_DEPTH)-1:0]] <= hash_frame;
+        end
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (!core_rst) begin
+            if (result_valid && tap_write == tap_read)
+                $error("capture_core: lookup result before its flow hash");
+            if (result_valid && tap_write != tap_read
+                    && (check_port[tap_read[$clog2(TAP_DEPTH)-1:0]] != result.port
+                        || check_frame[tap_read[$clog2(TAP_DEPTH)-1:0]] != result.frame_no))
+                $error("capture_core: lookup result out of order (port %0d frame %0d)", result.port, result.frame_no);
+            if (hash_valid && tap_write - tap_read == ($clog2(TAP_DEPTH) + 1)'(TAP_DEPTH))
+                $error("capture_core: more than %0d lookups in flight", TAP_DEPTH);
+            if (lookup_arrive && lookup_hold && !take_lookup)
+                $error("capture_core: lookup decisions closer than the hold allows");
+            if (result_valid && (verdict_valid & verdict_runt & (8'(1) << result.port)) != '0)
+                $error("capture_core: lookup and runt decision for one port in one cycle");
+            if (policer_result_valid && pipe_police == pipe_write)
+                $error("capture_core: policer result without an offer");
+            if (red_result_valid && red_order_read == red_order_write)
+                $error("capture_core: distributor result without an offer");
+            if (policer_result_valid && policer_result_admit && !policer_cleared)
+                $error("capture_core: policer admitted before its counts were cleared");
+        end
+    end
+`endif
+
+endmodule

@@ -1,0 +1,45 @@
+#!/bin/sh
+# Capture core unit test: run.sh [--corrupt] [--seed N] [--standins]
+set -eu
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+out=${CAPTURE_TB_OUT:-$root/build/capture/tb}
+export PYTHONPATH=$root/python
+
+seed=1
+check_options=
+units="$root/rtl/capture/policer_ram.sv $root/rtl/capture/capture_policer.sv $root/rtl/capture/capture_distributor.sv"
+while [ $# -gt 0 ]; do
+    case $1 in
+        --corrupt) check_options=--corrupt ;;
+        --seed) seed=$2; shift ;;
+        --standins) units="$CAPTURE_STANDINS/capture_policer.sv $CAPTURE_STANDINS/capture_distributor.sv" ;;
+        *) echo "unknown option $1"; exit 2 ;;
+    esac
+    shift
+done
+mkdir -p "$out"
+
+python3 "$here/gen.py" --out "$out" --seed "$seed"
+
+verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 --build-jobs 8 \
+    --top-module tb_capture -Mdir "$out/obj" -o Vtb_capture \
+    "$root/rtl/pkg/probe_pkg.sv" "$root/rtl/capture/capture_pkg.sv" "$root/tb/models/ecp5_ram.sv" \
+    "$root/rtl/lib/sync_bit.sv" $units "$root/rtl/capture/capture_hash.sv" \
+    "$root/rtl/capture/capture_reader.sv" "$root/rtl/capture/capture_core.sv" \
+    "$here/tb_capture.sv" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "FAIL build"; exit 1; }
+
+status=0
+timeout 300 "$out/obj/Vtb_capture" +stimulus="$out/stimulus.txt" +log="$out/capture.log" > "$out/sim.log" 2>&1 || status=$?
+tail -n 3 "$out/sim.log"
+if [ "$status" -ne 0 ] || grep -q "%Error\|^ERROR" "$out/sim.log"; then
+    grep -m 10 "%Error\|^ERROR" "$out/sim.log" || true
+    echo "FAIL simulation (status $status)"
+    exit 1
+fi
+python3 "$here/check.py" --frames "$out/stimulus.json" --log "$out/capture.log" $check_options || status=1
+if [ "$status" -ne 0 ]; then
+    echo "capture unit test FAILED (see $out)"
+    exit 1
+fi
+echo PASS
