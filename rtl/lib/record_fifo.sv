@@ -1,11 +1,12 @@
 // Dual-clock buffer that the write side fills a record at a time
 //
-// A record opens with a head slot at the published end, its words follow, and
-// the commit writes the head slot last and publishes the whole record. A record
-// that meets a full buffer, or a reset of either side, is never published and
-// its space is reused. The published end jumps by a whole record, so it crosses
-// as a binary value under a toggle handshake rather than as a gray count. Each
-// side flushes when either resets, and each in-reset flag is a register of the
+// A record opens with a head slot at the committed end, its words follow, and
+// the commit writes the head slot last and publishes the whole record. A start
+// in the commit cycle commits first and opens behind it. A record that meets a
+// full buffer, or a reset of either side, is never published and its space is
+// reused. The published end jumps by a whole record, so it crosses as a binary
+// value under a toggle handshake rather than as a gray count. Each side
+// flushes when either resets, and each in-reset flag is a register of the
 // domain that reads it.
 module record_fifo #(
     parameter int WIDTH  = 36,
@@ -121,10 +122,12 @@ module record_fifo #(
     logic            open;
     logic            head_fits;
     logic            data_fits;
+    logic            commit_now;
 
-    assign head_fits = !at_limit(committed, read_at_wr);
-    assign data_fits = !at_limit(write_addr, read_at_wr);
-    assign wr_open   = open && !wr_hold;
+    assign head_fits  = !at_limit(committed, read_at_wr);
+    assign data_fits  = !at_limit(write_addr, read_at_wr);
+    assign wr_open    = open && !wr_hold;
+    assign commit_now = wr_commit && open;
 
     always_ff @(posedge wr_clk or posedge wr_own_rst) begin
         if (wr_own_rst) begin
@@ -137,6 +140,14 @@ module record_fifo #(
             head_addr  <= '0;
             write_addr <= '0;
             open       <= 1'b0;
+        end else if (wr_start && commit_now) begin
+            // A one-byte gap and a one-byte preamble put the next start in
+            // the commit cycle. We commit first and open the new head slot
+            // right behind the record, where data_fits is its room check.
+            committed  <= write_addr;
+            open       <= data_fits;
+            head_addr  <= write_addr[ADDR_W-1:0];
+            write_addr <= write_addr + 1'b1;
         end else if (wr_start) begin
             open       <= head_fits;
             head_addr  <= committed[ADDR_W-1:0];
@@ -146,7 +157,7 @@ module record_fifo #(
                 write_addr <= write_addr + 1'b1;
             else
                 open <= 1'b0;
-        end else if (wr_commit && open) begin
+        end else if (commit_now) begin
             committed <= write_addr;
             open      <= 1'b0;
         end
@@ -154,7 +165,8 @@ module record_fifo #(
 
     // The RAM write is registered to keep the room compare off the block
     // RAM's address. It lands a cycle after the commit, still well ahead of
-    // the publication.
+    // the publication. The head of a record committed beside a start is
+    // still written, at the old head_addr.
     logic              ram_write;
     logic [ADDR_W-1:0] ram_addr;
     logic [WIDTH-1:0]  ram_data;
@@ -163,7 +175,7 @@ module record_fifo #(
         if (wr_own_rst)
             ram_write <= 1'b0;
         else
-            ram_write <= wr_open && !wr_start && ((wr_en && data_fits) || wr_commit);
+            ram_write <= wr_open && ((wr_en && data_fits && !wr_start) || wr_commit);
     end
 
     always_ff @(posedge wr_clk) begin
@@ -192,6 +204,9 @@ module record_fifo #(
 
     sync_bit taken_sync (.clk(wr_clk), .rst(1'b0), .d(taken_toggle), .q(taken_at_wr));
 
+    // We publish only after seeing the read side leave its hold. The toggle
+    // crosses a cycle slower than the hold, so an earlier publication would
+    // still be taken, but with no margin beyond that cycle.
     assign publish_blocked = wr_hold || read_hold_at_wr;
     assign publish_now     = !publish_blocked && taken_at_wr == publish_toggle &&
                              (committed != publish_pointer || publish_again);

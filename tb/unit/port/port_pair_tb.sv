@@ -23,6 +23,8 @@ module port_pair_tb;
         int          cut_at;
         bit          cap_drop;
         bit          cap_flushed;
+        bit          cap_either;
+        bit          cap_optional;
         bit          header_eof;
         bit          eof_cap_dropped;
         bit          cap_whole;
@@ -85,6 +87,14 @@ module port_pair_tb;
     // No-verdict window after the SFD edge on the receive pins
     localparam realtime NO_VERDICT_EARLIEST = 1_768_000;
     localparam realtime NO_VERDICT_LATEST   = 1_800_000;
+
+    // Reset-edge trials: byte-time steps of the runt, its lead on the core
+    // release or on the measured rx release, and the cycles after the hold
+    // that must each see a record read
+    localparam int EDGE_STEPS     = 12;
+    localparam int EDGE_CORE_LEAD = 10;
+    localparam int EDGE_RX_BACK   = 11;
+    localparam int EDGE_COVER     = 6;
 
     int errors = 0;
     bit wrong_expectation = 1'b0;
@@ -205,13 +215,24 @@ module port_pair_tb;
         return f;
     endfunction
 
+    // A runt of a few bytes, too short to carry an FCS
+    function automatic frame_c make_runt(int port, int length);
+        frame_c f = make_frame(port, 64, ACT_DROP);
+        f.data.delete();
+        for (int k = 0; k < length; k++)
+            f.data.push_back(8'(f.id + k));
+        f.fcs_bad = 1'b1;
+        return f;
+    endfunction
+
     // Queue of frames each direction must transmit, in order
     frame_c tx_expect [2][$];
     frame_c rx_expect [2][$];
 
-    task automatic send(frame_c f, int gap = 12);
+    // A short preamble keeps the symbol indices, so the SFD is always index 7
+    task automatic send(frame_c f, int gap = 12, int preamble = 7);
         symbol_t s;
-        for (int k = 0; k < 8; k++)
+        for (int k = 7 - preamble; k < 8; k++)
             rx_queue[f.port].push_back('{dv: 1'b1, er: 1'b0, data: (k == 7) ? 8'hD5 : 8'h55,
                                           frame_id: f.id, index: k});
         foreach (f.data[k])
@@ -245,6 +266,8 @@ module port_pair_tb;
     realtime   hold_released [2] = '{0, 0};
     int        record_bytes [2];
     int        last_frame_no [2] = '{-1, -1};
+    int        headers_lost [2] = '{0, 0};
+    frame_c    edge_frame [2];
     longint    core_cycle = 0;
     int        count_forwarded [2]  = '{0, 0};
     int        count_rule_drop [2]  = '{0, 0};
@@ -317,8 +340,10 @@ module port_pair_tb;
                 cap_order[p].push_back(f);
                 record_bytes[p] = 0;
                 f.frame_no = int'(sof.frame_no);
-                if (sof.lost != 0)
-                    fail($sformatf("port %0d: %0d headers lost", p, sof.lost));
+                if (int'(sof.lost) != headers_lost[p])
+                    fail($sformatf("port %0d: SOF reports %0d headers lost, expected %0d",
+                                   p, sof.lost, headers_lost[p]));
+                headers_lost[p] = 0;
                 if (last_frame_no[p] >= 0 && f.stop_at < 0 &&
                     int'(sof.frame_no) != ((last_frame_no[p] + 1) % 4096))
                     fail($sformatf("port %0d: frame number %0d after %0d", p, sof.frame_no, last_frame_no[p]));
@@ -373,7 +398,7 @@ module port_pair_tb;
                             break;
                         end
                 end
-                if (eof.cap_dropped != f.cap_drop)
+                if (eof.cap_dropped != f.cap_drop && !f.cap_either)
                     fail($sformatf("port %0d frame %0d: capture drop flag %0d, expected %0d",
                                    p, f.id, eof.cap_dropped, f.cap_drop));
             end
@@ -400,14 +425,16 @@ module port_pair_tb;
     endfunction
 
     function automatic void take_capture(int p, hdr_word_t word);
-        frame_c f;
+        frame_c f = null;
         if (cap_frame[p] == null) begin
             cap_head_t head = word.data;
             if (word.kind != HDR_SOF) begin
                 fail($sformatf("port %0d: capture word of kind %0d outside a record", p, word.kind));
                 return;
             end
-            while (cap_order[p].size() != 0) begin
+            if (edge_frame[p] != null && edge_frame[p].frame_no < 0 && cap_order[p].size() == 0)
+                f = edge_frame[p];
+            while (f == null && cap_order[p].size() != 0) begin
                 frame_c c = cap_order[p].pop_front();
                 if (c.frame_no == int'(head.frame_no)) begin
                     f = c;
@@ -453,19 +480,20 @@ module port_pair_tb;
 
     // A record must arrive exactly when the header's EOF says it was kept and
     // no reset flushed it before it was read
-    task automatic check_capture(string phase);
+    task automatic check_capture(string phase, bit verbose = 1'b1);
         int records = 0;
         for (int k = capture_checked; k < frames.size(); k++) begin
             frame_c f = frames[k];
             bit expected = f.header_eof && !f.eof_cap_dropped && !f.cap_flushed;
-            if (f.cap_whole != expected)
+            if (f.cap_whole != expected && !f.cap_optional)
                 fail($sformatf("%s: frame %0d (port %0d, %0d bytes) record %0s, expected %0s", phase,
                                f.id, f.port, f.data.size(), f.cap_whole ? "read" : "missing",
                                expected ? "one" : "none"));
             records += int'(f.cap_whole);
         end
-        $display("%s: %0d capture records of %0d frames checked", phase, records,
-                 frames.size() - capture_checked);
+        if (verbose)
+            $display("%s: %0d capture records of %0d frames checked", phase, records,
+                     frames.size() - capture_checked);
         capture_checked = frames.size();
     endtask
 
@@ -577,6 +605,78 @@ module port_pair_tb;
             !dut.g_port[1].receive.forward_fifo.wr_in_reset)
             fail("direction 1: write into a full forward buffer");
 
+    // Frame starts, counted at the MAC, and where each falls against the
+    // capture write side's hold (0 is the first cycle out of it). Also the
+    // cycles where a start meets the previous record's commit, and commits
+    // made while the writer still sees the read side held.
+    int start_count [2]          = '{0, 0};
+    int start_offset [2]         = '{0, 0};
+    int out_of_hold [2]          = '{-1, -1};
+    int start_at_commit [2]      = '{0, 0};
+    int commit_in_read_hold [2]  = '{0, 0};
+
+    always @(posedge rgmii_rxc[0]) begin
+        if (dut.g_port[0].receive.capture_fifo.wr_hold)
+            out_of_hold[0] = -1;
+        else if (out_of_hold[0] < 1_000_000)
+            out_of_hold[0]++;
+        if (dut.g_port[0].receive.start) begin
+            start_count[0]++;
+            start_offset[0] = out_of_hold[0];
+        end
+        if (dut.g_port[0].receive.capture_fifo.wr_start && dut.g_port[0].receive.capture_fifo.wr_commit)
+            start_at_commit[0]++;
+        if (dut.g_port[0].receive.capture_fifo.wr_commit && dut.g_port[0].receive.capture_fifo.open &&
+            !dut.g_port[0].receive.capture_fifo.wr_hold &&
+            dut.g_port[0].receive.capture_fifo.read_hold_at_wr)
+            commit_in_read_hold[0]++;
+    end
+
+    always @(posedge rgmii_rxc[1]) begin
+        if (dut.g_port[1].receive.capture_fifo.wr_hold)
+            out_of_hold[1] = -1;
+        else if (out_of_hold[1] < 1_000_000)
+            out_of_hold[1]++;
+        if (dut.g_port[1].receive.start) begin
+            start_count[1]++;
+            start_offset[1] = out_of_hold[1];
+        end
+        if (dut.g_port[1].receive.capture_fifo.wr_start && dut.g_port[1].receive.capture_fifo.wr_commit)
+            start_at_commit[1]++;
+        if (dut.g_port[1].receive.capture_fifo.wr_commit && dut.g_port[1].receive.capture_fifo.open &&
+            !dut.g_port[1].receive.capture_fifo.wr_hold &&
+            dut.g_port[1].receive.capture_fifo.read_hold_at_wr)
+            commit_in_read_hold[1]++;
+    end
+
+    // A publication offered while the read side is held must be withdrawn
+    // by a flush of the write side before the read side leaves its hold.
+    // Otherwise the handshake would rest on the toggle taking longer to cross
+    // than the hold, which no traffic in this testbench can show.
+    bit offered_in_hold [2] = '{1'b0, 1'b0};
+
+    always @(posedge rgmii_rxc[0]) begin
+        if (dut.g_port[0].receive.capture_fifo.publish_now && dut.g_port[0].receive.capture_fifo.rd_hold)
+            offered_in_hold[0] = 1'b1;
+        if (dut.g_port[0].receive.capture_fifo.wr_hold)
+            offered_in_hold[0] = 1'b0;
+    end
+
+    always @(posedge rgmii_rxc[1]) begin
+        if (dut.g_port[1].receive.capture_fifo.publish_now && dut.g_port[1].receive.capture_fifo.rd_hold)
+            offered_in_hold[1] = 1'b1;
+        if (dut.g_port[1].receive.capture_fifo.wr_hold)
+            offered_in_hold[1] = 1'b0;
+    end
+
+    always @(negedge dut.g_port[0].receive.capture_fifo.rd_hold)
+        if (offered_in_hold[0])
+            fail("port 0: capture publication offered to the held read side and never withdrawn");
+
+    always @(negedge dut.g_port[1].receive.capture_fifo.rd_hold)
+        if (offered_in_hold[1])
+            fail("port 1: capture publication offered to the held read side and never withdrawn");
+
     // No-verdict actions, seen at the transmitter's own event pulse
     realtime no_verdict_at [2][$];
 
@@ -584,7 +684,8 @@ module port_pair_tb;
     always @(posedge dut.g_port[1].transmit.pulse_no_verdict) no_verdict_at[1].push_back($realtime);
 
     // Phase helpers
-    task automatic wait_drained(string phase, realtime limit = 200_000_000, bit records = 1'b1);
+    task automatic wait_drained(string phase, realtime limit = 200_000_000, bit records = 1'b1,
+                                bit verbose = 1'b1);
         realtime start = $realtime;
         while ((rx_queue[0].size() != 0 || rx_queue[1].size() != 0 ||
                 tx_expect[0].size() != 0 || tx_expect[1].size() != 0 ||
@@ -597,9 +698,10 @@ module port_pair_tb;
             fail($sformatf("%s: frames still expected (tx %0d %0d, rx %0d %0d)", phase,
                            tx_expect[0].size(), tx_expect[1].size(),
                            rx_expect[0].size(), rx_expect[1].size()));
-        $display("%t phase %s done, errors %0d", $realtime, phase, errors);
+        if (verbose)
+            $display("%t phase %s done, errors %0d", $realtime, phase, errors);
         if (records)
-            check_capture(phase);
+            check_capture(phase, verbose);
     endtask
 
     task automatic check_counts(string phase, int p, int forwarded, int rule_drop, int no_verdict,
@@ -881,6 +983,31 @@ module port_pair_tb;
                      snap_frame.cap_bytes, jumbo.cap_bytes);
         end
 
+        // One byte time of gap, then 0x55 and the SFD: each start falls in
+        // the cycle that commits the record before it
+        begin
+            frame_c chain [$];
+            int     collisions [2];
+            collisions = start_at_commit;
+            for (int p = 0; p < 2; p++)
+                for (int k = 0; k < 4; k++) begin
+                    f = make_frame(p, (k == 3) ? 1518 : 64 + k, ACT_FORWARD);
+                    send(f, (k == 3) ? 12 : 1, (k == 0) ? 7 : 1);
+                    chain.push_back(f);
+                end
+            wait_drained("start in the commit cycle");
+            check_counts("start in the commit cycle", 0, 4, 0, 0, 0);
+            check_counts("start in the commit cycle", 1, 4, 0, 0, 0);
+            foreach (chain[k])
+                if (!chain[k].cap_whole)
+                    fail($sformatf("start in the commit cycle: frame %0d (port %0d) has no record",
+                                   chain[k].id, chain[k].port));
+            for (int p = 0; p < 2; p++)
+                if (start_at_commit[p] - collisions[p] != 3)
+                    fail($sformatf("start in the commit cycle: port %0d had %0d starts in a commit cycle, expected 3",
+                                   p, start_at_commit[p] - collisions[p]));
+        end
+
         // Jumbo frames: 9,600 bytes cross whole, longer ones are cut at 9,600 with TX_ER
         send(make_frame(1, 9600, ACT_FORWARD));
         f = make_frame(1, 9601, ACT_FORWARD);
@@ -901,24 +1028,33 @@ module port_pair_tb;
             int used = 0;
             int drops = 0;
             int capacity;
+            int collisions;
             frame_c held [$];
-            capacity = wrong_capture ? CAPTURE_CAPACITY + 381 : CAPTURE_CAPACITY;
+            capacity   = wrong_capture ? CAPTURE_CAPACITY + 381 : CAPTURE_CAPACITY;
+            collisions = start_at_commit[0];
             cap_hold[0] = 1'b1;
             #(1_000_000);
-            // the 32-byte record fills the buffer to the last word
-            for (int k = 0; k < 22; k++) begin
-                f = make_frame(0, (k < 4) ? 1518 : (k == 19) ? 32 : (k == 20) ? 20 : 64, ACT_FORWARD);
+            // The 32-byte record fills the buffer to the last word. Two empty
+            // runts follow, the first starting in its commit cycle, and
+            // neither has room for a head word.
+            for (int k = 0; k < 24; k++) begin
+                if (k == 20 || k == 21)
+                    f = make_runt(0, 0);
+                else
+                    f = make_frame(0, (k < 4) ? 1518 : (k == 19) ? 32 : (k == 22) ? 20 : 64, ACT_FORWARD);
                 if (used + record_words(f.data.size()) <= capacity) begin
                     used += record_words(f.data.size());
                 end else begin
                     f.cap_drop = 1'b1;
                     drops++;
                 end
-                send(f);
+                send(f, (k == 19) ? 1 : 12, (k == 20) ? 1 : 7);
                 held.push_back(f);
             end
             wait_drained("full capture buffer", 400_000_000, 1'b0);
-            check_counts("full capture buffer", 0, 22, 0, 0, 0);
+            check_counts("full capture buffer", 0, 22, 2, 0, 0);
+            if (start_at_commit[0] != collisions + 1)
+                fail("full capture buffer: the first empty runt did not start in a commit cycle");
             if (used != CAPTURE_CAPACITY && !wrong_capture)
                 fail($sformatf("full capture buffer: the test filled %0d words", used));
             foreach (held[k])
@@ -988,6 +1124,157 @@ module port_pair_tb;
             fail($sformatf("core reset: capture in-reset seen %0d %0d", cap_reset_seen[0], cap_reset_seen[1]));
         if (cut.cap_whole || cut.header_eof)
             fail("core reset: the cut frame was published");
+
+        // Runts at the end of a reset. A core reset, then an rx reset of each
+        // port, is released with a runt of no byte or one byte on the wire.
+        // The runt moves by a byte time every eight trials and the release by
+        // a quarter of one every two, so the starts sweep across the first
+        // cycles in which the port takes frames again. A header refused at
+        // the edge must be counted in the next SOF, and a record whose EOF
+        // says kept must be read before the next trial, with no later commit
+        // to carry it.
+        noverdict_forward = 1'b0;
+        for (int kind = 0; kind < 3; kind++) begin
+            string   name;
+            int      first_port;
+            int      last_port;
+            int      lead;
+            int      pad;
+            realtime early;
+            int      starts_before [2];
+            int      read_at [2][int];
+            int      refused_at [2][int];
+            int      capture_refused [2];
+            int      early_commits [2];
+            int      last_refused;
+            longint  edges_at_release;
+            name       = (kind == 0) ? "core reset edge" : $sformatf("rx %0d reset edge", kind - 1);
+            first_port = (kind == 0) ? 0 : kind - 1;
+            last_port  = (kind == 0) ? 1 : kind - 1;
+            for (int p = 0; p < 2; p++) begin
+                read_at[p].delete();
+                refused_at[p].delete();
+                capture_refused[p] = 0;
+                early_commits[p]   = commit_in_read_hold[p];
+            end
+
+            // the rx domain leaves reset about a thousand receive clocks
+            // after the host lets go, so we measure that once
+            lead = EDGE_CORE_LEAD;
+            if (kind != 0) begin
+                rx_host_rst[first_port] = 1'b1;
+                #(1_000_000);
+                headers_lost[first_port] = 0;
+                @(posedge core_clk);
+                rx_host_rst[first_port] = 1'b0;
+                edges_at_release = rx_edges[first_port];
+                wait (!rx_in_reset[first_port]);
+                lead = int'(rx_edges[first_port] - edges_at_release) - EDGE_RX_BACK;
+                #(1_000_000);
+            end
+
+            for (int trial = 0; trial < 8 * EDGE_STEPS; trial++) begin
+                if (kind == 0)
+                    core_rst = 1'b1;
+                else
+                    rx_host_rst[first_port] = 1'b1;
+                #(1_000_000);
+                @(posedge core_clk);
+                pad   = ((kind == 0) ? 0 : lead) + trial / 8;
+                early = ((trial / 2) % 4) * 2_000;
+                for (int p = first_port; p <= last_port; p++) begin
+                    // the lost count lives in the rx domain and goes with its reset
+                    if (kind != 0)
+                        headers_lost[p] = 0;
+                    f = make_runt(p, trial % 2);
+                    f.cap_either = 1'b1;
+                    edge_frame[p] = f;
+                    starts_before[p] = start_count[p];
+                    repeat (pad)
+                        rx_queue[p].push_back('{dv: 1'b0, er: 1'b0, data: 8'h00, frame_id: -1, index: 0});
+                    send(f);
+                end
+                if (kind == 0) begin
+                    #(lead * 8_000 - early);
+                    core_rst = 1'b0;
+                end else begin
+                    #(8_000 - early);
+                    rx_host_rst[first_port] = 1'b0;
+                end
+                for (int p = first_port; p <= last_port; p++)
+                    hold_released[p] = $realtime;
+                wait (rx_queue[first_port].size() == 0 && rx_queue[last_port].size() == 0);
+                #(3_000_000);
+
+                // a frame with no SOF was refused at the edge, or never
+                // started while the rx domain was held
+                for (int p = first_port; p <= last_port; p++) begin
+                    int started;
+                    f = edge_frame[p];
+                    started = start_count[p] - starts_before[p];
+                    if (started > 1)
+                        fail($sformatf("%s: %0d starts for one runt on port %0d", name, started, p));
+                    if (f.frame_no < 0) begin
+                        foreach (rx_expect[p][k])
+                            if (rx_expect[p][k] == f) begin
+                                rx_expect[p].delete(k);
+                                break;
+                            end
+                        if (started == 1) begin
+                            if (headers_lost[p] < 15)
+                                headers_lost[p]++;
+                            f.cap_optional = 1'b1;
+                            refused_at[p][start_offset[p]]++;
+                        end
+                    end else if (!f.header_eof) begin
+                        fail($sformatf("%s: runt %0d on port %0d has no EOF", name, f.id, p));
+                    end else if (f.eof_cap_dropped) begin
+                        capture_refused[p]++;
+                    end else if (f.cap_whole) begin
+                        read_at[p][start_offset[p]]++;
+                    end
+                    last_frame_no[p] = -1;
+                end
+                wait_drained($sformatf("%s, trial %0d", name, trial), 200_000_000, 1'b1, 1'b0);
+                for (int p = first_port; p <= last_port; p++)
+                    edge_frame[p] = null;
+            end
+
+            // Every cycle from the last refusal on must have a record read
+            for (int p = first_port; p <= last_port; p++) begin
+                string text;
+                text = "";
+                last_refused = -1000;
+                for (int k = -8; k <= 16; k++)
+                    if (refused_at[p].exists(k)) begin
+                        text = {text, $sformatf(" %0d:%0d", k, refused_at[p][k])};
+                        last_refused = k;
+                    end
+                text = {text, ", records read at cycle"};
+                for (int k = -8; k <= 16; k++)
+                    if (read_at[p].exists(k))
+                        text = {text, $sformatf(" %0d:%0d", k, read_at[p][k])};
+                early_commits[p] = commit_in_read_hold[p] - early_commits[p];
+                $display("%s, port %0d: headers refused at cycle%s (cycle:trials, -1 is inside the hold), %0d kept without a record, %0d committed while the writer saw the read side held",
+                         name, p, text, capture_refused[p], early_commits[p]);
+                if (early_commits[p] == 0)
+                    fail($sformatf("%s: no runt on port %0d ended while the writer saw the read side held",
+                                   name, p));
+                if (last_refused == -1000)
+                    fail($sformatf("%s: no runt on port %0d came before the port took frames again", name, p));
+                for (int k = (last_refused < 0) ? 0 : last_refused + 1; k <= EDGE_COVER; k++)
+                    if (!read_at[p].exists(k))
+                        fail($sformatf("%s: no record read for a start %0d cycles after the hold on port %0d",
+                                       name, k, p));
+                if (count_forwarded[p] != 0 || count_tx_abort[p] != 0)
+                    fail($sformatf("%s: direction %0d sent a runt", name, p));
+                count_forwarded[p]  = 0;
+                count_rule_drop[p]  = 0;
+                count_no_verdict[p] = 0;
+                count_tx_abort[p]   = 0;
+            end
+        end
+        noverdict_forward = 1'b1;
 
         // Back-to-back minimum frames, transmit clock 200 ppm slow
         rx_period   = '{8000.0, 8000.0};
