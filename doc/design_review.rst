@@ -6,7 +6,8 @@ requirements alone. The rows below were found by working concrete cases through
 it step by step (rates, buffer depths, clock crossings, resources and pins) and
 recomputing its budgets. Each row is a fault shown by its failing case, and the
 architecture was changed for every one. DR-15 to DR-18 came from a second pass
-over resets and clock loss. Later changes to the architecture, such as the
+over resets and clock loss. DR-19 to DR-22 came from the review of the later
+changes listed below. Later changes to the architecture, such as the
 grade 7 re-pipelining and the double-tag change, get the same review, and their
 rows are added here.
 
@@ -213,6 +214,48 @@ run that covers the row, and Verification gives its result.
      - Time base unit testbench: alignment from 41.999999200 and from
        42.000000800 both give 42.000000000. Top-level case pps_align from a
        clock that runs slow.
+   * - DR-19
+     - major
+     - Port 0 sent 64-byte frames mixed with 6-byte runts at 8-byte gaps while
+       the other ports ran at line rate, with RUNT_ACTION asking for capture.
+       Runts queued behind a lookup left the parser on consecutive cycles, and
+       the capture core's one-deep runt hold dropped every second one with the
+       decision queue empty (3 records in the case, counted in
+       CAPTURE_OVERRUNS).
+     - Runt decisions wait in a FIFO of 8 per port, written in frame order
+       with the lookup decisions.
+     - Top-level case capture_runt_burst with CAPTURE_OVERRUNS 0. Capture
+       unit testbench: seven runt verdicts of one port on consecutive cycles
+       all reach the queue.
+   * - DR-20
+     - minor
+     - Capture overload on all ports with 64-byte frames. Frames whose copy
+       was abandoned also lost their decision to a full queue, so the drop
+       counters summed to 1,808 for 1,488 lost captures.
+     - CAPTURE_OVERRUNS counts capture decisions lost in the core, and a frame
+       whose copy was abandoned can count in both CAPTURE_DROPS and
+       CAPTURE_OVERRUNS. The interface states the overlap.
+     - Top-level case dr01_capture_overload, with every drop counter checked
+       against that rule.
+   * - DR-21
+     - minor
+     - A one-byte gap and a one-byte preamble put the next frame's start in
+       the cycle of the previous record's commit. The capture buffer took the
+       start, the record was never published, and no counter saw it.
+     - A start in the commit cycle commits the record first and opens the
+       next head slot behind it.
+     - Port pair unit testbench: a frame followed after one byte time by
+       0x55, the SFD and a second frame. Both records are published.
+   * - DR-22
+     - minor
+     - A new rule set with a different runt action was loaded. Its
+       RUNT_ACTION write took effect before the commit, so runts followed the
+       new set while the old bank was in force, and kept doing so if the load
+       was abandoned.
+     - The runt action is banked beside the default action and committed with
+       the tables.
+     - Classifier unit testbench: a commit switches rules, default and runt
+       action together. Top-level case default_commit.
 
 The top-level cases in the table are these files of ``tests/cases``:
 dr02_core_reset and dr02_tx_reset (DR-02), dr03_core_reset_access,
@@ -223,3 +266,43 @@ dr06_rx_clock_stop (DR-06), dr07_commit (DR-07 and DR-17), dr11_stamps
 DR-08, DR-09 and DR-12 need the capture path, which is not built, so only
 their compiler, model and protocol-model parts run. DR-10 is covered by the
 compiler tests, and DR-14 by the pin check that every place and route runs.
+
+Review of the later changes
+---------------------------
+
+Six changes to the architecture were reviewed the same way by an engineer who
+had no part in them: jumbo forwarding with a reserve sized for the backlog
+instead of the frame, the capture buffer published whole at frame end, the
+capture core with its decision queues and turns in front of the policer, the
+39-tap input delay on the RGMII receive pins, the parser's stamp-age rule, and
+the banked default action with record requests from the bridge. DR-19 to DR-22
+are its faults. The cases worked through that did not fail were these:
+
+============================  ==============================================================
+Change                        Cases that held
+============================  ==============================================================
+Forward buffer reserve        reserve recomputed (149 entries, 160 kept), 1-byte runts at
+                              16 byte times, the cut margin cycle by cycle, a frame behind
+                              a 9,600-byte frame on a transmit clock 200 ppm slow (1,200 ns
+                              worst over 164 frames), a transmit clock 200 ppm fast
+Capture buffer                room for a second maximum copy, a record that fills the buffer
+                              exactly, a reset of either side alone, a write clock stopped
+                              in reset
+Capture core                  frame-number wrap, the first records after a core reset, tap
+                              FIFO order, one policer slot per port in 64 cycles against a
+                              runt flood, 21-word records delivered at 1.39 Gb/s
+RGMII input delay             the routed delay bits equal those of the device's centred mode,
+                              margins recomputed from the assumed figures
+Stamp age                     224 + 12 counts under the 256 of the history, the runt queue
+                              of seven, frame-end pacing, 8-byte gaps on every port with
+                              runt mixes (1,336 ns worst latency, no header drops)
+Default action and requests   the default write is refused like a table entry and kept
+                              through a core reset, the credit checks of ring and bridge
+                              agree, a queue whose head record exceeds its credit does not
+                              stall the others
+============================  ==============================================================
+
+The review also found that the ring engine reads published words ahead into a
+staging buffer per queue, while the Capture queues document and its models
+describe one probe read per request. Capture queues now describes the read-ahead
+and says what the models cover.

@@ -38,10 +38,11 @@ byte.
 
 A frame is dropped, never sent in part, when its verdict says so or when it
 finds the forward buffer full at its start. A received frame that carries RX_ER
-is cut at the errored byte and its forwarded copy ends there with TX_ER. The
-forward copy holds at most 2,000 bytes, so a longer frame is also cut there and
-ended with TX_ER. A reset of the tx domain ends a frame on the wire with one
-TX_ER byte, and the pins are then idle until the domain is released.
+is cut at the errored byte and its forwarded copy ends there with TX_ER. Frames
+of up to 9,600 bytes are forwarded whole. A longer frame is cut after 9,600
+bytes and ended with TX_ER, and it counts in TX_ABORTS of the port that received
+it. A reset of the tx domain ends a frame on the wire with one TX_ER byte, and
+the pins are then idle until the domain is released.
 
 The no-verdict action is taken 1,776 to 1,792 ns after the frame's SFD on the
 receive pins, measured from a start stamp that each frame carries through the
@@ -54,10 +55,14 @@ Frame classes
 Class                       Handling
 ==========================  ==============================================================
 64 bytes or more, no error  Parsed, classified, forwarded on its verdict
-Runt (under 64 bytes)       Takes the runt action (RUNT_ACTION) at frame end, no lookup
+Runt (under 64 bytes)       Takes the runt action of the bank in force at frame end, no lookup
 Ended by RX_ER              Takes the runt action at frame end if no lookup was issued yet
 Bad FCS                     Classified and forwarded as usual, flagged and counted
+Over 9,600 bytes            Classified as usual. If forwarded, cut after 9,600 bytes with
+                            TX_ER
 No verdict by 1.8 us        Takes the no-verdict action (NOVERDICT_ACTION), counted
+Header read too late        No lookup or verdict, takes the no-verdict action, counted in
+                            HEADER_DROPS
 ==========================  ==============================================================
 
 Host link
@@ -130,13 +135,29 @@ Code   Name        Meaning
 4      BAD_CMD     unknown opcode
 =====  ==========  ===================================================================
 
-A record is sent only from a queue whose credit covers the header word and all
-its length words, and the credit is charged for both. Queues with credit are
-served round robin, one record at a time, and a response is never held behind
-more than one record. If a reset cuts a record after its header word has gone
-out, the probe still sends the stated number of words, padded with zeros, and
-then an abort word naming the queue. The host discards a record that is followed
-by an abort word.
+Records are fetched one at a time. The probe asks the ring engine for the next
+record of one queue and asks again only when the answer has been taken in full.
+Queues whose credit covers the smallest record (5 words, the link header and
+four header words) are asked in turn, round robin. A record is sent only when
+its queue's credit covers the header word and all its length words, and the
+credit is charged for both when the header word goes out. At every frame
+boundary a waiting response goes before a record, so a response is never held
+behind more than one record. If a reset cuts a record after its header word has
+gone out, the probe still sends the stated number of words, padded with zeros,
+and then an abort word naming the queue. The host discards a record that is
+followed by an abort word.
+
+The probe registers every bridge pin in its I/O cell. A host word is taken with
+the rd_n and rxf_n of the same edge. During a read turn rd_n is held low
+whenever the probe has room, whether or not rxf_n is low, and one more word can
+move on the edge after the turn ends. A probe-to-host word is offered for one
+cycle (wr_n low), and offers are at least two cycles apart. If txe_n was high at
+the edge that offered a word, wr_n stays high at the next offer and the word is
+offered again two cycles after that, so a refusal costs four cycles. The probe
+sends at most one word every two cycles (1.6 Gb/s). After a write turn that sent
+a frame, waiting host words are read before the next frame. The bus is released
+one cycle before oe_n falls, and oe_n rises one cycle before the probe drives
+the bus.
 
 Capture record
 --------------
@@ -227,8 +248,8 @@ Core registers (core_clk)
 =========  ================  ======  ===========  ====================================================
 Address    Name              Access  Reset        Meaning
 =========  ================  ======  ===========  ====================================================
-0x000100   DEFAULT_ACTION    RW      0x00000001   action word for a frame that matches no rule
-0x000104   RUNT_ACTION       RW      0x00000000   action word for runts and early RX_ER frames
+0x000100   (none)            \-      \-           answers BAD_ADDR, each bank holds its own default action
+0x000104   (none)            \-      \-           answers BAD_ADDR, each bank holds its own runt action
 0x000108   NOVERDICT_ACTION  RW      0x00000001   bit 0: forward a frame whose verdict is late
 0x000110   TB_CTRL           RW      0            bit 0 arm 1PPS alignment (clears when done),
                                                   bit 1 load TB_SET_* (self-clearing),
@@ -245,8 +266,8 @@ Address    Name              Access  Reset        Meaning
 =========  ================  ======  ===========  ====================================================
 
 Action word: bit 0 forward, bit 1 capture, bits 15:4 channel, bits 26:16 snap
-length in bytes. DEFAULT_ACTION is not banked: a new value applies to every
-lookup that completes after the write, on either bank.
+length in bytes. The action table and each bank's default and runt actions use
+this format.
 
 When 1PPS alignment is armed, the next 1PPS edge sets nanoseconds and fraction to
 zero, and adds one to the seconds when the nanoseconds it replaced were
@@ -268,9 +289,9 @@ Offset  Name            Counts frames received on port n that
 0x0C    RUNTS           were under 64 bytes
 0x10    RX_ERRORS       carried RX_ER
 0x14    RX_ABORTS       were cut by loss of the receive clock
-0x18    HEADER_DROPS    found the header FIFO full
+0x18    HEADER_DROPS    found the header FIFO full, or were read too late to stamp
 0x1C    FORWARD_DROPS   found the forward buffer full
-0x20    CAPTURE_DROPS   found the capture buffer full
+0x20    CAPTURE_DROPS   did not fit in the capture buffer (their capture copy was dropped whole)
 0x24    FORWARDED       were sent on the partner port
 0x28    RULE_DROPS      were not sent because of their verdict
 0x2C    NO_VERDICT      took the no-verdict action
@@ -288,13 +309,16 @@ Rule hits are at 0x002000 + 4 r for rule r, and lookups that matched no rule at
 Capture path registers (core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The policer and the distributor are not built yet, so these addresses answer
-BAD_ADDR for now. Their meaning is fixed, and the bit-exact model follows it.
-
 ====================  ================  ======  ===========  ==============================================
 Address               Name              Access  Reset        Meaning
 ====================  ================  ======  ===========  ==============================================
-0x000200              POLICER_INTERVAL  RW      1000         interval length in us, 10 to 1,000,000
+0x000200              POLICER_INTERVAL  RW      1000         interval length in us, 10 to 1,000,000; other
+                                                             values answer REFUSED
+0x000204              POLICER_DROPS     R       0            records refused by the policer, wraps
+0x000208              CAPTURE_STATUS    R       0            bit 0: the policer has cleared its counts since
+                                                             the last core reset and admits records
+0x000300 + 4 p        CAPTURE_OVERRUNS  R       0            port p: records lost in the core (decision queue
+                                                             full, record cut by a reset), wraps
 0x000400 + 4 i        QUEUE_MAP         RW      i mod 8      bits 2:0, queue of hash value i (i < 256)
 0x000800 + 0x10 q     RED_MIN           RW      0xFFFFFF     minimum threshold of queue q, words
 0x000804 + 0x10 q     RED_MAX           RW      0xFFFFFF     maximum threshold of queue q, words
@@ -304,8 +328,48 @@ Address               Name              Access  Reset        Meaning
                                                              bits 27:0
 ====================  ================  ======  ===========  ==============================================
 
-The ring engine's own registers (page limits, occupancy) are given with the
-capture queues.
+These registers are in the capture core. A capture register answers IN_RESET
+while the core is in reset, and either kind answers BAD_ADDR when its unit does
+not answer within 512 core cycles. CHANNEL_BUDGET and QUEUE_MAP are block RAM
+and keep their contents through a core reset. The other registers return to
+their reset values.
+
+Ring registers (sdram_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cross from the core register fabric to sdram_clk and answer IN_RESET while
+either the core or the SDRAM domain is held.
+
+====================  ================  ======  ===========  ==============================================
+Address               Name              Access  Reset        Meaning
+====================  ================  ======  ===========  ==============================================
+0x000B00              RING_STATUS       R       0            bit 0 SDRAM initialized, bits 25:16 free pages
+0x000C00 + 0x10 q     QUEUE_LIMIT       RW      512          page limit of queue q, 1 to 512; other values
+                                                             answer REFUSED
+0x000C04 + 0x10 q     QUEUE_OCCUPANCY   R       0            words of queue q appended and not yet read
+0x000C08 + 0x10 q     QUEUE_PAGES       R       0            pages in queue q's ring
+0x000C0C + 0x10 q     QUEUE_DROPS       R       0            records of queue q dropped at its page limit or
+                                                             for want of a free page, wraps
+====================  ================  ======  ===========  ==============================================
+
+Drop points
+~~~~~~~~~~~
+
+A frame whose action asks for capture can be lost at five places, each counted.
+
+=====================================================  ==========================
+Place                                                  Counter
+=====================================================  ==========================
+Capture buffer full, or copy cut by a receive reset    CAPTURE_DROPS of its port
+Decision queue full, or record cut by a reset in core  CAPTURE_OVERRUNS of its port
+Channel budget exhausted                               POLICER_DROPS
+Random early drop                                      RED_DROPS of its queue
+Queue at its page limit, or no free page               QUEUE_DROPS of its queue
+=====================================================  ==========================
+
+A frame whose copy was abandoned can also find its port's decision queue full,
+and then counts in both CAPTURE_DROPS and CAPTURE_OVERRUNS. Every other lost
+capture counts once.
 
 Rule tables
 -----------
@@ -370,12 +434,38 @@ Action table
 
 Rule r's action word is at offset 0x30000 + 4 r.
 
+Default action
+~~~~~~~~~~~~~~
+
+The bank's default action word is at offset 0x30800, in the action word format.
+It is written like a table entry and refused under the same rules. After
+configuration both banks hold 0x00000001 (forward), and like the tables the word
+keeps its value through every domain reset.
+
+Runt action
+~~~~~~~~~~~
+
+The bank's runt action word is at offset 0x30804, in the action word format,
+and is written and refused like the default action. After configuration both
+banks hold 0x00000000 (drop), and the word keeps its value through every domain
+reset. Offsets 0x30808 to 0x3FFFC name no entry and answer BAD_ADDR.
+
+A runt, and a frame ended by RX_ER before its lookup was issued, takes the runt
+action of the bank in force for new lookups in the core cycle its verdict is
+made. That is the bank a lookup starting in the same cycle would use, so a
+commit switches rules, default and runt action together. For example, with
+bank 0 in force holding ``runt action=forward`` and a set with ``runt
+action=drop`` loaded into bank 1, runts are forwarded until the core takes up
+the commit of bank 1 and dropped from then on. If the host abandons the load,
+runts keep the action of bank 0.
+
 Lookup and priority
 ~~~~~~~~~~~~~~~~~~~
 
 A frame matches rule r when bit r is set in every stride table's row for its
 key, and in both interval vectors. The lowest matching rule wins and gives the
-action, otherwise DEFAULT_ACTION applies.
+action. A frame that matches no rule takes the default action of the bank its
+lookup started on, so a commit puts rules and default in force together.
 
 Commit
 ~~~~~~
@@ -406,4 +496,6 @@ Watchdog kick and expiry                         The kick wins only if it reache
 SDRAM reset during a record burst                The record is padded to its length and followed by
                                                  the abort word, and its credit stays charged
 Credit and a record burst on one queue           Credit added during a burst counts for the next record
+Runt verdict and commit                          The runt takes the runt action of the bank that new
+                                                 lookups start on in the cycle of its verdict
 ===============================================  =========================================================

@@ -107,44 +107,55 @@ are launched from more than one clock.
 Bridge
 ------
 
-The bridge chip drives bridge_clk, and our side of the bus uses fabric flops
-clocked from its primary clock. Both directions therefore carry the full clock
-insertion, and the routed delay from pad to flop or flop to pad varies with
-placement on every seed.
+The bridge chip drives bridge_clk, which reaches our registers through a PCLKT
+pin and a primary clock. Every bridge input is taken in its I/O cell through a
+59-tap input delay (the count nextpnr writes for SCLK_ZEROHOLD), and every
+output, tristate control included, leaves from its I/O cell
+(rtl/host/bridge_pins.sv). The routed part of each pin path disappears, and the
+margins rest on the chip's figures and the device's I/O register figures.
 
-=========================================  ========  ========  =========================================
-Term, ns                                   Grade 8   Grade 7   Source
-=========================================  ========  ========  =========================================
-Period                                     10.0      10.0      interface
-Bridge output valid after its clock        1.0-7.0   1.0-7.0   bridge chip (assumed)
-Bridge input setup, hold                   1.0, 0.0  1.0, 0.0  bridge chip (assumed)
-Clock and data trace difference            0.3       0.3       board (assumed)
-Primary clock, pin to register             1.2-3.3   1.2-3.6   device data sheet, derived (assumed)
-LVCMOS33 input pad                         0.92-0.97 0.96-1.06 Trellis
-LVCMOS33 output pad                        1.82-2.19 1.90-2.43 Trellis
-Pad to flop, flop to pad                   per pin   per pin   routed SDF
-=========================================  ========  ========  =========================================
+================================================  ===========  ===========  ==========================================
+Term, ns                                          Grade 8      Grade 7      Source
+================================================  ===========  ===========  ==========================================
+Period                                            10.0         10.0         interface
+Bridge output valid after its clock               1.0-7.0      1.0-7.0      bridge chip (assumed)
+Bridge input setup, hold                          1.0, 0.0     1.0, 0.0     bridge chip (assumed)
+Clock and data trace difference                   0.3          0.3          board (assumed)
+Input register with data delay, setup and hold    1.20, 0.0    1.33, 0.0    device data sheet (assumed)
+Output register, clock to IOLDO                   1.018        1.109        Trellis
+Tristate register, clock to IOLTO                 0.763        0.898        Trellis
+LVCMOS33 tristate to pad                          2.11-2.54    2.16-2.78    Trellis
+Input setup and hold margin                       1.50, 0.70   1.37, 0.70   routed real-pin design, seeds 1 and 2
+Output setup and hold margin, worst               1.84, 3.99   1.17, 4.16   routed real-pin design, seeds 1 and 2
+================================================  ===========  ===========  ==========================================
 
-The clock insertion range comes from the data sheet's setup and hold for a plain
-input register on a primary clock (assumed 0 ns and 2.7 ns at grade 8), less the
-Trellis pad and register figures. For an input pin the margins are
+Note that the input hold depends on the data-sheet figure alone. With the clock
+insertion range derived above and a 25 ps tap, hold would be -0.7 ns, so this
+figure must be confirmed in the device data sheet.
 
-* setup: 10.0 + 0.25 + insertion (least) - (7.0 + 0.3 + pad (largest) + route (largest) + flop setup)
-* hold: 1.0 - 0.3 + pad (least) + route (least) - (0.25 + insertion (largest) + flop hold)
+Because txe_n can only be taken in its I/O cell, its answer to a word reaches
+the fabric two edges after the word was offered. The bridge pins also sit on
+the top (banks 0 and 1) and the bottom (banks 4 and 8) of the die, so a path
+from a pin register on one edge to a pin register on the other needs about
+8.6 ns of routing at grade 8 and 10.1 ns at grade 7. We keep every such path at
+least one fabric register away from both pin registers. A word is offered in
+every other cycle at most, and wr_n, placed next to txe_n, withholds the offer
+that follows a refusal. The data pins show the next word speculatively, picked
+from a three-word window by registers two stages away from txe_n, and a refused
+word is offered again two offers later. The strobes are decoded from the
+registered bus state, and the bus enable and the data pick are registered once
+per pin. The probe sends at most one word every two cycles (1.6 Gb/s), which
+carries the 1.2 Gb/s of records while the chip rarely refuses a word.
 
-and for an output pin
-
-* setup: 10.0 - 0.3 - 1.0 - (0.25 + insertion (largest) + launch and route (largest) + pad (largest))
-* hold: 0.25 + insertion (least) + launch and route (least) + pad (least) - 0.3 - 0.0
-
-As an example, on the probe design with the real pins, bridge_rxf_n reaches its
-flop in 1.08 to 1.27 ns and misses hold by 1.08 ns at grade 8, while
-bridge_data[0] reaches the pad 2.43 to 4.77 ns after its flop's clock and misses
-setup by 1.81 ns. With fabric flops the bridge does not meet this budget. The fix
-is to register every bridge input and output in its I/O cell, with an input
-delay of the SCLK_ZEROHOLD kind on the inputs, so that the routed part
-disappears and the data sheet's I/O register figures apply. That change belongs
-to the host link, and until it is made ``make pnr`` fails on the bridge rows.
+========================================  =========  =========
+Worst path, ns (seeds 1 and 2)            Grade 8    Grade 7
+========================================  =========  =========
+txe_n register to wr_n                    5.2-5.5    5.8-5.9
+any register to data and byte enables     5.7-5.9    6.9
+any register to the tristate registers    4.3-4.5    4.9
+any register to oe_n and rd_n             4.2-4.9    4.8-5.2
+input registers to the fabric             3.8-5.1    4.1-5.6
+========================================  =========  =========
 
 Stamp and 1PPS offsets
 ----------------------

@@ -82,7 +82,8 @@ starts from 64 ones and ANDs in:
 The first slice with a non-zero result gives the rule, slice x 64 plus the
 lowest set bit, and the action word comes from the action table. When no slice
 matches, the default action applies, which is the image's ``default_action``
-or 0x00000001 (the reset value of DEFAULT_ACTION) when the image has none.
+or 0x00000001 (the value both banks hold after configuration) when the image
+has none.
 
 ``evaluate_rules(rules, key)`` gives the same ``Result`` from a parsed rule set
 (``parse_rules``), testing each rule in order. A field matches when the rule
@@ -100,7 +101,8 @@ gives the verdict of one received frame. A runt (fewer than 64 bytes including
 the FCS) takes the runt action without a lookup. So does a frame ended by
 RX_ER when no lookup had been issued for it, and the testbench reports this
 with ``lookup_issued``. The runt action is the image's ``runt_action``, or 0
-(drop, the reset value of RUNT_ACTION) when the image has none. Every other
+(drop, the word a bank holds after configuration and the one the compiler
+writes for a set without a ``runt`` line) when the image has none. Every other
 frame, a bad FCS included, is parsed and classified.
 
 The ``Verdict`` holds the fields of a ``Result`` and also ``lookup`` (whether a

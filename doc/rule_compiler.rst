@@ -54,13 +54,13 @@ values. A prefix of length 0 or a mask of 0 leaves the field open, exactly as
 ``drop`` together with ``forward`` is refused as a bad value.
 
 Two keywords may start a line instead of a rule. ``default action=... snap=...
-channel=...`` sets the action word for frames that match no rule
-(DEFAULT_ACTION), and ``runt action=...`` sets the action word for runts and
-frames ended early by RX_ER (RUNT_ACTION). These lines take only ``action``,
-``snap`` and ``channel``, with the same defaults as a rule, and each may appear
-once. When a line is missing, the compiler writes nothing to that register and
-the register keeps its current value (after reset, forward for the default
-action and drop for the runt action).
+channel=...`` sets the bank's default action word for frames that match no
+rule, and ``runt action=...`` sets the bank's runt action word for runts and
+frames ended early by RX_ER. These lines take only ``action``, ``snap`` and
+``channel``, with the same defaults as a rule, and each may appear once. Both
+words are always written into the bank like any table entry. A missing
+``default`` line gives 0x00000001 (forward) and a missing ``runt`` line gives
+0x00000000 (drop).
 
 Example::
 
@@ -164,8 +164,8 @@ Action words
 
 The action word of rule r is written at offset 0x30000 + 4 r, with bit 0
 forward, bit 1 capture, bits 15:4 channel and bits 26:16 snap length. The
-``default`` and ``runt`` lines give words in the same format for
-DEFAULT_ACTION (0x000100) and RUNT_ACTION (0x000104).
+``default`` and ``runt`` lines give words in the same format for the bank's
+default action at offset 0x30800 and its runt action at offset 0x30804.
 
 Refusals
 --------
@@ -232,9 +232,12 @@ half and then its high half, in this order:
 3. Interval vectors, f, then k from 0 to 127, then slice, at
    0x100000 + 0x40000 b + 0x20000 + ((f * 128 + k) * 8 + slice) * 8.
 4. Action words, r from 0 to 511, at 0x100000 + 0x40000 b + 0x30000 + 4 r.
-5. DEFAULT_ACTION, then RUNT_ACTION, each only when its line was given.
+5. The default action word at 0x100000 + 0x40000 b + 0x30800, always, with
+   0x00000001 when the rule set has no ``default`` line.
+6. The runt action word at 0x100000 + 0x40000 b + 0x30804, always, with
+   0x00000000 when the rule set has no ``runt`` line.
 
-That is 12,206 table writes per bank, plus at most two. The commit is not in
+That is 12,208 table writes per bank. The commit is not in
 the list, and the host issues it after CLS_STATUS shows the bank idle and every
 write has been answered OK.
 

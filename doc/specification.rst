@@ -32,8 +32,8 @@ Step   Clock                Work
                             port in turn, and extracts the key (Ethernet, one 802.1Q tag,
                             IPv4 with options skipped by IHL, TCP, UDP).
 3      core_clk             The shared classifier returns rule, action, snap length and
-                            channel. Runts and frames ended by RX_ER take RUNT_ACTION at frame
-                            end and never reach it.
+                            channel. Runts and frames ended by RX_ER take the runt action of
+                            the bank in force at frame end and never reach it.
 4      tx_clk               The transmitter waits for the verdict that carries its frame's
                             number, then sends the frame from the forward buffer or skips it.
 5      core_clk             The policer admits a capture only while the channel's count plus
@@ -162,13 +162,19 @@ open. A rule that names a field therefore never matches a frame that lacks it.
 Banks
 ~~~~~
 
-Both banks share the same EBRs and the host addresses them by number. The bank
-in force lives in the control block in bridge_clk, which only configuration
-resets. The core samples it when a lookup starts and the bank number travels
-with the lookup, so a frame always sees one complete rule set. After a core
-reset the classifier takes up the bank in force from the control block again,
-so a reset can never put a half-written bank in force. RAM contents survive a
-core reset, so the committed tables are still valid when the core comes back.
+Both banks share the same EBRs and the host addresses them by number. Each bank
+also holds its default and runt action words, in flops beside the tables. The
+bank in force lives in the control block in bridge_clk, which only
+configuration resets, and it crosses to core_clk through a synchronizer that no
+core reset clears. The core samples it when a lookup starts and the bank number
+travels with the lookup, so a frame always sees one complete rule set. A runt
+never reaches the classifier. It takes the runt action of the bank that new
+lookups start on in the cycle its parser decides the verdict. The classifier
+loads that word on the same edge as the bank, and gives the capture core a copy
+one cycle later, because a parser presents its verdict one cycle after it
+decides the forward bit. RAM contents and the action words survive a core
+reset, so the committed set is still complete when the core comes back and a
+reset can never put a half-written bank in force.
 
 Buffers
 -------
@@ -191,42 +197,144 @@ Forward buffer
 
 Each direction has a buffer of 2,048 entries of 18 bits in two EBRs. An entry is
 two frame bytes (or an SOF carrying the frame number, or an EOF) with a 2-bit
-kind, so the buffer holds 4,096 bytes. A frame is admitted at its SOF only with
-room for an SOF, 2,000 bytes and an EOF (1,002 entries). A frame longer than
-2,000 bytes is cut there and leaves with TX_ER.
+kind, so the buffer holds 4,096 bytes. The transmitter sends a frame while it is
+still arriving, at the receive rate less the clock offset, so a frame never needs
+room for itself. It needs room for the backlog that builds up while it waits for
+its verdict and for what drift adds over its length. A frame is admitted at its
+SOF when the buffer holds at most 2,048 - 160 = 1,888 entries (FWD_RESERVE).
 
-The transmitter trails the receiver by the decision time, and the buffer must
-hold that backlog plus the admission reserve.
+=========================================================  =======================  =======
+Need                                                       Arithmetic               Entries
+=========================================================  =======================  =======
+Bytes in flight, SFD in to first byte out (latency limit)  2 us x 125 bytes/us / 2  125
+SOF, EOF and a half-full last entry of four frames         4 x 3                    12
+Drift over a 9,600-byte frame at 200 ppm                   1.92 bytes / 2           1
+Lag left from earlier frames (a short gap wins 4 bytes)    4 / 2                    2
+Backlog                                                                             140
+Level sampled a cycle before the SOF                                                1
+Cut margin (FWD_CUT_MARGIN)                                                         8
+Reserve, rounded up                                                                 160
+=========================================================  =======================  =======
 
-================================================  ========================  =======
-Need                                              Arithmetic                Entries
-================================================  ========================  =======
-Latency limit in flight                           2 us x 125 bytes/us / 2   125
-SOF and EOF of up to three frames in that span    3 x 2                     6
-Drift backlog (at most about 4 bytes)             4 / 2                     2
-Admission reserve for a 2,000-byte frame          1 + 1,000 + 1             1,002
-Total                                                                       1,135
-================================================  ========================  =======
+Four frames is the most that touch 250 byte times at the shortest legal spacing
+(79 byte times). A single EBR would hold the backlog. We keep two, which gives a
+transmitter that has fallen behind about 1,900 entries before frames are refused.
 
-That leaves 913 of 2,048 entries spare. The drift term is small because the
-transmitter sends an 8-byte gap instead of 12 whenever the next frame is already
-decided. A transmit clock 200 ppm slow loses 84 x 200e-6 = 0.017 byte per
-minimum frame, or 0.3 byte per 1,518-byte frame, and each short gap wins back
-4 bytes.
+A transmit clock 200 ppm fast gains at most 2 bytes over 9,600. The transmitter
+starts a frame only after its verdict, which comes after the header has been
+parsed, so it never catches up with the receive side.
+
+The forward copy holds at most 9,600 bytes. The next byte closes it with an error
+EOF, so a longer frame leaves with its first 9,600 bytes and TX_ER and counts in
+TX_ABORTS. The copy is cut the same way when the buffer comes within 8 entries of
+full. Only a transmitter that falls behind for longer than this derivation allows
+can cause that (a peer that keeps 8-byte gaps against a slow transmit clock, or a
+clock outside 200 ppm), and the cut keeps a full buffer from dropping bytes out of
+a frame that is being sent.
 
 Capture buffer
 ~~~~~~~~~~~~~~
 
 Each port has a capture buffer of 1,024 x 36 (two EBRs) from rx_clk[n] to
-core_clk. It holds records as SOF, data words and EOF. The snap length is known
-only after classification, so the receive side admits a frame only with room
-for the record of a maximum frame (SOF, 500 words for 2,000 bytes, EOF, which is
-502 words) and the core side trims it to the snap length. The buffer holds two
-such records, so a port can take a new frame while the previous record waits
-for its policer decision and its turn in the merge. Capture is allowed to
-overload. Eight ports of captured minimum frames would need about 1.7 words per
-core cycle into a merge that moves one, and the records that do not fit are
-dropped whole and counted (CAPTURE_DROPS).
+core_clk. Every frame is copied up to its first 2,048 bytes, since snap lengths go
+to 2,047, and the core trims each record to the snap length. The copy is written
+behind a head slot. At frame end the head word (frame number, flags and wire
+length) goes into that slot and the whole record is published at once, so the
+core side sees only whole records and never waits in the middle of one. A record
+is one head word and ceil(min(L, 2,048) / 4) data words.
+
+=======================  =============  =====
+Frame                    Arithmetic     Words
+=======================  =============  =====
+64 bytes                 1 + 16         17
+1,518 bytes              1 + 380        381
+2,048 bytes or longer    1 + 512        513
+=======================  =============  =====
+
+Nothing is reserved at SOF. A copy that reaches the unread words is abandoned,
+the next frame reuses its space, and the frame counts in CAPTURE_DROPS. A copy cut
+by a reset of either side or by a lost receive clock is never published. The
+buffer holds one maximum record beside a second copy of up to 511 words, so a
+maximum frame can arrive while the previous maximum record waits for the merge,
+as long as the reader frees 2 words in the 16.4 us that the copy takes. It holds
+60 minimum records. Capture is allowed to overload. Eight ports of captured
+minimum frames would need about 1.7 words per core cycle into a merge that moves
+one, and the records that do not fit are dropped whole and counted.
+
+The published end moves by a whole record, so it cannot cross as a gray count. It
+crosses as a binary value with a toggle that the read side returns. The read side
+takes the value two cycles after the toggle has passed its synchronizer, and the
+writer holds it until the toggle comes back. A record becomes visible about 8
+cycles after its frame ends, and commits that come faster are merged into the
+next publication. Both sides flush when either resets. The read side leaves its
+hold only after the write side has flushed, and each side's in-reset flag is a
+register of its own clock.
+
+A start in the cycle that commits the record before it (a one-byte gap and a
+one-byte preamble, or an RX_DV glitch that looks like one) commits that record
+first. The new head slot opens right behind it with the usual room check, so
+both records are published, or the second is dropped and counted in
+CAPTURE_DROPS. The write side publishes only after it has seen the read side
+leave its hold, which delays a record committed just after a reset by a few
+receive cycles.
+
+Capture core
+------------
+
+The capture core runs in core_clk. It pairs each port's records with the
+decisions of their frames, offers them to the policer and the distributor, and
+merges the survivors into the capture FIFO towards the ring engine.
+
+Decisions
+~~~~~~~~~
+
+A decision is the action word of a frame with the frame's port, number, start
+stamp, rule and flow hash. The core takes lookup decisions from the classifier
+itself. It copies every request that the classifier accepts, with its start stamp,
+into a small FIFO and works out the flow hash there during the lookup. Results
+come back in the order the requests were accepted, so each result meets its
+request at the head of that FIFO. A runt or early RX_ER frame gets its decision
+from its parser together with the runt verdict, with the runt action of the bank
+in force, no rule and the hash of 13 zero bytes.
+
+Each port keeps the number of the last frame decided and a queue of 16 decisions
+that ask for capture. A full queue drops the decision and counts it in
+CAPTURE_OVERRUNS. Frame numbers are compared as 12-bit serial numbers. The reader
+of a port looks at the head record and at the head of its queue:
+
+==========================================  =====================================
+Head decision against the head record       Step
+==========================================  =====================================
+Same frame                                  Offer the record
+Older frame                                 Drop the decision (its copy was never
+                                            published)
+Newer frame, or none queued and the record  Skip the record (not for capture)
+already decided
+None queued and the record not yet decided  Wait
+==========================================  =====================================
+
+Admission and merge
+~~~~~~~~~~~~~~~~~~~
+
+The eight readers take turns, round robin, at one serial slot of 8 cycles. In its
+slot a record goes through the policer with its wire length and channel, and if
+admitted through random early drop on the queue that its hash selects. A record
+that survives waits for the merge, which copies its four header words and
+ceil(captured / 4) data words into the capture FIFO at one word per cycle and
+then leaves the reader to skip the rest of the record. The merge serves the
+waiting readers round robin as well.
+
+Runts are captured under the runt action like any other frame, and the turns keep a
+runt flood from taking capture away from other ports. Each port is sure of one
+slot in eight, which is 15.625 M / 8 = 1.95 M slots/s, more than one port's
+1.58 Mpps at the worst legal load of minimum frames. A port that floods with runts
+at up to 7.8 Mpps fills its own capture buffer and decision queue and loses
+records only there.
+
+A reader whose source is cut by a receive reset while its record is in the merge
+ends the record with a word that has both last and abort set, and the ring engine
+rolls it back. A record that is in the merge when the capture FIFO is reset from
+the SDRAM side is dropped. Both count in CAPTURE_OVERRUNS.
 
 Channel policer
 ---------------
@@ -365,9 +473,22 @@ its cycles and sends its gray code, registered once more near each side of the
 die, to every receive domain, where a two-flop synchronizer samples it and the
 value at the SFD is the stamp. The parser turns the sample back into full time
 from a 256-entry history of the time at each count. The history covers
-256 x 8 ns = 2.048 us. The parser reads a frame's SOF within about 136 cycles of
-its write (a previous record of 34 words read every other cycle, 64 cycles of
-classifier wait and 4 of crossing), well inside that window.
+256 x 8 ns = 2.048 us. The parser keeps every SOF it uses inside that window. Frame ends leave it for
+the statistics at one per 8 cycles per port, while the worst legal frame (no
+data, one preamble byte dropped, an 8-byte gap) takes 15 byte times, so a
+backlog always drains. Runt verdicts wait for earlier lookups in a queue of
+seven per port and never hold up the header FIFO. Under legal load an SOF is
+read within a few cycles (5 at most in the parser unit testbench). A header
+FIFO that has shown a word for 224 cycles without a break is overloaded, and an
+SOF read then is dropped as stale. The frame gets no lookup and no verdict and
+counts in HEADER_DROPS. The remaining 32 counts cover the crossing, the
+sample's own lag and the lookup.
+
+A runt or early RX_ER frame's verdict is queued with its start stamp and the
+number of lookups its port issued before it, and leaves once that many results
+have come back. A lookup verdict always leaves the cycle after its result. One
+result frees at most seven runts, which leave one a cycle before the
+classifier's next result, so verdicts stay in frame order.
 
 A gray count changes one bit per core cycle. While the bits of a copy reach a
 port with a skew under one period, a sample taken during a change reads either
@@ -469,9 +590,17 @@ following rules hold for every domain.
 
 * No port accepts a transfer while the logic behind it is in reset.
 * A FIFO between two domains is flushed on both sides when either side resets.
-  While either side is held it reports full to its writer and empty to its
-  reader, and it tells the unit on each side, which drops any frame or record it
-  was part way through.
+  Each side sees the reset on its own clock within three of its cycles. Until
+  the flush is over it reports full to its writer and empty to its reader and
+  raises its in-reset flag, and the unit on that side drops any frame or record
+  it was part way through. Every flag, full and valid output is a register of
+  the domain that reads it. A word the writer handed over before its side saw
+  the reset is flushed with the rest.
+* A FIFO whose write clock has stopped in reset stays empty and in reset on the
+  read side until that clock runs again.
+* An event toggle has no reset of its own. A source event is dropped while the
+  source side is held, and the destination gives no event while it is held, so
+  a reset of either side alone never shows an event.
 * A register access to a domain in reset answers IN_RESET at once and changes
   nothing. The target acts only on a request it sees arrive after its release,
   never on one left pending across its reset, so an access in the first cycle
@@ -493,7 +622,8 @@ Port                             While the core is held
 ===============================  ==============================================================
 Header FIFOs (from rx)           Full to the receive side, which drops whole headers and counts
                                  them in the next SOF's lost field
-Capture buffers (from rx)        Full to the receive side, which drops whole records
+Capture buffers (from rx)        Flushed. A copy in progress is never published, and published
+                                 records that were not read are lost
 Verdict FIFOs (to tx)            Empty to the transmitters. Buffered frames take the no-verdict
                                  action at their deadline, and verdicts after release for frames
                                  no longer held are discarded by number
@@ -505,7 +635,7 @@ Register bus                     Core and SDRAM-domain addresses answer IN_RESET
 MDC and MDIO pins                MDC low, MDIO released
 ===============================  ==============================================================
 
-After release the classifier takes up the bank in force from the control block,
+After release the classifier still holds the bank in force,
 the policer clears its counts before it admits a frame, and the time restarts at
 zero.
 
@@ -559,7 +689,8 @@ Port                             While rx n is held
 ===============================  ==============================================================
 Header FIFO (to core)            Empty to the parser, which drops the partial header and goes on
                                  with the partner port
-Capture buffer (to core)         Empty to the core, which drops the partial record
+Capture buffer (to core)         Flushed with cap_in_reset high. Unread records are lost, and
+                                 the core drops a record it was part way through
 Forward buffer (to tx)           Empty to the transmitter, which ends a frame being sent with
                                  TX_ER (TX_ABORTS)
 RGMII receive pins               Ignored
@@ -609,15 +740,3 @@ The board's own figure is about 37 spare. The two disagree, and the board's is
 the external figure, so we keep it. The difference of about 15 pins (PHY
 interrupts, relay position sense, LEDs) fits only in the side banks, because
 nothing more fits at 3.3 V. The Pin and bank plan places every pin.
-
-Open points
------------
-
-* Capture on runts. RUNT_ACTION can ask for capture, and runts come much faster
-  than minimum frames (up to 7.8 Mpps per port with 8-byte gaps). The policer
-  and distributor take one frame per 8 cycles, and nothing yet says what their
-  input queue does when a runt flood outruns it. One slot per port in front of
-  the policer would keep the loss on the flooding port. This needs a review
-  row and a rule before the policer is built.
-* Frames longer than 2,000 bytes. Both the forward copy and the capture copy
-  are cut at 2,000 bytes. The Interface document does not yet say so.

@@ -133,7 +133,7 @@ FAULT_STATUS only after the domains are out of reset, and it clears an enable
 written before it.
 
 When a bank has not been written since configuration, the runner skips the
-compiler's writes of zero to it, which shortens a load from 12,206 writes to
+compiler's writes of zero to it, which shortens a load from 12,208 writes to
 about 1,600. This relies on the table RAMs holding zeros after configuration,
 as ECP5 block RAMs without initial values do.
 
@@ -153,12 +153,12 @@ mixed_traffic                            520       16      yes    sizes 64 to 1,
                                                                   ICMP, GRE, ARP, IPv6, four rules with a range
 errors                                   176       9       yes    bad FCS forwarded unchanged, runts and early
                                                                   RX_ER frames dropped, statistics
-runts_forward                            163       6       no     runts forwarded unchanged under RUNT_ACTION
+runts_forward                            163       6       no     runts forwarded unchanged under the bank's runt action
 bridge_stall                             140       8       yes    random flag pauses, a 5 us stall, BAD_CMD,
                                                                   BAD_ADDR, a word with bad byte enables
 dr02_core_reset                  DR-02   412       18      yes    core reset under line rate with a drop rule
 dr02_tx_reset                    DR-02   412       19      yes    tx reset under line rate with a drop rule
-dr03_core_reset_access           DR-03   300       14      yes    48 reads of DEFAULT_ACTION across a core reset
+dr03_core_reset_access           DR-03   300       14      yes    48 reads of NOVERDICT_ACTION across a core reset
 dr03_domain_resets               DR-03   500       19      no     tx, sdram, rx 0, 3 and 7 resets, RESET_STATE
                                                                   read back to back across each release
 dr03_watchdog                    DR-03   2,285     53      no     1 ms watchdog expiry, release window, recovery

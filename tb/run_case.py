@@ -57,13 +57,16 @@ def phy_reset_value(side, phy, register):
 # Build
 
 def source_files(standin):
+    # Packages go first, probe_pkg ahead of the units' own
     package = RTL / "pkg" / "probe_pkg.sv"
-    rtl = sorted(p for p in RTL.rglob("*.sv") if p != package)
+    packages = [package] + sorted(p for p in RTL.rglob("*_pkg.sv") if p != package)
+    rtl = sorted(p for p in RTL.rglob("*.sv") if p not in packages)
     if standin:
         rtl = [p for p in rtl if p.parent.name in ("lib", "port")] + [STANDIN]
+        packages = [p for p in packages if p.parent.name in ("pkg", "port")]
     models = sorted((ROOT / "tb" / "models").glob("*.sv"))
     bench = [ROOT / "tb" / "top" / name for name in BENCH] + [ROOT / "tb" / "top" / "tb_top.sv"]
-    return [package] + rtl + models + bench
+    return packages + rtl + models + bench
 
 
 BENCH = ("tb_pkg.sv", "rgmii_phy.sv", "rgmii_monitor.sv", "mdio_phy.sv", "bridge_host.sv")
@@ -1324,15 +1327,9 @@ def run_once(case, seed, binary, work, log):
         resets = design_frames(report, frames, logs, windows)
         leftover = assign_lookups(frames, logs)
 
-    # Verdicts from the model, with the default and runt actions the host wrote
+    # Verdicts from the model. The default and runt actions belong to each
+    # bank's image (offsets 0x30800 and 0x30804), so no register overrides them.
     override = {"default": None, "runt": None}
-    for command in script.commands:
-        # A default line of a rule set belongs to its bank's image, so only the
-        # host's own writes of DEFAULT_ACTION override it
-        if command.op == "W" and command.address == 0x000100 and "[" not in command.source:
-            override["default"] = command.args[1]
-        if command.op == "W" and command.address == 0x000104:
-            override["runt"] = command.args[1]
     images = script.images
     if case.get("verdict_rules") and case["verdict_rules"] not in images:
         raise CaseError(f"rule set {case['verdict_rules']} is never loaded")

@@ -21,7 +21,8 @@ IVEC_BASE = 0x20000
 ACTION_BASE = 0x30000
 DEFAULT_OFFSET = 0x30800
 DEFAULT_RESET_ACTION = 0x00000001
-RUNT_ACTION_ADDR = 0x000104
+RUNT_OFFSET = 0x30804
+RUNT_RESET_ACTION = 0x00000000
 CLS_COMMIT_ADDR = 0x000040
 
 FORMAT = "sandakan-image-1"
@@ -315,13 +316,12 @@ class Image:
         for r in range(RULES):
             writes.append((base + ACTION_BASE + 4 * r, self.action[r]))
 
-        # The bank's default is always written, so that a set without a default
-        # line never inherits the one last loaded into the same bank.
+        # The bank's default and runt words are always written, so that a set
+        # without those lines never inherits the ones last loaded into the bank.
         default = DEFAULT_RESET_ACTION if self.default_action is None else self.default_action
         writes.append((base + DEFAULT_OFFSET, default))
-
-        if self.runt_action is not None:
-            writes.append((RUNT_ACTION_ADDR, self.runt_action))
+        runt = RUNT_RESET_ACTION if self.runt_action is None else self.runt_action
+        writes.append((base + RUNT_OFFSET, runt))
         return writes
 
     def commit_write(self):

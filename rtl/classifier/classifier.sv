@@ -7,7 +7,8 @@
 // and the reads of the first slice and the interval search start in the
 // transfer cycle, from a copy of the request registered a cycle early. The bank
 // is sampled once when a lookup starts and travels with it, so a commit never
-// splits a lookup across two rule sets.
+// splits a lookup across two rule sets. Runts get the runt action of the bank
+// that new lookups start on, which switches on the same edge as that bank.
 module classifier import probe_pkg::*; (
     input  logic              core_clk,
     input  logic              core_rst,
@@ -20,7 +21,9 @@ module classifier import probe_pkg::*; (
     output reg_rsp_t          reg_rsp,
     input  logic              active_bank,
     output logic              core_bank,
-    output logic [1:0]        bank_idle
+    output logic [1:0]        bank_idle,
+    output action_t           runt_action,
+    output action_t           verdict_runt_action
 );
 
     localparam int TABLES = 27;
@@ -38,6 +41,7 @@ module classifier import probe_pkg::*; (
     logic        ivec_hit;
     logic        action_hit;
     logic        default_hit;
+    logic        runt_hit;
     logic        entry_hit;
 
     assign window      = reg_req.addr[23:19] == 5'b00010 && reg_req.addr[1:0] == 2'b00;
@@ -50,7 +54,9 @@ module classifier import probe_pkg::*; (
     assign ivec_hit    = offset[17:16] == 2'd2 && offset[15:14] == '0;
     assign action_hit  = offset[17:16] == 2'd3 && offset[15:11] == '0;
     assign default_hit = offset[17:16] == 2'd3 && offset[15:2] == 14'h0200;
-    assign entry_hit   = window && (stride_hit || bound_hit || ivec_hit || action_hit || default_hit);
+    assign runt_hit    = offset[17:16] == 2'd3 && offset[15:2] == 14'h0201;
+    assign entry_hit   = window && (stride_hit || bound_hit || ivec_hit || action_hit
+                                    || default_hit || runt_hit);
 
     // Decode registered first, so the write enables of the table RAMs
     // spread over the device start from flops one cycle after the request.
@@ -62,6 +68,7 @@ module classifier import probe_pkg::*; (
     logic        ivec_a;
     logic        action_a;
     logic        default_a;
+    logic        runt_a;
     logic        high_a;
     logic        bank_a;
     logic [15:2] offset_a;
@@ -82,20 +89,26 @@ module classifier import probe_pkg::*; (
         ivec_a    <= ivec_hit;
         action_a  <= action_hit;
         default_a <= default_hit;
+        runt_a    <= runt_hit;
         high_a    <= high_half;
         bank_a    <= write_bank;
         offset_a  <= offset[15:2];
         wdata_a   <= reg_req.wdata;
     end
 
-    // Default action per bank. These flops take their value at configuration
-    // and never reset, because the tables they belong to keep their contents
-    // through a core reset. Both start as forward, like an empty bank.
+    // Default and runt action per bank. These flops take their value at
+    // configuration and never reset, because the tables they belong to keep
+    // their contents through a core reset. Both banks start with a forward
+    // default and a drop runt action. A runt word drops the reserved bits, so
+    // they cost no flops in the words or in the two output registers.
     logic [1:0][31:0] default_word = {32'h00000001, 32'h00000001};
+    action_t [1:0]    runt_word    = '0;
 
     always_ff @(posedge core_clk) begin
         if (req_a && we_a && default_a)
             default_word[bank_a] <= wdata_a;
+        if (req_a && we_a && runt_a)
+            runt_word[bank_a] <= action_t'(wdata_a & 32'h07FF_FFF3);
     end
 
     logic [31:0]       low_word;
@@ -169,11 +182,15 @@ module classifier import probe_pkg::*; (
     logic [2:0]  read_slice;
     lookup_req_t early;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            core_bank <= 1'b0;
-        else
-            core_bank <= active_bank;
+    // The bank for new lookups and its runt action load on the same edge, and
+    // neither is reset, so both follow active_bank through a core reset. A
+    // parser decides a runt's forward bit from runt_action but presents the
+    // verdict a cycle later, when the capture core reads the rest of the
+    // action, so the capture core takes the copy delayed by one cycle.
+    always_ff @(posedge core_clk) begin
+        core_bank           <= active_bank;
+        runt_action         <= runt_word[active_bank];
+        verdict_runt_action <= runt_action;
     end
 
     // The early request feeds the first stride reads and the interval search

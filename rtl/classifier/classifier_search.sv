@@ -43,7 +43,6 @@ module classifier_search (
     // Step 1: group
     logic [6:0]  above_top;
     logic [2:0]  group;
-    logic        group_bank;
     logic [15:0] group_value;
 
     always_comb begin
@@ -52,12 +51,15 @@ module classifier_search (
     end
 
     // Count of ones in the thermometer code
+    logic [2:0] group_next;
+
+    assign group_next = {above_top[3], (above_top[1] && !above_top[3]) || above_top[5],
+                         (above_top[0] && !above_top[1]) || (above_top[2] && !above_top[3])
+                             || (above_top[4] && !above_top[5]) || above_top[6]};
+
     always_ff @(posedge clk) begin
         if (load) begin
-            group       <= {above_top[3], (above_top[1] && !above_top[3]) || above_top[5],
-                            (above_top[0] && !above_top[1]) || (above_top[2] && !above_top[3])
-                                || (above_top[4] && !above_top[5]) || above_top[6]};
-            group_bank  <= bank;
+            group       <= group_next;
             group_value <= value;
         end
     end
@@ -66,15 +68,27 @@ module classifier_search (
     logic [15:0] entry [15];
     logic [14:0] above_entry;
 
+    // Each column reads at its own copy of the bank bit. A single bank flop
+    // fanned out to all 120 RAM cells of both fields, because synthesis merged
+    // the two fields' copies, and that net was the classifier's worst path.
+    // Keep stops the copies being merged again, and the initial value stops
+    // synthesis folding them into the RAM read ports, from where they would
+    // come back as one flop.
     for (genvar j = 0; j < 15; j++) begin : g_column
         logic [15:0] column [16];
+        logic        read_bank = 1'b0;
 
         always_ff @(posedge clk) begin
             if (wr_en && wr_index[3:0] == 4'(j))
                 column[{wr_bank, wr_index[6:4]}] <= wr_data;
         end
 
-        assign entry[j]       = column[{group_bank, group}];
+        (* keep *) always_ff @(posedge clk) begin
+            if (load)
+                read_bank <= bank;
+        end
+
+        assign entry[j]       = column[{read_bank, group}];
         assign above_entry[j] = group_value >= entry[j];
     end
 

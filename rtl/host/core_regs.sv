@@ -35,7 +35,6 @@ module core_regs import probe_pkg::*; (
     input  logic [2:0]  ring_cross_status,
     input  logic [31:0] ring_cross_rdata,
 
-    output action_t     runt_action,
     output logic        noverdict_forward,
 
     output logic        mdio_start,
@@ -84,7 +83,6 @@ module core_regs import probe_pkg::*; (
 
     // Address classes, registered a cycle after the address so that the decode
     // and the register update sit on separate edges
-    logic is_runt;
     logic is_noverdict;
     logic is_time;
     logic is_mdio_cmd;
@@ -96,7 +94,6 @@ module core_regs import probe_pkg::*; (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            is_runt        <= 1'b0;
             is_noverdict   <= 1'b0;
             is_time        <= 1'b0;
             is_mdio_cmd    <= 1'b0;
@@ -106,7 +103,6 @@ module core_regs import probe_pkg::*; (
             is_capture     <= 1'b0;
             is_ring        <= 1'b0;
         end else begin
-            is_runt        <= addr == 24'h000104;
             is_noverdict   <= addr == 24'h000108;
             is_time        <= addr >= 24'h000110 && addr < 24'h000130;
             is_mdio_cmd    <= addr == 24'h000140;
@@ -136,7 +132,6 @@ module core_regs import probe_pkg::*; (
             ring_cross_we     <= 1'b0;
             ring_cross_addr   <= '0;
             ring_cross_wdata  <= '0;
-            runt_action       <= action_t'(32'h00000000);
             noverdict_forward <= 1'b1;
             mdio_start        <= 1'b0;
             mdio_command      <= '0;
@@ -169,10 +164,7 @@ module core_regs import probe_pkg::*; (
                     cross_rdata  <= '0;
                     wait_timer   <= '0;
                     state        <= C_ACK;
-                    if (is_runt) begin
-                        if (we) runt_action <= action_t'(wdata);
-                        else    cross_rdata <= 32'(runt_action);
-                    end else if (is_noverdict) begin
+                    if (is_noverdict) begin
                         if (we) noverdict_forward <= wdata[0];
                         else    cross_rdata       <= {31'h0, noverdict_forward};
                     end else if (is_time) begin

@@ -3,7 +3,7 @@
 // The link, the command sequencer and the control block run on bridge_clk and
 // are reset only by configuration. Core-register accesses cross to core_clk
 // over a four-phase handshake to the core register fabric, which holds the
-// action registers, the MDIO master and the statistics, forwards the time
+// no-verdict action, the MDIO master and the statistics, forwards the time
 // base, rule-table and capture windows, and passes the ring registers on to
 // sdram_clk over a second handshake.
 module host_block import probe_pkg::*; (
@@ -63,7 +63,6 @@ module host_block import probe_pkg::*; (
     input  logic              ring_cross_ack,
     input  logic [2:0]        ring_cross_status,
     input  logic [31:0]       ring_cross_rdata,
-    output action_t           runt_action,
     output logic              noverdict_forward,
     input  hdr_eof_t [7:0]    frame_end,
     input  logic [7:0]        frame_end_valid,
@@ -274,7 +273,6 @@ module host_block import probe_pkg::*; (
         .ring_cross_ack    (ring_cross_ack),
         .ring_cross_status (ring_cross_status),
         .ring_cross_rdata  (ring_cross_rdata),
-        .runt_action       (runt_action),
         .noverdict_forward (noverdict_forward),
         .mdio_start        (mdio_start),
         .mdio_command      (mdio_command),

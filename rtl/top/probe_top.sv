@@ -1,4 +1,4 @@
-// Probe top level: pins, clocking, resets and the units of the frame path
+// Probe top level: pins, clocking, resets and the units of the frame and capture paths
 module probe_top (
     // board clock and time reference
     input  logic        ref_clk_25,
@@ -46,10 +46,14 @@ module probe_top (
 
     import probe_pkg::*;
 
+
     // Clocks
     logic tx_clk;
     logic core_clk;
     logic sdram_clk_int;
+    // Drives the SDRAM clock pin alone, two VCO cycles (3.2 ns) after the
+    // other outputs, as the SDRAM budget needs
+    logic sdram_clk_shift;
     logic osc_clk;
     logic pll_locked;
 
@@ -76,7 +80,11 @@ module probe_top (
         .CLKOS2_ENABLE("ENABLED"),
         .CLKOS2_DIV(5),
         .CLKOS2_CPHASE(4),
-        .CLKOS2_FPHASE(0)
+        .CLKOS2_FPHASE(0),
+        .CLKOS3_ENABLE("ENABLED"),
+        .CLKOS3_DIV(5),
+        .CLKOS3_CPHASE(6),
+        .CLKOS3_FPHASE(0)
     ) pll (
         .CLKI(ref_clk_25),
         .CLKFB(tx_clk),
@@ -95,7 +103,7 @@ module probe_top (
         .CLKOP(tx_clk),
         .CLKOS(core_clk),
         .CLKOS2(sdram_clk_int),
-        .CLKOS3(),
+        .CLKOS3(sdram_clk_shift),
         .LOCK(pll_locked),
         .INTLOCK(),
         .REFCLK(),
@@ -171,11 +179,12 @@ module probe_top (
     logic              active_bank_core;
     logic              core_bank;
     logic [1:0]        bank_idle;
-    action_t           default_action;
     action_t           runt_action;
+    action_t           verdict_runt_action;
     logic              noverdict_forward;
 
-    sync_bit active_bank_sync (.clk(core_clk), .rst(core_rst), .d(active_bank), .q(active_bank_core));
+    // Not reset, so the bank in force stays in view through a core reset
+    sync_bit active_bank_sync (.clk(core_clk), .rst(1'b0), .d(active_bank), .q(active_bank_core));
 
     // Register slices between the parsers and the shared classifier
     // The parsers sit beside their ports on both edges of the device and the
@@ -210,7 +219,8 @@ module probe_top (
         .active_bank    (active_bank_core),
         .core_bank      (core_bank),
         .bank_idle      (bank_idle),
-        .default_action (default_action)
+        .runt_action    (runt_action),
+        .verdict_runt_action (verdict_runt_action)
     );
 
     // Port pairs and their parsers
@@ -222,15 +232,19 @@ module probe_top (
     logic [7:0]       rx_in_reset;
     logic [7:0]       rx_clock_lost;
     logic [7:0]       fwd_stall;
+    hdr_word_t [7:0]  cap_word;
+    logic [7:0]       cap_valid;
+    logic [7:0]       cap_read;
+    logic [7:0]       cap_in_reset;
+    verdict_t [7:0]   verdict;
+    logic [7:0]       verdict_valid;
+    logic [7:0]       verdict_runt;
+    time_t [7:0]      verdict_stamp;
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : pairs
         hdr_word_t [1:0] hdr_word;
         logic [1:0]      hdr_valid;
         logic [1:0]      hdr_read;
-        hdr_word_t [1:0] cap_word;
-        logic [1:0]      cap_valid;
-        verdict_t [1:0]  verdict;
-        logic [1:0]      verdict_valid;
 
         port_pair #(.FIRST_PORT(2 * pair)) u_port (
             .rgmii_rxc         (rgmii_rxc[2 * pair +: 2]),
@@ -250,11 +264,12 @@ module probe_top (
             .hdr_word          (hdr_word),
             .hdr_valid         (hdr_valid),
             .hdr_read          (hdr_read),
-            .cap_word          (cap_word),
-            .cap_valid         (cap_valid),
-            .cap_read          (2'b11),
-            .verdict           (verdict),
-            .verdict_valid     (verdict_valid),
+            .cap_word          (cap_word[2 * pair +: 2]),
+            .cap_valid         (cap_valid[2 * pair +: 2]),
+            .cap_read          (cap_read[2 * pair +: 2]),
+            .cap_in_reset      (cap_in_reset[2 * pair +: 2]),
+            .verdict           (verdict[2 * pair +: 2]),
+            .verdict_valid     (verdict_valid[2 * pair +: 2]),
             .noverdict_forward (noverdict_forward),
             .ev_forwarded      (ev_forwarded[2 * pair +: 2]),
             .ev_rule_drop      (ev_rule_drop[2 * pair +: 2]),
@@ -278,8 +293,10 @@ module probe_top (
             .res                (lookup_res),
             .res_valid          (lookup_res_valid),
             .runt_action        (runt_action),
-            .verdict            (verdict),
-            .verdict_valid      (verdict_valid),
+            .verdict            (verdict[2 * pair +: 2]),
+            .verdict_valid      (verdict_valid[2 * pair +: 2]),
+            .verdict_runt       (verdict_runt[2 * pair +: 2]),
+            .verdict_stamp      (verdict_stamp[2 * pair +: 2]),
             .frame_end          (frame_end[2 * pair +: 2]),
             .frame_end_valid    (frame_end_valid[2 * pair +: 2]),
             .headers_lost       (headers_lost[2 * pair +: 2]),
@@ -287,10 +304,157 @@ module probe_top (
         );
     end
 
+    // Capture core
+    reg_req_t         capture_req;
+    reg_rsp_t         capture_rsp;
+    capture_word_t    capture_data;
+    logic             capture_valid;
+    logic             capture_ready;
+    logic             capture_in_reset;
+    logic [7:0][14:0] occupancy;
+    logic             occupancy_toggle;
+
+    capture_core u_capture (
+        .core_clk         (core_clk),
+        .core_rst         (core_rst),
+        .cap_word         (cap_word),
+        .cap_valid        (cap_valid),
+        .cap_read         (cap_read),
+        .cap_in_reset     (cap_in_reset),
+        .lookup_req       (lookup_req),
+        .lookup_req_valid (lookup_req_valid),
+        .lookup_req_ready (lookup_req_ready),
+        .lookup_res       (lookup_res),
+        .lookup_res_valid (lookup_res_valid),
+        .verdict          (verdict),
+        .verdict_valid    (verdict_valid),
+        .verdict_runt     (verdict_runt),
+        .verdict_stamp    (verdict_stamp),
+        .runt_action      (verdict_runt_action),
+        .capture_data     (capture_data),
+        .capture_valid    (capture_valid),
+        .capture_ready    (capture_ready),
+        .capture_in_reset (capture_in_reset),
+        .occupancy        (occupancy),
+        .occupancy_toggle (occupancy_toggle),
+        .reg_req          (capture_req),
+        .reg_rsp          (capture_rsp)
+    );
+
+    // Ring engine and SDRAM controller
+    logic        ring_cross_req;
+    logic        ring_cross_we;
+    logic [23:0] ring_cross_addr;
+    logic [31:0] ring_cross_wdata;
+    logic        ring_cross_ack;
+    logic [2:0]  ring_cross_status;
+    logic [31:0] ring_cross_rdata;
+    logic        request_valid;
+    logic        request_ready;
+    logic [2:0]  request_queue;
+    logic [23:0] request_credit;
+    logic [31:0] record_data;
+    logic        record_valid;
+    logic        record_ready;
+    logic        record_last;
+    logic        record_source_reset;
+    logic        wr_valid, wr_ready, wr_last, wr_done, wr_done_last;
+    logic [22:0] wr_addr;
+    logic [31:0] wr_data;
+    logic        rd_valid, rd_ready, rd_data_valid;
+    logic [22:0] rd_addr;
+    logic [15:0] rd_tag, rd_data_tag;
+    logic [31:0] rd_data;
+    logic        sdram_init_done;
+
+    ring_engine u_ring (
+        .core_clk            (core_clk),
+        .core_rst            (core_rst),
+        .capture_data        (capture_data),
+        .capture_valid       (capture_valid),
+        .capture_ready       (capture_ready),
+        .capture_in_reset    (capture_in_reset),
+        .ring_cross_req      (ring_cross_req),
+        .ring_cross_we       (ring_cross_we),
+        .ring_cross_addr     (ring_cross_addr),
+        .ring_cross_wdata    (ring_cross_wdata),
+        .ring_cross_ack      (ring_cross_ack),
+        .ring_cross_status   (ring_cross_status),
+        .ring_cross_rdata    (ring_cross_rdata),
+        .sdram_clk           (sdram_clk_int),
+        .sdram_rst           (sdram_rst),
+        .occupancy           (occupancy),
+        .occupancy_toggle    (occupancy_toggle),
+        .wr_valid            (wr_valid),
+        .wr_ready            (wr_ready),
+        .wr_addr             (wr_addr),
+        .wr_data             (wr_data),
+        .wr_last             (wr_last),
+        .wr_done             (wr_done),
+        .wr_done_last        (wr_done_last),
+        .rd_valid            (rd_valid),
+        .rd_ready            (rd_ready),
+        .rd_addr             (rd_addr),
+        .rd_tag              (rd_tag),
+        .rd_data_valid       (rd_data_valid),
+        .rd_data             (rd_data),
+        .rd_data_tag         (rd_data_tag),
+        .init_done           (sdram_init_done),
+        .bridge_clk          (bridge_clk),
+        .bridge_rst          (config_rst),
+        .request_valid       (request_valid),
+        .request_ready       (request_ready),
+        .request_queue       (request_queue),
+        .request_credit      (request_credit),
+        .record_data         (record_data),
+        .record_valid        (record_valid),
+        .record_ready        (record_ready),
+        .record_last         (record_last),
+        .record_source_reset (record_source_reset)
+    );
+
+    sdram_ctrl u_sdram (
+        .sdram_clk       (sdram_clk_int),
+        .sdram_clk_shift (sdram_clk_shift),
+        .sdram_rst       (sdram_rst),
+        .wr_valid        (wr_valid),
+        .wr_ready        (wr_ready),
+        .wr_addr         (wr_addr),
+        .wr_data         (wr_data),
+        .wr_last         (wr_last),
+        .wr_done         (wr_done),
+        .wr_done_last    (wr_done_last),
+        .rd_valid        (rd_valid),
+        .rd_ready        (rd_ready),
+        .rd_addr         (rd_addr),
+        .rd_tag          (rd_tag),
+        .rd_data_valid   (rd_data_valid),
+        .rd_data         (rd_data),
+        .rd_data_tag     (rd_data_tag),
+        .init_done       (sdram_init_done),
+        .ram_clk         (sdram_clk),
+        .ram_cke         (sdram_cke),
+        .ram_cs_n        (sdram_cs_n),
+        .ram_ras_n       (sdram_ras_n),
+        .ram_cas_n       (sdram_cas_n),
+        .ram_we_n        (sdram_we_n),
+        .ram_ba          (sdram_ba),
+        .ram_a           (sdram_a),
+        .ram_dqm         (sdram_dqm),
+        .ram_dq          (sdram_dq)
+    );
+
     // Host side
+    logic [31:0] bridge_data_in;
     logic [31:0] bridge_data_out;
     logic        bridge_data_oe;
+    logic [3:0]  bridge_be_in;
     logic [3:0]  bridge_be_out;
+    logic        bridge_rxf_q;
+    logic        bridge_txe_q;
+    logic        bridge_oe_d;
+    logic        bridge_rd_d;
+    logic        bridge_wr_d;
     logic [3:0]  pair_enable;
     logic        watchdog_kick;
     logic [15:0] watchdog_timeout;
@@ -301,16 +465,16 @@ module probe_top (
     host_block u_host (
         .bridge_clk          (bridge_clk),
         .config_rst          (config_rst),
-        .bridge_data_in      (bridge_data),
+        .bridge_data_in      (bridge_data_in),
         .bridge_data_out     (bridge_data_out),
         .bridge_data_oe      (bridge_data_oe),
-        .bridge_be_in        (bridge_be),
+        .bridge_be_in        (bridge_be_in),
         .bridge_be_out       (bridge_be_out),
-        .bridge_rxf_n        (bridge_rxf_n),
-        .bridge_txe_n        (bridge_txe_n),
-        .bridge_oe_n         (bridge_oe_n),
-        .bridge_rd_n         (bridge_rd_n),
-        .bridge_wr_n         (bridge_wr_n),
+        .bridge_rxf_n        (bridge_rxf_q),
+        .bridge_txe_n        (bridge_txe_q),
+        .bridge_oe_n         (bridge_oe_d),
+        .bridge_rd_n         (bridge_rd_d),
+        .bridge_wr_n         (bridge_wr_d),
         .bridge_reset_n      (bridge_reset_n),
         .core_rst_req        (core_rst_req),
         .tx_rst_req          (tx_rst_req),
@@ -330,10 +494,15 @@ module probe_top (
         .fault_status        (fault_status),
         .relay_state         (relay_state),
         .phy_reset_n         (phy_reset_n),
-        .record_data         (32'd0),
-        .record_valid        (1'b0),
-        .record_last         (1'b0),
-        .record_ready        (),
+        .request_valid       (request_valid),
+        .request_ready       (request_ready),
+        .request_queue       (request_queue),
+        .request_credit      (request_credit),
+        .record_data         (record_data),
+        .record_valid        (record_valid),
+        .record_last         (record_last),
+        .record_ready        (record_ready),
+        .record_source_reset (record_source_reset),
         .queue_credit        (),
         .core_clk            (core_clk),
         .core_rst            (core_rst),
@@ -341,8 +510,15 @@ module probe_top (
         .classifier_rsp      (classifier_rsp),
         .time_req            (time_req),
         .time_rsp            (time_rsp),
-        .default_action      (default_action),
-        .runt_action         (runt_action),
+        .capture_req         (capture_req),
+        .capture_rsp         (capture_rsp),
+        .ring_cross_req      (ring_cross_req),
+        .ring_cross_we       (ring_cross_we),
+        .ring_cross_addr     (ring_cross_addr),
+        .ring_cross_wdata    (ring_cross_wdata),
+        .ring_cross_ack      (ring_cross_ack),
+        .ring_cross_status   (ring_cross_status),
+        .ring_cross_rdata    (ring_cross_rdata),
         .noverdict_forward   (noverdict_forward),
         .frame_end           (frame_end),
         .frame_end_valid     (frame_end_valid),
@@ -360,8 +536,26 @@ module probe_top (
         .mdio_in             (mdio)
     );
 
-    assign bridge_data = bridge_data_oe ? bridge_data_out : 'z;
-    assign bridge_be   = bridge_data_oe ? bridge_be_out : 'z;
+    bridge_pins u_bridge_pins (
+        .bridge_clk    (bridge_clk),
+        .bridge_data   (bridge_data),
+        .bridge_be     (bridge_be),
+        .bridge_rxf_n  (bridge_rxf_n),
+        .bridge_txe_n  (bridge_txe_n),
+        .bridge_oe_n   (bridge_oe_n),
+        .bridge_rd_n   (bridge_rd_n),
+        .bridge_wr_n   (bridge_wr_n),
+        .link_data_in  (bridge_data_in),
+        .link_be_in    (bridge_be_in),
+        .link_rxf_n    (bridge_rxf_q),
+        .link_txe_n    (bridge_txe_q),
+        .link_data_out (bridge_data_out),
+        .link_be_out   (bridge_be_out),
+        .link_data_oe  (bridge_data_oe),
+        .link_oe_n     (bridge_oe_d),
+        .link_rd_n     (bridge_rd_d),
+        .link_wr_n     (bridge_wr_d)
+    );
 
     for (genvar side = 0; side < 2; side++) begin : management
         assign mdio[side] = mdio_oe[side] ? mdio_out[side] : 1'bz;
@@ -386,17 +580,5 @@ module probe_top (
         .relay_state      (relay_state),
         .fault_status     (fault_status)
     );
-
-    // Capture path not built: SDRAM held idle
-    assign sdram_clk   = 1'b0;
-    assign sdram_cke   = 1'b0;
-    assign sdram_cs_n  = 1'b1;
-    assign sdram_ras_n = 1'b1;
-    assign sdram_cas_n = 1'b1;
-    assign sdram_we_n  = 1'b1;
-    assign sdram_ba    = '0;
-    assign sdram_a     = '0;
-    assign sdram_dqm   = 1'b1;
-    assign sdram_dq    = 'z;
 
 endmodule

@@ -23,7 +23,7 @@ SLICES = 8
 FIELD_TABLES = {"src": (0, 32), "dst": (8, 32), "proto": (16, 8), "sport": (18, 16), "dport": (22, 16)}
 INGRESS_TABLE = 26
 PROTO_NAMES = {"tcp": 6, "udp": 17, "icmp": 1}
-TABLE_WRITES = 27 * 8 * 17 * 2 + 2 * 127 + 2 * 128 * 8 * 2 + 512 + 1
+TABLE_WRITES = 27 * 8 * 17 * 2 + 2 * 127 + 2 * 128 * 8 * 2 + 512 + 2
 
 
 # reference reading of the rule syntax
@@ -215,8 +215,7 @@ def reference_writes(text, bank):
     for r in range(512):
         writes.append((base + 0x30000 + 4 * r, action[r]))
     writes.append((base + 0x30800, 0x00000001 if default is None else default))
-    if runt is not None:
-        writes.append((0x000104, runt))
+    writes.append((base + 0x30804, 0x00000000 if runt is None else runt))
     return writes
 
 
@@ -471,14 +470,14 @@ def test_default_and_runt_words():
     assert image.default_action == 0x00000001
     assert image.runt_action == 0x0040FFF2
     writes = image.register_writes()
-    assert len(writes) == TABLE_WRITES + 1
-    assert writes[-2:] == [(0x130800, 0x00000001), (0x000104, 0x0040FFF2)]
+    assert len(writes) == TABLE_WRITES
+    assert writes[-2:] == [(0x130800, 0x00000001), (0x130804, 0x0040FFF2)]
     assert image.interval_counts == [1, 3]
     assert image.bounds[1][:3] == [135, 140, 0xFFFF]
 
-    image = compile_rules("runt action=drop\n", 0)
+    image = compile_rules("runt action=forward,capture snap=60\n", 0)
     assert image.rule_count == 0
-    assert image.register_writes()[TABLE_WRITES:] == [(0x000104, 0)]
+    assert image.register_writes()[-2:] == [(0x130800, 0x00000001), (0x130804, 0x003C0003)]
     assert len(compile_rules("dport=80", 0).register_writes()) == TABLE_WRITES
 
 
@@ -547,7 +546,8 @@ def test_write_addresses_and_halves():
     assert writes[vectors + 2048 + 16 * 1 + 2] == (0x120000 + (128 + 1) * 64 + 8, 1)
     assert writes[vectors + 2048 + 16 * 2 + 2] == (0x120000 + (128 + 2) * 64 + 8, 0)
     assert writes[vectors + 4096] == (0x130000, 1)
-    assert writes[-2] == (0x1307FC, 0) and writes[-1] == (0x130800, 0x00000001)
+    assert writes[-3] == (0x1307FC, 0) and writes[-2] == (0x130800, 0x00000001)
+    assert writes[-1] == (0x130804, 0x00000000)
 
 
 def test_bank_windows_and_commit():
@@ -557,9 +557,9 @@ def test_bank_windows_and_commit():
     assert zero.bank == 0 and one.bank == 1
     assert zero.commit_write() == (0x000040, 0) and one.commit_write() == (0x000040, 1)
     pairs = list(zip(zero.register_writes(), one.register_writes()))
-    for (address0, data0), (address1, data1) in pairs[:TABLE_WRITES]:
+    assert len(pairs) == TABLE_WRITES
+    for (address0, data0), (address1, data1) in pairs:
         assert 0x100000 <= address0 < 0x140000 and address1 == address0 + 0x40000 and data0 == data1
-    assert pairs[TABLE_WRITES:] == [((0x104, 0x0040FFF2), (0x104, 0x0040FFF2))]
 
 
 def test_default_written_into_each_bank():
@@ -569,20 +569,33 @@ def test_default_written_into_each_bank():
         missing = compile_rules("dport=80 action=drop", bank)
         for image, word in ((given, 0x00400092), (missing, 0x00000001)):
             writes = image.register_writes()
-            assert writes[TABLE_WRITES - 1] == (base + 0x30800, word)
+            assert writes[TABLE_WRITES - 2] == (base + 0x30800, word)
             assert [address for address, _ in writes].count(base + 0x30800) == 1
             assert all(address >= 0x100000 for address, _ in writes)
     assert missing.default_action is None
 
 
 def test_cli_default_in_host_script(tmp_path):
-    """Rule compiler, Host scripts: the bank's default goes in with the tables, before the commit."""
-    (tmp_path / "set.rules").write_text("default action=drop\nsrc=10.0.0.0/8\n")
+    """Rule compiler, Host scripts: the bank's default and runt words go in with the tables, before the commit."""
+    (tmp_path / "set.rules").write_text("default action=drop\nrunt action=capture channel=5\nsrc=10.0.0.0/8\n")
     run = run_rulec("set.rules", "--bank", "1", "--writes", "out.txt", "--commit", cwd=tmp_path)
     assert run.returncode == 0, run.stderr
     lines = (tmp_path / "out.txt").read_text().splitlines()
-    assert lines[-2:] == ["write 0x170800 0x00000000", "write 0x000040 0x00000001"]
-    assert not any(line.startswith("write 0x000100 ") for line in lines)
+    assert lines[-3:] == ["write 0x170800 0x00000000", "write 0x170804 0x00000052", "write 0x000040 0x00000001"]
+    assert not any(line.startswith(("write 0x000100 ", "write 0x000104 ")) for line in lines)
+
+
+def test_runt_written_into_each_bank():
+    """Interface, Rule tables: the runt action word sits at offset 0x30804 of its bank's window."""
+    for bank, base in ((0, 0x100000), (1, 0x140000)):
+        given = compile_rules("dport=80 action=drop\nrunt action=drop,capture snap=64 channel=9", bank)
+        missing = compile_rules("dport=80 action=drop", bank)
+        for image, word in ((given, 0x00400092), (missing, 0x00000000)):
+            writes = image.register_writes()
+            assert writes[-1] == (base + 0x30804, word)
+            assert [address for address, _ in writes].count(base + 0x30804) == 1
+            assert all(base <= address < base + 0x40000 for address, _ in writes)
+    assert missing.runt_action is None
 
 
 def test_json_round_trip():

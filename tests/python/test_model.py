@@ -244,6 +244,17 @@ def test_runt_reset_action():
     assert (verdict.action, verdict.forward, verdict.capture, verdict.lookup) == (0, False, False, False)
 
 
+def test_runt_action_comes_from_the_bank_image():
+    """Bit-exact model, Frame verdict: a runt takes the runt word its own bank holds, never another set's."""
+    runt = build_frame(length=60)
+    old = compile_rules("runt action=forward\ndefault action=drop\n", 0)
+    new = compile_rules("dport=80 action=forward\n", 1)
+    for image, word in ((old, 0x00000001), (new, 0x00000000)):
+        verdict = frame_verdict(image, runt, 3)
+        assert (verdict.action, verdict.lookup, verdict.runt) == (word, False, True)
+        assert image.register_writes()[-1] == (0x100000 + 0x40000 * image.bank + 0x30804, word)
+
+
 def test_rx_error_before_and_after_lookup():
     """Bit-exact model, Frame verdict: RX_ER takes the runt action only when no lookup was issued."""
     image = compile_rules(VERDICT_RULES, 1)

@@ -8,13 +8,18 @@ import sys
 from pathlib import Path
 
 from sandakan.compiler import SLICE_WIDTH, compile_rules
-from sandakan.model import Key, classify
+from sandakan.model import Key, classify, frame_verdict
 
 STREAMS = 4
 # each set has its own default action, so a result shows which bank's default it took
 DEFAULT_LINES = ("default action=forward,capture snap=96 channel=7",
                  "default action=drop snap=60 channel=300",
                  "default action=drop,capture snap=2047 channel=4095")
+
+# Set 2 has no runt line, so loading it must clear set 0's runt word from bank 1
+RUNT_LINES = ("runt action=forward,capture snap=64 channel=17",
+              "runt action=drop,capture snap=2000 channel=4000",
+              None)
 
 # set 0 goes to bank 1 first, then set 1 to bank 0 and set 2 to bank 1 under traffic
 SETS = ((512, 1), (512, 0), (200, 1))
@@ -200,6 +205,8 @@ def main():
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected rule, past the lookups on the configured bank, "
                              "to show that the testbench catches it")
+    parser.add_argument("--corrupt-runt", action="store_true",
+                        help="flip one bit of set 1's expected runt action")
     args = parser.parse_args()
     rng = random.Random(args.seed)
     args.out.mkdir(parents=True, exist_ok=True)
@@ -207,8 +214,10 @@ def main():
     maker = RuleMaker(rng)
     images, rulesets = [], []
     for number, (count, bank) in enumerate(SETS):
-        text = "\n".join([f"# classifier testbench set {number}", DEFAULT_LINES[number]]
-                         + [maker.rule() for _ in range(count)]) + "\n"
+        lines = [f"# classifier testbench set {number}", DEFAULT_LINES[number]]
+        if RUNT_LINES[number]:
+            lines.append(RUNT_LINES[number])
+        text = "\n".join(lines + [maker.rule() for _ in range(count)]) + "\n"
         rules_path = args.out / f"set{number}.rules"
         rules_path.write_text(text)
         writes_path = args.out / f"set{number}.writes"
@@ -230,6 +239,16 @@ def main():
         from sandakan.compiler import parse_rules
         rulesets.append(parse_rules(text))
         print(f"set {number}: {count} rules, bank {bank}, {len(pairs)} writes from {source}")
+
+    # runt action of each set as the model gives it, then the configured bank's
+    runts = [frame_verdict(image, bytes(60), 0).action for image in images]
+    runts.append(frame_verdict(compile_rules("", 0), bytes(60), 0).action)
+    if args.corrupt_runt:
+        runts[1] ^= 1 << 4
+        print("expected runt action of set 1 corrupted")
+    with open(args.out / "runt.hex", "w") as handle:
+        handle.write(f"{len(runts):x}\n" + "".join(f"{word:08x}\n" for word in runts))
+    print("runt actions: " + ", ".join(f"{word:08x}" for word in runts))
 
     keys = [key_for(rng, rng.choice(rulesets), maker) for _ in range(args.keys)]
     totals = [[0] * 5 for _ in SETS]

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--corrupt-ram] [--seed N]
+# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--corrupt-runt] [--corrupt-ram] [--seed N]
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

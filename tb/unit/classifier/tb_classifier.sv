@@ -1,4 +1,4 @@
-// Classifier unit testbench: table loads, full-rate lookups and commits under traffic
+// Classifier unit testbench: table loads, full-rate lookups, runt actions and commits under traffic
 
 module tb_classifier;
     import probe_pkg::*;
@@ -18,6 +18,8 @@ module tb_classifier;
     logic              active_bank;
     logic              core_bank;
     logic [1:0]        bank_idle;
+    action_t           runt_action;
+    action_t           verdict_runt_action;
 
     classifier dut (.*);
 
@@ -41,6 +43,7 @@ module tb_classifier;
     } vector_t;
 
     vector_t     vectors [];
+    logic [31:0] runt_expect [SETS + 1];
     string       directory;
     int          errors = 0;
 
@@ -70,6 +73,20 @@ module tb_classifier;
                 vectors[i].action[s]  = word[9 + 4*s];
                 vectors[i].flags[s]   = word[10 + 4*s][3:0];
             end
+        end
+        $fclose(handle);
+    endtask
+
+    // Runt action of each set, and last that of the configured bank
+    task automatic read_runts();
+        int handle, count, got;
+        handle = $fopen({directory, "/runt.hex"}, "r");
+        if (handle == 0) $fatal(1, "cannot open runt.hex");
+        got = $fscanf(handle, "%h", count);
+        if (got != 1 || count != SETS + 1) $fatal(1, "runt.hex: bad count");
+        for (int s = 0; s <= SETS; s++) begin
+            got = $fscanf(handle, "%h", runt_expect[s]);
+            if (got != 1) $fatal(1, "runt.hex: short at set %0d", s);
         end
         $fclose(handle);
     endtask
@@ -121,8 +138,8 @@ module tb_classifier;
                     errors++;
                 end
                 bus_access(1'b1, address, data, RSP_OK);
-            end else if (address == 24'h000100) begin
-                $fatal(1, "set%0d.hex writes the retired DEFAULT_ACTION register", number);
+            end else begin
+                $fatal(1, "set%0d.hex writes %06h, outside the bank window", number, address);
             end
         end
         $fclose(handle);
@@ -258,10 +275,51 @@ module tb_classifier;
         end
     endtask
 
+    // The runt action shown in a cycle must be that of the set whose lookups
+    // start in the same cycle, and the copy for the capture side lags it by one.
+    bit          runt_checking = 0;
+    logic [31:0] runt_last;
+    logic        bank_last;
+    int          runt_cycles = 0;
+    int          runt_switches = 0;
+
+    task automatic check_runt();
+        int s;
+        if (!runt_checking)
+            return;
+        s = bank_set[core_bank];
+        if (s < 0) begin
+            $display("ERROR: cycle %0d: runt action taken from bank %0d while it is loaded", cycle, core_bank);
+            errors++;
+        end else if (32'(runt_action) !== runt_expect[s]) begin
+            $display("ERROR: cycle %0d: runt action %08h, bank %0d holds set %0d with runt action %08h",
+                     cycle, runt_action, core_bank, s, runt_expect[s]);
+            errors++;
+        end
+        if (runt_cycles > 0) begin
+            if (32'(verdict_runt_action) !== runt_last) begin
+                $display("ERROR: cycle %0d: verdict runt action %08h, a cycle earlier the runt action was %08h",
+                         cycle, verdict_runt_action, runt_last);
+                errors++;
+            end
+            if (32'(runt_action) !== runt_last) begin
+                runt_switches++;
+                if (core_bank == bank_last) begin
+                    $display("ERROR: cycle %0d: runt action changed without the bank", cycle);
+                    errors++;
+                end
+            end
+        end
+        runt_last = 32'(runt_action);
+        bank_last = core_bank;
+        runt_cycles++;
+    endtask
+
     always @(posedge core_clk) begin
         cycle++;
         check_idle();
         check_result();
+        check_runt();
         drive_streams();
     end
 
@@ -301,12 +359,14 @@ module tb_classifier;
         int timeout;
         if (!$value$plusargs("vectors=%s", directory)) $fatal(1, "no +vectors=DIR");
         read_keys();
+        read_runts();
         req_valid      = '0;
         req            = '0;
         reg_req        = '0;
         active_bank    = 1'b0;
 
         repeat (4) @(posedge core_clk);
+        runt_checking = 1;
         core_rst <= 1'b0;
         repeat (2) @(posedge core_clk);
 
@@ -316,12 +376,13 @@ module tb_classifier;
         bus_access(1'b1, 24'h10D800, 32'h0, RSP_BAD_ADDR);   // table 27
         bus_access(1'b1, 24'h1101FC, 32'h0, RSP_BAD_ADDR);   // boundary 127
         bus_access(1'b1, 24'h124000, 32'h0, RSP_BAD_ADDR);   // past the interval vectors
-        bus_access(1'b1, 24'h130804, 32'h0, RSP_BAD_ADDR);   // past the default action
+        bus_access(1'b1, 24'h130808, 32'h0, RSP_BAD_ADDR);   // past the runt action
         bus_access(1'b1, 24'h130C00, 32'h0, RSP_BAD_ADDR);
         bus_access(1'b0, 24'h170800, 32'h0, RSP_BAD_ADDR);   // default action read
+        bus_access(1'b0, 24'h170804, 32'h0, RSP_BAD_ADDR);   // runt action read
 
         // traffic on the configured bank 0 while set 0 goes into bank 1, then
-        // the commit switches rules and default together
+        // the commit switches rules, default and runt action together
         traffic = 1;
         load_set(0, 1);
         commit(1);
@@ -377,6 +438,12 @@ module tb_classifier;
             $display("set %0d: %0d results, %0d took the set's default, later slice also matching %0d, interval decided %0d, field absent %0d, winner past slice 0 %0d",
                      s, checked[s], defaulted[s], coverage[s][0], coverage[s][1], coverage[s][2], coverage[s][3]);
         $display("results that differ between sets: %0d", discriminating);
+        $display("runt action: %0d cycles checked, %0d changes, each with the bank for new lookups",
+                 runt_cycles, runt_switches);
+        if (runt_switches != 3) begin
+            $display("ERROR: runt action changed %0d times over three commits", runt_switches);
+            errors++;
+        end
         for (int s = 0; s < SETS; s++)
             for (int b = 0; b < 4; b++)
                 if (coverage[s][b] == 0 && !(s == 2 && b == 0)) begin

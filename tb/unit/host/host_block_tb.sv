@@ -22,8 +22,8 @@ module host_block_tb;
     logic             bridge_data_oe;
     logic [3:0]       bridge_be_in;
     logic [3:0]       bridge_be_out;
-    logic             bridge_rxf_n = 1'b1;
-    logic             bridge_txe_n = 1'b1;
+    logic             bridge_rxf_n;
+    logic             bridge_txe_n;
     logic             bridge_oe_n;
     logic             bridge_rd_n;
     logic             bridge_wr_n;
@@ -70,7 +70,6 @@ module host_block_tb;
     logic             ring_cross_ack = 1'b0;
     logic [2:0]       ring_cross_status = 3'd0;
     logic [31:0]      ring_cross_rdata = '0;
-    action_t          runt_action;
     logic             noverdict_forward;
     hdr_eof_t [7:0]   frame_end = '0;
     logic [7:0]       frame_end_valid = '0;
@@ -88,6 +87,34 @@ module host_block_tb;
     logic [1:0]       mdio_in;
 
     host_block dut (.*);
+
+    // Bridge pins, with the I/O cell registers between the chip and the DUT
+    wire  [31:0] pad_data;
+    wire  [3:0]  pad_be;
+    logic        pad_rxf_n = 1'b1;
+    logic        pad_txe_n = 1'b1;
+    logic        pad_oe_n;
+    logic        pad_rd_n;
+    logic        pad_wr_n;
+    logic [31:0] chip_data = '0;
+    logic [3:0]  chip_be = '0;
+    logic [35:0] released;
+
+    assign pad_data = pad_oe_n ? 'z : chip_data;
+    assign pad_be   = pad_oe_n ? 'z : chip_be;
+
+    bridge_pins pins (
+        .bridge_clk, .bridge_data(pad_data), .bridge_be(pad_be), .bridge_rxf_n(pad_rxf_n),
+        .bridge_txe_n(pad_txe_n), .bridge_oe_n(pad_oe_n), .bridge_rd_n(pad_rd_n), .bridge_wr_n(pad_wr_n),
+        .link_data_in(bridge_data_in), .link_be_in(bridge_be_in), .link_rxf_n(bridge_rxf_n),
+        .link_txe_n(bridge_txe_n), .link_data_out(bridge_data_out), .link_be_out(bridge_be_out),
+        .link_data_oe(bridge_data_oe), .link_oe_n(bridge_oe_n), .link_rd_n(bridge_rd_n), .link_wr_n(bridge_wr_n)
+    );
+
+    // The probe drives a pad while its tristate register is low
+    for (genvar i = 0; i < 36; i++) begin : g_released
+        assign released[i] = pins.g_bus[i].tristate;
+    end
 
     // Domain resets, released on the core clock as the top level will
     logic core_hold  = 1'b1;
@@ -146,38 +173,42 @@ module host_block_tb;
     // falling edge, where the record stub samples ready
     always @(posedge bridge_clk) begin
         #1;
-        bridge_rxf_n <= !(to_probe.size() > 0 && $urandom_range(99) >= rx_pause_percent);
-        bridge_txe_n <= $urandom_range(99) < tx_pause_percent;
+        pad_rxf_n <= !(to_probe.size() > 0 && $urandom_range(99) >= rx_pause_percent);
+        pad_txe_n <= $urandom_range(99) < tx_pause_percent;
         if (to_probe.size() > 0) begin
-            bridge_data_in <= to_probe[0][31:0];
-            bridge_be_in   <= to_probe[0][35:32];
+            chip_data <= to_probe[0][31:0];
+            chip_be   <= to_probe[0][35:32];
         end else begin
-            bridge_data_in <= 32'hDEADBEEF;
-            bridge_be_in   <= 4'h0;
+            chip_data <= 32'hDEADBEEF;
+            chip_be   <= 4'h0;
         end
     end
 
     always @(posedge bridge_clk) begin
-        oe_n_last  <= bridge_oe_n;
+        oe_n_last  <= pad_oe_n;
         oe_n_last2 <= oe_n_last;
         if (!config_rst) begin
-            if (bridge_data_oe && (!bridge_oe_n || !oe_n_last)) begin
+            if (released != '0 && released != '1) begin
+                $display("%t: probe drives some bus pads and not others (%h released)", $time, released);
+                errors++;
+            end
+            if (released != '1 && (!pad_oe_n || !oe_n_last)) begin
                 $display("%t: bus contention, probe drives while oe_n is low", $time);
                 errors++;
             end
-            if (!bridge_rd_n && (bridge_oe_n || oe_n_last)) begin
+            if (!pad_rd_n && (pad_oe_n || oe_n_last)) begin
                 $display("%t: rd_n low without oe_n low the cycle before", $time);
                 errors++;
             end
-            if (!bridge_rxf_n && !bridge_rd_n)
+            if (!pad_rxf_n && !pad_rd_n)
                 void'(to_probe.pop_front());
-            if (!bridge_txe_n && !bridge_wr_n) begin
-                if (!bridge_data_oe || bridge_be_out != 4'hF) begin
+            if (!pad_txe_n && !pad_wr_n) begin
+                if (released != '0 || pad_be != 4'hF) begin
                     $display("%t: word given without data drive or byte enables", $time);
                     errors++;
                 end
-                to_host.push_back(bridge_data_out);
-                if (debug) $display("%t: to host %h", $time, bridge_data_out);
+                to_host.push_back(pad_data);
+                if (debug) $display("%t: to host %h", $time, pad_data);
             end
         end
     end
@@ -459,9 +490,10 @@ module host_block_tb;
         assign mdio_in[s] = mdio_oe[s] ? mdio_out[s] : (driving ? drive_bit : 1'b1);
     end
 
-    // Statistics reference and event source. On each port every event input
-    // fires at most once every 16 core cycles, and lookup results come at most
-    // once every 8, the rates the statistics are built for. At full rate every
+    // Statistics reference and event source. On each port frame ends and
+    // lost-header words fire at most once every 8 core cycles, the other event
+    // inputs once every 16, and lookup results once every 8, the rates the
+    // statistics are built for. At full rate every
     // input fires at exactly that rate on all ports, with every flag set, the
     // longest length and the most lost headers.
     logic [31:0] expected_count [8][13];
@@ -535,8 +567,8 @@ module host_block_tb;
                     ends[p].fcs_bad = 1; ends[p].runt = 1; ends[p].rx_er = 1;
                     ends[p].aborted = 1; ends[p].fwd_dropped = 1; ends[p].cap_dropped = 1;
                 end
-                fv[p] = fire(event_wait[p][0], 16);
-                lv[p] = fire(event_wait[p][1], 16);
+                fv[p] = fire(event_wait[p][0], 8);
+                lv[p] = fire(event_wait[p][1], 8);
                 fw[p] = fire(event_wait[p][2], 16);
                 rd[p] = fire(event_wait[p][3], 16);
                 nv[p] = fire(event_wait[p][4], 16);
@@ -1122,10 +1154,11 @@ module host_block_tb;
         expect_response(RSP_BAD_ADDR, 24'h000100, 32'h0, "DEFAULT_ACTION read, now in the bank windows");
         write(24'h000100, 32'h07FF_0FF3);
         expect_response(RSP_BAD_ADDR, 24'h000100, 32'h0, "DEFAULT_ACTION write, now in the bank windows");
-        read_expect(24'h000104, 32'h0, "RUNT_ACTION reset");
+        read(24'h000104);
+        expect_response(RSP_BAD_ADDR, 24'h000104, 32'h0, "RUNT_ACTION read, now in the bank windows");
+        write(24'h000104, 32'h0040_0012);
+        expect_response(RSP_BAD_ADDR, 24'h000104, 32'h0, "RUNT_ACTION write, now in the bank windows");
         read_expect(24'h000108, 32'h1, "NOVERDICT_ACTION reset");
-        write_ok(24'h000104, 32'h0040_0012, "RUNT_ACTION write");
-        check(32'(runt_action) == 32'h0040_0012, "runt_action output");
         write_ok(24'h000108, 32'h0, "NOVERDICT_ACTION write");
         check(noverdict_forward == 1'b0, "noverdict_forward output");
         read_expect(24'h000108, 32'h0, "NOVERDICT_ACTION read");
@@ -1245,9 +1278,11 @@ module host_block_tb;
         wait_bridge(400);
         read_expect(24'h000044, 32'h0000_0107, "CLS_STATUS when the old bank is idle");
         write_ok(24'h100004, 32'h6, "write to the bank left once idle");
+        write_ok(24'h130804, 32'h0040_0012, "runt action word of the bank left once idle");
         write_ok(24'h000040, 32'h1, "commit of the bank in force");
         read_expect(24'h000044, 32'h0000_0207, "CLS_STATUS after a repeated commit");
-        check(table_writes.size() == 2, "no refused write forwarded");
+        check(table_writes.size() == 3 && table_writes[2].addr == 24'h130804
+              && table_writes[2].wdata == 32'h0040_0012, "no refused write forwarded, runt word forwarded");
         check(active_bank == 1'b1, "active_bank output");
 
         // Core held in reset
@@ -1499,12 +1534,14 @@ module host_block_tb;
         end
 
         // Records and responses meeting at frame boundaries, with pauses on
-        // both sides of the bus and answers at random delays
+        // both sides of the bus and answers at random delays. A meeting needs
+        // a response and an answer to fall due while the builder is held, so
+        // the run is repeated, up to four times, until a few have been seen.
         tx_pause_percent = 30;
         answer_delay = 0;
         answer_spread = 20;
         meetings = 0;
-        begin
+        for (int round = 0; round < 4 && meetings < 3; round++) begin
             int first;
             first = accepted_records + aborted_records;
             for (int q = 0; q < 8; q++)

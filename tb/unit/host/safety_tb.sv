@@ -45,8 +45,8 @@ module safety_tb;
     logic             bridge_data_oe;
     logic [3:0]       bridge_be_in;
     logic [3:0]       bridge_be_out;
-    logic             bridge_rxf_n = 1'b1;
-    logic             bridge_txe_n = 1'b1;
+    logic             bridge_rxf_n;
+    logic             bridge_txe_n;
     logic             bridge_oe_n;
     logic             bridge_rd_n;
     logic             bridge_wr_n;
@@ -73,7 +73,6 @@ module safety_tb;
     logic             ring_cross_we;
     logic [23:0]      ring_cross_addr;
     logic [31:0]      ring_cross_wdata;
-    action_t          runt_action;
     logic             noverdict_forward;
     logic [1:0]       mdc;
     logic [1:0]       mdio_out;
@@ -96,7 +95,7 @@ module safety_tb;
         .classifier_req, .classifier_rsp('0), .time_req, .time_rsp('0),
         .capture_req, .capture_rsp('0), .ring_cross_req, .ring_cross_we, .ring_cross_addr,
         .ring_cross_wdata, .ring_cross_ack(1'b0), .ring_cross_status(3'd0), .ring_cross_rdata(32'h0),
-        .runt_action, .noverdict_forward,
+        .noverdict_forward,
         .frame_end('0), .frame_end_valid('0), .headers_lost('0), .headers_lost_valid('0),
         .ev_forwarded('0), .ev_rule_drop('0), .ev_no_verdict('0), .ev_tx_abort('0),
         .lookup_result('0), .lookup_result_valid(1'b0),
@@ -109,6 +108,27 @@ module safety_tb;
         .relay_n, .relay_state, .fault_status
     );
 
+    // Bridge pins
+    wire  [31:0] pad_data;
+    wire  [3:0]  pad_be;
+    logic        pad_rxf_n = 1'b1;
+    logic        pad_txe_n = 1'b1;
+    logic        pad_oe_n;
+    logic        pad_rd_n;
+    logic        pad_wr_n;
+    logic [31:0] chip_data = '0;
+
+    assign pad_data = pad_oe_n ? 'z : chip_data;
+    assign pad_be   = pad_oe_n ? 'z : 4'hF;
+
+    bridge_pins pins (
+        .bridge_clk, .bridge_data(pad_data), .bridge_be(pad_be), .bridge_rxf_n(pad_rxf_n),
+        .bridge_txe_n(pad_txe_n), .bridge_oe_n(pad_oe_n), .bridge_rd_n(pad_rd_n), .bridge_wr_n(pad_wr_n),
+        .link_data_in(bridge_data_in), .link_be_in(bridge_be_in), .link_rxf_n(bridge_rxf_n),
+        .link_txe_n(bridge_txe_n), .link_data_out(bridge_data_out), .link_be_out(bridge_be_out),
+        .link_data_oe(bridge_data_oe), .link_oe_n(bridge_oe_n), .link_rd_n(bridge_rd_n), .link_wr_n(bridge_wr_n)
+    );
+
     // Bridge chip model, responses only
     logic [31:0] to_probe [$];
     logic [31:0] to_host [$];
@@ -116,20 +136,19 @@ module safety_tb;
     logic [2:0]  response_status [$];
 
     always @(posedge bridge_clk) begin
-        if (!bridge_rxf_n && !bridge_rd_n)
+        if (!pad_rxf_n && !pad_rd_n)
             void'(to_probe.pop_front());
-        if (!bridge_txe_n && !bridge_wr_n)
-            to_host.push_back(bridge_data_out);
+        if (!pad_txe_n && !pad_wr_n)
+            to_host.push_back(pad_data);
         if (to_host.size() >= 2) begin
             response_status.push_back(to_host[0][26:24]);
             void'(to_host.pop_front());
             response_data.push_back(to_host.pop_front());
         end
         #1;
-        bridge_rxf_n   <= to_probe.size() == 0;
-        bridge_txe_n   <= 1'b0;
-        bridge_data_in <= to_probe.size() > 0 ? to_probe[0] : 32'h0;
-        bridge_be_in   <= 4'hF;
+        pad_rxf_n <= to_probe.size() == 0;
+        pad_txe_n <= 1'b0;
+        chip_data <= to_probe.size() > 0 ? to_probe[0] : 32'h0;
     end
 
     task automatic check(input logic ok, input string what);
