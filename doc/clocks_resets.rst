@@ -3,7 +3,7 @@ Clock and reset plan
 
 The probe has thirteen clock domains: eight receive clocks from the PHYs, three
 125 MHz outputs of one PLL, the bridge's 100 MHz clock and the internal
-oscillator. No logic runs on a clock divided in the fabric, so slower rates
+oscillator. A fourth PLL output, 3.2 ns later, drives only the SDRAM clock pin. No logic runs on a clock divided in the fabric, so slower rates
 (MDC, the millisecond tick, the heartbeat windows) are made with clock enables.
 Every transfer between two domains is built from the four modules in
 ``rtl/lib`` (async_fifo, toggle_sync, sync_bit, reset_sync), and each domain has its own reset, asserted asynchronously and
@@ -24,6 +24,8 @@ core_clk       PLL CLKOS                                    125 MHz         prim
                                                                             net               time base, core registers
 sdram_clk      PLL CLKOS2                                   125 MHz         primary clock     SDRAM controller, ring engine
                                                                             net
+sdram_clk_     PLL CLKOS3, two VCO cycles (3.2 ns) after    125 MHz         primary clock     SDRAM clock pin only (an ODDRX1F with
+shift          sdram_clk                                                    net               constant data), no other logic
 bridge_clk     bridge CLK on PCLKT1_0                       100 MHz         primary clock     control block, bridge protocol, register-bus
                                                                             net               master
 osc_clk        OSCG, DIV = 128                              310 / 128 =     primary clock     safety monitor, watchdog, relay drives
@@ -48,15 +50,18 @@ CLKI_DIV               1       PFD at 25 MHz
 CLKFB_DIV              5       CLKOP = 25 x 5 = 125 MHz
 CLKOP_DIV              5       VCO = 125 x 5 = 625 MHz (400 to 800)
 CLKOS_DIV, CLKOS2_DIV  5       125 MHz each
-CPHASE, FPHASE         same    the three outputs are edge-aligned
+CLKOS3_DIV             5       125 MHz, the SDRAM clock pin
+CPHASE, FPHASE         4, 0    CLKOP, CLKOS and CLKOS2 edge-aligned
+CLKOS3_CPHASE          6       3.2 ns after the other outputs
 =====================  ======  ======================================
 
 ``ecppll -i 25 -o 125 --clkout1 125 --clkout2 125`` proposes the same
-dividers and reports a VCO of 625 MHz. The outputs are edge-aligned, but every
-transfer between tx, core and sdram is still made through a crossing, so their
-phase never matters. If the SDRAM read capture needs a phase shift, it goes on
-the clock sent to the SDRAM pin (CLKOS3 into an ODDRX1F), never on a capture
-clock inside, so no internal path runs between two PLL outputs.
+dividers and reports a VCO of 625 MHz. The first three outputs are
+edge-aligned, but every transfer between tx, core and sdram is still made
+through a crossing, so their phase never matters. The SDRAM budget needs the
+clock at the SDRAM pin 3.2 ns late, so that phase goes on CLKOS3, which drives
+only the ODDRX1F of that pin. Read data is captured on sdram_clk itself, so no
+internal path runs between two PLL outputs.
 
 Global clocks
 ~~~~~~~~~~~~~
@@ -68,8 +73,8 @@ rx_clk[0..7]                    8
 tx_clk, core_clk, sdram_clk     3
 bridge_clk                      1
 osc_clk                         1
-Total, of the device's 16       13
-With a shifted SDRAM clock      14
+sdram_clk_shift                 1
+Total, of the device's 16       14
 ==============================  =====
 
 The reference enters the PLL on its dedicated input and takes no global net.
@@ -105,15 +110,16 @@ Transmit events are at most one per counter per frame, and frames are at least
 16 byte times apart (1-byte runts with 8-byte gaps), so they meet the rule. The
 watchdog kick meets it by merging kicks, as the Specification describes.
 
-The list below names the RTL instance where it exists. Rows marked
-"not confirmed" follow the architecture and are not yet in the RTL, because the
-capture path is not built.
+The list below names the RTL instance of every crossing.
 
 ===  ======================  ====================================  ==================  ============================================
 No.  From, to                Signal                                Mechanism           RTL
 ===  ======================  ====================================  ==================  ============================================
 1    rx_clk[n], core_clk     header FIFO, 512 x 36                 async_fifo          port_rx header_fifo
-2    rx_clk[n], core_clk     capture buffer, 1,024 x 36            async_fifo          port_rx capture_fifo
+2    rx_clk[n], core_clk     capture buffer, 1,024 x 36, whole     record_fifo         port_rx capture_fifo (publish toggle and
+                             records                               (pointer with       pointer_sync, taken_sync, read_pointer_sync,
+                                                                   returned toggle)    read_reset_sync, write_hold_sync,
+                                                                                       read_hold_sync)
 3    rx_clk[n], tx_clk       forward buffer, 2,048 x 18            async_fifo          port_rx forward_fifo
 4    core_clk, tx_clk        verdicts per direction, 8 x 13        async_fifo          port_tx verdict_fifo
 5    core_clk, tx_clk        NOVERDICT_ACTION bit 0                sync_bit            port_tx noverdict_sync
@@ -130,14 +136,13 @@ No.  From, to                Signal                                Mechanism    
                                                                    equal samples
 14   bridge_clk, core_clk    register bus                          four-phase          core_regs req_sync, host_block ack_sync
                                                                    handshake
-15   core_clk, sdram_clk     ring registers                        four-phase          not confirmed (capture path not built)
-                                                                   handshake
-16   core_clk, sdram_clk     records to the rings                  async_fifo          not confirmed (capture path not built)
-17   sdram_clk, core_clk     queue occupancy for random early      four-phase          not confirmed (capture path not built)
-                             drop                                  handshake
-18   sdram_clk, bridge_clk   records to the host                   async_fifo          not confirmed (capture path not built)
-19   bridge_clk, sdram_clk   credit available per queue            four-phase          not confirmed (credit is held in
-                                                                   handshake           host_link)
+15   core_clk, sdram_clk     ring registers                        four-phase          core_regs ring_cross_*, ring_registers
+                                                                   handshake           request_sync; core_regs ring_ack_sync
+16   core_clk, sdram_clk     records to the rings                  async_fifo          ring_engine capture_fifo
+17   sdram_clk, core_clk     queue occupancy for random early      toggle with a bus   ring_engine occupancy snapshot,
+                             drop                                  held 16 cycles      capture_core occupancy_sync
+18   sdram_clk, bridge_clk   records to the host                   async_fifo          ring_engine record_fifo
+19   bridge_clk, sdram_clk   read requests (queue and credit)      async_fifo          ring_engine request_fifo
 20   bridge_clk, each        domain reset requests                 reset_sync          probe_top core_reset, tx_reset, sdram_reset,
      domain                                                                            rx_clock_guard hold_sync
 21   each domain,            domain in reset (RESET_STATE)         sync_bit            host_block reset_state_sync
@@ -168,6 +173,10 @@ No.  From, to                Signal                                Mechanism    
 37   tx_clk reset, tx_clk    tx reset seen by the transmit state   sync_bit            port_tx tx_rst_sync
                              machine
 38   osc_clk, bridge_clk     relay drive state (RELAY_STATE)       sync_bit            host_block relay_sync
+39   rx_clk[n] and sdram     capture buffer and capture FIFO       sync_bit            capture_core port_reset_sync,
+     side, core_clk          in reset                                                  fifo_reset_sync
+40   sdram reset, core_clk   SDRAM domain in reset for the ring    reset_sync and      core_regs sdram_catch, sdram_sync
+                             registers                             sync_bit
 ===  ======================  ====================================  ==================  ============================================
 
 The start-stamp count (row 34) must keep its bit skew under 8 ns, and 4 ns is
