@@ -16,7 +16,7 @@ RTL         := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/*/*.sv))
 LINT_WAIVERS := flow/lint.vlt $(sort $(wildcard rtl/*/*.vlt))
 SIM_MODELS  := $(sort $(wildcard tb/models/*.sv))
 
-.PHONY: ci lint unit synth pins pack test mutants coverage pnr pnr7 release model clean
+.PHONY: ci lint unit full synth pins pack test mutants coverage pnr pnr7 release model clean
 
 ci: lint unit synth pins pack mutants test
 
@@ -27,6 +27,13 @@ lint:
 # Unit testbenches
 unit:
 	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do echo "== $$script"; bash $$script; done
+	@echo "== tb/full/run.sh --short"; bash tb/full/run.sh --short
+
+# Full-length runs outside CI: the capture back end with a 100 ms host stall,
+# and the full-length top-level cases
+full:
+	bash tb/full/run.sh --full
+	python3 tb/run_case.py --full
 
 # Synthesis
 $(BUILD)/synth/$(TOP).json: FORCE
@@ -76,7 +83,7 @@ pnr: $(BUILD)/synth/$(TOP).json pins
 pnr7:
 	$(MAKE) pnr GRADE=7
 
-release: ci coverage gate four-state model pnr
+release: ci coverage gate four-state model full pnr
 
 include $(wildcard mk/*.mk)
 

@@ -1,0 +1,164 @@
+# Full-length runs of the capture back end
+
+The top-level testbench simulates about 40 us of the probe per second, so a
+100 ms host stall with its drain would take hours. We therefore run the capture
+back end alone at full length. A bench source writes capture records into the
+capture FIFO of `ring_engine` in core_clk, in the form the capture core's
+merge sends them (Capture queues, Appending records). Behind it
+are the real ring engine, `sdram_ctrl` with the SDRAM model on its pins, and
+`host_block` with `bridge_pins`, whose pins a bridge chip model drives. The
+clocks come from the PLL model with the probe's settings: core_clk and
+sdram_clk at 125 MHz, and the SDRAM pin clock 3.2 ns behind them, as
+`probe_top` makes it. bridge_clk runs at 100 MHz.
+
+The host keeps 8,192 words of credit per queue and tops a queue up once half of
+it is spent. It reads the ring registers through the register bus at the start,
+at the end of a stall and at the end. Every run is `tb/full/run.sh`, which
+builds the bench, runs its scenarios side by side and hands each run's logs to
+`tb/full/check_full.py`.
+
+## Records
+
+The source paces its words with a budget of 1.2 Gb/s (0.3 words per core
+cycle) and sends a record's words back to back, as the merge does. Each record
+goes to one of the eight queues at random and carries its queue's record number
+in header word 1.
+
+| Mix | Wire length | Snap length | Record |
+|---|---|---|---|
+| small | 64 bytes | whole frame | 20 words |
+| mix | 64, 594 and 1,518 bytes in the ratio 7:4:1 | 128 bytes for 3 records in 4, otherwise the whole frame | 20 to 384 words |
+| mix, 1 record in 128 | 9,000 bytes | 2,047 bytes | 516 words |
+
+The mix averages about 44 words a record, so 1.2 Gb/s is 0.85 M records/s.
+
+## Checks
+
+A run fails when its simulation exits non-zero or times out, when a log is
+missing or a line cannot be parsed, or on any of these:
+
+| Check | Fails on |
+|---|---|
+| records | a record lost, duplicated, out of its queue's order, or with a different length or word signature (FNV-1a over every word) than was offered |
+| stream | an abort word, an unknown frame word, byte enables other than all ones, a record beyond its queue's credit, a length that does not match header word 0 |
+| SDRAM | any timing violation, which stops the model with `$fatal` |
+| registers | QUEUE_LIMIT other than 512 at the start, QUEUE_DROPS or QUEUE_OCCUPANCY other than 0 at the end, free pages and queue pages not adding up to 512 |
+| source | the capture FIFO holding the source back by more than 1,024 words (one port's capture buffer) |
+| rate | under 99.5 % of 1.2 Gb/s offered, under 99 % of it delivered, or either half of the window under 98 % (no steady state) |
+| stall | a record delivered during the stall, a backlog at its end under 95 % of the words offered during it, or no drain before the run limit |
+
+Drain time runs from the end of the stall until every queue reads under 256
+words on the occupancy bus, the figure that random early drop sees.
+
+## Commands
+
+    tb/full/run.sh --short   # CI: 2 ms stall and 2 ms of small records, about 30 s
+    tb/full/run.sh --full    # the three runs below, about 25 min on three cores
+
+Logs and figures go to `build/full_w/MODE/RUN`. `--corrupt=KIND` plants a
+fault, and `--seed=N` changes the records.
+
+## Results
+
+`tb/full/run.sh --full` at commit bf76701, with the re-pipelined
+`rtl/ring/ring_control.sv` and `rtl/ring/ring_skid.sv` of the working tree,
+which were not yet committed. An earlier full run with the ring engine of
+commit 6ceb093 and a credit window of 65,536 words gave the same rates, a drain
+time of 333.9 ms and 374,065 records in the stall run.
+
+### Sustained rate, 20 ms windows after 2 ms of warm-up
+
+| Figure | mix | small |
+|---|---|---|
+| records offered and delivered | 18,564 | 41,251 |
+| offered | 37.50 M words/s (1.200 Gb/s) | 37.50 M words/s (1.200 Gb/s) |
+| delivered to the host | 37.50 M words/s, 0.850 M records/s | 37.50 M words/s, 1.875 M records/s |
+| halves of the window | 37.52 and 37.49 M words/s | 37.50 and 37.50 M words/s |
+| bridge words, with link headers and responses | 38.35 M words/s | 39.38 M words/s |
+| record latency, median and largest | 1.8 and 11.7 us | 1.7 and 7.3 us |
+| largest backlog | 384 words | 100 words |
+| SDRAM writes and reads | 37.50 and 37.49 M words/s | 37.50 and 37.50 M words/s |
+| SDRAM words per cycle, refresh included | 0.600 | 0.600 |
+| refreshes | 69.5 per ms | 69.5 per ms |
+| controller not ready | 0.0 % of cycles | 0.0 % of cycles |
+
+Writes plus reads take 2.4 Gb/s of the SDRAM's 4.0 Gb/s peak, the figure of
+the specification. The SDRAM is never the limit in these runs, so the words per
+cycle show the load, not what the controller can reach (its own unit
+testbench measures that).
+
+### Host stall of 100 ms (DR-12)
+
+The backlog we expect is 37.5 M words/s times 100 ms, 3.75 M words (15 MB).
+The bridge moves at most one probe word every two cycles (50 M words/s), and
+link headers, responses and credit turns leave about 48.7 M words/s of records,
+so the backlog shrinks at about 11.2 M words/s and should be gone about
+0.33 s after the stall.
+
+| Figure | Value |
+|---|---|
+| records offered and delivered | 373,892, none lost, duplicated, reordered or corrupted |
+| offered during the stall | 3,749,997 words at 37.50 M words/s |
+| occupancy at the end of the stall (QUEUE_OCCUPANCY) | 3,749,594 words, 44.7 % of the SDRAM |
+| pages at the end of the stall | 236 in the queues, 276 free, page limits 512 |
+| peak on the occupancy bus | 3,749,632 words |
+| records of the stall delivered | 77.3 ms after the stall |
+| drain time | 333.7 ms |
+| drain rate at the host | 48.74 M words/s of records, 49.84 M words/s on the bridge |
+| SDRAM during the stall | 37.50 M words/s written, 0.300 words per cycle |
+| SDRAM during the drain | 37.50 written and 48.74 M words/s read, 0.690 words per cycle, controller not ready in 2.8 % (write) and 1.6 % (read) of cycles |
+
+The ring engine read ahead its 64-word staging buffers in the first
+microseconds of the stall and then read nothing until the stall ended.
+
+The drain takes 3.3 times as long as the stall, because the host link carries
+only about 0.36 Gb/s more than the capture rate. One 100 ms stall is ridden out
+with 276 pages to spare, but stalls of 100 ms that come more often than about
+every 0.43 s build up the backlog until the page limits drop records.
+
+### A bridge chip that refuses words
+
+`tb/full/run.sh --short --refuse=N` holds txe_n high at N % of the bridge edges,
+at random. These runs are outside the committed scenarios.
+
+| Refused | Records at the host | Drain time after a 2 ms stall |
+|---|---|---|
+| 0 % | 48.67 M words/s while draining | 6.7 ms |
+| 5 % | 44.11 M words/s while draining | 11.2 ms |
+| 20 % | 32.51 M words/s (mix) and 31.61 M words/s (small, 1.01 Gb/s), under the 37.5 of capture | none, the backlog grew until the 20 ms run limit |
+
+A refused word costs four bridge cycles (bridge pins run record), so the
+1.2 Gb/s holds only while the chip rarely refuses.
+
+## What the bench leaves out
+
+- The receive side, capture buffers, capture core, policer and random early
+  drop. Records arrive as the merge would send them, and nothing acts on the
+  occupancy bus (early drop is off at its reset thresholds anyway).
+- Resets of any domain, PLL loss and clock drift. Every clock is nominal and
+  the tx domain is absent (the host block sees it in reset with the core).
+- Register traffic beyond the ring registers, and refusals by the chip except
+  in the hand-run table above.
+- SDRAM I/O timing beyond the model's lumped board delay.
+
+## What failed
+
+Each check was seen failing once, on the short runs:
+
+| Planted fault | Switch | Seen |
+|---|---|---|
+| record 1,000 of the stall's host log deleted | `--corrupt=lost` | `FAIL: 1 records lost`, queue 3 record 127 |
+| the same record also delivered later | `--corrupt=duplicate` | `FAIL: 1 records duplicated` |
+| swapped with the next record of its queue | `--corrupt=reorder` | `FAIL: 1 records reordered` |
+| one bit of its signature flipped | `--corrupt=flip` | `FAIL: 1 records corrupted` |
+| credit withheld for ever from the stall on | `--corrupt=credit` | `run limit of 20000 us reached`, exit 1 |
+| controller built with tRCD of 2 cycles | `--corrupt=trcd` | `sdram_model: tRCD violated at 116686.2 ns`, exit 1 |
+
+The final `--full` run printed the figures and a PASS line for each of its
+three runs, but no closing PASS line, because its script was edited while it
+ran and bash read the changed file. The script is unchanged since, and the
+short run passes with it.
+
+The credit fault passed at first, because a window of 65,536 words per queue
+outlasted the whole short run. The window is now 8,192 words, which runs out
+within about 1.3 ms of the end of the stall.
