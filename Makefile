@@ -30,10 +30,12 @@ unit:
 	@echo "== tb/full/run.sh --short"; bash tb/full/run.sh --short
 
 # Full-length runs outside CI: the capture back end with a 100 ms host stall,
-# and the full-length top-level cases
+# and 10 ms of capture at 1.2 Gb/s through the whole probe. The whole-probe
+# 100 ms stall (dr12_host_stall_full) would take about two days, so it runs
+# only by name.
 full:
 	bash tb/full/run.sh --full
-	python3 tb/run_case.py --full
+	python3 tb/run_case.py capture_rate_full
 
 # Synthesis
 $(BUILD)/synth/$(TOP).json: FORCE
