@@ -40,7 +40,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     output reg_rsp_t          reg_rsp
 );
 
-    localparam int TAP_DEPTH  = 8;
+    localparam int TAP_DEPTH  = 16;
     localparam int PIPE_DEPTH = 4;
 
     // ------------------------------------------------------------------
@@ -49,11 +49,21 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // Both flags are asserted asynchronously by the FIFOs' reset synchronizers,
     // so they pass two flops before any logic uses them. The FIFOs already
     // report empty and full while the flags are on their way.
+    // The capture FIFO flag takes one more flop, which is placed by the merge
+    // that it fans out to.
     logic [7:0] port_reset;
+    logic       fifo_reset_early;
     logic       fifo_reset;
 
     sync_bit #(.WIDTH(8)) port_reset_sync (.clk(core_clk), .rst(core_rst), .d(cap_in_reset), .q(port_reset));
-    sync_bit fifo_reset_sync (.clk(core_clk), .rst(core_rst), .d(capture_in_reset), .q(fifo_reset));
+    sync_bit fifo_reset_sync (.clk(core_clk), .rst(core_rst), .d(capture_in_reset), .q(fifo_reset_early));
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            fifo_reset <= 1'b0;
+        else
+            fifo_reset <= fifo_reset_early;
+    end
 
     // ------------------------------------------------------------------
     // Queue occupancy from sdram_clk
@@ -107,38 +117,51 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         .frame_no         (hash_frame)
     );
 
+    // Each entry is written twice: the hash and stamp when the hash is ready,
+    // the outcome of the lookup when its result comes back. An entry stays
+    // until its decision has been written to the queues, so the FIFO also
+    // holds the lookups that wait behind runts of their own port.
     typedef struct packed {
         logic [7:0] hash;
         time_t      stamp;
     } tap_t;
 
-    tap_t                       tap_mem [TAP_DEPTH];
-    logic [$clog2(TAP_DEPTH):0] tap_write;
-    logic [$clog2(TAP_DEPTH):0] tap_read;
-    tap_t                       tap_head;
+    typedef struct packed {
+        logic        capture;
+        logic [2:0]  port;
+        logic [10:0] snap;
+        logic [11:0] channel;
+        logic        matched;
+        logic [8:0]  rule;
+    } outcome_t;
+
+    localparam int TAP_W = $clog2(TAP_DEPTH);
+
+    tap_t          tap_mem [TAP_DEPTH];
+    outcome_t      outcome_mem [TAP_DEPTH];
+    logic [TAP_W:0] tap_write;
+    logic [TAP_W:0] tap_result;
+    logic [TAP_W:0] tap_read;
+    tap_t          tap_head;
+    outcome_t      outcome_head;
 
     /* verilator lint_off UNUSEDSIGNAL */
     lookup_res_t result;
     /* verilator lint_on UNUSEDSIGNAL */
     logic        result_valid;
+    logic [7:0]  result_capture;
 
-    assign tap_head = tap_mem[tap_read[$clog2(TAP_DEPTH)-1:0]];
-
-    always_ff @(posedge core_clk) begin
-        if (hash_valid)
-            tap_mem[tap_write[$clog2(TAP_DEPTH)-1:0]] <= '{hash: hash_value, stamp: hash_stamp};
-    end
+    assign tap_head     = tap_mem[tap_read[TAP_W-1:0]];
+    assign outcome_head = outcome_mem[tap_read[TAP_W-1:0]];
 
     // Results are registered once, which lines them up with the parsers' verdicts
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            tap_write    <= '0;
-            tap_read     <= '0;
-            result_valid <= 1'b0;
+            result_valid   <= 1'b0;
+            result_capture <= '0;
         end else begin
-            tap_write    <= tap_write + ($clog2(TAP_DEPTH) + 1)'(hash_valid);
-            tap_read     <= tap_read + ($clog2(TAP_DEPTH) + 1)'(result_valid);
-            result_valid <= lookup_res_valid;
+            result_valid   <= lookup_res_valid;
+            result_capture <= lookup_res_valid && lookup_res.action.capture ? 8'(1) << lookup_res.port : '0;
         end
     end
 
@@ -148,56 +171,135 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // ------------------------------------------------------------------
     // Decisions
 
-    // A capture decision from a lookup waits in one register (lookup_hold) and a
-    // runt decision in one per port (runt_hold), and they reach the queues
-    // through one write a cycle. The lookup goes first unless a runt of its own
-    // port is older (lookup_behind), so each port's decisions stay in frame
-    // order. The classifier gives a result at most every 8 cycles, and the
-    // lookup hold needs no more than every third.
-    logic [7:0]                  decided;
-    logic [7:0][FRAME_NO_W-1:0]  decided_no;
-    logic [7:0]                  runt_arrive;
-    logic                        lookup_arrive;
+    // Every verdict is a decision, and the lookup verdict of a frame arrives
+    // in the same cycle as its result. Decisions that ask for capture enter a
+    // FIFO per port in frame order, a runt with its frame number and stamp and
+    // a lookup as a marker whose fields wait at the head of the tap FIFO. The
+    // FIFOs share one write a cycle into the decision queues, and a marker
+    // goes out only when its lookup is the oldest one still waiting, which
+    // keeps the tap FIFO in order. A result frees up to seven runts of its
+    // port on consecutive cycles, and the FIFO takes them all.
+    localparam int FIFO_DEPTH = 16;
+    localparam int FIFO_W     = $clog2(FIFO_DEPTH);
+
+    typedef struct packed {
+        logic                  lookup;
+        logic [FRAME_NO_W-1:0] frame_no;
+        time_t                 stamp;
+    } arrival_t;
+
+    logic [7:0]                 decided;
+    logic [7:0][FRAME_NO_W-1:0] decided_no;
+    logic [7:0]                 arrive;
+    logic [7:0]                 arrive_lookup;
+    logic [7:0]                 fifo_full;
+    logic [7:0][FIFO_W:0]       fifo_count;
+    logic [7:0]                 fifo_some;
+    logic [7:0]                 fifo_more;
+    logic [7:0][FIFO_W-1:0]     fifo_read;
+    arrival_t [7:0]             fifo_head;
+    logic [7:0]                 fifo_pop;
+    logic [7:0]                 drop_arrival;
 
     always_comb begin
         for (int p = 0; p < PORTS; p++) begin
-            decided[p]    = (result_valid && result.port == 3'(p)) || (verdict_valid[p] && verdict_runt[p]);
-            decided_no[p] = result_valid && result.port == 3'(p) ? result.frame_no : verdict[p].frame_no;
+            decided[p]       = verdict_valid[p];
+            decided_no[p]    = verdict[p].frame_no;
+            arrive_lookup[p] = result_capture[p];
+            arrive[p]        = arrive_lookup[p] || (verdict_valid[p] && verdict_runt[p] && runt_action.capture);
         end
     end
 
-    assign lookup_arrive = result_valid && result.action.capture;
-    assign runt_arrive   = verdict_valid & verdict_runt & {PORTS{runt_action.capture}};
+    for (genvar p = 0; p < PORTS; p++) begin : arrivals
+        arrival_t             fifo_mem [FIFO_DEPTH];
+        logic [FIFO_W-1:0]    fifo_write;
+        logic                 fifo_push;
+        logic [FIFO_W:0]      count_next;
 
-    logic                       lookup_hold;
-    logic                       lookup_behind;
-    logic [2:0]                 lookup_port;
-    decision_t                  lookup_decision;
-    detail_t                    lookup_detail;
+        assign fifo_push    = arrive[p] && !fifo_full[p];
+        assign fifo_full[p] = fifo_count[p][FIFO_W];
+        assign fifo_head[p] = fifo_mem[fifo_read[p]];
+        assign count_next   = fifo_count[p] + (FIFO_W + 1)'(fifo_push) - (FIFO_W + 1)'(fifo_pop[p]);
 
-    logic [7:0]                 runt_hold;
-    logic [7:0][FRAME_NO_W-1:0] runt_frame;
-    time_t [7:0]                runt_stamp;
-    logic [7:0][10:0]           runt_snap;
-    logic [7:0][11:0]           runt_channel;
+        always_ff @(posedge core_clk)
+            if (fifo_push)
+                fifo_mem[fifo_write] <= '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no,
+                                          stamp: verdict_stamp[p]};
 
-    logic                       take_lookup;
-    logic [7:0]                 take_runt;
-    logic [7:0]                 runt_mask;
-    logic [7:0]                 runt_pick;
+        always_ff @(posedge core_clk or posedge core_rst) begin
+            if (core_rst) begin
+                fifo_write      <= '0;
+                fifo_read[p]    <= '0;
+                fifo_count[p]   <= '0;
+                fifo_some[p]    <= 1'b0;
+                fifo_more[p]    <= 1'b0;
+                drop_arrival[p] <= 1'b0;
+            end else begin
+                fifo_write      <= fifo_write + FIFO_W'(fifo_push);
+                fifo_read[p]    <= fifo_read[p] + FIFO_W'(fifo_pop[p]);
+                fifo_count[p]   <= count_next;
+                fifo_some[p]    <= fifo_push || fifo_more[p] || (fifo_some[p] && !fifo_pop[p]);
+                fifo_more[p]    <= fifo_push && !fifo_pop[p] ? fifo_some[p]
+                                 : !fifo_push && fifo_pop[p] ? fifo_count[p] > (FIFO_W + 1)'(2) : fifo_more[p];
+                drop_arrival[p] <= arrive[p] && fifo_full[p];
+            end
+        end
+    end
 
-    logic                       write_valid;
-    logic [2:0]                 write_port;
-    logic [7:0]                 write_onehot;
-    decision_t                  write_decision;
-    detail_t                    write_detail;
+    // Tap FIFO. A lookup whose marker found its port's FIFO full is recorded
+    // without capture, so the head never waits for a marker that is not there.
+    logic       lookup_ready;
+    logic [7:0] lookup_onehot;
+    logic       lookup_pop;
+    logic       lookup_taken;
 
-    logic [7:0]                 drop_lookup;
-    logic [7:0]                 drop_runt;
-    logic [7:0]                 drop_full;
-    logic [7:0]                 reader_full;
-    logic [7:0][3:0]            reader_push_index;
-    logic [7:0]                 pending;
+    always_ff @(posedge core_clk) begin
+        if (hash_valid)
+            tap_mem[tap_write[TAP_W-1:0]] <= '{hash: hash_value, stamp: hash_stamp};
+        if (result_valid)
+            outcome_mem[tap_result[TAP_W-1:0]] <= '{
+                capture: result.action.capture && !fifo_full[result.port],
+                port:    result.port,
+                snap:    result.action.snap,
+                channel: result.action.channel,
+                matched: result.matched,
+                rule:    result.matched ? result.rule : 9'd0
+            };
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            tap_write     <= '0;
+            tap_result    <= '0;
+            tap_read      <= '0;
+            lookup_ready  <= 1'b0;
+            lookup_onehot <= '0;
+            lookup_taken  <= 1'b0;
+        end else begin
+            tap_write  <= tap_write + (TAP_W + 1)'(hash_valid);
+            tap_result <= tap_result + (TAP_W + 1)'(result_valid);
+
+            // Head: skip lookups without capture, hold the others for their
+            // marker. The head moves on a cycle after its marker is read,
+            // because the queue write takes its fields then.
+            lookup_taken <= lookup_pop;
+            if (lookup_ready) begin
+                if (lookup_pop) begin
+                    lookup_ready  <= 1'b0;
+                    lookup_onehot <= '0;
+                end
+            end else if (lookup_taken) begin
+                tap_read <= tap_read + 1'b1;
+            end else if (tap_result != tap_read) begin
+                if (outcome_head.capture) begin
+                    lookup_ready  <= 1'b1;
+                    lookup_onehot <= 8'(1) << outcome_head.port;
+                end else begin
+                    tap_read <= tap_read + 1'b1;
+                end
+            end
+        end
+    end
 
     // Round robin: the lowest request above the mask, else the lowest request
     function automatic logic [7:0] lowest(input logic [7:0] request);
@@ -233,123 +335,102 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         return index;
     endfunction
 
-    // The runt to write next is picked a cycle ahead from flops alone, so the
-    // write bus is selected from flops. A pick whose hold was emptied in the
-    // meantime (by a lookup waiting behind it) is void and picked again.
-    logic [7:0] pick_live;
-    logic       pick_keep;
+    // Pick. The port to read next is chosen a cycle ahead from flops, counting
+    // the entry that the current pick takes, so one port can be read on every
+    // cycle. The port of the waiting lookup goes first. A pick whose head is a
+    // marker of a younger lookup reads nothing.
+    logic [7:0] pick;
+    logic [7:0] pick_mask;
+    logic [7:0] available;
+    logic [7:0] head_marker;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic       lookup_behind;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign pick_live = runt_pick & runt_hold;
+    always_comb
+        for (int p = 0; p < PORTS; p++) begin
+            available[p]   = fifo_more[p] || (fifo_some[p] && !pick[p]);
+            head_marker[p] = fifo_head[p].lookup;
+        end
 
-    always_comb begin
-        take_lookup = lookup_hold && !lookup_behind;
-        take_runt   = '0;
-        if (lookup_hold && lookup_behind)
-            take_runt[lookup_port] = 1'b1;
-        else if (!lookup_hold)
-            take_runt = pick_live;
-    end
-
-    assign pick_keep = (pick_live & ~take_runt) != '0;
-
-    always_comb begin
-        for (int p = 0; p < PORTS; p++)
-            pending[p] = runt_hold[p] || (lookup_hold && lookup_port == 3'(p))
-                      || (write_valid && write_port == 3'(p));
-    end
+    assign fifo_pop      = pick & (~head_marker | lookup_onehot);
+    assign lookup_pop    = (pick & head_marker & lookup_onehot) != '0;
+    assign lookup_behind = (fifo_pop & ~head_marker & lookup_onehot) != '0;
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            lookup_hold   <= 1'b0;
-            lookup_behind <= 1'b0;
-            runt_hold     <= '0;
-            runt_mask     <= '0;
-            runt_pick     <= '0;
-            write_valid   <= 1'b0;
-            drop_lookup   <= '0;
-            drop_runt     <= '0;
-            drop_full     <= '0;
+            pick      <= '0;
+            pick_mask <= '0;
         end else begin
-            drop_lookup <= '0;
-            drop_runt   <= '0;
+            if ((available & lookup_onehot) != '0)
+                pick <= lookup_onehot;
+            else
+                pick <= round_robin(available, pick_mask);
+            if (pick != '0)
+                pick_mask <= above(pick);
+        end
+    end
+
+    // Queue write, one stage to read the picked FIFO and one to assemble the
+    // decision
+    logic                       read_valid;
+    logic [7:0]                 read_onehot;
+    logic [2:0]                 read_port;
+    logic                       read_marker;
+    logic [FRAME_NO_W-1:0]      read_frame;
+    time_t                      read_stamp;
+    logic                       write_valid;
+    logic [2:0]                 write_port;
+    logic [7:0]                 write_onehot;
+    decision_t                  write_decision;
+    detail_t                    write_detail;
+    logic [7:0]                 drop_full;
+    logic [7:0]                 reader_full;
+    logic [7:0][3:0]            reader_push_index;
+    logic [7:0]                 pending;
+
+    always_comb
+        for (int p = 0; p < PORTS; p++)
+            pending[p] = fifo_some[p] || (read_valid && read_port == 3'(p))
+                      || (write_valid && write_port == 3'(p));
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            read_valid  <= 1'b0;
+            write_valid <= 1'b0;
             drop_full   <= '0;
-
-            // Lookup hold
-            if (take_lookup)
-                lookup_hold <= 1'b0;
-            if (lookup_hold && lookup_behind)
-                lookup_behind <= 1'b0;
-            if (lookup_arrive) begin
-                if (lookup_hold && !take_lookup) begin
-                    drop_lookup[result.port] <= 1'b1;
-                end else begin
-                    lookup_hold   <= 1'b1;
-                    lookup_behind <= runt_hold[result.port] && !take_runt[result.port];
-                end
-            end
-
-            // Runt holds
-            runt_hold <= runt_hold & ~take_runt;
-            if (!pick_keep)
-                runt_pick <= round_robin(runt_hold & ~runt_pick, runt_mask);
-            if (runt_pick != '0)
-                runt_mask <= above(runt_pick);
-            for (int p = 0; p < PORTS; p++) begin
-                if (runt_arrive[p]) begin
-                    if (runt_hold[p] && !take_runt[p])
-                        drop_runt[p] <= 1'b1;
-                    else
-                        runt_hold[p] <= 1'b1;
-                end
-            end
-
-            // Queue write
-            write_valid <= take_lookup || take_runt != '0;
+        end else begin
+            read_valid  <= fifo_pop != '0;
+            write_valid <= read_valid;
             drop_full   <= write_valid ? write_onehot & reader_full : '0;
         end
     end
 
+    // The head is picked by AND-OR over the one-hot pick, and a marker takes
+    // its fields from the head of the tap FIFO
     always_ff @(posedge core_clk) begin
-        if (lookup_arrive && !(lookup_hold && !take_lookup)) begin
-            lookup_port     <= result.port;
-            lookup_decision <= '{frame_no: result.frame_no, snap: result.action.snap,
-                                 channel: result.action.channel, hash: tap_head.hash};
-            lookup_detail   <= '{stamp: tap_head.stamp, matched: result.matched,
-                                 rule: result.matched ? result.rule : 9'd0};
-        end
+        arrival_t picked;
+        picked = '0;
+        for (int p = 0; p < PORTS; p++)
+            if (pick[p])
+                picked = picked | fifo_head[p];
 
-        for (int p = 0; p < PORTS; p++) begin
-            if (runt_arrive[p] && !(runt_hold[p] && !take_runt[p])) begin
-                runt_frame[p]   <= verdict[p].frame_no;
-                runt_stamp[p]   <= verdict_stamp[p];
-                runt_snap[p]    <= runt_action.snap;
-                runt_channel[p] <= runt_action.channel;
-            end
-        end
+        read_frame   <= picked.frame_no;
+        read_stamp   <= picked.stamp;
+        read_marker  <= (pick & head_marker) != '0;
+        read_onehot  <= fifo_pop;
+        read_port    <= port_of(pick);
 
-        // Runt fields are picked by AND-OR over the one-hot take
-        write_onehot <= take_lookup ? 8'(1) << lookup_port : take_runt;
-        if (take_lookup) begin
-            write_port     <= lookup_port;
-            write_decision <= lookup_decision;
-            write_detail   <= lookup_detail;
+        write_onehot <= read_onehot;
+        write_port   <= read_port;
+        if (read_marker) begin
+            write_decision <= '{frame_no: read_frame, snap: outcome_head.snap,
+                                channel: outcome_head.channel, hash: tap_head.hash};
+            write_detail   <= '{stamp: tap_head.stamp, matched: outcome_head.matched, rule: outcome_head.rule};
         end else begin
-            decision_t picked;
-            time_t     stamp;
-            picked = '0;
-            stamp  = '0;
-            for (int p = 0; p < PORTS; p++) begin
-                if (take_runt[p]) begin
-                    picked.frame_no = picked.frame_no | runt_frame[p];
-                    picked.snap     = picked.snap | runt_snap[p];
-                    picked.channel  = picked.channel | runt_channel[p];
-                    stamp           = stamp | runt_stamp[p];
-                end
-            end
-            picked.hash    = EMPTY_HASH;
-            write_port     <= port_of(take_runt);
-            write_decision <= picked;
-            write_detail   <= '{stamp: stamp, matched: 1'b0, rule: 9'd0};
+            write_decision <= '{frame_no: read_frame, snap: runt_action.snap,
+                                channel: runt_action.channel, hash: EMPTY_HASH};
+            write_detail   <= '{stamp: read_stamp, matched: 1'b0, rule: 9'd0};
         end
     end
 
@@ -358,6 +439,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     detail_t                   detail_out;
     logic                      write_ok;
     logic                      load_offer;
+    logic                      offer_valid;
     logic [2:0]                grant_port;
     logic [7:0][3:0]           reader_head_index;
 
@@ -366,7 +448,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     always_ff @(posedge core_clk) begin
         if (write_ok)
             detail_mem[{write_port, reader_push_index[write_port]}] <= write_detail;
-        if (load_offer)
+        if (!offer_valid)
             detail_out <= detail_mem[{grant_port, reader_head_index[grant_port]}];
     end
 
@@ -432,7 +514,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [2:0]  refuse_port;
     logic        policer_cleared;
 
-    logic                  offer_valid;
     logic                  offer_cut;
     logic [2:0]            offer_port;
     decision_t             offer_decision;
@@ -490,8 +571,10 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         end
     end
 
+    // The offer is loaded from the granted reader on every cycle that it is
+    // empty, to keep the grant decision off the enables of its fields
     always_ff @(posedge core_clk) begin
-        if (load_offer) begin
+        if (!offer_valid) begin
             decision_t  picked;
             logic [13:0] picked_length;
             logic        picked_fcs;
@@ -597,20 +680,27 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [PIPE_W:0]              red_order_read;
     logic [PIPE_W-1:0]            red_index;
     logic                         offer_skip;
+    logic                         offer_stage;
+    logic                         staged_offer;
+    logic [PIPE_W-1:0]            staged_index;
+    logic [7:0]                   staged_hash;
     reg_req_t                     distributor_req;
     reg_rsp_t                     distributor_rsp;
 
     assign red_index       = red_order[red_order_read[PIPE_W-1:0]];
-    assign red_offer_valid = pipe_offer != pipe_police && entry_state[offer_index] == E_ADMIT;
+    // An admitted entry is staged in a register before it is offered, so the
+    // distributor's ready never reaches the pipe state in the same cycle
+    assign offer_stage     = pipe_offer != pipe_police && entry_state[offer_index] == E_ADMIT && !staged_offer;
     assign offer_skip      = pipe_offer != pipe_police && entry_state[offer_index] == E_DEAD;
-    assign red_accept      = red_offer_valid && red_ready;
+    assign red_offer_valid = staged_offer;
+    assign red_accept      = staged_offer && red_ready;
 
     capture_distributor distributor (
         .clk              (core_clk),
         .rst              (core_rst),
         .offer_valid      (red_offer_valid),
         .offer_ready      (red_ready),
-        .offer_hash       (entry_hash[offer_index]),
+        .offer_hash       (staged_hash),
         .occupancy        (occupancy_core),
         .result_valid     (red_result_valid),
         .result_queue     (red_result_queue),
@@ -672,6 +762,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             pipe_offer      <= '0;
             red_order_write <= '0;
             red_order_read  <= '0;
+            staged_offer    <= 1'b0;
+            staged_index    <= '0;
+            staged_hash     <= '0;
             for (int i = 0; i < PIPE_DEPTH; i++)
                 entry_state[i] <= E_DEAD;
             entry_cut       <= '0;
@@ -711,15 +804,22 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             end
 
             // Distributor offer
-            if (red_accept || offer_skip) begin
+            if (offer_stage || offer_skip) begin
                 pipe_offer <= pipe_offer + 1'b1;
                 if (offer_skip)
                     entry_state[offer_index] <= E_DEAD;
                 else
                     entry_state[offer_index] <= E_OFFER;
             end
+            if (offer_stage) begin
+                staged_offer <= 1'b1;
+                staged_index <= offer_index;
+                staged_hash  <= entry_hash[offer_index];
+            end else if (red_accept) begin
+                staged_offer <= 1'b0;
+            end
             if (red_accept) begin
-                red_order[red_order_write[PIPE_W-1:0]] <= offer_index;
+                red_order[red_order_write[PIPE_W-1:0]] <= staged_index;
                 red_order_write                        <= red_order_write + 1'b1;
             end
 
@@ -737,8 +837,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 pipe_read              <= pipe_read + 1'b1;
                 entry_used[read_index] <= 1'b0;
             end
-            pipe_room <= pipe_write + (PIPE_W + 1)'(offer_accept) - pipe_read - (PIPE_W + 1)'(merge_free)
-                         != (PIPE_W + 1)'(PIPE_DEPTH);
+            // Room leaves out this cycle's free, which costs at most a cycle
+            // of an offer and keeps the merge off this flop
+            pipe_room <= pipe_write + (PIPE_W + 1)'(offer_accept) - pipe_read != (PIPE_W + 1)'(PIPE_DEPTH);
         end
     end
 
@@ -758,6 +859,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [2:0]  merge_queue;
     logic [1:0]  merge_word;
     logic [9:0]  merge_left;
+    logic [10:0] merge_captured;
     logic        merge_empty;
     logic        merge_one;
     logic        merge_go;
@@ -921,16 +1023,17 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             merge_finished <= 1'b0;
 
             case (merge_state)
+                // The record fields are loaded on every idle cycle, so the
+                // start decision drives only the state. The word counts follow
+                // from the captured length in the first header cycle.
                 M_IDLE: begin
+                    merge_word     <= '0;
+                    merge_captured <= head_record.captured;
+                    merge_emitted  <= 1'b0;
+                    merge_cut     <= 1'b0;
+                    merge_queue   <= entry_queue[read_index];
                     if (merge_start) begin
-                        merge_state   <= M_HEADER;
-                        merge_word    <= '0;
-                        merge_left    <= 10'(({1'b0, head_record.captured} + 12'd3) >> 2);
-                        merge_empty   <= head_record.captured == '0;
-                        merge_one     <= head_record.captured != '0 && head_record.captured <= 11'd4;
-                        merge_emitted <= 1'b0;
-                        merge_cut     <= 1'b0;
-                        merge_queue   <= entry_queue[read_index];
+                        merge_state <= M_HEADER;
                     end else if (head_keep && !entry_cut[read_index] && fifo_reset && !merge_finished) begin
                         release_merge[head_record.port] <= 1'b1;
                         merge_drop[head_record.port]    <= 1'b1;
@@ -938,6 +1041,11 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 end
 
                 M_HEADER, M_DATA: begin
+                    if (merge_state == M_HEADER && merge_word == 2'd0) begin
+                        merge_left  <= 10'(({1'b0, merge_captured} + 12'd3) >> 2);
+                        merge_empty <= merge_captured == '0;
+                        merge_one   <= merge_captured != '0 && merge_captured <= 11'd4;
+                    end
                     if ((port_reset & merge_select) != '0)
                         merge_cut <= 1'b1;
                     if (merge_done)
@@ -985,7 +1093,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     assign merge_record = head_record;
 
     always_ff @(posedge core_clk) begin
-        if (merge_start)
+        if (merge_state == M_IDLE)
             merge_select <= 8'(1) << head_record.port;
     end
 
@@ -1195,7 +1303,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         end else begin
             lost_reg <= reader_lost;
             for (int p = 0; p < PORTS; p++)
-                overrun_step[p] <= 3'(drop_lookup[p]) + 3'(drop_runt[p]) + 3'(drop_full[p])
+                overrun_step[p] <= 3'(drop_arrival[p]) + 3'(drop_full[p])
                                  + 3'(lost_reg[p]) + 3'(merge_drop[p])
                                  + 3'(fifo_reset && !fifo_reset_seen && out_cut[p]);
             if (refused_any)
@@ -1265,25 +1373,27 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     always_ff @(posedge core_clk) begin
         if (hash_valid) begin
-            check_port[tap_write[$clog2(TAP_DEPTH)-1:0]]  <= hash_port;
-            check_frame[tap_write[$clog2(TAP_DEPTH)-1:0]] <= hash_frame;
+            check_port[tap_write[TAP_W-1:0]]  <= hash_port;
+            check_frame[tap_write[TAP_W-1:0]] <= hash_frame;
         end
     end
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (!core_rst) begin
-            if (result_valid && tap_write == tap_read)
+            if (result_valid && tap_write == tap_result)
                 $error("capture_core: lookup result before its flow hash");
-            if (result_valid && tap_write != tap_read
-                    && (check_port[tap_read[$clog2(TAP_DEPTH)-1:0]] != result.port
-                        || check_frame[tap_read[$clog2(TAP_DEPTH)-1:0]] != result.frame_no))
+            if (result_valid && tap_write != tap_result
+                    && (check_port[tap_result[TAP_W-1:0]] != result.port
+                        || check_frame[tap_result[TAP_W-1:0]] != result.frame_no))
                 $error("capture_core: lookup result out of order (port %0d frame %0d)", result.port, result.frame_no);
-            if (hash_valid && tap_write - tap_read == ($clog2(TAP_DEPTH) + 1)'(TAP_DEPTH))
-                $error("capture_core: more than %0d lookups in flight", TAP_DEPTH);
-            if (lookup_arrive && lookup_hold && !take_lookup)
-                $error("capture_core: lookup decisions closer than the hold allows");
-            if (result_valid && (verdict_valid & verdict_runt & (8'(1) << result.port)) != '0)
-                $error("capture_core: lookup and runt decision for one port in one cycle");
+            if (result_valid && !(verdict_valid[result.port] && !verdict_runt[result.port]
+                                  && verdict[result.port].frame_no == result.frame_no))
+                $error("capture_core: lookup result for port %0d frame %0d without its verdict",
+                       result.port, result.frame_no);
+            if (hash_valid && tap_write - tap_read == (TAP_W + 1)'(TAP_DEPTH))
+                $error("capture_core: more than %0d lookups in flight or waiting", TAP_DEPTH);
+            if (lookup_pop && check_frame[tap_read[TAP_W-1:0]] != fifo_head[port_of(pick)].frame_no)
+                $error("capture_core: lookup marker out of order");
             if (policer_result_valid && pipe_police == pipe_write)
                 $error("capture_core: policer result without an offer");
             if (red_result_valid && red_order_read == red_order_write)

@@ -100,8 +100,12 @@ module capture_distributor import probe_pkg::*; (
     assign lfsr_next = lfsr_jump(lfsr);
     assign load      = held && !multiplier_busy;
 
-    // The threshold selects also serve host reads, in cycles without a lookup
-    assign select_queue = front[3] ? queue_q : reg_queue;
+    // The threshold selects also serve host reads, in cycles without a lookup.
+    // The select is registered a cycle early, which gives queue_q in the
+    // cycle of front[3] and the host's queue in every other cycle.
+    always_ff @(posedge clk)
+        select_queue <= front[2] ? bank_q[hash_high] : reg_queue;
+
     assign select_min   = red_min[select_queue];
     assign select_max   = red_max[select_queue];
     assign select_prob  = red_prob[select_queue];
@@ -250,6 +254,7 @@ module capture_distributor import probe_pkg::*; (
         REG_DECODE,
         REG_MAP_WAIT,
         REG_MAP_READ,
+        REG_RED_WAIT,
         REG_RED_READ,
         REG_ANSWER
     } reg_state_e;
@@ -260,6 +265,7 @@ module capture_distributor import probe_pkg::*; (
     logic        reg_red;
     logic [1:0]  reg_field;
     logic [31:0] reg_value;
+    logic [31:0] reg_value_q;
     logic [31:0] reg_rdata;
 
     always_ff @(posedge clk) begin
@@ -279,6 +285,9 @@ module capture_distributor import probe_pkg::*; (
     // holds the host's index.
     assign map_we = reg_state == REG_DECODE && reg_map && reg_we;
 
+    // The value is registered before the answer takes it, so it is good from
+    // the second cycle after the decode in which the select held the host's
+    // queue (front[4] clear)
     always_comb begin
         case (reg_field)
             2'd0:    reg_value = 32'(select_min);
@@ -287,6 +296,9 @@ module capture_distributor import probe_pkg::*; (
             default: reg_value = red_drops[reg_queue];
         endcase
     end
+
+    always_ff @(posedge clk)
+        reg_value_q <= reg_value;
 
     // Drop counters
     logic [QUEUES-1:0] bump;
@@ -338,7 +350,7 @@ module capture_distributor import probe_pkg::*; (
                         endcase
                     end else if (reg_red) begin
                         reg_rsp.ack <= 1'b0;
-                        reg_state   <= REG_RED_READ;
+                        reg_state   <= REG_RED_WAIT;
                     end else if (!reg_map)
                         reg_rsp.status <= RSP_BAD_ADDR;
                 end
@@ -352,9 +364,12 @@ module capture_distributor import probe_pkg::*; (
                         reg_state <= REG_ANSWER;
                     end
 
+                REG_RED_WAIT:
+                    reg_state <= REG_RED_READ;
+
                 REG_RED_READ:
-                    if (!front[3]) begin
-                        reg_rdata <= reg_value;
+                    if (!front[4]) begin
+                        reg_rdata <= reg_value_q;
                         reg_state <= REG_ANSWER;
                     end
 

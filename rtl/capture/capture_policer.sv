@@ -123,12 +123,16 @@ module capture_policer import probe_pkg::*; (
     logic [27:0] base_q;
     logic [28:0] sum_q;
     logic        admit;
+    logic        admit_q;
     logic [27:0] new_count;
     logic        rmw_write;
 
     assign accept    = offer_valid && offer_ready;
     assign rmw_write = stage[6] && !op_refused;
     assign admit     = !op_refused && sum_q <= {1'b0, budget_q};
+
+    // The new count is chosen as it is written, so the compare ends in one flop
+    assign new_count = admit_q ? sum_q[27:0] : base_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -159,7 +163,7 @@ module capture_policer import probe_pkg::*; (
         if (stage[4])
             sum_q <= {1'b0, base_q} + 29'(op_length);
         if (stage[5]) begin
-            new_count       <= admit ? sum_q[27:0] : base_q;
+            admit_q         <= admit;
             result_admit    <= admit;
             result_interval <= op_tag;
         end
@@ -192,8 +196,8 @@ module capture_policer import probe_pkg::*; (
     // read cycle itself counts as well, because that read returns undefined data.
     assign scrub_issue = scrub_state == SCRUB_IDLE && scrub_due && cleared && !accept;
     assign scrub_hit   = rmw_write && op_channel == scrub_index;
-    assign scrub_write = scrub_state == SCRUB_WRITE && scrub_stale && !scrub_cancel && !scrub_hit
-                         && !rmw_write && !accept;
+    // scrub_hit needs rmw_write, so the write leaves out its compare
+    assign scrub_write = scrub_state == SCRUB_WRITE && scrub_stale && !scrub_cancel && !rmw_write && !accept;
     assign scrub_done  = scrub_state == SCRUB_WRITE
                          && (scrub_write || !scrub_stale || scrub_cancel || scrub_hit);
 

@@ -145,6 +145,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
 
     state_e                state;
     logic [9:0]            words_left;
+    logic                  words_none;
+    logic                  words_last;
     logic [FRAME_NO_W-1:0] record_no;
     logic [9:0]            record_words;
     logic                  is_head;
@@ -189,14 +191,17 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         found_stale_record <= seen_head && (seen_queue ? head_gap[FRAME_NO_W-1]
                                                        : seen_settled && (decided_gap == '0
                                                                           || decided_gap[FRAME_NO_W-1]));
+        // Flags for no word and one word left keep the compares off the take
         if (state == R_HEAD) begin
             words_left <= record_words;
+            words_none <= record_words == '0;
+            words_last <= record_words == 10'd1;
             length     <= record.length;
             fcs_bad    <= record.fcs_bad;
-        end else if (state == R_SKIP && reader_take) begin
+        end else if ((state == R_SKIP && reader_take) || (state == R_GRANTED && data_take)) begin
             words_left <= words_left - 10'd1;
-        end else if (state == R_GRANTED && data_take) begin
-            words_left <= words_left - 10'd1;
+            words_none <= words_last;
+            words_last <= words_left == 10'd2;
         end
     end
 
@@ -205,7 +210,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         if (!in_reset) begin
             case (state)
                 R_MATCH: reader_take = found_stray || found_match || found_stale_record;
-                R_SKIP:  reader_take = word_valid && words_left != '0;
+                R_SKIP:  reader_take = word_valid && !words_none;
                 default: reader_take = 1'b0;
             endcase
         end
@@ -232,7 +237,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
                 R_OFFER:   state <= grant ? R_GRANTED : R_OFFER;
                 R_GRANTED: state <= release_record ? R_SKIP : R_GRANTED;
                 R_SKIP: begin
-                    if (words_left == '0 || (words_left == 10'd1 && reader_take))
+                    if (words_none || (words_last && reader_take))
                         state <= R_HEAD;
                 end
                 default:   state <= R_HEAD;

@@ -76,6 +76,9 @@ def main():
     published_occupancy = [{0} for _ in range(8)]
 
     runt_action = {}
+    runt_cycle = {}
+    lookup_verdicts = {}
+    pushes = set()
     published = set()
     lost_decisions = set()
     kept = []
@@ -115,8 +118,13 @@ def main():
         elif kind == "RV":
             _, port, frame_no, action = values
             runt_action[(port, frame_no)] = action
+            runt_cycle[(port, frame_no)] = values[0]
         elif kind == "PUB":
             published.add((values[1], values[2]))
+        elif kind == "LV":
+            lookup_verdicts[(values[1], values[2])] = values[0]
+        elif kind == "PUSH":
+            pushes.add((values[1], values[2]))
         elif kind == "LOSTDEC":
             lost_decisions.add((values[1], values[2]))
         elif kind in ("PRESET", "FRESET", "CRESET"):
@@ -284,7 +292,7 @@ def main():
     shares = Counter()
     for entry in stimulus["frames"]:
         key = (entry["port"], entry["frame_no"])
-        for phase in ("traffic", "burst"):
+        for phase in ("traffic", "burst", "train"):
             if in_phase(entry, phase) and eligible(entry):
                 check.expect(key in policed_keys, f"{phase}: port {key[0]} frame {key[1]} never reached the policer")
         if in_phase(entry, "fairness") and eligible(entry):
@@ -302,7 +310,7 @@ def main():
                      f"all ports flooding: port {port} got {flood_share[port]} of {total} policer decisions")
     for cycle, port, frame_no, queue in kept:
         entry = frames[(port, frame_no)]
-        if any(in_phase(entry, phase) for phase in ("traffic", "fairness", "flood", "burst")):
+        if any(in_phase(entry, phase) for phase in ("traffic", "fairness", "flood", "burst", "train")):
             check.expect((port, frame_no) in recorded, f"port {port} frame {frame_no} kept but never written")
     for cycle, port, frame_no, admit in policed:
         if admit and (in_phase(frames[(port, frame_no)], "traffic") or in_phase(frames[(port, frame_no)], "fairness")):
@@ -361,12 +369,31 @@ def main():
                      f"RED_DROPS queue {queue}: {r and r['data']}, {red_dropped[queue]} drops seen")
 
     fair_end = counter_reads(phases["fairness"][1], phases["flood"][0])
-    flood_end = counter_reads(phases["burst"][1], phases["resets"][0])
     burst_start = counter_reads(phases["flood"][1], phases["burst"][0])
+    burst_end = counter_reads(phases["burst"][1], phases["train"][0])
+    train_end = counter_reads(phases["train"][1], phases["resets"][0])
     for port in range(8):
-        before, after = burst_start.get(0x000300 + 4 * port), flood_end.get(0x000300 + 4 * port)
+        before, after = burst_start.get(0x000300 + 4 * port), burst_end.get(0x000300 + 4 * port)
         check.expect(before is not None and after is not None and before["data"] == after["data"],
                      f"CAPTURE_OVERRUNS port {port} changed during the bursts: {before}, {after}")
+        later = train_end.get(0x000300 + 4 * port)
+        check.expect(after is not None and later is not None and after["data"] == later["data"],
+                     f"CAPTURE_OVERRUNS port {port} changed during the runt trains: {after}, {later}")
+
+    # Runt trains: seven runt verdicts on the cycles right after the lookup
+    # verdict of their port, and every decision written to its queue
+    for train in stimulus["trains"]:
+        port, lookup = train["port"], train["lookup"]
+        start = lookup_verdicts.get((port, lookup))
+        cycles = [runt_cycle.get((port, frame_no)) for frame_no in train["runts"]]
+        if start is None:
+            check.fail(f"train of port {port}: no lookup verdict for frame {lookup}")
+        elif cycles != list(range(start + 1, start + 8)):
+            check.fail(f"train of port {port}: lookup verdict at {start}, runt verdicts at {cycles}")
+        for frame_no in [lookup] + train["runts"]:
+            check.expect((port, frame_no) in pushes,
+                         f"train of port {port}: decision of frame {frame_no} never reached the queue")
+        counts["trains"] += 1
     check.expect(counts["behind"] > 0, "no lookup ever waited behind a runt of its own port")
     for port in range(1, 8):
         r = fair_end.get(0x000300 + 4 * port)
@@ -392,7 +419,7 @@ def main():
     before_reset = counter_reads(phases["resets"][0], core_resets[0] if core_resets else 10 ** 9)
     for port in range(8):
         r = before_reset.get(0x000300 + 4 * port)
-        before = flood_end.get(0x000300 + 4 * port, {}).get("data", 0)
+        before = train_end.get(0x000300 + 4 * port, {}).get("data", 0)
         check.expect(r is not None and r["data"] == before + cuts[port],
                      f"CAPTURE_OVERRUNS port {port} after the cuts: {r and r['data']}, expected {before} + "
                      f"{cuts[port]}")
@@ -437,6 +464,8 @@ def main():
           f"the last reset), early drops {sum(1 for k, v in lines if k == 'RED' and v[6])}, records {len(records)}, "
           f"aborted {counts['records_aborted']}, flushed by a FIFO reset {counts['records_flushed']}, "
           f"lookups held behind a runt {counts['behind']}")
+    print(f"runt trains {counts['trains']}, each a lookup and seven runt decisions")
+    check.expect(counts["trains"] >= 64, f"only {counts['trains']} runt trains")
     print("all ports flooding: policer decisions per port " + ", ".join(
         f"{port}: {flood_share[port]}" for port in range(8)))
     print("fairness: policer decisions per port " + ", ".join(

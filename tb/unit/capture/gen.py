@@ -14,8 +14,9 @@ PHASE_TRAFFIC = (5_000, 65_000)
 PHASE_FAIRNESS = (70_000, 100_000)
 PHASE_FLOOD = (101_000, 108_000)
 PHASE_BURST = (109_000, 115_000)
-PHASE_RESETS = (118_000, 163_000)
-END = 169_000
+PHASE_TRAIN = (117_000, 127_000)
+PHASE_RESETS = (130_000, 175_000)
+END = 181_000
 
 BUDGETS = {c: 0x0FFFFFFF for c in range(16)}
 BUDGETS.update({4: 6_000, 5: 20_000, 6: 1_500, 15: 0})
@@ -225,16 +226,17 @@ def main():
             start += 16
     control(last, "READ_COUNTERS")
 
-    # Bursts: every port sends a runt and then a frame at the same moment, and
-    # lookups come back after 3 cycles, so a lookup result can find a runt of
+    # Bursts: every port sends two runts and then a frame at the same moment,
+    # and lookups come back after 3 cycles, so a lookup result finds runts of
     # its own port still waiting for the queue write. The classifier takes a
-    # request every 3 cycles here, the closest the core's lookup hold allows.
+    # request every 3 cycles here, faster than it ever does.
     first, last = PHASE_BURST
     control(first - 500, "PHASE", "burst")
     control(first - 500, "LATENCY", 3)
     control(first - 500, "GAP", 3)
     for burst, start in enumerate(range(first, last - 1_000, 250)):
         for port in ports:
+            add_frame(port, start, 1, runt_frame(rng, 4), None, 40, 5)
             add_frame(port, start, 1, runt_frame(rng, 4), None, 40, 5)
             if port.number in (burst % 8, (burst + 3) % 8):
                 frame = build_frame("tcp", src=address(rng), dst=address(rng), sport=rng.randrange(65536),
@@ -243,6 +245,28 @@ def main():
                 add_frame(port, start + 1, 0, frame, action, 40, 25)
     control(last, "LATENCY", 11)
     control(last, "GAP", 8)
+    control(last, "READ_COUNTERS")
+
+    # Runt trains: every port's lookup frame is followed by seven 6-byte runts,
+    # which wait in the parser for its result and then leave on the seven
+    # cycles after its verdict. Results come every 8 cycles, so the trains of
+    # the eight ports overlap on the queue writes.
+    first, last = PHASE_TRAIN
+    control(first - 500, "PHASE", "train")
+    control(first - 500, "RUNT", 0x0008_0012)
+    trains = []
+    for start in range(first, last - 1_000, 1_000):
+        for port in ports:
+            frame = build_frame("udp", src=address(rng), dst=address(rng), sport=rng.randrange(65536),
+                                dport=rng.randrange(65536), length=64)
+            action = dict(capture=True, snap=8, channel=1, matched=True, rule=port.number)
+            lookup = port.frame_no
+            add_frame(port, start + port.number, 0, frame, action, 40, 25)
+            runts = []
+            for _ in range(7):
+                runts.append(port.frame_no)
+                add_frame(port, start + port.number + 1, 1, runt_frame(rng, 6), None, 40, 30)
+            trains.append(dict(port=port.number, lookup=lookup, runts=runts))
     control(last, "READ_COUNTERS")
 
     # Resets in traffic
@@ -318,7 +342,8 @@ def main():
     with open(f"{args.out}/stimulus.json", "w") as out:
         json.dump(dict(frames=frames, budgets=BUDGETS, red=RED, queue_map=queue_map,
                        phases=dict(traffic=PHASE_TRAFFIC, fairness=PHASE_FAIRNESS, flood=PHASE_FLOOD,
-                                   burst=PHASE_BURST, resets=PHASE_RESETS),
+                                   burst=PHASE_BURST, train=PHASE_TRAIN, resets=PHASE_RESETS),
+                       trains=trains,
                        during_clear=during_clear), out)
 
 

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Capture core unit test: run.sh [--corrupt] [--seed N] [--standins]
+# Capture core unit test: run.sh [--corrupt] [--seed N] [--standins] [--core FILE]
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -8,16 +8,22 @@ export PYTHONPATH=$root/python
 
 seed=1
 check_options=
+core=$root/rtl/capture/capture_core.sv
 units="$root/rtl/capture/policer_ram.sv $root/rtl/capture/capture_policer.sv $root/rtl/capture/capture_distributor.sv"
 while [ $# -gt 0 ]; do
     case $1 in
         --corrupt) check_options=--corrupt ;;
         --seed) seed=$2; shift ;;
+        --core) core=$2; shift ;;
         --standins) units="$CAPTURE_STANDINS/capture_policer.sv $CAPTURE_STANDINS/capture_distributor.sv" ;;
         *) echo "unknown option $1"; exit 2 ;;
     esac
     shift
 done
+for tool in verilator python3 timeout; do
+    command -v $tool > /dev/null || { echo "FAIL $tool not found"; exit 1; }
+done
+[ -f "$core" ] || { echo "FAIL no core $core"; exit 1; }
 mkdir -p "$out"
 
 python3 "$here/gen.py" --out "$out" --seed "$seed"
@@ -26,7 +32,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     --top-module tb_capture -Mdir "$out/obj" -o Vtb_capture \
     "$root/rtl/pkg/probe_pkg.sv" "$root/rtl/capture/capture_pkg.sv" "$root/tb/models/ecp5_ram.sv" \
     "$root/rtl/lib/sync_bit.sv" $units "$root/rtl/capture/capture_hash.sv" \
-    "$root/rtl/capture/capture_reader.sv" "$root/rtl/capture/capture_core.sv" \
+    "$root/rtl/capture/capture_reader.sv" "$core" \
     "$here/tb_capture.sv" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "FAIL build"; exit 1; }
 
 status=0

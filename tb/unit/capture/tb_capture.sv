@@ -280,8 +280,10 @@ module tb_capture;
         if (dut.policer_event)
             $fwrite(log_fd, "POL %0d %0d %0d %0d %0d %0d %0d\n", cycle, dut.policer_port, dut.policer_frame_no,
                     dut.policer_channel, dut.policer_length, dut.policer_interval, dut.policer_admit);
-        if (dut.lookup_hold && dut.lookup_behind)
-            $fwrite(log_fd, "BEHIND %0d %0d\n", cycle, dut.lookup_port);
+        if (dut.lookup_behind)
+            $fwrite(log_fd, "BEHIND %0d\n", cycle);
+        if (dut.write_valid && !dut.reader_full[dut.write_port])
+            $fwrite(log_fd, "PUSH %0d %0d %0d\n", cycle, dut.write_port, dut.write_decision.frame_no);
         for (int p = 0; p < 8; p++)
             if (dut.overrun_step[p] != '0)
                 $fwrite(log_fd, "OVR %0d %0d %0d\n", cycle, p, dut.overrun_step[p]);
@@ -421,6 +423,7 @@ module tb_capture;
             for (int p = 0; p < 8; p++)
                 if (lookup_verdict[p]) begin
                     verdict_valid[p] <= 1'b1;
+                    $fwrite(log_fd, "LV %0d %0d %0d\n", cycle, p, verdict[p].frame_no);
                     verdict_busy[p]  = 1'b1;
                     outstanding[p]--;
                 end
