@@ -52,7 +52,7 @@ def port_pads(top):
         if cell["type"] == "TRELLIS_IO" and cell["connections"].get("B"):
             by_bit[cell["connections"]["B"][0]] = name
     pads = {}
-    for port, info in top["ports"].items():
+    for port, info in top.get("ports", {}).items():
         bits = info["bits"]
         for index, bit in enumerate(bits):
             if bit in by_bit:
