@@ -1502,6 +1502,7 @@ def check_mdio(report, script, logs):
 # Capture path
 
 CLEAR_PS = 4096 * 8_000          # the policer clears its 4,096 counts after a core reset
+CLEAR_SLACK_PS = 100_000         # the clear ends 4,096 cycles after the release edge, give or take a cycle
 RESET_MARGIN_PS = 20_000_000     # capture buffers and merge hold records this long around a reset
 
 
@@ -1586,6 +1587,22 @@ def reset_spans(resets, domain):
     return spans
 
 
+def rx_reset_starts(resets, port):
+    """Times at which receive port n went into reset (the log gives all eight bits, port 7 first)."""
+    starts = []
+    held = False
+    for name, level, time_ps in resets:
+        if name != "rx":
+            continue
+        if len(level) != 8 or set(level) - {"0", "1"}:
+            raise CaseError(f"frames.log: cannot parse receive reset bits {level}")
+        now = level[7 - port] == "1"
+        if now and not held:
+            starts.append(time_ps)
+        held = now
+    return starts
+
+
 def near(spans, time_ps, before, after):
     return any(start - before <= time_ps <= (end if end is not None else float("inf")) + after
                for start, end in spans)
@@ -1607,6 +1624,12 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
     if records is None:
         return
     lines = read_lines(directory / "capture.log")
+    for words in lines:
+        if not ((words[0] in ("policer", "red") and len(words) == 8) or (words[0] == "clear" and len(words) == 4)) \
+                or not all(word.isdigit() for word in words[1:]):
+            raise CaseError(f"capture.log: cannot parse {' '.join(words)}")
+    # Clear refusals are written by an always block of their own, so the lines are put in time order
+    lines.sort(key=lambda words: int(words[1]))
     policer, red, queues, interval_us = capture_setup(script)
     core = reset_spans(resets, "core")
     sdram = reset_spans(resets, "sdram")
@@ -1628,22 +1651,43 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
     admitted = []
     epoch = None
     last_interval = None
+    intervals = set()
     totals = {"offered": 0, "admitted": 0, "refused": 0, "clear": 0, "kept": 0, "red_drop": 0}
-    final = {"refused": 0, "refused_clear": 0, "red": [0] * 8}
+    final = {"refused": 0, "red": [0] * 8}
     for words in lines:
-        if words[0] not in ("policer", "red") or len(words) != 8:
-            raise CaseError(f"capture.log: cannot parse {' '.join(words)}")
-        time_ps, port, number, a, b, c, decision = (int(w) for w in words[1:])
+        time_ps, port, number = (int(w) for w in words[1:4])
         current = sum(1 for release in releases if release <= time_ps)
         if current != epoch:
             policer.reset()
             red.reset()
             epoch, last_interval = current, None
-            final = {"refused": 0, "refused_clear": 0, "red": [0] * 8}
+            final = {"refused": 0, "red": [0] * 8}
             for frame, _ in admitted:
                 frame.expect["capture"] = "cut"
             admitted = []
         release = releases[current - 1] if current else 0
+        if words[0] == "clear":
+            # Refused in front of the policer while it clears its counts, and counted in POLICER_DROPS
+            totals["offered"] += 1
+            totals["clear"] += 1
+            totals["refused"] += 1
+            final["refused"] += 1
+            frame = find(port, number)
+            if frame is None:
+                problems.append(f"the core refused port {port} frame number {number} during the clear, which "
+                                f"matches no frame")
+                continue
+            name = f"port {port} frame {frame.index}"
+            if not frame.expect["verdict"].capture:
+                problems.append(f"{name} was refused during the clear, its action "
+                                f"{frame.expect['verdict'].action:08x} does not capture")
+            if not release <= time_ps <= release + CLEAR_PS + CLEAR_SLACK_PS:
+                problems.append(f"{name} refused as if the counts were clearing {(time_ps - release) / 1e6:.1f} us "
+                                f"after the core left reset")
+            frame.expect["capture"] = "refused"
+            frame.expect["offered_ps"] = time_ps
+            continue
+        a, b, c, decision = (int(w) for w in words[4:])
         if words[0] == "policer":
             channel, length, tag = a, b, c
             totals["offered"] += 1
@@ -1666,13 +1710,12 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
             else:
                 interval = last_interval + (tag - last_interval) % 256
             last_interval = interval
+            intervals.add((current, interval))
             if time_ps < release + CLEAR_PS:
                 totals["clear"] += 1
                 if decision:
                     problems.append(f"{name} admitted {(time_ps - release) / 1e6:.1f} us after the core left "
                                     f"reset, before the 4,096 counts can have been cleared")
-                else:
-                    final["refused_clear"] += 1
             else:
                 wanted = policer.offer(channel, length, interval)
                 if wanted != bool(decision):
@@ -1680,6 +1723,7 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
                                     f"in interval {interval}, the model {'admits' if wanted else 'refuses'} "
                                     f"(count {policer.count(channel, interval)}, budget {policer.budget[channel]})")
             frame.expect["capture"] = "admitted" if decision else "refused"
+            frame.expect["offered_ps"] = time_ps
             if decision:
                 totals["admitted"] += 1
                 admitted.append((frame, number))
@@ -1729,7 +1773,7 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
         report.check(False, f"capture: {len(problems) - 12} more wrong decisions")
     report.check(not problems and totals["offered"] > 0,
                  f"capture: {totals['offered']} policer decisions ({totals['admitted']} admitted, "
-                 f"{totals['refused']} refused, {totals['clear']} while the counts cleared) and "
+                 f"{totals['refused']} refused, {totals['clear']} of them while the counts cleared) and "
                  f"{totals['kept'] + totals['red_drop']} random early drop decisions ({totals['red_drop']} "
                  f"dropped) agree with the model in the design's order")
 
@@ -1823,7 +1867,17 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
         return
     last_core = releases[-1] if releases else 0
     last_sdram = max((end for _, end in sdram if end is not None), default=0)
+    core_starts = [start for start, _ in core]
+    rx_starts = {port: rx_reset_starts(resets, port) for port in range(8)}
     span = {}
+
+    def held_at_reset(frame):
+        """A port's records are offered in frame order, so a record was still in the core at the first
+        core reset after its SFD when no later frame of its port had been offered by then."""
+        reset = next((start for start in core_starts if start > frame.sfd_ps), None)
+        return reset is not None and not any(
+            other.index > frame.index and other.expect.get("offered_ps", reset) < reset
+            for other in sent[frame.port])
 
     def count(name, index, certain):
         low, high = span.setdefault((name, index), [0, 0])
@@ -1845,13 +1899,16 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
             if eof["cap_dropped"]:
                 if eof["t"] > last_core:
                     count("CAPTURE_DROPS", port, late and not shaky)
+                    # Its decision can still find the queue full, and then counts in both
+                    if frame.expect["verdict"].capture:
+                        count("CAPTURE_OVERRUNS", port, False)
                 continue
             if frame.expect["verdict"].capture and "capture" not in frame.expect:
                 if frame.sfd_ps > last_core:
                     count("CAPTURE_OVERRUNS", port, late and not shaky)
-                elif not shaky:
+                elif not shaky and not held_at_reset(frame):
                     problems.append(f"port {port} frame {frame.index} asks for capture and was never offered")
-    span[("POLICER_DROPS", 0)] = [final["refused"] - final["refused_clear"], final["refused"]]
+    span[("POLICER_DROPS", 0)] = [final["refused"]] * 2
     for queue in range(8):
         span[("RED_DROPS", queue)] = [final["red"][queue]] * 2
         span[("QUEUE_DROPS", queue)] = [0, 0]
@@ -1863,8 +1920,15 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
             queue = frame.expect["queue"]
             lost_to_reset = any(start >= kept - 1_000_000 for start, _ in sdram) or \
                 near(core, kept, 1_000_000, RESET_MARGIN_PS)
+            if any(start >= kept for start in rx_starts[port]) and kept > last_core:
+                # A receive reset cut the record in the merge or before it, counted in the core
+                count("CAPTURE_OVERRUNS", port, True)
+                continue
             if kept > last_sdram:
                 count("QUEUE_DROPS", queue, not lost_to_reset)
+            elif lost_to_reset and kept > last_core:
+                # An SDRAM reset drops a record still in the merge (counted) or empties the ring it was in
+                count("CAPTURE_OVERRUNS", port, False)
             elif not lost_to_reset:
                 problems.append(f"port {port} frame {frame.index} was queued on {queue} and never delivered")
     for (name, index), (low, high) in sorted(span.items()):
@@ -1882,7 +1946,7 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
     for name, minimum in case.get("capture_expect", {}).items():
         total = sum(counters[name].values()) if name in counters else \
             {"records": len(delivered), "refused": totals["refused"], "red_drop": totals["red_drop"],
-             "aborted": aborted}.get(name)
+             "aborted": aborted, "intervals": len(intervals)}.get(name)
         if total is None:
             raise CaseError(f"capture_expect names {name}, which is no counter or total")
         if total < minimum:

@@ -237,8 +237,12 @@ module bridge_host (
                 end
                 "RIDLE": begin
                     // wait for the traffic to end, then for a gap of a ns in the records
+                    // The gap is counted from the end of the traffic at the earliest, so a
+                    // backlog whose first record has not come out yet is not taken as idle.
+                    realtime idle_from;
                     wait (tb_pkg::frames_left == 0);
-                    while ($realtime - last_record_word < real'(a))
+                    idle_from = $realtime;
+                    while ($realtime - (last_record_word > idle_from ? last_record_word : idle_from) < real'(a))
                         #(500.0);
                     $fdisplay(log_fd, "records_idle %0d %0d", line, tb_pkg::to_ps($realtime));
                 end

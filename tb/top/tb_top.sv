@@ -157,6 +157,15 @@ module tb_top;
                       dut.u_capture.red_port, dut.u_capture.red_frame_no, dut.u_capture.red_queue,
                       dut.u_capture.red_occupancy, dut.u_capture.red_random, dut.u_capture.red_drop);
     end
+
+    // Records refused while the policer clears its counts after a core reset
+    // The core refuses these at the grant, in front of the policer, and raises no
+    // policer_event, so the grant and the reader's matched decision are read inside it.
+    always @(negedge dut.core_clk) begin
+        if (dut.u_capture.grant_fire === 1'b1 && dut.u_capture.policer_cleared === 1'b0)
+            $fdisplay(capture_fd, "clear %0d %0d %0d", tb_pkg::to_ps($realtime), dut.u_capture.grant_port,
+                      dut.u_capture.reader_head[dut.u_capture.grant_port].frame_no);
+    end
 `endif
 
 endmodule
