@@ -1,6 +1,8 @@
 `verilator_config
 // FIFO outputs the ring has no use for
 lint_off -rule PINCONNECTEMPTY -file "*rtl/ring/ring_engine.sv"
+// The encoded write state is read by the testbench only
+lint_off -rule UNUSEDSIGNAL -file "*rtl/ring/ring_control.sv" -match "*ws_state*"
 // The page field of a read tag is wider than a page number
 lint_off -rule UNUSEDSIGNAL -file "*rtl/ring/ring_control.sv" -match "*read_data_tag*"
 // Where async_fifo resets through reset_sync, its in-reset level is also sampled by the ring as data

@@ -1,14 +1,12 @@
 // Queue rings in SDRAM: write side, read-ahead, answers, publish path and free list.
-// Every unit reads the queue table as it stood at the start of the cycle, and each queue's
-// counters take all of the cycle's changes through one adder. A record's space is decided the
-// cycle after its fourth word (which names the queue) arrives, and it is published when the
-// controller reports its last word written. Published words are read ahead into a 64-word
-// staging buffer per queue, and a request is answered from there once the credit covers the
-// record whose header word 0 heads the buffer.
+// Records are appended to linked page rings and published when the controller reports their last
+// word written. Published words are read ahead into a 64-word staging buffer per queue, and a
+// request is answered from there once its credit covers the record at the head of the buffer.
+// Decisions are taken from registers, and counters and table fields follow their events a cycle
+// or more later wherever a lock or a stall keeps the old value from being used.
 module ring_control import probe_pkg::*; #(
     parameter int PAGE_BITS   = 9,
-    parameter int OFFSET_BITS = 14,
-    parameter int ANSWER_BITS = 9
+    parameter int OFFSET_BITS = 14
 ) (
     input  logic                  clk,
     input  logic                  rst,
@@ -18,6 +16,7 @@ module ring_control import probe_pkg::*; #(
     input  logic                  capture_valid,
     output logic                  capture_take,
     input  logic                  capture_cut,
+    input  logic [1:0]            capture_bad,
 
     // Read requests
     input  logic                  request_valid,
@@ -28,7 +27,7 @@ module ring_control import probe_pkg::*; #(
     // Answers to the record FIFO
     output logic                  answer_push,
     output logic [32:0]           answer_word,
-    input  logic [ANSWER_BITS:0]  answer_level,
+    input  logic                  answer_full,
 
     // SDRAM controller, through output registers
     output logic                  write_valid,
@@ -54,7 +53,9 @@ module ring_control import probe_pkg::*; #(
     input  logic [2:0]            view_queue,
     output logic [PAGE_BITS:0]    view_limit,
     output logic [31:0]           view_drops,
-    output logic [7:0][PAGE_BITS+OFFSET_BITS:0] queue_occupancy,
+    output logic [PAGE_BITS+OFFSET_BITS:0]      view_occupancy,
+    input  logic [2:0]            snapshot_queue,
+    output logic [PAGE_BITS+OFFSET_BITS:0]      snapshot_occupancy,
     output logic [7:0][PAGE_BITS:0]             queue_pages,
     output logic [PAGE_BITS:0]    free_pages,
     output logic                  rebuild_done,
@@ -64,7 +65,6 @@ module ring_control import probe_pkg::*; #(
     localparam int PAGES         = 1 << PAGE_BITS;
     localparam int PAGE_WORDS    = 1 << OFFSET_BITS;
     localparam int COUNT_BITS    = PAGE_BITS + OFFSET_BITS + 1;
-    localparam int ANSWER_DEPTH  = 1 << ANSWER_BITS;
     localparam int PUBLISH_BITS  = 5;
     localparam int PUBLISH_DEPTH = 1 << PUBLISH_BITS;
 
@@ -72,53 +72,59 @@ module ring_control import probe_pkg::*; #(
     typedef logic [OFFSET_BITS:0]   offset_t;
     typedef logic [COUNT_BITS-1:0]  count_t;
     typedef logic [PAGE_BITS:0]     pages_t;
+    typedef logic signed [OFFSET_BITS+2:0] change_t;
 
-    // Record length in words from the captured bytes of header word 0
+    // Record length in words from the captured bytes of header word 0. A record is longer than a
+    // page when its bytes exceed four per payload word of the page, a compare that runs beside the
+    // add rather than after it.
     function automatic offset_t record_length(input logic [15:0] bytes);
-        logic [16:0] words;
-        words = 17'd4 + ((17'(bytes) + 17'd3) >> 2);
-        return (words > 17'(PAGE_WORDS)) ? offset_t'(PAGE_WORDS + 1) : offset_t'(words);
+        return (18'(bytes) > 18'(4 * (PAGE_WORDS - 4))) ? offset_t'(PAGE_WORDS + 1)
+                                                         : offset_t'(17'd4 + ((17'(bytes) + 17'd3) >> 2));
     endfunction
+
+    localparam int STAGE_BITS  = 6;
+    localparam int STAGE_WORDS = 1 << STAGE_BITS;
+
+    typedef logic [STAGE_BITS:0] stage_count_t;
 
     function automatic logic [22:0] word_address(input page_t page, input logic [OFFSET_BITS-1:0] offset);
         return 23'({page, offset});
     endfunction
 
+    // Sum of two operands and a carry in, through one carry chain
+    function automatic logic [STAGE_BITS:0] stage_add(input logic [STAGE_BITS:0] a,
+                                                      input logic [STAGE_BITS:0] b, input logic carry);
+        return (STAGE_BITS + 1)'(({a, 1'b1} + {b, carry}) >> 1);
+    endfunction
+
     // Queue table
     logic    [7:0] q_empty;
-    page_t   [7:0] q_head;
-    offset_t [7:0] q_rd;
-    page_t   [7:0] q_tail;
-    page_t   [7:0] q_wr_page;
-    offset_t [7:0] q_wr_off;
+    page_t         q_head [8];
+    offset_t       q_rd [8];
+    // Fields that only the write side changes, in distributed RAM
+    page_t         q_tail [8];
+    page_t         q_tail_copy [8];
+    page_t         q_wr_page [8];
+    offset_t       q_wr_off [8];
     count_t  [7:0] q_published;
-    count_t  [7:0] q_occupancy;
     pages_t  [7:0] q_pages;
-    logic    [7:0] q_has_data;
 
-    for (genvar x = 0; x < 8; x++) begin : has_data
-        assign q_has_data[x] = q_published[x] != '0;
-    end
+    // Flags of published, a cycle behind it
+    logic         [7:0] q_has_data;
+    stage_count_t [7:0] q_ready_words;
 
-    // Staging buffers, 64 words per queue in one block RAM
-    localparam int STAGE_BITS = 6;
-    localparam int STAGE_WORDS = 1 << STAGE_BITS;
-
-    typedef logic [STAGE_BITS:0] stage_count_t;
-
+    // Staging buffers, 64 words per queue in one block RAM. st_room counts the slots not yet
+    // promised to a read burst. No block RAM here is read at an address written in the same
+    // cycle while the result matters, so all three are mapped without collision logic
+    // (no_rw_check), which keeps a LUT off their 4 ns outputs.
+    (* no_rw_check *)
     logic [31:0]                 stage_mem [8 * STAGE_WORDS];
     logic [31:0]                 stage_read;
     logic [31:0]                 stage_out;
-    logic [7:0][STAGE_BITS-1:0]  st_head;
-    logic [7:0][STAGE_BITS-1:0]  st_tail;
+    logic [STAGE_BITS-1:0]       st_head [8];
+    logic [STAGE_BITS-1:0]       st_tail [8];
     stage_count_t [7:0]          st_count;
-    stage_count_t [7:0]          st_flight;
     stage_count_t [7:0]          st_room;
-    logic [7:0]                  st_any;
-
-    for (genvar x = 0; x < 8; x++) begin : stage_any
-        assign st_any[x] = st_count[x] != '0;
-    end
 
     // Limits and drop counts in distributed RAM, one copy per reader
     pages_t      limit_mem [8];
@@ -127,11 +133,13 @@ module ring_control import probe_pkg::*; #(
     logic [31:0] drops_view_mem [8];
 
     // Free list, spare and return register
+    (* no_rw_check *)
     page_t  free_mem [PAGES];
     page_t  free_head;
     page_t  free_tail;
     pages_t free_count;
     logic   free_empty;
+    logic   free_single;
     page_t  free_out;
     logic   fetching;
     logic   spare_valid;
@@ -139,25 +147,28 @@ module ring_control import probe_pkg::*; #(
     logic   return_valid;
     page_t  return_page;
     logic   rebuilding;
+    logic   rebuild_regs;
     page_t  rebuild_page;
 
     // Next-page table
-    page_t      next_mem [PAGES];
-    page_t      next_read;
-    page_t      next_out;
-    logic [1:0] next_age;
-    logic       next_ready;
-    logic       tail_match;
+    (* no_rw_check *)
+    page_t  next_mem [PAGES];
+    page_t  next_read;
+    page_t  next_out;
+    logic   next_ready;
+    logic   next_is_new;
+    logic   tail_match;
 
     // Publish FIFO
     logic [2+OFFSET_BITS+1:0] publish_mem [PUBLISH_DEPTH];
     logic [PUBLISH_BITS:0]    publish_wr;
     logic [PUBLISH_BITS:0]    publish_rd;
+    logic [PUBLISH_BITS:0]    publish_fill;
     logic                     publish_room;
     logic                     publish_push;
     logic                     publish_pop;
     logic                     publishing;
-    logic [2:0]               publish_queue;
+    logic [7:0]               publish_hot;
     offset_t                  publish_length;
 
     assign publish_pop = write_done && write_done_last;
@@ -170,21 +181,24 @@ module ring_control import probe_pkg::*; #(
         W_START,
         W_HEADER_WRITE,
         W_APPEND,
-        W_DROP
+        W_DROP,
+        W_ROLL
     } write_state_e;
 
     write_state_e     ws_state;
+    write_state_e     roll_next;
     logic [3:0][31:0] header;
     logic [1:0]       header_count;
     logic             header_last;
+    offset_t          header_len;
+    logic             header_long;
+    logic             header_bare;
+    logic [OFFSET_BITS+1:0] header_space;
     logic [2:0]       ws_q;
+    logic [7:0]       ws_hot;
     offset_t          ws_len;
     offset_t          ws_left;
     logic             ws_one;
-    offset_t          header_len;
-    logic             ws_need;
-    logic             ws_full;
-    logic             ws_bad;
     logic             ws_drop;
     page_t            ws_page;
     offset_t          ws_off;
@@ -192,7 +206,18 @@ module ring_control import probe_pkg::*; #(
     page_t            ws_new;
     logic             ws_prev_empty;
     page_t            ws_prev_tail;
+    page_t            ws_wr_page;
+    offset_t          ws_wr_off;
     logic             ws_reached;
+
+    // Queue view, taken as each header word arrives so that the last one (word 3) names the queue
+    logic [2:0]       decide_q;
+    logic             decide_empty;
+    offset_t          decide_off;
+    page_t            decide_page;
+    page_t            decide_tail;
+    pages_t           decide_pages;
+    pages_t           decide_limit;
 
     // Read side
     typedef enum logic [1:0] {
@@ -202,62 +227,55 @@ module ring_control import probe_pkg::*; #(
     } read_state_e;
 
     read_state_e          rs_state;
+    logic                 rs_unlinking;
     logic [2:0]           rs_q;
+    logic [7:0]           rs_hot;
     page_t                rs_head;
     offset_t              rs_rd;
     logic                 rs_last;
-    offset_t              rs_left;
+    stage_count_t         rs_left;
+    logic                 rs_final;
+    logic [1:0]           rs_idle;
     logic [2:0]           fetch_q;
+    logic [7:0]           fetch_hot;
     logic                 fetch_ready;
-    logic [2:0]           scan_q;
 
     // Answers
-    typedef enum logic [2:0] {
+    typedef enum logic [1:0] {
         A_IDLE,
-        A_PEEK,
         A_LENGTH,
-        A_CREDIT,
         A_DECIDE,
         A_STREAM
     } answer_state_e;
 
     answer_state_e        as_state;
     logic                 request_held;
+    logic                 request_seen;
     logic [2:0]           request_q;
-    logic [23:0]          request_cr;
+    logic [7:0]           request_hot;
+    logic [24:0]          request_room;
+    logic [STAGE_BITS-1:0] as_head;
     offset_t              as_len;
     offset_t              as_left;
     logic                 as_covered;
     logic [1:0]           as_pipe;
     logic [1:0]           as_pipe_last;
-    logic                 answer_room;
     logic                 as_two;
     logic                 as_one;
     logic                 as_more;
     logic                 as_popped;
+    logic [7:0]           popped_hot;
 
-    // One-hot copies of the queue numbers for the per-queue updates
-    logic [7:0]           request_hot;
-    logic [7:0]           rs_hot;
-    logic [7:0]           ws_hot;
-    logic [7:0]           fetch_hot;
-
-    // Start decision, from the header words
-    logic [2:0] decide_q;
-    offset_t    decide_len;
-    logic       decide_need;
-
-    // The length is taken from word 0 as it arrives, the checks against the queue when the
-    // fourth word is in, and the drop itself is formed from those flags at the start.
-    assign decide_q    = header[3][23:21];
-    assign decide_len  = header_len;
-    assign decide_need = q_empty[decide_q]
-                         || ({1'b0, q_wr_off[decide_q]} + {1'b0, decide_len} > (OFFSET_BITS + 2)'(PAGE_WORDS));
-    assign ws_drop     = ws_bad || (ws_need && (!spare_valid || ws_full));
+    // View of the requested queue, a cycle behind
+    logic                 rq_staged;
+    logic                 rq_nothing;
+    stage_count_t         rq_room;
+    stage_count_t         rq_count;
+    logic [STAGE_BITS+1:0] rq_promised;
+    logic                 rq_fetchable;
 
     // Write side actions in this cycle
     capture_word_t word;
-    logic          in_record;
     logic          starting;
     logic          start_link;
     logic          dropping;
@@ -271,227 +289,387 @@ module ring_control import probe_pkg::*; #(
     page_t         write_page;
     offset_t       write_off;
     logic          unlink_onto_new;
+    logic          write_risk;
+    logic          start_coming;
+    logic          roll_coming;
+    logic          same_rs;
 
-    assign word       = capture_word;
-    assign in_record  = ws_state == W_HEADER_WRITE || ws_state == W_APPEND;
-    assign starting   = ws_state == W_START && !capture_cut && !ws_drop;
-    assign start_link = starting && ws_need;
-    assign dropping   = ws_state == W_START && !capture_cut && ws_drop;
-    assign malformed  = word.abort || word.first || (word.last != ws_one);
+    assign word = capture_word;
+
+    // The write side sees a cut of the capture FIFO a cycle late. It may still take a word that
+    // reached the skid before the cut, which is the same as the cut arriving a cycle later.
+    logic cut;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            cut <= 1'b0;
+        else
+            cut <= capture_cut;
+    end
+
+    // The write side is one-hot (ws_at), and ws_state is its encoded view. A start's outcome is
+    // settled in W_DECIDE except for the spare, so starting and start_link are one LUT each.
+    logic [7:0] ws_at;
+    logic       start_plain;
+    logic       start_alloc;
 
     always_comb begin
-        word_take  = 1'b0;
-        word_write = 1'b0;
-        case (ws_state)
-            W_IDLE, W_DROP:
-                word_take = capture_valid && !rebuilding;
-            W_HEADER:
-                word_take = capture_valid;
-            W_HEADER_WRITE:
-                word_write = write_ready && (!ws_one || publish_room);
-            W_APPEND: begin
-                word_take  = capture_valid && (malformed || (write_ready && (!word.last || publish_room)));
-                word_write = word_take && !malformed;
-            end
-            default: ;
-        endcase
-        if (capture_cut) begin
-            word_take  = 1'b0;
-            word_write = 1'b0;
+        ws_state = W_IDLE;
+        for (int i = 0; i < 8; i++)
+            if (ws_at[i])
+                ws_state = write_state_e'(i);
+    end
+
+    assign ws_drop    = !(start_plain || (start_alloc && spare_valid));
+    assign starting   = ws_at[W_START] && !ws_drop;
+    assign start_link = ws_at[W_START] && start_alloc && spare_valid;
+
+    // W_START again, one flop per queue, for the queue table and page counts
+    logic [7:0] start_slot;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            start_slot <= '0;
+        else
+            start_slot <= (ws_at[W_DECIDE] && !cut) ? 8'd1 << decide_q : '0;
+    end
+    assign dropping   = ws_at[W_START] && ws_drop && !cut;
+    assign malformed  = ws_one ? capture_bad[1] : capture_bad[0];
+    assign rolling    = ws_at[W_ROLL];
+
+    // Words taken and written in this cycle
+    logic valid_now;
+    logic take_idle;
+    logic take_header;
+    logic append_bad;
+    logic append_write;
+    logic header_write;
+    logic header_quit;
+    logic header_full;
+
+    // A cut flushes the skid at the edge before cut rises, so a valid word never meets a cut.
+    assign valid_now    = capture_valid;
+    assign take_idle    = (ws_at[W_IDLE] || ws_at[W_DROP]) && valid_now && !rebuilding;
+    assign take_header  = ws_at[W_HEADER] && valid_now;
+    // A word that does not break the record is its last one exactly when ws_one is set.
+    assign append_bad   = ws_at[W_APPEND] && valid_now && malformed;
+    assign append_write = ws_at[W_APPEND] && valid_now && !malformed && write_ready
+                          && (!ws_one || publish_room);
+    assign header_write = ws_at[W_HEADER_WRITE] && !cut && write_ready && (!ws_one || publish_room);
+    assign header_quit  = take_header && word.last && (word.first || word.abort || header_count != 2'd3);
+    assign header_full  = take_header && !word.first && header_count == 2'd3 && !(word.last && word.abort);
+
+    assign word_take  = take_idle || take_header || append_bad || append_write;
+    assign word_write = header_write || append_write;
+
+    assign capture_take = word_take;
+    assign finishing    = ws_one && write_ready && publish_room && !cut
+                          && (ws_at[W_HEADER_WRITE] || (ws_at[W_APPEND] && capture_valid && !capture_bad[1]));
+
+    // The write pointer and the publish entry follow the last word a cycle later. The entry is
+    // still in place before the controller can report that word written.
+    logic    finished;
+    page_t   finished_page;
+    offset_t finished_off;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            finished      <= 1'b0;
+            finished_page <= '0;
+            finished_off  <= '0;
+        end else begin
+            finished      <= finishing;
+            finished_page <= write_page;
+            finished_off  <= write_off + 1'b1;
         end
     end
 
-    assign capture_take = word_take;
-    assign rolling      = in_record && (capture_cut || (ws_state == W_APPEND && capture_valid && malformed));
-    assign finishing    = word_write && ws_one;
-    assign publish_push = finishing;
+    assign publish_push = finished;
+
+    // A start links a page and a rollback unlinks one, each in a state of its own, so the read
+    // side holds off that queue from registers alone. A cut or a malformed word only moves the
+    // write side to W_ROLL, and the rollback happens there a cycle later.
+    assign write_risk   = ws_at[W_START] || ws_at[W_ROLL];
+    assign start_coming = ws_at[W_DECIDE] && !cut;
+    assign roll_coming  = (ws_at[W_START] && !ws_drop && cut)
+                          || ((ws_at[W_HEADER_WRITE] || ws_at[W_APPEND]) && cut) || append_bad;
 
     // The unlink writes head at this edge, so a rollback also compares with the page it is about
     // to write. Any other way for head to reach the new page has already set ws_reached.
-    assign unlink_onto_new  = rs_state == R_UNLINK && rs_q == ws_q && next_out == ws_new;
+    assign unlink_onto_new  = rs_unlinking && same_rs && next_is_new;
     assign rollback_alloc   = rolling && ws_alloc;
     assign rollback_empties = rollback_alloc && (ws_prev_empty || ws_reached || unlink_onto_new);
 
     assign write_page = ws_off[OFFSET_BITS] ? ws_new : ws_page;
     assign write_off  = ws_off[OFFSET_BITS] ? '0 : ws_off;
 
+    // Next state, one bit at a time
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            ws_state      <= W_IDLE;
+            ws_at <= 8'd1 << W_IDLE;
+        end else begin
+            logic first_word;
+            first_word = take_idle && word.first && !word.last;
+
+            ws_at[W_IDLE] <= (ws_at[W_IDLE] && !first_word)
+                             || (ws_at[W_DROP] && (cut || (take_idle && word.last)))
+                             || (ws_at[W_HEADER] && (cut || header_quit))
+                             || (ws_at[W_DECIDE] && cut)
+                             || (ws_at[W_START] && ws_drop && (header_last || cut))
+                             || finishing
+                             || (ws_at[W_ROLL] && (cut || roll_next == W_IDLE));
+            ws_at[W_HEADER] <= first_word
+                               || (ws_at[W_HEADER] && !cut && !header_quit && !header_full)
+                               || (ws_at[W_ROLL] && !cut && roll_next == W_HEADER);
+            ws_at[W_DECIDE] <= header_full;
+            ws_at[W_START] <= ws_at[W_DECIDE] && !cut;
+            ws_at[W_HEADER_WRITE] <= (ws_at[W_START] && !ws_drop && !cut)
+                                     || (ws_at[W_HEADER_WRITE] && !cut
+                                         && !(header_write && (ws_one || header_count == 2'd3)));
+            ws_at[W_APPEND] <= (header_write && !ws_one && header_count == 2'd3)
+                               || (ws_at[W_APPEND] && !cut && !append_bad && !finishing);
+            ws_at[W_DROP] <= (ws_at[W_START] && ws_drop && !header_last && !cut)
+                             || (ws_at[W_DROP] && !cut && !(take_idle && (word.first || word.last)))
+                             || (ws_at[W_ROLL] && !cut && roll_next == W_DROP);
+            ws_at[W_ROLL] <= roll_coming;
+        end
+    end
+
+    // Registers of the record in progress
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            roll_next     <= W_IDLE;
             header_count  <= '0;
             header_last   <= 1'b0;
             ws_q          <= '0;
+            ws_hot        <= 8'd1;
             ws_len        <= '0;
             ws_left       <= '0;
             ws_one        <= 1'b0;
-            ws_need       <= 1'b0;
-            ws_full       <= 1'b0;
-            ws_bad        <= 1'b0;
+            start_plain   <= 1'b0;
+            start_alloc   <= 1'b0;
             ws_page       <= '0;
             ws_off        <= '0;
             ws_alloc      <= 1'b0;
             ws_new        <= '0;
             ws_prev_empty <= 1'b0;
             ws_prev_tail  <= '0;
+            ws_wr_page    <= '0;
+            ws_wr_off     <= '0;
             ws_reached    <= 1'b0;
-        end else if (capture_cut) begin
-            ws_state <= W_IDLE;
         end else begin
-            case (ws_state)
-                W_IDLE, W_DROP: begin
-                    if (word_take && word.first && !word.last) begin
+            if (take_idle && word.first && !word.last)
+                header_count <= 2'd1;
+            if (take_header) begin
+                if (word.first)
+                    header_count <= 2'd1;
+                else
+                    header_count <= header_count + 1'b1;
+                if (header_count == 2'd3)
+                    header_last <= word.last;
+            end
+
+            if (ws_at[W_DECIDE]) begin
+                logic [OFFSET_BITS+2:0] margin;
+                logic [PAGE_BITS+1:0]   headroom;
+                logic                   need;
+                logic                   bad;
+                // Compares as subtractions, so that they map to carry chains
+                margin   = {1'b0, header_space} - (OFFSET_BITS + 3)'(decide_off);
+                headroom = {1'b0, decide_pages} - {1'b0, decide_limit};
+                need     = decide_empty || margin[OFFSET_BITS+2];
+                bad      = header_long || header_last != header_bare;
+                ws_q         <= decide_q;
+                ws_hot       <= 8'd1 << decide_q;
+                ws_len       <= header_len;
+                ws_left      <= header_len;
+                ws_one       <= 1'b0;
+                start_plain  <= !bad && !need;
+                start_alloc  <= !bad && need && headroom[PAGE_BITS+1];
+                ws_prev_tail <= decide_tail;
+                ws_wr_page   <= decide_page;
+                ws_wr_off    <= decide_off;
+            end
+
+            // A start goes ahead even when a cut arrives with it, and W_ROLL then takes it back.
+            if (ws_at[W_START]) begin
+                logic empty_now;
+                empty_now      = |(ws_hot & q_empty);
+                ws_one        <= ws_len == offset_t'(1);
+                ws_alloc      <= !start_plain;
+                ws_new        <= spare;
+                ws_prev_empty <= empty_now;
+                ws_reached    <= 1'b0;
+                ws_page       <= empty_now ? spare : ws_wr_page;
+                ws_off        <= empty_now ? '0 : ws_wr_off;
+                roll_next     <= W_IDLE;
+            end
+
+            if (ws_at[W_HEADER_WRITE] || ws_at[W_APPEND]) begin
+                if (unlink_onto_new)
+                    ws_reached <= 1'b1;
+                if (cut)
+                    roll_next <= W_IDLE;
+                else if (append_bad) begin
+                    if (word.first && !word.last) begin
                         header_count <= 2'd1;
-                        ws_state     <= W_HEADER;
-                    end else if (word_take && word.last) begin
-                        ws_state <= W_IDLE;
+                        roll_next    <= W_HEADER;
+                    end else begin
+                        roll_next <= word.last ? W_IDLE : W_DROP;
                     end
                 end
-                W_HEADER: begin
-                    if (word_take) begin
-                        if (word.first) begin
-                            header_count <= 2'd1;
-                            if (word.last)
-                                ws_state <= W_IDLE;
-                        end else if (word.last && (word.abort || header_count != 2'd3)) begin
-                            ws_state <= W_IDLE;
-                        end else begin
-                            header_count <= header_count + 1'b1;
-                            if (header_count == 2'd3) begin
-                                header_last <= word.last;
-                                ws_state    <= W_DECIDE;
-                            end
-                        end
-                    end
-                end
-                W_DECIDE: begin
-                    ws_q     <= decide_q;
-                    ws_len   <= decide_len;
-                    ws_left  <= decide_len;
-                    ws_one   <= 1'b0;
-                    ws_need  <= decide_need;
-                    ws_full  <= q_pages[decide_q] >= limit_mem[decide_q];
-                    ws_bad   <= decide_len > offset_t'(PAGE_WORDS) || header_last != (decide_len == offset_t'(4));
-                    ws_state <= W_START;
-                end
-                W_START: begin
-                    ws_one        <= ws_len == offset_t'(1);
-                    ws_alloc      <= ws_need;
-                    ws_new        <= spare;
-                    ws_prev_empty <= q_empty[ws_q];
-                    ws_prev_tail  <= q_tail[ws_q];
-                    ws_reached    <= 1'b0;
-                    ws_page       <= q_empty[ws_q] ? spare : q_wr_page[ws_q];
-                    ws_off        <= q_empty[ws_q] ? '0 : q_wr_off[ws_q];
-                    if (ws_drop)
-                        ws_state <= header_last ? W_IDLE : W_DROP;
-                    else
-                        ws_state <= W_HEADER_WRITE;
-                end
-                W_HEADER_WRITE, W_APPEND: begin
-                    if (unlink_onto_new)
-                        ws_reached <= 1'b1;
-                    if (rolling) begin
-                        if (word.first && !word.last) begin
-                            header_count <= 2'd1;
-                            ws_state     <= W_HEADER;
-                        end else begin
-                            ws_state <= word.last ? W_IDLE : W_DROP;
-                        end
-                    end else if (word_write) begin
-                        ws_page <= write_page;
-                        ws_off  <= write_off + 1'b1;
-                        ws_left <= ws_left - 1'b1;
-                        ws_one  <= ws_left == offset_t'(2);
-                        if (finishing)
-                            ws_state <= W_IDLE;
-                        else if (ws_state == W_HEADER_WRITE && header_count == 2'd3)
-                            ws_state <= W_APPEND;
-                        if (ws_state == W_HEADER_WRITE)
-                            header_count <= header_count + 1'b1;
-                    end
-                end
-                default: ws_state <= W_IDLE;
-            endcase
+            end
+
+            if (word_write) begin
+                ws_page <= write_page;
+                ws_off  <= write_off + 1'b1;
+                ws_left <= ws_left - 1'b1;
+                ws_one  <= ws_left == offset_t'(2);
+                if (ws_at[W_HEADER_WRITE])
+                    header_count <= header_count + 1'b1;
+            end
         end
     end
 
-    // Header words; header_count is back at 0 when the header write starts
+    // Header words. A first word at the output is always taken in these states, so header[0] is
+    // loaded without waiting for the take decision. Words 1 to 3 shift in from the top.
+    logic head_load;
+    logic header_load;
+
+    assign head_load   = capture_valid && word.first && !cut
+                         && (ws_at[W_IDLE] || ws_at[W_DROP] || ws_at[W_HEADER] || ws_at[W_APPEND]);
+    assign header_load = capture_valid && !word.first && !cut && ws_at[W_HEADER];
+
     always_ff @(posedge clk) begin
-        if (word_take && !capture_cut) begin
-            if (word.first) begin
-                header[0]  <= word.data;
-                header_len <= record_length(word.data[31:16]);
-            end else if (ws_state == W_HEADER) begin
-                header[header_count] <= word.data;
-            end
+        if (head_load) begin
+            header[0]  <= word.data;
+            header_len <= record_length(word.data[31:16]);
+        end
+        if (header_load)
+            header[3:1] <= {word.data, header[3:2]};
+        header_space <= (OFFSET_BITS + 2)'(PAGE_WORDS) - {1'b0, header_len};
+        header_long  <= header_len > offset_t'(PAGE_WORDS);
+        header_bare  <= header_len == offset_t'(4);
+    end
+
+    // The write pointer, tail and page count of a queue change only through the write side, and a
+    // queue that the read side empties has a full tail page, so a view taken with word 3 gives the
+    // same start as one taken later. Pages can only have fallen since.
+    always_ff @(posedge clk) begin
+        if (header_load) begin
+            logic [2:0] x;
+            x = word.data[23:21];
+            decide_q     <= x;
+            decide_empty <= q_empty[x];
+            decide_off   <= q_wr_off[x];
+            decide_page  <= q_wr_page[x];
+            decide_tail  <= q_tail[x];
+            decide_pages <= q_pages[x];
+            decide_limit <= limit_mem[x];
         end
     end
 
     assign write_valid = word_write;
     assign write_addr  = word_address(write_page, write_off[OFFSET_BITS-1:0]);
-    assign write_data  = ws_state == W_APPEND ? word.data : header[header_count];
+    assign write_data  = ws_at[W_APPEND] ? word.data : header[header_count];
     assign write_last  = ws_one;
 
+    // Queue compares for the stalls, registered from the next values of the queue numbers
+    logic [2:0] ws_q_next;
+
+    assign ws_q_next = ws_at[W_DECIDE] ? decide_q : ws_q;
+
     // Read-ahead: one burst at a time from one queue's read pointer into its staging buffer
-    logic       fetch_start;
-    logic       fetch_wanted;
-    offset_t    fetch_len;
-    logic       data_issue;
-    logic       release_issue;
-    logic       release_empties;
-    logic       unlink_step;
-    logic       cancel_unlink;
-    logic       stalled;
-    logic       fetch_stalled;
+    logic         fetch_start;
+    logic         fetch_started;
+    logic [7:0]   started_hot;
+    stage_count_t started_len;
+    logic         room_taking;
+    logic [7:0]   room_hot;
+    stage_count_t room_taken;
+    stage_count_t fetch_len;
+    logic         data_issue;
+    logic         release_issue;
+    logic         release_empties;
+    logic         cancel_unlink;
+    logic         stalled;
+    logic         fetch_stalled;
+    logic         rs_reading;
+    logic [7:0]   fetch_lock;
+    logic [7:0]   fetch_ok;
+    logic [7:0]   fetchable;
+    logic [2:0]   choice;
+    logic [2:0]   chosen;
+    stage_count_t chosen_words;
+    stage_count_t chosen_room;
 
-    function automatic logic fetch_ok(input logic [2:0] x);
-        return !q_empty[x] && q_has_data[x] && st_room[x] != '0 && !(rs_state != R_IDLE && rs_q == x);
-    endfunction
+    // A burst's queue stays locked while it is read and for two cycles after, until its
+    // subtractions from published and room have reached the flags that choose the next burst.
+    assign fetch_lock = rs_hot & {8{rs_state != R_IDLE || rs_idle != 2'd2}};
 
-    // The next burst is chosen two cycles ahead, first the queue and then its length, and a queue
-    // waiting for its answer goes first. The queue being read is never chosen, so the room and
-    // published counts can only have grown by the time the burst starts.
-    logic [2:0] choice;
-    logic [2:0] chosen;
-    logic [7:0] fetchable;
+    for (genvar x = 0; x < 8; x++) begin : fetch_flags
+        assign fetch_ok[x] = !q_empty[x] && q_has_data[x] && st_room[x] != '0 && !fetch_lock[x];
+    end
 
-    assign fetch_wanted = request_held && as_state == A_IDLE && !st_any[request_q];
-    assign choice       = (fetch_wanted && fetchable[request_q]) ? request_q : scan_q;
+    // The next burst is chosen three cycles ahead from flags a cycle old. A queue waiting for its
+    // answer goes first, and otherwise the pick is the first fetchable queue after the last one
+    // started (scan_from), made a cycle earlier still. fetch_ready checks the choice again, and a
+    // queue can start no sooner than three cycles after its last start.
+    logic [7:0] scan_from;
+    logic [2:0] picked;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            fetchable   <= '0;
-            chosen      <= '0;
-            fetch_q     <= '0;
-            fetch_ready <= 1'b0;
-            fetch_len   <= '0;
+            picked <= '0;
         end else begin
-            for (int x = 0; x < 8; x++)
-                fetchable[x] <= fetch_ok(3'(x));
-            chosen      <= choice;
-            fetch_q     <= chosen;
-            fetch_ready <= fetch_ok(chosen) && !fetch_start;
-            fetch_len   <= (q_published[chosen] < count_t'(st_room[chosen]))
-                           ? offset_t'(q_published[chosen]) : offset_t'(st_room[chosen]);
+            logic [7:0] ahead;
+            ahead  = fetchable & scan_from;
+            picked <= '0;
+            for (int i = 7; i >= 0; i--)
+                if ((ahead != '0) ? ahead[i] : fetchable[i])
+                    picked <= 3'(i);
         end
     end
 
-    // Reads of a queue are held back in any cycle in which the write side may link a page to it
-    // or roll it back. This covers every start and rollback, and it is formed from registers only.
-    logic write_risk;
+    assign choice    = (request_seen && as_state == A_IDLE && !rq_staged && rq_fetchable)
+                       ? request_q : picked;
+    assign fetch_len = chosen_words < chosen_room ? chosen_words : chosen_room;
 
-    assign write_risk    = ws_state == W_START
-                           || (in_record && (capture_cut || (ws_state == W_APPEND && capture_valid)));
-    assign stalled       = write_risk && ws_q == rs_q;
-    assign fetch_stalled = write_risk && ws_q == fetch_q;
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            fetchable     <= '0;
+            chosen        <= '0;
+            fetch_q       <= '0;
+            fetch_hot     <= 8'd1;
+            fetch_ready   <= 1'b0;
+            chosen_words  <= '0;
+            chosen_room   <= '0;
+            same_rs       <= 1'b0;
+            stalled       <= 1'b0;
+            fetch_stalled <= 1'b0;
+        end else begin
+            fetchable     <= fetch_ok;
+            chosen        <= choice;
+            fetch_q       <= chosen;
+            fetch_hot     <= 8'd1 << chosen;
+            fetch_ready   <= fetchable[chosen] && !fetch_start && !fetch_started;
+            chosen_words  <= q_ready_words[chosen];
+            chosen_room   <= st_room[chosen];
+            same_rs       <= fetch_start ? fetch_q == ws_q_next : rs_q == ws_q_next;
+            // write_risk of the next cycle on the queue being read and on the one to be fetched
+            stalled       <= (start_coming || roll_coming)
+                             && (fetch_start ? fetch_q == ws_q_next : rs_q == ws_q_next);
+            fetch_stalled <= (start_coming || roll_coming) && chosen == ws_q_next;
+        end
+    end
+
     assign fetch_start   = rs_state == R_IDLE && fetch_ready && !fetch_stalled;
 
     // The last read of a page also waits until next[head] has been through both registers.
-    assign data_issue      = rs_state == R_READ && read_ready && !stalled && (next_ready || !rs_last);
+    assign data_issue      = rs_reading && read_ready && !stalled && (next_ready || !rs_last);
     assign release_issue   = data_issue && rs_last;
     assign release_empties = release_issue && tail_match;
-    assign cancel_unlink   = rollback_empties && rs_state == R_UNLINK && rs_q == ws_q;
-    assign unlink_step     = rs_state == R_UNLINK && !cancel_unlink;
+    assign cancel_unlink   = rollback_empties && rs_unlinking && same_rs;
 
     assign read_valid = data_issue;
     assign read_addr  = word_address(rs_head, rs_rd[OFFSET_BITS-1:0]);
@@ -499,41 +677,74 @@ module ring_control import probe_pkg::*; #(
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            rs_state    <= R_IDLE;
-            rs_q        <= '0;
-            rs_head     <= '0;
-            rs_rd       <= '0;
-            rs_last     <= 1'b0;
-            rs_left     <= '0;
-            scan_q      <= '0;
+            rs_state      <= R_IDLE;
+            rs_reading    <= 1'b0;
+            rs_unlinking  <= 1'b0;
+            rs_q          <= '0;
+            rs_hot        <= 8'd1;
+            rs_head       <= '0;
+            rs_rd         <= '0;
+            rs_last       <= 1'b0;
+            rs_left       <= '0;
+            rs_final      <= 1'b0;
+            rs_idle       <= 2'd2;
+            scan_from     <= '1;
+            fetch_started <= 1'b0;
+            started_hot   <= '0;
+            started_len   <= '0;
+            room_taking   <= 1'b0;
+            room_hot      <= '0;
+            room_taken    <= '0;
         end else begin
-            scan_q <= scan_q + 1'b1;
+            if (fetch_start)
+                scan_from <= ~((8'd2 << fetch_q) - 8'd1);
+            fetch_started <= fetch_start;
+            started_hot   <= fetch_hot;
+            started_len   <= fetch_len;
+            room_taking   <= fetch_started;
+            room_hot      <= started_hot;
+            room_taken    <= -started_len;
+
+            rs_unlinking <= release_issue && !release_empties;
+
+            if (rs_state != R_IDLE)
+                rs_idle <= '0;
+            else if (rs_idle != 2'd2)
+                rs_idle <= rs_idle + 1'b1;
 
             case (rs_state)
                 R_IDLE:
                     if (fetch_start) begin
-                        rs_state <= R_READ;
-                        rs_q     <= fetch_q;
-                        rs_head  <= q_head[fetch_q];
-                        rs_rd    <= q_rd[fetch_q];
-                        rs_last  <= q_rd[fetch_q] == offset_t'(PAGE_WORDS - 1);
-                        rs_left  <= fetch_len;
+                        rs_state   <= R_READ;
+                        rs_reading <= 1'b1;
+                        rs_q       <= fetch_q;
+                        rs_hot     <= fetch_hot;
+                        rs_head    <= q_head[fetch_q];
+                        rs_rd      <= q_rd[fetch_q];
+                        rs_last    <= q_rd[fetch_q] == offset_t'(PAGE_WORDS - 1);
+                        rs_left    <= fetch_len;
+                        rs_final   <= chosen_words == stage_count_t'(1) || chosen_room == stage_count_t'(1);
                     end
                 R_READ:
                     if (data_issue) begin
-                        rs_rd   <= rs_rd + 1'b1;
-                        rs_last <= rs_rd == offset_t'(PAGE_WORDS - 2);
-                        rs_left <= rs_left - 1'b1;
-                        if (release_issue && !release_empties)
-                            rs_state <= R_UNLINK;
-                        else if (rs_left == offset_t'(1))
-                            rs_state <= R_IDLE;
+                        rs_rd    <= rs_rd + 1'b1;
+                        rs_last  <= rs_rd == offset_t'(PAGE_WORDS - 2);
+                        rs_left  <= rs_left - 1'b1;
+                        rs_final <= rs_left == stage_count_t'(2);
+                        if (release_issue && !release_empties) begin
+                            rs_state   <= R_UNLINK;
+                            rs_reading <= 1'b0;
+                        end else if (rs_final) begin
+                            rs_state   <= R_IDLE;
+                            rs_reading <= 1'b0;
+                        end
                     end
                 default: begin
-                    rs_head  <= next_out;
-                    rs_rd    <= '0;
-                    rs_last  <= 1'b0;
-                    rs_state <= (rs_left == '0 || cancel_unlink) ? R_IDLE : R_READ;
+                    rs_head    <= next_out;
+                    rs_rd      <= '0;
+                    rs_last    <= 1'b0;
+                    rs_state   <= (rs_left == '0 || cancel_unlink) ? R_IDLE : R_READ;
+                    rs_reading <= !(rs_left == '0 || cancel_unlink);
                 end
             endcase
         end
@@ -551,72 +762,84 @@ module ring_control import probe_pkg::*; #(
     always_ff @(posedge clk) begin
         if (stage_write)
             stage_mem[{stage_write_q, st_tail[stage_write_q]}] <= read_data;
-        stage_read <= stage_mem[{request_q, st_head[request_q]}];
+        // Head and tail of each staging buffer, cleared by the rebuild after a reset
+        if (rebuild_regs || stage_write)
+            st_tail[rebuild_regs ? rebuild_page[2:0] : stage_write_q]
+                <= rebuild_regs ? '0 : st_tail[stage_write_q] + 1'b1;
+        if (rebuild_regs || stage_pop)
+            st_head[rebuild_regs ? rebuild_page[2:0] : request_q] <= rebuild_regs ? '0 : as_head + 1'b1;
+        stage_read <= stage_mem[{request_q, as_head}];
         stage_out  <= stage_read;
     end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            st_head   <= '0;
-            st_tail   <= '0;
-            st_count  <= '0;
-            st_flight <= '0;
-            st_room   <= {8{stage_count_t'(STAGE_WORDS)}};
+            st_count <= '0;
+            st_room  <= {8{stage_count_t'(STAGE_WORDS)}};
         end else begin
             for (int x = 0; x < 8; x++) begin
-                logic into;
-                logic from;
-                into = stage_write && stage_write_q == 3'(x);
-                from = stage_pop && request_hot[x];
-                if (into)
-                    st_tail[x] <= st_tail[x] + 1'b1;
-                if (from)
-                    st_head[x] <= st_head[x] + 1'b1;
-                st_count[x]  <= st_count[x] + stage_count_t'(into) - stage_count_t'(from);
-                st_flight[x] <= st_flight[x] + stage_count_t'(data_issue && rs_hot[x]) - stage_count_t'(into);
-                st_room[x]   <= st_room[x] - stage_count_t'(data_issue && rs_hot[x]) + stage_count_t'(from);
+                logic         into;
+                logic         from;
+                stage_count_t taken;
+                into  = stage_write && stage_write_q == 3'(x);
+                from  = stage_pop && request_hot[x];
+                taken = (room_taking && room_hot[x]) ? room_taken : '0;
+                if (into && !from)
+                    st_count[x] <= st_count[x] + 1'b1;
+                else if (from && !into)
+                    st_count[x] <= st_count[x] - 1'b1;
+                // A pop returns its slot to room a cycle late, which only delays a burst.
+                st_room[x] <= stage_add(st_room[x], taken, as_popped && popped_hot[x]);
             end
         end
     end
 
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            request_hot <= 8'd1;
-            rs_hot      <= 8'd1;
-            ws_hot      <= 8'd1;
-            fetch_hot   <= 8'd1;
-        end else begin
-            if (request_take && request_valid)
-                request_hot <= 8'd1 << request_queue;
-            if (fetch_start)
-                rs_hot <= fetch_hot;
-            if (ws_state == W_DECIDE && !capture_cut)
-                ws_hot <= 8'd1 << decide_q;
-            fetch_hot <= 8'd1 << chosen;
-        end
-    end
-
     // Answers
-    // A request with nothing staged, nothing in flight and nothing published gets "none". Otherwise
-    // word 0 of the staged record is read (two cycles through the block RAM and its register), the
-    // length is checked against the credit, and the record streams out of the staging buffer.
-    logic req_none;
-    logic req_commit;
-    logic nothing_coming;
-    logic pipe_empty;
+    // A request with nothing staged, nothing promised and nothing published gets "none". Otherwise
+    // the length in word 0 of the staged record is checked against the credit, and the record
+    // streams out of the staging buffer. The block RAM reads the head of the requested queue every
+    // cycle, and rq_staged is a cycle late, so word 0 is already in stage_out when it is needed.
+    logic       req_none;
+    logic       req_commit;
+    logic       pipe_empty;
+    logic       request_new;
 
-    assign pipe_empty     = as_pipe == 2'b00;
-    assign nothing_coming = !q_has_data[request_q] && st_flight[request_q] == '0
-                            && !(rs_state != R_IDLE && rs_q == request_q);
-    assign stage_peek     = as_state == A_IDLE && request_held && st_any[request_q] && pipe_empty;
-    assign req_none       = answer_room && pipe_empty
-                            && ((as_state == A_IDLE && request_held && !st_any[request_q] && nothing_coming)
-                                || (as_state == A_DECIDE && !as_covered));
-    assign req_commit     = as_state == A_DECIDE && as_covered && answer_room;
+    assign request_take = !request_held && as_state == A_IDLE;
+    assign request_new  = request_take && request_valid;
+    assign pipe_empty   = as_pipe == 2'b00;
+    assign stage_peek   = as_state == A_IDLE && request_seen && rq_staged && pipe_empty;
+    assign req_none     = pipe_empty
+                          && ((as_state == A_IDLE && request_seen && !rq_staged && rq_nothing)
+                              || (as_state == A_DECIDE && !as_covered));
+    assign req_commit   = as_state == A_DECIDE && as_covered;
     // as_two and as_one describe the staged count a cycle ago, so they must also cover last
     // cycle's pop.
-    assign stage_pop      = as_state == A_STREAM && as_more && answer_room && (as_two || (as_one && !as_popped));
-    assign request_take   = !request_held && as_state == A_IDLE;
+    assign stage_pop    = as_state == A_STREAM && as_more && (as_two || (as_one && !as_popped));
+
+    // The requested queue's flags are a cycle old (rq_nothing three), and a request is looked at
+    // only once they belong to it (request_seen). Its staged count cannot fall while no record
+    // streams, and words still promised to it keep room + count below the buffer size, so a stale
+    // flag can only delay an answer.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            request_seen <= 1'b0;
+            rq_room      <= '0;
+            rq_count     <= '0;
+            rq_promised  <= '0;
+            rq_staged    <= 1'b0;
+            rq_nothing   <= 1'b0;
+            rq_fetchable <= 1'b0;
+        end else begin
+            request_seen <= request_held && !req_none && !req_commit;
+            rq_staged    <= st_count[request_q] != '0;
+            rq_room      <= st_room[request_q];
+            rq_count     <= st_count[request_q];
+            rq_promised  <= (STAGE_BITS + 2)'(rq_room) + (STAGE_BITS + 2)'(rq_count);
+            rq_nothing   <= !q_has_data[request_q] && !(rs_state != R_IDLE && rs_q == request_q)
+                            && rq_promised == (STAGE_BITS + 2)'(STAGE_WORDS);
+            rq_fetchable <= fetchable[request_q];
+        end
+    end
 
     // The record FIFO is written from a register, which keeps the decisions above off its
     // pointer and level logic.
@@ -640,7 +863,9 @@ module ring_control import probe_pkg::*; #(
             as_state     <= A_IDLE;
             request_held <= 1'b0;
             request_q    <= '0;
-            request_cr   <= '0;
+            request_hot  <= 8'd1;
+            request_room <= '0;
+            as_head      <= '0;
             as_len       <= '0;
             as_left      <= '0;
             as_covered   <= 1'b0;
@@ -649,39 +874,41 @@ module ring_control import probe_pkg::*; #(
             as_two       <= 1'b0;
             as_one       <= 1'b0;
             as_popped    <= 1'b0;
+            popped_hot   <= '0;
             as_more      <= 1'b0;
-            answer_room  <= 1'b0;
         end else begin
-            if (request_take && request_valid) begin
+            if (request_new) begin
                 request_held <= 1'b1;
                 request_q    <= request_queue;
-                request_cr   <= request_credit;
+                request_hot  <= 8'd1 << request_queue;
+                request_room <= 25'(request_credit) - 25'd5;
+                as_head      <= st_head[request_queue];
             end else if (req_none || req_commit) begin
                 request_held <= 1'b0;
             end
+            if (stage_pop)
+                as_head <= as_head + 1'b1;
 
             as_pipe      <= {as_pipe[0], stage_pop};
             as_two       <= st_count[request_q] > stage_count_t'(1);
             as_one       <= st_count[request_q] == stage_count_t'(1);
             as_popped    <= stage_pop;
+            popped_hot   <= request_hot;
             as_pipe_last <= {as_pipe_last[0], stage_pop && as_left == offset_t'(1)};
-            // Up to two words in the pipe, one in the output register and one more push can land
-            // after this sum.
-            answer_room  <= 32'(answer_level) + 32'd5 <= 32'(ANSWER_DEPTH);
 
             case (as_state)
                 A_IDLE:
                     if (stage_peek)
-                        as_state <= A_PEEK;
-                A_PEEK:
-                    as_state <= A_LENGTH;
-                // A staged record was published, so it is never longer than a page.
+                        as_state <= A_LENGTH;
+                // A staged record was published, so it is never longer than a page. The credit
+                // must cover the link header and the record's 4 header words besides the payload.
+                // With R = credit - 5, ceil(bytes / 4) <= R is the same as bytes <= 4 R, which
+                // needs one compare and no adder in front of it.
                 A_LENGTH: begin
-                    as_len   <= offset_t'(17'd4 + ((17'(stage_out[31:16]) + 17'd3) >> 2));
-                    as_state <= A_CREDIT;
-                end
-                A_CREDIT: begin
-                    as_covered <= 25'(as_len) + 25'd1 <= 25'(request_cr);
+                    as_len     <= offset_t'(17'd4 + ((17'(stage_out[31:16]) + 17'd3) >> 2));
+                    as_covered <= !request_room[24]
+                                  && (request_room[23:14] != '0
+                                      || stage_out[31:16] <= {request_room[13:0], 2'b00});
                     as_state   <= A_DECIDE;
                 end
                 A_DECIDE:
@@ -714,6 +941,7 @@ module ring_control import probe_pkg::*; #(
 
     assign release_push = read_data_valid && read_data_tag[14];
     assign drain_return = return_valid && !rebuilding && !release_push;
+    assign free_single  = free_count == pages_t'(1);
 
     always_comb begin
         list_write = 1'b0;
@@ -751,23 +979,31 @@ module ring_control import probe_pkg::*; #(
             return_valid <= 1'b0;
             return_page  <= '0;
             rebuilding   <= 1'b1;
+            rebuild_regs <= 1'b1;
             rebuild_page <= '0;
         end else begin
-            pages_t count_next;
+            logic listed;
 
             if (rebuilding) begin
                 rebuild_page <= rebuild_page + 1'b1;
                 if (rebuild_page == page_t'(PAGES - 1))
                     rebuilding <= 1'b0;
+                if (rebuild_page == page_t'(7))
+                    rebuild_regs <= 1'b0;
             end
 
-            if (list_write && !to_spare)
+            listed = list_write && !to_spare;
+            if (listed)
                 free_tail <= free_tail + 1'b1;
             if (fetch)
                 free_head <= free_head + 1'b1;
-            count_next = free_count + pages_t'(list_write && !to_spare) - pages_t'(fetch);
-            free_count <= count_next;
-            free_empty <= count_next == '0;
+            if (listed && !fetch)
+                free_count <= free_count + 1'b1;
+            else if (fetch && !listed)
+                free_count <= free_count - 1'b1;
+
+            // The list changes by at most one page a cycle, so emptiness follows from two flags.
+            free_empty <= (free_empty && !(listed && !fetch)) || (free_single && fetch && !listed);
 
             fetching <= fetch;
             if (fetching) begin
@@ -794,30 +1030,31 @@ module ring_control import probe_pkg::*; #(
 
     // Next-page table; a start links the spare behind the tail, the read side reads next[head]
     always_ff @(posedge clk) begin
-        if (start_link && !q_empty[ws_q])
-            next_mem[q_tail[ws_q]] <= spare;
+        if (start_link && !(|(ws_hot & q_empty)))
+            next_mem[ws_prev_tail] <= spare;
         next_read <= next_mem[rs_head];
         next_out  <= next_read;
     end
 
-    // Cycles since head or tail of the queue being read last changed. tail_match is taken a
-    // cycle later, so the last read of a page waits for both.
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            next_age <= '0;
-        else if (fetch_start || rs_state == R_UNLINK || ((start_link || rolling) && ws_q == rs_q))
-            next_age <= '0;
-        else if (next_age != 2'd3)
-            next_age <= next_age + 1'b1;
-    end
-
-    assign next_ready = next_age != 2'd0;
+    // next[head] is good once two cycles have passed since head or the tail of its queue last
+    // changed. The second cycle lets next_is_new compare the previous next_out, which then equals
+    // the present one, and keeps the block RAM output off the compare. tail_match is taken a cycle
+    // later, so the last read of a page waits for both.
+    logic next_settling;
 
     always_ff @(posedge clk or posedge rst) begin
-        if (rst)
-            tail_match <= 1'b0;
-        else
-            tail_match <= q_tail[rs_q] == rs_head;
+        if (rst) begin
+            next_settling <= 1'b0;
+            next_ready    <= 1'b0;
+            next_is_new   <= 1'b0;
+            tail_match    <= 1'b0;
+        end else begin
+            next_settling <= !(fetch_start || rs_unlinking || ((start_link || rolling) && same_rs));
+            next_ready    <= next_settling
+                             && !(fetch_start || rs_unlinking || ((start_link || rolling) && same_rs));
+            next_is_new   <= next_out == (ws_at[W_START] ? spare : ws_new);
+            tail_match    <= q_tail_copy[rs_q] == rs_head;
+        end
     end
 
     // Publish FIFO
@@ -827,14 +1064,19 @@ module ring_control import probe_pkg::*; #(
     end
 
     // The entry is added to published a cycle after its write completes.
+    logic [2+OFFSET_BITS+1:0] publish_entry;
+
+    assign publish_entry = publish_mem[publish_rd[PUBLISH_BITS-1:0]];
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             publishing     <= 1'b0;
-            publish_queue  <= '0;
+            publish_hot    <= '0;
             publish_length <= '0;
         end else begin
-            publishing <= publish_pop;
-            {publish_queue, publish_length} <= publish_mem[publish_rd[PUBLISH_BITS-1:0]];
+            publishing     <= publish_pop;
+            publish_length <= publish_entry[OFFSET_BITS:0];
+            publish_hot    <= 8'd1 << publish_entry[2+OFFSET_BITS+1:OFFSET_BITS+1];
         end
     end
 
@@ -842,160 +1084,270 @@ module ring_control import probe_pkg::*; #(
         if (rst) begin
             publish_wr   <= '0;
             publish_rd   <= '0;
+            publish_fill <= '0;
             publish_room <= 1'b1;
         end else begin
-            logic [PUBLISH_BITS:0] wr_next;
-            logic [PUBLISH_BITS:0] rd_next;
-            wr_next = publish_wr + (PUBLISH_BITS + 1)'(publish_push);
-            rd_next = publish_rd + (PUBLISH_BITS + 1)'(publish_pop);
-            publish_wr   <= wr_next;
-            publish_rd   <= rd_next;
-            // From this cycle's pointers, with one entry kept for the push that may land meanwhile
-            publish_room <= publish_wr - publish_rd < (PUBLISH_BITS + 1)'(PUBLISH_DEPTH - 2);
+            if (publish_push)
+                publish_wr <= publish_wr + 1'b1;
+            if (publish_pop)
+                publish_rd <= publish_rd + 1'b1;
+            if (publish_push && !publish_pop)
+                publish_fill <= publish_fill + 1'b1;
+            else if (publish_pop && !publish_push)
+                publish_fill <= publish_fill - 1'b1;
+            // From this cycle's fill, with entries kept for the pushes that may land meanwhile
+            publish_room <= publish_fill < (PUBLISH_BITS + 1)'(PUBLISH_DEPTH - 3);
         end
     end
 
     // Limits and drop counts; the rebuild after a reset also loads their reset values
-    logic       rebuild_regs;
-    logic [2:0] regs_q;
+    logic [2:0]  regs_q;
     logic [31:0] drops_now;
 
-    assign rebuild_regs = rebuilding && rebuild_page < page_t'(8);
-    assign regs_q       = rebuild_regs ? rebuild_page[2:0] : (dropping ? ws_q : limit_queue);
-    assign drops_now    = drops_mem[ws_q];
+    assign regs_q = rebuild_regs ? rebuild_page[2:0] : limit_queue;
+
+    // The count is incremented while the start is decided and written a cycle after the drop. The
+    // next start on any queue is at least five cycles away.
+    logic       drop_write;
+    logic [2:0] drop_q;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            drop_write <= 1'b0;
+            drop_q     <= '0;
+            drops_now  <= '0;
+        end else begin
+            drop_write <= dropping;
+            drop_q     <= ws_q;
+            drops_now  <= drops_mem[ws_q] + 1'b1;
+        end
+    end
 
     always_ff @(posedge clk) begin
         if (rebuild_regs || limit_write) begin
             limit_mem[regs_q]      <= rebuild_regs ? pages_t'(PAGES) : limit_value;
             limit_view_mem[regs_q] <= rebuild_regs ? pages_t'(PAGES) : limit_value;
         end
-        if (rebuild_regs || dropping) begin
-            drops_mem[rebuild_regs ? rebuild_page[2:0] : ws_q]      <= rebuild_regs ? '0 : drops_now + 1'b1;
-            drops_view_mem[rebuild_regs ? rebuild_page[2:0] : ws_q] <= rebuild_regs ? '0 : drops_now + 1'b1;
+        if (rebuild_regs || drop_write) begin
+            drops_mem[rebuild_regs ? rebuild_page[2:0] : drop_q]      <= rebuild_regs ? '0 : drops_now;
+            drops_view_mem[rebuild_regs ? rebuild_page[2:0] : drop_q] <= rebuild_regs ? '0 : drops_now;
         end
     end
 
     assign view_limit      = limit_view_mem[view_queue];
     assign registers_ready = !rebuild_regs;
-    assign view_drops = drops_view_mem[view_queue];
+    assign view_drops      = drops_view_mem[view_queue];
 
-    // Changes to published and occupancy are summed per queue a cycle ahead and added the cycle
-    // after, which keeps the wide adders off the decisions. A publish counts a cycle later,
-    // which only delays reads. A burst's subtraction lands before its queue can be chosen again,
-    // because the queue being read is never chosen. Occupancy is advisory.
-    typedef logic signed [OFFSET_BITS+2:0] change_t;
+    // Page and occupancy events of the write side, the read side and the answers, registered
+    // before they reach the counters. A link, a rollback and a release can meet on one queue, so
+    // the page change is -2 to +1.
+    logic [7:0][1:0] page_delta;
+    logic            commit_waiting;
+    logic [2:0]      commit_q;
+    offset_t         commit_len;
+    logic            occupancy_write;
+    logic            occupancy_clear;
+    logic [2:0]      occupancy_q;
+    change_t         occupancy_step;
 
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            page_delta <= '0;
+        end else begin
+            for (int x = 0; x < 8; x++)
+                page_delta[x] <= 2'(start_slot[x] && start_alloc && spare_valid)
+                                 - 2'(rollback_alloc && ws_hot[x]) - 2'(release_issue && rs_hot[x]);
+        end
+    end
+
+    // Occupancy in distributed RAM, one read-modify-write a cycle from one registered change, with
+    // a copy for each reader. A write-side change goes first, and a commit that meets one waits
+    // in commit_waiting. Write-side changes come at most two cycles running and commits at least
+    // four cycles apart, so a commit waits two cycles at most. The rebuild after a reset clears
+    // the counts.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            commit_waiting  <= 1'b0;
+            commit_q        <= '0;
+            commit_len      <= '0;
+            occupancy_write <= 1'b0;
+            occupancy_clear <= 1'b0;
+            occupancy_q     <= '0;
+            occupancy_step  <= '0;
+        end else begin
+            occupancy_write <= rebuild_regs || starting || rolling || commit_waiting || req_commit;
+            occupancy_clear <= rebuild_regs;
+            if (rebuild_regs) begin
+                occupancy_q    <= rebuild_page[2:0];
+                occupancy_step <= '0;
+            end else if (starting || rolling) begin
+                occupancy_q    <= ws_q;
+                occupancy_step <= rolling ? -$signed({2'b00, ws_len}) : $signed({2'b00, ws_len});
+            end else if (commit_waiting) begin
+                occupancy_q    <= commit_q;
+                occupancy_step <= -$signed({2'b00, commit_len});
+            end else begin
+                occupancy_q    <= request_q;
+                occupancy_step <= -$signed({2'b00, as_len});
+            end
+
+            if (req_commit) begin
+                commit_q   <= request_q;
+                commit_len <= as_len;
+            end
+            if (starting || rolling)
+                commit_waiting <= commit_waiting || req_commit;
+            else
+                commit_waiting <= commit_waiting && req_commit;
+        end
+    end
+
+    count_t occupancy_mem [8];
+    count_t occupancy_view_mem [8];
+    count_t occupancy_snapshot_mem [8];
+
+    always_ff @(posedge clk) begin
+        if (occupancy_write) begin
+            count_t value;
+            value = (occupancy_clear ? '0 : occupancy_mem[occupancy_q]) + count_t'(occupancy_step);
+            occupancy_mem[occupancy_q]          <= value;
+            occupancy_view_mem[occupancy_q]     <= value;
+            occupancy_snapshot_mem[occupancy_q] <= value;
+        end
+    end
+
+    assign view_occupancy     = occupancy_view_mem[view_queue];
+    assign snapshot_occupancy = occupancy_snapshot_mem[snapshot_queue];
+
+    // Changes to published are summed per queue a cycle ahead and added the cycle after, which
+    // keeps the wide adders off the decisions. A burst's subtraction lands three cycles after its
+    // start, which the fetch lock covers. A publish counts a cycle later, which only delays reads.
     change_t [7:0] published_change;
-    change_t [7:0] occupancy_change;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             published_change <= '0;
-            occupancy_change <= '0;
         end else begin
             for (int x = 0; x < 8; x++) begin
                 change_t published_sum;
-                change_t occupancy_sum;
 
                 published_sum = '0;
-                if (publishing && publish_queue == 3'(x))
+                if (publishing && publish_hot[x])
                     published_sum = $signed({2'b00, publish_length});
-                if (fetch_start && fetch_hot[x])
-                    published_sum = published_sum - $signed({2'b00, fetch_len});
-
-                occupancy_sum = '0;
-                if (starting && ws_hot[x])
-                    occupancy_sum = $signed({2'b00, ws_len});
-                else if (rolling && ws_hot[x])
-                    occupancy_sum = -$signed({2'b00, ws_len});
-                if (req_commit && request_hot[x])
-                    occupancy_sum = occupancy_sum - $signed({2'b00, as_len});
+                if (fetch_started && started_hot[x])
+                    published_sum = published_sum - change_t'(started_len);
 
                 published_change[x] <= published_sum;
-                occupancy_change[x] <= occupancy_sum;
             end
+        end
+    end
+
+    // Tail and write pointer. A start, a rollback and the end of a record never fall in one cycle,
+    // so one write port serves them, and the rebuild after a reset clears the entries.
+    always_ff @(posedge clk) begin
+        logic [2:0] x;
+        logic       empty_now;
+        x         = rebuild_regs ? rebuild_page[2:0] : ws_q;
+        empty_now = |(ws_hot & q_empty);
+        if (rebuild_regs || start_link || (rollback_alloc && !rollback_empties)) begin
+            q_tail[x]      <= rebuild_regs ? '0 : (start_link ? spare : ws_prev_tail);
+            q_tail_copy[x] <= rebuild_regs ? '0 : (start_link ? spare : ws_prev_tail);
+        end
+        if (rebuild_regs || (start_link && empty_now) || finished) begin
+            q_wr_page[x] <= rebuild_regs ? '0 : (finished ? finished_page : spare);
+            q_wr_off[x]  <= (rebuild_regs || !finished) ? '0 : finished_off;
+        end
+    end
+
+    // Read pointer. The read side writes it back the cycle after its first idle cycle after a
+    // burst, before the fetch lock lets the queue go, and a start on an empty queue sets it a
+    // cycle later unless a write-back has the port. Starts are five cycles apart and write-backs
+    // two, so a start waits one cycle at most, and its queue cannot be fetched before its first
+    // publish.
+    logic       back_write;
+    logic [2:0] back_q;
+    page_t      back_head;
+    offset_t    back_rd;
+    logic       head_pending;
+    logic [2:0] head_pending_q;
+    page_t      head_pending_page;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            back_write        <= 1'b0;
+            back_q            <= '0;
+            back_head         <= '0;
+            back_rd           <= '0;
+            head_pending      <= 1'b0;
+            head_pending_q    <= '0;
+            head_pending_page <= '0;
+        end else begin
+            back_write <= rs_state == R_IDLE && rs_idle == 2'd0;
+            back_q     <= rs_q;
+            back_head  <= rs_head;
+            back_rd    <= rs_rd;
+            if (start_link && |(ws_hot & q_empty)) begin
+                head_pending      <= 1'b1;
+                head_pending_q    <= ws_q;
+                head_pending_page <= spare;
+            end else if (!back_write) begin
+                head_pending <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rebuild_regs) begin
+            q_head[rebuild_page[2:0]] <= '0;
+            q_rd[rebuild_page[2:0]]   <= '0;
+        end else if (back_write) begin
+            q_head[back_q] <= back_head;
+            q_rd[back_q]   <= back_rd;
+        end else if (head_pending) begin
+            q_head[head_pending_q] <= head_pending_page;
+            q_rd[head_pending_q]   <= '0;
         end
     end
 
     // Queue table update
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            q_empty     <= '1;
-            q_head      <= '0;
-            q_rd        <= '0;
-            q_tail      <= '0;
-            q_wr_page   <= '0;
-            q_wr_off    <= '0;
-            q_published <= '0;
-            q_occupancy <= '0;
-            q_pages     <= '0;
+            q_empty       <= '1;
+            q_published   <= '0;
+            q_pages       <= '0;
+            q_has_data    <= '0;
+            q_ready_words <= '0;
         end else begin
             for (int x = 0; x < 8; x++) begin
-                logic   emptied;
-                pages_t pages_next;
-                count_t published_next;
-                count_t occupancy_next;
+                logic emptied;
 
-                pages_next     = q_pages[x];
-                emptied        = 1'b0;
-                published_next = q_published[x] + count_t'(published_change[x]);
-                occupancy_next = q_occupancy[x] + count_t'(occupancy_change[x]);
+                emptied = 1'b0;
 
                 // write side
-                if (starting && ws_hot[x]) begin
-                    if (start_link) begin
-                        pages_next = pages_next + 1'b1;
-                        q_tail[x]  <= spare;
-                        if (q_empty[x]) begin
-                            q_empty[x]   <= 1'b0;
-                            q_head[x]    <= spare;
-                            q_rd[x]      <= '0;
-                            q_wr_page[x] <= spare;
-                            q_wr_off[x]  <= '0;
-                        end
-                    end
-                end
-                if (finishing && ws_hot[x]) begin
-                    q_wr_page[x] <= write_page;
-                    q_wr_off[x]  <= write_off + 1'b1;
-                end
-                if (rolling && ws_hot[x]) begin
-                    if (ws_alloc) begin
-                        pages_next = pages_next - 1'b1;
-                        if (rollback_empties)
-                            emptied = 1'b1;
-                        else
-                            q_tail[x] <= ws_prev_tail;
-                    end
-                end
+                if (start_slot[x] && start_alloc && spare_valid && q_empty[x])
+                    q_empty[x] <= 1'b0;
+                if (rollback_empties && ws_hot[x])
+                    emptied = 1'b1;
 
                 // read-ahead
-                if (data_issue && rs_hot[x]) begin
-                    q_rd[x] <= rs_rd + 1'b1;
-                    if (release_issue) begin
-                        pages_next = pages_next - 1'b1;
-                        if (release_empties)
-                            emptied = 1'b1;
-                    end
-                end
-                if (unlink_step && rs_hot[x]) begin
-                    q_head[x] <= next_out;
-                    q_rd[x]   <= '0;
-                end
+                if (release_empties && rs_hot[x])
+                    emptied = 1'b1;
 
                 // An empty ring has nothing left to publish or count in pages, but staged
                 // records still count in occupancy until they are answered.
                 if (emptied)
                     q_empty[x] <= 1'b1;
-                q_pages[x]     <= pages_next;
-                q_published[x] <= published_next;
-                q_occupancy[x] <= occupancy_next;
+                // The page count follows a link, rollback or release a cycle later.
+                q_pages[x]       <= q_pages[x] + pages_t'($signed(page_delta[x]));
+                q_published[x]   <= q_published[x] + count_t'(published_change[x]);
+                q_has_data[x]    <= q_published[x] != '0;
+                q_ready_words[x] <= q_published[x] >= count_t'(STAGE_WORDS)
+                                    ? stage_count_t'(STAGE_WORDS) : stage_count_t'(q_published[x]);
             end
         end
     end
 
-    assign queue_occupancy = q_occupancy;
-    assign queue_pages     = q_pages;
+    assign queue_pages = q_pages;
 
 `ifndef SYNTHESIS
     // Rules the protocol says cannot be broken
@@ -1004,11 +1356,25 @@ module ring_control import probe_pkg::*; #(
     publish_underrun: assert property (@(posedge clk) disable iff (rst)
         !(publish_pop && publish_wr == publish_rd));
     empty_with_words_left: assert property (@(posedge clk) disable iff (rst)
-        !(release_empties && rs_left != offset_t'(1)));
+        !(release_empties && !rs_final));
     cancel_with_words_left: assert property (@(posedge clk) disable iff (rst)
         !(cancel_unlink && rs_left != '0));
+    head_overrun: assert property (@(posedge clk) disable iff (rst)
+        !(start_link && |(ws_hot & q_empty) && head_pending));
+    commit_overrun: assert property (@(posedge clk) disable iff (rst)
+        !(req_commit && commit_waiting && (starting || rolling)));
+    // The bridge reads an answer whole before it asks again, and the record FIFO holds the
+    // longest answer, so it never fills.
+    record_fifo_overrun: assert property (@(posedge clk) disable iff (rst)
+        !(answer_push && answer_full));
     staging_overrun: assert property (@(posedge clk) disable iff (rst)
         !(stage_write && st_count[stage_write_q] == stage_count_t'(STAGE_WORDS)));
+    // The fetch lock must keep a burst from starting on stale published and room counts.
+    burst_within_published: assert property (@(posedge clk) disable iff (rst)
+        !(fetch_start && (fetch_len == '0 || count_t'(fetch_len) > q_published[fetch_q]
+                          || fetch_len > st_room[fetch_q])));
+    stall_on_start_or_rollback: assert property (@(posedge clk) disable iff (rst)
+        !(data_issue && write_risk && rs_q == ws_q));
 `endif
 
 endmodule

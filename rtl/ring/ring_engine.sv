@@ -58,7 +58,7 @@ module ring_engine import probe_pkg::*; #(
     output logic              record_source_reset
 );
 
-    localparam int ANSWER_BITS = 9;
+    localparam int ANSWER_BITS = 10;
     localparam int COUNT_BITS  = PAGE_BITS + OFFSET_BITS + 1;
 
     // Capture FIFO, core_clk to sdram_clk
@@ -77,20 +77,34 @@ module ring_engine import probe_pkg::*; #(
 
     assign capture_ready = !capture_full;
 
-    // The skid keeps the engine's take decision off the FIFO's block RAM address. It is flushed
-    // with the FIFO, so a core reset also drops the words it holds and the record they belong to
-    // is rolled back.
+    // The FIFO's block RAM output is registered once before the skid, and the skid keeps the
+    // engine's take decision off the RAM address. Both are flushed with the FIFO, so a core reset
+    // also drops the words they hold and the record they belong to is rolled back.
+    capture_word_t capture_stage;
+    logic          capture_stage_valid;
     capture_word_t capture_word;
     logic          capture_word_valid;
     logic          capture_take;
-    logic          capture_skid_ready;
+    logic [1:0]    capture_bad;
 
-    assign capture_pop = capture_skid_ready;
+    always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+        if (sdram_rst) begin
+            capture_stage       <= '0;
+            capture_stage_valid <= 1'b0;
+        end else begin
+            capture_stage       <= capture_head;
+            capture_stage_valid <= capture_pop && capture_head_valid && !capture_cut;
+        end
+    end
 
-    ring_skid #(.WIDTH($bits(capture_word_t))) capture_skid (
+    // Each word also carries whether it would break the record in progress, for a record with
+    // one word left and for one with more, so the write side picks a flag instead of comparing.
+    ring_skid #(.WIDTH($bits(capture_word_t) + 2), .LATE(1'b1)) capture_skid (
         .clk(sdram_clk), .rst(sdram_rst), .flush(capture_cut),
-        .in_valid(capture_head_valid), .in_ready(capture_skid_ready), .in_data(capture_head),
-        .out_valid(capture_word_valid), .out_ready(capture_take), .out_data(capture_word)
+        .in_valid(capture_stage_valid), .in_ready(capture_pop),
+        .in_data({capture_stage.abort || capture_stage.first || !capture_stage.last,
+                  capture_stage.abort || capture_stage.first || capture_stage.last, capture_stage}),
+        .out_valid(capture_word_valid), .out_ready(capture_take), .out_data({capture_bad, capture_word})
     );
 
     // Request FIFO, bridge_clk to sdram_clk
@@ -109,14 +123,16 @@ module ring_engine import probe_pkg::*; #(
 
     assign request_ready = !request_full;
 
-    // Record FIFO, sdram_clk to bridge_clk
-    logic                 answer_push;
-    logic [32:0]          answer_word;
-    logic [ANSWER_BITS:0] answer_level;
+    // Record FIFO, sdram_clk to bridge_clk. The bridge reads each answer whole before it sends
+    // the next request, so the FIFO is empty when an answer starts, and 1,024 words hold the
+    // longest one (517 words). The engine therefore pushes without looking at the fill level.
+    logic        answer_push;
+    logic [32:0] answer_word;
+    logic        answer_full;
 
     async_fifo #(.WIDTH(33), .ADDR_W(ANSWER_BITS)) record_fifo (
         .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(answer_push), .wr_data(answer_word),
-        .wr_full(), .wr_level(answer_level), .wr_in_reset(),
+        .wr_full(answer_full), .wr_level(), .wr_in_reset(),
         .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(record_ready),
         .rd_data({record_last, record_data}), .rd_valid(record_valid),
         .rd_in_reset(record_source_reset)
@@ -149,7 +165,9 @@ module ring_engine import probe_pkg::*; #(
     logic                              limit_write;
     logic [2:0]                        limit_queue;
     logic [PAGE_BITS:0]                limit_value;
-    logic [7:0][COUNT_BITS-1:0]        queue_occupancy;
+    logic [COUNT_BITS-1:0]             view_occupancy;
+    logic [2:0]                        snapshot_queue;
+    logic [COUNT_BITS-1:0]             snapshot_occupancy;
     logic [7:0][PAGE_BITS:0]           queue_pages;
     logic [2:0]                        view_queue;
     logic [PAGE_BITS:0]                view_limit;
@@ -158,13 +176,13 @@ module ring_engine import probe_pkg::*; #(
     logic                              rebuild_done;
     logic                              registers_ready;
 
-    ring_control #(.PAGE_BITS(PAGE_BITS), .OFFSET_BITS(OFFSET_BITS), .ANSWER_BITS(ANSWER_BITS)) control (
+    ring_control #(.PAGE_BITS(PAGE_BITS), .OFFSET_BITS(OFFSET_BITS)) control (
         .clk(sdram_clk), .rst(sdram_rst),
         .capture_word(capture_word), .capture_valid(capture_word_valid),
-        .capture_take(capture_take), .capture_cut(capture_cut),
+        .capture_take(capture_take), .capture_cut(capture_cut), .capture_bad(capture_bad),
         .request_valid(request_head_valid), .request_queue(request_head[26:24]),
         .request_credit(request_head[23:0]), .request_take(request_take),
-        .answer_push(answer_push), .answer_word(answer_word), .answer_level(answer_level),
+        .answer_push(answer_push), .answer_word(answer_word), .answer_full(answer_full),
         .write_valid(write_valid), .write_ready(write_ready), .write_addr(write_addr),
         .write_data(write_data), .write_last(write_last),
         .write_done(wr_done), .write_done_last(wr_done_last),
@@ -172,7 +190,8 @@ module ring_engine import probe_pkg::*; #(
         .read_data_valid(rd_data_valid), .read_data(rd_data), .read_data_tag(rd_data_tag),
         .limit_write(limit_write), .limit_queue(limit_queue), .limit_value(limit_value),
         .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
-        .queue_occupancy(queue_occupancy), .queue_pages(queue_pages),
+        .view_occupancy(view_occupancy), .snapshot_queue(snapshot_queue),
+        .snapshot_occupancy(snapshot_occupancy), .queue_pages(queue_pages),
         .free_pages(free_pages), .rebuild_done(rebuild_done), .registers_ready(registers_ready)
     );
 
@@ -184,29 +203,34 @@ module ring_engine import probe_pkg::*; #(
         .limit_write(limit_write), .limit_queue(limit_queue), .limit_value(limit_value),
         .ready(init_done && rebuild_done), .accept(registers_ready), .free_pages(free_pages),
         .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
-        .queue_occupancy(queue_occupancy), .queue_pages(queue_pages)
+        .view_occupancy(view_occupancy), .queue_pages(queue_pages)
     );
 
     // Occupancy snapshot
-    // The bus is written only in the cycle the toggle flips and then holds for 16 cycles, so
+    // The counts are read one queue a cycle into a shadow in the first half of the 16-cycle period
+    // and copied to the bus in the cycle the toggle flips. The bus then holds for 16 cycles, so
     // capture_core can take it whole once it has seen the flip through its two flops.
-    logic [3:0] snapshot_timer;
+    logic [3:0]       snapshot_timer;
+    logic [7:0][14:0] snapshot_shadow;
+
+    assign snapshot_queue = snapshot_timer[2:0];
 
     always_ff @(posedge sdram_clk or posedge sdram_rst) begin
         if (sdram_rst) begin
             snapshot_timer   <= '0;
+            snapshot_shadow  <= '0;
             occupancy        <= '0;
             occupancy_toggle <= 1'b0;
         end else begin
             snapshot_timer <= snapshot_timer + 1'b1;
+            if (!snapshot_timer[3])
+                snapshot_shadow[snapshot_queue] <= snapshot_occupancy[COUNT_BITS-1]
+                                                   ? 15'h7FFF : 15'(snapshot_occupancy >> 8);
             if (snapshot_timer == 4'd15) begin
                 occupancy_toggle <= !occupancy_toggle;
-                for (int q = 0; q < 8; q++)
-                    occupancy[q] <= ((32'(queue_occupancy[q]) >> 8) > 32'h7FFF)
-                                    ? 15'h7FFF : 15'(queue_occupancy[q] >> 8);
+                occupancy        <= snapshot_shadow;
             end
         end
     end
-
 
 endmodule

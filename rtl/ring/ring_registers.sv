@@ -24,7 +24,7 @@ module ring_registers import probe_pkg::*; #(
     output logic [2:0]            view_queue,
     input  logic [PAGE_BITS:0]    view_limit,
     input  logic [31:0]           view_drops,
-    input  logic [7:0][PAGE_BITS+OFFSET_BITS:0] queue_occupancy,
+    input  logic [PAGE_BITS+OFFSET_BITS:0]      view_occupancy,
     input  logic [7:0][PAGE_BITS:0]             queue_pages
 );
 
@@ -76,7 +76,7 @@ module ring_registers import probe_pkg::*; #(
                             write_limit = 1'b1;
                     end
                 end
-                2'd1: rdata = 32'(queue_occupancy[queue]);
+                2'd1: rdata = 32'(view_occupancy);
                 2'd2: rdata = 32'(queue_pages[queue]);
                 default: rdata = view_drops;
             endcase

@@ -217,21 +217,22 @@ module tb_ring;
             if (!`C.rebuilding) begin
                 total = int'(`C.free_pages) + releases_out;
                 for (int q = 0; q < 8; q++)
-                    total += int'(`C.q_pages[q]);
+                    total += int'(`C.q_pages[q]) + int'($signed(`C.page_delta[q]));
                 if (total != PAGES)
                     fail($sformatf("page count %0d, expected %0d", total, PAGES));
             end
+            // the page count of a queue follows its changes a cycle later, through page_delta
             releases_out += int'(`C.release_issue) - int'(`C.release_push);
 
             // records the write side keeps, drops and rolls back
             serial = `C.header[1];
-            if (`C.ws_state == W_START && !`C.capture_cut) begin
+            if (`C.starting || `C.dropping) begin
                 if (!record_queue_of.exists(serial))
                     fail($sformatf("start of unknown record %0d", serial));
                 else if (`C.ws_q != 3'(record_queue_of[serial])
                          || `C.ws_len != 15'(words_of(record_bytes_of[serial])))
                     fail($sformatf("record %0d started with queue %0d length %0d", serial, `C.ws_q, `C.ws_len));
-                if (`C.ws_drop) begin
+                if (`C.dropping) begin
                     dropped_count[`C.ws_q]++;
                 end else begin
                     pending[`C.ws_q].push_back(serial);
@@ -247,7 +248,9 @@ module tb_ring;
             end
 
             if (`C.publishing)
-                published_total[`C.publish_queue] += int'(`C.publish_length);
+                for (int q = 0; q < 8; q++)
+                    if (`C.publish_hot[q])
+                        published_total[q] += int'(`C.publish_length);
 
             // meetings
             if (`C.release_push && `C.rollback_alloc)
@@ -263,7 +266,7 @@ module tb_ring;
                 hit_p4++;
             if (`C.release_push && `C.return_valid)
                 hit_p5++;
-            if (`C.publishing && `C.fetch_start && `C.publish_queue == `C.fetch_q)
+            if (`C.publishing && `C.fetch_start && `C.publish_hot[`C.fetch_q])
                 hit_publish_commit++;
             if (`C.release_push && `C.to_spare)
                 hit_release_to_spare++;
@@ -506,7 +509,7 @@ module tb_ring;
             fail("engine did not drain");
             for (int q = 0; q < 8; q++)
                 $display("  queue %0d: pending %0d published %0d occupancy %0d pages %0d", q,
-                         pending[q].size(), `C.q_published[q], `C.q_occupancy[q], `C.q_pages[q]);
+                         pending[q].size(), `C.q_published[q], `C.occupancy_mem[q], `C.q_pages[q]);
         end
         for (int q = 0; q < 8; q++)
             credit[q] = 0;
@@ -520,9 +523,10 @@ module tb_ring;
         int count;
         count = 0;
         for (int q = 0; q < 8; q++) begin
-            if (`C.q_published[q] != 0 || `C.q_occupancy[q] != 0 || `C.st_count[q] != 0 || `C.st_flight[q] != 0)
-                fail($sformatf("%s: queue %0d holds published %0d occupancy %0d staged %0d", name, q,
-                               `C.q_published[q], `C.q_occupancy[q], `C.st_count[q]));
+            if (`C.q_published[q] != 0 || `C.occupancy_mem[q] != 0 || `C.st_count[q] != 0
+                || `C.st_room[q] != 7'd64)
+                fail($sformatf("%s: queue %0d holds published %0d occupancy %0d staged %0d room %0d", name, q,
+                               `C.q_published[q], `C.occupancy_mem[q], `C.st_count[q], `C.st_room[q]));
             if (`C.q_empty[q]) begin
                 if (`C.q_pages[q] != 0)
                     fail($sformatf("%s: empty queue %0d counts %0d pages", name, q, `C.q_pages[q]));
@@ -612,7 +616,7 @@ module tb_ring;
         int total;
         total = 0;
         for (int q = 0; q < 8; q++)
-            total += int'(`C.q_occupancy[q]);
+            total += int'(`C.occupancy_mem[q]);
         return total;
     endfunction
 
@@ -830,6 +834,7 @@ module tb_ring;
         pages_before = int'(`C.q_pages[3]);
         c = send(3, HALF_BYTES, -1, 8);
         wait_started(c);
+        sdram_cycles(2);
         if (int'(`C.q_pages[3]) != pages_before + 1)
             fail("rollback: record did not allocate a page");
         core_reset_pulse();
@@ -1044,10 +1049,13 @@ module tb_ring;
     // Planted faults for the self-test of this bench
     string corrupt;
 
+    int random_records = 6000;
+
     initial begin
         string which;
         if (!$value$plusargs("test=%s", which))
             which = "all";
+        void'($value$plusargs("records=%d", random_records));
         if (!$value$plusargs("corrupt=%s", corrupt))
             corrupt = "";
         for (int q = 0; q < 8; q++) begin
@@ -1069,6 +1077,8 @@ module tb_ring;
             force dut.control.drain_return = 1'b0;
         if (corrupt == "publish")
             force dut.control.publish_pop = dut.control.publish_push;
+        if (corrupt == "lock")
+            force dut.control.fetch_lock = '0;
 
         if (which == "rate") begin
             case_rate(200, 600);
@@ -1102,7 +1112,7 @@ module tb_ring;
             if (which == "all" || which == "sdram") case_sdram_reset_with_request();
             if (which == "all" || which == "registers") case_registers();
             if (which == "all" || which == "random") begin
-                case_random(6000, 1);
+                case_random(random_records, 1);
                 if (hit_publish_commit == 0) fail("publish and fetch never met on one queue");
             end
         end
