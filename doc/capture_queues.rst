@@ -7,9 +7,10 @@ is a linked ring of pages taken from one shared free list. A queue grows up to
 its host-set page limit, so any split of traffic across queues can use the whole
 memory. Records arrive whole from the distributor through the capture FIFO, are
 appended to their queue and become visible to the read side only once every
-word has been written. The read side sends a record to the bridge only when the
-host's credit for that queue covers it, and a page goes back to the free list
-only after its last read has returned.
+word has been written. The read side reads published words ahead into a staging
+buffer per queue and answers the bridge from there, sending a record only when
+the host's credit for that queue covers it. A page goes back to the free list
+once the read-ahead has passed its end and its last read has returned.
 
 The ordering rules below were written first and then checked with two Murphi
 models. Where a model found a fault, the rule that fixes it is stated in the
@@ -30,6 +31,8 @@ Free list            EBR, 512x9   FIFO of free pages, with head, tail and count
 Spare                register     next page to allocate, with a valid bit
 Return               register     page given back by a rollback, with a valid bit
 Next-page table      EBR, 512x9   next[p], the page that follows p in its ring
+Staging buffers      EBR, 512x32  64 words read ahead for each queue, with head,
+                                  tail, count and reads in flight per queue
 Queue table          registers    per queue: the fields below
 Publish FIFO         registers    queue and length of each record whose last
                                   write is still in the SDRAM controller
@@ -42,8 +45,8 @@ empty             1      the queue holds no page
 head, rd          9+15   read pointer: next word to read (rd = 16,384 at a page end)
 tail              9      last page of the ring
 wr_page, wr_off   9+15   write pointer: where the next record starts
-published         23     words written, published and not yet taken by a read
-occupancy         23     words appended and not yet taken by a read
+published         23     words written, published and not yet taken by a burst
+occupancy         23     words appended and not yet taken by a committed answer
 pages             10     pages in the ring
 limit             10     host-set page limit
 ================  =====  ===========================================================
@@ -60,14 +63,16 @@ first-word and a last-word flag. The write side takes one word per cycle. The
 first word of a record gives its length (captured bytes in header word 0, so
 4 + ceil(bytes / 4) words), and the queue comes from header word 3.
 
-The space for a record is settled at its first word. If the queue is empty, or
+The space for a record is settled two cycles after its fourth word, because the
+queue is only known from header word 3. One cycle compares the record with the
+queue's table, and the next takes the page. If the queue is empty, or
 the words left in the tail page are fewer than the record, the write side takes
 the spare page, links it behind the tail (next[tail] is written at the same clock
 edge as tail) and adds one to pages. If there is no spare page or the queue is at
 its limit, the whole record is dropped and counted, and its remaining words are
-discarded. Otherwise occupancy grows by the record length at once. Allocating at
-the first word means a record never runs out of room part way through, so the
-only partial records are those cut by a reset.
+discarded. Otherwise occupancy grows by the record length. Allocating before
+any word is written means a record never runs out of room part way through, so
+the only partial records are those cut by a reset or ended by abort.
 
 A record that does not fit in the tail page straddles it. Its first words fill
 the tail page and the rest go to the new page from offset 0. When the tail page
@@ -85,11 +90,13 @@ Publishing
 ----------
 
 The SDRAM controller reports its writes complete in order. When the last word of
-a record is reported, the oldest publish entry is removed and published for its
-queue grows by the record length. A record is therefore visible to the read side
-only after all its words are in the SDRAM. Publishing when the last word is
-appended would let a read batch run ahead of the write batch that holds it,
-because the controller issues the two directions in separate batches.
+a record is reported, the oldest publish entry is removed. It is taken in the
+next cycle and added to published through the change register of the engine
+cycle, so the count shows the record three cycles after the report. A record is
+therefore visible to the read side only after all its words are in the SDRAM.
+Publishing when the last word is appended would let a read batch run ahead of
+the write batch that holds it, because the controller issues the two directions
+in separate batches.
 
 Publication is a word count, not a pointer. A pointer to the end of the published
 data names the same place in two ways when a record ends exactly at a page end:
@@ -99,28 +106,58 @@ page, comparing the two pointers shows data that has not been published.
 Reading records
 ---------------
 
-The bridge sends read requests (queue and its credit at that moment) to the ring
-engine through a small async_fifo, one request at a time. The read side answers
-every request through the record FIFO (async_fifo, sdram_clk to bridge_clk) with
-either "none" or a record header followed by the record's words.
-
-For a queue with published words, the read side first reads header word 0 at the
-read pointer (the probe) to learn the length. If the header word and all the
-record's words fit in the credit, the read side commits. It subtracts the length
-from published and occupancy, sends the record header to the bridge and reads
-the record from its first word. Otherwise, or when nothing is published, it
-answers "none" and the read pointer stays. The header word is read twice, which
-costs one extra read per record. A read is issued only while the record FIFO has
-room for it and for every read still outstanding.
+Published words are read ahead of any request into a staging buffer of 64
+words per queue, and requests are answered from there. The read-ahead reads
+one queue at a time, in bursts. A burst is chosen two cycles before it starts:
+first the queue (a queue whose request is waiting goes first, otherwise round
+robin), then its length, which is the smaller of the queue's published count
+and its staging room. The room counts reads still in flight as well as staged
+words. The length is taken off published as the burst starts, and the reads are
+issued from the read pointer, one per cycle. The queue being read is never
+chosen for the next burst, because its published count drops only two cycles
+after the burst starts.
 
 When a read takes the last word of a page, it is tagged to release that page.
-If the page is not the tail, the read side reads next[head] in the same cycle and
-moves head to it in the next cycle (one cycle of unlink, no read issued). If the
-page is the tail, the queue has been read completely and the tail page is full,
-so the queue becomes empty. In both cases pages drops by one as the read is
-issued. The page itself is written to the free list when the tagged read
-returns, and because reads return in order, no read of that page is left
-outstanding then.
+If the page is not the tail, the read-ahead moves head to next[head] in the next
+cycle (one cycle of unlink, no read issued). If the page is the tail, the queue
+has been read completely and the tail page is full, so the queue becomes empty.
+In both cases pages drops by one as the read is issued. The page itself is
+written to the free list when the tagged read returns, and because reads return
+in order, no read of that page is left outstanding then. next[head] is read
+through two registers and the tail compare is a register too, so the last read
+of a page waits at least one cycle after a burst start, an unlink, or a link or
+rollback on its queue.
+
+Pages are therefore released as the read-ahead passes their ends, before any
+request. A queue holds up to its page limit in the SDRAM plus up to 64 staged
+words.
+
+The bridge sends read requests (queue and its credit at that moment) to the
+ring engine through a small async_fifo, one request at a time. The answer goes
+through the record FIFO (async_fifo, sdram_clk to bridge_clk) and is either
+"none" or a record header followed by the record's words.
+
+==========================================  ==================================================
+Staging buffer of the requested queue       Answer
+==========================================  ==================================================
+Holds words, and the credit covers header   Record header, then the record's words from the
+word 0 and the record                       staging buffer as they arrive
+Holds words, and the credit is short        "none", and the record stays staged
+Empty, and nothing published, no burst on   "none"
+the queue and no read in flight
+Empty, and words on their way               The request waits for the first word
+==========================================  ==================================================
+
+The first staged word of a queue is always header word 0 of its next record,
+because bursts read in order and answers take whole records. At a commit the
+record's length is subtracted from occupancy. A record can be longer than the
+staging buffer (up to 384 words against 64), so the rest of it is read ahead
+while it streams. For example, a queue holds a 20-word record and a 300-word
+record, both published. The read-ahead stages the first record and 44 words of
+the second. A request with a credit of 30 gets the first record. A request with
+a credit of 100 gets "none", because the second record needs 301. With a credit
+of 400 the second record is committed and streams while the read-ahead refills
+the buffer.
 
 Credit and the bridge
 ---------------------
@@ -130,7 +167,7 @@ specification). It requests only for a queue with credit, round robin. When the
 record header reaches the bridge, the credit is charged for the header word and
 all the record's words. The request carried a credit that already covered them,
 and only the bridge lowers credit, so the count never goes below zero. Credit
-that arrives during a burst counts for the next record.
+that arrives while a record is being sent counts for the next record.
 
 Batching
 --------
@@ -145,56 +182,92 @@ read may complete at any later step, which covers every batch order.
 Occupancy
 ---------
 
-Occupancy counts words appended and not yet taken by a committed read, including
-the record being appended. The ring engine copies occupancy / 256 (in 1 KB units,
-15 bits per queue) into a snapshot register every 16 cycles and sends it to
-core_clk with a toggle_sync handshake. The distributor's random early drop
+Occupancy counts words appended and not yet taken by a committed answer,
+including the record being appended and the words already staged. The ring
+engine copies occupancy / 256 (in 1 KB units, 15 bits per queue) into a snapshot
+register every 16 cycles and sends it to core_clk with a toggle_sync handshake. The distributor's random early drop
 compares it with its thresholds. Occupancy is advisory; the page limit and the
 free list alone decide whether a record fits.
 
 The engine cycle
 ----------------
 
-In each sdram_clk cycle the engine runs five units, all reading the table
+In each sdram_clk cycle the engine runs six units, all reading the table
 registers as they were at the start of the cycle and writing at the clock edge:
 
-1. Write completion: publishes a record whose last word is reported written.
-2. Read completion: hands the data to the record FIFO, and frees a tagged page.
-3. Write side: takes one capture word (start, append, last) or rolls back.
-4. Read side: takes a request, commits after the probe, issues one read, or
-   unlinks.
-5. Free list: one write (a freed page) and one read (to refill the spare).
+1. Write completion: takes the publish entry of a record whose last word is
+   reported written. The entry is counted in the next cycle.
+2. Read completion: writes the word into its queue's staging buffer, and frees
+   a tagged page.
+3. Write side: takes one capture word, decides or starts a record, or rolls
+   back.
+4. Read-ahead: chooses the next burst, starts one, issues one read, or unlinks.
+5. Answers: takes a request, decides from the staged header, or sends one
+   staged word.
+6. Free list: one write (a freed page) and one read (to refill the spare).
 
-pages, published and occupancy are each written through one adder that takes
-every unit's change in the cycle, so a publish and a commit on the same queue in
-one cycle both count. The free list has one write port. Read completions have it
-first, and a page from a rollback waits in the return register.
+pages is written through one adder that takes every unit's change in the cycle.
+published and occupancy sum the cycle's changes into a change register and add
+it in the next cycle, which keeps the wide adders off the decisions. A publish
+and a burst start on the same queue in one cycle therefore both count, one
+cycle late. A late published count only delays reads, and occupancy is
+advisory. The free list has one write port. Read completions have it first, and
+a page from a rollback waits in the return register.
 
-The spare is refilled from the head of the free list in any cycle it is empty or
-taken. When the free list is empty, a page freed in that cycle goes straight into
+The spare is refilled from the head of the free list in any cycle in which it
+is empty or taken, and the page arrives two cycles later. When the free list is
+empty and no refill is under way, a page freed in that cycle goes straight into
 the spare register.
 
-=================================  ==========================================  ======
-Meeting in one cycle               Rule                                        Found
-=================================  ==========================================  ======
-Freed page and rolled-back page    The freed page takes the write port, the    P1
-                                   rolled-back page waits in the return
-                                   register
-Record start links a page to a     The read side issues nothing on that queue  P2
-queue whose last read the read     in that cycle
-side is issuing
-Rollback unlinks the page that     The read side issues nothing on that queue  P3
-the read side would step onto      in that cycle
-Rollback during the read side's    The rollback compares its page with the     P4
-unlink cycle                       head the unlink is about to write, and if
-                                   equal empties the queue and cancels the
-                                   unlink
-Rollback while the return          The return register is written to the free  P5
-register is full                   list first, then takes the new page
-Release into an empty free list    The page goes to the spare register         \-
-while the spare is empty or taken
-Publish and commit on one queue    One adder takes both                        \-
-=================================  ==========================================  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 34 52 14
+
+   * - Meeting in one cycle
+     - Rule
+     - Found
+   * - Freed page and rolled-back page
+     - The freed page takes the write port, and the rolled-back page waits in
+       the return register.
+     - P1
+   * - A record start links a page to a queue, or a rollback may unlink one,
+       while the read-ahead reads that queue
+     - Reads of the queue are held in any cycle in which the write side is at
+       the start decision for it, or holds a record of it and sees a cut or a
+       capture word (which may end the record with abort).
+     - P2, P3
+   * - Rollback during the unlink onto the rolled-back page
+     - The rollback compares its page with the page the unlink is writing and
+       with a flag set by any earlier unlink onto it. On a match the queue is
+       emptied and the unlink cancelled.
+     - P4
+   * - Rollback while the return register is full
+     - The return register drains in any cycle in which no release takes the
+       port.
+     - P5
+   * - Last read of a page in the cycle after a burst start, an unlink, or a
+       link or rollback on its queue
+     - The read waits one cycle, so that the next-page read and the tail
+       compare see the change.
+     - S1
+   * - A burst starts and the next burst is chosen
+     - The queue being read is never chosen, so its published count has
+       dropped before its next burst is sized.
+     - S2
+   * - Staging room and reads in flight
+     - The room counts reads in flight as well as staged words.
+     - S3
+   * - An answer pops a staged word in two cycles running
+     - The pop is decided from the staged count of the cycle before, so that
+       count must also cover the previous cycle's pop.
+     - S4
+   * - Release into an empty free list while the spare is empty or taken and
+       no refill is under way
+     - The page goes to the spare register.
+     - \-
+   * - Publish and burst start on one queue
+     - The change register takes both.
+     - \-
 
 Resets
 ------
@@ -237,8 +310,8 @@ a page                                     empty if the read side had already le
 Core reset and a publish                   The published record stays published
 SDRAM reset and a record burst             The bridge pads the record and sends the abort word
 SDRAM reset and a read request             The request is lost and the bridge cancels it
-Record start and the last read of the      The read side waits one cycle, then steps onto the new
-queue's only page                          page
+Record start and the last read of the      The read-ahead waits, then steps onto the new page
+queue's only page
 Two read completions, or a completion and  The freed page is written first
 a rollback, freeing pages in one cycle
 Credit and a record burst on one queue     Credit added during a burst counts for the next record
@@ -249,114 +322,227 @@ Model checking
 
 The message model (formal/murphi/ring_messages.m) has the distributor, the
 capture FIFO, the write side, the SDRAM controller with one in-order queue per
-direction, the read side, the request and record FIFOs, the bridge with credit,
-the host, and resets of the core and SDRAM sides. Each step is one message. A
-message that its receiver does not expect in its current state is an error
-(for example a record word when the write side is idle, or record data when the
-bridge is waiting for a header).
+direction, the read-ahead, the staging buffers, the answers, the request and
+record FIFOs, the bridge with credit, the host, and resets of the core and SDRAM
+sides. Each step is one message. The read-ahead reads one published unit of any
+queue with staging room per step and unlinks a page in the same step. A message
+that its receiver does not expect in its current state is an error (for example
+a record word when the write side is idle, or record data when the bridge is
+waiting for a header).
 
-The pipeline model (formal/murphi/ring_pipeline.m) is the engine cycle above.
-Each rule is one clock cycle with a choice of inputs (a capture word or a cut, a
-write completion, a read completion, a read request with its credit), with every
-table and only the stalls and bypasses listed above.
+The pipeline model (formal/murphi/ring_pipeline.m) is the engine cycle above,
+with every register the ordering depends on. Each rule is one clock cycle with
+a choice of inputs (a capture word or a cut, a write completion, a read
+completion, a read request, the queue the read-ahead chooses). Its first record
+unit stands for the four header words, so the start decision comes two cycles
+after it. It has the publish register and the change registers of published and
+occupancy, the two-stage burst choice, the next-page read through two registers
+and the registered tail compare, the holds of the meeting table, the spare
+refill through the free-list read, and the answer unit with its one-cycle-old
+staged count. A request's credit is chosen in the cycle its staged header is
+read, which gives the same outcomes as choosing it with the request.
 
 Both models use 2 queues, 3 pages of 2 units, records of 1 or 2 units, a page
 limit of 2, two records in flight between the distributor and the host, and
 two-deep SDRAM queues. These are the smallest sizes at which two queues compete
 for the last free page, a queue reaches its limit, a record straddles a page end
-and requests meet on one page. Pages and queues are scalarsets, and idle fields
-are undefined. Both check the same properties:
+and requests meet on one page. The staging buffer holds 2 units in the pipeline
+model, so that two records can be staged at once. The message model and a
+second run of the pipeline model use 1 unit, so that a record is longer than
+the buffer, as in the RTL. The record FIFO is one word deep in the message
+model. Pages and queues are scalarsets, idle fields are undefined, and each
+queue's sequence numbers are kept relative to the next one the host takes.
 
-===========================  ==============================================================
-Property                     Checked as
-===========================  ==============================================================
-Ownership                    every page is in exactly one place: free list, spare, return
-                             register, one ring, or a read tagged to release it; each
-                             ring's length equals its page count and stays within the limit
-Data                         a read sees only written, published units; the host receives
-                             each record's units whole, in order, with the right label
-Order                        per queue, records reach the host in the order appended
-Credit                       credit is a 0 to 3 range, and the bridge checks that it covers
-                             the record at the header (message model)
-Release                      no page in the free list or spare has a read outstanding
-Occupancy                    occupancy equals the reserved units (pipeline model)
-Deadlock freedom             from every reachable state a drained state can be reached: no
-                             record anywhere and every page free (rumur liveness)
-===========================  ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Property
+     - Checked as
+   * - Ownership
+     - Every page is in exactly one place: free list, spare refill, spare,
+       return register, one ring, or a read tagged to release it. Each ring's
+       length equals its page count and stays within the limit.
+   * - Data
+     - A read sees only written, published units. The host receives each
+       record's units whole, in order, with the right label.
+   * - Order
+     - Per queue, records reach the staging buffer and the host in the order
+       appended.
+   * - Staging
+     - Every unit entering a staging buffer is complete and next in order for
+       its queue, and a burst never reads past the published count. The first
+       staged unit is a record header when an answer reads it. Staged units
+       plus reads in flight never exceed the buffer.
+   * - Credit
+     - Credit is a 0 to 3 range, and the bridge checks that it covers the
+       record at the header (message model).
+   * - Release
+     - No page in the free list, spare refill, spare or return register has a
+       read outstanding, so a page is released only after every read of it has
+       returned.
+   * - Occupancy
+     - Occupancy plus its pending change equals the units appended and not yet
+       taken by a committed answer, staged units included (pipeline model).
+   * - Deadlock freedom
+     - From every reachable state a drained state can be reached without a
+       reset: no record anywhere, every staging buffer empty and every page
+       free (rumur liveness).
+
+A reset cannot serve as the way to a drained state. The message model has a
+ghost rule that turns both resets off for good, and the drained state must be
+reachable from every state after it. The pipeline model has no SDRAM reset
+rule, because that reset leads back to its start state. Cuts stay enabled in
+the pipeline model, but the write side can always finish or drop its record
+without one.
 
 ``make model`` runs ``formal/murphi/run.sh build/model``. The run script
 installs rumur from Debian when it is missing, generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it with a 300 s limit. It then replays every
-counterexample below by turning off the one fix and expects the recorded error.
-A time-out, a missing verdict or a replay that no longer fails makes the target
-fail. Figures for the latest run are in the model-check run record.
+finding below by turning off its rule and expects the recorded error, or no
+error for P5. A time-out, a missing verdict or a replay that does not give its
+expected result makes the target fail. Figures for the latest run are in the
+model-check run record.
 
-=====================  ===========  ==========  ===================================
-Run                    States       Time        Result
-=====================  ===========  ==========  ===================================
-ring_messages          6,611,808    141 s       no error, liveness proved
-ring_pipeline          26,885       9 s         no error, liveness proved
-ring_pipeline, 3 in    235,525      84 s        no error, liveness proved (run by
-flight                                          hand, not part of make model)
-=====================  ===========  ==========  ===================================
+=====================================  ===========  ==========  ================================
+Run                                    States       Time        Result
+=====================================  ===========  ==========  ================================
+ring_messages                          4,023,042    118 s       no error, drain proved
+ring_pipeline                          324,121      71 s        no error, drain proved
+ring_pipeline, staging of 1 unit       155,454      32 s        no error, drain proved
+ring_pipeline, 3 in flight             4,439,413    315 s       no error, drain not checked
+                                                                (run by hand, not part of
+                                                                make model)
+=====================================  ===========  ==========  ================================
 
-The first full message model (capture FIFO two deep, credit granted one word at
-a time, four sequence numbers) passed its safety checks at 29.8 million states
-in 116 s, but its liveness proof did not finish within the limit. It was cut to
-the sizes above.
+The message model with a two-word record FIFO passed with 9.6 million states in
+236 s, too close to the limit on a loaded machine, and its record FIFO was cut
+to one word. Keeping sequence numbers relative to the host's next one cut the
+pipeline model tenfold at no loss. The drain check is the slow part, because
+rumur proves it on one thread after the search.
 
 Findings
 --------
 
 M1 and M2 were found by the message model, and P1 to P5 by the pipeline model,
-each against the version of this specification that came before the fix. The
-other four rows are rules the specification had from the start. The run script
-shows that each model fails without them. Each row is a testbench case for the
-ring RTL.
+each against the version of this specification that came before the fix. S1 to
+S4 are rules of the read-ahead as built, and the pipeline model fails without
+each of them. The last four rows are rules the specification had from the
+start. The run script replays every row by turning its rule off, except P5.
+P5 needs a release to take the free-list port in every cycle between two
+rollbacks that allocated pages. The start decision now puts at least four
+cycles between them in the pipeline model, and three pages cannot give that
+many releases in a row, so P5's replay must find no error and fails the target
+if the fault becomes reachable again. In the RTL the rollbacks are at least six
+cycles apart, and six release returns in a row would need six queues with a
+read at a page end in one read batch. The models do not reach that size, and
+the ring RTL's return-overrun assertion watches for it. Each row is a testbench
+case for the ring RTL.
 
-====================================  ============================================================  ==================================================
-Case                                  What happens                                                  Expected outcome
-====================================  ============================================================  ==================================================
-M1 ring_publish_at_page_end           A record ends exactly at a page end and is read. A new        The read side answers "none" until the new record
-                                      record starts on the next page, not yet written.              is published
-M2 ring_rollback_after_tail_release   The tail page is full. A record starts on a new page, the     The queue is empty, both pages are free, and the
-                                      read side reads and releases the old tail, then a core        next record starts on a fresh page
-                                      reset cuts the record
-P1 ring_release_with_rollback         A tagged read returns in the same cycle as a core reset       Both pages reach the free list, one a cycle later
-                                      rolls back a record that allocated a page
-P2 ring_link_while_emptying           In one cycle a record starts on a queue whose only page is    The read issue waits one cycle. The queue keeps
-                                      full and read, and the read side issues its last read         the new page, and the old page is freed
-P3 ring_rollback_at_step              A core reset rolls back a record on a new page in the cycle   The read side waits a cycle, then empties the
-                                      the read side issues the old tail's last read                 queue. The new page is freed, never made head
-P4 ring_rollback_during_unlink        A core reset rolls back a record on a new page during the     The unlink is cancelled and the queue is empty
-                                      read side's unlink cycle onto that page
-P5 ring_rollbacks_back_to_back        Two rollbacks with allocated pages, the free-list port busy   No page is lost, and the return register never
-                                      with a release in the cycle between                           holds two pages
-ring_publish_after_write              A read request arrives while a record's last word is still    The record is not sent until the write completes
-                                      in the write batch
-ring_release_after_read               The last read of a page is outstanding when another queue     The page is not allocated before the read returns
-                                      needs a page
-ring_rollback_returns_page            A core reset cuts a record that allocated a page              Free pages and page counts return to their
-                                                                                                    earlier values
-ring_sdram_reset_with_request         An SDRAM reset while a read request is in flight, and again   The bridge cancels the request, or pads the record
-                                      after a record header has gone out                            and sends the abort word, and then serves new
-                                                                                                    requests
-====================================  ============================================================  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Case
+     - What happens
+     - Expected outcome
+   * - M1 ring_publish_at_page_end
+     - A record ends exactly at a page end and is read. A new record starts
+       on the next page, not yet written.
+     - The read-ahead reads nothing more and the request gets "none" until
+       the new record is published.
+   * - M2 ring_rollback_after_tail_release
+     - The tail page is full. A record starts on a new page, the read-ahead
+       reads and releases the old tail, then a core reset cuts the record.
+     - The queue is empty, both pages are free, and the next record starts on
+       a fresh page.
+   * - P1 ring_release_with_rollback
+     - A tagged read returns in the same cycle as a core reset rolls back a
+       record that allocated a page.
+     - Both pages reach the free list, one a cycle later.
+   * - P2 ring_link_while_emptying
+     - In one cycle a record start links a page to a queue whose only page is
+       full, while the read-ahead would issue its last read.
+     - The read waits. The queue keeps the new page, and the old page is
+       freed.
+   * - P3 ring_rollback_at_step
+     - A core reset rolls back a record on a new page in the cycle the
+       read-ahead would issue the old tail's last read.
+     - The read waits a cycle, then empties the queue. The new page is freed,
+       never made head.
+   * - P4 ring_rollback_during_unlink
+     - A core reset rolls back a record on a new page during the read-ahead's
+       unlink cycle onto that page.
+     - The unlink is cancelled and the queue is empty.
+   * - P5 ring_rollbacks_back_to_back
+     - Two rollbacks with allocated pages, the free-list port busy with a
+       release between.
+     - No page is lost, and the return register never holds two pages.
+   * - S1 ring_last_read_after_link
+     - A burst is held at the last word of a queue's only page by a record
+       start that links a new page to the queue. The hold ends in the next
+       cycle.
+     - The last read waits one more cycle and sees the new tail. The queue
+       keeps the new page, and the old page is freed.
+   * - S2 ring_burst_after_burst
+     - A one-word burst takes the last published word of a queue, and the
+       same queue is chosen again in the next cycle.
+     - No second burst starts before the published count has dropped, and
+       nothing unpublished is read.
+   * - S3 ring_staging_room
+     - A queue's staging buffer is nearly full and reads are in flight when
+       its next burst is sized.
+     - The burst is no longer than the room left, and the buffer never
+       overflows.
+   * - S4 ring_stream_from_one_word
+     - A record streams while its staging buffer holds one word. The word is
+       popped, and the next one arrives a cycle later.
+     - The answer waits for the next word and never pops an empty buffer.
+   * - ring_publish_after_write
+     - A read request arrives while a record's last word is still in the
+       write batch.
+     - The record is not staged or sent until the write completes.
+   * - ring_release_after_read
+     - The last read of a page is outstanding when another queue needs a
+       page.
+     - The page is not allocated before the read returns.
+   * - ring_rollback_returns_page
+     - A core reset cuts a record that allocated a page.
+     - Free pages and page counts return to their earlier values.
+   * - ring_sdram_reset_with_request
+     - An SDRAM reset while a read request is in flight, and again after a
+       record header has gone out.
+     - The bridge cancels the request, or pads the record and sends the abort
+       word, and then serves new requests.
 
 What the models leave out
 -------------------------
 
-- Sizes: 3 pages of 2 units, records of 1 or 2 units, and at most two records in
-  flight (three in one run of the pipeline model). Faults that need a third
-  record in the message model, or longer records, are not covered.
+- Sizes: 3 pages of 2 units, records of 1 or 2 units, staging of 1 or 2 units,
+  and at most two records in flight (three in one run of the pipeline model
+  without the drain check). Faults that need a third record in the message
+  model, longer records or more than two staged records are not covered.
 - Time: batch sizes, the 10 us partial-batch timer, the 64-cycle reset pulse and
   the 512-cycle free-list rebuild are not modeled. Resets are instant, and
   completions come at any later step.
-- The message model treats the probe read as one step with the commit, and
-  treats publish as the same step as the write completion.
-- The pipeline model takes its record stream and read requests as free inputs.
-  It has no bridge, credit counter or record FIFO back-pressure, and the host is
-  checked at read completion.
+- The message model reads ahead one unit per step instead of in bursts, treats
+  publish as the same step as the write completion, and has a one-word record
+  FIFO.
+- The pipeline model takes its record stream, read requests and credit as free
+  inputs. It has no bridge or record FIFO back-pressure, and the host is
+  checked as the answer sends each word. The SDRAM controller takes a read or a
+  write whenever its queue has room, so the controller's own stalls appear only
+  as a full queue. The four header words are one unit, and a record ended by
+  abort is modeled as a cut.
+- The pipeline model follows the engine cycle described above. The
+  re-pipelined ring engine takes a rollback a cycle after the cut, holds reads
+  only in its start and rollback states, waits two cycles before the last read
+  of a page, compares the unlink with the new page from registers, chooses
+  bursts three cycles ahead from flags a cycle old, and moves the write pointer
+  and publish entry a cycle after the last word. A copy of the model with the
+  write-side changes and the two-cycle wait passed its checks (see the
+  model-check run record). The burst choice, the delayed write pointer and
+  publish entry, and the registered copies of the queue table are not modeled.
 - The page limit is fixed. A host write that lowers a limit below a queue's page
   count, and the occupancy snapshot crossing to core_clk, are not modeled.
 - Random early drop, the capture FIFO's width and depth, and the SDRAM

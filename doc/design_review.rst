@@ -140,8 +140,10 @@ run that covers the row, and Verification gives its result.
        for ever, and a third stall overflowed.
      - Reads take whatever the writes leave (at least 1.6 Gb/s), so a backlog
        drains as fast as the host reads.
-     - Full-length Verilator run: a 100 ms host stall under 1.2 Gb/s of
-       capture, no record lost, drain time recorded.
+     - Full-length Verilator run of the capture back end (make full): a
+       100 ms host stall under 1.2 Gb/s of capture, no record lost, drain
+       time recorded. A 2 ms stall of the same bench and the top-level case
+       dr12_host_stall run in CI.
    * - DR-13
      - minor
      - The latency estimate left out queueing. Eight headers that end together
@@ -186,8 +188,10 @@ run that covers the row, and Verification gives its result.
      - Host unit testbench: a record cut by an SDRAM reset after its header
        is padded to its length and followed by the abort word, and responses
        go on. Murphi message and pipeline models of the capture queues, with a
-       reset of either side as a rule. The top-level cases wait for the capture
-       path, which is not built.
+       reset of either side as a rule. Ring engine unit testbench with every
+       model finding as a directed case. Top-level case dr16_reset_mid_record
+       (a core and an SDRAM reset while long records stream, one record cut
+       and aborted).
    * - DR-17
      - critical
      - Bank 1 in force while the host wrote bank 0. A core reset set the core's
@@ -202,8 +206,8 @@ run that covers the row, and Verification gives its result.
      - Host unit testbench: the bank in force is kept over a core reset.
        Classifier unit testbench: a core reset in mid-traffic, then a write in
        the first cycle after release. Top-level case dr07_commit for commits
-       under traffic. The policer is not built, so its rule is in the
-       specification and the model only.
+       under traffic. Policer unit testbench: the clear after each reset, no
+       admission during it. Top-level case dr17_core_reset_capture.
    * - DR-18
      - major
      - Alignment armed, local time 41.999999992 at the 1PPS edge. Zeroing the
@@ -258,14 +262,15 @@ run that covers the row, and Verification gives its result.
        action together. Top-level case default_commit.
 
 The top-level cases in the table are these files of ``tests/cases``:
-dr02_core_reset and dr02_tx_reset (DR-02), dr03_core_reset_access,
-dr03_domain_resets, dr03_watchdog and dr03_watchdog_bridge_stopped (DR-03 and
-DR-15), dr04_absent_fields (DR-04), dr05_runt_flood (DR-05),
-dr06_rx_clock_stop (DR-06), dr07_commit (DR-07 and DR-17), dr11_stamps
-(DR-11), dr13_worst_header (DR-13) and pps_align (DR-18). The cases of DR-01,
-DR-08, DR-09 and DR-12 need the capture path, which is not built, so only
-their compiler, model and protocol-model parts run. DR-10 is covered by the
-compiler tests, and DR-14 by the pin check that every place and route runs.
+dr01_capture_overload (DR-01), dr02_core_reset and dr02_tx_reset (DR-02),
+dr03_core_reset_access, dr03_domain_resets, dr03_watchdog and
+dr03_watchdog_bridge_stopped (DR-03 and DR-15), dr04_absent_fields (DR-04),
+dr05_runt_flood (DR-05), dr06_rx_clock_stop (DR-06), dr07_commit (DR-07 and
+DR-17), dr08_single_capture (DR-08), dr09_fragments (DR-09), dr12_host_stall
+(DR-12), dr11_stamps (DR-11), dr13_worst_header (DR-13), dr16_reset_mid_record
+(DR-16), dr17_core_reset_capture (DR-17), pps_align (DR-18),
+dr01_capture_overload (DR-20) and default_commit (DR-22). DR-10 is covered by
+the compiler tests, and DR-14 by the pin check that every place and route runs.
 
 Review of the later changes
 ---------------------------

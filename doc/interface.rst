@@ -371,6 +371,12 @@ A frame whose copy was abandoned can also find its port's decision queue full,
 and then counts in both CAPTURE_DROPS and CAPTURE_OVERRUNS. Every other lost
 capture counts once.
 
+After a core reset the policer clears its 4,096 counts before it admits a
+record. A record that reaches the policer slot during the clear is refused and
+counted in POLICER_DROPS. Records that a capture buffer has published and the
+core has not yet read are flushed by a receive reset of their port and are not
+counted.
+
 Rule tables
 -----------
 

@@ -358,6 +358,15 @@ look current. The policer therefore clears all 4,096 counts (4,096 cycles,
 33 us) before it admits any frame, and a frame that asks for capture during the
 clear is not admitted.
 
+The budgets and the counts each sit in 4,096 x 4 block RAMs (7 and 9 EBRs), read
+through their output registers. An offer reads both at acceptance, and its count
+is written six cycles later. The next offer is taken only after that write, so
+offers are at least 7 cycles apart. The scrubber uses the RAM cycles between
+offers. It drops a visit whose channel an offer rewrites meanwhile, because that
+offer's write already carries a current tag. A record that reaches the policer
+slot while the counts are being cleared after a core reset is refused in front
+of the policer and counted in POLICER_DROPS.
+
 Capture queues and SDRAM
 ------------------------
 
@@ -386,13 +395,49 @@ so after a stall the backlog drains at up to 1.6 - 1.2 = 0.4 Gb/s net, which
 empties 15 MB in 300 ms while capture goes on at 1.2 Gb/s.
 
 The 70 % efficiency is our assumption for the SDRAM's timing, to be confirmed
-against the chosen part. The controller batches up to 64 words per direction.
+against the chosen part. The SDRAM document derives the controller's overhead
+from assumed figures of a common 8M x 32 part at CAS latency 3, and its unit
+testbench measured 1.200 Gb/s written and 2.318 Gb/s read with reads draining a
+backlog, 88 % of peak with refresh included. The controller batches up to 64 words per direction.
 With assumed figures of 3 cycles each for precharge, activate and CAS latency
 and one turnaround cycle, a batch costs about 10 cycles of overhead, so
 64 / 74 = 86 % before refresh, and refresh (one per 15.6 us, about 9 cycles)
 takes another 0.5 %. A partial batch is issued once a queue's oldest word has
 waited 10 us or the other direction is idle, so a single record on a quiet
 queue still reaches the host.
+
+Queue distributor
+~~~~~~~~~~~~~~~~~
+
+The distributor keeps QUEUE_MAP in distributed RAM, in four banks of 64 read
+into a register, and forms both products of random early drop by shift-add. Two
+bits of R and one bit of P are taken per cycle over 8 cycles, with
+3 x (MAX - MIN) computed beforehand, and the comparison needs only bits 39:8 of
+R x (MAX - MIN). A record's result leaves 15 cycles after it is accepted, and
+the next record's table read and subtractions overlap the products of the one
+before, so one record per 8 cycles goes through.
+
+Bridge record rate
+~~~~~~~~~~~~~~~~~~
+
+The bridge asks the ring engine for one record at a time and asks again only
+when the whole answer has been taken. The ring engine reads every queue ahead
+into a staging buffer (Capture queues), so an answer does not wait for the
+SDRAM. A record then costs its words on the bus at one word every two bridge
+cycles, since every bridge pin is registered in its I/O cell, plus a few cycles
+of request and answer.
+
+=========================================  =======================  ==========
+Figure                                     Arithmetic               Result
+=========================================  =======================  ==========
+Record words at 1.2 Gb/s                   1.2 Gb/s / 32 bits       37.5 M/s
+Bridge peak towards the host               100 MHz / 2 x 32 bits    1.6 Gb/s
+Records of 64-byte frames                  37.5 M / 20 words        1.875 M/s
+=========================================  =======================  ==========
+
+The host unit testbench measured 1.44 Gb/s of 20-word records, and the
+full-length back-end run drained a 100 ms backlog at 48.7 M record words/s
+(1.56 Gb/s) while capture went on at 1.2 Gb/s.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~

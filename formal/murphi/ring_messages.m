@@ -11,7 +11,8 @@ const
   CAP_DEPTH: 1;
   WQ_DEPTH: 2;
   RQ_DEPTH: 2;
-  OUT_DEPTH: 2;
+  OUT_DEPTH: 1;
+  STAGE: 1;
   CREDIT_MAX: 3;
   UNITS: PAGES * PAGE_UNITS;
 
@@ -22,6 +23,7 @@ const
   ROLLBACK_PAGE: true;
   ROLLBACK_CHECKS_HEAD: true;
   BRIDGE_CANCELS_ON_RESET: true;
+  ROOM_COUNTS_FLIGHT: true;
 
 type
   Queue: scalarset(QUEUES);
@@ -66,6 +68,7 @@ type
     page: Page;
     slot: Slot;
     release: boolean;
+    q: Queue;
   end;
 
   OutKind: enum {OUT_NONE, OUT_HEAD, OUT_DATA};
@@ -91,7 +94,6 @@ type
   end;
 
   WriteState: enum {WS_IDLE, WS_APPEND, WS_DROP};
-  ReadState: enum {RS_IDLE, RS_READ};
   BridgeState: enum {BR_IDLE, BR_WAIT, BR_SEND};
 
 var
@@ -131,10 +133,12 @@ var
   rq_n: 0..RQ_DEPTH;
   mem: array [Page] of array [Slot] of Cell;
 
-  -- read side
-  rs: ReadState;
-  rs_q: Queue;
-  rs_left: 0..MAX_LEN;
+  -- staging buffers, filled by the read-ahead and emptied by answers
+  stage: array [Queue] of array [0..STAGE-1] of Label;
+  stage_n: array [Queue] of 0..STAGE;
+  answering: boolean;
+  as_q: Queue;
+  as_left: 0..MAX_LEN;
 
   -- read requests, bridge_clk to sdram_clk, and the record FIFO back
   req_valid: boolean;
@@ -151,10 +155,15 @@ var
   br_left: 0..MAX_LEN;
   link_cut: boolean;
 
-  -- ghost sequence numbers: next to append, next to fetch, next the host takes
+  -- ghost sequence numbers: next to append, next into staging, next the host takes
   wseq: array [Queue] of Seq;
-  rseq: array [Queue] of Seq;
+  sseq: array [Queue] of Seq;
+  sunit: array [Queue] of Unit;
   hseq: array [Queue] of Seq;
+
+  -- ghost switch that turns resets off for good, so that the drain check
+  -- cannot use a reset as its way out
+  quiet: boolean;
 
   -- ghost count of records between the distributor and the host
   live: 0..IN_FLIGHT;
@@ -204,11 +213,14 @@ begin
 end;
 
 procedure out_pop();
+var i: 0..OUT_DEPTH;
 begin
-  for i := 0 to OUT_DEPTH - 2 do
-    if i + 1 < out_n then out[i] := out[i + 1]; endif;
+  i := 1;
+  while i < out_n do
+    out[i - 1] := out[i];
+    i := i + 1;
   end;
-  undefine out[OUT_DEPTH - 1];
+  undefine out[out_n - 1];
   out_n := out_n - 1;
 end;
 
@@ -248,16 +260,19 @@ begin
   end;
   for q: Queue do
     make_empty(q);
+    undefine stage[q];
+    stage_n[q] := 0;
     wseq[q] := 0;
-    rseq[q] := 0;
+    sseq[q] := 0;
+    sunit[q] := 0;
   end;
   ws := WS_IDLE;
   undefine ws_q; undefine ws_len; undefine ws_unit; undefine ws_page; undefine ws_off;
   undefine ws_alloc; undefine ws_new; undefine ws_prev_empty; undefine ws_prev_tail;
   undefine wq; wq_n := 0;
   undefine rq; rq_n := 0;
-  rs := RS_IDLE;
-  undefine rs_q; undefine rs_left;
+  answering := false;
+  undefine as_q; undefine as_left;
   req_valid := false;
   undefine req_q; undefine req_credit;
   undefine out; out_n := 0;
@@ -265,15 +280,28 @@ begin
   cap_cut := false;
 end;
 
--- A queue's sequence numbers are set back to zero whenever none of its
--- records is anywhere between the write side and the host, which keeps
--- their absolute value out of the state.
+function flight(q: Queue): 0..RQ_DEPTH;
+var n: 0..RQ_DEPTH;
+begin
+  n := 0;
+  for i := 0 to RQ_DEPTH - 1 do
+    if i < rq_n then
+      if rq[i].q = q then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
+-- A queue's sequence numbers are kept relative to the next one the host takes,
+-- and go back to zero whenever none of its records is anywhere between the
+-- write side and the host. Neither changes a check, and both keep the absolute
+-- values out of the state.
 function idle_queue(q: Queue): boolean;
 begin
   if ws = WS_APPEND & ws_q = q then return false; endif;
-  if rs = RS_READ & rs_q = q then return false; endif;
+  if answering & as_q = q then return false; endif;
   if br = BR_SEND & br_q = q then return false; endif;
-  if qs[q].published > 0 then return false; endif;
+  if qs[q].published > 0 | stage_n[q] > 0 | flight(q) > 0 then return false; endif;
   for i := 0 to WQ_DEPTH - 1 do
     if i < wq_n then
       if wq[i].label.q = q then return false; endif;
@@ -294,13 +322,49 @@ begin
   return true;
 end;
 
+function back(s: Seq; d: Seq): Seq;
+begin
+  if s >= d then return s - d; endif;
+  return s + SEQS - d;
+end;
+
+procedure rotate(q: Queue; d: Seq);
+begin
+  for i := 0 to WQ_DEPTH - 1 do
+    if i < wq_n then
+      if wq[i].label.q = q then wq[i].label.seq := back(wq[i].label.seq, d); endif;
+    endif;
+  end;
+  for i := 0 to OUT_DEPTH - 1 do
+    if i < out_n then
+      if out[i].kind = OUT_DATA & out[i].q = q then out[i].label.seq := back(out[i].label.seq, d); endif;
+    endif;
+  end;
+  for p: Page do
+    for s: Slot do
+      if !isundefined(mem[p][s].label.q) then
+        if mem[p][s].label.q = q then mem[p][s].label.seq := back(mem[p][s].label.seq, d); endif;
+      endif;
+    end;
+  end;
+  for i := 0 to STAGE - 1 do
+    if i < stage_n[q] then stage[q][i].seq := back(stage[q][i].seq, d); endif;
+  end;
+  wseq[q] := back(wseq[q], d);
+  sseq[q] := back(sseq[q], d);
+  hseq[q] := 0;
+end;
+
 procedure normalise();
 begin
   for q: Queue do
     if idle_queue(q) then
       wseq[q] := 0;
-      rseq[q] := 0;
+      sseq[q] := 0;
+      sunit[q] := 0;
       hseq[q] := 0;
+    elsif hseq[q] != 0 then
+      rotate(q, hseq[q]);
     endif;
   end;
 end;
@@ -320,6 +384,7 @@ begin
   undefine br_q; undefine br_len; undefine br_left;
   link_cut := false;
   live := 0;
+  quiet := false;
 end;
 
 -- Distributor: whole records, one unit at a time
@@ -570,7 +635,7 @@ begin
   normalise();
 end;
 
--- Read side: one record per request, eager unlink at a page end
+-- Read-ahead into the staging buffers, eager unlink at a page end
 
 function nothing_published(q: Queue): boolean;
 begin
@@ -579,78 +644,52 @@ begin
   return qs[q].head = qs[q].pub_page & qs[q].rd = qs[q].pub_off;
 end;
 
-rule "read request"
-  req_valid & rs = RS_IDLE & out_n + rq_n < OUT_DEPTH
-==>
-var
-  q: Queue;
-  cell: Cell;
-  dummy: Label;
+function room(q: Queue): -RQ_DEPTH..STAGE;
 begin
-  q := req_q;
-  req_valid := false;
-  undefine dummy;
-  if nothing_published(q) then
-    out_push(OUT_NONE, q, 1, dummy);
-  else
-    cell := mem[qs[q].head][qs[q].rd];
-    if isundefined(cell.label.q) then error "fetch of an unwritten record"; endif;
-    if !cell.complete then error "fetch of an incomplete record"; endif;
-    if cell.label.q != q | cell.label.seq != rseq[q] | cell.label.unit != 0 then
-      error "fetch out of order";
-    endif;
-    if cell.label.len + 1 > req_credit then
-      out_push(OUT_NONE, q, 1, dummy);
-    else
-      out_push(OUT_HEAD, q, cell.label.len, dummy);
-      rs := RS_READ;
-      rs_q := q;
-      rs_left := cell.label.len;
-      rseq[q] := next_seq(rseq[q]);
-      assert qs[q].published >= cell.label.len "fetch beyond the published units";
-      qs[q].published := qs[q].published - cell.label.len;
-    endif;
-  endif;
-  undefine req_q; undefine req_credit;
+  if ROOM_COUNTS_FLIGHT then return STAGE - stage_n[q] - flight(q); endif;
+  return STAGE - stage_n[q];
 end;
 
-rule "read issue"
-  rs = RS_READ & rq_n < RQ_DEPTH & out_n + rq_n < OUT_DEPTH
-==>
-var
-  q: Queue;
-  page: Page;
-begin
-  q := rs_q;
-  page := qs[q].head;
-  rq[rq_n].page := page;
-  rq[rq_n].slot := qs[q].rd;
-  rq[rq_n].release := false;
-  qs[q].rd := qs[q].rd + 1;
-  if qs[q].rd = PAGE_UNITS then
-    if page != qs[q].tail then
-      qs[q].head := next_page[page];
-      qs[q].rd := 0;
-      qs[q].pages := qs[q].pages - 1;
-      rq[rq_n].release := true;
-    elsif ws = WS_APPEND & ws_q = q then
-      error "queue emptied under the write side";
-    else
-      make_empty(q);
-      rq[rq_n].release := true;
+ruleset q: Queue do
+  rule "read ahead"
+    !nothing_published(q) & room(q) > 0 & rq_n < RQ_DEPTH
+  ==>
+  var
+    page: Page;
+    cell: Cell;
+  begin
+    page := qs[q].head;
+    cell := mem[page][qs[q].rd];
+    if isundefined(cell.label.q) then error "read-ahead of an unwritten unit"; endif;
+    if !cell.complete then error "read-ahead of an incomplete record"; endif;
+    rq[rq_n].page := page;
+    rq[rq_n].slot := qs[q].rd;
+    rq[rq_n].release := false;
+    rq[rq_n].q := q;
+    if qs[q].published > 0 then
+      qs[q].published := qs[q].published - 1;
     endif;
-    if !RELEASE_ON_COMPLETION then
-      rq[rq_n].release := false;
-      free_push(page);
-      undefine next_page[page];
+    qs[q].rd := qs[q].rd + 1;
+    if qs[q].rd = PAGE_UNITS then
+      if page != qs[q].tail then
+        qs[q].head := next_page[page];
+        qs[q].rd := 0;
+        qs[q].pages := qs[q].pages - 1;
+        rq[rq_n].release := true;
+      elsif ws = WS_APPEND & ws_q = q then
+        error "queue emptied under the write side";
+      else
+        make_empty(q);
+        rq[rq_n].release := true;
+      endif;
+      if !RELEASE_ON_COMPLETION then
+        rq[rq_n].release := false;
+        free_push(page);
+        undefine next_page[page];
+      endif;
     endif;
-  endif;
-  rq_n := rq_n + 1;
-  rs_left := rs_left - 1;
-  if rs_left = 0 then
-    rs := RS_IDLE;
-    undefine rs_q; undefine rs_left;
-  endif;
+    rq_n := rq_n + 1;
+  end;
 end;
 
 rule "read completes"
@@ -659,6 +698,7 @@ rule "read completes"
 var
   cmd: ReadCmd;
   cell: Cell;
+  q: Queue;
 begin
   cmd := rq[0];
   for i := 0 to RQ_DEPTH - 2 do
@@ -670,11 +710,80 @@ begin
   cell := mem[cmd.page][cmd.slot];
   if isundefined(cell.label.q) then error "read of an unwritten unit"; endif;
   if !cell.complete then error "read of an unpublished unit"; endif;
-  out_push(OUT_DATA, cell.label.q, cell.label.len, cell.label);
+  q := cmd.q;
+  if cell.label.q != q | cell.label.seq != sseq[q] | cell.label.unit != sunit[q] then
+    error "staged unit out of order";
+  endif;
+  if cell.label.unit = cell.label.len - 1 then
+    sseq[q] := next_seq(sseq[q]);
+    sunit[q] := 0;
+  else
+    sunit[q] := cell.label.unit + 1;
+  endif;
+  if stage_n[q] = STAGE then error "staging overrun"; endif;
+  stage[q][stage_n[q]] := cell.label;
+  stage_n[q] := stage_n[q] + 1;
   undefine mem[cmd.page][cmd.slot];
   if cmd.release then
     clear_page(cmd.page);
     free_push(cmd.page);
+  endif;
+  normalise();
+end;
+
+-- Answers: "none", or a header and then the record's units as they are staged
+
+rule "answer"
+  req_valid & !answering & out_n < OUT_DEPTH
+  & (stage_n[req_q] > 0 | (nothing_published(req_q) & flight(req_q) = 0))
+==>
+var
+  q: Queue;
+  first: Label;
+  dummy: Label;
+begin
+  q := req_q;
+  req_valid := false;
+  undefine dummy;
+  if stage_n[q] = 0 then
+    out_push(OUT_NONE, q, 1, dummy);
+  else
+    first := stage[q][0];
+    if first.unit != 0 then error "staged record does not start at its header"; endif;
+    if first.len + 1 > req_credit then
+      out_push(OUT_NONE, q, 1, dummy);
+    else
+      out_push(OUT_HEAD, q, first.len, dummy);
+      answering := true;
+      as_q := q;
+      as_left := first.len;
+    endif;
+  endif;
+  undefine req_q; undefine req_credit;
+end;
+
+rule "answer streams"
+  answering & out_n < OUT_DEPTH & stage_n[as_q] > 0
+==>
+var
+  q: Queue;
+  label: Label;
+  i: 0..STAGE;
+begin
+  q := as_q;
+  label := stage[q][0];
+  i := 1;
+  while i < stage_n[q] do
+    stage[q][i - 1] := stage[q][i];
+    i := i + 1;
+  end;
+  undefine stage[q][stage_n[q] - 1];
+  stage_n[q] := stage_n[q] - 1;
+  out_push(OUT_DATA, q, label.len, label);
+  as_left := as_left - 1;
+  if as_left = 0 then
+    answering := false;
+    undefine as_q; undefine as_left;
   endif;
   normalise();
 end;
@@ -763,7 +872,7 @@ end;
 -- Resets
 
 rule "core reset"
-  true
+  !quiet
 ==>
 begin
   if dist_active & dist_unit = 0 then
@@ -781,7 +890,7 @@ begin
 end;
 
 rule "sdram reset"
-  true
+  !quiet
 ==>
 begin
   dist_active := false;
@@ -793,6 +902,13 @@ begin
   if br = BR_SEND then live := 1; else live := 0; endif;
   link_cut := true;
   normalise();
+end;
+
+rule "resets stop"
+  !quiet
+==>
+begin
+  quiet := true;
 end;
 
 -- Properties
@@ -888,7 +1004,10 @@ end;
 invariant "published units are complete"
   forall q: Queue do published_complete(q) end;
 
+invariant "staging holds at most its size"
+  forall q: Queue do stage_n[q] + flight(q) <= STAGE end;
+
 liveness "the system can drain"
   !dist_active & cap_n = 0 & !cap_cut & ws = WS_IDLE & wq_n = 0 & rq_n = 0
-  & rs = RS_IDLE & !req_valid & out_n = 0 & br = BR_IDLE & !link_cut
-  & free_n = PAGES;
+  & !answering & !req_valid & out_n = 0 & br = BR_IDLE & !link_cut
+  & free_n = PAGES & forall q: Queue do stage_n[q] = 0 end;

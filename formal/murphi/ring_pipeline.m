@@ -9,6 +9,7 @@ const
   LIMIT: 2;
   WQ_DEPTH: 2;
   RQ_DEPTH: 2;
+  STAGE: 2;
   CREDIT_MAX: 3;
   IN_FLIGHT: 2;
   UNITS: PAGES * PAGE_UNITS;
@@ -19,6 +20,10 @@ const
   ROLLBACK_STALL: true;
   UNLINK_BYPASS: true;
   RETURN_DRAINS_FIRST: true;
+  NEXT_WAIT: true;
+  BUSY_NOT_CHOSEN: true;
+  ROOM_COUNTS_FLIGHT: true;
+  POP_AFTER_POP: true;
 
 type
   Queue: scalarset(QUEUES);
@@ -30,6 +35,8 @@ type
   Seq: 0..SEQS-1;
   Credit: 2..CREDIT_MAX;
   Count: 0..UNITS;
+  Change: -2*MAX_LEN..2*MAX_LEN;
+  Burst: 1..STAGE;
 
   Label: record
     q: Queue;
@@ -51,31 +58,25 @@ type
     last: boolean;
   end;
 
-  ReadKind: enum {READ_PROBE, READ_DATA};
-
   ReadCmd: record
-    kind: ReadKind;
     page: Page;
     slot: Slot;
     release: boolean;
     q: Queue;
-    unit: Unit;
   end;
 
-  QueueState: record
+  Pointers: record
     empty: boolean;
     head: Page;
     rd: Offset;
     tail: Page;
     wr_page: Page;
     wr_off: Offset;
-    published: Count;
-    occupancy: Count;
-    pages: 0..PAGES;
   end;
 
-  WriteState: enum {WS_IDLE, WS_APPEND, WS_DROP};
-  ReadState: enum {RS_IDLE, RS_PROBE, RS_READ, RS_UNLINK};
+  WriteState: enum {WS_IDLE, WS_DECIDE, WS_START, WS_HEADER, WS_APPEND, WS_DROP};
+  ReadState: enum {RS_IDLE, RS_READ, RS_UNLINK};
+  AnswerState: enum {AS_IDLE, AS_DECIDE, AS_STREAM};
 
 var
   -- record source in front of the capture FIFO
@@ -84,11 +85,20 @@ var
   src_len: Len;
   src_unit: Unit;
 
-  -- tables
-  qs: array [Queue] of QueueState;
+  -- queue table, with the counters and their one-cycle change registers
+  qs: array [Queue] of Pointers;
+  pages: array [Queue] of 0..PAGES;
+  published: array [Queue] of Count;
+  occupancy: array [Queue] of Count;
+  published_change: array [Queue] of Change;
+  occupancy_change: array [Queue] of Change;
   next_page: array [Page] of Page;
+
+  -- free list, spare fetch, spare and return register
   free_list: array [0..PAGES-1] of Page;
   free_n: 0..PAGES;
+  fetching: boolean;
+  fetch_page: Page;
   spare_valid: boolean;
   spare: Page;
   return_valid: boolean;
@@ -99,20 +109,46 @@ var
   ws_q: Queue;
   ws_len: Len;
   ws_unit: Unit;
+  ws_need: boolean;
+  ws_full: boolean;
   ws_page: Page;
   ws_off: Offset;
   ws_alloc: boolean;
   ws_new: Page;
   ws_prev_empty: boolean;
   ws_prev_tail: Page;
+  ws_reached: boolean;
 
-  -- read side
+  -- publish entry popped by a write completion, counted a cycle later
+  publishing: boolean;
+  publish_q: Queue;
+  publish_len: Len;
+
+  -- read-ahead
+  fetch_ready: boolean;
+  fetch_q: Queue;
+  fetch_len: Burst;
   rs: ReadState;
   rs_q: Queue;
-  rs_credit: Credit;
-  rs_len: Len;
-  rs_left: 0..MAX_LEN;
-  rs_next: Page;
+  rs_head: Page;
+  rs_rd: Offset;
+  rs_left: 0..STAGE;
+  next_read: Page;
+  next_out: Page;
+  next_fresh: boolean;
+  tail_match: boolean;
+
+  -- staging buffers and answers
+  stage: array [Queue] of array [0..STAGE-1] of Label;
+  stage_n: array [Queue] of 0..STAGE;
+  answer: AnswerState;
+  req_held: boolean;
+  req_q: Queue;
+  as_len: Len;
+  as_covered: boolean;
+  as_left: 0..MAX_LEN;
+  as_seen: 0..2;
+  as_popped: boolean;
 
   -- SDRAM controller
   wq: array [0..WQ_DEPTH-1] of WriteCmd;
@@ -121,36 +157,72 @@ var
   rq_n: 0..RQ_DEPTH;
   mem: array [Page] of array [Slot] of Cell;
 
-  -- ghost state
+  -- ghost state: next sequence to append, next unit expected into staging and by the host
   wseq: array [Queue] of Seq;
+  sseq: array [Queue] of Seq;
+  sunit: array [Queue] of Unit;
   hseq: array [Queue] of Seq;
   live: 0..IN_FLIGHT;
+
+-- Helpers
 
 function next_seq(s: Seq): Seq;
 begin
   if s = SEQS - 1 then return 0; else return s + 1; endif;
 end;
 
+function flight(q: Queue): 0..RQ_DEPTH;
+var n: 0..RQ_DEPTH;
+begin
+  n := 0;
+  for i := 0 to RQ_DEPTH - 1 do
+    if i < rq_n then
+      if rq[i].q = q then n := n + 1; endif;
+    endif;
+  end;
+  return n;
+end;
+
+function room(q: Queue): -RQ_DEPTH..STAGE;
+begin
+  if ROOM_COUNTS_FLIGHT then return STAGE - stage_n[q] - flight(q); endif;
+  return STAGE - stage_n[q];
+end;
+
+function fetch_ok(q: Queue): boolean;
+begin
+  if qs[q].empty | published[q] = 0 | room(q) <= 0 then return false; endif;
+  if BUSY_NOT_CHOSEN & rs != RS_IDLE then
+    if rs_q = q then return false; endif;
+  endif;
+  return true;
+end;
+
 procedure make_empty(q: Queue);
 begin
   undefine qs[q];
   qs[q].empty := true;
-  qs[q].published := 0;
-  qs[q].occupancy := 0;
-  qs[q].pages := 0;
 end;
 
 procedure clear_write_side();
 begin
   ws := WS_IDLE;
-  undefine ws_q; undefine ws_len; undefine ws_unit; undefine ws_page; undefine ws_off;
-  undefine ws_alloc; undefine ws_new; undefine ws_prev_empty; undefine ws_prev_tail;
+  undefine ws_q; undefine ws_len; undefine ws_unit; undefine ws_need; undefine ws_full;
+  undefine ws_page; undefine ws_off; undefine ws_alloc; undefine ws_new;
+  undefine ws_prev_empty; undefine ws_prev_tail; undefine ws_reached;
 end;
 
 procedure clear_read_side();
 begin
   rs := RS_IDLE;
-  undefine rs_q; undefine rs_credit; undefine rs_len; undefine rs_left; undefine rs_next;
+  undefine rs_q; undefine rs_head; undefine rs_rd; undefine rs_left;
+end;
+
+procedure clear_answer();
+begin
+  answer := AS_IDLE;
+  req_held := false;
+  undefine req_q; undefine as_len; undefine as_covered; undefine as_left;
 end;
 
 procedure reset_engine();
@@ -162,26 +234,63 @@ begin
     undefine mem[p];
     undefine next_page[p];
   end;
+  fetching := false;
+  undefine fetch_page;
   spare_valid := false;
   undefine spare;
   return_valid := false;
   undefine return_page;
   for q: Queue do
     make_empty(q);
+    pages[q] := 0;
+    published[q] := 0;
+    occupancy[q] := 0;
+    published_change[q] := 0;
+    occupancy_change[q] := 0;
+    undefine stage[q];
+    stage_n[q] := 0;
     wseq[q] := 0;
+    sseq[q] := 0;
+    sunit[q] := 0;
     hseq[q] := 0;
   end;
   clear_write_side();
+  publishing := false;
+  undefine publish_q; undefine publish_len;
+  fetch_ready := false;
+  undefine fetch_q; undefine fetch_len;
   clear_read_side();
+  undefine next_read; undefine next_out; undefine tail_match;
+  next_fresh := false;
+  clear_answer();
+  as_seen := 0;
+  as_popped := false;
   undefine wq; wq_n := 0;
   undefine rq; rq_n := 0;
 end;
 
+-- A queue's sequence numbers are kept relative to the next one the host takes,
+-- and go back to zero whenever none of its records is anywhere between the
+-- write side and the host. Neither changes a check, and both keep the absolute
+-- values out of the state.
 function idle_queue(q: Queue): boolean;
 begin
-  if ws = WS_APPEND & ws_q = q then return false; endif;
-  if rs != RS_IDLE & rs_q = q then return false; endif;
-  if qs[q].published > 0 | qs[q].occupancy > 0 then return false; endif;
+  if ws != WS_IDLE & ws != WS_DROP then
+    if ws_q = q then return false; endif;
+  endif;
+  if rs != RS_IDLE then
+    if rs_q = q then return false; endif;
+  endif;
+  if answer = AS_STREAM then
+    if req_q = q then return false; endif;
+  endif;
+  if publishing then
+    if publish_q = q then return false; endif;
+  endif;
+  if published[q] > 0 | occupancy[q] > 0 | published_change[q] != 0 | occupancy_change[q] != 0
+     | stage_n[q] > 0 | flight(q) > 0 then
+    return false;
+  endif;
   for i := 0 to WQ_DEPTH - 1 do
     if i < wq_n then
       if wq[i].label.q = q then return false; endif;
@@ -197,12 +306,44 @@ begin
   return true;
 end;
 
+function back(s: Seq; d: Seq): Seq;
+begin
+  if s >= d then return s - d; endif;
+  return s + SEQS - d;
+end;
+
+procedure rotate(q: Queue; d: Seq);
+begin
+  for i := 0 to WQ_DEPTH - 1 do
+    if i < wq_n then
+      if wq[i].label.q = q then wq[i].label.seq := back(wq[i].label.seq, d); endif;
+    endif;
+  end;
+  for p: Page do
+    for s: Slot do
+      if !isundefined(mem[p][s].label.q) then
+        if mem[p][s].label.q = q then mem[p][s].label.seq := back(mem[p][s].label.seq, d); endif;
+      endif;
+    end;
+  end;
+  for i := 0 to STAGE - 1 do
+    if i < stage_n[q] then stage[q][i].seq := back(stage[q][i].seq, d); endif;
+  end;
+  wseq[q] := back(wseq[q], d);
+  sseq[q] := back(sseq[q], d);
+  hseq[q] := 0;
+end;
+
 procedure normalise();
 begin
   for q: Queue do
     if idle_queue(q) then
       wseq[q] := 0;
+      sseq[q] := 0;
+      sunit[q] := 0;
       hseq[q] := 0;
+    elsif hseq[q] != 0 then
+      rotate(q, hseq[q]);
     endif;
   end;
 end;
@@ -228,52 +369,198 @@ ruleset q: Queue; len: Len do
   end;
 end;
 
--- One sdram_clk cycle. Every unit reads the table registers as they were at
--- the start of the cycle (before), and all writes land at the clock edge.
+procedure advance_source();
+begin
+  if src_unit = src_len - 1 then
+    src_active := false;
+    undefine src_q; undefine src_len; undefine src_unit;
+  else
+    src_unit := src_unit + 1;
+  endif;
+end;
+
+-- One sdram_clk cycle. Every unit reads the registers as they were at the
+-- start of the cycle, and all writes land at the clock edge.
 procedure cycle(capture: 0..2; write_done: boolean; read_done: boolean;
-                request: boolean; rq_q: Queue; rq_credit: Credit);
+                request: boolean; request_q: Queue; credit: Credit;
+                choose: boolean; choice: Queue);
 var
-  before: array [Queue] of QueueState;
+  before: array [Queue] of Pointers;
   next_before: array [Page] of Page;
-  rolling_q: Queue;
+  stage_before: array [Queue] of 0..STAGE;
+  answer_before: AnswerState;
+  delta_pages: array [Queue] of -2..2;
+  delta_published: array [Queue] of Change;
+  delta_occupancy: array [Queue] of Change;
+  offered: boolean;
+  cut: boolean;
+  write_risk: boolean;
+  stalled: boolean;
+  fetch_stalled: boolean;
   rolling: boolean;
+  onto_new: boolean;
+  rollback_empties: boolean;
   cancel_unlink: boolean;
+  dropping: boolean;
+  starting: boolean;
+  start_link: boolean;
+  fetch_start: boolean;
+  data_issue: boolean;
+  last_of_page: boolean;
+  release_empties: boolean;
+  empty_by_read: boolean;
+  empty_by_rollback: boolean;
+  emptied_q: Queue;
+  rolled_q: Queue;
+  stage_pop: boolean;
+  staging: boolean;
+  staged: Label;
+  release_push: boolean;
+  released: Page;
   returning: boolean;
   returned: Page;
-  head_now: Page;
-  delta_pages: array [Queue] of -2..2;
-  delta_published: array [Queue] of -MAX_LEN..MAX_LEN;
-  delta_occupancy: array [Queue] of -2*MAX_LEN..2*MAX_LEN;
   pushes: 0..3;
   pushed: array [0..2] of Page;
-  spare_taken: boolean;
+  to_spare: boolean;
+  fetch: boolean;
+  new_fetch_ready: boolean;
+  new_fetch_len: -RQ_DEPTH..UNITS;
+  nothing_coming: boolean;
+  owner_valid: boolean;
+  owner_q: Queue;
+  new_next_read: Page;
+  new_tail_match: boolean;
+  new_fresh: boolean;
+  new_seen: 0..2;
   wcmd: WriteCmd;
   rcmd: ReadCmd;
   cell: Cell;
-  probe_done: boolean;
-  probe_len: Len;
+  label: Label;
   q: Queue;
-  need: boolean;
-  start_q: Queue;
-  starting: boolean;
+  write_page: Page;
+  write_off: Offset;
+  unit: Unit;
+  shift: 0..STAGE;
 begin
   before := qs;
   next_before := next_page;
-  rolling := false;
-  returning := false;
-  cancel_unlink := false;
+  answer_before := answer;
   for x: Queue do
+    stage_before[x] := stage_n[x];
     delta_pages[x] := 0;
     delta_published[x] := 0;
     delta_occupancy[x] := 0;
   end;
   pushes := 0;
-  spare_taken := false;
-  probe_done := false;
-  starting := false;
+  returning := false;
+  release_push := false;
+  staging := false;
+  empty_by_read := false;
+  empty_by_rollback := false;
 
-  -- write completion and publish
-  if write_done & wq_n > 0 then
+  offered := capture = 1;
+  cut := capture = 2;
+
+  -- next read-ahead choice, from this cycle's registers
+  new_fetch_ready := false;
+  new_fetch_len := 0;
+  if choose then
+    new_fetch_ready := true;
+    new_fetch_len := published[choice];
+    if room(choice) < new_fetch_len then new_fetch_len := room(choice); endif;
+  endif;
+
+  nothing_coming := false;
+  if req_held then
+    nothing_coming := published[req_q] = 0 & flight(req_q) = 0;
+    if rs != RS_IDLE then
+      if rs_q = req_q then nothing_coming := false; endif;
+    endif;
+  endif;
+
+  -- hazard terms, all formed from registers
+  write_risk := false;
+  if ws = WS_START & EMPTY_STALL then write_risk := true; endif;
+  if (ws = WS_HEADER & cut) | (ws = WS_APPEND & (cut | offered)) then
+    if ROLLBACK_STALL then write_risk := true; endif;
+  endif;
+  stalled := false;
+  fetch_stalled := false;
+  if write_risk then
+    if rs != RS_IDLE then stalled := ws_q = rs_q; endif;
+    if fetch_ready then fetch_stalled := ws_q = fetch_q; endif;
+  endif;
+
+  rolling := cut & (ws = WS_HEADER | ws = WS_APPEND);
+  onto_new := false;
+  if (ws = WS_HEADER | ws = WS_APPEND) & rs = RS_UNLINK then
+    if ws_alloc & rs_q = ws_q then onto_new := next_out = ws_new; endif;
+  endif;
+  rollback_empties := false;
+  if rolling then
+    if ws_alloc then
+      rollback_empties := ws_prev_empty | ws_reached | (UNLINK_BYPASS & onto_new);
+    endif;
+  endif;
+  cancel_unlink := false;
+  if rollback_empties & rs = RS_UNLINK then cancel_unlink := rs_q = ws_q; endif;
+
+  dropping := false;
+  starting := false;
+  if ws = WS_START & !cut then
+    if ws_need & (!spare_valid | ws_full) then dropping := true; else starting := true; endif;
+  endif;
+  start_link := starting & ws_need;
+  owner_valid := starting | ((ws = WS_HEADER | ws = WS_APPEND) & !rolling);
+  if owner_valid then owner_q := ws_q; else undefine owner_q; endif;
+
+  fetch_start := rs = RS_IDLE & fetch_ready & !fetch_stalled;
+
+  data_issue := false;
+  last_of_page := false;
+  release_empties := false;
+  if rs = RS_READ & rq_n < RQ_DEPTH & !stalled then
+    last_of_page := rs_rd = PAGE_UNITS - 1;
+    data_issue := !last_of_page | !next_fresh;
+    if data_issue & last_of_page then release_empties := tail_match; endif;
+  endif;
+
+  stage_pop := false;
+  if answer = AS_STREAM & as_left > 0 then
+    if POP_AFTER_POP then
+      stage_pop := as_seen = 2 | (as_seen = 1 & !as_popped);
+    else
+      stage_pop := as_seen >= 1;
+    endif;
+  endif;
+
+  -- next-page table read, tail compare and the age of both
+  undefine new_next_read;
+  undefine new_tail_match;
+  new_fresh := false;
+  if rs != RS_IDLE then
+    if !isundefined(next_before[rs_head]) then new_next_read := next_before[rs_head]; endif;
+    if !before[rs_q].empty then new_tail_match := before[rs_q].tail = rs_head; endif;
+    if (start_link | rolling) & ws_q = rs_q then new_fresh := true; endif;
+  endif;
+  if fetch_start | rs = RS_UNLINK then new_fresh := true; endif;
+
+  new_seen := 0;
+  if answer = AS_DECIDE | answer = AS_STREAM then
+    new_seen := stage_n[req_q];
+    if new_seen > 2 then new_seen := 2; endif;
+  endif;
+
+  -- publish path: an entry popped last cycle counts now
+  if publishing then
+    delta_published[publish_q] := delta_published[publish_q] + publish_len;
+  endif;
+  publishing := false;
+  undefine publish_q;
+  undefine publish_len;
+
+  -- write completion
+  if write_done then
     wcmd := wq[0];
     for i := 0 to WQ_DEPTH - 2 do
       if i + 1 < wq_n then wq[i] := wq[i + 1]; endif;
@@ -287,7 +574,6 @@ begin
       mem[wcmd.page][wcmd.slot].complete := false;
       if wcmd.last then
         q := wcmd.label.q;
-        delta_published[q] := delta_published[q] + wcmd.label.len;
         for p: Page do
           for s: Slot do
             if !isundefined(mem[p][s].label.q) then
@@ -297,12 +583,15 @@ begin
             endif;
           end;
         end;
+        publishing := true;
+        publish_q := q;
+        publish_len := wcmd.label.len;
       endif;
     endif;
   endif;
 
-  -- read completion, release after the last read of a page
-  if read_done & rq_n > 0 then
+  -- read completion into the staging buffer, release after the last read of a page
+  if read_done then
     rcmd := rq[0];
     for i := 0 to RQ_DEPTH - 2 do
       if i + 1 < rq_n then rq[i] := rq[i + 1]; endif;
@@ -312,35 +601,34 @@ begin
     cell := mem[rcmd.page][rcmd.slot];
     if isundefined(cell.label.q) then error "read of an unwritten unit"; endif;
     if !cell.complete then error "read of an unpublished unit"; endif;
-    if rcmd.kind = READ_PROBE then
-      if rs != RS_PROBE then error "probe data with no probe waiting"; endif;
-      if cell.label.q != rs_q | cell.label.unit != 0 | cell.label.seq != hseq[rs_q] then
-        error "probe finds the wrong record";
-      endif;
-      probe_done := true;
-      probe_len := cell.label.len;
+    q := rcmd.q;
+    if cell.label.q != q | cell.label.seq != sseq[q] | cell.label.unit != sunit[q] then
+      error "staged unit out of order";
+    endif;
+    if cell.label.unit = cell.label.len - 1 then
+      sseq[q] := next_seq(sseq[q]);
+      sunit[q] := 0;
     else
-      q := cell.label.q;
-      if q != rcmd.q | cell.label.seq != hseq[q] | cell.label.unit != rcmd.unit then
-        error "host sees a wrong or misordered record";
-      endif;
-      if cell.label.unit = cell.label.len - 1 then
-        hseq[q] := next_seq(hseq[q]);
-        live := live - 1;
-      endif;
-      undefine mem[rcmd.page][rcmd.slot];
-      if rcmd.release then
-        undefine mem[rcmd.page];
-        undefine next_page[rcmd.page];
-        pushes := pushes + 1;
-        pushed[pushes - 1] := rcmd.page;
-      endif;
+      sunit[q] := cell.label.unit + 1;
+    endif;
+    if stage_before[q] = STAGE then error "staging overrun"; endif;
+    staging := true;
+    staged := cell.label;
+    undefine mem[rcmd.page][rcmd.slot];
+    if rcmd.release then
+      undefine mem[rcmd.page];
+      undefine next_page[rcmd.page];
+      release_push := true;
+      released := rcmd.page;
     endif;
   endif;
 
-  -- write side: rollback on a cut, else one capture word
-  if capture = 2 then
-    if ws = WS_APPEND then
+  -- write side: rollback on a cut, else one step of the record
+  if cut then
+    switch ws
+    case WS_DECIDE, WS_START:
+      live := live - 1;
+    case WS_HEADER, WS_APPEND:
       q := ws_q;
       live := live - 1;
       delta_occupancy[q] := delta_occupancy[q] - ws_len;
@@ -361,8 +649,6 @@ begin
         end;
       end;
       if ws_alloc then
-        rolling := true;
-        rolling_q := q;
         delta_pages[q] := delta_pages[q] - 1;
         undefine mem[ws_new];
         undefine next_page[ws_new];
@@ -373,48 +659,60 @@ begin
           pushes := pushes + 1;
           pushed[pushes - 1] := ws_new;
         endif;
-        if !ws_prev_empty then
-          head_now := before[q].head;
-          if UNLINK_BYPASS & rs = RS_UNLINK & rs_q = q then head_now := rs_next; endif;
-        endif;
-        if ws_prev_empty | head_now = ws_new then
-          cancel_unlink := rs = RS_UNLINK & rs_q = q;
-          make_empty(q);
+        if rollback_empties then
+          empty_by_rollback := true;
+          rolled_q := q;
         else
           qs[q].tail := ws_prev_tail;
           undefine next_page[ws_prev_tail];
         endif;
       endif;
-    endif;
+    endswitch;
     clear_write_side();
-  elsif capture = 1 & wq_n < WQ_DEPTH then
-    q := src_q;
-    if src_unit = 0 then
-      need := before[q].empty | before[q].wr_off + src_len > PAGE_UNITS;
-      if need & (!spare_valid | before[q].pages >= LIMIT) then
+  else
+    switch ws
+    case WS_IDLE:
+      if offered then
+        if src_unit != 0 then error "record word outside a record"; endif;
+        ws := WS_DECIDE;
+        ws_q := src_q;
+        ws_len := src_len;
+        advance_source();
+      endif;
+
+    case WS_DECIDE:
+      q := ws_q;
+      ws_need := before[q].empty | before[q].wr_off + ws_len > PAGE_UNITS;
+      ws_full := pages[q] >= LIMIT;
+      ws := WS_START;
+
+    case WS_START:
+      q := ws_q;
+      if dropping then
         live := live - 1;
-        if src_len > 1 then
+        if ws_len > 1 then
           ws := WS_DROP;
-          ws_q := q;
-          ws_len := src_len;
+          ws_unit := 1;
+          undefine ws_need; undefine ws_full;
+        else
+          clear_write_side();
         endif;
       else
-        ws := WS_APPEND;
-        ws_q := q;
-        ws_len := src_len;
-        ws_alloc := need;
+        delta_occupancy[q] := delta_occupancy[q] + ws_len;
+        ws_alloc := ws_need;
         ws_prev_empty := before[q].empty;
-        delta_occupancy[q] := delta_occupancy[q] + src_len;
-        if !before[q].empty then
+        ws_reached := false;
+        undefine ws_need; undefine ws_full;
+        if before[q].empty then
+          ws_page := spare;
+          ws_off := 0;
+        else
           ws_prev_tail := before[q].tail;
           ws_page := before[q].wr_page;
           ws_off := before[q].wr_off;
         endif;
-        if need then
-          starting := true;
-          start_q := q;
+        if start_link then
           ws_new := spare;
-          spare_taken := true;
           delta_pages[q] := delta_pages[q] + 1;
           if before[q].empty then
             qs[q].empty := false;
@@ -422,174 +720,264 @@ begin
             qs[q].rd := 0;
             qs[q].wr_page := spare;
             qs[q].wr_off := 0;
-            ws_page := spare;
-            ws_off := 0;
           else
             next_page[before[q].tail] := spare;
           endif;
           qs[q].tail := spare;
         endif;
+        ws := WS_HEADER;
+        ws_unit := 0;
       endif;
-    endif;
 
-    if ws = WS_APPEND then
-      if ws_off = PAGE_UNITS then
-        if !ws_alloc then error "record runs past its pages"; endif;
-        ws_page := ws_new;
-        ws_off := 0;
-      endif;
-      wq[wq_n].page := ws_page;
-      wq[wq_n].slot := ws_off;
-      wq[wq_n].label.q := q;
-      wq[wq_n].label.seq := wseq[q];
-      wq[wq_n].label.unit := src_unit;
-      wq[wq_n].label.len := src_len;
-      wq[wq_n].dead := false;
-      wq[wq_n].last := src_unit = src_len - 1;
-      wq_n := wq_n + 1;
-      ws_off := ws_off + 1;
-      if src_unit = src_len - 1 then
-        qs[q].wr_page := ws_page;
-        qs[q].wr_off := ws_off;
-        wseq[q] := next_seq(wseq[q]);
-        clear_write_side();
-      endif;
-    elsif ws = WS_DROP & src_unit = src_len - 1 then
-      clear_write_side();
-    endif;
-
-    if src_unit = src_len - 1 then
-      src_active := false;
-      undefine src_q; undefine src_len; undefine src_unit;
-    else
-      src_unit := src_unit + 1;
-    endif;
-  endif;
-
-  -- read side
-  switch rs
-  case RS_IDLE:
-    if request & rq_n < RQ_DEPTH then
-      if !before[rq_q].empty & before[rq_q].published > 0 then
-        rq[rq_n].kind := READ_PROBE;
-        rq[rq_n].page := before[rq_q].head;
-        rq[rq_n].slot := before[rq_q].rd;
-        rq[rq_n].release := false;
-        rq[rq_n].q := rq_q;
-        rq[rq_n].unit := 0;
-        rq_n := rq_n + 1;
-        rs := RS_PROBE;
-        rs_q := rq_q;
-        rs_credit := rq_credit;
-      endif;
-    endif;
-  case RS_PROBE:
-    if probe_done then
-      if probe_len + 1 <= rs_credit then
-        q := rs_q;
-        delta_published[q] := delta_published[q] - probe_len;
-        delta_occupancy[q] := delta_occupancy[q] - probe_len;
-        rs := RS_READ;
-        rs_len := probe_len;
-        rs_left := probe_len;
-        undefine rs_credit;
-      else
-        clear_read_side();
-      endif;
-    endif;
-  case RS_READ:
-    q := rs_q;
-    if rq_n < RQ_DEPTH & !(EMPTY_STALL & starting & start_q = q)
-       & !(ROLLBACK_STALL & rolling & rolling_q = q) then
-      rq[rq_n].kind := READ_DATA;
-      rq[rq_n].page := before[q].head;
-      rq[rq_n].slot := before[q].rd;
-      rq[rq_n].release := false;
-      rq[rq_n].q := q;
-      rq[rq_n].unit := rs_len - rs_left;
-      qs[q].rd := before[q].rd + 1;
-      rs_left := rs_left - 1;
-      if before[q].rd + 1 = PAGE_UNITS then
-        rq[rq_n].release := true;
-        delta_pages[q] := delta_pages[q] - 1;
-        if before[q].head != before[q].tail then
-          rs_next := next_before[before[q].head];
-          rs := RS_UNLINK;
+    case WS_HEADER, WS_APPEND:
+      if onto_new then ws_reached := true; endif;
+      if wq_n < WQ_DEPTH & (ws = WS_HEADER | offered) then
+        q := ws_q;
+        unit := ws_unit;
+        if ws = WS_APPEND then
+          if src_q != q | src_unit != unit then error "record word out of order"; endif;
+          advance_source();
+        endif;
+        if ws_off = PAGE_UNITS then
+          if !ws_alloc then error "record runs past its pages"; endif;
+          write_page := ws_new;
+          write_off := 0;
         else
-          if ws = WS_APPEND & ws_q = q & !(capture = 2) then
-            error "queue emptied under the write side";
-          endif;
-          make_empty(q);
+          write_page := ws_page;
+          write_off := ws_off;
+        endif;
+        wq[wq_n].page := write_page;
+        wq[wq_n].slot := write_off;
+        wq[wq_n].label.q := q;
+        wq[wq_n].label.seq := wseq[q];
+        wq[wq_n].label.unit := unit;
+        wq[wq_n].label.len := ws_len;
+        wq[wq_n].dead := false;
+        wq[wq_n].last := unit = ws_len - 1;
+        wq_n := wq_n + 1;
+        ws_page := write_page;
+        ws_off := write_off + 1;
+        if unit = ws_len - 1 then
+          qs[q].wr_page := write_page;
+          qs[q].wr_off := write_off + 1;
+          wseq[q] := next_seq(wseq[q]);
+          clear_write_side();
+        else
+          ws_unit := unit + 1;
+          ws := WS_APPEND;
         endif;
       endif;
+
+    case WS_DROP:
+      if offered then
+        if src_q != ws_q | src_unit != ws_unit then error "dropped record out of order"; endif;
+        if ws_unit = ws_len - 1 then
+          clear_write_side();
+        else
+          ws_unit := ws_unit + 1;
+        endif;
+        advance_source();
+      endif;
+    endswitch;
+  endif;
+
+  -- read-ahead: start a burst, issue one read, or step to the next page
+  switch rs
+  case RS_IDLE:
+    if fetch_start then
+      q := fetch_q;
+      if before[q].empty then error "read-ahead on an empty queue"; endif;
+      rs := RS_READ;
+      rs_q := q;
+      rs_head := before[q].head;
+      rs_rd := before[q].rd;
+      rs_left := fetch_len;
+      delta_published[q] := delta_published[q] - fetch_len;
+    endif;
+
+  case RS_READ:
+    if data_issue then
+      q := rs_q;
+      rq[rq_n].page := rs_head;
+      rq[rq_n].slot := rs_rd;
+      rq[rq_n].release := last_of_page;
+      rq[rq_n].q := q;
       rq_n := rq_n + 1;
-      if rs = RS_READ & rs_left = 0 then
+      qs[q].rd := rs_rd + 1;
+      rs_rd := rs_rd + 1;
+      rs_left := rs_left - 1;
+      if last_of_page then
+        delta_pages[q] := delta_pages[q] - 1;
+        if release_empties then
+          if owner_valid then
+            if owner_q = q then error "queue emptied under the write side"; endif;
+          endif;
+          if rs_left != 0 then error "queue emptied with units left to read"; endif;
+          empty_by_read := true;
+          emptied_q := q;
+          clear_read_side();
+        else
+          rs := RS_UNLINK;
+        endif;
+      elsif rs_left = 0 then
         clear_read_side();
       endif;
     endif;
+
   case RS_UNLINK:
     q := rs_q;
     if cancel_unlink then
       if rs_left != 0 then error "unlink cancelled with units left"; endif;
-    else
-      qs[q].head := rs_next;
-      qs[q].rd := 0;
-    endif;
-    if rs_left = 0 then
       clear_read_side();
     else
-      rs := RS_READ;
-      undefine rs_next;
+      qs[q].head := next_out;
+      qs[q].rd := 0;
+      if rs_left = 0 then
+        clear_read_side();
+      else
+        rs := RS_READ;
+        rs_head := next_out;
+        rs_rd := 0;
+      endif;
     endif;
   endswitch;
 
-  -- free list: one write port, the spare register refilled from the head
-  if RETURN_REGISTER & return_valid & pushes = 0 & (RETURN_DRAINS_FIRST | !returning) then
-    pushes := 1;
-    pushed[0] := return_page;
+  if empty_by_rollback then make_empty(rolled_q); endif;
+  if empty_by_read then make_empty(emptied_q); endif;
+
+  -- answers from the staging buffer
+  if stage_pop then
+    q := req_q;
+    if stage_n[q] = 0 then error "answer pops an empty staging buffer"; endif;
+    label := stage[q][0];
+    shift := 1;
+    while shift < stage_n[q] do
+      stage[q][shift - 1] := stage[q][shift];
+      shift := shift + 1;
+    end;
+    undefine stage[q][stage_n[q] - 1];
+    stage_n[q] := stage_n[q] - 1;
+    if label.q != q | label.seq != hseq[q] | label.len != as_len | label.unit != as_len - as_left then
+      error "host sees a wrong or misordered record";
+    endif;
+    as_left := as_left - 1;
+    if as_left = 0 then
+      hseq[q] := next_seq(hseq[q]);
+      live := live - 1;
+    endif;
+  endif;
+  if staging then
+    stage[staged.q][stage_n[staged.q]] := staged;
+    stage_n[staged.q] := stage_n[staged.q] + 1;
+  endif;
+
+  switch answer_before
+  case AS_IDLE:
+    if req_held then
+      if stage_before[req_q] > 0 then
+        label := stage[req_q][0];
+        if label.unit != 0 then error "staged record does not start at its header"; endif;
+        as_len := label.len;
+        as_covered := label.len + 1 <= credit;
+        answer := AS_DECIDE;
+      elsif nothing_coming then
+        clear_answer();
+      endif;
+    elsif request then
+      req_held := true;
+      req_q := request_q;
+    endif;
+  case AS_DECIDE:
+    if as_covered then
+      delta_occupancy[req_q] := delta_occupancy[req_q] - as_len;
+      as_left := as_len;
+      req_held := false;
+      undefine as_covered;
+      answer := AS_STREAM;
+    else
+      clear_answer();
+    endif;
+  case AS_STREAM:
+    if !stage_pop & as_left = 0 then clear_answer(); endif;
+  endswitch;
+  as_seen := new_seen;
+  as_popped := stage_pop;
+
+  -- free list: one write port, and the spare refilled through a one-cycle read
+  if RETURN_REGISTER & return_valid & !release_push & (RETURN_DRAINS_FIRST | !returning) then
+    pushes := pushes + 1;
+    pushed[pushes - 1] := return_page;
     return_valid := false;
     undefine return_page;
   endif;
+  if release_push then
+    pushes := pushes + 1;
+    pushed[pushes - 1] := released;
+  endif;
+  if pushes > 1 then error "two free-list writes in one cycle"; endif;
   if returning then
     if return_valid then error "return register overrun"; endif;
     return_valid := true;
     return_page := returned;
   endif;
-  if pushes > 1 then error "two free-list writes in one cycle"; endif;
-  if spare_taken then
+
+  to_spare := pushes = 1 & free_n = 0 & !fetching & (!spare_valid | start_link);
+  fetch := !fetching & free_n > 0 & (!spare_valid | start_link);
+  if fetching then
+    spare := fetch_page;
+    spare_valid := true;
+  elsif to_spare then
+    spare := pushed[0];
+    spare_valid := true;
+  elsif start_link then
     spare_valid := false;
     undefine spare;
   endif;
-  if !spare_valid & free_n > 0 then
-    spare := free_list[0];
-    spare_valid := true;
+  fetching := false;
+  undefine fetch_page;
+  if fetch then
+    fetch_page := free_list[0];
+    fetching := true;
     for i := 0 to PAGES - 2 do
       if i + 1 < free_n then free_list[i] := free_list[i + 1]; endif;
     end;
     undefine free_list[free_n - 1];
     free_n := free_n - 1;
-    if pushes = 1 then
-      free_list[free_n] := pushed[0];
-      free_n := free_n + 1;
-    endif;
-  elsif pushes = 1 then
-    if !spare_valid then
-      spare := pushed[0];
-      spare_valid := true;
-    else
-      free_list[free_n] := pushed[0];
-      free_n := free_n + 1;
-    endif;
+  endif;
+  if pushes = 1 & !to_spare then
+    free_list[free_n] := pushed[0];
+    free_n := free_n + 1;
   endif;
 
-  -- counters take every change of the cycle at once
+  -- counters: pages at once, published and occupancy through their change registers
   for x: Queue do
-    if !qs[x].empty then
-      qs[x].pages := before[x].pages + delta_pages[x];
-      qs[x].published := before[x].published + delta_published[x];
-      qs[x].occupancy := before[x].occupancy + delta_occupancy[x];
-    endif;
+    pages[x] := pages[x] + delta_pages[x];
+    published[x] := published[x] + published_change[x];
+    occupancy[x] := occupancy[x] + occupancy_change[x];
+    published_change[x] := delta_published[x];
+    occupancy_change[x] := delta_occupancy[x];
   end;
+
+  -- pipeline registers of the read-ahead
+  fetch_ready := new_fetch_ready & !fetch_start;
+  if fetch_ready then
+    fetch_q := choice;
+    fetch_len := new_fetch_len;
+  else
+    undefine fetch_q;
+    undefine fetch_len;
+  endif;
+  if isundefined(next_read) then undefine next_out; else next_out := next_read; endif;
+  if isundefined(new_next_read) then undefine next_read; else next_read := new_next_read; endif;
+  if isundefined(new_tail_match) | rs != RS_READ then
+    undefine tail_match;
+  elsif rs_rd != PAGE_UNITS - 1 then
+    undefine tail_match;
+  else
+    tail_match := new_tail_match;
+  endif;
+  next_fresh := NEXT_WAIT & new_fresh;
+
   normalise();
 end;
 
@@ -602,40 +990,98 @@ begin
   endif;
 end;
 
-ruleset capture: 0..2; write_done: boolean; read_done: boolean do
-  rule "cycle"
-    capture != 1 | src_active
-  ==>
-  var nobody: Queue;
-  begin
-    if capture = 2 then cut_source(); endif;
-    undefine nobody;
-    cycle(capture, write_done, read_done, false, nobody, 2);
-  end;
+function inputs_useful(capture: 0..2; write_done: boolean; read_done: boolean): boolean;
+begin
+  if capture = 1 & !(src_active & (ws = WS_IDLE | ws = WS_APPEND | ws = WS_DROP)) then return false; endif;
+  if capture = 2 & !src_active & ws = WS_IDLE then return false; endif;
+  if write_done & wq_n = 0 then return false; endif;
+  if read_done & rq_n = 0 then return false; endif;
+  return true;
+end;
 
-  ruleset q: Queue; credit: Credit do
-    rule "cycle with a read request"
-      capture != 1 | src_active
+-- A read-ahead choice is used only in a cycle that finds the read side idle,
+-- so it is offered only when the read side can be idle in the next cycle.
+function may_start_next(): boolean;
+begin
+  switch rs
+  case RS_IDLE: return true;
+  case RS_READ: return rs_left = 1;
+  case RS_UNLINK: return rs_left = 0;
+  endswitch;
+end;
+
+-- The request's credit matters only when the answer reads the staged header, so
+-- it is chosen in that cycle.
+function credit_asked(): boolean;
+begin
+  if answer = AS_IDLE & req_held then
+    return stage_n[req_q] > 0;
+  endif;
+  return false;
+end;
+
+ruleset capture: 0..2; write_done: boolean; read_done: boolean do
+  ruleset credit: Credit do
+    rule "cycle"
+      inputs_useful(capture, write_done, read_done) & (credit = CREDIT_MAX | credit_asked())
     ==>
+    var nobody: Queue;
     begin
       if capture = 2 then cut_source(); endif;
-      cycle(capture, write_done, read_done, true, q, credit);
+      undefine nobody;
+      cycle(capture, write_done, read_done, false, nobody, credit, false, nobody);
+    end;
+
+    ruleset f: Queue do
+      rule "cycle with a read-ahead choice"
+        inputs_useful(capture, write_done, read_done) & (credit = CREDIT_MAX | credit_asked())
+        & may_start_next() & fetch_ok(f)
+      ==>
+      var nobody: Queue;
+      begin
+        if capture = 2 then cut_source(); endif;
+        undefine nobody;
+        cycle(capture, write_done, read_done, false, nobody, credit, true, f);
+      end;
+    end;
+  end;
+
+  ruleset q: Queue do
+    rule "cycle with a read request"
+      inputs_useful(capture, write_done, read_done) & !req_held & answer = AS_IDLE
+    ==>
+    var nobody: Queue;
+    begin
+      if capture = 2 then cut_source(); endif;
+      undefine nobody;
+      cycle(capture, write_done, read_done, true, q, CREDIT_MAX, false, nobody);
+    end;
+
+    ruleset f: Queue do
+      rule "cycle with a read request and a read-ahead choice"
+        inputs_useful(capture, write_done, read_done) & !req_held & answer = AS_IDLE
+        & may_start_next() & fetch_ok(f)
+      ==>
+      begin
+        if capture = 2 then cut_source(); endif;
+        cycle(capture, write_done, read_done, true, q, CREDIT_MAX, true, f);
+      end;
     end;
   end;
 end;
 
-rule "sdram reset"
-  true
-==>
-begin
-  cut_source();
-  reset_engine();
-  live := 0;
-  src_active := false;
-  undefine src_q; undefine src_len; undefine src_unit;
-end;
+-- There is no SDRAM reset rule. That reset leads back to the start state, so it
+-- adds no state, and without it the drain check cannot use it as a way out.
 
 -- Properties
+
+function ring_start(q: Queue): Page;
+begin
+  if rs = RS_UNLINK then
+    if rs_q = q then return next_page[qs[q].head]; endif;
+  endif;
+  return qs[q].head;
+end;
 
 function in_ring(q: Queue; page: Page): boolean;
 var
@@ -643,8 +1089,7 @@ var
   n: 0..PAGES;
 begin
   if qs[q].empty then return false; endif;
-  p := qs[q].head;
-  if rs = RS_UNLINK & rs_q = q then p := rs_next; endif;
+  p := ring_start(q);
   n := 1;
   while true do
     if p = page then return true; endif;
@@ -664,8 +1109,8 @@ begin
   return n;
 end;
 
-function owners(page: Page): 0..QUEUES + PAGES + RQ_DEPTH + 2;
-var n: 0..QUEUES + PAGES + RQ_DEPTH + 2;
+function owners(page: Page): 0..QUEUES + PAGES + RQ_DEPTH + 3;
+var n: 0..QUEUES + PAGES + RQ_DEPTH + 3;
 begin
   n := 0;
   for i := 0 to PAGES - 1 do
@@ -673,6 +1118,9 @@ begin
       if free_list[i] = page then n := n + 1; endif;
     endif;
   end;
+  if fetching then
+    if fetch_page = page then n := n + 1; endif;
+  endif;
   if spare_valid then
     if spare = page then n := n + 1; endif;
   endif;
@@ -690,17 +1138,38 @@ begin
   return n;
 end;
 
--- units between the read pointer and the end of the reserved space
-function reserved(q: Queue): -MAX_LEN..UNITS + MAX_LEN;
+function is_free(page: Page): boolean;
+begin
+  for i := 0 to PAGES - 1 do
+    if i < free_n then
+      if free_list[i] = page then return true; endif;
+    endif;
+  end;
+  if fetching then
+    if fetch_page = page then return true; endif;
+  endif;
+  if spare_valid then
+    if spare = page then return true; endif;
+  endif;
+  if return_valid then
+    if return_page = page then return true; endif;
+  endif;
+  return false;
+end;
+
+-- units appended and not yet taken by a committed answer
+function reserved(q: Queue): -UNITS..2 * UNITS;
 var
   p: Page;
-  n: -MAX_LEN..UNITS + MAX_LEN;
+  n: -UNITS..2 * UNITS;
   k: 0..PAGES;
 begin
   n := 0;
   if !qs[q].empty & !in_ring(q, qs[q].wr_page) then
     -- the write pointer still names the end of a released page
-    if qs[q].wr_off != PAGE_UNITS | !(ws = WS_APPEND & ws_q = q & ws_alloc) then return UNITS + MAX_LEN; endif;
+    if qs[q].wr_off != PAGE_UNITS | !((ws = WS_HEADER | ws = WS_APPEND) & ws_q = q & ws_alloc) then
+      return 2 * UNITS;
+    endif;
   elsif !qs[q].empty then
     p := qs[q].head;
     n := -qs[q].rd;
@@ -712,8 +1181,13 @@ begin
     end;
     n := n + qs[q].wr_off;
   endif;
-  if ws = WS_APPEND & ws_q = q then n := n + ws_len; endif;
-  if (rs = RS_READ | rs = RS_UNLINK) & rs_q = q then n := n - rs_left; endif;
+  if ws = WS_HEADER | ws = WS_APPEND then
+    if ws_q = q then n := n + ws_len; endif;
+  endif;
+  n := n + flight(q) + stage_n[q];
+  if answer = AS_STREAM then
+    if req_q = q then n := n - as_left; endif;
+  endif;
   return n;
 end;
 
@@ -721,20 +1195,20 @@ function published_complete(q: Queue): boolean;
 var
   p: Page;
   s: Offset;
-  skip: 0..MAX_LEN;
+  skip: 0..STAGE;
+  total: -2 * MAX_LEN..UNITS + 2 * MAX_LEN;
 begin
-  if qs[q].published = 0 then return true; endif;
-  if qs[q].empty then return false; endif;
+  total := published[q] + published_change[q];
+  if total < 0 then return false; endif;
+  if qs[q].empty then return total = 0; endif;
   p := qs[q].head;
   s := qs[q].rd;
   skip := 0;
-  if rs = RS_UNLINK & rs_q = q then
-    p := rs_next;
-    s := 0;
+  if rs != RS_IDLE then
+    if rs_q = q then skip := rs_left; endif;
   endif;
-  if (rs = RS_READ | rs = RS_UNLINK) & rs_q = q then skip := rs_left; endif;
   for i := 1 to UNITS do
-    if i <= qs[q].published + skip then
+    if i <= total + skip then
       if s = PAGE_UNITS then
         if p = qs[q].tail then return false; endif;
         p := next_page[p];
@@ -752,20 +1226,26 @@ invariant "every page has exactly one owner"
   forall p: Page do owners(p) = 1 end;
 
 invariant "page counts match the rings"
-  forall q: Queue do ring_length(q) = qs[q].pages & qs[q].pages <= LIMIT end;
+  forall q: Queue do ring_length(q) = pages[q] & pages[q] <= LIMIT end;
 
 invariant "occupancy matches the reserved units"
-  forall q: Queue do qs[q].occupancy = reserved(q) end;
+  forall q: Queue do occupancy[q] + occupancy_change[q] = reserved(q) end;
 
 invariant "published units are complete"
   forall q: Queue do published_complete(q) end;
 
 invariant "no free page has a read outstanding"
   forall i: 0..RQ_DEPTH - 1 do
-    i >= rq_n | (forall j: 0..PAGES - 1 do j >= free_n | free_list[j] != rq[i].page end
-                 & (!spare_valid | spare != rq[i].page))
+    i >= rq_n | !is_free(rq[i].page)
   end;
 
+invariant "staging holds at most its size"
+  forall q: Queue do stage_n[q] + flight(q) <= STAGE end;
+
+invariant "a burst reads from the queue's read pointer"
+  rs != RS_READ | (!qs[rs_q].empty & qs[rs_q].head = rs_head & qs[rs_q].rd = rs_rd);
+
 liveness "the engine can drain"
-  !src_active & ws = WS_IDLE & rs = RS_IDLE & wq_n = 0 & rq_n = 0
-  & !return_valid & spare_valid & free_n = PAGES - 1;
+  !src_active & ws = WS_IDLE & rs = RS_IDLE & wq_n = 0 & rq_n = 0 & !publishing
+  & !return_valid & !fetching & spare_valid & free_n = PAGES - 1
+  & answer = AS_IDLE & !req_held & forall q: Queue do stage_n[q] = 0 end;
