@@ -29,9 +29,18 @@ Part                   What it does
 ``ecp5_clock``         Behavioural EHXPLLL and OSCG with the port names of the Yosys
                        cell library. The PLL locks 32 reference cycles after its input is
                        stable, and a testbench hook drops LOCK while its outputs run on.
-``tb_top``             The 25 MHz reference, the 1PPS input, relay logging, and a logger
-                       of the lookup requests seen at ``u_classifier`` (port, frame
-                       number and stamp), the only point inside the design it uses.
+``mdio_phy``           Clause 22 PHY management models at addresses 0 to 3 on each side,
+                       on pulled-up MDIO lines. Register r of PHY a on side s reads
+                       0x8000 + s x 0x2000 + a x 0x100 + r x 8 + 5 after reset, and an
+                       absent address reads 0xFFFF.
+``sdram_model``        The SDRAM on the probe's SDRAM pins, with its timing checks (see
+                       the SDRAM document).
+``tb_top``             The 25 MHz reference, the 1PPS input, relay logging, and loggers
+                       of points inside the design: the lookup requests at
+                       ``u_classifier``, the start-of-frame words at the parsers' header
+                       FIFO ports (the frame numbers the design gave), and the policer
+                       and early-drop decisions of ``u_capture`` in the order it made
+                       them.
 =====================  ==================================================================
 
 The runner (``tb/run_case.py``) reads a case from ``tests/cases``, builds the
@@ -41,7 +50,8 @@ into the host model's command file. The Verilator model is built once per
 change of any source file, keyed by a hash of their contents, under
 ``build/tb``. After the run it takes each frame's verdict from
 ``frame_verdict``. For a frame with RX_ER it reports ``lookup_issued`` from the
-lookup log, where the frame number of a port's frame k is k.
+lookup log. Frame numbers are taken from the start-of-frame words the design
+wrote, so lookups stay checked after a receive reset.
 
 Each check prints one line, ``PASS`` or ``FAIL``, and the run ends with
 ``N passed, M failed``. The runner exits non-zero on any failure, and also when
@@ -89,7 +99,29 @@ Commit                     Every frame's verdict is that of the old or the new r
 1PPS                       The time latched at the edge, and the time read after it, lie in
                            the window computed from the times of the load, the edge and the
                            reads.
+MDIO                       Every management frame the PHY models see equals the host's
+                           MDIO_CMD, read data comes back in MDIO_STATUS, and a command
+                           written while busy answers REFUSED.
+Host framing               Every word the probe sends decodes with ``sandakan.link``.
+Capture decisions          The policer's and early drop's decisions, taken from the design
+                           in its order, equal ``Policer`` and ``RandomEarlyDrop`` fed the
+                           same sequence. Records that reach the policer slot while its
+                           counts are cleared are logged and must fall inside the clear.
+Capture records            Each record equals ``record_words`` of its frame, with the queue
+                           from the flow hash and QUEUE_MAP and the stamp of its lookup.
+                           Records of one queue arrive in the order queued, none twice.
+Drop points                Every frame that asks for capture and is not delivered is counted
+                           in CAPTURE_DROPS, CAPTURE_OVERRUNS, POLICER_DROPS, RED_DROPS or
+                           QUEUE_DROPS as the interface's Drop points says, or falls near a
+                           core or SDRAM reset. POLICER_DROPS and RED_DROPS must be exact.
 =========================  =================================================================
+
+A record is matched to its frame through the destination address, which
+carries the port and frame index, so a captured runt must keep at least 6 bytes.
+``records_idle_us`` waits for the traffic to end and then for a gap in the
+records, counted from the end of the traffic at the earliest. A case that
+resets the SDRAM must run at least 103 us past the release, because the
+controller initializes the memory again before any record is written.
 
 A reset window runs from shortly before the reset write (2 us unless the case
 says otherwise) to a few microseconds after it. Inside a core window a frame
@@ -123,6 +155,10 @@ Line                                 Meaning
 ``relay M``, ``relay_state``         relay pins inline equal M, and RELAY_STATE equals the pins
 ``raw W [be=B] [response=S]``        a raw host word, with or without a response
 ``mark NAME``                        a named point for windows and checks
+``mdio W|R SIDE PHY REG [DATA]``     an MDIO_CMD, then a poll of MDIO_STATUS and its check
+``credit_window N``                  keep every queue's credit topped up to N words
+``records_idle_us N``                wait for the traffic to end and then N us without records
+``capture_counters``                 read every capture and ring counter for the drop check
 ===================================  =========================================================
 
 Every line may carry ``mark=NAME``. Before the case's script the runner waits
@@ -179,6 +215,34 @@ dr11_stamps (3 seeds)            DR-11   145 each  5 to 8  yes    eight ports st
 dr13_worst_header                DR-13   145       7       yes    tag and 60-byte IPv4 header on all ports at once
 pps_align                                132       6       yes    41.999999248 becomes 42.000000000, and a time
                                                                   105 us past the second keeps its second
+mdio                                     307       9       yes    writes and reads on both sides beside line rate,
+                                                                  an absent PHY, a command refused while busy
+jumbo_forward                            532       14      yes    9,600-byte frames whole, a jumbo and minimum mix
+                                                                  with the transmit clock 200 ppm slow, latency
+tcp20_port_rule                          473       13      yes    a 20-byte TCP datagram padded to 64 bytes does
+                                                                  not match a rule on port 0
+default_commit                   DR-22   717       20      yes    each lookup takes the rules and default of one
+                                                                  bank across a commit
+dr01_capture_overload            DR-01   860       23      yes    every frame captured with snap 1,518, UDP
+                                                                  dropped by rule, every verdict its own
+dr08_single_capture              DR-08   434       11      yes    one capture on a quiet link reaches the host
+                                                                  within 12 us of its SFD
+dr09_fragments                   DR-09   531       15      yes    every fragment of a datagram in one queue
+dr12_host_stall                  DR-12   751       20      yes    the host stops reading for 60 us, no record lost
+dr16_reset_mid_record            DR-16   518       13      yes    core and SDRAM resets while long records stream,
+                                                                  one record cut, padded and aborted
+dr17_core_reset_capture          DR-17   319       9       yes    after a core reset the counts are cleared before
+                                                                  any admission
+capture_policer_shared                   246       8       yes    one channel from all eight ports, the interval
+                                                                  rolling over three times mid-burst
+capture_red_fill                         453       13      yes    early drop as the queues fill, then drained
+capture_flow_both_ways                   249       7       yes    both directions of a flow in one queue
+capture_snap_2047                        346       9       yes    every byte of 1,518-byte frames delivered
+capture_runt_burst               DR-19   324       8       yes    runt trains captured whole, CAPTURE_OVERRUNS 0
+capture_domain_resets                    670       19      no     each domain reset alone while capture runs, a
+                                                                  register read across each release
+capture_rate_full                        10,259    411     no     1.2 Gb/s of records for 10 ms (make full)
+dr12_host_stall_full             DR-12   700,000   \-      no     the whole-probe 100 ms stall, run only by name
 ===============================  ======  ========  ======  =====  ================================================
 
 The two DR-03 cases that stop on their time limit are listed with the sum of
@@ -229,25 +293,90 @@ A run against a deliberately wrong case (an ID of 0x53504342, and verdicts
 taken from a rule set loaded into the bank not in force) failed as it should,
 with 91 failed checks and exit status 1.
 
-Capture path
-------------
+With the capture path built, ``python3 tb/run_case.py --all --coverage 90 --jobs
+8`` at commit 2be427b printed 1,337 passed and 2 failed over 37 runs, with line
+coverage of ``rtl/`` at 96.4 % (4,004 of 4,153 lines). The least covered files
+were ring_registers (82 %), classifier_encode (83 %) and capture_policer (86 %).
+The two failures are a listed miss: in capture_domain_resets a receive reset
+flushes records its capture buffer had published and the core had not read, and
+no counter sees them (README, known issues). The first integrated run had failed
+in three capture cases, each traced to the case or the runner and not the
+design (a budget that admitted too few records, a run ending before the backlog
+left, and records lost at a core reset judged by a fixed margin instead of by
+reader order).
 
-The policer, distributor, SDRAM rings and capture records are not built yet, so
-these cases are not written. Each will compare the records that reach the host
-against ``record_words`` of the model.
+Capture path at full length
+---------------------------
 
-======  =================================================================================
-Row     What the case will check
-======  =================================================================================
-DR-01   Capture overload with a drop rule active: eight ports at line rate, every frame
-        captured with snap 1,518 and budgets above what the SDRAM can take. Every frame
-        still gets its own verdict, and the capture overflow is counted.
-DR-08   A single captured frame to an otherwise quiet queue reaches the host within the
-        bound set by the 10 us partial-batch timeout.
-DR-09   Every fragment of a datagram lands in one queue, the first one included.
-DR-12   Full-length run outside CI: a 100 ms host stall at 1.2 Gb/s of capture, no record
-        lost, and the drain time recorded.
-======  =================================================================================
+A 100 ms stall of the whole probe would take about eight hours of simulation,
+so ``tb/full`` runs the capture back end alone at full length: records offered
+to the real ring engine at 1.2 Gb/s, the SDRAM controller with the SDRAM model,
+and the host block with the bridge pin cells and a bridge chip model that grants
+credit, stalls and checks every record. ``make full`` runs it with a 100 ms stall
+and a 20 ms rate window per record mix, and ``--short`` (a 2 ms stall) runs in
+CI. The checker fails on a lost, duplicated, reordered or corrupted record, on
+any SDRAM timing violation, on a delivered rate under 99 % of 1.2 Gb/s, and on a
+drain that does not finish. Its figures are in the run record
+(``runs/capture/full_length.md``). ``make full`` also runs capture_rate_full,
+10 ms of 1.2 Gb/s of records through the whole probe (``runs/capture/rate_full.md``).
+
+Unit testbenches
+----------------
+
+Every ``tb/unit/*/run.sh`` runs in CI, and each has a switch that makes it fail
+on purpose.
+
+==============  ==============================================================  ======================
+Testbench       What it checks                                                  Seen failing with
+==============  ==============================================================  ======================
+port            capture records byte for byte (2,047-byte snap of a 1,518-byte  ``+wrong_capture``,
+                frame, 9,600-byte frame), jumbo frames whole and cut, full      ``+wrong_expectation``
+                capture buffer, a start in the commit cycle, reset edges, the
+                jumbo and minimum mix at 200 ppm
+parser          keys against ``parse`` with the total length, runt verdicts     ``--break-expectation``
+                with stamps in frame order, the worst legal runt flood with
+                every stamp right
+classifier      lookups against the model over commits, banked default and      ``--corrupt``,
+                runt actions, the DP16KD pin use against Yosys's own mapping    ``--corrupt-runt``,
+                                                                                ``--corrupt-ram``
+host            control block, register crossing, record requests and credit,   ``+wrong=150``
+                bridge pins, safety monitor, statistics at the worst rate
+time_base       1PPS alignment from both sides, frequency word, gray count      wrong expectation
+lib             dual-clock FIFO and toggle, either side reset alone, at four    ``--old``
+                clock pairs, with random metastability resolution
+policer         44,450 offers against ``Policer``, intervals rolling over,      ``--corrupt``,
+                the clear, a budget write meeting a count write, the scrubber   ``--mutant``
+distributor     queues, R and drops against the model, the worked example       ``--corrupt``,
+                                                                                ``--mutant``
+capture         hashes, policer, early drop and every record against the        ``--corrupt``,
+                model, runt trains (DR-19), fairness under a runt flood,        ``--core``
+                resets part way through a record
+sdram           random and ring-like traffic, every read checked, 2.4 Gb/s      ``+corrupt``,
+                sustained, the 10 us partial batch, a reset in mid-traffic      ``faults.sh`` (eleven
+                                                                                model checks)
+ring            every protocol finding as a directed case, random traffic with  ``--corrupt=stall``,
+                aborts and resets, page accounting, the record rate             ``return``, ``publish``,
+                                                                                ``lock``
+full --short    the back end with a 2 ms stall, above                           ``--corrupt=...``
+==============  ==============================================================  ======================
+
+Unit sizes
+----------
+
+``python3 flow/unit_sizes.py`` synthesizes every unit alone with the settings of
+the whole-design synthesis and compares it with the plan's estimates. It fails
+when a unit does not synthesize, a cell count cannot be read, or nextpnr's LUT
+count of the whole design differs from LUT4 + 2 x CCU2C + 6 x DPR16X4. It runs
+outside CI in about three minutes (``runs/synth/units.md``).
+
+Planted faults
+--------------
+
+``tests/mutants.tsv`` lists the planted faults and ``make mutants`` runs each
+against its check in a copy of the tree. M01 and M03 left the table because the
+lines they changed are gone (the FIFO and the host link were rewritten), and M06
+to M10 were drawn in the crossing cells, the host link, the policer, the SDRAM
+controller and the record FIFO. All eight rows are caught.
 
 Running
 -------

@@ -51,18 +51,36 @@ check() {
 
 printf '| Run | Expected | Result | States, rules, time |\n|---|---|---|---|\n' >"$summary"
 
-# models as specified
-for model in ring_messages ring_pipeline; do
-    check "$model" "$here/$model.m"
+# Models as specified, and the pipeline model again with one unit of staging,
+# where a record is longer than the staging buffer.
+while read -r name model edit; do
+    [ -z "$name" ] && continue
+    source=$here/$model.m
+    if [ -n "$edit" ]; then
+        source=$out/$name.m
+        sed "$edit" "$here/$model.m" >"$source"
+        if cmp -s "$source" "$here/$model.m"; then
+            echo "FAIL $name: '$edit' changed nothing"
+            status=1
+            continue
+        fi
+    fi
+    check "$name" "$source"
     verdict=FAIL
     [ "$result" = pass ] && verdict=ok
     [ $verdict = ok ] || status=1
-    echo "$verdict $model: $result ($figures)"
-    printf '| %s | no error | %s | %s |\n' "$model" "$result" "$figures" >>"$summary"
-done
+    echo "$verdict $name: $result ($figures)"
+    printf '| %s | no error | %s | %s |\n' "$name" "$result" "$figures" >>"$summary"
+done <<'LIST'
+ring_messages ring_messages
+ring_pipeline ring_pipeline
+ring_pipeline_stage1 ring_pipeline s/^  STAGE: 2;/  STAGE: 1;/
+bridge_offers bridge_offers
+LIST
 
 # Each counterexample is replayed by turning its fix off. A single thread
 # keeps the search order, and so the first error found, the same every run.
+# An expectation of "pass" marks a fix whose fault can no longer be reached.
 while read -r model switch threads expected; do
     [ -z "$model" ] && continue
     variant=$out/${model}_no_${switch,,}.m
@@ -74,24 +92,34 @@ while read -r model switch threads expected; do
     fi
     check "$(basename "$variant" .m)" "$variant" "$threads"
     verdict=FAIL
-    if [ "$result" = error ] && grep -qE -- "$expected" "$out/$(basename "$variant" .m).log"; then
+    if [ "$expected" = pass ]; then
+        [ "$result" = pass ] && verdict=ok
+    elif [ "$result" = error ] && grep -qE -- "$expected" "$out/$(basename "$variant" .m).log"; then
         verdict=ok
     fi
     [ $verdict = ok ] || status=1
     echo "$verdict $model without $switch: $result, expecting '$expected' ($figures)"
     printf '| %s without %s | %s | %s | %s |\n' "$model" "$switch" "${expected//|/ or }" "$result" "$figures" >>"$summary"
 done <<'LIST'
-ring_messages PUBLISH_BY_COUNT 1 fetch of an (unwritten|incomplete) record
+ring_messages PUBLISH_BY_COUNT 1 read-ahead of an (unwritten unit|incomplete record)
 ring_messages ROLLBACK_CHECKS_HEAD 1 every page has exactly one owner
 ring_messages PUBLISH_ON_COMPLETION 1 published units are complete
 ring_messages RELEASE_ON_COMPLETION 1 no free page has a read outstanding
 ring_messages ROLLBACK_PAGE 1 next_page\[ws_page\] within rule "append"
+ring_messages ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun
 ring_messages BRIDGE_CANCELS_ON_RESET 0 liveness property "the system can drain" violated
 ring_pipeline RETURN_REGISTER 1 two free-list writes in one cycle
 ring_pipeline EMPTY_STALL 1 queue emptied under the write side|every page has exactly one owner
 ring_pipeline ROLLBACK_STALL 1 every page has exactly one owner
 ring_pipeline UNLINK_BYPASS 1 every page has exactly one owner
-ring_pipeline RETURN_DRAINS_FIRST 1 return register overrun
+ring_pipeline RETURN_DRAINS_FIRST 0 pass
+ring_pipeline NEXT_WAIT 1 queue emptied under the write side
+ring_pipeline BUSY_NOT_CHOSEN 1 published units are complete
+ring_pipeline ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun
+ring_pipeline POP_AFTER_POP 1 answer pops an empty staging buffer
+bridge_offers WITHHOLD_AFTER_REFUSAL 1 host sees a wrong or misordered word
+bridge_offers SKIP_OFFER_IN_FLIGHT 1 host sees a wrong or misordered word
+bridge_offers SHIFT_ON_LATE_ACCEPT 1 an empty window has nothing in flight
 LIST
 
 if [ $status -ne 0 ]; then

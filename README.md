@@ -4,10 +4,11 @@ The SystemVerilog image of an eight-port gigabit inline monitoring probe on a
 Lattice LFE5U-85F in CABGA554. Four copper tap pairs are forwarded port to port
 in cut-through. Every frame is parsed, stamped at its start in its own receive
 domain and classified against up to 512 five-tuple rules by decomposition, and
-its verdict decides whether the partner port sends it. A host reaches every
-register through a 32-bit USB 3 FIFO bridge, which will also carry the capture
-records once the capture path is built. A Python rule compiler and a bit-exact
-model ship with the image.
+its verdict decides whether the partner port sends it and whether it is offered
+for capture. Captures are policed per virtual channel, spread over eight host
+queues by a symmetric flow hash, kept as linked page rings in SDRAM, and
+delivered over a 32-bit USB 3 FIFO bridge that also carries the host's register
+bus. A Python rule compiler and a bit-exact model ship with the image.
 
 ## Building and testing
 
@@ -15,138 +16,189 @@ The test command is
 
     make ci
 
-which runs, in this order: Verilator lint of the whole top level, the five
-unit testbenches, Yosys synthesis of the whole design for the LFE5U-85F, the
-pin and bank check, packing for the device with nextpnr-ecp5, the planted-fault
-run, and pytest (compiler, model, pin, flow-report and top-level tests). `.ci/run`
-installs what it needs and calls `make ci`. Stages are redone when the content
-of their inputs changes, and all products go to `build/`.
+which runs, in this order: Verilator lint of the whole top level, every unit
+testbench (`tb/unit/*/run.sh`) and the short run of the capture back end
+(`tb/full/run.sh --short`), Yosys synthesis of the whole design for the
+LFE5U-85F, the pin and bank check, packing for the device with nextpnr-ecp5,
+the planted-fault run, and pytest (compiler, model, pin, flow-report and
+top-level tests, the last running every top-level case marked for CI).
+`.ci/run` installs what it needs and calls `make ci`. Stages are redone when
+the content of their inputs changes, and all products go to `build/`.
 
 Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route at speed grade 8 on the committed seed (1) and seeds 2 to 4 side by side, bitstreams, the placement picture, the summary and the routed crossing report |
+| `make pnr` | full-device place and route at speed grade 8 on the committed seed (1) and seeds 2 to 4 side by side, bitstreams, the hold bound and I/O timing checks of every seed, the placement picture, the summary and the routed crossing report |
 | `make pnr7` | the same at speed grade 7 |
 | `make coverage` | every top-level case with line coverage, failing under 90 % of the RTL's lines |
-| `make gate` | two top-level cases on the synthesized netlist |
+| `make full` | the capture back end at full length with a 100 ms host stall, and 10 ms of capture at 1.2 Gb/s through the whole probe |
+| `make gate` | two top-level cases on the synthesized netlist, and the DP16KD model read a second time through Yosys's block RAM mapping |
 | `make four-state` | the netlist in Icarus, failing on any unknown control output after reset |
-| `make model` | the two Murphi models of the capture-queue protocol and the replay of every counterexample (needs Debian's rumur, which the script installs) |
-| `make release` | `ci`, `coverage`, `gate`, `four-state`, `model` and `pnr` |
+| `make model` | the Murphi models of the capture-queue protocol and of the bridge's write offers, and the replay of every counterexample (needs Debian's rumur, which the script installs) |
+| `python3 flow/unit_sizes.py` | every unit synthesized alone against the plan's estimates |
+| `make release` | `ci`, `coverage`, `gate`, `four-state`, `model`, `full` and `pnr` |
 
 ## Layout
 
 | Path | Contents |
 |---|---|
-| `rtl/` | the design: `top`, `port` (RGMII MACs, buffers, forwarders), `core` (parser, time base), `classifier`, `host` (bridge, control block, registers, statistics, safety monitor), `lib` (clock-crossing cells), `pkg` |
+| `rtl/` | the design: `top`, `port` (RGMII MACs, buffers, forwarders), `core` (parser, time base), `classifier`, `capture` (capture core, flow hash, policer, distributor), `ring` (ring engine), `sdram` (SDRAM controller and its pins), `host` (bridge and its pins, control block, registers, statistics, safety monitor), `lib` (clock-crossing cells), `pkg` |
 | `python/sandakan/` | rule compiler (`python -m sandakan.rulec`), bit-exact model, host link framing |
-| `tb/` | top-level testbench and runner, unit testbenches, gate-level harness, simulation models of the vendor cells |
+| `tb/` | top-level testbench and runner, unit testbenches, the full-length back-end bench, gate-level harness, simulation models of the vendor cells and of the SDRAM |
 | `tests/` | pytest suites, top-level cases and rule sets (`tests/cases`), the planted-fault table |
-| `formal/murphi/` | capture-queue protocol models |
+| `formal/murphi/` | capture-queue protocol models and the bridge offer model |
 | `constraints/` | the LPF, generated by `flow/pinplan.py` |
-| `flow/` | synthesis, place and route, pin check, reports, placement picture, planted faults |
-| `doc/` | specification, interface, clock and reset plan, pin and bank plan, design review, verification plan, compiler and model documents, capture queues |
+| `flow/` | synthesis, place and route, pin check, hold bound, I/O timing, reports, placement picture, planted faults, unit sizes |
+| `doc/` | specification, interface, clock and reset plan, pin and bank plan, I/O timing, SDRAM, design review, verification plan, compiler and model documents, capture queues |
 | `runs/` | records of the runs that decided something |
 
 ## Status
 
-The RTL last changed at commit 2f94413. Every figure below names its run, and
-the run records are under `runs/`.
+The RTL last changed at commit 2be427b's parent, 145e827, which 2be427b only
+followed with a router setting. Every figure below names its run, and the run
+records are under `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| Compiler, model, pin, flow-report and top-level pytest tests | 204 pass | `.ci/run` on a clean clone of commit 55e372a with an empty HOME, 8 min 22 s in all |
-| Lint of the whole top level | clean | the same CI run |
-| Unit testbenches (classifier, port pair, parser, time base, host side) | all pass, each seen failing on a wrong expectation | the same CI run |
-| Planted faults | 4 of 4 caught, 1 more listed as equivalent | same CI run |
-| Top-level cases against the model | 728 checks pass, 0 fail, 22 runs | `make coverage` at commit ee5c771 |
-| RTL line coverage of the top-level cases | 92.7 % (1,663 of 1,793 lines) against 90 % | same run |
-| First byte in to first byte out, worst headers on all eight ports at once | worst 1,527 ns against 2 us | case dr13_worst_header, same run |
-| Stamps of simultaneous frames on eight ports | within 7.5 ns against 16 ns | case dr13_worst_header, same run |
-| Runt flood on one port beside line rate on the others | worst latency 1,265 ns, no frame lost | case dr05_runt_flood, same run |
-| Every clock at speed grade 8, on the committed seed and all three others | core_clk 138.2 to 146.2 MHz, tx_clk 131.0 to 149.3, receive clocks 150.8 and up, bridge_clk 102.2 to 107.4 against 100 | `make pnr`, run 6, commit 2f94413, `runs/pnr/grade8.md` |
-| Bitstream | packs on all four seeds | same run |
-| Routed crossings | 173 synchronizers within their bounds, time-count bit skew 0.58 ns at worst | same run, seed 1 |
+| CI on a clean clone with an empty HOME | green | see the closing line of this table's last row |
+| Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 1) | `make coverage` at commit 2be427b |
+| RTL line coverage of the top-level cases | 96.4 % (4,004 of 4,153 lines) against 90 % | same run |
+| First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
+| Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
+| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model | `python3 tb/run_case.py capture_rate_full` at commit bf76701, `runs/capture/rate_full.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | no record lost, drain in 333.7 ms | `tb/full/run.sh --full`, `runs/capture/full_length.md` |
+| SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
+| Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
+| Planted faults | 8 of 8 caught | `make mutants` at commit 319031b |
+| Capture-queue protocol | both models pass with drain proved without resets, every counterexample replays | `make model`, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
-| Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (white-box lookup log) | `make gate`, `runs/gate/gate.md` |
-| No unknown control output after reset, four-state | none in 40 us | `make four-state`, `runs/gate/gate.md` |
-| Capture-queue protocol | both models pass with deadlock freedom, 11 counterexamples replay | `make model`, `runs/model/murphi.md` |
+| Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built
 
 | Item | State |
 |---|---|
-| Hold timing | not checked: nextpnr-ecp5 reports setup only |
-| Capture path: policer, distributor, SDRAM controller, ring engine | not built, SDRAM pins held idle, record stream tied off |
-| Speed grade 7 | not met: core_clk 118.5 to 122.0 MHz, tx_clk 112.6 to 123.8, bridge_clk 90.3 to 97.1 with the grade 8 netlist unchanged (`make pnr7`, commit 927f3a2, `runs/pnr/grade7.md`) |
+| Every clock at speed grade 8 with the capture path | see the place-and-route record, `runs/pnr/grade8.md` |
+| Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
-| Interface timing budgets (RGMII, bridge, SDRAM) | not written |
-| Full-length Verilator runs at the stated rates | not run |
+| Out-of-context margin of a third | capture core 136.5 to 166.4 MHz against 167 (`flow/ooc.sh`, commit 6e345b7), port pair 166.4 MHz on one seed of four |
+| Every lost capture counted | a receive reset flushes published, unread records uncounted (known issue 1) |
+
+## Unit sizes
+
+Each unit synthesized alone at commit 145e827 with `python3 flow/unit_sizes.py`
+(`runs/synth/units.md`). LUT sites are LUT4 + 2 x CCU2C + 6 x DPR16X4, which is
+nextpnr's count before packing. Packing adds about 7 % in carry cells.
+
+| Unit | RTL | LUT sites | Estimate | EBRs | Estimate |
+|---|---|--:|--:|--:|--:|
+| RGMII MAC with buffers and counters | `port_pair` less `port_tx`, x 4 | 8,808 | 16,000 | 24 | 24 |
+| Parser and timestamper, per pair | `parser`, x 4 | 7,124 | 5,600 | 4 | 4 |
+| Rule classifier | `classifier` | 3,549 | 9,500 | 74 | 72 |
+| Channel policer | `capture_policer` | 478 | 2,500 | 16 | 16 |
+| Inline forwarder, per pair | `port_tx`, x 8 | 3,808 | 4,800 | 16 | 16 |
+| Flow hash and queue distributor | `capture_core` less `capture_policer` | 8,425 | 3,000 | 2 | 2 |
+| SDRAM controller and queue rings | `ring_engine`, `sdram_ctrl` | 5,780 | 4,000 | 6 | 8 |
+| Bridge, register bus, statistics | `host_block`, `bridge_pins`, `safety_monitor` | 4,084 | 3,500 | 8 | 8 |
+| 1PPS time base | `time_base` | 512 | 600 | 0 | 0 |
+| Sum of the units | | 42,568 | 49,500 | 150 | 150 |
+| Whole design | `probe_top` | 41,507 | 49,500 | 150 | 150 |
+
+The large differences have plain causes, read from the synthesis. The MAC,
+classifier and policer came in well under their estimates because their
+storage is in block RAM rather than logic. The flow hash and distributor row
+holds the eight capture readers, their decision FIFOs and the merge (about
+5,970 LUT sites), which the plan has no row for; the hash and distributor alone
+are 2,549 against 3,000. The parser carries its runt-verdict and event queues
+in distributed RAM, and the ring engine its per-queue fields.
 
 ## Known issues
 
-Each has its reason. A test that fails stays in and is listed here; none fails
-at present.
+Each has its reason. A test that fails stays in and is listed here.
 
-1. The capture path is not built. The capture buffers are written but nothing
-   reads their data, so synthesis removes their block RAMs and the EBR count
-   (106) is below the plan's. The top-level cases of DR-01, DR-08, DR-09 and
-   DR-12 are described in the verification plan but cannot run.
-2. nextpnr-ecp5 gives no hold analysis, so hold is unchecked.
-3. The RGMII, bridge and SDRAM I/O timing is not budgeted. The receive clocks
-   reach the DDR input cells through PCLK and a global buffer, whose insertion
-   delay against the center-aligned data has not been worked out, and no input
-   delay is used. Out-of-context runs of the port pair use fabric stand-ins for
-   the DDR cells, because nextpnr refuses them without pads.
-4. The crossing report measures routed net delay into each synchronizer, not
-   the clock insertion difference between two receive domains, so the
-   per-port part of the time-count bound in the clock and reset plan is not
-   checked.
-5. bridge_clk meets 100 MHz with 2 % to spare on its worst seed, on the path
-   from the byte-enable register through the command decode.
-6. The classifier instantiates DP16KD directly, and its wrapper and its
-   simulation model share one reading of the cell's port usage, so a wrong
-   assumption would pass simulation. Both output enables are tied high in
-   36-bit mode.
-7. Runts can take a capture action (RUNT_ACTION), and a runt flood of up to
-   7.8 Mpps per port would exceed what the policer and distributor accept. No
-   rule exists yet.
-8. The capture copy of a frame holds its first 128 bytes, while snap lengths go
-   to 2,047 bytes.
-9. A frame that takes the no-verdict action leaves about 1,884 ns after its
-   first byte arrived, close to the 2 us limit.
-10. A peer that sends 8-byte gaps continuously into a transmit clock 200 ppm
-    slower fills the forward buffer, and frames are then dropped at receive
-    (counted in FORWARD_DROPS).
-11. The dual-clock FIFO's in-reset flags reach the units as data with an
-    asynchronous edge, so in rare cases a frame cut by a reset may end without
-    TX_ER.
-12. `toggle_sync` resets only its source side, so a reset of one side alone can
-    give a false event. The forwarder resets both sides together to avoid it.
+1. A receive reset flushes the records that its capture buffer has published
+   and the core has not yet read, and no counter sees them. The case
+   capture_domain_resets fails on it (CAPTURE_OVERRUNS of port 1 is 1, the
+   runner expects 4 to 8). Interface, Drop points, states the loss.
+2. nextpnr-ecp5 times hold only between registers of one clock, with the
+   largest wire delays and no delay on the primary clock network. `make pnr`
+   adds a least-delay hold bound from the SDF (`flow/hold_bound.py`) with an
+   assumed 0.10 ns skew margin, which has no common-path correction on clocks
+   in fabric routing. Crossings are bounded by `flow/crossing_report.py`.
+3. The RGMII, bridge and SDRAM budgets rest on assumed device, PHY, bridge
+   chip, SDRAM part and board figures, each marked in its document. The bridge
+   input hold rests on the data sheet's figure for a registered input with a
+   delay, which must be confirmed.
+4. Probe-to-host words go out at most one every two bridge cycles (1.6 Gb/s),
+   because txe_n is answered from its pin register, and a refused word costs
+   four cycles. With 20 % of words refused at random the record stream falls to
+   about 1.0 Gb/s, below 1.2 Gb/s. rd_n stays low during a read turn while
+   rxf_n is high, which the bridge chip's data sheet must allow.
+5. The host link carries about 48.7 M record words/s, so a 100 ms stall at
+   1.2 Gb/s takes about 0.33 s to drain, and stalls repeated faster than about
+   every 0.43 s would fill the SDRAM.
+6. Yosys ships DP16KD as a black box, so `make gate` and the classifier unit
+   testbench read the DP16KD model a second time through Yosys's block RAM
+   mapping. That mapping never uses the output register, so the classifier's
+   block RAMs in OUTREG mode and the policer's 4,096 x 4 mode are read by our
+   own model alone. The policer's unit testbench uses a model of that mode of
+   its own, which corrupts a read that meets a write.
+7. The capture core reaches 136.5 to 166.4 MHz out of context at grade 8 on
+   four seeds against the 167 MHz margin target (the merge's free of the pipe
+   entry), and port_pair 166.4 MHz on one of four seeds (the forward FIFO's
+   level path).
+8. The Murphi pipeline model follows the ring engine's cycle before its last
+   re-pipelining. The delayed write pointer and publish entry and the burst
+   chosen three cycles ahead are not modeled, and a hand-made copy covering
+   the rest is not part of `make model`. P5 (return register overrun) is
+   unreachable in the models and watched by an assertion in the RTL, not
+   proven at full size. The message model and its liveness replay take 118 s
+   and 152 s of their 300 s limit on 15 threads.
+9. The ring engine's findings S1 to S4 of the protocol models are directed
+   cases of the ring unit testbench only once they land there (Verification).
+10. A runt's snap length and channel are taken two to four cycles after its
+    verdict, so a commit in that window can pair one bank's capture bit with
+    the other bank's snap and channel.
+11. A frame cut at 9,600 bytes counts in TX_ABORTS together with frames cut by
+    RX_ER or a lost receive clock, because the EOF word has no spare bit. The
+    forward buffer's admission reserve is derived and not tested at its edge.
+12. A header refused in the cycles after an rx reset release is counted only if
+    another frame arrives before the next rx reset, and the SOF lost field
+    saturates at 15. Under a header overload beyond any legal rate, or a
+    classifier stall of more than about 200 cycles, the parser drops frames
+    whose SOF it reads too late to stamp (HEADER_DROPS).
 13. The statistics reset tags can alias after 16 core resets within about 1,000
     core cycles, and counters lag their events by up to about 200 core cycles
     in a burst.
-14. A start-of-frame word that waits 2 us or more in its header FIFO (possible
-    when a runt flood back-pressures the parser) gets a stamp off by a multiple
-    of 2.048 us, undetected.
-15. Stamps are about 24 ns early, the same for every port. A 1PPS edge is
-    latched 16 to 24 ns late. Neither is corrected.
-16. Neither the parser nor the model checks the IPv4 total length, so Ethernet
-    padding after a short datagram can be read as ports.
-17. DEFAULT_ACTION is not banked with the rule tables.
-18. The parser of one pair uses about 1,510 LUTs against the plan's 1,400.
-19. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
+14. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
+    are within -3.0 to +0.3 ns of the first byte after the SFD at the pins,
+    plus 0 to 8 ns of quantization (I/O timing document).
+15. The crossing report measures routed net delay into each synchronizer. The
+    spread of receive clock insertion between ports is an assumed 1.0 ns.
+16. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
+    the capture readers and merge (about 5,970 LUT sites) have no row in the
+    plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
+17. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
+    elaborates the design flat, so the arbiter is not kept as a module of its
+    own as its comment says.
+18. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
     MHz, whose tolerance (15 %) is an assumption.
-20. A core reset restarts the time base at zero, so the host must reload it.
-21. The top-level testbench does not test MDIO (its RTL line coverage is 47 %),
-    does not vary RGMII setup margin, and assumes a port's k-th frame has frame
-    number k, so its lookup checks are off on ports after an rx reset.
-22. The gate-level runs are zero-delay on the synthesized, not the routed,
-    netlist. The four-state run sees an idle board only, and the Icarus models
-    of the PLL, oscillator and block RAM are separate code from `tb/models`.
-23. The Murphi liveness replay takes 202 of its 300 s limit on 15 threads and
-    may time out on a smaller machine.
+19. A core reset restarts the time base at zero, so the host must reload it.
+20. The top-level testbench does not vary RGMII setup margin, and a captured
+    runt under 6 bytes cannot be matched to its frame, so the capture side of
+    the 1-byte runt flood is not checked.
+21. The gate-level runs are zero-delay on the synthesized, not the routed,
+    netlist, and do not include a capture case, because the capture checks
+    read signals inside the design. The four-state run sees an idle board
+    only.
+22. The whole-probe 100 ms stall (dr12_host_stall_full) would take about eight
+    hours and was not run. The back end alone runs it at full length.
+23. If the PLL stops, the SDRAM pin registers keep their last levels until the
+    clock returns. The SDRAM controller issues row commands only for the next
+    word, so a row change costs tRP and tRCD in full.
 24. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
-    lanes, strapped bridge pins, and bank 8's dual-purpose pins as user I/O.
+    lanes, strapped bridge pins, bank 8's dual-purpose pins as user I/O, and a
+    bridge chip that allows rd_n low while rxf_n is high.

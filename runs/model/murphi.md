@@ -145,3 +145,27 @@ The message model and its liveness replay take 118 s and 152 s against the
 yet for S1 to S4. Its assertions cover S2 and S3 (burst within published,
 staging overrun), and nothing in the RTL checks for a pop of an empty staging
 buffer (S4).
+
+## Bridge write offers
+
+The bridge's write offers became a protocol of their own once every bridge pin
+moved into its I/O cell: txe_n answers an offer two edges late, so the probe
+offers speculatively from a window of three words and withholds the offer after
+a refusal. `formal/murphi/bridge_offers.m` models the offers, the chip's answers
+and the window cycle by cycle, and checks delivery order, no double offer and
+that an empty window has nothing in flight, with the liveness property that a
+word can always get through. It was written after the RTL, not before, and it
+leaves out the bus turns and frame building.
+
+Run of `bash formal/murphi/run.sh build/model_lead` at commit 319031b with the
+model added (all runs as expected, exit 0):
+
+| Run | Expected | Result | States |
+|---|---|---|---|
+| bridge_offers | no error | pass | 300 |
+| bridge_offers without WITHHOLD_AFTER_REFUSAL | host sees a wrong or misordered word | error | 50 |
+| bridge_offers without SKIP_OFFER_IN_FLIGHT | host sees a wrong or misordered word | error | 36 |
+| bridge_offers without SHIFT_ON_LATE_ACCEPT | an empty window has nothing in flight | error | 38 |
+
+The ring model figures of the same run agree with the table above within a few
+seconds (ring_messages liveness replay 119 s).
