@@ -1375,6 +1375,11 @@ module ring_control import probe_pkg::*; #(
                           || fetch_len > st_room[fetch_q])));
     stall_on_start_or_rollback: assert property (@(posedge clk) disable iff (rst)
         !(data_issue && write_risk && rs_q == ws_q));
+    // The last read of a page must see the tail as it is now, not as it was before a link or rollback.
+    last_read_sees_tail: assert property (@(posedge clk) disable iff (rst)
+        !(release_issue && tail_match != (q_tail[rs_q] == rs_head)));
+    stage_underrun: assert property (@(posedge clk) disable iff (rst)
+        !(stage_pop && st_count[request_q] == '0));
 `endif
 
 endmodule

@@ -38,6 +38,11 @@ module ring_memory #(
     bit  hold_reads      = 0;
     bit  hold_release    = 0;
     int  release_budget  = 0;
+    int  read_budget     = 0;
+    // Accepting the read at gate_after closes the gate, and rd_ready stays low until the
+    // testbench clears gate_reads.
+    bit  gate_reads      = 0;
+    longint gate_after   = -1;
     int  errors          = 0;
     longint words_written = 0;
     longint words_read    = 0;
@@ -109,10 +114,16 @@ module ring_memory #(
             // Acceptance
             if (wr_valid && wr_ready)
                 write_queue.push_back('{wr_addr, wr_data, wr_last, now});
-            if (rd_valid && rd_ready)
+            if (rd_valid && rd_ready) begin
                 read_queue.push_back('{rd_addr, rd_tag, now});
+                if (longint'(rd_addr) == gate_after) begin
+                    gate_reads = 1;
+                    gate_after = -1;
+                end
+            end
             wr_ready <= init_done && write_queue.size() < 128 && $urandom_range(99) < ready_percent;
-            rd_ready <= init_done && read_queue.size() < 128 && $urandom_range(99) < ready_percent;
+            rd_ready <= init_done && read_queue.size() < 128 && $urandom_range(99) < ready_percent
+                        && !gate_reads;
             init_timer++;
             if (init_timer >= init_cycles)
                 init_done <= 1'b1;
@@ -171,7 +182,8 @@ module ring_memory #(
                 wr_done      <= 1'b1;
                 wr_done_last <= done.last;
             end
-            if (!hold_reads && read_dones.size() != 0 && read_dones[0].due <= now) begin
+            // With reads held, read_budget lets that many completions through
+            if ((!hold_reads || read_budget > 0) && read_dones.size() != 0 && read_dones[0].due <= now) begin
                 bit is_release;
                 is_release = !read_dones[0].tag[15] && read_dones[0].tag[14];
                 if (!(hold_release && is_release && release_budget == 0)) begin
@@ -179,6 +191,8 @@ module ring_memory #(
                     done = read_dones.pop_front();
                     if (hold_release && is_release)
                         release_budget--;
+                    if (hold_reads)
+                        read_budget--;
                     rd_data_valid <= 1'b1;
                     rd_data       <= done.data;
                     rd_data_tag   <= done.tag;

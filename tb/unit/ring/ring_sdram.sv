@@ -33,6 +33,9 @@ module ring_sdram (
     bit  hold_reads      = 0;
     bit  hold_release    = 0;
     int  release_budget  = 0;
+    int  read_budget     = 0;
+    bit  gate_reads      = 0;
+    longint gate_after   = -1;
     int  errors          = 0;
 
     // The read capture clock is the PLL output 3.2 ns behind sdram_clk.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock] [--rate-only] [--real]
+# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock|late_lock|next|room|pop] [--test=CASE] [--rate-only] [--real]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -7,12 +7,14 @@ out=${RING_TB_OUT:-$root/build/ring/tb}
 mkdir -p "$out"
 
 corrupt=""
+test=all
 rate=1
 directed=1
 real=0
 for arg in "$@"; do
     case $arg in
         --corrupt=*) corrupt="+corrupt=${arg#--corrupt=}"; rate=0 ;;
+        --test=*) test=${arg#--test=}; rate=0 ;;
         --rate-only) directed=0 ;;
         --real) real=1 ;;
         *) echo "FAIL: unknown argument $arg"; exit 2 ;;
@@ -74,7 +76,7 @@ run() {
 if [ $real -eq 1 ]; then
     [ $directed -eq 1 ] && { run small random 300 +test=random +records=3000 $corrupt || status=1; }
 elif [ $directed -eq 1 ]; then
-    run small small 120 +test=all $corrupt || status=1
+    run small small 120 +test=$test $corrupt || status=1
 fi
 if [ $rate -eq 1 ]; then
     run full rate 120 +test=rate || status=1

@@ -12,6 +12,7 @@ module tb_ring;
     // Write and read side states, as numbered in ring_control
     localparam int W_HEADER = 1, W_START = 3, W_APPEND = 5;
     localparam int R_IDLE = 0, R_READ = 1, R_UNLINK = 2;
+    localparam int A_STREAM = 3;
 
     // Clocks
     int core_half   = 4000;
@@ -75,6 +76,9 @@ module tb_ring;
     );
 
     int errors = 0;
+
+    // Planted faults for the self-test of this bench
+    string corrupt;
 
     task automatic fail(input string message);
         errors++;
@@ -195,6 +199,14 @@ module tb_ring;
     // Meetings seen
     int hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_publish_commit, hit_release_to_spare;
     int hit_page_end_none;
+    int hit_s1, hit_s2, hit_s3, hit_s4;
+
+    // Reads issued and not yet staged, per queue
+    int in_flight [8];
+    int promised_before [8];
+    int s2_watch = 0;
+    int s2_queue = 0;
+    bit s4_emptied = 0;
 
     // Records in the engine are lost with an SDRAM reset, but words already in the record FIFO can
     // still reach the bridge until it sees the FIFO flushed, so the list is cleared there.
@@ -202,9 +214,13 @@ module tb_ring;
 
     always @(posedge sdram_rst) begin
         sdram_reset_seen = 1;
-        for (int q = 0; q < 8; q++)
+        for (int q = 0; q < 8; q++) begin
             published_total[q] = 0;
+            in_flight[q]       = 0;
+        end
         releases_out = 0;
+        s2_watch     = 0;
+        s4_emptied   = 0;
     end
 
     always @(posedge sdram_clk) begin
@@ -273,6 +289,56 @@ module tb_ring;
             if (`C.req_none && !`C.q_empty[`C.request_q] && `C.q_wr_off[`C.request_q] == 15'(PAGE_WORDS)
                 && `C.q_wr_page[`C.request_q] != `C.q_head[`C.request_q])
                 hit_page_end_none++;
+
+            // S1: a link on the queue being read while its last read is held by nothing else
+            if (`C.start_link && `C.rs_reading && `C.rs_q == `C.ws_q && `C.rs_last
+                && `C.q_tail[`C.rs_q] == `C.rs_head && `C.read_ready && `C.next_ready)
+                hit_s1++;
+            if (`C.release_issue && `C.release_empties != (`C.q_tail[`C.rs_q] == `C.rs_head))
+                fail($sformatf("S1: last read of page %0d on queue %0d with a stale tail compare",
+                               `C.rs_head, `C.rs_q));
+            if (`C.rs_state == R_UNLINK && !`C.cancel_unlink && `C.next_out != `C.next_mem[`C.rs_head])
+                fail($sformatf("S1: unlink from page %0d to %0d, next page is %0d", `C.rs_head, `C.next_out,
+                               `C.next_mem[`C.rs_head]));
+
+            // S2: a one-word burst takes the last published word at a page end, and only the
+            // fetch lock keeps its queue from the next choice
+            if (s2_watch > 0) begin
+                if (`C.fetch_lock[s2_queue] && !`C.q_empty[s2_queue] && `C.q_has_data[s2_queue]
+                    && `C.st_room[s2_queue] != '0) begin
+                    hit_s2++;
+                    s2_watch = 0;
+                end else begin
+                    s2_watch--;
+                end
+            end
+            if (`C.fetch_start && `C.fetch_len == 7'd1 && `C.q_published[`C.fetch_q] == 1
+                && `C.q_rd[`C.fetch_q] == 15'(PAGE_WORDS - 1)) begin
+                s2_watch = 3;
+                s2_queue = int'(`C.fetch_q);
+            end
+
+            // S3: a burst sized while the staging buffer is one word short of full, reads in flight
+            if (`C.fetch_start && `C.fetch_len == 7'd1 && in_flight[`C.fetch_q] > 0
+                && int'(`C.st_count[`C.fetch_q]) + in_flight[`C.fetch_q] == 63)
+                hit_s3++;
+            for (int q = 0; q < 8; q++) begin
+                int promised;
+                promised = int'(`C.st_count[q]) + in_flight[q];
+                if (`C.rs_state != R_IDLE && int'(`C.rs_q) == q)
+                    promised += int'(`C.rs_left);
+                if (promised > 64 && promised_before[q] <= 64)
+                    fail($sformatf("S3: queue %0d has %0d words staged or on their way", q, promised));
+                promised_before[q] = promised;
+            end
+            in_flight[`C.rs_q] += int'(`C.data_issue);
+            in_flight[`C.stage_write_q] -= int'(`C.stage_write);
+
+            // S4: a streaming record pops its only staged word, and the next one arrives a cycle later
+            if (s4_emptied && `C.stage_write && `C.stage_write_q == `C.request_q && `C.as_more)
+                hit_s4++;
+            s4_emptied = `C.as_state == A_STREAM && `C.stage_pop && `C.st_count[`C.request_q] == 7'd1
+                         && !(`C.stage_write && `C.stage_write_q == `C.request_q);
         end
     end
 
@@ -458,6 +524,9 @@ module tb_ring;
         memory.hold_reads     = 0;
         memory.hold_release   = 0;
         memory.release_budget = 0;
+        memory.read_budget    = 0;
+        memory.gate_reads     = 0;
+        memory.gate_after     = -1;
         bridge_hold_data      = 0;
         @(posedge sdram_clk);
         sdram_rst <= 1'b0;
@@ -493,6 +562,8 @@ module tb_ring;
         memory.hold_writes  = 0;
         memory.hold_reads   = 0;
         memory.hold_release = 0;
+        memory.gate_reads   = 0;
+        memory.gate_after   = -1;
         bridge_hold_data    = 0;
         source_go           = 1;
         for (int q = 0; q < 8; q++)
@@ -768,6 +839,145 @@ module tb_ring;
         memory.release_budget = 1;
         drain();
         check_idle("P5");
+    endtask
+
+    // Waits up to limit sdram cycles for a condition on the engine, seen after the clock edge
+    `define WAIT_FOR(condition, limit, message) \
+        begin \
+            int waited_; \
+            waited_ = 0; \
+            do begin \
+                @(posedge sdram_clk); \
+                #1; \
+                waited_++; \
+            end while (!(condition) && waited_ < (limit)); \
+            if (!(condition)) \
+                fail(message); \
+        end
+
+    function automatic longint word_address(input int page, input int offset);
+        return (longint'(page) << OFFSET_BITS) | longint'(offset);
+    endfunction
+
+    // S1: the memory holds the burst at the last word of the queue's only page. The fourth header
+    // word of the next record is then let go, and the hold ends `delay` cycles after the write
+    // side takes it, so with no delay the link alone holds the read.
+    task automatic case_s1(input int delay);
+        int unsigned first, last;
+        int page;
+        reset_all();
+        first = send(0, HALF_BYTES);
+        void'(send(0, HALF_BYTES));
+        last = send(0, HALF_BYTES, -1, 3);
+        wait_started(first);
+        sdram_cycles(4);
+        page = int'(`C.q_head[0]);
+        memory.gate_after = word_address(page, PAGE_WORDS - 4);
+        `WAIT_FOR(`C.rs_reading && `C.rs_last && `C.rs_q == 3'd0 && !`C.read_ready, 2000,
+                  "S1: burst not held at the last word of the page")
+        sdram_cycles(8);
+        if (`C.q_tail[0] != `C.rs_head || !`C.next_ready)
+            fail("S1: page is not the only one of its queue");
+        source_go = 1;
+        `WAIT_FOR(`C.header_full, 200, "S1: fourth header word not taken")
+        repeat (delay) @(posedge sdram_clk);
+        #1;
+        memory.gate_reads = 0;
+        `WAIT_FOR(`C.rs_state == R_UNLINK || `C.release_empties, 50, "S1: last read of the page not issued")
+        sdram_cycles(6);
+        if (`C.q_empty[0] || `C.q_pages[0] != 1 || int'(`C.q_head[0]) == page)
+            fail($sformatf("S1: queue lost its new page (empty %0d, pages %0d)", `C.q_empty[0], `C.q_pages[0]));
+        credit[0] = 1000;
+        wait_delivered(last);
+        drain();
+        check_idle("S1");
+    endtask
+
+    // S2: the first record leaves one word of its page, which the second record takes, and the
+    // third ends at the end of the next page. Once the first record is answered, the staging buffer
+    // holds 64 words and exactly one published word is left, the last of that page. Answering the
+    // second record makes room, and that word is read in a one-word burst while the fourth record,
+    // on a new page, waits for its write to complete.
+    task automatic case_s2();
+        int unsigned first, second, third, fourth;
+        reset_all();
+        first  = send(0, (PAGE_WORDS - 5) * 4);
+        second = send(0, 16);
+        third  = send(0, (PAGE_WORDS - 11) * 4);
+        wait_published(0, 2 * PAGE_WORDS);
+        credit[0] = PAGE_WORDS;
+        wait_delivered(first);
+        `WAIT_FOR(`C.st_count[0] == 7'd64 && `C.q_published[0] == 1 && `C.rs_state == R_IDLE, 2000,
+                  "S2: staging buffer not full with one word published")
+        if (`C.q_rd[0] != 15'(PAGE_WORDS - 1))
+            fail($sformatf("S2: read pointer at %0d, not at the last word of the page", `C.q_rd[0]));
+        memory.hold_writes = 1;
+        fourth = send(0, 144);
+        wait_started(fourth);
+        sdram_cycles(20);
+        if (corrupt == "late_lock")
+            force dut.control.fetch_lock = '0;
+        credit[0] = 9;
+        wait_delivered(second);
+        sdram_cycles(200);
+        if (`C.rs_state != R_IDLE || `C.q_published[0] != 0 || `C.q_rd[0] != 0 || in_flight[0] != 0
+            || `C.st_count[0] != 7'(PAGE_WORDS - 7) || `C.q_pages[0] != 1)
+            fail($sformatf("S2: queue read past its published words (rd %0d, staged %0d)", `C.q_rd[0],
+                           `C.st_count[0]));
+        memory.hold_writes = 0;
+        credit[0] = 1000;
+        wait_delivered(third);
+        wait_delivered(fourth);
+        drain();
+        check_idle("S2");
+    endtask
+
+    // S3: a 63-word burst is issued with its reads held, `returned` of them are let through, and
+    // a second record is published. The next burst finds one word of room.
+    task automatic case_s3(input int returned);
+        int unsigned first, second;
+        reset_all();
+        memory.hold_reads = 1;
+        first = send(0, (PAGE_WORDS - 5) * 4);
+        wait_published(0, PAGE_WORDS - 1);
+        `WAIT_FOR(in_flight[0] == PAGE_WORDS - 1, 500, "S3: first burst not issued")
+        memory.read_budget = returned;
+        `WAIT_FOR(`C.st_count[0] == 7'(returned), 500, "S3: held reads not returned")
+        second = send(0, 80);
+        wait_published(0, PAGE_WORDS + 23);
+        `WAIT_FOR(int'(`C.st_count[0]) + in_flight[0] == 64, 500, "S3: second burst not issued")
+        sdram_cycles(40);
+        if (`C.st_room[0] != '0 || int'(`C.st_count[0]) + in_flight[0] != 64)
+            fail($sformatf("S3: room %0d with %0d staged and %0d in flight", `C.st_room[0], `C.st_count[0],
+                           in_flight[0]));
+        memory.hold_reads = 0;
+        `WAIT_FOR(`C.st_count[0] == 7'd64, 500, "S3: staging buffer not filled")
+        credit[0] = 1000;
+        wait_delivered(second);
+        drain();
+        check_idle("S3");
+    endtask
+
+    // S4: a 40-word record is committed with only its first word staged, and the memory returns
+    // the rest one word at a time, `spacing` cycles apart
+    task automatic case_s4(input int spacing);
+        int unsigned first;
+        reset_all();
+        memory.hold_reads = 1;
+        first = send(0, 144);
+        wait_published(0, 40);
+        `WAIT_FOR(in_flight[0] == 40, 500, "S4: burst not issued")
+        memory.read_budget = 1;
+        credit[0] = 41;
+        `WAIT_FOR(`C.as_state == A_STREAM, 500, "S4: record not committed")
+        for (int i = 1; i < 40; i++) begin
+            repeat (spacing) @(posedge sdram_clk);
+            #1;
+            memory.read_budget++;
+        end
+        wait_delivered(first);
+        drain();
+        check_idle("S4");
     endtask
 
     // A read request while the record's last word is still in the write batch
@@ -1046,10 +1256,8 @@ module tb_ring;
         check_idle("rate");
     endtask
 
-    // Planted faults for the self-test of this bench
-    string corrupt;
-
     int random_records = 6000;
+    int s3_returned [4] = '{0, 1, 31, 62};
 
     initial begin
         string which;
@@ -1065,8 +1273,11 @@ module tb_ring;
         end
         hit_p1 = 0; hit_p2 = 0; hit_p3 = 0; hit_p4 = 0; hit_p5 = 0;
         hit_publish_commit = 0; hit_release_to_spare = 0; hit_page_end_none = 0;
-        for (int q = 0; q < 8; q++)
+        hit_s1 = 0; hit_s2 = 0; hit_s3 = 0; hit_s4 = 0;
+        for (int q = 0; q < 8; q++) begin
             published_total[q] = 0;
+            in_flight[q]       = 0;
+        end
 
         repeat (4) @(posedge bridge_clk);
         bridge_rst <= 1'b0;
@@ -1079,6 +1290,21 @@ module tb_ring;
             force dut.control.publish_pop = dut.control.publish_push;
         if (corrupt == "lock")
             force dut.control.fetch_lock = '0;
+        if (corrupt == "next")
+            force dut.control.next_ready = 1'b1;
+        if (corrupt == "room")
+            force dut.control.room_taking = 1'b0;
+        if (corrupt == "pop")
+            force dut.control.stage_pop = dut.control.as_state == 2'd3 && dut.control.as_more
+                                          && (dut.control.as_two || dut.control.as_one);
+        if (corrupt != "" && corrupt != "stall" && corrupt != "return" && corrupt != "publish"
+            && corrupt != "lock" && corrupt != "late_lock" && corrupt != "next" && corrupt != "room"
+            && corrupt != "pop")
+            $fatal(1, "FAIL: unknown fault %s", corrupt);
+
+        if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4",
+                            "publish", "release", "rollback", "sdram", "registers", "random"}))
+            $fatal(1, "FAIL: unknown case %s", which);
 
         if (which == "rate") begin
             case_rate(200, 600);
@@ -1106,6 +1332,25 @@ module tb_ring;
                     case_p5(d);
                 if (hit_p5 == 0) fail("P5 meeting never reached");
             end
+            if (which == "all" || which == "s1") begin
+                for (int d = 0; d <= 3; d++)
+                    case_s1(d);
+                if (hit_s1 == 0) fail("S1 meeting never reached");
+            end
+            if (which == "all" || which == "s2") begin
+                case_s2();
+                if (hit_s2 == 0) fail("S2 meeting never reached");
+            end
+            if (which == "all" || which == "s3") begin
+                foreach (s3_returned[i])
+                    case_s3(s3_returned[i]);
+                if (hit_s3 == 0) fail("S3 meeting never reached");
+            end
+            if (which == "all" || which == "s4") begin
+                for (int spacing = 1; spacing <= 5; spacing++)
+                    case_s4(spacing);
+                if (hit_s4 == 0) fail("S4 meeting never reached");
+            end
             if (which == "all" || which == "publish") case_publish_after_write();
             if (which == "all" || which == "release") case_release_after_read();
             if (which == "all" || which == "rollback") case_rollback_returns_page();
@@ -1117,8 +1362,9 @@ module tb_ring;
             end
         end
 
-        $display("meetings: P1 %0d, P2 %0d, P3 %0d, P4 %0d, P5 %0d, publish+fetch %0d, release to spare %0d, none at page end %0d",
-                 hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_publish_commit, hit_release_to_spare, hit_page_end_none);
+        $display("meetings: P1 %0d, P2 %0d, P3 %0d, P4 %0d, P5 %0d, S1 %0d, S2 %0d, S3 %0d, S4 %0d, publish+fetch %0d, release to spare %0d, none at page end %0d",
+                 hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_s1, hit_s2, hit_s3, hit_s4, hit_publish_commit,
+                 hit_release_to_spare, hit_page_end_none);
         if (memory.errors != 0)
             fail($sformatf("%0d memory errors", memory.errors));
         $display("%0d records delivered, %0d words", delivered, delivered_words);
