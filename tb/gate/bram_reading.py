@@ -15,8 +15,8 @@ HERE = ROOT / "tb" / "gate"
 
 # Block RAM shapes of the design (width, address bits), each built as a plain
 # behavioural memory and mapped by Yosys alone: header FIFO, capture buffer,
-# forward buffer
-SHAPES = [(36, 9), (36, 10), (18, 11)]
+# forward buffer, policer tables
+SHAPES = [(36, 9), (36, 10), (18, 11), (4, 12)]
 
 SHAPE_RTL = """
 module bram_shape #(parameter WIDTH = 36, parameter ADDR_W = 9) (

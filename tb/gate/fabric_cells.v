@@ -7,7 +7,13 @@
 `include "common_sim.vh"
 `include "ccu2c_sim.vh"
 
-// Tristate buffer left by synthesis on the bridge bus
+// Bidirectional pad, T high releases the pin
+module TRELLIS_IO_BIDIR #(parameter DIR = "BIDIR") (inout B, input I, input T, output O);
+    assign B = T ? 1'bz : I;
+    assign O = B;
+endmodule
+
+// Tristate buffer left by synthesis on the MDIO lines
 module \$_TBUF_ (input A, input E, output Y);
     assign Y = E ? A : 1'bz;
 endmodule

@@ -142,10 +142,10 @@ Each has its reason. A test that fails stays in and is listed here.
    every 0.43 s would fill the SDRAM.
 6. Yosys ships DP16KD as a black box, so `make gate` and the classifier unit
    testbench read the DP16KD model a second time through Yosys's block RAM
-   mapping. That mapping never uses the output register, so the classifier's
-   block RAMs in OUTREG mode and the policer's 4,096 x 4 mode are read by our
-   own model alone. The policer's unit testbench uses a model of that mode of
-   its own, which corrupts a read that meets a write.
+   mapping, in every width the design uses (36, 18, 9 and the policer's 4
+   bits). That mapping never uses the output register, so the output register
+   of the classifier's and the policer's block RAMs is read by our own model
+   alone.
 7. The capture core reaches 136.5 to 166.4 MHz out of context at grade 8 on
    four seeds against the 167 MHz margin target (the merge's free of the pipe
    entry), and port_pair 166.4 MHz on one of four seeds (the forward FIFO's
@@ -157,48 +157,46 @@ Each has its reason. A test that fails stays in and is listed here.
    unreachable in the models and watched by an assertion in the RTL, not
    proven at full size. The message model and its liveness replay take 118 s
    and 152 s of their 300 s limit on 15 threads.
-9. The ring engine's findings S1 to S4 of the protocol models are directed
-   cases of the ring unit testbench only once they land there (Verification).
-10. A runt's snap length and channel are taken two to four cycles after its
+9. A runt's snap length and channel are taken two to four cycles after its
     verdict, so a commit in that window can pair one bank's capture bit with
     the other bank's snap and channel.
-11. A frame cut at 9,600 bytes counts in TX_ABORTS together with frames cut by
+10. A frame cut at 9,600 bytes counts in TX_ABORTS together with frames cut by
     RX_ER or a lost receive clock, because the EOF word has no spare bit. The
     forward buffer's admission reserve is derived and not tested at its edge.
-12. A header refused in the cycles after an rx reset release is counted only if
+11. A header refused in the cycles after an rx reset release is counted only if
     another frame arrives before the next rx reset, and the SOF lost field
     saturates at 15. Under a header overload beyond any legal rate, or a
     classifier stall of more than about 200 cycles, the parser drops frames
     whose SOF it reads too late to stamp (HEADER_DROPS).
-13. The statistics reset tags can alias after 16 core resets within about 1,000
+12. The statistics reset tags can alias after 16 core resets within about 1,000
     core cycles, and counters lag their events by up to about 200 core cycles
     in a burst.
-14. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
+13. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
     are within -3.0 to +0.3 ns of the first byte after the SFD at the pins,
     plus 0 to 8 ns of quantization (I/O timing document).
-15. The crossing report measures routed net delay into each synchronizer. The
+14. The crossing report measures routed net delay into each synchronizer. The
     spread of receive clock insertion between ports is an assumed 1.0 ns.
-16. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
+15. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
     the capture readers and merge (about 5,970 LUT sites) have no row in the
     plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
-17. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
+16. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
     elaborates the design flat, so the arbiter is not kept as a module of its
     own as its comment says.
-18. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
+17. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
     MHz, whose tolerance (15 %) is an assumption.
-19. A core reset restarts the time base at zero, so the host must reload it.
-20. The top-level testbench does not vary RGMII setup margin, and a captured
+18. A core reset restarts the time base at zero, so the host must reload it.
+19. The top-level testbench does not vary RGMII setup margin, and a captured
     runt under 6 bytes cannot be matched to its frame, so the capture side of
     the 1-byte runt flood is not checked.
-21. The gate-level runs are zero-delay on the synthesized, not the routed,
+20. The gate-level runs are zero-delay on the synthesized, not the routed,
     netlist, and do not include a capture case, because the capture checks
     read signals inside the design. The four-state run sees an idle board
     only.
-22. The whole-probe 100 ms stall (dr12_host_stall_full) would take about eight
+21. The whole-probe 100 ms stall (dr12_host_stall_full) would take about eight
     hours and was not run. The back end alone runs it at full length.
-23. If the PLL stops, the SDRAM pin registers keep their last levels until the
+22. If the PLL stops, the SDRAM pin registers keep their last levels until the
     clock returns. The SDRAM controller issues row commands only for the next
     word, so a row change costs tRP and tRCD in full.
-24. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
+23. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
     lanes, strapped bridge pins, bank 8's dual-purpose pins as user I/O, and a
     bridge chip that allows rd_n low while rxf_n is high.

@@ -141,10 +141,10 @@ entry, the burst choice three cycles ahead with its two-cycle lock, and the
 registered copies of the queue table are not modeled.
 
 The message model and its liveness replay take 118 s and 152 s against the
-300 s limit on a loaded machine. The ring unit testbench has no directed case
-yet for S1 to S4. Its assertions cover S2 and S3 (burst within published,
-staging overrun), and nothing in the RTL checks for a pop of an empty staging
-buffer (S4).
+300 s limit on a loaded machine. The ring unit testbench now forces S1 to S4 as
+directed cases in their exact cycles and checks them with the assertions
+last_read_sees_tail, burst_within_published, staging_overrun and stage_underrun,
+each seen firing on a planted fault.
 
 ## Bridge write offers
 
