@@ -69,7 +69,7 @@ records are under `runs/`.
 | First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
 | Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model | `python3 tb/run_case.py capture_rate_full` at commit bf76701, `runs/capture/rate_full.md` |
-| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | no record lost, drain in 333.7 ms | `tb/full/run.sh --full`, `runs/capture/full_length.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,056 records, none lost, drain in 333.9 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 2be427b, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
 | Planted faults | 8 of 8 caught | `make mutants` at commit 319031b |

@@ -60,11 +60,12 @@ fault, and `--seed=N` changes the records.
 
 ## Results
 
-`tb/full/run.sh --full` at commit bf76701, with the re-pipelined
-`rtl/ring/ring_control.sv` and `rtl/ring/ring_skid.sv` of the working tree,
-which were not yet committed. An earlier full run with the ring engine of
-commit 6ceb093 and a credit window of 65,536 words gave the same rates, a drain
-time of 333.9 ms and 374,065 records in the stall run.
+`tb/full/run.sh --full` at commit 2be427b (the RTL of 145e827, with the
+re-pipelined ring engine), 12 min 26 s on three cores, every run passed. The
+figures below are from that run. Two earlier runs, one with the ring engine of
+commit 6ceb093 and a credit window of 65,536 words and one with an uncommitted
+step of the re-pipelining, gave the same rates and a drain time within 0.2 ms.
+The stall run offered and delivered 374,056 records.
 
 ### Sustained rate, 20 ms windows after 2 ms of warm-up
 
@@ -97,16 +98,16 @@ so the backlog shrinks at about 11.2 M words/s and should be gone about
 
 | Figure | Value |
 |---|---|
-| records offered and delivered | 373,892, none lost, duplicated, reordered or corrupted |
+| records offered and delivered | 374,056, none lost, duplicated, reordered or corrupted |
 | offered during the stall | 3,749,997 words at 37.50 M words/s |
 | occupancy at the end of the stall (QUEUE_OCCUPANCY) | 3,749,594 words, 44.7 % of the SDRAM |
 | pages at the end of the stall | 236 in the queues, 276 free, page limits 512 |
 | peak on the occupancy bus | 3,749,632 words |
 | records of the stall delivered | 77.3 ms after the stall |
-| drain time | 333.7 ms |
-| drain rate at the host | 48.74 M words/s of records, 49.84 M words/s on the bridge |
+| drain time | 333.9 ms |
+| drain rate at the host | 48.73 M words/s of records, 49.83 M words/s on the bridge |
 | SDRAM during the stall | 37.50 M words/s written, 0.300 words per cycle |
-| SDRAM during the drain | 37.50 written and 48.74 M words/s read, 0.690 words per cycle, controller not ready in 2.8 % (write) and 1.6 % (read) of cycles |
+| SDRAM during the drain | 37.50 written and 48.73 M words/s read, 0.690 words per cycle, controller not ready in 2.8 % (write) and 1.6 % (read) of cycles |
 
 The ring engine read ahead its 64-word staging buffers in the first
 microseconds of the stall and then read nothing until the stall ended.
