@@ -109,7 +109,7 @@ module DP16KD #(
 );
 
     localparam WIDTH = DATA_WIDTH_A;
-    localparam SHIFT = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : 3;
+    localparam SHIFT = WIDTH == 36 ? 5 : WIDTH == 18 ? 4 : WIDTH == 9 ? 3 : 2;
     localparam DEPTH = 1 << (14 - SHIFT);
 
     wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9, DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
@@ -127,7 +127,7 @@ module DP16KD #(
     initial begin
         for (word = 0; word < DEPTH; word = word + 1)
             memory[word] = 36'b0;
-        if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
+        if (DATA_WIDTH_A != DATA_WIDTH_B || !(WIDTH == 4 || WIDTH == 9 || WIDTH == 18 || WIDTH == 36))
             $fatal(1, "DP16KD: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
         if (REGMODE_A != REGMODE_B)
             $fatal(1, "DP16KD: only one REGMODE on both ports is modelled");
@@ -140,12 +140,30 @@ module DP16KD #(
     always @(posedge CLKA)
         if (CEA === 1'b1 && {CSA2, CSA1, CSA0} === 3'b000 && WEA === 1'b1) begin
             merged = memory[address_a[13:SHIFT]];
-            for (lane = 0; lane < 4; lane = lane + 1)
-                if (WIDTH == 9 ? lane == 0 : lanes[lane])
-                    merged[9*lane +: 9] = write_word[9*lane +: 9];
+            if (WIDTH == 4)
+                merged[3:0] = write_word[3:0];
+            else
+                for (lane = 0; lane < 4; lane = lane + 1)
+                    if (WIDTH == 9 ? lane == 0 : lanes[lane])
+                        merged[9*lane +: 9] = write_word[9*lane +: 9];
             memory[address_a[13:SHIFT]] = merged;
         end else if (CEA !== 1'b0 && WEA !== 1'b0 && {CSA2, CSA1, CSA0} !== 3'b111)
             memory[address_a[13:SHIFT]] = 36'bx;
+
+    // Port A reads outside the 36-bit mode
+    reg [35:0] latch_a = 36'b0;
+    reg [35:0] register_a = 36'b0;
+
+    always @(posedge CLKA) begin
+        if (WIDTH != 36 && CEA === 1'b1 && {CSA2, CSA1, CSA0} === 3'b000 && WEA === 1'b0)
+            latch_a <= memory[address_a[13:SHIFT]];
+        else if (WIDTH != 36 && CEA !== 1'b0 && WEA !== 1'b1)
+            latch_a <= 36'bx;
+        if (OCEA)
+            register_a <= latch_a;
+    end
+
+    wire [35:0] read_a = REGMODE_A == "OUTREG" ? register_a : latch_a;
 
     // Read port
     always @(posedge CLKB) begin
@@ -166,6 +184,6 @@ module DP16KD #(
     assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} =
         WIDTH == 36 ? read[35:18] : read[17:0];
     assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} =
-        WIDTH == 36 ? read[17:0] : 18'bx;
+        WIDTH == 36 ? read[17:0] : read_a[17:0];
 
 endmodule
