@@ -75,6 +75,8 @@ records are under `runs/`.
 | Planted faults | 8 of 8 caught | `make mutants` at commit 319031b |
 | Capture-queue protocol | both models pass with drain proved without resets, every counterexample replays | `make model`, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
+| Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit 2be427b with the harness fixes of d784430, `runs/gate/gate.md` |
+| No unknown control output after reset, four-state | none in 40 us | `make four-state`, same commits |
 | Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built

@@ -143,3 +143,22 @@ code from `tb/models`, because Icarus 13 cannot compile the PLL model (unpacked
 array parameters) and aborts on the RAM model. They can drift apart. The
 Icarus RAMs start at zero, as the device does, and the `tb/models` RAM starts
 at X, which Verilator turns into a fixed value.
+
+## With the capture path
+
+At commit 2be427b, with the capture path, the bridge and SDRAM pin cells and
+the policer's 4,096 x 4 block RAMs in the netlist, both runs first failed and
+were mended in the harness, not in the design:
+
+| Run | First result | Cause | Fix |
+|---|---|---|---|
+| `make gate` | Verilator refused the netlist: "tristate in top-level IO: 'T'" | the bridge and SDRAM data pins are now instantiated bidirectional pads, and the library's TRELLIS_IO model tests T against Z | `flow/netlist.ys` gives bidirectional pads the type TRELLIS_IO_BIDIR, modelled in `tb/gate/fabric_cells.v` |
+| `make gate`, second reading | "16 DP16KD 4/4 bits, OUTREG/OUTREG: no second reading" | the policer's 4-bit mode had no Yosys-mapped shape | a 4 x 4,096 shape joins the second reading (35,634 reads, 0 differ) |
+| `make four-state` | "DP16KD: widths 4 and 4 are not modelled" | the Icarus block RAM model knew 9, 18 and 36 bits and read through port B only | 4-bit mode and port-A reads added to `tb/gate/icarus_cells.v` |
+
+After the fixes `make gate` printed 57 passed, 0 failed and 3 skipped (the
+checks that need the lookup log), and every block RAM configuration had its
+ports read twice. `make four-state` printed "PASS four-state: DONE 40.0 us
+simulated, 0 failures". Neither run contains a capture case, because the
+capture checks read signals inside the design that the flat netlist does not
+keep.
