@@ -21,8 +21,9 @@ Memory and tables
 -----------------
 
 An SDRAM word address is the page number (9 bits) followed by the word offset
-in the page (14 bits). A record is at most 384 words (4 header words and 380
-payload words), so it spans at most two pages.
+in the page (14 bits). A record is at most 516 words (4 header words and 512
+payload words for the largest snap length of 2,047 bytes), so it spans at most
+two pages.
 
 ===================  ===========  =================================================
 Structure            Storage      Contents
@@ -151,7 +152,7 @@ Empty, and words on their way               The request waits for the first word
 The first staged word of a queue is always header word 0 of its next record,
 because bursts read in order and answers take whole records. At a commit the
 record's length is subtracted from occupancy. A record can be longer than the
-staging buffer (up to 384 words against 64), so the rest of it is read ahead
+staging buffer (up to 516 words against 64), so the rest of it is read ahead
 while it streams. For example, a queue holds a 20-word record and a 300-word
 record, both published. The read-ahead stages the first record and 44 words of
 the second. A request with a credit of 30 gets the first record. A request with
