@@ -63,7 +63,7 @@ records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 11 min 16 s: lint, 12 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with 31 top-level cases | `.ci/run` at commit f400c04 |
+| CI on a clean clone with an empty HOME | green in 11 min 16 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit f400c04 |
 | Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 1) | `make coverage` at commit 2be427b |
 | RTL line coverage of the top-level cases | 96.4 % (4,004 of 4,153 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
