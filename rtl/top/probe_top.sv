@@ -136,6 +136,40 @@ module probe_top (
     reset_sync tx_reset (.clk(tx_clk), .rst_in(!pll_locked || tx_rst_req), .rst_out(tx_rst));
     reset_sync sdram_reset (.clk(sdram_clk_int), .rst_in(!pll_locked || sdram_rst_req), .rst_out(sdram_rst));
 
+    // Reset copies
+    // Each unit takes its domain reset from a flop of its own, which asserts
+    // with the domain reset and releases one cycle after it, so no single reset
+    // net has to reach every corner of the die in one cycle. Every copy of a
+    // domain releases on the same edge. keep stops synthesis merging them.
+    localparam int CORE_COPIES = 8;   // pairs 0-3, classifier, capture, host, time base
+    localparam int TX_COPIES   = 4;   // pairs 0-3
+    localparam int SDRAM_COPIES = 2;  // ring engine, controller
+
+    logic [CORE_COPIES-1:0]  core_rst_copy;
+    logic [TX_COPIES-1:0]    tx_rst_copy;
+    logic [SDRAM_COPIES-1:0] sdram_rst_copy;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            core_rst_copy <= '1;
+        else
+            core_rst_copy <= '0;
+    end
+
+    (* keep *) always_ff @(posedge tx_clk or posedge tx_rst) begin
+        if (tx_rst)
+            tx_rst_copy <= '1;
+        else
+            tx_rst_copy <= '0;
+    end
+
+    (* keep *) always_ff @(posedge sdram_clk_int or posedge sdram_rst) begin
+        if (sdram_rst)
+            sdram_rst_copy <= '1;
+        else
+            sdram_rst_copy <= '0;
+    end
+
     // Time base
     reg_req_t          time_req;
     reg_rsp_t          time_rsp;
@@ -146,7 +180,7 @@ module probe_top (
 
     time_base u_time_base (
         .core_clk   (core_clk),
-        .core_rst   (core_rst),
+        .core_rst   (core_rst_copy[7]),
         .pps_in     (pps_in),
         .reg_req    (time_req),
         .reg_rsp    (time_rsp),
@@ -196,7 +230,7 @@ module probe_top (
     for (genvar pair = 0; pair < PAIRS; pair++) begin : lookup_slices
         register_slice #(.WIDTH($bits(lookup_req_t))) slice (
             .clk       (core_clk),
-            .rst       (core_rst),
+            .rst       (core_rst_copy[4]),
             .in_data   (parser_req[pair]),
             .in_valid  (parser_req_valid[pair]),
             .in_ready  (parser_req_ready[pair]),
@@ -208,7 +242,7 @@ module probe_top (
 
     classifier u_classifier (
         .core_clk       (core_clk),
-        .core_rst       (core_rst),
+        .core_rst       (core_rst_copy[4]),
         .req            (lookup_req),
         .req_valid      (lookup_req_valid),
         .req_ready      (lookup_req_ready),
@@ -254,9 +288,9 @@ module probe_top (
             .rgmii_tx_ctl      (rgmii_tx_ctl[2 * pair +: 2]),
             .rgmii_txd         (rgmii_txd[8 * pair +: 8]),
             .tx_clk            (tx_clk),
-            .tx_rst            (tx_rst),
+            .tx_rst            (tx_rst_copy[pair]),
             .core_clk          (core_clk),
-            .core_rst          (core_rst),
+            .core_rst          (core_rst_copy[pair]),
             .rx_host_rst       (rx_rst_req[2 * pair +: 2]),
             .rx_in_reset       (rx_in_reset[2 * pair +: 2]),
             .rx_clock_lost     (rx_clock_lost[2 * pair +: 2]),
@@ -280,7 +314,7 @@ module probe_top (
 
         parser #(.FIRST_PORT(2 * pair)) u_parser (
             .core_clk           (core_clk),
-            .core_rst           (core_rst),
+            .core_rst           (core_rst_copy[pair]),
             .hdr_word           (hdr_word),
             .hdr_valid          (hdr_valid),
             .hdr_read           (hdr_read),
@@ -316,7 +350,7 @@ module probe_top (
 
     capture_core u_capture (
         .core_clk         (core_clk),
-        .core_rst         (core_rst),
+        .core_rst         (core_rst_copy[5]),
         .cap_word         (cap_word),
         .cap_valid        (cap_valid),
         .cap_read         (cap_read),
@@ -369,7 +403,7 @@ module probe_top (
 
     ring_engine u_ring (
         .core_clk            (core_clk),
-        .core_rst            (core_rst),
+        .core_rst            (core_rst_copy[5]),
         .capture_data        (capture_data),
         .capture_valid       (capture_valid),
         .capture_ready       (capture_ready),
@@ -382,7 +416,7 @@ module probe_top (
         .ring_cross_status   (ring_cross_status),
         .ring_cross_rdata    (ring_cross_rdata),
         .sdram_clk           (sdram_clk_int),
-        .sdram_rst           (sdram_rst),
+        .sdram_rst           (sdram_rst_copy[0]),
         .occupancy           (occupancy),
         .occupancy_toggle    (occupancy_toggle),
         .wr_valid            (wr_valid),
@@ -416,7 +450,7 @@ module probe_top (
     sdram_ctrl u_sdram (
         .sdram_clk       (sdram_clk_int),
         .sdram_clk_shift (sdram_clk_shift),
-        .sdram_rst       (sdram_rst),
+        .sdram_rst       (sdram_rst_copy[1]),
         .wr_valid        (wr_valid),
         .wr_ready        (wr_ready),
         .wr_addr         (wr_addr),
@@ -480,9 +514,9 @@ module probe_top (
         .tx_rst_req          (tx_rst_req),
         .sdram_rst_req       (sdram_rst_req),
         .rx_rst_req          (rx_rst_req),
-        .core_in_reset       (core_rst),
-        .tx_in_reset         (tx_rst),
-        .sdram_in_reset      (sdram_rst),
+        .core_in_reset       (core_rst_copy[6]),
+        .tx_in_reset         (tx_rst_copy[0]),
+        .sdram_in_reset      (sdram_rst_copy[0]),
         .rx_in_reset         (rx_in_reset),
         .pll_locked          (pll_locked),
         .active_bank         (active_bank),
@@ -505,7 +539,7 @@ module probe_top (
         .record_source_reset (record_source_reset),
         .queue_credit        (),
         .core_clk            (core_clk),
-        .core_rst            (core_rst),
+        .core_rst            (core_rst_copy[6]),
         .classifier_req      (classifier_req),
         .classifier_rsp      (classifier_rsp),
         .time_req            (time_req),
