@@ -193,6 +193,12 @@ bridge and osc domains driving pins directly.
 Resets
 ------
 
+Each domain's reset comes out of one reset_sync in the top level and goes to
+its units through copy flops, one per unit or pair, that assert with it and
+release one cycle after it. Every copy of a domain releases on the same edge,
+and no reset net has to reach every corner of the die in one cycle. The
+RESET_STATE bits and the register fabric's IN_RESET answers follow the copies.
+
 ==========================  ===============================  ===============================================  ============================================
 Source                      Domains                          Assertion                                        Release
 ==========================  ===============================  ===============================================  ============================================
