@@ -932,14 +932,29 @@ module ring_control import probe_pkg::*; #(
     end
 
     // Free list and spare
+    logic  release_return;
     logic  release_push;
+    page_t release_page;
     logic  list_write;
     page_t list_page;
     logic  to_spare;
     logic  drain_return;
     logic  fetch;
 
-    assign release_push = read_data_valid && read_data_tag[14];
+    // A freed page is held one cycle before it takes the free-list port, to keep the controller's
+    // read data valid and tag off the RAM's write data.
+    assign release_return = read_data_valid && read_data_tag[14];
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            release_push <= 1'b0;
+            release_page <= '0;
+        end else begin
+            release_push <= release_return;
+            release_page <= read_data_tag[PAGE_BITS-1:0];
+        end
+    end
+
     assign drain_return = return_valid && !rebuilding && !release_push;
     assign free_single  = free_count == pages_t'(1);
 
@@ -950,7 +965,7 @@ module ring_control import probe_pkg::*; #(
             list_write = 1'b1;
         end else if (release_push) begin
             list_write = 1'b1;
-            list_page  = read_data_tag[PAGE_BITS-1:0];
+            list_page  = release_page;
         end else if (drain_return) begin
             list_write = 1'b1;
             list_page  = return_page;
@@ -1025,7 +1040,8 @@ module ring_control import probe_pkg::*; #(
         end
     end
 
-    assign free_pages   = free_count + pages_t'(spare_valid) + pages_t'(fetching) + pages_t'(return_valid);
+    assign free_pages   = free_count + pages_t'(spare_valid) + pages_t'(fetching) + pages_t'(return_valid)
+                          + pages_t'(release_push);
     assign rebuild_done = !rebuilding;
 
     // Next-page table; a start links the spare behind the tail, the read side reads next[head]

@@ -129,14 +129,35 @@ module ring_engine import probe_pkg::*; #(
     logic        answer_push;
     logic [32:0] answer_word;
     logic        answer_full;
+    logic [32:0] record_head;
+    logic        record_head_valid;
+    logic        record_pop;
+    logic        record_flush;
 
     async_fifo #(.WIDTH(33), .ADDR_W(ANSWER_BITS)) record_fifo (
         .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(answer_push), .wr_data(answer_word),
         .wr_full(answer_full), .wr_level(), .wr_in_reset(),
-        .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(record_ready),
-        .rd_data({record_last, record_data}), .rd_valid(record_valid),
-        .rd_in_reset(record_source_reset)
+        .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(record_pop),
+        .rd_data(record_head), .rd_valid(record_head_valid),
+        .rd_in_reset(record_flush)
     );
+
+    // The skid keeps the bridge's ready off the FIFO's RAM address and its logic off the unregistered
+    // RAM output. It is emptied by the FIFO flush, and the bridge sees the flush a cycle later,
+    // when the skid is already empty. A word taken in that cycle is one the FIFO held before its
+    // reset, as if the reset had crossed a cycle later.
+    ring_skid #(.WIDTH(33)) record_skid (
+        .clk(bridge_clk), .rst(bridge_rst), .flush(record_flush),
+        .in_valid(record_head_valid), .in_ready(record_pop), .in_data(record_head),
+        .out_valid(record_valid), .out_ready(record_ready), .out_data({record_last, record_data})
+    );
+
+    always_ff @(posedge bridge_clk or posedge bridge_rst) begin
+        if (bridge_rst)
+            record_source_reset <= 1'b1;
+        else
+            record_source_reset <= record_flush;
+    end
 
     // Controller command registers
     logic        write_valid;

@@ -238,7 +238,7 @@ module tb_ring;
                     fail($sformatf("page count %0d, expected %0d", total, PAGES));
             end
             // the page count of a queue follows its changes a cycle later, through page_delta
-            releases_out += int'(`C.release_issue) - int'(`C.release_push);
+            releases_out += int'(`C.release_issue) - int'(`C.release_return);
 
             // records the write side keeps, drops and rolls back
             serial = `C.header[1];
@@ -370,6 +370,8 @@ module tb_ring;
             request_credit <= '0;
             record_ready  <= 1'b0;
         end else if (record_source_reset) begin
+            if (record_valid)
+                fail("record word offered while the record FIFO is in reset");
             if (sdram_reset_seen) begin
                 for (int q = 0; q < 8; q++)
                     pending[q].delete();
@@ -1294,12 +1296,16 @@ module tb_ring;
             force dut.control.next_ready = 1'b1;
         if (corrupt == "room")
             force dut.control.room_taking = 1'b0;
+        if (corrupt == "flush")
+            force dut.record_skid.flush = 1'b0;
+        if (corrupt == "release")
+            force dut.control.release_page = dut.control.read_data_tag[PAGE_BITS-1:0];
         if (corrupt == "pop")
             force dut.control.stage_pop = dut.control.as_state == 2'd3 && dut.control.as_more
                                           && (dut.control.as_two || dut.control.as_one);
         if (corrupt != "" && corrupt != "stall" && corrupt != "return" && corrupt != "publish"
             && corrupt != "lock" && corrupt != "late_lock" && corrupt != "next" && corrupt != "room"
-            && corrupt != "pop")
+            && corrupt != "pop" && corrupt != "flush" && corrupt != "release")
             $fatal(1, "FAIL: unknown fault %s", corrupt);
 
         if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4",
