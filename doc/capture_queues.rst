@@ -122,9 +122,10 @@ When a read takes the last word of a page, it is tagged to release that page.
 If the page is not the tail, the read-ahead moves head to next[head] in the next
 cycle (one cycle of unlink, no read issued). If the page is the tail, the queue
 has been read completely and the tail page is full, so the queue becomes empty.
-In both cases pages drops by one as the read is issued. The page itself is
-written to the free list when the tagged read returns, and because reads return
-in order, no read of that page is left outstanding then. next[head] is read
+In both cases pages drops by one as the read is issued. The page itself is held
+in the release register for one cycle after the tagged read returns and is
+written to the free list in the next cycle. Because reads return in order, no
+read of that page is left outstanding then. next[head] is read
 through two registers and the tail compare is a register too, so the last read
 of a page waits at least one cycle after a burst start, an unlink, or a link or
 rollback on its queue.
@@ -212,8 +213,9 @@ published and occupancy sum the cycle's changes into a change register and add
 it in the next cycle, which keeps the wide adders off the decisions. A publish
 and a burst start on the same queue in one cycle therefore both count, one
 cycle late. A late published count only delays reads, and occupancy is
-advisory. The free list has one write port. Read completions have it first, and
-a page from a rollback waits in the return register.
+advisory. The free list has one write port. The release register has it first,
+and a page from a rollback waits in the return register. The release register
+is counted in the free pages of RING_STATUS.
 
 The spare is refilled from the head of the free list in any cycle in which it
 is empty or taken, and the page arrives two cycles later. When the free list is
@@ -292,7 +294,10 @@ bridge carry on.
 An SDRAM reset alone empties every queue. The free list is rebuilt with all 512
 pages, one per cycle, and the write side takes no capture word until it is
 complete. The capture FIFO is flushed, so the distributor drops the record it was
-sending. The request FIFO and the record FIFO are flushed too. The bridge sees
+sending. The request FIFO and the record FIFO are flushed too. The record FIFO is read
+through a two-entry register stage, which is emptied with it, and the bridge
+sees the record FIFO in reset one bridge_clk cycle after the flush, when the
+stage is already empty. The bridge sees
 the record FIFO in reset and cancels its outstanding request. If it has already
 sent a record header, it sends the rest of the stated length as zero words and
 then the abort word (Host link in the interface specification). Credit charged

@@ -157,7 +157,9 @@ Each has its reason. A test that fails stays in and is listed here.
    chosen three cycles ahead are not modeled, and a hand-made copy covering
    the rest is not part of `make model`. P5 (return register overrun) is
    unreachable in the models and watched by an assertion in the RTL, not
-   proven at full size. The message model and its liveness replay take 118 s
+   proven at full size. The release register added last before the free-list
+   write (one more cycle before a freed page reaches the free list) is not in
+   the models either. The message model and its liveness replay take 118 s
    and 152 s of their 300 s limit on 15 threads.
 9. A runt's snap length and channel are taken two to four cycles after its
     verdict, so a commit in that window can pair one bank's capture bit with
