@@ -148,3 +148,52 @@ cyan, and units under 2 % of the cells red.
 | 5 | 927f3a2 | 142.9 to 138.3 | 138.4 to 135.2 | classifier write decode, receive-reset level |
 | 6 | 2f94413 | 146.2 to 138.2 | 149.3 to 131.0 | none (release candidate) |
 
+## Runs 7 to 9: the design with the capture path
+
+With the capture path, the bridge and SDRAM pin cells and the banked actions,
+synthesis gives 41,507 LUT sites before packing and 44,559 TRELLIS_COMB after,
+with 30,682 TRELLIS_FF, 150 DP16KD, 204 I/O and 14 DCCA, about twice run 6.
+
+Run 7, commit bf76701, the flow of run 6 (static placer, router1): routing did
+not converge. After 49 minutes three of the four seeds still had 150,000 to
+180,000 arcs left to route and were not gaining, so the runs were stopped.
+
+Run 8, commit 2be427b, router2 with the static placer: router2 converges far
+faster on congested designs, but all four seeds stalled with 3,000 to 7,000
+overused wires after 35 to 90 iterations, and the overuse was rising again. A
+router2 heat map of a test run placed the congestion in a block around X 60 to
+75, Y 55 to 80, which a placement dump showed to be the classifier (2,068 of
+the 2,674 cells there), with the parsers and the register slices beside it. The
+static placer packs the classifier and everything it talks to tightly.
+
+Run 9, commit d784430, router2 with the HeAP placer: seeds 2 and 4 routed
+(overuse reached zero after 81 and 56 iterations); seeds 1 and 3 still had
+2,181 and 6,473 overused wires after 35 and 50 iterations and were stopped. The
+routed seeds miss timing on four clocks. nextpnr reports no hold violation.
+
+| Clock | Target | Seed 2 | Seed 4 |
+|---|---|---|---|
+| core_clk | 125 | 91.1 | 95.0 |
+| tx_clk | 125 | 72.0 | 123.7 |
+| sdram_clk | 125 | 100.6 | 116.8 |
+| bridge_clk | 100 | 84.4 | 76.1 |
+| worst receive clock | 125 | 135.5 | 137.5 |
+
+The worst paths, read from the reports:
+
+| Clock | Path | Logic, routing (ns) |
+|---|---|---|
+| tx_clk, seed 2 | tx_reset's output flop to a transmitter across the die | 0.75, 13.14 |
+| sdram_clk, seed 2 | sdram_reset's output flop into the controller | 0.68, 9.26 |
+| core_clk, seed 2 | classifier table write data to an interval vector block RAM | 0.57, 10.40 |
+| core_clk, seed 4 | classifier boundary write address through the column write decode to a search register enable | 1.12, 9.41 |
+| bridge_clk, both | record FIFO block RAM output through host_link's staging back to the FIFO's read address | 5.34, 7.81 |
+| sdram_clk, seed 4 | a read completion through the page release into the free-list RAM's write data | 1.29, 7.27 |
+| tx_clk, seed 4 | forward FIFO block RAM output into the transmitter's head stage | 4.44, 3.64 |
+
+Fixes put into the next run: every unit takes its domain reset from a copy flop
+of its own (commit d9d36d2), the record FIFO is read through a register stage
+and a freed page passes a release register before the free-list write (ring
+engine), and the classifier's table writes are pipelined towards each RAM
+group. The forward FIFO's output path has no fix yet, because the inferred block
+RAM has no output register; it met 123.7 MHz on seed 4.
