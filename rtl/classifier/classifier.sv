@@ -121,7 +121,7 @@ module classifier import probe_pkg::*; (
     logic [9:0]        action_waddr;
     logic [7:0]        bound_waddr;
     logic [63:0]       table_wdata;
-    logic              rsp_pending;
+    logic [1:0]        rsp_pending;
     rsp_status_e       rsp_status;
 
     always_ff @(posedge core_clk or posedge core_rst) begin
@@ -130,14 +130,14 @@ module classifier import probe_pkg::*; (
             ivec_we     <= '0;
             bound_we    <= '0;
             action_we   <= 1'b0;
-            rsp_pending <= 1'b0;
+            rsp_pending <= '0;
             rsp_status  <= RSP_OK;
         end else begin
             stride_we   <= '0;
             ivec_we     <= '0;
             bound_we    <= '0;
             action_we   <= 1'b0;
-            rsp_pending <= req_a;
+            rsp_pending <= {rsp_pending[0], req_a};
             if (req_a) begin
                 rsp_status <= we_a && entry_a ? RSP_OK : RSP_BAD_ADDR;
                 if (we_a && entry_a) begin
@@ -165,11 +165,15 @@ module classifier import probe_pkg::*; (
         table_wdata  <= {wdata_a, low_word};
     end
 
+    // The write port is registered once more beside each group of stride
+    // tables, each vector and action RAM and each search, so a write lands a
+    // cycle after the enables above. The response waits one cycle as well, so
+    // the write is in its table before ack rises.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst)
             reg_rsp <= '0;
         else
-            reg_rsp <= '{ack: rsp_pending, status: rsp_status, rdata: '0};
+            reg_rsp <= '{ack: rsp_pending[1], status: rsp_status, rdata: '0};
     end
 
     // ------------------------------------------------------------------
@@ -300,12 +304,31 @@ module classifier import probe_pkg::*; (
     // unless a lookup starts there. The other slices read the held rows.
     logic [63:0] stride_data [TABLES];
 
+    // Write port registered once per group of four tables, the same groups
+    // as the AND below
+    logic [TABLES-1:0] stride_we_near = '0;
+    logic [8:0]        stride_waddr_near [GROUPS];
+    logic [63:0]       stride_wdata_near [GROUPS];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_stride_write
+        localparam int FIRST = 4*g;
+        localparam int COUNT = TABLES - FIRST < 4 ? TABLES - FIRST : 4;
+
+        always_ff @(posedge core_clk) begin
+            stride_we_near[FIRST +: COUNT] <= stride_we[FIRST +: COUNT];
+            if (|stride_we[FIRST +: COUNT]) begin
+                stride_waddr_near[g] <= stride_waddr;
+                stride_wdata_near[g] <= table_wdata;
+            end
+        end
+    end
+
     for (genvar t = 0; t < TABLES; t++) begin : g_stride
         classifier_ram #(.WIDTH(64), .ADDR_W(9)) u_table (
             .clk     (core_clk),
-            .wr_en   (stride_we[t]),
-            .wr_addr (stride_waddr),
-            .wr_data (table_wdata),
+            .wr_en   (stride_we_near[t]),
+            .wr_addr (stride_waddr_near[t / 4]),
+            .wr_data (stride_wdata_near[t / 4]),
             .rd_addr (free ? {core_bank, 3'd0, early_row[t]} : {key_bank, read_slice, key_row[t]}),
             .rd_data (stride_data[t])
         );
@@ -336,6 +359,18 @@ module classifier import probe_pkg::*; (
     logic [63:0] ivec_data [2];
 
     for (genvar f = 0; f < 2; f++) begin : g_port
+        logic        write_enable = 1'b0;
+        logic [10:0] write_address;
+        logic [63:0] write_data;
+
+        always_ff @(posedge core_clk) begin
+            write_enable <= ivec_we[f];
+            if (ivec_we[f]) begin
+                write_address <= ivec_waddr;
+                write_data    <= table_wdata;
+            end
+        end
+
         classifier_search u_search (
             .clk      (core_clk),
             .wr_en    (bound_we[f]),
@@ -351,9 +386,9 @@ module classifier import probe_pkg::*; (
 
         classifier_ram #(.WIDTH(64), .ADDR_W(11)) u_vectors (
             .clk     (core_clk),
-            .wr_en   (ivec_we[f]),
-            .wr_addr (ivec_waddr),
-            .wr_data (table_wdata),
+            .wr_en   (write_enable),
+            .wr_addr (write_address),
+            .wr_data (write_data),
             .rd_addr ({tag[1].bank, interval[f], tag[1].slice}),
             .rd_data (ivec_data[f])
         );
@@ -403,11 +438,23 @@ module classifier import probe_pkg::*; (
     logic [8:0]  hit_rule    [2];
 
     for (genvar k = 0; k < 4; k++) begin : g_actions
+        logic        write_enable = 1'b0;
+        logic [7:0]  write_address;
+        logic [31:0] write_data;
+
+        always_ff @(posedge core_clk) begin
+            write_enable <= action_we && action_waddr[5:4] == 2'(k);
+            if (action_we && action_waddr[5:4] == 2'(k)) begin
+                write_address <= {action_waddr[9:6], action_waddr[3:0]};
+                write_data    <= table_wdata[63:32];
+            end
+        end
+
         classifier_ram #(.WIDTH(32), .ADDR_W(8)) u_actions (
             .clk     (core_clk),
-            .wr_en   (action_we && action_waddr[5:4] == 2'(k)),
-            .wr_addr ({action_waddr[9:6], action_waddr[3:0]}),
-            .wr_data (table_wdata[63:32]),
+            .wr_en   (write_enable),
+            .wr_addr (write_address),
+            .wr_data (write_data),
             .rd_addr ({tag[4].bank, tag[4].slice, quarter_first[k]}),
             .rd_data (action_quarter[k])
         );

@@ -22,12 +22,38 @@ module classifier_search (
     output logic [6:0]  interval
 );
 
+    // Write port registered beside the columns
+    // The enables are decoded into flops here, one per column and one per
+    // group boundary and bank, so a RAM write enable or a boundary clock
+    // enable is driven straight from a flop and shares no decode with the
+    // other field's search.
+    logic [14:0]     column_we = '0;
+    logic [1:0][6:0] top_we    = '0;
+    logic            write_bank;
+    logic [2:0]      write_group;
+    logic [15:0]     write_data;
+
+    always_ff @(posedge clk) begin
+        for (int j = 0; j < 15; j++)
+            column_we[j] <= wr_en && wr_index[3:0] == 4'(j);
+        for (int b = 0; b < 2; b++)
+            for (int j = 0; j < 7; j++)
+                top_we[b][j] <= wr_en && wr_bank == 1'(b) && wr_index == {3'(j), 4'hF};
+        if (wr_en) begin
+            write_bank  <= wr_bank;
+            write_group <= wr_index[6:4];
+            write_data  <= wr_data;
+        end
+    end
+
     // Group boundaries
     logic [15:0] top [2][7];
 
     always_ff @(posedge clk) begin
-        if (wr_en && wr_index[3:0] == 4'hF && wr_index[6:4] != 3'd7)
-            top[wr_bank][wr_index[6:4]] <= wr_data;
+        for (int b = 0; b < 2; b++)
+            for (int j = 0; j < 7; j++)
+                if (top_we[b][j])
+                    top[b][j] <= write_data;
     end
 
     // The group boundaries of the bank that a lookup starting in the next cycle
@@ -79,8 +105,8 @@ module classifier_search (
         logic        read_bank = 1'b0;
 
         always_ff @(posedge clk) begin
-            if (wr_en && wr_index[3:0] == 4'(j))
-                column[{wr_bank, wr_index[6:4]}] <= wr_data;
+            if (column_we[j])
+                column[{write_bank, write_group}] <= write_data;
         end
 
         (* keep *) always_ff @(posedge clk) begin

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--corrupt-runt] [--corrupt-ram] [--seed N]
+# Classifier unit test: tb/unit/classifier/run.sh [--corrupt] [--corrupt-runt] [--corrupt-ram] [--early-ack] [--seed N]
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -8,15 +8,28 @@ mkdir -p "$out"
 
 vector_options=""
 ram_options=""
+early_ack=0
 for option in "$@"; do
     case $option in
         --corrupt-ram) ram_options="--corrupt" ;;
+        --early-ack) early_ack=1 ;;
         *) vector_options="$vector_options $option" ;;
     esac
 done
 
 # shellcheck disable=SC2086
 PYTHONPATH=$root/python python3 "$here/gen_vectors.py" --out "$out" $vector_options
+
+# --early-ack answers a table write one cycle sooner, before the write has landed
+classifier_source=$root/rtl/classifier/classifier.sv
+if [ "$early_ack" -eq 1 ]; then
+    classifier_source=$out/classifier_early_ack.sv
+    sed 's/ack: rsp_pending\[1\]/ack: rsp_pending[0]/' "$root/rtl/classifier/classifier.sv" > "$classifier_source"
+    if cmp -s "$classifier_source" "$root/rtl/classifier/classifier.sv"; then
+        echo "classifier unit test FAILED: --early-ack found nothing to change"
+        exit 1
+    fi
+fi
 
 verilator --binary --timing --assert --timescale 1ns/1ps -Wno-INITIALDLY -O2 --build-jobs 8 \
     --top-module tb_classifier -Mdir "$out/obj" -o Vtb_classifier \
@@ -28,7 +41,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-INITIALDLY -O2 --b
     "$root/rtl/classifier/classifier_select.sv" \
     "$root/rtl/classifier/classifier_encode.sv" \
     "$root/rtl/classifier/classifier_arbiter.sv" \
-    "$root/rtl/classifier/classifier.sv" \
+    "$classifier_source" \
     "$here/tb_classifier.sv" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; exit 1; }
 
 status=0

@@ -353,6 +353,38 @@ module tb_classifier;
     endfunction
 
     // ------------------------------------------------------------------
+    // Writes landed by ack
+
+    // This testbench commits on the cycle after a write's ack, so every table
+    // write must be in its RAM or search by then. Any write enable still on
+    // its way when ack rises is an error.
+    logic [1:0]  vector_landing;
+    logic [1:0]  search_landing;
+    logic [3:0]  action_landing;
+
+    for (genvar f = 0; f < 2; f++) begin : g_port_landing
+        assign vector_landing[f] = dut.g_port[f].write_enable;
+        assign search_landing[f] = |dut.g_port[f].u_search.column_we || |dut.g_port[f].u_search.top_we;
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : g_action_landing
+        assign action_landing[k] = dut.g_actions[k].write_enable;
+    end
+
+    int acks_checked = 0;
+
+    always @(posedge core_clk) begin
+        if (reg_rsp.ack) begin
+            acks_checked++;
+            if (|{dut.stride_we, dut.ivec_we, dut.bound_we, dut.action_we, dut.stride_we_near,
+                  vector_landing, search_landing, action_landing}) begin
+                $display("ERROR: table write still pending at ack, %0t", $time);
+                errors++;
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Sequence
 
     initial begin
@@ -457,6 +489,11 @@ module tb_classifier;
             end
         if (empty_checked == 0) begin
             $display("ERROR: no lookup ran on the configured bank");
+            errors++;
+        end
+        $display("register responses checked for landed writes: %0d", acks_checked);
+        if (acks_checked == 0) begin
+            $display("ERROR: no register response seen");
             errors++;
         end
         $display("lookups dropped by the core reset: %0d", dropped);
