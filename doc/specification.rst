@@ -176,6 +176,12 @@ decides the forward bit. RAM contents and the action words survive a core
 reset, so the committed set is still complete when the core comes back and a
 reset can never put a half-written bank in force.
 
+A table write reaches its RAM or search three core cycles after the request,
+through a register beside each group of four stride tables, each vector and
+action RAM and each search. The response is given in the following cycle, so a
+write is always in its table before the host sees it answered, and a commit,
+which the host can only send after that, never overtakes it.
+
 Buffers
 -------
 

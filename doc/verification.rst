@@ -337,8 +337,9 @@ parser          keys against ``parse`` with the total length, runt verdicts     
                 with stamps in frame order, the worst legal runt flood with
                 every stamp right
 classifier      lookups against the model over commits, banked default and      ``--corrupt``,
-                runt actions, the DP16KD pin use against Yosys's own mapping    ``--corrupt-runt``,
-                                                                                ``--corrupt-ram``
+                runt actions, every table write landed when its ack rises,     ``--corrupt-runt``,
+                the DP16KD pin use against Yosys's own mapping                  ``--corrupt-ram``,
+                                                                                ``--early-ack``
 host            control block, register crossing, record requests and credit,   ``+wrong=150``
                 bridge pins, safety monitor, statistics at the worst rate
 time_base       1PPS alignment from both sides, frequency word, gray count      wrong expectation
