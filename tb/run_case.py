@@ -1052,7 +1052,11 @@ def design_frames(report, frames, logs, windows):
                 continue
             if previous is not None:
                 step = (entry["frame_no"] - previous["frame_no"]) % 4096
-                if step != 1 + entry["lost"] and not in_windows(frame, windows):
+                # A reset flushes the headers queued in the FIFO without counting
+                # them, so a gap is allowed when a window lies between the two
+                flushed = any(port in window["ports"] and window["from"] <= entry["t"]
+                              and window["to"] >= previous["t"] for window in windows)
+                if step != 1 + entry["lost"] and not in_windows(frame, windows) and not flushed:
                     problems.append(f"port {port}: frame number {entry['frame_no']} follows "
                                     f"{previous['frame_no']} with {entry['lost']} headers lost")
             previous = entry
