@@ -55,15 +55,18 @@ Runs outside CI:
 
 ## Status
 
-The RTL last changed at commit 2be427b's parent, 145e827, which 2be427b only
-followed with a router setting. Every figure below names its run, and the run
+The RTL last changed at commit b483ef4 (pipelined classifier table writes),
+after the reset copies (d9d36d2) and the ring engine's register stages. Figures
+from earlier commits are marked with theirs: the RTL between 2be427b and the
+last change differs only by those timing fixes, whose unit testbenches and the
+CI cases passed again at a2de1b1. Every figure below names its run, and the run
 records are under `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 11 min 16 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit f400c04 |
+| CI on a clean clone with an empty HOME | green in 10 min 8 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit a2de1b1 |
 | Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 1) | `make coverage` at commit 2be427b |
 | RTL line coverage of the top-level cases | 96.4 % (4,004 of 4,153 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
