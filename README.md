@@ -67,7 +67,7 @@ records are under `runs/`.
 | Item | Figure | Run |
 |---|---|---|
 | CI on a clean clone with an empty HOME | green in 10 min 8 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit a2de1b1 |
-| Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 1) | `make coverage` at commit 2be427b |
+| Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 2) | `make coverage` at commit 2be427b |
 | RTL line coverage of the top-level cases | 96.4 % (4,004 of 4,153 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
@@ -86,11 +86,11 @@ records are under `runs/`.
 
 | Item | State |
 |---|---|
-| Every clock at speed grade 8 with the capture path | see the place-and-route record, `runs/pnr/grade8.md` |
+| Every clock at speed grade 8 with the capture path | not met. Run 9 (commit d784430) routed seeds 2 and 4 only: core_clk 91.1 and 95.0 MHz, tx_clk 72.0 and 123.7, sdram_clk 100.6 and 116.8, bridge_clk 84.4 and 76.1; receive clocks 135.5 and up; no hold violation. Run 10 on the final RTL did not route (5,553 to 10,587 overused wires at the classifier after 14 to 30 iterations). `make pnr`, `runs/pnr/grade8.md` |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
 | Out-of-context margin of a third | capture core 136.5 to 166.4 MHz against 167 (`flow/ooc.sh`, commit 6e345b7), port pair 166.4 MHz on one seed of four |
-| Every lost capture counted | a receive reset flushes published, unread records uncounted (known issue 1) |
+| Every lost capture counted | a receive reset flushes published, unread records uncounted (known issue 2) |
 
 ## Unit sizes
 
@@ -124,38 +124,45 @@ in distributed RAM, and the ring engine its per-queue fields.
 
 Each has its reason. A test that fails stays in and is listed here.
 
-1. A receive reset flushes the records that its capture buffer has published
+1. Place and route at grade 8 is not met with the capture path. The classifier
+   block is congested: the static placer's placement and router1 did not route
+   at all, HeAP with router2 routed two seeds of four (run 9) that miss core_clk,
+   tx_clk, sdram_clk and bridge_clk, and the timing fixes that followed made the
+   congestion worse, so run 10 did not route. The causes and the next step are
+   in `runs/pnr/grade8.md`. The bitstream, the routed crossing report and the hold
+   bound of the final RTL are therefore not produced.
+2. A receive reset flushes the records that its capture buffer has published
    and the core has not yet read, and no counter sees them. The case
    capture_domain_resets fails on it (CAPTURE_OVERRUNS of port 1 is 1, the
    runner expects 4 to 8). Interface, Drop points, states the loss.
-2. nextpnr-ecp5 times hold only between registers of one clock, with the
+3. nextpnr-ecp5 times hold only between registers of one clock, with the
    largest wire delays and no delay on the primary clock network. `make pnr`
    adds a least-delay hold bound from the SDF (`flow/hold_bound.py`) with an
    assumed 0.10 ns skew margin, which has no common-path correction on clocks
    in fabric routing. Crossings are bounded by `flow/crossing_report.py`.
-3. The RGMII, bridge and SDRAM budgets rest on assumed device, PHY, bridge
+4. The RGMII, bridge and SDRAM budgets rest on assumed device, PHY, bridge
    chip, SDRAM part and board figures, each marked in its document. The bridge
    input hold rests on the data sheet's figure for a registered input with a
    delay, which must be confirmed.
-4. Probe-to-host words go out at most one every two bridge cycles (1.6 Gb/s),
+5. Probe-to-host words go out at most one every two bridge cycles (1.6 Gb/s),
    because txe_n is answered from its pin register, and a refused word costs
    four cycles. With 20 % of words refused at random the record stream falls to
    about 1.0 Gb/s, below 1.2 Gb/s. rd_n stays low during a read turn while
    rxf_n is high, which the bridge chip's data sheet must allow.
-5. The host link carries about 48.7 M record words/s, so a 100 ms stall at
+6. The host link carries about 48.7 M record words/s, so a 100 ms stall at
    1.2 Gb/s takes about 0.33 s to drain, and stalls repeated faster than about
    every 0.43 s would fill the SDRAM.
-6. Yosys ships DP16KD as a black box, so `make gate` and the classifier unit
+7. Yosys ships DP16KD as a black box, so `make gate` and the classifier unit
    testbench read the DP16KD model a second time through Yosys's block RAM
    mapping, in every width the design uses (36, 18, 9 and the policer's 4
    bits). That mapping never uses the output register, so the output register
    of the classifier's and the policer's block RAMs is read by our own model
    alone.
-7. The capture core reaches 136.5 to 166.4 MHz out of context at grade 8 on
+8. The capture core reaches 136.5 to 166.4 MHz out of context at grade 8 on
    four seeds against the 167 MHz margin target (the merge's free of the pipe
    entry), and port_pair 166.4 MHz on one of four seeds (the forward FIFO's
    level path).
-8. The Murphi pipeline model follows the ring engine's cycle before its last
+9. The Murphi pipeline model follows the ring engine's cycle before its last
    re-pipelining. The delayed write pointer and publish entry and the burst
    chosen three cycles ahead are not modeled, and a hand-made copy covering
    the rest is not part of `make model`. P5 (return register overrun) is
@@ -164,46 +171,46 @@ Each has its reason. A test that fails stays in and is listed here.
    write (one more cycle before a freed page reaches the free list) is not in
    the models either. The message model and its liveness replay take 118 s
    and 152 s of their 300 s limit on 15 threads.
-9. A runt's snap length and channel are taken two to four cycles after its
+10. A runt's snap length and channel are taken two to four cycles after its
     verdict, so a commit in that window can pair one bank's capture bit with
     the other bank's snap and channel.
-10. A frame cut at 9,600 bytes counts in TX_ABORTS together with frames cut by
+11. A frame cut at 9,600 bytes counts in TX_ABORTS together with frames cut by
     RX_ER or a lost receive clock, because the EOF word has no spare bit. The
     forward buffer's admission reserve is derived and not tested at its edge.
-11. A header refused in the cycles after an rx reset release is counted only if
+12. A header refused in the cycles after an rx reset release is counted only if
     another frame arrives before the next rx reset, and the SOF lost field
     saturates at 15. Under a header overload beyond any legal rate, or a
     classifier stall of more than about 200 cycles, the parser drops frames
     whose SOF it reads too late to stamp (HEADER_DROPS).
-12. The statistics reset tags can alias after 16 core resets within about 1,000
+13. The statistics reset tags can alias after 16 core resets within about 1,000
     core cycles, and counters lag their events by up to about 200 core cycles
     in a burst.
-13. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
+14. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
     are within -3.0 to +0.3 ns of the first byte after the SFD at the pins,
     plus 0 to 8 ns of quantization (I/O timing document).
-14. The crossing report measures routed net delay into each synchronizer. The
+15. The crossing report measures routed net delay into each synchronizer. The
     spread of receive clock insertion between ports is an assumed 1.0 ns.
-15. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
+16. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
     the capture readers and merge (about 5,970 LUT sites) have no row in the
     plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
-16. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
+17. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
     elaborates the design flat, so the arbiter is not kept as a module of its
     own as its comment says.
-17. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
+18. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
     MHz, whose tolerance (15 %) is an assumption.
-18. A core reset restarts the time base at zero, so the host must reload it.
-19. The top-level testbench does not vary RGMII setup margin, and a captured
+19. A core reset restarts the time base at zero, so the host must reload it.
+20. The top-level testbench does not vary RGMII setup margin, and a captured
     runt under 6 bytes cannot be matched to its frame, so the capture side of
     the 1-byte runt flood is not checked.
-20. The gate-level runs are zero-delay on the synthesized, not the routed,
+21. The gate-level runs are zero-delay on the synthesized, not the routed,
     netlist, and do not include a capture case, because the capture checks
     read signals inside the design. The four-state run sees an idle board
     only.
-21. The whole-probe 100 ms stall (dr12_host_stall_full) would take about eight
+22. The whole-probe 100 ms stall (dr12_host_stall_full) would take about eight
     hours and was not run. The back end alone runs it at full length.
-22. If the PLL stops, the SDRAM pin registers keep their last levels until the
+23. If the PLL stops, the SDRAM pin registers keep their last levels until the
     clock returns. The SDRAM controller issues row commands only for the next
     word, so a row change costs tRP and tRCD in full.
-23. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
+24. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
     lanes, strapped bridge pins, bank 8's dual-purpose pins as user I/O, and a
     bridge chip that allows rd_n low while rxf_n is high.

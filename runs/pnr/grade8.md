@@ -197,3 +197,30 @@ and a freed page passes a release register before the free-list write (ring
 engine), and the classifier's table writes are pipelined towards each RAM
 group. The forward FIFO's output path has no fix yet, because the inferred block
 RAM has no output register; it met 123.7 MHz on seed 4.
+
+Run 10, commit 74a066c (the RTL of b483ef4, with the reset copies, the ring
+engine's record stage and release register, and the pipelined classifier table
+writes), HeAP with router2: no seed routed. After 14 to 30 router2 iterations
+the four seeds still had 5,553 to 10,587 overused wires, rising, against 2,181
+to 6,473 for the same iteration counts of run 9. The table-write registers add
+about 950 flops to the classifier, which sits in the congested block, so the
+fix for the core_clk write paths made the congestion worse. The runs were
+still going when this record was written and are not counted as routed.
+
+Where this leaves grade 8: the forwarding-path clocks and the receive clocks
+meet with margin on the seeds that route, and the capture path's clocks do
+not. The next step is to relieve the classifier block rather than to pipeline
+inside it: move the stride-table write registers out of the block (one per
+column of block RAMs, at the column's edge), take the capture tap's 4 x 186-bit
+request mux out of the block by exporting the request the classifier already
+registers, and let the placer spread the classifier (a lower HeAP density for
+that region, or a looser placement of the parsers' register slices).
+
+![placement, run 9 seed 2](grade8-run9-seed2.png)
+
+One colour per unit, drawn by `flow/placement_png.py` from the routed seed 2 of
+run 9: pair 0 green, pair 1 blue, pair 2 orange, pair 3 purple, the capture
+core magenta, the classifier olive, the host side teal, the ring engine brown,
+the SDRAM controller maroon, I/O and top-level cells cyan, and units under 2 %
+of the cells red.
+
