@@ -75,8 +75,8 @@ records are under `runs/`.
 | 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,056 records, none lost, drain in 333.9 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 2be427b, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` at commit 319031b |
-| Capture-queue protocol | both models pass with drain proved without resets, every counterexample replays | `make model`, `runs/model/murphi.md` |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit a2de1b1 |
+| Capture-queue protocol and bridge write offers | all three models pass, drain proved without resets, every counterexample replays | `make model` at commit 319031b, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit 2be427b with the harness fixes of d784430, `runs/gate/gate.md` |
 | No unknown control output after reset, four-state | none in 40 us | `make four-state`, same commits |
@@ -185,9 +185,12 @@ Each has its reason. A test that fails stays in and is listed here.
 13. The statistics reset tags can alias after 16 core resets within about 1,000
     core cycles, and counters lag their events by up to about 200 core cycles
     in a burst.
-14. An armed 1PPS edge starts the second about 25 ns late, uncorrected. Stamps
-    are within -3.0 to +0.3 ns of the first byte after the SFD at the pins,
-    plus 0 to 8 ns of quantization (I/O timing document).
+14. An armed 1PPS edge starts the second about 25 ns late, uncorrected: the
+    offset (20.8 to 28.8 ns on one routed seed) depends on the routed path from
+    the pin to the first synchronizer flop, which changes with every place and
+    route, and the host's servo absorbs its fixed part. Stamps are within -3.0
+    to +0.3 ns of the first byte after the SFD at the pins, plus 0 to 8 ns of
+    quantization, so they need no correction (I/O timing document).
 15. The crossing report measures routed net delay into each synchronizer. The
     spread of receive clock insertion between ports is an assumed 1.0 ns.
 16. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
