@@ -13,9 +13,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     output logic [7:0]        cap_read,
     input  logic [7:0]        cap_in_reset,
 
-    input  lookup_req_t [3:0] lookup_req,
-    input  logic [3:0]        lookup_req_valid,
-    input  logic [3:0]        lookup_req_ready,
+    input  lookup_req_t       lookup_accepted,
+    input  logic              lookup_accepted_valid,
     input  lookup_res_t       lookup_res,
     input  logic              lookup_res_valid,
 
@@ -107,9 +106,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     capture_hash #(.HASH_W(8)) flow_hash (
         .clk              (core_clk),
         .rst              (core_rst),
-        .lookup_req       (lookup_req),
-        .lookup_req_valid (lookup_req_valid),
-        .lookup_req_ready (lookup_req_ready),
+        .taken            (lookup_accepted),
+        .taken_valid      (lookup_accepted_valid),
         .hash_valid       (hash_valid),
         .hash             (hash_value),
         .stamp            (hash_stamp),

@@ -2,27 +2,14 @@
 module capture_hash import probe_pkg::*; import capture_pkg::*; #(parameter int HASH_W = 8) (
     input  logic                  clk,
     input  logic                  rst,
-    input  lookup_req_t [3:0]     lookup_req,
-    input  logic [3:0]            lookup_req_valid,
-    input  logic [3:0]            lookup_req_ready,
+    input  lookup_req_t           taken,
+    input  logic                  taken_valid,
     output logic                  hash_valid,
     output logic [HASH_W-1:0]     hash,
     output time_t                 stamp,
     output logic [2:0]            port,
     output logic [FRAME_NO_W-1:0] frame_no
 );
-
-    // Tap
-    logic [3:0]  accept;
-    lookup_req_t taken;
-
-    assign accept = lookup_req_valid & lookup_req_ready;
-
-    always_comb begin
-        taken = '0;
-        for (int s = 0; s < 4; s++)
-            taken = taken | (lookup_req[s] & {$bits(lookup_req_t){accept[s]}});
-    end
 
     // Endpoints, absent fields as zero
     logic                  tap_valid;
@@ -37,7 +24,7 @@ module capture_hash import probe_pkg::*; import capture_pkg::*; #(parameter int 
         if (rst)
             tap_valid <= 1'b0;
         else
-            tap_valid <= |accept;
+            tap_valid <= taken_valid;
     end
 
     always_ff @(posedge clk) begin
@@ -97,5 +84,9 @@ module capture_hash import probe_pkg::*; import capture_pkg::*; #(parameter int 
         port     <= order_port;
         frame_no <= order_frame;
     end
+
+    // Fields outside the hash
+    logic unused;
+    assign unused = ^{taken.fragment, taken.vlan, taken.vlan_valid};
 
 endmodule

@@ -15,6 +15,8 @@ module classifier import probe_pkg::*; (
     input  lookup_req_t [3:0] req,
     input  logic [3:0]        req_valid,
     output logic [3:0]        req_ready,
+    output lookup_req_t       taken,
+    output logic              taken_valid,
     output lookup_res_t       res,
     output logic              res_valid,
     input  reg_req_t          reg_req,
@@ -209,6 +211,11 @@ module classifier import probe_pkg::*; (
         .start     (start),
         .early     (early)
     );
+
+    // The capture core's flow hash takes the request from here, so that it
+    // needs no select of its own over the four streams.
+    assign taken       = early;
+    assign taken_valid = start;
 
     // A slot is free when no lookup runs or the running one is in its last
     // slice. The flag is a flop because it selects every stride address.
@@ -551,8 +558,5 @@ module classifier import probe_pkg::*; (
             bank_idle[1] <= active_bank != 1'b1 && in_flight_next[1] == '0;
         end
     end
-
-    logic unused;
-    assign unused = ^{early.fragment, early.vlan, early.vlan_valid, early.stamp};
 
 endmodule

@@ -205,6 +205,8 @@ module probe_top (
     lookup_req_t [3:0] lookup_req;
     logic [3:0]        lookup_req_valid;
     logic [3:0]        lookup_req_ready;
+    lookup_req_t       lookup_taken;
+    logic              lookup_taken_valid;
     lookup_res_t       lookup_res;
     logic              lookup_res_valid;
     reg_req_t          classifier_req;
@@ -246,6 +248,8 @@ module probe_top (
         .req            (lookup_req),
         .req_valid      (lookup_req_valid),
         .req_ready      (lookup_req_ready),
+        .taken          (lookup_taken),
+        .taken_valid    (lookup_taken_valid),
         .res            (lookup_res),
         .res_valid      (lookup_res_valid),
         .reg_req        (classifier_req),
@@ -355,9 +359,8 @@ module probe_top (
         .cap_valid        (cap_valid),
         .cap_read         (cap_read),
         .cap_in_reset     (cap_in_reset),
-        .lookup_req       (lookup_req),
-        .lookup_req_valid (lookup_req_valid),
-        .lookup_req_ready (lookup_req_ready),
+        .lookup_accepted       (lookup_taken),
+        .lookup_accepted_valid (lookup_taken_valid),
         .lookup_res       (lookup_res),
         .lookup_res_valid (lookup_res_valid),
         .verdict          (verdict),

@@ -130,6 +130,8 @@ module tb_capture;
     lookup_req_t [3:0] lookup_req;
     logic [3:0]        lookup_req_valid;
     logic [3:0]        lookup_req_ready;
+    lookup_req_t       lookup_accepted;
+    logic              lookup_accepted_valid;
     lookup_res_t       lookup_res;
     logic              lookup_res_valid;
     verdict_t [7:0]    verdict;
@@ -156,7 +158,7 @@ module tb_capture;
     logic [FRAME_NO_W-1:0] hash_frame;
 
     capture_hash #(.HASH_W(32)) full_hash (
-        .clk(core_clk), .rst(core_rst), .lookup_req, .lookup_req_valid, .lookup_req_ready,
+        .clk(core_clk), .rst(core_rst), .taken(lookup_accepted), .taken_valid(lookup_accepted_valid),
         .hash_valid, .hash(hash_value), .stamp(hash_stamp), .port(hash_port), .frame_no(hash_frame)
     );
 
@@ -259,6 +261,17 @@ module tb_capture;
             lookup_req[s]       = lookup_req_valid[s] ? request_of(request_fifo[s][0]) : '0;
             lookup_req_ready[s] = ready_reg[s] && lookup_req_valid[s];
         end
+
+    // The classifier hands over the one request it takes in a cycle
+    always_comb begin
+        lookup_accepted       = '0;
+        lookup_accepted_valid = 1'b0;
+        for (int s = 0; s < 4; s++)
+            if (lookup_req_ready[s]) begin
+                lookup_accepted       = lookup_req[s];
+                lookup_accepted_valid = 1'b1;
+            end
+    end
 
     always @(posedge core_clk) begin
         logic [7:0] port_flush;

@@ -11,6 +11,8 @@ module tb_classifier;
     lookup_req_t [3:0] req;
     logic [3:0]        req_valid;
     logic [3:0]        req_ready;
+    lookup_req_t       taken;
+    logic              taken_valid;
     lookup_res_t       res;
     logic              res_valid;
     reg_req_t          reg_req;
@@ -24,6 +26,23 @@ module tb_classifier;
     classifier dut (.*);
 
     always #4 core_clk = ~core_clk;
+
+    // Request handed to the capture tap, against the transfer it reports
+    int taken_errors = 0;
+
+    always @(posedge core_clk) begin
+        logic [3:0] transfer;
+        transfer = req_valid & req_ready;
+        if (!core_rst && taken_valid != (transfer != '0)) begin
+            $display("ERROR: taken_valid %0b with transfers %b", taken_valid, transfer);
+            taken_errors++;
+        end
+        for (int s = 0; s < 4; s++)
+            if (!core_rst && transfer[s] && taken !== req[s]) begin
+                $display("ERROR: taken request differs from stream %0d", s);
+                taken_errors++;
+            end
+    end
 
     // ------------------------------------------------------------------
     // Vectors
@@ -502,6 +521,7 @@ module tb_classifier;
                      dropped, vectors.size());
             errors++;
         end
+        errors += taken_errors;
         if (errors != 0) $fatal(1, "FAIL: %0d errors", errors);
         $display("PASS");
         $finish;
