@@ -103,7 +103,8 @@ module port_tx import probe_pkg::*; (
     logic       head_ready;
     logic       head_take;
 
-    read_ahead #(.WIDTH($bits(fwd_entry_t))) forward_stage (
+    // The forward buffer has no output register, so its words pass a flop first
+    read_ahead #(.WIDTH($bits(fwd_entry_t)), .REGISTERED(1'b1)) forward_stage (
         .clk(tx_clk), .rst(tx_rst), .flush(buffer_reset),
         .in_data(fwd_data), .in_valid(fwd_valid), .in_read(fwd_read),
         .out_data(head), .out_valid(head_valid), .out_read(head_take)
