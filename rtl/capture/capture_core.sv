@@ -48,8 +48,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // Both flags are asserted asynchronously by the FIFOs' reset synchronizers,
     // so they pass two flops before any logic uses them. The FIFOs already
     // report empty and full while the flags are on their way.
-    // The capture FIFO flag takes one more flop, which is placed by the merge
-    // that it fans out to.
+    // The capture FIFO flag takes one more flop, with a copy for the merge
+    // and one for the output queue, each placed by the logic it fans out to.
     logic [7:0] port_reset;
     logic       fifo_reset_early;
     logic       fifo_reset;
@@ -57,11 +57,16 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     sync_bit #(.WIDTH(8)) port_reset_sync (.clk(core_clk), .rst(core_rst), .d(cap_in_reset), .q(port_reset));
     sync_bit fifo_reset_sync (.clk(core_clk), .rst(core_rst), .d(capture_in_reset), .q(fifo_reset_early));
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            fifo_reset <= 1'b0;
-        else
-            fifo_reset <= fifo_reset_early;
+    logic       merge_reset;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            fifo_reset  <= 1'b0;
+            merge_reset <= 1'b0;
+        end else begin
+            fifo_reset  <= fifo_reset_early;
+            merge_reset <= fifo_reset_early;
+        end
     end
 
     // ------------------------------------------------------------------
@@ -125,8 +130,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     } tap_t;
 
     typedef struct packed {
-        logic        capture;
-        logic [2:0]  port;
         logic [10:0] snap;
         logic [11:0] channel;
         logic        matched;
@@ -217,7 +220,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         assign fifo_push    = arrive[p] && !fifo_full[p];
         assign fifo_full[p] = fifo_count[p][FIFO_W];
         assign fifo_head[p] = fifo_mem[fifo_read[p]];
-        assign count_next   = fifo_count[p] + (FIFO_W + 1)'(fifo_push) - (FIFO_W + 1)'(fifo_pop[p]);
+        assign count_next   = fifo_push && !fifo_pop[p] ? fifo_count[p] + 1'b1
+                            : !fifo_push && fifo_pop[p] ? fifo_count[p] - 1'b1 : fifo_count[p];
 
         always_ff @(posedge core_clk)
             if (fifo_push)
@@ -250,14 +254,15 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [7:0] lookup_onehot;
     logic       lookup_pop;
     logic       lookup_taken;
+    logic       result_keep;
+
+    assign result_keep = result.action.capture && !fifo_full[result.port];
 
     always_ff @(posedge core_clk) begin
         if (hash_valid)
             tap_mem[tap_write[TAP_W-1:0]] <= '{hash: hash_value, stamp: hash_stamp};
         if (result_valid)
             outcome_mem[tap_result[TAP_W-1:0]] <= '{
-                capture: result.action.capture && !fifo_full[result.port],
-                port:    result.port,
                 snap:    result.action.snap,
                 channel: result.action.channel,
                 matched: result.matched,
@@ -265,10 +270,30 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             };
     end
 
+    // The capture flag and port of the head are read ahead into flops from a
+    // copy of their own. An entry shows there a cycle after its result is
+    // written, so the head compares with a delayed copy of the result count.
+    logic [3:0]     flag_mem [TAP_DEPTH];
+    logic           head_capture;
+    logic [2:0]     head_port;
+    logic [TAP_W:0] tap_filled;
+    logic           tap_advance;
+    logic [TAP_W:0] tap_read_next;
+
+    assign tap_advance   = !lookup_ready && (lookup_taken || (tap_filled != tap_read && !head_capture));
+    assign tap_read_next = tap_read + (TAP_W + 1)'(tap_advance);
+
+    always_ff @(posedge core_clk) begin
+        if (result_valid)
+            flag_mem[tap_result[TAP_W-1:0]] <= {result_keep, result.port};
+        {head_capture, head_port} <= flag_mem[tap_read_next[TAP_W-1:0]];
+    end
+
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             tap_write     <= '0;
             tap_result    <= '0;
+            tap_filled    <= '0;
             tap_read      <= '0;
             lookup_ready  <= 1'b0;
             lookup_onehot <= '0;
@@ -276,6 +301,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         end else begin
             tap_write  <= tap_write + (TAP_W + 1)'(hash_valid);
             tap_result <= tap_result + (TAP_W + 1)'(result_valid);
+            tap_filled <= tap_result;
+            tap_read   <= tap_read_next;
 
             // Head: skip lookups without capture, hold the others for their
             // marker. The head moves on a cycle after its marker is read,
@@ -286,15 +313,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                     lookup_ready  <= 1'b0;
                     lookup_onehot <= '0;
                 end
-            end else if (lookup_taken) begin
-                tap_read <= tap_read + 1'b1;
-            end else if (tap_result != tap_read) begin
-                if (outcome_head.capture) begin
-                    lookup_ready  <= 1'b1;
-                    lookup_onehot <= 8'(1) << outcome_head.port;
-                end else begin
-                    tap_read <= tap_read + 1'b1;
-                end
+            end else if (!lookup_taken && tap_filled != tap_read && head_capture) begin
+                lookup_ready  <= 1'b1;
+                lookup_onehot <= 8'(1) << head_port;
             end
         end
     end
@@ -599,12 +620,34 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     reg_req_t   policer_req;
     reg_rsp_t   policer_rsp;
 
-    assign offer_accept = offer_valid && pipe_room && policer_ready;
+    // The captured length is formed in the offer's first cycle, and the offer
+    // goes to the policer from its second. The policer is busy for seven
+    // cycles after each offer, so the wait costs no throughput.
+    logic        offer_settled;
+    logic [10:0] offer_captured;
+
+    assign offer_accept = offer_valid && offer_settled && pipe_room && policer_ready;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            offer_settled <= 1'b0;
+        else
+            offer_settled <= offer_valid && !offer_accept;
+    end
+
+    // The detail is copied out of its block RAM in the same cycle, to keep
+    // the RAM's clock-to-output off the pipe RAM write.
+    detail_t offer_detail;
+
+    always_ff @(posedge core_clk) begin
+        offer_captured <= offer_length < 14'(offer_decision.snap) ? 11'(offer_length) : offer_decision.snap;
+        offer_detail   <= detail_out;
+    end
 
     capture_policer policer (
         .clk             (core_clk),
         .rst             (core_rst),
-        .offer_valid     (offer_valid && pipe_room),
+        .offer_valid     (offer_valid && offer_settled && pipe_room),
         .offer_ready     (policer_ready),
         .offer_channel   (offer_decision.channel),
         .offer_length    (offer_length),
@@ -685,13 +728,18 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     reg_req_t                     distributor_req;
     reg_rsp_t                     distributor_rsp;
 
-    assign red_index       = red_order[red_order_read[PIPE_W-1:0]];
     // An admitted entry is staged in a register before it is offered, so the
     // distributor's ready never reaches the pipe state in the same cycle
     assign offer_stage     = pipe_offer != pipe_police && entry_state[offer_index] == E_ADMIT && !staged_offer;
     assign offer_skip      = pipe_offer != pipe_police && entry_state[offer_index] == E_DEAD;
     assign red_offer_valid = staged_offer;
     assign red_accept      = staged_offer && red_ready;
+
+    // The entry of the oldest offer is read into a register. Results are at
+    // least six cycles apart and come long after their offers, so the
+    // register has always caught up when a result arrives.
+    always_ff @(posedge core_clk)
+        red_index <= red_order[red_order_read[PIPE_W-1:0]];
 
     capture_distributor distributor (
         .clk              (core_clk),
@@ -711,7 +759,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     // Merge state, needed by the pipe
     logic merge_done;
-    logic merge_finished;
+    logic merge_release;
     logic merge_start;
     logic merge_free;
 
@@ -744,10 +792,10 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             record_mem[write_index] <= '{
                 port:     offer_port,
                 length:   offer_length,
-                captured: offer_length < 14'(offer_decision.snap) ? 11'(offer_length) : offer_decision.snap,
+                captured: offer_captured,
                 fcs_bad:  offer_fcs_bad,
                 channel:  offer_decision.channel,
-                detail:   detail_out
+                detail:   offer_detail
             };
     end
 
@@ -857,7 +905,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [2:0]  merge_queue;
     logic [1:0]  merge_word;
     logic [9:0]  merge_left;
-    logic [10:0] merge_captured;
     logic        merge_empty;
     logic        merge_one;
     logic        merge_go;
@@ -888,8 +935,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     assign head_keep   = entry_used[read_index] && entry_state[read_index] == E_KEEP;
     assign head_dead   = entry_used[read_index] && entry_state[read_index] == E_DEAD;
 
-    assign merge_start      = merge_state == M_IDLE && head_keep && !entry_cut[read_index] && !fifo_reset
-                           && !merge_finished;
+    assign merge_start      = merge_state == M_IDLE && head_keep && !entry_cut[read_index] && !merge_reset
+                           && !merge_release;
     assign merge_port_reset = merge_cut;
 
     // Header words
@@ -954,7 +1001,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         if (core_rst)
             staged <= 1'b0;
         else
-            staged <= data_ready && !fifo_reset;
+            staged <= data_ready && !merge_reset;
     end
 
     always_ff @(posedge core_clk)
@@ -964,7 +1011,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     always_comb begin
         out_push = 1'b0;
         out_word = header_word;
-        if (!fifo_reset) begin
+        if (!merge_reset) begin
             if (staged) begin
                 out_push = 1'b1;
                 out_word = staged_word;
@@ -984,7 +1031,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic header_push;
 
     assign header_push = merge_state == M_HEADER && out_push && !staged;
-    assign merge_done  = (header_push && header_word.last) || (staged && staged_word.last && !fifo_reset);
+    assign merge_done  = (header_push && header_word.last) || (staged && staged_word.last && !merge_reset);
 
     // A record ends early when its port is reset (abort word if anything went
     // out, nothing otherwise) or when the capture FIFO is reset (dropped, since
@@ -993,13 +1040,20 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic merge_quiet_end;
     logic merge_fifo_end;
 
-    assign merge_fifo_end  = fifo_reset && (merge_state == M_HEADER || merge_state == M_DATA);
-    assign merge_abort_now = !fifo_reset && merge_port_reset && (merge_state == M_HEADER || merge_state == M_DATA);
+    assign merge_fifo_end  = merge_reset && (merge_state == M_HEADER || merge_state == M_DATA);
+    assign merge_abort_now = !merge_reset && merge_port_reset && (merge_state == M_HEADER || merge_state == M_DATA);
     assign merge_quiet_end = merge_abort_now && !merge_emitted;
-    assign merge_free      = merge_finished || merge_quiet_end || merge_fifo_end
-                          || (merge_state == M_ABORT && ((out_push && !staged) || fifo_reset))
-                          || (merge_state == M_IDLE && !merge_finished
-                              && (head_dead || (head_keep && (entry_cut[read_index] || fifo_reset))));
+    assign merge_free      = merge_release;
+
+    // Every end of a record frees its pipe entry from a flop in the next
+    // cycle, and the idle state leaves the entry alone meanwhile. A record
+    // whose last word goes out in the cycle its port is cut counts as merged.
+    logic release_now;
+
+    assign release_now = merge_done || merge_quiet_end || merge_fifo_end
+                      || (merge_state == M_ABORT && ((out_push && !staged) || merge_reset))
+                      || (merge_state == M_IDLE && !merge_release
+                          && (head_dead || (head_keep && (entry_cut[read_index] || merge_reset))));
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
@@ -1014,25 +1068,24 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             merge_queue    <= '0;
             release_merge  <= '0;
             merge_drop     <= '0;
-            merge_finished <= 1'b0;
+            merge_release  <= 1'b0;
         end else begin
             release_merge  <= '0;
             merge_drop     <= '0;
-            merge_finished <= 1'b0;
+            merge_release  <= release_now;
 
             case (merge_state)
                 // The record fields are loaded on every idle cycle, so the
                 // start decision drives only the state. The word counts follow
                 // from the captured length in the first header cycle.
                 M_IDLE: begin
-                    merge_word     <= '0;
-                    merge_captured <= head_record.captured;
-                    merge_emitted  <= 1'b0;
+                    merge_word    <= '0;
+                    merge_emitted <= 1'b0;
                     merge_cut     <= 1'b0;
                     merge_queue   <= entry_queue[read_index];
                     if (merge_start) begin
                         merge_state <= M_HEADER;
-                    end else if (head_keep && !entry_cut[read_index] && fifo_reset && !merge_finished) begin
+                    end else if (head_keep && !entry_cut[read_index] && merge_reset && !merge_release) begin
                         release_merge[head_record.port] <= 1'b1;
                         merge_drop[head_record.port]    <= 1'b1;
                     end
@@ -1040,39 +1093,36 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
                 M_HEADER, M_DATA: begin
                     if (merge_state == M_HEADER && merge_word == 2'd0) begin
-                        merge_left  <= 10'(({1'b0, merge_captured} + 12'd3) >> 2);
-                        merge_empty <= merge_captured == '0;
-                        merge_one   <= merge_captured != '0 && merge_captured <= 11'd4;
+                        merge_left  <= 10'(({1'b0, merge_record.captured} + 12'd3) >> 2);
+                        merge_empty <= merge_record.captured == '0;
+                        merge_one   <= merge_record.captured != '0 && merge_record.captured <= 11'd4;
                     end
                     if ((port_reset & merge_select) != '0)
                         merge_cut <= 1'b1;
-                    if (merge_done)
-                        merge_finished <= 1'b1;
                     if (data_ready) begin
                         merge_left <= merge_left - 10'd1;
                         merge_one  <= merge_left == 10'd2;
                     end
-                    if (merge_fifo_end) begin
-                        merge_state <= M_IDLE;
-                        if (!merge_port_reset) begin
-                            release_merge[merge_record.port] <= 1'b1;
-                            merge_drop[merge_record.port]    <= !merge_emitted;
-                        end
-                    end else if (merge_abort_now) begin
-                        merge_state <= merge_emitted ? M_ABORT : M_IDLE;
-                    end else if (merge_done) begin
-                        merge_state                      <= M_IDLE;
-                        release_merge[merge_record.port] <= 1'b1;
-                    end else if (header_push) begin
+
+                    // A done record has no capture FIFO reset, and a header
+                    // push has no cut, so the ends need no priority among
+                    // themselves and the outcomes use the one-hot port.
+                    if (header_push) begin
                         merge_emitted <= 1'b1;
                         merge_word    <= merge_word + 2'd1;
-                        if (merge_word == 2'd3)
-                            merge_state <= M_DATA;
                     end
+                    if (merge_fifo_end || merge_done || merge_quiet_end)
+                        merge_state <= M_IDLE;
+                    else if (merge_abort_now)
+                        merge_state <= M_ABORT;
+                    else if (header_push && merge_word == 2'd3)
+                        merge_state <= M_DATA;
+                    release_merge <= merge_select & {PORTS{merge_done || (merge_fifo_end && !merge_port_reset)}};
+                    merge_drop    <= merge_select & {PORTS{merge_fifo_end && !merge_port_reset && !merge_emitted}};
                 end
 
                 M_ABORT: begin
-                    if ((out_push && !staged) || fifo_reset)
+                    if ((out_push && !staged) || merge_reset)
                         merge_state <= M_IDLE;
                 end
 
@@ -1080,23 +1130,23 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             endcase
 
             // Data words may be taken next cycle
-            merge_go <= !fifo_reset && (port_reset & merge_select) == '0 && !merge_port_reset
+            merge_go <= !merge_reset && (port_reset & merge_select) == '0 && !merge_port_reset
                      && ((merge_state == M_DATA && merge_go && !(data_ready && merge_one))
                          || (header_push && merge_word == 2'd3 && !merge_empty));
         end
     end
 
-    // The entry stays at the read index until the merge frees it, so the
-    // header fields are read from the pipe RAM in place.
-    assign merge_record = head_record;
-
+    // The record is copied out of the pipe RAM on every idle cycle, which
+    // keeps the RAM read off the header words and the output queue.
     always_ff @(posedge core_clk) begin
-        if (merge_state == M_IDLE)
+        if (merge_state == M_IDLE) begin
+            merge_record <= head_record;
             merge_select <= 8'(1) << head_record.port;
+        end
     end
 
-    // Output queue. Room is registered from the next count and leaves space
-    // for a staged word and the word taken in the cycle the flag is read.
+    // Output queue. Room is registered and leaves space for a staged word and
+    // the word taken in the cycle the flag is read.
     assign out_count_next = out_count + 4'(out_push) - 4'(capture_valid && capture_ready);
     assign capture_valid  = out_count != '0;
     assign capture_data   = out_mem[out_read[2:0]];
@@ -1153,7 +1203,13 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             out_write <= out_write + 4'(out_push);
             out_read  <= out_read + 4'(capture_valid && capture_ready);
             out_count <= out_count_next;
-            out_room  <= out_count_next <= 4'(OUT_DEPTH - 3);
+            // Room compares the present count, so the push only picks a result
+            if (out_push == (capture_valid && capture_ready))
+                out_room <= out_count <= 4'(OUT_DEPTH - 3);
+            else if (out_push)
+                out_room <= out_count <= 4'(OUT_DEPTH - 4);
+            else
+                out_room <= out_count <= 4'(OUT_DEPTH - 2);
         end
     end
 
@@ -1292,18 +1348,20 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     assign refused_count = 2'(police_refused) + 2'(refuse_late);
 
     logic [7:0] lost_reg;
+    logic [7:0] flushed;
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             policer_drops <= '0;
             overrun_step  <= '0;
             lost_reg      <= '0;
+            flushed       <= '0;
         end else begin
             lost_reg <= reader_lost;
+            flushed  <= fifo_reset && !fifo_reset_seen ? out_cut : '0;
             for (int p = 0; p < PORTS; p++)
                 overrun_step[p] <= 3'(drop_arrival[p]) + 3'(drop_full[p])
-                                 + 3'(lost_reg[p]) + 3'(merge_drop[p])
-                                 + 3'(fifo_reset && !fifo_reset_seen && out_cut[p]);
+                                 + 3'(lost_reg[p]) + 3'(merge_drop[p]) + 3'(flushed[p]);
             if (refused_any)
                 policer_drops <= policer_drops + 32'(refused_count);
         end
@@ -1348,7 +1406,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             overrun_answer  <= 1'b0;
         end else begin
             overrun_answer <= overrun_reading;
-            overrun_write  <= !overrun_reading && overrun_pending[overrun_visit] != '0;
+            overrun_write  <= !overrun_reading;
             for (int p = 0; p < PORTS; p++) begin
                 if (!overrun_reading && overrun_visit == 3'(p))
                     overrun_pending[p] <= 6'(overrun_step[p]);
@@ -1396,6 +1454,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 $error("capture_core: policer result without an offer");
             if (red_result_valid && red_order_read == red_order_write)
                 $error("capture_core: distributor result without an offer");
+            if (red_result_valid && red_index != red_order[red_order_read[PIPE_W-1:0]])
+                $error("capture_core: distributor result before its entry was read");
             if (policer_result_valid && policer_result_admit && !policer_cleared)
                 $error("capture_core: policer admitted before its counts were cleared");
         end

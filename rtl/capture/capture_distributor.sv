@@ -96,9 +96,13 @@ module capture_distributor import probe_pkg::*; (
     logic [23:0] select_max;
     logic [7:0]  select_prob;
 
-    assign accept    = offer_valid && offer_ready;
-    assign lfsr_next = lfsr_jump(lfsr);
-    assign load      = held && !multiplier_busy;
+    assign accept = offer_valid && offer_ready;
+    assign load   = held && !multiplier_busy;
+
+    // The 16-step jump is registered. It lags the state by a cycle, which is
+    // harmless because accepts are at least six cycles apart.
+    always_ff @(posedge clk)
+        lfsr_next <= lfsr_jump(lfsr);
 
     // The threshold selects also serve host reads, in cycles without a lookup.
     // The select is registered a cycle early, which gives queue_q in the
@@ -161,8 +165,8 @@ module capture_distributor import probe_pkg::*; (
     // MIN <= Q < MAX, where neither difference has wrapped.
     logic [2:0]  step;
     logic        finished;
-    logic [15:0] random_shift;
-    logic [7:0]  prob_shift;
+    logic [13:0] random_shift;
+    logic [6:0]  prob_shift;
     logic [39:0] product_random;
     logic [31:0] product_excess;
     logic [23:0] span_m;
@@ -199,12 +203,19 @@ module capture_distributor import probe_pkg::*; (
         end
     end
 
+    // The addends of the next step are registered a cycle ahead, so each
+    // step is one carry chain.
+    logic [39:0] addend_random;
+    logic [31:0] addend_excess;
+
     always_ff @(posedge clk) begin
         if (load) begin
             product_random <= multiple(random_q[15:14], span_q, span3_q);
             product_excess <= prob_q[7] ? 32'(excess_q) : '0;
-            random_shift   <= {random_q[13:0], 2'b00};
-            prob_shift     <= {prob_q[6:0], 1'b0};
+            addend_random  <= multiple(random_q[13:12], span_q, span3_q);
+            addend_excess  <= prob_q[6] ? 32'(excess_q) : '0;
+            random_shift   <= {random_q[11:0], 2'b00};
+            prob_shift     <= {prob_q[5:0], 1'b0};
             span_m         <= span_q;
             span3_m        <= span3_q;
             excess_m       <= excess_q;
@@ -214,10 +225,12 @@ module capture_distributor import probe_pkg::*; (
             at_max_m       <= at_max_q;
             at_min_m       <= at_min_q;
         end else if (multiplier_busy) begin
-            product_random <= {product_random[37:0], 2'b00} + multiple(random_shift[15:14], span_m, span3_m);
-            product_excess <= {product_excess[30:0], 1'b0} + (prob_shift[7] ? 32'(excess_m) : '0);
-            random_shift   <= {random_shift[13:0], 2'b00};
-            prob_shift     <= {prob_shift[6:0], 1'b0};
+            product_random <= {product_random[37:0], 2'b00} + addend_random;
+            product_excess <= {product_excess[30:0], 1'b0} + addend_excess;
+            addend_random  <= multiple(random_shift[13:12], span_m, span3_m);
+            addend_excess  <= prob_shift[6] ? 32'(excess_m) : '0;
+            random_shift   <= {random_shift[11:0], 2'b00};
+            prob_shift     <= {prob_shift[5:0], 1'b0};
         end
     end
 
@@ -265,7 +278,6 @@ module capture_distributor import probe_pkg::*; (
     logic        reg_red;
     logic [1:0]  reg_field;
     logic [31:0] reg_value;
-    logic [31:0] reg_value_q;
     logic [31:0] reg_rdata;
 
     always_ff @(posedge clk) begin
@@ -285,20 +297,29 @@ module capture_distributor import probe_pkg::*; (
     // holds the host's index.
     assign map_we = reg_state == REG_DECODE && reg_map && reg_we;
 
-    // The value is registered before the answer takes it, so it is good from
-    // the second cycle after the decode in which the select held the host's
-    // queue (front[4] clear)
-    always_comb begin
-        case (reg_field)
-            2'd0:    reg_value = 32'(select_min);
-            2'd1:    reg_value = 32'(select_max);
-            2'd2:    reg_value = 32'(select_prob);
-            default: reg_value = red_drops[reg_queue];
-        endcase
+    // The selected fields are registered and the answer picks one, so the
+    // value is good from the second cycle after the decode in which the select
+    // held the host's queue (front[4] clear)
+    logic [23:0] field_min;
+    logic [23:0] field_max;
+    logic [7:0]  field_prob;
+    logic [31:0] field_drops;
+
+    always_ff @(posedge clk) begin
+        field_min   <= select_min;
+        field_max   <= select_max;
+        field_prob  <= select_prob;
+        field_drops <= red_drops[reg_queue];
     end
 
-    always_ff @(posedge clk)
-        reg_value_q <= reg_value;
+    always_comb begin
+        case (reg_field)
+            2'd0:    reg_value = 32'(field_min);
+            2'd1:    reg_value = 32'(field_max);
+            2'd2:    reg_value = 32'(field_prob);
+            default: reg_value = field_drops;
+        endcase
+    end
 
     // Drop counters
     logic [QUEUES-1:0] bump;
@@ -369,7 +390,7 @@ module capture_distributor import probe_pkg::*; (
 
                 REG_RED_READ:
                     if (!front[4]) begin
-                        reg_rdata <= reg_value_q;
+                        reg_rdata <= reg_value;
                         reg_state <= REG_ANSWER;
                     end
 
@@ -386,5 +407,11 @@ module capture_distributor import probe_pkg::*; (
 
     logic unused;
     assign unused = ^reg_wdata[31:24];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk or posedge rst)
+        if (!rst && accept && lfsr_next != lfsr_jump(lfsr))
+            $error("capture_distributor: offer accepted before the LFSR jump was formed");
+`endif
 
 endmodule

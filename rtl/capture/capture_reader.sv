@@ -64,7 +64,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic [1:0] slot_count_next;
 
     assign slot_count_next = slot_count + 2'(cap_read) - 2'(take);
-    assign data_next       = slot_count_next != '0;
+    assign data_next       = cap_read || slot_count == 2'd2 || (slot_count == 2'd1 && !take);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -83,6 +83,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic [3:0]  read_ptr;
     logic [3:0]  read_next;
     logic [4:0]  queue_count;
+    logic        queue_some;
+    logic        queue_more;
     logic        pop;
     logic        head_valid;
     logic        pushed;
@@ -98,18 +100,24 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         head <= queue[read_next];
     end
 
+    // The count flags are kept beside the count, so a pop only picks one
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             write_ptr   <= '0;
             read_ptr    <= '0;
             queue_count <= '0;
+            queue_some  <= 1'b0;
+            queue_more  <= 1'b0;
             head_valid  <= 1'b0;
             pushed      <= 1'b0;
         end else begin
             write_ptr   <= write_ptr + 4'(push);
             read_ptr    <= read_next;
             queue_count <= queue_count + 5'(push) - 5'(pop);
-            head_valid  <= queue_count - 5'(pop) != '0;
+            queue_some  <= push || (pop ? queue_more : queue_some);
+            queue_more  <= push && !pop ? queue_some
+                         : !push && pop ? queue_count > 5'd2 : queue_more;
+            head_valid  <= pop ? queue_more : queue_some;
             pushed      <= push;
         end
     end
@@ -187,15 +195,16 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
 
         found_stray        <= seen_stray;
         found_match        <= seen_head && seen_queue && head_gap == '0;
-        found_old_decision <= seen_head && seen_queue && head_gap != '0 && !head_gap[FRAME_NO_W-1];
+        found_old_decision <= state == R_CHECK && !in_reset
+                              && seen_head && seen_queue && head_gap != '0 && !head_gap[FRAME_NO_W-1];
         found_stale_record <= seen_head && (seen_queue ? head_gap[FRAME_NO_W-1]
                                                        : seen_settled && (decided_gap == '0
                                                                           || decided_gap[FRAME_NO_W-1]));
         // Flags for no word and one word left keep the compares off the take
         if (state == R_HEAD) begin
             words_left <= record_words;
-            words_none <= record_words == '0;
-            words_last <= record_words == 10'd1;
+            words_none <= record.length == '0;
+            words_last <= record.length != '0 && record.length <= 14'd4;
             length     <= record.length;
             fcs_bad    <= record.fcs_bad;
         end else if ((state == R_SKIP && reader_take) || (state == R_GRANTED && data_take)) begin
@@ -216,20 +225,27 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         end
     end
 
-    assign take = reader_take || data_take;
-    assign pop  = (state == R_MATCH && !in_reset && found_old_decision) || (state == R_OFFER && grant);
+    // An old decision is flagged only on the way into R_MATCH, and the offer
+    // state has a flop of its own, so the queue pop starts from two flops.
+    logic offering;
 
-    assign request    = state == R_OFFER;
-    assign data = word.data;
-    assign cut        = in_reset && ((state == R_GRANTED && !release_record) || (state == R_OFFER && grant));
-    assign lost       = in_reset && (state == R_OFFER || (state == R_GRANTED && !release_record));
+    assign take = reader_take || data_take;
+    assign pop  = (found_old_decision && !in_reset) || (offering && grant);
+
+    assign request = offering;
+    assign data    = word.data;
+    assign cut     = in_reset && ((state == R_GRANTED && !release_record) || (offering && grant));
+    assign lost    = in_reset && (offering || (state == R_GRANTED && !release_record));
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            state <= R_HEAD;
+            state    <= R_HEAD;
+            offering <= 1'b0;
         end else if (in_reset) begin
-            state <= R_HEAD;
+            state    <= R_HEAD;
+            offering <= 1'b0;
         end else begin
+            offering <= state == R_MATCH ? found_match : offering && !grant;
             case (state)
                 R_HEAD:    state <= R_CHECK;
                 R_CHECK:   state <= R_MATCH;

@@ -1,0 +1,101 @@
+# Capture core out of context at grade 8
+
+We timed capture_core with the policer inside, alone, at 167 MHz on speed
+grade 8, four seeds side by side:
+
+    flow/ooc.sh capture_core OUT 167 SEED 8 -- -DSYNTHESIS flow/ecp5_cells.sv \
+        rtl/pkg/probe_pkg.sv rtl/capture/capture_pkg.sv rtl/lib/sync_bit.sv \
+        rtl/capture/capture_hash.sv rtl/capture/policer_ram.sv \
+        rtl/capture/capture_policer.sv rtl/capture/capture_distributor.sv \
+        rtl/capture/capture_reader.sv rtl/capture/capture_core.sv
+
+The starting point already had the capture hash working on the one request
+that the classifier accepts (commit 81d366e). It missed 167 MHz on every seed.
+
+## Cause
+
+Each seed failed on a different path, all of the same kind. They were six LUT
+levels between flops, and routing made up about three quarters of the delay
+(4.4 to 4.7 ns of routing against 1.1 to 1.3 ns of logic). The four worst were:
+
+    seed 1  distributor.reg_index -> RED field select -> reg_value_q     6.16 ns
+    seed 2  port_reset -> reader pop -> queue count subtract -> head_valid   6.08 ns
+    seed 3  fifo_reset -> out_push -> merge_free -> pipe_read CE        6.01 ns
+    seed 4  red_order_read -> red_order RAM -> entry_port -> release_red    6.10 ns
+
+We placed and routed seed 1 again with `--detailed-timing-report` and listed
+every endpoint by arrival time. 67 endpoint pins arrived within 0.5 ns of the
+period, so fixing only the four reported paths would have moved the failure
+somewhere else. The groups were the merge's free of the pipe entry,
+the reader's queue pop, the RED result index, the host read of the RED window,
+the tap FIFO head, the arrival FIFO counts, the output queue room and the
+policer offer.
+
+## Fix
+
+Every fix either moved a decision onto a flop or formed a value a cycle ahead.
+The behaviour at the core's ports is unchanged. These cycles changed inside
+the core:
+
+* The merge frees its pipe entry from a flop in the cycle after each record
+  ends. Skipping a dead or cut entry takes two cycles instead of one.
+* A record whose last word goes out in the cycle its port is cut now ends as
+  merged. Before, the abort path took priority and sent an abort word after
+  the complete record. If the output queue had no room in that cycle, the pipe
+  entry could also be freed twice.
+* The merge copies the pipe entry into flops while idle and has its own copy
+  of the capture FIFO reset flag.
+* An offer waits one cycle before the policer takes it. In that cycle the
+  captured length and the detail word (out of its block RAM) are registered.
+  The policer is busy for seven cycles after each offer, so throughput is
+  unchanged.
+* The tap FIFO reads the capture flag and port of the next head ahead into
+  flops. A lookup that finds the FIFO empty reaches its marker a cycle later.
+* CAPTURE_OVERRUNS counts of records flushed by a capture FIFO reset land one
+  cycle later.
+
+These changes keep every cycle: the reader's queue flags and offer flop, the
+RED result index, the output queue room, the arrival FIFO counts, the
+registered LFSR jump and shift-add addends, and the registered RED fields.
+
+## Results
+
+| Seed | Before, 81d366e | After |
+|--:|--:|--:|
+| 1 | 162.42 MHz | 174.83 MHz |
+| 2 | 164.53 MHz | 171.70 MHz |
+| 3 | 166.28 MHz | 173.85 MHz |
+| 4 | 163.96 MHz | 179.50 MHz |
+
+| Synthesis | Before | After |
+|---|--:|--:|
+| LUT4 | 5,010 | 5,122 |
+| CCU2C | 688 | 752 |
+| TRELLIS_DPR16X4 | 331 | 331 |
+| LUT eq. (LUT4 + 2 CCU2C + 6 DPR16X4) | 8,372 | 8,612 |
+| Flip-flops | 4,871 | 5,236 |
+| DP16KD | 18 | 18 |
+| TRELLIS_COMB after packing | 8,778 | 9,050 |
+
+The worst paths after the change have four to seven levels:
+
+    seed 1  grant_port -> reader head index -> detail_mem address        5.72 ns
+    seed 2  arrival FIFO count -> pick round robin -> read registers     5.82 ns
+    seed 3  grant_port -> reader head index -> detail_mem address        5.75 ns
+    seed 4  tap_read -> tap_read_next -> flag_mem -> head_port           5.57 ns
+
+The three unit testbenches pass (capture, policer, distributor). The top-level
+capture cases pass as they did before: capture_snap_2047,
+capture_flow_both_ways, capture_policer_shared, capture_red_fill,
+capture_runt_burst, dr01_capture_overload, default_commit, dr03_domain_resets,
+dr05_runt_flood, dr08_single_capture, dr09_fragments, dr12_host_stall,
+dr16_reset_mid_record and dr17_core_reset_capture. In total 560 checks passed.
+
+## Not covered
+
+capture_domain_resets still fails its two known checks (CAPTURE_OVERRUNS of
+port 1 is 1, expected 4 to 8). The cause is outside the capture core, because
+a receive reset flushes records without counting them. Grade 7 was not run.
+These figures are for the core alone, and placement in the full device will
+take some of the margin back. The new cut-at-last-word outcome has no directed
+test. The random top-level runs do not show whether they ever hit that cycle.
