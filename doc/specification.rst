@@ -296,8 +296,10 @@ Decisions
 
 A decision is the action word of a frame with the frame's port, number, start
 stamp, rule and flow hash. The core takes lookup decisions from the classifier
-itself. It copies every request that the classifier accepts, with its start stamp,
-into a small FIFO and works out the flow hash there during the lookup. Results
+itself. The classifier hands over every request it accepts, from the copy that
+its arbiter registers a cycle early, so the core needs no select of its own over
+the four request streams. The core puts the request's start stamp into a small
+FIFO and works out the flow hash there during the lookup. Results
 come back in the order the requests were accepted, so each result meets its
 request at the head of that FIFO. A runt or early RX_ER frame gets its decision
 from its parser together with the runt verdict, with the runt action of the bank
@@ -339,8 +341,10 @@ records only there.
 
 A reader whose source is cut by a receive reset while its record is in the merge
 ends the record with a word that has both last and abort set, and the ring engine
-rolls it back. A record that is in the merge when the capture FIFO is reset from
-the SDRAM side is dropped. Both count in CAPTURE_OVERRUNS.
+rolls it back. A cut that arrives in the cycle in which the record's last word
+goes out leaves the record whole, with no abort word behind it, and the reader
+still counts the cut. A record that is in the merge when the capture FIFO is
+reset from the SDRAM side is dropped. Both count in CAPTURE_OVERRUNS.
 
 Channel policer
 ---------------
