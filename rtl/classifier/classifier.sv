@@ -330,13 +330,52 @@ module classifier import probe_pkg::*; (
         end
     end
 
+    // Read address flops copied for each group. The bank and slice bits are
+    // the same for every table, and a single select for all 54 RAMs in three
+    // rows was the longest routed path of the classifier. Keep stops synthesis
+    // merging the copies back.
+    logic [GROUPS-1:0] free_near;
+    logic [GROUPS-1:0] core_bank_near;
+    logic [GROUPS-1:0] key_bank_near;
+    logic [2:0]        read_slice_near [GROUPS];
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_stride_read
+        (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+            if (core_rst) begin
+                free_near[g]       <= 1'b0;
+                read_slice_near[g] <= '0;
+            end else begin
+                free_near[g] <= !start && (!seq_valid || seq_slice >= 3'd6);
+                if (start)
+                    read_slice_near[g] <= 3'd1;
+                else if (seq_valid)
+                    read_slice_near[g] <= read_slice_near[g] + 3'd1;
+            end
+        end
+
+        (* keep *) always_ff @(posedge core_clk) begin
+            core_bank_near[g] <= active_bank;
+            if (free_near[g])
+                key_bank_near[g] <= core_bank_near[g];
+        end
+    end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+        for (int g = 0; g < GROUPS; g++)
+            if ({free_near[g], read_slice_near[g], core_bank_near[g], key_bank_near[g]}
+                !== {free, read_slice, core_bank, key_bank})
+                $error("classifier: read address copy %0d differs", g);
+`endif
+
     for (genvar t = 0; t < TABLES; t++) begin : g_stride
         classifier_ram #(.WIDTH(64), .ADDR_W(9)) u_table (
             .clk     (core_clk),
             .wr_en   (stride_we_near[t]),
             .wr_addr (stride_waddr_near[t / 4]),
             .wr_data (stride_wdata_near[t / 4]),
-            .rd_addr (free ? {core_bank, 3'd0, early_row[t]} : {key_bank, read_slice, key_row[t]}),
+            .rd_addr (free_near[t / 4] ? {core_bank_near[t / 4], 3'd0, early_row[t]}
+                                       : {key_bank_near[t / 4], read_slice_near[t / 4], key_row[t]}),
             .rd_data (stride_data[t])
         );
     end

@@ -360,11 +360,7 @@ module sdram_ctrl #(
             wr_done         <= 1'b0;
             wr_done_last    <= 1'b0;
             read_pipe_valid <= '0;
-            for (int k = 0; k <= READ_CAPTURE; k++)
-                read_pipe_tag[k] <= '0;
             rd_data_valid   <= 1'b0;
-            rd_data         <= '0;
-            rd_data_tag     <= '0;
         end else begin
             // Timers
             // The _ok flags are the next cycle's zero tests of their counters,
@@ -612,14 +608,18 @@ module sdram_ctrl #(
             wr_done_last <= write_beat && stage_last;
 
             read_pipe_valid <= {read_pipe_valid[READ_CAPTURE-1:0], read_beat};
-            read_pipe_tag[0] <= stage_tag;
-            for (int k = 1; k <= READ_CAPTURE; k++)
-                read_pipe_tag[k] <= read_pipe_tag[k-1];
-
-            rd_data_valid <= read_pipe_valid[READ_CAPTURE];
-            rd_data       <= dq_in;
-            rd_data_tag   <= read_pipe_tag[READ_CAPTURE];
+            rd_data_valid   <= read_pipe_valid[READ_CAPTURE];
         end
+    end
+
+    // Read data and tags carry no reset, because their flops sit at the DQ
+    // pins, far from the rest, and only the valid flags above say when they count.
+    always_ff @(posedge sdram_clk) begin
+        read_pipe_tag[0] <= stage_tag;
+        for (int k = 1; k <= READ_CAPTURE; k++)
+            read_pipe_tag[k] <= read_pipe_tag[k-1];
+        rd_data     <= dq_in;
+        rd_data_tag <= read_pipe_tag[READ_CAPTURE];
     end
 
     sdram_io io (
