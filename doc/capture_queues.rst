@@ -336,17 +336,34 @@ that its receiver does not expect in its current state is an error (for example
 a record word when the write side is idle, or record data when the bridge is
 waiting for a header).
 
-The pipeline model (formal/murphi/ring_pipeline.m) is the engine cycle above,
-with every register the ordering depends on. Each rule is one clock cycle with
-a choice of inputs (a capture word or a cut, a write completion, a read
-completion, a read request, the queue the read-ahead chooses). Its first record
-unit stands for the four header words, so the start decision comes two cycles
-after it. It has the publish register and the change registers of published and
-occupancy, the two-stage burst choice, the next-page read through two registers
-and the registered tail compare, the holds of the meeting table, the spare
-refill through the free-list read, and the answer unit with its one-cycle-old
-staged count. A request's credit is chosen in the cycle its staged header is
-read, which gives the same outcomes as choosing it with the request.
+The pipeline model (formal/murphi/ring_pipeline.m) follows the ring engine as
+built, register by register wherever the ordering depends on it. Each rule is
+one sdram_clk cycle with a choice of inputs (a capture word or a cut, a write
+completion, a read completion, a read request, the queue whose burst is chosen).
+Its first record unit stands for the four header words, so the start decision
+comes two cycles after it, and a cut reaches the rollback state a cycle later.
+The model has these parts of the RTL:
+
+- the write pointer and publish entry a cycle after the last word, with a write
+  completion no sooner than two cycles after its write, as the write skid allows
+- the holds in the start and rollback states
+- the change registers of pages, published and occupancy, and a commit that
+  waits behind a write-side change of occupancy
+- the burst chosen three cycles ahead from flags a cycle old and sized from
+  published and room counts a cycle old, the lock of its queue while it is read
+  and for two idle cycles, and the room taken three cycles after the start and
+  given back a cycle after each pop
+- the next-page read through two registers, the registered tail and unlink
+  compares, and the two-cycle wait before the last read of a page
+- the release register in front of the free-list write, the return register and
+  the spare refill through the free-list read
+- the answer unit with its request flags at the ages they have in the RTL, and
+  its pops decided from a staged count a cycle old
+
+The burst's queue is a free input among the queues whose flag is set, which
+covers the round robin and the priority of a waiting request. A request's credit
+is chosen in the cycle its staged header is read, which gives the same outcomes
+as choosing it with the request.
 
 Both models use 2 queues, 3 pages of 2 units, records of 1 or 2 units, a page
 limit of 2, two records in flight between the distributor and the host, and
@@ -367,28 +384,35 @@ queue's sequence numbers are kept relative to the next one the host takes.
      - Checked as
    * - Ownership
      - Every page is in exactly one place: free list, spare refill, spare,
-       return register, one ring, or a read tagged to release it. Each ring's
-       length equals its page count and stays within the limit.
+       return register, release register, one ring, or a read tagged to
+       release it. Each ring's length equals its page count and stays within
+       the limit.
    * - Data
      - A read sees only written, published units. The host receives each
        record's units whole, in order, with the right label.
    * - Order
      - Per queue, records reach the staging buffer and the host in the order
-       appended.
+       appended. A record's publish entry is in place before its last write
+       completes (pipeline model).
    * - Staging
      - Every unit entering a staging buffer is complete and next in order for
-       its queue, and a burst never reads past the published count. The first
-       staged unit is a record header when an answer reads it. Staged units
-       plus reads in flight never exceed the buffer.
+       its queue, and a burst is never empty and never longer than the
+       published count or the room. The first staged unit is a record header
+       when an answer reads it. Staged units plus reads in flight never exceed
+       the buffer.
+   * - Answers
+     - "none" is answered only when nothing of the queue is staged, read or
+       in flight (pipeline model, in its own run because the RTL fails it,
+       see N1).
    * - Credit
      - Credit is a 0 to 3 range, and the bridge checks that it covers the
        record at the header (message model).
    * - Release
-     - No page in the free list, spare refill, spare or return register has a
-       read outstanding, so a page is released only after every read of it has
-       returned.
+     - No page in the free list, spare refill, spare, return or release
+       register has a read outstanding, so a page is released only after every
+       read of it has returned.
    * - Occupancy
-     - Occupancy plus its pending change equals the units appended and not yet
+     - Occupancy plus its pending changes equals the units appended and not yet
        taken by a committed answer, staged units included (pipeline model).
    * - Deadlock freedom
      - From every reachable state a drained state can be reached without a
@@ -406,26 +430,34 @@ without one.
 installs rumur from Debian when it is missing, generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it with a 300 s limit. It then replays every
 finding below by turning off its rule and expects the recorded error, or no
-error for P5. A time-out, a missing verdict or a replay that does not give its
-expected result makes the target fail. Figures for the latest run are in the
-model-check run record.
+error for P5. N1 is replayed the other way round: the answer-table check is
+turned on for the RTL as built and must fail, and a run with the flags sampled
+in one cycle must pass. A time-out, a missing verdict or a replay that does not
+give its expected result makes the target fail. Figures for the latest run are
+in the model-check run record.
 
-=====================================  ===========  ==========  ================================
-Run                                    States       Time        Result
-=====================================  ===========  ==========  ================================
-ring_messages                          4,023,042    118 s       no error, drain proved
-ring_pipeline                          324,121      71 s        no error, drain proved
-ring_pipeline, staging of 1 unit       155,454      32 s        no error, drain proved
-ring_pipeline, 3 in flight             4,439,413    315 s       no error, drain not checked
-                                                                (run by hand, not part of
-                                                                make model)
-=====================================  ===========  ==========  ================================
+The drain check is the slow part, because rumur proves it on one thread after
+the search. With two units of staging it took 570 s by hand, so ``make model``
+checks that configuration for safety only and proves the drain with one unit
+of staging, where a record is longer than the buffer.
 
-The message model with a two-word record FIFO passed with 9.6 million states in
-236 s, too close to the limit on a loaded machine, and its record FIFO was cut
-to one word. Keeping sequence numbers relative to the host's next one cut the
-pipeline model tenfold at no loss. The drain check is the slow part, because
-rumur proves it on one thread after the search.
+==========================================  ===========  ==========  ================================
+Run                                         States       Time        Result
+==========================================  ===========  ==========  ================================
+ring_messages                               4,023,042    99 s        no error, drain proved
+ring_pipeline                               2,066,614    76 s        no error, drain not checked
+ring_pipeline, staging of 1 unit            861,848      189 s       no error, drain proved
+ring_pipeline, answer table, aligned flags  1,448,584    34 s        no error
+ring_pipeline, answer table as built        40,192       7 s         error N1, as expected
+ring_pipeline with drain check              2,066,614    570 s       no error, drain proved (run
+                                                                     by hand, not part of
+                                                                     make model)
+==========================================  ===========  ==========  ================================
+
+Keeping sequence numbers relative to the host's next one cut the pipeline
+model tenfold at no loss. The message model with a two-word record FIFO passed
+with 9.6 million states in 236 s, too close to the limit on a loaded machine,
+and its record FIFO was cut to one word.
 
 Findings
 --------
@@ -525,30 +557,40 @@ What the models leave out
 -------------------------
 
 - Sizes: 3 pages of 2 units, records of 1 or 2 units, staging of 1 or 2 units,
-  and at most two records in flight (three in one run of the pipeline model
-  without the drain check). Faults that need a third record in the message
-  model, longer records or more than two staged records are not covered.
+  and at most two records in flight. Faults that need a third record, longer
+  records or more than two staged records are not covered. The pipeline model
+  with three records in flight was run only on the engine cycle before the
+  last re-pipelining.
 - Time: batch sizes, the 10 us partial-batch timer, the 64-cycle reset pulse and
   the 512-cycle free-list rebuild are not modeled. Resets are instant, and
-  completions come at any later step.
+  completions come at any later step. A read may return in the cycle after it
+  is issued, sooner than the read skid and the controller allow, which covers
+  every later return.
 - The message model reads ahead one unit per step instead of in bursts, treats
   publish as the same step as the write completion, and has a one-word record
   FIFO.
 - The pipeline model takes its record stream, read requests and credit as free
   inputs. It has no bridge or record FIFO back-pressure, and the host is
-  checked as the answer sends each word. The SDRAM controller takes a read or a
+  checked as the answer pops each unit. The SDRAM controller takes a read or a
   write whenever its queue has room, so the controller's own stalls appear only
   as a full queue. The four header words are one unit, and a record ended by
   abort is modeled as a cut.
-- The pipeline model follows the engine cycle described above. The
-  re-pipelined ring engine takes a rollback a cycle after the cut, holds reads
-  only in its start and rollback states, waits two cycles before the last read
-  of a page, compares the unlink with the new page from registers, chooses
-  bursts three cycles ahead from flags a cycle old, and moves the write pointer
-  and publish entry a cycle after the last word. A copy of the model with the
-  write-side changes and the two-cycle wait passed its checks (see the
-  model-check run record). The burst choice, the delayed write pointer and
-  publish entry, and the registered copies of the queue table are not modeled.
+- The write side takes its view of the queue in the decide cycle, a cycle
+  later than the RTL takes it with header word 3. Only the write side changes
+  the tail, write pointer and limit check, and a queue that the read side
+  empties in between has a full tail page, so both views give the same start.
+- The read side's head and read pointer are modeled as the queue's. The RTL
+  keeps them in the read side's own registers during a burst and writes them
+  back to the queue table after it, and a start on an empty queue sets the head
+  a cycle or two late. The fetch lock keeps a burst from reading the table
+  before the write-back, and a new queue cannot be fetched before its first
+  publish, so neither delay is modeled.
+- The burst choice is free, so the round robin and its fairness are not
+  checked. The answer's output pipe is taken as empty whenever a request is
+  decided, which holds because a request is taken only after the last pop of
+  the previous answer has left it. The publish FIFO never fills at these sizes.
+- The drain check runs with one unit of staging in ``make model``. With two
+  units it was run by hand.
 - The page limit is fixed. A host write that lowers a limit below a queue's page
   count, and the occupancy snapshot crossing to core_clk, are not modeled.
 - Random early drop, the capture FIFO's width and depth, and the SDRAM

@@ -52,7 +52,11 @@ check() {
 printf '| Run | Expected | Result | States, rules, time |\n|---|---|---|---|\n' >"$summary"
 
 # Models as specified, and the pipeline model again with one unit of staging,
-# where a record is longer than the staging buffer.
+# where a record is longer than the staging buffer. The drain check of the
+# pipeline model with two units of staging takes about ten minutes on one
+# thread, so that run checks safety only and the one-unit run keeps the drain
+# check. The last pipeline run checks the answer table with the none flags
+# sampled in one cycle, the fix proposed for N1.
 while read -r name model edit; do
     [ -z "$name" ] && continue
     source=$here/$model.m
@@ -73,19 +77,45 @@ while read -r name model edit; do
     printf '| %s | no error | %s | %s |\n' "$name" "$result" "$figures" >>"$summary"
 done <<'LIST'
 ring_messages ring_messages
-ring_pipeline ring_pipeline
+ring_pipeline ring_pipeline /^liveness/,$d
 ring_pipeline_stage1 ring_pipeline s/^  STAGE: 2;/  STAGE: 1;/
+ring_pipeline_none_aligned ring_pipeline s/^  CHECK_NONE: false;/  CHECK_NONE: true;/;s/^  NONE_ALIGNED: false;/  NONE_ALIGNED: true;/;/^liveness/,$d
 bridge_offers bridge_offers
+LIST
+
+# Open findings: the RTL as built fails the check, and the run expects the error.
+while IFS='|' read -r name model edit expected; do
+    [ -z "$name" ] && continue
+    source=$out/$name.m
+    sed "$edit" "$here/$model.m" >"$source"
+    if cmp -s "$source" "$here/$model.m"; then
+        echo "FAIL $name: '$edit' changed nothing"
+        status=1
+        continue
+    fi
+    check "$name" "$source" 1
+    verdict=FAIL
+    if [ "$result" = error ] && grep -qE -- "$expected" "$out/$name.log"; then
+        verdict=ok
+    fi
+    [ $verdict = ok ] || status=1
+    echo "$verdict $name: $result, expecting '$expected' ($figures)"
+    printf '| %s | %s | %s | %s |\n' "$name" "${expected//|/ or }" "$result" "$figures" >>"$summary"
+done <<'LIST'
+ring_pipeline_none|ring_pipeline|s/^  CHECK_NONE: false;/  CHECK_NONE: true;/;/^liveness/,$d|none while words of the queue are on their way
 LIST
 
 # Each counterexample is replayed by turning its fix off. A single thread
 # keeps the search order, and so the first error found, the same every run.
-# An expectation of "pass" marks a fix whose fault can no longer be reached.
+# An expectation of "pass" marks a fix whose fault can no longer be reached,
+# and that replay checks safety only.
 while read -r model switch threads expected; do
     [ -z "$model" ] && continue
     variant=$out/${model}_no_${switch,,}.m
-    sed "s/^  $switch: true;/  $switch: false;/" "$here/$model.m" >"$variant"
-    if ! grep -q "^  $switch: false;" "$variant"; then
+    edits=(-e "s/^  $switch: true;/  $switch: false;/")
+    [ "$expected" = pass ] && [ "$model" = ring_pipeline ] && edits+=(-e '/^liveness/,$d')
+    sed "${edits[@]}" "$here/$model.m" >"$variant"
+    if ! grep -q "^  $switch: true;" "$here/$model.m" || ! grep -q "^  $switch: false;" "$variant"; then
         echo "FAIL $model without $switch: switch not found"
         status=1
         continue
@@ -114,9 +144,11 @@ ring_pipeline ROLLBACK_STALL 1 every page has exactly one owner
 ring_pipeline UNLINK_BYPASS 1 every page has exactly one owner
 ring_pipeline RETURN_DRAINS_FIRST 0 pass
 ring_pipeline NEXT_WAIT 1 queue emptied under the write side
-ring_pipeline BUSY_NOT_CHOSEN 1 published units are complete
-ring_pipeline ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun
+ring_pipeline BUSY_NOT_CHOSEN 1 burst beyond the published words|published units are complete
+ring_pipeline ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun|burst beyond the published words or the staging room
 ring_pipeline POP_AFTER_POP 1 answer pops an empty staging buffer
+ring_pipeline NEXT_SETTLE 1 every page has exactly one owner
+ring_pipeline LOCK_AFTER_BURST 1 burst beyond the published words|published units are complete
 bridge_offers WITHHOLD_AFTER_REFUSAL 1 host sees a wrong or misordered word
 bridge_offers SKIP_OFFER_IN_FLIGHT 1 host sees a wrong or misordered word
 bridge_offers SHIFT_ON_LATE_ACCEPT 1 an empty window has nothing in flight

@@ -1,150 +1,138 @@
 # Capture ring model check
 
-Command: `bash formal/murphi/run.sh build/model`, the script behind `make model`.
-Rumur v2025.02.02-1 from the Debian package, verifiers compiled with
-`cc -O2 -mcx16 ... -lpthread` and generated for the 15 hardware threads of the
-machine that ran them, which other jobs were loading at the time. Wall time
-11 min 12 s for the whole script, exit status 0. The models now describe the
-ring engine as built, with the read-ahead into per-queue staging buffers.
+Command: `bash formal/murphi/run.sh build/murphi2_w/model`, the script behind
+`make model`. Rumur v2025.02.02-1 from the Debian package, verifiers compiled
+with `cc -O2 -mcx16 ... -lpthread` and generated for the 15 hardware threads of
+the machine, which other jobs were loading at the time (load average 12 to 20).
+Wall time 19 min 3 s for the whole script, exit status 0.
 
-| Run | Expected | Result | States | Rules fired | Time |
-|---|---|---|---|---|---|
-| ring_messages | no error | pass, drain proved | 4,023,042 | 24,111,613 | 118 s |
-| ring_pipeline | no error | pass, drain proved | 324,121 | 3,704,328 | 71 s |
-| ring_pipeline, staging of 1 unit | no error | pass, drain proved | 155,454 | 1,506,459 | 32 s |
-| ring_messages without PUBLISH_BY_COUNT (M1) | read-ahead of an unwritten unit | error | 113,213 | 564,897 | 5 s |
-| ring_messages without ROLLBACK_CHECKS_HEAD (M2) | page ownership | error | 80,243 | 391,822 | 3 s |
-| ring_messages without PUBLISH_ON_COMPLETION | published units are complete | error | 31 | 61 | 0 s |
-| ring_messages without RELEASE_ON_COMPLETION | no free page has a read outstanding | error | 30,103 | 136,638 | 1 s |
-| ring_messages without ROLLBACK_PAGE | undefined next page in append | error | 230,123 | 1,158,304 | 13 s |
-| ring_messages without ROOM_COUNTS_FLIGHT | staging size | error | 3,395 | 12,680 | 0 s |
-| ring_messages without BRIDGE_CANCELS_ON_RESET | the system can drain (liveness) | error | 4,070,874 | 24,359,009 | 152 s |
-| ring_pipeline without RETURN_REGISTER (P1) | two free-list writes in one cycle | error | 5,783 | 35,962 | 1 s |
-| ring_pipeline without EMPTY_STALL (P2) | queue emptied under the write side | error | 4,441 | 25,728 | 0 s |
-| ring_pipeline without ROLLBACK_STALL (P3) | page ownership | error | 4,652 | 26,745 | 1 s |
-| ring_pipeline without UNLINK_BYPASS (P4) | page ownership | error | 5,751 | 35,926 | 1 s |
-| ring_pipeline without RETURN_DRAINS_FIRST (P5) | no error, no longer reachable | pass | 324,121 | 3,704,328 | 71 s |
-| ring_pipeline without NEXT_WAIT (S1) | queue emptied under the write side | error | 5,607 | 35,494 | 0 s |
-| ring_pipeline without BUSY_NOT_CHOSEN (S2) | published units are complete | error | 2,020 | 8,887 | 0 s |
-| ring_pipeline without ROOM_COUNTS_FLIGHT (S3) | staging size | error | 15,612 | 89,742 | 1 s |
-| ring_pipeline without POP_AFTER_POP (S4) | answer pops an empty staging buffer | error | 12,229 | 68,165 | 1 s |
+The pipeline model now follows the re-pipelined ring engine: the rollback a
+cycle after the cut, holds only in the start and rollback states, the two-cycle
+wait before the last read of a page, the registered unlink compare, the burst
+chosen three cycles ahead with its lock, the room taken three cycles after the
+start, the delayed write pointer and publish entry, the release register before
+the free-list write, the occupancy change register with its waiting commit, and
+the answer's request flags at their RTL ages.
+
+| Run | Expected | Result | States | Time |
+|---|---|---|---|---|
+| ring_messages | no error | pass | 4,023,042 | 99 s |
+| ring_pipeline | no error | pass | 2,066,614 | 76 s |
+| ring_pipeline_stage1 | no error | pass | 861,848 | 189 s |
+| ring_pipeline_none_aligned | no error | pass | 1,448,584 | 34 s |
+| bridge_offers | no error | pass | 300 | 0 s |
+| ring_pipeline_none | none while words of the queue are on their way | error | 40,192 | 7 s |
+| ring_messages without PUBLISH_BY_COUNT | read-ahead of an (unwritten unit or incomplete record) | error | 113,213 | 5 s |
+| ring_messages without ROLLBACK_CHECKS_HEAD | every page has exactly one owner | error | 80,243 | 4 s |
+| ring_messages without PUBLISH_ON_COMPLETION | published units are complete | error | 31 | 0 s |
+| ring_messages without RELEASE_ON_COMPLETION | no free page has a read outstanding | error | 30,103 | 4 s |
+| ring_messages without ROLLBACK_PAGE | next_page\[ws_page\] within rule "append" | error | 230,123 | 14 s |
+| ring_messages without ROOM_COUNTS_FLIGHT | staging holds at most its size or staging overrun | error | 3,395 | 0 s |
+| ring_messages without BRIDGE_CANCELS_ON_RESET | liveness property "the system can drain" violated | error | 4,070,874 | 121 s |
+| ring_pipeline without RETURN_REGISTER | two free-list writes in one cycle | error | 71,457 | 13 s |
+| ring_pipeline without EMPTY_STALL | queue emptied under the write side or every page has exactly one owner | error | 40,481 | 6 s |
+| ring_pipeline without ROLLBACK_STALL | every page has exactly one owner | error | 40,891 | 7 s |
+| ring_pipeline without UNLINK_BYPASS | every page has exactly one owner | error | 54,713 | 24 s |
+| ring_pipeline without RETURN_DRAINS_FIRST | pass | pass | 2,066,614 | 123 s |
+| ring_pipeline without NEXT_WAIT | queue emptied under the write side | error | 40,312 | 7 s |
+| ring_pipeline without BUSY_NOT_CHOSEN | burst beyond the published words or published units are complete | error | 21,981 | 5 s |
+| ring_pipeline without ROOM_COUNTS_FLIGHT | staging holds at most its size or staging overrun or burst beyond the published words or the staging room | error | 140,802 | 43 s |
+| ring_pipeline without POP_AFTER_POP | answer pops an empty staging buffer | error | 143,447 | 31 s |
+| ring_pipeline without NEXT_SETTLE | every page has exactly one owner | error | 41,181 | 7 s |
+| ring_pipeline without LOCK_AFTER_BURST | burst beyond the published words or published units are complete | error | 30,060 | 5 s |
+| bridge_offers without WITHHOLD_AFTER_REFUSAL | host sees a wrong or misordered word | error | 50 | 0 s |
+| bridge_offers without SKIP_OFFER_IN_FLIGHT | host sees a wrong or misordered word | error | 36 | 0 s |
+| bridge_offers without SHIFT_ON_LATE_ACCEPT | an empty window has nothing in flight | error | 38 | 0 s |
 
 ```
-ok ring_messages: pass (4023042 states, 24111613 rules fired, 118 s)
-ok ring_pipeline: pass (324121 states, 3704328 rules fired, 71 s)
-ok ring_pipeline_stage1: pass (155454 states, 1506459 rules fired, 32 s)
-ok ring_pipeline without RETURN_DRAINS_FIRST: pass, expecting 'pass' (324121 states, 3704328 rules fired, 71 s)
-ok ring_pipeline without NEXT_WAIT: error, expecting 'queue emptied under the write side' (5607 states, 35494 rules fired, 0 s)
-all model runs as expected
+ok ring_messages: pass (4023042 states, 24111613 rules fired, 99 s)
+ok ring_pipeline: pass (2066614 states, 19990472 rules fired, 76 s)
+ok ring_pipeline_stage1: pass (861848 states, 7635561 rules fired, 189 s)
+ok ring_pipeline_none_aligned: pass (1448584 states, 15003819 rules fired, 34 s)
+ok ring_pipeline_none: error, expecting 'none while words of the queue are on their way' (40192 states, 210679 rules fired, 7 s)
+ok ring_pipeline without RETURN_REGISTER: error, expecting 'two free-list writes in one cycle' (71457 states, 426671 rules fired, 13 s)
+ok ring_pipeline without EMPTY_STALL: error, expecting 'queue emptied under the write side|every page has exactly one owner' (40481 states, 214490 rules fired, 6 s)
+ok ring_pipeline without ROLLBACK_STALL: error, expecting 'every page has exactly one owner' (40891 states, 214788 rules fired, 7 s)
+all model runs as expected, see build/murphi2_w/model/summary.md
+exit 0 wall 1143 s
 ```
 
-Against the models of the probe-read design:
+## Cause and fix
 
-| Run | Before (probe read per request) | After (read-ahead into staging) |
+Against the model of the engine cycle before the re-pipelining:
+
+| Run | Before | After |
 |---|---|---|
-| ring_messages | 6,611,808 states, 127 s, pass | 4,023,042 states, 118 s, pass |
-| ring_pipeline | 26,885 states, 12 s, pass | 324,121 states, 71 s, pass |
-| ring_pipeline, staging of 1 unit | not run | 155,454 states, 32 s, pass |
-| replays | 11, each failing as expected | 16, fifteen failing as expected and P5 passing |
-| drain check | could leave through an SDRAM reset | no reset on the way |
+| ring_pipeline, 2 units | 324,121 states, 71 s, drain proved | 2,066,614 states, 76 s, safety only |
+| ring_pipeline, 2 units, drain check | in the run above | 570 s by hand, drain proved |
+| ring_pipeline, 1 unit | 155,454 states, 32 s, drain proved | 861,848 states, 189 s, drain proved |
+| replays | 16 | 18, and the N1 pair |
 
-## What changed in the models
+The new registers multiply the state count by six, and the drain check, which
+rumur proves on one thread after the search, grew from seconds to 570 s at two
+units of staging. That is past the 300 s limit, so `make model` now checks the
+two-unit configuration for safety only and proves the drain at one unit. The
+two-unit drain check was run by hand (the same rumur and cc commands) before
+two later edits that leave the model of the RTL as built unchanged, the N1
+switches and the room term of the S3 replay. It reported `No error found` with
+2,066,614 states in 570 s, the same state count as the committed model's
+safety run. An earlier version without the canonicalization of the request
+flags took 583 s for 2,336,989 states.
 
-The message model gained staging buffers filled by a read-ahead step that
-takes one published unit of any queue with room, unlinks at a page end in the
-same step and tags the read that releases the page. Requests are answered from
-the staging buffer, and a request whose buffer is empty waits while anything is
-on its way. The pipeline model follows the RTL register by register where the
-ordering depends on it: the start decision two cycles after the header, the
-publish register and the change registers of published and occupancy, the
-two-stage burst choice, the next-page read through two registers and the
-registered tail compare, the read holds, the spare refill through the free-list
-read, and the answer unit that pops from a one-cycle-old staged count.
+The model found one fault in the RTL as built (N1). The answer decides "none"
+from rq_nothing, which ANDs the published flag of the cycle before with a
+room-plus-staged compare three cycles old, and for the first two cycles after a
+request is taken that compare still belongs to the previous request's queue.
+So "none" can be answered while a read of the queue is in flight, where the
+answer table says the request waits. The shortest trace: a one-unit burst on
+queue 1 starts, its read is issued a cycle later and stays in the controller,
+the published count drops three cycles after the start, a request for queue 1
+is taken, and two cycles later it is answered "none" from the previous queue's
+compare. The same happens for a request already waiting, five cycles after the
+burst start, when the published flag has dropped and the room compare does not
+yet show the burst. No data is lost, since the record stays staged and the
+bridge asks again, but the outcome differs from the specification. The model
+passes the answer-table check when the three terms are sampled in one cycle of
+the requested queue and the flags are cleared when a request is taken
+(NONE_ALIGNED). The RTL is unchanged, so the check is off in the main runs and
+the as-built run is kept with the error as its expected result.
 
-Neither model found a fault in the ring engine as built. Turning off each rule
-of the read-ahead shows why it is there (S1 to S4 in the capture queue
-specification). Without the one-cycle wait, a burst held at the last word of a
-queue's only page by a record start issues that read in the next cycle with a
-tail compare that still names the old tail, and empties a queue the write side
-has just linked a page to. Without keeping the busy queue out of the choice, a
-second one-unit burst is sized from a published count that has not yet dropped
-for the first, and reads past the published units. Without counting reads in
-flight, a burst overfills its staging buffer. Without the last pop in the
-answer's count, the answer pops an empty buffer.
+Two rules of the re-pipelined engine were turned off to show why they are
+there, and each gives a counterexample. Without the second wait cycle
+(NEXT_SETTLE, S5), the unlink compare sees a next_out from before the link, a
+rollback during the unlink onto the new page misses it, and page ownership
+fails. Without the two idle cycles of the burst lock (LOCK_AFTER_BURST, S6), a
+burst is sized from a published count that has not yet dropped for the last one.
 
-P5 no longer replays. Two rollbacks that allocated pages are now at least four
-cycles apart in the model (decide, start, header write), and three pages cannot
-keep the free-list port busy that long, so the return register always drains in
-between. The replay is kept with "no error" as its expected result, so that the
-target fails if the fault becomes reachable again. In the RTL the two rollbacks
-are at least six cycles apart, and the port would have to carry six release
-returns in a row, one from each of six queues whose reads reached a page end in
-the same read batch. The models are far too small to show whether that can
-happen, and only the ring RTL's return-overrun assertion watches for it.
-
-## Drain check
-
-The earlier drain checks could reach the drained state through an SDRAM reset
-from anywhere, because the reset empties every queue and frees every page. They
-showed the bridge's cancel on reset and little else. The message model now has
-a ghost rule that turns both resets off for good, and the drained state must be
-reachable from every state after it. The pipeline model lost its SDRAM reset
-rule, which led back to the start state and so added no reachable state. Cuts
-stay enabled there, but the write side can always finish or drop its record
-without one.
-
-## Cutting the models down
-
-| Model version | Outcome |
-|---|---|
-| pipeline, 2 units of staging, sequence numbers reset only on idle queues | safety done at 3.69 M states in 124 s, drain check unfinished |
-| pipeline, 1 unit of staging, no SDRAM reset rule | pass, 1.75 M states, 462 s (a second run shared the machine) |
-| pipeline, 1 unit of staging, credit chosen at the header, burst choice only when it can start | pass, 1.65 M states, 369 s |
-| both models with sequence numbers relative to the host's next | pipeline 324,121 states (2 units), 155,454 (1 unit) |
-| message model, two-word record FIFO, resets able to stop | pass, 9.6 M states, 236 s |
-| message model, one-word record FIFO | pass, 4.0 M states, 118 s |
-
-Keeping each queue's sequence numbers relative to the next one the host takes
-cut the pipeline model tenfold. The drain check is the slow part, because
-rumur proves it on one thread after the search.
-
-The pipeline model with three records in flight was run by hand (IN_FLIGHT set
-to 3 and the liveness property removed with sed, then the same rumur and cc
-commands). It passed with 4,439,413 states in 315 s on the loaded machine and
-is not part of `make model`.
+Two replays now stop at a different error than before, on the same fault. With
+the burst lock off (S2), the check that a burst is never longer than the
+published count, which matches the RTL's burst_within_published assertion, fires
+a cycle before the published-units invariant. With the room counting only
+staged words (S3), the room drops to zero between the flag and the sizing and
+the burst is empty, which the same check catches before any overrun. Both
+expectations accept the old and the new message. P5 still cannot be reached.
 
 ## Checks of the check
 
-The run script was run on a copy of the models with NEXT_WAIT turned off in the
-pipeline model. It failed, as it should: both pipeline runs reported an error
-(`FAIL ring_pipeline: error (1234 states, ...)`), and so did every pipeline
-replay whose expected error differs from the planted one, including the P5
-replay that expects no error. With a PATH that had no rumur, it printed
-`FAIL: rumur is missing and could not be installed` and exited 1.
+A copy of the models with NEXT_SETTLE turned off and NONE_ALIGNED turned on was
+run through a copy of the script (`build/murphi2_w/planted`). It failed, as it
+should: `FAIL ring_pipeline: error (44776 states, ...)`, the stage-1 and
+aligned-flag runs failed the same way, and the as-built N1 run failed because it
+found another error first. The script ended with
+`FAIL: see .../summary.md` and exit status 1. That run also showed that the
+replay without NEXT_SETTLE passed on a copy where the switch was already off,
+so the script now also requires each replayed switch to be on in the model
+before it turns it off. That check was added after the recorded run and was
+tried only with `bash -n` and by running its condition on this copy (`FAIL ring_pipeline without
+NEXT_SETTLE: switch not found`).
 
 ## Not checked
 
-What the models leave out is listed in the capture queue specification (sizes,
-batch timing, limit changes, the occupancy crossing, the SDRAM command sequence,
-controller stalls other than a full queue). The models describe the ring engine
-as it was first built with the read-ahead. The re-pipelined ring engine, written
-at the same time and landed since, takes the rollback a cycle after the cut,
-holds reads only in its start and rollback states, waits two cycles before the
-last read of a page, compares the unlink with the new page from registers, and
-moves the write pointer and publish entry a cycle after the last word. A copy
-of the pipeline model with all of these except the last was run by hand and
-passed with the drain check (446,066 states in 89 s, and 215,115 states in 40 s
-with one unit of staging). Its four hold and bypass replays failed as expected.
-That copy is not in the repository, because it was made while the RTL was still
-changing and covers only part of it. The delayed write pointer and publish
-entry, the burst choice three cycles ahead with its two-cycle lock, and the
-registered copies of the queue table are not modeled.
-
-The message model and its liveness replay take 118 s and 152 s against the
-300 s limit on a loaded machine. The ring unit testbench now forces S1 to S4 as
-directed cases in their exact cycles and checks them with the assertions
-last_read_sees_tail, burst_within_published, staging_overrun and stage_underrun,
-each seen firing on a planted fault.
+What the models leave out is listed in the capture queue specification. The new
+cases N1, S5 and S6 are not yet in the ring unit testbench. The model's read
+returns may come a cycle after the read, sooner than the RTL allows, and its
+burst choice is free, so the round robin's fairness is not checked. The run with
+three records in flight was not repeated on the new engine cycle.
 
 ## Bridge write offers
 
