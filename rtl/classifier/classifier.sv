@@ -187,6 +187,7 @@ module classifier import probe_pkg::*; (
     logic [2:0]  seq_slice;
     logic [2:0]  read_slice;
     lookup_req_t early;
+    logic [1:0][15:0] early_ports;
 
     // The bank for new lookups and its runt action load on the same edge, and
     // neither is reset, so both follow active_bank through a core reset. A
@@ -202,14 +203,15 @@ module classifier import probe_pkg::*; (
     // The early request feeds the first stride reads and the interval search
     // in the transfer cycle.
     classifier_arbiter u_arbiter (
-        .clk       (core_clk),
-        .rst       (core_rst),
-        .req       (req),
-        .req_valid (req_valid),
-        .req_ready (req_ready),
-        .free      (free),
-        .start     (start),
-        .early     (early)
+        .clk         (core_clk),
+        .rst         (core_rst),
+        .req         (req),
+        .req_valid   (req_valid),
+        .req_ready   (req_ready),
+        .free        (free),
+        .start       (start),
+        .early       (early),
+        .early_ports (early_ports)
     );
 
     // The capture core's flow hash takes the request from here, so that it
@@ -426,7 +428,7 @@ module classifier import probe_pkg::*; (
             .next_bank(active_bank),
             .load     (free),
             .bank     (core_bank),
-            .value    (f == 0 ? early.sp : early.dp),
+            .value    (early_ports[f]),
             .interval (interval[f])
         );
 

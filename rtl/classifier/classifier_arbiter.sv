@@ -14,7 +14,8 @@ module classifier_arbiter import probe_pkg::*; (
     output logic [3:0]        req_ready,
     input  logic              free,
     output logic              start,
-    output lookup_req_t       early
+    output lookup_req_t       early,
+    output logic [1:0][15:0]  early_ports
 );
 
     logic [1:0] last_grant;
@@ -60,6 +61,16 @@ module classifier_arbiter import probe_pkg::*; (
         for (int i = 0; i < 4; i++)
             picked = picked | (req[i] & {$bits(lookup_req_t){next_pick[i]}});
         early <= picked;
+    end
+
+    // A second copy of the port fields for the two interval searches, which
+    // sit apart from the stride tables. Keep stops synthesis merging it with
+    // the first.
+    (* keep *) always_ff @(posedge clk) begin
+        early_ports[0] <= (req[0].sp & {16{next_pick[0]}}) | (req[1].sp & {16{next_pick[1]}})
+                        | (req[2].sp & {16{next_pick[2]}}) | (req[3].sp & {16{next_pick[3]}});
+        early_ports[1] <= (req[0].dp & {16{next_pick[0]}}) | (req[1].dp & {16{next_pick[1]}})
+                        | (req[2].dp & {16{next_pick[2]}}) | (req[3].dp & {16{next_pick[3]}});
     end
 
 `ifndef SYNTHESIS

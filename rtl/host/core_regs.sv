@@ -91,9 +91,11 @@ module core_regs import probe_pkg::*; (
     logic is_classifier;
     logic is_capture;
     logic is_ring;
+    logic is_none;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            is_none        <= 1'b0;
             is_noverdict   <= 1'b0;
             is_time        <= 1'b0;
             is_mdio_cmd    <= 1'b0;
@@ -112,6 +114,14 @@ module core_regs import probe_pkg::*; (
             is_capture     <= (addr[23:12] == 12'h000 && addr[11:8] >= 4'h2 && addr[11:8] <= 4'hA)
                               || addr[23:14] == 10'b0000_0001_00;
             is_ring        <= addr[23:12] == 12'h000 && (addr[11:8] == 4'hB || addr[11:8] == 4'hC);
+            is_none        <= !(addr == 24'h000108
+                                || (addr >= 24'h000110 && addr < 24'h000130)
+                                || (addr == 24'h000140 && we)
+                                || (addr == 24'h000144 && !we)
+                                || (addr >= 24'h001000 && addr < 24'h003000 && !we)
+                                || addr[23:19] == 5'b00010
+                                || (addr[23:12] == 12'h000 && addr[11:8] >= 4'h2 && addr[11:8] <= 4'hC)
+                                || addr[23:14] == 10'b0000_0001_00);
         end
     end
 
@@ -159,48 +169,53 @@ module core_regs import probe_pkg::*; (
 
                 C_CLASSIFY: state <= C_DECODE;
 
+                // The classes are exclusive, so each target is decided by
+                // its own flag and no priority chain sits in front of the
+                // many registers below.
                 C_DECODE: begin
                     cross_status <= RSP_OK;
                     cross_rdata  <= '0;
                     wait_timer   <= '0;
                     state        <= C_ACK;
-                    if (is_noverdict) begin
-                        if (we) noverdict_forward <= wdata[0];
-                        else    cross_rdata       <= {31'h0, noverdict_forward};
-                    end else if (is_time) begin
+                    if (is_noverdict && we)
+                        noverdict_forward <= wdata[0];
+                    if (is_noverdict && !we)
+                        cross_rdata <= {31'h0, noverdict_forward};
+                    if (is_time) begin
                         time_req <= '{req: 1'b1, we: we, addr: addr, wdata: wdata};
                         state    <= C_WAIT_TIME;
-                    end else if (is_mdio_cmd && we) begin
-                        if (mdio_busy) begin
-                            cross_status <= RSP_REFUSED;
-                        end else begin
-                            mdio_start   <= 1'b1;
-                            mdio_command <= wdata;
-                        end
-                    end else if (is_mdio_status && !we) begin
+                    end
+                    if (is_mdio_cmd && we && mdio_busy)
+                        cross_status <= RSP_REFUSED;
+                    if (is_mdio_cmd && we && !mdio_busy) begin
+                        mdio_start   <= 1'b1;
+                        mdio_command <= wdata;
+                    end
+                    if (is_mdio_status && !we)
                         cross_rdata <= {mdio_busy, 15'h0, mdio_read_data};
-                    end else if (is_stats && !we) begin
+                    if (is_stats && !we) begin
                         stats_req  <= 1'b1;
                         stats_addr <= addr;
                         state      <= C_WAIT_STATS;
-                    end else if (is_classifier) begin
+                    end
+                    if (is_classifier) begin
                         classifier_req <= '{req: 1'b1, we: we, addr: addr, wdata: wdata};
                         state          <= C_WAIT_FORWARD;
-                    end else if (is_capture) begin
+                    end
+                    if (is_capture) begin
                         capture_req <= '{req: 1'b1, we: we, addr: addr, wdata: wdata};
                         state       <= C_WAIT_FORWARD;
-                    end else if (is_ring) begin
-                        if (sdram_down) begin
-                            cross_status <= RSP_IN_RESET;
-                        end else begin
-                            ring_cross_we    <= we;
-                            ring_cross_addr  <= addr;
-                            ring_cross_wdata <= wdata;
-                            state            <= C_WAIT_RING;
-                        end
-                    end else begin
-                        cross_status <= RSP_BAD_ADDR;
                     end
+                    if (is_ring && sdram_down)
+                        cross_status <= RSP_IN_RESET;
+                    if (is_ring && !sdram_down) begin
+                        ring_cross_we    <= we;
+                        ring_cross_addr  <= addr;
+                        ring_cross_wdata <= wdata;
+                        state            <= C_WAIT_RING;
+                    end
+                    if (is_none)
+                        cross_status <= RSP_BAD_ADDR;
                 end
 
                 C_WAIT_TIME: begin
@@ -270,5 +285,12 @@ module core_regs import probe_pkg::*; (
             endcase
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (state == C_DECODE && $countones({is_noverdict, is_time, is_mdio_cmd, is_mdio_status, is_stats,
+                                             is_classifier, is_capture, is_ring}) > 1)
+            $error("core_regs: address %06h falls in two classes", addr);
+`endif
 
 endmodule

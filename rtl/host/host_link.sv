@@ -628,16 +628,23 @@ module host_link import probe_pkg::*; (
 
     assign bridge_oe_n    = !(bus_state == BUS_READ_SETUP || bus_state == BUS_READ);
     assign bridge_rd_n    = !(bus_state == BUS_READ && rx_room);
-    assign bridge_data_oe = bus_state == BUS_TURN || bus_state == BUS_WRITE;
+
+    // The release reaches pins on both the top and bottom edges, so it leaves
+    // from a flop of its own, decoded from the next state.
+    logic data_oe_q;
+
+    assign bridge_data_oe = data_oe_q;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
+            data_oe_q  <= 1'b0;
             bus_state  <= BUS_IDLE;
             rd_n_q     <= 1'b1;
             rd_sampled <= 1'b1;
             sent_frame <= 1'b0;
             burst      <= '0;
         end else begin
+            data_oe_q  <= bus_next == BUS_TURN || bus_next == BUS_WRITE;
             bus_state  <= bus_next;
             rd_n_q     <= bridge_rd_n;
             rd_sampled <= rd_n_q;

@@ -25,8 +25,10 @@ module register_slice #(
             out_valid <= in_valid;
     end
 
+    // An empty slice loads whatever is offered, so the sender's valid, which
+    // comes from across the die, never reaches the enables of the data flops.
     always_ff @(posedge clk) begin
-        if (!out_valid && in_valid)
+        if (!out_valid)
             out_data <= in_data;
     end
 
