@@ -89,4 +89,20 @@ if missing or unplanned:
 
 for name, bel in sites.items():
     ctx.bindBel(bel, cells[name], STRENGTH_USER)
-print(f"floorplan: {len(sites)} block RAMs placed")
+
+# The four lookup slices and the arbiter's select between them are kept in one
+# box beside the classifier. Spread over 40 columns, the select's stream flags
+# and picks crossed the box twice in one cycle.
+REGIONS = [
+    ("lookup", 50, 50, 72, 64, ("lookup_slices[", "u_classifier.u_arbiter.")),
+]
+constrained = 0
+for region, x0, y0, x1, y1, prefixes in REGIONS:
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+    for name, cell in cells.items():
+        if name.startswith(prefixes) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
+            ctx.constrainCellToRegion(name, region)
+            constrained += 1
+if constrained == 0:
+    raise RuntimeError("floorplan: no cell matched a region")
+print(f"floorplan: {len(sites)} block RAMs placed, {constrained} cells in regions")

@@ -37,8 +37,11 @@ module classifier_arbiter import probe_pkg::*; (
         end
     end
 
+    // A picked stream is still valid when its slot comes, because a stream
+    // holds valid until its transfer and the slot after a start is never
+    // free. Start therefore needs no valid flag from the far-off slices.
     assign req_ready = free ? pick : '0;
-    assign start     = free && (pick & req_valid) != '0;
+    assign start     = free && pick != '0;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -75,9 +78,12 @@ module classifier_arbiter import probe_pkg::*; (
 
 `ifndef SYNTHESIS
     always_ff @(posedge clk) begin
-        for (int i = 0; i < 4; i++)
+        for (int i = 0; i < 4; i++) begin
             if (start && pick[i] && early != req[i])
                 $error("classifier: request %0d changed while valid before its transfer", i);
+            if (free && pick[i] && !req_valid[i])
+                $error("classifier: request %0d picked but not valid in a free slot", i);
+        end
     end
 `endif
 
