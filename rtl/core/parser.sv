@@ -1,10 +1,9 @@
-// Header parser of one port pair. It takes one header FIFO word per cycle, alternating between the
-// two ports, and keeps a parse context per port so that a stopped port never holds up the other.
-// A finished key goes into a small request queue for the shared classifier one cycle after the
-// word that completes it, and a frame that ends short or in error before its lookup takes the
-// runt action instead. Runt verdicts wait in a short per-port queue behind the lookups of earlier
-// frames, so verdicts leave in frame order without stalling the header FIFO, and frame ends and
-// lost-header counts leave through small per-port queues at the pace the statistics block takes.
+// Header parser of one port pair. The two header FIFOs take turns cycle by cycle, one word per
+// turn, and a parse context per port keeps a stopped port from holding up the other. A finished
+// key is queued for the shared classifier one cycle after the word that completes it, and a frame
+// that ends short or in error before its lookup takes the runt action instead. Runt verdicts wait
+// in a short per-port queue behind the lookups of earlier frames, so verdicts leave in frame order,
+// and frame ends and lost-header counts leave through small queues at the statistics block's pace.
 module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     input  logic              core_clk,
     input  logic              core_rst,
@@ -71,94 +70,102 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0]                  length_ok;
     time_t [1:0]                 stamp;
 
-    // Verdict path state, needed by the word selection
+    // Issue and verdict path state, needed by the word selection
+    logic                  s2_issue;
+    logic                  s2_port;
     logic [QUEUE_W:0]      queue_count;
-    logic                  queue_room;
-    logic [1:0]            control_room;
+    logic [1:0]            runt_room;
     logic [1:0]            event_room_next;
 
     // Word selection
     logic                  s1_valid;
+    logic [1:0]            s1_read;
     logic                  s1_port;
     hdr_kind_e             s1_kind;
     logic [31:0]           s1_data;
     logic [7:0]            s1_total;
+    logic [3:0]            s1_reach_by_size;
+    logic [1:0]            s1_last;
     logic                  s1_reach;
     logic [1:0][7:0]       head_total;
-    logic [1:0]            head_reach;
     logic [1:0][7:0]       head_at;
     logic [7:0]            s1_at;
-    logic [1:0]            head_bad;
     logic                  s1_bad;
     logic [1:0][3:0][7:0]  threshold_less;
     logic [3:0][7:0]       s1_less;
     logic [15:0]           s1_high;
     logic                  s1_open;
-    logic [1:0]            read_last;
-    logic [1:0]            eligible;
-    logic                  take;
-    logic                  pick;
+    logic                  turn;
+    logic [1:0]            go_data;
+    logic [1:0]            go_control;
     logic [1:0][7:0]       busy;
     logic [1:0]            stale;
     logic                  s1_stale;
 
-    // A port is never taken on two cycles running, so its context is always up to date
-    // when its next word is processed. SOF and EOF words wait for room in the port's runt
-    // and statistics queues (control_room).
+    // The ports take turns, so a port's context is always up to date when its next word is
+    // processed. Whether the port in turn may take a DATA word, or an SOF or EOF word, is settled a
+    // cycle ahead into go_data and go_control, which leaves two LUT levels between the FIFO's
+    // head word and hdr_read. The room terms ignore this cycle's pops, so they only ever hold back.
     always_comb begin
         for (int p = 0; p < 2; p++)
-            eligible[p] = hdr_valid[p] && !rx_in_reset[p] && queue_room && !read_last[p]
-                       && (hdr_word[p].kind == HDR_DATA || control_room[p]);
+            hdr_read[p] = hdr_valid[p] && !rx_in_reset[p] && go_data[p]
+                       && (hdr_word[p].kind == HDR_DATA || go_control[p]);
     end
 
-    // Head word decode: bytes received up to it, whether that is enough to issue the lookup,
-    // which header fields it completes, and for an EOF word whether the frame ended badly. The
-    // IP header starts at byte 14 or 18, two bytes into a word, so IP word k is the top half of
-    // the previous FIFO word followed by the bottom half of this one. Whether the word reaches
-    // the threshold was worked out for each possible word size when the port's previous word
-    // went through, which keeps the compare off this path.
+    logic queue_room;
+    logic s1_control;
+
+    // Room for the words in s1 and s2 and the one being taken
+    assign queue_room = queue_count + (QUEUE_W + 1)'(s2_issue) <= (QUEUE_W + 1)'(QUEUE_DEPTH - 3);
+    assign s1_control = s1_valid && s1_kind != HDR_DATA;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            turn       <= 1'b0;
+            go_data    <= '0;
+            go_control <= '0;
+        end else begin
+            turn <= !turn;
+            for (int p = 0; p < 2; p++) begin
+                go_data[p]    <= turn != 1'(p) && queue_room;
+                go_control[p] <= turn != 1'(p) && queue_room && event_room_next[p] && runt_room[p];
+            end
+        end
+    end
+
+    // Head word decode: bytes received up to it and which header fields it completes. The IP
+    // header starts at byte 14 or 18, two bytes into a word, so IP word k is the top half of the
+    // previous FIFO word followed by the bottom half of this one. Whether the word reaches the
+    // threshold was worked out for each possible word size when the port's previous word went
+    // through, and s1 picks the flag for its size.
     always_comb begin
         for (int p = 0; p < 2; p++) begin
             logic [4:0] index;
             logic [4:0] ip_start;
-            /* verilator lint_off UNUSEDSIGNAL */
-            // Only the end flags and the length matter here
-            hdr_eof_t   ending;
-            /* verilator lint_on UNUSEDSIGNAL */
 
             index         = count[p][6:2];
             ip_start      = vlan_tag[p] ? 5'd5 : 5'd4;
             head_total[p] = count[p] + 8'(hdr_word[p].last) + 8'd1;
-            head_reach[p] = reach_ahead[p][hdr_word[p].last];
             head_at[p]    = {index == 5'd3, index == 5'd4 && vlan_tag[p], index == ip_start,
                              index == ip_start + 5'd1, index == ip_start + 5'd2,
                              index == ip_start + 5'd3, index == ip_start + 5'd4,
                              index == ports_index[p]};
-            ending        = hdr_word[p].data;
-            head_bad[p]   = ending.runt || ending.rx_er || ending.aborted || ending.length < 14'd64;
         end
     end
 
-    assign take = |eligible;
-    assign pick = eligible[1] && (!eligible[0] || !s1_port);
-
-    always_comb begin
-        hdr_read       = '0;
-        hdr_read[pick] = take;
-    end
-
+    // The read strobes are registered as they are and combined after the flops, which keeps the
+    // FIFO's head word two LUT levels from s1.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            s1_valid  <= 1'b0;
-            s1_port   <= 1'b0;
-            read_last <= '0;
+            s1_read <= '0;
+            s1_port <= 1'b0;
         end else begin
-            s1_valid  <= take;
-            read_last <= hdr_read;
-            if (take)
-                s1_port <= pick;
+            s1_read <= hdr_read;
+            s1_port <= turn;
         end
     end
+
+    assign s1_valid = |s1_read;
 
     // Stale headers. A port whose header FIFO has not run empty for STALE_CYCLES may hold an
     // SOF whose 8-bit stamp sample has wrapped. Every word in the FIFO was written after the
@@ -168,33 +175,39 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     // dropped like a header lost at receive (no lookup or verdict, counted in headers_lost).
     localparam logic [7:0] STALE_CYCLES = 8'd224;
 
+    logic [1:0] busy_full;
+
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            busy  <= '0;
-            stale <= '0;
+            busy      <= '0;
+            busy_full <= '0;
+            stale     <= '0;
         end else begin
             for (int p = 0; p < 2; p++) begin
-                if (!hdr_valid[p])
-                    busy[p] <= '0;
-                else if (busy[p] != STALE_CYCLES)
-                    busy[p] <= busy[p] + 8'd1;
-                stale[p] <= hdr_valid[p] && busy[p] == STALE_CYCLES;
+                if (!hdr_valid[p]) begin
+                    busy[p]      <= '0;
+                    busy_full[p] <= 1'b0;
+                end else if (!busy_full[p]) begin
+                    busy[p]      <= busy[p] + 8'd1;
+                    busy_full[p] <= busy[p] == STALE_CYCLES - 8'd1;
+                end
+                stale[p] <= hdr_valid[p] && busy_full[p];
             end
         end
     end
 
     // Loaded on every cycle to keep enables off the selection path, and only read with s1_valid
     always_ff @(posedge core_clk) begin
-        s1_kind  <= hdr_word[pick].kind;
-        s1_data  <= hdr_word[pick].data;
-        s1_total <= head_total[pick];
-        s1_reach <= head_reach[pick];
-        s1_at    <= head_at[pick];
-        s1_bad   <= head_bad[pick];
-        s1_less  <= threshold_less[pick];
-        s1_high  <= prev_high[pick];
-        s1_open  <= in_frame[pick] && !count[pick][7];
-        s1_stale <= stale[pick];
+        s1_kind          <= hdr_word[turn].kind;
+        s1_data          <= hdr_word[turn].data;
+        s1_total         <= head_total[turn];
+        s1_last          <= hdr_word[turn].last;
+        s1_reach_by_size <= reach_ahead[turn];
+        s1_at            <= head_at[turn];
+        s1_less          <= threshold_less[turn];
+        s1_high          <= prev_high[turn];
+        s1_open          <= in_frame[turn] && !count[turn][7];
+        s1_stale         <= stale[turn];
     end
 
     // Word decode
@@ -220,10 +233,12 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     assign {sh1, sh0} = s1_high;
     assign sof        = s1_data;
     assign eof        = s1_data;
+    assign s1_reach   = s1_reach_by_size[s1_last];
     assign is_sof     = s1_valid && s1_kind == HDR_SOF;
     assign is_data    = s1_valid && s1_kind == HDR_DATA;
     assign is_eof     = s1_valid && s1_kind == HDR_EOF;
     assign data_taken = is_data && s1_open;
+    assign s1_bad     = eof.runt || eof.rx_er || eof.aborted;
 
     // Key decisions, registered one cycle after the context they follow. The fit flags are
     // current because a port's next word comes two cycles after its last at the earliest. The
@@ -280,13 +295,14 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     assign ipv4      = is_data ? ip_ok[port] : ip_fit[port];
     assign layer4    = is_data ? l4_ok[port] : l4_fit[port];
 
-    // An SOF inside a frame means its EOF never came, so the old frame ends as a runt. A DATA
-    // word seen while its port goes into reset issues nothing, since its frame is being cut.
+    // An SOF inside a frame means its EOF never came, so the old frame ends as a runt. A port
+    // in receive reset is never read, so a DATA word here was taken before the reset and may
+    // still issue. If the reset then cuts its frame, the lookup brings its verdict all the same.
     always_comb begin
         issue = 1'b0;
         runt  = 1'b0;
         if (in_frame[port] && !issued[port]) begin
-            if (data_taken && s1_reach && !rx_in_reset[port])
+            if (data_taken && s1_reach)
                 issue = 1'b1;
             if (is_eof && !s1_bad)
                 issue = 1'b1;
@@ -298,8 +314,6 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     // Issue stage. The request is built and queued one cycle after the decision, from the
     // context as the deciding word left it. The port's next word is still a cycle away, so
     // its key fields cannot change in between.
-    logic        s2_issue;
-    logic        s2_port;
     logic        s2_ipv4;
     logic        s2_layer4;
     lookup_req_t next_req;
@@ -418,7 +432,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                         ports_index[port] <= 5'd4 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
                         ports_next[port]  <= 5'd5 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
                         ver_ok[port]      <= sh0[7:4] == 4'd4 && sh0[3:0] >= 4'd5;
-                        length_ok[port]   <= b0 != 8'd0 || b1 >= {1'b0, 7'({sh0[3:0], 2'b00}) + 7'd4};
+                        length_ok[port]   <= b0 != 8'd0 || b1[7:2] > {2'b00, sh0[3:0]};
                     end
                     if (at_ip[1])
                         frag[port] <= b0[5] || {b0[4:0], b1} != 13'd0;
@@ -588,87 +602,116 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         assign headers_lost_valid[p] = lost_out_valid;
     end
 
-    // Request queue
+    // Request queue. The head is read straight from the LUT RAM at a registered pointer, and
+    // req_valid is a flop, so the register slice behind sees neither the count nor req_ready
+    // through logic. After each transfer req_valid drops for a cycle, which the slice asks for
+    // anyway, and the count takes the pop a cycle late, which only ever holds back.
     logic [REQ_W-1:0]   queue_mem [QUEUE_DEPTH];
     logic [QUEUE_W-1:0] write_ptr;
     logic [QUEUE_W-1:0] read_ptr;
-    logic               queue_pop;
+    logic               popped;
+    logic [QUEUE_W:0]   queue_held;
 
-    assign req       = queue_mem[read_ptr];
-    assign req_valid = queue_count != '0;
-    assign queue_pop = req_valid && req_ready;
-
-    logic [QUEUE_W:0]   queue_count_next;
-
-    assign queue_count_next = queue_count + (QUEUE_W + 1)'(s2_issue) - (QUEUE_W + 1)'(queue_pop);
+    assign req        = queue_mem[read_ptr];
+    assign queue_held = queue_count - (QUEUE_W + 1)'(popped);
 
     always_ff @(posedge core_clk) begin
         if (s2_issue)
             queue_mem[write_ptr] <= next_req;
     end
 
-    // Room is kept for the words at s1 and s2 and the one being taken
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             write_ptr   <= '0;
             read_ptr    <= '0;
             queue_count <= '0;
-            queue_room  <= 1'b1;
+            popped      <= 1'b0;
+            req_valid   <= 1'b0;
         end else begin
             write_ptr   <= write_ptr + QUEUE_W'(s2_issue);
-            read_ptr    <= read_ptr + QUEUE_W'(queue_pop);
-            queue_count <= queue_count_next;
-            queue_room  <= queue_count_next <= (QUEUE_W + 1)'(QUEUE_DEPTH - 3);
+            read_ptr    <= read_ptr + QUEUE_W'(req_valid && req_ready);
+            queue_count <= queue_held + (QUEUE_W + 1)'(s2_issue);
+            popped      <= req_valid && req_ready;
+            req_valid   <= req_valid ? !req_ready : queue_held != '0 || s2_issue;
         end
     end
 
-    // Runt queues. A runt decision is held two cycles, so that the stamp of a frame whose SOF
-    // came just before is in place, and then queued with the number of its port's lookups
-    // issued before it. The head leaves once that many results have come back, which keeps
-    // frame order because the classifier answers each port in request order.
-    localparam int RUNT_DEPTH = 8;
-    localparam int RUNT_W     = $clog2(RUNT_DEPTH);
-    localparam int TALLY_W    = 5;
+    // Lookups in flight. A result for this pair is registered as an event before anything but
+    // the verdict flops sees it, and pending counts each port's lookups issued and not yet
+    // answered. A result with none pending is not counted. Four bits cover the at most 11
+    // lookups a port can have in flight (8 queued, one in the register slice, two in the
+    // classifier).
+    localparam int PENDING_W = 4;
 
-    typedef struct packed {
-        logic [FRAME_NO_W-1:0] frame_no;
-        logic [TALLY_W-1:0]    ahead;
-        time_t                 stamp;
-    } runt_entry_t;
-
-    logic [1:0][TALLY_W-1:0] issued_count;
-    logic [1:0][TALLY_W-1:0] answered;
-    logic [1:0]              result_mine;
-    logic [1:0]              result_counts;
-
-    logic                    hold1_valid;
-    logic                    hold1_port;
-    logic [FRAME_NO_W-1:0]   hold1_frame;
-    logic [TALLY_W-1:0]      hold1_ahead;
-    logic                    hold2_valid;
-    logic                    hold2_port;
-    logic [FRAME_NO_W-1:0]   hold2_frame;
-    logic [TALLY_W-1:0]      hold2_ahead;
+    logic [1:0]                 result_mine;
+    logic [1:0]                 event_q;
+    logic [1:0][PENDING_W-1:0] pending;
 
     always_comb begin
-        for (int p = 0; p < 2; p++) begin
-            result_mine[p]   = res_valid && res.port == 3'(FIRST_PORT + p);
-            result_counts[p] = result_mine[p] && answered[p] != issued_count[p];
+        for (int p = 0; p < 2; p++)
+            result_mine[p] = res_valid && res.port == 3'(FIRST_PORT + p);
+    end
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            event_q <= '0;
+            pending <= '0;
+        end else begin
+            for (int p = 0; p < 2; p++) begin
+                event_q[p] <= result_mine[p] && pending[p] != '0;
+                pending[p] <= pending[p] + PENDING_W'(s2_issue && s2_port == 1'(p))
+                                         - PENDING_W'(event_q[p]);
+            end
         end
     end
 
-    // The port's previous word left s1 two cycles before a runt decision, so a lookup it
-    // issued is already counted in issued_count.
+    // Runt decisions. A runt is held two cycles, so that the stamp of a frame whose SOF came just
+    // before is in place, and then queued. It carries the number of results it still waits for,
+    // which starts at its port's pending count and drops with each event, and the number of its
+    // port's lookups issued since the runt before it.
+    typedef struct packed {
+        logic [PENDING_W-1:0] left;
+        logic                 none;
+        logic                 one;
+    } wait_t;
+
+    function automatic wait_t wait_of(logic [PENDING_W-1:0] results);
+        return '{left: results, none: results == '0, one: results == 1};
+    endfunction
+
+    // Count and flags after a cycle with or without an event
+    function automatic wait_t wait_after(wait_t now, logic hit);
+        return '{left: now.left - PENDING_W'(hit && !now.none),
+                 none: now.none || (hit && now.one),
+                 one:  hit ? now.left == 2 : now.one};
+    endfunction
+
+    logic [1:0][PENDING_W-1:0] since_runt;
+    logic                      hold1_valid;
+    logic                      hold1_port;
+    logic [FRAME_NO_W-1:0]     hold1_frame;
+    logic [PENDING_W-1:0]      hold1_wait;
+    logic [PENDING_W-1:0]      hold1_since;
+    logic                      hold2_valid;
+    logic                      hold2_port;
+    logic [FRAME_NO_W-1:0]     hold2_frame;
+    wait_t                     hold2_wait;
+    wait_t                     hold2_since;
+
+    // The port's previous word left s1 two cycles before a runt decision, so a lookup it issued
+    // is already in pending and since_runt. since_runt wraps on a long run of lookups, but it is
+    // only used while the runt before is still queued, and then every lookup it counts is pending.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            issued_count <= '0;
-            answered     <= '0;
-            hold1_valid  <= 1'b0;
-            hold2_valid  <= 1'b0;
+            since_runt  <= '0;
+            hold1_valid <= 1'b0;
+            hold2_valid <= 1'b0;
         end else begin
             for (int p = 0; p < 2; p++) begin
-                issued_count[p] <= issued_count[p] + TALLY_W'(s2_issue && s2_port == 1'(p));
-                answered[p]     <= answered[p] + TALLY_W'(result_counts[p]);
+                if (runt && port == 1'(p))
+                    since_runt[p] <= '0;
+                else if (s2_issue && s2_port == 1'(p))
+                    since_runt[p] <= since_runt[p] + 1'b1;
             end
             hold1_valid <= runt;
             hold2_valid <= hold1_valid;
@@ -676,98 +719,136 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     end
 
     always_ff @(posedge core_clk) begin
-        hold1_port   <= port;
-        hold1_frame  <= frame_no[port];
-        hold1_ahead  <= issued_count[port];
-        hold2_port   <= hold1_port;
-        hold2_frame  <= hold1_frame;
-        hold2_ahead  <= hold1_ahead;
+        hold1_port  <= port;
+        hold1_frame <= frame_no[port];
+        hold1_wait  <= pending[port] - PENDING_W'(event_q[port] && pending[port] != '0);
+        hold1_since <= since_runt[port];
+        hold2_port  <= hold1_port;
+        hold2_frame <= hold1_frame;
+        hold2_wait  <= wait_after(wait_of(hold1_wait), event_q[hold1_port]);
+        hold2_since <= wait_of(hold1_since);
     end
 
-    // A port holds at most RUNT_LIMIT runts, counted from the decision, so that the runts
-    // freed by one result leave within the 8 cycles before the classifier's next result. The
-    // room flag trails by a cycle, and the port's next word decides two cycles after it. It
-    // ignores this cycle's pop, which keeps the RAM read off its path.
+    // Runt queues. The frame number, stamp and lookups since the runt before sit in LUT RAM, and
+    // only the head's wait is kept in flops, with its flags, so the decision to send a runt is
+    // one LUT from flops. An event only ever reaches the head, because a runt queued behind
+    // another waits for the same results plus its own. A runt that finds its queue empty becomes
+    // the head with its own wait, and the next one takes its lookups since as the head leaves.
+    // That needs no event in a cycle where the head waits for nothing, which the spacing of the
+    // results below ensures, and the testbench checks.
+    // A port holds at most RUNT_LIMIT runts, counted from hold1, so that the runts freed by one
+    // result leave within the 8 cycles before the classifier's next result. The room check for a
+    // port's next SOF or EOF word counts its word in s1 as a runt, since the port's hold1 is
+    // always empty at that point.
+    localparam int RUNT_DEPTH = 8;
+    localparam int RUNT_W     = $clog2(RUNT_DEPTH);
     localparam int RUNT_LIMIT = 7;
 
+    typedef struct packed {
+        logic [FRAME_NO_W-1:0] frame_no;
+        time_t                 stamp;
+        wait_t                 since;
+    } runt_entry_t;
+
     logic [1:0][RUNT_W:0] runt_level;
-    logic [1:0][RUNT_W:0] runt_level_next;
-    logic [1:0]           runt_room_next;
-    logic [1:0]           runt_pop;
-    logic [1:0]           head_ready;
+    logic [1:0]           runt_send;
     runt_entry_t [1:0]    head;
 
     for (genvar p = 0; p < 2; p++) begin : g_runts
         runt_entry_t       runt_mem [RUNT_DEPTH];
         logic [RUNT_W-1:0] runt_write;
         logic [RUNT_W-1:0] runt_read;
+        logic [RUNT_W-1:0] runt_after;
         logic [RUNT_W:0]   runt_count;
         logic              runt_push;
+        logic              head_valid;
+        wait_t             head_wait;
+        wait_t             second_since;
+        logic              last;
 
-        assign runt_push     = hold2_valid && hold2_port == 1'(p);
-        assign head[p]       = runt_mem[runt_read];
-        assign head_ready[p] = runt_count != '0 && head[p].ahead == answered[p];
-        assign runt_pop[p]   = head_ready[p] && !result_mine[p];
-
-        assign runt_level_next[p] = runt_level[p] + (RUNT_W + 1)'(runt && port == 1'(p))
-                                  - (RUNT_W + 1)'(runt_pop[p]);
-        assign runt_room_next[p]  = runt_level[p] + (RUNT_W + 1)'(runt && port == 1'(p))
-                                  <= (RUNT_W + 1)'(RUNT_LIMIT - 1);
+        assign runt_push    = hold2_valid && hold2_port == 1'(p);
+        assign head[p]      = runt_mem[runt_read];
+        assign second_since = runt_mem[runt_after].since;
+        assign last         = runt_count == (RUNT_W + 1)'(1);
+        assign runt_send[p] = head_valid && (head_wait.none || (event_q[p] && head_wait.one));
+        assign runt_room[p] = runt_level[p] + (RUNT_W + 1)'(s1_control && s1_port == 1'(p))
+                           <= (RUNT_W + 1)'(RUNT_LIMIT - 1);
 
         always_ff @(posedge core_clk) begin
             if (runt_push)
-                runt_mem[runt_write] <= '{frame_no: hold2_frame, ahead: hold2_ahead, stamp: stamp[p]};
+                runt_mem[runt_write] <= '{frame_no: hold2_frame, stamp: stamp[p], since: hold2_since};
+        end
+
+        always_ff @(posedge core_clk) begin
+            if (runt_push && (!head_valid || (runt_send[p] && last)))
+                head_wait <= wait_after(hold2_wait, event_q[p]);
+            else if (runt_send[p])
+                head_wait <= second_since;
+            else
+                head_wait <= wait_after(head_wait, event_q[p]);
         end
 
         always_ff @(posedge core_clk or posedge core_rst) begin
             if (core_rst) begin
                 runt_write    <= '0;
                 runt_read     <= '0;
+                runt_after    <= RUNT_W'(1);
                 runt_count    <= '0;
                 runt_level[p] <= '0;
+                head_valid    <= 1'b0;
             end else begin
                 runt_write    <= runt_write + RUNT_W'(runt_push);
-                runt_read     <= runt_read + RUNT_W'(runt_pop[p]);
-                runt_count    <= runt_count + (RUNT_W + 1)'(runt_push) - (RUNT_W + 1)'(runt_pop[p]);
-                runt_level[p] <= runt_level_next[p];
+                runt_read     <= runt_read + RUNT_W'(runt_send[p]);
+                runt_after    <= runt_after + RUNT_W'(runt_send[p]);
+                runt_count    <= runt_count + (RUNT_W + 1)'(runt_push) - (RUNT_W + 1)'(runt_send[p]);
+                runt_level[p] <= runt_level[p] + (RUNT_W + 1)'(hold1_valid && hold1_port == 1'(p))
+                                               - (RUNT_W + 1)'(runt_send[p]);
+                head_valid    <= runt_push || (head_valid && !(runt_send[p] && last));
             end
         end
+
+`ifndef SYNTHESIS
+        always_ff @(posedge core_clk) begin
+            if (event_q[p] && head_valid && head_wait.none)
+                $error("parser: a result for port %0d came while its head runt waited for none",
+                       FIRST_PORT + p);
+        end
+`endif
     end
 
-    // Verdict merge. A lookup verdict leaves the cycle after its result, which the capture
-    // core relies on. One result frees at most RUNT_LIMIT runts, which leave one a cycle, and
-    // the classifier's next result comes at least 8 cycles later, so the two never meet.
+    // Verdict merge. A lookup verdict leaves the cycle after its result, which the capture core
+    // relies on, and is the only path from the result to a flop that is not the event register.
+    // One result frees at most RUNT_LIMIT runts, which leave one a cycle from the cycle after it,
+    // and the classifier's next result comes at least 8 cycles later, so the two never meet.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            control_room  <= '1;
             verdict       <= '0;
             verdict_valid <= '0;
             verdict_runt  <= '0;
             verdict_stamp <= '0;
         end else begin
-            control_room  <= runt_room_next & event_room_next;
-            verdict_valid <= '0;
-            verdict_runt  <= '0;
             for (int p = 0; p < 2; p++) begin
-                if (result_mine[p]) begin
-                    verdict[p]       <= '{frame_no: res.frame_no, forward: res.action.forward};
-                    verdict_valid[p] <= 1'b1;
-                end else if (head_ready[p]) begin
-                    verdict[p]       <= '{frame_no: head[p].frame_no, forward: runt_action.forward};
-                    verdict_valid[p] <= 1'b1;
-                    verdict_runt[p]  <= 1'b1;
+                verdict_valid[p] <= result_mine[p] || runt_send[p];
+                verdict_runt[p]  <= !result_mine[p] && runt_send[p];
+                if (result_mine[p])
+                    verdict[p] <= '{frame_no: res.frame_no, forward: res.action.forward};
+                else if (runt_send[p])
+                    verdict[p] <= '{frame_no: head[p].frame_no, forward: runt_action.forward};
+                if (runt_send[p])
                     verdict_stamp[p] <= head[p].stamp;
-                end
             end
         end
     end
 
 `ifndef SYNTHESIS
     always_ff @(posedge core_clk) begin
-        for (int p = 0; p < 2; p++)
-            if (result_mine[p] && head_ready[p])
+        for (int p = 0; p < 2; p++) begin
+            if (result_mine[p] && runt_send[p])
                 $error("parser: a lookup result for port %0d met a runt verdict due before it",
                        FIRST_PORT + p);
+            if (s2_issue && s2_port == 1'(p) && pending[p] == '1)
+                $error("parser: port %0d has more lookups in flight than pending counts", FIRST_PORT + p);
+        end
     end
 `endif
 

@@ -18,14 +18,19 @@ module time_history import probe_pkg::*; (
 
     localparam int SEC_LOW = 6;
 
-    // A sample is always some cycles older than the count being written, so a read never meets
-    // the write and the RAM needs no collision logic.
-    (* no_rw_check *)
-    logic [SEC_LOW+29:0] history [1 << GRAY_W];
-    logic [SEC_LOW+29:0] entry;
+    // The count and time are registered here first, because the time base sits in the middle of
+    // the die and the parsers at its edges. Both move together, so each entry still holds the time
+    // of its own count.
+    logic [GRAY_W-1:0]   count_q;
+    time_t               now_q;
     logic [SEC_LOW+29:0] entry_q;
     logic [GRAY_W-1:0]   address;
     logic [1:0]          pending;
+
+    always_ff @(posedge core_clk) begin
+        count_q <= time_count;
+        now_q   <= time_now;
+    end
 
     // Gray to binary, each bit reduced on its own so the decode is two LUTs deep, not a chain
     always_comb begin
@@ -33,30 +38,55 @@ module time_history import probe_pkg::*; (
             address[i] = ^(sample >> i);
     end
 
+    // A sample is always some cycles older than the count being written, so a read never meets
+    // the write. The block's own output register keeps its clock-to-output delay off the
+    // seconds rebuild.
+    classifier_ram #(.WIDTH(SEC_LOW + 30), .ADDR_W(GRAY_W)) history (
+        .clk     (core_clk),
+        .wr_en   (1'b1),
+        .wr_addr (count_q),
+        .wr_data ({now_q.sec[SEC_LOW-1:0], now_q.ns}),
+        .rd_addr (address),
+        .rd_data (entry_q)
+    );
+
+    // Seconds rebuild. The entry keeps the low seconds bits, and the high part is the current one,
+    // or one less when the low bits have wrapped since. Both high parts are registered from now_q
+    // on the same edge, so they always belong to the same second. The compare and the choice
+    // between them sit in separate cycles, and the choice is left to a LUT after the stamp flops,
+    // which keeps the wide fan-out of the compare off the block RAM's output.
+    logic [31-SEC_LOW:0] high_now;
+    logic [31-SEC_LOW:0] high_before;
+    logic [SEC_LOW-1:0]  low_now;
+    logic [31-SEC_LOW:0] stamp_high;
+    logic [31-SEC_LOW:0] stamp_high_before;
+    logic [SEC_LOW-1:0]  stamp_low;
+    logic [29:0]         stamp_ns;
+    logic                stamp_wrapped;
+
     always_ff @(posedge core_clk) begin
-        history[time_count] <= {time_now.sec[SEC_LOW-1:0], time_now.ns};
-        entry               <= history[address];
-        entry_q             <= entry;
+        high_now    <= now_q.sec[31:SEC_LOW];
+        high_before <= now_q.sec[31:SEC_LOW] - 1'b1;
+        low_now     <= now_q.sec[SEC_LOW-1:0];
+        if (pending[1]) begin
+            stamp_high        <= high_now;
+            stamp_high_before <= high_before;
+            stamp_low         <= entry_q[SEC_LOW+29:30];
+            stamp_ns          <= entry_q[29:0];
+            stamp_wrapped     <= entry_q[SEC_LOW+29:30] > low_now;
+        end
     end
-
-    // Seconds rebuild
-    logic [SEC_LOW-1:0] sec_behind;
-
-    assign sec_behind = time_now.sec[SEC_LOW-1:0] - entry_q[SEC_LOW+29:30];
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             pending <= '0;
             found   <= 1'b0;
-            stamp   <= '0;
         end else begin
             pending <= {pending[0], lookup};
             found   <= pending[1];
-            if (pending[1]) begin
-                stamp.sec <= time_now.sec - 32'(sec_behind);
-                stamp.ns  <= entry_q[29:0];
-            end
         end
     end
+
+    assign stamp = '{sec: {stamp_wrapped ? stamp_high_before : stamp_high, stamp_low}, ns: stamp_ns};
 
 endmodule

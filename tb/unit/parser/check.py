@@ -156,7 +156,7 @@ def main():
                 errors.append(f"port {port} frame {number}: SOF sample {age} cycles old at its lookup")
         if record["cut"] == "reset":
             # A cut frame ends with the bytes parsed so far and the aborted flag. Its lookup goes
-            # only if the word that allows it was taken two or more cycles before the reset.
+            # only if the word that allows it was taken before the reset.
             cuts += 1
             reset_at = record["reset_at"]
             if (port, reset_at) not in resets:
@@ -171,7 +171,7 @@ def main():
             else:
                 abort_broken = True
             allowed = early is not None and taken[1 + (early - 1) // 4] is not None \
-                and taken[1 + (early - 1) // 4] <= reset_at - 2
+                and taken[1 + (early - 1) // 4] <= reset_at - 1
             if not allowed:
                 if seen:
                     errors.append(f"port {port} frame {number}: lookup for a frame cut by a receive reset")

@@ -4,7 +4,9 @@ module tb_parser;
 
     localparam int FIRST_PORT  = 2;
     localparam int RESULT_WAIT = 16;
-    localparam longint START_NS = 64'd41_999_990_000;
+    // The seconds pass 64 during the classifier stall of the full run, where the oldest samples
+    // are looked up, so the seconds rebuild sees its low bits wrap
+    localparam longint START_NS = 64'd63_999_509_600;
 
     logic              core_clk = 1'b0;
     logic              core_rst = 1'b1;
