@@ -198,6 +198,14 @@ Eight lookups ahead of it take at most 8 x 8 = 64 cycles, during which the port
 writes at most 64 bytes, about 18 words. The depth is set by the EBR, not by
 this need.
 
+The parser gives its two ports alternate cycles. Whether the port whose turn
+comes next may take a data word, or a start or end word, is decided a cycle
+ahead from the request, runt and statistics queues, so hdr_read is two LUT
+levels from the FIFO's head word. A port is read at most every other cycle, and
+a minimum frame's 18 words in 79 cycles leave room for that. A data word taken
+before rx_in_reset rises may still issue its lookup, and a frame the reset then
+cuts gets that verdict.
+
 Forward buffer
 ~~~~~~~~~~~~~~
 
@@ -539,11 +547,22 @@ SOF read then is dropped as stale. The frame gets no lookup and no verdict and
 counts in HEADER_DROPS. The remaining 32 counts cover the crossing, the
 sample's own lag and the lookup.
 
-A runt or early RX_ER frame's verdict is queued with its start stamp and the
-number of lookups its port issued before it, and leaves once that many results
-have come back. A lookup verdict always leaves the cycle after its result. One
-result frees at most seven runts, which leave one a cycle before the
-classifier's next result, so verdicts stay in frame order.
+A runt or early RX_ER frame's verdict is queued with its start stamp. It waits
+for the results of the lookups that its port had in flight when the runt was
+decided, and the parser counts each result one cycle after it arrives. Only the
+runt at the head of a port's queue counts results. A runt behind it waits for
+the same results plus those of the lookups issued between the two, and takes
+that number over when the head leaves. A lookup verdict always leaves the cycle
+after its result. One result frees at most seven runts, which leave one a cycle
+from the cycle after the result and before the classifier's next one, so
+verdicts stay in frame order. The parser unit testbench stops on a runt verdict
+due in the cycle of a result for its port, and on a result that arrives while
+the head runt waits for none.
+
+The parser registers the cycle count and time near its own side before writing
+them into its history, and reads the history through the block RAM's output
+register. The seconds of a stamp are the current seconds with the entry's six
+low bits, less 64 when those bits have wrapped since.
 
 A gray count changes one bit per core cycle. While the bits of a copy reach a
 port with a skew under one period, a sample taken during a change reads either

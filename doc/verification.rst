@@ -335,7 +335,8 @@ port            capture records byte for byte (2,047-byte snap of a 1,518-byte  
                 jumbo and minimum mix at 200 ppm
 parser          keys against ``parse`` with the total length, runt verdicts     ``--break-expectation``
                 with stamps in frame order, the worst legal runt flood with
-                every stamp right
+                every stamp right, the seconds rebuild across a 64 s
+                boundary, no runt verdict in the cycle of a result
 classifier      lookups against the model over commits, banked default and      ``--corrupt``,
                 runt actions, every table write landed when its ack rises,     ``--corrupt-runt``,
                 the DP16KD pin use against Yosys's own mapping                  ``--corrupt-ram``,
