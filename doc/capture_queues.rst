@@ -109,7 +109,7 @@ Reading records
 
 Published words are read ahead of any request into a staging buffer of 64
 words per queue, and requests are answered from there. The read-ahead reads
-one queue at a time, in bursts. A burst is chosen two cycles before it starts:
+one queue at a time, in bursts. A burst is chosen three cycles before it starts:
 first the queue (a queue whose request is waiting goes first, otherwise round
 robin), then its length, which is the smaller of the queue's published count
 and its staging room. The room counts reads still in flight as well as staged
@@ -250,13 +250,30 @@ the spare register.
      - P5
    * - Last read of a page in the cycle after a burst start, an unlink, or a
        link or rollback on its queue
-     - The read waits one cycle, so that the next-page read and the tail
-       compare see the change.
+     - The read waits, so that the next-page read and the tail compare see
+       the change.
      - S1
+   * - Rollback in the unlink cycle that follows a link on the same queue
+     - The last read waits a second cycle after the link, so that the unlink
+       compare takes a next-page output read after the link. The rollback
+       then finds its page and cancels the unlink.
+     - S5
    * - A burst starts and the next burst is chosen
      - The queue being read is never chosen, so its published count has
        dropped before its next burst is sized.
      - S2
+   * - A burst ends and its queue is chosen again
+     - The queue stays locked for two idle cycles after its burst, until the
+       burst's subtractions from published and room have reached the flags
+       that choose the next burst.
+     - S6
+   * - A request is taken while a burst of its queue starts or its reads are
+       in flight
+     - The "none" decision samples the published flag, the room and staged
+       count and the reader of the requested queue in one cycle, and a new
+       request clears the samples. "none" therefore waits until all of them
+       belong to the new request.
+     - N1
    * - Staging room and reads in flight
      - The room counts reads in flight as well as staged words.
      - S3
@@ -402,8 +419,7 @@ queue's sequence numbers are kept relative to the next one the host takes.
        the buffer.
    * - Answers
      - "none" is answered only when nothing of the queue is staged, read or
-       in flight (pipeline model, in its own run because the RTL fails it,
-       see N1).
+       in flight (pipeline model).
    * - Credit
      - Credit is a 0 to 3 range, and the bridge checks that it covers the
        record at the header (message model).
@@ -430,26 +446,23 @@ without one.
 installs rumur from Debian when it is missing, generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it with a 300 s limit. It then replays every
 finding below by turning off its rule and expects the recorded error, or no
-error for P5. N1 is replayed the other way round: the answer-table check is
-turned on for the RTL as built and must fail, and a run with the flags sampled
-in one cycle must pass. A time-out, a missing verdict or a replay that does not
+error for P5. A time-out, a missing verdict or a replay that does not
 give its expected result makes the target fail. Figures for the latest run are
 in the model-check run record.
 
 The drain check is the slow part, because rumur proves it on one thread after
-the search. With two units of staging it took 570 s by hand, so ``make model``
+the search. With two units of staging it took 423 s by hand, so ``make model``
 checks that configuration for safety only and proves the drain with one unit
 of staging, where a record is longer than the buffer.
 
 ==========================================  ===========  ==========  ================================
 Run                                         States       Time        Result
 ==========================================  ===========  ==========  ================================
-ring_messages                               4,023,042    99 s        no error, drain proved
-ring_pipeline                               2,066,614    76 s        no error, drain not checked
-ring_pipeline, staging of 1 unit            861,848      189 s       no error, drain proved
-ring_pipeline, answer table, aligned flags  1,448,584    34 s        no error
-ring_pipeline, answer table as built        40,192       7 s         error N1, as expected
-ring_pipeline with drain check              2,066,614    570 s       no error, drain proved (run
+ring_messages                               4,023,042    87 s        no error, drain proved
+ring_pipeline                               1,448,584    30 s        no error, drain not checked
+ring_pipeline, staging of 1 unit            685,452      123 s       no error, drain proved
+ring_pipeline without NONE_ALIGNED          40,192       6 s         error N1, as expected
+ring_pipeline with drain check              1,448,584    423 s       no error, drain proved (run
                                                                      by hand, not part of
                                                                      make model)
 ==========================================  ===========  ==========  ================================
@@ -464,9 +477,12 @@ Findings
 
 M1 and M2 were found by the message model, and P1 to P5 by the pipeline model,
 each against the version of this specification that came before the fix. S1 to
-S4 are rules of the read-ahead as built, and the pipeline model fails without
-each of them. The last four rows are rules the specification had from the
-start. The run script replays every row by turning its rule off, except P5.
+S6 are rules of the read-ahead as built, and the pipeline model fails without
+each of them. N1 was found by the pipeline model in the ring RTL itself, whose
+answer unit took its "none" flags from different cycles. The RTL now samples
+them as the model does. The last four rows are rules the specification had
+from the start. The run script replays every row by turning its rule off,
+except P5.
 P5 needs a release to take the free-list port in every cycle between two
 rollbacks that allocated pages. The start decision now puts at least four
 cycles between them in the pipeline model, and three pages cannot give that
@@ -536,6 +552,28 @@ case for the ring RTL.
      - A record streams while its staging buffer holds one word. The word is
        popped, and the next one arrives a cycle later.
      - The answer waits for the next word and never pops an empty buffer.
+   * - S5 ring_rollback_after_link
+     - The read-ahead is held at the last word of a queue's only page until a
+       record start links a new page behind it. The last read goes as soon as
+       the next-page wait allows, three cycles after the link, and a core
+       reset rolls the record back in the unlink cycle that follows.
+     - The unlink is cancelled, the queue is left empty and both pages are
+       free.
+   * - S6 ring_lock_after_burst
+     - A one-word burst takes the last published word of a queue, and the
+       queue could be chosen again in the two idle cycles after it. The S2
+       case covers it.
+     - No second burst starts before the published count has dropped. With
+       the lock cut to the cycles of the burst itself, the S2 case stops at
+       the burst_within_published assertion.
+   * - N1 ring_none_in_flight
+     - A record is published on queue 1 while the read-ahead is idle, and its
+       reads return no sooner than 10 cycles after they are issued. (a) The
+       request for queue 1 is taken three cycles after its burst starts,
+       right after a request for the idle queue 0 was answered "none". (b)
+       The request is taken while the record is published but not staged.
+     - No "none" is answered while a read of queue 1 is outstanding, and the
+       answer is the record header.
    * - ring_publish_after_write
      - A read request arrives while a record's last word is still in the
        write batch.

@@ -356,10 +356,11 @@ capture         hashes, policer, early drop and every record against the        
 sdram           random and ring-like traffic, every read checked, 2.4 Gb/s      ``+corrupt``,
                 sustained, the 10 us partial batch, a reset in mid-traffic      ``faults.sh`` (eleven
                                                                                 model checks)
-ring            every protocol finding as a directed case (S1 to S4 in their    ``--corrupt=stall``,
-                exact cycles), random traffic with aborts and resets, page      ``return``, ``publish``,
-                accounting, the record rate                                     ``lock``, ``late_lock``,
-                                                                                ``next``, ``room``, ``pop``
+ring            every protocol finding as a directed case (S1 to S5 and N1 in   ``--corrupt=stall``,
+                their exact cycles), "none" never answered with words of the    ``return``, ``publish``,
+                queue on their way, random traffic with aborts and resets,      ``lock``, ``late_lock``,
+                page accounting, the record rate                                ``next``, ``room``, ``pop``,
+                                                                                ``settle``, ``idle``
 full --short    the back end with a 2 ms stall, above                           ``--corrupt=...``
 ==============  ==============================================================  ======================
 

@@ -28,12 +28,12 @@ const
   LOCK_AFTER_BURST: true;
 
 
-  -- The none answer as built takes the published flag and the room and staged count from
-  -- different cycles, and at first from the previous request's queue, so it can answer
-  -- "none" while a read of the queue is in flight (N1). NONE_ALIGNED samples all three in
-  -- one cycle of the requested queue, and CHECK_NONE checks the answer table.
-  NONE_ALIGNED: false;
-  CHECK_NONE: false;
+  -- NONE_ALIGNED samples the published flag, the room and staged count and the reader in one
+  -- cycle of the requested queue. Without it the flags come from different cycles, at first
+  -- from the previous request's queue, and "none" can be answered while a read of the queue
+  -- is in flight (N1). CHECK_NONE checks the answer table.
+  NONE_ALIGNED: true;
+  CHECK_NONE: true;
 
 type
   Queue: scalarset(QUEUES);
@@ -667,7 +667,7 @@ begin
   new_staged := false;
   if !isundefined(req_q) then new_staged := stage_n[req_q] > 0; endif;
 
-  -- request flags: room plus staged count two cycles old and published one cycle old, as built
+  -- request flags, three cycles old (or of mixed ages without NONE_ALIGNED)
   new_sample := true;
   new_nothing := false;
   if !isundefined(req_q) then

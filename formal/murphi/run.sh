@@ -55,8 +55,7 @@ printf '| Run | Expected | Result | States, rules, time |\n|---|---|---|---|\n' 
 # where a record is longer than the staging buffer. The drain check of the
 # pipeline model with two units of staging takes about ten minutes on one
 # thread, so that run checks safety only and the one-unit run keeps the drain
-# check. The last pipeline run checks the answer table with the none flags
-# sampled in one cycle, the fix proposed for N1.
+# check.
 while read -r name model edit; do
     [ -z "$name" ] && continue
     source=$here/$model.m
@@ -79,30 +78,7 @@ done <<'LIST'
 ring_messages ring_messages
 ring_pipeline ring_pipeline /^liveness/,$d
 ring_pipeline_stage1 ring_pipeline s/^  STAGE: 2;/  STAGE: 1;/
-ring_pipeline_none_aligned ring_pipeline s/^  CHECK_NONE: false;/  CHECK_NONE: true;/;s/^  NONE_ALIGNED: false;/  NONE_ALIGNED: true;/;/^liveness/,$d
 bridge_offers bridge_offers
-LIST
-
-# Open findings: the RTL as built fails the check, and the run expects the error.
-while IFS='|' read -r name model edit expected; do
-    [ -z "$name" ] && continue
-    source=$out/$name.m
-    sed "$edit" "$here/$model.m" >"$source"
-    if cmp -s "$source" "$here/$model.m"; then
-        echo "FAIL $name: '$edit' changed nothing"
-        status=1
-        continue
-    fi
-    check "$name" "$source" 1
-    verdict=FAIL
-    if [ "$result" = error ] && grep -qE -- "$expected" "$out/$name.log"; then
-        verdict=ok
-    fi
-    [ $verdict = ok ] || status=1
-    echo "$verdict $name: $result, expecting '$expected' ($figures)"
-    printf '| %s | %s | %s | %s |\n' "$name" "${expected//|/ or }" "$result" "$figures" >>"$summary"
-done <<'LIST'
-ring_pipeline_none|ring_pipeline|s/^  CHECK_NONE: false;/  CHECK_NONE: true;/;/^liveness/,$d|none while words of the queue are on their way
 LIST
 
 # Each counterexample is replayed by turning its fix off. A single thread
@@ -145,10 +121,11 @@ ring_pipeline UNLINK_BYPASS 1 every page has exactly one owner
 ring_pipeline RETURN_DRAINS_FIRST 0 pass
 ring_pipeline NEXT_WAIT 1 queue emptied under the write side
 ring_pipeline BUSY_NOT_CHOSEN 1 burst beyond the published words|published units are complete
-ring_pipeline ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun|burst beyond the published words or the staging room
+ring_pipeline ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun|burst beyond the published words or the staging room|none while words of the queue are on their way
 ring_pipeline POP_AFTER_POP 1 answer pops an empty staging buffer
 ring_pipeline NEXT_SETTLE 1 every page has exactly one owner
 ring_pipeline LOCK_AFTER_BURST 1 burst beyond the published words|published units are complete
+ring_pipeline NONE_ALIGNED 1 none while words of the queue are on their way
 bridge_offers WITHHOLD_AFTER_REFUSAL 1 host sees a wrong or misordered word
 bridge_offers SKIP_OFFER_IN_FLIGHT 1 host sees a wrong or misordered word
 bridge_offers SHIFT_ON_LATE_ACCEPT 1 an empty window has nothing in flight

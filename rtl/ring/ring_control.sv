@@ -268,6 +268,8 @@ module ring_control import probe_pkg::*; #(
 
     // View of the requested queue, a cycle behind
     logic                 rq_staged;
+    logic                 rq_reading;
+    logic                 rq_quiet;
     logic                 rq_nothing;
     stage_count_t         rq_room;
     stage_count_t         rq_count;
@@ -816,10 +818,16 @@ module ring_control import probe_pkg::*; #(
     // cycle's pop.
     assign stage_pop    = as_state == A_STREAM && as_more && (as_two || (as_one && !as_popped));
 
-    // The requested queue's flags are a cycle old (rq_nothing three), and a request is looked at
-    // only once they belong to it (request_seen). Its staged count cannot fall while no record
-    // streams, and words still promised to it keep room + count below the buffer size, so a stale
-    // flag can only delay an answer.
+    // The requested queue's flags are a cycle old, and a request is looked at only once they
+    // belong to it (request_seen). Its staged count cannot fall while no record streams, and words
+    // still promised to it keep room + count below the buffer size, so a stale rq_staged can only
+    // delay an answer.
+    //
+    // rq_nothing must describe one cycle of the requested queue. q_has_data is a cycle behind
+    // published, so the reader and room terms pass one more register to meet it, and rq_nothing
+    // is three cycles old. A new request clears the room pipe, which holds rq_nothing low until
+    // all three terms belong to the new queue. Terms of different ages can answer "none" while a
+    // burst of the queue is under way.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             request_seen <= 1'b0;
@@ -827,17 +835,28 @@ module ring_control import probe_pkg::*; #(
             rq_count     <= '0;
             rq_promised  <= '0;
             rq_staged    <= 1'b0;
+            rq_reading   <= 1'b0;
+            rq_quiet     <= 1'b0;
             rq_nothing   <= 1'b0;
             rq_fetchable <= 1'b0;
         end else begin
             request_seen <= request_held && !req_none && !req_commit;
             rq_staged    <= st_count[request_q] != '0;
-            rq_room      <= st_room[request_q];
-            rq_count     <= st_count[request_q];
-            rq_promised  <= (STAGE_BITS + 2)'(rq_room) + (STAGE_BITS + 2)'(rq_count);
-            rq_nothing   <= !q_has_data[request_q] && !(rs_state != R_IDLE && rs_q == request_q)
-                            && rq_promised == (STAGE_BITS + 2)'(STAGE_WORDS);
+            rq_reading   <= rs_state != R_IDLE && rs_q == request_q;
+            rq_quiet     <= !q_has_data[request_q] && !rq_reading;
             rq_fetchable <= fetchable[request_q];
+
+            if (request_new) begin
+                rq_room     <= '0;
+                rq_count    <= '0;
+                rq_promised <= '0;
+                rq_nothing  <= 1'b0;
+            end else begin
+                rq_room     <= st_room[request_q];
+                rq_count    <= st_count[request_q];
+                rq_promised <= (STAGE_BITS + 2)'(rq_room) + (STAGE_BITS + 2)'(rq_count);
+                rq_nothing  <= rq_quiet && rq_promised == (STAGE_BITS + 2)'(STAGE_WORDS);
+            end
         end
     end
 

@@ -12,7 +12,7 @@ module tb_ring;
     // Write and read side states, as numbered in ring_control
     localparam int W_HEADER = 1, W_START = 3, W_APPEND = 5;
     localparam int R_IDLE = 0, R_READ = 1, R_UNLINK = 2;
-    localparam int A_STREAM = 3;
+    localparam int A_IDLE = 0, A_STREAM = 3;
 
     // Clocks
     int core_half   = 4000;
@@ -199,7 +199,7 @@ module tb_ring;
     // Meetings seen
     int hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_publish_commit, hit_release_to_spare;
     int hit_page_end_none;
-    int hit_s1, hit_s2, hit_s3, hit_s4;
+    int hit_s1, hit_s2, hit_s3, hit_s4, hit_s5, hit_n1a, hit_n1b;
 
     // Reads issued and not yet staged, per queue
     int in_flight [8];
@@ -207,6 +207,20 @@ module tb_ring;
     int s2_watch = 0;
     int s2_queue = 0;
     bit s4_emptied = 0;
+
+    // Cycles of the last link and the last read of a page, and the first request and burst of
+    // the N1 queue
+    longint link_cycle [8];
+    longint release_cycle;
+    int     previous_queue = -1;
+    bit     previous_none = 0;
+    localparam int n1_queue = 1;
+    longint n1_request = -1;
+    longint n1_start = -1;
+    int     n1_after_queue;
+    bit     n1_after_none;
+    bit     n1_published;
+    bit     s5_seen = 0;
 
     // Records in the engine are lost with an SDRAM reset, but words already in the record FIFO can
     // still reach the bridge until it sees the FIFO flushed, so the list is cleared there.
@@ -333,6 +347,40 @@ module tb_ring;
             end
             in_flight[`C.rs_q] += int'(`C.data_issue);
             in_flight[`C.stage_write_q] -= int'(`C.stage_write);
+
+            // N1: "none" only when nothing of the queue is staged, read or in flight
+            if (`C.req_none && `C.as_state == A_IDLE
+                && (`C.st_count[`C.request_q] != '0 || in_flight[`C.request_q] > 0
+                    || (`C.rs_state != R_IDLE && `C.rs_q == `C.request_q)))
+                fail($sformatf("N1: none for queue %0d with %0d staged, %0d in flight, reader on queue %0d",
+                               `C.request_q, `C.st_count[`C.request_q], in_flight[`C.request_q],
+                               `C.rs_state != R_IDLE ? int'(`C.rs_q) : -1));
+            if (`C.req_none || `C.req_commit) begin
+                previous_queue = int'(`C.request_q);
+                previous_none  = `C.req_none;
+            end
+            if (`C.fetch_start && int'(`C.fetch_q) == n1_queue && n1_start < 0)
+                n1_start = sdram_cycle;
+            if (`C.request_new && int'(`C.request_queue) == n1_queue && n1_request < 0) begin
+                n1_request     = sdram_cycle;
+                n1_after_queue = previous_queue;
+                n1_after_none  = previous_none;
+                n1_published   = `C.q_published[n1_queue] != 0 && `C.st_count[n1_queue] == '0;
+            end
+
+            // S5: a rollback in the unlink cycle onto its page, after a last read at the earliest
+            // the next-page wait allows after the link
+            if (`C.start_link)
+                link_cycle[`C.ws_q] = sdram_cycle;
+            if (`C.release_issue)
+                release_cycle = sdram_cycle;
+            if (`C.rollback_alloc && `C.rs_state == R_UNLINK && `C.rs_q == `C.ws_q && `C.next_out == `C.ws_new
+                && release_cycle - link_cycle[`C.ws_q] <= 3) begin
+                hit_s5++;
+                s5_seen = 1;
+                if (!`C.cancel_unlink)
+                    fail("S5: rollback in the unlink cycle onto its page did not cancel the unlink");
+            end
 
             // S4: a streaming record pops its only staged word, and the next one arrives a cycle later
             if (s4_emptied && `C.stage_write && `C.stage_write_q == `C.request_q && `C.as_more)
@@ -982,6 +1030,116 @@ module tb_ring;
         check_idle("S4");
     endtask
 
+    // N1: a record is published on queue 1 while the read-ahead is idle, and its reads return 16
+    // cycles after they are issued. A request for the idle queue 0 is answered "none", and the
+    // bridge then asks for queue 1. The record is published `offset` cycles after the bridge is
+    // given credit for queue 0, which moves the burst start from after the queue 1 request (b)
+    // to before it (a). The credit is given `shift` ps after an sdram_clk edge, which moves the
+    // bridge_clk edges against it, so that some run takes the request exactly three cycles after
+    // the burst start.
+    task automatic case_n1(input int offset, input int bytes, input int shift);
+        int unsigned record;
+        int nones;
+        reset_all();
+        memory.read_latency = 16;
+        memory.hold_writes  = 1;
+        record = send(1, bytes);
+        `WAIT_FOR(`C.publish_wr != `C.publish_rd, 500, "N1: record not appended")
+        sdram_cycles(100);
+        if (`C.q_published[1] != 0 || `C.rs_state != R_IDLE)
+            fail("N1: record published before its writes were let go");
+        nones      = none_count[1];
+        n1_request = -1;
+        n1_start   = -1;
+        #(shift);
+        credit[0]  = 1000;
+        fork
+            begin
+                `WAIT_FOR(`C.request_new && `C.request_queue == 3'd0, 500, "N1: request for queue 0 not taken")
+                credit[0] = 0;
+                credit[1] = 1000;
+            end
+            begin
+                repeat (offset) @(posedge sdram_clk);
+                memory.hold_writes = 0;
+            end
+        join
+        wait_delivered(record);
+        // A request that comes before the publish is rightly answered "none".
+        if (none_count[1] != nones && (n1_published || n1_request > n1_start))
+            fail($sformatf("N1: queue 1 answered none (offset %0d, request %0d cycles after the burst start)",
+                           offset, n1_request - n1_start));
+        if (n1_after_queue == 0 && n1_after_none && n1_request - n1_start == 3)
+            hit_n1a++;
+        if (n1_after_queue == 0 && n1_after_none && n1_published && n1_request < n1_start)
+            hit_n1b++;
+        if (verbose)
+            $display("N1: offset %0d, shift %0d, %0d bytes, request %0d cycles after the burst start, published %0d",
+                     offset, shift, bytes, n1_request - n1_start, n1_published);
+        memory.read_latency = 6;
+        drain();
+        check_idle("N1");
+    endtask
+
+    // S5: as in S1, the burst is held at the last word of the queue's only page, and the hold
+    // ends as the fourth header word of the next record is taken, so the last read goes as soon as
+    // the next-page wait after the link allows. A core reset `delay` ps after that word is let go
+    // rolls the record back, and some delay puts the rollback in the unlink cycle.
+    task automatic case_s5(input int delay);
+        int unsigned first, second, last;
+        int page;
+        reset_all();
+        // The next-page table keeps its contents through a reset, and an earlier case may have left
+        // the same link behind the page, which hides a stale unlink compare. Each entry is set to
+        // its own page, which no link writes.
+        for (int p = 0; p < PAGES; p++)
+            `C.next_mem[p] = PAGE_BITS'(p);
+        first  = send(0, HALF_BYTES);
+        second = send(0, HALF_BYTES);
+        last   = send(0, HALF_BYTES, -1, 3);
+        wait_started(first);
+        sdram_cycles(4);
+        page = int'(`C.q_head[0]);
+        memory.gate_after = word_address(page, PAGE_WORDS - 4);
+        `WAIT_FOR(`C.rs_reading && `C.rs_last && `C.rs_q == 3'd0 && !`C.read_ready, 2000,
+                  "S5: burst not held at the last word of the page")
+        sdram_cycles(8);
+        s5_seen = 0;
+        fork
+            begin
+                @(posedge core_clk);
+                source_go = 1;
+                #(delay);
+                core_rst = 1'b1;
+                repeat (8) @(posedge core_clk);
+                core_rst <= 1'b0;
+            end
+            begin
+                int waited;
+                waited = 0;
+                do begin
+                    @(posedge sdram_clk);
+                    #1;
+                    waited++;
+                end while (!`C.header_full && !`C.cut && waited < 200);
+                memory.gate_reads = 0;
+            end
+        join
+        sdram_cycles(40);
+        if (s5_seen && (!`C.q_empty[0] || `C.q_pages[0] != 0 || int'(`C.free_pages) != PAGES))
+            fail($sformatf("S5: queue left with %0d pages and %0d free after the rollback", `C.q_pages[0],
+                           `C.free_pages));
+        if (verbose)
+            $display("S5: delay %0d, link %0d, last read %0d, hit %0d", delay, link_cycle[0], release_cycle,
+                     s5_seen);
+        credit[0] = 1000;
+        wait_delivered(second);
+        drain();
+        check_idle("S5");
+        if (delivered_serial.exists(last))
+            fail("S5: rolled-back record delivered");
+    endtask
+
     // A read request while the record's last word is still in the write batch
     task automatic case_publish_after_write();
         int unsigned a;
@@ -1259,13 +1417,16 @@ module tb_ring;
     endtask
 
     int random_records = 6000;
+    bit verbose = 0;
     int s3_returned [4] = '{0, 1, 31, 62};
+    int n1_bytes [2] = '{0, 16};
 
     initial begin
         string which;
         if (!$value$plusargs("test=%s", which))
             which = "all";
         void'($value$plusargs("records=%d", random_records));
+        verbose = $test$plusargs("verbose");
         if (!$value$plusargs("corrupt=%s", corrupt))
             corrupt = "";
         for (int q = 0; q < 8; q++) begin
@@ -1275,7 +1436,7 @@ module tb_ring;
         end
         hit_p1 = 0; hit_p2 = 0; hit_p3 = 0; hit_p4 = 0; hit_p5 = 0;
         hit_publish_commit = 0; hit_release_to_spare = 0; hit_page_end_none = 0;
-        hit_s1 = 0; hit_s2 = 0; hit_s3 = 0; hit_s4 = 0;
+        hit_s1 = 0; hit_s2 = 0; hit_s3 = 0; hit_s4 = 0; hit_s5 = 0; hit_n1a = 0; hit_n1b = 0;
         for (int q = 0; q < 8; q++) begin
             published_total[q] = 0;
             in_flight[q]       = 0;
@@ -1300,15 +1461,19 @@ module tb_ring;
             force dut.record_skid.flush = 1'b0;
         if (corrupt == "release")
             force dut.control.release_page = dut.control.read_data_tag[PAGE_BITS-1:0];
+        if (corrupt == "idle")
+            force dut.control.fetch_lock = dut.control.rs_hot & {8{dut.control.rs_state != 2'd0}};
+        if (corrupt == "settle")
+            force dut.control.next_settling = 1'b1;
         if (corrupt == "pop")
             force dut.control.stage_pop = dut.control.as_state == 2'd3 && dut.control.as_more
                                           && (dut.control.as_two || dut.control.as_one);
         if (corrupt != "" && corrupt != "stall" && corrupt != "return" && corrupt != "publish"
             && corrupt != "lock" && corrupt != "late_lock" && corrupt != "next" && corrupt != "room"
-            && corrupt != "pop" && corrupt != "flush" && corrupt != "release")
+            && corrupt != "pop" && corrupt != "flush" && corrupt != "release" && corrupt != "settle" && corrupt != "idle")
             $fatal(1, "FAIL: unknown fault %s", corrupt);
 
-        if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4",
+        if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4", "s5", "n1",
                             "publish", "release", "rollback", "sdram", "registers", "random"}))
             $fatal(1, "FAIL: unknown case %s", which);
 
@@ -1357,6 +1522,19 @@ module tb_ring;
                     case_s4(spacing);
                 if (hit_s4 == 0) fail("S4 meeting never reached");
             end
+            if (which == "all" || which == "s5") begin
+                for (int delay = 46000; delay <= 66000; delay += 500)
+                    case_s5(delay);
+                if (hit_s5 == 0) fail("S5 meeting never reached");
+            end
+            if (which == "all" || which == "n1") begin
+                foreach (n1_bytes[i])
+                    for (int offset = 0; offset <= 14; offset++)
+                        for (int shift = 0; shift < 10000; shift += 2000)
+                            case_n1(offset, n1_bytes[i], shift);
+                if (hit_n1a == 0) fail("N1 case (a) never reached");
+                if (hit_n1b == 0) fail("N1 case (b) never reached");
+            end
             if (which == "all" || which == "publish") case_publish_after_write();
             if (which == "all" || which == "release") case_release_after_read();
             if (which == "all" || which == "rollback") case_rollback_returns_page();
@@ -1368,9 +1546,9 @@ module tb_ring;
             end
         end
 
-        $display("meetings: P1 %0d, P2 %0d, P3 %0d, P4 %0d, P5 %0d, S1 %0d, S2 %0d, S3 %0d, S4 %0d, publish+fetch %0d, release to spare %0d, none at page end %0d",
-                 hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_s1, hit_s2, hit_s3, hit_s4, hit_publish_commit,
-                 hit_release_to_spare, hit_page_end_none);
+        $display("meetings: P1 %0d, P2 %0d, P3 %0d, P4 %0d, P5 %0d, S1 %0d, S2 %0d, S3 %0d, S4 %0d, S5 %0d, N1a %0d, N1b %0d, publish+fetch %0d, release to spare %0d, none at page end %0d",
+                 hit_p1, hit_p2, hit_p3, hit_p4, hit_p5, hit_s1, hit_s2, hit_s3, hit_s4, hit_s5, hit_n1a, hit_n1b,
+                 hit_publish_commit, hit_release_to_spare, hit_page_end_none);
         if (memory.errors != 0)
             fail($sformatf("%0d memory errors", memory.errors));
         $display("%0d records delivered, %0d words", delivered, delivered_words);

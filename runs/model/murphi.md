@@ -157,3 +157,28 @@ model added (all runs as expected, exit 0):
 
 The ring model figures of the same run agree with the table above within a few
 seconds (ring_messages liveness replay 119 s).
+
+## The N1 fix
+
+The ring engine now takes its "none" decision from one cycle of the requested
+queue. The reader, room and staged terms pass one register more to meet
+q_has_data, and a taken request clears the room pipe. NONE_ALIGNED and
+CHECK_NONE are on in the model, so every pipeline run checks the answer table,
+and N1 is replayed like the other findings by turning NONE_ALIGNED off.
+`bash formal/murphi/run.sh build/ringn1_w/model` ran every model as expected
+(exit 0, 15 min 8 s, load average 20 to 26).
+
+| Run | Before | After |
+|---|---|---|
+| ring_pipeline, 2 units | 2,066,614 states, 76 s | 1,448,584 states, 30 s |
+| ring_pipeline, 1 unit, drain | 861,848 states, 189 s | 685,452 states, 123 s |
+| N1 | as-built run, 40,192 states, error expected | replay without NONE_ALIGNED, 40,192 states, 6 s, error |
+| 2 units with drain check, by hand | 570 s | 1,448,584 states, 423 s, no error |
+
+The replay without ROOM_COUNTS_FLIGHT now stops first at the answer-table
+check, because a room that ignores reads in flight makes the queue look idle,
+and its expectation accepts that message. The two-unit drain check still
+exceeds the 300 s limit. The ring unit testbench has the N1 case in two parts
+and the S5 case; part (a) fails on the RTL before the fix, and part (b) passes
+on both, because the RTL's bursts of at least four words keep the reader term
+true through the window where the old flags were stale.
