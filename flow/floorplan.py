@@ -39,7 +39,7 @@ def port(pair, side):
 
 
 def parser(pair):
-    return [f"pairs[{pair}].u_parser.stamp_history.history.0.0"]
+    return [f"pairs[{pair}].u_parser.stamp_history.history.g_block[0].u_block"]
 
 
 ACTIONS = [f"u_classifier.g_actions[{k}].u_actions.g_block[0].u_block" for k in range(4)]
@@ -63,7 +63,7 @@ PLAN = [
 
     # Capture core, rings and statistics in the top half
     (BUDGET, 22, 58), (COUNT, 22, 75),
-    (["u_capture.detail_mem.0.0", "u_capture.detail_mem.0.1"], 22, 49),
+    (["u_capture.detail_blocks[0].detail_ram", "u_capture.detail_blocks[1].detail_ram"], 22, 49),
     (["u_ring.capture_fifo.mem.0.0", "u_ring.control.free_mem.0.0", "u_ring.control.next_mem.0.0",
       "u_ring.control.stage_mem.0.0"], 22, 40),
     (["u_ring.record_fifo.mem.0.0", "u_ring.record_fifo.mem.0.1"], 22, 96),
@@ -90,12 +90,8 @@ if missing or unplanned:
 for name, bel in sites.items():
     ctx.bindBel(bel, cells[name], STRENGTH_USER)
 
-# The four lookup slices and the arbiter's select between them are kept in one
-# box beside the classifier. Spread over 40 columns, the select's stream flags
-# and picks crossed the box twice in one cycle.
-REGIONS = [
-    ("lookup", 50, 50, 72, 64, ("lookup_slices[", "u_classifier.u_arbiter.")),
-]
+# Cells kept in a box: (region, x0, y0, x1, y1, name prefixes)
+REGIONS = []
 constrained = 0
 for region, x0, y0, x1, y1, prefixes in REGIONS:
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
@@ -103,6 +99,6 @@ for region, x0, y0, x1, y1, prefixes in REGIONS:
         if name.startswith(prefixes) and cell.type in ("TRELLIS_COMB", "TRELLIS_FF"):
             ctx.constrainCellToRegion(name, region)
             constrained += 1
-if constrained == 0:
+if REGIONS and constrained == 0:
     raise RuntimeError("floorplan: no cell matched a region")
 print(f"floorplan: {len(sites)} block RAMs placed, {constrained} cells in regions")

@@ -43,6 +43,49 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     localparam int PIPE_DEPTH = 4;
 
     // ------------------------------------------------------------------
+    // Reset copies
+
+    // Each part of the core takes its reset from a flop of its own, so no
+    // reset net has to reach across the core in one cycle, and keep stops
+    // synthesis merging them. The whole core therefore leaves reset one cycle
+    // after core_rst. In that cycle every other core unit still shows its
+    // reset values at its registered outputs and the FIFOs report in reset,
+    // so there is nothing to miss.
+    logic       rst_flags;
+    logic       rst_hash;
+    logic       rst_tap;
+    logic       rst_arrival;
+    logic [7:0] rst_reader;
+    logic       rst_offer;
+    logic       rst_pipe;
+    logic       rst_merge;
+    logic       rst_regs;
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            rst_flags   <= 1'b1;
+            rst_hash    <= 1'b1;
+            rst_tap     <= 1'b1;
+            rst_arrival <= 1'b1;
+            rst_reader  <= '1;
+            rst_offer   <= 1'b1;
+            rst_pipe    <= 1'b1;
+            rst_merge   <= 1'b1;
+            rst_regs    <= 1'b1;
+        end else begin
+            rst_flags   <= 1'b0;
+            rst_hash    <= 1'b0;
+            rst_tap     <= 1'b0;
+            rst_arrival <= 1'b0;
+            rst_reader  <= '0;
+            rst_offer   <= 1'b0;
+            rst_pipe    <= 1'b0;
+            rst_merge   <= 1'b0;
+            rst_regs    <= 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------
     // Reset flags from the FIFOs
 
     // Both flags are asserted asynchronously by the FIFOs' reset synchronizers,
@@ -54,13 +97,13 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic       fifo_reset_early;
     logic       fifo_reset;
 
-    sync_bit #(.WIDTH(8)) port_reset_sync (.clk(core_clk), .rst(core_rst), .d(cap_in_reset), .q(port_reset));
-    sync_bit fifo_reset_sync (.clk(core_clk), .rst(core_rst), .d(capture_in_reset), .q(fifo_reset_early));
+    sync_bit #(.WIDTH(8)) port_reset_sync (.clk(core_clk), .rst(rst_flags), .d(cap_in_reset), .q(port_reset));
+    sync_bit fifo_reset_sync (.clk(core_clk), .rst(rst_flags), .d(capture_in_reset), .q(fifo_reset_early));
 
     logic       merge_reset;
 
-    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    (* keep *) always_ff @(posedge core_clk or posedge rst_flags) begin
+        if (rst_flags) begin
             fifo_reset  <= 1'b0;
             merge_reset <= 1'b0;
         end else begin
@@ -82,10 +125,10 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic             toggle_primed;
     logic [7:0][14:0] occupancy_core;
 
-    sync_bit occupancy_sync (.clk(core_clk), .rst(core_rst), .d(occupancy_toggle), .q(toggle_seen));
+    sync_bit occupancy_sync (.clk(core_clk), .rst(rst_flags), .d(occupancy_toggle), .q(toggle_seen));
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_pipe) begin
+        if (rst_pipe) begin
             toggle_last    <= 1'b0;
             toggle_primed  <= 1'b0;
             occupancy_core <= '0;
@@ -110,7 +153,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     capture_hash #(.HASH_W(8)) flow_hash (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (rst_hash),
         .taken            (lookup_accepted),
         .taken_valid      (lookup_accepted_valid),
         .hash_valid       (hash_valid),
@@ -156,8 +199,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     assign outcome_head = outcome_mem[tap_read[TAP_W-1:0]];
 
     // Results are registered once, which lines them up with the parsers' verdicts
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_tap) begin
+        if (rst_tap) begin
             result_valid   <= 1'b0;
             result_capture <= '0;
         end else begin
@@ -179,7 +222,10 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // FIFOs share one write a cycle into the decision queues, and a marker
     // goes out only when its lookup is the oldest one still waiting, which
     // keeps the tap FIFO in order. A result frees up to seven runts of its
-    // port on consecutive cycles, and the FIFO takes them all.
+    // port on consecutive cycles, and the FIFO takes them all. The head of each
+    // FIFO is read into a register at the next read address. A pick only
+    // reaches an entry whose write is two cycles old, so the register always
+    // holds it by then.
     localparam int FIFO_DEPTH = 16;
     localparam int FIFO_W     = $clog2(FIFO_DEPTH);
 
@@ -216,29 +262,35 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         logic [FIFO_W-1:0]    fifo_write;
         logic                 fifo_push;
         logic [FIFO_W:0]      count_next;
+        logic [FIFO_W-1:0]    read_next;
+        logic [FIFO_W-1:0]    read_plus;
 
         assign fifo_push    = arrive[p] && !fifo_full[p];
         assign fifo_full[p] = fifo_count[p][FIFO_W];
-        assign fifo_head[p] = fifo_mem[fifo_read[p]];
+        assign read_next    = fifo_pop[p] ? read_plus : fifo_read[p];
         assign count_next   = fifo_push && !fifo_pop[p] ? fifo_count[p] + 1'b1
                             : !fifo_push && fifo_pop[p] ? fifo_count[p] - 1'b1 : fifo_count[p];
 
-        always_ff @(posedge core_clk)
+        always_ff @(posedge core_clk) begin
             if (fifo_push)
                 fifo_mem[fifo_write] <= '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no,
                                           stamp: verdict_stamp[p]};
+            fifo_head[p] <= fifo_mem[read_next];
+        end
 
-        always_ff @(posedge core_clk or posedge core_rst) begin
-            if (core_rst) begin
+        always_ff @(posedge core_clk or posedge rst_arrival) begin
+            if (rst_arrival) begin
                 fifo_write      <= '0;
                 fifo_read[p]    <= '0;
+                read_plus       <= FIFO_W'(1);
                 fifo_count[p]   <= '0;
                 fifo_some[p]    <= 1'b0;
                 fifo_more[p]    <= 1'b0;
                 drop_arrival[p] <= 1'b0;
             end else begin
                 fifo_write      <= fifo_write + FIFO_W'(fifo_push);
-                fifo_read[p]    <= fifo_read[p] + FIFO_W'(fifo_pop[p]);
+                fifo_read[p]    <= read_next;
+                read_plus       <= read_next + 1'b1;
                 fifo_count[p]   <= count_next;
                 fifo_some[p]    <= fifo_push || fifo_more[p] || (fifo_some[p] && !fifo_pop[p]);
                 fifo_more[p]    <= fifo_push && !fifo_pop[p] ? fifo_some[p]
@@ -246,6 +298,12 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 drop_arrival[p] <= arrive[p] && fifo_full[p];
             end
         end
+
+`ifndef SYNTHESIS
+        always_ff @(posedge core_clk or posedge rst_arrival)
+            if (!rst_arrival && pick[p] && fifo_head[p] != fifo_mem[fifo_read[p]])
+                $error("capture_core: port %0d picked a head register that lags its FIFO", p);
+`endif
     end
 
     // Tap FIFO. A lookup whose marker found its port's FIFO full is recorded
@@ -272,16 +330,21 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     // The capture flag and port of the head are read ahead into flops from a
     // copy of their own. An entry shows there a cycle after its result is
-    // written, so the head compares with a delayed copy of the result count.
+    // written, so the entries with a result are counted a cycle late, and the
+    // count keeps flags for one and two entries beside it.
     logic [3:0]     flag_mem [TAP_DEPTH];
     logic           head_capture;
     logic [2:0]     head_port;
-    logic [TAP_W:0] tap_filled;
+    logic           tap_filled;
+    logic [TAP_W:0] tap_count;
+    logic           tap_some;
+    logic           tap_more;
     logic           tap_advance;
+    logic [TAP_W:0] tap_read_plus;
     logic [TAP_W:0] tap_read_next;
 
-    assign tap_advance   = !lookup_ready && (lookup_taken || (tap_filled != tap_read && !head_capture));
-    assign tap_read_next = tap_read + (TAP_W + 1)'(tap_advance);
+    assign tap_advance   = !lookup_ready && (lookup_taken || (tap_some && !head_capture));
+    assign tap_read_next = tap_advance ? tap_read_plus : tap_read;
 
     always_ff @(posedge core_clk) begin
         if (result_valid)
@@ -289,20 +352,29 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         {head_capture, head_port} <= flag_mem[tap_read_next[TAP_W-1:0]];
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_tap) begin
+        if (rst_tap) begin
             tap_write     <= '0;
             tap_result    <= '0;
-            tap_filled    <= '0;
+            tap_filled    <= 1'b0;
+            tap_count     <= '0;
+            tap_some      <= 1'b0;
+            tap_more      <= 1'b0;
             tap_read      <= '0;
+            tap_read_plus <= (TAP_W + 1)'(1);
             lookup_ready  <= 1'b0;
             lookup_onehot <= '0;
             lookup_taken  <= 1'b0;
         end else begin
-            tap_write  <= tap_write + (TAP_W + 1)'(hash_valid);
-            tap_result <= tap_result + (TAP_W + 1)'(result_valid);
-            tap_filled <= tap_result;
-            tap_read   <= tap_read_next;
+            tap_write     <= tap_write + (TAP_W + 1)'(hash_valid);
+            tap_result    <= tap_result + (TAP_W + 1)'(result_valid);
+            tap_filled    <= result_valid;
+            tap_count     <= tap_count + (TAP_W + 1)'(tap_filled) - (TAP_W + 1)'(tap_advance);
+            tap_some      <= tap_filled || (tap_advance ? tap_more : tap_some);
+            tap_more      <= tap_filled && !tap_advance ? tap_some
+                           : !tap_filled && tap_advance ? tap_count > (TAP_W + 1)'(2) : tap_more;
+            tap_read      <= tap_read_next;
+            tap_read_plus <= tap_read_next + 1'b1;
 
             // Head: skip lookups without capture, hold the others for their
             // marker. The head moves on a cycle after its marker is read,
@@ -313,7 +385,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                     lookup_ready  <= 1'b0;
                     lookup_onehot <= '0;
                 end
-            end else if (!lookup_taken && tap_filled != tap_read && head_capture) begin
+            end else if (!lookup_taken && tap_some && head_capture) begin
                 lookup_ready  <= 1'b1;
                 lookup_onehot <= 8'(1) << head_port;
             end
@@ -376,8 +448,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     assign lookup_pop    = (pick & head_marker & lookup_onehot) != '0;
     assign lookup_behind = (fifo_pop & ~head_marker & lookup_onehot) != '0;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_arrival) begin
+        if (rst_arrival) begin
             pick      <= '0;
             pick_mask <= '0;
         end else begin
@@ -405,7 +477,11 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     detail_t                    write_detail;
     logic [7:0]                 drop_full;
     logic [7:0]                 reader_full;
-    logic [7:0][3:0]            reader_push_index;
+    logic [7:0]                 reader_push;
+    logic [7:0]                 reader_write;
+    logic [7:0][3:0]            queue_slot;
+    logic [7:0][3:0]            queue_slot_plus;
+    logic [3:0]                 write_slot;
     logic [7:0]                 pending;
 
     always_comb
@@ -413,26 +489,57 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             pending[p] = fifo_some[p] || (read_valid && read_port == 3'(p))
                       || (write_valid && write_port == 3'(p));
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
-            read_valid  <= 1'b0;
-            write_valid <= 1'b0;
-            drop_full   <= '0;
+    // Each reader's queue write slot is counted here as well, so the detail
+    // RAM's write address needs nothing from the readers. The readers take
+    // the write from a flop per port and test their own full flag, so the
+    // write reaches them and the full flag reaches this side without a LUT
+    // in between.
+    assign reader_push = write_valid ? write_onehot & ~reader_full : '0;
+
+    always_ff @(posedge core_clk or posedge rst_arrival) begin
+        if (rst_arrival) begin
+            read_valid   <= 1'b0;
+            write_valid  <= 1'b0;
+            drop_full    <= '0;
+            for (int p = 0; p < PORTS; p++) begin
+                queue_slot[p]      <= '0;
+                queue_slot_plus[p] <= 4'd1;
+            end
+            reader_write <= '0;
         end else begin
-            read_valid  <= fifo_pop != '0;
-            write_valid <= read_valid;
-            drop_full   <= write_valid ? write_onehot & reader_full : '0;
+            read_valid   <= fifo_pop != '0;
+            write_valid  <= read_valid;
+            reader_write <= read_valid ? read_onehot : '0;
+            drop_full    <= write_valid ? write_onehot & reader_full : '0;
+            for (int p = 0; p < PORTS; p++) begin
+                if (reader_push[p]) begin
+                    queue_slot[p]      <= queue_slot_plus[p];
+                    queue_slot_plus[p] <= queue_slot_plus[p] + 4'd1;
+                end
+            end
         end
     end
 
     // The head is picked by AND-OR over the one-hot pick, and a marker takes
-    // its fields from the head of the tap FIFO
+    // its fields from the head of the tap FIFO. The detail RAM slot of the
+    // decision is chosen in the read stage and counts a push of the same port
+    // in that cycle.
     always_ff @(posedge core_clk) begin
-        arrival_t picked;
-        picked = '0;
-        for (int p = 0; p < PORTS; p++)
+        arrival_t   picked;
+        logic [3:0] slot;
+        logic [3:0] slot_plus;
+        picked    = '0;
+        slot      = '0;
+        slot_plus = '0;
+        for (int p = 0; p < PORTS; p++) begin
             if (pick[p])
                 picked = picked | fifo_head[p];
+            if (read_onehot[p]) begin
+                slot      = slot | queue_slot[p];
+                slot_plus = slot_plus | queue_slot_plus[p];
+            end
+        end
+        write_slot <= (read_onehot & reader_push) != '0 ? slot_plus : slot;
 
         read_frame   <= picked.frame_no;
         read_stamp   <= picked.stamp;
@@ -453,22 +560,83 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         end
     end
 
-    // Stamp, match flag and rule of every queued decision, at port x 16 + slot
-    (* no_rw_check *) detail_t detail_mem [128];
-    detail_t                   detail_out;
+    // Stamp, match flag and rule of every queued decision, at port x 16 + slot,
+    // in two DP16KD blocks in the 36-bit mode with the output register on.
+    // The RAM is read at the offer's port and slot in its first cycle only,
+    // because the reader frees the slot a cycle later and a new decision can
+    // be written there while the offer still waits. The output register
+    // follows the held read, so the detail is good from the offer's third
+    // cycle until the next read.
+    detail_t                   offer_detail;
     logic                      write_ok;
     logic                      load_offer;
     logic                      offer_valid;
     logic [2:0]                grant_port;
     logic [7:0][3:0]           reader_head_index;
+    logic [2:0]                offer_port;
+    logic [3:0]                offer_slot;
+    logic                      offer_settled;
 
-    assign write_ok = write_valid && (write_onehot & reader_full) == '0;
+    assign write_ok = reader_push != '0;
 
-    always_ff @(posedge core_clk) begin
-        if (write_ok)
-            detail_mem[{write_port, reader_push_index[write_port]}] <= write_detail;
-        if (!offer_valid)
-            detail_out <= detail_mem[{grant_port, reader_head_index[grant_port]}];
+    logic [71:0] detail_write;
+    logic [71:0] detail_read;
+    logic [13:0] detail_write_address;
+    logic [13:0] detail_read_address;
+    logic        detail_read_enable;
+
+    assign detail_write         = write_detail;
+    assign offer_detail         = detail_read;
+    assign detail_write_address = {2'b00, write_port, write_slot, 5'b01111};
+    assign detail_read_address  = {2'b00, offer_port, offer_slot, 5'b00000};
+    assign detail_read_enable   = offer_valid && !offer_settled;
+
+    // The four low address bits of the write port are its lane enables
+    for (genvar b = 0; b < 2; b++) begin : detail_blocks
+        logic [35:0] data;
+        logic [35:0] word;
+
+        assign data                     = detail_write[36*b +: 36];
+        assign detail_read[36*b +: 36]  = word;
+
+        DP16KD #(
+            .DATA_WIDTH_A (36),
+            .DATA_WIDTH_B (36),
+            .REGMODE_A    ("OUTREG"),
+            .REGMODE_B    ("OUTREG"),
+            .RESETMODE    ("SYNC"),
+            .CSDECODE_A   ("0b000"),
+            .CSDECODE_B   ("0b000"),
+            .WRITEMODE_A  ("NORMAL"),
+            .WRITEMODE_B  ("NORMAL")
+        ) detail_ram (
+            .CLKA(core_clk), .CEA(1'b1), .OCEA(1'b1), .RSTA(1'b0), .WEA(write_ok),
+            .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+            .CLKB(core_clk), .CEB(detail_read_enable), .OCEB(1'b1), .RSTB(1'b0), .WEB(1'b0),
+            .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+            .DIA0(data[0]), .DIA1(data[1]), .DIA2(data[2]), .DIA3(data[3]), .DIA4(data[4]), .DIA5(data[5]),
+            .DIA6(data[6]), .DIA7(data[7]), .DIA8(data[8]), .DIA9(data[9]), .DIA10(data[10]), .DIA11(data[11]),
+            .DIA12(data[12]), .DIA13(data[13]), .DIA14(data[14]), .DIA15(data[15]), .DIA16(data[16]), .DIA17(data[17]),
+            .DIB0(data[18]), .DIB1(data[19]), .DIB2(data[20]), .DIB3(data[21]), .DIB4(data[22]), .DIB5(data[23]),
+            .DIB6(data[24]), .DIB7(data[25]), .DIB8(data[26]), .DIB9(data[27]), .DIB10(data[28]), .DIB11(data[29]),
+            .DIB12(data[30]), .DIB13(data[31]), .DIB14(data[32]), .DIB15(data[33]), .DIB16(data[34]), .DIB17(data[35]),
+            .ADA0(detail_write_address[0]), .ADA1(detail_write_address[1]), .ADA2(detail_write_address[2]),
+            .ADA3(detail_write_address[3]), .ADA4(detail_write_address[4]), .ADA5(detail_write_address[5]),
+            .ADA6(detail_write_address[6]), .ADA7(detail_write_address[7]), .ADA8(detail_write_address[8]),
+            .ADA9(detail_write_address[9]), .ADA10(detail_write_address[10]), .ADA11(detail_write_address[11]),
+            .ADA12(detail_write_address[12]), .ADA13(detail_write_address[13]),
+            .ADB0(detail_read_address[0]), .ADB1(detail_read_address[1]), .ADB2(detail_read_address[2]),
+            .ADB3(detail_read_address[3]), .ADB4(detail_read_address[4]), .ADB5(detail_read_address[5]),
+            .ADB6(detail_read_address[6]), .ADB7(detail_read_address[7]), .ADB8(detail_read_address[8]),
+            .ADB9(detail_read_address[9]), .ADB10(detail_read_address[10]), .ADB11(detail_read_address[11]),
+            .ADB12(detail_read_address[12]), .ADB13(detail_read_address[13]),
+            .DOA0(word[0]), .DOA1(word[1]), .DOA2(word[2]), .DOA3(word[3]), .DOA4(word[4]), .DOA5(word[5]),
+            .DOA6(word[6]), .DOA7(word[7]), .DOA8(word[8]), .DOA9(word[9]), .DOA10(word[10]), .DOA11(word[11]),
+            .DOA12(word[12]), .DOA13(word[13]), .DOA14(word[14]), .DOA15(word[15]), .DOA16(word[16]), .DOA17(word[17]),
+            .DOB0(word[18]), .DOB1(word[19]), .DOB2(word[20]), .DOB3(word[21]), .DOB4(word[22]), .DOB5(word[23]),
+            .DOB6(word[24]), .DOB7(word[25]), .DOB8(word[26]), .DOB9(word[27]), .DOB10(word[28]), .DOB11(word[29]),
+            .DOB12(word[30]), .DOB13(word[31]), .DOB14(word[32]), .DOB15(word[33]), .DOB16(word[34]), .DOB17(word[35])
+        );
     end
 
     // ------------------------------------------------------------------
@@ -481,8 +649,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [7:0]             reader_fcs_bad;
     logic [7:0]             reader_release;
     logic [7:0][31:0]       reader_data;
-    logic [7:0]             reader_data_next;
-    logic [7:0]             reader_take;
+    logic [7:0]             reader_data_valid;
+    logic [7:0]             stream;
     logic [7:0]             reader_cut;
     logic [7:0]             reader_cut_seen;
     logic [7:0]             reader_lost;
@@ -490,14 +658,13 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     for (genvar p = 0; p < PORTS; p++) begin : readers
         capture_reader reader (
             .clk            (core_clk),
-            .rst            (core_rst),
+            .rst            (rst_reader[p]),
             .cap_word       (cap_word[p]),
             .cap_valid      (cap_valid[p]),
             .cap_read       (cap_read[p]),
             .in_reset       (port_reset[p]),
-            .push           (write_valid && write_onehot[p] && !reader_full[p]),
+            .write          (reader_write[p]),
             .push_decision  (write_decision),
-            .push_index     (reader_push_index[p]),
             .full           (reader_full[p]),
             .decided        (decided[p]),
             .decided_no     (decided_no[p]),
@@ -509,9 +676,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             .length         (reader_length[p]),
             .fcs_bad        (reader_fcs_bad[p]),
             .release_record (reader_release[p]),
+            .stream         (stream[p]),
             .data           (reader_data[p]),
-            .data_next      (reader_data_next[p]),
-            .data_take      (reader_take[p]),
+            .data_valid     (reader_data_valid[p]),
             .cut            (reader_cut[p]),
             .lost           (reader_lost[p])
         );
@@ -530,11 +697,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [7:0]  grant_mask;
     logic        grant_fire;
     logic        refuse_clear;
-    logic [2:0]  refuse_port;
     logic        policer_cleared;
 
     logic                  offer_cut;
-    logic [2:0]            offer_port;
     decision_t             offer_decision;
     logic [13:0]           offer_length;
     logic                  offer_fcs_bad;
@@ -542,40 +707,53 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic                  policer_ready;
     logic                  pipe_room;
 
-    // The reader hears of its grant a cycle after the record is copied into
-    // the offer, so a grant is never given to a port already in reset.
+    // Requests are registered here first. A request drops only at its grant
+    // or at a port reset, and both clear the registered copy as well, so the
+    // copy is high in a cycle only if the request is. A grant waits a cycle
+    // after its pick, and meanwhile its request is registered beside it, so
+    // the grant fires from flops. A port reset in the cycle it fires is seen
+    // by the reader, which reports the record cut when the grant arrives.
     logic       refuse_late;
+    logic [7:0] refuse_onehot;
+    logic [7:0] request_held;
     logic [7:0] request_open;
+    logic       grant_settled;
+    logic [7:0] grant_held;
 
     assign grant_port   = port_of(grant_onehot);
-    assign grant_fire   = grant_valid && !offer_valid && (grant_onehot & reader_request & ~port_reset) != '0;
+    assign grant_fire   = grant_settled && !offer_valid && grant_held != '0;
     assign load_offer   = grant_fire && policer_cleared;
-    assign request_open = reader_request & ~reader_grant;
+    assign request_open = request_held & ~reader_grant;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
-            grant_valid  <= 1'b0;
-            grant_onehot <= '0;
-            grant_mask   <= '0;
-            refuse_clear <= 1'b0;
-            refuse_late  <= 1'b0;
-            refuse_port  <= '0;
-            reader_grant <= '0;
-            offer_valid  <= 1'b0;
-            offer_cut    <= 1'b0;
+    always_ff @(posedge core_clk or posedge rst_offer) begin
+        if (rst_offer) begin
+            grant_valid   <= 1'b0;
+            grant_settled <= 1'b0;
+            grant_held    <= '0;
+            grant_onehot  <= '0;
+            grant_mask    <= '0;
+            refuse_clear  <= 1'b0;
+            refuse_late   <= 1'b0;
+            refuse_onehot <= '0;
+            reader_grant  <= '0;
+            request_held  <= '0;
+            offer_valid   <= 1'b0;
+            offer_cut     <= 1'b0;
         end else begin
-            refuse_clear <= grant_fire && !policer_cleared;
-            refuse_late  <= refuse_clear;
-            if (refuse_clear)
-                refuse_port <= port_of(reader_grant);
-            reader_grant <= grant_fire ? grant_onehot : '0;
+            request_held  <= reader_request & ~port_reset & ~reader_grant;
+            grant_held    <= grant_onehot & reader_request & ~port_reset & ~reader_grant;
+            grant_settled <= grant_valid && !(grant_settled && !offer_valid);
+            refuse_clear  <= grant_fire && !policer_cleared && (grant_onehot & port_reset) == '0;
+            refuse_late   <= refuse_clear;
+            refuse_onehot <= refuse_clear ? reader_grant : '0;
+            reader_grant  <= grant_fire ? grant_onehot : '0;
 
             if (!grant_valid) begin
                 grant_onehot <= round_robin(request_open, grant_mask);
                 grant_valid  <= request_open != '0;
             end else begin
                 grant_mask <= above(grant_onehot);
-                if (!offer_valid)
+                if (grant_settled && !offer_valid)
                     grant_valid <= 1'b0;
             end
 
@@ -594,20 +772,24 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // empty, to keep the grant decision off the enables of its fields
     always_ff @(posedge core_clk) begin
         if (!offer_valid) begin
-            decision_t  picked;
+            decision_t   picked;
             logic [13:0] picked_length;
             logic        picked_fcs;
+            logic [3:0]  picked_index;
             picked        = '0;
             picked_length = '0;
             picked_fcs    = 1'b0;
+            picked_index  = '0;
             for (int p = 0; p < PORTS; p++) begin
                 if (grant_onehot[p]) begin
                     picked        = picked | reader_head[p];
                     picked_length = picked_length | reader_length[p];
                     picked_fcs    = picked_fcs | reader_fcs_bad[p];
+                    picked_index  = picked_index | reader_head_index[p];
                 end
             end
             offer_port     <= grant_port;
+            offer_slot     <= picked_index;
             offer_decision <= picked;
             offer_length   <= picked_length;
             offer_fcs_bad  <= picked_fcs;
@@ -620,34 +802,34 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     reg_req_t   policer_req;
     reg_rsp_t   policer_rsp;
 
-    // The captured length is formed in the offer's first cycle, and the offer
-    // goes to the policer from its second. The policer is busy for seven
-    // cycles after each offer, so the wait costs no throughput.
-    logic        offer_settled;
+    // The detail RAM is read in the offer's first cycle and shows the detail
+    // from its output register in the third, so the offer goes to the policer
+    // from its third cycle. The policer is busy for seven cycles after each
+    // offer, so the wait costs no throughput. Whether the offer may go, with
+    // room in the pipe, is a flop of its own, so the acceptance is one LUT.
+    logic        offer_go;
+    logic        pipe_room_next;
     logic [10:0] offer_captured;
 
-    assign offer_accept = offer_valid && offer_settled && pipe_room && policer_ready;
+    assign offer_accept = offer_go && policer_ready;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
+    always_ff @(posedge core_clk or posedge rst_offer) begin
+        if (rst_offer) begin
             offer_settled <= 1'b0;
-        else
+            offer_go      <= 1'b0;
+        end else begin
             offer_settled <= offer_valid && !offer_accept;
+            offer_go      <= offer_settled && !offer_accept && pipe_room_next;
+        end
     end
 
-    // The detail is copied out of its block RAM in the same cycle, to keep
-    // the RAM's clock-to-output off the pipe RAM write.
-    detail_t offer_detail;
-
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge core_clk)
         offer_captured <= offer_length < 14'(offer_decision.snap) ? 11'(offer_length) : offer_decision.snap;
-        offer_detail   <= detail_out;
-    end
 
     capture_policer policer (
         .clk             (core_clk),
-        .rst             (core_rst),
-        .offer_valid     (offer_valid && offer_settled && pipe_room),
+        .rst             (rst_offer),
+        .offer_valid     (offer_go),
         .offer_ready     (policer_ready),
         .offer_channel   (offer_decision.channel),
         .offer_length    (offer_length),
@@ -662,14 +844,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // ------------------------------------------------------------------
     // Record pipe: policer, random early drop and merge in one order
 
-    typedef enum logic [2:0] {
-        E_POLICE,
-        E_ADMIT,
-        E_OFFER,
-        E_KEEP,
-        E_DEAD
-    } entry_e;
-
     typedef struct packed {
         logic [2:0]  port;
         logic [13:0] length;
@@ -681,8 +855,12 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     localparam int PIPE_W = $clog2(PIPE_DEPTH);
 
+    // An entry's stage follows from the pointers it lies between. Its fate
+    // is kept in two flags, dead (refused or dropped early) and kept (to be
+    // merged), which the merge clears when it frees the entry.
     record_t                     record_mem [PIPE_DEPTH];
-    entry_e [PIPE_DEPTH-1:0]     entry_state;
+    logic [PIPE_DEPTH-1:0]       entry_dead;
+    logic [PIPE_DEPTH-1:0]       entry_kept;
     logic [PIPE_DEPTH-1:0]       entry_cut;
     logic [PIPE_DEPTH-1:0][2:0]  entry_port;
     logic [PIPE_DEPTH-1:0][FRAME_NO_W-1:0] entry_frame;
@@ -720,6 +898,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [PIPE_W:0]              red_order_write;
     logic [PIPE_W:0]              red_order_read;
     logic [PIPE_W-1:0]            red_index;
+    logic [7:0]                   red_release;
     logic                         offer_skip;
     logic                         offer_stage;
     logic                         staged_offer;
@@ -730,20 +909,23 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     // An admitted entry is staged in a register before it is offered, so the
     // distributor's ready never reaches the pipe state in the same cycle
-    assign offer_stage     = pipe_offer != pipe_police && entry_state[offer_index] == E_ADMIT && !staged_offer;
-    assign offer_skip      = pipe_offer != pipe_police && entry_state[offer_index] == E_DEAD;
+    assign offer_stage     = pipe_offer != pipe_police && !entry_dead[offer_index] && !staged_offer;
+    assign offer_skip      = pipe_offer != pipe_police && entry_dead[offer_index];
     assign red_offer_valid = staged_offer;
     assign red_accept      = staged_offer && red_ready;
 
     // The entry of the oldest offer is read into a register. Results are at
     // least six cycles apart and come long after their offers, so the
-    // register has always caught up when a result arrives.
-    always_ff @(posedge core_clk)
-        red_index <= red_order[red_order_read[PIPE_W-1:0]];
+    // register has always caught up when a result arrives. The port of the
+    // entry is decoded beside it for the release.
+    always_ff @(posedge core_clk) begin
+        red_index   <= red_order[red_order_read[PIPE_W-1:0]];
+        red_release <= 8'(1) << entry_port[red_order[red_order_read[PIPE_W-1:0]]];
+    end
 
     capture_distributor distributor (
         .clk              (core_clk),
-        .rst              (core_rst),
+        .rst              (rst_pipe),
         .offer_valid      (red_offer_valid),
         .offer_ready      (red_ready),
         .offer_hash       (staged_hash),
@@ -763,14 +945,16 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic merge_start;
     logic merge_free;
 
+    assign pipe_room_next = pipe_write + (PIPE_W + 1)'(offer_accept) - pipe_read != (PIPE_W + 1)'(PIPE_DEPTH);
+
     // Cut marks. A reader cut while its record is in the pipe marks the entry
     // a cycle later. Any outcome sent to the reader in between arrives while it
     // is held in R_HEAD by its reset, which ignores it. Marking every entry of
     // the port is safe, because its other entries are already dead.
     logic [PIPE_DEPTH-1:0] cut_mark;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
+    always_ff @(posedge core_clk or posedge rst_pipe) begin
+        if (rst_pipe)
             reader_cut_seen <= '0;
         else
             reader_cut_seen <= reader_cut;
@@ -787,9 +971,16 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     assign police_refused = policer_result_valid && !policer_result_admit;
 
+    // The free slot at the write index takes the offer's fields on every
+    // cycle, so only the state and flags of an entry wait for the acceptance
     always_ff @(posedge core_clk) begin
-        if (offer_accept)
-            record_mem[write_index] <= '{
+        if (pipe_room) begin
+            entry_port[write_index]    <= offer_port;
+            entry_frame[write_index]   <= offer_decision.frame_no;
+            entry_channel[write_index] <= offer_decision.channel;
+            entry_length[write_index]  <= offer_length;
+            entry_hash[write_index]    <= offer_decision.hash;
+            record_mem[write_index]    <= '{
                 port:     offer_port,
                 length:   offer_length,
                 captured: offer_captured,
@@ -797,10 +988,11 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 channel:  offer_decision.channel,
                 detail:   offer_detail
             };
+        end
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_pipe) begin
+        if (rst_pipe) begin
             pipe_write      <= '0;
             pipe_read       <= '0;
             pipe_room       <= 1'b1;
@@ -811,14 +1003,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             staged_offer    <= 1'b0;
             staged_index    <= '0;
             staged_hash     <= '0;
-            for (int i = 0; i < PIPE_DEPTH; i++)
-                entry_state[i] <= E_DEAD;
+            entry_dead      <= '0;
+            entry_kept      <= '0;
             entry_cut       <= '0;
-            entry_port      <= '0;
-            entry_frame     <= '0;
-            entry_channel   <= '0;
-            entry_length    <= '0;
-            entry_hash      <= '0;
             entry_queue     <= '0;
             entry_used      <= '0;
             release_police  <= '0;
@@ -830,33 +1017,23 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
             // Push at the policer's acceptance
             if (offer_accept) begin
-                entry_state[write_index]   <= E_POLICE;
                 entry_cut[write_index]     <= offer_cut || reader_cut_seen[offer_port];
-                entry_port[write_index]    <= offer_port;
-                entry_frame[write_index]   <= offer_decision.frame_no;
-                entry_channel[write_index] <= offer_decision.channel;
-                entry_length[write_index]  <= offer_length;
-                entry_hash[write_index]    <= offer_decision.hash;
                 entry_used[write_index]    <= 1'b1;
                 pipe_write                 <= pipe_write + 1'b1;
             end
 
             // Policer result, oldest first
             if (policer_result_valid) begin
-                entry_state[police_index] <= policer_result_admit ? E_ADMIT : E_DEAD;
-                pipe_police               <= pipe_police + 1'b1;
+                if (!policer_result_admit)
+                    entry_dead[police_index] <= 1'b1;
+                pipe_police <= pipe_police + 1'b1;
                 if (police_refused && !entry_cut[police_index])
                     release_police[entry_port[police_index]] <= 1'b1;
             end
 
             // Distributor offer
-            if (offer_stage || offer_skip) begin
+            if (offer_stage || offer_skip)
                 pipe_offer <= pipe_offer + 1'b1;
-                if (offer_skip)
-                    entry_state[offer_index] <= E_DEAD;
-                else
-                    entry_state[offer_index] <= E_OFFER;
-            end
             if (offer_stage) begin
                 staged_offer <= 1'b1;
                 staged_index <= offer_index;
@@ -873,19 +1050,22 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             if (red_result_valid) begin
                 red_order_read <= red_order_read + 1'b1;
                 entry_queue[red_index] <= red_result_queue;
-                entry_state[red_index] <= red_result_drop ? E_DEAD : E_KEEP;
+                entry_dead[red_index]  <= red_result_drop;
+                entry_kept[red_index]  <= !red_result_drop;
                 if (red_result_drop && !entry_cut[red_index])
-                    release_red[entry_port[red_index]] <= 1'b1;
+                    release_red <= red_release;
             end
 
             // Merge frees the oldest entry
             if (merge_free) begin
                 pipe_read              <= pipe_read + 1'b1;
                 entry_used[read_index] <= 1'b0;
+                entry_dead[read_index] <= 1'b0;
+                entry_kept[read_index] <= 1'b0;
             end
             // Room leaves out this cycle's free, which costs at most a cycle
             // of an offer and keeps the merge off this flop
-            pipe_room <= pipe_write + (PIPE_W + 1)'(offer_accept) - pipe_read != (PIPE_W + 1)'(PIPE_DEPTH);
+            pipe_room <= pipe_room_next;
         end
     end
 
@@ -932,8 +1112,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic    head_dead;
 
     assign head_record = record_mem[read_index];
-    assign head_keep   = entry_used[read_index] && entry_state[read_index] == E_KEEP;
-    assign head_dead   = entry_used[read_index] && entry_state[read_index] == E_DEAD;
+    assign head_keep   = entry_used[read_index] && entry_kept[read_index];
+    assign head_dead   = entry_used[read_index] && entry_dead[read_index];
 
     assign merge_start      = merge_state == M_IDLE && head_keep && !entry_cut[read_index] && !merge_reset
                            && !merge_release;
@@ -958,28 +1138,87 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         header_word.last  = merge_word == 2'd3 && merge_empty;
     end
 
-    // Data words are taken from the reader in one cycle and written to the
-    // output queue in the next, so the end-of-record bookkeeping runs from
-    // flops. Room is kept for the staged word.
+    // Data words are taken from the feed FIFO in one cycle and written to
+    // the output queue in the next, so the end-of-record bookkeeping runs
+    // from flops. Room is kept for the staged word.
     logic [31:0]   merge_data;
-    logic          merge_data_valid;
+    logic          merge_has_data;
     logic          data_ready;
     logic          staged;
     capture_word_t staged_word;
 
-    // Whether the selected reader holds a word is registered from each
-    // reader's next count, so a take never waits on a reader's valid flag.
-    always_comb begin
-        merge_data = '0;
+    // Feed FIFO. The selected reader streams its data words into it, one a
+    // cycle from a flop, while the stream flag of its port is set, and every
+    // flag and word crosses between the readers and the merge through one
+    // register. A word is written here three cycles after the flag that let
+    // it go, so up to four words are on the way when the count is read, and
+    // a flag is set only while four more still fit. The FIFO takes words
+    // only while a record is being merged and is emptied otherwise, which
+    // drops the words that a reader sent past the merge's need or just
+    // before its port was cut.
+    localparam int FEED_DEPTH = 16;
+
+    logic [31:0] feed_mem [FEED_DEPTH];
+    logic        feed_valid;
+    logic [31:0] feed_word;
+    logic        feed_open;
+    logic        feed_push;
+    logic        feed_pop;
+    logic [3:0]  feed_write;
+    logic [3:0]  feed_read;
+    logic [4:0]  feed_count;
+    logic        feed_some;
+    logic        feed_more;
+    logic        stream_on;
+
+    assign feed_open  = merge_state == M_HEADER || merge_state == M_DATA;
+    assign feed_push  = feed_valid && feed_open;
+    assign feed_pop   = data_ready;
+    assign merge_data = feed_mem[feed_read];
+
+    always_ff @(posedge core_clk) begin
+        logic [31:0] picked;
+        picked = '0;
         for (int p = 0; p < PORTS; p++)
-            merge_data = merge_data | (reader_data[p] & {32{merge_select[p]}});
+            picked = picked | (reader_data[p] & {32{merge_select[p]}});
+        feed_word <= picked;
+        if (feed_push)
+            feed_mem[feed_write] <= feed_word;
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
-            merge_data_valid <= 1'b0;
-        else
-            merge_data_valid <= (reader_data_next & merge_select & ~port_reset) != '0;
+    // The stream ends in the cycle after the last word is taken, on a cut and
+    // on a capture FIFO reset
+    assign stream_on = !merge_reset && !merge_port_reset && feed_count <= 5'(FEED_DEPTH - 4)
+                    && ((merge_state == M_HEADER && merge_has_data)
+                        || (merge_state == M_DATA && merge_go && !(data_ready && merge_one)));
+
+    always_ff @(posedge core_clk or posedge rst_merge) begin
+        if (rst_merge) begin
+            feed_valid <= 1'b0;
+            feed_write <= '0;
+            feed_read  <= '0;
+            feed_count <= '0;
+            feed_some  <= 1'b0;
+            feed_more  <= 1'b0;
+            stream     <= '0;
+        end else begin
+            feed_valid <= reader_data_valid != '0;
+            stream     <= stream_on ? merge_select : '0;
+            if (!feed_open) begin
+                feed_write <= '0;
+                feed_read  <= '0;
+                feed_count <= '0;
+                feed_some  <= 1'b0;
+                feed_more  <= 1'b0;
+            end else begin
+                feed_write <= feed_write + 4'(feed_push);
+                feed_read  <= feed_read + 4'(feed_pop);
+                feed_count <= feed_count + 5'(feed_push) - 5'(feed_pop);
+                feed_some  <= feed_push || (feed_pop ? feed_more : feed_some);
+                feed_more  <= feed_push && !feed_pop ? feed_some
+                            : !feed_push && feed_pop ? feed_count > 5'd2 : feed_more;
+            end
+        end
     end
 
     always_comb begin
@@ -994,11 +1233,10 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         data_word.data = merge_data & (merge_one ? data_mask : 32'hFFFFFFFF);
     end
 
-    assign data_ready  = merge_go && out_room && merge_data_valid;
-    assign reader_take = merge_select & {PORTS{data_ready}};
+    assign data_ready = merge_go && out_room && feed_some;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst)
+    always_ff @(posedge core_clk or posedge rst_merge) begin
+        if (rst_merge)
             staged <= 1'b0;
         else
             staged <= data_ready && !merge_reset;
@@ -1055,8 +1293,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                       || (merge_state == M_IDLE && !merge_release
                           && (head_dead || (head_keep && (entry_cut[read_index] || merge_reset))));
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_merge) begin
+        if (rst_merge) begin
             merge_state    <= M_IDLE;
             merge_word     <= '0;
             merge_left     <= '0;
@@ -1140,21 +1378,33 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // keeps the RAM read off the header words and the output queue.
     always_ff @(posedge core_clk) begin
         if (merge_state == M_IDLE) begin
-            merge_record <= head_record;
-            merge_select <= 8'(1) << head_record.port;
+            merge_record   <= head_record;
+            merge_select   <= 8'(1) << head_record.port;
+            merge_has_data <= head_record.captured != '0;
         end
     end
 
-    // Output queue. Room is registered and leaves space for a staged word and
-    // the word taken in the cycle the flag is read.
-    assign out_count_next = out_count + 4'(out_push) - 4'(capture_valid && capture_ready);
+    // Output queue. A word from the merge passes one register before it is
+    // written, so the queue runs from flops. Room is registered from the
+    // words held here, the passing one included, and leaves space for a
+    // staged word and the word taken in the cycle the flag is read.
+    logic          out_pass;
+    capture_word_t out_pass_word;
+    logic [2:0]    out_pass_port;
+    logic [3:0]    out_held;
+    logic          out_pop;
+
+    assign out_pop        = capture_valid && capture_ready;
+    assign out_count_next = out_count + 4'(out_pass) - 4'(out_pop);
     assign capture_valid  = out_count != '0;
     assign capture_data   = out_mem[out_read[2:0]];
 
     always_ff @(posedge core_clk) begin
-        if (out_push) begin
-            out_mem[out_write[2:0]]  <= out_word;
-            out_port[out_write[2:0]] <= merge_record.port;
+        out_pass_word <= out_word;
+        out_pass_port <= merge_record.port;
+        if (out_pass) begin
+            out_mem[out_write[2:0]]  <= out_pass_word;
+            out_port[out_write[2:0]] <= out_pass_port;
         end
     end
 
@@ -1169,10 +1419,12 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         for (int i = 0; i < OUT_DEPTH; i++)
             if (out_first[i])
                 out_cut[out_port[i]] = 1'b1;
+        if (out_pass && out_pass_word.first)
+            out_cut[out_pass_port] = 1'b1;
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_merge) begin
+        if (rst_merge) begin
             out_first       <= '0;
             fifo_reset_seen <= 1'b0;
         end else begin
@@ -1180,36 +1432,42 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             if (fifo_reset) begin
                 out_first <= '0;
             end else begin
-                if (capture_valid && capture_ready)
+                if (out_pop)
                     out_first[out_read[2:0]] <= 1'b0;
-                if (out_push)
-                    out_first[out_write[2:0]] <= out_word.first;
+                if (out_pass)
+                    out_first[out_write[2:0]] <= out_pass_word.first;
             end
         end
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_merge) begin
+        if (rst_merge) begin
+            out_pass  <= 1'b0;
             out_write <= '0;
             out_read  <= '0;
             out_count <= '0;
+            out_held  <= '0;
             out_room  <= 1'b1;
         end else if (fifo_reset) begin
+            out_pass  <= 1'b0;
             out_write <= '0;
             out_read  <= '0;
             out_count <= '0;
+            out_held  <= '0;
             out_room  <= 1'b1;
         end else begin
-            out_write <= out_write + 4'(out_push);
-            out_read  <= out_read + 4'(capture_valid && capture_ready);
+            out_pass  <= out_push;
+            out_write <= out_write + 4'(out_pass);
+            out_read  <= out_read + 4'(out_pop);
             out_count <= out_count_next;
+            out_held  <= out_held + 4'(out_push) - 4'(out_pop);
             // Room compares the present count, so the push only picks a result
-            if (out_push == (capture_valid && capture_ready))
-                out_room <= out_count <= 4'(OUT_DEPTH - 3);
+            if (out_push == out_pop)
+                out_room <= out_held <= 4'(OUT_DEPTH - 3);
             else if (out_push)
-                out_room <= out_count <= 4'(OUT_DEPTH - 4);
+                out_room <= out_held <= 4'(OUT_DEPTH - 4);
             else
-                out_room <= out_count <= 4'(OUT_DEPTH - 2);
+                out_room <= out_held <= 4'(OUT_DEPTH - 2);
         end
     end
 
@@ -1218,8 +1476,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     always_comb begin
         for (int p = 0; p < PORTS; p++)
-            reader_release[p] = release_police[p] || release_red[p] || release_merge[p]
-                             || (refuse_late && refuse_port == 3'(p));
+            reader_release[p] = release_police[p] || release_red[p] || release_merge[p] || refuse_onehot[p];
     end
 
     // ------------------------------------------------------------------
@@ -1243,8 +1500,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic                  red_drop;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_regs) begin
+        if (rst_regs) begin
             policer_event <= 1'b0;
             red_event     <= 1'b0;
         end else begin
@@ -1282,6 +1539,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic        own_drops;
     logic        own_status;
     logic        own_overrun;
+    logic        own_reading;
     logic [2:0]  own_port;
     logic        policer_hit;
     logic        distributor_hit;
@@ -1297,8 +1555,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [31:0]       overrun_read;
     logic              overrun_answer;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_regs) begin
+        if (rst_regs) begin
             policer_req     <= '0;
             distributor_req <= '0;
             own_req         <= 1'b0;
@@ -1306,6 +1564,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             own_drops       <= 1'b0;
             own_status      <= 1'b0;
             own_overrun     <= 1'b0;
+            own_reading     <= 1'b0;
             own_port        <= '0;
             reg_rsp         <= '0;
         end else begin
@@ -1319,6 +1578,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             own_drops   <= reg_req.addr == 24'h000204;
             own_status  <= reg_req.addr == 24'h000208;
             own_overrun <= reg_req.addr[23:5] == 19'h00018 && reg_req.addr[1:0] == 2'd0;
+            own_reading <= reg_req.req && !policer_hit && !distributor_hit && !reg_req.we
+                        && reg_req.addr[23:5] == 19'h00018 && reg_req.addr[1:0] == 2'd0;
             own_port    <= reg_req.addr[4:2];
 
             reg_rsp <= '0;
@@ -1350,8 +1611,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [7:0] lost_reg;
     logic [7:0] flushed;
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_regs) begin
+        if (rst_regs) begin
             policer_drops <= '0;
             overrun_step  <= '0;
             lost_reg      <= '0;
@@ -1384,7 +1645,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [2:0]      overrun_target;
     logic            overrun_write;
 
-    assign overrun_reading = own_req && own_overrun && !own_we;
+    assign overrun_reading = own_reading;
     assign overrun_address = overrun_reading ? own_port : overrun_visit;
     assign overrun_value   = overrun_written[overrun_address] ? overrun_mem[overrun_address] : 32'd0;
 
@@ -1397,8 +1658,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         overrun_target <= overrun_visit;
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_regs) begin
+        if (rst_regs) begin
             overrun_written <= '0;
             overrun_pending <= '0;
             overrun_visit   <= '0;
@@ -1434,8 +1695,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         end
     end
 
-    always_ff @(posedge core_clk or posedge core_rst) begin
-        if (!core_rst) begin
+    always_ff @(posedge core_clk or posedge rst_regs) begin
+        if (!rst_regs) begin
             if (result_valid && tap_write == tap_result)
                 $error("capture_core: lookup result before its flow hash");
             if (result_valid && tap_write != tap_result

@@ -279,6 +279,7 @@ module capture_distributor import probe_pkg::*; (
     logic [1:0]  reg_field;
     logic [31:0] reg_value;
     logic [31:0] reg_rdata;
+    logic [2:0]  drops_queue;
 
     always_ff @(posedge clk) begin
         if (reg_req.req && reg_state == REG_IDLE) begin
@@ -291,6 +292,12 @@ module capture_distributor import probe_pkg::*; (
             reg_wdata <= reg_req.wdata;
         end
     end
+
+    // The drop counters are read through a queue register of their own, which
+    // keeps the 32-bit select off the fanout of reg_queue
+    (* keep *) always_ff @(posedge clk)
+        if (reg_req.req && reg_state == REG_IDLE)
+            drops_queue <= reg_req.addr[6:4];
 
     // A map write lands at the end of its decode cycle. A lookup in that cycle
     // reads the old entry, and reads of the host wait until the bank register
@@ -309,7 +316,7 @@ module capture_distributor import probe_pkg::*; (
         field_min   <= select_min;
         field_max   <= select_max;
         field_prob  <= select_prob;
-        field_drops <= red_drops[reg_queue];
+        field_drops <= red_drops[drops_queue];
     end
 
     always_comb begin

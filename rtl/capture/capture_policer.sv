@@ -57,22 +57,6 @@ module capture_policer import probe_pkg::*; (
     end
 
     // ------------------------------------------------------------------
-    // Clear after reset
-
-    logic [11:0] clear_index;
-
-    always_ff @(posedge clk or posedge rst) begin
-        if (rst) begin
-            cleared     <= 1'b0;
-            clear_index <= '0;
-        end else if (!cleared) begin
-            clear_index <= clear_index + 12'd1;
-            if (clear_index == 12'hFFF)
-                cleared <= 1'b1;
-        end
-    end
-
-    // ------------------------------------------------------------------
     // Tables
 
     logic        budget_we;
@@ -112,7 +96,7 @@ module capture_policer import probe_pkg::*; (
     // Read-modify-write
 
     logic        accept;
-    logic [6:1]  stage;
+    logic [5:1]  stage;
     logic [11:0] op_channel;
     logic [13:0] op_length;
     logic [7:0]  op_tag;
@@ -121,33 +105,43 @@ module capture_policer import probe_pkg::*; (
     logic [27:0] count_q;
     logic        current_q;
     logic [27:0] base_q;
-    logic [28:0] sum_q;
+    logic [27:0] sum_q;
+    logic [28:0] room_q;
     logic        admit;
     logic        admit_q;
     logic [27:0] new_count;
     logic        rmw_write;
 
     assign accept    = offer_valid && offer_ready;
-    assign rmw_write = stage[6] && !op_refused;
-    assign admit     = !op_refused && sum_q <= {1'b0, budget_q};
+
+    // The budget left is formed beside the sum, so the admission compares
+    // the frame length alone
+    assign admit     = !op_refused && !room_q[28]
+                       && (room_q[27:14] != '0 || op_length <= room_q[13:0]);
 
     // The new count is chosen as it is written, so the compare ends in one flop
     assign new_count = admit_q ? sum_q[27:0] : base_q;
 
+    // The write-back flag is a flop of its own, since it selects the count
+    // RAM's write address
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             stage        <= '0;
             offer_ready  <= 1'b0;
             result_valid <= 1'b0;
+            rmw_write    <= 1'b0;
         end else begin
-            stage        <= {stage[5:1], accept};
+            stage        <= {stage[4:1], accept};
             offer_ready  <= !accept && stage[5:1] == '0;
             result_valid <= stage[5];
+            rmw_write    <= stage[5] && !op_refused;
         end
     end
 
+    // The operands follow the offer while the policer is free, which keeps
+    // the acceptance off their enables
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (offer_ready) begin
             op_channel <= offer_channel;
             op_length  <= offer_length;
             op_tag     <= tag;
@@ -160,8 +154,11 @@ module capture_policer import probe_pkg::*; (
         end
         if (stage[3])
             base_q <= current_q ? count_q : '0;
-        if (stage[4])
-            sum_q <= {1'b0, base_q} + 29'(op_length);
+        // New count and budget left
+        if (stage[4]) begin
+            sum_q  <= base_q + 28'(op_length);
+            room_q <= {1'b0, budget_q} - {1'b0, base_q};
+        end
         if (stage[5]) begin
             admit_q         <= admit;
             result_admit    <= admit;
@@ -182,7 +179,6 @@ module capture_policer import probe_pkg::*; (
     scrub_state_e scrub_state;
     logic [5:0]   scrub_timer;
     logic         scrub_due;
-    logic [11:0]  scrub_index;
     logic         scrub_stale;
     logic         scrub_cancel;
     logic [7:0]   scrub_tag;
@@ -191,22 +187,25 @@ module capture_policer import probe_pkg::*; (
     logic         scrub_write;
     logic         scrub_done;
 
+    // Shared with the clear after reset
+    logic [11:0]  sweep_index;
+
     // An RMW write to the channel between the scrubber's read and its write
     // makes the scrubber's copy stale, so that visit is dropped. A write in the
     // read cycle itself counts as well, because that read returns undefined data.
+    // A hit in the write state ends the visit a cycle later through the cancel
+    // flag, which keeps the channel compare off the index enable.
     assign scrub_issue = scrub_state == SCRUB_IDLE && scrub_due && cleared && !accept;
-    assign scrub_hit   = rmw_write && op_channel == scrub_index;
-    // scrub_hit needs rmw_write, so the write leaves out its compare
+    assign scrub_hit   = rmw_write && op_channel == sweep_index;
     assign scrub_write = scrub_state == SCRUB_WRITE && scrub_stale && !scrub_cancel && !rmw_write && !accept;
     assign scrub_done  = scrub_state == SCRUB_WRITE
-                         && (scrub_write || !scrub_stale || scrub_cancel || scrub_hit);
+                         && (scrub_write || !scrub_stale || scrub_cancel);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             scrub_state  <= SCRUB_IDLE;
             scrub_timer  <= '0;
             scrub_due    <= 1'b0;
-            scrub_index  <= '0;
             scrub_cancel <= 1'b0;
         end else begin
             scrub_timer <= scrub_timer + 6'd1;
@@ -223,9 +222,21 @@ module capture_policer import probe_pkg::*; (
                 SCRUB_CHECK: scrub_state <= SCRUB_WRITE;
                 SCRUB_WRITE: if (scrub_done) scrub_state <= SCRUB_IDLE;
             endcase
+        end
+    end
 
-            if (scrub_done)
-                scrub_index <= scrub_index + 12'd1;
+    // Clear after reset. The clear and the scrubber share one index, and the
+    // clear ends on its wrap to zero, where the scrubber starts, so the count
+    // RAM's write address is a two-way select.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            cleared     <= 1'b0;
+            sweep_index <= '0;
+        end else begin
+            if (!cleared || scrub_done)
+                sweep_index <= sweep_index + 12'd1;
+            if (!cleared && sweep_index == 12'hFFF)
+                cleared <= 1'b1;
         end
     end
 
@@ -239,19 +250,17 @@ module capture_policer import probe_pkg::*; (
     // ------------------------------------------------------------------
     // Count RAM ports
 
-    assign count_raddr = accept ? offer_channel : scrub_index;
+    assign count_raddr = accept ? offer_channel : sweep_index;
+    assign count_waddr = rmw_write ? op_channel : sweep_index;
 
     always_comb begin
         count_we    = 1'b0;
-        count_waddr = scrub_index;
         count_wdata = {scrub_tag, 28'd0};
         if (!cleared) begin
             count_we    = 1'b1;
-            count_waddr = clear_index;
             count_wdata = {tag, 28'd0};
         end else if (rmw_write) begin
             count_we    = 1'b1;
-            count_waddr = op_channel;
             count_wdata = {op_tag, new_count};
         end else if (scrub_write) begin
             count_we    = 1'b1;

@@ -1,8 +1,9 @@
 // Capture buffer reader of one port. It pairs each record's head word with the
 // port's decision queue by 12-bit serial frame order, drops records without a
 // capture decision and decisions whose record never arrived, and holds a matched
-// record for the policer slot. Once the core has an outcome (refused, dropped or
-// merged) the reader skips whatever is left of the record at one word a cycle.
+// record for the policer slot. While the merge streams the record, the reader
+// sends its data words from a flop, one a cycle, and once the core has an outcome
+// (refused, dropped or merged) it skips whatever is left at one word a cycle.
 module capture_reader import probe_pkg::*; import capture_pkg::*; (
     input  logic                  clk,
     input  logic                  rst,
@@ -12,9 +13,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     output logic                  cap_read,
     input  logic                  in_reset,
 
-    input  logic                  push,
+    input  logic                  write,
     input  decision_t             push_decision,
-    output logic [3:0]            push_index,
     output logic                  full,
     input  logic                  decided,
     input  logic [FRAME_NO_W-1:0] decided_no,
@@ -28,9 +28,9 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     output logic                  fcs_bad,
     input  logic                  release_record,
 
+    input  logic                  stream,
     output logic [31:0]           data,
-    output logic                  data_next,
-    input  logic                  data_take,
+    output logic                  data_valid,
     output logic                  cut,
     output logic                  lost
 );
@@ -52,19 +52,19 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     assign word       = slot[0];
     assign word_valid = slot_count != 2'd0;
 
+    // The first slot refills on every take and while it is empty, and the
+    // second on every read, so the source of a slot depends on the count
+    // alone. A slot that refills from nothing holds a word that is never used.
     always_ff @(posedge clk) begin
-        if (cap_read && (slot_count == 2'd0 || (slot_count == 2'd1 && take)))
-            slot[0] <= cap_word;
-        else if (take)
-            slot[0] <= slot[1];
-        if (cap_read && slot_count == 2'd1 && !take)
+        if (take || slot_count == 2'd0)
+            slot[0] <= slot_count == 2'd2 ? slot[1] : cap_word;
+        if (cap_read)
             slot[1] <= cap_word;
     end
 
-    logic [1:0] slot_count_next;
+    logic slot_next;
 
-    assign slot_count_next = slot_count + 2'(cap_read) - 2'(take);
-    assign data_next       = cap_read || slot_count == 2'd2 || (slot_count == 2'd1 && !take);
+    assign slot_next = cap_read || slot_count == 2'd2 || (slot_count == 2'd1 && !take);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst)
@@ -72,7 +72,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         else if (in_reset)
             slot_count <= '0;
         else
-            slot_count <= slot_count_next;
+            slot_count <= slot_count + 2'(cap_read) - 2'(take);
     end
 
     // Decision queue. The head is read into a register, so matching starts
@@ -82,6 +82,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
     logic [3:0]  read_next;
+    logic [3:0]  read_plus;
+    logic        push;
     logic [4:0]  queue_count;
     logic        queue_some;
     logic        queue_more;
@@ -89,10 +91,10 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic        head_valid;
     logic        pushed;
 
-    assign push_index = write_ptr;
     assign head_index = read_ptr;
     assign full       = queue_count[4];
-    assign read_next  = read_ptr + 4'(pop);
+    assign read_next  = pop ? read_plus : read_ptr;
+    assign push       = write && !full;
 
     always_ff @(posedge clk) begin
         if (push)
@@ -105,6 +107,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         if (rst) begin
             write_ptr   <= '0;
             read_ptr    <= '0;
+            read_plus   <= 4'd1;
             queue_count <= '0;
             queue_some  <= 1'b0;
             queue_more  <= 1'b0;
@@ -113,6 +116,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         end else begin
             write_ptr   <= write_ptr + 4'(push);
             read_ptr    <= read_next;
+            read_plus   <= read_next + 4'd1;
             queue_count <= queue_count + 5'(push) - 5'(pop);
             queue_some  <= push || (pop ? queue_more : queue_some);
             queue_more  <= push && !pop ? queue_some
@@ -163,8 +167,14 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic                  found_match;
     logic                  found_old_decision;
     logic                  found_stale_record;
-    logic                  found_stray;
+    logic                  found_take;
     logic                  reader_take;
+    state_e                state_next;
+    logic                  in_head;
+    logic                  in_match;
+    logic                  in_skip;
+    logic                  words_step;
+    logic                  skip_end;
 
     assign record        = cap_head_t'(word.data);
     assign record_no     = record.frame_no;
@@ -180,6 +190,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     // than the last decision with no capture decision queued, has no capture.
     logic [FRAME_NO_W-1:0] head_gap;
     logic [FRAME_NO_W-1:0] decided_gap;
+    logic                  head_same;
+    logic                  decided_same;
     logic                  seen_head;
     logic                  seen_queue;
     logic                  seen_stray;
@@ -188,88 +200,130 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     always_ff @(posedge clk) begin
         head_gap     <= head_distance;
         decided_gap  <= record_no - last_decided;
+        head_same    <= record_no == head.frame_no;
+        decided_same <= record_no == last_decided;
         seen_head    <= is_head;
         seen_queue   <= head_valid;
         seen_stray   <= word_valid && word.kind != HDR_SOF;
         seen_settled <= !any_pending && decided_any;
 
-        found_stray        <= seen_stray;
-        found_match        <= seen_head && seen_queue && head_gap == '0;
+        found_match        <= seen_head && seen_queue && head_same;
+        found_take         <= seen_stray || (seen_head && (seen_queue ? head_same || head_gap[FRAME_NO_W-1]
+                                                                      : seen_settled && (decided_same
+                                                                                         || decided_gap[FRAME_NO_W-1])));
         found_old_decision <= state == R_CHECK && !in_reset
-                              && seen_head && seen_queue && head_gap != '0 && !head_gap[FRAME_NO_W-1];
+                              && seen_head && seen_queue && !head_same && !head_gap[FRAME_NO_W-1];
         found_stale_record <= seen_head && (seen_queue ? head_gap[FRAME_NO_W-1]
-                                                       : seen_settled && (decided_gap == '0
+                                                       : seen_settled && (decided_same
                                                                           || decided_gap[FRAME_NO_W-1]));
         // Flags for no word and one word left keep the compares off the take
-        if (state == R_HEAD) begin
+        if (in_head) begin
             words_left <= record_words;
             words_none <= record.length == '0;
             words_last <= record.length != '0 && record.length <= 14'd4;
             length     <= record.length;
             fcs_bad    <= record.fcs_bad;
-        end else if ((state == R_SKIP && reader_take) || (state == R_GRANTED && data_take)) begin
+        end else if (words_step) begin
             words_left <= words_left - 10'd1;
             words_none <= words_last;
             words_last <= words_left == 10'd2;
         end
     end
 
-    always_comb begin
-        reader_take = 1'b0;
-        if (!in_reset) begin
-            case (state)
-                R_MATCH: reader_take = found_stray || found_match || found_stale_record;
-                R_SKIP:  reader_take = word_valid && !words_none;
-                default: reader_take = 1'b0;
-            endcase
-        end
-    end
+    // The states that take words have flags of their own, and the three
+    // findings are ORed into one more flop, so the take is one LUT
+    assign reader_take = !in_reset && ((in_match && found_take) || (in_skip && word_valid && !words_none));
 
     // An old decision is flagged only on the way into R_MATCH, and the offer
     // state has a flop of its own, so the queue pop starts from two flops.
     logic offering;
 
-    assign take = reader_take || data_take;
-    assign pop  = (found_old_decision && !in_reset) || (offering && grant);
+    assign take       = reader_take || data_valid;
+    assign skip_end   = words_none || (words_last && word_valid);
+    assign words_step = data_valid || (in_skip && !in_reset && word_valid && !words_none);
+    assign pop        = (found_old_decision && !in_reset) || (offering && grant);
 
     assign request = offering;
     assign data    = word.data;
-    assign cut     = in_reset && ((state == R_GRANTED && !release_record) || (offering && grant));
-    assign lost    = in_reset && (offering || (state == R_GRANTED && !release_record));
+
+    // Stream. A word goes out from the slot in the cycle after the merge asked
+    // for it, and the merge takes every word sent. The words left count the
+    // one going out now. The request ends a cycle after the merge has taken
+    // its last word, so one or two words past its need may still go out. The
+    // merge drops those, and the skip would have dropped them anyway.
+    logic words_more;
+
+    assign words_more = data_valid ? !words_none && !words_last : !words_none;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            data_valid <= 1'b0;
+        else
+            data_valid <= stream && state == R_GRANTED && !in_reset && words_more && slot_next;
+    end
+
+    // A grant can fire in the cycle the port's reset is first seen here. The
+    // record is then already lost and counted, and the grant that arrives
+    // after it reports a cut, so the pipe drops the offered entry.
+    assign cut  = (in_reset && ((state == R_GRANTED && !release_record) || (offering && grant)))
+               || (grant && !offering);
+    assign lost = in_reset && (offering || (state == R_GRANTED && !release_record));
+
+    always_comb begin
+        state_next = state;
+        case (state)
+            R_HEAD:    state_next = R_CHECK;
+            R_CHECK:   state_next = R_MATCH;
+            R_MATCH:   state_next = found_match ? R_OFFER : found_stale_record ? R_SKIP : R_HEAD;
+            R_OFFER:   state_next = grant ? R_GRANTED : R_OFFER;
+            R_GRANTED: state_next = release_record ? R_SKIP : R_GRANTED;
+            R_SKIP: begin
+                if (skip_end)
+                    state_next = R_HEAD;
+            end
+            default:   state_next = R_HEAD;
+        endcase
+        if (in_reset)
+            state_next = R_HEAD;
+    end
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             state    <= R_HEAD;
-            offering <= 1'b0;
-        end else if (in_reset) begin
-            state    <= R_HEAD;
+            in_head  <= 1'b1;
+            in_match <= 1'b0;
+            in_skip  <= 1'b0;
             offering <= 1'b0;
         end else begin
-            offering <= state == R_MATCH ? found_match : offering && !grant;
-            case (state)
-                R_HEAD:    state <= R_CHECK;
-                R_CHECK:   state <= R_MATCH;
-                R_MATCH:   state <= found_match ? R_OFFER : found_stale_record ? R_SKIP : R_HEAD;
-                R_OFFER:   state <= grant ? R_GRANTED : R_OFFER;
-                R_GRANTED: state <= release_record ? R_SKIP : R_GRANTED;
-                R_SKIP: begin
-                    if (words_none || (words_last && reader_take))
-                        state <= R_HEAD;
-                end
-                default:   state <= R_HEAD;
-            endcase
+            // The flags are formed from their own terms, which keeps them
+            // off the encoding of the state
+            state    <= state_next;
+            in_head  <= in_reset || (in_match && !found_match && !found_stale_record) || (in_skip && skip_end);
+            in_match <= !in_reset && state == R_CHECK;
+            in_skip  <= !in_reset && ((in_match && !found_match && found_stale_record)
+                                      || (state == R_GRANTED && release_record) || (in_skip && !skip_end));
+            offering <= !in_reset && (state == R_MATCH ? found_match : offering && !grant);
         end
     end
 
 `ifndef SYNTHESIS
+    // The flags are compared once a reset has set them, because the top level
+    // can run a few cycles before its first reset arrives
+    logic reset_seen;
+
+    always_ff @(posedge clk or posedge rst)
+        if (rst)
+            reset_seen <= 1'b1;
+
     always_ff @(posedge clk or posedge rst) begin
         if (!rst) begin
-            if (data_take && !in_reset && (!word_valid || state != R_GRANTED))
-                $error("capture_reader: merge took a word that is not there");
-            if (data_take && !in_reset && (word.kind != HDR_DATA || words_left == '0))
-                $error("capture_reader: merge ran past the record");
-            if (push && full)
-                $error("capture_reader: push into a full decision queue");
+            if (data_valid && !in_reset && (!word_valid || (state != R_GRANTED && state != R_SKIP)))
+                $error("capture_reader: word sent that is not there");
+            if (data_valid && !in_reset && (word.kind != HDR_DATA || words_left == '0))
+                $error("capture_reader: stream ran past the record");
+            if (reset_seen
+                    && (in_head != (state == R_HEAD) || in_match != (state == R_MATCH) || in_skip != (state == R_SKIP)))
+                $error("capture_reader: state flags disagree with the state");
         end
     end
 `endif

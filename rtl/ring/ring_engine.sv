@@ -66,16 +66,22 @@ module ring_engine import probe_pkg::*; #(
     logic          capture_head_valid;
     logic          capture_pop;
     logic          capture_cut;
-    logic          capture_full;
+    /* verilator lint_off UNUSEDSIGNAL */
+    // The ready needs only the top bit of the level, which is set at 512 words
+    logic [9:0]    capture_level;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     async_fifo #(.WIDTH($bits(capture_word_t)), .ADDR_W(9)) capture_fifo (
-        .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(capture_valid), .wr_data(capture_data),
-        .wr_full(capture_full), .wr_level(), .wr_in_reset(capture_in_reset),
+        .wr_clk(core_clk), .wr_rst(core_rst), .wr_en(capture_valid && capture_ready), .wr_data(capture_data),
+        .wr_full(), .wr_level(capture_level), .wr_in_reset(capture_in_reset),
         .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_en(capture_pop), .rd_data(capture_head),
         .rd_valid(capture_head_valid), .rd_in_reset(capture_cut)
     );
 
-    assign capture_ready = !capture_full;
+    // The capture core sees a ready made from two flops. The registered level
+    // never understates the fill, so a level under the depth means the FIFO
+    // has room, and the write is gated with the same ready.
+    assign capture_ready = !capture_in_reset && !capture_level[9];
 
     // The FIFO's block RAM output is registered once before the skid, and the skid keeps the
     // engine's take decision off the RAM address. Both are flushed with the FIFO, so a core reset

@@ -141,9 +141,18 @@ module probe_top (
     // with the domain reset and releases one cycle after it, so no single reset
     // net has to reach every corner of the die in one cycle. Every copy of a
     // domain releases on the same edge. keep stops synthesis merging them.
-    localparam int CORE_COPIES = 8;   // pairs 0-3, classifier, capture, host, time base
+    localparam int CORE_COPIES = 14;  // see the index names below
     localparam int TX_COPIES   = 4;   // pairs 0-3
     localparam int SDRAM_COPIES = 2;  // ring engine, controller
+
+    localparam int RST_PORTS      = 0;   // port pairs 0-3, core side
+    localparam int RST_PARSERS    = 4;   // parsers 0-3
+    localparam int RST_CLASSIFIER = 8;
+    localparam int RST_SLICES     = 9;
+    localparam int RST_RING       = 10;
+    localparam int RST_SAFETY     = 11;
+    localparam int RST_HOST       = 12;
+    localparam int RST_TIME       = 13;
 
     logic [CORE_COPIES-1:0]  core_rst_copy;
     logic [TX_COPIES-1:0]    tx_rst_copy;
@@ -180,7 +189,7 @@ module probe_top (
 
     time_base u_time_base (
         .core_clk   (core_clk),
-        .core_rst   (core_rst_copy[7]),
+        .core_rst   (core_rst_copy[RST_TIME]),
         .pps_in     (pps_in),
         .reg_req    (time_req),
         .reg_rsp    (time_rsp),
@@ -232,7 +241,7 @@ module probe_top (
     for (genvar pair = 0; pair < PAIRS; pair++) begin : lookup_slices
         register_slice #(.WIDTH($bits(lookup_req_t))) slice (
             .clk       (core_clk),
-            .rst       (core_rst_copy[4]),
+            .rst       (core_rst_copy[RST_SLICES]),
             .in_data   (parser_req[pair]),
             .in_valid  (parser_req_valid[pair]),
             .in_ready  (parser_req_ready[pair]),
@@ -244,7 +253,7 @@ module probe_top (
 
     classifier u_classifier (
         .core_clk       (core_clk),
-        .core_rst       (core_rst_copy[4]),
+        .core_rst       (core_rst_copy[RST_CLASSIFIER]),
         .req            (lookup_req),
         .req_valid      (lookup_req_valid),
         .req_ready      (lookup_req_ready),
@@ -294,7 +303,7 @@ module probe_top (
             .tx_clk            (tx_clk),
             .tx_rst            (tx_rst_copy[pair]),
             .core_clk          (core_clk),
-            .core_rst          (core_rst_copy[pair]),
+            .core_rst          (core_rst_copy[RST_PORTS + pair]),
             .rx_host_rst       (rx_rst_req[2 * pair +: 2]),
             .rx_in_reset       (rx_in_reset[2 * pair +: 2]),
             .rx_clock_lost     (rx_clock_lost[2 * pair +: 2]),
@@ -318,7 +327,7 @@ module probe_top (
 
         parser #(.FIRST_PORT(2 * pair)) u_parser (
             .core_clk           (core_clk),
-            .core_rst           (core_rst_copy[pair]),
+            .core_rst           (core_rst_copy[RST_PARSERS + pair]),
             .hdr_word           (hdr_word),
             .hdr_valid          (hdr_valid),
             .hdr_read           (hdr_read),
@@ -352,9 +361,11 @@ module probe_top (
     logic [7:0][14:0] occupancy;
     logic             occupancy_toggle;
 
+    // The capture core makes its own reset copies from the domain reset, so
+    // its parts release on the same edge as the other copies
     capture_core u_capture (
         .core_clk         (core_clk),
-        .core_rst         (core_rst_copy[5]),
+        .core_rst         (core_rst),
         .cap_word         (cap_word),
         .cap_valid        (cap_valid),
         .cap_read         (cap_read),
@@ -406,7 +417,7 @@ module probe_top (
 
     ring_engine u_ring (
         .core_clk            (core_clk),
-        .core_rst            (core_rst_copy[5]),
+        .core_rst            (core_rst_copy[RST_RING]),
         .capture_data        (capture_data),
         .capture_valid       (capture_valid),
         .capture_ready       (capture_ready),
@@ -517,7 +528,7 @@ module probe_top (
         .tx_rst_req          (tx_rst_req),
         .sdram_rst_req       (sdram_rst_req),
         .rx_rst_req          (rx_rst_req),
-        .core_in_reset       (core_rst_copy[6]),
+        .core_in_reset       (core_rst_copy[RST_SAFETY]),
         .tx_in_reset         (tx_rst_copy[0]),
         .sdram_in_reset      (sdram_rst_copy[0]),
         .rx_in_reset         (rx_in_reset),
@@ -542,7 +553,7 @@ module probe_top (
         .record_source_reset (record_source_reset),
         .queue_credit        (),
         .core_clk            (core_clk),
-        .core_rst            (core_rst_copy[6]),
+        .core_rst            (core_rst_copy[RST_HOST]),
         .classifier_req      (classifier_req),
         .classifier_rsp      (classifier_rsp),
         .time_req            (time_req),

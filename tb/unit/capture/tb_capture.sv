@@ -120,6 +120,16 @@ module tb_capture;
     initial
         core_rst = 1'b1;
 
+    // In the device every unit around the core shares its domain reset, so
+    // its registered outputs still show reset values in the first cycle after
+    // core_rst falls, and the FIFOs still report in reset. The models here
+    // hold back for that cycle as well, because the core leaves reset a
+    // cycle after core_rst.
+    logic core_rst_late = 1'b1;
+
+    always @(posedge core_clk)
+        core_rst_late <= core_rst;
+
     // ------------------------------------------------------------------
     // Device under test
 
@@ -222,11 +232,11 @@ module tb_capture;
         end
     end
 
-    assign capture_in_reset = core_rst || fifo_hold > 0;
+    assign capture_in_reset = core_rst || core_rst_late || fifo_hold > 0;
 
     always_comb
         for (int p = 0; p < 8; p++) begin
-            cap_in_reset[p] = core_rst || port_hold[p] > 0;
+            cap_in_reset[p] = core_rst || core_rst_late || port_hold[p] > 0;
             cap_valid[p]    = buffer[p].size() > 0 && !cap_in_reset[p];
             cap_word[p]     = buffer[p].size() > 0 ? buffer[p][0] : '0;
         end
@@ -402,7 +412,7 @@ module tb_capture;
 
         // Host access start
         reg_req.req <= 1'b0;
-        if (!access_busy && accesses.size() > 0 && core_hold == 0 && cycle >= 0) begin
+        if (!access_busy && accesses.size() > 0 && core_hold == 0 && !core_rst && cycle >= 0) begin
             reg_req     <= '{req: 1'b1, we: accesses[0].we, addr: accesses[0].addr, wdata: accesses[0].data};
             access_busy = 1'b1;
             access_wait = 0;
