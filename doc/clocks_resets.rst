@@ -194,9 +194,13 @@ Resets
 ------
 
 Each domain's reset comes out of one reset_sync in the top level and goes to
-its units through copy flops, one per unit or pair, that assert with it and
-release one cycle after it. Every copy of a domain releases on the same edge,
-and no reset net has to reach every corner of the die in one cycle. The
+its units through copy flops that assert with it and release one cycle after
+it. In the core domain every parser, every port pair's core side, the
+classifier, the lookup slices, the ring engine's core side, the control block,
+the safety monitor and the time base has a copy of its own, and the capture
+core makes its own copies from the domain reset, one for each port reader and
+one for each of its other parts. Every copy of a domain releases on the same
+edge, and no reset net has to reach every corner of the die in one cycle. The
 RESET_STATE bits and the register fabric's IN_RESET answers follow the copies.
 
 ==========================  ===============================  ===============================================  ============================================

@@ -354,6 +354,18 @@ goes out leaves the record whole, with no abort word behind it, and the reader
 still counts the cut. A record that is in the merge when the capture FIFO is
 reset from the SDRAM side is dropped. Both count in CAPTURE_OVERRUNS.
 
+Record data
+~~~~~~~~~~~
+
+While the merge writes a record's header words, the reader of its port sends
+the data words from a register, one a cycle, into a 16-word feed FIFO in front
+of the merge. The merge asks for words only while four more still fit, because
+up to four are on the way. It stops asking in the cycle after it has taken the
+last captured word. Words that arrive after that, or after the port is cut, are
+dropped when the FIFO is emptied between records. Each word passes one more
+register before the output queue, so a record reaches the capture FIFO one
+cycle after it leaves the merge.
+
 Channel policer
 ---------------
 

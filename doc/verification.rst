@@ -352,7 +352,9 @@ distributor     queues, R and drops against the model, the worked example       
                                                                                 ``--mutant``
 capture         hashes, policer, early drop and every record against the        ``--corrupt``,
                 model, runt trains (DR-19), fairness under a runt flood,        ``--core``
-                resets part way through a record
+                resets part way through a record, with the models around the
+                core holding back for one cycle after core_rst falls, as its
+                neighbours do in the device
 sdram           random and ring-like traffic, every read checked, 2.4 Gb/s      ``+corrupt``,
                 sustained, the 10 us partial batch, a reset in mid-traffic      ``faults.sh`` (eleven
                                                                                 model checks)
