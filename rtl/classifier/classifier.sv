@@ -73,6 +73,7 @@ module classifier import probe_pkg::*; (
     logic        runt_a;
     logic        high_a;
     logic        bank_a;
+    logic        stride_write_a;
     logic [15:2] offset_a;
     logic [31:0] wdata_a;
 
@@ -94,6 +95,7 @@ module classifier import probe_pkg::*; (
         runt_a    <= runt_hit;
         high_a    <= high_half;
         bank_a    <= write_bank;
+        stride_write_a <= reg_req.we && entry_hit && stride_hit && high_half;
         offset_a  <= offset[15:2];
         wdata_a   <= reg_req.wdata;
     end
@@ -142,9 +144,11 @@ module classifier import probe_pkg::*; (
             rsp_pending <= {rsp_pending[0], req_a};
             if (req_a) begin
                 rsp_status <= we_a && entry_a ? RSP_OK : RSP_BAD_ADDR;
+                // The stride enables are one flag and the table number away
+                // from flops, because the 27 enables sit beside their groups.
+                if (stride_write_a)
+                    stride_we[offset_a[15:11]] <= 1'b1;
                 if (we_a && entry_a) begin
-                    if (stride_a && high_a)
-                        stride_we[offset_a[15:11]] <= 1'b1;
                     if (ivec_a && high_a)
                         ivec_we[offset_a[13]] <= 1'b1;
                     if (bound_a)

@@ -233,18 +233,36 @@ module probe_top (
 
     // Register slices between the parsers and the shared classifier
     // The parsers sit beside their ports on both edges of the device and the
-    // classifier in the middle, so each request crosses a slice first.
+    // classifier in the middle, so each request crosses two slices, one that
+    // the placer can keep near the parser and one near the classifier. The
+    // parser's request leaves a LUT RAM, and one slice left 9.3 ns of routing
+    // between the two.
     lookup_req_t [3:0] parser_req;
     logic [3:0]        parser_req_valid;
     logic [3:0]        parser_req_ready;
 
     for (genvar pair = 0; pair < PAIRS; pair++) begin : lookup_slices
-        register_slice #(.WIDTH($bits(lookup_req_t))) slice (
+        lookup_req_t middle_req;
+        logic        middle_valid;
+        logic        middle_ready;
+
+        register_slice #(.WIDTH($bits(lookup_req_t))) near (
             .clk       (core_clk),
             .rst       (core_rst_copy[RST_SLICES]),
             .in_data   (parser_req[pair]),
             .in_valid  (parser_req_valid[pair]),
             .in_ready  (parser_req_ready[pair]),
+            .out_data  (middle_req),
+            .out_valid (middle_valid),
+            .out_ready (middle_ready)
+        );
+
+        register_slice #(.WIDTH($bits(lookup_req_t))) slice (
+            .clk       (core_clk),
+            .rst       (core_rst_copy[RST_SLICES]),
+            .in_data   (middle_req),
+            .in_valid  (middle_valid),
+            .in_ready  (middle_ready),
             .out_data  (lookup_req[pair]),
             .out_valid (lookup_req_valid[pair]),
             .out_ready (lookup_req_ready[pair])
