@@ -12,6 +12,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     input  logic [7:0]        cap_valid,
     output logic [7:0]        cap_read,
     input  logic [7:0]        cap_in_reset,
+    input  logic [7:0]        cap_flush_valid,
+    input  logic [7:0][FRAME_NO_W-1:0] cap_flush_next,
 
     input  lookup_req_t       lookup_accepted,
     input  logic              lookup_accepted_valid,
@@ -663,6 +665,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             .cap_valid      (cap_valid[p]),
             .cap_read       (cap_read[p]),
             .in_reset       (port_reset[p]),
+            .flush_valid    (cap_flush_valid[p]),
+            .flush_next     (cap_flush_next[p]),
             .write          (reader_write[p]),
             .push_decision  (write_decision),
             .full           (reader_full[p]),

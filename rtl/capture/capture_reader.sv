@@ -4,6 +4,8 @@
 // record for the policer slot. While the merge streams the record, the reader
 // sends its data words from a flop, one a cycle, and once the core has an outcome
 // (refused, dropped or merged) it skips whatever is left at one word a cycle.
+// After a receive reset it drops and counts the decisions of frames numbered
+// before the port's next frame, whose records went with the flushed buffer.
 module capture_reader import probe_pkg::*; import capture_pkg::*; (
     input  logic                  clk,
     input  logic                  rst,
@@ -12,6 +14,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     input  logic                  cap_valid,
     output logic                  cap_read,
     input  logic                  in_reset,
+    input  logic                  flush_valid,
+    input  logic [FRAME_NO_W-1:0] flush_next,
 
     input  logic                  write,
     input  decision_t             push_decision,
@@ -175,6 +179,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     logic                  in_skip;
     logic                  words_step;
     logic                  skip_end;
+    logic                  drain_next;
+    logic                  drain_hold;
 
     assign record        = cap_head_t'(word.data);
     assign record_no     = record.frame_no;
@@ -211,8 +217,9 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         found_take         <= seen_stray || (seen_head && (seen_queue ? head_same || head_gap[FRAME_NO_W-1]
                                                                       : seen_settled && (decided_same
                                                                                          || decided_gap[FRAME_NO_W-1])));
-        found_old_decision <= state == R_CHECK && !in_reset
-                              && seen_head && seen_queue && !head_same && !head_gap[FRAME_NO_W-1];
+        found_old_decision <= (state == R_CHECK && !in_reset
+                               && seen_head && seen_queue && !head_same && !head_gap[FRAME_NO_W-1])
+                              || drain_next;
         found_stale_record <= seen_head && (seen_queue ? head_gap[FRAME_NO_W-1]
                                                        : seen_settled && (decided_same
                                                                           || decided_gap[FRAME_NO_W-1]));
@@ -263,16 +270,62 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     end
 
     // A grant can fire in the cycle the port's reset is first seen here. The
-    // record is then already lost and counted, and the grant that arrives
-    // after it reports a cut, so the pipe drops the offered entry.
+    // record is then already lost, and the grant that arrives after it
+    // reports a cut, so the pipe drops the offered entry.
     assign cut  = (in_reset && ((state == R_GRANTED && !release_record) || (offering && grant)))
                || (grant && !offering);
-    assign lost = in_reset && (offering || (state == R_GRANTED && !release_record));
+
+    // Flushed records
+    // A receive reset sets flushing with the port's next frame number, and the
+    // first record matched or skipped after it clears it. That record is from
+    // after the reset and decisions come in frame order, so no older decision
+    // can follow it. Until then a head decision numbered before flush_first
+    // has lost its record. The reader holds R_HEAD while such a head is there
+    // and pops it through found_old_decision, so the pop still starts from
+    // flops. After any pop of an old decision it holds two more cycles,
+    // because head_before is two cycles behind the head register.
+    logic                  flush_seen;
+    logic                  flushing;
+    logic [FRAME_NO_W-1:0] flush_first;
+    logic [FRAME_NO_W-1:0] flush_distance;
+    logic                  head_before;
+    logic                  old_popped;
+
+    assign flush_distance = head.frame_no - flush_first;
+    assign drain_next     = flushing && !in_reset && in_head && head_before && !found_old_decision && !old_popped;
+    assign drain_hold     = flushing && (head_before || found_old_decision || old_popped);
+
+    always_ff @(posedge clk) begin
+        head_before <= head_valid && flush_distance[FRAME_NO_W-1];
+        old_popped  <= found_old_decision;
+    end
+
+    // flush_next holds still while flush_valid is set
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            flush_seen  <= 1'b0;
+            flushing    <= 1'b0;
+            flush_first <= '0;
+        end else begin
+            flush_seen <= flush_valid;
+            if (in_reset && flush_seen) begin
+                flushing    <= 1'b1;
+                flush_first <= flush_next;
+            end else if (in_match && !in_reset && (found_match || found_stale_record)) begin
+                flushing <= 1'b0;
+            end
+        end
+    end
+
+    // An offered record that the reset cuts before its grant keeps its
+    // decision in the queue, and the flush counts it there
+    assign lost = (in_reset && ((state == R_GRANTED && !release_record) || (offering && grant)))
+               || (found_old_decision && !in_reset && flushing && head_before);
 
     always_comb begin
         state_next = state;
         case (state)
-            R_HEAD:    state_next = R_CHECK;
+            R_HEAD:    state_next = drain_hold ? R_HEAD : R_CHECK;
             R_CHECK:   state_next = R_MATCH;
             R_MATCH:   state_next = found_match ? R_OFFER : found_stale_record ? R_SKIP : R_HEAD;
             R_OFFER:   state_next = grant ? R_GRANTED : R_OFFER;
@@ -298,7 +351,8 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
             // The flags are formed from their own terms, which keeps them
             // off the encoding of the state
             state    <= state_next;
-            in_head  <= in_reset || (in_match && !found_match && !found_stale_record) || (in_skip && skip_end);
+            in_head  <= in_reset || (in_head && drain_hold) || (in_match && !found_match && !found_stale_record)
+                        || (in_skip && skip_end);
             in_match <= !in_reset && state == R_CHECK;
             in_skip  <= !in_reset && ((in_match && !found_match && found_stale_record)
                                       || (state == R_GRANTED && release_record) || (in_skip && !skip_end));
@@ -321,6 +375,10 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
                 $error("capture_reader: word sent that is not there");
             if (data_valid && !in_reset && (word.kind != HDR_DATA || words_left == '0))
                 $error("capture_reader: stream ran past the record");
+            if (pop && !head_valid)
+                $error("capture_reader: pop from an empty decision queue");
+            if (in_match && found_match && flushing && head_before)
+                $error("capture_reader: record matched a decision from before the receive reset");
             if (reset_seen
                     && (in_head != (state == R_HEAD) || in_match != (state == R_MATCH) || in_skip != (state == R_SKIP)))
                 $error("capture_reader: state flags disagree with the state");

@@ -27,6 +27,8 @@ module port_rx import probe_pkg::*; (
     output logic              cap_valid,
     input  logic              cap_read,
     output logic              cap_in_reset,
+    output logic              cap_flush_valid,
+    output logic [FRAME_NO_W-1:0] cap_flush_next,
 
     input  logic              tx_clk,
     input  logic              tx_rst,
@@ -368,6 +370,41 @@ module port_rx import probe_pkg::*; (
         .in_data(cap_fifo_word), .in_valid(cap_fifo_valid), .in_read(cap_fifo_read),
         .out_data(cap_word), .out_valid(cap_valid), .out_read(cap_read)
     );
+
+    // Next frame number after a receive reset
+    // next_no stands still while the domain is held, which lasts at least
+    // 1,024 receive cycles. The core takes it as a quasi-static bus, from two
+    // equal samples taken after it has seen the reset.
+    logic                  rx_held;
+    logic [1:0]            held_cycles;
+    logic [FRAME_NO_W-1:0] next_no_core;
+    logic [FRAME_NO_W-1:0] next_no_last;
+
+    sync_bit rx_held_sync (.clk(core_clk), .rst(core_rst), .d(rx_rst), .q(rx_held));
+
+    sync_bit #(.WIDTH(FRAME_NO_W)) next_no_sync (
+        .clk(core_clk), .rst(core_rst), .d(next_no), .q(next_no_core)
+    );
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst) begin
+            next_no_last    <= '0;
+            held_cycles     <= '0;
+            cap_flush_valid <= 1'b0;
+            cap_flush_next  <= '0;
+        end else begin
+            next_no_last <= next_no_core;
+            if (!rx_held) begin
+                held_cycles     <= '0;
+                cap_flush_valid <= 1'b0;
+            end else if (held_cycles != 2'd3) begin
+                held_cycles <= held_cycles + 2'd1;
+            end else if (!cap_flush_valid && next_no_core == next_no_last) begin
+                cap_flush_valid <= 1'b1;
+                cap_flush_next  <= next_no_core;
+            end
+        end
+    end
 
     // Forward copy. RX_ER, an oversize frame or a crowded buffer cuts it
     // short, so the transmitter ends it with TX_ER instead of sending a frame

@@ -301,6 +301,8 @@ module probe_top (
     logic [7:0]       cap_valid;
     logic [7:0]       cap_read;
     logic [7:0]       cap_in_reset;
+    logic [7:0]       cap_flush_valid;
+    logic [7:0][FRAME_NO_W-1:0] cap_flush_next;
     verdict_t [7:0]   verdict;
     logic [7:0]       verdict_valid;
     logic [7:0]       verdict_runt;
@@ -333,6 +335,8 @@ module probe_top (
             .cap_valid         (cap_valid[2 * pair +: 2]),
             .cap_read          (cap_read[2 * pair +: 2]),
             .cap_in_reset      (cap_in_reset[2 * pair +: 2]),
+            .cap_flush_valid   (cap_flush_valid[2 * pair +: 2]),
+            .cap_flush_next    (cap_flush_next[2 * pair +: 2]),
             .verdict           (verdict[2 * pair +: 2]),
             .verdict_valid     (verdict_valid[2 * pair +: 2]),
             .noverdict_forward (noverdict_forward),
@@ -388,6 +392,8 @@ module probe_top (
         .cap_valid        (cap_valid),
         .cap_read         (cap_read),
         .cap_in_reset     (cap_in_reset),
+        .cap_flush_valid  (cap_flush_valid),
+        .cap_flush_next   (cap_flush_next),
         .lookup_accepted       (lookup_taken),
         .lookup_accepted_valid (lookup_taken_valid),
         .lookup_res       (lookup_res),

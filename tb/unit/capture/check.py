@@ -404,25 +404,43 @@ def main():
     core_resets = [r[1] for r in resets if r[0] == "CRESET"]
 
     # A port reset and a capture FIFO reset, each part way through a record,
-    # before the core reset: one record aborted, one flushed, one overrun each
+    # before the core reset: one record aborted, one flushed, one overrun each.
+    # The port reset also flushes the records that its buffer held, and every
+    # capture decision numbered before the port's next frame whose record never
+    # reached the policer then counts. A decision whose copy had been dropped
+    # counts only if the reader had not yet passed it, so it widens the range.
     cuts = Counter()
+    flush_spread = Counter()
     window = (phases["resets"][0], core_resets[0] if core_resets else 10 ** 9)
     for port in aborted_ports:
         cuts[port] += 1
     for cycle, port, frame_no, queue in kept:
         if window[0] <= cycle < window[1] and (port, frame_no) not in started:
             cuts[port] += 1
+    for kind, cycle, port, next_no in (r for r in resets if r[0] == "PRESET"):
+        for key in pushes:
+            entry = frames.get(key)
+            distance = (next_no - key[1]) % 4096
+            if key[0] != port or key in policed_keys or not 0 < distance < 2048 or entry is None \
+                    or entry["t_dec"] < window[0]:
+                continue
+            if key in published:
+                cuts[port] += 1
+                counts["decisions_flushed"] += 1
+            else:
+                flush_spread[port] += 1
     check.expect(any(r[0] == "PRESET" for r in resets) and any(r[0] == "FRESET" for r in resets),
                  "the port reset or the capture FIFO reset never went off")
+    check.expect(counts["decisions_flushed"] > 0, "the port reset found no record waiting, so no flush was counted")
     check.expect(counts["records_aborted"] == 1, f"{counts['records_aborted']} records aborted, expected 1")
     check.expect(counts["records_flushed"] == 1, f"{counts['records_flushed']} records flushed, expected 1")
     before_reset = counter_reads(phases["resets"][0], core_resets[0] if core_resets else 10 ** 9)
     for port in range(8):
         r = before_reset.get(0x000300 + 4 * port)
         before = train_end.get(0x000300 + 4 * port, {}).get("data", 0)
-        check.expect(r is not None and r["data"] == before + cuts[port],
+        check.expect(r is not None and before + cuts[port] <= r["data"] <= before + cuts[port] + flush_spread[port],
                      f"CAPTURE_OVERRUNS port {port} after the cuts: {r and r['data']}, expected {before} + "
-                     f"{cuts[port]}")
+                     f"{cuts[port]}" + (f" to {flush_spread[port]} more" if flush_spread[port] else ""))
     for reset in core_resets:
         release = reset + 30
         first_reads = [r for r in registers if release <= r["cycle"] < release + 40]
@@ -463,6 +481,7 @@ def main():
     print(f"flow hashes {hashes}, policer decisions {len(policed)} ({counts['policer_refused']} refused since "
           f"the last reset), early drops {sum(1 for k, v in lines if k == 'RED' and v[6])}, records {len(records)}, "
           f"aborted {counts['records_aborted']}, flushed by a FIFO reset {counts['records_flushed']}, "
+          f"decisions flushed by a port reset {counts['decisions_flushed']}, "
           f"lookups held behind a runt {counts['behind']}")
     print(f"runt trains {counts['trains']}, each a lookup and seven runt decisions")
     check.expect(counts["trains"] >= 64, f"only {counts['trains']} runt trains")

@@ -292,10 +292,21 @@ def main():
     during_clear = 0
     for port in ports:
         start = first + rng.randrange(300)
+        waiting = port.number == 2
         while start < last - 3_000:
             start += rng.randrange(300, 1_200)
             if quiet[0] - 600 <= start <= quiet[1]:
                 continue
+            # Four short records published behind a long one that is still in
+            # the merge when the port reset goes off
+            if waiting and start > rx_reset - 800:
+                long_capture = dict(capture=True, snap=2047, channel=0, matched=False, rule=0)
+                add_frame(port, rx_reset - 700, 0, random_frame(rng, 1518), long_capture, 40, 390)
+                for k in range(4):
+                    short_capture = dict(capture=True, snap=64, channel=0, matched=True, rule=2)
+                    add_frame(port, rx_reset - 600 + 20 * k, 0, random_frame(rng, 64), short_capture, 40, 300)
+                start = max(start, rx_reset + 300)
+                waiting = False
             if port.number == 2 and rng.random() < 0.6:
                 length = 1518
                 action = dict(capture=True, snap=2047, channel=0, matched=False, rule=0)

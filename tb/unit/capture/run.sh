@@ -1,5 +1,5 @@
 #!/bin/sh
-# Capture core unit test: run.sh [--corrupt] [--seed N] [--standins] [--core FILE]
+# Capture core unit test: run.sh [--corrupt] [--no-flush] [--seed N] [--standins] [--core FILE]
 set -eu
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -8,11 +8,13 @@ export PYTHONPATH=$root/python
 
 seed=1
 check_options=
+plusargs=
 core=$root/rtl/capture/capture_core.sv
 units="$root/rtl/capture/policer_ram.sv $root/rtl/capture/capture_policer.sv $root/rtl/capture/capture_distributor.sv"
 while [ $# -gt 0 ]; do
     case $1 in
         --corrupt) check_options=--corrupt ;;
+        --no-flush) plusargs=+no_flush ;;
         --seed) seed=$2; shift ;;
         --core) core=$2; shift ;;
         --standins) units="$CAPTURE_STANDINS/capture_policer.sv $CAPTURE_STANDINS/capture_distributor.sv" ;;
@@ -36,7 +38,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
     "$here/tb_capture.sv" > "$out/build.log" 2>&1 || { tail -n 30 "$out/build.log"; echo "FAIL build"; exit 1; }
 
 status=0
-timeout 300 "$out/obj/Vtb_capture" +stimulus="$out/stimulus.txt" +log="$out/capture.log" > "$out/sim.log" 2>&1 || status=$?
+timeout 300 "$out/obj/Vtb_capture" +stimulus="$out/stimulus.txt" +log="$out/capture.log" $plusargs > "$out/sim.log" 2>&1 || status=$?
 tail -n 3 "$out/sim.log"
 if [ "$status" -ne 0 ] || grep -q "%Error\|^ERROR" "$out/sim.log"; then
     grep -m 10 "%Error\|^ERROR" "$out/sim.log" || true

@@ -137,6 +137,8 @@ module tb_capture;
     logic [7:0]        cap_valid;
     logic [7:0]        cap_read;
     logic [7:0]        cap_in_reset;
+    logic [7:0]        cap_flush_valid = '0;
+    logic [7:0][FRAME_NO_W-1:0] cap_flush_next = '0;
     lookup_req_t [3:0] lookup_req;
     logic [3:0]        lookup_req_valid;
     logic [3:0]        lookup_req_ready;
@@ -219,13 +221,19 @@ module tb_capture;
     int               armed_port = -1;
     int               armed_port_cycles;
     int               armed_fifo_cycles = 0;
+    int               flush_wait [8];
+    bit               no_flush;
 
+    // +no_flush keeps the next frame number from the core, so the records
+    // flushed by the port reset go uncounted and the check must fail
     initial begin
+        no_flush      = $test$plusargs("no_flush");
         runt_action   = '0;
         reg_req       = '0;
         capture_ready = 1'b0;
         for (int p = 0; p < 8; p++) begin
             port_hold[p]      = 0;
+            flush_wait[p]     = 0;
             outstanding[p]    = 0;
             decision_index[p] = 0;
             record_index[p]   = 0;
@@ -387,9 +395,15 @@ module tb_capture;
     // merge is taking that port's data words, a capture FIFO reset once a
     // record's first words have gone into the FIFO
         if (armed_port >= 0 && dut.merge_state == 2'd2 && dut.merge_select[armed_port] && dut.merge_left > 10'd4) begin
-            port_hold[armed_port]  = armed_port_cycles;
-            port_flush[armed_port] = 1'b1;
-            $fwrite(log_fd, "PRESET %0d %0d\n", cycle, armed_port);
+            int next_no;
+            next_no = record_index[armed_port] < port_frames[armed_port].size()
+                    ? frames[port_frames[armed_port][record_index[armed_port]]].frame_no
+                    : frames[port_frames[armed_port][$]].frame_no + 1;
+            port_hold[armed_port]      = armed_port_cycles;
+            port_flush[armed_port]     = 1'b1;
+            flush_wait[armed_port]     = 6;
+            cap_flush_next[armed_port] <= FRAME_NO_W'(next_no);
+            $fwrite(log_fd, "PRESET %0d %0d %0d\n", cycle, armed_port, next_no % 4096);
             armed_port = -1;
         end
         if (armed_fifo_cycles > 0 && open_words >= 5) begin
@@ -406,9 +420,15 @@ module tb_capture;
             core_hold--;
         if (fifo_hold > 0)
             fifo_hold--;
-        for (int p = 0; p < 8; p++)
+        // The port's next frame number follows a few cycles into the hold, as
+        // it does from the receive side
+        for (int p = 0; p < 8; p++) begin
             if (port_hold[p] > 0)
                 port_hold[p]--;
+            if (flush_wait[p] > 0)
+                flush_wait[p]--;
+            cap_flush_valid[p] <= !no_flush && port_hold[p] > 0 && flush_wait[p] == 0;
+        end
 
         // Host access start
         reg_req.req <= 1'b0;

@@ -73,6 +73,8 @@ module port_pair_tb;
     logic [1:0]       cap_valid;
     logic [1:0]       cap_read = 2'b11;
     logic [1:0]       cap_in_reset;
+    logic [1:0]       cap_flush_valid;
+    logic [1:0][FRAME_NO_W-1:0] cap_flush_next;
     verdict_t [1:0]   verdict = '0;
     logic [1:0]       verdict_valid = '0;
     logic             noverdict_forward = 1'b1;
@@ -276,6 +278,7 @@ module port_pair_tb;
     int        count_clock_lost [2] = '{0, 0};
     realtime   clock_lost_at [2];
     bit [1:0]  in_reset_last = '1;
+    int        flush_next_seen [2] = '{-1, -1};
 
     always @(posedge core_clk) begin
         core_cycle++;
@@ -308,6 +311,8 @@ module port_pair_tb;
                 take_header(p, hdr_word[p]);
             if (cap_valid[p] && cap_read[p])
                 take_capture(p, cap_word[p]);
+            if (cap_flush_valid[p] && flush_next_seen[p] < 0)
+                flush_next_seen[p] = int'(cap_flush_next[p]);
 
             if (verdict_queue[p].size() != 0 && verdict_queue[p][0].due <= core_cycle) begin
                 pending_t v;
@@ -1073,6 +1078,7 @@ module port_pair_tb;
         // rx reset in mid-frame: the record is never published, the partner
         // side sees TX_ER, and the other port's capture buffer is left alone
         cap_reset_seen = '{1'b0, 1'b0};
+        flush_next_seen = '{-1, -1};
         cut = make_frame(1, 1000, ACT_FORWARD);
         cut.verdict_delay = 10;
         cut.outcome = OUT_ABORTED;
@@ -1085,9 +1091,13 @@ module port_pair_tb;
         rx_host_rst[1] = 1'b0;
         wait (!rx_in_reset[1]);
         last_frame_no[1] = -1;
-        send(make_frame(1, 200, ACT_FORWARD));
+        f = make_frame(1, 200, ACT_FORWARD);
+        send(f);
         send(make_frame(1, 64, ACT_FORWARD));
         wait_drained("rx reset in mid-frame");
+        if (flush_next_seen[1] != f.frame_no || flush_next_seen[0] >= 0)
+            fail($sformatf("rx reset in mid-frame: next frame numbers %0d %0d, the next frame on port 1 is %0d",
+                           flush_next_seen[0], flush_next_seen[1], f.frame_no));
         check_counts("rx reset in mid-frame", 1, 2, 0, 0, 1);
         if (!cap_reset_seen[1] || cap_reset_seen[0])
             fail($sformatf("rx reset in mid-frame: capture in-reset seen %0d %0d", cap_reset_seen[0], cap_reset_seen[1]));
@@ -1097,6 +1107,7 @@ module port_pair_tb;
         // Core reset with records waiting on port 0 and a frame arriving on
         // port 1: both are flushed, and records after the release are whole
         cap_reset_seen = '{1'b0, 1'b0};
+        flush_next_seen = '{-1, -1};
         cap_hold[0] = 1'b1;
         for (int k = 0; k < 3; k++) begin
             f = make_frame(0, 300, ACT_FORWARD);
@@ -1122,6 +1133,8 @@ module port_pair_tb;
         check_counts("core reset", 1, 2, 0, 1, 0);
         if (!cap_reset_seen[0] || !cap_reset_seen[1])
             fail($sformatf("core reset: capture in-reset seen %0d %0d", cap_reset_seen[0], cap_reset_seen[1]));
+        if (flush_next_seen[0] >= 0 || flush_next_seen[1] >= 0)
+            fail("core reset: a next frame number was given without a receive reset");
         if (cut.cap_whole || cut.header_eof)
             fail("core reset: the cut frame was published");
 
