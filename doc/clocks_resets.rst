@@ -177,6 +177,8 @@ No.  From, to                Signal                                Mechanism    
      side, core_clk          in reset                                                  fifo_reset_sync
 40   sdram reset, core_clk   SDRAM domain in reset for the ring    reset_sync and      core_regs sdram_catch, sdram_sync
                              registers                             sync_bit
+41   rx_clk[n], core_clk     next frame number while the receive   sync_bit, two       port_rx rx_held_sync, next_no_sync
+                             domain is held (capture flush)        equal samples
 ===  ======================  ====================================  ==================  ============================================
 
 The start-stamp count (row 34) must keep its bit skew under 8 ns, and 4 ns is

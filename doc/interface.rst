@@ -317,8 +317,10 @@ Address               Name              Access  Reset        Meaning
 0x000204              POLICER_DROPS     R       0            records refused by the policer, wraps
 0x000208              CAPTURE_STATUS    R       0            bit 0: the policer has cleared its counts since
                                                              the last core reset and admits records
-0x000300 + 4 p        CAPTURE_OVERRUNS  R       0            port p: records lost in the core (decision queue
-                                                             full, record cut by a reset), wraps
+0x000300 + 4 p        CAPTURE_OVERRUNS  R       0            port p: capture decisions and records lost in
+                                                             the core (decision queue full, record cut by a
+                                                             reset, record flushed by a receive reset),
+                                                             wraps
 0x000400 + 4 i        QUEUE_MAP         RW      i mod 8      bits 2:0, queue of hash value i (i < 256)
 0x000800 + 0x10 q     RED_MIN           RW      0xFFFFFF     minimum threshold of queue q, words
 0x000804 + 0x10 q     RED_MAX           RW      0xFFFFFF     maximum threshold of queue q, words
@@ -355,27 +357,39 @@ Address               Name              Access  Reset        Meaning
 Drop points
 ~~~~~~~~~~~
 
-A frame whose action asks for capture can be lost at five places, each counted.
+A frame whose action asks for capture can be lost at six places, each counted.
 
-=====================================================  ==========================
-Place                                                  Counter
-=====================================================  ==========================
-Capture buffer full, or copy cut by a receive reset    CAPTURE_DROPS of its port
-Decision queue full, or record cut by a reset in core  CAPTURE_OVERRUNS of its port
-Channel budget exhausted                               POLICER_DROPS
-Random early drop                                      RED_DROPS of its queue
-Queue at its page limit, or no free page               QUEUE_DROPS of its queue
-=====================================================  ==========================
+=========================================================  ============================
+Place                                                      Counter
+=========================================================  ============================
+Capture buffer full                                        CAPTURE_DROPS of its port
+Decision queue full, or record cut by a reset in the core  CAPTURE_OVERRUNS of its port
+Record flushed, or frame cut, by a receive reset           CAPTURE_OVERRUNS of its port
+Channel budget exhausted                                   POLICER_DROPS
+Random early drop                                          RED_DROPS of its queue
+Queue at its page limit, or no free page                   QUEUE_DROPS of its queue
+=========================================================  ============================
 
-A frame whose copy was abandoned can also find its port's decision queue full,
-and then counts in both CAPTURE_DROPS and CAPTURE_OVERRUNS. Every other lost
-capture counts once.
+A receive reset flushes the records that the port's capture buffer has published
+and the core has not yet read, and it cuts the frame being received. The core
+drops every capture decision of that port numbered before the port's next frame
+and counts each in CAPTURE_OVERRUNS, until it has read the first record from
+after the reset. The count lands once the port has left reset. A frame cut
+before its lookup was issued has no decision and counts only in RX_ABORTS.
+
+For example, port 1 has published frames 41 to 44, none read yet, and is
+receiving frame 45 when the host pulses its receive reset. The next frame is 46,
+so the capture decisions of 41 to 45 are counted, 45 only if its lookup had
+already been issued from its header.
+
+A frame whose copy was abandoned counts in CAPTURE_DROPS. It counts in
+CAPTURE_OVERRUNS as well when its decision finds the queue full, or when a
+receive reset of its port comes before the reader has passed its decision.
+Every other lost capture counts once.
 
 After a core reset the policer clears its 4,096 counts before it admits a
 record. A record that reaches the policer slot during the clear is refused and
-counted in POLICER_DROPS. Records that a capture buffer has published and the
-core has not yet read are flushed by a receive reset of their port and are not
-counted.
+counted in POLICER_DROPS.
 
 Rule tables
 -----------

@@ -284,6 +284,15 @@ next publication. Both sides flush when either resets. The read side leaves its
 hold only after the write side has flushed, and each side's in-reset flag is a
 register of its own clock.
 
+A receive reset flushes every record that the buffer has published and the core
+has not read, so the port tells the core where that loss ends. Frame numbers run
+on across the reset and stand still while the receive domain is held, which
+lasts at least 1,024 receive cycles. The port's core side synchronizes the hold
+and the next frame number with sync_bit, waits three cycles after it has seen
+the hold, and takes the number once two samples in a row agree. It then holds
+cap_flush_valid with the number on cap_flush_next until the hold ends. A core
+reset clears both.
+
 A start in the cycle that commits the record before it (a one-byte gap and a
 one-byte preamble, or an RX_DV glitch that looks like one) commits that record
 first. The new head slot opens right behind it with the usual room check, so
@@ -328,6 +337,17 @@ Newer frame, or none queued and the record  Skip the record (not for capture)
 already decided
 None queued and the record not yet decided  Wait
 ==========================================  =====================================
+
+After a receive reset the reader also drops every decision numbered before the
+port's next frame, because its record went with the flushed buffer or was cut,
+and counts each in CAPTURE_OVERRUNS. A record that was offered and not yet
+granted keeps its decision in the queue and is counted this way, and a granted
+record is counted as a cut. The count runs until the reader matches or skips the
+first record from after the reset. Decisions arrive in frame order, so none from
+before the reset can follow that record, and the serial compare is exact for
+2,047 frames. The reader waits in its head state while such a decision is at the
+head and pops one every three cycles from a registered flag, so a full queue of
+16 is counted within about 60 core cycles of the capture buffer leaving reset.
 
 Admission and merge
 ~~~~~~~~~~~~~~~~~~~
@@ -775,8 +795,9 @@ Port                             While rx n is held
 ===============================  ==============================================================
 Header FIFO (to core)            Empty to the parser, which drops the partial header and goes on
                                  with the partner port
-Capture buffer (to core)         Flushed with cap_in_reset high. Unread records are lost, and
-                                 the core drops a record it was part way through
+Capture buffer (to core)         Flushed with cap_in_reset high. The core drops a record it was
+                                 part way through and every capture decision of a frame that
+                                 started before the reset, and counts each in CAPTURE_OVERRUNS
 Forward buffer (to tx)           Empty to the transmitter, which ends a frame being sent with
                                  TX_ER (TX_ABORTS)
 RGMII receive pins               Ignored

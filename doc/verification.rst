@@ -297,9 +297,11 @@ With the capture path built, ``python3 tb/run_case.py --all --coverage 90 --jobs
 8`` at commit 2be427b printed 1,337 passed and 2 failed over 37 runs, with line
 coverage of ``rtl/`` at 96.4 % (4,004 of 4,153 lines). The least covered files
 were ring_registers (82 %), classifier_encode (83 %) and capture_policer (86 %).
-The two failures are a listed miss: in capture_domain_resets a receive reset
-flushes records its capture buffer had published and the core had not read, and
-no counter sees them (README, known issues). The first integrated run had failed
+The two failures were capture_domain_resets: a receive reset flushed records
+its capture buffer had published and the core had not read, and no counter saw
+them. With those records counted (commit 075c7bd), ``python3 tb/run_case.py
+--all --jobs 8`` printed 1,373 passed and 0 failed, and capture_domain_resets
+read CAPTURE_OVERRUNS of port 1 as 4. The first integrated run had failed
 in three capture cases, each traced to the case or the runner and not the
 design (a budget that admitted too few records, a run ending before the backlog
 left, and records lost at a core reset judged by a fixed margin instead of by
@@ -330,9 +332,13 @@ on purpose.
 Testbench       What it checks                                                  Seen failing with
 ==============  ==============================================================  ======================
 port            capture records byte for byte (2,047-byte snap of a 1,518-byte  ``+wrong_capture``,
-                frame, 9,600-byte frame), jumbo frames whole and cut, full      ``+wrong_expectation``
-                capture buffer, a start in the commit cycle, reset edges, the
-                jumbo and minimum mix at 200 ppm
+                frame, 9,600-byte frame), jumbo frames whole and cut, full      ``+no_flush``,
+                capture buffer, a start in the commit cycle, reset edges, the   ``+wrong_expectation``
+                jumbo and minimum mix at 200 ppm, the next frame number after
+                a receive reset. A second bench puts one port and its capture
+                reader through two receive resets and a stopped receive clock
+                with records waiting, and each must add exactly the records
+                and cut frame it lost to the count, and a core reset none
 parser          keys against ``parse`` with the total length, runt verdicts     ``--break-expectation``
                 with stamps in frame order, the worst legal runt flood with
                 every stamp right, the seconds rebuild across a 64 s
@@ -351,9 +357,11 @@ policer         44,450 offers against ``Policer``, intervals rolling over,      
 distributor     queues, R and drops against the model, the worked example       ``--corrupt``,
                                                                                 ``--mutant``
 capture         hashes, policer, early drop and every record against the        ``--corrupt``,
-                model, runt trains (DR-19), fairness under a runt flood,        ``--core``
-                resets part way through a record, with the models around the
-                core holding back for one cycle after core_rst falls, as its
+                model, runt trains (DR-19), fairness under a runt flood,        ``--core``,
+                resets part way through a record, a port reset with four        ``--no-flush``
+                records waiting behind the one in the merge, counted from the
+                port's next frame number, with the models around the core
+                holding back for one cycle after core_rst falls, as its
                 neighbours do in the device
 sdram           random and ring-like traffic, every read checked, 2.4 Gb/s      ``+corrupt``,
                 sustained, the 10 us partial batch, a reset in mid-traffic      ``faults.sh`` (eleven
