@@ -299,9 +299,9 @@ coverage of ``rtl/`` at 96.4 % (4,004 of 4,153 lines). The least covered files
 were ring_registers (82 %), classifier_encode (83 %) and capture_policer (86 %).
 The two failures were capture_domain_resets: a receive reset flushed records
 its capture buffer had published and the core had not read, and no counter saw
-them. With those records counted (commit 075c7bd), ``python3 tb/run_case.py
---all --jobs 8`` printed 1,373 passed and 0 failed, and capture_domain_resets
-read CAPTURE_OVERRUNS of port 1 as 4. The first integrated run had failed
+them. With those records counted (commit 783d4c9 with the changes of
+075c7bd), ``python3 tb/run_case.py --all --jobs 8`` printed 1,373 passed and 0
+failed, and capture_domain_resets read CAPTURE_OVERRUNS of port 1 as 4. The first integrated run had failed
 in three capture cases, each traced to the case or the runner and not the
 design (a budget that admitted too few records, a run ending before the backlog
 left, and records lost at a core reset judged by a fixed margin instead of by

@@ -7,7 +7,8 @@ mkdir -p "$out"
 
 status=0
 nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
-    --json "$json" --lpf "$lpf" --seed "$seed" --placer heap --router router2 --pre-place "$flow/floorplan.py" \
+    --json "$json" --lpf "$lpf" --seed "$seed" --placer heap --placer-heap-timingweight 30 --router router2 --tmg-ripup \
+    --pre-place "$flow/floorplan.py" \
     --report "$out/report.json" --detailed-timing-report --write "$out/placed.json" \
     --sdf "$out/probe_top.sdf" \
     --textcfg "$out/probe_top.config" --log "$out/nextpnr.log" >/dev/null 2>&1 || status=$?

@@ -224,3 +224,72 @@ core magenta, the classifier olive, the host side teal, the ring engine brown,
 the SDRAM controller maroon, I/O and top-level cells cyan, and units under 2 %
 of the cells red.
 
+
+## Runs 11 to 15: fixed block RAM sites
+
+A placement-only run of commit 74a066c's RTL (`--no-route`) showed why the
+classifier block congested: HeAP had legalized the block RAMs wherever a site
+was free. A classifier table's two halves sat up to 60 columns apart, its
+tables filled the whole EBR row at Y 70 and spilled into the rows at Y 22 and
+Y 46, the policer's 16 RAMs spread over the whole width of row 22, and a
+port's buffers sat beside another pair. A wire demand estimate from the
+placement (the half-perimeter of each net spread over its box, nets of more
+than 200 loads left out) peaked at 285 in the band at Y 66 to 71, and 38 % of
+the demand there came from the stride tables' nets. The logic also left the
+bottom 20 rows of the die empty.
+
+`flow/floorplan.py`, run by nextpnr's `--pre-place`, now fixes the site of
+every one of the 150 block RAMs. The classifier's eight RAMs of each AND group
+of four stride tables sit side by side in the rows at Y 82, 70 and 46, each
+port's five buffers in the row nearest its pins, and the policer's, ring
+engine's and statistics RAMs in the top rows near their logic. The script
+fails when a planned RAM is missing from the netlist or a RAM has no site
+(seen once, on a small netlist: `floorplan: 150 planned RAMs not in the
+netlist ..., 1 RAMs without a site ['m.0.0']`).
+
+| Placement of one seed, commit 74a066c's RTL | Placer wirelength | Peak demand estimate |
+|---|--:|--:|
+| RAMs left to HeAP | 441,768 | 285 |
+| Classifier RAMs fixed | 335,896 | 160 |
+| Every RAM fixed | 317,622 | 143 |
+
+Run 11, commit 0340765 with the floorplan: all four seeds routed, in 43 to 66
+router2 iterations and 12 minutes for the four side by side, where run 10 had
+not routed at all. core_clk reached 87 to 95 MHz.
+`flow/setup_paths.py`, which times every same-clock endpoint from the routed
+SDF the way nextpnr does (largest delays, no clock insertion) and groups the
+failing ones by unit, counted 727 to 1,249 failing endpoints per seed. Its
+worst path agrees with nextpnr's (10.48 ns on seed 4 against nextpnr's 95.40
+MHz). The causes fell into three kinds:
+
+- single nets of 8 to 10 ns: the capture core's one reset copy across the
+  core, the SDRAM read data flops' reset, one stride read-address select
+  shared by all 54 stride RAMs in three rows;
+- paths of five to nine LUTs with two or three 3 ns hops inside a unit
+  stretched between its pins and the middle of the die, above all the
+  parsers (150 to 350 endpoints per seed);
+- the request select between the four lookup slices, with the slices' valid
+  flags reaching the classifier's start and the select across 40 columns.
+
+Runs 12 to 15 took fixes of each kind: reset copies for every parser, port
+pair and core unit, and inside the capture core for each part; no reset on the
+SDRAM read data; copies of the stride read-address control for each group of
+tables; a classifier start from flops alone; interface paths of the parser and
+capture core from and to flops (their own run records); a bridge release from a
+flop; the register decode without a priority chain.
+
+| Run | Commit | core_clk | tx_clk | sdram_clk | bridge_clk | Failing endpoints |
+|---|---|---|---|---|---|---|
+| 11 | 0340765 | 86.9 to 95.4 | 129.1 to 133.5 | 111.9 to 134.9 | 95.7 to 109.4 | 727 to 1,249 |
+| 12 | 30c6ec2 | 90.2 to 101.1 | 120.8 to 132.0 | 121.3 to 138.9 | 103.3 to 113.1 | 629 to 986 |
+| 15 | c59f439 | 88.1 to 99.8 | 119.6 to 136.6 | 124.0 to 134.9 | 107.9 to 115.7 | 552 to 867 |
+
+Two placement boxes were tried and dropped. Boxes for the four parsers next to
+their ports (run 12a, commit 0340765) and a box of 22 by 14 tiles for the
+lookup slices and the request select (run 13, commit 4e7da90) each left three
+of four seeds with 1,000 to 1,800 overused wires after 50 to 75 router2
+iterations, rising, so the runs were stopped. Run 14 (commit 726e60f, the new
+parser, no box) left three seeds unrouted as well, and its routed seed failed
+core_clk on single reset nets of 10 ns into a parser and the capture core.
+Run 15, with the reset copies of c59f439, routed all four seeds again. We did
+not find what made run 14 harder to route.
