@@ -87,6 +87,10 @@ def main():
         print(f"## {run}")
         print()
         print(f"nextpnr exit status {status}")
+        note_path = os.path.join(run, "router.md")
+        if os.path.exists(note_path):
+            with open(note_path) as handle:
+                print(f"Router: {handle.read().strip()}")
         for error in errors:
             print(f"ERROR: {error}")
         for problem in problems:
