@@ -94,31 +94,32 @@ records are under `runs/`.
 
 ## Unit sizes
 
-Each unit synthesized alone at commit 145e827 with `python3 flow/unit_sizes.py`
+Each unit synthesized alone at commit 61d171d with `python3 flow/unit_sizes.py`
 (`runs/synth/units.md`). LUT sites are LUT4 + 2 x CCU2C + 6 x DPR16X4, which is
 nextpnr's count before packing. Packing adds about 7 % in carry cells.
 
 | Unit | RTL | LUT sites | Estimate | EBRs | Estimate |
 |---|---|--:|--:|--:|--:|
-| RGMII MAC with buffers and counters | `port_pair` less `port_tx`, x 4 | 8,808 | 16,000 | 24 | 24 |
-| Parser and timestamper, per pair | `parser`, x 4 | 7,124 | 5,600 | 4 | 4 |
-| Rule classifier | `classifier` | 3,549 | 9,500 | 74 | 72 |
-| Channel policer | `capture_policer` | 478 | 2,500 | 16 | 16 |
-| Inline forwarder, per pair | `port_tx`, x 8 | 3,808 | 4,800 | 16 | 16 |
-| Flow hash and queue distributor | `capture_core` less `capture_policer` | 8,425 | 3,000 | 2 | 2 |
-| SDRAM controller and queue rings | `ring_engine`, `sdram_ctrl` | 5,780 | 4,000 | 6 | 8 |
-| Bridge, register bus, statistics | `host_block`, `bridge_pins`, `safety_monitor` | 4,084 | 3,500 | 8 | 8 |
+| RGMII MAC with buffers and counters | `port_pair` less `port_tx`, x 4 | 8,728 | 16,000 | 24 | 24 |
+| Parser and timestamper, per pair | `parser`, x 4 | 7,608 | 5,600 | 4 | 4 |
+| Rule classifier | `classifier` | 3,824 | 9,500 | 74 | 72 |
+| Channel policer | `capture_policer` | 449 | 2,500 | 16 | 16 |
+| Inline forwarder, per pair | `port_tx`, x 8 | 3,960 | 4,800 | 16 | 16 |
+| Flow hash and queue distributor | `capture_core` less `capture_policer` | 8,596 | 3,000 | 2 | 2 |
+| SDRAM controller and queue rings | `ring_engine`, `sdram_ctrl` | 5,864 | 4,000 | 6 | 8 |
+| Bridge, register bus, statistics | `host_block`, `bridge_pins`, `safety_monitor` | 4,061 | 3,500 | 8 | 8 |
 | 1PPS time base | `time_base` | 512 | 600 | 0 | 0 |
-| Sum of the units | | 42,568 | 49,500 | 150 | 150 |
-| Whole design | `probe_top` | 41,507 | 49,500 | 150 | 150 |
+| Sum of the units | | 43,602 | 49,500 | 150 | 150 |
+| Whole design | `probe_top` | 42,787 | 49,500 | 150 | 150 |
 
 The large differences have plain causes, read from the synthesis. The MAC,
 classifier and policer came in well under their estimates because their
 storage is in block RAM rather than logic. The flow hash and distributor row
-holds the eight capture readers, their decision FIFOs and the merge (about
-5,970 LUT sites), which the plan has no row for; the hash and distributor alone
-are 2,549 against 3,000. The parser carries its runt-verdict and event queues
-in distributed RAM, and the ring engine its per-queue fields.
+holds the eight capture readers, their decision FIFOs, the merge and its feed
+FIFO, which the plan has no row for; at commit 145e827 the hash and
+distributor alone were 2,549 against 3,000. The parser carries its
+runt-verdict and event queues in distributed RAM and, since its timing rework,
+a register stage on every port, and the ring engine its per-queue fields.
 
 ## Known issues
 
@@ -131,10 +132,13 @@ Each has its reason. A test that fails stays in and is listed here.
    congestion worse, so run 10 did not route. The causes and the next step are
    in `runs/pnr/grade8.md`. The bitstream, the routed crossing report and the hold
    bound of the final RTL are therefore not produced.
-2. A receive reset flushes the records that its capture buffer has published
-   and the core has not yet read, and no counter sees them. The case
-   capture_domain_resets fails on it (CAPTURE_OVERRUNS of port 1 is 1, the
-   runner expects 4 to 8). Interface, Drop points, states the loss.
+2. A receive reset's lost captures are counted by decision once the port has
+   left reset, so a read during the hold sees the old CAPTURE_OVERRUNS. A
+   frame whose header was still in the header FIFO at the reset gets no
+   decision and counts in no capture counter, and one cut before its lookup
+   counts only in RX_ABORTS. A frame whose copy was abandoned and whose
+   decision is still queued at a receive reset counts in both CAPTURE_DROPS
+   and CAPTURE_OVERRUNS.
 3. nextpnr-ecp5 times hold only between registers of one clock, with the
    largest wire delays and no delay on the primary clock network. `make pnr`
    adds a least-delay hold bound from the SDF (`flow/hold_bound.py`) with an
@@ -158,19 +162,20 @@ Each has its reason. A test that fails stays in and is listed here.
    bits). That mapping never uses the output register, so the output register
    of the classifier's and the policer's block RAMs is read by our own model
    alone.
-8. The capture core reaches 136.5 to 166.4 MHz out of context at grade 8 on
-   four seeds against the 167 MHz margin target (the merge's free of the pipe
-   entry), and port_pair 166.4 MHz on one of four seeds (the forward FIFO's
-   level path).
-9. The Murphi pipeline model follows the ring engine's cycle before its last
-   re-pipelining. The delayed write pointer and publish entry and the burst
-   chosen three cycles ahead are not modeled, and a hand-made copy covering
-   the rest is not part of `make model`. P5 (return register overrun) is
-   unreachable in the models and watched by an assertion in the RTL, not
-   proven at full size. The release register added last before the free-list
-   write (one more cycle before a freed page reaches the free list) is not in
-   the models either. The message model and its liveness replay take 118 s
-   and 152 s of their 300 s limit on 15 threads.
+8. Out of context at grade 8, port_pair reaches 165.2 and 166.5 MHz on two
+   seeds of four (tx_clk, the forward buffer into the transmitter's read
+   stage) against the 167 MHz margin, with the port files of commit 075c7bd.
+   The capture core meets it (179.6 to 193.8 MHz with the flush count), as do
+   the parser (205.9 to 227.1) and the ring engine (178.8 to 187.0). A
+   capture grant in the cycle its port's reset is first seen has no directed
+   case, and the capture testbench never reaches the feed FIFO's worst fill.
+9. The Murphi pipeline model follows the ring engine as built, answer flags
+   included. Its drain check with two units of staging takes 423 s and is run
+   by hand, so `make model` proves the drain with one unit. P5 (return
+   register overrun) is unreachable in the models and watched by an assertion
+   in the RTL, not proven at full size. The model lets a read return one
+   cycle after it is issued, sooner than the RTL can, and does not check
+   round-robin fairness.
 10. A runt's snap length and channel are taken two to four cycles after its
     verdict, so a commit in that window can pair one bank's capture bit with
     the other bank's snap and channel.
@@ -193,7 +198,7 @@ Each has its reason. A test that fails stays in and is listed here.
     quantization, so they need no correction (I/O timing document).
 15. The crossing report measures routed net delay into each synchronizer. The
     spread of receive clock insertion between ports is an assumed 1.0 ns.
-16. The parser of one pair uses 1,781 LUT sites against the plan's 1,400, and
+16. The parser of one pair uses 1,902 LUT sites against the plan's 1,400, and
     the capture readers and merge (about 5,970 LUT sites) have no row in the
     plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
 17. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
