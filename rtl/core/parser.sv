@@ -94,7 +94,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][3:0][7:0]  threshold_less;
     logic [3:0][7:0]       s1_less;
     logic [15:0]           s1_high;
-    logic                  s1_open;
+    logic                  s1_data_open;
     logic                  turn;
     logic [1:0]            go_data;
     logic [1:0]            go_control;
@@ -206,7 +206,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         s1_at            <= head_at[turn];
         s1_less          <= threshold_less[turn];
         s1_high          <= prev_high[turn];
-        s1_open          <= in_frame[turn] && !count[turn][7];
+        s1_data_open     <= hdr_word[turn].kind == HDR_DATA && in_frame[turn] && !count[turn][7];
         s1_stale         <= stale[turn];
     end
 
@@ -237,7 +237,7 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     assign is_sof     = s1_valid && s1_kind == HDR_SOF;
     assign is_data    = s1_valid && s1_kind == HDR_DATA;
     assign is_eof     = s1_valid && s1_kind == HDR_EOF;
-    assign data_taken = is_data && s1_open;
+    assign data_taken = s1_valid && s1_data_open;
     assign s1_bad     = eof.runt || eof.rx_er || eof.aborted;
 
     // Key decisions, registered one cycle after the context they follow. The fit flags are
