@@ -219,3 +219,30 @@ def test_io_timing_fails_on_a_design_without_rgmii_cells(tmp_path):
                              "--routed", str(routed), "--grade", "8"], capture_output=True, text=True)
     assert result.returncode == 1
     assert "does not drive exactly one global buffer" in result.stdout
+
+
+def setup_paths(tmp_path, text):
+    path = tmp_path / "probe.sdf"
+    path.write_text(text)
+    return subprocess.run([sys.executable, str(ROOT / "flow/setup_paths.py"), str(path)],
+                          capture_output=True, text=True)
+
+
+def test_setup_paths_passes_short_paths(tmp_path):
+    result = setup_paths(tmp_path, SDF.format(wire=300))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "2 same-clock endpoints, 0 with negative setup slack" in result.stdout
+
+
+def test_setup_paths_takes_the_largest_wire_delay(tmp_path):
+    # 9 ns of routing into b.M misses the 8 ns period
+    result = setup_paths(tmp_path, SDF.format(wire=9000))
+    assert result.returncode == 1
+    assert "1 with negative setup slack" in result.stdout
+    assert "| clk | b | 1 |" in result.stdout
+    assert "9.00  b/M" in result.stdout
+
+
+def test_setup_paths_fails_on_an_sdf_without_timing_checks(tmp_path):
+    result = setup_paths(tmp_path, SDF.format(wire=300).replace("SETUPHOLD", "WIDTH"))
+    assert result.returncode != 0
