@@ -8,7 +8,7 @@ mkdir -p "$out"
 # router2's timing-driven rip-up does not stop while an arc still fails its
 # slack, so a seed that runs past the limit is routed again without it, from
 # the same seed and so the same placement, to give its figures.
-limit=${PNR_RIPUP_LIMIT:-2700}
+limit=${PNR_RIPUP_LIMIT:-2100}
 rm -f "$out/router.md"
 status=0
 timeout "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \

@@ -79,7 +79,9 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
 
     // Word selection
     logic                  s1_valid;
-    logic [1:0]            s1_read;
+    logic                  s1_sof;
+    logic                  s1_eof;
+    logic                  s1_taken;
     logic                  s1_port;
     hdr_kind_e             s1_kind;
     logic [31:0]           s1_data;
@@ -94,7 +96,6 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][3:0][7:0]  threshold_less;
     logic [3:0][7:0]       s1_less;
     logic [15:0]           s1_high;
-    logic                  s1_data_open;
     logic                  turn;
     logic [1:0]            go_data;
     logic [1:0]            go_control;
@@ -153,19 +154,24 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end
     end
 
-    // The read strobes are registered as they are and combined after the flops, which keeps the
-    // FIFO's head word two LUT levels from s1.
+    // The word's kind is decoded into the s1 flags as it is taken, so the start, end and data
+    // decisions behind s1 leave from flops. The routed design had missed core_clk by 0.1 ns on
+    // the decode after the flops.
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            s1_read <= '0;
-            s1_port <= 1'b0;
+            s1_valid <= 1'b0;
+            s1_sof   <= 1'b0;
+            s1_eof   <= 1'b0;
+            s1_taken <= 1'b0;
+            s1_port  <= 1'b0;
         end else begin
-            s1_read <= hdr_read;
-            s1_port <= turn;
+            s1_valid <= |hdr_read;
+            s1_sof   <= |hdr_read && hdr_word[turn].kind == HDR_SOF;
+            s1_eof   <= |hdr_read && hdr_word[turn].kind == HDR_EOF;
+            s1_taken <= |hdr_read && hdr_word[turn].kind == HDR_DATA && in_frame[turn] && !count[turn][7];
+            s1_port  <= turn;
         end
     end
-
-    assign s1_valid = |s1_read;
 
     // Stale headers. A port whose header FIFO has not run empty for STALE_CYCLES may hold an
     // SOF whose 8-bit stamp sample has wrapped. Every word in the FIFO was written after the
@@ -206,7 +212,6 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         s1_at            <= head_at[turn];
         s1_less          <= threshold_less[turn];
         s1_high          <= prev_high[turn];
-        s1_data_open     <= hdr_word[turn].kind == HDR_DATA && in_frame[turn] && !count[turn][7];
         s1_stale         <= stale[turn];
     end
 
@@ -234,10 +239,10 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     assign sof        = s1_data;
     assign eof        = s1_data;
     assign s1_reach   = s1_reach_by_size[s1_last];
-    assign is_sof     = s1_valid && s1_kind == HDR_SOF;
+    assign is_sof     = s1_sof;
     assign is_data    = s1_valid && s1_kind == HDR_DATA;
-    assign is_eof     = s1_valid && s1_kind == HDR_EOF;
-    assign data_taken = s1_valid && s1_data_open;
+    assign is_eof     = s1_eof;
+    assign data_taken = s1_taken;
     assign s1_bad     = eof.runt || eof.rx_er || eof.aborted;
 
     // Key decisions, registered one cycle after the context they follow. The fit flags are
