@@ -7,8 +7,8 @@ export PYTHONPATH := $(CURDIR)/python
 BUILD       := build
 TOP         := probe_top
 LPF         := constraints/probe.lpf
-SEED        := 1
-OTHER_SEEDS := 2 3 4
+SEED        := 5
+OTHER_SEEDS := 2 10 14
 GRADE       ?= 8
 
 RTL_PKG     := rtl/pkg/probe_pkg.sv $(sort $(filter-out rtl/pkg/probe_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))

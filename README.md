@@ -29,7 +29,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route at speed grade 8 on the committed seed (1) and seeds 2 to 4 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
+| `make pnr` | full-device place and route at speed grade 8 on the committed seed (5) and seeds 2, 10 and 14 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
 | `python3 flow/setup_paths.py SDF` | every failing same-clock endpoint of a routed seed, grouped by unit, with the worst path of each group |
 | `make pnr7` | the same at speed grade 7 |
 | `make coverage` | every top-level case with line coverage, failing under 90 % of the RTL's lines |

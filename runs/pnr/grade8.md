@@ -130,13 +130,6 @@ it):
 time-count copies: 8, worst bit skew 0.58 ns
 ```
 
-![placement, run 6 seed 1](grade8-run6-seed1.png)
-
-One colour per unit, drawn by `flow/placement_png.py`: pair 0 green (left),
-pair 1 blue (top left), pair 2 orange (bottom right), pair 3 purple (top
-right), the classifier magenta, the host side olive, I/O and top-level cells
-cyan, and units under 2 % of the cells red.
-
 ## Before and after
 
 | Run | Commit | core_clk, best to worst seed | tx_clk | Cause addressed |
@@ -216,15 +209,6 @@ request mux out of the block by exporting the request the classifier already
 registers, and let the placer spread the classifier (a lower HeAP density for
 that region, or a looser placement of the parsers' register slices).
 
-![placement, run 9 seed 2](grade8-run9-seed2.png)
-
-One colour per unit, drawn by `flow/placement_png.py` from the routed seed 2 of
-run 9: pair 0 green, pair 1 blue, pair 2 orange, pair 3 purple, the capture
-core magenta, the classifier olive, the host side teal, the ring engine brown,
-the SDRAM controller maroon, I/O and top-level cells cyan, and units under 2 %
-of the cells red.
-
-
 ## Runs 11 to 15: fixed block RAM sites
 
 A placement-only run of commit 74a066c's RTL (`--no-route`) showed why the
@@ -293,3 +277,120 @@ parser, no box) left three seeds unrouted as well, and its routed seed failed
 core_clk on single reset nets of 10 ns into a parser and the capture core.
 Run 15, with the reset copies of c59f439, routed all four seeds again. We did
 not find what made run 14 harder to route.
+
+## Runs 15t to 18: timing-driven placement and routing
+
+Seeds 2 and 3 of run 15 came within 2 ns of the period on a few hundred
+endpoints, and almost every failing path had one or two routing hops of 3 to
+6 ns on an otherwise short path. HeAP weighs a net by its criticality only ten
+times its wirelength by default, and router2 routes for congestion without
+ripping up a routed arc that fails its slack. Run 15t placed and routed the
+netlist of run 15 with `--placer-heap-timingweight 30` and `--tmg-ripup`:
+seeds 2 and 3 reached 123.6 and 124.2 MHz on core_clk with 5 failing endpoints
+each, against 98.6 and 88.1 MHz and 607 and 867 endpoints with the defaults.
+The two options were applied together and not measured apart.
+
+router2's rip-up does not stop while an arc still fails its slack. Seeds 1 and
+4 of run 15t were still ripping up after 700 iterations with 30 and 66 arcs
+failing, and in runs 16 to 19 about half the seeds diverged, with overuse and
+failing arcs both rising. Those seeds were stopped by hand in runs 15t to 18.
+`flow/pnr.sh` now stops the rip-up after 35 minutes and routes the seed again
+without it, from the same placement, so that every seed reports its figures.
+
+| Run | Commit | Seeds that finished the rip-up | core_clk of those seeds, MHz | Worst slack, ns | Other clocks |
+|---|---|---|---|---|---|
+| 15t | c59f439 | 2, 3 of 4 | 123.6, 124.2 | -0.09, -0.05 | met |
+| 16 | ffecda8 | 2, 3 of 4 | 123.7, 124.0 | -0.09, -0.06 | met |
+| 17 | 61d171d | 2, 3, 4 of 4 | 123.7, 123.1, 123.9 | -0.08, -0.12, -0.07 | met |
+| 18 | 0d9a351 | 2, 3, 6 of 8 | 123.9, 125.3, 124.0 | -0.07, met, -0.06 | met |
+
+The near misses of runs 16 to 18 were a handful of endpoints each, most of them
+in the parser's decode of the word it has just taken (the word's kind and the
+frame's open state into the data, start and end decisions, five LUTs with a
+2 ns hop) and in the classifier's request select. Commit 0d9a351 folded the
+data decision into one flag and run 18's seed 3 met every clock. Its seeds 2
+and 6 still missed by 0.07 and 0.06 ns on the start decision, which commit
+d8a6c48 decodes into flags of its own as the word is registered.
+
+Run 18 seed 3, every clock met (`flow/pnr_summary.py`):
+
+```
+nextpnr exit status 0
+nextpnr hold violations: 0
+hold_bound: 101694 same-clock endpoints on 13 clocks, least routing delays, margin 0.10 ns: 0 under the margin (exit 0)
+io_timing: 0 I/O problems (exit 0)
+| $glbnet$core_clk | 125.3 | 125.0 | yes |
+| $glbnet$tx_clk | 129.2 | 125.0 | yes |
+| $glbnet$sdram_clk_int | 152.6 | 125.0 | yes |
+| $glbnet$bridge_clk$TRELLIS_IO_IN | 111.5 | 100.0 | yes |
+| $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 141.7 | 125.0 | yes |
+```
+
+## Run 19: the release candidate, 20 seeds
+
+Commit d8a6c48, `flow/pnr.sh` on seeds 1 to 20 side by side (eight, then
+twelve) with the flow as committed, and the figures read with
+`flow/pnr_summary.py` and `flow/setup_paths.py`. Seed 5 met every clock,
+passed the hold bound and the I/O timing check, and packed. Seven more seeds
+finished the rip-up and missed by 0.02 to 0.15 ns on 1 to 21 endpoints
+each, each time on a different path (the classifier's request select, its
+bank-idle count, a stride table read, the parser's start decision, and on two
+seeds the bridge's record-request plan in host_link). The other twelve were
+stopped by hand after 45 to 480 router2 iterations, ten of them with overuse
+and failing arcs rising, two with 3 and 11 arcs failing and no overuse.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | Failing endpoints |
+|---|---|---|---|---|---|
+| 5 | 125.2 | 141.3 | 132.7 | 103.0 | 0, hold bound and I/O checks pass |
+| 2 | 124.2 | 126.5 | 153.3 | 101.7 | 3 |
+| 10 | 124.2 | 143.1 | 130.1 | 106.4 | 1 |
+| 13 | 124.7 | 131.8 | 139.7 | 99.5 | 3 |
+| 14 | 124.1 | 135.7 | 132.7 | 106.9 | 1 |
+| 17 | 123.9 | 130.3 | 139.3 | 103.3 | 3 |
+| 19 | 124.5 | 130.8 | 150.1 | 98.8 | 3 |
+| 20 | 122.6 | 134.9 | 149.1 | 103.7 | 21 |
+
+The receive clocks met on every finished seed (140.9 MHz and up on seed 5).
+The Makefile now names seed 5 as the committed seed and 2, 10 and 14 as the
+others, so `make pnr` reproduces one seed that meets and three that miss.
+Every clock is met on the committed seed and on none of the three others, so
+the rule of a second seed is not met.
+
+Seed 5 (`flow/pnr_summary.py`):
+
+```
+nextpnr exit status 0
+nextpnr hold violations: 0
+hold_bound: 101706 same-clock endpoints on 13 clocks, least routing delays, margin 0.10 ns: 0 under the margin (exit 0)
+io_timing: 0 I/O problems (exit 0)
+| TRELLIS_COMB | 45709 | 83640 |
+| $glbnet$core_clk | 125.2 | 125.0 | yes |
+| $glbnet$sdram_clk_int | 132.7 | 125.0 | yes |
+| $glbnet$tx_clk | 141.3 | 125.0 | yes |
+| $glbnet$bridge_clk$TRELLIS_IO_IN | 103.0 | 100.0 | yes |
+```
+
+Crossing report of seed 5 (`flow/crossing_report.py`):
+
+```
+413 synchronizers, 1344 bits, 0 over their bound
+| u_capture.port_reset_sync | 8 | 4.36 | 2.55 | - | yes |
+time-count copies: 8, worst bit skew 2.10 ns
+time-count paths over 8 ports: 1.14 to 3.24 ns, with 1.0 ns assumed receive clock spread 3.10 ns against 4.0 ns, yes
+```
+
+![placement, run 19 seed 5](grade8-run19-seed5.png)
+
+One colour per unit, drawn by `flow/placement_png.py` from the routed seed 5:
+pair 0 green, pair 1 blue, pair 2 orange, pair 3 purple, the capture core
+magenta, the classifier olive, the host side teal, the ring engine brown, the
+SDRAM controller maroon, I/O and top-level cells cyan, and units under 2 % of
+the cells red. The classifier's tables sit in the EBR rows at the bottom, and
+the rows below Y 72 stay nearly empty.
+
+What is left: the core_clk margin is about 0.2 % on the seed that meets, and
+the near misses fall on a different endpoint each time, so a second seed
+needs either more margin on those paths or a router whose rip-up converges.
+The host_link record-request plan is seven LUTs deep behind the ring's request
+FIFO, and the classifier's request select still crosses between the four
+slices in one cycle.
