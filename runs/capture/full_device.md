@@ -37,3 +37,20 @@ so do the CI top-level cases (1,128 checks).
 Not checked: the grant-in-reset path has no directed case, and the feed FIFO's
 threshold passes one looser than needed, so the testbench never reaches its
 worst-case fill.
+
+## With the receive flush count
+
+The readers' count of decisions lost to a receive reset (commit 075c7bd) was
+timed the same way, on commit 783d4c9 with the changed files, at 167 MHz:
+
+| Seed | 783d4c9 | With the flush count |
+|--:|--:|--:|
+| 1 | 186.64 MHz | 189.65 MHz |
+| 2 | 189.04 MHz | 191.75 MHz |
+| 3 | 179.37 MHz | 193.80 MHz |
+| 4 | 189.18 MHz | 179.63 MHz |
+
+The capture core grew to 5,394 LUT4, 801 CCU2C and 6,060 flops. Endpoint slack
+at 5.988 ns on the routed runs kept the new flags (found_old_decision,
+head_before, old_popped) 1.6 to 2.4 ns clear, so no worst path runs through
+the new logic.
