@@ -57,7 +57,9 @@ run that covers the row, and Verification gives its result.
        reset answers IN_RESET at once.
      - Top-level cases "DR-03 reset of each domain with an access in the first
        cycle after release" and "DR-03 watchdog expiry and recovery without
-       reconfiguration".
+       reconfiguration", and capture_domain_resets, which resets each domain
+       alone while capture runs and checks that every lost capture is counted
+       (passing since commit 075c7bd).
    * - DR-04
      - critical
      - Rule 0 drops source 0.0.0.0/8. An ARP frame presented its missing

@@ -23,3 +23,12 @@ the floor was wrong by the arithmetic and is now 6,000. Every record check passe
 in that run. The whole-probe 100 ms stall (dr12_host_stall_full) was not run,
 because at this speed it needs about eight hours; the 100 ms stall runs on the
 capture back end alone (full_length.md).
+
+## Rerun on the RTL that closes timing
+
+`python3 tb/run_case.py capture_rate_full` on commit d2415dd (the RTL of
+d8a6c48, after the capture core's timing rework and the receive flush count)
+passed 35 checks and none failed. The host took 383,736 words of records in
+10,000.7 us, 1.23 Gb/s, and all 6,504 records matched the model in queue
+order, with every drop counter at 0. The worst first byte in to first byte out
+was 1,340 ns. The run simulated 10.26 ms in 397 s of wall clock.

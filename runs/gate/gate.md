@@ -162,3 +162,11 @@ ports read twice. `make four-state` printed "PASS four-state: DONE 40.0 us
 simulated, 0 failures". Neither run contains a capture case, because the
 capture checks read signals inside the design that the flat netlist does not
 keep.
+
+## Rerun on the RTL that closes timing
+
+`make gate` on commit d2415dd (the RTL of d8a6c48) passed 57 checks, failed
+none and skipped the same three lookup-log checks: line_rate_short with a
+worst latency of 1,337 ns and errors with 1,215 ns. The block RAM reading
+passed for every mapped shape, and the output register of the RAMs that use it
+is again read by our model alone.
