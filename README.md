@@ -56,42 +56,42 @@ Runs outside CI:
 
 ## Status
 
-The RTL last changed at commit b483ef4 (pipelined classifier table writes),
-after the reset copies (d9d36d2) and the ring engine's register stages. Figures
-from earlier commits are marked with theirs: the RTL between 2be427b and the
-last change differs only by those timing fixes, whose unit testbenches and the
-CI cases passed again at a2de1b1. Every figure below names its run, and the run
-records are under `runs/`.
+The RTL last changed at commit d8a6c48 (the parser's s1 flags), the last of
+the timing fixes that followed the full-device runs of this round. Figures
+from earlier commits are marked with theirs. Every figure below names its run,
+and the run records are under `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 10 min 8 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 255 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit a2de1b1 |
-| Top-level cases against the model | 1,337 checks pass over 37 runs, 2 fail (known issue 2) | `make coverage` at commit 2be427b |
-| RTL line coverage of the top-level cases | 96.4 % (4,004 of 4,153 lines) against 90 % | same run |
-| First byte in to first byte out | worst 1,335 ns against 2 us, every case | same run |
+| CI on a clean clone with an empty HOME | CI_FIGURE | `.ci/run` at commit CI_COMMIT |
+| Top-level cases against the model | 1,374 checks pass over 35 cases, none fail | `make coverage` at commit 0d9a351; the parser change of d8a6c48 passed the CI cases (1,128 checks) and the parser unit testbench |
+| RTL line coverage of the top-level cases | 96.7 % (4,312 of 4,461 lines) against 90 % | same run |
+| First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
-| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model | `python3 tb/run_case.py capture_rate_full` at commit bf76701, `runs/capture/rate_full.md` |
-| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,056 records, none lost, drain in 333.9 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 2be427b, `runs/capture/full_length.md` |
+| Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
+| Every clock at speed grade 8 on one seed | seed 5: core_clk 125.2, tx_clk 141.3, sdram_clk 132.7, bridge_clk 103.0, receive clocks 140.9 MHz and up; hold bound and I/O timing pass; 0 crossings over their bound | run 19 at commit d8a6c48, `runs/pnr/grade8.md` |
+| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` at commit d2415dd (RTL of d8a6c48), `runs/capture/rate_full.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,056 records, none lost, drain in 333.9 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 2be427b, before the ring engine's N1 fix and the capture ready from the FIFO level, not rerun; `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
+| Out-of-context margin of a third | capture core 179.6 to 193.8 MHz, parser 205.9 to 227.1, ring engine 178.8 to 187.0, against 167 | `flow/ooc.sh`, `runs/capture/full_device.md`, `runs/parser/ooc.md`, `runs/model/murphi.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit a2de1b1 |
-| Capture-queue protocol and bridge write offers | all three models pass, drain proved without resets, every counterexample replays | `make model` at commit 319031b, `runs/model/murphi.md` |
+| Planted faults | MUTANT_FIGURE | `make mutants` in the CI run at commit CI_COMMIT |
+| Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `formal/murphi/run.sh` at commit 132c00f, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
-| Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit 2be427b with the harness fixes of d784430, `runs/gate/gate.md` |
-| No unknown control output after reset, four-state | none in 40 us | `make four-state`, same commits |
+| Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit d2415dd (RTL of d8a6c48), `runs/gate/gate.md` |
+| No unknown control output after reset, four-state | FOUR_FIGURE | `make four-state`, same commit |
 | Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built
 
 | Item | State |
 |---|---|
-| Every clock at speed grade 8 with the capture path | not met. Run 9 (commit d784430) routed seeds 2 and 4 only: core_clk 91.1 and 95.0 MHz, tx_clk 72.0 and 123.7, sdram_clk 100.6 and 116.8, bridge_clk 84.4 and 76.1; receive clocks 135.5 and up; no hold violation. Run 10 on the final RTL did not route (5,553 to 10,587 overused wires at the classifier after 14 to 30 iterations). `make pnr`, `runs/pnr/grade8.md` |
+| Every clock at speed grade 8 on the committed seed and one other | not met. Run 19 (commit d8a6c48, 20 seeds): seed 5 meets every clock; seven other seeds finished and missed by 0.02 to 0.15 ns on 1 to 21 endpoints (core_clk 122.6 to 124.7 MHz, and bridge_clk 98.8 and 99.5 on two of them); twelve were stopped with router2's timing-driven rip-up not converging. `make pnr` runs seeds 5, 2, 10 and 14. `runs/pnr/grade8.md` |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
-| Out-of-context margin of a third | capture core 136.5 to 166.4 MHz against 167 (`flow/ooc.sh`, commit 6e345b7), port pair 166.4 MHz on one seed of four |
-| Every lost capture counted | a receive reset flushes published, unread records uncounted (known issue 2) |
+| Out-of-context margin of a third, port pair | 165.2 and 166.5 MHz on two seeds of four (known issue 8) |
 
 ## Unit sizes
 
@@ -126,13 +126,17 @@ a register stage on every port, and the ring engine its per-queue fields.
 
 Each has its reason. A test that fails stays in and is listed here.
 
-1. Place and route at grade 8 is not met with the capture path. The classifier
-   block is congested: the static placer's placement and router1 did not route
-   at all, HeAP with router2 routed two seeds of four (run 9) that miss core_clk,
-   tx_clk, sdram_clk and bridge_clk, and the timing fixes that followed made the
-   congestion worse, so run 10 did not route. The causes and the next step are
-   in `runs/pnr/grade8.md`. The bitstream, the routed crossing report and the hold
-   bound of the final RTL are therefore not produced.
+1. Place and route at grade 8 meets every clock on one seed of twenty (run
+   19, seed 5) with a core_clk margin of 0.2 %, and the other seeds that
+   finish miss by 0.02 to 0.15 ns, each on a different endpoint. router2's
+   timing-driven rip-up does not stop while an arc fails its slack and
+   diverged on about half the seeds, so `flow/pnr.sh` stops it after 35
+   minutes and routes again without it. The HeAP timing weight of 30 and the
+   rip-up were adopted together and not measured apart. Placement boxes for
+   the parsers and for the lookup slices made routing diverge and were
+   dropped, and we did not find what made run 14 harder to route. The
+   host_link record-request plan (seven LUTs behind the ring's request FIFO)
+   and the classifier's request select are the paths to shorten next.
 2. A receive reset's lost captures are counted by decision once the port has
    left reset, so a read during the hold sees the old CAPTURE_OVERRUNS. A
    frame whose header was still in the header FIFO at the reset gets no
@@ -223,3 +227,10 @@ Each has its reason. A test that fails stays in and is listed here.
 24. Board facts to confirm before the pinout is frozen: one DQM for all SDRAM
     lanes, strapped bridge pins, bank 8's dual-purpose pins as user I/O, and a
     bridge chip that allows rd_n low while rxf_n is high.
+25. The parser's runt ordering rests on two bounds, classifier results at
+    least 8 cycles apart and at most 7 runts per port, which simulation
+    assertions watch and no proof covers. The parser's stamp history reads its
+    block RAM through the classifier's RAM wrapper
+    (`rtl/classifier/classifier_ram.sv`).
+26. `tb/full/run.sh` has no build-folder option and clears its own folder
+    under `build/` on every run.
