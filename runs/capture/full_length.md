@@ -163,3 +163,19 @@ short run passes with it.
 The credit fault passed at first, because a window of 65,536 words per queue
 outlasted the whole short run. The window is now 8,192 words, which runs out
 within about 1.3 ms of the end of the stall.
+
+## Rerun on the RTL that closes timing
+
+`tb/full/run.sh --full` on commit d2415dd (the RTL of d8a6c48, with the ring
+engine's N1 fix and the capture ready from the FIFO level) passed every
+scenario in 12 minutes of wall clock:
+
+| Scenario | Records offered | Delivered | Figures |
+|---|--:|--:|---|
+| stall, mix, 100 ms | 374,230 | 374,230 | drain 334.1 ms, 48.72 M words/s at the host, occupancy peak 3,749,578 words (44.7 % of the SDRAM) |
+| rate_mix, 20 ms | 18,564 | 18,564 | 1.200 Gb/s offered and delivered |
+| rate_small, 20 ms | 41,251 | 41,251 | 1.200 Gb/s offered and delivered |
+
+During the drain the SDRAM moved 0.690 words per cycle (0.300 written, 0.390
+read) and the controller refused a write in 2.8 % of cycles and a read in
+1.6 %.
