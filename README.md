@@ -65,7 +65,7 @@ and the run records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | CI_FIGURE | `.ci/run` at commit CI_COMMIT |
+| CI on a clean clone with an empty HOME | green in 10 min 38 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 258 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit eb07fd4 |
 | Top-level cases against the model | 1,374 checks pass over 35 cases, none fail | `make coverage` at commit 0d9a351; the parser change of d8a6c48 passed the CI cases (1,128 checks) and the parser unit testbench |
 | RTL line coverage of the top-level cases | 96.7 % (4,312 of 4,461 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
@@ -73,15 +73,15 @@ and the run records are under `runs/`.
 | Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
 | Every clock at speed grade 8 on one seed | seed 5: core_clk 125.2, tx_clk 141.3, sdram_clk 132.7, bridge_clk 103.0, receive clocks 140.9 MHz and up; hold bound and I/O timing pass; 0 crossings over their bound | run 19 at commit d8a6c48, `runs/pnr/grade8.md` |
 | Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` at commit d2415dd (RTL of d8a6c48), `runs/capture/rate_full.md` |
-| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,056 records, none lost, drain in 333.9 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 2be427b, before the ring engine's N1 fix and the capture ready from the FIFO level, not rerun; `runs/capture/full_length.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,230 records, none lost, drain in 334.1 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit d2415dd (RTL of d8a6c48), `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Out-of-context margin of a third | capture core 179.6 to 193.8 MHz, parser 205.9 to 227.1, ring engine 178.8 to 187.0, against 167 | `flow/ooc.sh`, `runs/capture/full_device.md`, `runs/parser/ooc.md`, `runs/model/murphi.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | MUTANT_FIGURE | `make mutants` in the CI run at commit CI_COMMIT |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit eb07fd4 |
 | Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `formal/murphi/run.sh` at commit 132c00f, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit d2415dd (RTL of d8a6c48), `runs/gate/gate.md` |
-| No unknown control output after reset, four-state | FOUR_FIGURE | `make four-state`, same commit |
+| No unknown control output after reset, four-state | none in 40 us | `make four-state`, same commit |
 | Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built
