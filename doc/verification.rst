@@ -307,7 +307,7 @@ design (a budget that admitted too few records, a run ending before the backlog
 left, and records lost at a core reset judged by a fixed margin instead of by
 reader order).
 
-On the RTL that closes timing at grade 8 (commit 0d9a351), the same coverage
+On commit 0d9a351, one seed of which met every clock at grade 8, the same coverage
 run printed 1,374 passed and 0 failed over 35 cases in 3 min 7 s on 6 jobs,
 with line coverage of ``rtl/`` at 96.7 % (4,312 of 4,461 lines). The least
 covered files are ring_registers (82 %), classifier_encode (83 %) and
