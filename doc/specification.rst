@@ -528,10 +528,10 @@ Total                                                                         1,
 The margin to the 2 us limit is 368 ns. Two details move the header end
 later: the parser counts a field as present only when the four FCS bytes
 after it have also arrived, so the worst key completes at byte 86, and the
-register slice in front of the classifier adds one cycle. The top-level case
-dr13_worst_header measures the whole path on every frame, with worst headers
-on all eight ports at once, and gave 1,527 ns at worst (run of
-``tb/run_case.py --all`` at commit 07774fe). The queueing term cannot grow beyond
+two register slices in front of the classifier add two cycles. The top-level
+case dr13_worst_header measures the whole path on every frame, with worst
+headers on all eight ports at once, and gave 1,533 ns at worst (coverage run
+of ``tb/run_case.py --all`` at commit 0d9a351). The queueing term cannot grow beyond
 seven lookups. Each port produces at most one header per 79 cycles, while the
 classifier clears eight in 64, so no port ever has two headers waiting. A frame
 that waits behind a longer one on transmit has already waited the same decision
