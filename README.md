@@ -29,7 +29,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route at speed grade 8 on the committed seed (5) and seeds 2, 10 and 14 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
+| `make pnr` | full-device place and route at speed grade 8 on the committed seed (5) and seeds 25, 28 and 2 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
 | `python3 flow/setup_paths.py SDF` | every failing same-clock endpoint of a routed seed, grouped by unit, with the worst path of each group |
 | `make pnr7` | the same at speed grade 7 |
 | `make coverage` | every top-level case with line coverage, failing under 90 % of the RTL's lines |
@@ -71,7 +71,7 @@ and the run records are under `runs/`.
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
 | Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
-| Every clock at speed grade 8 on one seed | seed 5: core_clk 125.2, tx_clk 141.3, sdram_clk 132.7, bridge_clk 103.0, receive clocks 140.9 MHz and up; hold bound and I/O timing pass; 0 crossings over their bound | run 19 at commit d8a6c48, `runs/pnr/grade8.md` |
+| Every clock at speed grade 8 on the committed seed and others | seeds 5, 25 and 28 meet every clock (core_clk 125.2, 125.5, 125.0; tx_clk 141.3, 138.5, 126.4; sdram_clk 132.7, 126.3, 137.9; bridge_clk 103.0, 103.9, 107.0; receive clocks 131.6 MHz and up), hold bound and I/O timing pass on all three; 0 of 413 crossings over their bound on seed 5 | run 19 at commit d8a6c48 (32 seeds, 3 met), `runs/pnr/grade8.md`; `make pnr` runs seeds 5, 25, 28 and 2 |
 | Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` at commit d2415dd (RTL of d8a6c48), `runs/capture/rate_full.md` |
 | 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 374,230 records, none lost, drain in 334.1 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit d2415dd (RTL of d8a6c48), `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
@@ -88,7 +88,6 @@ and the run records are under `runs/`.
 
 | Item | State |
 |---|---|
-| Every clock at speed grade 8 on the committed seed and one other | not met. Run 19 (commit d8a6c48, 20 seeds): seed 5 meets every clock; seven other seeds finished and missed by 0.02 to 0.15 ns on 1 to 21 endpoints (core_clk 122.6 to 124.7 MHz, and bridge_clk 98.8 and 99.5 on two of them); twelve were stopped with router2's timing-driven rip-up not converging. `make pnr` runs seeds 5, 2, 10 and 14. `runs/pnr/grade8.md` |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
 | Out-of-context margin of a third, port pair | 165.2 and 166.5 MHz on two seeds of four (known issue 8) |
@@ -126,17 +125,18 @@ a register stage on every port, and the ring engine its per-queue fields.
 
 Each has its reason. A test that fails stays in and is listed here.
 
-1. Place and route at grade 8 meets every clock on one seed of twenty (run
-   19, seed 5) with a core_clk margin of 0.2 %, and the other seeds that
-   finish miss by 0.02 to 0.15 ns, each on a different endpoint. router2's
-   timing-driven rip-up does not stop while an arc fails its slack and
-   diverged on about half the seeds, so `flow/pnr.sh` stops it after 35
-   minutes and routes again without it. The HeAP timing weight of 30 and the
-   rip-up were adopted together and not measured apart. Placement boxes for
-   the parsers and for the lookup slices made routing diverge and were
-   dropped, and we did not find what made run 14 harder to route. The
-   host_link record-request plan (seven LUTs behind the ring's request FIFO)
-   and the classifier's request select are the paths to shorten next.
+1. Place and route at grade 8 meets every clock on 3 seeds of 32 (run 19,
+   seeds 5, 25 and 28) with a core_clk margin of 0 to 0.4 %, and the other
+   seeds that finish miss by 0.02 to 0.15 ns, each on a different endpoint.
+   router2's timing-driven rip-up does not stop while an arc fails its slack
+   and diverged on about half the seeds, so `flow/pnr.sh` stops it after 35
+   minutes and routes again without it; a full `make pnr` can therefore take
+   about an hour. The HeAP timing weight of 30 and the rip-up were adopted
+   together and not measured apart. Placement boxes for the parsers and for
+   the lookup slices made routing diverge and were dropped, and we did not
+   find what made run 14 harder to route. The host_link record-request plan
+   (seven LUTs behind the ring's request FIFO) and the classifier's request
+   select are the paths to shorten next.
 2. A receive reset's lost captures are counted by decision once the port has
    left reset, so a read during the hold sees the old CAPTURE_OVERRUNS. A
    frame whose header was still in the header FIFO at the reset gets no

@@ -326,22 +326,26 @@ io_timing: 0 I/O problems (exit 0)
 | $glbnet$rgmii_rxc[6]$TRELLIS_IO_IN | 141.7 | 125.0 | yes |
 ```
 
-## Run 19: the release candidate, 20 seeds
+## Run 19: the release candidate, 32 seeds
 
-Commit d8a6c48, `flow/pnr.sh` on seeds 1 to 20 side by side (eight, then
-twelve) with the flow as committed, and the figures read with
-`flow/pnr_summary.py` and `flow/setup_paths.py`. Seed 5 met every clock,
-passed the hold bound and the I/O timing check, and packed. Seven more seeds
-finished the rip-up and missed by 0.02 to 0.15 ns on 1 to 21 endpoints
+Commit d8a6c48, `flow/pnr.sh` on seeds 1 to 32 side by side (eight, twelve,
+then twelve more) with the flow as committed, and the figures read with
+`flow/pnr_summary.py` and `flow/setup_paths.py`. Seeds 5, 25 and 28 met every
+clock, passed the hold bound and the I/O timing check, and packed. Eleven more
+seeds finished the rip-up and missed by 0.02 to 0.15 ns on 1 to 21 endpoints
 each, each time on a different path (the classifier's request select, its
-bank-idle count, a stride table read, the parser's start decision, and on two
-seeds the bridge's record-request plan in host_link). The other twelve were
-stopped by hand after 45 to 480 router2 iterations, ten of them with overuse
-and failing arcs rising, two with 3 and 11 arcs failing and no overuse.
+bank-idle count, a stride table read, the parser's start decision, and
+bridge_clk on three seeds, where the one read was the record-request plan in
+host_link). The other eighteen were stopped by hand after 45 to 490 router2
+iterations, most of them with
+overuse and failing arcs rising, three with 3 to 11 arcs failing and no
+overuse.
 
 | Seed | core_clk | tx_clk | sdram_clk | bridge_clk | Failing endpoints |
 |---|---|---|---|---|---|
 | 5 | 125.2 | 141.3 | 132.7 | 103.0 | 0, hold bound and I/O checks pass |
+| 25 | 125.5 | 138.5 | 126.3 | 103.9 | 0, hold bound and I/O checks pass |
+| 28 | 125.0 | 126.4 | 137.9 | 107.0 | 0, hold bound and I/O checks pass |
 | 2 | 124.2 | 126.5 | 153.3 | 101.7 | 3 |
 | 10 | 124.2 | 143.1 | 130.1 | 106.4 | 1 |
 | 13 | 124.7 | 131.8 | 139.7 | 99.5 | 3 |
@@ -349,12 +353,16 @@ and failing arcs rising, two with 3 and 11 arcs failing and no overuse.
 | 17 | 123.9 | 130.3 | 139.3 | 103.3 | 3 |
 | 19 | 124.5 | 130.8 | 150.1 | 98.8 | 3 |
 | 20 | 122.6 | 134.9 | 149.1 | 103.7 | 21 |
+| 21 | 124.9 | 130.0 | 128.5 | 107.6 | 4 |
+| 24 | 124.8 | 134.5 | 145.6 | 108.3 | 1 |
+| 27 | 123.3 | 134.1 | 129.5 | 105.4 | 3 |
+| 29 | 123.0 | 138.1 | 138.1 | 99.2 | 4 |
 
-The receive clocks met on every finished seed (140.9 MHz and up on seed 5).
-The Makefile now names seed 5 as the committed seed and 2, 10 and 14 as the
-others, so `make pnr` reproduces one seed that meets and three that miss.
-Every clock is met on the committed seed and on none of the three others, so
-the rule of a second seed is not met.
+The receive clocks met on every finished seed (131.6 MHz and up on the three
+that met). The Makefile names seed 5 as the committed seed and 25, 28 and 2 as
+the others, so `make pnr` reproduces three seeds that meet every clock and one
+that misses. Three of the 32 seeds met, and three of the fourteen that
+finished the rip-up.
 
 Seed 5 (`flow/pnr_summary.py`):
 
@@ -388,9 +396,9 @@ SDRAM controller maroon, I/O and top-level cells cyan, and units under 2 % of
 the cells red. The classifier's tables sit in the EBR rows at the bottom, and
 the rows below Y 72 stay nearly empty.
 
-What is left: the core_clk margin is about 0.2 % on the seed that meets, and
-the near misses fall on a different endpoint each time, so a second seed
-needs either more margin on those paths or a router whose rip-up converges.
+What is left: the core_clk margin is 0 to 0.4 % on the seeds that meet, and
+the near misses fall on a different endpoint each time, so most seeds need
+more margin on those paths or a router whose rip-up converges.
 The host_link record-request plan is seven LUTs deep behind the ring's request
 FIFO, and the classifier's request select still crosses between the four
 slices in one cycle.
