@@ -90,7 +90,7 @@ and the run records are under `runs/`.
 |---|---|
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
-| Out-of-context margin of a third, port pair | 165.2 and 166.5 MHz on two seeds of four (known issue 8) |
+| Out-of-context margin of a third, port pair | tx_clk 166.5 and 165.2 MHz on two seeds of four at commit d8a6c48 (known issue 8) |
 
 ## Unit sizes
 
@@ -167,9 +167,11 @@ Each has its reason. A test that fails stays in and is listed here.
    bits). That mapping never uses the output register, so the output register
    of the classifier's and the policer's block RAMs is read by our own model
    alone.
-8. Out of context at grade 8, port_pair reaches 165.2 and 166.5 MHz on two
-   seeds of four (tx_clk, the forward buffer into the transmitter's read
-   stage) against the 167 MHz margin, with the port files of commit 075c7bd.
+8. Out of context at grade 8, port_pair reaches 166.5 and 165.2 MHz on seeds
+   2 and 3 of four (tx_clk, the forward buffer's read side into the
+   transmitter's read stage) against the 167 MHz margin, and 179.4 to 179.8
+   MHz on seeds 1 and 4, at commit d8a6c48 (`flow/ooc.sh port_pair`, every
+   other clock 172.5 MHz and up).
    The capture core meets it (179.6 to 193.8 MHz with the flush count), as do
    the parser (205.9 to 227.1) and the ring engine (178.8 to 187.0). A
    capture grant in the cycle its port's reset is first seen has no directed
