@@ -65,7 +65,7 @@ and the run records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 10 min 38 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 258 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit eb07fd4 |
+| CI on a clean clone with an empty HOME | green in 10 min 23 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 258 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit 2f18aea; later commits change documents only |
 | Top-level cases against the model | 1,374 checks pass over 35 cases, none fail | `make coverage` at commit 0d9a351; the parser change of d8a6c48 passed the CI cases (1,128 checks) and the parser unit testbench |
 | RTL line coverage of the top-level cases | 96.7 % (4,312 of 4,461 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
@@ -77,7 +77,7 @@ and the run records are under `runs/`.
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Out-of-context margin of a third | capture core 179.6 to 193.8 MHz, parser 205.9 to 227.1, ring engine 178.8 to 187.0, against 167 | `flow/ooc.sh`, `runs/capture/full_device.md`, `runs/parser/ooc.md`, `runs/model/murphi.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit eb07fd4 |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit 2f18aea |
 | Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `formal/murphi/run.sh` at commit 132c00f, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 3 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit d2415dd (RTL of d8a6c48), `runs/gate/gate.md` |
