@@ -66,14 +66,18 @@ first word of a record gives its length (captured bytes in header word 0, so
 
 The space for a record is settled two cycles after its fourth word, because the
 queue is only known from header word 3. One cycle compares the record with the
-queue's table, and the next takes the page. If the queue is empty, or
-the words left in the tail page are fewer than the record, the write side takes
-the spare page, links it behind the tail (next[tail] is written at the same clock
-edge as tail) and adds one to pages. If there is no spare page or the queue is at
-its limit, the whole record is dropped and counted, and its remaining words are
-discarded. Otherwise occupancy grows by the record length. Allocating before
-any word is written means a record never runs out of room part way through, so
-the only partial records are those cut by a reset or ended by abort.
+queue's table, and the next takes the page. A record that fits in the words
+left in the tail page is appended there whatever the page limit. Only when the
+queue is empty, or the tail page has fewer words left than the record, must the
+write side take a page, and only then are the limit and the spare page checked.
+If the queue's pages have reached its limit or there is no spare page, the
+whole record is dropped and counted, and its remaining words are discarded.
+Otherwise the write side takes the spare page, links it behind the tail
+(next[tail] is written at the same clock edge as tail) and adds one to pages.
+Occupancy grows by the length of every record that is not dropped. Allocating
+before any word is written means a record never runs out of room part way
+through, so the only partial records are those cut by a reset or ended by
+abort.
 
 A record that does not fit in the tail page straddles it. Its first words fill
 the tail page and the rest go to the new page from offset 0. When the tail page
@@ -186,10 +190,10 @@ Occupancy
 
 Occupancy counts words appended and not yet taken by a committed answer,
 including the record being appended and the words already staged. The ring
-engine copies occupancy / 256 (in 1 KB units, 15 bits per queue) into a snapshot
-register every 16 cycles and sends it to core_clk with a toggle_sync handshake. The distributor's random early drop
-compares it with its thresholds. Occupancy is advisory; the page limit and the
-free list alone decide whether a record fits.
+engine copies occupancy / 256 (in 1 KB units, 15 bits per queue, saturating at
+0x7FFF) into a snapshot register every 16 cycles and sends it to core_clk with
+a toggle_sync handshake. The distributor's random early drop compares it with
+its thresholds. Occupancy is advisory and never decides whether a record fits.
 
 The engine cycle
 ----------------

@@ -24,7 +24,7 @@ core_clk       PLL CLKOS                                    125 MHz         prim
                                                                             net               time base, core registers
 sdram_clk      PLL CLKOS2                                   125 MHz         primary clock     SDRAM controller, ring engine
                                                                             net
-sdram_clk_     PLL CLKOS3, two VCO cycles (3.2 ns) after    125 MHz         primary clock     SDRAM clock pin only (an ODDRX1F with
+sdram_clk\_    PLL CLKOS3, two VCO cycles (3.2 ns) after    125 MHz         primary clock     SDRAM clock pin only (an ODDRX1F with
 shift          sdram_clk                                                    net               constant data), no other logic
 bridge_clk     bridge CLK on PCLKT1_0                       100 MHz         primary clock     control block, bridge protocol, register-bus
                                                                             net               master
@@ -83,8 +83,17 @@ Crossings
 ---------
 
 Every crossing uses one of these mechanisms, and each has a bound on its routed
-delays. The bounds are checked on the routed design at release (see
-Verification). That check has not run yet.
+delays. The routed crossing check (``flow/crossing_report.py``, which
+``make pnr`` runs on the committed seed) reads the routed net delay from the
+driving flop into the first flop of every sync_bit, which includes the
+synchronizers inside async_fifo, record_fifo and toggle_sync. Clock insertion
+is not in that delay. The check fails when a delay exceeds 8 ns, when the bits
+of the time count at one port arrive more than 4 ns apart (8 ns for the
+start-stamp count), or when the time-count paths of all ports, widened by an
+assumed 1.0 ns spread of receive clock insertion, differ by more than 4 ns. It
+does not cover the reset_sync releases, the bus bits of a four-phase handshake
+or the RAM path of a LUT-RAM FIFO. The figures of its latest run are in the
+grade 8 place-and-route run record.
 
 =================  ==========================================================  ===============================================
 Mechanism          Use                                                         Routed-delay bound
@@ -209,8 +218,9 @@ RESET_STATE bits and the register fabric's IN_RESET answers follow the copies.
 Source                      Domains                          Assertion                                        Release
 ==========================  ===============================  ===============================================  ============================================
 Configuration               every domain, the control        end of configuration (flops start at their       bridge and osc after four cycles of their own
-                            block included                   initial values, and a 4-bit shift register       clock, tx, core and sdram when the PLL locks
-                                                             per clock holds bridge and osc)
+                            block included                   initial values, and a 4-bit shift register       clock, tx, core and sdram when the PLL locks,
+                                                             per clock holds bridge and osc, and each rx      each rx after its clock has run 1,024 cycles
+                                                             hold synchronizer starts set)
 PLL lock lost               tx, core, sdram                  asynchronously, as LOCK falls                    two cycles of each clock after LOCK rises,
                                                                                                               with no host action
 Host pulse (RESET_PULSE)    one of core, tx, sdram,          after the write's response is queued, for 64     two cycles of the domain's clock after the
@@ -238,7 +248,3 @@ Open points
   release, is not yet settled.
 * Whether nextpnr-ecp5 times the release of asynchronous resets (recovery and
   removal) has not been confirmed, so the reset_sync bound may be unchecked.
-* The receive domains have no reset from configuration of their own. Their
-  1,024-cycle hold starts only from a host request or a clock loss, so the host
-  block must hold every rx reset request from configuration until the PLL has
-  locked. This is not yet confirmed in the RTL.

@@ -125,15 +125,15 @@ abort        0x7 in 31:28, queue in 26:24                     nothing
 Every write and every read gets exactly one response, in the order the commands
 were sent. Response status codes:
 
-=====  ==========  ===================================================================
+=====  ==========  ==========================================================================
 Code   Name        Meaning
-=====  ==========  ===================================================================
+=====  ==========  ==========================================================================
 0      OK          done
-1      BAD_ADDR    no register at that address, or a read of a write-only window
+1      BAD_ADDR    no register at that address, or a read of a write-only register or window
 2      REFUSED     the write breaks a bank or commit rule, nothing was changed
 3      IN_RESET    the domain behind the address is in reset, nothing was changed
 4      BAD_CMD     unknown opcode
-=====  ==========  ===================================================================
+=====  ==========  ==========================================================================
 
 Records are fetched one at a time. The probe asks the ring engine for the next
 record of one queue and asks again only when the answer has been taken in full.
@@ -141,11 +141,12 @@ Queues whose credit covers the smallest record (5 words, the link header and
 four header words) are asked in turn, round robin. A record is sent only when
 its queue's credit covers the header word and all its length words, and the
 credit is charged for both when the header word goes out. At every frame
-boundary a waiting response goes before a record, so a response is never held
-behind more than one record. If a reset cuts a record after its header word has
-gone out, the probe still sends the stated number of words, padded with zeros,
-and then an abort word naming the queue. The host discards a record that is
-followed by an abort word.
+boundary a waiting response goes before a record. Commands are carried out one
+at a time, each after the response to the one before has been queued for
+sending, so with n commands waiting the last response can follow n records. If a reset cuts a
+record after its header word has gone out, the probe still sends the stated
+number of words, padded with zeros, and then an abort word naming the queue.
+The host discards a record that is followed by an abort word.
 
 The probe registers every bridge pin in its I/O cell. A host word is taken with
 the rd_n and rxf_n of the same edge. During a read turn rd_n is held low
@@ -208,7 +209,7 @@ Address    Name              Access  Reset        Meaning
 0x000030   RELAY_STATE       R       0            bits 3:0, 1 while relay k is driven inline
 0x000034   PHY_RESET         RW      0            bits 1:0, 1 holds that side's PHYs in reset
 0x000040   CLS_COMMIT        W       \-           bit 0: bank to put in force
-0x000044   CLS_STATUS        R       0            bank and commit status (below)
+0x000044   CLS_STATUS        R       0x00000008   bank and commit status (below)
 =========  ================  ======  ===========  ====================================================
 
 RESET_PULSE and RESET_STATE bits: 0 core, 1 tx, 2 sdram, 3 to 10 rx port 0 to 7.
@@ -225,11 +226,25 @@ FAULT_STATUS bits: 0 PLL lock lost, 1 core heartbeat lost, 2 watchdog expired,
 3 bridge clock lost, 7:4 forwarding stall of pair 3:0. A fault releases the relay
 drives (all four, or that pair's for a stall) and clears the matching
 PAIR_ENABLE bits, so the host must re-enable each pair after the cause is gone.
+The ports of a released pair go on forwarding, and only the relay takes the
+pair out of line.
+
+A fault bit whose cause is still present sets again as soon as it is cleared,
+and a PAIR_ENABLE bit that the fault covers, written meanwhile, is not acted on
+and reads back as zero.
+A stopped bridge clock counts as present until osc_clk has seen it run again,
+and a lost core heartbeat until osc_clk has seen the core count move. Either
+takes up to 3.3 us after the clock runs again, because the watched count bit
+changes within 1.3 us and osc_clk needs up to four of its cycles to see it. If
+the core is held after configuration for longer than the heartbeat window
+(Specification, section Bypass and safety), for example behind a late PLL
+reference, the core heartbeat bit is set at boot as well.
 
 CLS_STATUS bits: 0 bank in force, 1 bank the core is using for new lookups,
 2 bank 0 idle, 3 bank 1 idle, 15:8 commits accepted (wraps, and a commit of the
 bank already in force counts). A bank is idle when it is not in force and no
-lookup that reads it is in flight.
+lookup that reads it is in flight. Both idle bits read zero while the core is
+held in reset and for a few bridge_clk cycles after its release.
 
 A write to a read-only register of the control block or the statistics answers
 BAD_ADDR. Writes to the read-only time-base registers are ignored and answer
@@ -239,7 +254,7 @@ answers BAD_ADDR, and one whose crossing stalls for 2,047 bridge cycles
 answers IN_RESET.
 
 After configuration the host waits for RESET_STATE to read zero, clears
-FAULT_STATUS (the lock fault of start-up is sticky), and only then sets
+FAULT_STATUS, reads it back until it reads zero, and only then sets
 PAIR_ENABLE.
 
 Core registers (core_clk)
@@ -302,6 +317,12 @@ RX_ABORTS counts frames cut by a reset of their receive domain, whether the
 clock stopped or the host pulsed it. Such a frame also counts in RX_FRAMES, and
 in RX_BYTES with the header bytes parsed before the cut. Counters are updated
 within about 200 core cycles of the event.
+
+RULE_DROPS and NO_VERDICT count when the transmitter takes the verdict or the
+deadline passes. FORWARDED and TX_ABORTS count when the frame ends on the wire,
+and a frame that ends with TX_ER counts in TX_ABORTS and not in FORWARDED. A
+reset of the tx domain gives no transmit events, so a frame that it cuts on the
+wire ends with TX_ER but counts in neither FORWARDED nor TX_ABORTS.
 
 Rule hits are at 0x002000 + 4 r for rule r, and lookups that matched no rule at
 0x002800.
@@ -494,7 +515,8 @@ A write of bank b to CLS_COMMIT puts bank b in force for every lookup that
 starts after the write is answered. Lookups already started finish on the bank
 they started with. A commit of the bank already in force is accepted and changes
 nothing. A commit is refused while the core has not yet taken up the previous
-one.
+one. The core takes up a commit through a synchronizer that no core reset
+clears, so a commit written while the core is held is taken up as usual.
 
 Requests that meet
 ------------------

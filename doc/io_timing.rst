@@ -184,19 +184,24 @@ measured from the cycle in which the SFD is seen, not from the pins. Relative to
 the pins no correction is needed, because the constant part is well under one
 count, and we only ask that the reference instant be stated.
 
-The 1PPS input passes a two-flop synchronizer in core_clk. Its first flop sees
-the edge on the first core edge at least r after the pin edge, where r is the pad
-and routed delay to that flop (0.9 ns of pad and 3.9 ns of routing on seed 1 of
-the last grade 8 run, less the core clock insertion, which the PLL feedback
-through tx_clk partly removes). The latch then takes the time of the core edge
-one cycle later, so TB_PPS reads the time of an instant 8 + r + u after the pin
-edge, late by 12.8 to 20.8 ns on that seed. An armed alignment zeroes the
-nanoseconds one edge later still, so the local second starts 16 + r + u after the
-pin edge, which is 20.8 to 28.8 ns late, about 24.8 ns on average. The time base
-should load 24 ns instead of zero on an armed edge, which leaves the average
-error at r - 4 ns (about 0.8 ns on that seed) and the spread at plus or minus
-4 ns. The TB_PPS latch can stay as it is, since the host's servo takes its fixed
-part.
+The 1PPS input passes a two-flop synchronizer and an edge detector in core_clk.
+Here the time of a core edge is the value that the time base takes on at that
+edge. For a pin edge at T, let r be the pad and routed delay from the pin to
+the first flop, less the core clock insertion, and u the wait from T + r to the
+next core edge (0 to 8 ns). The first flop takes the level at E = T + r + u and
+the second flop at E + 8. The edge detector is then high for one cycle, and at
+E + 16 TB_PPS_SEC and TB_PPS_NS take the time of the edge at E + 8. TB_PPS
+therefore reads the time of an instant 8 + r + u after the pin edge. On seed 1
+of grade 8 run 6 the path had 0.9 ns of pad and 3.9 ns of routing. The PLL
+feedback through tx_clk removes part of the core clock insertion, and taking r
+as the whole 4.8 ns puts the latch 12.8 to 20.8 ns late.
+
+An armed alignment zeroes the nanoseconds at E + 16, so the local second starts
+16 + r + u after the pin edge, which is 20.8 to 28.8 ns late on that seed and
+about 24.8 ns on average. The time base should load 24 ns instead of zero on an
+armed edge, which leaves the average error at r - 4 ns (about 0.8 ns on that
+seed) and the spread at plus or minus 4 ns. The TB_PPS latch can stay as it is,
+since the host's servo takes its fixed part.
 
 What is not checked
 -------------------

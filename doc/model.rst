@@ -218,9 +218,10 @@ Random early drop
 Every record admitted by the policer is offered to random early drop on the
 queue that the hash chose. Each queue q has a minimum threshold MIN_q and a
 maximum threshold MAX_q (24 bits, in 32-bit words) and a maximum probability
-P_q (8 bits, in 1/256). The occupancy Q is the queue's count of 32-bit words
-held in SDRAM as last published by the ring engine, and the testbench gives it
-for each record.
+P_q (8 bits, in 1/256). The occupancy Q is 256 times the snapshot that the
+ring engine last published for the queue (Capture queues, section Occupancy),
+which is the queue's occupancy in 32-bit words rounded down to a multiple of
+256. The testbench gives Q for each record.
 
 The random number comes from a 32-bit Galois LFSR that shifts right. One step
 is ``lsb = s & 1; s = s >> 1; if lsb: s = s ^ 0x80200003``. Its output

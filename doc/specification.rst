@@ -69,18 +69,24 @@ Core cycles per frame, eight ports         125 MHz / 11.905 Mpps        10.5
 Shared-unit capacity                       125 MHz / 8                  15.625 Mpps
 Frames per parser (two ports)              2 x 1.488 Mpps               2.976 Mpps
 Core cycles per frame, per parser          125 MHz / 2.976 Mpps         42
-Worst legal frame time                     64 + 8 (gap) + 7 (preamble)  79 byte times
-Worst legal load, one port                 1 / (79 x 8 ns)              1.582 Mpps
-Worst legal load, eight ports              8 x 1.582 Mpps               12.66 Mpps
-Core cycles per frame at that load         125 MHz / 12.66 Mpps         9.9
+Shortest frame spacing                     64 + 8 (gap) + 7 (preamble)  79 byte times
+Shortest spacing, one port                 1 / (79 x 8 ns)              1.582 Mpps
+Shortest spacing, eight ports at once      8 x 1.582 Mpps               12.66 Mpps
+Core cycles per frame at that spacing      125 MHz / 12.66 Mpps         9.9
 =========================================  ===========================  ==============
 
-The worst legal load assumes that a peer shrinks the gap to 8 bytes and drops
-one preamble byte. It keeps the shared units 81 % busy (12.66 / 15.625). The
-parser moves one 36-bit word per cycle. A minimum frame is 18 words (SOF, 16
-data words, EOF), so a parser needs 2 x 18 = 36 of every 79 cycles at the worst
-load. A longer frame carries at most 34 words (128 bytes of header) but arrives
-no more often than every 143 byte times.
+A peer may shrink the gap to 8 bytes and send a preamble one byte short on any
+frame. Over any run of frames, though, a port receives no faster than a sender
+with 12-byte gaps and full preambles (84 byte times for a minimum frame) whose
+clock is within 200 ppm. The classifier and the other shared units are sized
+for the shortest spacing, which keeps them 81 % busy (12.66 / 15.625) while it
+lasts, and the 2 us latency holds for input that keeps this rule. The rule is
+needed because a transmitter always sends the full preamble, so it would lose a
+byte a frame to a port that kept 79 byte times. The parser moves one 36-bit
+word per cycle. A minimum frame is 18 words (SOF, 16 data words, EOF), so a
+parser needs 2 x 18 = 36 of every 79 cycles at the shortest spacing. A longer
+frame carries at most 34 words (128 bytes of header) but arrives no more often
+than every 143 byte times.
 
 Runts are kept off the classifier because they would break this budget. A
 stream of 1-byte runts takes 1 + 8 + 12 = 21 byte times per frame, or
@@ -363,9 +369,10 @@ waiting readers round robin as well.
 Runts are captured under the runt action like any other frame, and the turns keep a
 runt flood from taking capture away from other ports. Each port is sure of one
 slot in eight, which is 15.625 M / 8 = 1.95 M slots/s, more than one port's
-1.58 Mpps at the worst legal load of minimum frames. A port that floods with runts
-at up to 7.8 Mpps fills its own capture buffer and decision queue and loses
-records only there.
+1.58 Mpps of minimum frames at the shortest spacing. A port that floods with
+1-byte runts sends 5.95 Mpps over a run of frames, and up to 7.8 Mpps while its
+gaps and preambles are short. It fills its own capture buffer and decision
+queue and loses records only there.
 
 A reader whose source is cut by a receive reset while its record is in the merge
 ends the record with a word that has both last and abort set, and the ring engine
@@ -569,9 +576,10 @@ die, to every receive domain, where a two-flop synchronizer samples it and the
 value at the SFD is the stamp. The parser turns the sample back into full time
 from a 256-entry history of the time at each count. The history covers
 256 x 8 ns = 2.048 us. The parser keeps every SOF it uses inside that window. Frame ends leave it for
-the statistics at one per 8 cycles per port, while the worst legal frame (no
-data, one preamble byte dropped, an 8-byte gap) takes 15 byte times, so a
-backlog always drains. Runt verdicts wait for earlier lookups in a queue of
+the statistics at one per 8 cycles per port. A port receives at most one frame
+per 15 byte times even at the shortest spacing (no data, one preamble byte
+dropped, an 8-byte gap), and one per 20 over a run of frames, so a backlog
+always drains. Runt verdicts wait for earlier lookups in a queue of
 seven per port and never hold up the header FIFO. Under legal load an SOF is
 read within a few cycles (5 at most in the parser unit testbench). A header
 FIFO that has shown a word for 224 cycles without a break is overloaded, and an
@@ -619,12 +627,14 @@ the same for every port and cancel.
 ~~~~~~~~~~~~~~
 
 The 1PPS input passes a two-flop synchronizer and an edge detector, so the time
-latched at an edge is late by 16 to 24 ns (two synchronizer stages and up to one
-cycle of sampling). The host's servo absorbs the fixed part. When alignment is armed, the edge sets the nanoseconds and the
-fraction to zero and adds one to the seconds when the nanoseconds it replaced
-were 500,000,000 or more. A local time of 41.999999992 at the edge becomes
-42.000000000, and 42.000000016 also becomes 42.000000000. Zeroing the
-sub-second part alone would have set the first case back to 41.
+latched at an edge is late by one core cycle plus the delay to the first flop
+and the wait for the next core edge. I/O timing (section Stamp and 1PPS
+offsets) derives the offset, and the host's servo absorbs its fixed part. When
+alignment is armed, the edge sets the nanoseconds and the fraction to zero and
+adds one to the seconds when the nanoseconds it replaced were 500,000,000 or
+more. A local time of 41.999999992 at the edge becomes 42.000000000, and
+42.000000016 also becomes 42.000000000. Zeroing the sub-second part alone would
+have set the first case back to 41.
 
 Bypass and safety
 -----------------
@@ -651,11 +661,12 @@ Forwarding stall of a pair        data held without draining for 12,500        4
 ================================  ===========================================  ===================
 
 A stall releases that pair's relay, and every other fault releases all four.
-The relay drive follows its fault within a few osc_clk cycles, far inside the
-1 ms we allow from fault to release. That leaves 9 ms of the 10 ms limit for the
-relay itself, against an assumed release time of 5 ms. The drive is active low
-with a board pull-up, so a relay is also released while the device is
-unconfigured, in configuration or unpowered.
+PAIR_ENABLE and the faults act on the relay drives alone and never reach the
+port logic. The relay drive follows its fault within a few osc_clk cycles, far
+inside the 1 ms we allow from fault to release. That leaves 9 ms of the 10 ms
+limit for the relay itself, against an assumed release time of 5 ms. The drive
+is active low with a board pull-up, so a relay is also released while the
+device is unconfigured, in configuration or unpowered.
 
 The heartbeat window (at least 46 us) is far longer than a host reset pulse of
 the core (64 bridge_clk cycles, 0.64 us), so resetting the core alone never
