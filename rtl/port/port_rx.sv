@@ -91,16 +91,19 @@ module port_rx import probe_pkg::*; (
                           else if (rx_byte == SFD_BYTE) state <= FRAME;
                           else if (rx_byte != PREAMBLE_BYTE) state <= DISCARD;
                 FRAME:    if (!rx_dv) state <= IDLE;
+                          else if (rx_er) state <= DISCARD;
                 DISCARD:  if (!rx_dv) state <= IDLE;
             endcase
         end
     end
 
-    // Frame events, registered with their byte so the writers start from flops
+    // Frame events, registered with their byte so the writers start from flops.
+    // An errored byte ends the frame in its place (cut), and the rest of the
+    // frame is discarded, so every copy, the length and the FCS stop there.
     logic       start;
     logic       take;
     logic       finish;
-    logic       data_er;
+    logic       cut;
     logic [7:0] data_byte;
 
     always_ff @(posedge rxc or posedge rx_rst) begin
@@ -108,13 +111,13 @@ module port_rx import probe_pkg::*; (
             start     <= 1'b0;
             take      <= 1'b0;
             finish    <= 1'b0;
-            data_er   <= 1'b0;
+            cut       <= 1'b0;
             data_byte <= '0;
         end else begin
             start     <= state == PREAMBLE && rx_dv && rx_byte == SFD_BYTE;
-            take      <= state == FRAME && rx_dv;
-            finish    <= state == FRAME && !rx_dv;
-            data_er   <= rx_er;
+            take      <= state == FRAME && rx_dv && !rx_er;
+            finish    <= state == FRAME && (!rx_dv || rx_er);
+            cut       <= state == FRAME && rx_dv && rx_er;
             data_byte <= rx_byte;
         end
     end
@@ -131,11 +134,10 @@ module port_rx import probe_pkg::*; (
             next_no <= next_no + 1'b1;
     end
 
-    // Length, FCS and errors. at_forward_limit is set while the length
-    // equals FWD_MAX_BYTES, so the cut needs no comparator.
+    // Length and FCS. at_forward_limit is set while the length equals
+    // FWD_MAX_BYTES, so the cut needs no comparator.
     logic [13:0] length;
     logic [31:0] crc;
-    logic        er_seen;
     logic        at_forward_limit;
 
     always_ff @(posedge rxc or posedge rx_rst) begin
@@ -143,20 +145,16 @@ module port_rx import probe_pkg::*; (
             frame_no         <= '0;
             length           <= '0;
             crc              <= '1;
-            er_seen          <= 1'b0;
             at_forward_limit <= 1'b0;
         end else if (start) begin
             frame_no         <= next_no;
             length           <= '0;
             crc              <= '1;
-            er_seen          <= 1'b0;
             at_forward_limit <= 1'b0;
         end else if (take) begin
             if (length != '1)
                 length <= length + 14'd1;
             crc <= crc32_byte(crc, data_byte);
-            if (data_er)
-                er_seen <= 1'b1;
             at_forward_limit <= length == 14'(FWD_MAX_BYTES - 1);
         end
     end
@@ -236,7 +234,7 @@ module port_rx import probe_pkg::*; (
         eof_now             = '0;
         eof_now.frame_no    = frame_no;
         eof_now.fwd_dropped = !fwd_kept;
-        eof_now.rx_er       = er_seen;
+        eof_now.rx_er       = cut;
         eof_now.fcs_bad     = crc != CRC_RESIDUE;
         eof_now.runt        = is_runt;
         eof_now.length      = length;
@@ -409,7 +407,7 @@ module port_rx import probe_pkg::*; (
     // Forward copy. RX_ER, an oversize frame or a crowded buffer cuts it
     // short, so the transmitter ends it with TX_ER instead of sending a frame
     // known to be bad.
-    assign fwd_stop = take && fwd_open && (data_er || at_forward_limit || fwd_crowded);
+    assign fwd_stop = take && fwd_open && (at_forward_limit || fwd_crowded);
 
     always_ff @(posedge rxc or posedge rx_rst) begin
         if (rx_rst) begin
@@ -462,12 +460,12 @@ module port_rx import probe_pkg::*; (
             if ((finish && fwd_open) || fwd_stop) begin
                 fwd_open      <= 1'b0;
                 fwd_write     <= 1'b1;
-                fwd_eof_error <= fwd_stop;
+                fwd_eof_error <= fwd_stop || cut;
                 if (fwd_half) begin
                     fwd_eof_pending <= 1'b1;
                     fwd_entry       <= '{kind: FWD_DATA1, payload: {8'd0, fwd_held}};
                 end else begin
-                    fwd_entry <= '{kind: FWD_EOF, payload: {15'd0, fwd_stop}};
+                    fwd_entry <= '{kind: FWD_EOF, payload: {15'd0, fwd_stop || cut}};
                 end
             end
 

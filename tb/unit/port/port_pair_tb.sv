@@ -160,7 +160,11 @@ module port_pair_tb;
                         frames[symbol.frame_id].first_in = $realtime;
                     if (symbol.frame_id >= 0)
                         frames[symbol.frame_id].last_in = $realtime;
-                    if (symbol.frame_id >= 0 && symbol.index == 7 + frames[symbol.frame_id].data.size())
+                    if (symbol.frame_id >= 0 && symbol.index == 7 + frames[symbol.frame_id].data.size()
+                        && frames[symbol.frame_id].end_in == 0)
+                        frames[symbol.frame_id].end_in = $realtime;
+                    // an errored byte ends the frame
+                    if (symbol.frame_id >= 0 && symbol.er && symbol.index >= 8)
                         frames[symbol.frame_id].end_in = $realtime;
                 end else begin
                     symbol = '{dv: 1'b0, er: 1'b0, data: 8'h00, frame_id: -1, index: 0};
@@ -372,7 +376,7 @@ module port_pair_tb;
                 end
                 for (int k = 0; k <= int'(word.last); k++) begin
                     int at = record_bytes[p] + k;
-                    if (at >= f.data.size() || word.data[8 * k +: 8] != f.data[at])
+                    if (at >= received_bytes(f) || word.data[8 * k +: 8] != f.data[at])
                         fail($sformatf("port %0d frame %0d: header byte %0d wrong", p, f.id, at));
                 end
                 record_bytes[p] += int'(word.last) + 1;
@@ -388,10 +392,10 @@ module port_pair_tb;
                 record_frame[p] = null;
                 f.header_eof      = 1'b1;
                 f.eof_cap_dropped = eof.cap_dropped;
-                if (record_bytes[p] != ((f.data.size() < 128) ? f.data.size() : 128))
+                if (record_bytes[p] != ((received_bytes(f) < 128) ? received_bytes(f) : 128))
                     fail($sformatf("port %0d frame %0d: %0d header bytes", p, f.id, record_bytes[p]));
                 if (int'(eof.length) != wire_length(f) || int'(eof.frame_no) != f.frame_no ||
-                    eof.runt != (f.data.size() < 64) || eof.fcs_bad != f.fcs_bad ||
+                    eof.runt != (received_bytes(f) < 64) || (f.er_at < 0 && eof.fcs_bad != f.fcs_bad) ||
                     eof.rx_er != (f.er_at >= 0) || (eof.fwd_dropped && f.outcome != OUT_ANY) || eof.aborted)
                     fail($sformatf("port %0d frame %0d: EOF %p", p, f.id, eof));
                 // a frame the forward buffer refused is never sent
@@ -417,8 +421,14 @@ module port_pair_tb;
     localparam int CAPTURE_CAPACITY = 1024 + 2;
 
 
+    // A frame with RX_ER ends at the errored byte, so its record, length and
+    // runt flag count the bytes before it, and its FCS flag is free.
+    function automatic int received_bytes(frame_c f);
+        return (f.er_at >= 0 && f.er_at < f.data.size()) ? f.er_at : f.data.size();
+    endfunction
+
     function automatic int wire_length(frame_c f);
-        return (f.data.size() > 16383) ? 16383 : f.data.size();
+        return (received_bytes(f) > 16383) ? 16383 : received_bytes(f);
     endfunction
 
     function automatic int copy_bytes(int length);
@@ -455,12 +465,12 @@ module port_pair_tb;
                 fail($sformatf("port %0d frame %0d: record published before the frame ended", p, f.id));
             else if (f.end_in > hold_released[p] && !cap_hold[p] && $realtime - f.end_in > publish_worst)
                 publish_worst = $realtime - f.end_in;
-            if (int'(head.length) != wire_length(f) || head.runt != (f.data.size() < 64) ||
-                head.fcs_bad != f.fcs_bad || head.rx_er != (f.er_at >= 0) ||
+            if (int'(head.length) != wire_length(f) || head.runt != (received_bytes(f) < 64) ||
+                (f.er_at < 0 && head.fcs_bad != f.fcs_bad) || head.rx_er != (f.er_at >= 0) ||
                 head.reserved != '0 || head.reserved2 != 1'b0 || word.last != 2'd0)
                 fail($sformatf("port %0d frame %0d: capture head %p", p, f.id, head));
             cap_frame[p] = f;
-            cap_total[p] = copy_bytes(f.data.size());
+            cap_total[p] = copy_bytes(received_bytes(f));
             f.cap_bytes  = 0;
         end else begin
             int expect_last;
@@ -1047,8 +1057,8 @@ module port_pair_tb;
                     f = make_runt(0, 0);
                 else
                     f = make_frame(0, (k < 4) ? 1518 : (k == 19) ? 32 : (k == 22) ? 20 : 64, ACT_FORWARD);
-                if (used + record_words(f.data.size()) <= capacity) begin
-                    used += record_words(f.data.size());
+                if (used + record_words(received_bytes(f)) <= capacity) begin
+                    used += record_words(received_bytes(f));
                 end else begin
                     f.cap_drop = 1'b1;
                     drops++;
