@@ -231,10 +231,14 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     localparam int FIFO_DEPTH = 16;
     localparam int FIFO_W     = $clog2(FIFO_DEPTH);
 
+    // A runt keeps the snap and channel of the runt action its capture bit
+    // came from, because a commit can switch the action before it is queued.
     typedef struct packed {
         logic                  lookup;
         logic [FRAME_NO_W-1:0] frame_no;
         time_t                 stamp;
+        logic [10:0]           snap;
+        logic [11:0]           channel;
     } arrival_t;
 
     logic [7:0]                 decided;
@@ -276,7 +280,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         always_ff @(posedge core_clk) begin
             if (fifo_push)
                 fifo_mem[fifo_write] <= '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no,
-                                          stamp: verdict_stamp[p]};
+                                          stamp: verdict_stamp[p], snap: runt_action.snap,
+                                          channel: runt_action.channel};
             fifo_head[p] <= fifo_mem[read_next];
         end
 
@@ -472,6 +477,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic                       read_marker;
     logic [FRAME_NO_W-1:0]      read_frame;
     time_t                      read_stamp;
+    logic [10:0]                read_snap;
+    logic [11:0]                read_channel;
     logic                       write_valid;
     logic [2:0]                 write_port;
     logic [7:0]                 write_onehot;
@@ -545,6 +552,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
         read_frame   <= picked.frame_no;
         read_stamp   <= picked.stamp;
+        read_snap    <= picked.snap;
+        read_channel <= picked.channel;
         read_marker  <= (pick & head_marker) != '0;
         read_onehot  <= fifo_pop;
         read_port    <= port_of(pick);
@@ -556,8 +565,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                                 channel: outcome_head.channel, hash: tap_head.hash};
             write_detail   <= '{stamp: tap_head.stamp, matched: outcome_head.matched, rule: outcome_head.rule};
         end else begin
-            write_decision <= '{frame_no: read_frame, snap: runt_action.snap,
-                                channel: runt_action.channel, hash: EMPTY_HASH};
+            write_decision <= '{frame_no: read_frame, snap: read_snap,
+                                channel: read_channel, hash: EMPTY_HASH};
             write_detail   <= '{stamp: read_stamp, matched: 1'b0, rule: 9'd0};
         end
     end
