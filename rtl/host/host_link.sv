@@ -5,8 +5,9 @@
 // pins take at the next one. The bus is turned one way at a time: we read host
 // words while the chip holds some and there is room, and turn round to write
 // when a frame is waiting, at most every READ_BURST words. Records come from
-// the ring engine one request at a time, round robin over the queues whose
-// credit covers them, and responses go before records at every frame boundary.
+// the ring engine one request at a time, round robin over the queues that
+// hold records and whose credit covers them, and responses go before records
+// at every frame boundary.
 module host_link import probe_pkg::*; (
     input  logic              clk,
     input  logic              rst,
@@ -37,6 +38,7 @@ module host_link import probe_pkg::*; (
     input  logic              request_ready,
     output logic [2:0]        request_queue,
     output logic [23:0]       request_credit,
+    input  logic [7:0]        queue_ready,
 
     input  logic [31:0]       record_data,
     input  logic              record_valid,
@@ -340,15 +342,16 @@ module host_link import probe_pkg::*; (
     assign head_none   = record_valid && record_data[31:28] == 4'hE;
     assign head_record = record_valid && record_data[31:28] == 4'h5;
 
-    // A queue is asked only when its credit covers the smallest record (the
-    // link header and four header words), since a smaller credit can only be
-    // answered "none".
+    // A queue is asked only when it holds a record and its credit covers the
+    // smallest one (the link header and four header words), since any other
+    // request can only be answered "none".
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             eligible <= '0;
         end else begin
             for (int q = 0; q < 8; q++)
-                eligible[q] <= queue_credit[q][23:3] != '0 || queue_credit[q][2:0] >= 3'(SMALLEST_RECORD);
+                eligible[q] <= queue_ready[q]
+                               && (queue_credit[q][23:3] != '0 || queue_credit[q][2:0] >= 3'(SMALLEST_RECORD));
         end
     end
 

@@ -57,6 +57,7 @@ module ring_control import probe_pkg::*; #(
     input  logic [2:0]            snapshot_queue,
     output logic [PAGE_BITS+OFFSET_BITS:0]      snapshot_occupancy,
     output logic [7:0][PAGE_BITS:0]             queue_pages,
+    output logic [7:0]            queue_ready,
     output logic [PAGE_BITS:0]    free_pages,
     output logic                  rebuild_done,
     output logic                  registers_ready
@@ -1383,6 +1384,17 @@ module ring_control import probe_pkg::*; #(
     end
 
     assign queue_pages = q_pages;
+
+    // Queues with a record published, staged or on its way to staging. The
+    // bridge asks only these, so an empty queue costs it no request.
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            queue_ready <= '0;
+        end else begin
+            for (int x = 0; x < 8; x++)
+                queue_ready[x] <= q_has_data[x] || st_room[x] != stage_count_t'(STAGE_WORDS);
+        end
+    end
 
 `ifndef SYNTHESIS
     // Rules the protocol says cannot be broken

@@ -51,6 +51,7 @@ module ring_engine import probe_pkg::*; #(
     output logic              request_ready,
     input  logic [2:0]        request_queue,
     input  logic [23:0]       request_credit,
+    output logic [7:0]        queue_ready,
     output logic [31:0]       record_data,
     output logic              record_valid,
     input  logic              record_ready,
@@ -196,6 +197,7 @@ module ring_engine import probe_pkg::*; #(
     logic [2:0]                        snapshot_queue;
     logic [COUNT_BITS-1:0]             snapshot_occupancy;
     logic [7:0][PAGE_BITS:0]           queue_pages;
+    logic [7:0]                        queue_ready_sdram;
     logic [2:0]                        view_queue;
     logic [PAGE_BITS:0]                view_limit;
     logic [31:0]                       view_drops;
@@ -219,7 +221,7 @@ module ring_engine import probe_pkg::*; #(
         .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
         .view_occupancy(view_occupancy), .snapshot_queue(snapshot_queue),
         .snapshot_occupancy(snapshot_occupancy), .queue_pages(queue_pages),
-        .free_pages(free_pages), .rebuild_done(rebuild_done), .registers_ready(registers_ready)
+        .queue_ready(queue_ready_sdram), .free_pages(free_pages), .rebuild_done(rebuild_done), .registers_ready(registers_ready)
     );
 
     ring_registers #(.PAGE_BITS(PAGE_BITS), .OFFSET_BITS(OFFSET_BITS)) registers (
@@ -231,6 +233,12 @@ module ring_engine import probe_pkg::*; #(
         .ready(init_done && rebuild_done), .accept(registers_ready), .free_pages(free_pages),
         .view_queue(view_queue), .view_limit(view_limit), .view_drops(view_drops),
         .view_occupancy(view_occupancy), .queue_pages(queue_pages)
+    );
+
+    // Queues holding records, as levels for the bridge. A stale bit costs
+    // one request answered "none", or delays a request by a few cycles.
+    sync_bit #(.WIDTH(8)) ready_sync (
+        .clk(bridge_clk), .rst(bridge_rst), .d(queue_ready_sdram), .q(queue_ready)
     );
 
     // Occupancy snapshot

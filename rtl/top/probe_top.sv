@@ -425,6 +425,7 @@ module probe_top (
     logic        request_ready;
     logic [2:0]  request_queue;
     logic [23:0] request_credit;
+    logic [7:0]  queue_ready;
     logic [31:0] record_data;
     logic        record_valid;
     logic        record_ready;
@@ -478,6 +479,7 @@ module probe_top (
         .request_ready       (request_ready),
         .request_queue       (request_queue),
         .request_credit      (request_credit),
+        .queue_ready         (queue_ready),
         .record_data         (record_data),
         .record_valid        (record_valid),
         .record_ready        (record_ready),
@@ -570,6 +572,7 @@ module probe_top (
         .request_ready       (request_ready),
         .request_queue       (request_queue),
         .request_credit      (request_credit),
+        .queue_ready         (queue_ready),
         .record_data         (record_data),
         .record_valid        (record_valid),
         .record_last         (record_last),

@@ -50,6 +50,7 @@ module host_block_tb;
     logic             request_ready = 1'b0;
     logic [2:0]       request_queue;
     logic [23:0]      request_credit;
+    logic [7:0]       queue_ready = 8'hFF;
     logic [31:0]      record_data = '0;
     logic             record_valid = 1'b0;
     logic             record_last = 1'b0;

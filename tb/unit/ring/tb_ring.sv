@@ -56,6 +56,7 @@ module tb_ring;
     logic          request_ready;
     logic [2:0]    request_queue;
     logic [23:0]   request_credit;
+    logic [7:0]    queue_ready;
     logic [31:0]   record_data;
     logic          record_valid;
     logic          record_ready;
