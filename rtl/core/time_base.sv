@@ -27,8 +27,9 @@ module time_base import probe_pkg::*; (
     localparam logic [29:0] HALF_SECOND = 30'd500_000_000;
 
     // 1PPS edge
-    // The edge is taken two or three cycles after the pin rises, so TB_PPS reads 16 to 24 ns
-    // late and an armed edge puts the whole second about 24 ns late, a fixed offset for the servo.
+    // TB_PPS takes the time of the core edge after the first synchronizer flop saw the pin,
+    // 8 ns plus the pin delay and the wait for that flop's edge late, and an armed edge starts
+    // the second one cycle after that. Both are fixed offsets for the servo.
     logic pps_sync;
     logic pps_last;
     logic pps_edge;

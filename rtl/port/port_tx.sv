@@ -403,20 +403,22 @@ module port_tx import probe_pkg::*; (
     logic [13:0] stall_count;
     logic        head_moving;
 
+    // The flag crosses into osc_clk, so it leaves from a flop. A compare on
+    // the count could pass through the limit for a moment as many bits change.
     always_ff @(posedge tx_clk or posedge tx_rst) begin
         if (tx_rst) begin
             head_moving <= 1'b1;
             stall_count <= '0;
+            fwd_stall   <= 1'b0;
         end else begin
             head_moving <= !head_ready || head_take;
             if (head_moving)
                 stall_count <= '0;
             else if (stall_count != 14'(STALL_CYCLES))
                 stall_count <= stall_count + 14'd1;
+            fwd_stall   <= stall_count == 14'(STALL_CYCLES);
         end
     end
-
-    assign fwd_stall = stall_count == 14'(STALL_CYCLES);
 
     // Events to the core. A toggle reset on one side only reads as an event on
     // the other, so both sides follow core_rst, and tx_rst only masks pulses.
