@@ -78,7 +78,7 @@ pnr: $(BUILD)/synth/$(TOP).json pins
 	@set -o pipefail; status=0; \
 	python3 flow/pnr_summary.py $(addprefix $(BUILD)/pnr$(GRADE)/seed,$(SEED) $(OTHER_SEEDS)) \
 	    | tee $(BUILD)/pnr$(GRADE)/summary.md || status=1; \
-	python3 flow/crossing_report.py $(BUILD)/pnr$(GRADE)/seed$(SEED)/report.json \
+	python3 flow/crossing_report.py --grade $(GRADE) $(BUILD)/pnr$(GRADE)/seed$(SEED) \
 	    | tee $(BUILD)/pnr$(GRADE)/crossings.md || status=1; \
 	exit $$status
 
