@@ -41,6 +41,7 @@ MDIO_PHYS = 4
 STATUS = {"OK": 0, "BAD_ADDR": 1, "REFUSED": 2, "IN_RESET": 3, "BAD_CMD": 4}
 STATUS_NAME = {value: name for name, value in STATUS.items()}
 FIRST_TABLE_ADDRESS = 0x100000
+CLS_COMMIT = 0x000040
 COUNTERS = [(0x00, "RX_FRAMES"), (0x04, "RX_BYTES"), (0x08, "FCS_ERRORS"), (0x0C, "RUNTS"),
             (0x10, "RX_ERRORS"), (0x24, "FORWARDED"), (0x30, "TX_ABORTS")]
 
@@ -191,6 +192,7 @@ class Frame:
     group: int = -1
     kind: str = ""
     sfd_ps: int | None = None
+    end_ps: int | None = None
     cut: bool = False
     queue_group: str | None = None
     frame_no: int | None = None
@@ -313,9 +315,17 @@ def generate(case, seed):
                     frame.data = data[:size]
                     frame.kind = "runt"
                 elif port_rng.random() < block.get("rx_er", 0.0):
-                    # RX_ER in the first 12 bytes, so no lookup can have been issued
-                    frame.error_at = port_rng.randrange(0, 12)
+                    # RX_ER before byte 64 cuts the frame to a runt, so it never gets a lookup
+                    frame.error_at = port_rng.randrange(0, 64)
                     frame.kind = "rx_er"
+                if "rx_er_bytes" in block:
+                    # Byte that carries RX_ER, per frame of the block in turn (-1 for none)
+                    chosen = block["rx_er_bytes"][number % len(block["rx_er_bytes"])]
+                    if chosen >= len(frame.data):
+                        raise CaseError(f"RX_ER on byte {chosen} of a {len(frame.data)}-byte frame")
+                    if chosen >= 0:
+                        frame.error_at = chosen
+                        frame.kind = "rx_er"
                 if block.get("runt_flood"):
                     frame.data = data[:block.get("runt_size", 1)]
                     frame.kind = "runt"
@@ -417,6 +427,12 @@ class HostScript:
             address, data = parse_number(args[0]), parse_number(args[1])
             self.add(source, "W", address, data, statuses=statuses, address=address)
             self.register_writes.setdefault(address, []).append(len(self.commands))
+        elif verb == "fill":
+            if len(args) != 3:
+                raise ValueError("fill takes an address, a count of words and a value")
+            address, count, data = (parse_number(arg) for arg in args)
+            for offset in range(0, 4 * count, 4):
+                self.parse_line(f"write 0x{address + offset:06x} 0x{data:08x}", source)
         elif verb == "read":
             address = parse_number(args[0])
             data = parse_number(args[1]) if len(args) > 1 else None
@@ -785,8 +801,13 @@ def check_across(report, command, got):
         report.check(ok, f"{text} statuses {pattern} (R IN_RESET, K OK), expected R+K+")
 
 
+def received(frame):
+    """The frame as the probe takes it in, cut at the byte that carried RX_ER."""
+    return frame.data[:frame.error_at] if frame.error_at >= 0 else frame.data
+
+
 def expected_forward(frame, image, override, lookup_issued):
-    verdict = model.frame_verdict(image, frame.data, frame.port, rx_er=frame.error_at >= 0,
+    verdict = model.frame_verdict(image, received(frame), frame.port, rx_er=frame.error_at >= 0,
                                   lookup_issued=lookup_issued)
     action = verdict.action
     if not verdict.lookup and override.get("runt") is not None:
@@ -859,9 +880,9 @@ def check_direction(report, port, frames, observed, windows, results):
             frame.expect["cut_sent"] = True
             size = len(out["data"])
             if frame.error_at >= 0 and not frame.cut and not window - {"core"} \
-                    and size not in (frame.error_at, frame.error_at + 1):
+                    and size != frame.error_at + 1:
                 problems.append(f"frame {frame.index} with RX_ER on byte {frame.error_at} ended "
-                                f"with TX_ER after {size} bytes")
+                                f"with TX_ER after {size} bytes, expected {frame.error_at + 1}")
             elif not may_be_cut(frame, windows):
                 problems.append(f"frame {frame.index} cut after {size} bytes with TX_ER")
         elif out["error"]:
@@ -970,8 +991,9 @@ def check_lookups(report, frames, leftover, windows):
             if frame.expect["lookup"] and lookup is None and not in_windows(frame, windows):
                 problems.append(f"port {port} frame {frame.index} ({frame.kind}, frame number "
                                 f"{frame.frame_no}) got no lookup")
-            elif frame.kind == "runt" and lookup is not None:
-                problems.append(f"port {port} frame {frame.index} is a runt and got a lookup")
+            elif len(received(frame)) < model.MIN_FRAME and lookup is not None:
+                cause = f" (cut by RX_ER on byte {frame.error_at})" if frame.error_at >= 0 else ""
+                problems.append(f"port {port} frame {frame.index}{cause} is a runt and got a lookup")
         for number, count in leftover[port][:3]:
             problems.append(f"port {port}: {count} lookup(s) for frame number {number}, which the design "
                             f"gave no frame that was sent")
@@ -1179,6 +1201,38 @@ def check_commit(report, frames, case, issued, responses, script):
                  f"{counts['both']} the same on both, switch once per port")
 
 
+def runt_timeline(script, responses):
+    """Runt action in force from the start, then after each commit, with the commit's taken and answered times."""
+    words = {bank: model.RUNT_RESET_ACTION for bank in (0, 1)}
+    runt_word = {FIRST_TABLE_ADDRESS + 0x40000 * bank + 0x30804: bank for bank in (0, 1)}
+    timeline = [(None, None, words[0])]
+    for command in script.commands:
+        got = responses.get(command.ident, [])
+        if command.op != "W" or len(got) != 1 or (got[0][2] >> 24) & 7 != STATUS["OK"]:
+            continue
+        address, data = command.args[:2]
+        if address == CLS_COMMIT:
+            timeline.append((got[0][0], got[0][1], words[data & 1]))
+        elif address in runt_word:
+            words[runt_word[address]] = data
+    return timeline
+
+
+def runt_actions(timeline, start_ps, end_ps):
+    """Runt actions that may be in force at some time from start_ps to end_ps.
+
+    A commit takes effect between the probe taking its write and answering it, so
+    each action holds from its own commit's take at the earliest to the next
+    commit's answer at the latest.
+    """
+    actions = []
+    for number, (taken, _, word) in enumerate(timeline):
+        ended = timeline[number + 1][1] if number + 1 < len(timeline) else None
+        if (taken is None or taken <= end_ps) and (ended is None or ended >= start_ps) and word not in actions:
+            actions.append(word)
+    return actions
+
+
 def check_releases(report, case, script, issued, responses, relays):
     for release in case.get("release", []):
         command = next(c for c in script.commands if c.mark == release["mark"])
@@ -1303,7 +1357,9 @@ def run_once(case, seed, binary, work, log):
                 by_index[int(words[1])].sfd_ps = int(words[2])
             elif words[0] == "cut":
                 by_index[int(words[1])].cut = True
-            elif words[0] not in ("stop", "restart", "end", "hold", "release"):
+            elif words[0] == "end":
+                by_index[int(words[1])].end_ps = int(words[2])
+            elif words[0] not in ("stop", "restart", "hold", "release"):
                 raise CaseError(f"rx{port}.log: cannot parse {' '.join(words)}")
         unsent = [f.index for f in frames[port] if f.sfd_ps is None]
         report.check(not unsent, f"PHY {port} sent all {len(frames[port])} frames"
@@ -1339,6 +1395,8 @@ def run_once(case, seed, binary, work, log):
         raise CaseError(f"rule set {case['verdict_rules']} is never loaded")
     image = images[case["verdict_rules"]] if case.get("verdict_rules") else compile_image("")
     second = images.get(case.get("verdict_rules_next")) if case.get("verdict_rules_next") else None
+    timeline = runt_timeline(script, responses) if case.get("runt_commits") else None
+    verdict_within_ps = int(case.get("runt_verdict_us", 2.0) * 1e6)
     open_verdicts = 0
     for port in range(8):
         for frame in frames[port]:
@@ -1351,11 +1409,22 @@ def run_once(case, seed, binary, work, log):
                     forward = None
                     open_verdicts += 1
             frame.expect = {"forward": forward, "lookup": verdict.lookup, "verdict": verdict}
+            if timeline is not None and not verdict.lookup and frame.end_ps is not None:
+                options = [dataclasses.replace(verdict, action=word) for word in
+                           runt_actions(timeline, frame.end_ps, frame.end_ps + verdict_within_ps)]
+                frame.expect["verdict"] = options[0]
+                frame.expect["forward"] = options[0].forward if len({v.forward for v in options}) == 1 else None
+                if len(options) > 1:
+                    frame.expect["verdict_options"] = options
             if second is not None:
                 forward_next, _ = expected_forward(frame, second, override, issued_lookup)
                 if forward_next != forward:
                     frame.expect["forward"] = None
                     frame.expect["options"] = {forward: "A", forward_next: "B"}
+    if timeline is not None:
+        near = sum(1 for port in range(8) for f in frames[port] if "verdict_options" in f.expect)
+        report.info(f"runt actions: {len(timeline) - 1} commits, {near} runts whose verdict may fall on either "
+                    f"side of one")
 
     results = {}
     for port in range(8):
@@ -1425,10 +1494,13 @@ def check_counters(report, script, responses, frames, logs):
         sent = [f for f in frames[port] if f.sfd_ps is not None]
         whole = sum(1 for o in outputs[port] if not o["last_error"])
         cut = sum(1 for o in outputs[port] if o["last_error"])
+        # A frame cut by RX_ER counts the bytes before the error, and may or may not count as an FCS error
+        bad_fcs = sum(1 for f in sent if f.error_at < 0 and not model.fcs_ok(f.data))
+        errored = sum(1 for f in sent if f.error_at >= 0)
         expected = {"RX_FRAMES": (len(sent),) * 2,
-                    "RX_BYTES": (sum(len(f.data) for f in sent),) * 2,
-                    "FCS_ERRORS": (sum(1 for f in sent if not model.fcs_ok(f.data)),) * 2,
-                    "RUNTS": (sum(1 for f in sent if len(f.data) < model.MIN_FRAME),) * 2,
+                    "RX_BYTES": (sum(len(received(f)) for f in sent),) * 2,
+                    "FCS_ERRORS": (bad_fcs, bad_fcs + errored),
+                    "RUNTS": (sum(1 for f in sent if len(received(f)) < model.MIN_FRAME),) * 2,
                     "RX_ERRORS": (sum(1 for f in sent if f.error_at >= 0),) * 2,
                     "FORWARDED": (whole, whole + cut),
                     "TX_ABORTS": (cut, cut)}[name]
@@ -1614,7 +1686,21 @@ def near(spans, time_ps, before, after):
 
 def wire_length(frame):
     eof = frame.design["eof"] if frame.design else None
-    return eof["length"] if eof and (eof["rx_er"] or eof["aborted"]) else len(frame.data)
+    if eof and eof["aborted"]:
+        return eof["length"]
+    return len(received(frame))
+
+
+def settle_verdict(frame, capture, channel=None):
+    """Takes, of the verdicts a frame may have had across a commit, one that fits what the design did."""
+    options = frame.expect.get("verdict_options")
+    if not options:
+        return True
+    fitting = [option for option in options
+               if option.capture == capture and (channel is None or option.channel == channel)]
+    if fitting:
+        frame.expect["verdict"] = fitting[0]
+    return bool(fitting)
 
 
 def check_capture(report, case, script, responses, frames, logs, directory, resets, events, issued):
@@ -1682,6 +1768,7 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
                                 f"matches no frame")
                 continue
             name = f"port {port} frame {frame.index}"
+            settle_verdict(frame, capture=True)
             if not frame.expect["verdict"].capture:
                 problems.append(f"{name} was refused during the clear, its action "
                                 f"{frame.expect['verdict'].action:08x} does not capture")
@@ -1699,12 +1786,18 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
             if frame is None:
                 problems.append(f"policer offered port {port} frame number {number}, which matches no frame")
                 continue
-            verdict = frame.expect["verdict"]
             name = f"port {port} frame {frame.index}"
-            if not verdict.capture:
+            settled = settle_verdict(frame, capture=True, channel=channel)
+            verdict = frame.expect["verdict"]
+            if not settled:
+                options = ", ".join(f"{option.action:08x}" for option in frame.expect["verdict_options"])
+                problems.append(f"{name} ({len(received(frame))} bytes) was offered on channel {channel}, and no "
+                                f"runt action that can have been in force at its verdict ({options}) captures "
+                                f"on that channel")
+            elif not verdict.capture:
                 problems.append(f"{name} was offered to the policer, its action {verdict.action:08x} "
                                 f"does not capture")
-            if channel != verdict.channel or length != wire_length(frame):
+            if (settled and channel != verdict.channel) or length != wire_length(frame):
                 problems.append(f"{name} offered on channel {channel} with length {length}, expected "
                                 f"{verdict.channel} and {wire_length(frame)}")
             # The tag is the low 8 bits of the interval number, which only grows
@@ -1781,6 +1874,12 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
                  f"{totals['kept'] + totals['red_drop']} random early drop decisions ({totals['red_drop']} "
                  f"dropped) agree with the model in the design's order")
 
+    # A frame never offered had a verdict without capture, if it can have had one
+    for port in range(8):
+        for frame in sent[port]:
+            if "capture" not in frame.expect:
+                settle_verdict(frame, capture=False)
+
     # Records at the host
     problems = []
     delivered = {}
@@ -1807,6 +1906,12 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
             index = int.from_bytes(body[2:6], "big")
             if index < len(frames[port]):
                 frame = frames[port][index]
+        elif captured < 6:
+            # Too short to carry its index, so it goes to the oldest record of its port and queue still due
+            due = [f for f in frames[port] if f.expect.get("capture") == "kept" and f.expect["queue"] == record.queue
+                   and (port, f.index) not in delivered and f.data[:captured] == body[:captured]
+                   and min(wire_length(f), f.expect["verdict"].snap) == captured]
+            frame = min(due, key=lambda f: f.expect["kept_ps"], default=None)
         if frame is None:
             problems.append(f"record at {record.t / 1e6:.1f} us (port {port}, {captured} bytes) matches no frame")
             continue
@@ -1828,6 +1933,9 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
         seconds, nanoseconds = words[1], words[2] & 0x3FFFFFFF
         data = frame.data[:wire_length(frame)]
         wanted = model.record_words(data, port, verdict, queue, seconds, nanoseconds)
+        if frame.error_at >= 0:
+            # The FCS flag of a frame cut by RX_ER is free
+            wanted[2] = wanted[2] & ~(1 << 30) | words[2] & 1 << 30
         if words != wanted:
             first = next((i for i, (g, w) in enumerate(zip(words, wanted)) if g != w), min(len(words), len(wanted)))
             got = f"{words[first]:08x}" if first < len(words) else "none"
@@ -1973,6 +2081,30 @@ def check_capture(report, case, script, responses, frames, logs, directory, rese
         last = max((record.end for record in records), default=start)
         report.info(f"capture: backlog drained {(last - start) / 1e6:.1f} us after the stall ended, "
                     f"{sum(1 for r in records if r.t > start)} records after it")
+
+    if "drain_rate" in case:
+        # Each record is timed from its header word to the next record's, so the words of all but the
+        # last record over the first to the last header give the rate of a steady stream
+        rule = case["drain_rate"]
+        command = next((c for c in script.commands if c.mark == rule["from"]), None)
+        start = issued.get(command.ident) if command is not None else None
+        drained = [record for record in records if start is not None and record.t > start]
+        late = sum(1 for port in range(8) for frame in frames[port]
+                   if start is not None and frame.sfd_ps is not None and frame.sfd_ps > start)
+        span_us = (drained[-1].t - drained[0].t) / 1e6 if len(drained) > 1 else 0.0
+        if start is None:
+            report.check(False, f"capture: drain rate: the host never reached mark {rule['from']}")
+        elif span_us < rule["least_span_us"] or late:
+            report.check(False, f"capture: drain rate: {len(drained)} records over {span_us:.1f} us after mark "
+                                f"{rule['from']} with {late} frames after it, the case needs at least "
+                                f"{rule['least_span_us']} us of records and no frame after the mark")
+        else:
+            words = sum(len(record.words) + 1 for record in drained[:-1])
+            rate = words * 32 / span_us / 1000
+            report.check(rate >= rule["least_gbps"],
+                         f"capture: backlog of {len(drained)} records drained at {rate:.3f} Gb/s ({words} link "
+                         f"words from the first header after mark {rule['from']} to the last, {span_us:.1f} us, "
+                         f"{len(drained) / span_us:.3f} M records/s), least {rule['least_gbps']} Gb/s")
 
 
 def compile_image(text):

@@ -165,3 +165,85 @@ def test_capture_checks_pass_on_model_records(tmp_path, capture_stubs):
 def test_capture_checks_catch(tmp_path, capture_stubs, fault):
     report = synthetic_run(tmp_path, fault)
     assert report.failed > 0, f"{fault} went unnoticed:\n" + "\n".join(report.lines)
+
+
+CUT_FAULTS = {None: False, "fcs_flag": False, "whole": True, "first_byte": True}
+
+
+def cut_frame_run(directory, fault=None):
+    """Two 700-byte frames on port 2, the first cut by RX_ER on byte 1, each captured and recorded."""
+    image = run_case.compile_image("default action=forward,capture snap=2047 channel=9\n"
+                                   "runt action=capture snap=100 channel=10\n")
+    script = run_case.HostScript(directory)
+    script.parse("write 0x010024 0x0fffffff\nwrite 0x010028 0x0fffffff\ncapture_counters", "host")
+
+    frames = {port: [] for port in range(8)}
+    log, records = [], []
+    lfsr = model.Lfsr()
+    for index in range(2):
+        data = model.build_frame(kind="udp", length=700, dst_mac=bytes([2, 2]) + index.to_bytes(4, "big"))
+        frame = run_case.Frame(2, index, data, error_at=1 if index == 0 else -1)
+        frame.sfd_ps = 200_000_000 + index * 6_000_000
+        frame.frame_no = index + 7
+        cut = run_case.received(frame)
+        frame.design = {"eof": {"cap_dropped": False, "rx_er": index == 0, "aborted": False, "length": len(cut),
+                                "t": frame.sfd_ps + 8_000 * len(data)}}
+        verdict = model.frame_verdict(image, cut, 2, rx_er=index == 0, lookup_issued=index == 1)
+        if verdict.lookup:
+            frame.lookup = (0, frame.sfd_ps // 1000, frame.sfd_ps)
+        frame.expect = {"forward": verdict.forward, "lookup": verdict.lookup, "verdict": verdict}
+        frames[2].append(frame)
+
+        time_ps = frame.design["eof"]["t"] + 1_000_000
+        queue = model.QueueMap().queue(verdict.key)
+        log.append(f"policer {time_ps} 2 {frame.frame_no} {verdict.channel} {len(cut)} 0 1")
+        log.append(f"red {time_ps + 8_000} 2 {frame.frame_no} {queue} 0 {lfsr.next16()} 0")
+        stamp = frame.sfd_ps // 1000
+        words = model.record_words(data if fault == "whole" and index == 0 else cut, 2, verdict, queue, 0, stamp)
+        if index == 0 and fault == "fcs_flag":
+            words[2] ^= 1 << 30
+        if index == 0 and fault == "first_byte":
+            words[4] ^= 0x01
+        records.append(link.encode_record(queue, words))
+    (directory / "capture.log").write_text("\n".join(log) + "\n")
+    (directory / "stream.log").write_text("".join(f"{word:08x}\n" for record in records for word in record))
+    events = {"record": [[str(300_000_000 + n * 500_000), f"{r[0]:08x}"] for n, r in enumerate(records)],
+              "record_end": [[str(300_000_000 + n * 500_000 + 200_000)] for n in range(len(records))]}
+    responses = {command.ident: [(0, 0, command.address, 0)] for command in script.commands
+                 if command.op == "COUNTER"}
+    resets = [("core", "1", 0), ("core", "0", 1_000_000), ("sdram", "1", 0), ("sdram", "0", 1_000_000)]
+    case = {"capture": True, "capture_expect": {"records": 2}}
+    report = run_case.Report("cut")
+    run_case.check_capture(report, case, script, responses, frames, {}, directory, resets, events, {})
+    return report
+
+
+@pytest.mark.parametrize("fault", CUT_FAULTS)
+def test_capture_checks_on_a_cut_frame(tmp_path, capture_stubs, fault):
+    """A frame cut by RX_ER on byte 1 is recorded as one byte under the runt action, its FCS flag either way."""
+    report = cut_frame_run(tmp_path, fault)
+    if CUT_FAULTS[fault]:
+        assert report.failed > 0, f"{fault} went unnoticed:\n" + "\n".join(report.lines)
+    else:
+        assert report.failed == 0 and report.passed >= 4, "\n".join(report.lines)
+
+
+def test_runt_actions_across_commits(tmp_path):
+    """Each runt action holds from its commit's take to the next commit's answer, and a refused write changes none."""
+    script = run_case.HostScript(tmp_path)
+    script.parse("write 0x170804 0x00080033\nwrite 0x000040 0x00000001\nwrite 0x130804 0x003f0061\n"
+                 "write 0x000040 0x00000000\nwrite 0x130804 0x000e0051 expect=REFUSED", "host")
+    times = {2: (1_000, 2_000), 4: (5_000, 6_000)}
+    responses = {}
+    for command in script.commands:
+        status = 2 if command.statuses == ("REFUSED",) else 0
+        taken, answered = times.get(command.ident, (0, 0))
+        responses[command.ident] = [(taken, answered, 0xA0000000 | status << 24 | command.address, 0)]
+    timeline = run_case.runt_timeline(script, responses)
+    assert timeline == [(None, None, 0), (1_000, 2_000, 0x00080033), (5_000, 6_000, 0x003F0061)]
+
+    assert run_case.runt_actions(timeline, 0, 900) == [0]
+    assert run_case.runt_actions(timeline, 1_500, 1_600) == [0, 0x00080033]
+    assert run_case.runt_actions(timeline, 2_500, 4_000) == [0x00080033]
+    assert run_case.runt_actions(timeline, 5_500, 7_000) == [0x00080033, 0x003F0061]
+    assert run_case.runt_actions(timeline, 6_500, 7_000) == [0x003F0061]
