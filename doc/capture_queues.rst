@@ -169,7 +169,11 @@ Credit and the bridge
 ---------------------
 
 The bridge keeps one 24-bit credit count per queue (Host link in the interface
-specification). It requests only for a queue with credit, round robin. When the
+specification). It requests only for a queue with credit that holds a record,
+round robin. The ring engine gives one level per queue for that, set while a
+record of the queue is published, staged or on its way to staging, and the
+bridge sees it through a sync_bit. A level that is a few cycles stale costs one
+request answered "none", or delays a request, and never loses a record. When the
 record header reaches the bridge, the credit is charged for the header word and
 all the record's words. The request carried a credit that already covered them,
 and only the bridge lowers credit, so the count never goes below zero. Credit

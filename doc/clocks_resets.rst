@@ -188,6 +188,8 @@ No.  From, to                Signal                                Mechanism    
                              registers                             sync_bit
 41   rx_clk[n], core_clk     next frame number while the receive   sync_bit, two       port_rx rx_held_sync, next_no_sync
                              domain is held (capture flush)        equal samples
+42   sdram_clk, bridge_clk   queues holding records, one level     sync_bit (level)    ring_engine ready_sync
+                             per queue
 ===  ======================  ====================================  ==================  ============================================
 
 The start-stamp count (row 34) must keep its bit skew under 8 ns, and 4 ns is

@@ -38,8 +38,13 @@ byte.
 
 A frame is dropped, never sent in part, when its verdict says so or when it
 finds the forward buffer full at its start. A received frame that carries RX_ER
-is cut at the errored byte and its forwarded copy ends there with TX_ER. Frames
-of up to 9,600 bytes are forwarded whole. A longer frame is cut after 9,600
+is cut at the errored byte, and the rest of it is discarded. From then on the
+frame is the bytes before the errored byte. Its forwarded copy carries them and
+ends with one TX_ER byte in place of the errored one. RX_BYTES, RUNTS, the
+header that the parser reads and the capture record (wire length and data) all
+count the cut length, so a frame cut before its 64th byte is a runt and never
+gets a lookup. Its FCS_ERRORS count and the FCS flag of its record are free.
+Frames of up to 9,600 bytes are forwarded whole. A longer frame is cut after 9,600
 bytes and ended with TX_ER, and it counts in TX_ABORTS of the port that received
 it. A reset of the tx domain ends a frame on the wire with one TX_ER byte, and
 the pins are then idle until the domain is released.
@@ -56,7 +61,8 @@ Class                       Handling
 ==========================  ==============================================================
 64 bytes or more, no error  Parsed, classified, forwarded on its verdict
 Runt (under 64 bytes)       Takes the runt action of the bank in force at frame end, no lookup
-Ended by RX_ER              Takes the runt action at frame end if no lookup was issued yet
+Ended by RX_ER              Cut at the errored byte. Takes the runt action at frame end if no
+                            lookup was issued yet
 Bad FCS                     Classified and forwarded as usual, flagged and counted
 Over 9,600 bytes            Classified as usual. If forwarded, cut after 9,600 bytes with
                             TX_ER
@@ -137,8 +143,8 @@ Code   Name        Meaning
 
 Records are fetched one at a time. The probe asks the ring engine for the next
 record of one queue and asks again only when the answer has been taken in full.
-Queues whose credit covers the smallest record (5 words, the link header and
-four header words) are asked in turn, round robin. A record is sent only when
+Queues that hold a record and whose credit covers the smallest record (5 words,
+the link header and four header words) are asked in turn, round robin. A record is sent only when
 its queue's credit covers the header word and all its length words, and the
 credit is charged for both when the header word goes out. At every frame
 boundary a waiting response goes before a record. Commands are carried out one

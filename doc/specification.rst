@@ -477,22 +477,36 @@ before, so one record per 8 cycles goes through.
 Bridge record rate
 ~~~~~~~~~~~~~~~~~~
 
-The bridge asks the ring engine for one record at a time and asks again only
-when the whole answer has been taken. The ring engine reads every queue ahead
-into a staging buffer (Capture queues), so an answer does not wait for the
-SDRAM. A record then costs its words on the bus at one word every two bridge
-cycles, since every bridge pin is registered in its I/O cell, plus a few cycles
-of request and answer.
+The bridge asks the ring engine for one record at a time, and only of a queue
+that holds a record and whose credit covers the smallest one (Capture queues,
+section Credit and the bridge). The ring engine reads every queue ahead into a
+staging buffer, so an answer does not wait for the SDRAM. A record then costs
+its words on the bus at one word every two bridge cycles, since every bridge pin
+is registered in its I/O cell. The request and its answer take about 13 bridge
+cycles through the two FIFOs. The next request goes out as soon as the last
+word of a record has entered the staging FIFO, while about half the record is
+still to go out on the pins, so the round trip is hidden behind records of
+about 15 words or more, from one queue or from several. A queue that holds no
+record is never asked, and a queue that has just been emptied may be asked once
+more and answer "none", which the same cover hides.
 
 =========================================  =======================  ==========
 Figure                                     Arithmetic               Result
 =========================================  =======================  ==========
 Record words at 1.2 Gb/s                   1.2 Gb/s / 32 bits       37.5 M/s
 Bridge peak towards the host               100 MHz / 2 x 32 bits    1.6 Gb/s
-Records of 64-byte frames                  37.5 M / 20 words        1.875 M/s
+Link words of a 64-byte frame's record     1 + 4 + 16               21
+Records of 64-byte frames at 1.2 Gb/s      37.5 M / 21 words        1.79 M/s
+Bridge cycles per such record              2 x 21                   42
 =========================================  =======================  ==========
 
-The host unit testbench measured 1.44 Gb/s of 20-word records, and the
+Header-only records (5 link words) are the exception. They take 10 bridge
+cycles on the pins, too few to hide the round trip, so each costs about 20
+cycles and they reach the host at about 0.8 Gb/s (5 M records/s).
+
+The top-level case capture_rate_one_queue drains 512 records of 64-byte frames
+from queue 3 alone at 1.600 Gb/s (2.39 M records/s), and capture_rate_eight_queues
+drains the same backlog spread over all eight queues at 1.600 Gb/s. The
 full-length back-end run drained a 100 ms backlog at 48.7 M record words/s
 (1.56 Gb/s) while capture went on at 1.2 Gb/s.
 
