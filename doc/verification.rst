@@ -74,13 +74,14 @@ Forwarding                 Every frame a port receives appears on its partner, b
 Truncated frames           A frame may end early only with TX_ER on its last byte, and only
                            when its receive side stopped (RX_ER, clock stopped) or inside a
                            reset window. A frame with RX_ER on byte n and a forwarding
-                           verdict must end with TX_ER after n or n + 1 bytes.
+                           verdict must end with TX_ER after exactly n + 1 bytes.
 Framing                    Seven 0x55 bytes and the SFD before every frame, a gap of at
                            least 8 byte times, no TX_ER between frames.
 Latency                    First byte after the SFD in to first byte after the SFD out is at
                            most 2,000 ns on every forwarded frame outside reset windows.
 Lookups                    Every frame of 64 bytes or more gets exactly one lookup request,
-                           and no runt gets one.
+                           and no frame under 64 bytes as received gets one, a frame cut by
+                           RX_ER before its 64th byte included.
 Stamps                     For frames started together on all ports, the difference of two
                            ports' stamps differs from the difference of their SFD times by at
                            most 16 ns.
@@ -88,8 +89,10 @@ Register responses         Every response comes in order, echoes its address and
                            expected status and data. ``read_across`` reads must answer
                            IN_RESET and then OK, with both seen.
 Statistics                 RX_FRAMES, RX_BYTES, FCS_ERRORS, RUNTS and RX_ERRORS equal the
-                           stimulus, TX_ABORTS equals the frames seen ending with TX_ER, and
-                           FORWARDED lies between the whole frames seen and all frames seen.
+                           stimulus, with a frame cut by RX_ER counted at its cut length and
+                           its FCS_ERRORS count free. TX_ABORTS equals the frames seen ending
+                           with TX_ER, and FORWARDED lies between the whole frames seen and
+                           all frames seen.
 Relays                     Relay pins (and RELAY_STATE) as expected at script points, and a
                            release within the case's window after a fault.
 Commit                     Every frame's verdict is that of the old or the new rule set, a
@@ -107,9 +110,15 @@ Capture decisions          The policer's and early drop's decisions, taken from 
                            in its order, equal ``Policer`` and ``RandomEarlyDrop`` fed the
                            same sequence. Records that reach the policer slot while its
                            counts are cleared are logged and must fall inside the clear.
-Capture records            Each record equals ``record_words`` of its frame, with the queue
-                           from the flow hash and QUEUE_MAP and the stamp of its lookup.
-                           Records of one queue arrive in the order queued, none twice.
+Capture records            Each record equals ``record_words`` of its frame as received (cut
+                           at an RX_ER byte), with the queue from the flow hash and QUEUE_MAP
+                           and the stamp of its lookup. Records of one queue arrive in the
+                           order queued, none twice. A runt's capture bit, snap and channel
+                           must come from one runt action that can have been in force at its
+                           verdict (``runt_commits``).
+Record rate                A case with ``drain_rate`` measures the link words of the records
+                           after a mark, from the first record header to the last, and fails
+                           under its least rate or span.
 Drop points                Every frame that asks for capture and is not delivered is counted
                            in CAPTURE_DROPS, CAPTURE_OVERRUNS, POLICER_DROPS, RED_DROPS or
                            QUEUE_DROPS as the interface's Drop points says, or falls near a
@@ -117,7 +126,9 @@ Drop points                Every frame that asks for capture and is not delivere
 =========================  =================================================================
 
 A record is matched to its frame through the destination address, which
-carries the port and frame index, so a captured runt must keep at least 6 bytes.
+carries the port and frame index. A record of fewer than 6 bytes is matched to
+the oldest record still due on its port and queue with that length and those
+bytes.
 ``records_idle_us`` waits for the traffic to end and then for a gap in the
 records, counted from the end of the traffic at the earliest. A case that
 resets the SDRAM must run at least 103 us past the release, because the
@@ -142,6 +153,7 @@ Line                                 Meaning
 ``read_across N A [D] [bits=B]``     N reads back to back; IN_RESET then OK, or with ``bits``
                                      the bits set then clear in OK responses
 ``poll A M V [T]``                   read until data AND M equals V, at most T us
+``fill A N D``                       N writes of D from A upward, one word apart
 ``rules NAME bank B [commit]``       the case's rule set NAME through the rule compiler
 ``counters``                         wait for the traffic to end, then read the statistics
 ``traffic``                          start the PHYs; frame times count from here
@@ -341,7 +353,8 @@ Testbench       What it checks                                                  
 ==============  ==============================================================  ======================
 port            capture records byte for byte (2,047-byte snap of a 1,518-byte  ``+wrong_capture``,
                 frame, 9,600-byte frame), jumbo frames whole and cut, full      ``+no_flush``,
-                capture buffer, a start in the commit cycle, reset edges, the   ``+wrong_expectation``
+                capture buffer, frames cut at an RX_ER byte, a start in the     ``+wrong_expectation``
+                commit cycle, reset edges, the
                 jumbo and minimum mix at 200 ppm, the next frame number after
                 a receive reset. A second bench puts one port and its capture
                 reader through two receive resets and a stopped receive clock
@@ -352,7 +365,7 @@ parser          keys against ``parse`` with the total length, runt verdicts     
                 every stamp right, the seconds rebuild across a 64 s
                 boundary, no runt verdict in the cycle of a result
 classifier      lookups against the model over commits, banked default and      ``--corrupt``,
-                runt actions, every table write landed when its ack rises,     ``--corrupt-runt``,
+                runt actions, every table write landed when its ack rises,      ``--corrupt-runt``,
                 the DP16KD pin use against Yosys's own mapping                  ``--corrupt-ram``,
                                                                                 ``--early-ack``
 host            control block, register crossing, record requests and credit,   ``+wrong=150``

@@ -22,13 +22,13 @@ class RoutedDesign:
         self.sdf_cells = []
         self.flop_count = 0
 
-    def flop(self, name, clock, pins=("M",), asynchronous=False):
+    def flop(self, name, clock, pins=("M",), asynchronous=False, output=None):
         self.flop_count += 1
         cell = f"{name}_TRELLIS_FF_Q"
         if cell in self.cells:
             cell = f"{cell}_{self.flop_count}"
         self.cells[cell] = {"type": "TRELLIS_FF", "parameters": {"SRMODE": "ASYNC" if asynchronous else "LSR_OVER_CE"},
-                            "connections": {"CLK": f"$glbnet${clock}", "Q": f"{cell}$q"}}
+                            "connections": {"CLK": f"$glbnet${clock}", "Q": output or f"{cell}$q"}}
         self.wires.append((f"$gbuf${clock}/CLKO", f"{cell}/CLK", 0))
         checks = "".join(f"      (SETUPHOLD (posedge {data}) (posedge CLK) (100:110:120) (0:0:0))\n"
                          for data in (*pins, "LSR"))
@@ -200,6 +200,34 @@ def test_time_count_skew_over_bound_fails(tmp_path):
     result = crossing_report(clean_design(gray_skew=4.5).write(tmp_path / "seed"))
     assert result.returncode == 1
     assert "2 over their bound" in result.stdout
+
+
+def gray_ports(design, delays):
+    """gray_sync first stages of two more ports, each bit on a net named as nextpnr names it."""
+    for port, offsets in enumerate(delays, 1):
+        for bit, delay in enumerate(offsets):
+            sync = f"pairs[{port}].u_port.g_port[0].receive.gray_sync.meta"
+            launch = design.flop("gray_left", "core_clk")
+            capture = design.flop(sync, f"rgmii_rxc[{port}]", output=f"{sync}[{bit}]")
+            design.connect(launch, capture, delay)
+    return design
+
+
+def test_time_count_spread_is_taken_per_bit(tmp_path):
+    # Bits 0 to 7 arrive 1.0 to 3.8 ns at both ports, so all bits together span
+    # 3.1 ns, but one bit differs by 0.3 ns between the ports
+    ramp = [1.0 + 0.4 * bit for bit in range(8)]
+    design = gray_ports(clean_design(), [ramp, [delay + 0.3 for delay in ramp]])
+    result = crossing_report(design.write(tmp_path / "seed"))
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+def test_time_count_spread_of_one_bit_over_bound_fails(tmp_path):
+    ramp = [1.0 + 0.2 * bit for bit in range(8)]
+    late = ramp[:3] + [ramp[3] + 3.2] + ramp[4:]
+    result = crossing_report(gray_ports(clean_design(), [ramp, late]).write(tmp_path / "seed"))
+    assert result.returncode == 1
+    assert "1 over their bound" in result.stdout
 
 
 def test_slow_synchronizer_fails(tmp_path):
