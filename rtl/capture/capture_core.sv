@@ -231,15 +231,25 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     localparam int FIFO_DEPTH = 16;
     localparam int FIFO_W     = $clog2(FIFO_DEPTH);
 
-    // A runt keeps the snap and channel of the runt action its capture bit
-    // came from, because a commit can switch the action before it is queued.
     typedef struct packed {
         logic                  lookup;
         logic [FRAME_NO_W-1:0] frame_no;
         time_t                 stamp;
-        logic [10:0]           snap;
-        logic [11:0]           channel;
     } arrival_t;
+
+    // A runt keeps the snap and channel of the runt action its capture bit
+    // came from, because a commit can switch the action before it is queued.
+    // They sit in a RAM of their own beside each FIFO, read a cycle after the
+    // pop at the popped address, which keeps them off the head's read path.
+    // A push can reuse that slot only from the cycle after the pop, and its
+    // write lands at the end of that cycle.
+    typedef struct packed {
+        logic [10:0] snap;
+        logic [11:0] channel;
+    } runt_fields_t;
+
+    logic [FIFO_W-1:0]    popped_address;
+    runt_fields_t [7:0]   popped_fields;
 
     logic [7:0]                 decided;
     logic [7:0][FRAME_NO_W-1:0] decided_no;
@@ -280,10 +290,18 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         always_ff @(posedge core_clk) begin
             if (fifo_push)
                 fifo_mem[fifo_write] <= '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no,
-                                          stamp: verdict_stamp[p], snap: runt_action.snap,
-                                          channel: runt_action.channel};
+                                          stamp: verdict_stamp[p]};
             fifo_head[p] <= fifo_mem[read_next];
         end
+
+        runt_fields_t runt_mem [FIFO_DEPTH];
+
+        always_ff @(posedge core_clk) begin
+            if (fifo_push)
+                runt_mem[fifo_write] <= '{snap: runt_action.snap, channel: runt_action.channel};
+        end
+
+        assign popped_fields[p] = runt_mem[popped_address];
 
         always_ff @(posedge core_clk or posedge rst_arrival) begin
             if (rst_arrival) begin
@@ -477,8 +495,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic                       read_marker;
     logic [FRAME_NO_W-1:0]      read_frame;
     time_t                      read_stamp;
-    logic [10:0]                read_snap;
-    logic [11:0]                read_channel;
     logic                       write_valid;
     logic [2:0]                 write_port;
     logic [7:0]                 write_onehot;
@@ -534,29 +550,35 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // decision is chosen in the read stage and counts a push of the same port
     // in that cycle.
     always_ff @(posedge core_clk) begin
-        arrival_t   picked;
-        logic [3:0] slot;
-        logic [3:0] slot_plus;
+        arrival_t          picked;
+        logic [FIFO_W-1:0] address;
+        runt_fields_t      fields;
+        logic [3:0]        slot;
+        logic [3:0]        slot_plus;
         picked    = '0;
+        address   = '0;
+        fields    = '0;
         slot      = '0;
         slot_plus = '0;
         for (int p = 0; p < PORTS; p++) begin
-            if (pick[p])
-                picked = picked | fifo_head[p];
+            if (pick[p]) begin
+                picked  = picked | fifo_head[p];
+                address = address | fifo_read[p];
+            end
             if (read_onehot[p]) begin
+                fields    = fields | popped_fields[p];
                 slot      = slot | queue_slot[p];
                 slot_plus = slot_plus | queue_slot_plus[p];
             end
         end
         write_slot <= (read_onehot & reader_push) != '0 ? slot_plus : slot;
 
-        read_frame   <= picked.frame_no;
-        read_stamp   <= picked.stamp;
-        read_snap    <= picked.snap;
-        read_channel <= picked.channel;
-        read_marker  <= (pick & head_marker) != '0;
-        read_onehot  <= fifo_pop;
-        read_port    <= port_of(pick);
+        read_frame     <= picked.frame_no;
+        read_stamp     <= picked.stamp;
+        popped_address <= address;
+        read_marker    <= (pick & head_marker) != '0;
+        read_onehot    <= fifo_pop;
+        read_port      <= port_of(pick);
 
         write_onehot <= read_onehot;
         write_port   <= read_port;
@@ -565,8 +587,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                                 channel: outcome_head.channel, hash: tap_head.hash};
             write_detail   <= '{stamp: tap_head.stamp, matched: outcome_head.matched, rule: outcome_head.rule};
         end else begin
-            write_decision <= '{frame_no: read_frame, snap: read_snap,
-                                channel: read_channel, hash: EMPTY_HASH};
+            write_decision <= '{frame_no: read_frame, snap: fields.snap,
+                                channel: fields.channel, hash: EMPTY_HASH};
             write_detail   <= '{stamp: read_stamp, matched: 1'b0, rule: 9'd0};
         end
     end

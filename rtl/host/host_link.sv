@@ -395,7 +395,9 @@ module host_link import probe_pkg::*; (
         end
     end
 
-    assign record_due = request_state == REQ_WAIT && covered && head_record && !record_source_reset;
+    // covered already saw the record at the head, and in REQ_WAIT the head
+    // moves only on a record start, so only its valid is looked at again here.
+    assign record_due = request_state == REQ_WAIT && covered && record_valid && !record_source_reset;
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -457,8 +459,11 @@ module host_link import probe_pkg::*; (
     // below can start from the registered credit of the queue asked.
     logic credit_busy;
 
+    // record_start is frame_start with a record due, written out so that the
+    // leave decision is not in its path to the credit registers.
     assign response_ready = frame_start;
-    assign record_start   = frame_start && !response_valid && record_due && !credit_busy;
+    assign record_start   = writing && build_state == BUILD_IDLE && stage_room && !turn_due
+                            && !response_valid && record_due && !credit_busy;
 
     always_comb begin
         record_ready = 1'b0;
