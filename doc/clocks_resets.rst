@@ -83,17 +83,27 @@ Crossings
 ---------
 
 Every crossing uses one of these mechanisms, and each has a bound on its routed
-delays. The routed crossing check (``flow/crossing_report.py``, which
-``make pnr`` runs on the committed seed) reads the routed net delay from the
-driving flop into the first flop of every sync_bit, which includes the
-synchronizers inside async_fifo, record_fifo and toggle_sync. Clock insertion
-is not in that delay. The check fails when a delay exceeds 8 ns, when the bits
-of the time count at one port arrive more than 4 ns apart (8 ns for the
-start-stamp count), or when the time-count paths of all ports, widened by an
-assumed 1.0 ns spread of receive clock insertion, differ by more than 4 ns. It
-does not cover the reset_sync releases, the bus bits of a four-phase handshake
-or the RAM path of a LUT-RAM FIFO. The figures of its latest run are in the
-grade 8 place-and-route run record.
+delays. Every synchronizer's first flop takes its input straight from a flop of
+the source domain, or from the pin or PLL LOCK that the list below names, so
+no glitch of logic can be sampled. ``flow/sync_sources.py`` checks that on the
+synthesized netlist in CI.
+
+The routed crossing check (``flow/crossing_report.py``, run by ``make pnr`` on
+the committed seed) finds every path between two clocks in the routed design
+and bounds it by the mechanism it ends on. Delays run from the launching clock
+edge, so clock to Q is included, and clock insertion is not. Synchronizer
+inputs are bounded as the table says. The bus bits of the five four-phase
+handshakes (register bus and ring registers in both directions, and the
+occupancy snapshot) must arrive before the request's least delay into its
+first synchronizer flop plus two destination periods, less setup, because each
+bus register loads on the second destination edge after the one that first
+samples the request, and each source sets its bus no later than its request.
+The RAM of a LUT-RAM FIFO (stamp FIFOs, verdict FIFOs and the ring engine's
+request FIFO) must reach its read register within one read period, with the
+write clock to output delay of the Project Trellis database, which nextpnr's
+SDF lacks. reset_sync inputs are listed without a bound. Any other path
+between two clocks fails the check. The figures of each run are in the grade 8
+place-and-route run record.
 
 =================  ==========================================================  ===============================================
 Mechanism          Use                                                         Routed-delay bound
@@ -104,8 +114,9 @@ async_fifo         streams (gray pointers through two-flop synchronizers,      e
                                                                                LUT-RAM FIFO under one read period
 toggle_sync        single events, at least three destination cycles apart      toggle flop to first synchronizer flop under
                                                                                one destination period
-four-phase         register accesses and multi-bit snapshots (bus held         bus bits under one destination period. Request
-handshake          stable while the request is high)                           and acknowledge as for sync_bit
+four-phase         register accesses and multi-bit snapshots (bus held         bus bits under the request's least delay plus
+handshake          stable while the request is high)                           two destination periods. Request and
+                                                                               acknowledge as for sync_bit
 sync_bit           quasi-static bits and levels watched for a change           under one destination period. A quasi-static
                                                                                bus is used only after two equal samples
 gray time count    8-bit gray count of core cycles, through sync_bit           bit skew within each copy under 4 ns. Per-bit

@@ -501,12 +501,14 @@ Bridge cycles per such record              2 x 21                   42
 =========================================  =======================  ==========
 
 Header-only records (5 link words) are the exception. They take 10 bridge
-cycles on the pins, too few to hide the round trip, so each costs about 20
-cycles and they reach the host at about 0.8 Gb/s (5 M records/s).
+cycles on the pins, too few to hide the round trip, so each costs 20 cycles
+and they reach the host at 0.8 Gb/s (5 M records/s), short of 1.2 Gb/s.
 
-The top-level case capture_rate_one_queue drains 512 records of 64-byte frames
-from queue 3 alone at 1.600 Gb/s (2.39 M records/s), and capture_rate_eight_queues
-drains the same backlog spread over all eight queues at 1.600 Gb/s. The
+At commit 55087ae the top-level case capture_rate_one_queue drains 512 records
+of 64-byte frames from queue 3 alone at 1.600 Gb/s (2.39 M records/s), and
+capture_rate_eight_queues drains the same backlog spread over all eight queues
+at 1.600 Gb/s. capture_rate_header_only drains 512 header-only records from
+queue 3 at 0.800 Gb/s (5.01 M records/s) and fails. The
 full-length back-end run drained a 100 ms backlog at 48.7 M record words/s
 (1.56 Gb/s) while capture went on at 1.2 Gb/s.
 

@@ -189,70 +189,84 @@ Cases
 -----
 
 Times are simulated time including the 100 us start-up, and the wall-clock
-time of one run on one core, from ``python3 tb/run_case.py --all`` on the
-design of this checkout. CI runs the cases marked CI through
+time of one run, from ``python3 tb/run_case.py --all --coverage 90 --jobs 4``
+at commit 55087ae beside a place-and-route run (the two full-length cases from
+their own runs). CI runs the cases marked CI through
 ``tests/python/test_top.py``.
 
 ===============================  ======  ========  ======  =====  ================================================
 Case                             Covers  Sim (us)  Wall s  CI     Checks
 ===============================  ======  ========  ======  =====  ================================================
-line_rate_short                          155       7       yes    64-byte TCP and UDP at line rate on all ports
-mixed_traffic                            520       16      yes    sizes 64 to 1,518, tags, IPv4 options, TCP, UDP,
+line_rate_short                          159       12      yes    64-byte TCP and UDP at line rate on all ports
+mixed_traffic                            575       46      yes    sizes 64 to 1,518, tags, IPv4 options, TCP, UDP,
                                                                   ICMP, GRE, ARP, IPv6, four rules with a range
-errors                                   176       9       yes    bad FCS forwarded unchanged, runts and early
-                                                                  RX_ER frames dropped, statistics
-runts_forward                            163       6       no     runts forwarded unchanged under the bank's runt action
-bridge_stall                             140       8       yes    random flag pauses, a 5 us stall, BAD_CMD,
+errors                                   180       16      yes    bad FCS forwarded unchanged, runts dropped, RX_ER
+                                                                  frames cut, statistics
+runts_forward                            216       15      no     runts forwarded unchanged under the bank's runt action
+bridge_stall                             139       10      yes    random flag pauses, a 5 us stall, BAD_CMD,
                                                                   BAD_ADDR, a word with bad byte enables
-dr02_core_reset                  DR-02   412       18      yes    core reset under line rate with a drop rule
-dr02_tx_reset                    DR-02   412       19      yes    tx reset under line rate with a drop rule
-dr03_core_reset_access           DR-03   300       14      yes    48 reads of NOVERDICT_ACTION across a core reset
-dr03_domain_resets               DR-03   500       19      no     tx, sdram, rx 0, 3 and 7 resets, RESET_STATE
+dr02_core_reset                  DR-02   459       37      yes    core reset under line rate with a drop rule
+dr02_tx_reset                    DR-02   459       35      yes    tx reset under line rate with a drop rule
+dr03_core_reset_access           DR-03   144       18      yes    48 reads of NOVERDICT_ACTION across a core reset
+dr03_domain_resets               DR-03   184       25      no     tx, sdram, rx 0, 3 and 7 resets, RESET_STATE
                                                                   read back to back across each release
-dr03_watchdog                    DR-03   2,285     53      no     1 ms watchdog expiry, release window, recovery
-dr03_watchdog_bridge_stopped     DR-03   2,375     53      no     bridge clock stopped: bridge-lost fault, then
+dr03_watchdog                    DR-03   2,284     200     no     1 ms watchdog expiry, release window, recovery
+dr03_watchdog_bridge_stopped     DR-03   2,374     189     no     bridge clock stopped: bridge-lost fault, then
                                                                   watchdog expiry, recovery
-pll_lock_loss                            375       13      no     LOCK dropped for 50 us, release within 1 ms,
+pll_lock_loss                            374       23      no     LOCK dropped for 50 us, release within 1 ms,
                                                                   recovery after relock
-relay_startup                            135       5       yes    pairs enabled straight after configuration,
+relay_startup                            134       10      yes    pairs enabled straight after configuration,
                                                                   RELAY_STATE against the pins
-dr04_absent_fields               DR-04   441       19      yes    ARP, IPv6, ICMP, fragments against address,
+dr04_absent_fields               DR-04   495       57      yes    ARP, IPv6, ICMP, fragments against address,
                                                                   protocol and port rules
-dr05_runt_flood                  DR-05   163       8       yes    1-byte runts back to back on port 0, line rate
+dr05_runt_flood                  DR-05   168       27      yes    1-byte runts back to back on port 0, line rate
                                                                   on the others, latency, no lookups for runts
-dr06_rx_clock_stop               DR-06   176       10      yes    port 0's clock stopped at byte 1,000 for 6 us,
+dr06_rx_clock_stop               DR-06   174       18      yes    port 0's clock stopped at byte 1,000 for 6 us,
                                                                   TX_ER on port 1, recovery, RX_ABORTS, TX_ABORTS
-dr07_commit                      DR-07   669       24      yes    commit under line rate, writes to both banks
-dr11_stamps (3 seeds)            DR-11   145 each  5 to 8  yes    eight ports start together, stamps within 16 ns
-dr13_worst_header                DR-13   145       7       yes    tag and 60-byte IPv4 header on all ports at once
-pps_align                                132       6       yes    41.999999248 becomes 42.000000000, and a time
+dr07_commit                      DR-07   764       55      yes    commit under line rate, writes to both banks
+dr11_stamps (3 seeds)            DR-11   144 each  10      yes    eight ports start together, stamps within 16 ns
+dr13_worst_header                DR-13   144       9       yes    tag and 60-byte IPv4 header on all ports at once
+pps_align                                131       10      yes    41.999999248 becomes 42.000000000, and a time
                                                                   105 us past the second keeps its second
-mdio                                     307       9       yes    writes and reads on both sides beside line rate,
+mdio                                     306       21      yes    writes and reads on both sides beside line rate,
                                                                   an absent PHY, a command refused while busy
-jumbo_forward                            532       14      yes    9,600-byte frames whole, a jumbo and minimum mix
+jumbo_forward                            530       44      yes    9,600-byte frames whole, a jumbo and minimum mix
                                                                   with the transmit clock 200 ppm slow, latency
-tcp20_port_rule                          473       13      yes    a 20-byte TCP datagram padded to 64 bytes does
+tcp20_port_rule                          472       30      yes    a 20-byte TCP datagram padded to 64 bytes does
                                                                   not match a rule on port 0
-default_commit                   DR-22   717       20      yes    each lookup takes the rules and default of one
+default_commit                   DR-22   716       55      yes    each lookup takes the rules and default of one
                                                                   bank across a commit
-dr01_capture_overload            DR-01   860       23      yes    every frame captured with snap 1,518, UDP
+dr01_capture_overload            DR-01   850       84      yes    every frame captured with snap 1,518, UDP
                                                                   dropped by rule, every verdict its own
-dr08_single_capture              DR-08   434       11      yes    one capture on a quiet link reaches the host
+dr08_single_capture              DR-08   432       34      yes    one capture on a quiet link reaches the host
                                                                   within 12 us of its SFD
-dr09_fragments                   DR-09   531       15      yes    every fragment of a datagram in one queue
-dr12_host_stall                  DR-12   751       20      yes    the host stops reading for 60 us, no record lost
-dr16_reset_mid_record            DR-16   518       13      yes    core and SDRAM resets while long records stream,
+dr09_fragments                   DR-09   523       34      yes    every fragment of a datagram in one queue
+dr12_host_stall                  DR-12   747       50      yes    the host stops reading for 60 us, no record lost
+dr16_reset_mid_record            DR-16   526       35      yes    core and SDRAM resets while long records stream,
                                                                   one record cut, padded and aborted
-dr17_core_reset_capture          DR-17   319       9       yes    after a core reset the counts are cleared before
+dr17_core_reset_capture          DR-17   318       22      yes    after a core reset the counts are cleared before
                                                                   any admission
-capture_policer_shared                   246       8       yes    one channel from all eight ports, the interval
+capture_policer_shared                   242       17      yes    one channel from all eight ports, the interval
                                                                   rolling over three times mid-burst
-capture_red_fill                         453       13      yes    early drop as the queues fill, then drained
-capture_flow_both_ways                   249       7       yes    both directions of a flow in one queue
-capture_snap_2047                        346       9       yes    every byte of 1,518-byte frames delivered
-capture_runt_burst               DR-19   324       8       yes    runt trains captured whole, CAPTURE_OVERRUNS 0
-capture_domain_resets                    670       19      no     each domain reset alone while capture runs, a
+capture_red_fill                         444       30      yes    early drop as the queues fill, then drained
+capture_flow_both_ways                   234       16      yes    both directions of a flow in one queue
+capture_snap_2047                        343       25      yes    every byte of 1,518-byte frames delivered
+capture_runt_burst               DR-19   323       23      yes    runt trains captured whole, CAPTURE_OVERRUNS 0
+capture_domain_resets                    671       51      no     each domain reset alone while capture runs, a
                                                                   register read across each release
+rx_er_cut                                293       18      yes    RX_ER on byte 1 to 300 of 700-byte UDP frames on
+                                                                  two ports: no lookup when cut before byte 64, the
+                                                                  runt action, cut-length records and counters
+rx_er_cut_forward                        293       22      yes    RX_ER on byte 0 to 63 under a forwarding runt
+                                                                  action: n bytes and one TX_ER byte sent
+runt_commit_banks                        428       33      yes    runts on all ports while two banks are committed
+                                                                  in turn every 1.5 us, each record's capture bit,
+                                                                  snap and channel from one runt action
+capture_rate_one_queue                   632       47      yes    512 records of 64-byte frames drained from queue
+                                                                  3 alone at 1.2 Gb/s or more
+capture_rate_eight_queues                601       35      yes    the same backlog spread over the eight queues
+capture_rate_header_only                 519       51      no     512 header-only records from queue 3, 1.2 Gb/s
+                                                                  needed; fails at 0.800 Gb/s (a listed miss)
 capture_rate_full                        10,259    411     no     1.2 Gb/s of records for 10 ms (make full)
 dr12_host_stall_full             DR-12   700,000   \-      no     the whole-probe 100 ms stall, run only by name
 ===============================  ======  ========  ======  =====  ================================================
@@ -326,6 +340,16 @@ covered files are ring_registers (82 %), classifier_encode (83 %) and
 capture_policer (86 %). The worst first byte in to first byte out was 1,839 ns,
 in dr16_reset_mid_record and capture_domain_resets, where frames wait out a
 reset, and 1,533 ns without a reset (dr13_worst_header).
+
+With frames cut at an RX_ER byte, runt actions carried from the verdict and
+the bridge asking only queues that hold records (commit 55087ae), the same run
+with 4 jobs printed 1,942 passed and 0 failed over 43 runs, with line coverage
+of ``rtl/`` at 96.9 % (4,342 of 4,482 lines). The least covered files are
+ring_registers (82 %), classifier_encode (83 %) and capture_policer (86 %). The
+worst first byte in to first byte out is still 1,839 ns with a reset and 1,533
+ns without. On the RTL before those changes, rx_er_cut, rx_er_cut_forward,
+runt_commit_banks, errors and capture_rate_one_queue failed (0.520 Gb/s from
+one queue), and the port unit testbench failed on the cut-frame rule.
 
 Capture path at full length
 ---------------------------

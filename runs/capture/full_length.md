@@ -179,3 +179,20 @@ scenario in 12 minutes of wall clock:
 During the drain the SDRAM moved 0.690 words per cycle (0.300 written, 0.390
 read) and the controller refused a write in 2.8 % of cycles and a read in
 1.6 %.
+
+## Rerun with the bridge asking only queues that hold records
+
+`tb/full/run.sh --full` on commit 55087ae, where the bridge skips queues
+without a record and starts a record from its registered covered flag, passed
+every scenario:
+
+| Scenario | Records offered | Delivered | Figures |
+|---|--:|--:|---|
+| stall, mix, 100 ms | 373,969 | 373,969 | drain 333.8 ms, 48.73 M words/s at the host, occupancy peak 3,749,376 words (44.7 % of the SDRAM) |
+| rate_mix, 20 ms | 18,564 | 18,564 | 1.200 Gb/s offered and delivered |
+| rate_small, 20 ms | 41,251 | 41,251 | 1.200 Gb/s offered and delivered |
+
+The drain is unchanged, because in this bench every queue holds records, so
+no request was lost to an empty queue before either. The stall scenario
+offered 373,969 records against 374,230 in the previous run, and we did not
+trace the difference.

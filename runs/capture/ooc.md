@@ -99,3 +99,18 @@ a receive reset flushes records without counting them. Grade 7 was not run.
 These figures are for the core alone, and placement in the full device will
 take some of the margin back. The new cut-at-last-word outcome has no directed
 test. The random top-level runs do not show whether they ever hit that cycle.
+
+## Runt fields beside the arrival FIFO (commit 55087ae)
+
+The runt action's snap and channel now travel with each runt, in a LUT RAM
+beside every arrival FIFO that is read a cycle after the pop. With the same
+command at commit 55087ae, seeds 1 and 2:
+
+    seed 1  core_clk 177.59 MHz (PASS at 167.00 MHz)
+    seed 2  core_clk 169.32 MHz (PASS at 167.00 MHz)
+
+Seed 2's worst path is the new read: the popped address register, one port's
+runt RAM, the AND-OR over the eight ports and the decision register, 5.91 ns.
+A first try that widened the arrival FIFO itself put the snap and channel on
+the head's read address and missed core_clk by 0.17 ns on the full device
+(run 20, seed 8, grade 8 run record). Seeds 3 and 4 were not run.

@@ -106,7 +106,7 @@ it until the acknowledge returns.
 |---|--:|--:|--:|--:|--:|
 | first synchronizer stages, 300 synchronizers | 1,215 | 1.72 | 2.39 | 2.34 | 1.31 |
 | gray_sync bit skew, 8 copies | 64 | 1.77 | 1.98 | 1.73 | 1.99 |
-| gray_sync spread over ports | 64 | 0.77 | 0.93 | -0.10 | 0.17 |
+| gray_sync spread over ports, all bits together | 64 | 0.77 | 0.93 | -0.10 | 0.17 |
 | tx_time_sync bit skew, 8 copies | 104 | 7.26 | 7.17 | 6.77 | 6.99 |
 | register bus request | 57 | 15.09 | 14.84 | 15.39 | 15.62 |
 | register bus answer | 35 | 17.88 | 18.34 | 17.60 | 18.14 |
@@ -123,6 +123,17 @@ it until the acknowledge returns.
 seed 5:  424 crossings, 1970 bits, 0 over their bound, 0 unlisted
 seed 28: 424 crossings, 1970 bits, 1 over their bound, 0 unlisted
 | gray_sync spread over ports, 1.0 ns clock spread assumed | gray count | core_clk | rx_clk | 64 | 4.10 | 4.00 | -0.10 |
+```
+
+That first version took the spread over all eight bits together. One gray bit
+changes at a time, so two ports stamping one instant differ by the spread of
+that one bit's paths over the ports, which is how the Clock and reset plan
+words the bound. The check now groups the first stages by bit, from nextpnr's
+net names (`...gray_sync.meta[7]`), and seed 28 passes:
+
+```
+seed 28: 424 crossings, 1970 bits, 0 over their bound, 0 unlisted
+| gray_sync spread of one bit over ports, 1.0 ns clock spread assumed | gray count | core_clk | rx_clk | 64 | 3.86 | 4.00 | 0.14 |
 ```
 
 All 235 FIFO read bits arrive 0.83 ns after the write clock, because each RAM
@@ -151,11 +162,8 @@ added wire from core_regs `cross_ack` into a host_command register it reported
 
 ## Open
 
-- Seed 28 misses the time-count spread by 0.10 ns. The old report passed it
-  (3.94 ns) because it took the net delays from `report.json` without clock to
-  Q. Taken bit by bit, as the Clock and reset plan words the bound, the worst
-  spread on seed 28 is 3.86 ns (bit 7). The check keeps the figure over all
-  bits, which is stricter. Seed 5, the committed seed, passes.
+- The time-count spread is within 0.14 ns of its 4 ns bound on seed 28, and
+  the 1.0 ns of receive clock insertion spread in it is assumed.
 - The settling edges are read from the RTL and written into the check, and the
   bound relies on every source setting its bus no later than its request. An
   RTL change to any of the five handshakes needs the table checked again.

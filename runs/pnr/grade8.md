@@ -402,3 +402,49 @@ more margin on those paths or a router whose rip-up converges.
 The host_link record-request plan is seven LUTs deep behind the ring's request
 FIFO, and the classifier's request select still crosses between the four
 slices in one cycle.
+
+## Run 20: the fixes for cut RX_ER frames, runt actions, queue ready levels and the stall flag
+
+Commit a8b0681 (RTL), twelve seeds side by side with the settings of run 19.
+The RTL adds the framing change in port_rx, the runt snap and channel carried
+in capture_core's arrival FIFO, the queue ready levels from the ring engine
+into host_link and a flop on each port's stall flag. Seed 10 met every clock.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | nextpnr exit |
+|---|---|---|---|---|---|
+| 10 | 125.4 | 134.9 | 140.7 | 103.5 | 0 |
+| 2 | 122.4 | 124.8 | 130.9 | 107.1 | 1 |
+| 25 | 123.9 | 132.3 | 141.1 | 99.3 | 1 |
+| 28 | 124.6 | 136.0 | 144.8 | 105.0 | 1 |
+| 3 | 123.8 | 131.3 | 133.7 | 99.0 | 1 |
+| 4 | 123.5 | 135.9 | 134.1 | 107.0 | 1 |
+| 8 | 122.5 | 131.7 | 150.7 | 98.3 | 1 |
+| 9 | 123.1 | 120.3 | 135.5 | 107.2 | 1 |
+
+Seeds 1, 5, 6 and 7 were still in rip-up after 35 minutes and were stopped
+without the second routing, because the RTL had changed by then.
+`flow/setup_paths.py` on seeds 8, 9 and 25 gave two new groups among the
+usual near misses:
+
+```
+core_clk u_capture.fifo_head: -0.17 ns (seed 8)
+     0.40  u_capture.fifo_head_TRELLIS_FF_Q_783/Q
+     1.38  u_capture.fifo_pop_LUT4_Z_1/B
+     1.44  u_capture.arrivals[0].read_next_LUT4_Z/D
+     4.29  u_capture.arrivals[0].fifo_mem.0.13$DPRAM_COMB0/C
+bridge_clk u_host.link: -0.17 ns (seed 8), -0.07 ns (seed 25)
+     0.40  u_ring.record_skid.out_data_TRELLIS_FF_Q_27/Q
+     ... seven LUTs ...
+     4.27  u_host.link.next_queue_..._TRELLIS_FF_Q_1/CE
+```
+
+The first is ours: 23 bits of snap and channel had widened every arrival FIFO
+from 10 to 16 LUT-RAM cells, all on the head's read address. The second is the
+record start into the credit registers' enable, which decoded the head word of
+the record FIFO again although the registered covered flag had already seen
+it. Commit 55087ae moves the snap and channel into a RAM beside each FIFO, read
+a cycle after the pop, and starts a record from covered and the head's valid
+bit. The tx_clk misses on seeds 2 and 9 are the forward buffer's read side
+into the transmitter (the port_pair out-of-context near miss), untouched here.
+The routed crossing check on seed 10 found 425 crossings, 1,978 bits, 0 over
+their bound and 0 unlisted.
