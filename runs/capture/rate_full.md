@@ -32,3 +32,11 @@ passed 35 checks and none failed. The host took 383,736 words of records in
 10,000.7 us, 1.23 Gb/s, and all 6,504 records matched the model in queue
 order, with every drop counter at 0. The worst first byte in to first byte out
 was 1,340 ns. The run simulated 10.26 ms in 397 s of wall clock.
+
+## Rerun after the fixes for cut RX_ER frames, runt actions and the record rate
+
+`python3 tb/run_case.py capture_rate_full` on commit 55087ae passed 35 checks
+and none failed. The host took 383,736 words of records in 10,000.3 us, 1.23
+Gb/s, and all 6,504 records matched the model in queue order, with every drop
+counter at 0. The run simulated 10.26 ms in 772 s of wall clock beside a
+place-and-route run.

@@ -170,3 +170,13 @@ none and skipped the same three lookup-log checks: line_rate_short with a
 worst latency of 1,337 ns and errors with 1,215 ns. The block RAM reading
 passed for every mapped shape, and the output register of the RAMs that use it
 is again read by our model alone.
+
+## Rerun after the fixes for cut RX_ER frames, runt actions and the record rate
+
+`make gate` on commit 55087ae passed 57 checks, failed none and skipped two
+lookup-log checks. The third skip of earlier runs, the verdict of RX_ER frames
+that depends on whether a lookup was issued, no longer arises, because the
+errors case now cuts every RX_ER frame before byte 64, so no such frame can
+have a lookup. The block RAM reading passed for every mapped shape. `make
+four-state` on the same commit printed "PASS four-state: DONE 40.0 us
+simulated, 0 failures".

@@ -182,3 +182,15 @@ exceeds the 300 s limit. The ring unit testbench has the N1 case in two parts
 and the S5 case; part (a) fails on the RTL before the fix, and part (b) passes
 on both, because the RTL's bursts of at least four words keep the reader term
 true through the window where the old flags were stale.
+
+## Rerun with the bridge's queue ready levels
+
+`make model` at commit 55087ae ran every model as expected: ring_messages
+4,023,042 states in 160 s, ring_pipeline 1,448,584 states in 69 s,
+ring_pipeline_stage1 (drain with one unit) 685,452 states in 207 s,
+bridge_offers 300 states, and every replay without one of its rules stopped on
+the expected error (RETURN_DRAINS_FIRST, which the models cannot miss, passes
+as expected). The models are unchanged. They let the bridge request any queue
+at any time, so the ready levels, which only keep the bridge from asking
+queues that hold nothing, remove behaviours the models already cover. The
+two-unit drain check was not run by hand this time.
