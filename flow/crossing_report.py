@@ -5,7 +5,7 @@ import argparse
 import json
 import re
 import sys
-from collections import defaultdict, deque
+from collections import defaultdict
 
 import hold_bound
 import setup_paths
@@ -234,11 +234,7 @@ def propagate(cells, wires, arcs, grade, gates, io_outputs):
         launch(pin, (clock, "register"), 0.0, 0.0)
 
     nodes = set(successors) | set(indegree) | set(arrival)
-    ready = deque(node for node in nodes if indegree[node] == 0)
-    visited = 0
-    while ready:
-        node = ready.popleft()
-        visited += 1
+    for node in hold_bound.topological(successors, indegree, nodes, "crossing_report"):
         times = arrival.get(node)
         for sink, early, late in successors[node]:
             if times:
@@ -250,11 +246,6 @@ def propagate(cells, wires, arcs, grade, gates, io_outputs):
                     else:
                         target[key] = (min(old[0], low + early), max(old[1], high + late),
                                        origin if high + late > old[1] else old[2])
-            indegree[sink] -= 1
-            if indegree[sink] == 0:
-                ready.append(sink)
-    if visited != len(nodes):
-        fail(f"{len(nodes) - visited} pins sit on combinational loops")
     return arrival, clock_pins, clock_wire
 
 

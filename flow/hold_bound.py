@@ -20,6 +20,24 @@ SETUPHOLD = re.compile(r"\(SETUPHOLD\s+\((?:posedge|negedge)\s+(\S+)\)\s+\((pose
 INSTANCE = re.compile(r"\(INSTANCE\s*(.*?)\)\s*$")
 
 
+
+def topological(successors, indegree, nodes, tool):
+    """Every pin after all the pins that drive it. The caller handles a pin's
+    fan-out before the next pin is taken."""
+    ready = deque(node for node in nodes if indegree[node] == 0)
+    visited = 0
+    while ready:
+        node = ready.popleft()
+        visited += 1
+        yield node
+        for successor in successors[node]:
+            sink = successor[0]
+            indegree[sink] -= 1
+            if indegree[sink] == 0:
+                ready.append(sink)
+    if visited != len(nodes):
+        raise SystemExit(f"{tool}: {len(nodes) - visited} pins sit on combinational loops")
+
 def unescape(name):
     return re.sub(r"\\(.)", r"\1", name)
 
@@ -129,11 +147,7 @@ def main():
 
     # Least arrival per launching clock, in topological order
     nodes = set(successors) | set(indegree) | set(arrival)
-    ready = deque(node for node in nodes if indegree[node] == 0)
-    visited = 0
-    while ready:
-        node = ready.popleft()
-        visited += 1
+    for node in topological(successors, indegree, nodes, "hold_bound"):
         times = arrival.get(node, {})
         for sink, delay in successors[node]:
             if times:
@@ -141,11 +155,6 @@ def main():
                 for clock, value in times.items():
                     if value + delay < target.get(clock, float("inf")):
                         target[clock] = value + delay
-            indegree[sink] -= 1
-            if indegree[sink] == 0:
-                ready.append(sink)
-    if visited != len(nodes):
-        raise SystemExit(f"hold_bound: {len(nodes) - visited} pins sit on combinational loops")
 
     # Same-clock hold checks
     rows = []

@@ -4,7 +4,7 @@
 import argparse
 import re
 import sys
-from collections import defaultdict, deque
+from collections import defaultdict
 
 import hold_bound
 
@@ -97,11 +97,7 @@ def main():
             indegree[sink] += 1
 
     nodes = set(successors) | set(indegree) | set(arrival)
-    ready = deque(node for node in nodes if indegree[node] == 0)
-    visited = 0
-    while ready:
-        node = ready.popleft()
-        visited += 1
+    for node in hold_bound.topological(successors, indegree, nodes, "setup_paths"):
         times = arrival.get(node, {})
         for sink, delay in successors[node]:
             target = arrival.setdefault(sink, {}) if times else None
@@ -109,11 +105,6 @@ def main():
                 if value + delay > target.get(clock, -1.0):
                     target[clock] = value + delay
                     previous[sink, clock] = (node, delay)
-            indegree[sink] -= 1
-            if indegree[sink] == 0:
-                ready.append(sink)
-    if visited != len(nodes):
-        raise SystemExit(f"setup_paths: {len(nodes) - visited} pins sit on combinational loops")
 
     # Same-clock setup checks, one row per endpoint pin
     worst = {}

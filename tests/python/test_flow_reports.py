@@ -462,6 +462,20 @@ def test_setup_paths_fails_on_an_sdf_without_timing_checks(tmp_path):
     assert result.returncode != 0
 
 
+def test_timing_graph_fails_on_a_combinational_loop(tmp_path):
+    # The LUT's output fed back to its own input: both tools must stop on it
+    looped = SDF.format(wire=300).replace("(INTERCONNECT lut/F c/DI",
+                                          "(INTERCONNECT lut/F lut/A (100:100:100) (100:100:100))\n"
+                                          "        (INTERCONNECT lut/F c/DI")
+    for tool in ("hold_bound", "setup_paths"):
+        path = tmp_path / f"{tool}.sdf"
+        path.write_text(looped)
+        result = subprocess.run([sys.executable, str(ROOT / f"flow/{tool}.py"), str(path)],
+                                capture_output=True, text=True)
+        assert result.returncode != 0
+        assert "combinational loops" in result.stdout + result.stderr, tool
+
+
 def sync_sources(path):
     return subprocess.run([sys.executable, str(ROOT / "flow/sync_sources.py"), str(path)],
                           capture_output=True, text=True)
