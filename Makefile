@@ -7,8 +7,8 @@ export PYTHONPATH := $(CURDIR)/python
 BUILD       := build
 TOP         := probe_top
 LPF         := constraints/probe.lpf
-SEED        := 5
-OTHER_SEEDS := 25 28 2
+SEED        := 25
+OTHER_SEEDS := 23 12 11
 GRADE       ?= 8
 
 RTL_PKG     := rtl/pkg/probe_pkg.sv $(sort $(filter-out rtl/pkg/probe_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))

@@ -387,7 +387,7 @@ time-count copies: 8, worst bit skew 2.10 ns
 time-count paths over 8 ports: 1.14 to 3.24 ns, with 1.0 ns assumed receive clock spread 3.10 ns against 4.0 ns, yes
 ```
 
-![placement, run 19 seed 5](grade8-run19-seed5.png)
+The placement picture of run 19 was replaced by that of run 21, seed 25, below.
 
 One colour per unit, drawn by `flow/placement_png.py` from the routed seed 5:
 pair 0 green, pair 1 blue, pair 2 orange, pair 3 purple, the capture core
@@ -448,3 +448,113 @@ bit. The tx_clk misses on seeds 2 and 9 are the forward buffer's read side
 into the transmitter (the port_pair out-of-context near miss), untouched here.
 The routed crossing check on seed 10 found 425 crossings, 1,978 bits, 0 over
 their bound and 0 unlisted.
+
+## Run 21: commit 55087ae, 22 seeds
+
+The RTL of run 20 with the two fixes above. Seeds 5, 25, 28, 2, 10, 1, 3, 4, 8,
+9 and 11 went through `make pnr`, and seeds 12 to 32 through `flow/pnr.sh`
+beside it. Seed 25 met every clock, with the hold bound, the I/O checks and
+the routed crossing check passing (425 crossings, 1,978 bits, 0 over their
+bound, 0 unlisted). Thirteen other seeds finished the timing-driven routing
+and missed: core_clk by 0.03 to 0.22 ns, or, on seed 23, tx_clk (122.9 MHz)
+with core_clk met. Seeds 31 and 32 were routed again without the rip-up and
+came out far slower (core_clk 103.1 and 92.9 MHz). Seeds 2, 4, 8, 14 to 17,
+19, 21, 22, 24, 26, 29 and 30 were stopped in routing, with timing failures in
+the hundreds or thousands or overuse rising, to free cores.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | nextpnr exit |
+|---|---|---|---|---|---|
+| 25 | 125.7 | 129.7 | 134.3 | 108.1 | 0, hold bound, I/O and crossing checks pass |
+| 5 | 123.7 | 126.0 | 129.3 | 103.6 | 1 |
+| 28 | 123.6 | 133.7 | 127.1 | 115.9 | 1 |
+| 1 | 122.8 | 137.2 | 129.9 | 105.9 | 1 |
+| 3 | 123.6 | 126.7 | 124.6 | 102.0 | 1 |
+| 9 | 124.4 | 137.3 | 143.6 | 106.6 | 1 |
+| 10 | 123.1 | 121.4 | 125.6 | 105.6 | 1 |
+| 11 | 124.5 | 132.8 | 140.7 | 109.3 | 1 |
+| 12 | 124.6 | 139.4 | 136.0 | 110.5 | 1 |
+| 13 | 123.8 | 129.8 | 131.1 | 107.3 | 1 |
+| 18 | 121.7 | 136.3 | 135.7 | 105.8 | 1 |
+| 20 | 124.3 | 132.1 | 142.8 | 105.4 | 1 |
+| 23 | 125.4 | 122.9 | 126.0 | 103.9 | 1 |
+| 27 | 124.3 | 130.2 | 140.7 | 100.9 | 1 |
+| 31 | 103.1 | 131.6 | 136.0 | 109.8 | 1, routed again without rip-up |
+| 32 | 92.9 | 130.6 | 128.1 | 106.5 | 1, routed again without rip-up |
+
+Seed 25 (`flow/pnr_summary.py` and `flow/crossing_report.py --grade 8`):
+
+```
+nextpnr exit status 0
+nextpnr hold violations: 0
+hold_bound: 102886 same-clock endpoints on 13 clocks, least routing delays, margin 0.10 ns: 0 under the margin (exit 0)
+io_timing: 0 I/O problems (exit 0)
+| TRELLIS_COMB | 46223 | 83640 |
+| $glbnet$core_clk | 125.7 | 125.0 | yes |
+| $glbnet$tx_clk | 129.7 | 125.0 | yes |
+425 crossings, 1978 bits, 0 over their bound, 0 unlisted
+| gray_sync spread of one bit over ports, 1.0 ns clock spread assumed | gray count | core_clk | rx_clk | 64 | 3.23 | 4.00 | 0.77 |
+| ring register request, 2 edges after u_ring.registers.request_sync | handshake | core_clk | sdram_clk | 48 | 6.23 | 17.32 | 11.10 |
+```
+
+bridge_clk now meets on every seed that finished the timing-driven routing
+(100.9 to 115.9 MHz, against 98.3 to 107.2 in run 20). The Makefile now
+commits seed 25, with seeds 23, 12 and 11 as the other three, so `make pnr`
+reproduces the one seed that meets and three near misses. `flow/setup_paths.py` on eight of the failing seeds:
+
+| Seed | Failing groups, worst slack in ns |
+|---|---|
+| 1 | u_classifier.bank_idle -0.14 |
+| 3 | pairs[].u_parser -0.09, u_classifier.u_arbiter -0.07, u_host.registers -0.06, u_sdram.write_fifo -0.02 |
+| 9 | pairs[].u_parser -0.04, u_classifier.u_arbiter -0.02 |
+| 10 | tx_clk pairs[].u_port -0.23, u_capture.fifo_head -0.12, u_classifier.g_port[] -0.10, u_classifier.u_arbiter -0.06 |
+| 11 | u_classifier.u_arbiter -0.03, u_capture.fifo_head -0.02 |
+| 12 | u_capture.readers[] -0.03, u_capture.write_slot -0.01 |
+| 13 | u_capture.write_slot -0.07, pairs[].u_parser -0.03, u_capture.readers[] -0.01, u_classifier.u_arbiter -0.00 |
+| 28 | u_classifier.u_arbiter -0.09 |
+
+The classifier arbiter's request select is in six of the eight. Its one-hot
+pick of the four lookup streams fans out to some 230 select LUTs, and the net
+took 4.0 to 4.5 ns to route on every one of them:
+
+```
+core_clk u_classifier.u_arbiter: -0.09 ns (seed 28)
+     0.40  lookup_slices[2].slice.out_valid_TRELLIS_FF_Q/Q
+     1.34  u_classifier.u_arbiter.next_pick_LUT4_Z_C_LUT4_Z_1/B
+     0.77  u_classifier.u_arbiter.next_pick_LUT4_Z_2/C
+     4.30  lookup_slices[0].slice.out_data_LUT4_B_Z_LUT4_D_Z_LUT4_Z_119_D_LUT4_Z/C
+     0.45  lookup_slices[0].slice.out_data_LUT4_B_Z_LUT4_D_Z_LUT4_Z_119/C
+     0.12  u_classifier.u_arbiter.early_TRELLIS_FF_Q_38/DI
+```
+
+The other groups each appear on one to three seeds.
+
+## Runs 22 and 23: two trials that were not kept
+
+Run 22 gave each quarter of the arbiter's early request, and its port copy, a
+pick of its own from a last-grant flop of its own (kept apart in synthesis and
+held equal to the last grant by a simulation check). The worst route of the
+select fell from 4.3 to 2.7 ns, but synthesis then built the round robin in
+three LUT levels, and seed 28 still missed on it by 0.05 ns. Run 23 added to
+that a change to the capture FIFO heads (arrival FIFOs and the readers'
+decision queues): each head register took the entry at the read pointer or the
+one after it, both read at flop addresses, with the pop choosing between them
+instead of steering the read address. Both changes keep the function. With the
+arbiter change every top-level case passed but capture_rate_header_only (the
+coverage run printed 2,233 passed and that one failed), and the head change
+passed the capture, policer and distributor unit testbenches. The head
+change's top-level cases were not run.
+
+| Run | Seeds finished | core_clk of each, MHz | Met |
+|---|---|---|---|
+| 22 | 2, 28, 9 | 123.5, 124.2, 122.9 | none |
+| 23 | 11, 12, 2, 25, 28, 5 | 123.8, 123.0, 121.9, 122.3, 124.1, 124.0 | none |
+
+Seven seeds of run 22 and one of run 23 were stopped in the rip-up. Neither
+trial raised the share of seeds that meet, and each would have needed every
+release check again, so neither was kept, and the design stays at commit
+55087ae. The near misses of both runs were again spread over the arbiter, the
+capture FIFO heads, the parsers and the classifier's search.
+
+![placement, run 21 seed 25](grade8-run21-seed25.png)
+
+Run 21, seed 25, drawn by `flow/placement_png.py` with the colours of run 19.
