@@ -25,9 +25,23 @@ lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps $(LINT_WAIVERS) $(SIM_MODELS) $(RTL) --top-module $(TOP)
 
 # Unit testbenches
+# Unit testbenches side by side, each with a log of its own under build/unit,
+# printed in order once all have finished
+UNIT_RUNS := $(sort $(wildcard tb/unit/*/run.sh)) tb/full/run.sh
+
 unit:
-	@set -e; for script in $(sort $(wildcard tb/unit/*/run.sh)); do echo "== $$script"; bash $$script; done
-	@echo "== tb/full/run.sh --short"; bash tb/full/run.sh --short
+	@mkdir -p $(BUILD)/unit
+	@pids=""; for script in $(UNIT_RUNS); do \
+	    name=$$(basename $$(dirname $$script)); \
+	    args=$$([ $$name = full ] && echo --short); \
+	    bash $$script $$args > $(BUILD)/unit/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $(UNIT_RUNS); \
+	for pid in $$pids; do \
+	    script=$$1; shift; name=$$(basename $$(dirname $$script)); \
+	    if wait $$pid; then result=pass; else result=FAIL; status=1; fi; \
+	    echo "== $$script: $$result"; cat $(BUILD)/unit/$$name.log; \
+	done; exit $$status
 
 # Full-length runs outside CI: the capture back end with a 100 ms host stall,
 # and 10 ms of capture at 1.2 Gb/s through the whole probe. The whole-probe

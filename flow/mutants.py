@@ -2,6 +2,7 @@
 """Planted faults: draws lines into the committed table and checks that each fault is caught."""
 
 import argparse
+import concurrent.futures
 import csv
 import os
 import random
@@ -109,50 +110,54 @@ def tracked_files():
     return [path for path in result.stdout.split("\n") if path]
 
 
+def run_one(row, work, timeout):
+    """Plants one fault in a copy of the tree and runs its check: (caught, message)."""
+    copy = os.path.join(work, row["id"])
+    shutil.rmtree(copy, ignore_errors=True)
+    for path in tracked_files():
+        target = os.path.join(copy, path)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(path, target)
+    os.makedirs(os.path.join(copy, "build"), exist_ok=True)
+
+    mutated = os.path.join(copy, row["file"])
+    with open(mutated) as handle:
+        lines = handle.read().split("\n")
+    number = int(row["line"])
+    if number > len(lines) or lines[number - 1].strip() != row["before"]:
+        return False, f"{row['id']}: line {row['file']}:{number} is gone or changed"
+    lines[number - 1] = lines[number - 1].replace(row["before"], row["after"])
+    with open(mutated, "w") as handle:
+        handle.write("\n".join(lines))
+
+    try:
+        result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
+                                timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"{row['id']}: check timed out after {timeout} s"
+    if result.returncode != 0:
+        return True, f"{row['id']}: {row['file']}:{number} {row['operator']} -> caught by {row['check']}"
+    if row["note"].startswith("equivalent"):
+        return True, (f"{row['id']}: {row['file']}:{number} {row['operator']} -> survived (listed as "
+                      f"equivalent) by {row['check']}")
+    return False, f"{row['id']}: {row['file']}:{number} {row['operator']} -> survived by {row['check']}"
+
+
 def run(args):
     rows = read_table()
     if not rows:
         raise SystemExit("mutants: the table is empty")
     work = os.path.abspath(args.work)
+    chosen = [row for row in rows if not args.only or row["id"] in args.only]
+
+    # Each fault has its own copy of the tree, so the checks run side by side
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        outcomes = list(pool.map(lambda row: run_one(row, work, args.timeout), chosen))
     failures = 0
-    for row in rows:
-        if args.only and row["id"] not in args.only:
-            continue
-        copy = os.path.join(work, row["id"])
-        shutil.rmtree(copy, ignore_errors=True)
-        for path in tracked_files():
-            target = os.path.join(copy, path)
-            os.makedirs(os.path.dirname(target), exist_ok=True)
-            shutil.copy2(path, target)
-        os.makedirs(os.path.join(copy, "build"), exist_ok=True)
-
-        mutated = os.path.join(copy, row["file"])
-        with open(mutated) as handle:
-            lines = handle.read().split("\n")
-        number = int(row["line"])
-        if number > len(lines) or lines[number - 1].strip() != row["before"]:
-            print(f"{row['id']}: line {row['file']}:{number} is gone or changed")
-            failures += 1
-            continue
-        lines[number - 1] = lines[number - 1].replace(row["before"], row["after"])
-        with open(mutated, "w") as handle:
-            handle.write("\n".join(lines))
-
-        try:
-            result = subprocess.run(row["check"], shell=True, cwd=copy, capture_output=True, text=True,
-                                    timeout=args.timeout)
-            caught = result.returncode != 0
-        except subprocess.TimeoutExpired:
-            print(f"{row['id']}: check timed out after {args.timeout} s")
-            failures += 1
-            continue
-        verdict = "caught" if caught else "survived"
-        if not caught and row["note"].startswith("equivalent"):
-            verdict = "survived (listed as equivalent)"
-        elif not caught:
-            failures += 1
-        print(f"{row['id']}: {row['file']}:{number} {row['operator']} -> {verdict} by {row['check']}")
-    print(f"{sum(1 for row in rows if not args.only or row['id'] in args.only) - failures} passed, {failures} failed")
+    for passed, message in outcomes:
+        print(message)
+        failures += not passed
+    print(f"{len(chosen) - failures} passed, {failures} failed")
     sys.exit(1 if failures else 0)
 
 
@@ -166,6 +171,7 @@ def main():
     run_parser.add_argument("--work", default="build/mutants")
     run_parser.add_argument("--timeout", type=int, default=600)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     draw(args) if args.command == "draw" else run(args)
 

@@ -18,9 +18,9 @@ The test command is
 
 which runs, in this order: Verilator lint of the whole top level, every unit
 testbench (`tb/unit/*/run.sh`) and the short run of the capture back end
-(`tb/full/run.sh --short`), Yosys synthesis of the whole design for the
+(`tb/full/run.sh --short`) side by side, Yosys synthesis of the whole design for the
 LFE5U-85F, the pin and bank check, packing for the device with nextpnr-ecp5,
-the planted-fault run, and pytest (compiler, model, pin, flow-report and
+the planted-fault run (four faults at a time), and pytest (compiler, model, pin, flow-report and
 top-level tests, the last running every top-level case marked for CI, and the
 check that every synchronizer's first flop is fed straight from a flop, on the
 synthesized netlist).
@@ -63,8 +63,8 @@ The RTL last changed at commit 55087ae (the runt fields read beside the
 arrival FIFO and the record start from the covered flag), after the fixes for
 frames cut by RX_ER, runt actions across commits, the record rate from one
 queue and the stall flag's crossing. Figures from earlier commits are marked
-with theirs. Every figure below names its run,
-and the run records are under `runs/`.
+with theirs. Every figure below names its run, and the run records are under
+`runs/`.
 
 ### Met
 
@@ -85,7 +85,7 @@ and the run records are under `runs/`.
 | Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` at commit 55087ae, `runs/capture/rate_full.md` |
 | 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 373,969 records, none lost, drain in 333.8 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 55087ae, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
-| Out-of-context margin of a third | capture core 177.6 and 169.3 MHz, port_pair tx_clk 173.6 to 179.4 on four seeds, host block 170.7 (bridge_clk) and 180.7 (core_clk), ring engine 179.0, against 167; parser 205.9 to 227.1 | `flow/ooc.sh` at commit 55087ae (port_pair and ring engine at a8b0681, the same RTL for both), the parser at d8a6c48, `runs/capture/ooc.md` |
+| Out-of-context margin of a third | capture core 177.6 and 169.3 MHz, port_pair tx_clk 173.6 to 179.4 on four seeds, host block 170.7 (bridge_clk) and 180.7 (core_clk), ring engine 179.0, against 167; parser 205.9 to 227.1 | `flow/ooc.sh` at commit 55087ae (port_pair seeds 1 and 2 and the ring engine at a8b0681, whose port and ring RTL is the same), the parser at d8a6c48, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
 | Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit 2f18aea |
 | Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `make model` at commit 55087ae, `runs/model/murphi.md` |
