@@ -70,7 +70,7 @@ with theirs. Every figure below names its run, and the run records are under
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 10 min 23 s: lint, 11 unit testbenches and the short back-end run, synthesis, pin check, packing, 8 planted faults caught, 258 pytest tests with the 30 top-level cases marked for CI | `.ci/run` at commit 2f18aea; later commits change documents only |
+| CI on a clean clone with an empty HOME | green in 16 min 3 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 285 pytest tests with the 35 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit 0e72ea3; later commits change the README only |
 | Top-level cases against the model | 1,942 checks pass over 43 runs, none fail; capture_rate_header_only, added after that run, fails (known issue 26) | `python3 tb/run_case.py --all --coverage 90 --jobs 4` at commit 55087ae |
 | RTL line coverage of the top-level cases | 96.9 % (4,342 of 4,482 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
@@ -87,7 +87,7 @@ with theirs. Every figure below names its run, and the run records are under
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Out-of-context margin of a third | capture core 177.6 and 169.3 MHz, port_pair tx_clk 173.6 to 179.4 on four seeds, host block 170.7 (bridge_clk) and 180.7 (core_clk), ring engine 179.0, against 167; parser 205.9 to 227.1 | `flow/ooc.sh` at commit 55087ae (port_pair seeds 1 and 2 and the ring engine at a8b0681, whose port and ring RTL is the same), the parser at d8a6c48, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit 2f18aea |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit 0e72ea3 |
 | Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `make model` at commit 55087ae, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit 55087ae, `runs/gate/gate.md` |
