@@ -46,8 +46,8 @@ count the cut length, so a frame cut before its 64th byte is a runt and never
 gets a lookup. Its FCS_ERRORS count and the FCS flag of its record are free.
 Frames of up to 9,600 bytes are forwarded whole. A longer frame is cut after 9,600
 bytes and ended with TX_ER, and it counts in TX_ABORTS of the port that received
-it. A reset of the tx domain ends a frame on the wire with one TX_ER byte, and
-the pins are then idle until the domain is released.
+it. A reset of the tx domain ends a frame on the wire with one or two TX_ER
+bytes, and the pins are then idle until the domain is released.
 
 The no-verdict action is taken 1,776 to 1,792 ns after the frame's SFD on the
 receive pins, measured from a start stamp that each frame carries through the

@@ -784,8 +784,8 @@ Port                             While tx is held
 Forward buffers (from rx)        Full to the receive sides. A frame that starts is not buffered
                                  (FORWARD_DROPS), and one being written is cut
 Verdict FIFOs (from core)        Full to the classifier side, which drops its verdicts
-RGMII transmit pins              A frame on the wire ends with one TX_ER byte, then TX_CTL and
-                                 TXD are low while held, and TXC keeps running
+RGMII transmit pins              A frame on the wire ends with one or two TX_ER bytes, then
+                                 TX_CTL and TXD are low while held, and TXC keeps running
 Stall flags (to osc)             Low
 Event toggles (to core)          No events
 ===============================  ==============================================================

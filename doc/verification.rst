@@ -300,7 +300,8 @@ design or, for one, in the case:
      - As above, and the case now reads across the release after the hold.
    * - dr02_tx_reset
      - A tx reset cut the frames being sent without TX_ER.
-     - The transmit pins send one TX_ER byte when the domain enters reset.
+     - The transmit pins send one or two TX_ER bytes when the domain enters
+       reset.
    * - dr02_core_reset, dr03_core_reset_access
      - Frames that took the no-verdict action held back the frames behind
        them, so latency reached 3.9 and 4.6 us after a core reset.
