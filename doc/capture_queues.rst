@@ -138,10 +138,13 @@ Pages are therefore released as the read-ahead passes their ends, before any
 request. A queue holds up to its page limit in the SDRAM plus up to 64 staged
 words.
 
-The bridge sends read requests (queue and its credit at that moment) to the
-ring engine through a small async_fifo, one request at a time. The answer goes
-through the record FIFO (async_fifo, sdram_clk to bridge_clk) and is either
-"none" or a record header followed by the record's words.
+The bridge sends read requests (queue and a credit) to the ring engine through
+a small async_fifo, with up to two in flight. The engine answers them in order
+through the record FIFO (async_fifo, sdram_clk to bridge_clk, 1,024 words), and
+each answer is either "none" or a record header followed by the record's words.
+An answer starts only while the FIFO's level is at most 491 words, which leaves
+room for the longest answer (517 words) and the last 16 words of the answer
+before it, still on their way from the staging buffer when the level is read.
 
 ==========================================  ==================================================
 Staging buffer of the requested queue       Answer
@@ -178,6 +181,12 @@ record header reaches the bridge, the credit is charged for the header word and
 all the record's words. The request carried a credit that already covered them,
 and only the bridge lowers credit, so the count never goes below zero. Credit
 that arrives while a record is being sent counts for the next record.
+
+A second request to a queue whose first request is still unanswered carries the
+queue's credit less 517 words, the longest record, and is made only when that
+credit is 1,024 words or more. Whatever the first answer takes, the second
+record then still fits the credit that is left. A request that finds another
+queue's request in flight carries its own queue's whole credit.
 
 Batching
 --------
@@ -323,7 +332,7 @@ sending. The request FIFO and the record FIFO are flushed too. The record FIFO i
 through a two-entry register stage, which is emptied with it, and the bridge
 sees the record FIFO in reset one bridge_clk cycle after the flush, when the
 stage is already empty. The bridge sees
-the record FIFO in reset and cancels its outstanding request. If it has already
+the record FIFO in reset and cancels its requests in flight. If it has already
 sent a record header, it sends the rest of the stated length as zero words and
 then the abort word (Host link in the interface specification). Credit charged
 for that record stays charged. The request crosses in an async_fifo rather than

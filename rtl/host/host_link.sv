@@ -5,9 +5,9 @@
 // pins take at the next one. The bus is turned one way at a time: we read host
 // words while the chip holds some and there is room, and turn round to write
 // when a frame is waiting, at most every READ_BURST words. Records come from
-// the ring engine one request at a time, round robin over the queues that
-// hold records and whose credit covers them, and responses go before records
-// at every frame boundary.
+// the ring engine on request, with up to two requests in flight, round robin
+// over the queues that hold records and whose credit covers them, and
+// responses go before records at every frame boundary.
 module host_link import probe_pkg::*; (
     input  logic              clk,
     input  logic              rst,
@@ -55,6 +55,7 @@ module host_link import probe_pkg::*; (
     localparam int RX_DEPTH        = 16;
     localparam int READ_BURST      = 32;
     localparam int SMALLEST_RECORD = 5;
+    localparam int LONGEST_RECORD  = 517;
 
     // Pin samples. A word moved at the last edge when the sampled rxf_n and
     // rd_n as the chip saw it at that edge (rd_sampled) were both low. The
@@ -320,17 +321,27 @@ module host_link import probe_pkg::*; (
     // Record requests
     typedef enum logic [1:0] {
         REQ_IDLE,
-        REQ_ISSUE,
-        REQ_WAIT,
-        REQ_RECORD
+        REQ_CREDIT,
+        REQ_ISSUE
     } request_e;
 
     request_e    request_state;
     logic [7:0]  eligible;
+    logic [7:0]  rich;
     logic [2:0]  next_queue;
     logic        any_eligible;
     logic [2:0]  candidate;
     logic        candidate_valid;
+    logic [1:0]  pending;
+    logic [2:0]  oldest_queue;
+    logic [2:0]  newest_queue;
+    logic        reserve;
+    logic        may_issue;
+    logic        streaming;
+    logic [2:0]  stream_queue;
+    logic        answered;
+    logic        retired;
+    logic        retired_last;
     logic [23:0] active_credit;
     logic [16:0] record_words;
     logic        covered;
@@ -344,14 +355,18 @@ module host_link import probe_pkg::*; (
 
     // A queue is asked only when it holds a record and its credit covers the
     // smallest one (the link header and four header words), since any other
-    // request can only be answered "none".
+    // request can only be answered "none". A queue with 1,024 words or more
+    // can be asked again while its first request is unanswered.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             eligible <= '0;
+            rich     <= '0;
         end else begin
-            for (int q = 0; q < 8; q++)
+            for (int q = 0; q < 8; q++) begin
                 eligible[q] <= queue_ready[q]
                                && (queue_credit[q][23:3] != '0 || queue_credit[q][2:0] >= 3'(SMALLEST_RECORD));
+                rich[q]     <= queue_credit[q][23:10] != '0;
+            end
         end
     end
 
@@ -379,25 +394,55 @@ module host_link import probe_pkg::*; (
         end
     end
 
-    // The check against credit is registered to keep the compare off the
-    // frame start. While we wait, the head cannot move and the credit of the
-    // queue asked can only grow, so last cycle's answer is safe to use.
+    // Answers come back in request order, so the head of the record FIFO
+    // answers the oldest pending request, and while no record streams it is
+    // a record header or "none". The check against credit is registered to
+    // keep the compare off the frame start. The head stays put until it is
+    // taken and the credit of the queue asked can only grow until then, so
+    // last cycle's answer is safe to use. The credit register follows the
+    // oldest queue a cycle late, so no check is made in the cycle after a
+    // request is retired.
+    assign answered = pending != 2'd0 && !streaming && !record_source_reset;
+
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             active_credit <= '0;
             record_words  <= '0;
             covered       <= 1'b0;
+            retired_last  <= 1'b0;
         end else begin
-            active_credit <= queue_credit[request_queue];
+            active_credit <= queue_credit[oldest_queue];
             record_words  <= 17'(record_data[15:0]) + 17'd1;
-            covered       <= request_state == REQ_WAIT && head_record && !record_source_reset
+            covered       <= answered && head_record && !record_ready && !retired_last
                              && active_credit > 24'(record_data[15:0]);
+            retired_last  <= retired;
         end
     end
 
-    // covered already saw the record at the head, and in REQ_WAIT the head
-    // moves only on a record start, so only its valid is looked at again here.
-    assign record_due = request_state == REQ_WAIT && covered && record_valid && !record_source_reset;
+    // covered already saw the record at the head with a request answered, and
+    // only a taken head or a reset of the source changes either, so only the
+    // head's valid and the reset are looked at again here.
+    assign record_due = covered && record_valid && !record_source_reset;
+
+    // Requests in flight. A second request to a queue whose first is still
+    // unanswered carries the credit less the longest record, so the two
+    // answers together never exceed the credit. The issue takes two cycles,
+    // the queue first and its credit a cycle later, which keeps the subtract
+    // off the credit select. The eligible and rich flags and the candidate
+    // show a charge three cycles after its record start, so no request goes
+    // out in those cycles.
+    logic [1:0] charged;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst)
+            charged <= '0;
+        else
+            charged <= {charged[0], record_start};
+    end
+
+    assign may_issue = candidate_valid && !record_source_reset && pending != 2'd2
+                       && !record_start && charged == 2'b00
+                       && !(pending == 2'd1 && oldest_queue == candidate && !rich[candidate]);
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -405,38 +450,65 @@ module host_link import probe_pkg::*; (
             request_valid  <= 1'b0;
             request_queue  <= 3'd7;
             request_credit <= '0;
+            reserve        <= 1'b0;
         end else begin
             case (request_state)
                 REQ_IDLE: begin
-                    if (candidate_valid && !record_source_reset) begin
+                    if (may_issue) begin
+                        request_queue <= candidate;
+                        reserve       <= pending == 2'd1 && oldest_queue == candidate;
+                        request_state <= REQ_CREDIT;
+                    end
+                end
+                REQ_CREDIT: begin
+                    if (record_source_reset) begin
+                        request_state <= REQ_IDLE;
+                    end else begin
                         request_valid  <= 1'b1;
-                        request_queue  <= candidate;
-                        request_credit <= queue_credit[candidate];
+                        request_credit <= queue_credit[request_queue]
+                                          - (reserve ? 24'(LONGEST_RECORD) : 24'd0);
                         request_state  <= REQ_ISSUE;
                     end
                 end
-                REQ_ISSUE: begin
-                    if (record_source_reset) begin
+                default: begin
+                    if (record_source_reset || request_ready) begin
                         request_valid <= 1'b0;
                         request_state <= REQ_IDLE;
-                    end else if (request_ready) begin
-                        request_valid <= 1'b0;
-                        request_state <= REQ_WAIT;
                     end
                 end
-                // A reset of the record FIFO loses the request with it, and
-                // no answer will come.
-                REQ_WAIT: begin
-                    if (record_source_reset || head_none)
-                        request_state <= REQ_IDLE;
-                    else if (record_start)
-                        request_state <= REQ_RECORD;
-                end
-                default: begin
-                    if (record_done)
-                        request_state <= REQ_IDLE;
-                end
             endcase
+        end
+    end
+
+    // Pending requests and the queues of the two that can be in flight. A
+    // reset of the record FIFO loses every request with it, and no answer
+    // will come. A record cut by it still streams out as padding.
+    logic issued;
+
+    assign issued  = request_state == REQ_IDLE && may_issue;
+    assign retired = (answered && head_none) || record_start;
+
+    always_ff @(posedge clk or posedge rst) begin
+        if (rst) begin
+            pending      <= '0;
+            oldest_queue <= '0;
+            newest_queue <= '0;
+            stream_queue <= '0;
+            streaming    <= 1'b0;
+        end else begin
+            pending <= record_source_reset ? 2'd0 : pending + 2'(issued) - 2'(retired);
+            if (issued)
+                newest_queue <= candidate;
+            if (issued && (pending == 2'd0 || (pending == 2'd1 && retired)))
+                oldest_queue <= candidate;
+            else if (retired)
+                oldest_queue <= newest_queue;
+            if (record_start)
+                stream_queue <= oldest_queue;
+            if (record_start && !record_done)
+                streaming <= 1'b1;
+            else if (record_done)
+                streaming <= 1'b0;
         end
     end
 
@@ -467,7 +539,7 @@ module host_link import probe_pkg::*; (
 
     always_comb begin
         record_ready = 1'b0;
-        if (request_state == REQ_WAIT && head_none)
+        if (answered && head_none)
             record_ready = 1'b1;
         else if (record_start)
             record_ready = 1'b1;
@@ -501,7 +573,7 @@ module host_link import probe_pkg::*; (
             end
             default: begin
                 stage_push = stage_room;
-                stage_word = {4'h7, 1'b0, request_queue, 24'h0};
+                stage_word = {4'h7, 1'b0, stream_queue, 24'h0};
             end
         endcase
     end
@@ -590,7 +662,7 @@ module host_link import probe_pkg::*; (
         end else if (add_pending) begin
             queue_credit[add_queue] <= credit_sum[24] ? 24'hFFFFFF : credit_sum[23:0];
         end else if (record_start) begin
-            queue_credit[request_queue] <= credit_charged;
+            queue_credit[oldest_queue] <= credit_charged;
         end
     end
 

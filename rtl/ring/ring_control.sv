@@ -28,6 +28,7 @@ module ring_control import probe_pkg::*; #(
     output logic                  answer_push,
     output logic [32:0]           answer_word,
     input  logic                  answer_full,
+    input  logic                  answer_room,
 
     // SDRAM controller, through output registers
     output logic                  write_valid,
@@ -802,6 +803,7 @@ module ring_control import probe_pkg::*; #(
     // the length in word 0 of the staged record is checked against the credit, and the record
     // streams out of the staging buffer. The block RAM reads the head of the requested queue every
     // cycle, and rq_staged is a cycle late, so word 0 is already in stage_out when it is needed.
+    // Either answer waits while the record FIFO has no room for the longest one.
     logic       req_none;
     logic       req_commit;
     logic       pipe_empty;
@@ -811,10 +813,10 @@ module ring_control import probe_pkg::*; #(
     assign request_new  = request_take && request_valid;
     assign pipe_empty   = as_pipe == 2'b00;
     assign stage_peek   = as_state == A_IDLE && request_seen && rq_staged && pipe_empty;
-    assign req_none     = pipe_empty
+    assign req_none     = pipe_empty && answer_room
                           && ((as_state == A_IDLE && request_seen && !rq_staged && rq_nothing)
                               || (as_state == A_DECIDE && !as_covered));
-    assign req_commit   = as_state == A_DECIDE && as_covered;
+    assign req_commit   = as_state == A_DECIDE && as_covered && answer_room;
     // as_two and as_one describe the staged count a cycle ago, so they must also cover last
     // cycle's pop.
     assign stage_pop    = as_state == A_STREAM && as_more && (as_two || (as_one && !as_popped));
@@ -1410,8 +1412,7 @@ module ring_control import probe_pkg::*; #(
         !(start_link && |(ws_hot & q_empty) && head_pending));
     commit_overrun: assert property (@(posedge clk) disable iff (rst)
         !(req_commit && commit_waiting && (starting || rolling)));
-    // The bridge reads an answer whole before it asks again, and the record FIFO holds the
-    // longest answer, so it never fills.
+    // An answer starts only while the record FIFO has room for the longest one.
     record_fifo_overrun: assert property (@(posedge clk) disable iff (rst)
         !(answer_push && answer_full));
     staging_overrun: assert property (@(posedge clk) disable iff (rst)

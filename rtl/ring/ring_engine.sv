@@ -130,12 +130,17 @@ module ring_engine import probe_pkg::*; #(
 
     assign request_ready = !request_full;
 
-    // Record FIFO, sdram_clk to bridge_clk. The bridge reads each answer whole before it sends
-    // the next request, so the FIFO is empty when an answer starts, and 1,024 words hold the
-    // longest one (517 words). The engine therefore pushes without looking at the fill level.
+    // Record FIFO, sdram_clk to bridge_clk. The bridge keeps up to two requests in flight, so
+    // an answer starts only while the FIFO has room for the longest one (517 words) and the
+    // last words of the answer before it, which are still on their way from the staging buffer
+    // when the level is read.
+    localparam int ANSWER_ROOM = (1 << ANSWER_BITS) - 517 - 16;
+
     logic        answer_push;
     logic [32:0] answer_word;
     logic        answer_full;
+    logic [ANSWER_BITS:0] answer_level;
+    logic        answer_room;
     logic [32:0] record_head;
     logic        record_head_valid;
     logic        record_pop;
@@ -143,7 +148,7 @@ module ring_engine import probe_pkg::*; #(
 
     async_fifo #(.WIDTH(33), .ADDR_W(ANSWER_BITS)) record_fifo (
         .wr_clk(sdram_clk), .wr_rst(sdram_rst), .wr_en(answer_push), .wr_data(answer_word),
-        .wr_full(answer_full), .wr_level(), .wr_in_reset(),
+        .wr_full(answer_full), .wr_level(answer_level), .wr_in_reset(),
         .rd_clk(bridge_clk), .rd_rst(bridge_rst), .rd_en(record_pop),
         .rd_data(record_head), .rd_valid(record_head_valid),
         .rd_in_reset(record_flush)
@@ -158,6 +163,13 @@ module ring_engine import probe_pkg::*; #(
         .in_valid(record_head_valid), .in_ready(record_pop), .in_data(record_head),
         .out_valid(record_valid), .out_ready(record_ready), .out_data({record_last, record_data})
     );
+
+    always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+        if (sdram_rst)
+            answer_room <= 1'b0;
+        else
+            answer_room <= answer_level <= (ANSWER_BITS + 1)'(ANSWER_ROOM);
+    end
 
     always_ff @(posedge bridge_clk or posedge bridge_rst) begin
         if (bridge_rst)
@@ -212,6 +224,7 @@ module ring_engine import probe_pkg::*; #(
         .request_valid(request_head_valid), .request_queue(request_head[26:24]),
         .request_credit(request_head[23:0]), .request_take(request_take),
         .answer_push(answer_push), .answer_word(answer_word), .answer_full(answer_full),
+        .answer_room(answer_room),
         .write_valid(write_valid), .write_ready(write_ready), .write_addr(write_addr),
         .write_data(write_data), .write_last(write_last),
         .write_done(wr_done), .write_done_last(wr_done_last),

@@ -374,6 +374,8 @@ module host_block_tb;
 
     task automatic check(input logic ok, input string what);
         check_number++;
+        if (debug)
+            $display("check %0d: %s", check_number, what);
         if (check_number == wrong)
             ok = !ok;
         if (!ok) begin
@@ -685,25 +687,32 @@ module host_block_tb;
             kick_decodes.push_back(bridge_cycle);
     end
 
-    // Ring engine stub, bridge side. Records wait per queue, a request is
-    // answered after answer_delay cycles with "none" or the oldest record when
-    // the credit covers it, and the answer words come with random gaps. An
-    // SDRAM reset flushes the answer and empties every queue.
+    // Ring engine stub, bridge side. Records wait per queue. Requests are
+    // held in order, and each is answered answer_delay cycles after it was
+    // taken but never ahead of an earlier one, with "none" or the oldest record
+    // when the request's credit covers it. The answer words come with random
+    // gaps. A request stays in flight until the link takes the first word of
+    // its answer. An SDRAM reset flushes the answers and the requests and
+    // empties every queue.
     typedef struct {
         int id;
         int length;
     } stored_t;
 
+    typedef struct {
+        logic [2:0]  queue;
+        logic [23:0] credit;
+        longint      due;
+    } request_t;
+
     stored_t     ring_store [8][$];
+    request_t    asked [$];
+    logic [2:0]  in_flight [$];
     logic [32:0] answer [$];
     int          answer_delay = 12;
     int          answer_spread = 0;
     int          answer_gap_percent = 0;
     int          ready_percent = 70;
-    int          answer_countdown = -1;
-    logic [2:0]  asked_queue;
-    logic [23:0] asked_credit;
-    logic        outstanding = 1'b0;
     int          delivering = -1;
     int          next_id = 1;
     int          requests = 0;
@@ -718,6 +727,30 @@ module host_block_tb;
     longint      last_word_at = -1;
     longint      turnaround_sum = 0;
     int          turnarounds = 0;
+
+    // Pairs of requests in flight, and the most seen at once
+    int          same_queue_pairs = 0;
+    int          same_queue_pairs_of [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int          two_queue_pairs = 0;
+    int          most_in_flight = 0;
+    logic        flush_seen = 1'b0;
+    int          flushed_requests = 0;
+
+    // Bounds of the request rule. +wrong_model=N gives bound N a deliberately
+    // wrong value: 1 in flight, 518 words reserved, 1,025 words to ask a queue
+    // twice, one word short on every grant, and the requests in flight before a
+    // record FIFO reset still counted after it.
+    int          wrong_model = 0;
+    int          flight_limit = 2;
+    int          longest_record = 517;
+    int          rich_credit = 1024;
+
+    initial begin
+        void'($value$plusargs("wrong_model=%d", wrong_model));
+        if (wrong_model == 1) flight_limit = 1;
+        if (wrong_model == 2) longest_record = 518;
+        if (wrong_model == 3) rich_credit = 1025;
+    end
 
     string event_log [$];
 
@@ -743,25 +776,44 @@ module host_block_tb;
     always @(posedge bridge_clk) begin
         #1;
         if (record_source_reset) begin
-            if (outstanding)
-                note("reset cuts an outstanding request");
+            if (in_flight.size() != 0) begin
+                note($sformatf("reset cuts %0d requests in flight", in_flight.size()));
+                flushed_requests = in_flight.size();
+            end
             if (delivering >= 0)
                 cut_ids.push_back(delivering);
             delivering       = -1;
             answer_start     = 1'b1;
             answer.delete();
-            answer_countdown = -1;
-            outstanding      = 1'b0;
+            asked.delete();
+            in_flight.delete();
+            flush_seen       = 1'b1;
             for (int q = 0; q < 8; q++)
                 ring_store[q].delete();
             request_ready <= 1'b0;
             record_valid  <= 1'b0;
             record_last   <= 1'b0;
         end else begin
+            // Requests cut by the reset are gone from the link's own count in
+            // the first cycle after it
+            if (flush_seen) begin
+                int expected;
+                expected = wrong_model == 5 ? flushed_requests : 0;
+                if (int'(dut.link.pending) != expected) begin
+                    $display("%t: the link counts %0d requests in flight after a record FIFO reset, expected %0d",
+                             $time, dut.link.pending, expected);
+                    errors++;
+                end
+                flush_seen = 1'b0;
+                flushed_requests = 0;
+            end
+
             if (record_taken) begin
                 logic [32:0] w;
                 w = answer.pop_front();
                 words_taken++;
+                if (answer_start)
+                    void'(in_flight.pop_front());
                 if (answer_start && w[31:28] == 4'h5) begin
                     delivering = int'(answer[0][27:16]);
                     committed[w[26:24]].push_back(delivering);
@@ -772,49 +824,74 @@ module host_block_tb;
                 answer_start = w[32];
                 if (w[32]) begin
                     note($sformatf("last word %h", w[31:0]));
-                    outstanding = 1'b0;
                     delivering  = -1;
                     last_word_at = bridge_cycle;
                 end
             end
+
+            // Each earlier request to the same queue still unanswered must be
+            // covered by 517 words of the queue's credit
             if (request_taken) begin
+                int earlier;
                 requests++;
-                if (outstanding) begin
-                    $display("%t: a second request (queue %0d) while one for queue %0d is outstanding, %0d words waiting",
-                             $time, request_queue, asked_queue, answer.size());
-                    $display("    countdown %0d, last events: %p", answer_countdown, event_log);
+                earlier = 0;
+                foreach (in_flight[i])
+                    earlier += int'(in_flight[i] == request_queue);
+                if (in_flight.size() >= flight_limit) begin
+                    $display("%t: request for queue %0d with %0d already in flight (queues %p), %0d words waiting",
+                             $time, request_queue, in_flight.size(), in_flight, answer.size());
+                    $display("    last events: %p", event_log);
                     errors++;
                 end
-                if (request_credit < 24'd5 || request_credit > queue_credit[request_queue]) begin
-                    $display("%t: request for queue %0d carries credit %0d, the queue holds %0d", $time,
-                             request_queue, request_credit, queue_credit[request_queue]);
+                if (earlier > 0 && queue_credit[request_queue] < 24'(rich_credit)) begin
+                    $display("%t: queue %0d asked again with its first request unanswered and %0d words of credit",
+                             $time, request_queue, queue_credit[request_queue]);
                     errors++;
+                end
+                if (request_credit < 24'd5 || longint'(request_credit) + longint'(earlier * longest_record)
+                                              > longint'(queue_credit[request_queue])) begin
+                    $display("%t: request for queue %0d carries credit %0d, the queue holds %0d with %0d earlier requests unanswered",
+                             $time, request_queue, request_credit, queue_credit[request_queue], earlier);
+                    errors++;
+                end
+                if (in_flight.size() == 1) begin
+                    if (earlier > 0) begin
+                        same_queue_pairs++;
+                        same_queue_pairs_of[request_queue]++;
+                    end else begin
+                        two_queue_pairs++;
+                    end
                 end
                 if (last_word_at >= 0) begin
                     turnaround_sum += bridge_cycle - last_word_at;
                     turnarounds++;
                     last_word_at = -1;
                 end
-                note($sformatf("request q%0d credit %0d", request_queue, request_credit));
-                outstanding      = 1'b1;
-                asked_queue      = request_queue;
-                asked_credit     = request_credit;
-                answer_countdown = answer_delay + $urandom_range(answer_spread);
-            end else if (answer_countdown > 0) begin
-                answer_countdown--;
-            end else if (answer_countdown == 0) begin
-                answer_countdown = -1;
-                if (ring_store[asked_queue].size() == 0
-                        || 24'(ring_store[asked_queue][0].length + 1) > asked_credit) begin
-                    answer.push_back({1'b1, 4'hE, 1'b0, asked_queue, 24'h0});
+                note($sformatf("request q%0d credit %0d, %0d in flight", request_queue, request_credit,
+                               in_flight.size()));
+                in_flight.push_back(request_queue);
+                if (in_flight.size() > most_in_flight)
+                    most_in_flight = in_flight.size();
+                asked.push_back('{queue: request_queue, credit: request_credit,
+                                  due: bridge_cycle + answer_delay + $urandom_range(answer_spread)});
+            end
+
+            // Answers in request order
+            while (asked.size() > 0 && bridge_cycle > asked[0].due) begin
+                request_t request;
+                request = asked.pop_front();
+                if (ring_store[request.queue].size() == 0
+                        || 24'(ring_store[request.queue][0].length + 1) > request.credit) begin
+                    answer.push_back({1'b1, 4'hE, 1'b0, request.queue, 24'h0});
                 end else begin
                     stored_t r;
-                    r = ring_store[asked_queue].pop_front();
-                    answer.push_back({1'b0, 4'h5, 1'b0, asked_queue, 8'h00, 16'(r.length)});
+                    r = ring_store[request.queue].pop_front();
+                    answer.push_back({1'b0, 4'h5, 1'b0, request.queue, 8'h00, 16'(r.length)});
                     for (int i = 0; i < r.length; i++)
-                        answer.push_back({i == r.length - 1, 4'(asked_queue), 12'(r.id), 16'(i)});
+                        answer.push_back({i == r.length - 1, 4'(request.queue), 12'(r.id), 16'(i)});
                 end
             end
+
             request_ready <= $urandom_range(99) < ready_percent;
             if (answer.size() > 0 && $urandom_range(99) >= answer_gap_percent) begin
                 record_valid <= 1'b1;
@@ -833,7 +910,7 @@ module host_block_tb;
 
     task automatic grant(input logic [2:0] queue, input int words);
         send_word({4'h3, 1'b0, queue, 24'(words)});
-        expected_credit[queue] += words;
+        expected_credit[queue] += wrong_model == 4 ? words - 1 : words;
         if (expected_credit[queue] > 64'hFFFFFF)
             expected_credit[queue] = 64'hFFFFFF;
     endtask
@@ -1137,7 +1214,7 @@ module host_block_tb;
         answer_delay = 400;
         stock(3'd3, 1, 8);
         grant(3'd3, 9);
-        wait (outstanding);
+        wait (in_flight.size() > 0);
         wait_bridge(50);
         sdram_hold = 1'b1;
         wait_bridge(20);
@@ -1149,6 +1226,99 @@ module host_block_tb;
         wait_records(3);
         wait_bridge(20);
         check(accepted_records == 2 && queue_credit[3] == 24'd0, "request after the cancelled one served");
+
+        // Two requests in flight. Answers come slowly and records are short,
+        // so the link can ask again before the first answer is taken. Only the
+        // queues under test are shown as holding records.
+        answer_delay = 60;
+        begin
+            int first;
+            int pairs;
+
+            // One queue with the most credit it can hold
+            queue_ready = 8'b0000_0100;
+            first = accepted_records + aborted_records;
+            stock(3'd2, 24, 4);
+            wait_records(first + 24, 50000);
+            check(accepted_records + aborted_records == first + 24, "every record of a queue asked twice delivered");
+            check(same_queue_pairs_of[2] > 0, "two requests in flight to one queue");
+
+            // Two queues under 1,024 words each
+            queue_ready = 8'b0000_1010;
+            first = accepted_records + aborted_records;
+            pairs = two_queue_pairs;
+            stock(3'd1, 12, 4);
+            stock(3'd3, 12, 4);
+            grant(3'd1, 600);
+            grant(3'd3, 600);
+            wait_records(first + 24, 50000);
+            check(accepted_records + aborted_records == first + 24, "every record of two queues delivered");
+            check(two_queue_pairs > pairs, "two requests in flight to different queues");
+            check(same_queue_pairs_of[1] == 0 && same_queue_pairs_of[3] == 0,
+                  "queues under 1,024 words asked once at a time");
+
+            // Exactly 1,024 words allow one second request, and the first
+            // charge takes the queue under the bound
+            queue_ready = 8'b0010_0000;
+            first = accepted_records + aborted_records;
+            stock(3'd5, 6, 4);
+            grant(3'd5, 1024);
+            wait_records(first + 6, 50000);
+            check(accepted_records + aborted_records == first + 6, "every record of a queue with 1,024 words delivered");
+            check(same_queue_pairs_of[5] == 1, $sformatf("a queue with 1,024 words asked twice once, seen %0d times",
+                                                         same_queue_pairs_of[5]));
+
+            queue_ready = 8'b0000_0001;
+            first = accepted_records + aborted_records;
+            stock(3'd0, 6, 4);
+            grant(3'd0, 1023);
+            wait_records(first + 6, 50000);
+            check(accepted_records + aborted_records == first + 6, "every record of a queue with 1,023 words delivered");
+            check(same_queue_pairs_of[0] == 0, "a queue with 1,023 words asked once at a time");
+
+            // Two of the longest records (516 words) against 1,024 words. The
+            // second request carries 507 words, so the second record waits for
+            // more credit however the first answer is charged.
+            queue_ready = 8'b1000_0000;
+            first = accepted_records + aborted_records;
+            stock(3'd7, 2, 516);
+            grant(3'd7, 1024);
+            wait_records(first + 1, 50000);
+            wait_bridge(2000);
+            check(accepted_records + aborted_records == first + 1 && ring_store[7].size() == 1,
+                  "the second longest record held with 507 words of credit");
+            grant(3'd7, 10);
+            wait_records(first + 2, 50000);
+            wait_bridge(20);
+            check(accepted_records + aborted_records == first + 2 && queue_credit[7] == 24'd0,
+                  "the second longest record sent once credit covers it");
+
+            // A record FIFO reset with two requests in flight cancels both,
+            // and two are in flight again after the release
+            queue_ready = 8'b0000_0100;
+            answer_delay = 400;
+            stock(3'd2, 4, 4);
+            for (int i = 0; i < 2000 && in_flight.size() < 2; i++)
+                wait_bridge(1);
+            check(in_flight.size() == 2 && answer.size() == 0, "two requests wait for their answers");
+            sdram_hold = 1'b1;
+            wait (record_source_reset);
+            wait_bridge(5);
+            check(dut.link.pending == 2'd0 && in_flight.size() == 0 && !request_valid,
+                  "no request in flight while the record FIFO is in reset");
+            sdram_hold = 1'b0;
+            answer_delay = 60;
+            wait (!record_source_reset);
+            most_in_flight = 0;
+            first = accepted_records + aborted_records;
+            stock(3'd2, 12, 4);
+            wait_records(first + 12, 50000);
+            check(accepted_records + aborted_records == first + 12, "records after the reset delivered");
+            check(most_in_flight == 2, "two requests in flight again after the reset");
+            queue_ready = 8'hFF;
+        end
+        answer_delay = 12;
+        $display("requests in flight: %0d pairs to one queue, %0d to two queues", same_queue_pairs, two_queue_pairs);
 
         // Core registers
         read(24'h000100);

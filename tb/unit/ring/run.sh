@@ -1,5 +1,5 @@
 #!/bin/bash
-# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock|late_lock|next|room|pop|flush|release|settle|idle] [--test=CASE] [--rate-only] [--real]
+# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock|late_lock|next|room|pop|flush|release|settle|idle|answer_room] [--test=CASE] [--rate-only] [--real]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
@@ -63,7 +63,7 @@ run() {
     shift 3
     timeout "$limit" stdbuf -oL "$out/$name/tb_ring" "$@" > "$out/$log.log" 2>&1
     local rc=$?
-    grep -E "^(random|rate|meetings|FAIL)" "$out/$log.log" | head -n 20
+    grep -E "^(random|rate|meetings|two|FAIL)" "$out/$log.log" | head -n 20
     if [ $rc -ne 0 ] || ! grep -qx PASS "$out/$log.log" || grep -q "FAIL" "$out/$log.log"; then
         [ $rc -eq 124 ] && echo "FAIL: $log timed out after $limit s"
         tail -n 5 "$out/$log.log"
@@ -76,7 +76,13 @@ run() {
 if [ $real -eq 1 ]; then
     [ $directed -eq 1 ] && { run small random 300 +test=random +records=3000 $corrupt || status=1; }
 elif [ $directed -eq 1 ]; then
-    run small small 120 +test=$test $corrupt || status=1
+    # The small ring holds 1,024 words, too few for a backlog of the longest records, so case two runs on the full build
+    if [ "$test" != two ]; then
+        run small small 120 +test=$test $corrupt || status=1
+    fi
+    if [ "$test" = all ] || [ "$test" = two ]; then
+        run full two 300 +test=two $corrupt || status=1
+    fi
 fi
 if [ $rate -eq 1 ]; then
     run full rate 120 +test=rate || status=1

@@ -411,6 +411,72 @@ module tb_ring;
     int          aborts = 0;
     bit          delivered_serial [int unsigned];
 
+    // Two-request bridge for case_two. Up to two requests are unanswered at a
+    // time and their answers are read in request order. A queue with a
+    // request unanswered is asked again only with 1,024 words of credit, and
+    // that request carries 517 words less.
+    typedef struct {
+        int     queue;
+        longint credit;
+    } ask_t;
+
+    bit     bridge_pipelined = 0;
+    ask_t   asks [$];
+    ask_t   asking;
+    bit     pipe_streaming = 0;
+    int     most_asks = 0;
+    int     same_queue_asks = 0;
+    int     two_queue_asks = 0;
+
+    task automatic take_header(input ask_t ask);
+        bridge_q = ask.queue;
+        if (record_data[31:28] == 4'hE) begin
+            if (record_data[26:24] != 3'(bridge_q) || !record_last)
+                fail($sformatf("bad none word %h", record_data));
+            none_count[bridge_q]++;
+        end else if (record_data[31:28] == 4'h5 && !record_last) begin
+            bridge_length = int'(record_data[15:0]);
+            if (record_data[26:24] != 3'(bridge_q))
+                fail($sformatf("record header %h for another queue", record_data));
+            if (longint'(bridge_length) + 1 > ask.credit)
+                fail($sformatf("record of %0d words against credit %0d", bridge_length, ask.credit));
+            credit[bridge_q] -= bridge_length + 1;
+            if (pending[bridge_q].size() == 0) begin
+                fail($sformatf("record on queue %0d with nothing appended", bridge_q));
+                bridge_serial = 0;
+            end else begin
+                bridge_serial = pending[bridge_q][0];
+                if (bridge_length != words_of(record_bytes_of[bridge_serial]))
+                    fail($sformatf("record %0d has length %0d", bridge_serial, bridge_length));
+            end
+            bridge_index   = 0;
+            pipe_streaming = 1;
+        end else begin
+            fail($sformatf("unexpected answer word %h", record_data));
+        end
+    endtask
+
+    task automatic take_word();
+        logic [31:0] expected;
+        expected = record_word(bridge_serial, bridge_q, record_bytes_of[bridge_serial], bridge_index);
+        if (record_data != expected)
+            fail($sformatf("record %0d word %0d is %h, expected %h", bridge_serial, bridge_index,
+                           record_data, expected));
+        if (record_last != (bridge_index == bridge_length - 1))
+            fail($sformatf("record %0d word %0d last flag wrong", bridge_serial, bridge_index));
+        bridge_index++;
+        if (bridge_index == bridge_length) begin
+            if (delivered_serial.exists(bridge_serial))
+                fail($sformatf("record %0d delivered twice", bridge_serial));
+            delivered_serial[bridge_serial] = 1;
+            if (pending[bridge_q].size() != 0 && pending[bridge_q][0] == bridge_serial)
+                void'(pending[bridge_q].pop_front());
+            delivered++;
+            delivered_words += bridge_length;
+            pipe_streaming = 0;
+        end
+    endtask
+
     always @(posedge bridge_clk or posedge bridge_rst) begin
         if (bridge_rst) begin
             bridge_state  <= B_IDLE;
@@ -433,6 +499,58 @@ module tb_ring;
             if (bridge_state == B_RECORD)
                 aborts++;
             bridge_state <= B_IDLE;
+            if (bridge_pipelined) begin
+                cancels += asks.size();
+                aborts  += int'(pipe_streaming);
+                asks.delete();
+                pipe_streaming = 0;
+            end
+        end else if (bridge_pipelined) begin
+            // Answers, oldest request first
+            if (record_valid && record_ready) begin
+                if (pipe_streaming)
+                    take_word();
+                else if (asks.size() == 0)
+                    fail($sformatf("answer word %h with no request in flight", record_data));
+                else
+                    take_header(asks.pop_front());
+            end
+
+            // Requests
+            if (request_valid) begin
+                if (request_ready) begin
+                    request_valid <= 1'b0;
+                    if (asks.size() == 1) begin
+                        if (asks[0].queue == asking.queue)
+                            same_queue_asks++;
+                        else
+                            two_queue_asks++;
+                    end
+                    asks.push_back(asking);
+                    if (asks.size() > most_asks)
+                        most_asks = asks.size();
+                end
+            end else if (asks.size() < 2) begin
+                for (int k = 0; k < 8; k++) begin
+                    int     q;
+                    longint allowed;
+                    q = (bridge_next + k) % 8;
+                    allowed = credit[q] > 64'hFFFFFF ? 64'hFFFFFF : credit[q];
+                    foreach (asks[i])
+                        if (asks[i].queue == q)
+                            allowed = credit[q] >= 1024 ? allowed - 517 : 0;
+                    if (allowed > 0) begin
+                        asking         = '{queue: q, credit: allowed};
+                        request_valid  <= 1'b1;
+                        request_queue  <= 3'(q);
+                        request_credit <= 24'(allowed);
+                        bridge_next    = (q + 1) % 8;
+                        break;
+                    end
+                end
+            end
+            record_ready <= (asks.size() != 0 || pipe_streaming) && !bridge_hold_data
+                            && $urandom_range(99) < bridge_ready_percent;
         end else begin
             case (bridge_state)
                 B_IDLE: begin
@@ -489,22 +607,8 @@ module tb_ring;
                     end
                 B_RECORD: begin
                     if (record_valid && record_ready) begin
-                        logic [31:0] expected;
-                        expected = record_word(bridge_serial, bridge_q, record_bytes_of[bridge_serial], bridge_index);
-                        if (record_data != expected)
-                            fail($sformatf("record %0d word %0d is %h, expected %h", bridge_serial, bridge_index,
-                                           record_data, expected));
-                        if (record_last != (bridge_index == bridge_length - 1))
-                            fail($sformatf("record %0d word %0d last flag wrong", bridge_serial, bridge_index));
-                        bridge_index++;
+                        take_word();
                         if (bridge_index == bridge_length) begin
-                            if (delivered_serial.exists(bridge_serial))
-                                fail($sformatf("record %0d delivered twice", bridge_serial));
-                            delivered_serial[bridge_serial] = 1;
-                            if (pending[bridge_q].size() != 0 && pending[bridge_q][0] == bridge_serial)
-                                void'(pending[bridge_q].pop_front());
-                            delivered++;
-                            delivered_words += bridge_length;
                             record_ready <= 1'b0;
                             bridge_state <= B_IDLE;
                         end else begin
@@ -623,7 +727,7 @@ module tb_ring;
             sdram_cycles(16);
             waited += 16;
             busy = !source_idle() || `C.ws_state != 0 || `C.rs_state != R_IDLE || !memory.idle()
-                   || bridge_state != B_IDLE;
+                   || bridge_state != B_IDLE || asks.size() != 0 || pipe_streaming || request_valid;
             for (int q = 0; q < 8; q++)
                 busy |= pending[q].size() != 0 || `C.q_published[q] != 0;
         end while (busy && waited < limit);
@@ -1417,6 +1521,74 @@ module tb_ring;
         check_idle("rate");
     endtask
 
+    // Record FIFO fill, and cycles in which a waiting request is held for room
+    int most_answer_level = 0;
+    int room_holds = 0;
+
+    always @(posedge sdram_clk) begin
+        if (!sdram_rst) begin
+            if (int'(dut.answer_level) > most_answer_level)
+                most_answer_level = int'(dut.answer_level);
+            if (!dut.answer_room && dut.request_head_valid)
+                room_holds++;
+            if (dut.answer_push && dut.answer_full)
+                fail("record FIFO written while full");
+        end
+    end
+
+    // Two requests in flight and a reader that takes one word in ten. Most
+    // records are the longest (2,047 bytes, 516 words and the link header), so
+    // two answers do not fit the record FIFO's 1,024 words together and the
+    // second must wait for room. Queue 2 is asked twice while queues 0 and 1
+    // alternate.
+    task automatic case_two();
+        int unsigned last;
+        int          first;
+        int          records;
+        reset_all();
+        first   = delivered;
+        records = 0;
+        for (int i = 0; i < 8; i++) begin
+            last = send(2, i == 5 ? 40 : 2047);
+            records++;
+        end
+        while (!source_idle())
+            @(posedge sdram_clk);
+        sdram_cycles(2000);
+        most_answer_level = 0;
+        room_holds        = 0;
+        most_asks         = 0;
+        same_queue_asks   = 0;
+        two_queue_asks    = 0;
+        bridge_ready_percent = 10;
+        bridge_pipelined     = 1;
+        credit[2] = 64'h7FFF_FFFF;
+        wait_delivered(last, 400000);
+        for (int i = 0; i < 8; i++) begin
+            last = send(i % 2, i % 4 == 3 ? 0 : 2047);
+            records++;
+        end
+        credit[0] = 64'h7FFF_FFFF;
+        credit[1] = 64'h7FFF_FFFF;
+        wait_delivered(last, 400000);
+        for (int q = 0; q < 8; q++)
+            credit[q] = 0;
+        while (asks.size() != 0 || pipe_streaming || request_valid)
+            @(posedge bridge_clk);
+        bridge_pipelined     = 0;
+        bridge_ready_percent = 100;
+        $display("two: %0d records delivered, most in flight %0d, %0d second requests to one queue and %0d to another, record FIFO at most %0d of 1024 words, %0d sdram cycles of requests held for room",
+                 delivered - first, most_asks, same_queue_asks, two_queue_asks, most_answer_level, room_holds);
+        if (delivered - first != records)
+            fail($sformatf("two: %0d of %0d records delivered", delivered - first, records));
+        if (most_asks != 2 || same_queue_asks == 0 || two_queue_asks == 0)
+            fail("two: two requests never in flight to one queue and to two queues");
+        if (room_holds == 0 || most_answer_level <= 517)
+            fail("two: the record FIFO never held a whole answer with a request waiting for room");
+        drain();
+        check_idle("two requests in flight");
+    endtask
+
     int random_records = 6000;
     bit verbose = 0;
     int s3_returned [4] = '{0, 1, 31, 62};
@@ -1466,20 +1638,25 @@ module tb_ring;
             force dut.control.fetch_lock = dut.control.rs_hot & {8{dut.control.rs_state != 2'd0}};
         if (corrupt == "settle")
             force dut.control.next_settling = 1'b1;
+        if (corrupt == "answer_room")
+            force dut.answer_room = 1'b1;
         if (corrupt == "pop")
             force dut.control.stage_pop = dut.control.as_state == 2'd3 && dut.control.as_more
                                           && (dut.control.as_two || dut.control.as_one);
         if (corrupt != "" && corrupt != "stall" && corrupt != "return" && corrupt != "publish"
             && corrupt != "lock" && corrupt != "late_lock" && corrupt != "next" && corrupt != "room"
-            && corrupt != "pop" && corrupt != "flush" && corrupt != "release" && corrupt != "settle" && corrupt != "idle")
+            && corrupt != "pop" && corrupt != "flush" && corrupt != "release" && corrupt != "settle" && corrupt != "idle"
+            && corrupt != "answer_room")
             $fatal(1, "FAIL: unknown fault %s", corrupt);
 
         if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4", "s5", "n1",
-                            "publish", "release", "rollback", "sdram", "registers", "random"}))
+                            "publish", "release", "rollback", "sdram", "registers", "random", "two"}))
             $fatal(1, "FAIL: unknown case %s", which);
 
         if (which == "rate") begin
             case_rate(200, 600);
+        end else if (which == "two") begin
+            case_two();
         end else begin
             if (which == "all" || which == "m1") case_m1();
             if (which == "all" || which == "m2") case_m2();
