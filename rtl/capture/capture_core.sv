@@ -239,17 +239,23 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
     // A runt keeps the snap and channel of the runt action its capture bit
     // came from, because a commit can switch the action before it is queued.
-    // They sit in a RAM of their own beside each FIFO, read a cycle after the
-    // pop at the popped address, which keeps them off the head's read path.
-    // A push can reuse that slot only from the cycle after the pop, and its
-    // write lands at the end of that cycle.
+    // They sit in a RAM of their own beside each FIFO, read in the pick cycle
+    // at the read pointer, which keeps them off the head's read path. A push
+    // never writes the slot of an entry still in the FIFO, so the fields read
+    // there are the ones the entry was queued with.
     typedef struct packed {
         logic [10:0] snap;
         logic [11:0] channel;
     } runt_fields_t;
 
-    logic [FIFO_W-1:0]    popped_address;
-    runt_fields_t [7:0]   popped_fields;
+    localparam int ARRIVAL_W     = $bits(arrival_t);
+    localparam int PART_W        = 15;
+    localparam int ARRIVAL_PARTS = (ARRIVAL_W + PART_W - 1) / PART_W;
+
+    runt_fields_t [7:0]     head_fields;
+    logic [7:0]             pick;
+    logic [7:0]             head_waits;
+    logic [7:0]             lookup_onehot_next;
 
     logic [7:0]                 decided;
     logic [7:0][FRAME_NO_W-1:0] decided_no;
@@ -274,7 +280,11 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     end
 
     for (genvar p = 0; p < PORTS; p++) begin : arrivals
-        arrival_t             fifo_mem [FIFO_DEPTH];
+        arrival_t             entry;
+        arrival_t             head_next;
+`ifndef SYNTHESIS
+        arrival_t             head_now;
+`endif
         logic [FIFO_W-1:0]    fifo_write;
         logic                 fifo_push;
         logic [FIFO_W:0]      count_next;
@@ -286,12 +296,42 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         assign read_next    = fifo_pop[p] ? read_plus : fifo_read[p];
         assign count_next   = fifo_push && !fifo_pop[p] ? fifo_count[p] + 1'b1
                             : !fifo_push && fifo_pop[p] ? fifo_count[p] - 1'b1 : fifo_count[p];
+        assign entry        = '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no, stamp: verdict_stamp[p]};
 
+        // The FIFO is kept as parts of four LUT RAM cells, each read at a
+        // pointer copy of its own, so no read address fans out to the whole
+        // entry. The copies are kept apart in synthesis and always equal fifo_read.
+        for (genvar s = 0; s < ARRIVAL_PARTS; s++) begin : parts
+            localparam int LOW   = s * PART_W;
+            localparam int WIDTH = ARRIVAL_W - LOW < PART_W ? ARRIVAL_W - LOW : PART_W;
+
+            logic [WIDTH-1:0]  part_mem [FIFO_DEPTH];
+            logic [FIFO_W-1:0] part_read;
+            logic [FIFO_W-1:0] part_next;
+
+            assign part_next               = fifo_pop[p] ? read_plus : part_read;
+            assign head_next[LOW +: WIDTH] = part_mem[part_next];
+`ifndef SYNTHESIS
+            assign head_now[LOW +: WIDTH]  = part_mem[fifo_read[p]];
+`endif
+
+            always_ff @(posedge core_clk)
+                if (fifo_push)
+                    part_mem[fifo_write] <= entry[LOW +: WIDTH];
+
+            (* keep *) always_ff @(posedge core_clk or posedge rst_arrival)
+                if (rst_arrival)
+                    part_read <= '0;
+                else
+                    part_read <= part_next;
+        end
+
+        // A head marker whose lookup is not the waiting one holds the FIFO.
+        // The flag is formed from the next head and the next waiting lookup,
+        // so the pop is one gate from flops.
         always_ff @(posedge core_clk) begin
-            if (fifo_push)
-                fifo_mem[fifo_write] <= '{lookup: arrive_lookup[p], frame_no: verdict[p].frame_no,
-                                          stamp: verdict_stamp[p]};
-            fifo_head[p] <= fifo_mem[read_next];
+            fifo_head[p] <= head_next;
+            head_waits[p] <= head_next.lookup && !lookup_onehot_next[p];
         end
 
         runt_fields_t runt_mem [FIFO_DEPTH];
@@ -301,7 +341,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                 runt_mem[fifo_write] <= '{snap: runt_action.snap, channel: runt_action.channel};
         end
 
-        assign popped_fields[p] = runt_mem[popped_address];
+        assign head_fields[p] = runt_mem[fifo_read[p]];
 
         always_ff @(posedge core_clk or posedge rst_arrival) begin
             if (rst_arrival) begin
@@ -315,7 +355,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             end else begin
                 fifo_write      <= fifo_write + FIFO_W'(fifo_push);
                 fifo_read[p]    <= read_next;
-                read_plus       <= read_next + 1'b1;
+                read_plus       <= fifo_pop[p] ? read_plus + 1'b1 : read_plus;
                 fifo_count[p]   <= count_next;
                 fifo_some[p]    <= fifo_push || fifo_more[p] || (fifo_some[p] && !fifo_pop[p]);
                 fifo_more[p]    <= fifo_push && !fifo_pop[p] ? fifo_some[p]
@@ -326,8 +366,12 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
 
 `ifndef SYNTHESIS
         always_ff @(posedge core_clk or posedge rst_arrival)
-            if (!rst_arrival && pick[p] && fifo_head[p] != fifo_mem[fifo_read[p]])
-                $error("capture_core: port %0d picked a head register that lags its FIFO", p);
+            if (!rst_arrival) begin
+                if (pick[p] && fifo_head[p] != head_now)
+                    $error("capture_core: port %0d picked a head register that lags its FIFO", p);
+                if (head_waits[p] != (fifo_head[p].lookup && !lookup_onehot[p]))
+                    $error("capture_core: port %0d hold flag disagrees with its head", p);
+            end
 `endif
     end
 
@@ -367,6 +411,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic           tap_advance;
     logic [TAP_W:0] tap_read_plus;
     logic [TAP_W:0] tap_read_next;
+    logic           lookup_ready_next;
 
     assign tap_advance   = !lookup_ready && (lookup_taken || (tap_some && !head_capture));
     assign tap_read_next = tap_advance ? tap_read_plus : tap_read;
@@ -375,6 +420,23 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
         if (result_valid)
             flag_mem[tap_result[TAP_W-1:0]] <= {result_keep, result.port};
         {head_capture, head_port} <= flag_mem[tap_read_next[TAP_W-1:0]];
+    end
+
+    // Head: skip lookups without capture, hold the others for their marker.
+    // The head moves on a cycle after its marker is read, because the queue
+    // write takes its fields then.
+    always_comb begin
+        lookup_ready_next  = lookup_ready;
+        lookup_onehot_next = lookup_onehot;
+        if (lookup_ready) begin
+            if (lookup_pop) begin
+                lookup_ready_next  = 1'b0;
+                lookup_onehot_next = '0;
+            end
+        end else if (!lookup_taken && tap_some && head_capture) begin
+            lookup_ready_next  = 1'b1;
+            lookup_onehot_next = 8'(1) << head_port;
+        end
     end
 
     always_ff @(posedge core_clk or posedge rst_tap) begin
@@ -399,35 +461,24 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             tap_more      <= tap_filled && !tap_advance ? tap_some
                            : !tap_filled && tap_advance ? tap_count > (TAP_W + 1)'(2) : tap_more;
             tap_read      <= tap_read_next;
-            tap_read_plus <= tap_read_next + 1'b1;
-
-            // Head: skip lookups without capture, hold the others for their
-            // marker. The head moves on a cycle after its marker is read,
-            // because the queue write takes its fields then.
-            lookup_taken <= lookup_pop;
-            if (lookup_ready) begin
-                if (lookup_pop) begin
-                    lookup_ready  <= 1'b0;
-                    lookup_onehot <= '0;
-                end
-            end else if (!lookup_taken && tap_some && head_capture) begin
-                lookup_ready  <= 1'b1;
-                lookup_onehot <= 8'(1) << head_port;
-            end
+            tap_read_plus <= tap_advance ? tap_read_plus + 1'b1 : tap_read_plus;
+            lookup_taken  <= lookup_pop;
+            lookup_ready  <= lookup_ready_next;
+            lookup_onehot <= lookup_onehot_next;
         end
     end
 
     // Round robin: the lowest request above the mask, else the lowest request
     function automatic logic [7:0] lowest(input logic [7:0] request);
-        logic [7:0] pick;
+        logic [7:0] lowest_one;
         logic       seen;
-        pick = '0;
-        seen = 1'b0;
+        lowest_one = '0;
+        seen       = 1'b0;
         for (int i = 0; i < 8; i++) begin
-            pick[i] = request[i] && !seen;
-            seen    = seen || request[i];
+            lowest_one[i] = request[i] && !seen;
+            seen          = seen || request[i];
         end
-        return pick;
+        return lowest_one;
     endfunction
 
     function automatic logic [7:0] round_robin(input logic [7:0] request, input logic [7:0] mask);
@@ -455,7 +506,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // the entry that the current pick takes, so one port can be read on every
     // cycle. The port of the waiting lookup goes first. A pick whose head is a
     // marker of a younger lookup reads nothing.
-    logic [7:0] pick;
     logic [7:0] pick_mask;
     logic [7:0] available;
     logic [7:0] head_marker;
@@ -469,7 +519,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
             head_marker[p] = fifo_head[p].lookup;
         end
 
-    assign fifo_pop      = pick & (~head_marker | lookup_onehot);
+    assign fifo_pop      = pick & ~head_waits;
     assign lookup_pop    = (pick & head_marker & lookup_onehot) != '0;
     assign lookup_behind = (fifo_pop & ~head_marker & lookup_onehot) != '0;
 
@@ -495,6 +545,7 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic                       read_marker;
     logic [FRAME_NO_W-1:0]      read_frame;
     time_t                      read_stamp;
+    runt_fields_t               read_fields;
     logic                       write_valid;
     logic [2:0]                 write_port;
     logic [7:0]                 write_onehot;
@@ -506,7 +557,6 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [7:0]                 reader_write;
     logic [7:0][3:0]            queue_slot;
     logic [7:0][3:0]            queue_slot_plus;
-    logic [3:0]                 write_slot;
     logic [7:0]                 pending;
 
     always_comb
@@ -546,36 +596,22 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     end
 
     // The head is picked by AND-OR over the one-hot pick, and a marker takes
-    // its fields from the head of the tap FIFO. The detail RAM slot of the
-    // decision is chosen in the read stage and counts a push of the same port
-    // in that cycle.
+    // its fields from the head of the tap FIFO
     always_ff @(posedge core_clk) begin
         arrival_t          picked;
-        logic [FIFO_W-1:0] address;
         runt_fields_t      fields;
-        logic [3:0]        slot;
-        logic [3:0]        slot_plus;
         picked    = '0;
-        address   = '0;
         fields    = '0;
-        slot      = '0;
-        slot_plus = '0;
         for (int p = 0; p < PORTS; p++) begin
             if (pick[p]) begin
-                picked  = picked | fifo_head[p];
-                address = address | fifo_read[p];
-            end
-            if (read_onehot[p]) begin
-                fields    = fields | popped_fields[p];
-                slot      = slot | queue_slot[p];
-                slot_plus = slot_plus | queue_slot_plus[p];
+                picked = picked | fifo_head[p];
+                fields = fields | head_fields[p];
             end
         end
-        write_slot <= (read_onehot & reader_push) != '0 ? slot_plus : slot;
 
         read_frame     <= picked.frame_no;
         read_stamp     <= picked.stamp;
-        popped_address <= address;
+        read_fields    <= fields;
         read_marker    <= (pick & head_marker) != '0;
         read_onehot    <= fifo_pop;
         read_port      <= port_of(pick);
@@ -587,8 +623,8 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
                                 channel: outcome_head.channel, hash: tap_head.hash};
             write_detail   <= '{stamp: tap_head.stamp, matched: outcome_head.matched, rule: outcome_head.rule};
         end else begin
-            write_decision <= '{frame_no: read_frame, snap: fields.snap,
-                                channel: fields.channel, hash: EMPTY_HASH};
+            write_decision <= '{frame_no: read_frame, snap: read_fields.snap,
+                                channel: read_fields.channel, hash: EMPTY_HASH};
             write_detail   <= '{stamp: read_stamp, matched: 1'b0, rule: 9'd0};
         end
     end
@@ -600,8 +636,16 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     // be written there while the offer still waits. The output register
     // follows the held read, so the detail is good from the offer's third
     // cycle until the next read.
+    //
+    // The RAM is written a cycle after the queue push, from flops, which keeps
+    // the readers' full flags off its address and write enable. The decision
+    // can reach an offer only several cycles after it shows at its reader's
+    // head, and its slot is written again only after its reader has popped it.
     detail_t                   offer_detail;
     logic                      write_ok;
+    logic [2:0]                detail_port;
+    logic [3:0]                detail_slot;
+    detail_t                   detail_data;
     logic                      load_offer;
     logic                      offer_valid;
     logic [2:0]                grant_port;
@@ -610,7 +654,22 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [3:0]                offer_slot;
     logic                      offer_settled;
 
-    assign write_ok = reader_push != '0;
+    always_ff @(posedge core_clk or posedge rst_arrival)
+        if (rst_arrival)
+            write_ok <= 1'b0;
+        else
+            write_ok <= reader_push != '0;
+
+    always_ff @(posedge core_clk) begin
+        logic [3:0] slot;
+        slot = '0;
+        for (int p = 0; p < PORTS; p++)
+            if (write_onehot[p])
+                slot = slot | queue_slot[p];
+        detail_slot <= slot;
+        detail_port <= write_port;
+        detail_data <= write_detail;
+    end
 
     logic [71:0] detail_write;
     logic [71:0] detail_read;
@@ -618,9 +677,9 @@ module capture_core import probe_pkg::*; import capture_pkg::*; (
     logic [13:0] detail_read_address;
     logic        detail_read_enable;
 
-    assign detail_write         = write_detail;
+    assign detail_write         = detail_data;
     assign offer_detail         = detail_read;
-    assign detail_write_address = {2'b00, write_port, write_slot, 5'b01111};
+    assign detail_write_address = {2'b00, detail_port, detail_slot, 5'b01111};
     assign detail_read_address  = {2'b00, offer_port, offer_slot, 5'b00000};
     assign detail_read_enable   = offer_valid && !offer_settled;
 

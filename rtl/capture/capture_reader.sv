@@ -82,7 +82,11 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     // Decision queue. The head is read into a register, so matching starts
     // from flops. An entry pushed at an edge shows in the head register one
     // edge later, and the push keeps the port pending until then.
-    decision_t   queue [16];
+    localparam int DECISION_W = $bits(decision_t);
+    localparam int PART_W     = 15;
+    localparam int PARTS      = (DECISION_W + PART_W - 1) / PART_W;
+
+    decision_t   head_next;
     logic [3:0]  write_ptr;
     logic [3:0]  read_ptr;
     logic [3:0]  read_next;
@@ -100,11 +104,33 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
     assign read_next  = pop ? read_plus : read_ptr;
     assign push       = write && !full;
 
-    always_ff @(posedge clk) begin
-        if (push)
-            queue[write_ptr] <= push_decision;
-        head <= queue[read_next];
+    // The queue is kept as parts of four LUT RAM cells, each read at a
+    // pointer copy of its own, so no read address fans out to the whole
+    // entry. The copies are kept apart in synthesis and always equal read_ptr.
+    for (genvar s = 0; s < PARTS; s++) begin : parts
+        localparam int LOW   = s * PART_W;
+        localparam int WIDTH = DECISION_W - LOW < PART_W ? DECISION_W - LOW : PART_W;
+
+        logic [WIDTH-1:0] part_mem [16];
+        logic [3:0]       part_read;
+        logic [3:0]       part_next;
+
+        assign part_next               = pop ? read_plus : part_read;
+        assign head_next[LOW +: WIDTH] = part_mem[part_next];
+
+        always_ff @(posedge clk)
+            if (push)
+                part_mem[write_ptr] <= push_decision[LOW +: WIDTH];
+
+        (* keep *) always_ff @(posedge clk or posedge rst)
+            if (rst)
+                part_read <= '0;
+            else
+                part_read <= part_next;
     end
+
+    always_ff @(posedge clk)
+        head <= head_next;
 
     // The count flags are kept beside the count, so a pop only picks one
     always_ff @(posedge clk or posedge rst) begin
@@ -120,7 +146,7 @@ module capture_reader import probe_pkg::*; import capture_pkg::*; (
         end else begin
             write_ptr   <= write_ptr + 4'(push);
             read_ptr    <= read_next;
-            read_plus   <= read_next + 4'd1;
+            read_plus   <= pop ? read_plus + 4'd1 : read_plus;
             queue_count <= queue_count + 5'(push) - 5'(pop);
             queue_some  <= push || (pop ? queue_more : queue_some);
             queue_more  <= push && !pop ? queue_some

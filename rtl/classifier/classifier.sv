@@ -186,6 +186,7 @@ module classifier import probe_pkg::*; (
     // Bank and arbitration
 
     logic        free;
+    logic        free_next;
     logic        start;
     logic        seq_valid;
     logic [2:0]  seq_slice;
@@ -213,6 +214,7 @@ module classifier import probe_pkg::*; (
         .req_valid   (req_valid),
         .req_ready   (req_ready),
         .free        (free),
+        .free_next   (free_next),
         .start       (start),
         .early       (early),
         .early_ports (early_ports)
@@ -224,15 +226,18 @@ module classifier import probe_pkg::*; (
     assign taken_valid = start;
 
     // A slot is free when no lookup runs or the running one is in its last
-    // slice. The flag is a flop because it selects every stride address.
-    always_ff @(posedge core_clk or posedge core_rst) begin
+    // slice. The flag is a flop because it selects every stride address, and
+    // keep holds it apart from the copies beside the stride tables.
+    assign free_next = !start && (!seq_valid || seq_slice >= 3'd6);
+
+    (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             free       <= 1'b0;
             seq_valid  <= 1'b0;
             seq_slice  <= '0;
             read_slice <= '0;
         end else begin
-            free <= !start && (!seq_valid || seq_slice >= 3'd6);
+            free <= free_next;
             if (start) begin
                 seq_valid  <= 1'b1;
                 seq_slice  <= '0;
@@ -414,6 +419,26 @@ module classifier import probe_pkg::*; (
         logic        write_enable = 1'b0;
         logic [10:0] write_address;
         logic [63:0] write_data;
+        logic        search_load;
+        logic        search_bank;
+
+        // Copies of free and core_bank for the search, whose 80 or so load
+        // enables would otherwise share the key registers' net
+        (* keep *) always_ff @(posedge core_clk or posedge core_rst) begin
+            if (core_rst)
+                search_load <= 1'b0;
+            else
+                search_load <= free_next;
+        end
+
+        (* keep *) always_ff @(posedge core_clk)
+            search_bank <= active_bank;
+
+`ifndef SYNTHESIS
+        always_ff @(posedge core_clk)
+            if ({search_load, search_bank} !== {free, core_bank})
+                $error("classifier: search copy %0d of free and bank differs", f);
+`endif
 
         always_ff @(posedge core_clk) begin
             write_enable <= ivec_we[f];
@@ -430,8 +455,8 @@ module classifier import probe_pkg::*; (
             .wr_index (bound_waddr[6:0]),
             .wr_data  (table_wdata[47:32]),
             .next_bank(active_bank),
-            .load     (free),
-            .bank     (core_bank),
+            .load     (search_load),
+            .bank     (search_bank),
             .value    (early_ports[f]),
             .interval (interval[f])
         );
@@ -580,28 +605,40 @@ module classifier import probe_pkg::*; (
     // Lookups in flight per bank
 
     // A lookup counts until its result has been presented, so a bank reads
-    // idle one cycle after its last res_valid at the earliest.
+    // idle one cycle after its last res_valid at the earliest. The result of
+    // each bank is flagged in a flop of its own beside res_valid, so that
+    // active_bank, whose net reaches both searches, meets only one LUT on its
+    // way to bank_idle.
     logic [1:0] in_flight      [2];
     logic [1:0] in_flight_next [2];
+    logic [1:0] bank_done;
 
     always_comb begin
         for (int b = 0; b < 2; b++)
-            in_flight_next[b] = in_flight[b]
-                              + 2'(start && core_bank == 1'(b))
-                              - 2'(res_valid && res.bank == 1'(b));
+            in_flight_next[b] = in_flight[b] + 2'(start && core_bank == 1'(b)) - 2'(bank_done[b]);
     end
 
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
             in_flight[0] <= '0;
             in_flight[1] <= '0;
+            bank_done    <= '0;
             bank_idle    <= '0;
         end else begin
             in_flight[0] <= in_flight_next[0];
             in_flight[1] <= in_flight_next[1];
+            for (int b = 0; b < 2; b++)
+                bank_done[b] <= tag[6].valid && tag[6].slice == 3'd7 && tag[6].bank == 1'(b);
             bank_idle[0] <= active_bank != 1'b0 && in_flight_next[0] == '0;
             bank_idle[1] <= active_bank != 1'b1 && in_flight_next[1] == '0;
         end
     end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge core_clk)
+        for (int b = 0; b < 2; b++)
+            if (bank_done[b] != (res_valid && res.bank == 1'(b)))
+                $error("classifier: result flag of bank %0d differs from res_valid", b);
+`endif
 
 endmodule

@@ -4,9 +4,7 @@
 // compared. The host writes boundaries in ascending order, so each row of
 // comparisons is a thermometer code, and its count is a few gates. The first
 // step loads in a free lookup slot and holds, and the interval follows it two
-// cycles later. The unit stays a module of its own, so that the LUT mapper
-// keeps the group count at two levels behind the compare.
-(* keep_hierarchy *)
+// cycles later.
 module classifier_search (
     input  logic        clk,
 
@@ -41,7 +39,7 @@ module classifier_search (
                 top_we[b][j] <= wr_en && wr_bank == 1'(b) && wr_index == {3'(j), 4'hF};
         if (wr_en) begin
             write_bank  <= wr_bank;
-            write_group <= wr_index[6:4];
+            write_group <= wr_index[6:4] ^ (wr_index[6:4] >> 1);
             write_data  <= wr_data;
         end
     end
@@ -68,7 +66,6 @@ module classifier_search (
 
     // Step 1: group
     logic [6:0]  above_top;
-    logic [2:0]  group;
     logic [15:0] group_value;
 
     always_comb begin
@@ -76,17 +73,29 @@ module classifier_search (
             above_top[j] = value >= top_next[j];
     end
 
-    // Count of ones in the thermometer code
+    // Count of ones in the thermometer code, Gray coded so that each bit is a
+    // single LUT behind the compare. The columns are written at the Gray code
+    // of the group as well.
     logic [2:0] group_next;
 
-    assign group_next = {above_top[3], (above_top[1] && !above_top[3]) || above_top[5],
-                         (above_top[0] && !above_top[1]) || (above_top[2] && !above_top[3])
-                             || (above_top[4] && !above_top[5]) || above_top[6]};
+    assign group_next = {above_top[3], above_top[1] && !above_top[5],
+                         (above_top[0] && !above_top[2]) || (above_top[4] && !above_top[6])};
 
     always_ff @(posedge clk) begin
-        if (load) begin
-            group       <= group_next;
+        if (load)
             group_value <= value;
+    end
+
+    // The group is held once per four columns, which keeps both the count's
+    // fanout and each copy's fanout to the RAM cells small. Keep stops the
+    // copies being merged, and the initial value stops synthesis folding them
+    // into the RAM read ports, from where they would come back as one flop.
+    logic [3:0][2:0] group = '0;
+
+    for (genvar k = 0; k < 4; k++) begin : g_group
+        (* keep *) always_ff @(posedge clk) begin
+            if (load)
+                group[k] <= group_next;
         end
     end
 
@@ -97,9 +106,7 @@ module classifier_search (
     // Each column reads at its own copy of the bank bit. A single bank flop
     // fanned out to all 120 RAM cells of both fields, because synthesis merged
     // the two fields' copies, and that net was the classifier's worst path.
-    // Keep stops the copies being merged again, and the initial value stops
-    // synthesis folding them into the RAM read ports, from where they would
-    // come back as one flop.
+    // Keep and the initial value hold the copies apart, as for the group.
     for (genvar j = 0; j < 15; j++) begin : g_column
         logic [15:0] column [16];
         logic        read_bank = 1'b0;
@@ -114,7 +121,7 @@ module classifier_search (
                 read_bank <= bank;
         end
 
-        assign entry[j]       = column[{read_bank, group}];
+        assign entry[j]       = column[{read_bank, group[j / 4]}];
         assign above_entry[j] = group_value >= entry[j];
     end
 
@@ -127,7 +134,7 @@ module classifier_search (
     logic [3:0] found_bit0;
 
     always_ff @(posedge clk) begin
-        found_group   <= group;
+        found_group   <= {group[0][2], ^group[0][2:1], ^group[0]};
         found_bit3    <= above_entry[7];
         found_bit2    <= above_entry[3] ^ above_entry[7] ^ above_entry[11];
         found_bit1[0] <= above_entry[1] ^ above_entry[3] ^ above_entry[5] ^ above_entry[7];

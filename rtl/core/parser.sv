@@ -68,6 +68,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][11:0]            vlan;
     logic [1:0][FRAME_NO_W-1:0]  frame_no;
     logic [1:0]                  length_ok;
+    logic [1:0][13:0]            ip_length;
+    logic [1:0][3:0]             ip_header;
     time_t [1:0]                 stamp;
 
     // Issue and verdict path state, needed by the word selection
@@ -81,6 +83,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic                  s1_valid;
     logic                  s1_sof;
     logic                  s1_eof;
+    logic                  s1_end_good;
+    logic                  s1_end_bad;
     logic                  s1_taken;
     logic                  s1_port;
     hdr_kind_e             s1_kind;
@@ -92,10 +96,12 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][7:0]       head_total;
     logic [1:0][7:0]       head_at;
     logic [7:0]            s1_at;
-    logic                  s1_bad;
     logic [1:0][3:0][7:0]  threshold_less;
     logic [3:0][7:0]       s1_less;
     logic [15:0]           s1_high;
+    logic [4:0]            s1_ports_index;
+    logic [4:0]            s1_ports_next;
+    logic                  s1_ver_ok;
     logic                  turn;
     logic [1:0]            go_data;
     logic [1:0]            go_control;
@@ -154,22 +160,35 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end
     end
 
-    // The word's kind is decoded into the s1 flags as it is taken, so the start, end and data
-    // decisions behind s1 leave from flops. The routed design had missed core_clk by 0.1 ns on
-    // the decode after the flops.
+    // The word's kind, and for an EOF whether the frame ended in error, is decoded into the s1
+    // flags as it is taken, so the start, end and data decisions behind s1 leave from flops. The
+    // routed design had missed core_clk by 0.1 ns on the decode after the flops.
+    /* verilator lint_off UNUSEDSIGNAL */
+    // Only the error flags of the word being taken are read here
+    hdr_eof_t head_eof;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic     head_bad;
+
+    assign head_eof = hdr_word[turn].data;
+    assign head_bad = head_eof.runt || head_eof.rx_er || head_eof.aborted;
+
     always_ff @(posedge core_clk or posedge core_rst) begin
         if (core_rst) begin
-            s1_valid <= 1'b0;
-            s1_sof   <= 1'b0;
-            s1_eof   <= 1'b0;
-            s1_taken <= 1'b0;
-            s1_port  <= 1'b0;
+            s1_valid    <= 1'b0;
+            s1_sof      <= 1'b0;
+            s1_eof      <= 1'b0;
+            s1_end_good <= 1'b0;
+            s1_end_bad  <= 1'b0;
+            s1_taken    <= 1'b0;
+            s1_port     <= 1'b0;
         end else begin
-            s1_valid <= |hdr_read;
-            s1_sof   <= |hdr_read && hdr_word[turn].kind == HDR_SOF;
-            s1_eof   <= |hdr_read && hdr_word[turn].kind == HDR_EOF;
-            s1_taken <= |hdr_read && hdr_word[turn].kind == HDR_DATA && in_frame[turn] && !count[turn][7];
-            s1_port  <= turn;
+            s1_valid    <= |hdr_read;
+            s1_sof      <= |hdr_read && hdr_word[turn].kind == HDR_SOF;
+            s1_eof      <= |hdr_read && hdr_word[turn].kind == HDR_EOF;
+            s1_end_good <= |hdr_read && hdr_word[turn].kind == HDR_EOF && !head_bad;
+            s1_end_bad  <= |hdr_read && hdr_word[turn].kind == HDR_EOF && head_bad;
+            s1_taken    <= |hdr_read && hdr_word[turn].kind == HDR_DATA && in_frame[turn] && !count[turn][7];
+            s1_port     <= turn;
         end
     end
 
@@ -202,7 +221,9 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         end
     end
 
-    // Loaded on every cycle to keep enables off the selection path, and only read with s1_valid
+    // Loaded on every cycle to keep enables off the selection path, and only read with s1_valid.
+    // The IP header length fields come from the port's previous word, so they are worked out here
+    // and the context update only stores them.
     always_ff @(posedge core_clk) begin
         s1_kind          <= hdr_word[turn].kind;
         s1_data          <= hdr_word[turn].data;
@@ -213,6 +234,9 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         s1_less          <= threshold_less[turn];
         s1_high          <= prev_high[turn];
         s1_stale         <= stale[turn];
+        s1_ports_index   <= 5'd4 + 5'(vlan_tag[turn]) + 5'(prev_high[turn][3:0]);
+        s1_ports_next    <= 5'd5 + 5'(vlan_tag[turn]) + 5'(prev_high[turn][3:0]);
+        s1_ver_ok        <= prev_high[turn][7:4] == 4'd4 && prev_high[turn][3:0] >= 4'd5;
     end
 
     // Word decode
@@ -243,7 +267,6 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     assign is_data    = s1_valid && s1_kind == HDR_DATA;
     assign is_eof     = s1_eof;
     assign data_taken = s1_taken;
-    assign s1_bad     = eof.runt || eof.rx_er || eof.aborted;
 
     // Key decisions, registered one cycle after the context they follow. The fit flags are
     // current because a port's next word comes two cycles after its last at the earliest. The
@@ -309,9 +332,9 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         if (in_frame[port] && !issued[port]) begin
             if (data_taken && s1_reach)
                 issue = 1'b1;
-            if (is_eof && !s1_bad)
+            if (s1_end_good)
                 issue = 1'b1;
-            if ((is_eof && s1_bad) || is_sof)
+            if (s1_end_bad || is_sof)
                 runt = 1'b1;
         end
     end
@@ -386,7 +409,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
             reach_ahead  <= '0;
             ports_wanted <= '0;
             frag         <= '0;
-            length_ok    <= '0;
+            ip_length    <= '0;
+            ip_header    <= '0;
             proto        <= '0;
             vlan         <= '0;
             frame_no     <= '0;
@@ -403,7 +427,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                 reach_ahead[port]  <= '0;
                 ports_wanted[port] <= 1'b0;
                 frag[port]         <= 1'b0;
-                length_ok[port]    <= 1'b0;
+                ip_length[port]    <= '0;
+                ip_header[port]    <= '0;
                 proto[port]        <= '0;
                 vlan[port]         <= '0;
                 frame_no[port]     <= sof.frame_no;
@@ -434,10 +459,11 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                 if (eth_ip[port]) begin
                     // Ports count only inside the datagram, so padding is never read as ports
                     if (at_ip[0]) begin
-                        ports_index[port] <= 5'd4 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
-                        ports_next[port]  <= 5'd5 + 5'(vlan_tag[port]) + 5'(sh0[3:0]);
-                        ver_ok[port]      <= sh0[7:4] == 4'd4 && sh0[3:0] >= 4'd5;
-                        length_ok[port]   <= b0 != 8'd0 || b1[7:2] > {2'b00, sh0[3:0]};
+                        ports_index[port] <= s1_ports_index;
+                        ports_next[port]  <= s1_ports_next;
+                        ver_ok[port]      <= s1_ver_ok;
+                        ip_length[port]   <= {b0, b1[7:2]};
+                        ip_header[port]   <= sh0[3:0];
                     end
                     if (at_ip[1])
                         frag[port] <= b0[5] || {b0[4:0], b1} != 13'd0;
@@ -453,6 +479,16 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                 if (cut[p])
                     in_frame[p] <= 1'b0;
         end
+    end
+
+    // The datagram length is compared a cycle after its word, from the stored fields. It is read
+    // at the protocol word, two words on.
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            length_ok <= '0;
+        else
+            for (int p = 0; p < 2; p++)
+                length_ok[p] <= ip_length[p] > 14'(ip_header[p]);
     end
 
     // Field values need no reset, their valid bits come from the flags above

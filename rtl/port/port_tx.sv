@@ -103,8 +103,11 @@ module port_tx import probe_pkg::*; (
     logic       head_ready;
     logic       head_take;
 
-    // The forward buffer has no output register, so its words pass a flop first
-    read_ahead #(.WIDTH($bits(fwd_entry_t)), .REGISTERED(1'b1)) forward_stage (
+    // The forward buffer has no output register, so its words pass two flops
+    // first. The first has no other load and can sit beside the block RAM,
+    // which is fixed beside the receiving port, while the transmit logic is
+    // drawn towards the other port's pins.
+    read_ahead #(.WIDTH($bits(fwd_entry_t)), .STAGES(2)) forward_stage (
         .clk(tx_clk), .rst(tx_rst), .flush(buffer_reset),
         .in_data(fwd_data), .in_valid(fwd_valid), .in_read(fwd_read),
         .out_data(head), .out_valid(head_valid), .out_read(head_take)
@@ -125,18 +128,16 @@ module port_tx import probe_pkg::*; (
     assign head_ready  = head_valid && !buffer_reset;
     assign stamp_ready = stamp_valid && !buffer_reset;
 
-    // Transmit clock count, sent to both receive sides in gray code
-    logic [TX_TIME_W-1:0] time_count;
+    // Transmit clock count, sent to both receive sides in gray code. We keep
+    // the count of the coming cycle, so the frame age needs no increment.
     logic [TX_TIME_W-1:0] time_next;
-
-    assign time_next = time_count + 1'b1;
 
     always_ff @(posedge tx_clk or posedge tx_rst) begin
         if (tx_rst) begin
-            time_count   <= '0;
+            time_next    <= TX_TIME_W'(1);
             tx_time_gray <= '0;
         end else begin
-            time_count   <= time_next;
+            time_next    <= time_next + 1'b1;
             tx_time_gray <= time_next ^ (time_next >> 1);
         end
     end
@@ -222,7 +223,10 @@ module port_tx import probe_pkg::*; (
     assign start_frame = state == READY &&
                          (gap_count >= 4'(GAP_LONG - 2) || gap_count == 4'(GAP_SHORT - 2));
 
-    assign stamp_take = frame_load;
+    // A flush empties both read stages whatever they take, so their takes
+    // leave buffer_reset out and it stays off the slot select. The stall
+    // watch sees no difference, because it counts a flushed head as moving.
+    assign stamp_take = state == IDLE && head_valid && head.kind == FWD_SOF && stamp_valid;
 
     always_comb begin
         head_take     = 1'b0;
@@ -230,13 +234,13 @@ module port_tx import probe_pkg::*; (
 
         unique case (state)
             IDLE:  begin
-                head_take    = head_ready && (head.kind != FWD_SOF || stamp_ready);
+                head_take    = head_valid && (head.kind != FWD_SOF || stamp_valid);
                 verdict_pop = verdict_match || verdict_stale;
             end
             WAIT:  verdict_pop = verdict_match || verdict_stale;
-            DATA:  head_take = head_ready && (head.kind == FWD_EOF || head.kind == FWD_DATA1 ||
+            DATA:  head_take = head_valid && (head.kind == FWD_EOF || head.kind == FWD_DATA1 ||
                                              (head.kind == FWD_DATA2 && second_byte));
-            SKIP:  head_take = head_ready && head.kind != FWD_SOF;
+            SKIP:  head_take = head_valid && head.kind != FWD_SOF;
             default: ;
         endcase
     end
