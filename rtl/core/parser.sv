@@ -96,6 +96,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
     logic [1:0][7:0]       head_total;
     logic [1:0][7:0]       head_at;
     logic [7:0]            s1_at;
+    logic                  s1_type_tag;
+    logic                  s1_type_ip;
     logic [1:0][3:0][7:0]  threshold_less;
     logic [3:0][7:0]       s1_less;
     logic [15:0]           s1_high;
@@ -231,6 +233,8 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
         s1_last          <= hdr_word[turn].last;
         s1_reach_by_size <= reach_ahead[turn];
         s1_at            <= head_at[turn];
+        s1_type_tag      <= hdr_word[turn].data[15:0] == 16'h0081;
+        s1_type_ip       <= hdr_word[turn].data[15:0] == 16'h0008;
         s1_less          <= threshold_less[turn];
         s1_high          <= prev_high[turn];
         s1_stale         <= stale[turn];
@@ -447,13 +451,13 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
 
                 // Ethernet type and tag
                 if (at_type) begin
-                    vlan_tag[port] <= {b0, b1} == 16'h8100;
-                    eth_ip[port]   <= {b0, b1} == 16'h0800;
-                    if ({b0, b1} == 16'h8100)
+                    vlan_tag[port] <= s1_type_tag;
+                    eth_ip[port]   <= s1_type_ip;
+                    if (s1_type_tag)
                         vlan[port] <= {b2[3:0], b3};
                 end
                 if (at_inner_type)
-                    eth_ip[port] <= {b0, b1} == 16'h0800;
+                    eth_ip[port] <= s1_type_ip;
 
                 // IPv4 header
                 if (eth_ip[port]) begin
@@ -491,17 +495,32 @@ module parser import probe_pkg::*; #(parameter int FIRST_PORT = 0) (
                 length_ok[p] <= ip_length[p] > 14'(ip_header[p]);
     end
 
-    // Field values need no reset, their valid bits come from the flags above
+    // Field values need no reset, their valid bits come from the flags above. The address and
+    // port fields are written a cycle after their word, from flops, to keep the select off their
+    // wide enables. They are first read with the port's next word, two cycles on at the earliest.
+    logic [1:0][2:0] field_write;
+    logic [31:0]     field_word;
+
+    always_ff @(posedge core_clk or posedge core_rst) begin
+        if (core_rst)
+            field_write <= '0;
+        else
+            for (int p = 0; p < 2; p++)
+                field_write[p] <= {3{data_taken && port == 1'(p)}} & {at_ports, at_ip[4], at_ip[3]};
+    end
+
     always_ff @(posedge core_clk) begin
-        if (data_taken) begin
+        field_word <= {sh0, sh1, b0, b1};
+        if (data_taken)
             prev_high[port] <= {b3, b2};
-            if (at_ip[3])
-                sa[port] <= {sh0, sh1, b0, b1};
-            if (at_ip[4])
-                da[port] <= {sh0, sh1, b0, b1};
-            if (at_ports) begin
-                sp[port] <= {sh0, sh1};
-                dp[port] <= {b0, b1};
+        for (int p = 0; p < 2; p++) begin
+            if (field_write[p][0])
+                sa[p] <= field_word;
+            if (field_write[p][1])
+                da[p] <= field_word;
+            if (field_write[p][2]) begin
+                sp[p] <= field_word[31:16];
+                dp[p] <= field_word[15:0];
             end
         end
     end
