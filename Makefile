@@ -8,7 +8,7 @@ BUILD       := build
 TOP         := probe_top
 LPF         := constraints/probe.lpf
 SEED        := 25
-OTHER_SEEDS := 23 12 11
+OTHER_SEEDS := 3 28 9
 GRADE       ?= 8
 
 RTL_PKG     := rtl/pkg/probe_pkg.sv $(sort $(filter-out rtl/pkg/probe_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))

@@ -31,7 +31,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route at speed grade 8 on the committed seed (25) and seeds 23, 12 and 11 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
+| `make pnr` | full-device place and route at speed grade 8 on the committed seed (25) and seeds 3, 28 and 9 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
 | `python3 flow/setup_paths.py SDF` | every failing same-clock endpoint of a routed seed, grouped by unit, with the worst path of each group |
 | `python3 flow/crossing_report.py --grade G DIR` | every path between two clocks of a routed seed's folder, each against the bound of its crossing mechanism |
 | `make pnr7` | the same at speed grade 7 |
@@ -169,8 +169,11 @@ Each has its reason. A test that fails stays in and is listed here.
 5. Probe-to-host words go out at most one every two bridge cycles (1.6 Gb/s),
    because txe_n is answered from its pin register, and a refused word costs
    four cycles. With 20 % of words refused at random the record stream falls to
-   about 1.0 Gb/s, below 1.2 Gb/s. rd_n stays low during a read turn while
-   rxf_n is high, which the bridge chip's data sheet must allow.
+   1.012 Gb/s of records (1.062 Gb/s of bridge words), below 1.2 Gb/s
+   (`tb/full/run.sh --short --refuse=20` at commit 11a638a, whose bridge and
+   ring RTL is that of commit 1e0c00f; 1.011 Gb/s before the two requests in
+   flight). rd_n stays low during a read turn while rxf_n is high, which the
+   bridge chip's data sheet must allow.
 6. The host link carries about 48.7 M record words/s, so a 100 ms stall at
    1.2 Gb/s takes about 0.33 s to drain, and stalls repeated faster than about
    every 0.43 s would fill the SDRAM.
@@ -190,7 +193,12 @@ Each has its reason. A test that fails stays in and is listed here.
    capture testbench never reaches the feed FIFO's worst fill.
 9. The Murphi pipeline model follows the ring engine as built, answer flags
    included. Its drain check with two units of staging takes 423 s and is run
-   by hand, so `make model` proves the drain with one unit. P5 (return
+   by hand, so `make model` proves the drain with one unit. The message model
+   with two record requests in flight holds about 27 million states and is
+   checked for safety only: its drain check did not end in 16 minutes by hand.
+   It pushes an answer's words in single steps, so the 16-word margin that the
+   ring engine keeps for the answer before is not modelled; the ring unit
+   testbench's case two reached 974 of the record FIFO's 1,024 words. P5 (return
    register overrun) is unreachable in the models and watched by an assertion
    in the RTL, not proven at full size. The model lets a read return one
    cycle after it is issued, sooner than the RTL can, and does not check
@@ -226,9 +234,9 @@ Each has its reason. A test that fails stays in and is listed here.
 15. The parser of one pair uses 1,902 LUT sites against the plan's 1,400, and
     the capture readers and merge (about 5,970 LUT sites) have no row in the
     plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
-16. The classifier's `keep_hierarchy` attributes are ignored, because read_slang
-    elaborates the design flat, so the arbiter is not kept as a module of its
-    own as its comment says.
+16. The `keep_hierarchy` attributes of the classifier's encoder and select are
+    ignored, because read_slang elaborates the design flat. Copies that must
+    stay apart are kept by `keep` on their flops instead.
 17. The watchdog's millisecond assumes the internal oscillator's nominal 2.42
     MHz, whose tolerance (15 %) is an assumption.
 18. A core reset restarts the time base at zero, so the host must reload it.
@@ -255,13 +263,13 @@ Each has its reason. A test that fails stays in and is listed here.
     (`rtl/classifier/classifier_ram.sv`).
 25. `tb/full/run.sh` has no build-folder option and clears its own folder
     under `build/` on every run.
-26. Header-only records (snap 0, 5 link words) reach the host at 0.800 Gb/s
-    (5.01 M records/s) from one queue, short of 1.2 Gb/s, and
-    capture_rate_header_only fails (commit 55087ae). The bridge has one request
-    outstanding, and a record of 10 bridge cycles on the pins cannot hide the
-    request and answer of about 13 cycles behind it. Records of 64-byte frames
-    and longer reach 1.6 Gb/s. Two requests in flight would need the credit
-    charge of the first to reach the second's request.
+26. A queue is asked a second time while its first request is unanswered only
+    when its credit is 1,024 words or more. With less credit, short records of
+    a queue whose turn comes alone go one request at a time, a rate not
+    measured here; no top-level case grants less than 1,024 words while short
+    records wait, and the host unit testbench covers the 1,023 and 1,024 word
+    edges and a charge to zero. No request goes out in the three bridge cycles
+    after a record start, while the credit flags catch up with the charge.
 27. runt_commit_banks can tell a record's bank only by its channel, because
     only one of its two banks captures, and how many mixed records it sees
     depends on the commit spacing (11 at 1.5 us on the RTL before the fix, 2 at
