@@ -7,7 +7,7 @@ import re
 import sys
 
 sys.path.insert(0, __file__.rsplit("/", 1)[0])
-from pinplan import BANK_VCCIO, DEFAULT_DB, RESERVED_FUNCTIONS, load_package  # noqa: E402
+from pinplan import BANK_VCCIO, DEFAULT_DB, PLAIN_PORTS, RESERVED_FUNCTIONS, load_package  # noqa: E402
 
 IO_VOLTAGE = {"LVCMOS33": 3.3, "LVCMOS25": 2.5}
 CLOCK_PINS = {
@@ -78,6 +78,8 @@ def check(lpf, json_path, top, db):
         pin = pins[site]
         if any(tag in pin["function"] for tag in RESERVED_FUNCTIONS):
             errors.append(f"{port}: pin {site} is reserved for the configuration flash")
+        if pin["plain"] and port not in PLAIN_PORTS:
+            errors.append(f"{port}: pin {site} has no I/O logic in the Trellis database")
         io_type = io_types.get(port)
         if io_type not in IO_VOLTAGE:
             errors.append(f"{port}: I/O standard {io_type} is not one of {sorted(IO_VOLTAGE)}")

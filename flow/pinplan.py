@@ -15,6 +15,12 @@ IO_TYPE = {3.3: "LVCMOS33", 2.5: "LVCMOS25"}
 # Bank 8 keeps the SPI boot pins for the configuration flash
 RESERVED_FUNCTIONS = ("MOSI/IO0", "MISO/IO1", "CSSPIN")
 
+# The Trellis database has no I/O logic bits for this tile type (pin AD3 on this
+# package), so ecppack cannot pack an I/O register or delay there. The pin takes
+# a port driven straight from the fabric.
+PLAIN_TILES = ("SPICB0",)
+PLAIN_PORTS = ("bridge_reset_n",)
+
 CLOCKS = {
     "ref_clk_25": 25.0,
     "bridge_clk": 100.0,
@@ -25,6 +31,14 @@ CLOCKS = {
 def load_package(db_path):
     with open(db_path) as handle:
         db = json.load(handle)
+    with open(os.path.join(os.path.dirname(db_path), "tilegrid.json")) as handle:
+        tiles = json.load(handle)
+    plain = set()
+    for tile in tiles:
+        position, _, kind = tile.partition(":")
+        if kind in PLAIN_TILES:
+            row, _, col = position.rpartition("_R")[2].partition("C")
+            plain.add((int(row), int(col)))
     meta = {(m["row"], m["col"], m["pio"]): m for m in db["pio_metadata"]}
     pins = {}
     for name, site in db["packages"][PACKAGE].items():
@@ -33,6 +47,7 @@ def load_package(db_path):
             "bank": info["bank"],
             "function": info.get("function", ""),
             "order": (site["row"], site["col"], site["pio"]),
+            "plain": (site["row"], site["col"]) in plain,
         }
     return pins
 
@@ -84,13 +99,19 @@ def plan(pins):
     groups[0] += sdram[:32]
     groups[1] += sdram[32:]
 
-    # Bridge control and the low data byte on top, the rest on the bottom
+    # Bridge control and the low data byte on top, the rest on the bottom. The
+    # bridge reset is a constant, so it takes the pin without I/O logic in bank 8,
+    # and the top data bit takes its place in the top bank.
     fixed["bridge_clk"] = function_pin(1, "PCLKT1_0")
+    plain = [name for name in by_bank[8] if pins[name]["plain"]]
+    if len(plain) != len(PLAIN_PORTS):
+        raise SystemExit(f"pinplan: bank 8 has {len(plain)} pins without I/O logic, expected {len(PLAIN_PORTS)}")
+    fixed.update(zip(PLAIN_PORTS, plain))
     groups[1] += ["bridge_txe_n", "bridge_rxf_n", "bridge_wr_n", "bridge_rd_n", "bridge_oe_n",
-                  "bridge_reset_n", *[f"bridge_be[{bit}]" for bit in range(4)],
+                  "bridge_data[31]", *[f"bridge_be[{bit}]" for bit in range(4)],
                   *[f"bridge_data[{bit}]" for bit in range(8)]]
     groups[4] += [f"bridge_data[{bit}]" for bit in range(8, 22)]
-    groups[8] += [f"bridge_data[{bit}]" for bit in range(22, 32)]
+    groups[8] += [f"bridge_data[{bit}]" for bit in range(22, 31)]
 
     assignment = dict(fixed)
     taken = set(fixed.values())

@@ -39,6 +39,14 @@ if [ "$status" -eq 0 ]; then
         > "$out/io_timing.md" 2>&1 || check=$?
     echo "$check" > "$out/io_timing.status"
 
-    ecppack --compress "$out/probe_top.config" "$out/probe_top.bit" || status=$?
+    check=0
+    ecppack --compress "$out/probe_top.config" "$out/probe_top.bit" > "$out/ecppack.md" 2>&1 || check=$?
+    if [ "$check" -eq 0 ]; then
+        echo "bitstream of $(wc -c < "$out/probe_top.bit") bytes" >> "$out/ecppack.md"
+    else
+        echo "ecppack failed" >> "$out/ecppack.md"
+        status=$check
+    fi
+    echo "$check" > "$out/ecppack.status"
 fi
 exit "$status"

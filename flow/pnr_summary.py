@@ -14,7 +14,7 @@ HOLD_PATH = re.compile(r"^ERROR: Hold/min time violation", re.M)
 FMAX_LINE = re.compile(r"^Info: Max frequency for clock", re.M)
 
 # Checks that flow/pnr.sh runs on each routed seed
-SEED_CHECKS = ("hold_bound", "io_timing")
+SEED_CHECKS = ("hold_bound", "io_timing", "ecppack")
 
 RESOURCES = ["TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "TRELLIS_IO", "DCCA", "EHXPLLL", "OSCG", "IOLOGIC", "SIOLOGIC"]
 
@@ -98,7 +98,7 @@ def main():
         if hold is not None:
             print(f"nextpnr hold violations: {hold}")
         for name, (code, lines) in checks.items():
-            print(f"{name}: {lines[-1] if name == 'io_timing' else lines[0]} (exit {code})")
+            print(f"{name}: {lines[0] if name == 'hold_bound' else lines[-1]} (exit {code})")
             failed |= code != 0
         failed |= bool(problems) or bool(hold)
         print()

@@ -290,7 +290,7 @@ def run_summary(tmp_path, fmax, status=0, drop=None, log=None, checks=None):
     (run / "report.json").write_text(json.dumps(report))
     (run / "nextpnr.log").write_text(ROUTED_LOG.format(hold="") if log is None else log)
     (run / "nextpnr.status").write_text(f"{status}\n")
-    for name, code in ({"hold_bound": 0, "io_timing": 0} if checks is None else checks).items():
+    for name, code in ({"hold_bound": 0, "io_timing": 0, "ecppack": 0} if checks is None else checks).items():
         (run / f"{name}.md").write_text(f"{name} result\n")
         (run / f"{name}.status").write_text(f"{code}\n")
     return subprocess.run([sys.executable, str(ROOT / "flow/pnr_summary.py"), str(run)],
@@ -340,9 +340,23 @@ def test_summary_fails_on_a_log_cut_before_the_final_timing(tmp_path):
 
 def test_summary_fails_on_a_missing_seed_check(tmp_path):
     result = run_summary(tmp_path, {"core_clk": {"achieved": 130.0, "constraint": 125.0}},
-                         checks={"hold_bound": 0})
+                         checks={"hold_bound": 0, "ecppack": 0})
     assert result.returncode == 1
     assert "io_timing output is missing" in result.stdout
+
+
+def test_summary_fails_on_a_bitstream_that_does_not_pack(tmp_path):
+    result = run_summary(tmp_path, {"core_clk": {"achieved": 130.0, "constraint": 125.0}},
+                         checks={"hold_bound": 0, "io_timing": 0, "ecppack": 134})
+    assert result.returncode == 1
+    assert "(exit 134)" in result.stdout
+
+
+def test_summary_fails_without_a_bitstream(tmp_path):
+    result = run_summary(tmp_path, {"core_clk": {"achieved": 130.0, "constraint": 125.0}},
+                         checks={"hold_bound": 0, "io_timing": 0})
+    assert result.returncode == 1
+    assert "ecppack output is missing" in result.stdout
 
 
 def test_summary_fails_on_a_failed_seed_check(tmp_path):

@@ -62,6 +62,8 @@ def test_three_volt_banks_are_full(netlist):
     (('IOBUF PORT "relay_n[0]" IO_TYPE=LVCMOS25', 'IOBUF PORT "relay_n[0]" IO_TYPE=LVCMOS33'), "planned at 2.5 V"),
     (('LOCATE COMP "pps_in"', '# LOCATE COMP "pps_in"'), "pps_in: no pin"),
     (('FREQUENCY PORT "bridge_clk" 100.0 MHZ;', 'FREQUENCY PORT bridge_clk 100 MHz'), "unparsed line"),
+    (('LOCATE COMP "bridge_data[30]" SITE', 'LOCATE COMP "bridge_data[30]" SITE "AD3"; # was'),
+     "has no I/O logic in the Trellis database"),
 ])
 def test_bad_lpf_fails(tmp_path, netlist, edit, message):
     text = (ROOT / "constraints/probe.lpf").read_text()
