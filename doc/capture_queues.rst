@@ -368,7 +368,11 @@ sides. Each step is one message. The read-ahead reads one published unit of any
 queue with staging room per step and unlinks a page in the same step. A message
 that its receiver does not expect in its current state is an error (for example
 a record word when the write side is idle, or record data when the bridge is
-waiting for a header).
+waiting for a header). Its bridge keeps up to two requests in flight, retires
+the oldest when its header or "none" is taken, and asks a queue again while
+that queue's first request is unanswered only with the rich credit, carrying
+the credit less the longest answer. Its engine starts an answer only while the
+record FIFO has room for the longest one.
 
 The pipeline model (formal/murphi/ring_pipeline.m) follows the ring engine as
 built, register by register wherever the ordering depends on it. Each rule is
@@ -406,8 +410,11 @@ for the last free page, a queue reaches its limit, a record straddles a page end
 and requests meet on one page. The staging buffer holds 2 units in the pipeline
 model, so that two records can be staged at once. The message model and a
 second run of the pipeline model use 1 unit, so that a record is longer than
-the buffer, as in the RTL. The record FIFO is one word deep in the message
-model. Pages and queues are scalarsets, idle fields are undefined, and each
+the buffer, as in the RTL. In the message model an answer is the header word
+and one or two units, so the longest is 3 words (517 in the RTL) and the
+smallest 2 (5), the record FIFO holds 4 words, credit runs from 0 to 5 and the
+rich level is 5 (1,024 in the RTL). Like 1,024, it is under twice the longest
+answer, so the reserve is what keeps two records within the credit. Pages and queues are scalarsets, idle fields are undefined, and each
 queue's sequence numbers are kept relative to the next one the host takes.
 
 .. list-table::
@@ -438,8 +445,11 @@ queue's sequence numbers are kept relative to the next one the host takes.
      - "none" is answered only when nothing of the queue is staged, read or
        in flight (pipeline model).
    * - Credit
-     - Credit is a 0 to 3 range, and the bridge checks that it covers the
-       record at the header (message model).
+     - Credit never goes below zero, in the bridge's counts or in a request,
+       and the bridge checks that it covers the record at the header. At most
+       two requests are in flight, the record FIFO never overflows, and the
+       answers and requests in the FIFOs match the bridge's pending requests
+       in order (message model).
    * - Release
      - No page in the free list, spare refill, spare, return or release
        register has a read outstanding, so a page is released only after every
@@ -461,7 +471,7 @@ without one.
 
 ``make model`` runs ``formal/murphi/run.sh build/model``. The run script
 installs rumur from Debian when it is missing, generates each verifier, compiles
-it with ``cc -O2 -mcx16`` and runs it with a 300 s limit. It then replays every
+it with ``cc -O2 -mcx16`` and runs it with a 900 s limit. It then replays every
 finding below by turning off its rule and expects the recorded error, or no
 error for P5. A time-out, a missing verdict or a replay that does not
 give its expected result makes the target fail. Figures for the latest run are
@@ -470,7 +480,9 @@ in the model-check run record.
 The drain check is the slow part, because rumur proves it on one thread after
 the search. With two units of staging it took 423 s by hand, so ``make model``
 checks that configuration for safety only and proves the drain with one unit
-of staging, where a record is longer than the buffer.
+of staging, where a record is longer than the buffer. The message model with
+two requests in flight holds about 27 million states, and its drain check did
+not end in 16 minutes by hand, so it is checked for safety only.
 
 ==========================================  ===========  ==========  ================================
 Run                                         States       Time        Result
@@ -508,7 +520,8 @@ if the fault becomes reachable again. In the RTL the rollbacks are at least six
 cycles apart, and six release returns in a row would need six queues with a
 read at a page end in one read batch. The models do not reach that size, and
 the ring RTL's return-overrun assertion watches for it. Each row is a testbench
-case for the ring RTL.
+case for the ring RTL, and the rows from B1 on are rules of the bridge's
+requests, each covered by the host or ring unit testbench.
 
 .. list-table::
    :header-rows: 1
@@ -607,6 +620,27 @@ case for the ring RTL.
        record header has gone out.
      - The bridge cancels the request, or pads the record and sends the abort
        word, and then serves new requests.
+   * - B1 two requests in flight (REQUEST_LIMIT)
+     - The bridge could ask a third time before the first answer is taken.
+     - At most two requests are in flight.
+   * - B2 second request to one queue (RESERVE_LONGEST)
+     - A queue is asked again while its first request is unanswered, and the
+       first answer takes most of the credit.
+     - The second request carries the credit less the longest record, so the
+       credit never goes below zero.
+   * - B3 charge before the next request (ISSUE_SEES_CHARGE)
+     - A record header is taken in the cycle the next request to its queue is
+       chosen, or in the two cycles before.
+     - No request is chosen until the charge shows in the flags it reads. The
+       model found this case, and the host unit testbench found its second
+       form in the RTL (a choice from flags a cycle old).
+   * - B4 record FIFO room (ROOM_GATE)
+     - Two long answers follow each other while the bridge reads slowly.
+     - An answer starts only with room for the longest one, and the record
+       FIFO never overflows (ring unit testbench, case two).
+   * - B5 answers in order (ANSWER_IN_ORDER)
+     - Two requests wait in the request FIFO.
+     - The answers reach the bridge in the order of the requests.
 
 What the models leave out
 -------------------------
@@ -622,8 +656,10 @@ What the models leave out
   is issued, sooner than the read skid and the controller allow, which covers
   every later return.
 - The message model reads ahead one unit per step instead of in bursts, treats
-  publish as the same step as the write completion, and has a one-word record
-  FIFO.
+  publish as the same step as the write completion, and has a four-word record
+  FIFO whose answer words are pushed in single steps, so the RTL's 16-word
+  margin for the answer before is not modeled. Its drain is not checked with
+  two requests in flight.
 - The pipeline model takes its record stream, read requests and credit as free
   inputs. It has no bridge or record FIFO back-pressure, and the host is
   checked as the answer pops each unit. The SDRAM controller takes a read or a

@@ -11,10 +11,20 @@ const
   CAP_DEPTH: 1;
   WQ_DEPTH: 2;
   RQ_DEPTH: 2;
-  OUT_DEPTH: 1;
+  OUT_DEPTH: 4;
   STAGE: 1;
-  CREDIT_MAX: 3;
+  CREDIT_MAX: 5;
   UNITS: PAGES * PAGE_UNITS;
+
+  -- Answer sizes in words (a header word and the record's units). LONGEST
+  -- and SMALLEST stand for 517 and 5, and RICH for 1,024. Like 1,024, RICH is
+  -- at least the longest plus the smallest, which leaves a second request room
+  -- for a record, and under twice the longest, so the second request must
+  -- carry the credit less the longest for both records to fit.
+  LONGEST: MAX_LEN + 1;
+  SMALLEST: 2;
+  RICH: LONGEST + SMALLEST;
+  REQUESTS: 2;
 
   -- design choices the runs can turn off to replay a counterexample
   PUBLISH_ON_COMPLETION: true;
@@ -24,6 +34,11 @@ const
   ROLLBACK_CHECKS_HEAD: true;
   BRIDGE_CANCELS_ON_RESET: true;
   ROOM_COUNTS_FLIGHT: true;
+  REQUEST_LIMIT: true;
+  RESERVE_LONGEST: true;
+  ISSUE_SEES_CHARGE: true;
+  ROOM_GATE: true;
+  ANSWER_IN_ORDER: true;
 
 type
   Queue: scalarset(QUEUES);
@@ -33,7 +48,13 @@ type
   Unit: 0..MAX_LEN-1;
   Len: 1..MAX_LEN;
   Seq: 0..SEQS-1;
-  Credit: 0..CREDIT_MAX;
+  Credit: -LONGEST..CREDIT_MAX;
+  Pending: 0..REQUESTS + 1;
+
+  Request: record
+    q: Queue;
+    credit: Credit;
+  end;
 
   Label: record
     q: Queue;
@@ -94,7 +115,7 @@ type
   end;
 
   WriteState: enum {WS_IDLE, WS_APPEND, WS_DROP};
-  BridgeState: enum {BR_IDLE, BR_WAIT, BR_SEND};
+  BridgeState: enum {BR_IDLE, BR_SEND};
 
 var
   -- distributor, core_clk
@@ -141,9 +162,9 @@ var
   as_left: 0..MAX_LEN;
 
   -- read requests, bridge_clk to sdram_clk, and the record FIFO back
-  req_valid: boolean;
-  req_q: Queue;
-  req_credit: Credit;
+  -- one entry more than the bridge may use, so that a third request is seen
+  asks: array [0..REQUESTS] of Request;
+  ask_n: Pending;
   out: array [0..OUT_DEPTH-1] of OutWord;
   out_n: 0..OUT_DEPTH;
 
@@ -151,6 +172,8 @@ var
   credit: array [Queue] of Credit;
   br: BridgeState;
   br_q: Queue;
+  pend: array [0..REQUESTS] of Queue;
+  pend_n: Pending;
   br_len: Len;
   br_left: 0..MAX_LEN;
   link_cut: boolean;
@@ -273,8 +296,7 @@ begin
   undefine rq; rq_n := 0;
   answering := false;
   undefine as_q; undefine as_left;
-  req_valid := false;
-  undefine req_q; undefine req_credit;
+  undefine asks; ask_n := 0;
   undefine out; out_n := 0;
   undefine cap; cap_n := 0;
   cap_cut := false;
@@ -382,6 +404,7 @@ begin
   end;
   br := BR_IDLE;
   undefine br_q; undefine br_len; undefine br_left;
+  undefine pend; pend_n := 0;
   link_cut := false;
   live := 0;
   quiet := false;
@@ -733,37 +756,59 @@ end;
 
 -- Answers: "none", or a header and then the record's units as they are staged
 
-rule "answer"
-  req_valid & !answering & out_n < OUT_DEPTH
-  & (stage_n[req_q] > 0 | (nothing_published(req_q) & flight(req_q) = 0))
-==>
-var
-  q: Queue;
-  first: Label;
-  dummy: Label;
+procedure ask_pop(i: Pending);
+var j: Pending;
 begin
-  q := req_q;
-  req_valid := false;
-  undefine dummy;
-  if stage_n[q] = 0 then
-    out_push(OUT_NONE, q, 1, dummy);
-  else
-    first := stage[q][0];
-    if first.unit != 0 then error "staged record does not start at its header"; endif;
-    if first.len + 1 > req_credit then
-      out_push(OUT_NONE, q, 1, dummy);
-    else
-      out_push(OUT_HEAD, q, first.len, dummy);
-      answering := true;
-      as_q := q;
-      as_left := first.len;
-    endif;
-  endif;
-  undefine req_q; undefine req_credit;
+  j := i + 1;
+  while j < ask_n do
+    asks[j - 1] := asks[j];
+    j := j + 1;
+  end;
+  undefine asks[ask_n - 1];
+  ask_n := ask_n - 1;
 end;
 
+function answer_room(): boolean;
+begin
+  if ROOM_GATE then return out_n + LONGEST <= OUT_DEPTH; endif;
+  return out_n < OUT_DEPTH;
+end;
+
+ruleset i: 0..REQUESTS do
+  rule "answer"
+    i < ask_n & (i = 0 | !ANSWER_IN_ORDER) & !answering & answer_room()
+    & (stage_n[asks[i].q] > 0 | (nothing_published(asks[i].q) & flight(asks[i].q) = 0))
+  ==>
+  var
+    q: Queue;
+    credit_asked: Credit;
+    first: Label;
+    dummy: Label;
+  begin
+    q := asks[i].q;
+    credit_asked := asks[i].credit;
+    ask_pop(i);
+    undefine dummy;
+    if stage_n[q] = 0 then
+      out_push(OUT_NONE, q, 1, dummy);
+    else
+      first := stage[q][0];
+      if first.unit != 0 then error "staged record does not start at its header"; endif;
+      if first.len + 1 > credit_asked then
+        out_push(OUT_NONE, q, 1, dummy);
+      else
+        out_push(OUT_HEAD, q, first.len, dummy);
+        answering := true;
+        as_q := q;
+        as_left := first.len;
+      endif;
+    endif;
+  end;
+end;
+
+-- The stream pushes without looking at the record FIFO, as the engine does.
 rule "answer streams"
-  answering & out_n < OUT_DEPTH & stage_n[as_q] > 0
+  answering & stage_n[as_q] > 0
 ==>
 var
   q: Queue;
@@ -790,6 +835,55 @@ end;
 
 -- Bridge and host
 
+function asked_before(q: Queue): boolean;
+begin
+  for i := 0 to REQUESTS do
+    if i < pend_n then
+      if pend[i] = q then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+-- The bridge asks a queue whose record is published, staged or on its way to
+-- staging, or whose last record is still on its way to the host, which covers
+-- a ready level a few cycles stale. A queue is asked again while its first
+-- request is unanswered only when its credit is rich.
+function ready(q: Queue): boolean;
+begin
+  if qs[q].published > 0 | stage_n[q] > 0 | flight(q) > 0 then return true; endif;
+  if answering & as_q = q then return true; endif;
+  if br = BR_SEND & br_q = q then return true; endif;
+  for i := 0 to OUT_DEPTH - 1 do
+    if i < out_n then
+      if out[i].kind = OUT_DATA & out[i].q = q then return true; endif;
+    endif;
+  end;
+  return false;
+end;
+
+function may_ask(q: Queue; flags: Credit): boolean;
+begin
+  if link_cut | flags < SMALLEST | !ready(q) then return false; endif;
+  if REQUEST_LIMIT & pend_n >= REQUESTS then return false; endif;
+  return !(asked_before(q) & flags < RICH);
+end;
+
+-- The engine compares a request's credit with answers of at most LONGEST
+-- words, so more than that is kept as LONGEST.
+procedure ask(q: Queue; reserve: boolean);
+var c: Credit;
+begin
+  c := credit[q];
+  if reserve & RESERVE_LONGEST then c := credit[q] - LONGEST; endif;
+  if c > LONGEST then c := LONGEST; endif;
+  asks[ask_n].q := q;
+  asks[ask_n].credit := c;
+  ask_n := ask_n + 1;
+  pend[pend_n] := q;
+  pend_n := pend_n + 1;
+end;
+
 ruleset q: Queue do
   rule "credit grant"
     credit[q] < CREDIT_MAX
@@ -798,44 +892,45 @@ ruleset q: Queue do
     credit[q] := CREDIT_MAX;
   end;
 
-  rule "bridge request"
-    br = BR_IDLE & !link_cut & credit[q] > 0
+  rule "bridge asks"
+    may_ask(q, credit[q])
   ==>
   begin
-    if req_valid then error "second read request in flight"; endif;
-    req_valid := true;
-    req_q := q;
-    req_credit := credit[q];
-    br := BR_WAIT;
-    br_q := q;
+    ask(q, asked_before(q));
   end;
 end;
 
-rule "bridge takes"
-  out_n > 0 & !link_cut
-==>
+procedure retire();
+var i: Pending;
+begin
+  i := 1;
+  while i < pend_n do
+    pend[i - 1] := pend[i];
+    i := i + 1;
+  end;
+  undefine pend[pend_n - 1];
+  pend_n := pend_n - 1;
+end;
+
+procedure take();
 var word: OutWord;
 begin
   word := out[0];
   out_pop();
   switch br
   case BR_IDLE:
-    error "record word with no request";
-  case BR_WAIT:
-    if word.q != br_q then error "reply for another queue"; endif;
-    switch word.kind
-    case OUT_NONE:
-      br := BR_IDLE;
-      undefine br_q;
-    case OUT_HEAD:
-      if credit[br_q] < word.len + 1 then error "record sent without credit"; endif;
-      credit[br_q] := credit[br_q] - (word.len + 1);
+    if pend_n = 0 then error "record word with no request"; endif;
+    if word.kind = OUT_DATA then error "record data before its header"; endif;
+    if word.q != pend[0] then error "answer out of request order"; endif;
+    if word.kind = OUT_HEAD then
+      if credit[word.q] < word.len + 1 then error "credit below zero at a record header"; endif;
+      credit[word.q] := credit[word.q] - (word.len + 1);
       br := BR_SEND;
+      br_q := word.q;
       br_len := word.len;
       br_left := word.len;
-    case OUT_DATA:
-      error "record data before its header";
-    endswitch;
+    endif;
+    retire();
   case BR_SEND:
     if word.kind != OUT_DATA then error "record cut short"; endif;
     if word.label.q != br_q | word.label.seq != hseq[br_q] | word.label.len != br_len
@@ -853,6 +948,42 @@ begin
   normalise();
 end;
 
+rule "bridge takes"
+  out_n > 0 & !link_cut
+==>
+begin
+  take();
+end;
+
+-- The bridge issues a request in two cycles, the queue and its reserve from
+-- its registers first and the credit a cycle later, and its eligible and rich
+-- flags are a cycle old. A record header taken in the cycle of the choice is
+-- charged before the credit is read but after the reserve is decided. A header
+-- taken a cycle before the choice has retired its request, but the flags still
+-- show the credit before the charge. With ISSUE_SEES_CHARGE the choice sees
+-- both, which is the same as taking the header first and asking after.
+ruleset q: Queue; late: boolean do
+  rule "bridge takes a header and asks"
+    !ISSUE_SEES_CHARGE & out_n > 0 & !link_cut & br = BR_IDLE & pend_n > 0
+    & out[0].kind = OUT_HEAD & out[0].q = pend[0]
+  ==>
+  var
+    flags: Credit;
+    allowed: boolean;
+    reserve: boolean;
+  begin
+    flags := credit[q];
+    allowed := may_ask(q, flags);
+    reserve := asked_before(q);
+    take();
+    if late then
+      allowed := may_ask(q, flags);
+      reserve := asked_before(q);
+    endif;
+    if allowed then ask(q, reserve); endif;
+  end;
+end;
+
 -- The bridge pads a record cut by an SDRAM reset and sends the abort word.
 rule "bridge sees sdram reset"
   link_cut
@@ -860,10 +991,11 @@ rule "bridge sees sdram reset"
 begin
   if br = BR_SEND then
     live := live - 1;
-  endif;
-  if br = BR_SEND | (br = BR_WAIT & BRIDGE_CANCELS_ON_RESET) then
     br := BR_IDLE;
     undefine br_q; undefine br_len; undefine br_left;
+  endif;
+  if BRIDGE_CANCELS_ON_RESET then
+    undefine pend; pend_n := 0;
   endif;
   link_cut := false;
   normalise();
@@ -1007,7 +1139,45 @@ invariant "published units are complete"
 invariant "staging holds at most its size"
   forall q: Queue do stage_n[q] + flight(q) <= STAGE end;
 
+invariant "credit never below zero"
+  forall q: Queue do credit[q] >= 0 end
+  & forall i: 0..REQUESTS do i >= ask_n | asks[i].credit >= 0 end;
+
+invariant "at most two requests in flight"
+  pend_n <= REQUESTS;
+
+-- Answers in the record FIFO, then requests in the request FIFO, match the
+-- bridge's pending requests one for one. A reset of the record FIFO empties
+-- both FIFOs before the bridge sees it.
+function in_request_order(): boolean;
+var n: Pending;
+begin
+  if link_cut then return true; endif;
+  n := 0;
+  for i := 0 to OUT_DEPTH - 1 do
+    if i < out_n then
+      if out[i].kind != OUT_DATA then
+        if n >= pend_n then return false; endif;
+        if pend[n] != out[i].q then return false; endif;
+        n := n + 1;
+      endif;
+    endif;
+  end;
+  for i := 0 to REQUESTS do
+    if i < ask_n then
+      if n >= pend_n then return false; endif;
+      if pend[n] != asks[i].q then return false; endif;
+      n := n + 1;
+    endif;
+  end;
+  return n = pend_n;
+end;
+
+invariant "answers in request order"
+  in_request_order();
+
 liveness "the system can drain"
   !dist_active & cap_n = 0 & !cap_cut & ws = WS_IDLE & wq_n = 0 & rq_n = 0
-  & !answering & !req_valid & out_n = 0 & br = BR_IDLE & !link_cut
+  & !answering & ask_n = 0 & out_n = 0 & br = BR_IDLE & !link_cut
+  & pend_n = 0
   & free_n = PAGES & forall q: Queue do stage_n[q] = 0 end;

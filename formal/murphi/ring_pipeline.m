@@ -466,7 +466,7 @@ end;
 -- start of the cycle, and all writes land at the clock edge.
 procedure cycle(capture: 0..2; write_done: boolean; read_done: boolean;
                 request: boolean; request_in: Queue; credit: Credit;
-                choose: boolean; choice: Queue);
+                choose: boolean; choice: Queue; answer_room: boolean);
 var
   before: array [Queue] of Pointers;
   next_before: array [Page] of Page;
@@ -620,9 +620,10 @@ begin
     stage_pop := as_seen = 2 | (as_seen = 1 & (!as_popped | !POP_AFTER_POP));
   endif;
   stage_peek := answer = AS_IDLE & req_seen & rq_staged;
-  none := (answer = AS_IDLE & req_seen & !rq_staged & rq_nothing)
-          | (answer = AS_DECIDE & !as_covered);
-  commit := answer = AS_DECIDE & as_covered;
+  none := answer_room
+          & ((answer = AS_IDLE & req_seen & !rq_staged & rq_nothing)
+             | (answer = AS_DECIDE & !as_covered));
+  commit := answer_room & answer = AS_DECIDE & as_covered;
 
   drain_return := RETURN_REGISTER & return_valid & !release_valid
                   & (RETURN_DRAINS_FIRST | !rollback_alloc);
@@ -1066,7 +1067,7 @@ begin
       req_held := false;
       undefine as_covered;
       answer := AS_STREAM;
-    else
+    elsif none then
       clear_answer();
     endif;
   case AS_STREAM:
@@ -1298,6 +1299,13 @@ begin
   return true;
 end;
 
+-- The record FIFO's room is a free input, and it matters only in a cycle that
+-- would answer.
+function answer_due(): boolean;
+begin
+  return answer = AS_DECIDE | (answer = AS_IDLE & req_seen & !rq_staged & rq_nothing);
+end;
+
 -- The request's credit matters only when the answer reads the staged header, so
 -- it is chosen in that cycle.
 function credit_asked(): boolean;
@@ -1305,51 +1313,55 @@ begin
   return answer = AS_LENGTH;
 end;
 
-ruleset capture: 0..2; write_done: boolean; read_done: boolean do
+ruleset capture: 0..2; write_done: boolean; read_done: boolean; answer_room: boolean do
   ruleset credit: Credit do
     rule "cycle"
-      inputs_useful(capture, write_done, read_done) & (credit = CREDIT_MAX | credit_asked())
+      inputs_useful(capture, write_done, read_done) & (answer_room | answer_due())
+      & (credit = CREDIT_MAX | credit_asked())
     ==>
     var nobody: Queue;
     begin
       if capture = 2 then cut_source(); endif;
       undefine nobody;
-      cycle(capture, write_done, read_done, false, nobody, credit, false, nobody);
+      cycle(capture, write_done, read_done, false, nobody, credit, false, nobody, answer_room);
     end;
 
     ruleset f: Queue do
       rule "cycle with a burst choice"
-        inputs_useful(capture, write_done, read_done) & (credit = CREDIT_MAX | credit_asked())
+        inputs_useful(capture, write_done, read_done) & (answer_room | answer_due())
+        & (credit = CREDIT_MAX | credit_asked())
         & may_start_next() & fetchable[f]
       ==>
       var nobody: Queue;
       begin
         if capture = 2 then cut_source(); endif;
         undefine nobody;
-        cycle(capture, write_done, read_done, false, nobody, credit, true, f);
+        cycle(capture, write_done, read_done, false, nobody, credit, true, f, answer_room);
       end;
     end;
   end;
 
   ruleset q: Queue do
     rule "cycle with a read request"
-      inputs_useful(capture, write_done, read_done) & !req_held & answer = AS_IDLE
+      inputs_useful(capture, write_done, read_done) & (answer_room | answer_due())
+      & !req_held & answer = AS_IDLE
     ==>
     var nobody: Queue;
     begin
       if capture = 2 then cut_source(); endif;
       undefine nobody;
-      cycle(capture, write_done, read_done, true, q, CREDIT_MAX, false, nobody);
+      cycle(capture, write_done, read_done, true, q, CREDIT_MAX, false, nobody, answer_room);
     end;
 
     ruleset f: Queue do
       rule "cycle with a read request and a burst choice"
-        inputs_useful(capture, write_done, read_done) & !req_held & answer = AS_IDLE
+        inputs_useful(capture, write_done, read_done) & (answer_room | answer_due())
+        & !req_held & answer = AS_IDLE
         & may_start_next() & fetchable[f]
       ==>
       begin
         if capture = 2 then cut_source(); endif;
-        cycle(capture, write_done, read_done, true, q, CREDIT_MAX, true, f);
+        cycle(capture, write_done, read_done, true, q, CREDIT_MAX, true, f, answer_room);
       end;
     end;
   end;

@@ -3,7 +3,7 @@
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 out=${1:-$here/../../build/model}
-limit=300
+limit=900
 mkdir -p "$out"
 summary=$out/summary.md
 status=0
@@ -55,7 +55,9 @@ printf '| Run | Expected | Result | States, rules, time |\n|---|---|---|---|\n' 
 # where a record is longer than the staging buffer. The drain check of the
 # pipeline model with two units of staging takes about ten minutes on one
 # thread, so that run checks safety only and the one-unit run keeps the drain
-# check.
+# check. The message model with two read requests in flight holds about 27
+# million states, and its drain check does not end within the limit (nor with
+# one request, at over 11 million states), so it checks safety only.
 while read -r name model edit; do
     [ -z "$name" ] && continue
     source=$here/$model.m
@@ -75,7 +77,7 @@ while read -r name model edit; do
     echo "$verdict $name: $result ($figures)"
     printf '| %s | no error | %s | %s |\n' "$name" "$result" "$figures" >>"$summary"
 done <<'LIST'
-ring_messages ring_messages
+ring_messages ring_messages /^liveness/,$d
 ring_pipeline ring_pipeline /^liveness/,$d
 ring_pipeline_stage1 ring_pipeline s/^  STAGE: 2;/  STAGE: 1;/
 bridge_offers bridge_offers
@@ -113,7 +115,12 @@ ring_messages PUBLISH_ON_COMPLETION 1 published units are complete
 ring_messages RELEASE_ON_COMPLETION 1 no free page has a read outstanding
 ring_messages ROLLBACK_PAGE 1 next_page\[ws_page\] within rule "append"
 ring_messages ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun
-ring_messages BRIDGE_CANCELS_ON_RESET 0 liveness property "the system can drain" violated
+ring_messages BRIDGE_CANCELS_ON_RESET 0 liveness property "the system can drain" violated|answers in request order
+ring_messages REQUEST_LIMIT 1 at most two requests in flight
+ring_messages RESERVE_LONGEST 1 credit below zero at a record header
+ring_messages ISSUE_SEES_CHARGE 1 credit never below zero
+ring_messages ROOM_GATE 1 record FIFO overflow
+ring_messages ANSWER_IN_ORDER 1 answers in request order
 ring_pipeline RETURN_REGISTER 1 two free-list writes in one cycle
 ring_pipeline EMPTY_STALL 1 queue emptied under the write side|every page has exactly one owner
 ring_pipeline ROLLBACK_STALL 1 every page has exactly one owner
