@@ -482,15 +482,17 @@ the search. With two units of staging it took 423 s by hand, so ``make model``
 checks that configuration for safety only and proves the drain with one unit
 of staging, where a record is longer than the buffer. The message model with
 two requests in flight holds about 27 million states, and its drain check did
-not end in 16 minutes by hand, so it is checked for safety only.
+not end in 16 minutes by hand, so it is checked for safety only. The first
+four rows below are ``make model`` at commit d98d0ac, and the last is a run
+by hand before the record FIFO's room input was added.
 
 ==========================================  ===========  ==========  ================================
 Run                                         States       Time        Result
 ==========================================  ===========  ==========  ================================
-ring_messages                               4,023,042    87 s        no error, drain proved
-ring_pipeline                               1,448,584    30 s        no error, drain not checked
-ring_pipeline, staging of 1 unit            685,452      123 s       no error, drain proved
-ring_pipeline without NONE_ALIGNED          40,192       6 s         error N1, as expected
+ring_messages                               26,619,608   245 s       no error, drain not checked
+ring_pipeline                               1,536,242    86 s        no error, drain not checked
+ring_pipeline, staging of 1 unit            694,944      292 s       no error, drain proved
+ring_pipeline without NONE_ALIGNED          40,192       11 s        error N1, as expected
 ring_pipeline with drain check              1,448,584    423 s       no error, drain proved (run
                                                                      by hand, not part of
                                                                      make model)

@@ -22,10 +22,11 @@ Bank   Side    VCCIO  Pins  Used  Use
 2      right   2.5 V  32    29    PHY 6 and 7, MDC/MDIO/reset of the right side,
                                   relays 2 and 3
 0      top     3.3 V  32    32    SDRAM
-1      top     3.3 V  40    40    SDRAM (21), bridge clock, control, byte enables
-                                  and data 7:0 (19)
+1      top     3.3 V  40    40    SDRAM (21), bridge clock, control, byte enables,
+                                  data 7:0 and data 31 (19)
 4      bottom  3.3 V  14    14    bridge data 21:8
-8      bottom  3.3 V  13    10    bridge data 31:22, SPI boot pins left free
+8      bottom  3.3 V  13    10    bridge data 30:22 and the bridge reset, SPI boot
+                                  pins left free
 =====  ======  =====  ====  ====  =================================================
 
 Each RGMII port takes 12 pins (RXC, RX_CTL, RXD[3:0], TXC, TX_CTL, TXD[3:0]).
@@ -33,6 +34,12 @@ RXC of port n sits on a PCLKT pin of its PHY's bank, so every receive clock
 enters a primary clock net without fabric routing. The bridge clock sits on
 PCLKT1_0 and the 25 MHz reference on the dedicated input of the upper-left PLL
 (ULC_GPLL0T_IN).
+
+Pin AD3 in bank 8 sits in the device's only SPICB0 tile, for which the Trellis
+database has no I/O logic bits, so ecppack cannot pack an input or output
+register or a delay there. The plan gives it the bridge reset, which is a
+constant driven from the fabric, and the pin check fails any other port on
+it. Bridge data bit 31 takes the reset's place in bank 1.
 
 3.3 V pin count
 ---------------

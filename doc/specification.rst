@@ -477,18 +477,20 @@ before, so one record per 8 cycles goes through.
 Bridge record rate
 ~~~~~~~~~~~~~~~~~~
 
-The bridge asks the ring engine for one record at a time, and only of a queue
-that holds a record and whose credit covers the smallest one (Capture queues,
-section Credit and the bridge). The ring engine reads every queue ahead into a
-staging buffer, so an answer does not wait for the SDRAM. A record then costs
-its words on the bus at one word every two bridge cycles, since every bridge pin
-is registered in its I/O cell. The request and its answer take about 13 bridge
-cycles through the two FIFOs. The next request goes out as soon as the last
-word of a record has entered the staging FIFO, while about half the record is
-still to go out on the pins, so the round trip is hidden behind records of
-about 15 words or more, from one queue or from several. A queue that holds no
+The bridge asks the ring engine for one record at a time per request, with up
+to two requests in flight, and only of a queue that holds a record and whose
+credit covers the smallest one (Capture queues, section Credit and the bridge).
+The ring engine reads every queue ahead into a staging buffer, so an answer does
+not wait for the SDRAM. A record then costs its words on the bus at one word
+every two bridge cycles, since every bridge pin is registered in its I/O cell.
+A request takes 3 cycles to issue, and it and its answer take about 13 bridge
+cycles through the two FIFOs, so with the credit check a request is answered
+about 18 cycles after the one before it left. Two requests in flight bring a
+record every 9 cycles or so, which is under the 10 cycles that the shortest
+record (5 link words) takes on the pins, so the round trip is hidden behind
+records of every length, from one queue or from several. A queue that holds no
 record is never asked, and a queue that has just been emptied may be asked once
-more and answer "none", which the same cover hides.
+more and answer "none", which costs one round trip of one request.
 
 =========================================  =======================  ==========
 Figure                                     Arithmetic               Result
@@ -498,19 +500,19 @@ Bridge peak towards the host               100 MHz / 2 x 32 bits    1.6 Gb/s
 Link words of a 64-byte frame's record     1 + 4 + 16               21
 Records of 64-byte frames at 1.2 Gb/s      37.5 M / 21 words        1.79 M/s
 Bridge cycles per such record              2 x 21                   42
+Header-only records at 1.2 Gb/s            37.5 M / 5 words         7.5 M/s
+Bridge cycles per record at that rate      100 MHz / 7.5 M          13.3
+Bridge cycles per such record on the pins  2 x 5                    10
 =========================================  =======================  ==========
 
-Header-only records (5 link words) are the exception. They take 10 bridge
-cycles on the pins, too few to hide the round trip, so each costs 20 cycles
-and they reach the host at 0.8 Gb/s (5 M records/s), short of 1.2 Gb/s.
-
-At commit 55087ae the top-level case capture_rate_one_queue drains 512 records
-of 64-byte frames from queue 3 alone at 1.600 Gb/s (2.39 M records/s), and
-capture_rate_eight_queues drains the same backlog spread over all eight queues
-at 1.600 Gb/s. capture_rate_header_only drains 512 header-only records from
-queue 3 at 0.800 Gb/s (5.01 M records/s) and fails. The
-full-length back-end run drained a 100 ms backlog at 48.7 M record words/s
-(1.56 Gb/s) while capture went on at 1.2 Gb/s.
+In the coverage run at commit ae9b9c3 the top-level cases
+capture_rate_one_queue and capture_rate_eight_queues drain 512 records of
+64-byte frames from queue 3 alone and spread over all eight queues at 1.600
+Gb/s (2.39 M records/s), and capture_rate_header_only and
+capture_rate_header_only_eight_queues drain 512 header-only records the same
+two ways at 1.600 Gb/s (10.02 M records/s). The full-length back-end run at the
+same commit drained a 100 ms backlog at 48.8 M record words/s while capture
+went on at 1.2 Gb/s.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -540,31 +542,33 @@ a 60-byte IPv4 header and ports, so it ends at byte 14 + 4 + 60 + 4 = 82.
 Step                                                       Arithmetic         ns
 =========================================================  =================  ========
 Worst header received                                      82 x 8 ns          656
-Header FIFO crossing, parsing, 8 slices, verdict return    50 core cycles     400
+Header FIFO crossing, parsing, 8 slices, verdict return    52 core cycles     416
 to tx_clk, without queueing
 Classifier queueing, seven lookups ahead                   7 x 8 x 8 ns       448
 Transmit backlog threshold                                 8 bytes            64
 Preamble and SFD                                           8 bytes            64
-Total                                                                         1,632
+Total                                                                         1,648
 =========================================================  =================  ========
 
-The margin to the 2 us limit is 368 ns. Two details move the header end
+The margin to the 2 us limit is 352 ns. Two details move the header end
 later: the parser counts a field as present only when the four FCS bytes
 after it have also arrived, so the worst key completes at byte 86, and the
-two register slices in front of the classifier add two cycles. The top-level
+two register slices in front of the classifier add two cycles. The 52 cycles
+include the two that the classifier's arbiter takes to register each
+stream's valid flag and then its round robin. The top-level
 case dr13_worst_header measures the whole path on every frame, with worst
-headers on all eight ports at once, and gave 1,533 ns at worst (coverage run
-of ``tb/run_case.py --all`` at commit 0d9a351). The queueing term cannot grow beyond
+headers on all eight ports at once, and gave 1,549 ns at worst (coverage run
+of ``tb/run_case.py --all`` at commit ae9b9c3). The queueing term cannot grow beyond
 seven lookups. Each port produces at most one header per 79 cycles, while the
 classifier clears eight in 64, so no port ever has two headers waiting. A frame
 that waits behind a longer one on transmit has already waited the same decision
 time, so the delay does not accumulate.
 
 Grade 7 may add at most 16 core cycles (128 ns) to this path, which gives
-1,760 ns. The verdict then arrives 656 + 400 + 448 + 128 = 1,632 ns after the
+1,776 ns. The verdict then arrives 656 + 416 + 448 + 128 = 1,648 ns after the
 first byte, still inside the 1.8 us deadline. The later double-tag change moves
-the header end to byte 86 (32 ns later), which gives 1,792 ns on grade 7 and a
-verdict at 1,664 ns.
+the header end to byte 86 (32 ns later), which gives 1,808 ns on grade 7 and a
+verdict at 1,680 ns.
 
 A frame whose verdict misses the deadline takes NOVERDICT_ACTION 222 tx_clk
 cycles after its start stamp. The receive side writes the stamp, a gray-coded

@@ -191,85 +191,88 @@ Cases
 Times are simulated time including the 100 us start-up, and the wall-clock
 time of one run, from ``python3 tb/run_case.py --all --coverage 90 --jobs 4``
 at commit 55087ae beside a place-and-route run (the two full-length cases from
-their own runs). CI runs the cases marked CI through
+their own runs, and the two header-only cases from the same command with
+``--jobs 2`` at commit ae9b9c3). CI runs the cases marked CI through
 ``tests/python/test_top.py``.
 
-===============================  ======  ========  ======  =====  ================================================
-Case                             Covers  Sim (us)  Wall s  CI     Checks
-===============================  ======  ========  ======  =====  ================================================
-line_rate_short                          159       12      yes    64-byte TCP and UDP at line rate on all ports
-mixed_traffic                            575       46      yes    sizes 64 to 1,518, tags, IPv4 options, TCP, UDP,
-                                                                  ICMP, GRE, ARP, IPv6, four rules with a range
-errors                                   180       16      yes    bad FCS forwarded unchanged, runts dropped, RX_ER
-                                                                  frames cut, statistics
-runts_forward                            216       15      no     runts forwarded unchanged under the bank's runt action
-bridge_stall                             139       10      yes    random flag pauses, a 5 us stall, BAD_CMD,
-                                                                  BAD_ADDR, a word with bad byte enables
-dr02_core_reset                  DR-02   459       37      yes    core reset under line rate with a drop rule
-dr02_tx_reset                    DR-02   459       35      yes    tx reset under line rate with a drop rule
-dr03_core_reset_access           DR-03   144       18      yes    48 reads of NOVERDICT_ACTION across a core reset
-dr03_domain_resets               DR-03   184       25      no     tx, sdram, rx 0, 3 and 7 resets, RESET_STATE
-                                                                  read back to back across each release
-dr03_watchdog                    DR-03   2,284     200     no     1 ms watchdog expiry, release window, recovery
-dr03_watchdog_bridge_stopped     DR-03   2,374     189     no     bridge clock stopped: bridge-lost fault, then
-                                                                  watchdog expiry, recovery
-pll_lock_loss                            374       23      no     LOCK dropped for 50 us, release within 1 ms,
-                                                                  recovery after relock
-relay_startup                            134       10      yes    pairs enabled straight after configuration,
-                                                                  RELAY_STATE against the pins
-dr04_absent_fields               DR-04   495       57      yes    ARP, IPv6, ICMP, fragments against address,
-                                                                  protocol and port rules
-dr05_runt_flood                  DR-05   168       27      yes    1-byte runts back to back on port 0, line rate
-                                                                  on the others, latency, no lookups for runts
-dr06_rx_clock_stop               DR-06   174       18      yes    port 0's clock stopped at byte 1,000 for 6 us,
-                                                                  TX_ER on port 1, recovery, RX_ABORTS, TX_ABORTS
-dr07_commit                      DR-07   764       55      yes    commit under line rate, writes to both banks
-dr11_stamps (3 seeds)            DR-11   144 each  10      yes    eight ports start together, stamps within 16 ns
-dr13_worst_header                DR-13   144       9       yes    tag and 60-byte IPv4 header on all ports at once
-pps_align                                131       10      yes    41.999999248 becomes 42.000000000, and a time
-                                                                  105 us past the second keeps its second
-mdio                                     306       21      yes    writes and reads on both sides beside line rate,
-                                                                  an absent PHY, a command refused while busy
-jumbo_forward                            530       44      yes    9,600-byte frames whole, a jumbo and minimum mix
-                                                                  with the transmit clock 200 ppm slow, latency
-tcp20_port_rule                          472       30      yes    a 20-byte TCP datagram padded to 64 bytes does
-                                                                  not match a rule on port 0
-default_commit                   DR-22   716       55      yes    each lookup takes the rules and default of one
-                                                                  bank across a commit
-dr01_capture_overload            DR-01   850       84      yes    every frame captured with snap 1,518, UDP
-                                                                  dropped by rule, every verdict its own
-dr08_single_capture              DR-08   432       34      yes    one capture on a quiet link reaches the host
-                                                                  within 12 us of its SFD
-dr09_fragments                   DR-09   523       34      yes    every fragment of a datagram in one queue
-dr12_host_stall                  DR-12   747       50      yes    the host stops reading for 60 us, no record lost
-dr16_reset_mid_record            DR-16   526       35      yes    core and SDRAM resets while long records stream,
-                                                                  one record cut, padded and aborted
-dr17_core_reset_capture          DR-17   318       22      yes    after a core reset the counts are cleared before
-                                                                  any admission
-capture_policer_shared                   242       17      yes    one channel from all eight ports, the interval
-                                                                  rolling over three times mid-burst
-capture_red_fill                         444       30      yes    early drop as the queues fill, then drained
-capture_flow_both_ways                   234       16      yes    both directions of a flow in one queue
-capture_snap_2047                        343       25      yes    every byte of 1,518-byte frames delivered
-capture_runt_burst               DR-19   323       23      yes    runt trains captured whole, CAPTURE_OVERRUNS 0
-capture_domain_resets                    671       51      no     each domain reset alone while capture runs, a
-                                                                  register read across each release
-rx_er_cut                                293       18      yes    RX_ER on byte 1 to 300 of 700-byte UDP frames on
-                                                                  two ports: no lookup when cut before byte 64, the
-                                                                  runt action, cut-length records and counters
-rx_er_cut_forward                        293       22      yes    RX_ER on byte 0 to 63 under a forwarding runt
-                                                                  action: n bytes and one TX_ER byte sent
-runt_commit_banks                        428       33      yes    runts on all ports while two banks are committed
-                                                                  in turn every 1.5 us, each record's capture bit,
-                                                                  snap and channel from one runt action
-capture_rate_one_queue                   632       47      yes    512 records of 64-byte frames drained from queue
-                                                                  3 alone at 1.2 Gb/s or more
-capture_rate_eight_queues                601       35      yes    the same backlog spread over the eight queues
-capture_rate_header_only                 519       51      no     512 header-only records from queue 3, 1.2 Gb/s
-                                                                  needed; fails at 0.800 Gb/s (a listed miss)
-capture_rate_full                        10,259    411     no     1.2 Gb/s of records for 10 ms (make full)
-dr12_host_stall_full             DR-12   700,000   \-      no     the whole-probe 100 ms stall, run only by name
-===============================  ======  ========  ======  =====  ================================================
+=====================================  ======  ========  ======  =====  ================================================
+Case                                   Covers  Sim (us)  Wall s  CI     Checks
+=====================================  ======  ========  ======  =====  ================================================
+line_rate_short                                159       12      yes    64-byte TCP and UDP at line rate on all ports
+mixed_traffic                                  575       46      yes    sizes 64 to 1,518, tags, IPv4 options, TCP, UDP,
+                                                                        ICMP, GRE, ARP, IPv6, four rules with a range
+errors                                         180       16      yes    bad FCS forwarded unchanged, runts dropped, RX_ER
+                                                                        frames cut, statistics
+runts_forward                                  216       15      no     runts forwarded unchanged under the bank's runt action
+bridge_stall                                   139       10      yes    random flag pauses, a 5 us stall, BAD_CMD,
+                                                                        BAD_ADDR, a word with bad byte enables
+dr02_core_reset                        DR-02   459       37      yes    core reset under line rate with a drop rule
+dr02_tx_reset                          DR-02   459       35      yes    tx reset under line rate with a drop rule
+dr03_core_reset_access                 DR-03   144       18      yes    48 reads of NOVERDICT_ACTION across a core reset
+dr03_domain_resets                     DR-03   184       25      no     tx, sdram, rx 0, 3 and 7 resets, RESET_STATE
+                                                                        read back to back across each release
+dr03_watchdog                          DR-03   2,284     200     no     1 ms watchdog expiry, release window, recovery
+dr03_watchdog_bridge_stopped           DR-03   2,374     189     no     bridge clock stopped: bridge-lost fault, then
+                                                                        watchdog expiry, recovery
+pll_lock_loss                                  374       23      no     LOCK dropped for 50 us, release within 1 ms,
+                                                                        recovery after relock
+relay_startup                                  134       10      yes    pairs enabled straight after configuration,
+                                                                        RELAY_STATE against the pins
+dr04_absent_fields                     DR-04   495       57      yes    ARP, IPv6, ICMP, fragments against address,
+                                                                        protocol and port rules
+dr05_runt_flood                        DR-05   168       27      yes    1-byte runts back to back on port 0, line rate
+                                                                        on the others, latency, no lookups for runts
+dr06_rx_clock_stop                     DR-06   174       18      yes    port 0's clock stopped at byte 1,000 for 6 us,
+                                                                        TX_ER on port 1, recovery, RX_ABORTS, TX_ABORTS
+dr07_commit                            DR-07   764       55      yes    commit under line rate, writes to both banks
+dr11_stamps (3 seeds)                  DR-11   144 each  10      yes    eight ports start together, stamps within 16 ns
+dr13_worst_header                      DR-13   144       9       yes    tag and 60-byte IPv4 header on all ports at once
+pps_align                                      131       10      yes    41.999999248 becomes 42.000000000, and a time
+                                                                        105 us past the second keeps its second
+mdio                                           306       21      yes    writes and reads on both sides beside line rate,
+                                                                        an absent PHY, a command refused while busy
+jumbo_forward                                  530       44      yes    9,600-byte frames whole, a jumbo and minimum mix
+                                                                        with the transmit clock 200 ppm slow, latency
+tcp20_port_rule                                472       30      yes    a 20-byte TCP datagram padded to 64 bytes does
+                                                                        not match a rule on port 0
+default_commit                         DR-22   716       55      yes    each lookup takes the rules and default of one
+                                                                        bank across a commit
+dr01_capture_overload                  DR-01   850       84      yes    every frame captured with snap 1,518, UDP
+                                                                        dropped by rule, every verdict its own
+dr08_single_capture                    DR-08   432       34      yes    one capture on a quiet link reaches the host
+                                                                        within 12 us of its SFD
+dr09_fragments                         DR-09   523       34      yes    every fragment of a datagram in one queue
+dr12_host_stall                        DR-12   747       50      yes    the host stops reading for 60 us, no record lost
+dr16_reset_mid_record                  DR-16   526       35      yes    core and SDRAM resets while long records stream,
+                                                                        one record cut, padded and aborted
+dr17_core_reset_capture                DR-17   318       22      yes    after a core reset the counts are cleared before
+                                                                        any admission
+capture_policer_shared                         242       17      yes    one channel from all eight ports, the interval
+                                                                        rolling over three times mid-burst
+capture_red_fill                               444       30      yes    early drop as the queues fill, then drained
+capture_flow_both_ways                         234       16      yes    both directions of a flow in one queue
+capture_snap_2047                              343       25      yes    every byte of 1,518-byte frames delivered
+capture_runt_burst                     DR-19   323       23      yes    runt trains captured whole, CAPTURE_OVERRUNS 0
+capture_domain_resets                          671       51      no     each domain reset alone while capture runs, a
+                                                                        register read across each release
+rx_er_cut                                      293       18      yes    RX_ER on byte 1 to 300 of 700-byte UDP frames on
+                                                                        two ports: no lookup when cut before byte 64, the
+                                                                        runt action, cut-length records and counters
+rx_er_cut_forward                              293       22      yes    RX_ER on byte 0 to 63 under a forwarding runt
+                                                                        action: n bytes and one TX_ER byte sent
+runt_commit_banks                              428       33      yes    runts on all ports while two banks are committed
+                                                                        in turn every 1.5 us, each record's capture bit,
+                                                                        snap and channel from one runt action
+capture_rate_one_queue                         632       47      yes    512 records of 64-byte frames drained from queue
+                                                                        3 alone at 1.2 Gb/s or more
+capture_rate_eight_queues                      601       35      yes    the same backlog spread over the eight queues
+capture_rate_header_only                       468       31      yes    512 header-only records from queue 3 at 1.2 Gb/s
+                                                                        or more
+capture_rate_header_only_eight_queues          437       35      yes    the same header-only backlog spread over the
+                                                                        eight queues
+capture_rate_full                              10,259    411     no     1.2 Gb/s of records for 10 ms (make full)
+dr12_host_stall_full                   DR-12   700,000   \-      no     the whole-probe 100 ms stall, run only by name
+=====================================  ======  ========  ======  =====  ================================================
 
 The two DR-03 cases that stop on their time limit are listed with the sum of
 their limit and start-up.
@@ -351,6 +354,15 @@ worst first byte in to first byte out is still 1,839 ns with a reset and 1,533
 ns without. On the RTL before those changes, rx_er_cut, rx_er_cut_forward,
 runt_commit_banks, errors and capture_rate_one_queue failed (0.520 Gb/s from
 one queue), and the port unit testbench failed on the cut-frame rule.
+
+With two record requests in flight and the timing changes of the core and
+transmit paths (commit ae9b9c3), the same run with 2 jobs printed 2,277
+passed and 0 failed over 45 runs in 15 min, with line coverage of ``rtl/`` at
+97.2 % (4,474 of 4,605 lines) and the same least covered files. The worst
+first byte in to first byte out is 1,839 ns with a reset and 1,549 ns without
+(dr13_worst_header, two cycles more in the classifier's arbiter). On the RTL
+before the change, capture_rate_header_only and
+capture_rate_header_only_eight_queues drained at 0.800 Gb/s and failed.
 
 Capture path at full length
 ---------------------------

@@ -196,3 +196,21 @@ The drain is unchanged, because in this bench every queue holds records, so
 no request was lost to an empty queue before either. The stall scenario
 offered 373,969 records against 374,230 in the previous run, and we did not
 trace the difference.
+
+## Rerun with two record requests in flight
+
+`tb/full/run.sh --full` on commit ae9b9c3 (from `make full`), where the bridge
+keeps two requests in flight and the ring engine starts an answer only with
+room in the record FIFO, passed every scenario:
+
+| Scenario | Records offered | Delivered | Figures |
+|---|--:|--:|---|
+| stall, mix, 100 ms | 372,638 | 372,638 | drain 332.2 ms, 48.79 M words/s at the host and 49.89 on the bridge, occupancy peak 3,749,376 words (44.7 % of the SDRAM), controller not ready in 4.6 % (write) and 2.2 % (read) of drain cycles |
+| rate_mix, 20 ms | 18,564 | 18,564 | 1.200 Gb/s offered and delivered |
+| rate_small, 20 ms | 41,251 | 41,251 | 1.200 Gb/s offered and delivered |
+
+The drain rate is the same, since records of this mix are long enough to hide
+one request's round trip. `tb/full/run.sh --short --refuse=20` at commit
+11a638a, whose bridge and ring RTL is that of ae9b9c3, delivered 31.61 M
+words/s of records (1.012 Gb/s) and 33.19 M words/s on the bridge, against
+31.60 and 33.18 at commit e372ba5 with one request in flight.

@@ -114,3 +114,37 @@ runt RAM, the AND-OR over the eight ports and the decision register, 5.91 ns.
 A first try that widened the arrival FIFO itself put the snap and channel on
 the head's read address and missed core_clk by 0.17 ns on the full device
 (run 20, seed 8, grade 8 run record). Seeds 3 and 4 were not run.
+
+## Core and transmit paths for the full device (commits 1e0c00f and ae9b9c3)
+
+The full-device near misses of run 21 fell on the arbiter's request select,
+the capture FIFO heads and write slot, the parser and the forward buffer's
+read side, so those units were timed alone at 190 MHz as well as 167, to
+show the long routes and LUT levels the full device will stretch. In the
+capture core the arrival FIFOs are split in five parts with their own read
+pointer copies, the pop is decided a cycle ahead from a flop (head_waits),
+the runt fields are read at the flop pointer in the pick cycle, and the
+detail RAM is written a cycle after the queue push from flops.
+
+| Unit, seeds 1 to 4, MHz | Before (55087ae) | After, 190 MHz target | After, 167 MHz target (ae9b9c3) |
+|---|---|---|---|
+| capture_core | 177.6, 169.3, 183.8, 183.5 | 167.8, 191.4, 183.7, 185.9 | 167.8, 191.4, 183.7, 185.9 |
+| port_pair tx_clk | 173.6, 176.9, 177.5, 179.4 | 187.2, 193.0, 181.2, 190.8 | 187.2, 193.0, 181.2, 190.8 |
+| parser | 200.3, 208.9, 217.9, 211.5 | 242.5, 228.1, 246.4, 233.4 | 240.9, 254.3 (seeds 1 and 2) |
+| classifier | 186.4, 188.0, 195.4, 192.2 (190 MHz target) | 186.4, 199.2, 195.9, 194.7 | 198.1, 195.2 (seeds 1 and 2) |
+
+The 190 MHz column is from the unit's own RTL at 1e0c00f (the classifier's
+before its round robin was registered, the parser's before ae9b9c3), and the
+167 MHz column is `flow/ooc.sh` at commit ae9b9c3 for every unit. In the
+capture core, endpoints below zero at 190 MHz fell from 39, 49, 9 and 4 to 1,
+0 and 0 (seeds 1 to 3, on a revision with two more edits that synthesis had
+undone, so with the same netlist shape). Seed 1's worst path is now the offer accept into the
+pipe room, which was not changed:
+
+    capture_core seed 1  core_clk 167.81 MHz (PASS at 167.00 MHz)
+
+The other units at commit ae9b9c3 and 167 MHz, seeds 1 and 2: ring engine
+sdram_clk 174.5 and 175.1 MHz, host block bridge_clk 162.9 and 140.4 MHz
+(against 133 for its 100 MHz clock) and core_clk 176.9 and 164.5 MHz. The
+host block's seed 2 misses 167 on the register response into the reset
+request enables, a path the changes here did not touch. Grade 7 was not run.

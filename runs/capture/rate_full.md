@@ -40,3 +40,12 @@ and none failed. The host took 383,736 words of records in 10,000.3 us, 1.23
 Gb/s, and all 6,504 records matched the model in queue order, with every drop
 counter at 0. The run simulated 10.26 ms in 772 s of wall clock beside a
 place-and-route run.
+
+## Rerun with two record requests in flight
+
+`python3 tb/run_case.py capture_rate_full` on commit ae9b9c3 (from `make full`)
+passed 35 checks and none failed. The host took 383,736 words of records in
+10,001.3 us, 1.23 Gb/s, and all 6,504 records matched the model in queue
+order, with every drop counter at 0. The worst first byte in to first byte out
+was 1,356 ns. The run simulated 10.26 ms in 905 s of wall clock beside two
+place-and-route runs.

@@ -180,3 +180,15 @@ errors case now cuts every RX_ER frame before byte 64, so no such frame can
 have a lookup. The block RAM reading passed for every mapped shape. `make
 four-state` on the same commit printed "PASS four-state: DONE 40.0 us
 simulated, 0 failures".
+
+## Rerun with two record requests in flight and the timing changes
+
+`make gate` on commit ae9b9c3 passed 57 checks, failed none and skipped the two
+lookup-log checks: line_rate_short with a worst latency of 1,353 ns and errors
+with 1,167 ns. The block RAM reading compared 35,634 to 38,308 reads per
+mapped shape with none differing, and the output register is again read by
+our model alone. The run took 645 s beside a place-and-route run. `make
+four-state` on the same netlist printed "PASS four-state: DONE 40.0 us
+simulated, 0 failures". Icarus took about 38 minutes to compile the 52 MB
+netlist beside two place-and-route runs, against under five minutes for the
+whole target before.

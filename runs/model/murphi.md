@@ -194,3 +194,107 @@ as expected). The models are unchanged. They let the bridge request any queue
 at any time, so the ready levels, which only keep the bridge from asking
 queues that hold nothing, remove behaviours the models already cover. The
 two-unit drain check was not run by hand this time.
+
+## Two record requests in flight
+
+The bridge now keeps up to two record requests in flight, and the ring engine
+starts an answer only while the record FIFO has room for the longest one. The
+message model follows. Its bridge keeps a list of pending requests, retires
+the oldest when the header or "none" of its answer is taken, and asks a queue
+again while that queue's first request is unanswered only when the credit is
+rich, carrying the credit less the longest answer. The engine answers the head
+of a two-entry request FIFO, and starts "none" or a header only while the
+record FIFO (now 4 words) has room for the longest answer. The stream pushes
+without looking at the FIFO, so a missing gate shows as an overflow. A reset
+of the record FIFO cancels every pending request.
+
+The record sizes are scaled as follows. An answer is the header word plus one
+or two units, so the longest is 3 words (517 in the RTL) and the smallest 2
+(5). The rich threshold is 5, the longest plus the smallest. Like 1,024 it is
+under twice the longest, so the reserve is what keeps the two records within
+the credit. Credit runs from 0 to 5, and a request's credit above 3 is kept as
+3 because the engine compares it only with answers of at most 3 words.
+
+The bridge asks only a queue whose record is published, staged or on its way
+to staging, or whose last record is still on its way to the host. This covers
+the ready level with its few cycles of delay and removes the requests that
+the old model made to empty queues. The pipeline model gets the room as a free
+input in every cycle that would answer, so "none" and a commit can wait in the
+RTL states that hold them.
+
+New checks: credit never below zero (bridge counts and request credits), at
+most two requests in flight, the record FIFO never overflows, and the answers
+in the record FIFO and the requests in the request FIFO match the bridge's
+pending list in order.
+
+### The charge seen before the next request
+
+The model found that a request chosen in the cycle a record header is taken
+reads a credit that is already charged while its reserve was decided from the
+pending count before the retire, so the credit is reduced twice. The shortest
+trace: queue 1 holds a two-unit record, credit 5, a request carries 5 (kept as
+3), the header is answered, and the bridge takes it while choosing queue 1
+again. Credit drops to 2, and the new request carries 2 - 3 = -1. In the RTL
+the same case is a credit of 1,024 to 1,033 with a record of about 517 words,
+where the request's 24-bit credit would wrap. The eligible and rich flags are
+also a cycle old, so a choice in the cycle after a header still sees the credit
+before the charge (the host unit testbench found that case in the RTL).
+
+The RTL issues no request in the cycle of a record start and the two cycles
+after it (host_link's charged flags), which is what ISSUE_SEES_CHARGE models,
+and the model passes with it. The replay without it gives the trace above.
+
+### Figures
+
+`make model` at commit d98d0ac (run.sh with the 900 s limit and the message
+model for safety only), Rumur v2025.02.02-1, beside place-and-route runs:
+every run as expected, exit 0, 26 min.
+
+| Run | Expected | Result | States | Time |
+|---|---|---|---|---|
+| ring_messages | no error | pass, safety only | 26,619,608 | 245 s |
+| ring_pipeline | no error | pass | 1,536,242 | 86 s |
+| ring_pipeline_stage1 | no error | pass, drain proved | 694,944 | 292 s |
+| bridge_offers | no error | pass | 300 | 0 s |
+| ring_messages without REQUEST_LIMIT | at most two requests in flight | error | 1,220 | 0 s |
+| ring_messages without RESERVE_LONGEST | credit below zero at a record header | error | 694,912 | 50 s |
+| ring_messages without ISSUE_SEES_CHARGE | credit never below zero | error | 11,648 | 0 s |
+| ring_messages without ROOM_GATE | record FIFO overflow | error | 240,976 | 15 s |
+| ring_messages without ANSWER_IN_ORDER | answers in request order | error | 18,567 | 2 s |
+| ring_messages without BRIDGE_CANCELS_ON_RESET | liveness property or answers in request order | error | 1,367 | 0 s |
+
+Every older replay stopped on its expected error, and the replay without
+RETURN_DRAINS_FIRST passed as expected (1,536,242 states, 66 s). Without
+BRIDGE_CANCELS_ON_RESET the bridge now stops at the order check instead of the
+drain check, since a request lost in the reset leaves room for a new one whose
+answer meets the lost one in the pending list, and the expectation accepts
+both messages.
+
+An earlier run of the script, with the 300 s limit and the drain check of the
+message model still on, timed out on ring_messages (safety search done, drain
+check cut) and on ring_pipeline_stage1 (300 s, 434 s by hand), and exited 1.
+
+| Run | Before | After |
+|---|---|---|
+| ring_messages | 4,023,042 states, 160 s, drain proved | 26,619,608 states, 245 s, drain not checked |
+| ring_pipeline, 2 units | 1,448,584 states, 69 s | 1,536,242 states, 86 s |
+| ring_pipeline, 1 unit, drain | 685,452 states, 207 s | 694,944 states, 292 s |
+
+### Not checked
+
+The message model with two requests holds about 26.6 million states. In the
+earlier script run its safety search ended in about 230 s without an error,
+but the drain check was still proving its 26.6 million liveness constraints
+when the 300 s limit stopped it. A copy with one
+request in flight was past 11 million states after 340 s on three threads and
+was stopped. A drain check of the two-request model by hand on four threads,
+beside a place-and-route run, was still proving its liveness constraints at
+about 6,000 a second with 24.5 million left after 16 minutes, and was stopped.
+The drain of the message model is therefore not checked, and run.sh runs that
+model for safety only. The deeper record FIFO is the main cost, since the
+engine can now run up to four words ahead of the bridge.
+
+The model pushes an answer's words in single steps, so the 16 words that the
+RTL allows for the previous answer still on its way from the staging buffer
+are not modelled. The race with a "none" answer (which only reserves credit
+that is not needed) is not checked.

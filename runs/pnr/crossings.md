@@ -173,3 +173,23 @@ added wire from core_regs `cross_ack` into a host_command register it reported
 - `u_capture.port_reset_sync`, `u_capture.fifo_reset_sync` and
   `u_host.reset_state_sync` take flops of their own clock, so their crossing is
   the FIFO or reset_sync in front of them.
+
+## Run 27, commit ae9b9c3 with the pin plan of 7a96a6e
+
+`flow/crossing_report.py --grade 8` on seed 25 of run 27 (the committed seed
+of `make pnr`): 425 crossings, 1,978 bits, 0 over their bound, 0 unlisted,
+exit 0.
+
+```
+| first synchronizer stages, 301 synchronizers | sync_bit | - | - | 1223 | 6.64 | 8.00 | 1.36 |
+| gray_sync bit skew, 8 copies | gray count | - | - | 64 | 3.62 | 4.00 | 0.38 |
+| gray_sync spread of one bit over ports, 1.0 ns clock spread assumed | gray count | core_clk | rx_clk | 64 | 3.68 | 4.00 | 0.32 |
+| ring register request, 2 edges after u_ring.registers.request_sync | handshake | core_clk | sdram_clk | 48 | 5.50 | 17.14 | 11.64 |
+| u_ring.request_fifo, 1 FIFOs | LUT-RAM FIFO | bridge_clk | sdram_clk | 27 | 0.83 | 8.00 | 7.17 |
+```
+
+The same check on seed 25 of run 26 (commit ae9b9c3 with the old pin plan)
+found the time-count spread over the ports at 4.60 ns against 4.0 and exited
+1, and on seed 3 of that run 3.93 ns. The spread moves with every placement,
+because one register copy of the count feeds each side's four receive
+domains.
