@@ -83,7 +83,16 @@ def main():
 
     failed = False
     for run in args.runs:
-        report, status, errors, hold, problems, checks = summarize(run)
+        # A seed without its outputs fails, and the others are still reported
+        try:
+            report, status, errors, hold, problems, checks = summarize(run)
+        except SystemExit as missing:
+            print(f"## {run}")
+            print()
+            print(f"FAIL: {missing}")
+            print()
+            failed = True
+            continue
         print(f"## {run}")
         print()
         print(f"nextpnr exit status {status}")

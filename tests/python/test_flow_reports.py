@@ -313,6 +313,16 @@ def test_summary_fails_on_a_failed_run(tmp_path):
     assert result.returncode == 1
 
 
+def test_summary_reports_every_seed_when_one_has_no_outputs(tmp_path):
+    run_summary(tmp_path, {"core_clk": {"achieved": 130.0, "constraint": 125.0}})
+    (tmp_path / "seed2").mkdir()
+    result = subprocess.run([sys.executable, str(ROOT / "flow/pnr_summary.py"), str(tmp_path / "seed2"),
+                             str(tmp_path / "seed1")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "seed2/report.json is missing" in result.stdout
+    assert "| core_clk | 130.0 | 125.0 | yes |" in result.stdout
+
+
 def test_summary_fails_on_a_missing_section(tmp_path):
     result = run_summary(tmp_path, {"core_clk": {"achieved": 130.0, "constraint": 125.0}}, drop="fmax")
     assert result.returncode != 0

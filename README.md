@@ -59,46 +59,45 @@ Runs outside CI:
 
 ## Status
 
-The RTL last changed at commit 55087ae (the runt fields read beside the
-arrival FIFO and the record start from the covered flag), after the fixes for
-frames cut by RX_ER, runt actions across commits, the record rate from one
-queue and the stall flag's crossing. Figures from earlier commits are marked
-with theirs. Every figure below names its run, and the run records are under
-`runs/`.
+The RTL last changed at commit ae9b9c3 (the parser's field writes from flops),
+after two record requests in flight at the bridge and the timing changes of
+the classifier arbiter, the capture core's FIFO heads, the parser and the
+forward buffer's read side. The pin plan last changed at commit 7a96a6e (the
+bridge reset on AD3). Figures from earlier commits are marked with theirs.
+Every figure below names its run, and the run records are under `runs/`.
 
 ### Met
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 16 min 3 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 285 pytest tests with the 35 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit 0e72ea3; later commits change the README only |
-| Top-level cases against the model | 1,942 checks pass over 43 runs, none fail; capture_rate_header_only, added after that run, fails (known issue 26) | `python3 tb/run_case.py --all --coverage 90 --jobs 4` at commit 55087ae |
-| RTL line coverage of the top-level cases | 96.9 % (4,342 of 4,482 lines) against 90 % | same run |
-| First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,533 ns without a reset | same run |
+| CI on a clean clone with an empty HOME | green in 22 min 52 s beside place-and-route runs: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 290 pytest tests with the 37 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit d98d0ac; later commits change documents and run records only |
+| Top-level cases against the model | 2,277 checks pass over 45 runs, none fail | `python3 tb/run_case.py --all --coverage 90 --jobs 2` at commit ae9b9c3 |
+| RTL line coverage of the top-level cases | 97.2 % (4,474 of 4,605 lines) against 90 % | same run |
+| First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
 | Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
 | Frames ended by RX_ER cut at the errored byte | no lookup when cut before byte 64, the runt action, records and counters of the cut length, n bytes and one TX_ER byte forwarded (rx_er_cut, rx_er_cut_forward, errors); these and the port unit testbench failed on the RTL before the fix | same run |
 | A runt's capture bit, snap and channel from one bank | runt_commit_banks passes with 41 commits under runts on all ports; it caught 11 records with the other bank's channel on the RTL before the fix | same run |
-| Records from one queue at 1.2 Gb/s | 1.600 Gb/s (2.39 M records/s of 64-byte frames) from queue 3 alone with every queue credited, and 1.600 Gb/s over eight queues; 0.520 Gb/s before the fix | capture_rate_one_queue and capture_rate_eight_queues in the same run |
-| Synchronizers fed by flops | 415 synchronizers, every first stage fed straight from a flop or a listed pin; the eight stall flags were fed by a compare before the fix | `flow/sync_sources.py` on the netlist of commit 55087ae, and pytest in CI |
-| Every clock at speed grade 8 on the committed seed | seed 25 meets every clock (core_clk 125.7, tx_clk 129.7, sdram_clk 134.3, bridge_clk 108.1, receive clocks 141.7 MHz and up), with the hold bound and I/O timing checks passing | run 21 at commit 55087ae, `runs/pnr/grade8.md`; `make pnr` runs seed 25 and three others |
-| Every clock crossing bounded in the routed delays | 425 crossings, 1,978 bits (synchronizer inputs, handshake buses, LUT-RAM FIFO reads, reset_sync inputs listed), 0 over their bound, 0 unlisted paths between clocks; time-count spread of one bit over the ports 3.23 ns against 4.0 | `flow/crossing_report.py` on seed 25 of run 21, `runs/pnr/crossings.md` |
-| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` at commit 55087ae, `runs/capture/rate_full.md` |
-| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 373,969 records, none lost, drain in 333.8 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` at commit 55087ae, `runs/capture/full_length.md` |
+| Records at 1.2 Gb/s from one queue or eight, whatever their length | 1.600 Gb/s from queue 3 alone and over eight queues, both for records of 64-byte frames (2.39 M records/s) and for header-only records of 5 link words (10.02 M records/s); header-only records drained at 0.800 Gb/s with one request in flight | capture_rate_one_queue, capture_rate_eight_queues, capture_rate_header_only and capture_rate_header_only_eight_queues in the same run; the last failed on commit e372ba5 |
+| Synchronizers fed by flops | 415 synchronizers (1,354 first-stage flops), every first stage fed straight from a flop or a listed pin; the eight stall flags were fed by a compare before their fix | `flow/sync_sources.py` on the netlist of commit ae9b9c3, and pytest in CI |
+| Every clock at speed grade 8, hold included, on the committed seed and on at least one of three others | seeds 25 (committed), 28 and 9 meet every clock: core_clk 128.8, 126.7 and 125.5 MHz, tx_clk 130.4, 142.9 and 150.7, sdram_clk 138.2, 138.8 and 131.3, bridge_clk 101.6, 106.8 and 101.9 against 100, receive clocks 139.1 MHz and up; nextpnr reports no hold violation, and the hold bound, I/O timing checks and bitstream packing pass on all three; seed 3 has no figures, its routing stopped (known issue 1) | `make pnr` (run 27) at commit 7a96a6e (RTL of ae9b9c3), `runs/pnr/grade8.md` |
+| Every clock crossing bounded in the routed delays | 425 crossings, 1,978 bits (synchronizer inputs, handshake buses, LUT-RAM FIFO reads, reset_sync inputs listed), 0 over their bound, 0 unlisted paths between clocks; time-count spread of one bit over the ports 3.68 ns against 4.0 (known issue 29) | `flow/crossing_report.py` on seed 25 of run 27, `runs/pnr/crossings.md` |
+| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` (in `make full`) at commit ae9b9c3, `runs/capture/rate_full.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 372,638 records, none lost, drain in 332.2 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` (in `make full`) at commit ae9b9c3, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
-| Out-of-context margin of a third | capture core 177.6 and 169.3 MHz, port_pair tx_clk 173.6 to 179.4 on four seeds, host block 170.7 (bridge_clk) and 180.7 (core_clk), ring engine 179.0, against 167; parser 205.9 to 227.1 | `flow/ooc.sh` at commit 55087ae (port_pair seeds 1 and 2 and the ring engine at a8b0681, whose port and ring RTL is the same), the parser at d8a6c48, `runs/capture/ooc.md` |
+| Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2, ring engine sdram_clk 174.5 and 175.1, host block bridge_clk 162.9 and 140.4; host block core_clk 176.9 on seed 1 but 164.5 on seed 2 (known issue 8) | `flow/ooc.sh` at 167 MHz at commit ae9b9c3, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit 0e72ea3 |
-| Capture-queue protocol and bridge write offers | all models pass, drain proved without resets, every counterexample replays, the answer table checked in every run | `make model` at commit 55087ae, `runs/model/murphi.md` |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit d98d0ac |
+| Capture-queue protocol and bridge write offers | all models pass, with two record requests in flight, credit never below zero and no record FIFO overflow; drain proved without resets on the pipeline model with one unit of staging (known issue 9); every counterexample replays, five new ones included, the answer table checked in every run | `make model` at commit d98d0ac, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
-| Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit 55087ae, `runs/gate/gate.md` |
-| No unknown control output after reset, four-state | none in 40 us | `make four-state`, same commit |
+| Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit ae9b9c3, `runs/gate/gate.md` |
+| No unknown control output after reset, four-state | none in 40 us | `make four-state` at commit ae9b9c3 |
 | Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built
 
 | Item | State |
 |---|---|
-| Every clock at speed grade 8 on at least one seed besides the committed one | none of the 13 other seeds of run 21 that finished the timing-driven routing meets: core_clk 121.7 to 124.6 MHz, and seed 23 meets core_clk (125.4) but misses tx_clk (122.9) (known issue 1) |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
 
@@ -135,21 +134,23 @@ a register stage on every port, and the ring engine its per-queue fields.
 
 Each has its reason. A test that fails stays in and is listed here.
 
-1. Place and route at grade 8 of the final RTL (commit 55087ae, run 21) met
-   every clock on one seed, 25, which the Makefile commits. None of the other
-   seeds that finished met: core_clk missed by 0.03 to 0.22 ns on paths
-   spread over the classifier arbiter's request select, the capture FIFO
-   heads, the parsers and the classifier's search, and seed 23 met core_clk
-   but missed tx_clk on the forward buffer's read side. The RTL of run 19
-   (commit d8a6c48) had met on 3 of 32 seeds. Two trials that kept the
-   function, a pick copy per quarter of the arbiter's select and FIFO heads
-   read at flop addresses, met on none of 9 finished seeds (runs 22 and 23)
-   and were not kept. router2's timing-driven rip-up does not stop while an
-   arc fails its slack and diverged on about half the seeds, so `flow/pnr.sh`
-   stops it after 35 minutes and routes again without it, and a full `make
-   pnr` can take about an hour. The HeAP timing weight of 30 and the rip-up
-   were adopted together and not measured apart. Placement boxes for the
-   parsers and the lookup slices made routing diverge and were dropped.
+1. Place and route at grade 8 (run 27, RTL of commit ae9b9c3 with the pin plan
+   of 7a96a6e) met every clock on seeds 25, 28 and 9 of the four that the
+   Makefile names, and seed 3 has no figures: its timing-driven rip-up ran
+   into the 35-minute limit, and the routing again without it diverged
+   (overused wires rising from 249 to 5,902 over 41 iterations) and was
+   stopped after 54 minutes. That second routing has no limit of its own, so
+   `make pnr` waits for it, and the summary then reports the seed as failed
+   (the target exits 2). Of eight more seeds run beside them, 11, 5 and 2
+   met and 1, 12, 13, 4 and 6 missed core_clk by up to 0.12 ns, on paths that
+   differ from seed to seed. The margin is small: core_clk 125.5 MHz on seed 9.
+   router2's timing-driven rip-up does not stop while an arc fails its slack
+   and diverged on some seeds, so `flow/pnr.sh` stops it after 35 minutes and
+   routes again without it, and a full `make pnr` can take over an hour. A
+   seed that hits the limit depends on the machine's speed, so its result may
+   not repeat. The HeAP timing weight of 30 and the rip-up were adopted
+   together and not measured apart. Placement boxes for the parsers and the
+   lookup slices made routing diverge and were dropped.
 2. A receive reset's lost captures are counted by decision once the port has
    left reset, so a read during the hold sees the old CAPTURE_OVERRUNS. A
    frame whose header was still in the header FIFO at the reset gets no
@@ -183,14 +184,16 @@ Each has its reason. A test that fails stays in and is listed here.
    bits). That mapping never uses the output register, so the output register
    of the classifier's and the policer's block RAMs is read by our own model
    alone.
-8. Out of context at grade 8 the capture core reaches 169.3 MHz on one of two
-   seeds (177.6 on the other) at commit 55087ae, within 1.4 % of the 167 MHz
-   margin. On the full device the forward buffer's read side into the
-   transmitter missed tx_clk on seeds 2 and 9 of run 20 and 10 and 23 of run
-   21 (120.3 to 124.8 MHz), although port_pair alone meets 167 MHz on all four
-   seeds. A capture grant in
-   the cycle its port's reset is first seen has no directed case, and the
-   capture testbench never reaches the feed FIFO's worst fill.
+8. Out of context at grade 8 and 167 MHz (commit ae9b9c3) the capture core
+   reaches 167.8 MHz on seed 1, its worst path being the offer accept into the
+   pipe room (191.4 to 183.7 on seeds 2 to 4), and the host block's core_clk
+   reaches 164.5 MHz on seed 2, under the 167 MHz margin, on the register
+   response into the reset request enables, a path that also missed by 0.06 ns
+   on seed 28 of run 26. The transmit side now reads the forward buffer through
+   a second flop (one tx_clk cycle), which the top-level cases see as no change
+   in latency. A capture grant in the cycle its port's reset is first seen has
+   no directed case, and the capture testbench never reaches the feed FIFO's
+   worst fill.
 9. The Murphi pipeline model follows the ring engine as built, answer flags
    included. Its drain check with two units of staging takes 423 s and is run
    by hand, so `make model` proves the drain with one unit. The message model
@@ -234,6 +237,10 @@ Each has its reason. A test that fails stays in and is listed here.
 15. The parser of one pair uses 1,902 LUT sites against the plan's 1,400, and
     the capture readers and merge (about 5,970 LUT sites) have no row in the
     plan's budget. The SDRAM controller and rings take 5,780 against 4,000.
+    These unit figures are from commit 61d171d. The timing changes since
+    (commit 1e0c00f) added about 1,600 LUT4 in the port buffers' read stages
+    and 480 in the classifier's select copies, and the packed design grew from
+    46,223 TRELLIS_COMB cells (run 21) to 48,693 (run 27) of 83,640.
 16. The `keep_hierarchy` attributes of the classifier's encoder and select are
     ignored, because read_slang elaborates the design flat. Copies that must
     stay apart are kept by `keep` on their flops instead.
@@ -280,3 +287,15 @@ Each has its reason. A test that fails stays in and is listed here.
     testbench, so its check is `flow/sync_sources.py` on the synthesized
     netlist, which failed on the eight flags before the fix. No top-level case
     holds a forward buffer for 65.5 us.
+29. The time count reaches each side's four receive domains from one register
+    copy, so its spread over the ports moves with every placement: 3.68 ns on
+    seed 25 of run 27 against the 4.0 ns bound, but 4.60 ns, over it, on seed
+    25 of run 26, whose pin plan differed by two pins. A copy per pair placed
+    beside its pair would cut the spread and is not built.
+30. The bridge reset moved to AD3 and bridge data bit 31 to A19 (commit
+    7a96a6e), because the Trellis database has no I/O logic bits for AD3's
+    tile. The board must be laid out to this plan. The seeds of runs 25 and 26
+    that met failed to pack with the old plan, and `flow/pnr.sh` recorded only
+    nextpnr's status. bridge_data[31] sat on AD3 from the first pin plan and
+    has had an I/O register and delay since commit f9ea55c, so by reasoning no
+    bitstream packed in the runs between (their outputs are gone).

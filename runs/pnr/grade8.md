@@ -555,6 +555,166 @@ release check again, so neither was kept, and the design stays at commit
 55087ae. The near misses of both runs were again spread over the arbiter, the
 capture FIFO heads, the parsers and the classifier's search.
 
-![placement, run 21 seed 25](grade8-run21-seed25.png)
+The picture of run 21 was replaced by that of run 27 below.
 
-Run 21, seed 25, drawn by `flow/placement_png.py` with the colours of run 19.
+## Run 24: a trial of the arbiter, parser and transmit changes
+
+Eight seeds of an intermediate RTL that was not committed: commit 11a638a
+with the classifier, parser and port changes of commit 1e0c00f, without its
+capture core changes and with the arbiter's round robin still formed
+combinationally from the registered valid flags. Seeds 25, 28, 11 and 9
+finished the timing-driven routing, and the other four were stopped in it
+when the capture changes were ready.
+
+| Seed | core_clk | tx_clk | nextpnr exit |
+|---|---|---|---|
+| 25 | 124.5 | 133.1 | 1 |
+| 28 | 123.4 | 151.9 | 1 |
+| 11 | 122.1 | 130.7 | 1 |
+| 9 | 123.3 | 149.8 | 1 |
+
+tx_clk now met with room on every finished seed. Seed 25 missed core_clk on
+two endpoints only:
+
+```
+core_clk pairs[].u_parser: -0.03 ns
+     4.24  pairs[3].u_parser.dp_TRELLIS_FF_Q_6/CE
+core_clk u_classifier.u_arbiter: -0.02 ns
+     ... six LUT levels from a valid-flag copy through the select ...
+     0.12  u_classifier.u_arbiter.early_TRELLIS_FF_Q_99/DI
+```
+
+Synthesis had folded the round robin into every select LUT, six levels deep,
+so commit 1e0c00f registers the round robin in each copy as well.
+
+## Run 25: commit 1e0c00f
+
+Twelve seeds side by side. Seed 3 met every clock. Seeds 25, 28, 9 and 5
+missed core_clk, and the other seven were stopped in the rip-up to free
+cores once the parser fix below was ready.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | nextpnr exit |
+|---|---|---|---|---|---|
+| 3 | 125.2 | 144.2 | 133.9 | 112.9 | 0 |
+| 25 | 123.8 | 145.5 | 135.8 | 110.7 | 1 |
+| 28 | 123.2 | 147.9 | 133.8 | 110.0 | 1 |
+| 9 | 124.5 | 136.8 | 129.6 | 107.2 | 1 |
+| 5 | 123.0 | 144.6 | 142.7 | 107.0 | 1 |
+
+`flow/setup_paths.py` on seeds 25, 28 and 9 found two, three and four failing
+endpoints, and the parser was in all three:
+
+```
+core_clk pairs[].u_parser: -0.08 ns (seed 25)
+     0.40  pairs[2].u_parser.s1_port_TRELLIS_FF_Q/Q
+     1.94  pairs[2].u_parser.s1_at_LUT4_C_1/D
+     4.57  pairs[2].u_parser.da_TRELLIS_FF_Q_34/CE
+core_clk pairs[].u_parser: -0.11 ns (seed 28)
+     0.40  pairs[1].u_parser.s1_data_TRELLIS_FF_Q_22/Q
+     2.91  pairs[1].u_parser.at_inner_type_LUT4_C_1_Z_LUT4_Z_D_LUT4_Z_D_LUT4_Z_1/B
+     ... six LUT levels of the ethertype compares ...
+```
+
+The others were the register block (-0.02 ns) and a capture reader (-0.02
+ns). Commit ae9b9c3 registers the two ethertype compares with the word and
+writes the address and port fields a cycle after their word from a flop per
+field and port.
+
+## Run 26: commit ae9b9c3, the four seeds named beforehand
+
+The Makefile named seeds 25, 3, 28 and 9 before this run (commit 701bcbc),
+and seeds 5, 11, 12 and 13 ran beside them. Seeds 25 and 3 met every clock,
+with the hold bound and I/O checks passing.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | nextpnr exit |
+|---|---|---|---|---|---|
+| 25 | 126.1 | 140.2 | 140.9 | 106.2 | 0 |
+| 3 | 126.0 | 149.4 | 142.3 | 109.0 | 0 |
+| 28 | 124.0 | 145.6 | 138.5 | 110.2 | 1 |
+| 5 | 123.2 | 142.1 | 137.7 | 111.2 | 1 |
+| 11 | 124.0 | 148.5 | 132.2 | 102.6 | 1 |
+| 12 | 124.1 | 149.7 | 135.2 | 106.2 | 1 |
+
+Seeds 9 and 13 were still in the rip-up, with timing failures in the
+hundreds, when the run was set aside. The misses of seed 28 were spread again
+(the classifier's register response into the tx reset request, -0.06 ns, the
+parser's stamp history address, -0.05 ns, and the capture FIFO heads, -0.02
+ns).
+
+The run could not be released for two reasons. The routed crossing check on
+seed 25 found the time count's spread over the ports at 4.60 ns against its
+4.0 ns bound (3.93 ns on seed 3). And no seed had a bitstream: ecppack stopped
+on both seeds that met, and on seed 3 of run 25, with "no word named
+'IOLOGICA.DELAY.DEL_VALUE'". The pin AD3,
+which held bridge_data[31] with its input register and delay, is the
+device's only SPICB0 tile, for which the Trellis database has no I/O logic
+bits. pnr.sh had written nextpnr's status and not the packer's, so the
+failure went unseen since the bridge pins were first registered. Commit
+7a96a6e gives AD3 to the bridge reset, a constant with no I/O logic, moves
+bridge_data[31] to the reset's old pin (A19), makes the pin check fail any
+other port on such a pin, and makes `make pnr` fail on a seed whose
+bitstream does not pack.
+
+## Run 27: the release, commit 7a96a6e (RTL of ae9b9c3)
+
+`make pnr` on the four seeds that the Makefile names (25, 3, 28 and 9), with
+the new pin plan, and eight more seeds through `flow/pnr.sh` beside it. Seeds
+25, 28 and 9 met every clock, with no hold violation, the hold bound, the I/O
+checks and the bitstream packing passing on each, and so did seeds 11, 5 and
+2 of the extra eight.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | Receive clocks, least | nextpnr exit | Bitstream |
+|---|---|---|---|---|---|---|---|
+| 25 | 128.8 | 130.4 | 138.2 | 101.6 | 139.1 | 0 | 1,444,225 bytes |
+| 28 | 126.7 | 142.9 | 138.8 | 106.8 | 143.3 | 0 | 1,442,218 bytes |
+| 9 | 125.5 | 150.7 | 131.3 | 101.9 | 150.4 | 0 | 1,437,429 bytes |
+| 3 | - | - | - | - | - | stopped in routing | - |
+| 11 | 125.7 | 145.6 | 130.4 | 101.4 | | 0 | packed |
+| 5 | 125.1 | 143.0 | 134.7 | 105.8 | | 0 | packed |
+| 2 | 125.5 | 141.1 | 136.6 | 103.5 | | 0 | packed |
+| 1 | 125.0 | 145.3 | 131.0 | 105.3 | | 1 (core_clk reported as FAIL at 125.00) | |
+| 6 | 124.8 | 151.9 | 140.8 | 104.1 | | 1 | |
+| 4 | 123.8 | 149.9 | 134.6 | 105.8 | | 1 | |
+| 12 | 123.2 | 154.4 | 130.3 | 104.4 | | 1 | |
+| 13 | 123.2 | 135.3 | 138.0 | 121.1 | | 1 | |
+
+Seed 3 ran into the 35-minute limit of the timing-driven rip-up, and the
+routing again without it diverged: overused wires fell to 249 by its 30th
+iteration and then rose to 5,902 by its 71st, and it was stopped after 54
+minutes, so it has no figures. `make pnr` then failed in its summary, which
+stopped at the missing report, so the summary was run again by hand on the
+four seeds after `flow/pnr_summary.py` was changed to report every seed
+before it fails. The whole target took 88 minutes beside the eight extra
+seeds.
+
+Seed 25 (`flow/pnr_summary.py`, `flow/crossing_report.py --grade 8`):
+
+```
+nextpnr exit status 0
+nextpnr hold violations: 0
+hold_bound: 105190 same-clock endpoints on 13 clocks, least routing delays, margin 0.10 ns: 0 under the margin (exit 0)
+io_timing: 0 I/O problems (exit 0)
+ecppack: bitstream of 1444225 bytes (exit 0)
+| TRELLIS_COMB | 48693 | 83640 |
+| $glbnet$core_clk | 128.8 | 125.0 | yes |
+425 crossings, 1978 bits, 0 over their bound, 0 unlisted
+```
+
+| Runs on the committed seed and three others | Met |
+|---|---|
+| Run 21, commit 55087ae | 1 of 4 (seed 25), 1 of 14 finished seeds |
+| Run 26, commit ae9b9c3, old pin plan | 2 of 4 (25, 3), 2 of 6 finished seeds; no bitstream, spread over its bound on seed 25 |
+| Run 27, commit 7a96a6e | 3 of 4 (25, 28, 9), 6 of 11 finished seeds |
+
+`flow/setup_paths.py` on two of the missing extra seeds: seed 12 failed on
+three endpoints of the time base's time_now (-0.12 ns), seed 4 on one of a
+parser (-0.08 ns) and one of the register block (-0.07 ns).
+
+The design grew from 46,223 to 48,693 TRELLIS_COMB cells between runs 21 and
+27, most of it in the read stages of the port buffers and the classifier's
+select copies. The misses left fall on different paths from seed to seed, and
+the least core_clk of a meeting named seed is 125.5 MHz.
+
+![placement, run 27 seed 25](grade8-run27-seed25.png)
+
+Run 27, seed 25, drawn by `flow/placement_png.py` with the colours of run 19.
