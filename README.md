@@ -70,7 +70,7 @@ Every figure below names its run, and the run records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 22 min 52 s beside place-and-route runs: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 290 pytest tests with the 37 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit d98d0ac; later commits change documents and run records only |
+| CI on a clean clone with an empty HOME | green in 14 min 42 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 291 pytest tests with the 37 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit bae6bd9; later commits change the README only |
 | Top-level cases against the model | 2,277 checks pass over 45 runs, none fail | `python3 tb/run_case.py --all --coverage 90 --jobs 2` at commit ae9b9c3 |
 | RTL line coverage of the top-level cases | 97.2 % (4,474 of 4,605 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
@@ -85,9 +85,9 @@ Every figure below names its run, and the run records are under `runs/`.
 | Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` (in `make full`) at commit ae9b9c3, `runs/capture/rate_full.md` |
 | 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 372,638 records, none lost, drain in 332.2 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` (in `make full`) at commit ae9b9c3, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
-| Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2, ring engine sdram_clk 174.5 and 175.1, host block bridge_clk 162.9 and 140.4; host block core_clk 176.9 on seed 1 but 164.5 on seed 2 (known issue 8) | `flow/ooc.sh` at 167 MHz at commit ae9b9c3, `runs/capture/ooc.md` |
+| Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2, ring engine sdram_clk 174.5 and 175.1, host block bridge_clk 162.9 and 140.4 and core_clk 176.9 on seed 1 (seed 2 under Not met) | `flow/ooc.sh` at 167 MHz at commit ae9b9c3, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit d98d0ac |
+| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit bae6bd9 |
 | Capture-queue protocol and bridge write offers | all models pass, with two record requests in flight, credit never below zero and no record FIFO overflow; drain proved without resets on the pipeline model with one unit of staging (known issue 9); every counterexample replays, five new ones included, the answer table checked in every run | `make model` at commit d98d0ac, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit ae9b9c3, `runs/gate/gate.md` |
@@ -98,6 +98,7 @@ Every figure below names its run, and the run records are under `runs/`.
 
 | Item | State |
 |---|---|
+| Out-of-context margin of the host block's core_clk on every seed | 164.5 MHz on seed 2 against 167 (176.9 on seed 1), on the register response into the reset request enables, at commit ae9b9c3 (known issue 8) |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
 
