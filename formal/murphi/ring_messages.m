@@ -17,13 +17,13 @@ const
   UNITS: PAGES * PAGE_UNITS;
 
   -- Answer sizes in words (a header word and the record's units). LONGEST
-  -- and SMALLEST stand for 517 and 5, and RICH for 1,024. Like 1,024, RICH is
-  -- at least the longest plus the smallest, which leaves a second request room
-  -- for a record, and under twice the longest, so the second request must
-  -- carry the credit less the longest for both records to fit.
+  -- and SMALLEST stand for 517 and 5, and RICH for 10, two of the smallest.
+  -- CREDIT_MAX holds the longest and the smallest together, so a request that
+  -- follows a long answer can still be answered by a record, but not two of
+  -- the longest.
   LONGEST: MAX_LEN + 1;
   SMALLEST: 2;
-  RICH: LONGEST + SMALLEST;
+  RICH: 2 * SMALLEST;
   REQUESTS: 2;
 
   -- design choices the runs can turn off to replay a counterexample
@@ -35,7 +35,7 @@ const
   BRIDGE_CANCELS_ON_RESET: true;
   ROOM_COUNTS_FLIGHT: true;
   REQUEST_LIMIT: true;
-  RESERVE_LONGEST: true;
+  ENGINE_SUBTRACTS: true;
   ISSUE_SEES_CHARGE: true;
   ROOM_GATE: true;
   ANSWER_IN_ORDER: true;
@@ -48,12 +48,16 @@ type
   Unit: 0..MAX_LEN-1;
   Len: 1..MAX_LEN;
   Seq: 0..SEQS-1;
+  -- also the engine's credit less its last answer, which a charge between
+  -- the issue decision and the credit read can take below zero
   Credit: -LONGEST..CREDIT_MAX;
+  Words: 0..LONGEST;
   Pending: 0..REQUESTS + 1;
 
   Request: record
     q: Queue;
     credit: Credit;
+    follows: boolean;
   end;
 
   Label: record
@@ -160,6 +164,10 @@ var
   answering: boolean;
   as_q: Queue;
   as_left: 0..MAX_LEN;
+
+  -- words of the last answer (0 for "none"), and a ghost of its queue
+  last_words: Words;
+  last_queue: Queue;
 
   -- read requests, bridge_clk to sdram_clk, and the record FIFO back
   -- one entry more than the bridge may use, so that a third request is seen
@@ -296,10 +304,23 @@ begin
   undefine rq; rq_n := 0;
   answering := false;
   undefine as_q; undefine as_left;
+  last_words := LONGEST;
+  undefine last_queue;
   undefine asks; ask_n := 0;
   undefine out; out_n := 0;
   undefine cap; cap_n := 0;
   cap_cut := false;
+end;
+
+-- The last answer matters only to a request with follows set, so it is
+-- undefined while the next request to be answered cannot have it. A read of
+-- it there is then an error.
+procedure forget_last_answer();
+begin
+  if ask_n = 0 & pend_n = 0 | ask_n > 0 & !asks[0].follows then
+    undefine last_words;
+    undefine last_queue;
+  endif;
 end;
 
 function flight(q: Queue): 0..RQ_DEPTH;
@@ -408,6 +429,7 @@ begin
   link_cut := false;
   live := 0;
   quiet := false;
+  forget_last_answer();
 end;
 
 -- Distributor: whole records, one unit at a time
@@ -787,8 +809,13 @@ ruleset i: 0..REQUESTS do
   begin
     q := asks[i].q;
     credit_asked := asks[i].credit;
+    if asks[i].follows & ENGINE_SUBTRACTS then
+      credit_asked := credit_asked - last_words;
+    endif;
     ask_pop(i);
     undefine dummy;
+    last_words := 0;
+    last_queue := q;
     if stage_n[q] = 0 then
       out_push(OUT_NONE, q, 1, dummy);
     else
@@ -798,11 +825,13 @@ ruleset i: 0..REQUESTS do
         out_push(OUT_NONE, q, 1, dummy);
       else
         out_push(OUT_HEAD, q, first.len, dummy);
+        last_words := first.len + 1;
         answering := true;
         as_q := q;
         as_left := first.len;
       endif;
     endif;
+    forget_last_answer();
   end;
 end;
 
@@ -848,7 +877,9 @@ end;
 -- The bridge asks a queue whose record is published, staged or on its way to
 -- staging, or whose last record is still on its way to the host, which covers
 -- a ready level a few cycles stale. A queue is asked again while its first
--- request is unanswered only when its credit is rich.
+-- request is unanswered only when its credit is rich. The bound only saves
+-- requests that would be answered "none", since the engine's subtraction
+-- keeps both answers within the credit.
 function ready(q: Queue): boolean;
 begin
   if qs[q].published > 0 | stage_n[q] > 0 | flight(q) > 0 then return true; endif;
@@ -869,16 +900,15 @@ begin
   return !(asked_before(q) & flags < RICH);
 end;
 
--- The engine compares a request's credit with answers of at most LONGEST
--- words, so more than that is kept as LONGEST.
-procedure ask(q: Queue; reserve: boolean);
-var c: Credit;
+-- A request without follows is compared only with answers of at most LONGEST
+-- words, so more credit than that is kept as LONGEST. One that follows keeps
+-- its whole credit, because the engine takes the last answer off it first.
+procedure ask(q: Queue; follows: boolean);
 begin
-  c := credit[q];
-  if reserve & RESERVE_LONGEST then c := credit[q] - LONGEST; endif;
-  if c > LONGEST then c := LONGEST; endif;
   asks[ask_n].q := q;
-  asks[ask_n].credit := c;
+  asks[ask_n].credit := credit[q];
+  if !follows & credit[q] > LONGEST then asks[ask_n].credit := LONGEST; endif;
+  asks[ask_n].follows := follows;
   ask_n := ask_n + 1;
   pend[pend_n] := q;
   pend_n := pend_n + 1;
@@ -897,6 +927,7 @@ ruleset q: Queue do
   ==>
   begin
     ask(q, asked_before(q));
+    forget_last_answer();
   end;
 end;
 
@@ -925,6 +956,11 @@ begin
     if word.kind = OUT_HEAD then
       if credit[word.q] < word.len + 1 then error "credit below zero at a record header"; endif;
       credit[word.q] := credit[word.q] - (word.len + 1);
+
+      -- Credit short of the smallest answer is kept as 0. It covers no
+      -- record either way, and grants go straight to CREDIT_MAX.
+      if credit[word.q] < SMALLEST then credit[word.q] := 0; endif;
+
       br := BR_SEND;
       br_q := word.q;
       br_len := word.len;
@@ -953,34 +989,39 @@ rule "bridge takes"
 ==>
 begin
   take();
+  forget_last_answer();
 end;
 
--- The bridge issues a request in two cycles, the queue and its reserve from
--- its registers first and the credit a cycle later, and its eligible and rich
+-- The bridge issues a request in two cycles, the queue and follows from its
+-- registers first and the credit a cycle later, and its eligible and rich
 -- flags are a cycle old. A record header taken in the cycle of the choice is
--- charged before the credit is read but after the reserve is decided. A header
--- taken a cycle before the choice has retired its request, but the flags still
--- show the credit before the charge. With ISSUE_SEES_CHARGE the choice sees
--- both, which is the same as taking the header first and asking after.
+-- charged before the credit is read but after follows is decided, so the
+-- engine subtracts that record twice. A header taken a cycle before the choice
+-- has retired its request, but the flags still show the credit before the
+-- charge. With ISSUE_SEES_CHARGE the choice sees both, which is the same as
+-- taking the header first and asking after. Without it a stale choice can only
+-- be answered "none". Choosing another queue than the header's in that cycle
+-- also reaches only what taking and then asking reaches, so it is left out.
 ruleset q: Queue; late: boolean do
   rule "bridge takes a header and asks"
     !ISSUE_SEES_CHARGE & out_n > 0 & !link_cut & br = BR_IDLE & pend_n > 0
-    & out[0].kind = OUT_HEAD & out[0].q = pend[0]
+    & out[0].kind = OUT_HEAD & out[0].q = pend[0] & out[0].q = q
   ==>
   var
     flags: Credit;
     allowed: boolean;
-    reserve: boolean;
+    follows: boolean;
   begin
     flags := credit[q];
     allowed := may_ask(q, flags);
-    reserve := asked_before(q);
+    follows := asked_before(q);
     take();
     if late then
       allowed := may_ask(q, flags);
-      reserve := asked_before(q);
+      follows := asked_before(q);
     endif;
-    if allowed then ask(q, reserve); endif;
+    if allowed then ask(q, follows); endif;
+    forget_last_answer();
   end;
 end;
 
@@ -999,6 +1040,7 @@ begin
   endif;
   link_cut := false;
   normalise();
+  forget_last_answer();
 end;
 
 -- Resets
@@ -1034,13 +1076,7 @@ begin
   if br = BR_SEND then live := 1; else live := 0; endif;
   link_cut := true;
   normalise();
-end;
-
-rule "resets stop"
-  !quiet
-==>
-begin
-  quiet := true;
+  forget_last_answer();
 end;
 
 -- Properties
@@ -1176,8 +1212,57 @@ end;
 invariant "answers in request order"
   in_request_order();
 
+-- A request with follows set waits right behind the answer or request it
+-- follows, which is to its own queue. While that answer is in the record FIFO,
+-- the engine's last answer has its words.
+function follows_own_queue(): boolean;
+var
+  answer: OutWord;
+  found: boolean;
+begin
+  for i := 0 to REQUESTS do
+    if i < ask_n then
+      if asks[i].follows then
+        if i > 0 then
+          if asks[i - 1].q != asks[i].q then return false; endif;
+        else
+          if isundefined(last_queue) | isundefined(last_words) then return false; endif;
+          if last_queue != asks[0].q then return false; endif;
+          found := false;
+          for j := 0 to OUT_DEPTH - 1 do
+            if j < out_n then
+              if out[j].kind != OUT_DATA then
+                answer := out[j];
+                found := true;
+              endif;
+            endif;
+          end;
+          if found then
+            if answer.q != asks[0].q then return false; endif;
+            if answer.kind = OUT_NONE & last_words != 0 then return false; endif;
+            if answer.kind = OUT_HEAD & last_words != answer.len + 1 then return false; endif;
+          endif;
+        endif;
+      endif;
+    endif;
+  end;
+  return true;
+end;
+
+invariant "follows refers to the answer before"
+  follows_own_queue();
+
 liveness "the system can drain"
   !dist_active & cap_n = 0 & !cap_cut & ws = WS_IDLE & wq_n = 0 & rq_n = 0
   & !answering & ask_n = 0 & out_n = 0 & br = BR_IDLE & !link_cut
   & pend_n = 0
   & free_n = PAGES & forall q: Queue do stage_n[q] = 0 end;
+
+-- Kept after the drain property, so that a safety run, which cuts the file
+-- from the property on, has no copy of every state with the resets off.
+rule "resets stop"
+  !quiet
+==>
+begin
+  quiet := true;
+end;

@@ -43,7 +43,9 @@ type
   Unit: 0..MAX_LEN-1;
   Len: 1..MAX_LEN;
   Seq: 0..SEQS-1;
-  Credit: 2..CREDIT_MAX;
+  -- the credit an answer compares, less the last answer's words for a request
+  -- that follows one, so 1 stands for anything short of the smallest answer
+  Credit: 1..CREDIT_MAX;
   Count: 0..UNITS;
   Change: -UNITS..UNITS;
   Amount: -2*UNITS..2*UNITS;

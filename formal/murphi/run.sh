@@ -22,6 +22,10 @@ rumur --version | head -n 1
 check() {
     local name=$1 source=$2 threads=${3:-0}
     local log=$out/$name.log
+
+    # MODEL_THREADS caps the runs that would take every hardware thread
+    [ "$threads" -eq 0 ] && threads=${MODEL_THREADS:-0}
+
     result=""
     figures=""
     if ! rumur -q --deadlock-detection off --threads "$threads" -o "$out/$name.c" "$source" >"$out/$name.gen.log" 2>&1; then
@@ -55,9 +59,11 @@ printf '| Run | Expected | Result | States, rules, time |\n|---|---|---|---|\n' 
 # where a record is longer than the staging buffer. The drain check of the
 # pipeline model with two units of staging takes about ten minutes on one
 # thread, so that run checks safety only and the one-unit run keeps the drain
-# check. The message model with two read requests in flight holds about 27
+# check. The message model with two read requests in flight holds about 28
 # million states, and its drain check does not end within the limit (nor with
-# one request, at over 11 million states), so it checks safety only.
+# one request, at over 11 million states), so it checks safety only. Cutting
+# it at the drain property also drops the rule that turns resets off, which
+# halves its states.
 while read -r name model edit; do
     [ -z "$name" ] && continue
     source=$here/$model.m
@@ -86,18 +92,38 @@ LIST
 # Each counterexample is replayed by turning its fix off. A single thread
 # keeps the search order, and so the first error found, the same every run.
 # An expectation of "pass" marks a fix whose fault can no longer be reached,
-# and that replay checks safety only.
+# and that replay checks safety only. A sed edit after "pass" cuts the model
+# further, to parts that the fault can touch. The replay without
+# ISSUE_SEES_CHARGE leaves out the core reset, which changes no published
+# count and so nothing that the bridge or the answers read. With the core
+# reset it holds about 32 million states and takes 960 s on four threads.
 while read -r model switch threads expected; do
     [ -z "$model" ] && continue
     variant=$out/${model}_no_${switch,,}.m
+    cut=""
+    if [[ $expected == "pass "* ]]; then
+        cut=${expected#pass }
+        expected=pass
+    fi
     edits=(-e "s/^  $switch: true;/  $switch: false;/")
-    [ "$expected" = pass ] && [ "$model" = ring_pipeline ] && edits+=(-e '/^liveness/,$d')
+    [ "$expected" = pass ] && edits+=(-e '/^liveness/,$d')
     sed "${edits[@]}" "$here/$model.m" >"$variant"
     if ! grep -q "^  $switch: true;" "$here/$model.m" || ! grep -q "^  $switch: false;" "$variant"; then
         echo "FAIL $model without $switch: switch not found"
         status=1
         continue
     fi
+
+    if [ -n "$cut" ]; then
+        sed "$cut" "$variant" >"$variant.cut"
+        if cmp -s "$variant" "$variant.cut"; then
+            echo "FAIL $model without $switch: '$cut' changed nothing"
+            status=1
+            continue
+        fi
+        mv "$variant.cut" "$variant"
+    fi
+
     check "$(basename "$variant" .m)" "$variant" "$threads"
     verdict=FAIL
     if [ "$expected" = pass ]; then
@@ -106,8 +132,9 @@ while read -r model switch threads expected; do
         verdict=ok
     fi
     [ $verdict = ok ] || status=1
+    expected=${expected//|/ or }${cut:+, cut by $cut}
     echo "$verdict $model without $switch: $result, expecting '$expected' ($figures)"
-    printf '| %s without %s | %s | %s | %s |\n' "$model" "$switch" "${expected//|/ or }" "$result" "$figures" >>"$summary"
+    printf '| %s without %s | %s | %s | %s |\n' "$model" "$switch" "$expected" "$result" "$figures" >>"$summary"
 done <<'LIST'
 ring_messages PUBLISH_BY_COUNT 1 read-ahead of an (unwritten unit|incomplete record)
 ring_messages ROLLBACK_CHECKS_HEAD 1 every page has exactly one owner
@@ -117,10 +144,10 @@ ring_messages ROLLBACK_PAGE 1 next_page\[ws_page\] within rule "append"
 ring_messages ROOM_COUNTS_FLIGHT 1 staging holds at most its size|staging overrun
 ring_messages BRIDGE_CANCELS_ON_RESET 0 liveness property "the system can drain" violated|answers in request order
 ring_messages REQUEST_LIMIT 1 at most two requests in flight
-ring_messages RESERVE_LONGEST 1 credit below zero at a record header
-ring_messages ISSUE_SEES_CHARGE 1 credit never below zero
+ring_messages ENGINE_SUBTRACTS 1 credit below zero at a record header
+ring_messages ISSUE_SEES_CHARGE 0 pass /^rule "core reset"/,/^end;/d
 ring_messages ROOM_GATE 1 record FIFO overflow
-ring_messages ANSWER_IN_ORDER 1 answers in request order
+ring_messages ANSWER_IN_ORDER 1 answers in request order|read of undefined value in last_words
 ring_pipeline RETURN_REGISTER 1 two free-list writes in one cycle
 ring_pipeline EMPTY_STALL 1 queue emptied under the write side|every page has exactly one owner
 ring_pipeline ROLLBACK_STALL 1 every page has exactly one owner

@@ -298,3 +298,53 @@ The model pushes an answer's words in single steps, so the 16 words that the
 RTL allows for the previous answer still on its way from the staging buffer
 are not modelled. The race with a "none" answer (which only reserves credit
 that is not needed) is not checked.
+
+## A second request to one queue that follows the first
+
+The bridge now marks a second request to a queue whose first is unanswered as
+following it, sends the queue's whole credit, and asks again once the credit is
+rich, which is two of the smallest answers. The engine keeps the words of its
+last answer (the longest after an SDRAM reset) and checks a following
+request's record against the credit less those words. The message model
+follows that before the RTL: `Request` carries `follows`, the engine keeps
+`last_words`, RICH is 2 x SMALLEST, and CREDIT_MAX of 5 holds the longest and
+the smallest answer together. A request that does not follow still carries at
+most the longest answer's credit, which is all that its answer compares, and
+one that follows keeps its whole credit. `last_words` is undefined wherever
+the next request to be answered does not follow, so a read of it there is an
+error, and the new invariant "follows refers to the answer before" ties it to
+the answer ahead of a waiting following request.
+
+The switch RESERVE_LONGEST became ENGINE_SUBTRACTS. Without it the engine
+compares a following record with the whole credit, and the model finds "credit
+below zero at a record header". The counterexample of ISSUE_SEES_CHARGE, a
+choice from flags that miss a charge, sent a reserved credit below zero before.
+With the whole credit sent, such a choice can only be answered "none" or have
+its record taken off twice, so its replay now expects no error. With the core
+reset that replay held about 32 million states and took 960 s on four threads,
+over the 900 s limit, so it runs on every thread with the core reset cut out,
+since a core reset
+changes no published count and so nothing that the bridge or the answers
+read. The rule that stops resets, which only the drain check needs, moved
+below the drain property, so the safety runs that cut at the property leave
+it out and the message model's safety run holds half the states.
+
+`bash formal/murphi/run.sh build/model` (the script behind `make model`), on
+the committed model files, printed "all model runs as expected" in 2,466 s on
+a machine loaded with simulation runs:
+
+| Run | Before (commit d98d0ac) | After |
+|---|---|---|
+| ring_messages | 26,619,608 states, 245 s | 13,807,746 states, 499 s |
+| ring_pipeline | 1,536,242 states, 86 s | 1,549,132 states, 240 s |
+| ring_pipeline, staging of 1 unit, drain | 694,944 states, 292 s | 707,415 states, 374 s |
+| ring_messages without ENGINE_SUBTRACTS (was RESERVE_LONGEST) | error as expected | "credit below zero at a record header", 817,515 states, 61 s |
+| ring_messages without ISSUE_SEES_CHARGE | "credit never below zero" | no error as expected, core reset cut, 4,223,125 states, 85 s |
+| ring_messages without ANSWER_IN_ORDER | "answers in request order" | the same or "read of undefined value in last_words", 3,273 states |
+
+The pipeline model takes the answer's credit as a free input, now from 1 (any
+credit short of the smallest answer after the subtraction) to CREDIT_MAX, so
+it covers the subtraction without modelling it. Not checked: the drain of the
+message model, the ISSUE_SEES_CHARGE replay with core resets, and the 517-word
+default after a reset, which a correct bridge never reaches because a
+following request is always answered after the one it follows.
