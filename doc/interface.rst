@@ -146,9 +146,11 @@ asks the ring engine for the next record of one queue, and the answers come
 back in the order of the requests. Queues that hold a record and whose credit
 covers the smallest record (5 words, the link header and four header words) are
 asked in turn, round robin. A queue is asked a second time while its first
-request is unanswered only when its credit is 1,024 words or more, and that
-request carries the credit less 517 words (the longest record), so the two
-records together never exceed the credit. A record is sent only when
+request is unanswered once its credit covers two of the smallest records (10
+words). That request carries the whole credit and is marked as following the
+first, and the ring engine checks its record against the credit less the words
+of its answer to the first, so the two records together never exceed the
+credit. A record is sent only when
 its queue's credit covers the header word and all its length words, and the
 credit is charged for both when the header word goes out. At every frame
 boundary a waiting response goes before a record. Commands are carried out one

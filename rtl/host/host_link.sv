@@ -38,6 +38,7 @@ module host_link import probe_pkg::*; (
     input  logic              request_ready,
     output logic [2:0]        request_queue,
     output logic [23:0]       request_credit,
+    output logic              request_follows,
     input  logic [7:0]        queue_ready,
 
     input  logic [31:0]       record_data,
@@ -55,7 +56,6 @@ module host_link import probe_pkg::*; (
     localparam int RX_DEPTH        = 16;
     localparam int READ_BURST      = 32;
     localparam int SMALLEST_RECORD = 5;
-    localparam int LONGEST_RECORD  = 517;
 
     // Pin samples. A word moved at the last edge when the sampled rxf_n and
     // rd_n as the chip saw it at that edge (rd_sampled) were both low. The
@@ -335,7 +335,6 @@ module host_link import probe_pkg::*; (
     logic [1:0]  pending;
     logic [2:0]  oldest_queue;
     logic [2:0]  newest_queue;
-    logic        reserve;
     logic        may_issue;
     logic        streaming;
     logic [2:0]  stream_queue;
@@ -355,8 +354,8 @@ module host_link import probe_pkg::*; (
 
     // A queue is asked only when it holds a record and its credit covers the
     // smallest one (the link header and four header words), since any other
-    // request can only be answered "none". A queue with 1,024 words or more
-    // can be asked again while its first request is unanswered.
+    // request can only be answered "none". A queue whose credit covers two
+    // of them can be asked again while its first request is unanswered.
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
             eligible <= '0;
@@ -365,7 +364,8 @@ module host_link import probe_pkg::*; (
             for (int q = 0; q < 8; q++) begin
                 eligible[q] <= queue_ready[q]
                                && (queue_credit[q][23:3] != '0 || queue_credit[q][2:0] >= 3'(SMALLEST_RECORD));
-                rich[q]     <= queue_credit[q][23:10] != '0;
+                rich[q]     <= queue_credit[q][23:4] != '0
+                               || queue_credit[q][3:0] >= 4'(2 * SMALLEST_RECORD);
             end
         end
     end
@@ -425,12 +425,14 @@ module host_link import probe_pkg::*; (
     assign record_due = covered && record_valid && !record_source_reset;
 
     // Requests in flight. A second request to a queue whose first is still
-    // unanswered carries the credit less the longest record, so the two
-    // answers together never exceed the credit. The issue takes two cycles,
-    // the queue first and its credit a cycle later, which keeps the subtract
-    // off the credit select. The eligible and rich flags and the candidate
-    // show a charge three cycles after its record start, so no request goes
-    // out in those cycles.
+    // unanswered is marked as following it, and the ring engine takes the
+    // words of its answer to the first off the credit, so the two answers
+    // together never exceed the credit. The issue takes two cycles, the
+    // queue first and its credit a cycle later. A record start in the later
+    // cycle is charged after the read, and the follows bit stands for it.
+    // The eligible and rich flags and the candidate show a charge three
+    // cycles after its record start, so no request goes out in those cycles,
+    // to avoid one that can only be answered "none".
     logic [1:0] charged;
 
     always_ff @(posedge clk or posedge rst) begin
@@ -446,18 +448,18 @@ module host_link import probe_pkg::*; (
 
     always_ff @(posedge clk or posedge rst) begin
         if (rst) begin
-            request_state  <= REQ_IDLE;
-            request_valid  <= 1'b0;
-            request_queue  <= 3'd7;
-            request_credit <= '0;
-            reserve        <= 1'b0;
+            request_state   <= REQ_IDLE;
+            request_valid   <= 1'b0;
+            request_queue   <= 3'd7;
+            request_credit  <= '0;
+            request_follows <= 1'b0;
         end else begin
             case (request_state)
                 REQ_IDLE: begin
                     if (may_issue) begin
-                        request_queue <= candidate;
-                        reserve       <= pending == 2'd1 && oldest_queue == candidate;
-                        request_state <= REQ_CREDIT;
+                        request_queue   <= candidate;
+                        request_follows <= pending == 2'd1 && oldest_queue == candidate;
+                        request_state   <= REQ_CREDIT;
                     end
                 end
                 REQ_CREDIT: begin
@@ -465,8 +467,7 @@ module host_link import probe_pkg::*; (
                         request_state <= REQ_IDLE;
                     end else begin
                         request_valid  <= 1'b1;
-                        request_credit <= queue_credit[request_queue]
-                                          - (reserve ? 24'(LONGEST_RECORD) : 24'd0);
+                        request_credit <= queue_credit[request_queue];
                         request_state  <= REQ_ISSUE;
                     end
                 end

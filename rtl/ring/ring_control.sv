@@ -22,6 +22,7 @@ module ring_control import probe_pkg::*; #(
     input  logic                  request_valid,
     input  logic [2:0]            request_queue,
     input  logic [23:0]           request_credit,
+    input  logic                  request_follows,
     output logic                  request_take,
 
     // Answers to the record FIFO
@@ -256,6 +257,7 @@ module ring_control import probe_pkg::*; #(
     logic [2:0]           request_q;
     logic [7:0]           request_hot;
     logic [24:0]          request_room;
+    logic [14:0]          follow_cut;
     logic [STAGE_BITS-1:0] as_head;
     offset_t              as_len;
     offset_t              as_left;
@@ -799,6 +801,12 @@ module ring_control import probe_pkg::*; #(
     end
 
     // Answers
+    // A request that follows another to its queue is checked against its credit less our answer
+    // to that one (follow_cut holds that answer's words plus the 5 of the smallest record). The
+    // two answers then fit in the credit together. After a reset our last answer is unknown and
+    // the longest is assumed.
+    localparam int LONGEST_ANSWER = 517;
+
     // A request with nothing staged, nothing promised and nothing published gets "none". Otherwise
     // the length in word 0 of the staged record is checked against the credit, and the record
     // streams out of the staging buffer. The block RAM reads the head of the requested queue every
@@ -887,6 +895,7 @@ module ring_control import probe_pkg::*; #(
             request_q    <= '0;
             request_hot  <= 8'd1;
             request_room <= '0;
+            follow_cut   <= 15'(LONGEST_ANSWER + 5);
             as_head      <= '0;
             as_len       <= '0;
             as_left      <= '0;
@@ -903,11 +912,15 @@ module ring_control import probe_pkg::*; #(
                 request_held <= 1'b1;
                 request_q    <= request_queue;
                 request_hot  <= 8'd1 << request_queue;
-                request_room <= 25'(request_credit) - 25'd5;
+                request_room <= 25'(request_credit) - 25'(request_follows ? follow_cut : 15'd5);
                 as_head      <= st_head[request_queue];
             end else if (req_none || req_commit) begin
                 request_held <= 1'b0;
             end
+            if (req_commit)
+                follow_cut <= 15'(as_len) + 15'd6;
+            else if (req_none)
+                follow_cut <= 15'd5;
             if (stage_pop)
                 as_head <= as_head + 1'b1;
 

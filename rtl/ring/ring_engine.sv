@@ -51,6 +51,7 @@ module ring_engine import probe_pkg::*; #(
     output logic              request_ready,
     input  logic [2:0]        request_queue,
     input  logic [23:0]       request_credit,
+    input  logic              request_follows,
     output logic [7:0]        queue_ready,
     output logic [31:0]       record_data,
     output logic              record_valid,
@@ -115,14 +116,14 @@ module ring_engine import probe_pkg::*; #(
     );
 
     // Request FIFO, bridge_clk to sdram_clk
-    logic [26:0] request_head;
+    logic [27:0] request_head;
     logic        request_head_valid;
     logic        request_take;
     logic        request_full;
 
-    async_fifo #(.WIDTH(27), .ADDR_W(2)) request_fifo (
+    async_fifo #(.WIDTH(28), .ADDR_W(2)) request_fifo (
         .wr_clk(bridge_clk), .wr_rst(bridge_rst), .wr_en(request_valid),
-        .wr_data({request_queue, request_credit}),
+        .wr_data({request_follows, request_queue, request_credit}),
         .wr_full(request_full), .wr_level(), .wr_in_reset(),
         .rd_clk(sdram_clk), .rd_rst(sdram_rst), .rd_en(request_take), .rd_data(request_head),
         .rd_valid(request_head_valid), .rd_in_reset()
@@ -222,7 +223,8 @@ module ring_engine import probe_pkg::*; #(
         .capture_word(capture_word), .capture_valid(capture_word_valid),
         .capture_take(capture_take), .capture_cut(capture_cut), .capture_bad(capture_bad),
         .request_valid(request_head_valid), .request_queue(request_head[26:24]),
-        .request_credit(request_head[23:0]), .request_take(request_take),
+        .request_credit(request_head[23:0]), .request_follows(request_head[27]),
+        .request_take(request_take),
         .answer_push(answer_push), .answer_word(answer_word), .answer_full(answer_full),
         .answer_room(answer_room),
         .write_valid(write_valid), .write_ready(write_ready), .write_addr(write_addr),

@@ -425,6 +425,7 @@ module probe_top (
     logic        request_ready;
     logic [2:0]  request_queue;
     logic [23:0] request_credit;
+    logic        request_follows;
     logic [7:0]  queue_ready;
     logic [31:0] record_data;
     logic        record_valid;
@@ -479,6 +480,7 @@ module probe_top (
         .request_ready       (request_ready),
         .request_queue       (request_queue),
         .request_credit      (request_credit),
+        .request_follows     (request_follows),
         .queue_ready         (queue_ready),
         .record_data         (record_data),
         .record_valid        (record_valid),
@@ -572,6 +574,7 @@ module probe_top (
         .request_ready       (request_ready),
         .request_queue       (request_queue),
         .request_credit      (request_credit),
+        .request_follows     (request_follows),
         .queue_ready         (queue_ready),
         .record_data         (record_data),
         .record_valid        (record_valid),

@@ -72,6 +72,7 @@ module tb_full;
     logic        request_valid, request_ready;
     logic [2:0]  request_queue;
     logic [23:0] request_credit;
+    logic        request_follows;
     logic [7:0]  queue_ready;
     logic [31:0] record_data;
     logic        record_valid, record_ready, record_last, record_source_reset;
@@ -93,8 +94,8 @@ module tb_full;
         .rd_valid, .rd_ready, .rd_addr, .rd_tag, .rd_data_valid, .rd_data, .rd_data_tag,
         .init_done,
         .bridge_clk, .bridge_rst(config_rst), .request_valid, .request_ready, .request_queue,
-        .request_credit, .queue_ready, .record_data, .record_valid, .record_ready, .record_last,
-        .record_source_reset
+        .request_credit, .request_follows, .queue_ready, .record_data, .record_valid, .record_ready,
+        .record_last, .record_source_reset
     );
 
     logic        ram_clk, ram_cke, ram_cs_n, ram_ras_n, ram_cas_n, ram_we_n, ram_dqm;
@@ -137,7 +138,7 @@ module tb_full;
         .active_bank(), .core_bank(1'b0), .bank_idle(2'b11),
         .pair_enable(), .watchdog_kick(), .watchdog_timeout(), .fault_status(8'h00),
         .relay_state(4'h0), .phy_reset_n(),
-        .request_valid, .request_ready, .request_queue, .request_credit, .queue_ready,
+        .request_valid, .request_ready, .request_queue, .request_credit, .request_follows, .queue_ready,
         .record_data, .record_valid, .record_last, .record_ready, .record_source_reset,
         .queue_credit(),
         .core_clk, .core_rst,

@@ -50,6 +50,7 @@ module host_block_tb;
     logic             request_ready = 1'b0;
     logic [2:0]       request_queue;
     logic [23:0]      request_credit;
+    logic             request_follows;
     logic [7:0]       queue_ready = 8'hFF;
     logic [31:0]      record_data = '0;
     logic             record_valid = 1'b0;
@@ -690,10 +691,13 @@ module host_block_tb;
     // Ring engine stub, bridge side. Records wait per queue. Requests are
     // held in order, and each is answered answer_delay cycles after it was
     // taken but never ahead of an earlier one, with "none" or the oldest record
-    // when the request's credit covers it. The answer words come with random
-    // gaps. A request stays in flight until the link takes the first word of
-    // its answer. An SDRAM reset flushes the answers and the requests and
-    // empties every queue.
+    // when the request's credit covers it. A request with request_follows set
+    // has the words of the answer before it taken off its credit first, as the
+    // ring engine does: a record and its link header, 0 for "none", and the
+    // longest answer (517) while none has been given since a reset. The answer
+    // words come with random gaps. A request stays in flight until the link
+    // takes the first word of its answer. An SDRAM reset flushes the answers
+    // and the requests and empties every queue.
     typedef struct {
         int id;
         int length;
@@ -702,8 +706,14 @@ module host_block_tb;
     typedef struct {
         logic [2:0]  queue;
         logic [23:0] credit;
+        logic        follows;
         longint      due;
     } request_t;
+
+    typedef struct {
+        logic [2:0] queue;
+        longint     cycle;
+    } answered_t;
 
     stored_t     ring_store [8][$];
     request_t    asked [$];
@@ -736,21 +746,51 @@ module host_block_tb;
     logic        flush_seen = 1'b0;
     int          flushed_requests = 0;
 
-    // Bounds of the request rule. +wrong_model=N gives bound N a deliberately
-    // wrong value: 1 in flight, 518 words reserved, 1,025 words to ask a queue
-    // twice, one word short on every grant, and the requests in flight before a
-    // record FIFO reset still counted after it.
+    // Words of the last answer, the words answered and not yet started per
+    // queue, the queue credits of the last two cycles, and the requests
+    // answered lately with the cycle their answer was taken
+    int          last_answer_words = 517;
+    int          unstarted_words [8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    logic [7:0][23:0] credit_before;
+    logic [7:0][23:0] credit_before2;
+    logic        valid_before = 1'b0;
+    answered_t   answered_lately [$];
+    int          follower_nones = 0;
+    int          follows_either = 0;
+
+    // Bounds of the request rule. +wrong_model=N gives rule N a deliberately
+    // wrong value in the ring model or the checks:
+    //   1  one request in flight
+    //   2  a following request answered against its credit alone
+    //   3  11 words of credit to ask a queue again
+    //   4  one word short on every grant
+    //   5  the requests in flight before a record FIFO reset still counted
+    //   6  a record's last answer taken without its link header word
+    //   7  a following request expected to carry its credit less 517 words
+    //   8  request_follows expected with any request unanswered, whatever
+    //      its queue
+    // +corrupt=rich holds the link's rich flags low, and +corrupt=follows
+    // holds request_follows low.
     int          wrong_model = 0;
+    string       corrupt = "";
     int          flight_limit = 2;
-    int          longest_record = 517;
-    int          rich_credit = 1024;
+    int          rich_credit = 10;
 
     initial begin
         void'($value$plusargs("wrong_model=%d", wrong_model));
+        void'($value$plusargs("corrupt=%s", corrupt));
         if (wrong_model == 1) flight_limit = 1;
-        if (wrong_model == 2) longest_record = 518;
-        if (wrong_model == 3) rich_credit = 1025;
+        if (wrong_model == 3) rich_credit = 11;
+        if (corrupt == "rich")
+            force dut.link.rich = '0;
+        else if (corrupt == "follows")
+            force dut.link.request_follows = 1'b0;
+        else if (corrupt != "")
+            $fatal(1, "host_block_tb: unknown fault %s", corrupt);
     end
+
+    // Cycles beyond answer_delay between record starts with one request at a time
+    localparam int SINGLE_REQUEST_SLACK = 8;
 
     string event_log [$];
 
@@ -787,9 +827,13 @@ module host_block_tb;
             answer.delete();
             asked.delete();
             in_flight.delete();
+            answered_lately.delete();
             flush_seen       = 1'b1;
-            for (int q = 0; q < 8; q++)
+            last_answer_words = 517;
+            for (int q = 0; q < 8; q++) begin
                 ring_store[q].delete();
+                unstarted_words[q] = 0;
+            end
             request_ready <= 1'b0;
             record_valid  <= 1'b0;
             record_last   <= 1'b0;
@@ -812,9 +856,13 @@ module host_block_tb;
                 logic [32:0] w;
                 w = answer.pop_front();
                 words_taken++;
-                if (answer_start)
-                    void'(in_flight.pop_front());
+                if (answer_start) begin
+                    answered_lately.push_back('{queue: in_flight.pop_front(), cycle: bridge_cycle});
+                    if (answered_lately.size() > 4)
+                        void'(answered_lately.pop_front());
+                end
                 if (answer_start && w[31:28] == 4'h5) begin
+                    unstarted_words[w[26:24]] -= int'(w[15:0]) + 1;
                     delivering = int'(answer[0][27:16]);
                     committed[w[26:24]].push_back(delivering);
                     record_queue_order.push_back(int'(w[26:24]));
@@ -829,8 +877,54 @@ module host_block_tb;
                 end
             end
 
-            // Each earlier request to the same queue still unanswered must be
-            // covered by 517 words of the queue's credit
+            // A request as the link raises it. Its credit is what the queue
+            // held in the choice cycle, the credit read cycle or just after it
+            // (a record start in the read cycle is already charged there), and
+            // never less. request_follows is set when the one request
+            // unanswered at the choice, two cycles before, is to the same
+            // queue, and such a request needs rich credit. An answer taken in
+            // the choice cycle itself lets request_follows go either way,
+            // since both are safe.
+            if (request_valid && !valid_before) begin
+                logic   must_follow;
+                logic   may_follow;
+                longint sent;
+                must_follow = 1'b0;
+                may_follow  = 1'b0;
+                foreach (in_flight[i])
+                    if (in_flight[i] == request_queue || wrong_model == 8)
+                        must_follow = 1'b1;
+                foreach (answered_lately[i])
+                    if (answered_lately[i].queue == request_queue || wrong_model == 8) begin
+                        if (answered_lately[i].cycle >= bridge_cycle)
+                            must_follow = 1'b1;
+                        else if (answered_lately[i].cycle == bridge_cycle - 1)
+                            may_follow = 1'b1;
+                    end
+                may_follow |= must_follow;
+                follows_either += int'(may_follow && !must_follow);
+                if (must_follow != request_follows && !(may_follow && request_follows)) begin
+                    $display("%t: request for queue %0d with request_follows %0b, %0d requests unanswered (queues %p)",
+                             $time, request_queue, request_follows, in_flight.size(), in_flight);
+                    errors++;
+                end
+
+                sent = longint'(request_credit) + (wrong_model == 7 && request_follows ? 517 : 0);
+                if (request_credit < 24'd5
+                        || !(sent inside {longint'(credit_before2[request_queue]), longint'(credit_before[request_queue]),
+                                          longint'(queue_credit[request_queue])})) begin
+                    $display("%t: request for queue %0d carries credit %0d, the queue held %0d, %0d and %0d",
+                             $time, request_queue, request_credit, credit_before2[request_queue],
+                             credit_before[request_queue], queue_credit[request_queue]);
+                    errors++;
+                end
+                if ((must_follow || request_follows) && request_credit < 24'(rich_credit)) begin
+                    $display("%t: queue %0d asked again with its first request unanswered and %0d words of credit",
+                             $time, request_queue, request_credit);
+                    errors++;
+                end
+            end
+
             if (request_taken) begin
                 int earlier;
                 requests++;
@@ -841,17 +935,6 @@ module host_block_tb;
                     $display("%t: request for queue %0d with %0d already in flight (queues %p), %0d words waiting",
                              $time, request_queue, in_flight.size(), in_flight, answer.size());
                     $display("    last events: %p", event_log);
-                    errors++;
-                end
-                if (earlier > 0 && queue_credit[request_queue] < 24'(rich_credit)) begin
-                    $display("%t: queue %0d asked again with its first request unanswered and %0d words of credit",
-                             $time, request_queue, queue_credit[request_queue]);
-                    errors++;
-                end
-                if (request_credit < 24'd5 || longint'(request_credit) + longint'(earlier * longest_record)
-                                              > longint'(queue_credit[request_queue])) begin
-                    $display("%t: request for queue %0d carries credit %0d, the queue holds %0d with %0d earlier requests unanswered",
-                             $time, request_queue, request_credit, queue_credit[request_queue], earlier);
                     errors++;
                 end
                 if (in_flight.size() == 1) begin
@@ -867,25 +950,43 @@ module host_block_tb;
                     turnarounds++;
                     last_word_at = -1;
                 end
-                note($sformatf("request q%0d credit %0d, %0d in flight", request_queue, request_credit,
-                               in_flight.size()));
+                note($sformatf("request q%0d credit %0d%s, %0d in flight", request_queue, request_credit,
+                               request_follows ? " following" : "", in_flight.size()));
                 in_flight.push_back(request_queue);
                 if (in_flight.size() > most_in_flight)
                     most_in_flight = in_flight.size();
-                asked.push_back('{queue: request_queue, credit: request_credit,
+                asked.push_back('{queue: request_queue, credit: request_credit, follows: request_follows,
                                   due: bridge_cycle + answer_delay + $urandom_range(answer_spread)});
             end
 
-            // Answers in request order
+            // Answers in request order. A record must also fit the credit the
+            // link holds for its queue less the answers to it not yet started,
+            // or it would wait at the head of the record FIFO and stop every
+            // queue behind it.
             while (asked.size() > 0 && bridge_cycle > asked[0].due) begin
                 request_t request;
+                longint   room;
                 request = asked.pop_front();
-                if (ring_store[request.queue].size() == 0
-                        || 24'(ring_store[request.queue][0].length + 1) > request.credit) begin
+                room = longint'(request.credit);
+                if (request.follows && wrong_model != 2)
+                    room -= last_answer_words;
+                if (ring_store[request.queue].size() == 0 || ring_store[request.queue][0].length + 1 > room) begin
+                    if (ring_store[request.queue].size() != 0
+                            && ring_store[request.queue][0].length + 1 <= longint'(request.credit))
+                        follower_nones++;
                     answer.push_back({1'b1, 4'hE, 1'b0, request.queue, 24'h0});
+                    last_answer_words = 0;
                 end else begin
                     stored_t r;
                     r = ring_store[request.queue].pop_front();
+                    if (r.length + 1 > longint'(queue_credit[request.queue]) - unstarted_words[request.queue]) begin
+                        $display("%t: answer of %0d words to queue %0d, whose credit is %0d with %0d words answered ahead",
+                                 $time, r.length + 1, request.queue, queue_credit[request.queue],
+                                 unstarted_words[request.queue]);
+                        errors++;
+                    end
+                    unstarted_words[request.queue] += r.length + 1;
+                    last_answer_words = wrong_model == 6 ? r.length : r.length + 1;
                     answer.push_back({1'b0, 4'h5, 1'b0, request.queue, 8'h00, 16'(r.length)});
                     for (int i = 0; i < r.length; i++)
                         answer.push_back({i == r.length - 1, 4'(request.queue), 12'(r.id), 16'(i)});
@@ -903,6 +1004,10 @@ module host_block_tb;
                 record_last  <= 1'b0;
             end
         end
+
+        credit_before2 = credit_before;
+        credit_before  = queue_credit;
+        valid_before   = request_valid;
     end
 
     // Credit the host has granted, less what records have charged
@@ -1234,6 +1339,7 @@ module host_block_tb;
         begin
             int first;
             int pairs;
+            int windows [2] = '{200, 1000};
 
             // One queue with the most credit it can hold
             queue_ready = 8'b0000_0100;
@@ -1243,7 +1349,7 @@ module host_block_tb;
             check(accepted_records + aborted_records == first + 24, "every record of a queue asked twice delivered");
             check(same_queue_pairs_of[2] > 0, "two requests in flight to one queue");
 
-            // Two queues under 1,024 words each
+            // Two queues at once
             queue_ready = 8'b0000_1010;
             first = accepted_records + aborted_records;
             pairs = two_queue_pairs;
@@ -1254,39 +1360,67 @@ module host_block_tb;
             wait_records(first + 24, 50000);
             check(accepted_records + aborted_records == first + 24, "every record of two queues delivered");
             check(two_queue_pairs > pairs, "two requests in flight to different queues");
-            check(same_queue_pairs_of[1] == 0 && same_queue_pairs_of[3] == 0,
-                  "queues under 1,024 words asked once at a time");
 
-            // Exactly 1,024 words allow one second request, and the first
-            // charge takes the queue under the bound
+            // Exactly 10 words allow one second request, and two records of
+            // 5 words with the link header fit them together
             queue_ready = 8'b0010_0000;
             first = accepted_records + aborted_records;
-            stock(3'd5, 6, 4);
-            grant(3'd5, 1024);
-            wait_records(first + 6, 50000);
-            check(accepted_records + aborted_records == first + 6, "every record of a queue with 1,024 words delivered");
-            check(same_queue_pairs_of[5] == 1, $sformatf("a queue with 1,024 words asked twice once, seen %0d times",
+            stock(3'd5, 2, 4);
+            grant(3'd5, 10);
+            wait_records(first + 2, 50000);
+            wait_bridge(20);
+            check(accepted_records + aborted_records == first + 2 && queue_credit[5] == 24'd0,
+                  "two records of 5 words sent against 10 words of credit");
+            check(same_queue_pairs_of[5] == 1, $sformatf("a queue with 10 words asked twice once, seen %0d times",
                                                          same_queue_pairs_of[5]));
 
+            // Records of 5 and 6 words with the link header against 10 words.
+            // The second request follows the first, and the 5 words that
+            // remain after the first answer do not cover the second record,
+            // so it waits for one more word.
+            first = accepted_records + aborted_records;
+            pairs = follower_nones;
+            stock(3'd5, 1, 4);
+            stock(3'd5, 1, 5);
+            grant(3'd5, 10);
+            wait_records(first + 1, 50000);
+            wait_bridge(2000);
+            check(accepted_records + aborted_records == first + 1 && ring_store[5].size() == 1
+                  && follower_nones > pairs, "a record of 6 words held after one of 5 against 10 words");
+            grant(3'd5, 1);
+            wait_records(first + 2, 50000);
+            wait_bridge(20);
+            check(accepted_records + aborted_records == first + 2 && queue_credit[5] == 24'd0,
+                  "the record of 6 words sent once credit covers both");
+
+            // 9 words ask once at a time
             queue_ready = 8'b0000_0001;
             first = accepted_records + aborted_records;
-            stock(3'd0, 6, 4);
-            grant(3'd0, 1023);
-            wait_records(first + 6, 50000);
-            check(accepted_records + aborted_records == first + 6, "every record of a queue with 1,023 words delivered");
-            check(same_queue_pairs_of[0] == 0, "a queue with 1,023 words asked once at a time");
+            stock(3'd0, 2, 4);
+            grant(3'd0, 9);
+            wait_records(first + 1, 50000);
+            wait_bridge(2000);
+            check(accepted_records + aborted_records == first + 1 && queue_credit[0] == 24'd4,
+                  "one record of 5 words sent against 9 words of credit");
+            grant(3'd0, 1);
+            wait_records(first + 2, 50000);
+            wait_bridge(20);
+            check(accepted_records + aborted_records == first + 2, "the second record sent after one more word");
+            check(same_queue_pairs_of[0] == 0, "a queue with 9 words asked once at a time");
 
             // Two of the longest records (516 words) against 1,024 words. The
-            // second request carries 507 words, so the second record waits for
-            // more credit however the first answer is charged.
+            // second request follows the first, and the 517 words of the first
+            // answer leave 507, so the second record waits for more credit.
             queue_ready = 8'b1000_0000;
             first = accepted_records + aborted_records;
+            pairs = follower_nones;
             stock(3'd7, 2, 516);
             grant(3'd7, 1024);
             wait_records(first + 1, 50000);
             wait_bridge(2000);
             check(accepted_records + aborted_records == first + 1 && ring_store[7].size() == 1,
                   "the second longest record held with 507 words of credit");
+            check(follower_nones > pairs, "the second longest record answered none while it follows the first");
             grant(3'd7, 10);
             wait_records(first + 2, 50000);
             wait_bridge(20);
@@ -1315,10 +1449,56 @@ module host_block_tb;
             wait_records(first + 12, 50000);
             check(accepted_records + aborted_records == first + 12, "records after the reset delivered");
             check(most_in_flight == 2, "two requests in flight again after the reset");
-            queue_ready = 8'hFF;
+
+            // Credit windows on one queue of records of 4 words (5 with the
+            // link header). The host grants half the window whenever its own
+            // count of the queue's credit falls to half or less. With one
+            // request at a time, record starts are at least answer_delay + 8
+            // cycles apart: 3 of the charge guard, 2 to issue, 1 before the
+            // ring model answers, 1 to offer the header and 1 for the link's
+            // cover check. Two requests in flight halve that to about 35
+            // cycles at an answer_delay of 60, so we require the average over
+            // the last 360 of 400 records to stay under 60 % of the
+            // one-request spacing, which one request at a time cannot meet.
+            rx_pause_percent = 0;
+            tx_pause_percent = 0;
+            ready_percent    = 100;
+            queue_ready      = 8'b0001_0000;
+            foreach (windows[w]) begin
+                int  first_index;
+                int  waited;
+                real spacing;
+                first       = accepted_records + aborted_records;
+                pairs       = same_queue_pairs_of[4];
+                first_index = record_cycles.size();
+                stock(3'd4, 400, 4);
+                waited = 0;
+                while (accepted_records + aborted_records < first + 400 && waited < 200000) begin
+                    if (expected_credit[4] <= longint'(windows[w] / 2))
+                        grant(3'd4, windows[w] / 2);
+                    wait_bridge(1);
+                    waited++;
+                end
+                check(accepted_records + aborted_records == first + 400,
+                      $sformatf("every record of the %0d-word window delivered", windows[w]));
+                spacing = 1.0e9;
+                if (record_cycles.size() >= first_index + 400)
+                    spacing = real'(record_cycles[first_index + 399] - record_cycles[first_index + 40]) / 359.0;
+                $display("credit window of %0d words: %0d requests to queue 4 with one unanswered, %0.1f cycles per record against %0.1f with one request at a time",
+                         windows[w], same_queue_pairs_of[4] - pairs, spacing, real'(answer_delay + SINGLE_REQUEST_SLACK));
+                check(same_queue_pairs_of[4] > pairs,
+                      $sformatf("two requests in flight to one queue in a %0d-word window", windows[w]));
+                check(spacing < 0.6 * real'(answer_delay + SINGLE_REQUEST_SLACK),
+                      $sformatf("records leave at two requests in flight in a %0d-word window", windows[w]));
+            end
+            rx_pause_percent = 20;
+            tx_pause_percent = 20;
+            ready_percent    = 70;
+            queue_ready      = 8'hFF;
         end
         answer_delay = 12;
-        $display("requests in flight: %0d pairs to one queue, %0d to two queues", same_queue_pairs, two_queue_pairs);
+        $display("requests in flight: %0d pairs to one queue, %0d to two queues, %0d following requests answered none for want of credit, %0d chosen as an answer was taken",
+                 same_queue_pairs, two_queue_pairs, follower_nones, follows_either);
 
         // Core registers
         read(24'h000100);

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Host-side unit testbenches: tb/unit/host/run.sh [+wrong=N] [+debug=N]
+# Host-side unit testbenches: tb/unit/host/run.sh [+wrong=N] [+wrong_model=N] [+corrupt=rich|follows] [+debug=N]
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=${HOST_TB_OUT:-$root/build/host/tb}

@@ -69,6 +69,7 @@ module safety_tb;
     logic             request_valid;
     logic [2:0]       request_queue;
     logic [23:0]      request_credit;
+    logic             request_follows;
     logic             ring_cross_req;
     logic             ring_cross_we;
     logic [23:0]      ring_cross_addr;
@@ -90,6 +91,7 @@ module safety_tb;
         .rx_in_reset({8{config_rst}}), .pll_locked, .active_bank,
         .core_bank(1'b0), .bank_idle(2'b10), .pair_enable, .watchdog_kick, .watchdog_timeout,
         .fault_status, .relay_state, .phy_reset_n, .request_valid, .request_ready(1'b0), .request_queue, .request_credit,
+        .request_follows,
         .record_data(32'h0), .record_valid(1'b0), .record_last(1'b0), .record_ready,
         .record_source_reset(config_rst), .queue_credit, .core_clk, .core_rst(config_rst),
         .classifier_req, .classifier_rsp('0), .time_req, .time_rsp('0),

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock|late_lock|next|room|pop|flush|release|settle|idle|answer_room] [--test=CASE] [--rate-only] [--real]
+# Ring engine unit testbench: run.sh [--corrupt=stall|return|publish|lock|late_lock|next|room|pop|flush|release|settle|idle|answer_room|follows] [--test=CASE] [--rate-only] [--real]
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)

@@ -56,6 +56,7 @@ module tb_ring;
     logic          request_ready;
     logic [2:0]    request_queue;
     logic [23:0]   request_credit;
+    logic          request_follows;
     logic [7:0]    queue_ready;
     logic [31:0]   record_data;
     logic          record_valid;
@@ -412,12 +413,16 @@ module tb_ring;
     bit          delivered_serial [int unsigned];
 
     // Two-request bridge for case_two. Up to two requests are unanswered at a
-    // time and their answers are read in request order. A queue with a
-    // request unanswered is asked again only with 1,024 words of credit, and
-    // that request carries 517 words less.
+    // time and their answers are read in request order. Every request carries
+    // its queue's whole credit. A queue with a request unanswered is asked
+    // again only with 10 words of credit, and that request has
+    // request_follows set, so the engine takes its answer to the first off
+    // the credit. The answers to a following request and to the one before
+    // it must fit that credit together.
     typedef struct {
         int     queue;
         longint credit;
+        bit     follows;
     } ask_t;
 
     bit     bridge_pipelined = 0;
@@ -427,19 +432,32 @@ module tb_ring;
     int     most_asks = 0;
     int     same_queue_asks = 0;
     int     two_queue_asks = 0;
+    longint last_answer_words = 0;
+    int     following_records = 0;
+    int     following_cuts = 0;
 
     task automatic take_header(input ask_t ask);
+        longint words;
         bridge_q = ask.queue;
+        words    = 0;
         if (record_data[31:28] == 4'hE) begin
             if (record_data[26:24] != 3'(bridge_q) || !record_last)
                 fail($sformatf("bad none word %h", record_data));
             none_count[bridge_q]++;
+            if (ask.follows && pending[bridge_q].size() != 0
+                && longint'(words_of(record_bytes_of[pending[bridge_q][0]])) + 1 <= ask.credit)
+                following_cuts++;
         end else if (record_data[31:28] == 4'h5 && !record_last) begin
             bridge_length = int'(record_data[15:0]);
+            words         = longint'(bridge_length) + 1;
             if (record_data[26:24] != 3'(bridge_q))
                 fail($sformatf("record header %h for another queue", record_data));
-            if (longint'(bridge_length) + 1 > ask.credit)
+            if (words > ask.credit)
                 fail($sformatf("record of %0d words against credit %0d", bridge_length, ask.credit));
+            if (ask.follows && last_answer_words + words > ask.credit)
+                fail($sformatf("answers of %0d and %0d words to queue %0d against the following request's credit %0d",
+                               last_answer_words, words, bridge_q, ask.credit));
+            following_records += int'(ask.follows);
             credit[bridge_q] -= bridge_length + 1;
             if (pending[bridge_q].size() == 0) begin
                 fail($sformatf("record on queue %0d with nothing appended", bridge_q));
@@ -454,6 +472,7 @@ module tb_ring;
         end else begin
             fail($sformatf("unexpected answer word %h", record_data));
         end
+        last_answer_words = words;
     endtask
 
     task automatic take_word();
@@ -483,6 +502,7 @@ module tb_ring;
             request_valid <= 1'b0;
             request_queue <= '0;
             request_credit <= '0;
+            request_follows <= 1'b0;
             record_ready  <= 1'b0;
         end else if (record_source_reset) begin
             if (record_valid)
@@ -534,17 +554,20 @@ module tb_ring;
                 for (int k = 0; k < 8; k++) begin
                     int     q;
                     longint allowed;
+                    bit     follows;
                     q = (bridge_next + k) % 8;
                     allowed = credit[q] > 64'hFFFFFF ? 64'hFFFFFF : credit[q];
+                    follows = 0;
                     foreach (asks[i])
                         if (asks[i].queue == q)
-                            allowed = credit[q] >= 1024 ? allowed - 517 : 0;
-                    if (allowed > 0) begin
-                        asking         = '{queue: q, credit: allowed};
-                        request_valid  <= 1'b1;
-                        request_queue  <= 3'(q);
-                        request_credit <= 24'(allowed);
-                        bridge_next    = (q + 1) % 8;
+                            follows = 1;
+                    if (allowed > 0 && (!follows || allowed >= 10)) begin
+                        asking          = '{queue: q, credit: allowed, follows: follows};
+                        request_valid   <= 1'b1;
+                        request_queue   <= 3'(q);
+                        request_credit  <= 24'(allowed);
+                        request_follows <= follows && corrupt != "follows";
+                        bridge_next     = (q + 1) % 8;
                         break;
                     end
                 end
@@ -563,6 +586,7 @@ module tb_ring;
                             request_valid     <= 1'b1;
                             request_queue     <= 3'(q);
                             request_credit    <= 24'(bridge_credit_sent);
+                            request_follows   <= 1'b0;
                             bridge_state      <= B_REQUEST;
                             bridge_next        = (q + 1) % 8;
                             break;
@@ -1540,7 +1564,8 @@ module tb_ring;
     // records are the longest (2,047 bytes, 516 words and the link header), so
     // two answers do not fit the record FIFO's 1,024 words together and the
     // second must wait for room. Queue 2 is asked twice while queues 0 and 1
-    // alternate.
+    // alternate, and queue 3 then runs on a tight credit, where a following
+    // request's answer depends on the one before it.
     task automatic case_two();
         int unsigned last;
         int          first;
@@ -1575,16 +1600,44 @@ module tb_ring;
             credit[q] = 0;
         while (asks.size() != 0 || pipe_streaming || request_valid)
             @(posedge bridge_clk);
+
+        // Tight credit on queue 3: records of 517, 517, 5 and 27 words with
+        // the link header, in turn, and 540 words more whenever the credit
+        // falls under 540. A following request then often finds its credit
+        // covering its record alone but not after the answer before it.
+        for (int i = 0; i < 24; i++) begin
+            last = send(3, i % 4 < 2 ? 2047 : i % 4 == 2 ? 0 : 88);
+            records++;
+        end
+        while (!source_idle())
+            @(posedge sdram_clk);
+        sdram_cycles(2000);
+        bridge_ready_percent = 50;
+        fork
+            while (!delivered_serial.exists(last)) begin
+                @(negedge bridge_clk);
+                if (credit[3] < 540)
+                    credit[3] += 540;
+            end
+            wait_delivered(last, 400000);
+        join
+        credit[3] = 0;
+        while (asks.size() != 0 || pipe_streaming || request_valid)
+            @(posedge bridge_clk);
         bridge_pipelined     = 0;
         bridge_ready_percent = 100;
         $display("two: %0d records delivered, most in flight %0d, %0d second requests to one queue and %0d to another, record FIFO at most %0d of 1024 words, %0d sdram cycles of requests held for room",
                  delivered - first, most_asks, same_queue_asks, two_queue_asks, most_answer_level, room_holds);
+        $display("two: %0d following requests answered with a record, %0d answered none although their credit alone covered the record",
+                 following_records, following_cuts);
         if (delivered - first != records)
             fail($sformatf("two: %0d of %0d records delivered", delivered - first, records));
         if (most_asks != 2 || same_queue_asks == 0 || two_queue_asks == 0)
             fail("two: two requests never in flight to one queue and to two queues");
         if (room_holds == 0 || most_answer_level <= 517)
             fail("two: the record FIFO never held a whole answer with a request waiting for room");
+        if (following_records == 0 || following_cuts == 0)
+            fail("two: following requests never answered both ways");
         drain();
         check_idle("two requests in flight");
     endtask
@@ -1646,7 +1699,7 @@ module tb_ring;
         if (corrupt != "" && corrupt != "stall" && corrupt != "return" && corrupt != "publish"
             && corrupt != "lock" && corrupt != "late_lock" && corrupt != "next" && corrupt != "room"
             && corrupt != "pop" && corrupt != "flush" && corrupt != "release" && corrupt != "settle" && corrupt != "idle"
-            && corrupt != "answer_room")
+            && corrupt != "answer_room" && corrupt != "follows")
             $fatal(1, "FAIL: unknown fault %s", corrupt);
 
         if (!(which inside {"all", "rate", "m1", "m2", "p1", "p2", "p3", "p5", "s1", "s2", "s3", "s4", "s5", "n1",
