@@ -7,8 +7,8 @@ export PYTHONPATH := $(CURDIR)/python
 BUILD       := build
 TOP         := probe_top
 LPF         := constraints/probe.lpf
-SEED        := 25
-OTHER_SEEDS := 3 28 9
+SEED        := 28
+OTHER_SEEDS := 9 2 3
 GRADE       ?= 8
 
 RTL_PKG     := rtl/pkg/probe_pkg.sv $(sort $(filter-out rtl/pkg/probe_pkg.sv,$(wildcard rtl/*/*_pkg.sv)))
