@@ -138,7 +138,7 @@ Pages are therefore released as the read-ahead passes their ends, before any
 request. A queue holds up to its page limit in the SDRAM plus up to 64 staged
 words.
 
-The bridge sends read requests (queue and a credit) to the ring engine through
+The bridge sends read requests (queue, credit and a follows bit) to the ring engine through
 a small async_fifo, with up to two in flight. The engine answers them in order
 through the record FIFO (async_fifo, sdram_clk to bridge_clk, 1,024 words), and
 each answer is either "none" or a record header followed by the record's words.
@@ -178,15 +178,30 @@ record of the queue is published, staged or on its way to staging, and the
 bridge sees it through a sync_bit. A level that is a few cycles stale costs one
 request answered "none", or delays a request, and never loses a record. When the
 record header reaches the bridge, the credit is charged for the header word and
-all the record's words. The request carried a credit that already covered them,
-and only the bridge lowers credit, so the count never goes below zero. Credit
+all the record's words. The request carried a credit that already covered them
+(less the answer before it, for a following request), and only the bridge
+lowers credit, so the count never goes below zero. Credit
 that arrives while a record is being sent counts for the next record.
 
-A second request to a queue whose first request is still unanswered carries the
-queue's credit less 517 words, the longest record, and is made only when that
-credit is 1,024 words or more. Whatever the first answer takes, the second
-record then still fits the credit that is left. A request that finds another
-queue's request in flight carries its own queue's whole credit.
+A second request to a queue whose first request is still unanswered is made
+once the queue's credit covers two of the smallest records (10 words). It
+carries the queue's whole credit with the follows bit set. The engine keeps the
+words of its last answer (a record's words with its link header, 0 for "none")
+and checks a following request's record against the credit less those words,
+so the two records fit the credit together. For example, with 100 words of
+credit and a queue of 5-word records, the first request gets a record and the
+second is checked against 95 words. After an SDRAM reset the engine's last
+answer is unknown, so it takes the longest, 517 words. A request that finds
+another queue's request in flight carries its own queue's whole credit with
+the follows bit clear.
+
+The bridge picks the queue and the follows bit a cycle before it reads the
+credit. It picks none in a record start or the two cycles after it, so the
+credit it reads holds the charge of every request already retired, and the
+eligible and rich flags have caught up with it. A record start in the cycle of
+the read is charged after it, and the follows bit picked a cycle earlier
+stands for that record. Had the charge come first, the engine would take the
+record off twice, which can only turn a record into "none".
 
 Batching
 --------
@@ -370,8 +385,9 @@ that its receiver does not expect in its current state is an error (for example
 a record word when the write side is idle, or record data when the bridge is
 waiting for a header). Its bridge keeps up to two requests in flight, retires
 the oldest when its header or "none" is taken, and asks a queue again while
-that queue's first request is unanswered only with the rich credit, carrying
-the credit less the longest answer. Its engine starts an answer only while the
+that queue's first request is unanswered only with the rich credit, marking
+the request as following. Its engine keeps the words of its last answer, takes
+them off a following request's credit, and starts an answer only while the
 record FIFO has room for the longest one.
 
 The pipeline model (formal/murphi/ring_pipeline.m) follows the ring engine as
@@ -413,8 +429,11 @@ second run of the pipeline model use 1 unit, so that a record is longer than
 the buffer, as in the RTL. In the message model an answer is the header word
 and one or two units, so the longest is 3 words (517 in the RTL) and the
 smallest 2 (5), the record FIFO holds 4 words, credit runs from 0 to 5 and the
-rich level is 5 (1,024 in the RTL). Like 1,024, it is under twice the longest
-answer, so the reserve is what keeps two records within the credit. Pages and queues are scalarsets, idle fields are undefined, and each
+rich level is 4 (10 in the RTL), two of the smallest. A credit of 5 holds the
+longest and the smallest answer together, so a request that follows a long
+answer can still be answered by a record. A request that does not follow
+carries at most the longest answer's credit, which is all that its answer
+compares. Pages and queues are scalarsets, idle fields are undefined, and each
 queue's sequence numbers are kept relative to the next one the host takes.
 
 .. list-table::
@@ -481,18 +500,20 @@ The drain check is the slow part, because rumur proves it on one thread after
 the search. With two units of staging it took 423 s by hand, so ``make model``
 checks that configuration for safety only and proves the drain with one unit
 of staging, where a record is longer than the buffer. The message model with
-two requests in flight holds about 27 million states, and its drain check did
-not end in 16 minutes by hand, so it is checked for safety only. The first
-four rows below are ``make model`` at commit d98d0ac, and the last is a run
+two requests in flight holds about 28 million states, and its drain check did
+not end in 16 minutes by hand, so it is checked for safety only. The rule that
+stops resets matters only to the drain check and sits below it, so the safety
+run leaves it out and holds half the states. The first four rows below are
+``make model`` on the model files of commit bd1be8f, and the last is a run
 by hand before the record FIFO's room input was added.
 
 ==========================================  ===========  ==========  ================================
 Run                                         States       Time        Result
 ==========================================  ===========  ==========  ================================
-ring_messages                               26,619,608   245 s       no error, drain not checked
-ring_pipeline                               1,536,242    86 s        no error, drain not checked
-ring_pipeline, staging of 1 unit            694,944      292 s       no error, drain proved
-ring_pipeline without NONE_ALIGNED          40,192       11 s        error N1, as expected
+ring_messages                               13,807,746   499 s       no error, drain not checked
+ring_pipeline                               1,549,132    240 s       no error, drain not checked
+ring_pipeline, staging of 1 unit            707,415      374 s       no error, drain proved
+ring_pipeline without NONE_ALIGNED          40,192       12 s        error N1, as expected
 ring_pipeline with drain check              1,448,584    423 s       no error, drain proved (run
                                                                      by hand, not part of
                                                                      make model)
@@ -625,17 +646,20 @@ requests, each covered by the host or ring unit testbench.
    * - B1 two requests in flight (REQUEST_LIMIT)
      - The bridge could ask a third time before the first answer is taken.
      - At most two requests are in flight.
-   * - B2 second request to one queue (RESERVE_LONGEST)
+   * - B2 second request to one queue (ENGINE_SUBTRACTS)
      - A queue is asked again while its first request is unanswered, and the
        first answer takes most of the credit.
-     - The second request carries the credit less the longest record, so the
-       credit never goes below zero.
+     - The engine checks the following request's record against the credit
+       less its last answer, so the credit never goes below zero.
    * - B3 charge before the next request (ISSUE_SEES_CHARGE)
      - A record header is taken in the cycle the next request to its queue is
        chosen, or in the two cycles before.
-     - No request is chosen until the charge shows in the flags it reads. The
-       model found this case, and the host unit testbench found its second
-       form in the RTL (a choice from flags a cycle old).
+     - No request is chosen until the charge shows in the flags it reads.
+       When a second request carried the credit less the longest record, the
+       model found this case and the host unit testbench its second form in
+       the RTL (a choice from flags a cycle old). With the whole credit sent,
+       such a choice can only be answered "none", so the replay expects no
+       error and the rule stays to avoid those requests.
    * - B4 record FIFO room (ROOM_GATE)
      - Two long answers follow each other while the bridge reads slowly.
      - An answer starts only with room for the longest one, and the record
@@ -661,7 +685,9 @@ What the models leave out
   publish as the same step as the write completion, and has a four-word record
   FIFO whose answer words are pushed in single steps, so the RTL's 16-word
   margin for the answer before is not modeled. Its drain is not checked with
-  two requests in flight.
+  two requests in flight, and the replay without ISSUE_SEES_CHARGE leaves out
+  the core reset to fit the time limit. The engine's 517-word last answer
+  after a reset is never read by a correct bridge.
 - The pipeline model takes its record stream, read requests and credit as free
   inputs. It has no bridge or record FIFO back-pressure, and the host is
   checked as the answer pops each unit. The SDRAM controller takes a read or a

@@ -488,7 +488,15 @@ cycles through the two FIFOs, so with the credit check a request is answered
 about 18 cycles after the one before it left. Two requests in flight bring a
 record every 9 cycles or so, which is under the 10 cycles that the shortest
 record (5 link words) takes on the pins, so the round trip is hidden behind
-records of every length, from one queue or from several. A queue that holds no
+records of every length, from one queue or from several. Both requests can go
+to one queue whenever its credit covers the two records, because the ring
+engine takes its answer to the first off the second request's credit (Capture
+queues, section Credit and the bridge). A host that keeps a window of credit of
+a few records on each queue therefore gets the same rate, less the bus turns
+for its credit commands. A window of w words granted half at a time costs one
+turn of about 18 bridge cycles per w bridge cycles of header-only records, so
+they arrive at about 1.6 Gb/s x w / (w + 18), which is 1.2 Gb/s at a window of
+54 words. A queue that holds no
 record is never asked, and a queue that has just been emptied may be asked once
 more and answer "none", which costs one round trip of one request.
 
@@ -505,14 +513,17 @@ Bridge cycles per record at that rate      100 MHz / 7.5 M          13.3
 Bridge cycles per such record on the pins  2 x 5                    10
 =========================================  =======================  ==========
 
-In the coverage run at commit ae9b9c3 the top-level cases
+In the coverage run on the RTL of commit 589a82e the top-level cases
 capture_rate_one_queue and capture_rate_eight_queues drain 512 records of
 64-byte frames from queue 3 alone and spread over all eight queues at 1.600
 Gb/s (2.39 M records/s), and capture_rate_header_only and
 capture_rate_header_only_eight_queues drain 512 header-only records the same
-two ways at 1.600 Gb/s (10.02 M records/s). The full-length back-end run at the
-same commit drained a 100 ms backlog at 48.8 M record words/s while capture
-went on at 1.2 Gb/s.
+two ways at 1.600 Gb/s (10.02 M records/s). capture_rate_window_1000 and
+capture_rate_window_200 drain 720 header-only records from queue 3 while the
+host keeps a window of 1,000 or 200 words of credit, at 1.572 and 1.471 Gb/s,
+and capture_rate_window_50, outside CI, drains at 1.178 Gb/s. The full-length
+back-end run on the same RTL drained a 100 ms backlog at 48.8 M record words/s
+while capture went on at 1.2 Gb/s.
 
 Records across resets
 ~~~~~~~~~~~~~~~~~~~~~

@@ -191,8 +191,9 @@ Cases
 Times are simulated time including the 100 us start-up, and the wall-clock
 time of one run, from ``python3 tb/run_case.py --all --coverage 90 --jobs 4``
 at commit 55087ae beside a place-and-route run (the two full-length cases from
-their own runs, and the two header-only cases from the same command with
-``--jobs 2`` at commit ae9b9c3). CI runs the cases marked CI through
+their own runs, the two header-only cases from the same command with
+``--jobs 2`` at commit ae9b9c3, and the window cases on the RTL of commit
+589a82e, the 50-word one alone). CI runs the cases marked CI through
 ``tests/python/test_top.py``.
 
 =====================================  ======  ========  ======  =====  ================================================
@@ -270,6 +271,13 @@ capture_rate_header_only                       468       31      yes    512 head
                                                                         or more
 capture_rate_header_only_eight_queues          437       35      yes    the same header-only backlog spread over the
                                                                         eight queues
+capture_rate_window_1000                       391       94      yes    720 header-only records from queue 3 at 1.2 Gb/s
+                                                                        or more, the host keeping a 1,000-word window on
+                                                                        each queue and granting 500 words at a time
+capture_rate_window_200                        395       92      yes    the same backlog under a 200-word window,
+                                                                        granted 100 words at a time
+capture_rate_window_50                         415       35      no     the same under a 50-word window, a credit
+                                                                        command every 5 records; fails at 1.178 Gb/s
 capture_rate_full                              10,259    411     no     1.2 Gb/s of records for 10 ms (make full)
 dr12_host_stall_full                   DR-12   700,000   \-      no     the whole-probe 100 ms stall, run only by name
 =====================================  ======  ========  ======  =====  ================================================
@@ -364,6 +372,14 @@ first byte in to first byte out is 1,839 ns with a reset and 1,549 ns without
 before the change, capture_rate_header_only and
 capture_rate_header_only_eight_queues drained at 0.800 Gb/s and failed.
 
+With the request follows bit (commit 589a82e), the same run with 3 jobs
+printed 2,861 passed and 0 failed over 47 runs, with line coverage of ``rtl/``
+at 97.2 % (4,479 of 4,610 lines) and the same least covered files and worst
+latencies. On the RTL before the change, capture_rate_window_1000 and
+capture_rate_window_200 drained at 0.797 and 0.785 Gb/s and failed.
+capture_rate_window_50 was added after that run and fails on its rate alone
+(1.178 Gb/s), so ``make coverage`` now reports one failed check.
+
 Capture path at full length
 ---------------------------
 
@@ -405,8 +421,16 @@ classifier      lookups against the model over commits, banked default and      
                 runt actions, every table write landed when its ack rises,      ``--corrupt-runt``,
                 the DP16KD pin use against Yosys's own mapping                  ``--corrupt-ram``,
                                                                                 ``--early-ack``
-host            control block, register crossing, record requests and credit,   ``+wrong=150``
-                bridge pins, safety monitor, statistics at the worst rate
+host            control block, register crossing, bridge pins, safety monitor,  ``+wrong=150``,
+                statistics at the worst rate, and record requests against a     ``+wrong_model=1`` to
+                ring model that takes its last answer off the credit of a       ``8``, ``+corrupt=rich``,
+                following request: every request carries its queue's credit     ``+corrupt=follows``
+                unreduced, request_follows is set exactly when the one request
+                unanswered is to the same queue, a second request needs 10
+                words of credit, and no answer exceeds the link's credit.
+                Credit windows of 200 and 1,000 words on one queue of 5-word
+                records must show same-queue pairs and keep the record spacing
+                under 60 % of what one request at a time allows
 time_base       1PPS alignment from both sides, frequency word, gray count      wrong expectation
 lib             dual-clock FIFO and toggle, either side reset alone, at four    ``--old``
                 clock pairs, with random metastability resolution
@@ -427,8 +451,11 @@ sdram           random and ring-like traffic, every read checked, 2.4 Gb/s      
 ring            every protocol finding as a directed case (S1 to S5 and N1 in   ``--corrupt=stall``,
                 their exact cycles), "none" never answered with words of the    ``return``, ``publish``,
                 queue on their way, random traffic with aborts and resets,      ``lock``, ``late_lock``,
-                page accounting, the record rate                                ``next``, ``room``, ``pop``,
-                                                                                ``settle``, ``idle``
+                page accounting, the record rate. In case two the bridge        ``next``, ``room``, ``pop``,
+                sends each queue's whole credit with request_follows set on a   ``flush``, ``release``,
+                second request to a queue, and the answers to a following       ``settle``, ``idle``,
+                request and to the one before it must fit its credit together   ``answer_room``,
+                                                                                ``follows``
 full --short    the back end with a 2 ms stall, above                           ``--corrupt=...``
 ==============  ==============================================================  ======================
 

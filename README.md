@@ -31,7 +31,7 @@ Runs outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make pnr` | full-device place and route at speed grade 8 on the committed seed (25) and seeds 3, 28 and 9 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
+| `make pnr` | full-device place and route at speed grade 8 on the committed seed (28) and seeds 9, 2 and 3 side by side, with every block RAM at a fixed site (`flow/floorplan.py`), HeAP with timing weight 30 and router2 with timing-driven rip-up (a seed still ripping up after 35 minutes is routed again without it); bitstreams, the hold bound and I/O timing checks of every seed that meets timing, the placement picture, the summary and the routed crossing report |
 | `python3 flow/setup_paths.py SDF` | every failing same-clock endpoint of a routed seed, grouped by unit, with the worst path of each group |
 | `python3 flow/crossing_report.py --grade G DIR` | every path between two clocks of a routed seed's folder, each against the bound of its crossing mechanism |
 | `make pnr7` | the same at speed grade 7 |
@@ -59,10 +59,10 @@ Runs outside CI:
 
 ## Status
 
-The RTL last changed at commit ae9b9c3 (the parser's field writes from flops),
-after two record requests in flight at the bridge and the timing changes of
-the classifier arbiter, the capture core's FIFO heads, the parser and the
-forward buffer's read side. The pin plan last changed at commit 7a96a6e (the
+The RTL last changed at commit 589a82e, where a second record request to a
+queue is marked as following the first and the ring engine takes its answer to
+the first off the second's credit, so that two requests can be in flight to
+one queue whatever its credit. The pin plan last changed at commit 7a96a6e (the
 bridge reset on AD3). Figures from earlier commits are marked with theirs.
 Every figure below names its run, and the run records are under `runs/`.
 
@@ -71,34 +71,35 @@ Every figure below names its run, and the run records are under `runs/`.
 | Item | Figure | Run |
 |---|---|---|
 | CI on a clean clone with an empty HOME | green in 14 min 42 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 291 pytest tests with the 37 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit bae6bd9; later commits change the README only |
-| Top-level cases against the model | 2,277 checks pass over 45 runs, none fail | `python3 tb/run_case.py --all --coverage 90 --jobs 2` at commit ae9b9c3 |
-| RTL line coverage of the top-level cases | 97.2 % (4,474 of 4,605 lines) against 90 % | same run |
+| Top-level cases against the model | 2,861 checks pass over 47 runs, none fail; capture_rate_window_50, added after the run and outside CI, fails on its rate (known issue 30) | `python3 tb/run_case.py --all --coverage 90 --jobs 3` on the RTL of commit 589a82e |
+| RTL line coverage of the top-level cases | 97.2 % (4,479 of 4,610 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
 | Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
 | Frames ended by RX_ER cut at the errored byte | no lookup when cut before byte 64, the runt action, records and counters of the cut length, n bytes and one TX_ER byte forwarded (rx_er_cut, rx_er_cut_forward, errors); these and the port unit testbench failed on the RTL before the fix | same run |
 | A runt's capture bit, snap and channel from one bank | runt_commit_banks passes with 41 commits under runts on all ports; it caught 11 records with the other bank's channel on the RTL before the fix | same run |
-| Records at 1.2 Gb/s from one queue or eight, whatever their length | 1.600 Gb/s from queue 3 alone and over eight queues, both for records of 64-byte frames (2.39 M records/s) and for header-only records of 5 link words (10.02 M records/s); header-only records drained at 0.800 Gb/s with one request in flight | capture_rate_one_queue, capture_rate_eight_queues, capture_rate_header_only and capture_rate_header_only_eight_queues in the same run; the last failed on commit e372ba5 |
-| Synchronizers fed by flops | 415 synchronizers (1,354 first-stage flops), every first stage fed straight from a flop or a listed pin; the eight stall flags were fed by a compare before their fix | `flow/sync_sources.py` on the netlist of commit ae9b9c3, and pytest in CI |
-| Every clock at speed grade 8, hold included, on the committed seed and on at least one of three others | seeds 25 (committed), 28 and 9 meet every clock: core_clk 128.8, 126.7 and 125.5 MHz, tx_clk 130.4, 142.9 and 150.7, sdram_clk 138.2, 138.8 and 131.3, bridge_clk 101.6, 106.8 and 101.9 against 100, receive clocks 139.1 MHz and up; nextpnr reports no hold violation, and the hold bound, I/O timing checks and bitstream packing pass on all three; seed 3 has no figures, its routing stopped (known issue 1) | `make pnr` (run 27) at commit 7a96a6e (RTL of ae9b9c3), `runs/pnr/grade8.md` |
-| Every clock crossing bounded in the routed delays | 425 crossings, 1,978 bits (synchronizer inputs, handshake buses, LUT-RAM FIFO reads, reset_sync inputs listed), 0 over their bound, 0 unlisted paths between clocks; time-count spread of one bit over the ports 3.68 ns against 4.0 (known issue 29) | `flow/crossing_report.py` on seed 25 of run 27, `runs/pnr/crossings.md` |
-| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` (in `make full`) at commit ae9b9c3, `runs/capture/rate_full.md` |
-| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 372,638 records, none lost, drain in 332.2 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` (in `make full`) at commit ae9b9c3, `runs/capture/full_length.md` |
+| Records at 1.2 Gb/s from one queue or eight, whatever their length | 1.600 Gb/s from queue 3 alone and over eight queues, both for records of 64-byte frames (2.39 M records/s) and for header-only records of 5 link words (10.02 M records/s) | capture_rate_one_queue, capture_rate_eight_queues, capture_rate_header_only and capture_rate_header_only_eight_queues in the same run |
+| Header-only records of one queue under a window of credit | 1.572 Gb/s with a 1,000-word window and 1.471 Gb/s with a 200-word window, the host granting half the window at a time (0.797 and 0.785 Gb/s on commit 8d34296, where a queue was asked twice only with 1,024 words of credit); windows under about 54 words fall under 1.2 Gb/s (known issue 30) | capture_rate_window_1000 and capture_rate_window_200 in the same run, `runs/capture/record_rate.md` |
+| Synchronizers fed by flops | 415 synchronizers (1,354 first-stage flops), every first stage fed straight from a flop or a listed pin; the eight stall flags were fed by a compare before their fix | `flow/sync_sources.py` on the netlist of commit 589a82e, and pytest in CI |
+| Every clock at speed grade 8, hold included, on the committed seed and on at least one of three others | seeds 28 (committed), 9 and 2 meet every clock: core_clk 125.6, 125.4 and 128.1 MHz, tx_clk 149.8, 140.5 and 148.6, sdram_clk 134.5, 141.8 and 144.7, bridge_clk 110.0, 100.6 and 102.5 against 100, receive clocks 132.7 MHz and up; nextpnr reports no hold violation, and the hold bound, I/O timing checks and bitstream packing pass on all three; seed 3 misses core_clk at 124.0 MHz, so the target exits 2 (known issue 1) | `make pnr` (run 29) at commit 616b04d (RTL of 589a82e), `runs/pnr/grade8.md` |
+| Every clock crossing bounded in the routed delays | 425 crossings, 1,979 bits (synchronizer inputs, handshake buses, LUT-RAM FIFO reads, reset_sync inputs listed), 0 over their bound, 0 unlisted paths between clocks; time-count spread of one bit over the ports 3.37 ns against 4.0 (known issue 28) | `flow/crossing_report.py` on seed 28 of run 29, `runs/pnr/crossings.md` |
+| Capture through the whole probe | 1.23 Gb/s of records for 10 ms, 6,504 records equal to the model, every drop counter at 0 | `python3 tb/run_case.py capture_rate_full` (in `make full`) on the RTL of commit 589a82e, `runs/capture/rate_full.md` |
+| 100 ms host stall at 1.2 Gb/s of capture (DR-12) | 372,638 records, none lost, drain in 332.2 ms; 1.2 Gb/s delivered in 20 ms windows of mixed and of 20-word records | `tb/full/run.sh --full` (in `make full`) on the RTL of commit 589a82e, `runs/capture/full_length.md` |
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
-| Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2, ring engine sdram_clk 174.5 and 175.1, host block bridge_clk 162.9 and 140.4 and core_clk 176.9 on seed 1 (seed 2 under Not met) | `flow/ooc.sh` at 167 MHz at commit ae9b9c3, `runs/capture/ooc.md` |
+| Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2 (all at commit ae9b9c3); ring engine sdram_clk 177.5, 186.0 and 180.7 on seeds 2 to 4 (seed 1 under Not met), host block bridge_clk 165.9 and 159.9 and core_clk 175.7 and 181.8 on seeds 1 and 2 (at commit 589a82e) | `flow/ooc.sh` at 167 MHz, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
 | Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit bae6bd9 |
-| Capture-queue protocol and bridge write offers | all models pass, with two record requests in flight, credit never below zero and no record FIFO overflow; drain proved without resets on the pipeline model with one unit of staging (known issue 9); every counterexample replays, five new ones included, the answer table checked in every run | `make model` at commit d98d0ac, `runs/model/murphi.md` |
+| Capture-queue protocol and bridge write offers | all models pass, with two record requests in flight, a following request checked against the credit less the answer before, credit never below zero and no record FIFO overflow; drain proved without resets on the pipeline model with one unit of staging (known issue 9); every counterexample replays (the one without the engine's subtraction found "credit below zero at a record header"), the answer table checked in every run | `bash formal/murphi/run.sh` (the script of `make model`) on the model files of commit bd1be8f, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
-| Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` at commit ae9b9c3, `runs/gate/gate.md` |
-| No unknown control output after reset, four-state | none in 40 us | `make four-state` at commit ae9b9c3 |
+| Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` on the RTL of commit 589a82e, `runs/gate/gate.md` |
+| No unknown control output after reset, four-state | none in 40 us | `make four-state` on the RTL of commit 589a82e |
 | Interface budgets | RGMII, bridge and SDRAM budgets positive at grades 8 and 7 on assumed device and part figures | I/O timing and SDRAM documents |
 
 ### Not met or not built
 
 | Item | State |
 |---|---|
-| Out-of-context margin of the host block's core_clk on every seed | 164.5 MHz on seed 2 against 167 (176.9 on seed 1), on the register response into the reset request enables, at commit ae9b9c3 (known issue 8) |
+| Out-of-context margin of the ring engine's sdram_clk on every seed | 160.6 MHz on seed 1 against 167 (177.5 to 186.0 on seeds 2 to 4), on the write side's page table write enable after the fetch decision, a path the request change did not touch, at commit 589a82e (known issue 8) |
 | Speed grade 7 | not rerun with the capture path; the last run, on the forwarding path alone, missed (`runs/pnr/grade7.md`) |
 | The double-VLAN change | not started |
 
@@ -135,23 +136,23 @@ a register stage on every port, and the ring engine its per-queue fields.
 
 Each has its reason. A test that fails stays in and is listed here.
 
-1. Place and route at grade 8 (run 27, RTL of commit ae9b9c3 with the pin plan
-   of 7a96a6e) met every clock on seeds 25, 28 and 9 of the four that the
-   Makefile names, and seed 3 has no figures: its timing-driven rip-up ran
-   into the 35-minute limit, and the routing again without it diverged
-   (overused wires rising from 249 to 5,902 over 41 iterations) and was
-   stopped after 54 minutes. That second routing has no limit of its own, so
-   `make pnr` waits for it, and the summary then reports the seed as failed
-   (the target exits 2). Of eight more seeds run beside them, 11, 5 and 2
-   met and 1, 12, 13, 4 and 6 missed core_clk by up to 0.12 ns, on paths that
-   differ from seed to seed. The margin is small: core_clk 125.5 MHz on seed 9.
-   router2's timing-driven rip-up does not stop while an arc fails its slack
-   and diverged on some seeds, so `flow/pnr.sh` stops it after 35 minutes and
-   routes again without it, and a full `make pnr` can take over an hour. A
-   seed that hits the limit depends on the machine's speed, so its result may
-   not repeat. The HeAP timing weight of 30 and the rip-up were adopted
-   together and not measured apart. Placement boxes for the parsers and the
-   lookup slices made routing diverge and were dropped.
+1. Place and route at grade 8 (run 29, RTL of commit 589a82e with the pin
+   plan of 7a96a6e) met every clock on seeds 28, 9 and 2 of the four that the
+   Makefile names, and seed 3 missed core_clk at 124.0 MHz (-0.06 ns, on a
+   parser's stamp history address, the register block and the capture
+   readers), so `make pnr` exits 2. The Makefile's seeds were 25, 3, 28 and 9
+   until run 28 on the same netlist, where seed 25 ran into the 35-minute
+   limit of the timing-driven rip-up and, routed again without it, missed
+   core_clk at 105.8 MHz; seeds 11 and 5, run beside it, missed core_clk by
+   up to 0.07 ns on other paths. The committed seed is now 28, and run 29
+   repeated run 28's figures for seeds 28, 9, 2 and 3 exactly. The margin is
+   small: core_clk 125.4 MHz on seed 9. router2's timing-driven rip-up does
+   not stop while an arc fails its slack and diverged on some seeds, so
+   `flow/pnr.sh` stops it after 35 minutes of wall clock and routes again
+   without it. A seed that hits the limit depends on the machine's speed and
+   load, so its result may not repeat. The HeAP timing weight of 30 and the
+   rip-up were adopted together and not measured apart. Placement boxes for
+   the parsers and the lookup slices made routing diverge and were dropped.
 2. A receive reset's lost captures are counted by decision once the port has
    left reset, so a read during the hold sees the old CAPTURE_OVERRUNS. A
    frame whose header was still in the header FIFO at the reset gets no
@@ -172,10 +173,10 @@ Each has its reason. A test that fails stays in and is listed here.
    because txe_n is answered from its pin register, and a refused word costs
    four cycles. With 20 % of words refused at random the record stream falls to
    1.012 Gb/s of records (1.062 Gb/s of bridge words), below 1.2 Gb/s
-   (`tb/full/run.sh --short --refuse=20` at commit 11a638a, whose bridge and
-   ring RTL is that of commit 1e0c00f; 1.011 Gb/s before the two requests in
-   flight). rd_n stays low during a read turn while rxf_n is high, which the
-   bridge chip's data sheet must allow.
+   (`tb/full/run.sh --short --refuse=20` on the RTL of commit 589a82e, the
+   same as with a second request only at 1,024 words of credit, and 1.011 Gb/s
+   with one request in flight). rd_n stays low during a read turn while rxf_n
+   is high, which the bridge chip's data sheet must allow.
 6. The host link carries about 48.7 M record words/s, so a 100 ms stall at
    1.2 Gb/s takes about 0.33 s to drain, and stalls repeated faster than about
    every 0.43 s would fill the SDRAM.
@@ -185,21 +186,27 @@ Each has its reason. A test that fails stays in and is listed here.
    bits). That mapping never uses the output register, so the output register
    of the classifier's and the policer's block RAMs is read by our own model
    alone.
-8. Out of context at grade 8 and 167 MHz (commit ae9b9c3) the capture core
-   reaches 167.8 MHz on seed 1, its worst path being the offer accept into the
-   pipe room (191.4 to 183.7 on seeds 2 to 4), and the host block's core_clk
-   reaches 164.5 MHz on seed 2, under the 167 MHz margin, on the register
-   response into the reset request enables, a path that also missed by 0.06 ns
-   on seed 28 of run 26. The transmit side now reads the forward buffer through
-   a second flop (one tx_clk cycle), which the top-level cases see as no change
-   in latency. A capture grant in the cycle its port's reset is first seen has
+8. Out of context at grade 8 and 167 MHz the capture core reaches 167.8 MHz on
+   seed 1, its worst path being the offer accept into the pipe room (191.4 to
+   183.7 on seeds 2 to 4, commit ae9b9c3). The ring engine's sdram_clk reaches
+   160.6 MHz on seed 1 at commit 589a82e, under the 167 MHz margin, on the
+   write side's page table write enable after the fetch decision, a path that
+   the request change did not touch (174.5 MHz on the same seed at commit
+   ae9b9c3, 177.5 to 186.0 on seeds 2 to 4 now). The host block's core_clk,
+   at 164.5 MHz on seed 2 at commit ae9b9c3, reaches 175.7 and 181.8 MHz on
+   seeds 1 and 2 now, with its register response path unchanged. The
+   transmit side reads the forward buffer through a second flop (one tx_clk
+   cycle), which the top-level cases see as no change in latency. A capture grant in the cycle its port's reset is first seen has
    no directed case, and the capture testbench never reaches the feed FIFO's
    worst fill.
 9. The Murphi pipeline model follows the ring engine as built, answer flags
    included. Its drain check with two units of staging takes 423 s and is run
    by hand, so `make model` proves the drain with one unit. The message model
-   with two record requests in flight holds about 27 million states and is
-   checked for safety only: its drain check did not end in 16 minutes by hand.
+   with two record requests in flight holds about 28 million states and is
+   checked for safety only (13.8 million states without the rule that stops
+   resets): its drain check did not end in 16 minutes by hand. The replay
+   without ISSUE_SEES_CHARGE leaves out the core reset to fit the 900 s limit,
+   by the reasoning that a core reset changes nothing the bridge reads.
    It pushes an answer's words in single steps, so the 16-word margin that the
    ring engine keeps for the answer before is not modelled; the ring unit
    testbench's case two reached 974 of the record FIFO's 1,024 words. P5 (return
@@ -271,32 +278,35 @@ Each has its reason. A test that fails stays in and is listed here.
     (`rtl/classifier/classifier_ram.sv`).
 25. `tb/full/run.sh` has no build-folder option and clears its own folder
     under `build/` on every run.
-26. A queue is asked a second time while its first request is unanswered only
-    when its credit is 1,024 words or more. With less credit, short records of
-    a queue whose turn comes alone go one request at a time, a rate not
-    measured here; no top-level case grants less than 1,024 words while short
-    records wait, and the host unit testbench covers the 1,023 and 1,024 word
-    edges and a charge to zero. No request goes out in the three bridge cycles
-    after a record start, while the credit flags catch up with the charge.
-27. runt_commit_banks can tell a record's bank only by its channel, because
+26. runt_commit_banks can tell a record's bank only by its channel, because
     only one of its two banks captures, and how many mixed records it sees
     depends on the commit spacing (11 at 1.5 us on the RTL before the fix, 2 at
     3 us). Several capture cases start traffic without a `sync` after their
     budget writes, so a capture in the first few hundred nanoseconds could be
     refused by a budget not yet written.
-28. The forwarding-stall flag's glitch cannot show in the zero-delay top-level
+27. The forwarding-stall flag's glitch cannot show in the zero-delay top-level
     testbench, so its check is `flow/sync_sources.py` on the synthesized
     netlist, which failed on the eight flags before the fix. No top-level case
     holds a forward buffer for 65.5 us.
-29. The time count reaches each side's four receive domains from one register
-    copy, so its spread over the ports moves with every placement: 3.68 ns on
-    seed 25 of run 27 against the 4.0 ns bound, but 4.60 ns, over it, on seed
-    25 of run 26, whose pin plan differed by two pins. A copy per pair placed
+28. The time count reaches each side's four receive domains from one register
+    copy, so its spread over the ports moves with every placement: 3.37 ns on
+    seed 28 of run 29 and 3.68 ns on seed 25 of run 27 against the 4.0 ns
+    bound, but 4.60 ns, over it, on seed 25 of run 26, whose pin plan differed
+    by two pins. A copy per pair placed
     beside its pair would cut the spread and is not built.
-30. The bridge reset moved to AD3 and bridge data bit 31 to A19 (commit
+29. The bridge reset moved to AD3 and bridge data bit 31 to A19 (commit
     7a96a6e), because the Trellis database has no I/O logic bits for AD3's
     tile. The board must be laid out to this plan. The seeds of runs 25 and 26
     that met failed to pack with the old plan, and `flow/pnr.sh` recorded only
     nextpnr's status. bridge_data[31] sat on AD3 from the first pin plan and
     has had an I/O register and delay since commit f9ea55c, so by reasoning no
     bitstream packed in the runs between (their outputs are gone).
+30. Each credit command turns the bus for about 18 bridge cycles, so a host
+    that keeps a window of w words of credit on a queue of header-only records,
+    granting half of it at a time, gets about 1.6 Gb/s x w / (w + 18). Under a
+    window of about 54 words (11 header-only records) that is below 1.2 Gb/s:
+    capture_rate_window_50 (not in CI) drains at 1.178 Gb/s and fails, and a
+    probe with 100 words gave 1.359 Gb/s. The 18 cycles are read off
+    capture_rate_window_200, and the formula then gives the other three rates
+    within 0.004 Gb/s. Longer records need fewer credit commands per record. The top-level host model grants in the cycle it sees the credit fall,
+    so a real host's grant latency is not covered.

@@ -214,3 +214,13 @@ one request's round trip. `tb/full/run.sh --short --refuse=20` at commit
 11a638a, whose bridge and ring RTL is that of ae9b9c3, delivered 31.61 M
 words/s of records (1.012 Gb/s) and 33.19 M words/s on the bridge, against
 31.60 and 33.18 at commit e372ba5 with one request in flight.
+
+## Rerun with the request follows bit
+
+`tb/full/run.sh --full` on the RTL of commit 589a82e (from `make full`)
+passed every scenario with the same figures as the run before: the stall
+scenario offered and delivered 372,638 records and drained in 332.2 ms at
+48.79 M words/s at the host and 49.89 on the bridge, and rate_mix and
+rate_small delivered 1.200 Gb/s. `tb/full/run.sh --short --refuse=20` delivered
+31.61 M words/s of records (1.012 Gb/s) and 33.19 M words/s on the bridge, also
+as before.

@@ -148,3 +148,22 @@ sdram_clk 174.5 and 175.1 MHz, host block bridge_clk 162.9 and 140.4 MHz
 (against 133 for its 100 MHz clock) and core_clk 176.9 and 164.5 MHz. The
 host block's seed 2 misses 167 on the register response into the reset
 request enables, a path the changes here did not touch. Grade 7 was not run.
+
+## Ring engine and host block with the request follows bit (commit 589a82e)
+
+The request change adds a subtract of the last answer's words to the ring
+engine's request take and widens its request FIFO by a bit, and it removes a
+subtract from the bridge's credit read. `flow/ooc.sh` at 167 MHz and grade 8:
+
+| Unit, MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|--:|--:|--:|--:|
+| ring_engine sdram_clk | 160.6 | 177.5 | 186.0 | 180.7 |
+| host_block bridge_clk (against 133) | 165.9 | 159.9 | not run | not run |
+| host_block core_clk | 175.7 | 181.8 | not run | not run |
+
+Seed 1 of the ring engine misses 167 MHz on the write side, a path the change
+did not touch: the fetch decision through five LUTs and 1.24 ns of route into
+the write enable of the page table's LUT RAM (6.23 ns). At commit ae9b9c3 the
+same seed gave 174.5 MHz, so the new netlist moved its placement. The host
+block's core_clk, which missed on seed 2 at commit ae9b9c3 (164.5 MHz), meets
+on both seeds now, though its register response path is unchanged.

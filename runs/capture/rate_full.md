@@ -49,3 +49,12 @@ passed 35 checks and none failed. The host took 383,736 words of records in
 order, with every drop counter at 0. The worst first byte in to first byte out
 was 1,356 ns. The run simulated 10.26 ms in 905 s of wall clock beside two
 place-and-route runs.
+
+## Rerun with the request follows bit
+
+`python3 tb/run_case.py capture_rate_full` on the RTL of commit 589a82e
+(from `make full`) passed 35 checks and none failed. The host took 383,736
+words of records in 10,001.3 us, 1.23 Gb/s, and all 6,504 records matched the
+model in queue order, with every drop counter at 0. The run simulated 10.26 ms
+in 1,057 s of wall clock beside place-and-route runs. Its host grants far more
+credit than the records need, so the follows bit does not change its figures.

@@ -192,3 +192,12 @@ four-state` on the same netlist printed "PASS four-state: DONE 40.0 us
 simulated, 0 failures". Icarus took about 38 minutes to compile the 52 MB
 netlist beside two place-and-route runs, against under five minutes for the
 whole target before.
+
+## Rerun with the request follows bit
+
+`make gate` on the RTL of commit 589a82e passed 57 checks, failed none and
+skipped the two lookup-log checks: line_rate_short with a worst latency of
+1,353 ns and errors with 1,167 ns. The block RAM reading passed for every
+mapped shape. `make four-state` on the same netlist printed "PASS four-state:
+DONE 40.0 us simulated, 0 failures". The two targets took 15 and 66 minutes
+beside place-and-route runs.

@@ -193,3 +193,20 @@ found the time-count spread over the ports at 4.60 ns against 4.0 and exited
 1, and on seed 3 of that run 3.93 ns. The spread moves with every placement,
 because one register copy of the count feeds each side's four receive
 domains.
+
+## Run 29, the request follows bit (RTL of commit 589a82e)
+
+`flow/crossing_report.py --grade 8` on seed 28 of run 29 (the committed seed
+of `make pnr`): 425 crossings, 1,979 bits, 0 over their bound, 0 unlisted,
+exit 0. The request FIFO is one bit wider for the follows bit.
+
+```
+| first synchronizer stages, 301 synchronizers | sync_bit | - | - | 1223 | 7.09 | 8.00 | 0.91 |
+| gray_sync bit skew, 8 copies | gray count | - | - | 64 | 1.74 | 4.00 | 2.26 |
+| gray_sync spread of one bit over ports, 1.0 ns clock spread assumed | gray count | core_clk | rx_clk | 64 | 3.37 | 4.00 | 0.63 |
+| ring register request, 2 edges after u_ring.registers.request_sync | handshake | core_clk | sdram_clk | 48 | 6.84 | 16.93 | 10.09 |
+| u_ring.request_fifo, 1 FIFOs | LUT-RAM FIFO | bridge_clk | sdram_clk | 28 | 0.83 | 8.00 | 7.17 |
+```
+
+On seed 25 of run 28, which missed timing and is not the committed seed any
+more, the same check also found 0 over their bound, with a spread of 2.81 ns.

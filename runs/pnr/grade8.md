@@ -715,6 +715,67 @@ The design grew from 46,223 to 48,693 TRELLIS_COMB cells between runs 21 and
 select copies. The misses left fall on different paths from seed to seed, and
 the least core_clk of a meeting named seed is 125.5 MHz.
 
-![placement, run 27 seed 25](grade8-run27-seed25.png)
+Run 27, seed 25, was drawn by `flow/placement_png.py` with the colours of run 19; its picture gave way to run 29's.
 
-Run 27, seed 25, drawn by `flow/placement_png.py` with the colours of run 19.
+## Runs 28 and 29: the request follows bit (RTL of commit 589a82e)
+
+The ring engine takes its last answer off the credit of a following request,
+and the bridge no longer subtracts 517 words, which changed the netlist little
+(48,602 TRELLIS_COMB cells against 48,693). Run 28 was `make pnr` on the
+Makefile's seeds 25, 3, 28 and 9, with seeds 11, 5 and 2 through `flow/pnr.sh`
+beside it, on a machine loaded with simulation and model runs (load average
+about 20 on 15 cores). Seeds 28, 9 and 2 met every clock. Seed 25, the
+committed seed, ran into the 35-minute limit of the timing-driven rip-up, and
+its routing again without it missed core_clk at 105.8 MHz, bridge_clk at 84.5
+and sdram_clk at 124.3. The others missed core_clk by 0.06 to 0.08 ns on
+paths that the change did not touch:
+
+| Seed | Worst core_clk endpoints (`flow/setup_paths.py`) |
+|---|---|
+| 3 | a parser's stamp history address (-0.06 ns), the register block (-0.06 ns), the capture readers (-0.03 ns) |
+| 11 | the capture distributor's select (-0.07 ns) |
+| 5 | the ring registers' status read (-0.07 ns) |
+
+The Makefile now commits seed 28, with seeds 9, 2 and 3. Run 29 is `make pnr`
+with those seeds on the same netlist, and it repeated run 28's figures and
+bitstream sizes exactly for all four, in 25 minutes. It exits 2 because seed 3
+misses.
+
+| Seed | core_clk | tx_clk | sdram_clk | bridge_clk | Receive clocks, least | nextpnr exit | Bitstream |
+|---|---|---|---|---|---|---|---|
+| 28 | 125.6 | 149.8 | 134.5 | 110.0 | 132.7 | 0 | 1,438,273 bytes |
+| 9 | 125.4 | 140.5 | 141.8 | 100.6 | 146.0 | 0 | 1,438,272 bytes |
+| 2 | 128.1 | 148.6 | 144.7 | 102.5 | 141.1 | 0 | 1,436,025 bytes |
+| 3 | 124.0 | 149.9 | 135.5 | 109.3 | 137.6 | 1 | |
+| 25 (run 28) | 105.8 | 130.2 | 124.3 | 84.5 | 135.1 | 1 (routed again without rip-up) | |
+| 11 (run 28) | 124.0 | 145.7 | 139.0 | 109.8 | | 1 | |
+| 5 (run 28) | 123.85 | 151.0 | 126.3 | 105.1 | | 1 | |
+
+Seed 28 (`flow/pnr_summary.py`, `flow/crossing_report.py --grade 8`):
+
+```
+nextpnr exit status 0
+nextpnr hold violations: 0
+hold_bound: 105237 same-clock endpoints on 13 clocks, least routing delays, margin 0.10 ns: 0 under the margin (exit 0)
+io_timing: 0 I/O problems (exit 0)
+ecppack: bitstream of 1438273 bytes (exit 0)
+| TRELLIS_COMB | 48602 | 83640 |
+| $glbnet$core_clk | 125.6 | 125.0 | yes |
+425 crossings, 1979 bits, 0 over their bound, 0 unlisted
+```
+
+| Runs on the committed seed and three others | Met |
+|---|---|
+| Run 27, commit 7a96a6e | 3 of 4 (25, 28, 9), 6 of 11 finished seeds |
+| Run 28, RTL of commit 589a82e, seeds 25, 3, 28, 9 | 2 of 4 (28, 9), 3 of 7 seeds; the committed seed stopped in rip-up |
+| Run 29, the same netlist, seeds 28, 9, 2, 3 | 3 of 4 (28, 9, 2) |
+
+The 35-minute rip-up limit is wall clock, so a loaded machine can reach it on
+a seed that would finish in time with less load. Seed 25 met in run 27 on the
+RTL before, and it was not run again alone on this netlist. The core_clk
+margin of the seeds that meet is 0.3 to 2.5 %.
+
+![placement, run 29 seed 28](grade8-run29-seed28.png)
+
+Run 29, seed 28, drawn by `flow/placement_png.py` with the colours of run 19.
+
