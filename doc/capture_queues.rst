@@ -468,7 +468,9 @@ queue's sequence numbers are kept relative to the next one the host takes.
        and the bridge checks that it covers the record at the header. At most
        two requests are in flight, the record FIFO never overflows, and the
        answers and requests in the FIFOs match the bridge's pending requests
-       in order (message model).
+       in order (message model). A request with follows set waits right behind
+       the answer or request it follows, which is to its own queue, and the
+       engine's last answer has that answer's words (message model).
    * - Release
      - No page in the free list, spare refill, spare, return or release
        register has a read outstanding, so a page is released only after every
@@ -492,7 +494,8 @@ without one.
 installs rumur from Debian when it is missing, generates each verifier, compiles
 it with ``cc -O2 -mcx16`` and runs it with a 900 s limit. It then replays every
 finding below by turning off its rule and expects the recorded error, or no
-error for P5. A time-out, a missing verdict or a replay that does not
+error for P5 and B3. The B3 replay leaves out the core reset, which changes no
+published count. A time-out, a missing verdict or a replay that does not
 give its expected result makes the target fail. Figures for the latest run are
 in the model-check run record.
 
@@ -687,7 +690,8 @@ What the models leave out
   margin for the answer before is not modeled. Its drain is not checked with
   two requests in flight, and the replay without ISSUE_SEES_CHARGE leaves out
   the core reset to fit the time limit. The engine's 517-word last answer
-  after a reset is never read by a correct bridge.
+  after a reset is never read by a correct bridge, and two record headers are
+  never in its record FIFO together.
 - The pipeline model takes its record stream, read requests and credit as free
   inputs. It has no bridge or record FIFO back-pressure, and the host is
   checked as the answer pops each unit. The SDRAM controller takes a read or a

@@ -313,7 +313,8 @@ most the longest answer's credit, which is all that its answer compares, and
 one that follows keeps its whole credit. `last_words` is undefined wherever
 the next request to be answered does not follow, so a read of it there is an
 error, and the new invariant "follows refers to the answer before" ties it to
-the answer ahead of a waiting following request.
+the answer ahead of a waiting following request. A bridge credit of 0 or 1 is
+kept as 0, since neither covers a record and grants go straight to CREDIT_MAX.
 
 The switch RESERVE_LONGEST became ENGINE_SUBTRACTS. Without it the engine
 compares a following record with the whole credit, and the model finds "credit
@@ -329,9 +330,11 @@ read. The rule that stops resets, which only the drain check needs, moved
 below the drain property, so the safety runs that cut at the property leave
 it out and the message model's safety run holds half the states.
 
-`bash formal/murphi/run.sh build/model` (the script behind `make model`), on
-the committed model files, printed "all model runs as expected" in 2,466 s on
-a machine loaded with simulation runs:
+`MODEL_THREADS=4 bash formal/murphi/run.sh build/model` (the script behind
+`make model`, with every run capped at four threads), on the committed model
+files, printed "all model runs as expected" in 2,466 s on a machine loaded with
+simulation runs. The four-thread times are not comparable with the earlier
+ones on fifteen threads:
 
 | Run | Before (commit d98d0ac) | After |
 |---|---|---|
