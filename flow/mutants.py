@@ -23,6 +23,7 @@ OPERATORS = [
     ("lt-to-le", r"(?<![<=])<(?![<=])", "<=", "sv"),
     ("plus-to-minus", r"(?<=\w) \+ (?=\w)", " - ", "sv"),
     ("one-to-zero", r"1'b1", "1'b0", "sv"),
+    ("negate-if", r"\bif \(([^()]*)\)", r"if (!(\1))", "sv"),
     ("zero-to-one", r"1'b0", "1'b1", "sv"),
     ("io-type-swap", r"LVCMOS25", "LVCMOS33", "lpf"),
     ("site-to-complement", r'SITE "H2"', 'SITE "H1"', "lpf"),
@@ -67,7 +68,8 @@ def read_table():
 
 def write_table(rows):
     with open(TABLE, "w", newline="") as handle:
-        handle.write("# Planted faults, drawn by flow/mutants.py draw; rows are only ever added.\n")
+        handle.write("# Planted faults, drawn by flow/mutants.py draw or named by flow/mutants.py add; "
+                     "rows are only ever added.\n")
         writer = csv.DictWriter(handle, FIELDS, delimiter="\t", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
@@ -102,6 +104,33 @@ def draw(args):
                      "before": text.strip(), "after": after.strip(), "check": check_for(path), "note": ""})
         print(f"M{next_id:02d} {path}:{number} {name}: {after.strip()}")
         next_id += 1
+    write_table(rows)
+
+
+def add(args):
+    """Adds the named operator at one named line, for a fault found outside the draw."""
+    rows = read_table()
+    path, _, number = args.place.rpartition(":")
+    if not path or not number.isdigit():
+        raise SystemExit(f"mutants: {args.place} is not FILE:LINE")
+    number = int(number)
+    operators = {name: (pattern, replacement, kind) for name, pattern, replacement, kind in OPERATORS}
+    if args.operator not in operators:
+        raise SystemExit(f"mutants: no operator {args.operator}")
+    pattern, replacement, kind = operators[args.operator]
+    with open(path) as handle:
+        lines = handle.read().split("\n")
+    if kind != kind_of(path) or number < 1 or number > len(lines):
+        raise SystemExit(f"mutants: {args.operator} does not apply to {args.place}")
+    text = lines[number - 1]
+    code = text.split("//", 1)[0] if kind == "sv" else text.split("#", 1)[0]
+    if not re.search(pattern, code):
+        raise SystemExit(f"mutants: {args.operator} finds nothing on {args.place}")
+    after = re.sub(pattern, replacement, text, count=1)
+    next_id = 1 + max((int(row["id"][1:]) for row in rows), default=0)
+    rows.append({"id": f"M{next_id:02d}", "file": path, "line": number, "operator": args.operator,
+                 "before": text.strip(), "after": after.strip(), "check": check_for(path), "note": ""})
+    print(f"M{next_id:02d} {path}:{number} {args.operator}: {after.strip()}")
     write_table(rows)
 
 
@@ -167,13 +196,16 @@ def main():
     draw_parser = sub.add_parser("draw")
     draw_parser.add_argument("--seed", type=int, required=True)
     draw_parser.add_argument("files", nargs="+")
+    add_parser = sub.add_parser("add")
+    add_parser.add_argument("--operator", required=True)
+    add_parser.add_argument("place", help="FILE:LINE")
     run_parser = sub.add_parser("run")
     run_parser.add_argument("--work", default="build/mutants")
     run_parser.add_argument("--timeout", type=int, default=600)
     run_parser.add_argument("--only", nargs="*")
     run_parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
-    draw(args) if args.command == "draw" else run(args)
+    {"draw": draw, "add": add, "run": run}[args.command](args)
 
 
 if __name__ == "__main__":

@@ -7,8 +7,8 @@ import subprocess
 import sys
 from pathlib import Path
 
-from sandakan.compiler import SLICE_WIDTH, compile_rules
-from sandakan.model import Key, classify, frame_verdict
+from sandakan.compiler import SLICE_WIDTH, SLICES, compile_rules
+from sandakan.model import DEFAULT_RESET_ACTION, Key, classify, frame_verdict
 
 STREAMS = 4
 # each set has its own default action, so a result shows which bank's default it took
@@ -23,6 +23,9 @@ RUNT_LINES = ("runt action=forward,capture snap=64 channel=17",
 
 # set 0 goes to bank 1 first, then set 1 to bank 0 and set 2 to bank 1 under traffic
 SETS = ((512, 1), (512, 0), (200, 1))
+
+# keys offered after each commit on an idle classifier
+IDLE_RUN = 2
 
 
 def port_ranges(rng, count):
@@ -106,9 +109,12 @@ def dotted(value):
     return ".".join(str(value >> s & 0xFF) for s in (24, 16, 8, 0))
 
 
-def key_for(rng, ruleset, maker):
+def key_for(rng, ruleset, maker, aim=None):
     """A key aimed at one rule, with some fields nudged or dropped."""
-    rule = rng.choice(ruleset.rules) if rng.random() < 0.8 else None
+    if aim is None:
+        rule = rng.choice(ruleset.rules) if rng.random() < 0.8 else None
+    else:
+        rule = aim
     key = Key(port=rng.randrange(8))
     if rule is not None:
         key.port = rng.choice(sorted(rule.ingress))
@@ -134,6 +140,20 @@ def key_for(rng, ruleset, maker):
     return key
 
 
+def key_fields(key):
+    valid = (key.sa_valid | key.da_valid << 1 | key.proto_valid << 2 | key.sp_valid << 3
+             | key.dp_valid << 4)
+    return [key.port, valid, key.sa, key.da, key.proto, key.sp, key.dp]
+
+
+def expected(image, key):
+    result = classify(image, key)
+    flags = cover(image, key, result)
+    if interval_decides(image, key, result):
+        flags |= 2
+    return result, flags
+
+
 def cover(image, key, result):
     """Flags: 1 a later slice also matches, 2 a port interval decided, 4 a field absent,
     8 the winner is past slice 0."""
@@ -152,7 +172,30 @@ def cover(image, key, result):
     return flags
 
 
-def any_in_slice(image, key, index):
+def port_intervals(bounds, key):
+    """Elementary interval of each port field, None where the field is absent."""
+    ports = ((key.sp_valid, key.sp), (key.dp_valid, key.dp))
+    return [sum(1 for b in bounds[f] if b <= value) if valid else None
+            for f, (valid, value) in enumerate(ports)]
+
+
+def column_intervals(new, old, key):
+    """Intervals found by a search whose group comes from the new bank's group
+    boundaries (indices 15, 31, ..., 111) while the fifteen boundary columns of
+    that group are read at the old bank."""
+    ports = ((key.sp_valid, key.sp), (key.dp_valid, key.dp))
+    intervals = []
+    for f, (valid, value) in enumerate(ports):
+        if not valid:
+            intervals.append(None)
+            continue
+        group = sum(1 for j in range(7) if value >= new.bounds[f][16 * j + 15])
+        inside = sum(1 for j in range(15) if value >= old.bounds[f][16 * group + j])
+        intervals.append(16 * group + inside)
+    return intervals
+
+
+def slice_vector(image, key, index, intervals=None):
     from sandakan.compiler import ABSENT_ROW, INGRESS_TABLE, STRIDE_FIELDS
     values = {"src": (key.sa_valid, key.sa), "dst": (key.da_valid, key.da),
               "proto": (key.proto_valid, key.proto), "sport": (key.sp_valid, key.sp),
@@ -164,11 +207,45 @@ def any_in_slice(image, key, index):
             row = value >> (width - 4 * (stride + 1)) & 0xF if valid else ABSENT_ROW
             vector &= image.stride[first + stride][index][row]
     vector &= image.stride[INGRESS_TABLE][index][key.port]
-    for f, (valid, value) in enumerate(((key.sp_valid, key.sp), (key.dp_valid, key.dp))):
-        if valid:
-            k = sum(1 for b in image.bounds[f] if b <= value)
+    if intervals is None:
+        intervals = port_intervals(image.bounds, key)
+    for f, k in enumerate(intervals):
+        if k is not None:
             vector &= image.ivec[f][k][index]
-    return vector != 0
+    return vector
+
+
+def any_in_slice(image, key, index):
+    return slice_vector(image, key, index) != 0
+
+
+def lookup(image, key, first_intervals=None):
+    """Result as (matched, rule, action), with slice 0 optionally reading the
+    interval vectors at other intervals."""
+    for index in range(SLICES):
+        vector = slice_vector(image, key, index, first_intervals if index == 0 else None)
+        if vector:
+            rule = index * SLICE_WIDTH + (vector & -vector).bit_length() - 1
+            return True, rule, image.action[rule]
+    default = image.default_action
+    return False, 0, DEFAULT_RESET_ACTION if default is None else default
+
+
+def stale_flags(new, old, key):
+    """Flags: 1 the first slice's intervals from the old bank's boundary columns
+    change the result, 2 a first slice searched wholly on the old bank does."""
+    model = classify(new, key)
+    result = lookup(new, key)
+    if result != (model.matched, model.rule, model.action):
+        raise SystemExit(f"gen_vectors: slice walk gives {result}, the model {model}")
+    if column_intervals(new, new, key) != port_intervals(new.bounds, key):
+        raise SystemExit("gen_vectors: group and column search disagrees with the boundary count")
+    flags = 0
+    if lookup(new, key, column_intervals(new, old, key)) != result:
+        flags |= 1
+    if lookup(new, key, port_intervals(old.bounds, key)) != result:
+        flags |= 2
+    return flags
 
 
 def interval_decides(image, key, result):
@@ -202,6 +279,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--keys", type=int, default=26000)
+    parser.add_argument("--idle-commits", type=int, default=128)
     parser.add_argument("--corrupt", action="store_true",
                         help="flip one expected rule, past the lookups on the configured bank, "
                              "to show that the testbench catches it")
@@ -213,6 +291,7 @@ def main():
 
     maker = RuleMaker(rng)
     images, rulesets = [], []
+    bank_sets = {}
     for number, (count, bank) in enumerate(SETS):
         lines = [f"# classifier testbench set {number}", DEFAULT_LINES[number]]
         if RUNT_LINES[number]:
@@ -238,6 +317,7 @@ def main():
         images.append(image)
         from sandakan.compiler import parse_rules
         rulesets.append(parse_rules(text))
+        bank_sets[bank] = number
         print(f"set {number}: {count} rules, bank {bank}, {len(pairs)} writes from {source}")
 
     # runt action of each set as the model gives it, then the configured bank's
@@ -255,14 +335,9 @@ def main():
     with open(args.out / "keys.hex", "w") as handle:
         handle.write(f"{len(keys):x}\n")
         for index, key in enumerate(keys):
-            valid = (key.sa_valid | key.da_valid << 1 | key.proto_valid << 2 | key.sp_valid << 3
-                     | key.dp_valid << 4)
-            fields = [key.port, valid, key.sa, key.da, key.proto, key.sp, key.dp]
+            fields = key_fields(key)
             for number, image in enumerate(images):
-                result = classify(image, key)
-                flags = cover(image, key, result)
-                if interval_decides(image, key, result):
-                    flags |= 2
+                result, flags = expected(image, key)
                 rule = result.rule
                 if args.corrupt and index == args.keys // 2:
                     rule ^= 1
@@ -276,6 +351,50 @@ def main():
               f"interval decides {total[2]}, field absent {total[3]}, winner past slice 0 {total[4]}")
     if args.corrupt:
         print(f"expected rule of key {args.keys // 2} corrupted")
+
+    # Commits on an idle classifier, alternating from the bank in force after
+    # the sequence above. Only the first lookup after such a commit can still
+    # search the old bank's boundaries, and only in slice 0. Each key of a run
+    # is drawn from keys aimed at the new set's first-slice rules with port
+    # ranges, taking the first whose result both stale searches change, or
+    # else the best of 100.
+    first_bank, second_bank = images[bank_sets[0]], images[bank_sets[1]]
+    bank = SETS[-1][1]
+    idle_keys = []
+    for _ in range(args.idle_commits):
+        bank = 1 - bank
+        new, old = images[bank_sets[bank]], images[bank_sets[1 - bank]]
+        ruleset = rulesets[bank_sets[bank]]
+        aimed = [rule for rule in ruleset.rules[:SLICE_WIDTH] if rule.sport.is_range or rule.dport.is_range]
+        if not aimed:
+            raise SystemExit(f"gen_vectors: set {bank_sets[bank]} has no port range in its first slice")
+        for _ in range(IDLE_RUN):
+            best, best_score = None, -1
+            for _ in range(100):
+                key = key_for(rng, ruleset, maker, rng.choice(aimed))
+                flags = stale_flags(new, old, key)
+                score = (flags & 1) << 1 | flags >> 1
+                if score > best_score:
+                    best, best_score = key, score
+                if score == 3:
+                    break
+            idle_keys.append((bank, best))
+
+    stale_totals = [0, 0]
+    with open(args.out / "idle_keys.hex", "w") as handle:
+        handle.write(f"{len(idle_keys):x} {IDLE_RUN:x} {bank_sets[0]:x} {bank_sets[1]:x}\n")
+        for index, (bank, key) in enumerate(idle_keys):
+            fields = key_fields(key)
+            for image in images:
+                result, flags = expected(image, key)
+                fields += [int(result.matched), result.rule, result.action, flags]
+            stale = stale_flags(first_bank, second_bank, key) | stale_flags(second_bank, first_bank, key) << 2
+            if index % IDLE_RUN == 0:
+                for form in range(2):
+                    stale_totals[form] += stale >> (2 * bank + form) & 1
+            handle.write(" ".join(f"{v:x}" for v in fields + [bank, stale]) + "\n")
+    print(f"idle commits {args.idle_commits}, {len(idle_keys)} keys, first keys changed by the old "
+          f"bank's boundary columns {stale_totals[0]}, by a search wholly on the old bank {stale_totals[1]}")
 
 
 if __name__ == "__main__":

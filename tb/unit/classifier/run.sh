@@ -46,7 +46,7 @@ verilator --binary --timing --assert --timescale 1ns/1ps -Wno-INITIALDLY -O2 --b
 
 status=0
 "$out/obj/Vtb_classifier" +vectors="$out" > "$out/sim.log" 2>&1 || status=$?
-grep -v "^ERROR" "$out/sim.log" | tail -n 12
+grep -v "^ERROR" "$out/sim.log" | tail -n 16
 grep -m 10 "^ERROR" "$out/sim.log" || true
 if [ "$status" -ne 0 ] || ! grep -q "^PASS" "$out/sim.log"; then
     echo "classifier unit test FAILED (see $out/sim.log)"

@@ -1,10 +1,15 @@
-// Classifier unit testbench: table loads, full-rate lookups, runt actions and commits under traffic
+// Classifier unit testbench: table loads, full-rate lookups, runt actions, commits busy and idle
 
 module tb_classifier;
     import probe_pkg::*;
 
     localparam int SETS    = 3;
     localparam int LATENCY = 15;
+
+    // The idle phase needs this many commits, and this many first lookups
+    // after them whose result a search of the old bank would change
+    localparam int IDLE_COMMITS_MIN = 64;
+    localparam int STALE_MIN        = 64;
 
     logic              core_clk = 1'b0;
     logic              core_rst = 1'b1;
@@ -59,25 +64,39 @@ module tb_classifier;
         logic [8:0]  rule    [SETS];
         logic [31:0] action  [SETS];
         logic [3:0]  flags   [SETS];
+        logic        commit_bank;
+        logic [3:0]  stale;
     } vector_t;
 
     vector_t     vectors [];
+    int          key_count;
+    int          idle_run;
+    int          idle_bank_set [2];
     logic [31:0] runt_expect [SETS + 1];
     string       directory;
     int          errors = 0;
 
-    task automatic read_keys();
-        int handle, count, got;
-        handle = $fopen({directory, "/keys.hex"}, "r");
-        if (handle == 0) $fatal(1, "cannot open keys.hex");
+    // keys.hex first, then idle_keys.hex, whose lines add the bank that the
+    // key's commit puts in force and the stale flags of each bank
+    task automatic read_keys(input string name, input bit idle);
+        int handle, count, got, first, words;
+        logic [31:0] extra;
+        handle = $fopen({directory, "/", name}, "r");
+        if (handle == 0) $fatal(1, "cannot open %s", name);
         got = $fscanf(handle, "%h", count);
-        if (got != 1) $fatal(1, "keys.hex: no count");
-        vectors = new[count];
-        for (int i = 0; i < count; i++) begin
-            logic [31:0] word [7 + 4 * SETS];
-            for (int w = 0; w < 7 + 4 * SETS; w++) begin
+        if (got != 1) $fatal(1, "%s: no count", name);
+        if (idle) begin
+            got = $fscanf(handle, "%h %h %h", idle_run, idle_bank_set[0], idle_bank_set[1]);
+            if (got != 3 || idle_run < 1 || count % idle_run != 0) $fatal(1, "%s: bad header", name);
+        end
+        words = 7 + 4 * SETS + (idle ? 2 : 0);
+        first = vectors.size();
+        vectors = new[first + count](vectors);
+        for (int i = first; i < first + count; i++) begin
+            logic [31:0] word [9 + 4 * SETS];
+            for (int w = 0; w < words; w++) begin
                 got = $fscanf(handle, "%h", word[w]);
-                if (got != 1) $fatal(1, "keys.hex: short line %0d", i);
+                if (got != 1) $fatal(1, "%s: short line %0d", name, i - first);
             end
             vectors[i].port  = word[0][2:0];
             vectors[i].valid = word[1][4:0];
@@ -92,7 +111,10 @@ module tb_classifier;
                 vectors[i].action[s]  = word[9 + 4*s];
                 vectors[i].flags[s]   = word[10 + 4*s][3:0];
             end
+            vectors[i].commit_bank = idle ? word[7 + 4*SETS][0] : 1'b0;
+            vectors[i].stale       = idle ? word[8 + 4*SETS][3:0] : '0;
         end
+        if ($fscanf(handle, "%h", extra) == 1) $fatal(1, "%s: more than %0d keys", name, count);
         $fclose(handle);
     endtask
 
@@ -166,7 +188,12 @@ module tb_classifier;
         $display("%0t: set %0d loaded into bank %0d", $time, number, bank);
     endtask
 
+    int runt_changes = 0;
+
     task automatic commit(input int bank);
+        if (bank_set[0] < 0 || bank_set[1] < 0) $fatal(1, "commit while a bank is loaded");
+        if (core_bank != 1'(bank) && runt_expect[bank_set[bank]] !== runt_expect[bank_set[1 - bank]])
+            runt_changes++;
         active_bank <= 1'(bank);
         while (!(core_bank == 1'(bank) && bank_idle[1 - bank]))
             @(posedge core_clk);
@@ -181,6 +208,7 @@ module tb_classifier;
         int      set;
         int      bank;
         longint  cycle;
+        bit      after_idle_commit;
     } flight_t;
 
     flight_t flights [$];
@@ -190,6 +218,8 @@ module tb_classifier;
     bit      traffic = 0;
     bit      sparse = 0;
     int      accepted [4] = '{0, 0, 0, 0};
+    int      offer [4] = '{-1, -1, -1, -1};
+    bit      watch_commit = 0;
 
     function automatic lookup_req_t request_of(int index);
         lookup_req_t r;
@@ -218,13 +248,19 @@ module tb_classifier;
                     errors++;
                 end
                 flights.push_back('{index: stream_key[i], set: bank_set[core_bank],
-                                    bank: int'(core_bank), cycle: cycle});
+                                    bank: int'(core_bank), cycle: cycle,
+                                    after_idle_commit: watch_commit});
+                watch_commit = 0;
                 accepted[i]++;
                 stream_key[i] = -1;
             end
         end
         for (int i = 0; i < 4; i++) begin
-            if (stream_key[i] < 0 && traffic && next_key < vectors.size()
+            if (stream_key[i] < 0 && offer[i] >= 0) begin
+                stream_key[i] = offer[i];
+                offer[i] = -1;
+            end
+            if (stream_key[i] < 0 && traffic && next_key < key_count
                     && !(sparse && $urandom_range(3) == 0)) begin
                 stream_key[i] = next_key;
                 next_key++;
@@ -233,6 +269,13 @@ module tb_classifier;
             req_valid[i] <= stream_key[i] >= 0;
         end
     endtask
+
+    function automatic bit streams_empty();
+        foreach (stream_key[i])
+            if (stream_key[i] >= 0 || offer[i] >= 0)
+                return 0;
+        return 1;
+    endfunction
 
     // ------------------------------------------------------------------
     // Results
@@ -244,12 +287,18 @@ module tb_classifier;
     int discriminating = 0;
     int latency_seen = -1;
     int dropped = 0;
+    int idle_commits = 0;
+    int idle_checked = 0;
+    int idle_first = 0;
+    int stale_columns = 0;
+    int stale_whole = 0;
 
     task automatic check_result();
         if (res_valid) begin
             flight_t f;
             vector_t v;
             int s;
+            string note;
             if (flights.size() == 0) begin
                 $display("ERROR: result with no lookup in flight");
                 errors++;
@@ -272,14 +321,28 @@ module tb_classifier;
                     empty_checked++;
                     return;
                 end
+                if (f.after_idle_commit)
+                    note = ", first lookup after an idle commit";
                 if (res.port != v.port || res.frame_no != FRAME_NO_W'(f.index)
                         || res.bank != 1'(f.bank) || res.matched != v.matched[s]
                         || res.rule != v.rule[s] || res.action != v.action[s]) begin
-                    $display("ERROR: key %0d set %0d bank %0d: got port %0d frame %0d bank %0d matched %0d rule %0d action %08h, expected port %0d frame %0d matched %0d rule %0d action %08h",
+                    $display("ERROR: key %0d set %0d bank %0d: got port %0d frame %0d bank %0d matched %0d rule %0d action %08h, expected port %0d frame %0d matched %0d rule %0d action %08h%s",
                              f.index, s, f.bank, res.port, res.frame_no, res.bank, res.matched,
-                             res.rule, res.action, v.port, FRAME_NO_W'(f.index), v.matched[s],
-                             v.rule[s], v.action[s]);
+                             res.rule, res.action, v.port, FRAME_NO_W'(unsigned'(f.index)), v.matched[s],
+                             v.rule[s], v.action[s], note);
                     errors++;
+                end
+                if (f.index >= key_count)
+                    idle_checked++;
+                if (f.after_idle_commit) begin
+                    idle_first++;
+                    if (f.bank != int'(v.commit_bank)) begin
+                        $display("ERROR: key %0d was the first lookup after the commit of bank %0d but ran on bank %0d",
+                                 f.index, v.commit_bank, f.bank);
+                        errors++;
+                    end
+                    stale_columns += int'(v.stale[2*f.bank]);
+                    stale_whole   += int'(v.stale[2*f.bank + 1]);
                 end
                 checked[s]++;
                 defaulted[s] += int'(!v.matched[s]);
@@ -409,7 +472,9 @@ module tb_classifier;
     initial begin
         int timeout;
         if (!$value$plusargs("vectors=%s", directory)) $fatal(1, "no +vectors=DIR");
-        read_keys();
+        read_keys("keys.hex", 0);
+        key_count = vectors.size();
+        read_keys("idle_keys.hex", 1);
         read_runts();
         req_valid      = '0;
         req            = '0;
@@ -474,13 +539,44 @@ module tb_classifier;
         // gaps on the streams, then drain
         sparse = 1;
         timeout = 0;
-        while ((next_key < vectors.size() || flights.size() != 0 || spread(stream_key) != 0
-                || stream_key[0] != -1)
+        while ((next_key < key_count || flights.size() != 0 || !streams_empty())
                && timeout < 2000000) begin
             @(posedge core_clk);
             timeout++;
         end
         if (timeout >= 2000000) $fatal(1, "traffic did not drain");
+        repeat (20) @(posedge core_clk);
+
+        // Commits on an idle classifier, each followed by a short run of keys
+        // from a random stream. The key may be offered in the commit's own
+        // cycle, and its lookup still starts on the new bank.
+        if (bank_set[0] != idle_bank_set[0] || bank_set[1] != idle_bank_set[1])
+            $fatal(1, "idle_keys.hex expects sets %0d and %0d in banks 0 and 1, they hold %0d and %0d",
+                   idle_bank_set[0], idle_bank_set[1], bank_set[0], bank_set[1]);
+        for (int first = key_count; first < vectors.size(); first += idle_run) begin
+            int bank;
+            bank = int'(vectors[first].commit_bank);
+            if (1'(bank) == core_bank) $fatal(1, "idle key %0d commits the bank in force", first - key_count);
+            repeat (1 + $urandom_range(24)) @(posedge core_clk);
+            watch_commit = 1;
+            fork
+                commit(bank);
+                begin
+                    int stream;
+                    repeat ($urandom_range(3)) @(posedge core_clk);
+                    stream = $urandom_range(3);
+                    for (int k = 0; k < idle_run; k++)
+                        offer[(stream + k) % 4] = first + k;
+                end
+            join
+            idle_commits++;
+            timeout = 0;
+            while ((flights.size() != 0 || !streams_empty()) && timeout < 1000) begin
+                @(posedge core_clk);
+                timeout++;
+            end
+            if (timeout >= 1000) $fatal(1, "keys after the idle commit of bank %0d did not drain", bank);
+        end
         repeat (20) @(posedge core_clk);
 
         $display("latency %0d cycles, request transfer to res_valid", latency_seen);
@@ -491,8 +587,22 @@ module tb_classifier;
         $display("results that differ between sets: %0d", discriminating);
         $display("runt action: %0d cycles checked, %0d changes, each with the bank for new lookups",
                  runt_cycles, runt_switches);
-        if (runt_switches != 3) begin
-            $display("ERROR: runt action changed %0d times over three commits", runt_switches);
+        if (runt_switches != runt_changes) begin
+            $display("ERROR: runt action changed %0d times, the commits call for %0d", runt_switches, runt_changes);
+            errors++;
+        end
+        $display("idle commits: %0d, %0d keys checked after them", idle_commits, idle_checked);
+        $display("first lookups after an idle commit: %0d, changed by a search of the old bank's boundary columns %0d, by a search wholly on the old bank %0d",
+                 idle_first, stale_columns, stale_whole);
+        if (idle_commits < IDLE_COMMITS_MIN || idle_first != idle_commits
+                || idle_checked != vectors.size() - key_count) begin
+            $display("ERROR: %0d idle commits, %0d first lookups and %0d results for %0d keys, at least %0d commits wanted",
+                     idle_commits, idle_first, idle_checked, vectors.size() - key_count, IDLE_COMMITS_MIN);
+            errors++;
+        end
+        if (stale_columns < STALE_MIN || stale_whole < STALE_MIN) begin
+            $display("ERROR: too few first lookups after an idle commit would show a search of the old bank, at least %0d of each wanted",
+                     STALE_MIN);
             errors++;
         end
         for (int s = 0; s < SETS; s++)
