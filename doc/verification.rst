@@ -192,8 +192,9 @@ Times are simulated time including the 100 us start-up, and the wall-clock
 time of one run, from ``python3 tb/run_case.py --all --coverage 90 --jobs 4``
 at commit 55087ae beside a place-and-route run (the two full-length cases from
 their own runs, the two header-only cases from the same command with
-``--jobs 2`` at commit ae9b9c3, and the window cases on the RTL of commit
-589a82e, the 50-word one alone). CI runs the cases marked CI through
+``--jobs 2`` at commit ae9b9c3, and the window cases and
+commit_idle_port_ranges on the RTL of commit 589a82e, the 50-word window and
+the idle commit each alone). CI runs the cases marked CI through
 ``tests/python/test_top.py``.
 
 =====================================  ======  ========  ======  =====  ================================================
@@ -238,6 +239,9 @@ tcp20_port_rule                                472       30      yes    a 20-byt
                                                                         not match a rule on port 0
 default_commit                         DR-22   716       55      yes    each lookup takes the rules and default of one
                                                                         bank across a commit
+commit_idle_port_ranges                DR-07   655       14      yes    a commit on an idle classifier, then frames
+                                                                        whose ports lie in the new set's first-slice
+                                                                        ranges and outside the old set's
 dr01_capture_overload                  DR-01   850       84      yes    every frame captured with snap 1,518, UDP
                                                                         dropped by rule, every verdict its own
 dr08_single_capture                    DR-08   432       34      yes    one capture on a quiet link reaches the host
@@ -380,6 +384,19 @@ capture_rate_window_200 drained at 0.797 and 0.785 Gb/s and failed.
 capture_rate_window_50 was added after that run and fails on its rate alone
 (1.178 Gb/s), so ``make coverage`` now reports one failed check.
 
+With commit_idle_port_ranges and the idle commits of the classifier testbench
+added (commit d641fd8, RTL unchanged since 589a82e), the same run with 3 jobs
+printed 3,186 passed and 1 failed over 49 runs, the failure being
+capture_rate_window_50's rate, with line coverage of ``rtl/`` at 97.2 % (4,479
+of 4,610 lines) and the same worst latencies. With the search's bank copy
+loaded only while a lookup runs (row M11 of the planted faults),
+commit_idle_port_ranges failed 6 of its checks. The first lookup after each
+of its two commits, both made on an idle classifier, read the previous bank's
+boundary columns in its first slice. After the first commit that bank held
+only its configuration contents, and the frame took the second set's verdict
+before that set was committed. After the second commit the frame took the
+old set's verdict.
+
 Capture path at full length
 ---------------------------
 
@@ -419,8 +436,12 @@ parser          keys against ``parse`` with the total length, runt verdicts     
                 boundary, no runt verdict in the cycle of a result
 classifier      lookups against the model over commits, banked default and      ``--corrupt``,
                 runt actions, every table write landed when its ack rises,      ``--corrupt-runt``,
-                the DP16KD pin use against Yosys's own mapping                  ``--corrupt-ram``,
-                                                                                ``--early-ack``
+                the DP16KD pin use against Yosys's own mapping. Then 128        ``--corrupt-ram``,
+                commits on an idle classifier, each followed by two keys        ``--early-ack``
+                aimed at the new set's first-slice port ranges. The generator
+                picks keys whose result changes when the first slice's
+                intervals are searched in the old bank's boundaries, and at
+                least 64 first lookups must be such keys
 host            control block, register crossing, bridge pins, safety monitor,  ``+wrong=150``,
                 statistics at the worst rate, and record requests against a     ``+wrong_model=1`` to
                 ring model that takes its last answer off the credit of a       ``8``, ``+corrupt=rich``,
@@ -475,7 +496,11 @@ Planted faults
 against its check in a copy of the tree. M01 and M03 left the table because the
 lines they changed are gone (the FIFO and the host link were rewritten), and M06
 to M10 were drawn in the crossing cells, the host link, the policer, the SDRAM
-controller and the record FIFO. All eight rows are caught.
+controller and the record FIFO. M11 was named with ``flow/mutants.py add``
+because it passed every CI check before the idle commits were added to the
+classifier testbench: it loads the interval search's bank copy only while a
+lookup runs, so the first lookup after a commit on an idle classifier reads the
+old bank's boundary columns in its first slice. All nine rows are caught.
 
 Running
 -------

@@ -71,13 +71,14 @@ Every figure below names its run, and the run records are under `runs/`.
 | Item | Figure | Run |
 |---|---|---|
 | CI on a clean clone with an empty HOME | green in 17 min 26 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 293 pytest tests with the 39 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit 5c28afa; later commits change the README and documents only |
-| Top-level cases against the model | 2,861 checks pass over 47 runs, none fail; capture_rate_window_50, added after the run and outside CI, fails on its rate (known issue 30) | `python3 tb/run_case.py --all --coverage 90 --jobs 3` on the RTL of commit 589a82e |
+| Top-level cases against the model | 3,186 checks pass over 49 runs and 1 fails, the rate of capture_rate_window_50, which is outside CI (known issue 30) | `python3 tb/run_case.py --all --coverage 90 --jobs 3` at commit d641fd8 (RTL of 589a82e) |
 | RTL line coverage of the top-level cases | 97.2 % (4,479 of 4,610 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
 | Stamps of simultaneous frames on eight ports | within 16 ns (cases dr11_stamps, dr13_worst_header), every frame of the runt flood within 16 ns | same run |
 | Every lost capture counted | capture_domain_resets passes, a receive reset's flushed records counted in CAPTURE_OVERRUNS; the port and capture unit testbenches fail with the count turned off | same run, and `make unit` in CI |
 | Frames ended by RX_ER cut at the errored byte | no lookup when cut before byte 64, the runt action, records and counters of the cut length, n bytes and one TX_ER byte forwarded (rx_er_cut, rx_er_cut_forward, errors); these and the port unit testbench failed on the RTL before the fix | same run |
 | A runt's capture bit, snap and channel from one bank | runt_commit_banks passes with 41 commits under runts on all ports; it caught 11 records with the other bank's channel on the RTL before the fix | same run |
+| A lookup after a commit on an idle classifier takes the new rule set whole | commit_idle_port_ranges passes, and the classifier unit testbench passes 128 idle commits; with the interval search's bank copy loaded only while a lookup runs (planted fault M11) the case failed 6 checks and the testbench 128 lookups (known issue 31) | same run, and `tb/unit/classifier/run.sh` at commit d641fd8 |
 | Records at 1.2 Gb/s from one queue or eight, whatever their length | 1.600 Gb/s from queue 3 alone and over eight queues, both for records of 64-byte frames (2.39 M records/s) and for header-only records of 5 link words (10.02 M records/s) | capture_rate_one_queue, capture_rate_eight_queues, capture_rate_header_only and capture_rate_header_only_eight_queues in the same run |
 | Header-only records of one queue under a window of credit | 1.572 Gb/s with a 1,000-word window and 1.471 Gb/s with a 200-word window, the host granting half the window at a time (0.797 and 0.785 Gb/s on commit 8d34296, where a queue was asked twice only with 1,024 words of credit); windows under about 54 words fall under 1.2 Gb/s (known issue 30) | capture_rate_window_1000 and capture_rate_window_200 in the same run, `runs/capture/record_rate.md` |
 | Synchronizers fed by flops | 415 synchronizers (1,354 first-stage flops), every first stage fed straight from a flop or a listed pin; the eight stall flags were fed by a compare before their fix | `flow/sync_sources.py` on the netlist of commit 589a82e, and pytest in CI |
@@ -310,3 +311,14 @@ Each has its reason. A test that fails stays in and is listed here.
     capture_rate_window_200, and the formula then gives the other three rates
     within 0.004 Gb/s. Longer records need fewer credit commands per record. The top-level host model grants in the cycle it sees the credit fall,
     so a real host's grant latency is not covered.
+31. The classifier testbench picks the keys it sends after each commit on an
+    idle classifier with the generator's own model of a search that reads the
+    old bank (the group from the new bank and the fifteen boundary columns
+    from the old, or the whole search on the old), so its cover of 64 such
+    first lookups is only as right as that model. With the search's bank copy
+    loaded only while a lookup runs (row M11), all 128 first lookups failed,
+    as the model predicts. Its idle commits always switch to the bank not in
+    force, with no table load between them and idle gaps of 1 to 25 cycles.
+    commit_idle_port_ranges has two commits and one flow. Other load enables
+    of the classifier's bank and key copies were not probed with planted
+    faults.
