@@ -70,7 +70,7 @@ Every figure below names its run, and the run records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 17 min 26 s: lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 8 planted faults caught, 293 pytest tests with the 39 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit 5c28afa; later commits change the README and documents only |
+| CI on a clean clone with an empty HOME | green in 5 min 29 s on an otherwise idle machine (15 to 22 min before, beside place-and-route runs): lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 9 planted faults caught, 294 pytest tests with the 40 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit b594e88; later commits change the README only |
 | Top-level cases against the model | 3,186 checks pass over 49 runs and 1 fails, the rate of capture_rate_window_50, which is outside CI (known issue 30) | `python3 tb/run_case.py --all --coverage 90 --jobs 3` at commit d641fd8 (RTL of 589a82e) |
 | RTL line coverage of the top-level cases | 97.2 % (4,479 of 4,610 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
@@ -89,7 +89,7 @@ Every figure below names its run, and the run records are under `runs/`.
 | SDRAM writes plus reads | 3.52 Gb/s (88 % of peak) against 2.4 | `tb/unit/sdram/run.sh`, SDRAM document |
 | Out-of-context margin of a third | against 167 MHz (125 MHz clocks) and 133 MHz (bridge_clk, 100 MHz): capture core 167.8 to 191.4 MHz on four seeds, port_pair tx_clk 181.2 to 193.0 on four seeds (receive clocks 175.2 and up, core_clk 177.6 and up), parser 240.9 and 254.3, classifier 198.1 and 195.2 (all at commit ae9b9c3); ring engine sdram_clk 177.5, 186.0 and 180.7 on seeds 2 to 4 (seed 1 under Not met), host block bridge_clk 165.9 and 159.9 and core_clk 175.7 and 181.8 on seeds 1 and 2 (at commit 589a82e) | `flow/ooc.sh` at 167 MHz, `runs/capture/ooc.md` |
 | Unit testbenches | all pass, each seen failing on a planted fault or wrong expectation | `make unit` in CI |
-| Planted faults | 8 of 8 caught | `make mutants` in the CI run at commit bae6bd9 |
+| Planted faults | 9 of 9 caught | `make mutants` in the CI run at commit b594e88 |
 | Capture-queue protocol and bridge write offers | all models pass, with two record requests in flight, a following request checked against the credit less the answer before, credit never below zero and no record FIFO overflow; drain proved without resets on the pipeline model with one unit of staging (known issue 9); every counterexample replays (the one without the engine's subtraction found "credit below zero at a record header"), the answer table checked in every run | `MODEL_THREADS=4 bash formal/murphi/run.sh` (the script of `make model`) on the model files of commit bd1be8f, `runs/model/murphi.md` |
 | Pins, banks, VCCIO, I/O standards, clock pins | 204 port bits, 0 errors | `make pins`, every `make pnr` |
 | Smoke test on the synthesized netlist | 57 checks pass, 2 skipped (lookup log), every block RAM configuration read twice | `make gate` on the RTL of commit 589a82e, `runs/gate/gate.md` |
