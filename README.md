@@ -70,7 +70,7 @@ Every figure below names its run, and the run records are under `runs/`.
 
 | Item | Figure | Run |
 |---|---|---|
-| CI on a clean clone with an empty HOME | green in 5 min 29 s on an otherwise idle machine (15 to 22 min before, beside place-and-route runs): lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 9 planted faults caught, 294 pytest tests with the 40 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit b594e88; later commits change the README only |
+| CI on a clean clone with an empty HOME | green in 5 min 29 s with no other run on the machine (17 min 26 s at commit 5c28afa): lint, 11 unit testbenches and the short back-end run side by side, synthesis, pin check, packing, 9 planted faults caught, 294 pytest tests with the 40 top-level cases marked for CI and the synchronizer source check | `.ci/run` at commit b594e88; later commits change the README only |
 | Top-level cases against the model | 3,186 checks pass over 49 runs and 1 fails, the rate of capture_rate_window_50, which is outside CI (known issue 30) | `python3 tb/run_case.py --all --coverage 90 --jobs 3` at commit d641fd8 (RTL of 589a82e) |
 | RTL line coverage of the top-level cases | 97.2 % (4,479 of 4,610 lines) against 90 % | same run |
 | First byte in to first byte out | worst 1,839 ns against 2 us (dr16_reset_mid_record and capture_domain_resets, frames waiting out a reset), 1,549 ns without a reset | same run |
